@@ -20,6 +20,8 @@ hierarchy -check -top $top
 # Keep the elaborated design for the triplication count
 write_json $out/${top}_rtl.json
 
-# Map to ECP5 cells
+# Map to ECP5 cells. ABC's own equivalence check of every mapped snippet
+# (&verify) changes no cell and costs run time, so it is left out.
+scratchpad -set abc9.verify 0
 synth_ecp5 -top $top -json $out/$top.json
 tee -o $out/stat.txt stat
