@@ -20,7 +20,7 @@ Bench structure
      - Contents
    * - ``tb_top.sv``
      - the board, the run sequence, the table backdoor, the engine cycle
-       check, the BUSY monitor and the closing line
+       check, the BUSY monitor, the domain resets and the closing line
    * - ``tb_pkg.sv``
      - check tally, bunch-crossing count, strict reading of the case files
    * - ``tb_clocks.sv``
@@ -152,11 +152,13 @@ back the same sample of entries over SPI.
 Output link
 -----------
 
-UD, UCTRL_N and UWEN_N are sampled on the rising edge of UCLK. Every word
-with UWEN_N low is compared with the next line of ``fragments.txt``, control
-flag included. The bench prints a line per fragment (index, Level-1 ID,
-length, pass or fail) and the first differing words in full, up to ten. A
-word beyond the end of ``fragments.txt`` fails the run.
+UD, UCTRL_N and UWEN_N are sampled on the rising edge of UCLK. The words
+with UWEN_N low are collected from one control word to the next, and each
+whole fragment is compared with the next fragment of ``fragments.txt``,
+control flags included. The bench prints a line per fragment (index, Level-1
+ID, length, pass or fail) and the first differing words in full, up to ten. A
+data word outside a fragment, or a fragment beyond the end of
+``fragments.txt``, fails the run.
 
 LFF_N is driven just after a rising edge of UCLK, from ``lff.txt`` and, with
 ``+lff_random=P``, from random bursts of 1 to 40 crossings that keep it low
@@ -262,6 +264,92 @@ the crossing FIFOs. Each cell took one upset of one copy of one bit, and 109
 cells took a second one, so most copies and bits of the wide cells were never
 flipped. No sweep was run during a clock loss, a domain reset or a table load
 over SPI, and the RAM upset hooks are not used by this bench.
+
+Domain resets
+-------------
+
+A case folder with a ``resets.txt`` file and a ``resets`` entry in
+``meta.txt`` pulses the reset of one clock domain at a time through
+SOFT_RESET while events are in flight. Each line of the file holds the
+crossing of the reset, the domain (``bunch``, ``link``, ``left``, ``right`` or
+``sram``), the crossing of the ECR at which the board resumes, the index of the
+first fragment that the reset may cost, the number of such fragments, and the
+number of accepts sent while the board waits for that ECR. The other cases
+have no ``resets`` entry and no such file.
+
+The bench starts the SOFT_RESET write 434 crossings ahead of the reset
+crossing, so that its last bit arrives there, and follows the domain's voted
+reset inside ``pf_top`` (``tb_paths.svh``) to find the release. The access in
+the first cycle after the release depends on the domain.
+
+.. list-table:: Access after the release
+   :header-rows: 1
+
+   * - Domain
+     - Access
+   * - link
+     - SPI_CS_N falls for a write of SOURCE_ID in the first link cycle. The
+       SOFT_RESET write keeps SPI_SCLK high after its last bit until the link
+       reset is seen, and raises SPI_CS_N while the port is in reset.
+   * - bunch
+     - TTC_L1A is high at the first bunch clock edge after the release, with
+       no trigger type.
+   * - left, right
+     - The frames of the accept sent 130 crossings before the reset are on
+       every lane of the side while the reset is released.
+   * - sram
+     - The SRAM pins are sampled in every SRAM cycle.
+
+The model writes every fragment as for a run without the reset. An accept up
+to 1,500 crossings before a bunch or link reset may still be in flight, so its
+fragment is at risk. The fragments at risk of one reset must arrive as a
+prefix of their group, each one complete and equal to the model's, and the
+rest are lost. A fragment cut on the output link, where URESET_N falls while
+it is open, must be the start of the next fragment at risk, and the first word
+after URESET_N rises again must be 0xB0F00000. Every fragment outside a group
+must arrive and match.
+
+.. list-table:: Checks of each reset
+   :header-rows: 1
+
+   * - Domain
+     - Checks
+   * - bunch
+     - BUSY high in every crossing from the reset to the ECR and low at the
+       first accept after it, STATUS bits 6 and 7 set during the wait and bit
+       6 clear after the ECR, URESET_N low, counter 0x0022 unchanged, 0x0027
+       up by the accepts of the wait (one more if the accept of the first
+       cycle was stored), 0x0028 up by 1, 0x0021 up by at most 1
+   * - link
+     - SOURCE_ID read back as written in the first cycle, BUSY high from the
+       release to the ECR and low at the first accept after it, STATUS as
+       for the bunch reset, URESET_N low, 0x0022 equal to the fragments cut
+       on the output link, 0x0027 equal to the accepts of the wait, and 0x0020
+       at the end equal to the fragments that arrived after the reset
+   * - left, right
+     - On every lane of the side the read port closes an open frame with one
+       end or tag 11 word, then hands over nothing until the lane is aligned
+       again and a frame starts. ``aligned`` falls on all 16 lanes, the other
+       side stays aligned, the lock-loss counts of the side are unchanged and
+       URESET_N stays high. When the ECR is at least 60,000 crossings after
+       the reset, LANE_ALIGNED must show the side aligned before it.
+   * - sram
+     - SRAM_CE_N, SRAM_WE_N, SRAM_OE_N and SRAM_ZZ high and SRAM_DQ released
+       in every SRAM cycle from the reset to the ECR, SRAM_CLK[0] running,
+       URESET_N high
+
+After a link reset the bench writes the configuration of ``regs.txt`` again,
+tables and EXT_L1ID excepted, because the register map does not say whether
+that reset clears it. The EXT_L1ID write of ``host.txt`` then sets the ECR
+count before the resuming ECR, as the timing chapter asks.
+
+The interface chapter says that a soft reset of one clock domain holds BUSY
+until the next ECR, while the hold conditions of the timing chapter include
+neither the lane nor the SRAM domains. Under either reading the lane and SRAM
+cases give the same fragments, because every accept from 1,500 crossings
+before the reset to the ECR is at risk and EXT_L1ID is written just after the
+ECR. For these domains the bench prints the BUSY crossings, 0x0027 and 0x0028
+and checks none of them.
 
 Checks and results
 ------------------
@@ -415,9 +503,28 @@ Test plan
      - the nominal events with one single-copy upset every 200 link cycles,
        fragments and engine counts unchanged
      - triplicated registers, SR-02
+   * - ``reset_link_left``
+     - short
+     - a link reset with a fragment on the output link, resume at the ECR,
+       then a left lane reset with copy B serving the events while the left
+       side realigns
+     - DR-03, the domain reset requirement
+   * - ``reset_bunch``, ``reset_link``
+     - long
+     - one bunch or link reset in mid-traffic, two accepts during the wait,
+       resume at the ECR
+     - DR-03, the domain reset requirement
+   * - ``reset_left``, ``reset_right``
+     - long
+     - one lane side reset in mid-frame, realignment, then CRC faults on the
+       other side so that the realigned side must serve those links
+     - the domain reset requirement
+   * - ``reset_sram``
+     - long
+     - an SRAM domain reset in mid-traffic
+     - the domain reset requirement
 
-The bench does not yet cover the single-domain resets in mid-traffic,
-datapath flips, single and double RAM errors, the spy buffer
+The bench does not yet cover datapath flips, single and double RAM errors, the spy buffer
 and SRAM, the netlist smoke test or the four-state Icarus run.
 
 Results
@@ -656,3 +763,101 @@ lanes unless stated.
      - listed miss: status word S2 of fragments 5 and 6, BUSY 0.000%
 
 ``tests/known_misses.txt`` gives the cause of each listed miss.
+
+Domain reset runs
+~~~~~~~~~~~~~~~~~
+
+These runs used the RTL of commit ``519ff05`` with the sources of
+``flow/rtl_files.f`` passed in ``TB_DUT_FILES``, for example::
+
+   TB_DUT_FILES="..." TB_BUILD=build/h_resets/b2 bash sim/run_top.sh long reset_bunch reset_link reset_left reset_right reset_sram
+   TB_DUT_FILES="..." TB_BUILD=build/h_resets/b2 bash sim/run_top.sh short reset_link_left
+
+Verilator 5.046 built the bench in 289 s. The machine was shared with other
+jobs, so the wall times are long. The ``nominal`` run took 107 s on it at the
+same time.
+
+.. list-table:: Domain reset runs on ``pf_top`` (parallel lanes)
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+     - Seen at the reset
+   * - ``reset_link_left``
+     - 131 passed, 0 failed
+     - 231 s
+     - link reset for 55 ns, fragment 6 cut after 83 words and 0x0022 = 1,
+       fragment 7 lost, 0x0027 = 2, fragments from the ECR on equal to the
+       model. Left reset for 45 ns, 16 lanes closed their frames, copy B
+       served the four events at risk, BUSY never asserted
+   * - ``reset_bunch``
+     - 93 passed, 0 failed
+     - 315 s
+     - reset for 107 ns, fragment 6 cut after 107 words and not counted,
+       fragment 7 lost, the accept of the first cycle stored and discarded
+       (0x0027 up by 3), 0x0028 up by 1
+   * - ``reset_link``
+     - 94 passed, 0 failed
+     - 322 s
+     - reset for 55 ns, fragment 6 cut after 83 words and 0x0022 = 1,
+       fragment 7 lost, 0x0027 = 2, 0x0028 = 0
+   * - ``reset_left``
+     - 114 passed, 0 failed
+     - 446 s
+     - 11 data words handed over in the link cycle after the reset, none
+       later, side aligned again within 58,000 crossings, no fragment lost,
+       BUSY never asserted
+   * - ``reset_right``
+     - 114 passed, 0 failed
+     - 440 s
+     - 5 data words handed over in the link cycle after the reset, none later,
+       no fragment lost, BUSY never asserted
+   * - ``reset_sram``
+     - 97 passed, 0 failed
+     - 321 s
+     - SRAM pins idle throughout, no fragment lost, BUSY never asserted
+
+The whole short set on the same build (``bash sim/run_top.sh short``, which
+also checks the ``ci`` entries of ``meta.txt``) gave ``5 passed, 0 failed``,
+with ``reset_link_left`` at 131 passed in 190 s and the other four runs at 270
+to 279 s each, four at a time.
+
+On this RTL a lane or SRAM reset does not hold the board, which is the timing
+chapter's reading. The link reset does not count the start of its hold in
+0x0028.
+
+Two faults of the bench itself were found on the way. The BUSY monitor first
+declared its crossing count with an initializer, which a static block runs
+only once, so the BUSY checks passed without looking at BUSY until the late
+ECR below showed it. The first ``reset_sram`` run failed fragments 12 to 16,
+because the counter reads after the ECR held the SPI port and delayed the
+EXT_L1ID write of ``host.txt`` past the accept at BC 17,717. The bench now
+lets the host writes go first.
+
+Every reset check was seen to fail once. A copy of the bench taken before
+these two fixes, with each expectation of the reset checks reversed, gave 11
+failures in ``reset_bunch``, 12 in ``reset_link``, 23 in ``reset_left`` and 5
+of its own in ``reset_sram``, one for each reversed check and lane. Three case
+files were also damaged on purpose:
+
+.. list-table:: Reset checks seen to fail
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - ``resets.txt`` of ``reset_link`` with 3 accepts held instead of 2
+     - ``link reset: 0x0027 counts 2 accepts discarded, 3 sent in the hold``
+       and ``16 accepts sent, 3 of them held by a reset``, exit 1
+   * - ``resets.txt`` of ``reset_bunch`` with no fragment at risk
+     - ``fragment cut after 107 words is not the start of fragment 6 at
+       risk``, then fragment 6 compared with the fragment of the next
+       accept, exit 1
+   * - ``resets.txt`` of ``reset_link_left`` with the ECR 1,000 crossings late
+     - ``link reset: BUSY asserted from BC 4487 to the ECR at BC 15489 (990
+       crossings low)``, 130 passed, 1 failed, exit 1
+   * - the restart word expected to be 0xE0F00000
+     - ``output restarts at a fragment boundary after its reset (first word:
+       control 1 b0f00000)``
+   * - the left side's closing words treated as faults
+     - ``lane read ports: 16 faults around the lane resets``

@@ -22,6 +22,7 @@ short_runs=(
   "max_balanced     tests/cases/max_balanced   parallel"
   "short_frames     tests/cases/short_frames   parallel +ttc_drift=1000 +osc_ppm=-30"
   "output_stall     tests/cases/output_stall   parallel"
+  "reset_link_left  tests/cases/reset_link_left parallel"
 )
 long_runs=(
   "short_frames_serial  tests/cases/short_frames     serial +lane_jitter=60"
@@ -45,6 +46,11 @@ long_runs=(
   "ecr_in_flight        tests/cases/ecr_in_flight    parallel"
   "limits               tests/cases/limits           parallel"
   "nominal_flips        tests/cases/nominal          parallel +flip_sweep=200"
+  "reset_bunch          tests/cases/reset_bunch      parallel"
+  "reset_link           tests/cases/reset_link       parallel"
+  "reset_left           tests/cases/reset_left       parallel"
+  "reset_right          tests/cases/reset_right      parallel"
+  "reset_sram           tests/cases/reset_sram       parallel"
 )
 
 if [ "$set_name" = short ]; then
@@ -142,7 +148,7 @@ start=$(date +%s)
 if ! verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
       -Wno-ZERODLY --top-module tb_top -Isim/tb +define+TB_IDDR_HOOK -j "${TB_BUILD_JOBS:-8}" \
-      -Mdir "$out/obj" -o tb_top \
+      -Mdir "$out/obj" -o tb_top ${TB_VERILATOR_FLAGS:-} \
       $rtl_files $prim_files $bench_files > "$out/logs/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/logs/build.log"
   echo "run_top: build failed, see $out/logs/build.log"
@@ -158,6 +164,7 @@ run_case() {
   local log=$out/logs/$name.log
   local args=("+case=$folder" "$@")
   [ "$mode" = parallel ] && args+=("+lanes_parallel")
+  [ -n "${TB_COVERAGE_DIR:-}" ] && args+=("+verilator+coverage+file+$TB_COVERAGE_DIR/$name.dat")
   local begin rc summary
   begin=$(date +%s)
   timeout "$limit" stdbuf -oL "$out/obj/tb_top" "${args[@]}" > "$log" 2>&1

@@ -424,6 +424,99 @@ def case_limits(seed=1515):
                        frame_timeout=4096)
 
 
+def _hold_reset(rng, domain, start, ext_l1id):
+    """Accepts around a bunch or link reset, the resuming ECR and the events after it."""
+    bcs = poisson_bcs(rng, 6, start=start)
+    reset = bcs[-1] + 2200
+    # one fragment on the output link and one event on the lanes at the reset
+    bcs += [reset - 600, reset - 130]
+    held = [reset + 2000, reset + 4000]
+    resume = reset + 10000
+    after = poisson_bcs(rng, 6, start=resume + 20)
+    writes = []
+    if domain == "link":
+        # the link reset clears the ECR count, so it is written before the resuming ECR
+        writes.append((reset + 9000, REGISTERS["EXT_L1ID"], ((ext_l1id >> 24) + 1) << 24))
+    return bcs, held, after, reset, resume, writes
+
+
+def _lane_reset(rng, start, realign):
+    """Accepts around a lane or SRAM reset, with the ECR once the side can be aligned."""
+    bcs = poisson_bcs(rng, 6, start=start)
+    reset = bcs[-1] + 2200
+    bcs.append(reset - 130)
+    during = poisson_bcs(rng, 4, start=reset + 600)
+    resume = reset + (62000 if realign else 10000)
+    after = poisson_bcs(rng, 6, start=resume + 1000)
+    return bcs + during, after, reset, resume
+
+
+def _ecr_count(ext_l1id, ecrs, bc):
+    return ((ext_l1id >> 24) + len([e for e in ecrs if e <= bc])) & 0xFF
+
+
+def case_reset(name, domain, seed):
+    rng = random.Random(seed)
+    ext_l1id = 0x29000000
+    if domain in sc.HOLD_DOMAINS:
+        before, held, after, reset, resume, writes = _hold_reset(rng, domain, 200, ext_l1id)
+        all_bcs = before + held + after
+    else:
+        before, after, reset, resume = _lane_reset(rng, 200, domain in ("left", "right"))
+        # the write clears the ECR-missed flag, whether or not the reset held the board
+        writes = [(resume + 200, REGISTERS["EXT_L1ID"], _ecr_count(ext_l1id, [resume], resume) << 24)]
+        all_bcs = before + after
+    triggers = make_triggers(rng, nominal_events(seed, len(all_bcs)), all_bcs)
+    if domain in ("left", "right"):
+        # faults on the other side, so that the realigned side must serve these links
+        other = 16 if domain == "left" else 0
+        for offset, links in ((1, (2, 9)), (3, (5,)), (4, (12, 13))):
+            triggers[-offset].faults = {other + link: "crc" for link in links}
+    return sc.Scenario(name, "%s domain reset in mid-traffic, resume at the next ECR" % domain, seed,
+                       triggers, ext_l1id=ext_l1id, ecrs=[resume], host_writes=writes,
+                       resets=[(reset, domain)])
+
+
+def case_reset_bunch(seed=1717):
+    return case_reset("reset_bunch", "bunch", seed)
+
+
+def case_reset_link(seed=1818):
+    return case_reset("reset_link", "link", seed)
+
+
+def case_reset_left(seed=1919):
+    return case_reset("reset_left", "left", seed)
+
+
+def case_reset_right(seed=2020):
+    return case_reset("reset_right", "right", seed)
+
+
+def case_reset_sram(seed=2121):
+    return case_reset("reset_sram", "sram", seed)
+
+
+def case_reset_link_left(seed=2222):
+    """A link reset, then a left lane reset with the run ending while that side realigns."""
+    rng = random.Random(seed)
+    ext_l1id = 0x29000000
+    before, held, after, reset, resume, writes = _hold_reset(rng, "link", 200, ext_l1id)
+    lane_reset = after[-1] + 2200
+    in_flight = [lane_reset - 130]
+    during = poisson_bcs(rng, 3, start=lane_reset + 600)
+    lane_resume = lane_reset + 4000
+    ecrs = [resume, lane_resume]
+    writes.append((lane_resume + 200, REGISTERS["EXT_L1ID"],
+                   _ecr_count(0x2A000000, ecrs, lane_resume) << 24))
+    last = poisson_bcs(rng, 4, start=lane_resume + 1000)
+    all_bcs = before + held + after + in_flight + during + last
+    triggers = make_triggers(rng, nominal_events(seed, len(all_bcs)), all_bcs)
+    return sc.Scenario("reset_link_left", "link reset, then a left lane reset while events arrive",
+                       seed, triggers, ext_l1id=ext_l1id, ecrs=ecrs, host_writes=writes,
+                       resets=[(reset, "link"), (lane_reset, "left")], ci=True)
+
+
 def case_both_copies_long(seed=1616):
     scenario = case_nominal(seed, 300, name="both_copies_long", ci=False, committed=False)
     scenario.description = "300 nominal events with both copies good"
@@ -451,6 +544,12 @@ BUILDERS = [
     case_ecr_in_flight,
     case_limits,
     case_both_copies_long,
+    case_reset_bunch,
+    case_reset_link,
+    case_reset_left,
+    case_reset_right,
+    case_reset_sram,
+    case_reset_link_left,
 ]
 
 
@@ -531,6 +630,11 @@ def write_case(outcome, folder):
         for result in outcome.results:
             handle.write("%08x %s\n" % (result.accept.ext_l1id, " ".join(str(c) for c in result.cycles)))
 
+    if scenario.resets:
+        with _open(folder, "resets.txt") as handle:
+            for bc, domain, ecr, first, count, held in outcome.reset_records:
+                handle.write("%d %s %d %d %d %d\n" % (bc, domain, ecr, first, count, held))
+
     slowest = max([max(r.cycles) for r in outcome.results] + [0])
     meta = [("ci", int(scenario.ci)), ("committed", int(scenario.committed)),
             ("seed", scenario.seed), ("accepts", len(outcome.accepted)),
@@ -543,6 +647,8 @@ def write_case(outcome, folder):
             ("strobes_discarded", outcome.strobes_discarded), ("stalls", len(scenario.stalls)),
             ("host_writes", len(scenario.host_writes)), ("slowest_engine", slowest),
             ("cycle_budget", 721)]
+    if scenario.resets:
+        meta.append(("resets", len(scenario.resets)))
     with _open(folder, "meta.txt") as handle:
         for name, value in meta:
             handle.write("%s %d\n" % (name, value))

@@ -36,6 +36,18 @@ FRAME_MARGIN_SLOTS = 240
 # clock returns.
 REALIGN_SLOTS = 72000
 
+# Domain resets through SOFT_RESET. Only the bunch and link resets enter the
+# timing unit's hold. An accept up to PENDING_BC before a reset may still be in
+# flight, so its fragment may be lost.
+RESET_BITS = {"bunch": 0, "link": 1, "left": 2, "right": 3, "sram": 4}
+HOLD_DOMAINS = ("bunch", "link")
+PENDING_BC = 1500
+RESET_QUIET_BC = 600
+# Accepts from LANE_RESET_LEAD before a lane reset to LANE_RESET_SPAN after it are
+# built while that side realigns. None may fall between the span and the realignment.
+LANE_RESET_LEAD = 150
+LANE_RESET_SPAN = 30000
+
 
 class ScenarioError(Exception):
     pass
@@ -70,6 +82,7 @@ class Scenario:
     host_writes: list = field(default_factory=list)       # (bc, address, data)
     frame_timeout: int = 2048
     end_margin: int = 4000
+    resets: list = field(default_factory=list)            # (bc, domain)
 
 
 @dataclass
@@ -90,6 +103,7 @@ class Outcome:
     types_missing: int
     end_bc: int
     frame_slots: dict               # (trigger, lane) -> (start, length)
+    reset_records: list = field(default_factory=list)   # (bc, domain, ecr, first, count, held)
 
 
 def slot_of_bc(bc):
@@ -176,13 +190,30 @@ def run_timing(scenario):
     fe_l1id = l1id
     fe_ids = {}
 
-    interesting = sorted(set(signals) | set(writes))
+    resets = {}
+    for bc, domain in scenario.resets:
+        if domain not in RESET_BITS or bc in resets:
+            raise ScenarioError("%s: bad reset %s at bc %d" % (scenario.name, domain, bc))
+        resets[bc] = domain
+    held = {bc: 0 for bc in resets}
+    hold_start = None
+
+    interesting = sorted(set(signals) | set(writes) | set(resets))
     for bc in interesting:
         # close windows that ended before this crossing
         while open_windows and open_windows[0][0] + window < bc:
             _, index = open_windows.popleft()
-            types[index] = None
-            missing += 1
+            if index is not None:
+                types[index] = None
+                missing += 1
+
+        # a bunch or link reset empties the open-accept queue and enters the hold
+        if resets.get(bc) in HOLD_DOMAINS:
+            if open_windows:
+                raise ScenarioError("%s: type window open at the reset at bc %d" % (scenario.name, bc))
+            holding, ecr_missed, hold_start = True, True, bc
+            if resets[bc] == "link":
+                ecr_count, l1id, orbit = 0, 0, 0
 
         flags, value = signals.get(bc, (0, 0))
         if flags & CLOCK_STOP:
@@ -211,7 +242,7 @@ def run_timing(scenario):
                 ecr_count, l1id, ecr_missed = data >> 24, data & 0xFFFFFF, False
         if flags & ECR:
             if holding:
-                holding = False
+                holding, hold_start = False, None
             else:
                 ecr_missed = False
             ecr_count = (ecr_count + 1) & 0xFF
@@ -226,12 +257,19 @@ def run_timing(scenario):
                     raise ScenarioError("%s: type strobe at %d on a window edge" % (scenario.name, bc))
             if open_windows and open_windows[0][0] < bc:
                 _, index = open_windows.popleft()
-                types[index] = value
+                if index is not None:
+                    types[index] = value
             else:
                 discarded += 1
         if flags & L1A:
             if holding:
                 dropped += 1
+                # the bunch side still takes the accept, and the link side discards it
+                if hold_start is not None:
+                    if bc < hold_start + RESET_QUIET_BC:
+                        raise ScenarioError("%s: accept at %d too close to the reset" % (scenario.name, bc))
+                    held[hold_start] += 1
+                    open_windows.append((bc, None))
                 continue
             index = by_bc[bc]
             info = board.AcceptInfo(ecr_count, l1id, (bc - last_bcr) & 0xFFF, 0, False, orbit,
@@ -242,8 +280,9 @@ def run_timing(scenario):
 
     while open_windows:
         _, index = open_windows.popleft()
-        types[index] = None
-        missing += 1
+        if index is not None:
+            types[index] = None
+            missing += 1
 
     for item in accepted:
         value = types.get(item.trigger)
@@ -251,7 +290,7 @@ def run_timing(scenario):
         item.info.type_missing = value is None
         if fe_ids[item.trigger] != item.info.l1id:
             raise ScenarioError("%s: front end and board disagree on the Level-1 ID" % scenario.name)
-    return signals, end_bc, accepted, fe_ids, discarded, dropped, missing
+    return signals, end_bc, accepted, fe_ids, discarded, dropped, missing, held
 
 
 def _corrupt(words, kind):
@@ -311,6 +350,8 @@ def schedule_lanes(scenario, fe_ids, signals, accepted_ids):
                     lanes[lane].append((slot, FRAME, frame_characters(payload)))
                 if scenario.config.lane_mask >> lane & 1 or not sent:
                     states[(index, lane)] = board.ABSENT
+                elif _realigning(scenario, lane, trigger.bc, index in seen):
+                    states[(index, lane)] = board.ABSENT
                 else:
                     states[(index, lane)] = kind or board.GOOD
 
@@ -322,6 +363,22 @@ def schedule_lanes(scenario, fe_ids, signals, accepted_ids):
     for records in lanes:
         records.sort(key=lambda r: (r[0], r[1]))
     return lanes, states, frames
+
+
+def _realigning(scenario, lane, bc, seen):
+    """True when a reset of the lane's side leaves it unaligned while this accept is built."""
+    side = "left" if lane < 16 else "right"
+    for reset_bc, domain in scenario.resets:
+        if domain != side:
+            continue
+        realigned = reset_bc + int(bc_of_slot(REALIGN_SLOTS))
+        if seen and (reset_bc - PENDING_BC < bc < reset_bc - LANE_RESET_LEAD
+                     or reset_bc + LANE_RESET_SPAN < bc < realigned):
+            raise ScenarioError("%s: accept at %d too close to the %s lane reset"
+                                % (scenario.name, bc, side))
+        if reset_bc - LANE_RESET_LEAD <= bc <= reset_bc + LANE_RESET_SPAN:
+            return True
+    return False
 
 
 def _lane_up(scenario, lane, slot, length, seen):
@@ -367,10 +424,36 @@ def encode_lane(records):
     return encoded
 
 
+def reset_records(scenario, accepted, held, frames):
+    """Per reset: its resuming ECR, the fragments it may cost and the accepts held."""
+    records = []
+    for bc, domain in sorted(scenario.resets):
+        later = [e for e in scenario.ecrs if e > bc]
+        if not later:
+            raise ScenarioError("%s: no ECR after the reset at bc %d" % (scenario.name, bc))
+        ecr = min(later)
+        end = bc if domain in HOLD_DOMAINS else ecr
+        positions = [i for i, item in enumerate(accepted)
+                     if bc - PENDING_BC < scenario.triggers[item.trigger].bc < end]
+        first = positions[0] if positions else \
+            len([a for a in accepted if scenario.triggers[a.trigger].bc < bc])
+        if positions != list(range(first, first + len(positions))):
+            raise ScenarioError("%s: fragments at risk are not contiguous" % scenario.name)
+        if domain in HOLD_DOMAINS:
+            # frames of held accepts must be over before the resuming ECR
+            for (index, lane), (slot, length) in frames.items():
+                trigger_bc = scenario.triggers[index].bc
+                if bc < trigger_bc < ecr and bc_of_slot(slot + length) > ecr - 200:
+                    raise ScenarioError("%s: frame of a held accept meets the ECR" % scenario.name)
+        records.append((bc, domain, ecr, first, len(positions), held.get(bc, 0)))
+    return records
+
+
 def run(scenario):
-    signals, end_bc, accepted, fe_ids, discarded, dropped, missing = run_timing(scenario)
+    signals, end_bc, accepted, fe_ids, discarded, dropped, missing, held = run_timing(scenario)
     lanes, states, frames = schedule_lanes(scenario, fe_ids, signals,
                                            [a.trigger for a in accepted])
+    records = reset_records(scenario, accepted, held, frames)
     results = []
     for item in accepted:
         trigger = scenario.triggers[item.trigger]
@@ -389,4 +472,4 @@ def run(scenario):
             continue
         ttc.append((bc, flags, value if flags & TTYPE else 0))
     return Outcome(scenario, ttc, encoded, accepted, results, discarded, dropped, missing,
-                   end_bc, frames)
+                   end_bc, frames, records)

@@ -110,7 +110,10 @@ def test_case_files_consistent(name):
     assert sum(1 for address, _ in registers if address == "0101") == 1024
     assert sum(1 for address, _ in registers if address == "0103") == 2048
     accepts = sum(1 for _, flags, _ in read_lines(folder, "ttc.txt") if int(flags, 16) & 1)
-    assert accepts == meta["accepts"]
+    held = 0
+    if meta.get("resets", 0):
+        held = sum(int(line[5]) for line in read_lines(folder, "resets.txt"))
+    assert accepts == meta["accepts"] + held
 
 
 @pytest.mark.parametrize("name", CLEAN_LANES)

@@ -53,6 +53,13 @@ module tb_flip;
     return rest.substr(0, length - 1);
   endfunction
 
+`ifdef TB_NETLIST
+  // A netlist has no registry of triplicated cells, so its runs take no upsets
+  initial
+    if ($test$plusargs("flip_sweep") || $test$plusargs("flip_double"))
+      tb_pkg::fail("upsets need the RTL's cell registry and are left out of netlist runs");
+`endif
+
   // Sweep one cell after another through the run
   initial begin
     int     spacing, flips_planned, stride, index, copy, bit_index;

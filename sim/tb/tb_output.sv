@@ -26,7 +26,6 @@ module tb_output (
   // Receiver state
   int          received = 0;
   int          fragment = 0;
-  bit          fragment_bad = 0;
   int          fragments_passed = 0;
   int          fragments_failed = 0;
   int          mismatches_shown = 0;
@@ -40,6 +39,18 @@ module tb_output (
   int          random_percent = 0;
   int          burst_left = 0;
   int          next_stall = 0;
+
+  // Fragments that a domain reset may cost, as first index and count per reset
+  int          risk_first [$];
+  int          risk_count [$];
+  int          fragments_lost = 0;
+  int          cuts = 0;
+  int          restarts = 0;
+  int          ureset_falls = 0;
+  bit          restart_due = 0;
+  bit          open = 0;
+  bit          open_control [$];
+  logic [31:0] open_word [$];
 
   function automatic bit load();
     int     fd, line_number = 1, first = -1;
@@ -125,44 +136,146 @@ module tb_output (
     return full;
   endfunction
 
-  function automatic void word_arrived(bit control, logic [31:0] word);
-    int index = received;
+  // End of the at-risk group that holds fragment index, or -1
+  function automatic int risk_end(int index);
+    foreach (risk_first[i])
+      if (index >= risk_first[i] && index < risk_first[i] + risk_count[i]) return risk_first[i] + risk_count[i];
+    return -1;
+  endfunction
 
-    received++;
-    if (index >= expected_word.size()) begin
-      extra_words++;
-      if (extra_words == 1)
-        tb_pkg::fail($sformatf("word %0d after the last fragment: control %0d, %08h", index, control, word));
-      return;
-    end
-    if (control != expected_control[index] || word !== expected_word[index]) begin
-      fragment_bad = 1;
-      if (mismatches_shown < 10) begin
+  function automatic bit same_words(int index, int length);
+    int first = fragment_first[index];
+
+    if (length > fragment_last[index] - first + 1) return 0;
+    for (int i = 0; i < length; i++)
+      if (open_control[i] != expected_control[first + i] || open_word[i] !== expected_word[first + i]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void show_differences(int index);
+    int first = fragment_first[index];
+    int length = fragment_last[index] - first + 1;
+
+    if (open_word.size() != length)
+      $display("[%0t] MISMATCH fragment %0d: expected %0d words, got %0d", $time, index, length,
+               open_word.size());
+    for (int i = 0; i < open_word.size() && i < length && mismatches_shown < 10; i++)
+      if (open_control[i] != expected_control[first + i] || open_word[i] !== expected_word[first + i]) begin
         mismatches_shown++;
         $display("[%0t] MISMATCH fragment %0d word %0d (case word %0d): expected control %0d %08h, got control %0d %08h",
-                 $time, fragment, index - fragment_first[fragment], index,
-                 expected_control[index], expected_word[index], control, word);
+                 $time, index, i, first + i, expected_control[first + i], expected_word[first + i],
+                 open_control[i], open_word[i]);
       end
-    end
+  endfunction
 
-    // Close the fragment on its last expected word
-    if (index == fragment_last[fragment]) begin
-      int first = fragment_first[fragment];
-      $display("[%0t] BC %0d: fragment %0d of %0d, L1ID %08h, %0d words, %s", $time, tb_pkg::bc(),
-               fragment, fragment_first.size(), expected_word[first + 6],
-               fragment_last[fragment] - first + 1, fragment_bad ? "FAIL" : "pass");
-      if (fragment_bad) begin
-        fragments_failed++;
-        tb_pkg::fail($sformatf("fragment %0d differs from fragments.txt", fragment));
-      end else begin
-        fragments_passed++;
-        tb_pkg::pass($sformatf("fragment %0d", fragment));
-      end
+  // Mark fragments up to the end of their group as lost to a reset
+  function automatic void lose_until(int stop);
+    while (fragment < stop) begin
+      $display("[%0t] BC %0d: fragment %0d of %0d, L1ID %08h, lost to a domain reset", $time, tb_pkg::bc(),
+               fragment, fragment_first.size(), expected_word[fragment_first[fragment] + 6]);
+      tb_pkg::fragment_lost[fragment] = 1;
+      fragments_lost++;
       fragment++;
-      fragment_bad = 0;
       tb_pkg::fragments_seen = fragment;
     end
   endfunction
+
+  // Compare a whole fragment. At a reset the fragments at risk arrive as a
+  // prefix of their group, so a mismatch there is tried against the first
+  // fragment after the group.
+  function automatic void fragment_arrived();
+    int  stop, index;
+    bit  good;
+
+    if (fragment >= fragment_first.size()) begin
+      extra_words += open_word.size();
+      tb_pkg::fail($sformatf("fragment of %0d words after the last fragment, first word %08h",
+                             open_word.size(), open_word[0]));
+      return;
+    end
+    good = same_words(fragment, open_word.size()) &&
+           open_word.size() == fragment_last[fragment] - fragment_first[fragment] + 1;
+    stop = risk_end(fragment);
+    if (!good && stop >= 0 && stop < fragment_first.size() &&
+        same_words(stop, open_word.size()) &&
+        open_word.size() == fragment_last[stop] - fragment_first[stop] + 1) begin
+      lose_until(stop);
+      good = 1;
+    end
+    index = fragment;
+    if (!good) show_differences(index);
+    $display("[%0t] BC %0d: fragment %0d of %0d, L1ID %08h, %0d words, %s", $time, tb_pkg::bc(),
+             index, fragment_first.size(), expected_word[fragment_first[index] + 6], open_word.size(),
+             good ? "pass" : "FAIL");
+    if (good) begin
+      fragments_passed++;
+      tb_pkg::pass($sformatf("fragment %0d", index));
+    end else begin
+      fragments_failed++;
+      tb_pkg::fail($sformatf("fragment %0d differs from fragments.txt", index));
+    end
+    fragment++;
+    tb_pkg::fragments_seen = fragment;
+  endfunction
+
+  // A fragment cut by a reset must be the start of a fragment at risk, and
+  // every later fragment of its group is lost with it
+  function automatic void fragment_cut();
+    int stop = risk_end(fragment);
+
+    cuts++;
+    if (stop < 0 || !same_words(fragment, open_word.size())) begin
+      tb_pkg::fail($sformatf("fragment cut after %0d words is not the start of fragment %0d at risk",
+                             open_word.size(), fragment));
+      if (fragment < fragment_first.size()) show_differences(fragment);
+    end else begin
+      $display("[%0t] BC %0d: fragment %0d cut by a reset after %0d words", $time, tb_pkg::bc(),
+               fragment, open_word.size());
+      lose_until(stop);
+    end
+    open = 0;
+    open_control.delete();
+    open_word.delete();
+  endfunction
+
+  function automatic void word_arrived(bit control, logic [31:0] word);
+    received++;
+
+    // The first word after an output reset must begin a fragment
+    if (restart_due) begin
+      restart_due = 0;
+      restarts++;
+      tb_pkg::check(control && word == 32'hB0F00000,
+                    $sformatf("output restarts at a fragment boundary after its reset (first word: control %0d %08h)",
+                              control, word));
+    end
+    if (!open && !control) begin
+      extra_words++;
+      if (extra_words == 1)
+        tb_pkg::fail($sformatf("word %0d outside a fragment: %08h", received - 1, word));
+      return;
+    end
+    open_control.push_back(control);
+    open_word.push_back(word);
+    if (!open) begin
+      open = 1;
+      return;
+    end
+    if (control) begin
+      fragment_arrived();
+      open = 0;
+      open_control.delete();
+      open_word.delete();
+    end
+  endfunction
+
+  // URESET_N low cuts an open fragment, and the next word must start a new one
+  always @(negedge ureset_n)
+    if (tb_pkg::run_started) begin
+      ureset_falls++;
+      if (open) fragment_cut();
+      restart_due = 1;
+    end
 
   always @(posedge uclk) begin
     bit    stopped;

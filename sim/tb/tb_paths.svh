@@ -17,4 +17,16 @@
 `define TB_LEFT_SIDE  ".u_left."
 `define TB_RIGHT_SIDE ".u_right."
 
+// Domain resets, voted, and the lane read ports, for the reset checks
+`define TB_LINK_RST   u_dut.link_rst
+`define TB_BUNCH_RST  u_dut.bunch_rst
+`define TB_SRAM_RST   u_dut.sram_rst
+`define TB_LANE_RST   u_dut.lane_rst
+`define TB_LINK_CLK   u_dut.link_clk
+`define TB_SRAM_CLK   u_dut.sram_clk
+`define TB_LANE_RD_EN    u_dut.lane_rd_en
+`define TB_LANE_RD_VALID u_dut.lane_rd_valid
+`define TB_LANE_WORD     u_dut.lane_word
+`define TB_LANE_ALIGNED  u_dut.lane_aligned
+
 `endif

@@ -162,6 +162,10 @@ package tb_pkg;
     return 1;
   endfunction
 
+  function automatic bit meta_exists(string name);
+    return meta_value.exists(name);
+  endfunction
+
   function automatic longint meta(string name);
     if (!meta_value.exists(name)) begin
       fail($sformatf("meta.txt has no entry %s", name));
@@ -179,5 +183,6 @@ package tb_pkg;
   bit   run_started = 0;
   int   fragments_seen = 0;
   int   fragments_expected = 0;
+  bit   fragment_lost [int];
 
 endpackage

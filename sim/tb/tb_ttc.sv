@@ -59,6 +59,16 @@ module tb_ttc (
     wait (!ecr_request);
   endtask
 
+  // Raise L1A now for one crossing, outside ttc.txt. The caller starts 3 ns after
+  // a bunch clock edge, clear of the 2 ns output delay below, so the next edge
+  // samples it and the edge after that clears it.
+  int accepts_injected = 0;
+
+  task automatic inject_accept();
+    l1a = 1'b1;
+    accepts_injected++;
+  endtask
+
   initial begin
     l1a = 1'b0;
     ecr = 1'b0;
