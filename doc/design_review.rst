@@ -49,7 +49,7 @@ runs are described in the verification chapters and in ``runs/``.
        restarts at a fragment boundary and drops are counted.
      - Each domain reset alone in mid-traffic with an access in the first cycle
        after release. Clock loss with no duplicated or invented fragment.
-     - open: builder and timing benches pass their single-domain resets; top-level resets not run
+     - passes: builder and timing benches, top-level reset_bunch, reset_link, reset_left, reset_right, reset_sram and reset_link_left
    * - DR-04
      - Busy included "lanes not aligned", so one lane lost for good vetoed
        triggers forever while its twin delivered every event.
@@ -205,3 +205,124 @@ runs are described in the verification chapters and in ``runs/``.
      - Clock loss with the ECR 2 ms after realignment and accepts in between:
        busy is held throughout and no accept is taken.
      - passes: timing bench clock loss with a 2 ms wait for the ECR, top-level clock_loss
+
+The findings below come from a reading of the reworked specification against
+the requirements, taken at 21:54 UTC on 2026-12-20 while the linker engine
+chapter was still changing.
+
+.. list-table:: Area rework
+   :header-rows: 1
+   :widths: 6 34 6 30 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - AR-01
+     - A maximum-occupancy event with 120 clusters on each of links 5 and 6
+       and the other 528 clusters and 144 tracks on the other fourteen links
+       breaks no frame limit. Walker 2 reads those 240 clusters at one per
+       four cycles (960 cycles) and loses about 36 slots to track writes (144
+       cycles), so the router needs about 1,100 cycles against the 721 for
+       which the link clock was chosen. The previous router placed two full
+       links in 381 cycles, and the model's slowest engine on this event takes
+       519, so the router alone sets the limit. The study for DR-02 counts
+       only the engines, so no check compares the router with 721 cycles.
+     - medium
+     - Let a walker take the slots of the walkers of its bus that have
+       finished, so that a crowded walker is limited by its link's read port
+       (two cycles per cluster) and not by its slot (four). Walkers 7 and 0,
+       and 3 and 4, keep different cycles. Report the router's count in the
+       model's maximum-occupancy study.
+     - Router testbench event with two full cluster links on one walker (768
+       clusters, 144 tracks) released within 721 cycles of the accept. Router
+       count within 721 cycles over the 1,000 events of the DR-02 study.
+     - open
+   * - AR-02
+     - The requirements ask that every block RAM is scrubbed every 100 ms.
+       The top level ties ``blk_re`` high, and the output buffer is scrubbed
+       only in cycles without ``blk_re``, so its 16 EBR are never visited. The
+       event FIFO arrays no longer go through the ECC wrapper and have no scrub
+       path (64 EBR), and the descriptor queue has its scrub request tied low
+       (3 EBR). That leaves 83 of the 151 EBR unscrubbed, and the block RAM
+       option of the lane FIFO adds 32 more.
+     - medium
+     - Drive ``blk_re`` from the builder in its read cycles only. Give each
+       event FIFO array a scrub read in the idle cycles of the shared decoder,
+       with the corrected word written back when that copy's write port is
+       idle and dropped after a write to the same address. Turn on the
+       descriptor queue's scrub. One word every 7,046 link cycles covers a
+       1,024-word array in 100 ms.
+     - Full-length top-level run of at least 7.3 million link cycles in which
+       every scrub address of every block RAM that is not a crossing FIFO
+       wraps, and an upset planted in an unread word of each is corrected.
+     - open
+   * - AR-03
+     - The router's parity ends at its bus registers and the engine has no
+       parity input, so the engine's registered staging write (enable,
+       10-bit address and 52 data bits) is covered by nothing before its
+       encoder. An upset of address bit 5 while core cluster 17 is written
+       stores it at address 49. Address 17 keeps a cluster of an earlier event
+       with good check bits, and the region block carries it with no status
+       bit and no count. The track reader's word register and the held
+       entries in the cycle of the accept have the same gap.
+     - medium
+     - Carry one parity bit over the address and data from the bus register
+       into the engine's write register and check it there, setting the
+       region's datapath-error bit. Take the parity of the track word and of
+       the held entries from the selector outputs in the cycle they are
+       registered.
+     - The DR-11 datapath flip campaign extended to the engine's staging write
+       register, the track word register and the held entries. Every flip
+       leaves the fragments unchanged or flags and counts its own event.
+     - open
+   * - AR-04
+     - The block descriptor's parity is checked only at the release, after its
+       region header is in the fragment. An upset that clears bit 27 of the
+       held header word of a region whose residue check failed sends the
+       fragment with S0 bit 19 clear, and an upset in bits 31 to 25 sends a
+       wrong region number or wrong missing-link bits. The block check compares
+       only the Level-1 ID and the entry count, so only the late ``dp_error``
+       pulse counts the upset, and no fragment shows it.
+     - low
+     - Check the parity during the builder's walk, so that a failure fails the
+       block check and sets S0 bit 19, and again as the region header word is
+       sent.
+     - Builder and engine testbenches flipping each bit of a block descriptor
+       between the handover and the walk. The fragment is unchanged or
+       carries bit 27 and S0 bit 19 for that region.
+     - open
+   * - AR-05
+     - The selector's accept, commit and release queues keep one parity bit per
+       word instead of SECDED, and the commit queue now holds 16 entries. An
+       upset that turns the kept cluster count of link 3 from 12 to 4 pulses
+       ``ram_double``, but the entry reaches the router unchanged and without
+       an error bit. The router reads objects by position, so it takes clusters
+       4 to 11 as the link's tracks, and the fragment carries eight false
+       tracks and lacks eight clusters with no status bit. The requirements ask
+       that single RAM errors are corrected.
+     - medium
+     - Put the commit queue under the SECDED code of the other RAMs. Until the
+       accept and release queues follow, carry a parity failure into the commit
+       entry so that the router sets the event's datapath-error bit.
+     - Selector testbench with a single upset in every field of every queue
+       word, each giving fragments equal to the model, and a double upset
+       flagging its own event.
+     - open
+   * - AR-06
+     - The L1A FIFO head keeps four slots in LUT RAM without SECDED or parity.
+       An upset that sets bit 13 (ECR) of a slot holding a plain accept makes
+       the link domain apply an ECR. The Level-1 ID restarts at 0 while the
+       front ends go on counting, so every frame fails its Level-1 ID check
+       until the next real ECR, and every later fragment carries an ECR count
+       one too high for the rest of the run.
+     - medium
+     - Keep the six check bits in the slots and decode at the head output, as
+       the heads with a read latency of one do, so that the word is corrected
+       where it is used.
+     - Timing testbench with an upset in each bit of each slot while entries
+       wait there (descriptor queue held at 508 entries), every fragment equal
+       to the model.
+     - open

@@ -125,11 +125,9 @@ Where requests meet
        keep their Level-1 ID and ECR count, and the first accept after it gets
        Level-1 ID 0 and the incremented count.
    * - Soft reset of one clock domain during traffic
-     - The board holds BUSY, discards pending accepts, trigger types and link
-       frames, and resumes at the next ECR. Crossing FIFOs reset as one unit
-       and refuse transfers until both sides are out of reset. The output
-       restarts at a fragment boundary and a dropped partial fragment is
-       counted (0x0022).
+     - Given per domain in the table below. In every case the crossing FIFOs
+       of that domain reset as one unit and refuse transfers until both sides
+       are out of reset.
    * - Lane mask set mid-frame
      - The copy on that lane is cut and rolled back, and the other copy
        serves the event.
@@ -140,3 +138,40 @@ Where requests meet
    * - Host write of EXT_L1ID while accepts arrive
      - The write sets the ECR count and the Level-1 ID of the next accept
        counted after it in the link domain, and clears the ECR-missed flag.
+
+A soft reset is written through SOFT_RESET. The reset request is asserted in
+the link cycle after the write and released by the domain's own three-stage
+synchronizer, so the domain is held for about four cycles of its clock. A reset of one domain alone has these outcomes:
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Outcome
+   * - link (SOFT_RESET bit 1, or the link PLL unlocked)
+     - Every register of the register bank returns to its reset value,
+       configuration and counters included, so you must write the
+       configuration, the lane masks and EXT_L1ID again. Pending accepts, trigger types and link
+       frames are discarded, BUSY is held from the release until the first
+       ECR that arrives once the link domain is ready, and the board resumes
+       at that ECR. A fragment being sent is cut and counted in 0x0022, and
+       the fragment being built is lost. The SPI port accepts a command in the
+       first link cycle after the release.
+   * - bunch (SOFT_RESET bit 0, or the clock switch)
+     - Pending accepts and trigger types are discarded, BUSY is held until the
+       next ECR once the domain is ready, and the board resumes there. An
+       accept in the first bunch cycle after the release is stored and then
+       discarded with the others, and counted in 0x0027. A fragment being
+       built is abandoned and counted in 0x0021. A fragment cut on the output
+       side by this reset is not counted.
+   * - left or right lanes (SOFT_RESET bit 2 or 3)
+     - The sixteen lanes of that side realign, and each lane's lock loss is
+       counted. Words that had already crossed into the link domain can still
+       be read in the first link cycle after the reset, and the selector
+       treats the frame that they belong to as cut. The other copy of each
+       link serves its events, so no fragment is lost and BUSY is not raised.
+       The lanes of the other side stay aligned.
+   * - SRAM (SOFT_RESET bit 4, or the SRAM PLL unlocked)
+     - The SRAM pins stay in their idle state (devices deselected and
+       asleep). Data taking is not affected and BUSY is not raised.
+

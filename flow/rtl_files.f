@@ -16,6 +16,7 @@ rtl/io/bidir_reg_io.sv
 rtl/io/clk_out_oddr.sv
 rtl/io/lane_io_side.sv
 rtl/io/clock_core.sv
+rtl/lane/lane_side.sv
 rtl/lane/lane_receiver.sv
 rtl/select/link_selector.sv
 rtl/router/region_router.sv

@@ -12,9 +12,10 @@ Fragment assembly
 
 The builder starts an event when the heads of the descriptor queue, the type
 FIFO and the router's status record are all valid and every engine shows a
-block (``blk_valid``). It first checks the eight block descriptors together,
-then adds up the data words over eight cycles, and then sends one word per
-link cycle in this order: the control word, the 9 header words, the 5 status
+block (``blk_valid``). It walks the eight block descriptors, one per link
+cycle, and checks each block and adds up its data words one cycle behind the
+walk, which takes nine cycles. It then sends one word per link cycle in this
+order: the control word, the 9 header words, the 5 status
 words, the region blocks 0 to 7, the 3 trailer words and the end control word.
 
 A region block is the region header word followed by the words read from the
@@ -40,8 +41,11 @@ The header and status words come from these sources:
      - accept descriptor (ECR count and Level-1 ID, BCID, orbit count)
    * - H7, S0 bit 16
      - type entry
-   * - S0 bits 2, 18, 21 to 23, S1, S2
+   * - S0 bits 2, 18, 21 to 23, S1
      - router status record
+   * - S2
+     - router status record, S1, and the lane mask and aligned levels in the
+       cycle S2 is written
    * - S0 bit 17, S3 [7:0]
      - router's overflowed regions OR the region headers' bit 28
    * - S0 bit 19, S3 [15:8], region header bit 27
@@ -108,6 +112,11 @@ two per data FIFO entry. UCTRL_N is low on the first and the last word of each
 fragment, by position, so a data word equal to a control word is sent as data.
 UWEN_N is low for every word sent. An entry with the drop bit is skipped
 without sending.
+
+The reader sees the output word of each FIFO's RAM as its head, so the heads
+hold no data of their own and every stored word stays under SECDED. The next
+read goes out in the cycle of each pop, so the reader can take an entry every
+bunch cycle.
 
 .. list-table:: Output link pins
    :header-rows: 1
@@ -186,8 +195,9 @@ both sides are out of reset.
        counted in ``fragments_abandoned``
      - restarts idle, URESET_N is low
    * - ``resync`` while building
-     - stops, writes the half entry, then writes a length entry with the drop
-       bit and the number of words already written
+     - stops, discards the words still in its read pipeline and sends no
+       further block release, writes the half entry, then writes a length
+       entry with the drop bit and the number of words written
      - skips those entries and sends the next complete fragment
    * - LDOWN_N or LFF_N low
      - no effect until the FIFO fills
@@ -280,85 +290,146 @@ Ports
        ``block_errors``
      - out
      - link
-     - 32-bit counters, cleared by ``counters_clear``
+     - 32-bit counters, cleared by ``counters_clear``, each showing an
+       event one link cycle after it occurs
    * - ``output_ram_single``, ``output_ram_double``
      - out
      - bunch
      - corrected and uncorrectable FIFO words
 
 ``output_link`` has the bunch clock and reset, the show-ahead heads above, the
-pins, ``fragment_dropped_toggle`` and ``tmr_mismatch``.
+pins and ``fragment_dropped_toggle``.
 
 Resources and timing
 --------------------
 
-Each module was synthesized alone with Yosys 0.69 ``synth_ecp5`` and placed
-and routed out of context with nextpnr-ecp5 0.11 (``--85k --package CABGA554
---speed 7 --out-of-context``, seed 1), with the link clock at 96 MHz and the
-bunch clock at 54 MHz. The constant tie of the triplicated flip-flops' M pins
-was removed from the netlist before placement because nextpnr 0.11 rejects it.
+Each module was synthesized alone and placed and routed out of context, from
+the repository root, with these commands::
 
-.. list-table:: Out-of-context results
+   yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv flow/pins/io_cells_bb.sv \
+             $FILES --top fragment_builder -G BLOCK_LATENCY=3; \
+             synth_ecp5 -top fragment_builder -json fragment_builder.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 96 \
+                --seed S --json fragment_builder.json --pre-pack bunch_60.py
+
+``$FILES`` is ``rtl/pkg/pf_pkg.sv``, the shared cells in ``rtl/common``
+(``ecc_pkg``, ``tmr_pkg``, ``tmr_reg``, ``sync_level``, ``reset_sync_tmr``,
+``ecc_ram``, ``async_fifo_tmr``), ``rtl/timing/event_counter.sv``,
+``rtl/timing/fifo_head.sv`` and the module's own file. ``bunch_60.py`` holds
+``ctx.addClock("bunch_clk", 60)``, so the read side is timed at 60 MHz and
+the link side at 96 MHz, a third above their clocks. The output link was
+synthesized with ``-G OUTPUT_REGISTERS=0``, as the top level uses it, and
+placed with its clock at 60 MHz. COMB is LUT4 + 2 × CCU2C + 6 ×
+TRELLIS_DPR16X4, the share of the device's 83,640 logic cells. Both versions
+were synthesized with the same shared cells.
+
+.. list-table:: Synthesis results
    :header-rows: 1
 
-   * - Run
+   * - Module
+     - Version
      - LUT4
+     - CCU2C
+     - DPR16X4
      - FF
+     - COMB
      - EBR
-     - link Fmax
-     - bunch Fmax
-   * - fragment_builder, block checks through the region mux
-     - 3,828
-     - 1,524
+   * - ``fragment_builder``
+     - previous
+     - 3,641
+     - 259
+     - 20
+     - 1,561
+     - 4,279
      - 9
-     - 71.3 MHz
-     - 71.7 MHz
-   * - fragment_builder, block checks in parallel
-     - 4,179
-     - 1,524
-     - 9
-     - 78.8 MHz
-     - 71.3 MHz
-   * - fragment_builder, drop toggle held through pair resets
-     - 4,069
-     - 1,656
-     - 9
-     - 82.9 MHz
-     - 71.8 MHz
-   * - fragment_builder, room check registered
-     - 3,923
-     - 1,657
-     - 9
-     - 88.6 MHz
-     - 71.3 MHz
-   * - fragment_builder, abandon count registered
-     - 4,064
-     - 1,660
-     - 9
-     - 91.0 MHz
-     - 74.7 MHz
-   * - output_link, drop toggle held through pair resets
-     - 203
-     - 127
+   * - ``fragment_builder``
+     - this
+     - 2,175
+     - 155
      - 0
-     - 
-     - 112.4 MHz
+     - 1,607
+     - 2,485
+     - 9
+   * - ``output_link``
+     - previous
+     - 199
+     - 26
+     - 0
+     - 90
+     - 251
+     - 0
+   * - ``output_link``
+     - this
+     - 151
+     - 26
+     - 0
+     - 90
+     - 203
+     - 0
 
-LUT4 is the Yosys count after ``synth_ecp5`` and FF the placed flip-flops.
-Fmax is the routed figure. The output link was timed alone with its clock
-constrained at 96 MHz. The first builder run's critical path ran from the
-region counter through the descriptor mux and the entry check into the
-triplicated status bits, so the checks were made for all eight blocks in
-parallel. The path of the second run was not analysed.
+.. list-table:: Routed Fmax, seeds 1 to 4
+   :header-rows: 1
 
-In the third run the critical path (12.1 ns) ran from the output FIFO's
-fill level through the room check into the walk state, so the room check was
-registered. In the fourth it ran from the write-side reset of the length FIFO
-through ``state_d`` into the abandoned-fragment counter (11.3 ns), so that
-count now follows a registered flag. The last run's path (11.0 ns) runs from
-the walk's region number through the eight-way descriptor mux and
-``region_empty`` into ``clusters_left``. Loading the next region's counts
-into a register while the current region is sent would take it off that
-path, and this was not done. The builder meets 72.144 MHz but misses the
-96 MHz target at 91.0 MHz on seed 1. Other seeds were not run. It exceeds the
-requirements' estimate of 2,600 LUT4.
+   * - Module
+     - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``fragment_builder``
+     - link
+     - 96 MHz
+     - 97.5 MHz
+     - 105.2 MHz
+     - 98.5 MHz
+     - 96.9 MHz
+   * - ``fragment_builder``
+     - bunch
+     - 60 MHz
+     - 92.2 MHz
+     - 96.6 MHz
+     - 97.5 MHz
+     - 95.8 MHz
+   * - ``output_link``
+     - bunch
+     - 60 MHz
+     - 118.6 MHz
+     - 115.6 MHz
+     - 117.8 MHz
+     - 118.3 MHz
+
+These changes took the builder down:
+
+* No triplicated register compares its copies.
+* Each counter votes its copies inside the LUTs of its own carry chain, which
+  costs one CCU2C per two bits instead of three LUT4 per bit.
+* The eight block checks, which ran side by side, are replaced by one check
+  that follows the walk during SUM. The walk selects the descriptor through
+  one eight-way multiplexer, which also serves the counts during EMIT.
+* The header word and the RAM data of a region come through one eight-way
+  multiplexer of 96 bits. The wide multiplexers are built from LUT4, PFUMX
+  and L6MUX21 cells (``page_mux``), four LUT4 per bit, because the LUT mapper
+  spends about twice that.
+* Both FIFO heads show the RAM output word, which removes their LUT RAM.
+* Each output FIFO entry is formed from registers only, and the length entry
+  is the written count, so no adder or pipeline flag sits in front of the
+  SECDED encoders.
+
+The two crossing FIFOs take 787 COMB and 606 flip-flops of this, measured
+alone (data FIFO 473 and 327, length FIFO 314 and 279). The four counters
+take 396 flip-flops and the two region multiplexers about 650 LUT4. The pair
+takes 2,688 logic cells against the requirements' estimate of 2,600 LUT4,
+and 1,697 flip-flops, most of them the three copies of the FIFO pointers and
+the counters.
+
+The slowest link path (seed 4, 10.3 ns, three quarters of it routing) runs
+from the registered entry count of the checked block through the count
+compare and the word count select into ``data_words``. The previous version
+reached 91.0 MHz on seed 1, limited by the eight-way descriptor multiplexer
+in front of the walk. That multiplexer now feeds only registers, and the
+walk reads a registered bit per region (``bare_regions``) to decide whether
+a region is sent as its header alone. With the shared FIFO cell of the
+previous version, which keeps a binary copy of each pointer, the builder takes
+2,859 COMB and 1,739 flip-flops and reaches 112.5, 105.2, 110.0 and 107.5 MHz
+on the link clock.

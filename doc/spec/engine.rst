@@ -16,9 +16,14 @@ Memories
 --------
 
 Every memory goes through the project's ECC wrapper with a Hsiao code sized to
-its width. The three block RAMs hold 64 data bits and 8 check bits per word
-and use the wrapper's scrub port. The two distributed RAMs are rewritten on
-every pass before they are read, so they are not scrubbed.
+its width. The three block RAMs use the wrapper's scrub port, each with its
+own scrub address that steps on in every cycle in which the RAM's read port is
+idle. Even with maximum-occupancy events back to back the staging port is idle
+for at least 20 cycles per event, so every array is visited well inside
+100 ms. The output buffer is scrubbed only in cycles without ``blk_re``, so
+the builder must keep ``blk_re`` low while it does not read. The two
+distributed RAMs are rewritten on every pass before they are read, so they are
+not scrubbed.
 
 .. list-table:: Engine memories
    :header-rows: 1
@@ -30,15 +35,17 @@ every pass before they are read, so they are not scrubbed.
    * - staging
      - 1,024
      - 4
-     - both staging banks, bank in address bit 9
+     - both staging banks, bank in address bit 9, 52 data and 7 check bits
+       per object
    * - accumulator
      - 512
      - 2
-     - count, ΣE_exp and Σσ² per staging address
+     - count, ΣE_exp and Σσ² per staging address, 64 data and 8 check bits
    * - output buffer
      - 512
      - 2
-     - the region block, two output words per entry
+     - the region block, two output words per entry, 64 data and 8 check
+       bits
    * - track payload
      - 48
      - 0
@@ -52,6 +59,9 @@ every pass before they are read, so they are not scrubbed.
 The two staging banks share one array because the router writes only the bank
 that it fills and the engine reads only the bank that it works on, so one
 write port and one read port are enough, and one decoder serves both banks.
+The engine stores only the 52 bits of a staging word that it reads (φ, η,
+energy or pT, the EM or charge bit, quality, key and core bit). The track bit,
+the zero bit and φ at the vertex are dropped at the write.
 
 Ports
 -----
@@ -134,7 +144,8 @@ router and the block port to the fragment builder.
      - out
      - 1
      - pulse, two cycles after the check, for each cycle in which a parity
-       or residue check fails or the engine reads an uncorrectable word
+       or residue check fails or the engine reads an uncorrectable word, and
+       one cycle after a release whose block descriptor fails its parity
    * - ``ecc_single``, ``ecc_double``
      - out
      - 1, 1
@@ -169,17 +180,37 @@ the track payload RAM as the track arrives, at the address of its slot in the
 half that belongs to the pass. The two halves alternate, so the service of one
 pass reads its payload while the next pass writes the other half.
 
-Each slot takes the cluster's differences, the window and the 5-bit
-magnitudes in one stage, and the squares from 4-input tables, the sum, the cut
-against min(DR2_MAX, 256) and the comparison with its best (ΔR², key) in the
-next. A track below PT_LINK is loaded but never takes a candidate.
+The broadcast register holds the cluster's η and φ offset by 16, so that a
+slot finds the cluster inside its window exactly when the offset difference
+lies between 0 and 32, and takes the 5-bit magnitude from the low five bits of
+that difference. Each slot forms the differences, the window and the
+magnitudes in one stage, ΔR² in the next, and compares ΔR² with its best
+(ΔR², link number) in the third. Slots 0 to 11 form ΔR² in one MULT18X18D
+each. With a = \|Δη\| and b = \|Δφ\| below 32, the product
+(a·2\ :sup:`11` + b)(a + b·2\ :sup:`11`) holds a² + b² in bits 21 to 11, apart
+from ab, so no adder follows the multiplier. Slots 12 to 23 take the squares
+from 4-input tables and add them. A track below PT_LINK is loaded but never
+takes a candidate.
+
+A slot breaks a tie on the link number of the cluster key alone and keeps the
+earlier cluster when the link numbers are equal too. This gives the tie to the
+lower key, because inside one link the stream order is the key order: core
+clusters sit at key-fixed addresses, and the overlap clusters of one link are
+staged in frame order. The router must keep both rules.
+
+The best ΔR² starts at 511 when the slot is loaded, and the cut against
+min(DR2_MAX, 256) is applied once, when the slot is copied into the result
+queue. This gives the same link as a cut in every slot, because the smallest
+ΔR² passes the cut exactly when some candidate does. A window holds no ΔR² of
+511, since 511 is not a sum of two squares.
 
 Result queue
 ~~~~~~~~~~~~
 
 At the end of a pass the slot results (found bit, cluster key, cluster
 address and core flag) are copied into the result queue RAM, one slot per
-cycle from the cycle in which the service starts. Slot 0 is written directly
+cycle from the cycle in which the service starts. The found bit is the cut of
+the slot's best ΔR². Slot 0 is written directly
 in that cycle, because the service reads it in the next one. Every later slot
 is selected a cycle ahead into a register and written from there, so slot *k*
 is written in cycle *k* after the start. The next pass reloads slot *k* five
@@ -234,14 +265,15 @@ and each row gives the cycle in which a register holds the named value.
    * - 3
      - a track's payload written into the payload RAM
    * - 4
-     - link fields of a track, or first cluster broadcast register
+     - link fields of a track, or cluster broadcast register (η and φ offset
+       by 16) with the parity check of η and φ
    * - 5
-     - the slot holds the new track, or second cluster broadcast register
-       with the parity check of η and φ
+     - the slot holds the new track, or per slot: the differences, the window
+       and the magnitudes
    * - 6
-     - per slot: the differences, the window and the magnitudes
+     - per slot: ΔR² and the window bit
    * - 7
-     - per slot: squares, ΔR², cut and best (ΔR², key) updated
+     - per slot: best (ΔR², link number) updated
 
 .. list-table:: Queue service stages (one entry)
    :header-rows: 1
@@ -383,10 +415,14 @@ One copy holds the 2,048 entries as 1,024 words of 72 bits in four EBRs used as
 true dual-port RAM. Port A serves engines 0 and 1 and port B engines 2 and 3,
 each engine in its own phase of a free-running toggle, so each engine has a
 slot every second cycle and its 4-cycle window always contains two. A request
-that arrives in its engine's slot phase is delayed one cycle at the output, so
-every lookup takes exactly CAL_LAT = 6 cycles. The table delivers the selected
-32-bit entry with the parity of r and of s taken at the decoder, and flags an
-uncorrectable word.
+is issued in its engine's first slot at least two cycles after ``eng_req``,
+and the engine must hold ``eng_addr`` steady until then (three cycles at
+most). The linker engine holds ``cal_addr`` for four cycles. Each port decodes
+its read into the selected 32-bit entry with the parity of r and of s and an
+uncorrectable flag, and keeps that result one cycle longer in a second
+register. An engine takes the second register in its own slot phase and the
+first one in the other phase, so every lookup takes exactly CAL_LAT = 6
+cycles and the outputs need no state of their own.
 
 .. list-table:: Calibration table ports
    :header-rows: 1
@@ -437,8 +473,9 @@ Protection
 
 The control state is held in triplicated registers: the state machine, the
 counters and pointers, the pass bookkeeping, the stream, copy, queue and
-compare valid flags, the block descriptor, the cycle counters and the scrub
-addresses. The configuration arrives as the register bank's three copies and
+compare valid flags, the cycle counters and the scrub addresses. The loop
+limits are compared with the working descriptor directly instead of being
+copied into the control state. The configuration arrives as the register bank's three copies and
 is voted where it is used, with no local copy. The table's slot phase, request
 flags and sequencer are triplicated in the same way.
 
@@ -449,6 +486,11 @@ sets the region's datapath-error bit. An upset there can change the loop
 limits of its own event, but every loop still ends, so it spoils only that
 event.
 
+The block descriptor is a plain register with one parity bit as well, loaded
+at the handover. Its parity is checked once, when the builder releases the
+block. The block has been read by then, so a failure is only counted through
+``dp_error`` and does not set the error bit of the event in progress.
+
 Datapath words carry parity or a mod-3 residue from the decoder that produces
 them to the encoder or output that consumes them.
 
@@ -458,9 +500,9 @@ them to the encoder or output that consumes them.
    * - Word
      - Check
      - Taken at
-   * - cluster η, φ in the broadcast registers
+   * - cluster η, φ in the broadcast register
      - parity
-     - second broadcast register
+     - broadcast register
    * - slot link fields (η, φ_face, linkable)
      - parity
      - every cycle, in each slot
@@ -473,6 +515,9 @@ them to the encoder or output that consumes them.
    * - staging descriptors
      - parity
      - block handover
+   * - block descriptor
+     - parity
+     - block release
    * - pT and accumulator address behind the queue
      - parity
      - multiplier input, accumulator read and write
@@ -535,92 +580,90 @@ These choices are the engine's, and the model must make the same ones.
 Resources and timing
 --------------------
 
-The figures below come from ``synth_ecp5 -top linker_engine`` (Yosys 0.69,
-read with ``read_slang -D SYNTHESIS`` and the project's flip-flop declaration
-for the triplicated cells) and from ``nextpnr-ecp5 --85k --package CABGA554
---speed 7 --out-of-context --freq 96`` (nextpnr 0.11). TRELLIS_COMB counts
-LUT4 positions after packing, including the two in each carry cell and those
-taken by distributed RAM.
-Every row was built with the ECC wrapper as it stood before its rework into
-a split syndrome decoder, so the rows compare the engine alone.
+The figures below come from the unit synthesized alone and placed alone. The
+synthesis is ``yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv
+flow/pins/io_cells_bb.sv rtl/pkg/pf_pkg.sv rtl/common/ecc_pkg.sv
+rtl/engine/engine_pkg.sv rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv
+rtl/engine/<unit>.sv --top <unit>; synth_ecp5 -top <unit> -json <unit>.json;
+stat"`` (Yosys 0.69). The placement is ``nextpnr-ecp5 --85k --package CABGA554
+--speed 7 --out-of-context --freq 96 --seed <seed> --json <unit>.json``
+(nextpnr 0.11). COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4, the logic
+cells that the unit takes of the 83,640 in the LFE5U-85F.
 
 .. list-table:: Timed alone
    :header-rows: 1
 
-   * - Run
+   * - Unit
      - LUT4
      - CCU2C
-     - TRELLIS_COMB
+     - DPR16X4
+     - COMB
      - TRELLIS_FF
      - EBR
      - MULT18X18D
      - Fmax (MHz)
-   * - engine, first complete version
-     -
-     -
-     - 10,105
-     - 8,184
-     - 8
-     - 7
-     - 85.3, 75.2, 83.3 (seeds 1, 2, 3)
-   * - engine with full slots and a parallel queue copy
-     - 7,626
-     - 964
-     - 10,176
-     - 8,717
-     - 8
-     - 7
-     - 103.4, 100.9, 98.6 (seeds 1, 2, 3)
-   * - engine, this version
-     - 6,246
+   * - engine, previous version
+     - 5,799
      - 960
-     - 9,142
+     - 59
+     - 8,073
      - 4,922
      - 8
      - 7
-     - 98.8, 104.8 (seeds 1, 2)
-   * - calibration table copy
      -
-     -
-     - 1,509
+   * - engine, this version
+     - 5,064
+     - 709
+     - 59
+     - 6,836
+     - 4,860
+     - 8
+     - 19
+     - 102.4, 101.1 (seeds 1, 2)
+   * - calibration table copy, previous version
+     - 1,471
+     - 12
+     - 0
+     - 1,495
      - 1,022
      - 4
      - 0
-     - 104.0, 103.3 (seeds 1, 2)
+     -
+   * - calibration table copy, this version
+     - 1,078
+     - 5
+     - 0
+     - 1,088
+     - 633
+     - 4
+     - 0
+     - 105.7, 105.4 (seeds 1, 2)
 
-The second row was placed again with seeds 1 and 2 beside this version and
-gave the same 103.4 and 100.9 MHz. This version also maps 59 TRELLIS_DPR16X4
-cells for the two distributed RAMs.
+In the slots the comparison is 14 bits wide instead of 20 (ΔR² and the link
+number instead of the whole key), the cut moves to the queue copy, the
+broadcast offset turns the window into a 6-bit test, and the magnitude needs
+no sign bit. A slot with table squares takes about 86 LUT4 positions, and one
+with a multiplier about 50, each with 75 flip-flops. The multiplier needs a
+slot stage of its own, which takes the place of the second broadcast
+register, so the cycle count is unchanged. The working descriptor replaces
+the loop limits, the next-pass split and the track base in the control state, and the block descriptor moved out of it, so
+the triplicated control shrank from 303 to 196 bits. The residue trees of the
+accumulator word are shared between the service and the compare stage, and
+the residues of E_exp, CAL_A·E_c without its low four bits and the upper
+variance half are taken from the residues of the whole words. The staging
+array stores 52 data bits.
 
-Most of the saving is in flip-flops. The slots no longer hold the 33 bits of
-each track that the link does not use, the result queue is a distributed RAM
-filled one slot per cycle instead of a 78-bit copy of all 24 slots with a
-24-to-1 multiplexer behind it, the configuration is voted where it is used,
-and the staging descriptors are held with parity instead of three copies. The
-service carries each entry through three registers held for four cycles each
-instead of a 12-stage shift line, the excess is saturated before it is carried
-down the compare pipeline, the slot's square, sum, cut and comparison share
-one stage behind a second broadcast register, and the cycle counters have 12
-bits.
+In the calibration table each port keeps its decoded entry in two registers
+that both of its engines share, instead of two registers for every engine and
+a held address per engine, and the decoder corrects each bit from one line of
+each syndrome half. Its array output register stays, because the block RAM's
+clock-to-output time is 5.05 ns and a decoder straight behind it reached only
+75 MHz.
 
-The LUT count fell much less, because the slot datapath and the ECC
-wrappers are unchanged. The 24 slots take about 105 positions each (45 LUT4
-and 30 carry cells, from synthesis runs of the earlier version with 4 and 12
-slots), the residue checks about 970 LUT4, and each of the three 64-bit ECC
-wrappers about 770. The copy multiplexer and the two new distributed RAMs
-with their coders take back part of what the parallel queue gave up.
-
-The limiting paths are now in the slots, from a magnitude register through
-the square table, the ΔR² adder and the (ΔR², key) comparison into the
-best-candidate enables (10.1 ns on seed 1, 9.5 ns on seed 2). A version with a
-separate cut stage in each slot, otherwise the same, used 219 more flip-flops
-and gave 98.8 and 93.6 MHz. Its worst path on seed 2 ran from the control
-state through the payload read address into the payload RAM (10.7 ns, 8.4 ns
-of it routing), so that path depends on placement as well. Writing the queue straight from the slot
-multiplexer had failed at 95.0 MHz (seed 1) on that path, which is why only
-slot 0 is written without the register.
-
-By these figures eight engines and two table copies take about 76,200
-TRELLIS_COMB of the 83,640 in the LFE5U-85F and 41,400 TRELLIS_FF. The engine
-still does not fit the requirements' estimate of 3,200 LUT4 per engine, and
-it misses the area targets of about 6,000 TRELLIS_COMB and 4,500 flip-flops.
+The engine's slots take about 1,640 positions, the five ECC wrappers about
+1,900 (the payload RAM alone about 590), the residue checks about 550 and the
+voting of the three configuration copies with their residues about 130. By
+these figures eight engines and two table copies take about 56,900 COMB,
+40,100 flip-flops and 152 of the 156 MULT18X18D. The engine misses the target
+of 3,400 COMB and 2,300 flip-flops, and the table copy misses 700 COMB and
+500 flip-flops.

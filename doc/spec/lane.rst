@@ -11,6 +11,11 @@ the link clock. The lane status (aligned, chosen tap and three error counters) i
 also delivered on the link clock. The frame and lane word formats are those of
 the data formats chapter.
 
+The sixteen receivers of a side share one side block (``rtl/lane/lane_side.sv``).
+It gives every receiver of the side the slot timing of the phase scan, keeps the
+run bookkeeping of every lane's scan and brings each clock's reset into the other
+clock for the crossing FIFOs.
+
 The I/O cells are outside the receiver. You connect ``rx_bits[0]`` to the
 IDDRX2F output Q0 and so on up to Q3. Q0 must carry the earliest bit of the
 four, which is what the project's IDDRX2F model does. The receiver drives the
@@ -24,19 +29,34 @@ Phase alignment
 ~~~~~~~~~~~~~~~
 
 After reset, and again after every loss of word lock while aligned, the receiver
-scans the DELAYF. It reloads the delay with ``LOADN`` low for nine cycles (tap
-0), then for every tap lets the word aligner settle and counts symbols that are
-not valid code words at the running disparity over a fixed window. A tap whose
-window holds no such error is good. The receiver keeps the longest run of
-consecutive good taps, reloads the delay, steps it up to the centre of that run
-and checks the result over one more window before it declares the lane aligned.
-The error count is kept only as far as zero or not zero, because nothing else
-decides a tap.
+scans the DELAYF. At every tap it lets the word aligner settle and then watches
+for symbols that are not valid code words at the running disparity over a fixed
+window. A tap whose window holds no such error is good. The receiver keeps the
+longest run of consecutive good taps, reloads the delay, steps it up to the
+centre of that run and checks the result over one more window before it declares
+the lane aligned. The error count is kept only as far as zero or not zero,
+because nothing else decides a tap.
 
-The scan stops after tap 127 or as soon as ``CFLAG`` is seen, so a delay line
-with fewer steps ends the scan early. Every step is a ``MOVE`` pulse of four
-cycles high with ``DIRECTION`` low, and the DELAYF steps on its falling edge. If
-no tap is good, the scan starts again. The centre of a run of *n* taps starting
+Every receiver of a side works on one time base, the slot, which the side block
+provides. A slot is a step of 9 cycles, a settle of 240 cycles and an error
+window of 1,025 cycles. The settle is nearly three times the longest word lock.
+Each receiver keeps its own phase and tap counter, and the side block keeps the
+run bookkeeping of each lane apart. Every lane that needs a scan therefore starts
+one at the next slot, whatever the other lanes are doing, and a lane that is
+aligned never touches its delay.
+
+A scan takes one slot per tap. The step of the first slot reloads the delay with
+``LOADN`` low for nine cycles (tap 0), and the step of each later slot moves it
+up one tap. The scan stops after tap 127 or as soon as ``CFLAG`` is seen, so a
+delay line with fewer steps ends the scan early. The next slot is the centre
+slot. Its step reloads the delay, and from the third nine-cycle tick of the slot
+the delay moves up once per tick until it reaches the centre. The slot after that
+confirms. If its window holds no error and the lane is still locked, the lane is
+aligned at the end of the slot. Otherwise a new scan starts with the next slot.
+If no tap was good, the reload of the centre slot starts the new scan at once.
+
+Every move is a ``MOVE`` pulse of four cycles high with ``DIRECTION`` low, and
+the DELAYF steps on its falling edge. The centre of a run of *n* taps starting
 at *s* is *s* + ⌊(*n* − 1)/2⌋.
 
 A tap step of 25 ps over 128 settings, as in the project's DELAYF model, spans
@@ -51,30 +71,36 @@ centre can sit on the edge of the range.
    * - Step
      - Cycles
      - Time
-   * - Reload (``LOADN`` low)
-     - 9
-     - 75 ns
-   * - Step one tap (``MOVE``)
+   * - Step (reload or one move)
      - 9
      - 75 ns
    * - Settle at a tap
-     - 257
-     - 2.14 µs
+     - 240
+     - 2.00 µs
    * - Error window at a tap
      - 1,025
-     - 8.53 µs
+     - 8.52 µs
+   * - Slot
+     - 1,274
+     - 10.60 µs
    * - Scan of 128 taps
-     - 165,248
-     - 1.374 ms
-   * - Reload and step to the centre tap *c*
-     - 10 + 9\ *c*
-     - up to 9.6 µs
-   * - Confirm (settle 1,024, window 1,025)
-     - 2,049
-     - 17.0 µs
-   * - Whole alignment
-     - 167,307 + 9\ *c*
-     - 1.39 to 1.40 ms
+     - 163,072
+     - 1.356 ms
+   * - Centre slot and confirm slot
+     - 2,548
+     - 21.2 µs
+   * - Whole alignment after reset
+     - 1 + 130 × 1,274 = 165,621
+     - 1.377 ms
+   * - Whole alignment after a loss of lock, counted from the loss
+     - 165,621 to 166,894
+     - 1.377 to 1.388 ms
+
+The side block leaves reset in the last cycle of a slot, so a lane that leaves
+reset with it starts its scan in the next cycle. A lane that loses lock waits
+for the end of the slot in progress, which is at most one slot. The centre moves
+end at most 1,161 cycles into the centre slot, so the delay settles for at least
+362 cycles before the confirm window.
 
 The window of 1,025 cycles holds about 410 symbols or 4,100 bits at 480.96
 Mb/s. A tap passes only when it shows no error in those bits, so a tap whose bit
@@ -142,16 +168,17 @@ Crossing FIFO and read port
 
 The FIFO is built into the receiver. Its 16 words of 26 data bits are held in
 distributed RAM through ``ecc_ram`` with SECDED and a read latency of one link
-cycle. Each side keeps its pointer as a 4-bit Gray count in a ``tmr_reg``, and
-the RAM is addressed by the Gray count itself. Each copy of a pointer crosses to
-the other side on its own two-stage synchronizer, and the three copies are voted
-there.
+cycle. ``FIFO_STYLE`` can place them in a block RAM instead, as described at the
+end of this section. Each side keeps its pointer as a 4-bit Gray count in a
+``tmr_reg``, and the RAM is addressed by the Gray count itself. Each copy of a
+pointer crosses to the other side on its own two-stage synchronizer, and the
+three copies are voted there.
 
 Because the pointers carry no wrap bit, at most 15 words are held at a time.
-The full flag that the frame logic sees is registered and already counts the
-write under way, and the frame logic never decides two writes in consecutive
-cycles, so the 15th word is the last one written. The write port also refuses a
-write at 15 words, which covers an upset of that flag.
+The full flag that the frame logic sees is a ``tmr_reg``. It is registered and
+already counts the write under way, and the frame logic never decides two writes
+in consecutive cycles, so the 15th word is the last one written and every write
+that the flag allowed finds room.
 
 The read port works in show-ahead fashion. ``rd_valid`` high means ``rd_word``
 holds the next word, and ``rd_en`` with ``rd_valid`` takes it. ``rd_word`` is
@@ -160,6 +187,18 @@ consumer about five logic levels after a flip-flop, and the consumer must
 register it before further logic of any depth. A word can be taken every third
 link cycle, which is 24 M words/s against the 16.03 M words/s that a lane can
 deliver.
+
+With ``FIFO_STYLE`` set to ``block`` the words are held in one DP16KD per lane.
+Its output comes about 5 ns after the clock, so the wrapper then registers the
+decoded word (a read latency of two link cycles), and ``rd_word`` is that
+register seen through the cut multiplexer. The fetch of the next word goes out
+in the cycle that hands the head word over, so a word can still be taken every
+third link cycle, and the first word into an empty FIFO is offered one cycle
+later than with distributed RAM. The block RAM saves the 48 LUT4 equivalents of
+the distributed RAM in every lane and costs 32 EBR for the 32 lanes. The EBR
+scrubber does not visit these block RAMs. Every FIFO word is written before it is
+read, and a word that waits is read within microseconds, so a scrub would find
+nothing that the read does not correct.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -184,16 +223,22 @@ by ``clear_counters`` or a link clock reset.
      - losses of word lock while aligned
 
 Each counter is kept on the link clock only. Code errors cross as a two-bit
-Gray count, CRC errors and lock losses as one toggle each. Each triplicated copy
-has its own two-stage synchronizer, and the copies are voted on the link side,
-where every change of the voted value adds to its counter. The Gray count lets
-two code errors in one link cycle be counted.
+Gray count and CRC errors as a toggle. Each triplicated copy has its own
+two-stage synchronizer, and the copies are voted on the link side, where every
+change of the voted value adds to its counter. The Gray count lets two code
+errors in one link cycle be counted.
 
 The event registers on the lane side are cleared by the link reset, taken into
 the lane clock, and never by the lane reset. A lane reset therefore cannot add a
 count, and after a link reset both sides start from zero together. Every event
 on the lane side is counted, including those of the first and last cycles of an
 alignment.
+
+A lock loss is counted on the link side where ``aligned``, as seen through its
+synchronizer, falls. Only a lock loss and a reset take ``aligned`` down. A lane
+reset is seen on the link side at once, through ``sclk_rst_in_link``, and
+``aligned`` two link cycles later, so a fall while that reset is seen is not
+counted.
 
 Special cases
 -------------
@@ -214,7 +259,9 @@ The receiver has one reset per clock, each as three copies for the triplicated
 registers (``sclk_rst_tmr``, ``link_rst_tmr``) and one voted copy for the
 others (``sclk_rst``, ``link_rst``). A reset of either side clears the FIFO as
 one unit, and both FIFO ports refuse transfers until both sides are out of
-reset.
+reset. Each reset reaches the other clock through the side block
+(``link_rst_in_sclk``, ``sclk_rst_in_link``), so the side block must take the
+same two resets as the receivers of its side.
 
 .. list-table:: Reset of one side alone
    :header-rows: 1
@@ -223,7 +270,8 @@ reset.
      - Lane clock side
      - Link clock side
    * - SCLK
-     - The receiver starts a new phase scan. A frame in progress is dropped.
+     - The receiver starts a new phase scan with the next slot. A frame in
+       progress is dropped.
      - If the last word handed over was a start or data word, the read port
        offers one word of tag 11 and data 0. Words still in the FIFO are lost.
        The counters keep their values, and ``aligned`` falls without a lock loss
@@ -251,22 +299,25 @@ drops every word up to the next start. ``fifo_corrected`` and
 Protection
 ~~~~~~~~~~
 
-The alignment state, tap counter, gearbox fill, running disparity, lock and
-error counts, frame state, aligned level and event counts on the SCLK side, the
-counters, read-port state and last seen event values on the link side, and both
-FIFO pointers are ``tmr_reg`` cells. The synchronizers of the pointers, the
-events, ``aligned`` and the resets carry three chains each. Together these are
-105 protected bits held in 315 flip-flops.
+The alignment phase, tap counter, gearbox fill, running disparity, lock and
+error counts, frame state, aligned level, full flag and event counts on the SCLK
+side, the counters, read-port state, last seen event values and last seen
+aligned level on the link side,
+and both FIFO pointers are ``tmr_reg`` cells. The synchronizers of the pointers,
+the events and ``aligned`` carry three chains each. Together these are 98
+protected bits held in 294 flip-flops, as ``flow/check_tmr.py`` counts them, and
+100 with a block RAM FIFO, whose wrapper and fetch add one stage each. The side
+block adds 26 protected bits in 78 flip-flops for its side.
 
 ``sclk_mismatch`` and ``link_mismatch`` are tied low. The top level leaves them
 open, and the comparators cost about a tenth of the lane's logic.
 
-The scan bookkeeping (timer, window error flag, run and best lengths and the
-best centre), the data path (history, symbol, word, CRC and FIFO write registers),
-the mask and CFLAG synchronizers, the DELAYF control registers and the read
-register are single registers. An upset there can spoil one frame, one tap
-decision or one scan, which the confirm window and the next loss of lock catch.
-The delay setting itself is held in the DELAYF, which cannot be triplicated.
+The window error flag and record flag, the data path (history, code word,
+symbol, word, CRC and FIFO write registers), the mask and CFLAG synchronizers,
+the DELAYF control registers and the read register are single registers. An
+upset there can spoil one frame, one tap decision or one scan, which the confirm
+window and the next loss of lock catch. The delay setting itself is held in the
+DELAYF, which cannot be triplicated.
 
 Ports
 -----
@@ -283,15 +334,12 @@ Ports
    * - ``COUNT_WIDTH``
      - 8
      - width of each counter
-   * - ``SETTLE_LOG2``
-     - 8
-     - settle time at a tap, 2\ :sup:`n` + 1 cycles
-   * - ``WINDOW_LOG2``
-     - 10
-     - error window at a tap, 2\ :sup:`n` + 1 cycles
    * - ``FIFO_DEPTH``
      - 16
      - crossing FIFO entries
+   * - ``FIFO_STYLE``
+     - ``"distributed"``
+     - ``"distributed"`` or ``"block"``, the RAM that holds the FIFO
 
 .. list-table:: Ports
    :header-rows: 1
@@ -308,6 +356,23 @@ Ports
      - in
      - sclk
      - lane reset, three copies and the voted copy, asynchronous assertion
+   * - ``scan_step``, ``scan_walk``, ``scan_walk_end``, ``scan_pulse``,
+       ``scan_tick_end``, ``scan_measure``, ``scan_slot_end``
+     - in
+     - sclk
+     - slot timing from the side block
+   * - ``scan_tap[6:0]``, ``scan_bad``, ``scan_record``
+     - out
+     - sclk
+     - tap counter, window result and record flag, to the side block
+   * - ``scan_centre[6:0]``, ``scan_found``
+     - in
+     - sclk
+     - centre of the best run and whether any tap was good, from the side block
+   * - ``link_rst_in_sclk[2:0]``
+     - in
+     - sclk
+     - link reset seen in SCLK, from the side block
    * - ``rx_bits[3:0]``
      - in
      - sclk
@@ -332,6 +397,10 @@ Ports
      - in
      - link
      - link reset, three copies and the voted copy
+   * - ``sclk_rst_in_link[2:0]``
+     - in
+     - link
+     - lane reset seen in the link clock, from the side block
    * - ``mask``
      - in
      - link
@@ -385,99 +454,335 @@ Clock crossings
    * - lane words
      - sclk to link
      - FIFO with 4-bit Gray pointers, two-stage synchronizer per copy, voted
-   * - code, CRC and lock-loss events
+   * - code and CRC events
      - sclk to link
-     - two-bit Gray count and two toggles, two-stage synchronizer per copy, voted
+     - two-bit Gray count and a toggle, two-stage synchronizer per copy, voted
    * - aligned
      - sclk to link
      - two-stage synchronizer per copy, voted
    * - either reset
      - each way
-     - two-stage reset synchronizer per copy
+     - two-stage reset synchronizer per copy, one pair per side in the side block
    * - ``tap``
      - sclk to link
-     - held data, loaded while ``aligned`` is seen and held still for eight
-       SCLK cycles after it falls, so its routed delay must stay below one link
-       period
+     - held data, loaded while ``aligned`` is seen and held still for at least
+       eighteen SCLK cycles after it falls, so its routed delay must stay below
+       one link period
    * - ``mask``
      - link to sclk
      - two-stage synchronizer
 
+Side block
+----------
+
+The side block (``lane_side``) serves the sixteen receivers of one side. One
+instance per side takes the side's SCLK and lane reset and the link clock and
+link reset, exactly the resets that its receivers take. Receiver *i* of the side
+connects to element *i* of the block's lane ports.
+
+Slot timing
+~~~~~~~~~~~
+
+The block counts slots of 9 + ``SETTLE_CYCLES`` + ``WINDOW_CYCLES`` SCLK
+cycles, 1,274 with the defaults, and divides each slot into ticks of nine
+cycles that start with the slot. With *s* the cycle within the slot (0 to 1,273)
+and *k* = *s* mod 9 the cycle within the tick, the outputs in the SCLK cycle are
+as follows.
+
+.. list-table:: Slot timing outputs
+   :header-rows: 1
+
+   * - Output
+     - High when
+     - Use in the receiver
+   * - ``scan_step``
+     - *s* < 9
+     - reload or move of the delay
+   * - ``scan_walk``
+     - *s* < 18
+     - bookkeeping walk, no centre move, window result held
+   * - ``scan_walk_end``
+     - *s* = 17
+     - tap counter update and found check after the walk
+   * - ``scan_pulse``
+     - 4 ≤ *k* ≤ 7
+     - ``MOVE`` high, one cycle later at the pin
+   * - ``scan_tick_end``
+     - *k* = 8
+     - tap counter update after a centre move
+   * - ``scan_measure``
+     - *s* ≥ 9 + ``SETTLE_CYCLES``
+     - error window (1,025 cycles)
+   * - ``scan_slot_end``
+     - *s* = 1,273
+     - tap decision, end of the centre and confirm slots
+
+While the lane reset is asserted, and in the first cycle after it ends, the
+block is in the last cycle of a slot (*s* = 1,273, so ``scan_measure`` and
+``scan_slot_end`` are high and the other five low). The next cycle is *s* = 0.
+The slot repeats without a gap, whether or not any lane is scanning. The last
+tick of a slot is cut short after five cycles (*k* = 0 to 4).
+
+The seven outputs come straight from flip-flops. The slot count, the tick count
+and the seven flags are one ``tmr_reg`` of 22 bits, reset by ``sclk_rst_tmr``,
+so a single upset in any copy changes no output.
+
+Run bookkeeping
+~~~~~~~~~~~~~~~
+
+A receiver raises ``scan_record`` at the end of every slot in which it measured a
+tap, and holds ``scan_tap`` (the tap just measured) and ``scan_bad`` (its window
+saw an error) steady until ``scan_walk_end``. In cycle *s* = *i* of every slot,
+for *i* from 0 to ``LANES`` − 1, the block samples these three inputs of lane
+*i*. If ``scan_record`` was high, it updates the lane in the next cycle, so the
+lane's outputs change at the end of cycle *i* + 1 and every lane is up to date
+when ``scan_walk_end`` is high.
+
+For each lane the block holds a run length *r* and a best length *b* (8 bits
+each), the centre ``scan_centre`` (7 bits) and ``scan_found``. With *t* the
+sampled tap, a record at *t* = 0 starts a new scan.
+
+.. list-table:: Update of lane *i* on a record
+   :header-rows: 1
+
+   * - Value
+     - New value
+   * - run length
+     - 0 if ``scan_bad``, else 1 if *t* = 0, else *r* + 1. Call it *r'*.
+   * - best length
+     - *r'* if *r'* > *b₀*, else *b₀*, where *b₀* is 0 if *t* = 0 and *b*
+       otherwise
+   * - ``scan_centre``
+     - *t* − ⌊*r'*/2⌋ if *r'* > *b₀*, else unchanged
+   * - ``scan_found``
+     - not ``scan_bad`` if *t* = 0, else ``scan_found`` or not ``scan_bad``
+
+The run and best lengths of all lanes sit on a ring of registers that turns one
+place in each cycle from *s* = 1 to *s* = ``LANES``, so the lane being updated is
+always at its head. The ring is back in place at the end of the walk. Because
+*r* never exceeds *b* within a scan, the block finds *r'* > *b₀* by testing
+*t* = 0 or *r* = *b* on a good tap. The
+bookkeeping is held in single registers without reset. An upset there can spoil
+one scan, which the confirm window catches.
+``scan_centre`` and ``scan_found`` are undefined until the lane's first record.
+
+Reset crossing
+~~~~~~~~~~~~~~
+
+``link_rst_in_sclk[i]`` is ``link_rst_tmr[i]`` through a two-stage synchronizer
+on SCLK, and ``sclk_rst_in_link[i]`` is ``sclk_rst_tmr[i]`` through a two-stage
+synchronizer on the link clock, one chain per copy. Each output is set at once
+when its reset copy is asserted and falls on the second clock edge of its own
+clock after that copy is released. The receivers of the side use them to clear
+and block their crossing FIFOs.
+
+.. list-table:: Side block parameters
+   :header-rows: 1
+
+   * - Name
+     - Default
+     - Meaning
+   * - ``LANES``
+     - 16
+     - receivers served, 2, 4, 8 or 16
+   * - ``SETTLE_CYCLES``
+     - 240
+     - settle at a tap, 18 or more
+   * - ``WINDOW_CYCLES``
+     - 1,025
+     - error window at a tap, 16 or more
+
+.. list-table:: Side block ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Meaning
+   * - ``sclk``
+     - in
+     -
+     - divided lane clock of the side
+   * - ``sclk_rst_tmr[2:0]``
+     - in
+     - sclk
+     - lane reset of the side, three copies
+   * - ``link_clk``
+     - in
+     -
+     - link clock
+   * - ``link_rst_tmr[2:0]``
+     - in
+     - link
+     - link reset, three copies
+   * - ``scan_step``, ``scan_walk``, ``scan_walk_end``, ``scan_pulse``,
+       ``scan_tick_end``, ``scan_measure``, ``scan_slot_end``
+     - out
+     - sclk
+     - slot timing, to every receiver of the side
+   * - ``scan_tap[LANES]`` (7 bits each), ``scan_bad[LANES-1:0]``,
+       ``scan_record[LANES-1:0]``
+     - in
+     - sclk
+     - tap, window result and record flag of each receiver
+   * - ``scan_centre[LANES]`` (7 bits each), ``scan_found[LANES-1:0]``
+     - out
+     - sclk
+     - centre of the best run and found flag of each receiver
+   * - ``link_rst_in_sclk[2:0]``
+     - out
+     - sclk
+     - link reset seen in SCLK, three copies
+   * - ``sclk_rst_in_link[2:0]``
+     - out
+     - link
+     - lane reset seen in the link clock, three copies
+
+A testbench of the block alone should check the period of every timing output
+over several slots, the position of each within the slot and the tick, the values
+during and just after reset, the release delay of each reset copy, and that
+flipping any one copy of any bit of the timing register leaves every output
+unchanged. For the bookkeeping it should drive records for several lanes in the
+same slot with different taps and results, including a scan that restarts at tap
+0 and a scan with no good tap, and compare ``scan_centre`` and ``scan_found`` of
+every lane with the table above after each walk. The lane testbench covers one
+receiver with its side block.
+
 Resources and timing
 --------------------
 
-The figures below come from out-of-context runs of the receiver alone with its
-FIFO. Synthesis is Yosys 0.69 ``read_slang`` and ``synth_ecp5``, read from
-``stat``. Place and route is nextpnr-ecp5 0.11 with ``--85k --package CABGA554
---speed 7 --out-of-context``, SCLK constrained to 160 MHz and the link clock to
-96 MHz, on seeds 1 and 2. A LUT4 equivalent counts a CCU2C as two LUT4. The
-earlier figures come from the same synthesis of the receiver that used
-``async_fifo_tmr``, and its Fmax from the earlier runs on seeds 1 and 2.
+The figures below come from out-of-context runs. Synthesis is Yosys 0.69, read
+from ``stat``::
 
-.. list-table:: Resources of one lane
+  read_slang -D SYNTHESIS flow/tmr_cells_bb.sv flow/pins/io_cells_bb.sv \
+    rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv \
+    rtl/common/tmr_reg.sv rtl/common/sync_level.sv rtl/common/reset_sync_tmr.sv \
+    rtl/common/ecc_ram.sv rtl/lane/lane_receiver.sv --top lane_receiver
+  synth_ecp5 -top lane_receiver -json lane_receiver.json
+  stat
+
+The side block is read the same way from ``rtl/lane/lane_side.sv`` with ``--top
+lane_side``. A logic cell count (COMB) is LUT4 + 2 × CCU2C + 6 ×
+TRELLIS_DPR16X4, which is what the unit takes of the 83,640 logic cells of the
+device. The earlier receiver is the one that kept its own scan timer, run
+bookkeeping and reset synchronizers.
+
+.. list-table:: Resources
    :header-rows: 1
 
    * - Item
-     - Earlier
-     - Now
+     - Earlier receiver
+     - Receiver
+     - Receiver, block RAM FIFO
+     - Side block
    * - LUT4
-     - 860
-     - 728
+     - 723
+     - 622
+     - 623
+     - 337
    * - CCU2C
-     - 54
-     - 39
-   * - LUT4 equivalents
-     - 968
-     - 806
-   * - Flip-flops
-     - 718
-     - 477
+     - 37
+     - 19
+     - 19
+     - 30
+   * - TRELLIS_DPR16X4
+     - 8
+     - 8
+     - 0
+     - 0
+   * - TRELLIS_FF
+     - 474
+     - 424
+     - 426
+     - 476
+   * - DP16KD
+     - 0
+     - 0
+     - 1
+     - 0
+   * - MULT18X18D
+     - 0
+     - 0
+     - 0
+     - 0
+   * - COMB
+     - 845
+     - 708
+     - 661
+     - 397
    * - Triplicated bits (``flow/check_tmr.py``)
-     - 146
-     - 105
-   * - Distributed RAM (TRELLIS_DPR16X4)
-     - 8
-     - 8
+     - 104
+     - 98
+     - 100
+     - 26
 
-The flip-flops fell by a third. The largest cuts were in the FIFO (binary
-pointer copies, registered far pointers, the wrap bit, the unused pair-reset
-outputs and the second read stage), the head and write data registers, the
-four-stage event synchronizers with their alignment gate, the classifier
-register and the run centre of the scan. The per-lane target of about 400
-flip-flops and 450 LUT4 equivalents is not met.
+With a sixteenth of its side block, one lane takes 733 logic cells and 454
+flip-flops with distributed RAM, or 686 logic cells, 456 flip-flops and one EBR
+with block RAM. Thirty-two lanes and two side blocks take 23,450 logic cells and
+14,520 flip-flops with distributed RAM, against 27,040 and 15,168 before. The
+estimate of 7,680 LUT4 in the requirements is not met. In every lane the SECDED
+wrapper of the FIFO takes 106 LUT4, the triplicated counters with their votes
+about 70, the 8b/10b decoder about 80 and the votes of the other triplicated
+registers about 75. The LUT4 count moves by up to about 30 from one synthesis to
+the next for changes that leave the logic equivalent, so differences below that
+size are not significant.
 
-Three blocks hold the LUT4 count up. The SECDED decoder inside ``ecc_ram``
-takes about 158 LUT4 equivalents in this lane, and ``ecc_ram`` measured alone
-at this size takes 203 LUT4. The phase search with its timer, tap counter and
-delay controls takes about 100, and the three counters about 65. The 8b/10b
-classifier takes about 58 when it reads a register and about 290 when it sits
-behind the gearbox's offset multiplexer. These shares were found by removing
-one block at a time, and each is uncertain by about 20, because a small change
-of the source moves the whole count by that much. Thirty-two lanes at the
-present size need about 25,800 LUT4 equivalents against the estimate of 7,680
-in the requirements.
+Place and route is nextpnr-ecp5 0.11 with ``--85k --package CABGA554 --speed 7
+--out-of-context --freq 96``, SCLK constrained to 160 MHz and the link clock to
+96 MHz by a pre-pack script, on seeds 1 to 4.
 
-.. list-table:: Fmax of one lane (MHz)
+.. list-table:: Fmax out of context (MHz)
    :header-rows: 1
 
    * - Seed
-     - SCLK earlier
-     - SCLK now
-     - link clock earlier
-     - link clock now
+     - Earlier SCLK
+     - Earlier link
+     - SCLK
+     - Link
+     - Block RAM SCLK
+     - Block RAM link
+     - Side block SCLK
    * - 1
-     - 144.0
-     - 135.4
-     - 126.9
-     - 126.1
+     - 133.8
+     - 123.2
+     - 159.6
+     - 124.3
+     - 159.7
+     - 91.5
+     - 173.4
    * - 2
-     - 142.3
-     - 130.4
-     - 132.7
-     - 124.0
+     - 140.9
+     - 117.4
+     - 153.7
+     - 126.4
+     - 140.4
+     - 90.7
+     - 163.2
+   * - 3
+     - 141.5
+     - 114.7
+     - 167.2
+     - 133.1
+     - 146.7
+     - 91.2
+     - 166.0
+   * - 4
+     - 148.2
+     - 122.9
+     - 160.7
+     - 122.4
+     - 163.5
+     - 82.8
+     - 169.0
 
-Both seeds meet 120.24 MHz on SCLK and 72.144 MHz on the link clock, and
-neither meets the 160 MHz margin on SCLK. The worst SCLK path on seed 1 runs
-from a copy of the phase state through its vote and seven logic levels back to
-the phase state (7.39 ns). Hold was not examined, seeds 3 and 4 were not run,
-and no run with the side's clock constraints in the full design has been made.
+Every run meets 120.24 MHz on SCLK and 72.144 MHz on the link clock. With
+distributed RAM the receiver meets the 96 MHz margin on the link clock on every
+seed and the 160 MHz margin on SCLK on seeds 3 and 4, missing it by 0.4 and 6.3
+MHz on seeds 1 and 2. The side block meets 160 MHz on every seed, and its link
+clock holds only a reset synchronizer. With block RAM the link clock path runs
+from the DP16KD output, about 5 ns after the clock, through the SECDED decoder
+to the decoded word register, and it misses the 96 MHz margin by 4.5 to 13 MHz
+on every seed. The lane ports between the receivers and the side block are
+unconstrained ports in these runs, so the routes between the lanes of a side and
+their side block are not timed. Hold was not examined, and no run with the
+side's clock constraints in the full design has been made.

@@ -195,10 +195,75 @@ samples it on the 72.144 MHz link clock.
    * - 0x002E
      - clock switches that had to be forced
    * - 0x002F
-     - cycles with a triplicated register copy out of step
+     - reserved, reads 0
 
 A counter is sampled in the link-clock cycle after the command word of the
 read, so the value you read is consistent across its 32 bits. Counts that
 arrive after that cycle appear at the next read. Counters of the form
 "cycles with" count one per link-clock cycle in which any source reports the
 event.
+
+Address 0x002F is reserved and reads 0. No unit compares the three copies of
+its triplicated registers, because the comparison would cost about one LUT4
+per protected bit, so there is no count of copies out of step. The vote masks
+and repairs every single upset without it. SOFT_RESET bit 8 clears every
+counter one link-clock cycle after the write.
+
+Resources and timing
+--------------------
+
+The register bank (``reg_bank`` with ``spi_slave``) was synthesized alone
+and placed and routed out of context, from the repository root, with these
+commands::
+
+   yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv flow/pins/io_cells_bb.sv \
+             $FILES --top reg_bank; \
+             synth_ecp5 -top reg_bank -json reg_bank.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 96 \
+                --seed S --json reg_bank.json
+
+``$FILES`` is ``rtl/pkg/pf_pkg.sv``, the shared cells in ``rtl/common``
+(``ecc_pkg``, ``tmr_pkg``, ``tmr_reg``, ``ecc_ram``, which declares the LUT4
+cell), ``rtl/timing/event_counter.sv``, ``rtl/regbank/spi_slave.sv`` and
+``rtl/regbank/reg_bank.sv``. COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4,
+the share of the device's 83,640 logic cells.
+
+.. list-table:: reg_bank results
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - CCU2C
+     - FF
+     - COMB
+     - Fmax, seeds 1 to 4
+   * - previous
+     - 4,730
+     - 127
+     - 1,640
+     - 4,984
+     - not routed
+   * - this
+     - 3,692
+     - 111
+     - 1,548
+     - 3,914
+     - 98.8, 111.2, 105.8 and 101.3 MHz
+
+Most of the bank is the read multiplexer, because about 3,500 register bits
+can be read. The lane and selector pages alone are 2,528 bits. These pages
+and the counter page are selected by ``page_mux`` cells (four LUT4, two PFUMX
+and one L6MUX21 per eight inputs), which take about half of what the LUT
+mapper made of the same selection. The pages are combined by address, and
+the word is registered in the cycle after the command word, so the port
+loads it from a flip-flop. The pulse counters use the same carry-chain vote
+as the other counters, and the clear is registered. The SPI port keeps the
+read bit and the 16 address bits of the command, and shares one data
+register between the write word and the read word.
+
+The bank alone exceeds the requirements' estimate of 3,000 LUT4, which also
+covers the RAM scrubber, because about 3,500 bits must reach the read
+register and that takes at least one LUT4 per two bits with these cells. Its
+flip-flops cannot drop below about 1,430, the three copies of the 278
+configuration bits and of the six pulse counters (32 bits and a held event
+each).

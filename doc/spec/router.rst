@@ -19,19 +19,21 @@ Event flow
 
 The router starts an event when every link offers a commit entry, every engine
 reports ``bank_free``, ``run`` (CONTROL.RUN) is 1 and the status FIFO has room.
-It accepts all sixteen entries in the same cycle and holds their copy, the
-address of the first object word and the counts. A link whose entry is marked
-missing is taken as empty, whatever counts the entry carries. One setup cycle loads the counters, and
+It accepts all sixteen entries in the same cycle, holds each link's copy, start
+address and counts, and writes the entry fields of the status record into the
+FIFO slot of the event. A link whose entry is marked missing is taken as empty,
+whatever counts the entry carries. One setup cycle loads the counters, and
 placement starts in the cycle after.
 
-Placement runs two activities side by side. Every link has a cluster reader
-that reads its clusters and offers them to the engines. One track reader walks
-the links in order and reads, projects and writes their tracks. When nothing
-is left in flight and the last staging write has been issued, the router
-pulses ``sel_release`` on every link, including missing ones, and raises
-``fill_valid`` on all eight engines. Each engine takes its descriptor on its own
-``fill_ready``. When the last engine has taken it, the status record is pushed
-and the router is idle again.
+Placement runs two activities side by side. Eight cluster walkers read the
+clusters of all links, and one track reader walks the links in order and
+reads, projects and writes their tracks. When every walker and the track
+reader have finished and nothing is left in flight, the router pulses
+``sel_release`` on every link, including missing ones, and raises
+``fill_valid`` on all eight engines. Each engine takes its descriptor on its
+own ``fill_ready``. When the last engine has taken it, the overflow bits and
+the datapath error bit are written into the record, the record is pushed, and
+the router is idle again.
 
 Placement rules
 ---------------
@@ -62,63 +64,66 @@ number shifted right by one, so its core address is fixed by its key even when
 its φ lies outside the link's slice. Such a cluster is a data error of the
 front end, and the router does not correct it. Overlap clusters of a region
 take the addresses from C upward (C being the region's core cluster count) in
-the order they win the write port, which is free. Tracks take addresses from
-511 downward.
+the order they are written, which is free. Tracks take addresses from 511
+downward.
 
 The bend table index is ``{e, m}`` with e = ⌊log2 pT⌋ and m the six bits below
 the leading one, and 0 for pT = 0. φ_face is φ_vtx minus the bend for a
 positive track (charge bit 0) and plus the bend for a negative one, modulo
 1,024.
 
+Cluster walkers and buses
+-------------------------
+
+Walker *w* (0 to 7) reads links 2\ *w* + 1 and 2\ *w* + 2, modulo 16, all
+clusters of the first link and then all of the second. The two links lie on
+either side of the boundary between regions *w* and *w* + 1, so every cluster
+of walker *w* goes to one or both of those regions. Its core address follows
+from the key (placement rules), and its overlap address comes from the count of
+the region it is written to.
+
+A free-running two-bit count gives each walker one slot in four cycles (walker
+*w* in slot *w* mod 4). In its slot the walker reads word A, and in the next
+cycle word B. It steps to the next cluster when word A arrives, and it reads
+again no earlier than its next slot, so it needs a read latency of at most
+three. Each walker passes on the word of one of its two links, chosen a cycle
+ahead: word B keeps the link of its word A, and the track reader's words take
+the link it owns. Walkers 0 to 3 share the low bus and walkers 4 to 7 the high bus. In
+every cycle a bus takes word A of one walker, which it holds with the key, and
+word B of the walker before it, which completes a cluster. The cluster is
+loaded into the bus register as word B arrives and written in the next cycle.
+
+The walkers of one bus use different cycles. The two halves meet only at
+regions 0 and 4, and the walkers that write there from either side (7 and 0, 3
+and 4) have different slots. No two objects ever want one staging port, so the
+router needs neither arbitration nor a queue. Regions 1 to 3 are written from the low
+bus, regions 5 to 7 from the high bus, and regions 0 and 4 from whichever bus
+names them. A walker skips its slot while the track reader owns one of its
+links, because the two share the walker's address adder, and in the cycle that
+a track's write takes (see below).
+
 Track phase and key order
 -------------------------
 
 The track reader takes link 0 first and each link's tracks in frame order, one
-track every two cycles, because each track is two words on the link's single
-read port. It never waits for an engine (see arbitration), so each track's
-writes leave the pipeline in the order the tracks were read. Every region
-therefore receives its tracks, core and overlap alike, in increasing key
-order, and because the address steps down from 511 the track area holds them
-in key order from the top of the bank. Nothing in this order depends on
-arrival timing.
+track every three cycles: word A, word B and a free cycle. The free cycle lets
+one holding stage carry each track past the bend table. The reader never waits
+for an engine, so every region receives its tracks, core and overlap alike, in
+increasing key order. Because the address steps down from 511, the track area
+holds them in key order from the top of the bank. Nothing in this order depends
+on arrival timing.
 
-The track reader holds the current link number, the position of the next
-track and the number of tracks still to start. When it moves on it loads the
-next link's first track position and track count, so it never needs a link's
-end position. It owns link *k*'s read port from the cycle after it arrives
-until it leaves. The cluster reader of link *k* finishes the word pair it has
-started and then pauses. A link without tracks costs the track reader one
-cycle.
+The reader holds the current link, the position of the next track, the number
+of tracks still to start and its step. It owns the link's read port and the
+address adder of the walker that reads the link from the cycle after it arrives
+until it leaves. It leaves a link only when the last word it read there has
+arrived, so the link number also selects the arriving words. A link without
+tracks costs one cycle.
 
-Arbitration
------------
-
-Each engine has one write port, and the router writes at most one word to it
-per cycle. Five sources can want engine *r*: the track reader, the cluster
-readers of links 2\ *r* and 2\ *r* + 1 (core clusters), and those of links
-2\ *r* − 1 and 2\ *r* + 2 (overlap clusters). The track reader always wins. The
-four cluster sources share the remaining cycles round robin.
-
-Every write takes two cycles. In the decision cycle each region registers a
-one-hot grant. In the write cycle the word is selected from the granted
-source by an AND-OR on that grant, the region counters advance, and the
-granted link pops its head cluster if both of its writes have now been
-granted. A projected track and a head cluster both hold still for the cycle
-after their grant, so the selection needs no copy of the word. The round-robin
-pointer moves past the grant being written, one cycle after the decision.
-
-Each cluster reader registers its core and overlap requests from its next
-state, so a request is seen one cycle after the head arrives. The region masks
-the request of the source whose grant it is writing. A link's head can
-therefore win at most every second cycle in one region, which matches the
-link's read rate of one cluster every two cycles.
-
-A cluster reader holds up to QUEUE_DEPTH clusters (2 by default), counting
-clusters still in flight in the selector, so a read is only issued when its
-result has a place. Word A and word B are written straight into the slot that
-was reserved at issue. Core addresses come from the key, so the arbitration
-only decides when a core cluster is written, never where. Only the order of
-overlap clusters inside their area depends on it.
+A projected track is loaded into both bus registers and written from there.
+Its write falls five cycles plus the read latency after its word A is read, and
+the walkers whose slot comes three cycles after that read skip it, which keeps
+the cycle free on both buses.
 
 Overflow
 --------
@@ -133,37 +138,30 @@ before the first write. A region overflows exactly when C + overlap clusters +
 tracks > 512, whatever the order of arrival, so the overflow bit never depends
 on timing.
 
-The descriptor of an overflowed region still counts every object routed to it
-(``clusters`` is C plus the overlap clusters, ``tracks`` and ``core_tracks``
-saturate at 1,023). The data formats chapter says only that the engine emits no
-object words for such a region, so the model must report the same counts in the
-region header.
+The counts of an overflowed region are not defined. They include the object
+that overflowed, because the counters take every object routed to a region
+that has not yet overflowed, which keeps the full check off their carry
+chains. The engine emits no count for such a region.
 
 Timing of an event
 ------------------
 
-Let T be the event's track count, E the number of links without tracks and L
-the selector read latency (SEL_READ_LAT). The track reader issues its last word
-2T + E − 1 cycles after placement starts, plus at most one cycle per link spent
-waiting for a cluster pair. The last track then passes the word register, the
-bend table (three cycles), the projection register and the decision and write
-cycles before the router sees that nothing is in flight. Counting from the
-cycle in which the entries are accepted to the release pulse, an event that
-the track reader limits takes
+A walker places one cluster in four cycles. It also loses the slots in which
+the track reader owns one of its links and those that the track writes take
+on its bus. The track reader needs three cycles per track and one cycle per
+link, and at every link with tracks it waits L − 1 more cycles (L being
+SEL_READ_LAT) for its last word. The last object is written L + 2 cycles after
+its word A is read, or L + 5 cycles for a track, and the release follows two
+cycles later.
 
-   2T + E + L + 9 cycles.
+In a balanced maximum-occupancy event each walker has 96 clusters, which take
+384 cycles of slots. The 144 tracks take about 36 of its slots and the track
+reader's visits to its two links about 15 more, so the walkers finish after
+about 600 cycles, while the track reader needs about 470.
 
-The cluster side limits an event when one region receives more words than
-that (C + overlap clusters + tracks), or when one link has more clusters than
-the reader can pass. A link's queue slot is reserved from the issue of word A
-until its cluster pops, which is L + 4 cycles when the engine port is free, so
-a link passes at most QUEUE_DEPTH clusters in that time (2 in 6 cycles at L =
-2).
-
-The figures below were measured with the router harness of the unit's build
-folder (SEL_READ_LAT 2, QUEUE_DEPTH 2, bend table entries below 48, PT_LINK
-40), run on the version described here. The events are generated at random
-within each kind, so the cycle counts of repeated kinds differ slightly.
+The figures below were measured with the unit testbench (SEL_READ_LAT 2) on
+the previous version and on the version described here. They count the cycles
+from the accept of the entries to the release pulse.
 
 .. list-table:: Cycles from accept to release
    :header-rows: 1
@@ -171,47 +169,50 @@ within each kind, so the cycle counts of repeated kinds differ slightly.
    * - Event
      - Clusters
      - Tracks
-     - Cycles
-   * - nominal occupancy (4 to 15 clusters, 0 to 5 tracks per link)
-     - 150 to 159
-     - 35 to 47
-     - 85 to 108
-   * - balanced maximum occupancy (48 clusters, 9 tracks per link)
+     - Previous version
+     - This version
+   * - nominal occupancy (nominal_0)
+     - 150
+     - 40
+     - 93
+     - 154
+   * - ties at region boundaries (ties)
+     - 64
+     - 32
+     - 75
+     - 119
+   * - 110 extra clusters in region 1 (failures_truncated)
+     - 246
+     - 33
+     - 373
+     - 582
+   * - balanced maximum occupancy (max_balanced)
      - 768
      - 144
-     - 300 to 305
-   * - one link with 120 tracks, 51 clusters on every other link
-     - 765
-     - 150
-     - 313 to 314
-   * - links 6 and 7 with 120 clusters each
-     - 520
-     - 100
-     - 381
-   * - links 5 to 8 with 120 clusters each, all in region 3
-     - 480
+     - 302
+     - 615
+   * - uniform maximum occupancy (max_uniform)
+     - 768
      - 144
-     - 488
-   * - region 3 overflowing
+     - 302
+     - 613
+   * - region 2 overflowing (overflow_missing)
      - 480
-     - 480
-     - 974
-   * - every link with 120 tracks
-     - 0
-     - 1,920
-     - 3,851
+     - 80
+     - 567
+     - 1,051
+   * - 357 tracks at the boundary of regions 2 and 3 (saturation)
+     - 3
+     - 357
+     - 730
+     - 1,090
 
-With the formula, the balanced maximum-occupancy event gives 288 + 0 + 11 =
-299 cycles, and the measured 300 to 305 include the waits for cluster pairs.
-Within maximum occupancy (at most 768 clusters and 144 tracks) the track
-reader needs at most 2 × 144 + 15 + 11 = 314 cycles. The slowest case is
-therefore a region whose bank is nearly filled by clusters from four full
-links, which is bounded by the 512 words of the bank and measured at 488
-cycles. Two full cluster links in one region take 381 cycles, because each
-link's queue passes two clusters in six cycles. Every such event is placed
-within 721 cycles, and the balanced one takes 42% of it. An event beyond
-maximum occupancy takes two cycles per track, and busy from the selector FIFOs
-then throttles the triggers.
+A maximum-occupancy event spread evenly over the links is placed within the 721 cycles of the mean trigger spacing, and the balanced one
+takes 85% of them. The router is then slower than the engine (about 465 cycles
+for a balanced region) but still keeps up with 100 kHz. A walker with two full
+links (240 clusters) needs about 960 cycles, which is also beyond what an
+engine can process in 721 cycles. An event beyond maximum occupancy takes
+longer, and busy from the selector FIFOs then throttles the triggers.
 
 Bend table
 ----------
@@ -225,52 +226,76 @@ CONTROL.RUN is 0, because a track of an event in progress would otherwise see a
 mixture of old and new entries. Writes made while RUN is 1 are dropped.
 
 Reads have three users. A track lookup always gets the port. It is issued in
-the cycle in which word B arrives, with the index formed from the word A
-already held. In every other cycle in which the scrubber does not request the
-port, the router reads the word at BEND_ADDR and stores it in
-``bend_read_data``, so the host sees the addressed word three or four cycles
-after the address changes, long before an SPI read can sample it. The scrubber
-takes any cycle without a track lookup.
+the cycle in which word A of the track sits in the word register, with the
+index formed from its pT. Of the other cycles, those with the low bit of the
+slot count set read the word at BEND_ADDR into ``bend_read_data``, so the host
+sees the addressed word within six cycles of an address change, long before an
+SPI read can sample it. The remaining cycles belong to the scrubber.
+
+The router scrubs the table itself. A triplicated address counter steps each
+time the RAM takes a scrub read, and the RAM writes a corrected word back
+through its write port when the host is not writing. The scrubber gets a read
+about every fourth cycle, and a pass over the table took 4,400 cycles (61 µs)
+in the unit testbench. Streaming tracks take at most one cycle in three, so a
+pass stays far inside the 100 ms that the requirements allow.
 
 Protection
 ----------
 
 Every FSM, counter, pointer and pipeline valid bit is held in ``tmr_reg``: the
-event state, hand-over mask and error flags, the track reader's link, position
-and remaining count, the tag pipelines that follow reads through the selector
-and the bend table, each link's cluster position, queue pointers, requests and
-done flags, each region's cluster and track counts, overflow bit, arbitration
-pointer and registered grant, the staging write enables, and the status FIFO
-pointers. ``tmr_upset`` is the OR of all their mismatch outputs.
+event state, hand-over mask, error flags and end-of-placement flag, the slot
+count, the track
+reader's link, position, remaining count and step, the tag pipelines that
+follow reads through the selector and the bend table, each walker's link,
+position, in-flight bit and word select, each region's cluster, track and core track counts
+and overflow bit, the bend scrub address and the status FIFO pointers. The
+vote removes an upset on the next clock. The router does not report copies
+that disagree.
 
-Some values are derived instead of held. Placement runs exactly while the event
-state is PLACE, so the cluster readers take that decode as their run flag. The
-key position of a link's head cluster is its issue position plus the pending
-word B minus the clusters it has reserved, because every cluster holds its
-reservation until it pops. That position and the head's core address and their
-parities are registered for the write cycle, in which they cannot change.
+Words that describe one event or one object carry parity instead, so an upset
+there spoils that event and is counted.
 
-The held commit-entry fields, the queued clusters, the track pipeline and the
-staging words carry parity. The parity of a staging word is carried from the
-words read from the selector and is never recomputed from data that could have
-been upset since. The address part of it comes from each source's own address
-parity. The router checks every word it writes and also drives the parity on
-``stage_wr_parity`` (even parity over address and data), so that the engine can
-check it before its own encode. Decisions the router derives and does not
-write have a duplicate bit, checked where they are used: the PT_LINK decision
-of a track and the overlap band of a queued cluster. The bend index is formed
-from the held word A in the cycle of the lookup and is never stored, so an
-upset of that word is caught by the track's parity.
+.. list-table:: Parity-protected registers
+   :header-rows: 1
 
-Each of these raises ``datapath_error`` for one cycle and sets the event's
-``datapath_error`` status bit: a held commit-entry field failing its parity (any
-cycle of the event), an uncorrectable word or a tag other than 00 from a
-selector read, an uncorrectable bend table word, a failed PT_LINK or band
-check, and a staging word failing its parity. The sources are registered once
-before they reach the pulse and the event's flag. A word built from an
-uncorrectable input is written with inverted parity, so the engine can flag its
-own region too. The status record itself carries parity through the FIFO, and a
-failure there sets the bit in the record as it leaves.
+   * - Register
+     - Parity taken from
+     - Checked
+   * - held start address, copy and counts, one parity per pair of links
+     - the held values, in the setup cycle
+     - every cycle of placement and hand-over
+   * - word A and key of each bus
+     - the word from the selector and the voted walker state
+     - with the bus register
+   * - bus register (object, core address, target regions, core region)
+     - the word A parity, word B as it arrives, and the derived address and
+       regions
+     - every cycle the router is not idle
+   * - held word A, word B and key of the track reader
+     - the word register and the voted reader state
+     - with the bus register, and word B again when the track is written
+   * - status record, entry fields and results apart
+     - the entries and the results
+     - as the record leaves the FIFO
+
+The parity of a staged object is carried from the words read from the selector
+and is never recomputed from data that could have been upset since, except for
+the projected φ, which is computed from the held word B while that word is
+checked. The target regions and the core region sit inside the parity, so an
+upset cannot send an object to a wrong region or drop it unseen. The bend index
+is formed from the word register in the cycle of the lookup and is never
+stored.
+
+An uncorrectable word or a tag other than 00 from a selector read, and an
+uncorrectable bend table word, invert the parity of the object built from it,
+so the check of the bus register reports it. Each failing check raises
+``datapath_error`` for one cycle and sets the event's ``datapath_error`` status
+bit: a held entry failing its parity, a bus register failing its parity, and
+the held word B of the track reader failing its parity as the track is
+written. The sources are registered once before they reach the pulse and the
+event's flag.
+The status record carries its parity through the FIFO, and a failure there
+sets the bit in the record as it leaves.
 
 Status record and busy
 ----------------------
@@ -323,10 +348,7 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
      - Meaning
    * - SEL_READ_LAT
      - 2
-     - cycles from ``sel_rd_req`` to ``sel_rd_data``, at least 1
-   * - QUEUE_DEPTH
-     - 2
-     - clusters each cluster reader can hold, a power of two
+     - cycles from ``sel_rd_req`` to ``sel_rd_data``, 1 to 3
 
 .. list-table:: Ports
    :header-rows: 1
@@ -372,10 +394,11 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
      - in
      - 8
      - the engine has a bank to fill
-   * - stage_wr_en, stage_wr_addr, stage_wr_data, stage_wr_parity
+   * - stage_wr_en, stage_wr_addr, stage_wr_data
      - out
-     - 8, 8 × 9, 8 × 64, 8
-     - staging write port of each engine, registered
+     - 8, 8 × 9, 8 × 64
+     - staging write port of each engine, from the bus registers and the
+       region counts
    * - fill_valid, fill_desc, fill_ready
      - out, out, in
      - 8, 8 × staging_desc_t, 8
@@ -396,10 +419,6 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
      - out
      - 10
      - the bend table word at ``bend_address``
-   * - bend_scrub_req, bend_scrub_addr, bend_scrub_ack
-     - in, in, out
-     - 1, 10, 1
-     - scrubber port of the bend table
    * - bend_err_single, bend_err_double
      - out
      - 1, 1
@@ -408,90 +427,102 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
      - out
      - 1
      - one-cycle pulse per cycle with a datapath error, for a counter
-   * - tmr_upset
-     - out
-     - 1
-     - a triplicated copy disagreed this cycle, for a counter
 
 The read request outputs are combinational, so the selector must register them
-before they reach its RAM, or the path must be timed with the selector.
+before they reach its RAM, or the path must be timed with the selector. The
+staging write outputs pass one level of region logic after the bus registers,
+and the engine registers them before anything else.
+
+The retired ports remain only so that the top level still connects. The router
+scrubs its bend table itself, and the engine has no parity input. Drop them from
+the top level and then from the router.
 
 Resources and timing
 --------------------
 
-The router was synthesized alone with Yosys 0.69 (``read_slang``,
-``synth_ecp5``) and placed and routed out of context with nextpnr-ecp5 0.11
-(``--85k --package CABGA554 --speed 7 --out-of-context --freq 96``) on seeds
-1 to 4. The table compares the run of the previous version (run ``base``) with
-the run of the version described here (run ``v7``), both made from the same
-script in the unit's out-of-context build folder. LUT4-equivalents count a
-CCU2C as two.
+The router was synthesized alone with Yosys 0.69 and placed and routed out of
+context with nextpnr-ecp5 0.11.1, from the repository root:
+
+.. code-block:: sh
+
+   yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv flow/pins/io_cells_bb.sv \
+     rtl/pkg/pf_pkg.sv rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv \
+     rtl/router/router_pkg.sv rtl/router/region_router.sv --top region_router; \
+     synth_ecp5 -top region_router -json router.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 96 \
+     --seed 1 --json router.json
+
+The table compares the previous version, which had a queue of two clusters per
+link and a five-way write select per region, with the version described here.
+Both were run with the same commands. Logic cells count a CCU2C as two and a
+TRELLIS_DPR16X4 as six.
 
 .. list-table:: Out-of-context results at 96 MHz
    :header-rows: 1
 
    * - Figure
-     - Previous version (run base)
-     - This version (run v7)
+     - Previous version
+     - This version
    * - LUT4
-     - 11,137
-     - 8,745
+     - 8,702
+     - 4,444
    * - CCU2C
-     - 556
      - 538
-   * - LUT4-equivalents
-     - 12,249
-     - 9,821
+     - 323
+   * - TRELLIS_DPR16X4
+     - 0
+     - 0
+   * - logic cells
+     - 9,778
+     - 5,090
    * - flip-flops
-     - 6,093
      - 5,591
-   * - EBR
+     - 2,397
+   * - EBR (DP16KD)
      - 1 (bend table)
      - 1 (bend table)
-   * - Fmax seed 1 to 4
-     - 57.9, 60.1, 58.3 and 58.9 MHz
-     - 91.8, 92.0, 95.5 and 96.1 MHz
+   * - MULT18X18D
+     - 0
+     - 0
+   * - Fmax seed 1 and 2
+     - 98.4 and 96.4 MHz
+     - 102.4 and 105.0 MHz
 
-The critical path of the previous version ran from the track reader's link
-number through a 16-way multiplexer of that link's counts into the issue logic
-of every link reader. Once that was gone, the paths that followed were the bend
-table's EBR output going straight into the SECDED decoder, the loop from a
-link's requests through the region grant to the link's pop, and the wide check
-of the output words. This version claims a link's port by a decode of the link
-number, counts the remaining tracks down, selects the staging word by AND-OR on
-a registered one-hot grant, registers the requests at the links and the error
-sources once, registers the track word of the link being read, and reads the
-bend table with latency 3. The critical paths of run v7 take 10.4 to 10.9 ns,
-and about four fifths of each is routing. They run from the region grants
-through a link's next requests, and from the hand-over mask through the status
-FIFO pointer. A variant that
-prepared both outcomes of a pop ahead of the grant (run ``v8``, same size)
-reached 90.9, 88.5, 95.8 and 90.4 MHz and was not kept.
+The cut comes from four changes. The walkers replace the sixteen cluster
+readers with their queues, and their fixed slots replace the per-region
+arbitration. Two buses carry the objects, so only regions 0 and 4 select
+between two words. Parity replaces triplication for the held entries and the
+held words. The mismatch trees of the triplicated registers are gone.
 
-``tmr_upset`` and ``stage_wr_parity`` are left open in the top level. When the
-router is synthesized with those two outputs open (run ``open``), it takes
-7,233 LUT4 and 538 CCU2C, because the mismatch tree of every triplicated
-register is removed.
+On both seeds the critical path runs from the slot count through the walker
+select of a bus and its core address adder into the bus register, and most of
+it is routing.
 
 Known issues
 ------------
 
-The router meets 96 MHz out of context on seed 4 only, and reaches 91.8 to
-95.5 MHz on seeds 1 to 3. It meets the 72.144 MHz link clock on every seed with
-at least 2.9 ns of slack. The remaining paths are mostly routing between the
-sixteen link readers and the eight regions, which the full device will
-lengthen.
+The router needs 5,090 logic cells and 2,397 flip-flops against the 3,200 LUT4
+of the requirements' estimate and the 2,000 flip-flops sought. The largest
+parts are the eight regions' triplicated counts with their adders and address
+selects (about 1,000 cells), the word selects of the walkers, the buses and the
+track reader (about 550), the walkers' counts and address adders (about 450)
+and the status FIFO with its read select (about 350). Going further needs fewer counting regions or a
+narrower status record, which the interfaces of the engine and the fragment
+builder fix.
 
-It needs 9,821 LUT4-equivalents against about 5,000 sought and the 3,200 LUT4
-of the requirements' estimate. About 1,500 of them are the mismatch tree behind
-``tmr_upset``, which the top level does not use. The per-region word select
-(about 1,300 LUT4) and the queue head selects (about 640) are set by the five
-write sources of each region and the two queue slots of each link, and going
-below them needs a different split of the cluster readers.
+It places a balanced maximum-occupancy event in about 615 cycles instead of
+302, which is slower than the engine's 465. It still meets the 721 cycles of
+the mean trigger spacing. Events whose clusters crowd two links of one walker
+take up to about 960 cycles.
 
-The engine does not yet have a parity input, so ``stage_wr_parity`` ends at the
-router's own check and the path from the router's output register to the
-engine's encoder is not covered.
+The held entries take their parity in the setup cycle, so an upset of a held
+entry in the cycle of the accept is not seen. The word register of the track
+reader takes no parity, so an upset in it between the selector and the holding
+stage is not seen either.
+
+The staging write outputs are combinational after the bus registers and the
+region counts, so the path into the engine's input register must be timed in
+the whole design.
 
 The router relies on the selector for the type-bit check of every object,
 because it reads objects by position and ignores the type bit.

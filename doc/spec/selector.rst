@@ -174,12 +174,12 @@ Event FIFO, router port and busy
 
 The router reads a committed event with ``rd_req``, ``rd_copy`` and
 ``rd_addr``. Data (``rd_data``) and the uncorrectable flag (``rd_double``)
-follow READ_LATENCY cycles later (parameter, 2 by default, the event FIFO's
-own latency). Every resolution, missing ones included, also pushes
-the event's end address into a release queue, and each ``release_event``
-pulse frees the oldest one, so the router must release every entry it took,
-in order. ``busy_level`` is asserted while either copy holds 768 or more
-entries (speculative words included) or the accept queue holds 12 or more.
+follow READ_LATENCY cycles later (parameter, 2 by default, 2 to 4 allowed).
+Every resolution, missing ones included, also pushes the event's end address
+into a release queue, and each ``release_event`` pulse frees the oldest one,
+so the router must release every entry it took, in order. ``busy_level`` is
+asserted while either copy holds 768 or more entries (speculative words
+included) or the accept queue holds 12 or more.
 
 Ports
 ~~~~~
@@ -211,7 +211,7 @@ Ports
      - the same for lane B
    * - ``entry_valid``, ``entry_ready``, ``entry``
      - out, in, out
-     - head of the commit queue (4 entries)
+     - head of the commit queue (16 entries)
    * - ``rd_req``, ``rd_copy``, ``rd_addr``, ``rd_data``, ``rd_double``
      - in, in, in, out, out
      - router read port, latency READ_LATENCY
@@ -224,9 +224,9 @@ Ports
    * - ``counters[5:0][15:0]``
      - out
      - saturating counters, below
-   * - ``ram_single``, ``ram_double``, ``tmr_mismatch``
+   * - ``ram_single``, ``ram_double``
      - out
-     - ECC and voter status
+     - corrected and uncorrectable event FIFO reads, and parity errors
 
 .. list-table:: Counters
    :header-rows: 1
@@ -303,10 +303,10 @@ before an outage, with a Level-1 ID within eight of the new expected ID in the
 same ECR period, would be taken as ahead. Both are outside the link's normal
 operation and are not covered by the models.
 
-A parity error in the head, the header counts or a queue entry is counted
-through ``ram_double``, but the event itself is not flagged, because the
-commit entry has no field for it. The protection is described under
-Implementation.
+A parity error in the head, the open frame's word count, the header counts or
+a queue entry is counted through ``ram_double``, but the event itself is not
+flagged, because the commit entry has no field for it. The protection is
+described under Implementation.
 
 Protocol models
 ---------------
@@ -383,7 +383,7 @@ and a random comparison with the earlier RTL, not by the model.
      - 1,024 entries
    * - commit queue
      - 1 entry
-     - 4 entries
+     - 16 entries
    * - lane FIFO
      - 1 word
      - 16 words
@@ -546,8 +546,8 @@ Implementation
 
 The selector is one module, ``link_selector``, with its types in
 ``select_pkg``. Its state falls into three groups: control state in
-``tmr_reg`` cells, data registers and queue words under one parity bit, and
-the two event FIFOs in ``ecc_ram`` wrappers.
+``tmr_reg`` cells, data registers and queue words under parity, and the two
+event FIFOs in block RAM under a Hsiao SECDED code.
 
 .. list-table:: Triplicated state
    :header-rows: 1
@@ -556,12 +556,12 @@ the two event FIFOs in ``ecc_ram`` wrappers.
      - Bits
      - Contents
    * - copy state, per copy
-     - 54
-     - parse state, class and distance of the kept frame, word count, link
-       check, finished flag, speculative, committed and released pointers
+     - 42
+     - parse state, class and distance of the kept frame, finished flag,
+       speculative, committed and released pointers
    * - accept, commit and release pointers
-     - 10, 6, 8
-     - write and read pointer of each queue
+     - 10, 10, 10
+     - write and read pointer of each 16-entry queue
    * - flags
      - 5
      - resolution flags of the head
@@ -569,16 +569,24 @@ the two event FIFOs in ``ecc_ram`` wrappers.
      - 16
      - arrival time source
    * - counters and their events
-     - 96, 12
-     - the six counters and the events of the previous cycle
-   * - lane levels, head state
-     - 4, 2
-     - registered mask and aligned inputs, one-entry queue and timeout
+     - 96, 10
+     - the six counters and the counts of the previous cycle
+   * - lane levels
+     - 4
+     - registered mask and aligned inputs
+   * - head and queue state
+     - 5
+     - accept pending, one-entry queue, timeout, commit queue full, release
+       queue full
+   * - read pipeline
+     - 4
+     - a read in each of the READ_LATENCY stages and the copy asked for
 
-That is 267 bits, or 801 flip-flops. The data registers and queue words
-below carry parity, as the architecture asks for datapath words. The
-registered write into the event FIFO (enable, address and word) is not
-protected.
+That is 254 bits, or 762 flip-flops, at READ_LATENCY 3. No triplication
+mismatch is computed. An upset in one copy is removed by the vote on the next
+clock. The data registers and queue words below carry parity, as the
+architecture asks for datapath words. The registered write into the event
+FIFO (enable, address and word) is not protected.
 
 .. list-table:: State under parity
    :header-rows: 1
@@ -586,38 +594,65 @@ protected.
    * - Word
      - Bits
      - Checked
-   * - head accept
-     - 48
+   * - head accept (ID and arrival time)
+     - 41
      - when the head is resolved
    * - last accept (ID and ECR count)
      - 33
      - when the next accept is taken
+   * - word count and link check of the open frame, per copy
+     - 13
+     - on every word read in BODY
    * - header counts, per copy
-     - 35
-     - carried into the commit entry's parity
+     - 25
+     - on the end word, and carried into the commit entry's parity
    * - accept queue, 16 words
      - 48
      - as the head, after it moves up
-   * - commit queue, 4 words
-     - 57
+   * - commit queue, 16 words
+     - 63
      - when the router takes the entry
-   * - release queue, 8 words
-     - 13
+   * - release queue, 16 words
+     - 14
      - when the event is released
 
 A parity error pulses ``ram_double`` one cycle later, so it is counted with
-the uncorrectable RAM errors. Note that the three queues are distributed RAMs
-with parity and do not go through the ECC wrapper, although the architecture
-puts every RAM under SECDED. Synthesized alone with ``synth_ecp5``, the
-wrapper costs 268 LUT4 at 16 × 47 bits, 305 at 4 × 56 and 109 at 8 × 12,
-about 680 in all, or a quarter of the whole selector. A queue word is held
-only until its event is resolved or released, so one parity bit is kept for
-its single upsets, and this deviation is recorded for the architecture.
+the uncorrectable RAM errors. A commit queue word holds the entry, a second
+copy of its five flags and one parity bit over the other fields. The flags
+are duplicated because they settle last in the cycle of the resolution, and
+a parity bit over them would lengthen that path. An entry whose flags differ
+from their copy counts as a parity error.
 
-``tmr_mismatch`` is registered. It compares the parity of copy A, copy B and
-copy C over all 267 bits, which finds every single upset with about half the
-logic of a bit-by-bit compare. An even number of upsets in one copy in the
-same cycle is not seen.
+The word count of a frame only describes that frame, so it is kept under
+parity instead of in the triplicated copy state. An upset there can spoil the
+frame's size check, and it is counted when the next word of the frame is
+read. The count stops at 1,024 words, because every check gives the same
+result for any larger count.
+
+Note that the three queues are distributed RAMs with parity and do not carry
+SECDED, although the architecture puts every RAM under SECDED. Synthesized
+alone with ``synth_ecp5`` at the queue widths of an earlier revision, the
+``ecc_ram`` wrapper cost 268, 305 and 109 LUT4 for the three queues, about a
+third of the whole selector now. A queue word is held only until its event is
+resolved or released, so one parity bit is kept for its single upsets, and
+this deviation is recorded for the architecture.
+
+Event FIFOs
+~~~~~~~~~~~
+
+Each copy writes its own array of 1,024 words of 33 bits (26 data bits and
+seven check bits, two DP16KD). The check bits are added after the registered
+write. The router reads one copy at a time, so the raw words of both arrays
+are selected by the copy of the read before they are decoded, and one decoder
+serves both. The decoder follows the one in ``ecc_ram`` (four XOR groups per
+syndrome bit, two one-hot line decoders, one correction cell per data bit).
+Its cells are instantiated, because ABC otherwise folds the line decode into
+every data bit, which cost about 250 more LUT4 here. The ``LUT4`` cell is
+declared for synthesis in ``ecc_ram.sv``, so that file must be read with the
+selector even though the selector no longer uses the wrapper. At READ_LATENCY
+3 the selected word is registered before the decoder, so the block RAM output
+reaches a register through one LUT. In simulation each array is registered
+with ``tmr_pkg::register_ram``, so you can flip a stored bit from a bench.
 
 Classifying kept frames
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -639,24 +674,36 @@ Short paths
 The head is a register, and the accept behind it is read from the queue at
 the read pointer, because each accept is written one slot before its write
 pointer. The timeout of each possible next head is compared a cycle early,
-and the resolution only picks one. The commit entry is built from the copies
-that are held and current, not from the resolution, so the queue write does
-not wait for it. The class of a start of frame is written before the parse
-decision is known, because the class of a copy that holds no frame is never
-used. The size check compares the word count with the end count and trailer
-count stored at H2.
+and the resolution only picks one. Whether an accept is pending and whether
+the commit and release queues are full are kept in registers, so the
+resolution and the classification of a start of frame do not wait for the
+pointer voters and their differences. The commit entry is built from the
+copies that are held and current, not from the resolution, so the queue write
+does not wait for it. The class of a start of frame is written before the
+parse decision is known, because the class of a copy that holds no frame is
+never used.
+
+The size check needs no adder. At H2 the copy stores *nc* + *nt* + 1, and at
+the end word a good frame has a word count (H0 up to the word before T0) of
+twice that plus one, and T0[23:16] one above the count modulo 256. The second
+test is a bitwise compare against the stored count. The counts held before
+the first H2 after a reset give 1,023 words, so a frame that ends before its
+own H2 still fails.
+
+Each counter adds the count of the previous cycle (0, 1 or 2) to its voted
+value. When bits 15 to 1 are all set, only bit 0 can still change, so the
+adder input is held at zero there instead of widening the adder to find the
+overflow.
 
 Release pointer
 ~~~~~~~~~~~~~~~
 
-Releasing an event moves the copy's released pointer to the end address in
-the release entry and flips its wrap bit when that address is below the
-pointer. The earlier RTL widened the address difference to 11 bits before
-adding it, so after a copy's FIFO first wrapped, the released pointer went
-back by about 1,000 entries and the copy looked full. This is why the
-earlier RTL fails ``two_copies``, ``max_occupancy_react1``, ``router_reads``
-and ``release_frees`` in the selector bench. None of the 19 cases wraps a
-FIFO.
+Every release entry holds the whole 11-bit end pointer of its event, wrap bit
+included, and releasing the event copies it into the copy's released pointer.
+An earlier revision stored ten bits and derived the wrap bit from a compare
+with the released pointer. That compare gives the wrong wrap bit for an
+event that leaves the copy's FIFO exactly full, which then stayed full after
+its release.
 
 The lane read enables are held low while ``rst`` is asserted, so no lane
 word is taken during a link-domain reset.
@@ -664,55 +711,65 @@ word is taken during a link-domain reset.
 Checks
 ~~~~~~
 
-The following was run on 2026-12-20 between 16:27 and 16:47 UTC, with the
-``rtl/common`` cells of commit 440b3dc.
+The following was run on 2026-12-20 between 19:50 and 21:30 UTC against the
+RTL of commit 159dd32, with the working copy of ``rtl/common`` of that
+evening.
 
 .. list-table:: Checks run
    :header-rows: 1
 
    * - Check
      - Result
-   * - ``verilator --lint-only -Wall`` on the selector and its cells
-     - clean
-   * - Icarus 13 (``-g2012``) and Yosys ``read_slang`` elaboration
-     - both parse
-   * - the 19 cases in the Verilator bench outside the repository
-     - 19 of 19 match
-   * - random comparison with the earlier RTL, cycle by cycle on every
-       output, four seeds of 300,000 cycles with the release fix applied to
-       the earlier RTL
+   * - ``verilator --lint-only -Wall`` with the waivers of ``make lint``, and
+       Yosys ``read_slang -D SYNTHESIS``
+     - clean, and elaborates
+   * - random comparison with the RTL of commit 159dd32, cycle by cycle on
+       every output (a bench kept outside the repository), four seeds of
+       200,000 cycles in each of three traffic mixes (short frames, large
+       frames, large frames with a slow router so that both FIFOs fill and
+       overflow), at READ_LATENCY 3 and 2, with long router stalls that fill
+       the commit queue
      - no difference
-   * - the same with an upset in one copy of one protected bit every 37
-       cycles, two seeds
-     - 8,108 upsets per seed, outputs unchanged, one mismatch pulse each
+   * - the same with single and double upsets in the event FIFO words of
+       both versions, about 650 per run
+     - no difference
+   * - one upset per run in a word under parity (head, last accept, word
+       count, header counts, and the accept, commit and release queues), 350
+       runs
+     - every run that changed an output also pulsed ``ram_double``
    * - the selector bench, ``sim/unit/select/run.sh`` (a copy that writes
        to its own build folder), at READ_LATENCY 3 and 2
      - 76 passed, 2 failed (``max_occupancy_react2`` at both latencies,
        where two maximum-occupancy frames after busy exceed the quarter above
-       it). The earlier RTL gives 66 passed, 12 failed.
-   * - ``make -f murphi/model.mk model``
-     - both pass, ``selector_msg`` 13,320,192 states in 170 s,
-       ``selector_pipe`` 3,003,904 states in 287 s
+       it), as before the change
+   * - the same bench in ``planted`` mode
+     - 5 passed, 0 failed, every planted fault caught
 
-Parity errors were not injected, so the parity checks and the
-``ram_double`` pulse are untested. The cases do not run under Icarus,
-because the bench's string handling fails there with the earlier RTL as
-well. ``make lint`` on the whole design stops on one Verilator warning in
-``ecc_ram.sv`` (a variable that hides a lane receiver port) and reports
-nothing in the selector, so its Yosys step did not run. The whole design was
-not synthesized with this selector.
+The release pointer fix changes the outputs only when an event leaves its
+FIFO exactly full, which the comparison did not produce. No protocol rule
+changed, so the Murphi models
+were not run again. The whole design was not synthesized with this selector.
 
 Resources and timing
 --------------------
 
-The selector alone was synthesized with ``synth_ecp5`` and placed and routed
-out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
---out-of-context --freq 96``, on seeds 1 and 2, on 2026-12-20 between 16:39
-and 16:47 UTC, with the ``rtl/common`` cells of commit 440b3dc. The same runs
-were made of the earlier RTL of commit 5c4a0de. The target is
-96 MHz, a third above the 72.144 MHz link clock, at READ_LATENCY 3, which
-the top uses. LUT4 is nextpnr's total before packing, with each CCU2C as
-two and each distributed RAM slice as six.
+The selector alone was synthesized and then placed and routed out of context
+with these commands (READ_LATENCY 3 is the value the top uses).
+
+.. code-block:: sh
+
+   yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv \
+     flow/pins/io_cells_bb.sv rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv \
+     rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv \
+     rtl/select/link_selector.sv --top link_selector -G READ_LATENCY=3; \
+     synth_ecp5 -top link_selector -json sel.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+     --freq 96 --seed 1 --json sel.json
+
+COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4, the share of the device's
+83,640 logic cells. The target is 96 MHz, a third above the 72.144 MHz link
+clock. Both revisions were run on 2026-12-20 with the same ``rtl/common``
+files.
 
 .. list-table:: Out-of-context results
    :header-rows: 1
@@ -721,80 +778,92 @@ two and each distributed RAM slice as six.
      - READ_LATENCY
      - LUT4
      - CCU2C
-     - Flip-flops
+     - DPR16X4
+     - FF
+     - COMB
      - DP16KD
      - Fmax seed 1
      - Fmax seed 2
-   * - earlier
+   * - commit 159dd32
      - 3
-     - 4,014
-     - 378
-     - 1,568
+     - 2,064
+     - 272
+     - 31
+     - 1,185
+     - 2,794
      - 4
-     - 76.65 MHz
-     - 75.36 MHz
+     - 96.72 MHz
+     - 92.96 MHz
    * - this
      - 3
-     - 2,881
-     - 258
-     - 1,167
+     - 1,451
+     - 211
+     - 32
+     - 1,047
+     - 2,065
      - 4
-     - 99.45 MHz
-     - 99.39 MHz
-   * - earlier
+     - 102.40 MHz
+     - 100.42 MHz
+   * - commit 159dd32
      - 2
-     - 3,864
-     - 368
-     - 1,497
+     - 1,967
+     - 274
+     - 31
+     - 1,114
+     - 2,701
      - 4
-     - 78.62 MHz
-     - 74.49 MHz
+     - not run
+     - not run
    * - this
      - 2
-     - 2,710
-     - 258
-     - 1,096
+     - 1,512
+     - 211
+     - 32
+     - 1,012
+     - 2,126
      - 4
-     - 91.13 MHz
-     - 92.46 MHz
+     - not run
+     - not run
 
-At READ_LATENCY 3 both seeds meet 96 MHz. The limiting paths are 10.05 ns
-(seed 1, the link-cycle counter through the age of the accept behind the
-head into the timeout) and 10.06 ns (seed 2, the head ID through the
-classification of a start of frame into the copy state). At READ_LATENCY 2
-the limit is the event FIFO's own path, block RAM output through the SECDED
-syndrome into its register (10.97 and 10.82 ns), so the router must keep a
-latency of 3.
+Note that ABC's LUT count moves by up to about 170 LUT4 between
+formulations of the same logic, so a change of less than that in one run
+says little. The limiting path is 9.77 ns on seed 1, from the link-cycle
+counter through the age of the head into the timeout. On seed 2 it is
+9.96 ns, from the head ID through the classification of a start of frame into
+the enable of a parse register. Other builds of nearly the same RTL had the
+flags written to the commit queue as their limit, at up to 10.4 ns.
 
 The selector does not reach the estimate of about 1,000 LUT4 and 600
-flip-flops per link. The parts below are fixed by the common cells and the
-architecture, and already exceed it.
+flip-flops per link. The parts below are fixed by the architecture's
+protection rules and the counts that this chapter specifies.
 
 .. list-table:: Fixed part of the selector
    :header-rows: 1
 
    * - Part
-     - LUT4
+     - COMB
      - Flip-flops
-   * - two event FIFO wrappers, 1,024 × 26 at READ_LATENCY 3
-     - 360
-     - 138
-   * - 267 triplicated bits, one LUT4 per bit for the vote and about one
-       for the copy parity
-     - about 530
-     - 801
-   * - six 16-bit saturating counter adders (about 54 CCU2C)
-     - about 110
+   * - 254 triplicated bits, one LUT4 per bit for the vote
+     - about 250
+     - 762
+   * - six 16-bit saturating counter adders
+     - about 130
      - 0
-   * - three queues in 31 distributed RAM slices
-     - 186
+   * - three queues in 32 distributed RAM slices
+     - 192
      - 0
+   * - two SECDED encoders, the copy select and one decoder
+     - about 160
+     - 61
+   * - registered writes into both event FIFOs
+     - 0
+     - 74
    * - total
-     - about 1,190
-     - 939
+     - about 730
+     - 897
 
-The wrapper figure comes from ``ecc_ram`` synthesized alone (180 LUT4, 69
-flip-flops). The rest, about 1,700 LUT4, is the two parsers, the
-classification, the resolution, the parity trees and the busy and timeout
-arithmetic. Sixteen selectors take about 46,100 LUT4 against the
-requirements' 2,880.
+The triplicated bits alone exceed 600 flip-flops. Of their 762 flip-flops,
+288 are the six counters and 198 are the event FIFO pointers. The rest of
+the logic is the two parsers, the classification, the resolution, the parity
+trees and the timeout arithmetic. Sixteen selectors take about
+33,000 logic cells against the requirements' 2,880 LUT4.

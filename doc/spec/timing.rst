@@ -89,7 +89,10 @@ Crossing FIFOs and depths
 Both FIFOs are ``async_fifo_tmr`` instances in one EBR each. The link domain
 reads the L1A FIFO at one entry per link cycle, so it stays nearly empty. The
 type FIFO is read by the builder, so its fill follows the accepts waiting for
-a fragment.
+a fragment. Its head is the output word of the FIFO's RAM, and a new read
+waits until the head is empty, so the head takes one entry every four link
+cycles. That is ample for one type per fragment, and for the types discarded
+after a resync.
 
 .. list-table:: Queues and busy thresholds
    :header-rows: 1
@@ -263,6 +266,10 @@ Counters
    * - ``resyncs``
      - entries into the hold
 
+Each counter holds an event for one link cycle in its triplicated cell before
+adding it, so a late event never runs down the carry chain. A count therefore
+shows an event one cycle after it occurs.
+
 Ports
 -----
 
@@ -333,10 +340,6 @@ Ports
      - out
      - link
      - corrected and uncorrectable words of the three RAMs
-   * - ``tmr_mismatch``
-     - out
-     - both
-     - some triplicated copy disagrees
 
 The timing receiver's ``ready`` is only reported. TYPE_WINDOW crosses to the
 bunch domain through a synchronizer and is taken once two successive samples
@@ -345,65 +348,95 @@ agree. The builder must pop the descriptor and the type in the same cycle.
 Resources and timing
 --------------------
 
-The unit was synthesized alone with Yosys 0.69 ``synth_ecp5`` and placed and
-routed out of context with nextpnr-ecp5 0.11 (``--85k --package CABGA554
---speed 7 --out-of-context``, seed 1), with the link clock constrained at
-96 MHz and the bunch clock at 54 MHz. The triplicated flip-flops were kept,
-and the constant tie of their M pins was removed from the netlist before
-placement because nextpnr 0.11 rejects it.
+The unit was synthesized alone and placed and routed out of context, from the
+repository root, with these commands::
 
-.. list-table:: ttc_timing out of context
+   yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv flow/pins/io_cells_bb.sv \
+             $FILES --top ttc_timing; \
+             synth_ecp5 -top ttc_timing -json ttc_timing.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 96 \
+                --seed S --json ttc_timing.json --pre-pack bunch_60.py
+
+``$FILES`` is ``rtl/pkg/pf_pkg.sv``, the shared cells in ``rtl/common``
+(``ecc_pkg``, ``tmr_pkg``, ``tmr_reg``, ``sync_level``, ``reset_sync_tmr``,
+``ecc_ram``, ``async_fifo_tmr``), ``rtl/timing/event_counter.sv``,
+``rtl/timing/fifo_head.sv`` and ``rtl/timing/ttc_timing.sv``.
+``bunch_60.py`` holds ``ctx.addClock("bunch_clk", 60)``, so the bunch side
+is timed at 60 MHz and the link side at 96 MHz, a third above their clocks.
+COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4, the share of the device's
+83,640 logic cells. Both versions were synthesized with the same shared
+cells.
+
+.. list-table:: ttc_timing results
    :header-rows: 1
 
-   * - Run
+   * - Version
      - LUT4
+     - CCU2C
+     - DPR16X4
      - FF
+     - COMB
      - EBR
-     - link Fmax
-     - bunch Fmax
-   * - every RAM read in 2 cycles
-     - (not recorded)
-     - 1,978
+   * - previous
+     - 2,206
+     - 255
+     - 11
+     - 2,093
+     - 2,782
      - 5
-     - 66.0 MHz
-     - 87.6 MHz
-   * - descriptor queue read in 3 cycles
-     - 2,869
-     - 2,069
+   * - this
+     - 1,301
+     - 239
+     - 8
+     - 2,078
+     - 1,827
      - 5
-     - 73.8 MHz
-     - 90.0 MHz
-   * - every link-side RAM read in 3 cycles
-     - 2,764
-     - 2,117
-     - 5
-     - 75.7 MHz
-     - 87.0 MHz
-   * - open-accept queue emptied during a pair reset
-     - 2,836
-     - 2,243
-     - 5
-     - 81.4 MHz
-     - 76.5 MHz
-   * - descriptor queue written from the registered broadcast
-     - 2,817
-     - 2,246
-     - 5
-     - 99.7 MHz
-     - 75.5 MHz
 
-LUT4 is the Yosys count after ``synth_ecp5`` and FF the placed flip-flops.
-Fmax is the routed figure. In the first two runs the critical path was the
-SECDED decode behind an EBR output, inside the shared ECC RAM, so the reads
-were given a third cycle. The path of the third run was not analysed. The
-fourth run differs from it only in the reset fix, so the change from 75.7 to
-81.4 MHz reflects other changes to the shared cells and placement. Its
-critical path (12.3 ns) ran from the read-side reset of the L1A FIFO through
-the hold request to ``accept_live`` (7.4 ns), then through the descriptor
-queue's count adder into its voter. The queue and its count now follow the
-registered broadcast, and the owed-type count follows a registered copy of
-the accept, so both still step in the same cycle. The Level-1 ID increment
-is formed ahead of ``accept_live`` and only selected by it. With these
-changes the unit meets 96 MHz on the link clock on seed 1. Other seeds were
-not run. The unit still exceeds the requirements' estimate of 1,600 LUT4 and
-2 EBR.
+.. list-table:: Routed Fmax, seeds 1 to 4
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - link
+     - 96 MHz
+     - 96.3 MHz
+     - 88.9 MHz
+     - 91.0 MHz
+     - 83.4 MHz
+   * - bunch
+     - 60 MHz
+     - 81.9 MHz
+     - 82.9 MHz
+     - 77.1 MHz
+     - 78.1 MHz
+
+The unit came down by removing the comparison of the triplicated copies,
+by the counters that vote inside their carry chains (see the fragment builder
+chapter), by sharing the ECR and orbit increments between the broadcast and
+the counters, and by reading the type FIFO through its RAM output word, which
+removes that head's LUT RAM. The three RAM queues take 915 COMB and 832
+flip-flops of the unit, measured alone (L1A FIFO 317 and 325, type FIFO 318
+and 334, descriptor queue 280 and 173), and the five counters take 495
+flip-flops. The unit takes 1,827 logic cells against the requirements' estimate of
+1,600 LUT4, and its flip-flops are mostly the three copies of the FIFO
+pointers, the counters and the Level-1 ID.
+
+The L1A FIFO head keeps four LUT RAM slots, without SECDED, because the link
+domain reads one entry per cycle through a read latency of three. The
+open-accept queue is LUT RAM with parity, as described under Trigger type
+matching.
+
+The link clock misses 96 MHz on seeds 2 to 4. On seed 2 the slowest path
+(11.3 ns, 8.0 ns of it routing) runs inside the type FIFO, from its Gray read
+pointer through the decode to binary and the empty compare into the read
+enable of the EBR. The shared FIFO cell of the previous version kept a binary
+copy of each pointer, and with it the same unit reached 97.7, 99.3, 101.1 and
+107.5 MHz on seeds 1 to 4 (2,144 COMB, 2,204 flip-flops). On seed 4 the path
+runs from the L1A head through the hold logic into the owed-type count and is
+three quarters routing. The resume at an ECR no longer waits for the
+descriptor queue check, because every entry is taken outside RUN, which took
+the queue count off the loop through the hold.

@@ -42,6 +42,7 @@ module fragment_builder
   input  logic [7:0]          blk_valid,
   input  block_desc_t         blk_desc [NUM_REGIONS],
   output logic [8:0]          blk_raddr [NUM_REGIONS],
+  output logic [7:0]          blk_re,
   input  logic [63:0]         blk_rdata [NUM_REGIONS],
   output logic [7:0]          blk_release,
 
@@ -63,14 +64,12 @@ module fragment_builder
   output logic [31:0]         fragments_dropped,
   output logic [31:0]         block_errors,
   output logic                output_ram_single,
-  output logic                output_ram_double,
-  output logic                tmr_mismatch
+  output logic                output_ram_double
 );
 
   localparam int DATA_DEPTH = 2048;
   localparam int LENGTH_DEPTH = 512;
   localparam int PIPE = BLOCK_LATENCY + 1;
-  localparam int FIXED_WORDS = 19;
   localparam int SPACE_MARGIN = 8;
 
   typedef enum logic [2:0] {
@@ -98,9 +97,6 @@ module fragment_builder
     logic       half;
   } token_t;
 
-  logic [7:0]  mismatch;
-  logic [PIPE:1] pipe_mismatch;
-
   // --------------------------------------------------------------------------
   // Output FIFO and length FIFO
 
@@ -113,7 +109,6 @@ module fragment_builder
   logic [9:0]  length_level;
   logic        write_port_ready, length_write_ready;
   logic        data_single, data_double, length_single, length_double;
-  logic [1:0]  head_mismatch;
 
   async_fifo_tmr #(.DEPTH(DATA_DEPTH), .DATA_WIDTH(64), .STYLE("block"), .READ_LATENCY(1))
   data_fifo (
@@ -138,14 +133,13 @@ module fragment_builder
   fifo_head #(.WIDTH(64), .LATENCY(1)) data_head (
     .clk(bunch_clk), .rst_tmr(bunch_rst_tmr), .blocked(data_r_blocked),
     .fifo_empty(data_empty), .fifo_read(data_read), .fifo_valid(data_rvalid),
-    .fifo_data(data_rdata), .valid(data_valid), .data(data), .pop(data_pop),
-    .mismatch(head_mismatch[0]));
+    .fifo_data(data_rdata), .valid(data_valid), .data(data), .pop(data_pop));
 
   fifo_head #(.WIDTH(14), .LATENCY(1)) length_head (
     .clk(bunch_clk), .rst_tmr(bunch_rst_tmr), .blocked(length_r_blocked),
     .fifo_empty(length_empty), .fifo_read(length_read), .fifo_valid(length_rvalid),
     .fifo_data(length_rdata), .valid(length_valid), .data({length_drop, length_words}),
-    .pop(length_pop), .mismatch(head_mismatch[1]));
+    .pop(length_pop));
 
   assign output_ram_single = data_single || length_single;
   assign output_ram_double = data_double || length_double;
@@ -173,34 +167,31 @@ module fragment_builder
   logic [7:0]  region_error, region_error_d;
   logic [7:0]  region_overflow, region_overflow_d;
   logic [7:0]  bad_blocks, bad_blocks_d;
-  logic [7:0]  region_empty;
+  logic [7:0]  bare_regions, bare_regions_d;
   logic [12:0] written, written_d;
   logic        have_low, have_low_d;
   logic [2:0]  state_bits;
 
   tmr_reg #(.WIDTH(3), .RESET_VALUE(3'(IDLE))) state_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(3'(state_d)), .q(state_bits), .q_copies(),
-    .mismatch(mismatch[0]));
+    .mismatch());
   assign state = state_t'(state_bits);
-  assign region_empty = region_overflow | bad_blocks;
 
   tmr_reg #(.WIDTH(5 + 3 + 1 + 11 + 12 + 9 + 1)) walk_reg (
     .clk, .rst(rst_tmr), .en(1'b1),
     .d({step_d, region_d, header_due_d, clusters_left_d, track_words_left_d, address_d, half_d}),
     .q({step, region, header_due, clusters_left, track_words_left, address, half}),
-    .q_copies(), .mismatch(mismatch[1]));
+    .q_copies(), .mismatch());
 
-  tmr_reg #(.WIDTH(15 + 8 + 8 + 8)) event_reg (
+  tmr_reg #(.WIDTH(15 + 8 + 8 + 8 + 8)) event_reg (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d({data_words_d, region_error_d, region_overflow_d, bad_blocks_d}),
-    .q({data_words, region_error, region_overflow, bad_blocks}),
-    .q_copies(), .mismatch(mismatch[2]));
-
-  logic pack_mismatch;
+    .d({data_words_d, region_error_d, region_overflow_d, bad_blocks_d, bare_regions_d}),
+    .q({data_words, region_error, region_overflow, bad_blocks, bare_regions}),
+    .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(13 + 1)) pack_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d({written_d, have_low_d}), .q({written, have_low}),
-    .q_copies(), .mismatch(pack_mismatch));
+    .q_copies(), .mismatch());
 
   // --------------------------------------------------------------------------
   // Token pipeline, stage 0 is the sequencer output
@@ -217,8 +208,8 @@ module fragment_builder
     token_t staged;
 
     tmr_reg #(.WIDTH($bits(token_t))) token_reg (
-      .clk, .rst(rst_tmr), .en(1'b1), .d(kill ? '0 : pipe[stage-1]), .q(staged),
-      .q_copies(), .mismatch(pipe_mismatch[stage]));
+      .clk, .rst(rst_tmr), .en(1'b1), .d(kill || flush ? '0 : pipe[stage-1]), .q(staged),
+      .q_copies(), .mismatch());
     assign pipe[stage] = staged;
     assign staged_valid[stage] = staged.valid;
   end
@@ -228,41 +219,68 @@ module fragment_builder
   // --------------------------------------------------------------------------
   // Region geometry from the engine descriptors
 
-  logic [11:0] block_words [NUM_REGIONS];
-  logic [7:0]  block_bad, block_error, block_overflow;
-  logic [9:0]  summed_clusters, summed_tracks;
+  logic [95:0]  region_words [NUM_REGIONS];
+  logic [66:0]  block_words [NUM_REGIONS];
+  logic [66:0]  walked_word;
+  logic [9:0]   summed_clusters, summed_tracks;
 
-  // Check every block at once, so the walk only selects a word count
   for (genvar r = 0; r < NUM_REGIONS; r++) begin : gen_block
     /* verilator lint_off UNUSEDSIGNAL */
     block_desc_t block;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [9:0]  clusters, tracks;
-    logic [10:0] entries;
 
-    assign block    = blk_desc[r];
-    assign clusters = block.header[9:0];
-    assign tracks   = block.header[19:10];
-    assign entries  = 11'((clusters + 10'd1) >> 1) + 11'(tracks);
-
-    assign block_overflow[r] = block.header[28];
-
-    // A block whose entry count disagrees with its header is sent as a bare
-    // header with its error bit, because its data cannot be laid out.
-    assign block_bad[r]   = block.l1id != accept_desc.l1id
-                         || (!block.header[28] && entries != 11'(block.entries));
-    assign block_error[r] = block_bad[r] || block.datapath_error || block.header[27];
-    assign block_words[r] = (block.header[28] || block_bad[r])
-                          ? 12'd1 : 12'd1 + 12'(clusters) + 12'({tracks, 1'b0});
+    assign block           = blk_desc[r];
+    assign block_words[r]  = block;
+    assign region_words[r] = {block.header, blk_rdata[r]};
   end
 
+  // Select the walked block, for the checks during SUM and the counts during EMIT
   /* verilator lint_off UNUSEDSIGNAL */
   block_desc_t walked_block;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign walked_block    = blk_desc[region];
+  page_mux #(.WIDTH(67), .SELECT(3)) block_mux (
+    .select(region), .words(block_words), .word(walked_word));
+
+  assign walked_block    = walked_word;
   assign summed_clusters = walked_block.header[9:0];
   assign summed_tracks   = walked_block.header[19:10];
+
+  // Check one block per cycle during SUM, one cycle behind the walk. The
+  // selected block's sums are registered first, to keep the multiplexer and
+  // the word count adder on separate cycles.
+  logic        check_due, check_due_d;
+  logic [2:0]  check_region;
+  logic        check_match, check_overflow, check_flagged, check_zero;
+  logic [9:0]  check_entries;
+  logic [10:0] check_count;
+  logic [11:0] check_span;
+  logic        checked_bad, checked_error, checked_bare;
+  logic [11:0] checked_words;
+
+  // Count ceil(C / 2) + T entries and 1 + C + 2T words, each with one adder
+  always_ff @(posedge clk) begin
+    check_match    <= walked_block.l1id == accept_desc.l1id;
+    check_overflow <= walked_block.header[28];
+    check_flagged  <= walked_block.datapath_error || walked_block.header[27];
+    check_zero     <= summed_clusters == '0 && summed_tracks == '0;
+    check_entries  <= walked_block.entries;
+    check_count    <= 11'(summed_clusters[9:1]) + 11'(summed_tracks) + 11'(summed_clusters[0]);
+    check_span     <= 12'(summed_clusters) + 12'({summed_tracks, 1'b0}) + 12'd1;
+  end
+
+  assign check_due_d = state == SUM && !(check_due && check_region == 3'd7);
+
+  tmr_reg #(.WIDTH(4)) check_reg (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({check_due_d, region}), .q({check_due, check_region}),
+    .q_copies(), .mismatch());
+
+  // A block whose entry count disagrees with its header is sent as a bare
+  // header with its error bit, because its data cannot be laid out.
+  assign checked_bad   = !check_match || (!check_overflow && check_count != 11'(check_entries));
+  assign checked_error = checked_bad || check_flagged;
+  assign checked_bare  = check_overflow || checked_bad || check_zero;
+  assign checked_words = check_overflow || checked_bad ? 12'd1 : check_span;
 
   // --------------------------------------------------------------------------
   // Sequencer
@@ -291,12 +309,12 @@ module fragment_builder
     region_error_d     = region_error;
     region_overflow_d  = region_overflow;
     bad_blocks_d       = bad_blocks;
+    bare_regions_d     = bare_regions;
     issue              = '0;
     accept_pop         = 1'b0;
     type_pop           = 1'b0;
     status_ready       = 1'b0;
     length_we          = 1'b0;
-    length_wdata       = '0;
 
     unique case (state)
       IDLE: begin
@@ -307,20 +325,24 @@ module fragment_builder
           region_error_d    = '0;
           region_overflow_d = '0;
           bad_blocks_d      = '0;
+          bare_regions_d    = '0;
         end
       end
 
-      // Add up the region blocks, one per cycle
+      // Walk the region blocks and add up each one a cycle later
       SUM: begin
-        data_words_d      = data_words + 15'(block_words[region]);
-        region_error_d    = block_error;
-        region_overflow_d = block_overflow;
-        bad_blocks_d      = block_bad;
-        region_d          = region + 3'd1;
-        if (region == 3'd7) begin
-          state_d      = EMIT;
-          step_d       = STEP_BOF;
-          header_due_d = 1'b1;
+        region_d = region + 3'd1;
+        if (check_due) begin
+          data_words_d                    = data_words + 15'(checked_words);
+          region_error_d[check_region]    = checked_error;
+          region_overflow_d[check_region] = check_overflow;
+          bad_blocks_d[check_region]      = checked_bad;
+          bare_regions_d[check_region]    = checked_bare;
+          if (check_region == 3'd7) begin
+            state_d      = EMIT;
+            step_d       = STEP_BOF;
+            header_due_d = 1'b1;
+          end
         end
         if (flush) state_d = ABANDON;
       end
@@ -345,9 +367,9 @@ module fragment_builder
             header_due_d        = 1'b0;
             address_d           = '0;
             half_d              = 1'b0;
-            clusters_left_d     = region_empty[region] ? '0 : 11'(summed_clusters);
-            track_words_left_d  = region_empty[region] ? '0 : 12'({summed_tracks, 1'b0});
-            if (region_empty[region] || (summed_clusters == '0 && summed_tracks == '0)) begin
+            clusters_left_d     = bare_regions[region] ? '0 : 11'(summed_clusters);
+            track_words_left_d  = bare_regions[region] ? '0 : 12'({summed_tracks, 1'b0});
+            if (bare_regions[region]) begin
               issue.release_region = 1'b1;
               header_due_d = 1'b1;
               region_d     = region + 3'd1;
@@ -388,7 +410,6 @@ module fragment_builder
           state_d = ABANDON;
         end else if (length_write_ready) begin
           length_we    = 1'b1;
-          length_wdata = {1'b0, 13'(FIXED_WORDS) + data_words[12:0]};
           accept_pop   = 1'b1;
           type_pop     = 1'b1;
           status_ready = 1'b1;
@@ -403,7 +424,6 @@ module fragment_builder
             state_d = IDLE;
           end else if (length_write_ready) begin
             length_we    = 1'b1;
-            length_wdata = {1'b1, written};
             state_d      = IDLE;
           end
         end
@@ -418,9 +438,11 @@ module fragment_builder
 
   assign kill = !write_port_ready;
 
-  // Drive every engine's read port with the walk address
+  // Drive every engine's read port with the walk address, and enable only the
+  // buffer being walked so that the others can scrub
   for (genvar engine = 0; engine < NUM_REGIONS; engine++) begin : gen_raddr
     assign blk_raddr[engine] = address;
+    assign blk_re[engine] = state == EMIT && region == 3'(engine);
   end
 
   // --------------------------------------------------------------------------
@@ -455,13 +477,20 @@ module fragment_builder
     status_3 = {16'd0, region_error, regions_overflowed | region_overflow};
   end
 
+  // Select the walked region's header and RAM word together
+  logic [95:0] region_word;
+  logic [31:0] header_word;
+
+  page_mux #(.WIDTH(96), .SELECT(3)) region_mux (
+    .select(late.region), .words(region_words), .word(region_word));
+
+  always_comb begin
+    header_word     = region_word[95:64];
+    header_word[27] = region_error[late.region];
+    if (bad_blocks[late.region]) header_word[19:0] = '0;
+  end
+
   // Pick the fixed word one stage ahead of the RAM data
-  /* verilator lint_off UNUSEDSIGNAL */
-  block_desc_t header_block;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign header_block = blk_desc[late.region];
-
   always_comb begin
     unique case (late.code)
       5'd0:    fixed_word = CTRL_BOF;
@@ -479,11 +508,7 @@ module fragment_builder
       5'd12:   fixed_word = {copy_b_failed, copy_a_failed};
       5'd13:   fixed_word = status_3;
       5'd14:   fixed_word = accept_desc.orbit;
-      5'd15: begin
-        fixed_word = header_block.header;
-        fixed_word[27] = region_error[late.region];
-        if (bad_blocks[late.region]) fixed_word[19:0] = '0;
-      end
+      5'd15:   fixed_word = header_word;
       5'd16:   fixed_word = 32'(STATUS_WORDS);
       5'd17:   fixed_word = 32'(data_words);
       5'd18:   fixed_word = '0;
@@ -494,13 +519,11 @@ module fragment_builder
   // Capture the RAM word when its token reaches the last stage
   always_ff @(posedge clk)
     if (late.valid)
-      word <= !late.from_ram ? fixed_word
-            : late.half ? blk_rdata[late.region][63:32] : blk_rdata[late.region][31:0];
+      word <= !late.from_ram ? fixed_word : late.half ? region_word[63:32] : region_word[31:0];
 
   // Pair words into entries, lower half first
   always_comb begin
     data_we    = 1'b0;
-    data_wdata = {word, low_word};
     have_low_d = have_low;
     written_d  = written;
 
@@ -513,13 +536,11 @@ module fragment_builder
         have_low_d = 1'b0;
       end else if (last.final_word) begin
         data_we    = 1'b1;
-        data_wdata = {32'd0, word};
       end else begin
         have_low_d = 1'b1;
       end
     end else if (state == ABANDON && !pipe_busy && have_low) begin
       data_we    = 1'b1;
-      data_wdata = {32'd0, low_word};
       have_low_d = 1'b0;
     end
 
@@ -532,10 +553,20 @@ module fragment_builder
   always_ff @(posedge clk)
     if (last.valid && !have_low) low_word <= word;
 
-  // Release each block once its last word has left the RAM
+  // Form the entries from registers alone, so that the SECDED encoder behind them
+  // does not wait for the pipeline flags. A lone word goes low with a zero upper
+  // half, which is the final word of an odd fragment or the half entry written on
+  // an abandon. Every word of a fragment passes the last stage, so the written
+  // count is also the fragment length.
+  assign data_wdata   = {have_low && state != ABANDON ? word : 32'd0, have_low ? low_word : word};
+  assign length_wdata = {state == ABANDON, written};
+
+  // Release each block once its last word has left the RAM. A flush empties the
+  // token pipeline and sends no release, because the engines drop their blocks on
+  // resync and a late release would free the next event's block.
   always_comb begin
     blk_release = '0;
-    if (last.valid && last.release_region) blk_release[last.region] = 1'b1;
+    if (last.valid && last.release_region && !flush) blk_release[last.region] = 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -548,37 +579,27 @@ module fragment_builder
 
   tmr_reg #(.WIDTH(1)) dropped_last_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(dropped_seen), .q(dropped_last), .q_copies(),
-    .mismatch(mismatch[4]));
+    .mismatch());
 
   event_counter built_counter (
     .clk, .rst_tmr, .clear(counters_clear), .increment(state == CLOSE && length_we),
-    .count(fragments_built), .mismatch(mismatch[5]));
-
-  // Count an abandoned fragment one cycle late to keep state_d off the counter
-  logic abandoned, abandoned_mismatch;
-
-  tmr_reg #(.WIDTH(1)) abandoned_reg (
-    .clk, .rst(rst_tmr), .en(1'b1),
-    .d(state != IDLE && state != ABANDON
-       && (state_d == ABANDON || (state_d == IDLE && !write_port_ready))),
-    .q(abandoned), .q_copies(), .mismatch(abandoned_mismatch));
+    .count(fragments_built));
 
   event_counter abandoned_counter (
-    .clk, .rst_tmr, .clear(counters_clear), .increment(abandoned),
-    .count(fragments_abandoned), .mismatch(mismatch[6]));
+    .clk, .rst_tmr, .clear(counters_clear),
+    .increment(state != IDLE && state != ABANDON
+               && (state_d == ABANDON || (state_d == IDLE && !write_port_ready))),
+    .count(fragments_abandoned));
 
   // Count a toggle change only while the pair is out of reset, because the
   // reader clears its toggle during every pair reset.
   event_counter dropped_counter (
     .clk, .rst_tmr, .clear(counters_clear),
     .increment(write_port_ready && dropped_seen != dropped_last),
-    .count(fragments_dropped), .mismatch(mismatch[7]));
+    .count(fragments_dropped));
 
   event_counter block_counter (
-    .clk, .rst_tmr, .clear(counters_clear), .increment(state == SUM && block_bad[region]),
-    .count(block_errors), .mismatch(mismatch[3]));
-
-  assign tmr_mismatch = |mismatch || |pipe_mismatch || pack_mismatch || |head_mismatch
-                      || abandoned_mismatch;
+    .clk, .rst_tmr, .clear(counters_clear), .increment(state == SUM && check_due && checked_bad),
+    .count(block_errors));
 
 endmodule

@@ -29,8 +29,7 @@ module output_link #(
   input  logic        lff_n,
   input  logic        ldown_n,
 
-  output logic        fragment_dropped_toggle,
-  output logic        tmr_mismatch
+  output logic        fragment_dropped_toggle
 );
 
   logic        active, active_d;
@@ -39,7 +38,6 @@ module output_link #(
   logic [12:0] count, count_d;
   logic        toggle_d;
   logic        drop_pending, drop_pending_d;
-  logic [5:0]  mismatch;
 
   logic        send, last, skip, start, cut;
   logic [12:0] next_index;
@@ -51,26 +49,24 @@ module output_link #(
 
   // Fragment state
   tmr_reg #(.WIDTH(1)) active_reg (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(active_d), .q(active), .q_copies(), .mismatch(mismatch[0]));
+    .clk, .rst(rst_tmr), .en(1'b1), .d(active_d), .q(active), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(1)) dropping_reg (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(dropping_d), .q(dropping), .q_copies(), .mismatch(mismatch[1]));
+    .clk, .rst(rst_tmr), .en(1'b1), .d(dropping_d), .q(dropping), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(13)) index_reg (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(index_d), .q(index), .q_copies(), .mismatch(mismatch[2]));
+    .clk, .rst(rst_tmr), .en(1'b1), .d(index_d), .q(index), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(13)) count_reg (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(count_d), .q(count), .q_copies(), .mismatch(mismatch[3]));
+    .clk, .rst(rst_tmr), .en(1'b1), .d(count_d), .q(count), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(1)) toggle_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(toggle_d), .q(fragment_dropped_toggle), .q_copies(),
-    .mismatch(mismatch[4]));
+    .mismatch());
 
   tmr_reg #(.WIDTH(1)) drop_pending_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(drop_pending_d), .q(drop_pending), .q_copies(),
-    .mismatch(mismatch[5]));
-
-  assign tmr_mismatch = |mismatch;
+    .mismatch());
 
   // Decide this cycle's word
   assign last  = index == count - 13'd1;

@@ -83,60 +83,42 @@ module async_fifo_tmr #(
   assign w_blocked  = wrst || w_far;
   assign r_blocked  = rrst || r_far;
 
-  // Write pointer
-  logic [PW-1:0]   w_bin, w_bin_next, unused_w_gray;
-  logic [3*PW-1:0] w_gray_copies, unused_w_bin_copies;
-  logic [1:0]      unused_w_mismatch;
+  // Write pointer, kept in Gray code only
+  logic [PW-1:0]   w_gray, w_bin, w_bin_next;
+  logic [3*PW-1:0] w_gray_copies;
+  logic            unused_w_mismatch;
   logic            w_accept;
 
+  assign w_bin      = from_gray(w_gray);
   assign w_bin_next = w_bin + 1'b1;
-
-  tmr_reg #(.WIDTH(PW)) u_w_bin (
-    .clk      (wclk),
-    .rst      (w_side_tmr),
-    .en       (w_accept),
-    .d        (w_bin_next),
-    .q        (w_bin),
-    .q_copies (unused_w_bin_copies),
-    .mismatch (unused_w_mismatch[0])
-  );
 
   tmr_reg #(.WIDTH(PW)) u_w_gray (
     .clk      (wclk),
     .rst      (w_side_tmr),
     .en       (w_accept),
     .d        (to_gray(w_bin_next)),
-    .q        (unused_w_gray),
+    .q        (w_gray),
     .q_copies (w_gray_copies),
-    .mismatch (unused_w_mismatch[1])
+    .mismatch (unused_w_mismatch)
   );
 
   // Read pointer
-  logic [PW-1:0]   r_bin, r_bin_next, unused_r_gray;
-  logic [3*PW-1:0] r_gray_copies, unused_r_bin_copies;
-  logic [1:0]      unused_r_mismatch;
+  logic [PW-1:0]   r_gray, r_bin, r_bin_next;
+  logic [3*PW-1:0] r_gray_copies;
+  logic            unused_r_mismatch;
   logic            r_accept;
 
+  assign r_bin      = from_gray(r_gray);
   assign r_bin_next = r_bin + 1'b1;
-
-  tmr_reg #(.WIDTH(PW)) u_r_bin (
-    .clk      (rclk),
-    .rst      (r_side_tmr),
-    .en       (r_accept),
-    .d        (r_bin_next),
-    .q        (r_bin),
-    .q_copies (unused_r_bin_copies),
-    .mismatch (unused_r_mismatch[0])
-  );
 
   tmr_reg #(.WIDTH(PW)) u_r_gray (
     .clk      (rclk),
     .rst      (r_side_tmr),
     .en       (r_accept),
     .d        (to_gray(r_bin_next)),
-    .q        (unused_r_gray),
+    .q        (r_gray),
     .q_copies (r_gray_copies),
-    .mismatch (unused_r_mismatch[1])
+    .mismatch (unused_r_mismatch)
   );
 
   // Synchronize every pointer copy on its own and vote on the far side

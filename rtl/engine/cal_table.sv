@@ -29,10 +29,17 @@ module cal_table
   localparam int CHECK_WIDTH = ecc_pkg::check_width(DATA_WIDTH);
   localparam int WORD_WIDTH = DATA_WIDTH + CHECK_WIDTH;
   localparam ecc_pkg::table_t COLUMNS = ecc_pkg::column_table(CHECK_WIDTH);
+  // The line decoder below splits the syndrome into two halves of four bits
+  if (CHECK_WIDTH != 8) begin : gen_bad_check
+    $error("cal_table: the decoder needs 8 check bits");
+  end
+
+  localparam logic [(1 << ecc_pkg::MAX_CHECK)-1:0] SINGLES =
+    ecc_pkg::single_syndromes(DATA_WIDTH, CHECK_WIDTH, COLUMNS);
 
   typedef logic [WORD_WIDTH-1:0] word_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     MT_PICK, MT_READ, MT_WAIT, MT_WRITE
   } maint_state_t;
 
@@ -40,23 +47,16 @@ module cal_table
   typedef struct packed {
     logic valid;
     logic maint;
-    logic engine;
-    logic late;
     logic half;
   } tag_t;
 
   typedef struct packed {
     logic         phase;
     logic [3:0]   held;
-    logic [3:0]   held_late;
-    tag_t         tag_ram0;
-    tag_t         tag_ram1;
-    tag_t         tag_raw0;
-    tag_t         tag_raw1;
-    tag_t         tag_dec0;
-    tag_t         tag_dec1;
-    logic [3:0]   out1_valid;
-    logic [3:0]   out1_late;
+    logic [3:0]   waiting;
+    tag_t [1:0]   tag_ram;
+    tag_t [1:0]   tag_raw;
+    tag_t [1:0]   tag_dec;
     maint_state_t maint;
     logic         host_pending;
     logic         host_active;
@@ -70,14 +70,6 @@ module cal_table
 
   tmr_reg #(.WIDTH($bits(control_t)), .RESET_VALUE('0)) u_ctl (
     .clk, .rst(rst_tmr), .en(1'b1), .d(nx), .q(ctl), .q_copies(), .mismatch());
-
-  // Held request addresses
-  logic [10:0] held_addr [4];
-
-  for (genvar engine = 0; engine < 4; engine++) begin : gen_hold
-    always_ff @(posedge clk)
-      if (eng_req[engine]) held_addr[engine] <= eng_addr[engine];
-  end
 
   // Storage, with no collision logic because the slot rules keep reads off a written row
   (* ram_style = "block", no_rw_check *)
@@ -123,120 +115,108 @@ module cal_table
     b_raw <= b_q;
   end
 
-  // Decode both ports
-  /* verilator lint_off UNUSEDSIGNAL */
-  ecc_pkg::decode_t a_dec, b_dec;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign a_dec = ecc_pkg::decode_with(ecc_pkg::data_t'(a_raw[DATA_WIDTH-1:0]),
-                                      ecc_pkg::check_t'(a_raw[WORD_WIDTH-1:DATA_WIDTH]),
-                                      DATA_WIDTH, CHECK_WIDTH, COLUMNS);
-  assign b_dec = ecc_pkg::decode_with(ecc_pkg::data_t'(b_raw[DATA_WIDTH-1:0]),
-                                      ecc_pkg::check_t'(b_raw[WORD_WIDTH-1:DATA_WIDTH]),
-                                      DATA_WIDTH, CHECK_WIDTH, COLUMNS);
-
-  logic [63:0] dec_data [2];
-  logic [1:0]  dec_single, dec_double;
+  // Decode both ports. Port B also keeps the whole corrected word of a maintenance read.
+  word_t       raw [2];
   logic [31:0] dec_entry [2];
-  logic [1:0]  dec_entry_parity [2];
-  logic [9:0]  port_row [2];
-  word_t       merged_word;
+  logic [1:0]  dec_single, dec_double;
+  logic [63:0] maint_data;
 
-  always_ff @(posedge clk) begin
-    dec_data[0] <= a_dec.data[63:0];
-    dec_data[1] <= b_dec.data[63:0];
-    dec_single <= {b_dec.single_error, a_dec.single_error};
-    dec_double <= {b_dec.double_error, a_dec.double_error};
+  assign raw[0] = a_raw;
+  assign raw[1] = b_raw;
+
+  for (genvar port = 0; port < 2; port++) begin : gen_decode
+    /* verilator lint_off UNUSEDSIGNAL */
+    ecc_pkg::check_t expected;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [CHECK_WIDTH-1:0] syndrome;
+    logic [DATA_WIDTH-1:0]  fixed;
+    logic                   single;
+
+    assign expected = ecc_pkg::encode_with(ecc_pkg::data_t'(raw[port][DATA_WIDTH-1:0]),
+                                           DATA_WIDTH, COLUMNS);
+    assign syndrome = expected[CHECK_WIDTH-1:0] ^ raw[port][WORD_WIDTH-1:DATA_WIDTH];
+    assign single = SINGLES[ecc_pkg::MAX_CHECK'(syndrome)];
+
+    // Decode each syndrome half to one-hot lines and correct every bit from one line of
+    // each. The cells are instantiated, because ABC otherwise folds the lines into every bit.
+    logic [15:0] low_line, high_line;
+
+    for (genvar value = 0; value < 16; value++) begin : gen_line
+      localparam logic [15:0] LINE_INIT = 16'(1) << value;
+`ifdef SYNTHESIS
+      LUT4 #(.INIT(LINE_INIT)) u_low (.A(syndrome[0]), .B(syndrome[1]), .C(syndrome[2]),
+                                      .D(syndrome[3]), .Z(low_line[value]));
+      LUT4 #(.INIT(LINE_INIT)) u_high (.A(syndrome[4]), .B(syndrome[5]), .C(syndrome[6]),
+                                       .D(syndrome[7]), .Z(high_line[value]));
+`else
+      assign low_line[value] = LINE_INIT[syndrome[3:0]];
+      assign high_line[value] = LINE_INIT[syndrome[7:4]];
+`endif
+    end
+
+    for (genvar position = 0; position < DATA_WIDTH; position++) begin : gen_fix
+      localparam int COLUMN = int'(COLUMNS[position*ecc_pkg::MAX_CHECK +: ecc_pkg::MAX_CHECK]);
+      localparam int LOW = ecc_pkg::low_part(COLUMN, CHECK_WIDTH);
+      localparam int HIGH = ecc_pkg::high_part(COLUMN, CHECK_WIDTH);
+      localparam logic [15:0] FIX_INIT = 16'h6A6A;
+`ifdef SYNTHESIS
+      LUT4 #(.INIT(FIX_INIT)) u_fix (.A(raw[port][position]), .B(low_line[LOW]),
+                                     .C(high_line[HIGH]), .D(1'b0), .Z(fixed[position]));
+`else
+      assign fixed[position] = FIX_INIT[{1'b0, high_line[HIGH], low_line[LOW], raw[port][position]}];
+`endif
+    end
+
+    always_ff @(posedge clk) begin
+      dec_entry[port] <= ctl.tag_raw[port].half ? fixed[63:32] : fixed[31:0];
+      dec_single[port] <= single;
+      dec_double[port] <= syndrome != '0 && !single;
+    end
+
+    if (port == 1) begin : gen_maint
+      always_ff @(posedge clk)
+        if (ctl.tag_raw[1].maint) maint_data <= fixed;
+    end
   end
 
-  // Unpack the control state for per-port and per-engine logic
-  logic       phase;
-  logic [3:0] held, held_late, out1_valid, out1_late;
-  logic [1:0] dec_valid, dec_maint, dec_engine, dec_late, dec_half;
+  // Each port's result reaches its engine straight from the decoder or one cycle later.
+  // The phase tells which, because the two engines of a port issue in opposite phases.
+  logic [34:0] dec_result [2], late_result [2];
 
-  assign phase = ctl.phase;
-  assign held = ctl.held;
-  assign held_late = ctl.held_late;
-  assign out1_valid = ctl.out1_valid;
-  assign out1_late = ctl.out1_late;
-  assign dec_valid = {ctl.tag_dec1.valid, ctl.tag_dec0.valid};
-  assign dec_maint = {ctl.tag_dec1.maint, ctl.tag_dec0.maint};
-  assign dec_engine = {ctl.tag_dec1.engine, ctl.tag_dec0.engine};
-  assign dec_late = {ctl.tag_dec1.late, ctl.tag_dec0.late};
-  assign dec_half = {ctl.tag_dec1.half, ctl.tag_dec0.half};
+  for (genvar port = 0; port < 2; port++) begin : gen_result
+    assign dec_result[port] = {dec_entry[port], ^dec_entry[port][31:16], ^dec_entry[port][15:0],
+                               dec_double[port]};
+
+    always_ff @(posedge clk) late_result[port] <= dec_result[port];
+  end
 
   // Port slots: the engine of this phase first, maintenance in an idle slot
-  logic [3:0] issue, take, held_next, held_late_next, out1_valid_next, out1_late_next;
-  logic [1:0] port_engine_busy;
+  logic [3:0] issue;
+  logic [1:0] port_issue;
+  logic [9:0] port_row [2];
+  logic [1:0] port_half;
   logic       port_maint_read, port_maint_write;
-  logic [1:0] next_valid, next_maint, next_engine, next_late, next_half;
 
   for (genvar engine = 0; engine < 4; engine++) begin : gen_engine
     localparam int PORT = engine / 2;
     localparam logic SLOT = 1'(engine % 2);
 
-    assign issue[engine] = held[engine] && phase == SLOT;
-    assign take[engine] = dec_valid[PORT] && !dec_maint[PORT] && dec_engine[PORT] == SLOT;
+    logic [34:0] result;
 
-    // Requests wait for their engine's slot
-    always_comb begin
-      held_next[engine] = held[engine] && !issue[engine];
-      held_late_next[engine] = held_late[engine];
-      if (eng_req[engine]) begin
-        held_next[engine] = 1'b1;
-        held_late_next[engine] = phase == SLOT;
-      end
-      out1_valid_next[engine] = take[engine];
-      out1_late_next[engine] = take[engine] ? dec_late[PORT] : out1_late[engine];
-    end
+    // Issue in the engine's first slot at least two cycles after the request, so that
+    // every lookup takes CAL_LAT. The engine holds the address until then.
+    assign issue[engine] = ctl.waiting[engine] && ctl.phase == SLOT;
 
-    // An early result waits one cycle so that every lookup takes CAL_LAT
-    logic [31:0] out1_entry, out2_entry;
-    logic [1:0]  out1_parity, out2_parity;
-    logic        out1_error, out2_error, from_first;
-
-    always_ff @(posedge clk) begin
-      if (take[engine]) begin
-        out1_entry <= dec_entry[PORT];
-        out1_parity <= dec_entry_parity[PORT];
-        out1_error <= dec_double[PORT];
-      end
-      out2_entry <= out1_entry;
-      out2_parity <= out1_parity;
-      out2_error <= out1_error;
-    end
-
-    assign from_first = out1_valid[engine] && out1_late[engine];
-    assign eng_entry[engine] = from_first ? out1_entry : out2_entry;
-    assign eng_parity[engine] = from_first ? out1_parity : out2_parity;
-    assign eng_error[engine] = from_first ? out1_error : out2_error;
+    assign result = (ctl.phase == SLOT) ? late_result[PORT] : dec_result[PORT];
+    assign eng_entry[engine] = result[34:3];
+    assign eng_parity[engine] = result[2:1];
+    assign eng_error[engine] = result[0];
   end
 
   for (genvar port = 0; port < 2; port++) begin : gen_port
-    logic       issue_here, late_here, half_here;
-    logic [9:0] row_here;
-
-    assign port_engine_busy[port] = phase ? held[2*port+1] : held[2*port];
-    assign issue_here = issue[2*port] || issue[2*port+1];
-    assign late_here = phase ? held_late[2*port+1] : held_late[2*port];
-    assign half_here = phase ? held_addr[2*port+1][0] : held_addr[2*port][0];
-    assign row_here = phase ? held_addr[2*port+1][10:1] : held_addr[2*port][10:1];
-    assign port_row[port] = row_here;
-
-    // Tags follow the array, the output register and the decoder
-    logic maint_here;
-    assign maint_here = port == 1 && port_maint_read;
-    assign next_valid[port] = issue_here || maint_here;
-    assign next_maint[port] = maint_here;
-    assign next_engine[port] = issue_here && phase;
-    assign next_late[port] = issue_here && late_here;
-    assign next_half[port] = issue_here && half_here;
-
-    // Select the entry and take its parity for the engine
-    logic [31:0] entry;
-    assign entry = dec_half[port] ? dec_data[port][63:32] : dec_data[port][31:0];
-    assign dec_entry[port] = entry;
-    assign dec_entry_parity[port] = {^entry[31:16], ^entry[15:0]};
+    assign port_issue[port] = issue[2*port] || issue[2*port+1];
+    assign port_row[port] = ctl.phase ? eng_addr[2*port+1][10:1] : eng_addr[2*port][10:1];
+    assign port_half[port] = ctl.phase ? eng_addr[2*port+1][0] : eng_addr[2*port][0];
   end
 
   // Maintenance reads use an idle slot on port B, writes an idle slot on port A
@@ -249,13 +229,14 @@ module cal_table
     else if (ctl.do_scrub) maint_row = ctl.scrub_row;
     else maint_row = host_addr[10:1];
 
-  assign port_maint_read = ctl.maint == MT_READ && !port_engine_busy[1];
+  assign port_maint_read = ctl.maint == MT_READ && !port_issue[1];
   // Write only when both ports are idle, so that no read meets the written row
-  assign port_maint_write = ctl.maint == MT_WRITE && port_engine_busy == 2'b00;
-  assign maint_result = ctl.maint == MT_WAIT && dec_valid[1] && dec_maint[1];
+  assign port_maint_write = ctl.maint == MT_WRITE && port_issue == 2'b00;
+  assign maint_result = ctl.maint == MT_WAIT && ctl.tag_dec[1].valid && ctl.tag_dec[1].maint;
 
+  // Merge the host entry into the word read, which stays put until the write
   always_comb begin
-    merged_data = dec_data[1];
+    merged_data = maint_data;
     if (ctl.host_active) begin
       if (ctl.host_row_addr[0]) merged_data[63:32] = ctl.host_data;
       else merged_data[31:0] = ctl.host_data;
@@ -267,22 +248,21 @@ module cal_table
   /* verilator lint_on UNUSEDSIGNAL */
   assign merged_check = ecc_pkg::encode_with(ecc_pkg::data_t'(merged_data), DATA_WIDTH, COLUMNS);
 
-  always_ff @(posedge clk)
-    if (maint_result) merged_word <= {merged_check[CHECK_WIDTH-1:0], merged_data};
-
   assign a_we = port_maint_write;
-  assign a_wdata = merged_word;
+  assign a_wdata = {merged_check[CHECK_WIDTH-1:0], merged_data};
   assign a_addr = a_we ? maint_row : port_row[0];
   assign b_addr = port_maint_read ? maint_row : port_row[1];
 
   // Host read-back of the entry at the host address
   always_ff @(posedge clk)
     if (maint_result && !ctl.host_active && !ctl.do_scrub)
-      host_rdata <= host_addr[0] ? dec_data[1][63:32] : dec_data[1][31:0];
+      host_rdata <= host_addr[0] ? maint_data[63:32] : maint_data[31:0];
 
   assign host_write_ignored = host_write && run;
 
   // Error pulses for the counters
+  logic [1:0] dec_valid;
+  assign dec_valid = {ctl.tag_dec[1].valid, ctl.tag_dec[0].valid};
   assign ecc_single = |(dec_valid & dec_single);
   assign ecc_double = |(dec_valid & dec_double);
 
@@ -290,16 +270,13 @@ module cal_table
   always_comb begin
     nx = ctl;
     nx.phase = !ctl.phase;
-    nx.held = held_next;
-    nx.held_late = held_late_next;
-    nx.out1_valid = out1_valid_next;
-    nx.out1_late = out1_late_next;
-    nx.tag_ram0 = {next_valid[0], next_maint[0], next_engine[0], next_late[0], next_half[0]};
-    nx.tag_ram1 = {next_valid[1], next_maint[1], next_engine[1], next_late[1], next_half[1]};
-    nx.tag_raw0 = ctl.tag_ram0;
-    nx.tag_raw1 = ctl.tag_ram1;
-    nx.tag_dec0 = ctl.tag_raw0;
-    nx.tag_dec1 = ctl.tag_raw1;
+    nx.held = eng_req;
+    nx.waiting = (ctl.held | ctl.waiting) & ~issue;
+    nx.tag_ram[0] = {port_issue[0], 1'b0, port_issue[0] && port_half[0]};
+    nx.tag_ram[1] = {port_issue[1] || port_maint_read, port_maint_read,
+                     port_issue[1] && port_half[1]};
+    nx.tag_raw = ctl.tag_ram;
+    nx.tag_dec = ctl.tag_raw;
 
     case (ctl.maint)
       // Alternate scrub and read-back, with host writes first

@@ -54,11 +54,13 @@ package engine_pkg;
     return mod3_add(mod3(bits), {1'b0, sign});
   endfunction
 
-  // Magnitude of a window difference from its sign and low five bits
-  function automatic logic [4:0] magnitude(input logic sign, input logic [4:0] low);
+  // Magnitude of a window difference from the low five bits of the difference offset by
+  // 16. Inside the window the offset difference is 0 to 32, and both 0 and 32 mean 16.
+  function automatic logic [4:0] magnitude(input logic [4:0] offset);
     logic [4:0] result;
-    for (int k = 0; k < 5; k++)
-      result[k] = low[k] ^ (sign && (low & ((5'd1 << k) - 5'd1)) != '0);
+    for (int k = 0; k < 4; k++)
+      result[k] = offset[k] ^ (!offset[4] && (offset & ((5'd1 << k) - 5'd1)) != '0);
+    result[4] = offset == '0;
     return result;
   endfunction
 

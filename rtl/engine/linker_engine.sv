@@ -47,6 +47,8 @@ module linker_engine
 );
 
   localparam int P = TRACK_SLOTS;
+  localparam int STAGE_BITS = 52;
+  localparam int MULT_SLOTS = 12;
   localparam int SERVE_STAGES = CAL_LAT + 6;
   localparam int SERVE_CAL = CAL_LAT + 2;
   localparam int SERVE_READ = SERVE_CAL + 3 - RAM_LAT;
@@ -75,16 +77,9 @@ module linker_engine
     logic                           fill_bank;
     logic                           work_bank;
     logic                           pending_valid;
-    logic                           skip;
-    logic [9:0]                     last_cluster;
-    logic [9:0]                     last_core;
-    logic [8:0]                     track_base;
     logic [8:0]                     track_ptr;
     logic [9:0]                     tracks_rest;
     logic [4:0]                     pass_tracks;
-    logic [4:0]                     last_load;
-    logic [4:0]                     next_tracks;
-    logic [9:0]                     next_rest;
     logic                           load_half;
     logic [4:0]                     copy_index;
     logic [4:0]                     copy_left;
@@ -93,7 +88,7 @@ module linker_engine
     logic [4:0]                     serve_index;
     logic [SERVE_STAGES:1]          serve_pipe;
     logic                           bypass_ok;
-    logic [9:0]                     core_rank;
+    logic [8:0]                     track_addr;
     logic [9:0]                     write_count;
     logic [8:0]                     clear_addr;
     logic [RAM_LAT:1]               stream_valid;
@@ -104,12 +99,12 @@ module linker_engine
     logic                           reading;
     logic                           loading;
     logic                           comparing;
+    logic                           copy_go;
     logic [RAM_LAT+3:RAM_LAT+1]     cluster_pipe;
     logic [CMP_WRITE:1]             compare_valid;
     logic [CYCLE_BITS-1:0]          cycles;
     logic                           error;
     logic                           blk_valid;
-    block_t                         blk;
     logic [CYCLE_BITS-1:0]          last_cycles;
     logic [9:0]                     scrub_stage;
     logic [8:0]                     scrub_acc;
@@ -131,9 +126,14 @@ module linker_engine
     logic        core;
   } result_t;
 
+  // Best candidate of a slot. The cut is applied when the slot is copied, because the
+  // smallest distance passes the cut exactly when some candidate does.
   typedef struct packed {
-    result_t result;
-    logic    parity;
+    logic [8:0]  dr2;
+    logic [10:0] key;
+    logic [8:0]  addr;
+    logic        core;
+    logic        parity;
   } best_t;
 
   // Track fields that only the queue service needs
@@ -190,7 +190,7 @@ module linker_engine
   // RAM ports
   logic        stage_re;
   logic [8:0]  stage_raddr;
-  logic [63:0] stage_data;
+  logic [STAGE_BITS-1:0] stage_data;
   logic        stage_rsingle, stage_double, stage_rvalid;
   logic        stage_err_single, stage_err_double, stage_scrub_ack;
 
@@ -217,10 +217,11 @@ module linker_engine
   logic        queue_rsingle, queue_rdouble, queue_rvalid;
   logic        queue_err_single, queue_err_double;
 
-  // Register the router's writes ahead of the RAM scrub logic
+  // Register the router's writes ahead of the RAM scrub logic. Store only the fields
+  // that the engine reads, leaving out the track type, the zero bit and phi at the vertex.
   logic        stage_we;
   logic [9:0]  stage_waddr;
-  logic [63:0] stage_wdata;
+  logic [STAGE_BITS-1:0] stage_wdata;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_we <= 1'b0;
@@ -228,11 +229,11 @@ module linker_engine
 
   always_ff @(posedge clk) begin
     stage_waddr <= {ctl.fill_bank, wr_addr};
-    stage_wdata <= wr_data;
+    stage_wdata <= {wr_data[62:47], wr_data[35:0]};
   end
 
   // Both staging banks share one array, so that one decoder serves them
-  ecc_ram #(.DEPTH(2*STAGING_DEPTH), .DATA_WIDTH(64), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1)) u_stage (
+  ecc_ram #(.DEPTH(2*STAGING_DEPTH), .DATA_WIDTH(STAGE_BITS), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1)) u_stage (
     .wclk(clk), .we(stage_we), .waddr(stage_waddr), .wdata(stage_wdata),
     .rclk(clk), .rrst_tmr(rst_tmr), .re(stage_re), .raddr({ctl.work_bank, stage_raddr}),
     .rvalid(stage_rvalid), .rdata(stage_data), .rsingle(stage_rsingle), .rdouble(stage_double),
@@ -299,10 +300,10 @@ module linker_engine
   assign word_eta = stage_data[19:10];
   assign word_phi = stage_data[9:0];
   assign word_energy = stage_data[35:20];
-  assign word_key = stage_data[61:51];
-  assign word_quality = stage_data[50:48];
-  assign word_flag = stage_data[47];
-  assign word_core = stage_data[62];
+  assign word_flag = stage_data[36];
+  assign word_quality = stage_data[39:37];
+  assign word_key = stage_data[50:40];
+  assign word_core = stage_data[51];
 
   // Write the arriving track's payload into the half of this pass
   assign payload_we = arrive_valid && arrive_track;
@@ -333,22 +334,27 @@ module linker_engine
   end
 
   // Broadcast registers and the cluster fields that follow the slot stages
-  logic [9:0]  bc_eta, bc_phi, bd_eta, bd_phi;
+  logic [10:0] bc_eta;
+  logic [9:0]  bc_phi;
+  logic [10:0] word_eta_offset;
+  logic [9:0]  word_phi_offset;
   logic [10:0] bc_key, sa_key, sb_key;
   logic [8:0]  bc_addr, sa_addr, sb_addr;
   logic        bc_core, sa_core, sb_core;
-  logic        bc_p_link, bd_p_link, bc_p_tag, sa_p_tag, sb_p_tag;
+  logic        bc_p_link, bc_p_tag, sa_p_tag, sb_p_tag;
+
+  // Offset the cluster by the window half-width, so that each slot finds its window as
+  // a difference between 0 and 32
+  assign word_eta_offset = {word_eta[9], word_eta} + 11'(DR_WINDOW);
+  assign word_phi_offset = word_phi + 10'(DR_WINDOW);
 
   always_ff @(posedge clk) begin
-    bc_eta <= word_eta;
-    bc_phi <= word_phi;
+    bc_eta <= word_eta_offset;
+    bc_phi <= word_phi_offset;
     bc_key <= word_key;
     bc_core <= word_core;
     bc_addr <= issue_addr[RAM_LAT];
-    bc_p_link <= ^{word_eta, word_phi};
-    bd_eta <= bc_eta;
-    bd_phi <= bc_phi;
-    bd_p_link <= bc_p_link;
+    bc_p_link <= ^{word_eta_offset, word_phi_offset};
     bc_p_tag <= ^{word_key, word_core} ^ issue_p_addr[RAM_LAT];
     sa_key <= bc_key;
     sa_core <= bc_core;
@@ -360,24 +366,29 @@ module linker_engine
     sb_p_tag <= sa_p_tag;
   end
 
-  logic sa_valid, sb_valid;
-  assign sa_valid = ctl.cluster_pipe[RAM_LAT+2];
+  logic sb_valid;
   assign sb_valid = ctl.cluster_pipe[RAM_LAT+3];
 
   assign err_stream = (arrive_valid && stage_double) ||
-                      (sa_valid && (^{bd_eta, bd_phi} != bd_p_link));
+                      (ctl.cluster_pipe[RAM_LAT+1] && (^{bc_eta, bc_phi} != bc_p_link));
 
   // Slots
   best_t        slot_best [32], slot_after [32];
   logic [P-1:0] slot_bad;
+  logic [3:0]   sb_link;
+
+  // Break ties on the link number alone. Inside one link the stream order is the key
+  // order, because core clusters sit at key-fixed addresses and each link's overlap
+  // clusters are staged in frame order.
+  assign sb_link = sb_key[10:7];
 
   for (genvar slot = 0; slot < P; slot++) begin : gen_slot
-    link_t      track;
-    best_t      best;
-    logic       a_window;
-    logic [4:0] a_meta, a_mphi;
-    logic [8:0] best_dr2;
-    logic       load;
+    link_t       track;
+    logic [8:0]  best_dr2;
+    logic [21:0] best_tag;
+    logic        a_window;
+    logic [4:0]  a_meta, a_mphi;
+    logic        load;
 
     assign load = ctl.load_valid && ctl.load_index == 5'(slot);
 
@@ -392,39 +403,52 @@ module linker_engine
     logic [10:0] deta;
     logic [9:0]  dphi;
 
-    assign deta = {bd_eta[9], bd_eta} - {track.eta[9], track.eta};
-    assign dphi = bd_phi - track.phi;
+    assign deta = bc_eta - {track.eta[9], track.eta};
+    assign dphi = bc_phi - track.phi;
 
     always_ff @(posedge clk) begin
-      a_window <= ((deta[10:5] == '0 && (!deta[4] || deta[3:0] == '0)) || deta[10:4] == '1) &&
-                  ((dphi[9:5] == '0 && (!dphi[4] || dphi[3:0] == '0)) || dphi[9:4] == '1);
-      a_meta <= magnitude(deta[10], deta[4:0]);
-      a_mphi <= magnitude(dphi[9], dphi[4:0]);
+      a_window <= deta[10:6] == '0 && (!deta[5] || deta[4:0] == '0) &&
+                  dphi[9:6] == '0 && (!dphi[5] || dphi[4:0] == '0);
+      a_meta <= magnitude(deta[4:0]);
+      a_mphi <= magnitude(dphi[4:0]);
     end
 
-    // Square, sum, cut and keep the smallest (dR2, key)
+    // Square and sum
     logic [9:0] dr2;
-    logic       better;
+    logic       m_window;
 
-    assign dr2 = {1'b0, square(a_meta)} + {1'b0, square(a_mphi)};
-    assign better = a_window && track.linkable && dr2 <= {1'b0, dr2_limit} &&
-                    (!best.result.found || {dr2[8:0], sb_key} < {best_dr2, best.result.key});
+    if (slot < MULT_SLOTS) begin : gen_mult
+      // Form both squares in one multiplier. With a and b below 32 the product
+      // (a*2^11 + b)(a + b*2^11) holds a^2 + b^2 in bits 21 to 11 and ab apart from it.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [31:0] product;
+      /* verilator lint_on UNUSEDSIGNAL */
 
-    // Reset the candidate so that its parity starts consistent
+      assign product = {a_meta, 6'd0, a_mphi} * {a_mphi, 6'd0, a_meta};
+
+      always_ff @(posedge clk) dr2 <= product[20:11];
+    end else begin : gen_table
+      always_ff @(posedge clk) dr2 <= {1'b0, square(a_meta)} + {1'b0, square(a_mphi)};
+    end
+
+    always_ff @(posedge clk) m_window <= a_window;
+
+    // Keep the smallest (dR2, link)
+    logic better;
+
+    assign better = m_window && track.linkable && {dr2, sb_link} < {1'b0, best_dr2, best_tag[21:18]};
+
+    // Start the distance above every cut on load. Its key, address and parity stay as
+    // they were, which keeps the parity consistent.
+    always_ff @(posedge clk)
+      if (load) best_dr2 <= '1;
+      else if (sb_valid && better) best_dr2 <= dr2[8:0];
+
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        best <= '0;
-        best_dr2 <= '0;
-      end else if (load) begin
-        best.result.found <= 1'b0;
-        best.parity <= best.parity ^ best.result.found;
-      end else if (sb_valid && better) begin
-        best.result <= {1'b1, sb_key, sb_addr, sb_core};
-        best.parity <= ~sb_p_tag;
-        best_dr2 <= dr2[8:0];
-      end
+      if (rst) best_tag <= '0;
+      else if (sb_valid && better) best_tag <= {sb_key, sb_addr, sb_core, sb_p_tag};
 
-    assign slot_best[slot] = best;
+    assign slot_best[slot] = {best_dr2, best_tag};
   end
 
   for (genvar slot = P; slot < 32; slot++) begin : gen_no_slot
@@ -453,8 +477,8 @@ module linker_engine
   assign copy_word = copy_now ? slot_best[0] : copy_next;
   assign queue_we = copying;
   assign queue_waddr = ctl.copy_index;
-  assign queue_wdata = copy_word.result;
-  assign err_copy = copying && ^copy_word;
+  assign queue_wdata = {copy_word.dr2 <= dr2_limit, copy_word.key, copy_word.addr, copy_word.core};
+  assign err_copy = copying && ^{copy_word.key, copy_word.addr, copy_word.core, copy_word.parity};
 
   // Queue service
 
@@ -543,14 +567,18 @@ module linker_engine
     x_s <= mod3_mul(mod3(64'(m_s)), mod3(64'(m_pt)));
   end
 
-  // Expected energy and sigma squared
+  // Expected energy and sigma squared. Take the residue of E_exp from that of the product,
+  // because 2^12 is 1 modulo 3.
   logic [19:0] e_exp;
   logic [31:0] sigma2;
-  logic [1:0]  r_e, x_sigma2;
+  logic [1:0]  r_e, x_sigma2, r_p_e, r_p_s;
+
+  assign r_p_e = mod3(64'(p_e));
+  assign r_p_s = mod3(64'(p_s));
 
   always_ff @(posedge clk) begin
     e_exp <= p_e[31:12];
-    r_e <= mod3(64'(p_e[31:12]));
+    r_e <= mod3_sub(r_p_e, mod3(64'(p_e[11:0])));
     sigma2 <= p_s[31:16] * p_s[31:16];
     x_sigma2 <= mod3_mul(mod3(64'(p_s[31:16])), mod3(64'(p_s[31:16])));
   end
@@ -576,6 +604,17 @@ module linker_engine
     if (rst) bypass <= 1'b0;
     else     bypass <= ctl.bypass_ok && sum_addr == tap_product.addr;
 
+  // Take each residue of the accumulator word and of the sums once. The compare stage
+  // shares the accumulator ones.
+  logic [1:0] r_acc_count, r_acc_energy, r_acc_sigma2, r_sum_count, r_sum_energy, r_sum_sigma2;
+
+  assign r_acc_count = mod3(64'(acc_rdata[63:56]));
+  assign r_acc_energy = mod3(64'(acc_rdata[55:32]));
+  assign r_acc_sigma2 = mod3(64'(acc_rdata[31:0]));
+  assign r_sum_count = mod3(64'(sum_count));
+  assign r_sum_energy = mod3(64'(sum_energy));
+  assign r_sum_sigma2 = mod3(64'(sum_sigma2));
+
   assign acc_old = bypass ? {sum_count, sum_energy, sum_sigma2} : acc_rdata;
   assign acc_cnt_next = {1'b0, acc_old[63:56]} + 9'd1;
   assign acc_energy_next = {1'b0, acc_old[55:32]} + {5'd0, e_exp};
@@ -589,9 +628,9 @@ module linker_engine
       sat_count <= acc_cnt_next[8];
       sat_energy <= acc_energy_next[24];
       sat_sigma2 <= acc_sigma2_next[32];
-      x_count <= mod3_add(mod3(64'(acc_old[63:56])), 2'd1);
-      x_energy <= mod3_add(mod3(64'(acc_old[55:32])), r_e);
-      x_sigma2_sum <= mod3_add(mod3(64'(acc_old[31:0])), x_sigma2);
+      x_count <= mod3_add(bypass ? r_sum_count : r_acc_count, 2'd1);
+      x_energy <= mod3_add(bypass ? r_sum_energy : r_acc_energy, r_e);
+      x_sigma2_sum <= mod3_add(bypass ? r_sum_sigma2 : r_acc_sigma2, x_sigma2);
       sum_addr <= tap_acc.addr;
       sum_p_addr <= tap_acc.p_addr;
     end
@@ -608,16 +647,16 @@ module linker_engine
 
   assign serve_bad_product =
       (ctl.serve_pipe[SERVE_CAL+2] && tap_product.acc &&
-       (mod3(64'(p_e)) != x_e || mod3(64'(p_s)) != x_s)) ||
+       (r_p_e != x_e || r_p_s != x_s)) ||
       (acc_stage && tap_acc.acc &&
        (mod3(64'(sigma2)) != x_sigma2 || (!bypass && acc_rdouble) ||
         ^{tap_acc.acc, tap_acc.addr} != tap_acc.p_addr));
 
   assign serve_bad_sum =
       write_stage && tap_write.acc &&
-      ((!sat_count && mod3(64'(sum_count)) != x_count) ||
-       (!sat_energy && mod3(64'(sum_energy)) != x_energy) ||
-       (!sat_sigma2 && mod3(64'(sum_sigma2)) != x_sigma2_sum) ||
+      ((!sat_count && r_sum_count != x_count) ||
+       (!sat_energy && r_sum_energy != x_energy) ||
+       (!sat_sigma2 && r_sum_sigma2 != x_sigma2_sum) ||
        ^{1'b1, sum_addr} != sum_p_addr);
 
   assign err_serve = se_valid && (payload_rdouble || queue_rdouble);
@@ -643,8 +682,8 @@ module linker_engine
     c1_sum_energy <= acc_rdata[55:32];
     c1_sum_sigma2 <= acc_rdata[31:0];
     c1_r_energy <= mod3(64'(word_energy));
-    c1_r_sum_energy <= mod3(64'(acc_rdata[55:32]));
-    c1_r_sum_sigma2 <= mod3(64'(acc_rdata[31:0]));
+    c1_r_sum_energy <= r_acc_energy;
+    c1_r_sum_sigma2 <= r_acc_sigma2;
     c1_p_tag <= ^{word_key, acc_rdata[63:56]};
   end
 
@@ -714,10 +753,14 @@ module linker_engine
 
   assign c3_vsum = {6'd0, c3_aprod[31:4]} + {1'b0, c3_bpart};
 
+  // Share the product residue with its check, because 2^4 is 1 modulo 3
+  logic [1:0] r_aprod;
+  assign r_aprod = mod3(64'(c3_aprod));
+
   always_ff @(posedge clk) begin
     c4_variance <= (c3_vsum[33:32] != '0) ? 32'hFFFF_FFFF : c3_vsum[31:0];
     c4_saturated <= c3_vsum[33:32] != '0;
-    c4_x_variance <= mod3_add(mod3(64'(c3_aprod[31:4])), c3_r_bpart);
+    c4_x_variance <= mod3_add(mod3_sub(r_aprod, mod3(64'(c3_aprod[3:0]))), c3_r_bpart);
     c4_positive <= c3_positive;
     c4_excess <= c3_excess;
     c4_key <= c3_key;
@@ -735,11 +778,16 @@ module linker_engine
   logic [1:0]  c5_x_low, c5_x_high, c5_r_excess;
   logic        c5_p_tag;
 
+  // Take the upper half's residue from the whole variance, because 2^16 is 1 modulo 3
+  logic [1:0] r_variance, r_variance_low;
+  assign r_variance = mod3(64'(c4_variance));
+  assign r_variance_low = mod3(64'(c4_variance[15:0]));
+
   always_ff @(posedge clk) begin
     c5_low <= cfg.cal_k2 * c4_variance[15:0];
     c5_high <= cfg.cal_k2 * c4_variance[31:16];
-    c5_x_low <= mod3_mul(res_cal_k2, mod3(64'(c4_variance[15:0])));
-    c5_x_high <= mod3_mul(res_cal_k2, mod3(64'(c4_variance[31:16])));
+    c5_x_low <= mod3_mul(res_cal_k2, r_variance_low);
+    c5_x_high <= mod3_mul(res_cal_k2, mod3_sub(r_variance, r_variance_low));
     c5_positive <= c4_positive;
     c5_excess <= c4_excess;
     c5_key <= c4_key;
@@ -758,9 +806,13 @@ module linker_engine
   logic [1:0]  c6_x_kvar, c6_x_square;
   logic        c6_p_tag;
 
+  logic [1:0] r_low, r_high;
+  assign r_low = mod3(64'(c5_low));
+  assign r_high = mod3(64'(c5_high));
+
   always_ff @(posedge clk) begin
     c6_kvar <= {16'd0, c5_low} + {c5_high, 16'd0};
-    c6_x_kvar <= mod3_add(mod3(64'(c5_low)), mod3(64'(c5_high)));
+    c6_x_kvar <= mod3_add(r_low, r_high);
     c6_square <= c5_excess[15:0] * c5_excess[15:0];
     c6_x_square <= mod3_mul(c5_r_excess, c5_r_excess);
     c6_positive <= c5_positive;
@@ -792,7 +844,7 @@ module linker_engine
   logic write_valid, write_odd, write_last;
   assign write_valid = ctl.compare_valid[CMP_WRITE];
   assign write_odd = ctl.write_count[0];
-  assign write_last = ctl.write_count == ctl.last_core;
+  assign write_last = ctl.write_count + 10'd1 == ev.core_clusters;
 
   always_ff @(posedge clk)
     if (write_valid && !write_odd) begin
@@ -808,11 +860,11 @@ module linker_engine
   assign compare_bad[1] = ctl.compare_valid[RAM_LAT+2] &&
       (mod3_signed_odd(64'(c2_excess), c2_excess[24]) != c2_r_excess ||
        mod3(64'(c2_bpart)) != c2_r_bpart);
-  assign compare_bad[2] = ctl.compare_valid[RAM_LAT+3] && mod3(64'(c3_aprod)) != c3_x_aprod;
+  assign compare_bad[2] = ctl.compare_valid[RAM_LAT+3] && r_aprod != c3_x_aprod;
   assign compare_bad[3] = ctl.compare_valid[RAM_LAT+4] && !c4_saturated &&
-      mod3(64'(c4_variance)) != c4_x_variance;
+      r_variance != c4_x_variance;
   assign compare_bad[4] = ctl.compare_valid[RAM_LAT+5] &&
-      (mod3(64'(c5_low)) != c5_x_low || mod3(64'(c5_high)) != c5_x_high);
+      (r_low != c5_x_low || r_high != c5_x_high);
   assign compare_bad[5] = ctl.compare_valid[RAM_LAT+6] &&
       (mod3(64'(c6_kvar)) != c6_x_kvar || (c6_positive && mod3(64'(c6_square)) != c6_x_square) ||
        ^{c6_key, c6_count, c6_excess} != c6_p_tag);
@@ -837,6 +889,34 @@ module linker_engine
                 serve_bad_operand, serve_bad_product, serve_bad_sum};
       err_q <= |bad_q;
     end
+
+  // Hold the block descriptor with parity, like the staging descriptors
+  block_t blk, blk_next;
+  logic   blk_parity, err_block, err_block_q;
+
+  always_comb begin
+    blk_next.l1id = ev.l1id;
+    blk_next.overflow = ev.overflow;
+    blk_next.error = ctl.error || err_q || ev_bad;
+    blk_next.links_missing = ev.links_missing;
+    blk_next.core_tracks = ev.overflow ? 10'd0 : ev.core_tracks;
+    blk_next.core_clusters = ev.overflow ? 10'd0 : ev.core_clusters;
+    blk_next.entries = ev.overflow ? 10'd0 :
+                       10'((11'(ev.core_clusters) + 11'd1) >> 1) + ev.core_tracks;
+  end
+
+  always_ff @(posedge clk)
+    if (handover) begin
+      blk <= blk_next;
+      blk_parity <= ^blk_next;
+    end
+
+  // Check it once at the release. The block has gone by then, so the error is only counted.
+  assign err_block = ctl.blk_valid && blk_release && ^{blk, blk_parity};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) err_block_q <= 1'b0;
+    else     err_block_q <= err_block;
 
   // RAM ports drive
 
@@ -891,7 +971,7 @@ module linker_engine
 
   always_comb begin
     out_we_next = 1'b0;
-    out_waddr_next = ctl.track_base + ctl.core_rank[8:0];
+    out_waddr_next = ctl.track_addr;
     out_wdata_next = {1'b0, sr.found ? sr.key : 11'd0, sp.eta, sp.phi,
                       sr.found, sp.charge, sp.quality, sp.key, sp.pt};
     if (se_valid && sp.core) out_we_next = 1'b1;
@@ -913,11 +993,14 @@ module linker_engine
 
   // Sequencer
 
-  logic serve_idle;
-  logic counted;
+  logic       serve_idle, counted, skip;
+  logic [9:0] count_next;
+
+  assign skip = ev.overflow || (ev.clusters == '0 && ev.tracks == '0);
+  assign count_next = ctl.count + 10'd1;
 
   assign serve_idle = ctl.serve_left == '0;
-  assign copy_now = ctl.state == ST_COPY && serve_idle && !ctl.blk_valid;
+  assign copy_now = ctl.copy_go;
 
   // Split the remaining tracks into the next pass and the rest
   function automatic logic [14:0] split_tracks(input logic [9:0] rest);
@@ -975,11 +1058,8 @@ module linker_engine
         nx.serve_index = ctl.serve_index + 5'd1;
       end
     end
-    if (se_valid && sp.core) nx.core_rank = ctl.core_rank + 10'd1;
+    if (se_valid && sp.core) nx.track_addr = ctl.track_addr + 9'd1;
     if (write_stage && tap_write.acc) nx.bypass_ok = 1'b1;
-
-    // Prepare the next pass while this one drains
-    {nx.next_tracks, nx.next_rest} = split_tracks(ctl.tracks_rest);
 
     // Event error
     if (err_q) nx.error = 1'b1;
@@ -1002,7 +1082,6 @@ module linker_engine
           nx.count = '0;
           nx.cycles = '0;
           nx.error = 1'b0;
-          nx.core_rank = '0;
           nx.write_count = '0;
           nx.clear_addr = '0;
           nx.track_ptr = 9'd511;
@@ -1015,16 +1094,12 @@ module linker_engine
         nx.count = ctl.count + 10'd1;
         nx.arrive_slot = '0;
         if (ctl.count == '0) begin
-          nx.skip = ev.overflow || (ev.clusters == '0 && ev.tracks == '0);
-          nx.last_cluster = ev.clusters - 10'd1;
-          nx.last_core = ev.core_clusters - 10'd1;
-          nx.track_base = 9'((11'(ev.core_clusters) + 11'd1) >> 1);
+          nx.track_addr = 9'((11'(ev.core_clusters) + 11'd1) >> 1);
           {nx.pass_tracks, nx.tracks_rest} = split_tracks(ev.tracks);
         end
-        nx.last_load = ctl.pass_tracks - 5'd1;
         if (ctl.count == 10'(START_LAT - 1)) begin
           nx.count = '0;
-          if (ctl.skip) nx.state = ST_CMPDRAIN;
+          if (skip) nx.state = ST_CMPDRAIN;
           else if (ctl.pass_tracks == '0) nx.state = ST_ACCWAIT;
           else nx.state = ST_LOAD;
         end
@@ -1035,7 +1110,7 @@ module linker_engine
         nx.stream_track[1] = 1'b1;
         nx.track_ptr = ctl.track_ptr - 9'd1;
         nx.count = ctl.count + 10'd1;
-        if (ctl.count[4:0] == ctl.last_load) begin
+        if (5'(count_next) == ctl.pass_tracks) begin
           nx.count = '0;
           if (ev.clusters == '0) nx.state = ST_DRAIN;
           else nx.state = ST_STREAM;
@@ -1045,7 +1120,7 @@ module linker_engine
       ST_STREAM: begin
         nx.stream_valid[1] = 1'b1;
         nx.count = ctl.count + 10'd1;
-        if (ctl.count == ctl.last_cluster) begin
+        if (count_next == ev.clusters) begin
           nx.count = '0;
           nx.state = ST_DRAIN;
         end
@@ -1068,9 +1143,7 @@ module linker_engine
           nx.serve_phase = 2'd0;
           nx.serve_index = '0;
           nx.load_half = !ctl.load_half;
-          nx.pass_tracks = ctl.next_tracks;
-          nx.last_load = ctl.next_tracks - 5'd1;
-          nx.tracks_rest = ctl.next_rest;
+          {nx.pass_tracks, nx.tracks_rest} = split_tracks(ctl.tracks_rest);
           if (ctl.tracks_rest == '0) nx.state = ST_ACCWAIT;
           else nx.state = ST_LOAD;
         end
@@ -1092,7 +1165,7 @@ module linker_engine
         if (!ctl.blk_valid) begin
           nx.compare_valid[1] = 1'b1;
           nx.count = ctl.count + 10'd1;
-          if (ctl.count == ctl.last_core) begin
+          if (count_next == ev.core_clusters) begin
             nx.count = '0;
             nx.state = ST_CMPDRAIN;
           end
@@ -1111,14 +1184,6 @@ module linker_engine
         counted = 1'b0;
         if (!ctl.blk_valid) begin
           nx.blk_valid = 1'b1;
-          nx.blk.l1id = ev.l1id;
-          nx.blk.overflow = ev.overflow;
-          nx.blk.error = ctl.error || err_q || ev_bad;
-          nx.blk.links_missing = ev.links_missing;
-          nx.blk.core_tracks = ev.overflow ? 10'd0 : ev.core_tracks;
-          nx.blk.core_clusters = ev.overflow ? 10'd0 : ev.core_clusters;
-          nx.blk.entries = ev.overflow ? 10'd0 :
-                           10'((11'(ev.core_clusters) + 11'd1) >> 1) + ev.core_tracks;
           nx.last_cycles = ctl.cycles;
           if (ctl.work_bank) nx.bank_full[1] = 1'b0;
           else nx.bank_full[0] = 1'b0;
@@ -1139,22 +1204,22 @@ module linker_engine
     nx.loading = nx.state == ST_LOAD;
     nx.comparing = nx.state == ST_CMP && !nx.blk_valid;
     nx.reading = nx.loading || nx.state == ST_STREAM || nx.comparing;
+    nx.copy_go = nx.state == ST_COPY && nx.serve_left == '0 && !nx.blk_valid;
   end
 
   // Outputs
   assign blk_valid = ctl.blk_valid;
-  assign blk_desc = {ctl.blk.l1id, REGION, ctl.blk.overflow, ctl.blk.error,
-                     ctl.blk.links_missing, 5'd0, ctl.blk.core_tracks, ctl.blk.core_clusters,
-                     ctl.blk.entries, ctl.blk.error};
+  assign blk_desc = {blk.l1id, REGION, blk.overflow, blk.error, blk.links_missing, 5'd0,
+                     blk.core_tracks, blk.core_clusters, blk.entries, blk.error};
   assign engine_cycles = 16'(ctl.last_cycles);
   assign busy = ctl.state != ST_IDLE;
 
-  assign dp_error = err_q;
+  assign dp_error = err_q || err_block_q;
 
-  // Read flags that the error outputs already cover
+  // Read flags that the error outputs already cover, and staging bits the engine never reads
   logic unused_flags;
   assign unused_flags = ^{stage_rsingle, stage_rvalid, acc_rsingle, acc_rvalid,
                           payload_rsingle, payload_rvalid, queue_rsingle, queue_rvalid,
-                          stage_data[63], stage_data[46:36]};
+                          wr_data[63], wr_data[46:36]};
 
 endmodule

@@ -3,13 +3,25 @@
 module lane_receiver #(
   parameter int TAPS           = 128,
   parameter int COUNT_WIDTH    = 8,
-  parameter int SETTLE_LOG2    = 8,
-  parameter int WINDOW_LOG2    = 10,
-  parameter int FIFO_DEPTH     = 16
+  parameter int FIFO_DEPTH     = 16,
+  parameter     FIFO_STYLE     = "distributed"
 ) (
   input  logic                   sclk,
   input  logic [2:0]             sclk_rst_tmr,
   input  logic                   sclk_rst,
+  input  logic                   scan_step,
+  input  logic                   scan_walk,
+  input  logic                   scan_walk_end,
+  input  logic                   scan_pulse,
+  input  logic                   scan_tick_end,
+  input  logic                   scan_measure,
+  input  logic                   scan_slot_end,
+  output logic [6:0]             scan_tap,
+  output logic                   scan_bad,
+  output logic                   scan_record,
+  input  logic [6:0]             scan_centre,
+  input  logic                   scan_found,
+  input  logic [2:0]             link_rst_in_sclk,
   input  logic [3:0]             rx_bits,
   output logic                   delay_loadn,
   output logic                   delay_move,
@@ -20,6 +32,7 @@ module lane_receiver #(
   input  logic                   link_clk,
   input  logic [2:0]             link_rst_tmr,
   input  logic                   link_rst,
+  input  logic [2:0]             sclk_rst_in_link,
   input  logic                   mask,
   input  logic                   clear_counters,
   input  logic                   rd_en,
@@ -35,9 +48,9 @@ module lane_receiver #(
   output logic                   link_mismatch
 );
 
-  localparam int TIMER_WIDTH = WINDOW_LOG2 + 2;
   localparam int BLANK_SYMBOLS = 2;
   localparam int PW = $clog2(FIFO_DEPTH);
+  localparam bit BLOCK_FIFO = FIFO_STYLE == "block";
 
   localparam logic [9:0] K28_5_NEG = 10'b001111_1010;
   localparam logic [9:0] K28_5_POS = 10'b110000_0101;
@@ -51,14 +64,12 @@ module lane_receiver #(
   end
 
   typedef enum logic [2:0] {
-    SCAN_LOAD   = 3'd0,
-    SETTLE      = 3'd1,
-    MEASURE     = 3'd2,
-    SCAN_MOVE   = 3'd3,
-    CENTRE_LOAD = 3'd4,
-    CENTRE_MOVE = 3'd5,
-    CONFIRM     = 3'd6,
-    TRACK       = 3'd7
+    SCAN_WAIT = 3'd0,
+    SCAN_LOAD = 3'd1,
+    SCAN      = 3'd2,
+    CENTRE    = 3'd3,
+    CONFIRM   = 3'd4,
+    TRACK     = 3'd5
   } phase_t;
 
   typedef struct packed {
@@ -80,7 +91,6 @@ module lane_receiver #(
   typedef struct packed {
     logic [1:0] code_gray;
     logic       crc_toggle;
-    logic       lock_toggle;
   } lane_events_t;
 
   typedef struct packed {
@@ -179,29 +189,14 @@ module lane_receiver #(
     return sum[COUNT_WIDTH] ? '1 : sum[COUNT_WIDTH-1:0];
   endfunction
 
-  // Each reset seen from the other clock, so that either side clears the FIFO
-  logic [2:0] link_reset_in_sclk, sclk_reset_in_link;
+  // Either reset clears the FIFO, through the other side's reset as seen from this clock
   logic [2:0] write_side_tmr, read_side_tmr;
   logic       write_blocked, read_blocked;
 
-  sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3), .RESET_VALUE(1'b1)) u_link_reset_sync (
-    .clk (sclk),
-    .rst (link_rst_tmr),
-    .d   (3'b000),
-    .q   (link_reset_in_sclk)
-  );
-
-  sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3), .RESET_VALUE(1'b1)) u_sclk_reset_sync (
-    .clk (link_clk),
-    .rst (sclk_rst_tmr),
-    .d   (3'b000),
-    .q   (sclk_reset_in_link)
-  );
-
-  assign write_side_tmr = sclk_rst_tmr | link_reset_in_sclk;
-  assign read_side_tmr  = link_rst_tmr | sclk_reset_in_link;
-  assign write_blocked  = sclk_rst || majority(link_reset_in_sclk);
-  assign read_blocked   = link_rst || majority(sclk_reset_in_link);
+  assign write_side_tmr = sclk_rst_tmr | link_rst_in_sclk;
+  assign read_side_tmr  = link_rst_tmr | sclk_rst_in_link;
+  assign write_blocked  = sclk_rst || majority(link_rst_in_sclk);
+  assign read_blocked   = link_rst || majority(sclk_rst_in_link);
 
   // Lane clock state
   lane_state_t  state, state_next;
@@ -225,7 +220,7 @@ module lane_receiver #(
   // Clear the event counts only with the link reset, so that a lane reset never looks like an event
   tmr_reg #(.WIDTH($bits(lane_events_t))) u_events (
     .clk      (sclk),
-    .rst      (link_reset_in_sclk),
+    .rst      (link_rst_in_sclk),
     .en       (1'b1),
     .d        (events_next),
     .q        (events),
@@ -249,18 +244,17 @@ module lane_receiver #(
   localparam logic [7*32-1:0] GEAR_STEPS = gear_steps();
 
   // Gearbox, newest bit at the bottom of the history
-  logic [12:0] history;
+  logic [8:0]  history;
+  logic [12:0] history_next;
   logic [6:0]  gear_step;
   logic        emit, emit_q, slip, slip_q;
-  logic [1:0]  offset_q;
 
   assign gear_step = GEAR_STEPS[{slip_q, state.fill}*7 +: 7];
   assign emit = gear_step[6];
+  assign history_next = {history[8:0], rx_bits[0], rx_bits[1], rx_bits[2], rx_bits[3]};
 
-  always_ff @(posedge sclk) begin
-    history <= {history[8:0], rx_bits[0], rx_bits[1], rx_bits[2], rx_bits[3]};
-    offset_q <= gear_step[5:4];
-  end
+  always_ff @(posedge sclk)
+    history <= history_next[8:0];
 
   always_ff @(posedge sclk or posedge sclk_rst)
     if (sclk_rst) begin
@@ -271,7 +265,8 @@ module lane_receiver #(
       slip_q <= slip;
     end
 
-  // Decode the symbol straight from the history against the running disparity
+  // Take the code word out of the incoming bits one cycle early, so that the decoder
+  // reads a register and never merges with the offset multiplexer
   logic [9:0] code;
   logic [5:0] code_6b;
   logic [3:0] code_4b;
@@ -280,8 +275,11 @@ module lane_receiver #(
   decoded_t   symbol_decoded, decoded;
   logic       decoded_valid;
 
+  always_ff @(posedge sclk)
+    if (emit) code <= history_next[{2'b00, gear_step[5:4]} +: 10];
+
+  // Decode against the running disparity held before this symbol
   always_comb begin
-    code = history[{2'b00, offset_q} +: 10];
     code_6b = code[9:4];
     code_4b = code[3:0];
     ones_6b = 3'($countones(code_6b));
@@ -339,26 +337,13 @@ module lane_receiver #(
   assign mask_sync = mask_chain[1];
   assign cflag_sync = cflag_chain[1];
 
-  // Phase search bookkeeping, rebuilt by every scan
-  logic [TIMER_WIDTH-1:0] timer;
-  logic                   timer_done, window_error, window_error_next;
-  logic [7:0]             run_length, best_length;
-  logic [6:0]             best_centre, run_centre;
-  logic                   record_tap;
-
-  always_comb
-    case (state.phase)
-      SETTLE:  timer_done = timer[SETTLE_LOG2];
-      MEASURE: timer_done = timer[WINDOW_LOG2];
-      CONFIRM: timer_done = timer[WINDOW_LOG2 + 1];
-      TRACK:   timer_done = 1'b0;
-      default: timer_done = timer[3];
-    endcase
+  // Window result, held for the side's bookkeeping walk
+  logic window_error, window_error_next;
+  logic record_tap, record_held, centre_reached;
 
   assign window_error_next = window_error || (decoded_valid && decoded.error);
 
-  // Centre of the run that ends at this tap
-  assign run_centre = state.tap - 7'((run_length + 8'd1) >> 1);
+  assign centre_reached = state.tap == scan_centre;
 
   // FIFO write side
   logic [PW-1:0] write_gray, read_gray_far;
@@ -434,39 +419,35 @@ module lane_receiver #(
       end
     end
 
-    // Phase alignment
+    // Phase alignment on the side's slot timing
     case (state.phase)
+      SCAN_WAIT:
+        if (scan_slot_end) state_next.phase = SCAN_LOAD;
       SCAN_LOAD:
-        if (timer_done) begin
+        if (scan_walk_end) begin
           state_next.tap = 7'd0;
-          state_next.phase = SETTLE;
+          state_next.phase = SCAN;
         end
-      SETTLE:
-        if (timer_done) state_next.phase = MEASURE;
-      MEASURE:
-        if (timer_done) begin
+      SCAN: begin
+        // Count the move only after the walk, which reads the tap of the last window
+        if (scan_walk_end) state_next.tap = state.tap + 7'd1;
+        if (scan_slot_end) begin
           record_tap = 1'b1;
-          if (&state.tap[$clog2(TAPS)-1:0] || cflag_sync)
-            state_next.phase = CENTRE_LOAD;
-          else
-            state_next.phase = SCAN_MOVE;
+          if (&state.tap[$clog2(TAPS)-1:0] || cflag_sync) state_next.phase = CENTRE;
         end
-      SCAN_MOVE:
-        if (timer_done) begin
-          state_next.tap = state.tap + 7'd1;
-          state_next.phase = SETTLE;
-        end
-      CENTRE_LOAD:
-        if (timer_done) begin
+      end
+      CENTRE: begin
+        // The reload also serves as the reload of a new scan when no tap was good
+        if (scan_walk_end) begin
           state_next.tap = 7'd0;
-          if (best_length == 8'd0) state_next.phase = SCAN_LOAD;
-          else state_next.phase = CENTRE_MOVE;
+          if (!scan_found) state_next.phase = SCAN;
+        end else if (!scan_walk && scan_tick_end && !centre_reached) begin
+          state_next.tap = state.tap + 7'd1;
         end
-      CENTRE_MOVE:
-        if (timer == '0 && state.tap == best_centre) state_next.phase = CONFIRM;
-        else if (timer_done) state_next.tap = state.tap + 7'd1;
+        if (scan_slot_end) state_next.phase = CONFIRM;
+      end
       CONFIRM:
-        if (timer_done) begin
+        if (scan_slot_end) begin
           if (window_error_next || !state.locked) begin
             state_next.phase = SCAN_LOAD;
           end else begin
@@ -476,10 +457,11 @@ module lane_receiver #(
         end
       TRACK:
         if (!state.locked) begin
-          state_next.phase = SCAN_LOAD;
+          state_next.phase = SCAN_WAIT;
           state_next.aligned = 1'b0;
-          events_next.lock_toggle = !events.lock_toggle;
         end
+      default:
+        state_next.phase = SCAN_WAIT;
     endcase
 
     // Frames are taken only from an aligned, unmasked lane
@@ -590,42 +572,28 @@ module lane_receiver #(
       crc_event_q <= crc_event;
     end
 
-  // Phase search registers and delay controls
+  // Window result and delay controls
   always_ff @(posedge sclk or posedge sclk_rst)
     if (sclk_rst) begin
-      timer <= '0;
       window_error <= 1'b0;
-      run_length <= '0;
-      best_length <= '0;
-      best_centre <= '0;
+      record_held <= 1'b0;
       delay_loadn <= 1'b1;
       delay_move <= 1'b0;
     end else begin
-      timer <= (timer_done || state_next.phase != state.phase) ? '0 : timer + 1'b1;
+      if (scan_measure) window_error <= window_error_next;
+      else if (!scan_walk) window_error <= 1'b0;
 
-      if (state.phase == SETTLE || (state.phase == CONFIRM && !timer[WINDOW_LOG2]))
-        window_error <= 1'b0;
-      else
-        window_error <= window_error_next;
+      if (record_tap) record_held <= 1'b1;
+      else if (scan_walk_end) record_held <= 1'b0;
 
-      if (state.phase == SCAN_LOAD) begin
-        run_length <= '0;
-        best_length <= '0;
-      end else if (record_tap) begin
-        if (window_error_next) begin
-          run_length <= '0;
-        end else begin
-          run_length <= run_length + 8'd1;
-          if (run_length + 8'd1 > best_length) begin
-            best_length <= run_length + 8'd1;
-            best_centre <= run_centre;
-          end
-        end
-      end
-
-      delay_loadn <= !(state.phase == SCAN_LOAD || state.phase == CENTRE_LOAD);
-      delay_move <= (state.phase == SCAN_MOVE || state.phase == CENTRE_MOVE) && timer[3:2] == 2'b01;
+      delay_loadn <= !((state.phase == SCAN_LOAD || state.phase == CENTRE) && scan_step);
+      delay_move <= scan_pulse && ((state.phase == SCAN && scan_step) ||
+                                   (state.phase == CENTRE && !scan_walk && !centre_reached));
     end
+
+  assign scan_tap = state.tap;
+  assign scan_bad = window_error;
+  assign scan_record = record_held;
 
   assign delay_direction = 1'b0;
 
@@ -675,14 +643,27 @@ module lane_receiver #(
                                           read_gray_in_sclk[PW + position],
                                           read_gray_in_sclk[position]});
 
-  // Use one entry fewer than the depth, because the pointers carry no wrap bit
+  // Use one entry fewer than the depth, because the pointers carry no wrap bit. The full
+  // flag already counts the write under way, and the frame logic never decides two writes
+  // in consecutive cycles, so a write that the flag allowed always finds room.
+  logic       full_next;
+  logic [2:0] unused_full_copies;
+  logic       unused_full_mismatch;
+
   assign write_level = gray_to_binary(write_gray) - gray_to_binary(read_gray_far);
   assign write_level_after = write_level + PW'(write_accept);
-  assign write_accept = fifo_write && !write_blocked && write_level != PW'(FIFO_DEPTH - 1);
+  assign write_accept = fifo_write && !write_blocked;
+  assign full_next = write_blocked || write_level_after == PW'(FIFO_DEPTH - 1);
 
-  always_ff @(posedge sclk or posedge sclk_rst)
-    if (sclk_rst) fifo_full <= 1'b1;
-    else          fifo_full <= write_blocked || write_level_after == PW'(FIFO_DEPTH - 1);
+  tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) u_full (
+    .clk      (sclk),
+    .rst      (sclk_rst_tmr),
+    .en       (1'b1),
+    .d        (full_next),
+    .q        (fifo_full),
+    .q_copies (unused_full_copies),
+    .mismatch (unused_full_mismatch)
+  );
 
   // Crossing FIFO storage, addressed by the Gray pointers themselves
   logic        fetch, fetched, fetched_double, read_accept, read_empty;
@@ -694,8 +675,8 @@ module lane_receiver #(
   ecc_ram #(
     .DEPTH        (FIFO_DEPTH),
     .DATA_WIDTH   (26),
-    .STYLE        ("distributed"),
-    .READ_LATENCY (1),
+    .STYLE        (FIFO_STYLE),
+    .READ_LATENCY (BLOCK_FIFO ? 2 : 1),
     .SCRUB        (1'b0)
   ) u_fifo_ram (
     .wclk       (sclk),
@@ -750,6 +731,7 @@ module lane_receiver #(
     logic                   head_cut;
     logic                   in_frame;
     logic                   skip;
+    logic                   aligned_seen;
     logic [COUNT_WIDTH-1:0] code_errors;
     logic [COUNT_WIDTH-1:0] crc_errors;
     logic [COUNT_WIDTH-1:0] lock_losses;
@@ -808,30 +790,53 @@ module lane_receiver #(
   );
 
   // Take the tap across as held data while aligned. The lane side keeps it still
-  // for eight cycles after aligned falls, so this path needs only a maximum delay
+  // for eighteen cycles after aligned falls, so this path needs only a maximum delay
   // below one link period.
-  logic       aligned_link, aligned_q;
+  logic       aligned_link, lock_lost;
   logic [6:0] tap_held;
   logic [1:0] code_delta;
 
   assign aligned_link = majority(aligned_in_link);
 
   always_ff @(posedge link_clk or posedge link_rst)
-    if (link_rst) begin
-      aligned_q <= 1'b0;
-      tap_held <= '0;
-    end else begin
-      aligned_q <= aligned_link;
-      if (aligned_link) tap_held <= state.tap;
-    end
+    if (link_rst) tap_held <= '0;
+    else if (aligned_link) tap_held <= state.tap;
 
-  // Fetch one word at a time, once the previous one has been handed over
-  assign fetch = !read_empty && !link.head_full && !link.head_cut && !fetched;
+  // Count a lock loss where aligned falls, unless a lane reset took it down. The reset
+  // is seen here at once, and aligned only after its synchronizer.
+  assign lock_lost = link.aligned_seen && !aligned_link && !read_blocked;
+
+  // Fetch one word at a time, once the previous one has been handed over. A block RAM
+  // answers a cycle later, so its fetch goes out in the cycle that hands the head over,
+  // which keeps a word every third cycle. The decoded word stays until two cycles after
+  // the next read.
+  logic fetch_pending;
+
+  if (BLOCK_FIFO) begin : gen_fetch_pending
+    logic [2:0] unused_pending_copies;
+    logic       unused_pending_mismatch;
+
+    tmr_reg #(.WIDTH(1)) u_fetch_pending (
+      .clk      (link_clk),
+      .rst      (link_rst_tmr),
+      .en       (1'b1),
+      .d        (read_accept),
+      .q        (fetch_pending),
+      .q_copies (unused_pending_copies),
+      .mismatch (unused_pending_mismatch)
+    );
+  end else begin : gen_no_pending
+    assign fetch_pending = 1'b0;
+  end
+
+  assign fetch = !read_empty && !link.head_cut && !fetch_pending && !fetched &&
+                 (!link.head_full || (BLOCK_FIFO && rd_en));
   assign code_delta = {events_link.code_gray[1], ^events_link.code_gray} -
                       {events_seen.code_gray[1], ^events_seen.code_gray};
 
   always_comb begin
     link_next = link;
+    link_next.aligned_seen = aligned_link;
 
     // Counters
     if (clear_counters) begin
@@ -842,8 +847,7 @@ module lane_receiver #(
       link_next.code_errors = saturate_add(link.code_errors, code_delta);
       link_next.crc_errors = saturate_add(link.crc_errors,
                                           {1'b0, events_link.crc_toggle ^ events_seen.crc_toggle});
-      link_next.lock_losses = saturate_add(link.lock_losses,
-                                           {1'b0, events_link.lock_toggle ^ events_seen.lock_toggle});
+      link_next.lock_losses = saturate_add(link.lock_losses, {1'b0, lock_lost});
     end
 
     // Hand the head word over
@@ -879,7 +883,7 @@ module lane_receiver #(
   assign rd_valid = link.head_full || link.head_cut;
   assign rd_word = link.head_cut ? {pf_pkg::TAG_EOF_BAD, 24'h0} : fetched_word;
   // Report aligned one cycle late, once the tap register has been loaded
-  assign aligned = aligned_link && aligned_q;
+  assign aligned = aligned_link && link.aligned_seen;
   assign tap = tap_held;
   assign code_errors = link.code_errors;
   assign crc_errors = link.crc_errors;

@@ -49,7 +49,7 @@ module reg_bank
   input  logic [31:0] lane_aligned,
   input  logic [10:0] engine_cycles [NUM_REGIONS],
   input  logic [31:0] counter_values [9],
-  input  logic [6:0]  count_pulses,
+  input  logic [5:0]  count_pulses,
   input  logic [7:0]  lane_counters [NUM_LANES][3],
   input  logic [6:0]  lane_taps [NUM_LANES],
   input  logic [5:0][15:0] selector_counters [NUM_LINKS]
@@ -88,7 +88,7 @@ module reg_bank
 
   logic        read_strobe, write_strobe;
   logic [15:0] address;
-  logic [31:0] write_data, read_data;
+  logic [31:0] write_data, read_data, read_word;
 
   spi_slave spi (
     .clk, .rst_tmr, .rst,
@@ -203,64 +203,127 @@ module reg_bank
   assign cal_write       = hit(ADDR_CAL_DATA);
   assign cal_write_data  = write_data;
 
-  // Command pulses, the soft resets from a register because they drive asynchronous resets
+  // Register the soft resets, because they drive asynchronous resets, and the
+  // clear, so that every counter's carry chain starts at a flip-flop
   always_ff @(posedge clk or posedge rst)
-    if (rst) soft_reset <= '0;
-    else     soft_reset <= hit(ADDR_SOFT_RESET) ? write_data[4:0] : 5'd0;
+    if (rst) begin
+      soft_reset     <= '0;
+      counters_clear <= 1'b0;
+    end else begin
+      soft_reset     <= hit(ADDR_SOFT_RESET) ? write_data[4:0] : 5'd0;
+      counters_clear <= hit(ADDR_SOFT_RESET) && write_data[8];
+    end
 
-  assign counters_clear   = hit(ADDR_SOFT_RESET) && write_data[8];
   assign clock_loss_clear = hit(ADDR_STATUS) && write_data[0];
   assign ext_l1id_write   = hit(ADDR_EXT_L1ID);
   assign ext_l1id_data    = write_data;
 
-  // Count error and upset events seen as one-cycle pulses
-  logic [31:0] pulse_counts [7];
+  // Count error events seen as one-cycle pulses
+  localparam int PULSE_COUNTERS = 6;
 
-  for (genvar index = 0; index < 7; index++) begin : gen_pulse_counter
+  logic [31:0] pulse_counts [PULSE_COUNTERS];
+
+  for (genvar index = 0; index < PULSE_COUNTERS; index++) begin : gen_pulse_counter
     event_counter #(.WIDTH(32)) counter (
       .clk, .rst_tmr, .clear(counters_clear), .increment(count_pulses[index]),
-      .count(pulse_counts[index]), .mismatch());
+      .count(pulse_counts[index]));
   end
 
-  // Read multiplexer
-  always_comb begin
-    read_data = '0;
-    case (address)
-      ADDR_BOARD_ID:        read_data = BOARD_ID;
-      ADDR_FW_VERSION:      read_data = FW_VERSION;
-      ADDR_CONTROL:         read_data = {28'd0, control};
-      ADDR_STATUS:          read_data = status;
-      ADDR_SOURCE_ID:       read_data = source_id;
-      ADDR_RUN_NUMBER:      read_data = run_number;
-      ADDR_DET_EVENT_TYPE:  read_data = det_event_type;
-      ADDR_EXT_L1ID:        read_data = ext_l1id_next;
-      ADDR_LANE_MASK:       read_data = lane_mask;
-      ADDR_LANE_ALIGNED:    read_data = lane_aligned;
-      ADDR_FRAME_TIMEOUT:   read_data = {16'd0, frame_timeout};
-      ADDR_TYPE_WINDOW:     read_data = {20'd0, type_window};
-      ADDR_REALIGN_TIMEOUT: read_data = {16'd0, realign_timeout};
-      ADDR_PT_LINK:         read_data = {16'd0, pt_link};
-      ADDR_DR2_MAX:         read_data = {23'd0, dr2_max};
-      ADDR_CAL_A:           read_data = {16'd0, cal_a};
-      ADDR_CAL_B:           read_data = {8'd0, cal_b};
-      ADDR_CAL_K2:          read_data = {16'd0, cal_k2};
-      ADDR_BEND_ADDR:       read_data = {22'd0, bend_address};
-      ADDR_BEND_DATA:       read_data = {22'd0, bend_read_data};
-      ADDR_CAL_ADDR:        read_data = {21'd0, cal_address};
-      ADDR_CAL_DATA:        read_data = cal_read_data;
-      default: begin
-        if (address[15:4] == ADDR_COUNTER_BASE[15:4])
-          read_data = address[3:0] < 4'd9 ? counter_values[address[3:0]]
-                                          : pulse_counts[3'(address[3:0] - 4'd9)];
-        else if (address[15:7] == ADDR_SELECTOR_BASE[15:7] && address[2:0] < 3'd6)
-          read_data = {16'd0, selector_counters[address[6:3]][address[2:0]]};
-        else if (address[15:7] == ADDR_LANE_BASE[15:7])
-          read_data = address[1:0] == 2'd3 ? {25'd0, lane_taps[address[6:2]]}
-                                           : {24'd0, lane_counters[address[6:2]][address[1:0]]};
-        else if (address[15:3] == ADDR_ENGINE_CYCLES[15:3])
-          read_data = {21'd0, engine_cycles[address[2:0]]};
-      end
+  // Select a word within each page
+  logic [31:0] small_word, table_word, counter_word, engine_word, lane_word, selector_word;
+  logic [31:0] counter_page [16];
+  logic [7:0]  lane_page [128];
+  logic [15:0] selector_page [128];
+
+  always_comb
+    unique case (address[4:0])
+      5'h00:   small_word = BOARD_ID;
+      5'h01:   small_word = FW_VERSION;
+      5'h02:   small_word = {28'd0, control};
+      5'h04:   small_word = status;
+      5'h08:   small_word = source_id;
+      5'h09:   small_word = run_number;
+      5'h0A:   small_word = det_event_type;
+      5'h0B:   small_word = ext_l1id_next;
+      5'h10:   small_word = lane_mask;
+      5'h11:   small_word = lane_aligned;
+      5'h12:   small_word = {16'd0, frame_timeout};
+      5'h13:   small_word = {20'd0, type_window};
+      5'h14:   small_word = {16'd0, realign_timeout};
+      5'h18:   small_word = {16'd0, pt_link};
+      5'h19:   small_word = {23'd0, dr2_max};
+      5'h1A:   small_word = {16'd0, cal_a};
+      5'h1B:   small_word = {8'd0, cal_b};
+      5'h1C:   small_word = {16'd0, cal_k2};
+      default: small_word = '0;
     endcase
+
+  always_comb
+    unique case (address[1:0])
+      2'd0:    table_word = {22'd0, bend_address};
+      2'd1:    table_word = {22'd0, bend_read_data};
+      2'd2:    table_word = {21'd0, cal_address};
+      default: table_word = cal_read_data;
+    endcase
+
+  assign engine_word = {21'd0, engine_cycles[address[2:0]]};
+
+  for (genvar index = 0; index < 16; index++) begin : gen_counter_page
+    if (index < 9) begin : gen_unit
+      assign counter_page[index] = counter_values[index];
+    end else if (index < 9 + PULSE_COUNTERS) begin : gen_pulse
+      assign counter_page[index] = pulse_counts[index - 9];
+    end else begin : gen_retired
+      assign counter_page[index] = '0;
+    end
   end
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_lane_page
+    assign lane_page[4*lane]     = lane_counters[lane][0];
+    assign lane_page[4*lane + 1] = lane_counters[lane][1];
+    assign lane_page[4*lane + 2] = lane_counters[lane][2];
+    assign lane_page[4*lane + 3] = {1'b0, lane_taps[lane]};
+  end
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_selector_page
+    for (genvar index = 0; index < 8; index++) begin : gen_word
+      if (index < 6) begin : gen_counter
+        assign selector_page[8*link + index] = selector_counters[link][index];
+      end else begin : gen_gap
+        assign selector_page[8*link + index] = '0;
+      end
+    end
+  end
+
+  page_mux #(.WIDTH(32), .SELECT(4)) counter_mux (
+    .select(address[3:0]), .words(counter_page), .word(counter_word));
+
+  logic [7:0]  lane_byte;
+  logic [15:0] selector_half;
+
+  page_mux #(.WIDTH(8), .SELECT(7)) lane_mux (
+    .select(address[6:0]), .words(lane_page), .word(lane_byte));
+
+  page_mux #(.WIDTH(16), .SELECT(7)) selector_mux (
+    .select(address[6:0]), .words(selector_page), .word(selector_half));
+
+  assign lane_word     = {24'd0, lane_byte};
+  assign selector_word = {16'd0, selector_half};
+
+  // Combine the pages
+  always_comb begin
+    read_word = '0;
+    if (address[15:5] == '0)                       read_word = small_word;
+    if (address[15:4] == ADDR_COUNTER_BASE[15:4])  read_word = counter_word;
+    if (address[15:2] == ADDR_BEND_ADDR[15:2])     read_word = table_word;
+    if (address[15:3] == ADDR_ENGINE_CYCLES[15:3]) read_word = engine_word;
+    if (address[15:7] == ADDR_LANE_BASE[15:7])     read_word = lane_word;
+    if (address[15:7] == ADDR_SELECTOR_BASE[15:7]) read_word = selector_word;
+  end
+
+  // Sample the word in the cycle after the command, so that the port loads it one
+  // cycle later from a flip-flop instead of through the page multiplexers
+  always_ff @(posedge clk)
+    read_data <= read_word;
 
 endmodule

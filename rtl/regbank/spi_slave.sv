@@ -49,21 +49,21 @@ module spi_slave (
   assign count_en = !selected || sclk_rise;
   assign bit_count_next = !selected ? 7'd0 : (bit_count == 7'd64 ? bit_count : bit_count + 7'd1);
 
-  logic [31:0] command_shift, data_shift, read_shift;
+  logic [15:0] address_shift;
+  logic [31:0] data_shift;
   logic        is_read;
 
-  assign is_read = command_shift[31];
-  assign address = command_shift[15:0];
+  assign address = address_shift;
   assign write_data = data_shift;
 
-  // Shift the command, then the data word
+  // Keep the read bit and the low 16 command bits, because bits [30:16] are zero
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      command_shift <= '0;
-      data_shift    <= '0;
-    end else if (selected && sclk_rise) begin
-      if (bit_count < 7'd32) command_shift <= {command_shift[30:0], mosi_sync[1]};
-      else if (bit_count < 7'd64) data_shift <= {data_shift[30:0], mosi_sync[1]};
+      is_read       <= 1'b0;
+      address_shift <= '0;
+    end else if (selected && sclk_rise && bit_count < 7'd32) begin
+      if (bit_count == 7'd0) is_read <= mosi_sync[1];
+      address_shift <= {address_shift[14:0], mosi_sync[1]};
     end
 
   // Fetch read data after the command, store on the last write bit
@@ -72,11 +72,13 @@ module spi_slave (
       read_strobe  <= 1'b0;
       write_strobe <= 1'b0;
     end else begin
-      read_strobe  <= selected && sclk_rise && bit_count == 7'd31 && command_shift[30];
+      read_strobe  <= selected && sclk_rise && bit_count == 7'd31 && is_read;
       write_strobe <= selected && sclk_rise && bit_count == 7'd63 && !is_read;
     end
 
-  // Load the read word one cycle after the strobe and shift it out on falling edges
+  // Share one data register between the two directions: shift a write word in on
+  // rising edges, or load the read word one cycle after the strobe and shift it out
+  // on falling edges
   logic load_read;
 
   always_ff @(posedge clk or posedge rst)
@@ -84,13 +86,17 @@ module spi_slave (
     else     load_read <= read_strobe;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                                read_shift <= '0;
-    else if (load_read)                     read_shift <= read_data;
-    else if (selected && sclk_fall && bit_count > 7'd32)
-                                            read_shift <= {read_shift[30:0], 1'b0};
+    if (rst)
+      data_shift <= '0;
+    else if (load_read)
+      data_shift <= read_data;
+    else if (selected && is_read && sclk_fall && bit_count > 7'd32)
+      data_shift <= {data_shift[30:0], 1'b0};
+    else if (selected && !is_read && sclk_rise && bit_count >= 7'd32 && bit_count < 7'd64)
+      data_shift <= {data_shift[30:0], mosi_sync[1]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) spi_miso <= 1'b0;
-    else     spi_miso <= selected && bit_count >= 7'd32 && is_read ? read_shift[31] : 1'b0;
+    else     spi_miso <= selected && bit_count >= 7'd32 && is_read ? data_shift[31] : 1'b0;
 
 endmodule

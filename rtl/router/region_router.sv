@@ -4,8 +4,7 @@ module region_router
   import pf_pkg::*;
   import router_pkg::*;
 #(
-  parameter int SEL_READ_LAT = 2,
-  parameter int QUEUE_DEPTH  = 2
+  parameter int SEL_READ_LAT = 2
 ) (
   input  logic                             clk,
   input  logic [2:0]                       rst_tmr,
@@ -31,7 +30,6 @@ module region_router
   output logic [NUM_REGIONS-1:0]           stage_wr_en,
   output logic [NUM_REGIONS-1:0][8:0]      stage_wr_addr,
   output logic [NUM_REGIONS-1:0][63:0]     stage_wr_data,
-  output logic [NUM_REGIONS-1:0]           stage_wr_parity,
   output logic [NUM_REGIONS-1:0]           fill_valid,
   output staging_desc_t [NUM_REGIONS-1:0]  fill_desc,
   input  logic [NUM_REGIONS-1:0]           fill_ready,
@@ -42,49 +40,48 @@ module region_router
   output route_status_t                    status,
   output logic                             busy,
 
-  // bend table window and scrub
+  // bend table window
   input  logic                             bend_write,
   input  logic [9:0]                       bend_address,
   input  logic [9:0]                       bend_write_data,
   output logic [9:0]                       bend_read_data,
-  input  logic                             bend_scrub_req,
-  input  logic [9:0]                       bend_scrub_addr,
-  output logic                             bend_scrub_ack,
   output logic                             bend_err_single,
   output logic                             bend_err_double,
 
   // counters
-  output logic                             datapath_error,
-  output logic                             tmr_upset
+  output logic                             datapath_error
 );
 
   localparam int LAT = SEL_READ_LAT;
   localparam int BEND_LAT = 3;
-  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
-  localparam int COUNT_BITS = QUEUE_BITS + 1;
   localparam int STATUS_DEPTH = 4;
-  localparam int LINK_STATE_BITS = 7 + 1 + 3 * COUNT_BITS + LAT + 1 + 4;
-  localparam int REGION_STATE_BITS = 9 + 10 + 10 + 1 + 2 + 5 + 1;
+  localparam int BUS_STAGES = LAT + 2;
+  localparam int TRACK_STAGES = LAT + BEND_LAT + 2;
+  localparam int BLOCK_STAGE = 3;
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_SETUP = 2'd1;
   localparam logic [1:0] STATE_PLACE = 2'd2;
   localparam logic [1:0] STATE_HANDOVER = 2'd3;
 
-  if (QUEUE_DEPTH < 2 || (1 << QUEUE_BITS) != QUEUE_DEPTH) begin : gen_bad_depth
-    $error("region_router: QUEUE_DEPTH must be a power of two, at least 2");
-  end
-  if (SEL_READ_LAT < 1) begin : gen_bad_latency
-    $error("region_router: SEL_READ_LAT must be at least 1");
+  localparam logic [1:0] STEP_A = 2'd0;
+  localparam logic [1:0] STEP_B = 2'd1;
+  localparam logic [1:0] STEP_GAP = 2'd2;
+
+  // A walker must see its word A arrive before its next slot, four cycles after the read
+  if (SEL_READ_LAT < 1 || SEL_READ_LAT > 3) begin : gen_bad_latency
+    $error("region_router: SEL_READ_LAT must be 1, 2 or 3");
   end
 
-  // base is the address of the first object word, start + 3
   typedef struct packed {
     logic       copy;
-    logic [9:0] base;
+    logic [9:0] start;
+  } link_place_t;
+
+  typedef struct packed {
     logic [6:0] clusters;
     logic [6:0] tracks;
-  } link_info_t;
+  } link_count_t;
 
   // object word A fields, EM tag or charge in flag, E or pT in energy
   typedef struct packed {
@@ -93,21 +90,39 @@ module region_router
     logic [15:0] energy;
   } word_a_t;
 
+  // one staged object on its way to the banks, with the regions it is written to
   typedef struct packed {
-    logic       valid;
-    logic       second;
-    logic [3:0] link;
-    logic [6:0] position;
-  } track_tag_t;
-
-  typedef struct packed {
+    logic        is_track;
+    logic [10:0] key;
     word_a_t     a;
     logic [9:0]  eta;
-    logic [9:0]  phi_vtx;
+    logic [9:0]  phi;
+    logic [8:0]  core_address;
+    logic [7:0]  targets;
+    logic [2:0]  core_region;
+    logic        parity;
+  } bus_object_t;
+
+  typedef struct packed {
     logic [10:0] key;
     logic        parity;
-    logic        bad;
-  } track_body_t;
+  } track_key_t;
+
+  typedef struct packed {
+    logic [23:0] l1id;
+    logic [15:0] links_missing;
+    logic [15:0] links_truncated;
+    logic [15:0] copy_a_failed;
+    logic [15:0] copy_b_failed;
+    logic        l1id_error;
+    logic        size_error;
+    logic        crc_error;
+  } status_head_t;
+
+  typedef struct packed {
+    logic [7:0] regions_overflowed;
+    logic       datapath_error;
+  } status_tail_t;
 
   // Index the bend table by exponent and six mantissa bits of pT
   function automatic logic [9:0] pt_index(input logic [15:0] pt);
@@ -118,27 +133,12 @@ module region_router
     return {exponent, 6'({pt, 6'd0} >> exponent)};
   endfunction
 
-  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
-    logic [3:0] grant;
-    logic [1:0] index;
-    grant = 4'd0;
-    for (int step = 0; step < 4; step++) begin
-      index = pointer + 2'(step);
-      if (request[index] && grant == 4'd0) grant[index] = 1'b1;
-    end
-    return grant;
+  function automatic logic [7:0] region_bit(input logic [2:0] region);
+    return 8'd1 << region;
   endfunction
 
-  function automatic logic [1:0] after_grant(input logic [3:0] grant, input logic [1:0] pointer);
-    logic [1:0] next;
-    next = pointer;
-    for (int index = 0; index < 4; index++)
-      if (grant[index]) next = 2'(index + 1);
-    return next;
-  endfunction
-
-  function automatic logic [9:0] saturating_increment(input logic [9:0] value, input logic step);
-    return (step && value != 10'h3FF) ? value + 10'd1 : value;
+  function automatic logic word_bad(input logic [1:0] tag, input logic double);
+    return double || tag != TAG_DATA;
   endfunction
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -151,13 +151,18 @@ module region_router
 
   logic [1:0]             state, state_next;
   logic [NUM_REGIONS-1:0] pending, pending_next;
-  logic                   event_error, event_error_next, error_seen;
-  logic                   start, setup, place_done, handover_done, in_place;
+  logic                   event_error, event_error_next, error_seen, error_now;
+  logic                   start, setup, in_place, place_done, handover_done, placed, placed_next;
   logic [2:0]             status_wptr, status_rptr, status_count;
   logic                   status_push, status_pop;
-  logic                   error_now;
+  logic [1:0]             phase;
   logic [NUM_REGIONS-1:0] overflow;
-  logic [5:0]             global_mismatch;
+
+  status_head_t [STATUS_DEPTH-1:0] status_slot_head;
+  status_tail_t [STATUS_DEPTH-1:0] status_slot_tail;
+  logic [STATUS_DEPTH-1:0]         status_head_parity, status_tail_parity;
+  status_tail_t                    pushed;
+  logic                            head_status_bad;
 
   assign status_count = status_wptr - status_rptr;
   assign start = state == STATE_IDLE && !rst && run && &entry_valid && &bank_free &&
@@ -185,68 +190,72 @@ module region_router
     event_error_next = start ? 1'b0 : event_error || (state != STATE_IDLE && error_seen);
   end
 
-  // Register the error sources once, because the output word check is a wide XOR
-  tmr_reg #(.WIDTH(2 + NUM_REGIONS + 2)) u_event (
+  // Register the error sources once, because the bus checks are wide XORs
+  tmr_reg #(.WIDTH(2 + NUM_REGIONS + 3)) u_event (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d({state_next, pending_next, event_error_next, error_now}),
-    .q({state, pending, event_error, error_seen}),
-    .q_copies(), .mismatch(global_mismatch[0]));
+    .d({state_next, pending_next, event_error_next, error_now, placed_next}),
+    .q({state, pending, event_error, error_seen, placed}),
+    .q_copies(), .mismatch());
+
+  // Walker slots and bend table turns follow one free-running count
+  tmr_reg #(.WIDTH(2)) u_phase (
+    .clk, .rst(rst_tmr), .en(1'b1), .d(phase + 2'd1), .q(phase),
+    .q_copies(), .mismatch());
 
   // ---------------------------------------------------------------- event entry
 
-  link_info_t [NUM_LINKS-1:0] info, fresh_info;
-  logic [NUM_LINKS-1:0]       info_parity, info_bad;
-  route_status_t              record, fresh_record;
-  logic                       record_parity;
+  link_place_t [NUM_LINKS-1:0] place;
+  link_count_t [NUM_LINKS-1:0] info;
+  logic [NUM_LINKS/2-1:0]     info_parity, info_bad;
+  status_head_t               fresh_head;
   logic                       info_error;
-
-  logic [NUM_LINKS-1:0] entry_missing, entry_truncated, entry_copy_a, entry_copy_b;
-  logic [NUM_LINKS-1:0] entry_l1id_error, entry_size_error, entry_crc_error;
 
   // Take a missing link as empty, whatever its counts say
   for (genvar k = 0; k < NUM_LINKS; k++) begin : gen_entry
-    assign fresh_info[k] = {entry[k].copy, entry[k].start + 10'd3,
-                            entry[k].missing ? 7'd0 : entry[k].clusters,
-                            entry[k].missing ? 7'd0 : entry[k].tracks};
-    assign entry_missing[k] = entry[k].missing;
-    assign entry_truncated[k] = entry[k].truncated;
-    assign entry_copy_a[k] = entry[k].copy_a_failed;
-    assign entry_copy_b[k] = entry[k].copy_b_failed;
-    // Report a failed check only where it cost the link its event
-    assign entry_l1id_error[k] = entry[k].missing && entry[k].l1id_error;
-    assign entry_size_error[k] = entry[k].missing && entry[k].size_error;
-    assign entry_crc_error[k] = entry[k].missing && entry[k].crc_error;
-
-    // Check the held counts and addresses every cycle, because every read depends on them
-    assign info_bad[k] = ^{info[k], info_parity[k]};
+    assign fresh_head.links_missing[k] = entry[k].missing;
+    assign fresh_head.links_truncated[k] = entry[k].truncated;
+    assign fresh_head.copy_a_failed[k] = entry[k].copy_a_failed;
+    assign fresh_head.copy_b_failed[k] = entry[k].copy_b_failed;
+    assign sel_rd_copy[k] = place[k].copy;
   end
 
+  // Report a failed check only where it cost the link its event
   always_comb begin
-    fresh_record = '0;
-    fresh_record.l1id = entry[0].l1id;
-    fresh_record.links_missing = entry_missing;
-    fresh_record.links_truncated = entry_truncated;
-    fresh_record.copy_a_failed = entry_copy_a;
-    fresh_record.copy_b_failed = entry_copy_b;
-    fresh_record.l1id_error = |entry_l1id_error;
-    fresh_record.size_error = |entry_size_error;
-    fresh_record.crc_error = |entry_crc_error;
+    fresh_head.l1id = entry[0].l1id;
+    fresh_head.l1id_error = 1'b0;
+    fresh_head.size_error = 1'b0;
+    fresh_head.crc_error = 1'b0;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      fresh_head.l1id_error |= entry[k].missing && entry[k].l1id_error;
+      fresh_head.size_error |= entry[k].missing && entry[k].size_error;
+      fresh_head.crc_error |= entry[k].missing && entry[k].crc_error;
+    end
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      info <= '0;
-      info_parity <= '0;
-      record <= '0;
-      record_parity <= 1'b0;
+      place <= '0;
     end else if (start) begin
-      info <= fresh_info;
-      for (int k = 0; k < NUM_LINKS; k++) info_parity[k] <= ^fresh_info[k];
-      record <= fresh_record;
-      record_parity <= ^fresh_record;
+      for (int k = 0; k < NUM_LINKS; k++) place[k] <= {entry[k].copy, entry[k].start};
     end
 
-  assign info_error = state != STATE_IDLE && |info_bad;
+  // Clear the counts of a missing link with the flip-flops' own synchronous reset
+  always_ff @(posedge clk)
+    for (int k = 0; k < NUM_LINKS; k++)
+      if (start && entry[k].missing) info[k] <= '0;
+      else if (start) info[k] <= {entry[k].clusters, entry[k].tracks};
+
+  always_ff @(posedge clk)
+    if (setup)
+      for (int k = 0; k < NUM_LINKS / 2; k++)
+        info_parity[k] <= ^{place[2*k+1], place[2*k], info[2*k+1], info[2*k]};
+
+  // Check the held counts and addresses every cycle, because every read depends on them.
+  // The parity is taken from the held entry in the setup cycle, so one tree serves both.
+  for (genvar k = 0; k < NUM_LINKS / 2; k++) begin : gen_info_check
+    assign info_bad[k] = ^{place[2*k+1], place[2*k], info[2*k+1], info[2*k], info_parity[k]};
+  end
+  assign info_error = (in_place || state == STATE_HANDOVER) && |info_bad;
 
   logic [NUM_REGIONS-1:0][7:0] core_count;
   for (genvar r = 0; r < NUM_REGIONS; r++) begin : gen_core_count
@@ -255,504 +264,430 @@ module region_router
 
   // ---------------------------------------------------------------- track reader
 
-  logic       track_active, track_mid, track_active_next, track_mid_next;
+  logic       track_active, track_active_next;
   logic [3:0] track_link, track_link_next;
-  logic [6:0] track_pos, track_pos_next, track_left, track_left_next;
-  logic       track_issue_a, track_advance;
-  logic [NUM_LINKS-1:0] track_claims, cluster_mid;
-  logic [6:0] next_clusters, next_tracks;
+  logic [6:0] track_pos, track_pos_next, track_pos_up, track_left, track_left_next;
+  logic [1:0] track_step, track_step_next;
+  logic       track_issue, track_advance, track_blocked;
+  logic [TRACK_STAGES:1] track_tag;
+  logic [NUM_REGIONS-1:0] walk_mid, walk_claimed;
 
-  // Count down the tracks still to start, so the reader needs no end position per link
-  assign next_clusters = info[track_link + 4'd1].clusters;
-  assign next_tracks = info[track_link + 4'd1].tracks;
-  assign track_issue_a = track_active && !track_mid && track_left != 7'd0 &&
-                         (cluster_mid & track_claims) == '0;
-  assign track_advance = track_active && track_left == 7'd0;
+  // Hold back while the owner of the link issues its word B, because the two share one
+  // address adder
+  assign track_blocked = |(walk_mid & walk_claimed);
+  assign track_pos_up = track_pos + 7'd1;
+  assign track_issue = track_active && track_step == STEP_A && track_left != 7'd0 && !track_blocked;
+  assign track_advance = track_active && track_left == 7'd0 && track_step != STEP_B &&
+                         track_tag[LAT:1] == '0;
 
-  // Own a link's port from arrival to departure, so its claim is a decode of the link number
-  always_comb
-    for (int k = 0; k < NUM_LINKS; k++)
-      track_claims[k] = track_active && track_link == 4'(k);
-
-  // Step through the links in order, so the track area fills in key order
+  // Step through the links in order, one track every three cycles, so the track area
+  // fills in key order and one holding stage covers the bend table. Leave a link only
+  // when its last word has arrived, so the link number also selects the arriving word.
   always_comb begin
     track_active_next = track_active;
     track_link_next = track_link;
-    track_pos_next = track_mid ? track_pos + 7'd1 : track_pos;
-    track_left_next = track_issue_a ? track_left - 7'd1 : track_left;
-    track_mid_next = track_issue_a;
+    track_pos_next = track_step == STEP_B ? track_pos_up : track_pos;
+    track_left_next = track_issue ? track_left - 7'd1 : track_left;
+    track_step_next = track_issue ? STEP_B : track_step == STEP_B ? STEP_GAP : STEP_A;
     if (setup) begin
       track_active_next = 1'b1;
       track_link_next = 4'd0;
       track_pos_next = info[0].clusters;
       track_left_next = info[0].tracks;
-      track_mid_next = 1'b0;
+      track_step_next = STEP_A;
     end else if (track_advance) begin
       if (track_link == 4'd15) begin
         track_active_next = 1'b0;
       end else begin
         track_link_next = track_link + 4'd1;
-        track_pos_next = next_clusters;
-        track_left_next = next_tracks;
+        track_pos_next = info[track_link + 4'd1].clusters;
+        track_left_next = info[track_link + 4'd1].tracks;
       end
     end
   end
 
-  tmr_reg #(.WIDTH(20)) u_track (
+  tmr_reg #(.WIDTH(21)) u_track (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d({track_active_next, track_link_next, track_pos_next, track_left_next, track_mid_next}),
-    .q({track_active, track_link, track_pos, track_left, track_mid}),
-    .q_copies(), .mismatch(global_mismatch[1]));
+    .d({track_active_next, track_link_next, track_pos_next, track_left_next, track_step_next}),
+    .q({track_active, track_link, track_pos, track_left, track_step}),
+    .q_copies(), .mismatch());
 
-  // Follow each track read through the selector's fixed latency
-  track_tag_t [LAT:0]   track_tag, track_tag_next;
-  track_tag_t           track_arrival;
-  logic [LAT:0]         track_tag_valid;
-
-  assign track_tag_next[0] = {track_issue_a || track_mid, track_mid, track_link, track_pos};
-  for (genvar stage = 0; stage <= LAT; stage++) begin : gen_track_tag
-    if (stage > 0) begin : gen_shift
-      assign track_tag_next[stage] = track_tag[stage-1];
-    end
-    assign track_tag_valid[stage] = track_tag[stage].valid;
-  end
-  assign track_arrival = track_tag[LAT];
-
-  tmr_reg #(.WIDTH(13 * (LAT + 1))) u_track_tag (
+  // Follow each word A through the selector and the bend table
+  tmr_reg #(.WIDTH(TRACK_STAGES)) u_track_tag (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d(track_tag_next), .q(track_tag),
-    .q_copies(), .mismatch(global_mismatch[2]));
+    .d({track_tag[TRACK_STAGES-1:1], track_issue}), .q(track_tag),
+    .q_copies(), .mismatch());
 
-  // Assemble the two words of a track
+  // Take the key as word B arrives, when the position has moved past this track only
+  track_key_t  key_hold;
+  logic [2:0]  track_owner;
+  logic [NUM_REGIONS-1:0][25:0] walk_word;
+  logic [NUM_REGIONS-1:0]       walk_double;
+  logic [6:0]  track_key_position;
   logic [25:0] track_word;
-  logic        track_double, track_word_bad, track_arrive_a, track_arrive_b, track_word_error;
-  word_a_t     track_hold;
-  logic        track_hold_parity, track_hold_bad;
-  track_body_t trk;
+  logic        track_double, unused_track_type;
+  word_a_t     hold_a;
+  logic [19:0] hold_b;
+  logic        hold_a_parity, hold_b_parity;
 
-  logic unused_track_type;
+  assign track_key_position = track_pos - 7'd1;
 
-  // Register the word of the link being read before anything else, because the select
-  // comes from a voted tag and spans all sixteen links
+  always_ff @(posedge clk)
+    if (track_tag[LAT+1]) key_hold <= {track_link, track_key_position, ^{track_link, track_key_position}};
+
+  // Register the word before anything else, because the select spans all walkers
+  assign track_owner = track_link[3:1] - 3'(!track_link[0]);
+
   always_ff @(posedge clk) begin
-    track_word <= sel_rd_data[track_tag[LAT-1].link];
-    track_double <= sel_rd_double[track_tag[LAT-1].link];
+    track_word <= walk_word[track_owner];
+    track_double <= walk_double[track_owner];
   end
 
   assign unused_track_type = track_word[23];
-  assign track_word_bad = track_double || track_word[25:24] != TAG_DATA;
-  assign track_arrive_a = track_arrival.valid && !track_arrival.second;
-  assign track_arrive_b = track_arrival.valid && track_arrival.second;
-  assign track_word_error = track_arrival.valid && track_word_bad;
 
   always_ff @(posedge clk) begin
-    if (track_arrive_a) begin
-      track_hold <= {track_word[22:19], track_word[15:0]};
-      track_hold_parity <= ^{track_word[22:19], track_word[15:0]};
-      track_hold_bad <= track_word_bad;
+    if (track_tag[LAT+1]) begin
+      hold_a <= {track_word[22:19], track_word[15:0]};
+      hold_a_parity <= ^{track_word[22:19], track_word[15:0]} ^ word_bad(track_word[25:24], track_double);
     end
-    if (track_arrive_b) begin
-      trk.a <= track_hold;
-      trk.eta <= track_word[19:10];
-      trk.phi_vtx <= track_word[9:0];
-      trk.key <= {track_arrival.link, track_arrival.position};
-      trk.parity <= track_hold_parity ^ ^{track_word[19:0], track_arrival.link, track_arrival.position};
-      trk.bad <= track_hold_bad || track_word_bad;
+    if (track_tag[LAT+2]) begin
+      hold_b <= track_word[19:0];
+      hold_b_parity <= ^track_word[19:0] ^ word_bad(track_word[25:24], track_double);
     end
   end
-
-  // Look up the bend while word B arrives. Tracks come at most every second cycle, so each
-  // stage below holds its track for two cycles, and one more stage covers the table latency.
-  logic [BEND_LAT-1:0] lookup;
-  track_body_t         held;
-  logic                proj_valid;
-
-  tmr_reg #(.WIDTH(BEND_LAT + 1)) u_track_valid (
-    .clk, .rst(rst_tmr), .en(1'b1),
-    .d({lookup[BEND_LAT-2:0], track_arrive_b, lookup[BEND_LAT-1]}),
-    .q({lookup, proj_valid}),
-    .q_copies(), .mismatch(global_mismatch[3]));
 
   // Project to the calorimeter face
   logic [9:0]  bend_rdata, phi_face;
   logic        bend_rdouble, bend_rvalid, bend_re, host_poll, bend_we;
-  logic        bend_error;
-  track_body_t proj;
-  logic [9:0]  proj_phi;
-  logic        proj_phi_parity;
-  logic [1:0]  proj_linkable;
+  logic [2:0]  track_region;
+  logic        low_band, high_band, linkable;
+  bus_object_t track_object;
+  logic        track_bad;
 
-  assign phi_face = held.a.flag ? held.phi_vtx + bend_rdata : held.phi_vtx - bend_rdata;
-
-  always_ff @(posedge clk)
-    if (lookup[BEND_LAT-2]) held <= trk;
-  assign bend_error = lookup[BEND_LAT-1] && bend_rdouble;
-
-  // Hold the projected track for its write cycle. Keep the linkable bit twice, because a
-  // lost overlap track would pass every later check.
-  always_ff @(posedge clk)
-    if (lookup[BEND_LAT-1]) begin
-      proj <= held;
-      proj.bad <= held.bad || bend_rdouble;
-      proj_phi <= phi_face;
-      proj_phi_parity <= ^phi_face;
-      proj_linkable <= {2{held.a.energy >= pt_link}};
-    end
-
-  // Choose the core and overlap regions of the track
-  logic [2:0]             track_region;
-  logic                   low_band, high_band, linkable, linkable_error;
-  logic [NUM_REGIONS-1:0] track_core, track_overlap;
-  staging_word_t          track_stage_word;
-  logic                   track_stage_parity;
-
-  assign track_region = proj_phi[9:7];
-  assign low_band = proj_phi[6:5] == 2'b00;
-  assign high_band = proj_phi[6:5] == 2'b11;
-  assign linkable = &proj_linkable;
-  assign linkable_error = proj_valid && ^proj_linkable;
-
-  always_comb
-    for (int r = 0; r < NUM_REGIONS; r++) begin
-      track_core[r] = proj_valid && track_region == 3'(r);
-      track_overlap[r] = proj_valid && linkable &&
-                         ((low_band && track_region == 3'(r + 1)) ||
-                          (high_band && track_region == 3'(r + 7)));
-    end
+  assign phi_face = hold_a.flag ? hold_b[9:0] + bend_rdata : hold_b[9:0] - bend_rdata;
+  assign track_region = phi_face[9:7];
+  assign low_band = phi_face[6:5] == 2'b00;
+  assign high_band = phi_face[6:5] == 2'b11;
+  assign linkable = hold_a.energy >= pt_link;
 
   always_comb begin
-    track_stage_word = '0;
-    track_stage_word.is_track = 1'b1;
-    track_stage_word.key = proj.key;
-    track_stage_word.quality = proj.a.quality;
-    track_stage_word.em_or_charge = proj.a.flag;
-    track_stage_word.phi_vtx = proj.phi_vtx;
-    track_stage_word.energy = proj.a.energy;
-    track_stage_word.eta = proj.eta;
-    track_stage_word.phi = proj_phi;
+    track_object.is_track = 1'b1;
+    track_object.key = key_hold.key;
+    track_object.a = hold_a;
+    track_object.eta = hold_b[19:10];
+    track_object.phi = phi_face;
+    track_object.core_address = '0;
+    track_object.targets = region_bit(track_region) |
+                           (linkable && low_band ? region_bit(track_region - 3'd1) : 8'd0) |
+                           (linkable && high_band ? region_bit(track_region + 3'd1) : 8'd0);
+    track_object.core_region = track_region;
+    track_object.parity = key_hold.parity ^ hold_a_parity ^ ^phi_face ^ ^hold_b[19:10] ^ ^track_region ^
+                          (linkable && (low_band || high_band)) ^ track_bad;
   end
-  assign track_stage_parity = ~(proj.parity ^ proj_phi_parity ^ proj.bad);
+
+  // Take the parity of the projected track from the held words, and spoil it for a bad
+  // word. Check the held word B again as the track is written, because the staging word
+  // takes its vertex phi from it.
+  assign track_bad = bend_rdouble || ^{hold_b, hold_b_parity};
 
   // ---------------------------------------------------------------- bend table
 
-  logic unused_bend_single;
+  logic       scrub_ack, unused_bend_single;
+  logic [9:0] scrub_address;
 
+  // Give the host poll every other free cycle and the scrubber the rest
   assign bend_we = bend_write && !run && !rst;
-  assign host_poll = !track_arrive_b && !bend_scrub_req && !rst;
-  assign bend_re = track_arrive_b || host_poll;
+  assign host_poll = !track_tag[LAT+1] && phase[0] && !rst;
+  assign bend_re = track_tag[LAT+1] || host_poll;
 
   ecc_ram #(
     .DEPTH(BEND_DEPTH), .DATA_WIDTH(10), .STYLE("block"), .READ_LATENCY(BEND_LAT), .SCRUB(1'b1)
   ) u_bend (
     .wclk(clk), .we(bend_we), .waddr(bend_address), .wdata(bend_write_data),
     .rclk(clk), .rrst_tmr(rst_tmr), .re(bend_re),
-    .raddr(track_arrive_b ? pt_index(track_hold.energy) : bend_address),
+    .raddr(track_tag[LAT+1] ? pt_index(track_word[15:0]) : bend_address),
     .rvalid(bend_rvalid), .rdata(bend_rdata), .rsingle(unused_bend_single), .rdouble(bend_rdouble),
-    .scrub_req(bend_scrub_req), .scrub_addr(bend_scrub_addr), .scrub_ack(bend_scrub_ack),
+    .scrub_req(!rst), .scrub_addr(scrub_address), .scrub_ack(scrub_ack),
     .err_single(bend_err_single), .err_double(bend_err_double));
 
-  // Refresh the host's view of the addressed entry in idle cycles
+  tmr_reg #(.WIDTH(10)) u_scrub (
+    .clk, .rst(rst_tmr), .en(scrub_ack), .d(scrub_address + 10'd1), .q(scrub_address),
+    .q_copies(), .mismatch());
+
+  // Refresh the host's view of the addressed entry
   always_ff @(posedge clk or posedge rst)
     if (rst) bend_read_data <= '0;
-    else if (bend_rvalid && !lookup[BEND_LAT-1]) bend_read_data <= bend_rdata;
+    else if (bend_rvalid && !track_tag[LAT+4]) bend_read_data <= bend_rdata;
 
-  // ---------------------------------------------------------------- cluster readers
+  // ---------------------------------------------------------------- cluster walkers
 
-  logic [NUM_LINKS-1:0]                core_req, ovl_req, core_grant, ovl_grant;
-  logic [NUM_LINKS-1:0]                link_idle, link_error, band_error;
-  staging_word_t [NUM_LINKS-1:0]       cluster_word;
-  logic [NUM_LINKS-1:0]                cluster_parity;
-  logic [NUM_LINKS-1:0][8:0]           core_address;
-  logic [NUM_LINKS-1:0]                core_address_parity;
-  logic [NUM_LINKS-1:0]                link_mismatch;
+  // Walker w reads links 2w+1 and 2w+2, which hold the clusters of regions w and w+1
+  // between them. It issues word A in its own slot of four cycles, so the four walkers of
+  // each half share one bus without arbitration.
+  logic [NUM_REGIONS-1:0]       walk_cur, walk_done;
+  logic [NUM_REGIONS-1:0][6:0]  walk_pos;
+  logic [NUM_REGIONS-1:0]       walk_issue;
+  logic [1:0][BUS_STAGES:1]     bus_tag;
+  logic [NUM_LINKS-1:0]         walk_req_link;
 
-  for (genvar k = 0; k < NUM_LINKS; k++) begin : gen_link
-    logic [6:0]            pos, pos_next, popped, head_position;
-    logic [8:0]            address;
-    logic                  head_key_parity;
-    logic                  mid, mid_next, core_done, core_done_next, ovl_done, ovl_done_next;
-    logic [COUNT_BITS-1:0] reserved, reserved_next, wptr, wptr_next, rptr, rptr_next;
-    logic [QUEUE_BITS-1:0] wslot, rslot;
-    logic [LAT:0]          tag, tag_next;
-    logic                  issue_a, track_reads, arrive_a, arrive_b, word_bad, pop;
-    logic [7:0]            offset;
-    logic [25:0]           word;
-    word_a_t [QUEUE_DEPTH-1:0]    slot_a;
-    logic [QUEUE_DEPTH-1:0][19:0] slot_b;
-    logic [QUEUE_DEPTH-1:0] slot_parity, slot_bad;
-    logic [QUEUE_DEPTH-1:0] slot_band, slot_band_copy;
-    logic [1:0]            head_band;
-    logic                  word_band, band_next, core_req_next, ovl_req_next;
-    logic [QUEUE_BITS-1:0] rslot_next;
-    // Keep the head selects as nets, so that both regions share one select per link
-    (* keep *) word_a_t     head_a;
-    (* keep *) logic [19:0] head_b;
-    logic                  head_valid, head_parity, head_bad, band;
+  for (genvar w = 0; w < NUM_REGIONS; w++) begin : gen_walker
+    localparam int LOW = 2 * w + 1;
+    localparam int HIGH = (2 * w + 2) % NUM_LINKS;
+    localparam int BUS = w / 4;
+    localparam logic [1:0] SLOT = 2'(w % 4);
 
-    // Issue the two words of each cluster back to back
-    assign issue_a = in_place && !mid && pos != info[k].clusters &&
-                     reserved < COUNT_BITS'(QUEUE_DEPTH) && !track_claims[k];
-    assign cluster_mid[k] = mid;
+    logic       cur, fly, arrive, mid, track_here, use_high, track_word_next, word_high, word_high_next;
+    logic       next_cur, carry;
+    logic [6:0] pos, pos_up, next_pos, low_count, high_count, half_offset;
+    logic [10:0] address;
+    logic        unused_address;
 
-    // Steer the port by the claim alone, so the address does not wait for the track decision
-    assign track_reads = track_claims[k] && (track_issue_a || track_mid);
-    assign offset = (track_claims[k] && !mid) ? {track_pos, track_mid} : {pos, mid};
-    assign sel_rd_req[k] = track_reads || issue_a || mid;
-    assign sel_rd_addr[k] = info[k].base + {2'b00, offset};
-    assign sel_rd_copy[k] = info[k].copy;
+    assign low_count = info[LOW].clusters;
+    assign high_count = info[HIGH].clusters;
+    assign arrive = bus_tag[BUS][LAT] && phase - 2'(LAT) == SLOT;
+    assign mid = bus_tag[BUS][1] && phase - 2'd1 == SLOT;
+    assign walk_mid[w] = mid;
+    assign walk_claimed[w] = track_active && (track_link == 4'(LOW) || track_link == 4'(HIGH));
 
-    // Follow word A alone, because word B always comes one cycle behind it
-    assign tag_next = {tag[LAT-1:0], issue_a};
-
-    // Write both words straight into the queue slot reserved at issue
-    logic unused_type;
-
-    assign word = sel_rd_data[k];
-    assign unused_type = word[23];
-    assign arrive_a = tag[LAT-1];
-    assign arrive_b = tag[LAT];
-    assign word_bad = sel_rd_double[k] || word[25:24] != TAG_DATA;
-
-    // Decide the overlap band as the word arrives, and keep the decision twice, because a
-    // lost overlap cluster would pass every later check
-    if (k % 2 == 0) begin : gen_low
-      assign word_band = word[6:5] == 2'b00;
-    end else begin : gen_high
-      assign word_band = word[6:5] == 2'b11;
-    end
-    assign link_error[k] = (arrive_a || arrive_b) && word_bad;
-    assign wslot = wptr[QUEUE_BITS-1:0];
-    assign rslot = rptr[QUEUE_BITS-1:0];
-
-    always_ff @(posedge clk) begin
-      if (arrive_a) begin
-        slot_a[wslot] <= {word[22:19], word[15:0]};
-        slot_parity[wslot] <= ^{word[22:19], word[15:0]};
-        slot_bad[wslot] <= word_bad;
-      end
-      if (arrive_b) begin
-        slot_b[wslot] <= word[19:0];
-        slot_band[wslot] <= word_band;
-        slot_band_copy[wslot] <= word_band;
-        slot_parity[wslot] <= slot_parity[wslot] ^ ^word[19:0];
-        slot_bad[wslot] <= slot_bad[wslot] || word_bad;
-      end
-    end
-
-    // Count the head's position back from the issue side. Every cluster whose word A has
-    // been issued is held in reserved until it pops.
-    assign popped = pos + 7'(mid) - 7'(reserved);
-
-    // Offer the head cluster to its core region and, in the band, to the neighbour
-    assign head_a = slot_a[rslot];
-    assign head_b = slot_b[rslot];
-    assign head_parity = slot_parity[rslot];
-    assign head_bad = slot_bad[rslot];
-    assign head_valid = wptr != rptr;
-    assign head_band = {slot_band_copy[rslot], slot_band[rslot]};
-    assign band = head_band[0];
-    assign band_error[k] = head_valid && ^head_band;
-
-    // Register the requests from the next state, so that they leave the link straight from
-    // the voters. A new head can come from the slot being written in this cycle.
-    assign rslot_next = rptr_next[QUEUE_BITS-1:0];
-    assign band_next = (arrive_b && wslot == rslot_next) ? word_band : slot_band[rslot_next];
-    assign core_req_next = wptr_next != rptr_next && !core_done_next;
-    assign ovl_req_next = wptr_next != rptr_next && band_next && !ovl_done_next;
-    assign pop = head_valid && (core_done || core_grant[k]) && (!band || ovl_done || ovl_grant[k]);
-
-    if (k % 2 == 0) begin : gen_even_address
-      assign address = {2'b00, popped};
-    end else begin : gen_odd_address
-      assign address = {2'b00, info[k-1].clusters} + {2'b00, popped};
-    end
-
-    // Register the head's key and core address for its write cycle. The head never pops in
-    // the cycle of a grant, so the values are still current when the word is written.
-    always_ff @(posedge clk) begin
-      head_position <= popped;
-      head_key_parity <= ^{4'(k), popped};
-      core_address[k] <= address;
-      core_address_parity[k] <= ^address;
-    end
-
+    // Step past the object as its word A arrives, which is before the next slot, and
+    // let the bus take the key from the old state in that cycle
+    assign pos_up = pos + 7'd1;
     always_comb begin
-      cluster_word[k] = '0;
-      cluster_word[k].key = {4'(k), head_position};
-      cluster_word[k].quality = head_a.quality;
-      cluster_word[k].em_or_charge = head_a.flag;
-      cluster_word[k].energy = head_a.energy;
-      cluster_word[k].eta = head_b[19:10];
-      cluster_word[k].phi = head_b[9:0];
+      next_cur = cur;
+      next_pos = pos_up;
+      if (!cur && pos_up == low_count) begin
+        next_cur = 1'b1;
+        next_pos = 7'd0;
+      end
     end
-    assign cluster_parity[k] = head_parity ^ head_key_parity ^ head_bad;
+    assign walk_done[w] = cur && pos == high_count;
 
-    // Clear only the positions at setup, because the queue drains to empty by itself
-    assign pos_next = setup ? 7'd0 : pos + 7'(mid);
-    assign mid_next = issue_a;
-    assign reserved_next = reserved + COUNT_BITS'(issue_a) - COUNT_BITS'(pop);
-    assign wptr_next = wptr + COUNT_BITS'(arrive_b);
-    assign rptr_next = rptr + COUNT_BITS'(pop);
-    assign core_done_next = !pop && (core_done || core_grant[k]);
-    assign ovl_done_next = !pop && (ovl_done || ovl_grant[k]);
+    assign walk_issue[w] = in_place && phase == SLOT && !walk_done[w] && !walk_claimed[w] &&
+                           !track_tag[BLOCK_STAGE] && !fly;
 
-    tmr_reg #(.WIDTH(LINK_STATE_BITS)) u_state (
+    tmr_reg #(.WIDTH(10)) u_state (
       .clk, .rst(rst_tmr), .en(1'b1),
-      .d({pos_next, mid_next, reserved_next, wptr_next, rptr_next, tag_next,
-          core_done_next, ovl_done_next, core_req_next, ovl_req_next}),
-      .q({pos, mid, reserved, wptr, rptr, tag, core_done, ovl_done, core_req[k], ovl_req[k]}),
-      .q_copies(), .mismatch(link_mismatch[k]));
+      .d(setup ? {low_count == 7'd0, 7'd0, 1'b0, 1'b0}
+               : {arrive ? next_cur : cur, arrive ? next_pos : pos, walk_issue[w] || (fly && !arrive),
+                  word_high_next}),
+      .q({cur, pos, fly, word_high}),
+      .q_copies(), .mismatch());
 
-    assign link_idle[k] = pos == info[k].clusters && !mid && reserved == '0;
+    // Lend the address adder to the track reader while it owns one of the two links. Word A
+    // of object i sits at start + 2i + 3 and word B one above, taken as the carry.
+    assign track_here = walk_claimed[w] && !mid;
+    assign use_high = track_here ? track_link == 4'(HIGH) : cur;
+    assign half_offset = track_here ? track_pos_up : pos_up;
+    assign carry = track_here ? track_step == STEP_B : mid;
+    assign address = {use_high ? place[HIGH].start : place[LOW].start, 1'b1} +
+                     {2'b00, half_offset, 1'b1, carry};
+    assign sel_rd_addr[LOW] = address[10:1];
+    assign sel_rd_addr[HIGH] = sel_rd_addr[LOW];
+    assign unused_address = address[0];
+    assign walk_req_link[LOW] = (walk_issue[w] || mid) && !cur;
+    assign walk_req_link[HIGH] = (walk_issue[w] || mid) && cur;
+
+    // Select the link of the word arriving in the next cycle: the track reader's while it
+    // owns one of the two links, else the walker's own. Word B follows the step to the
+    // next cluster, so it keeps the link of its word A.
+    if (LAT == 1) begin : gen_track_next_one
+      assign track_word_next = walk_claimed[w] && (track_issue || track_tag[1]);
+    end else begin : gen_track_next
+      assign track_word_next = walk_claimed[w] && (track_tag[LAT-1] || track_tag[LAT]);
+    end
+    assign word_high_next = track_word_next && !arrive ? track_link == 4'(HIGH) : cur;
+
+    assign walk_word[w] = word_high ? sel_rd_data[HIGH] : sel_rd_data[LOW];
+    assign walk_double[w] = word_high ? sel_rd_double[HIGH] : sel_rd_double[LOW];
+    assign walk_cur[w] = cur;
+    assign walk_pos[w] = pos;
+  end
+
+  for (genvar k = 0; k < NUM_LINKS; k++) begin : gen_request
+    assign sel_rd_req[k] = walk_req_link[k] ||
+                           (track_link == 4'(k) && (track_issue || track_step == STEP_B));
+  end
+
+  // ---------------------------------------------------------------- buses
+
+  // Each bus carries one object per cycle. A track takes both buses in a cycle that its
+  // issue has kept free of walker objects.
+  bus_object_t bus [2];
+  logic [1:0]  bus_error;
+
+  for (genvar b = 0; b < 2; b++) begin : gen_bus
+    logic [1:0]  a_slot, b_slot;
+    logic [2:0]  a_walker, walker;
+    logic [3:0]  a_link;
+    logic [25:0] a_word, b_word;
+    word_a_t     held_a;
+    logic        held_a_parity, held_cur, band, arrive;
+    logic [10:0] a_key, held_key;
+    logic [8:0]  core_address;
+    logic [2:0]  core_region, overlap_region;
+    bus_object_t cluster_object;
+    logic [7:0]  unused_bits;
+
+    // Objects are read by position, so the type bit is left to the selector
+    assign unused_bits = {a_word[23], a_word[18:16], b_word[23:20]};
+
+    tmr_reg #(.WIDTH(BUS_STAGES)) u_tag (
+      .clk, .rst(rst_tmr), .en(1'b1),
+      .d({bus_tag[b][BUS_STAGES-1:1], |walk_issue[4*b +: 4]}), .q(bus_tag[b]),
+      .q_copies(), .mismatch());
+
+    // Take word A of the walker whose slot was LAT cycles ago, with the key from the state
+    // it leaves behind, and word B of the one before it one cycle later
+    assign a_slot = phase - 2'(LAT);
+    assign b_slot = phase - 2'(LAT + 1);
+    assign a_walker = 3'(4 * b) | {1'b0, a_slot};
+    assign walker = 3'(4 * b) | {1'b0, b_slot};
+    assign a_link = {a_walker, 1'b0} + 4'd1 + 4'(walk_cur[a_walker]);
+    // The low bit of the held link number tells which of the two links word B came from
+    assign held_cur = !held_key[7];
+    assign a_word = walk_word[a_walker];
+    assign b_word = walk_word[walker];
+    assign a_key = {a_link, walk_pos[a_walker]};
+
+    always_ff @(posedge clk) begin
+      held_a <= {a_word[22:19], a_word[15:0]};
+      held_a_parity <= ^{a_word[22:19], a_word[15:0], a_key} ^
+                       (bus_tag[b][LAT] && word_bad(a_word[25:24], walk_double[a_walker]));
+      held_key <= a_key;
+    end
+
+    // Place the cluster whose word B arrives
+    assign arrive = bus_tag[b][LAT+1];
+    assign core_region = walker + 3'(held_cur);
+    assign overlap_region = held_cur ? walker : walker + 3'd1;
+    assign band = arrive && (held_cur ? b_word[6:5] == 2'b00 : b_word[6:5] == 2'b11);
+    assign core_address = held_cur ? {2'b00, held_key[6:0]}
+                                   : {2'b00, info[{walker, 1'b0}].clusters} + {2'b00, held_key[6:0]};
+
+    // Spoil the parity of a cluster built from a bad word, so the check below catches it
+    always_comb begin
+      cluster_object.is_track = 1'b0;
+      cluster_object.key = held_key;
+      cluster_object.a = held_a;
+      cluster_object.eta = b_word[19:10];
+      cluster_object.phi = b_word[9:0];
+      cluster_object.core_address = core_address;
+      cluster_object.targets = arrive ? region_bit(core_region) | (band ? region_bit(overlap_region) : 8'd0)
+                                      : 8'd0;
+      cluster_object.core_region = core_region;
+      cluster_object.parity = held_a_parity ^ ^b_word[19:0] ^ ^core_address ^ (arrive && !band) ^
+                              ^core_region ^ (arrive && word_bad(b_word[25:24], walk_double[walker]));
+    end
+
+    // Load the track in its cycle, and a cluster or an empty object otherwise
+    always_ff @(posedge clk or posedge rst)
+      if (rst) bus[b] <= '0;
+      else     bus[b] <= track_tag[TRACK_STAGES-1] ? track_object : cluster_object;
+
+    // Check every object on its way out, because the engine encodes it as it stands
+    assign bus_error[b] = ^bus[b] || (bus[b].is_track && ^{hold_b, hold_b_parity});
   end
 
   // ---------------------------------------------------------------- staging writes
 
-  logic [NUM_REGIONS-1:0] write, region_mismatch, check_error, selecting;
-
   for (genvar r = 0; r < NUM_REGIONS; r++) begin : gen_region
-    localparam int EVEN = 2 * r;
-    localparam int ODD = 2 * r + 1;
-    localparam int BELOW = (2 * r + NUM_LINKS - 1) % NUM_LINKS;
-    localparam int ABOVE = (2 * r + 2) % NUM_LINKS;
+    logic [9:0]  clusters, clusters_next, tracks, tracks_next, core_tracks, core_tracks_next;
+    logic        region_overflow, overflow_next, target, core, new_object, full, accept;
+    bus_object_t source;
+    logic        unused_parity;
 
-    logic [9:0]    tracks, tracks_next, core_tracks, core_tracks_next;
-    logic [8:0]    next_cluster, next_cluster_next, address;
-    logic [10:0]   used;
-    logic          full, region_overflow, overflow_next, track_request, new_object, core;
-    logic          parity, track_selected, core_track, core_track_next;
-    logic [1:0]    pointer, pointer_next;
-    logic [3:0]    link_request, grant, granted;
-    staging_word_t word;
-
-    // Decide in one cycle and write in the next. The track reader never waits, so link
-    // readers take the cycles it leaves.
-    assign track_request = track_core[r] || track_overlap[r];
-    // The requests are registered at the links and do not yet know the grant being written
-    assign link_request = {ovl_req[ABOVE], ovl_req[BELOW], core_req[ODD], core_req[EVEN]} & ~granted;
-    assign grant = track_request ? 4'd0 : round_robin(link_request, pointer);
-    assign pointer_next = after_grant(granted, pointer);
-    assign core_track_next = track_core[r];
-
-    // Hand the grant being written back to its link, which pops its head in the same cycle
-    assign core_grant[EVEN] = granted[0];
-    assign core_grant[ODD] = granted[1];
-    assign ovl_grant[BELOW] = granted[2];
-    assign ovl_grant[ABOVE] = granted[3];
-    assign selecting[r] = track_selected || granted != 4'd0;
+    // Regions 0 and 4 sit where the two halves meet, and take whichever bus names them
+    if (r >= 1 && r <= 3) begin : gen_low
+      assign source = bus[0];
+    end else if (r >= 5) begin : gen_high
+      assign source = bus[1];
+    end else begin : gen_shared
+      assign source = bus[0].targets[r] ? bus[0] : bus[1];
+    end
 
     // Stop writing once clusters and tracks would meet. Every object up to the overflow
-    // was written, so the two counts give the words in use.
-    assign used = 11'(next_cluster) + 11'(tracks);
-    assign full = used >= 11'd512;
-    assign new_object = track_selected || granted[2] || granted[3];
-    assign write[r] = selecting[r] && !region_overflow && !(new_object && full);
+    // was written, so the two counts give the words in use. The counts also take the object
+    // that overflows, which keeps the full check off the counter carry chains, and the
+    // engine ignores the counts of an overflowed region.
+    assign unused_parity = source.parity;
+    assign target = in_place && source.targets[r];
+    assign core = source.core_region == 3'(r);
+    assign new_object = source.is_track || !core;
+    assign full = 11'(clusters) + 11'(tracks) >= 11'd512;
+    assign accept = target && !region_overflow;
     assign overflow[r] = region_overflow;
 
-    assign next_cluster_next = setup ? {1'b0, core_count[r]} : next_cluster + 9'(granted[2] || granted[3]);
-    assign tracks_next = setup ? 10'd0 : saturating_increment(tracks, track_selected);
-    assign core_tracks_next = setup ? 10'd0 : saturating_increment(core_tracks, core_track);
-    assign overflow_next = !setup && (region_overflow || (new_object && full));
+    assign clusters_next = setup ? 10'(core_count[r]) : clusters + 10'(accept && !source.is_track && !core);
+    assign tracks_next = setup ? 10'd0 : tracks + 10'(accept && source.is_track);
+    assign core_tracks_next = setup ? 10'd0 : core_tracks + 10'(accept && source.is_track && core);
+    assign overflow_next = !setup && (region_overflow || (target && new_object && full));
 
-    tmr_reg #(.WIDTH(REGION_STATE_BITS)) u_state (
+    tmr_reg #(.WIDTH(31)) u_state (
       .clk, .rst(rst_tmr), .en(1'b1),
-      .d({next_cluster_next, tracks_next, core_tracks_next, overflow_next, pointer_next,
-          grant, track_request, core_track_next}),
-      .q({next_cluster, tracks, core_tracks, region_overflow, pointer,
-          granted, track_selected, core_track}),
-      .q_copies(), .mismatch(region_mismatch[r]));
+      .d({clusters_next, tracks_next, core_tracks_next, overflow_next}),
+      .q({clusters, tracks, core_tracks, region_overflow}),
+      .q_copies(), .mismatch());
 
-    // Select the word, its address and its parity by AND-OR on the one-hot grant. A track
-    // and a head cluster both hold still for the cycle after their grant. The parity is
-    // built from each source's own address parity to keep the address off this path.
-    assign core = core_track || granted[0] || granted[1];
-    always_comb begin
-      word = ({64{track_selected}} & track_stage_word) | ({64{granted[0]}} & cluster_word[EVEN]) |
-             ({64{granted[1]}} & cluster_word[ODD]) | ({64{granted[2]}} & cluster_word[BELOW]) |
-             ({64{granted[3]}} & cluster_word[ABOVE]);
-      word.core = core;
-      address = ({9{track_selected}} & ~tracks[8:0]) | ({9{granted[0]}} & core_address[EVEN]) |
-                ({9{granted[1]}} & core_address[ODD]) | ({9{granted[2] || granted[3]}} & next_cluster);
-      parity = (track_selected && (track_stage_parity ^ core_track ^ ~^tracks[8:0])) ||
-               (granted[0] && !(cluster_parity[EVEN] ^ core_address_parity[EVEN])) ||
-               (granted[1] && !(cluster_parity[ODD] ^ core_address_parity[ODD])) ||
-               (granted[2] && (cluster_parity[BELOW] ^ ^next_cluster)) ||
-               (granted[3] && (cluster_parity[ABOVE] ^ ^next_cluster));
-    end
+    assign stage_wr_en[r] = accept && !(new_object && full);
+    assign stage_wr_addr[r] = source.is_track ? ~tracks[8:0] : core ? source.core_address : clusters[8:0];
+    assign stage_wr_data[r] = {source.is_track, core, source.key, source.a.quality, source.a.flag, 1'b0,
+                               source.is_track ? hold_b[9:0] : 10'd0, source.a.energy, source.eta,
+                               source.phi};
 
-    // Load the data registers in every cycle, because only stage_wr_en needs a reset
-    always_ff @(posedge clk) begin
-      stage_wr_addr[r] <= address;
-      stage_wr_data[r] <= word;
-      stage_wr_parity[r] <= parity;
-    end
-
-    // Check every word on its way out, because the engine encodes it as it stands
-    assign check_error[r] = stage_wr_en[r] &&
-                            ^{stage_wr_addr[r], stage_wr_data[r], stage_wr_parity[r]};
-
-    assign fill_desc[r] = {record.l1id, {2'b00, core_count[r]}, {1'b0, next_cluster}, tracks,
-                           core_tracks, region_overflow,
-                           record.links_missing[ODD], record.links_missing[EVEN]};
+    assign fill_desc[r] = {status_slot_head[status_wptr[1:0]].l1id, {2'b00, core_count[r]}, clusters,
+                           tracks, core_tracks, region_overflow,
+                           status_slot_head[status_wptr[1:0]].links_missing[2*r+1],
+                           status_slot_head[status_wptr[1:0]].links_missing[2*r]};
   end
-
-  tmr_reg #(.WIDTH(NUM_REGIONS)) u_write_enable (
-    .clk, .rst(rst_tmr), .en(1'b1),
-    .d(write), .q(stage_wr_en),
-    .q_copies(), .mismatch(global_mismatch[4]));
 
   // ---------------------------------------------------------------- end of event
 
-  assign place_done = in_place && &link_idle && !track_active && track_tag_valid == '0 &&
-                      lookup == '0 && !proj_valid && selecting == '0 && stage_wr_en == '0;
+  // Register the end of placement once, because it gathers every walker. Nothing starts
+  // again once all are idle, so the flag is still true a cycle later.
+  assign placed_next = in_place && &walk_done && !track_active && track_tag == '0 && bus_tag == '0;
+  assign place_done = in_place && placed;
 
-  assign error_now = info_error || |link_error || |band_error || track_word_error || bend_error ||
-                     linkable_error || |check_error;
+  assign error_now = info_error || (state != STATE_IDLE && |bus_error);
 
   // ---------------------------------------------------------------- status FIFO
 
-  route_status_t [STATUS_DEPTH-1:0] status_slot;
-  logic [STATUS_DEPTH-1:0]          status_slot_parity;
-  route_status_t                    pushed, head_status;
-  logic                             record_error, head_status_bad;
-
-  assign record_error = ^{record, record_parity};
+  // Write the entry fields at the start of the event and the results at its end
   assign status_push = handover_done;
-
-  always_comb begin
-    pushed = record;
-    pushed.regions_overflowed = overflow;
-    pushed.datapath_error = event_error || error_seen || info_error || record_error;
-  end
+  assign pushed = {overflow, event_error || error_seen || info_error};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      status_slot <= '0;
-      status_slot_parity <= '0;
-    end else if (status_push) begin
-      status_slot[status_wptr[1:0]] <= pushed;
-      status_slot_parity[status_wptr[1:0]] <= ^pushed;
+      status_slot_head <= '0;
+      status_slot_tail <= '0;
+      status_head_parity <= '0;
+      status_tail_parity <= '0;
+    end else begin
+      if (start) begin
+        status_slot_head[status_wptr[1:0]] <= fresh_head;
+        status_head_parity[status_wptr[1:0]] <= ^fresh_head;
+      end
+      if (status_push) begin
+        status_slot_tail[status_wptr[1:0]] <= pushed;
+        status_tail_parity[status_wptr[1:0]] <= ^pushed;
+      end
     end
 
-  assign head_status = status_slot[status_rptr[1:0]];
-  assign head_status_bad = ^{head_status, status_slot_parity[status_rptr[1:0]]};
+  assign head_status_bad = ^{status_slot_head[status_rptr[1:0]], status_head_parity[status_rptr[1:0]]} ||
+                           ^{status_slot_tail[status_rptr[1:0]], status_tail_parity[status_rptr[1:0]]};
   assign status_valid = status_count != 3'd0 && !rst;
   assign status_pop = status_valid && status_ready;
-
-  always_comb begin
-    status = head_status;
-    status.datapath_error = head_status.datapath_error || head_status_bad;
-  end
+  assign status = {status_slot_head[status_rptr[1:0]],
+                   status_slot_tail[status_rptr[1:0]].regions_overflowed,
+                   status_slot_tail[status_rptr[1:0]].datapath_error || head_status_bad};
 
   tmr_reg #(.WIDTH(6)) u_status_pointer (
     .clk, .rst(rst_tmr), .en(1'b1),
     .d({status_wptr + 3'(status_push), status_rptr + 3'(status_pop)}),
     .q({status_wptr, status_rptr}),
-    .q_copies(), .mismatch(global_mismatch[5]));
+    .q_copies(), .mismatch());
 
   assign busy = status_count >= 3'(3 * STATUS_DEPTH / 4);
-  assign datapath_error = error_seen || (status_push && record_error) || (status_pop && head_status_bad);
-  assign tmr_upset = |global_mismatch || |link_mismatch || |region_mismatch;
+  assign datapath_error = error_seen || (status_pop && head_status_bad);
 
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -12,8 +12,6 @@ package select_pkg;
     parse_t      parse;
     class_t      place;
     logic [3:0]  distance;
-    logic [10:0] words;
-    logic        link_bad;
     logic        finished;
     logic [10:0] speculative;
     logic [10:0] committed;
@@ -30,8 +28,13 @@ package select_pkg;
 
   // Under parity
   typedef struct packed {
-    logic [10:0] end_words;
-    logic [7:0]  trailer_count;
+    logic [10:0] words;
+    logic        link_bad;
+    logic        parity;
+  } frame_t;
+
+  typedef struct packed {
+    logic [8:0] pairs;
     logic [6:0] kept_clusters;
     logic [6:0] kept_tracks;
     logic       truncated;
@@ -45,10 +48,10 @@ package select_pkg;
   } last_accept_t;
 
   typedef struct packed {
-    logic       has_copy;
-    logic       copy;
-    logic [9:0] last;
-    logic       parity;
+    logic        has_copy;
+    logic        copy;
+    logic [10:0] last;
+    logic        parity;
   } release_t;
 
 endpackage
@@ -99,8 +102,7 @@ module link_selector
   output logic                busy_level,
   output logic [5:0][15:0]    counters,
   output logic                ram_single,
-  output logic                ram_double,
-  output logic                tmr_mismatch
+  output logic                ram_double
 );
 
   localparam int AW = $clog2(ACCEPT_DEPTH);
@@ -110,6 +112,26 @@ module link_selector
 
   // Width of an exact signed distance between two IDs that are near each other
   localparam int NEAR = $clog2(2 * WINDOW + 1) + 1;
+
+  // Compare with a constant bit by bit, so that synthesis builds a few LUTs and no carry chain
+  function automatic logic below(logic [15:0] value, int limit);
+    logic result = 1'b0;
+    for (int position = 0; position < 16; position++)
+      result = limit[position] ? !value[position] || result : !value[position] && result;
+    return result;
+  endfunction
+
+  // Check that one byte is one above another without an adder, because the count that it
+  // checks sits at the end of the parse path
+  function automatic logic one_above(logic [7:0] next, logic [7:0] value);
+    logic carry = 1'b1;
+    logic same = 1'b1;
+    for (int position = 0; position < 8; position++) begin
+      same = same && next[position] == (value[position] ^ carry);
+      carry = carry && value[position];
+    end
+    return same;
+  endfunction
 
   if (WINDOW < 1 || WINDOW > 15) begin : gen_bad_window
     $error("link_selector: WINDOW must be 1 to 15, because a kept distance has four bits");
@@ -123,6 +145,13 @@ module link_selector
     logic [NEAR-1:0] step;
     logic            parity;
   } pending_t;
+
+  // Head accept, under parity. Its own step is no longer needed.
+  typedef struct packed {
+    logic [23:0] l1id;
+    logic [15:0] time_stamp;
+    logic        parity;
+  } head_t;
 
   // Counter indices
   localparam int COUNT_COMMITTED = 0;
@@ -145,100 +174,67 @@ module link_selector
   logic [5:0][15:0] count_q, count_d;
   logic [1:0]       mask_q, aligned_q;
   logic             only_one, only_one_d, timeout_q, timeout_d;
-  logic [1:0][3*$bits(copy_t)-1:0] state_copies;
-  logic [6*(AW+1)-1:0] accept_copies;
-  logic [6*(CW+1)-1:0] commit_copies;
-  logic [6*(RW+1)-1:0] release_copies;
-  logic [3*$bits(flags_t)-1:0] flag_copies;
-  logic [47:0]         now_copies;
-  logic [287:0]        count_copies;
-  logic [11:0]         lane_copies;
-  logic [5:0]          head_copies;
-  logic [35:0]         event_copies;
+  logic             commit_full, commit_full_d, release_full, release_full_d;
+  logic             pending, pending_d;
 
   for (genvar c = 0; c < 2; c++) begin : gen_copy_reg
-    tmr_reg #(.WIDTH($bits(copy_t)), .RESET_VALUE({IDLE, FOREIGN, 50'd0})) u_state (
+    tmr_reg #(.WIDTH($bits(copy_t)), .RESET_VALUE({IDLE, FOREIGN, 38'd0})) u_state (
       .clk, .rst(rst_tmr), .en(1'b1), .d(copy_d[c]), .q(copy_q[c]),
-      .q_copies(state_copies[c]), .mismatch());
+      .q_copies(), .mismatch());
   end
 
   tmr_reg #(.WIDTH(2 * (AW + 1))) u_accept_ptr (
     .clk, .rst(rst_tmr), .en(1'b1), .d({accept_write_d, accept_read_d}),
-    .q({accept_write_q, accept_read_q}), .q_copies(accept_copies), .mismatch());
+    .q({accept_write_q, accept_read_q}), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(2 * (CW + 1))) u_commit_ptr (
     .clk, .rst(rst_tmr), .en(1'b1), .d({commit_write_d, commit_read_d}),
-    .q({commit_write_q, commit_read_q}), .q_copies(commit_copies), .mismatch());
+    .q({commit_write_q, commit_read_q}), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(2 * (RW + 1))) u_release_ptr (
     .clk, .rst(rst_tmr), .en(1'b1), .d({release_write_d, release_read_d}),
-    .q({release_write_q, release_read_q}), .q_copies(release_copies), .mismatch());
+    .q({release_write_q, release_read_q}), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH($bits(flags_t))) u_flags (
     .clk, .rst(rst_tmr), .en(1'b1), .d(flags_d), .q(flags_q),
-    .q_copies(flag_copies), .mismatch());
+    .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(16)) u_now (
     .clk, .rst(rst_tmr), .en(1'b1), .d(now_next), .q(now_q),
-    .q_copies(now_copies), .mismatch());
+    .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(96)) u_counters (
     .clk, .rst(rst_tmr), .en(1'b1), .d(count_d), .q(count_q),
-    .q_copies(count_copies), .mismatch());
+    .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(4)) u_lane_state (
     .clk, .rst(rst_tmr), .en(1'b1), .d({b_mask, a_mask, b_aligned, a_aligned}),
-    .q({mask_q, aligned_q}), .q_copies(lane_copies), .mismatch());
+    .q({mask_q, aligned_q}), .q_copies(), .mismatch());
 
-  tmr_reg #(.WIDTH(2)) u_head_state (
-    .clk, .rst(rst_tmr), .en(1'b1), .d({only_one_d, timeout_d}), .q({only_one, timeout_q}),
-    .q_copies(head_copies), .mismatch());
+  tmr_reg #(.WIDTH(5)) u_head_state (
+    .clk, .rst(rst_tmr), .en(1'b1),
+    .d({pending_d, commit_full_d, release_full_d, only_one_d, timeout_d}),
+    .q({pending, commit_full, release_full, only_one, timeout_q}),
+    .q_copies(), .mismatch());
 
-  // Compare the parity of each copy over every cell. This finds any single upset with about
-  // half the logic of a bit-by-bit compare. Register it, because the trees are deep.
-  logic [2:0] copies_parity;
-  logic       mismatch_q;
-
-  function automatic logic [2:0] split_parity(logic [287:0] copies, int width);
-    logic [2:0] result = '0;
-    for (int position = 0; position < 96; position++)
-      if (position < width)
-        result ^= {copies[2 * width + position], copies[width + position], copies[position]};
-    return result;
-  endfunction
-
-  assign copies_parity = split_parity(288'(state_copies[0]), $bits(copy_t))
-                       ^ split_parity(288'(state_copies[1]), $bits(copy_t))
-                       ^ split_parity(288'(accept_copies), 2 * (AW + 1))
-                       ^ split_parity(288'(commit_copies), 2 * (CW + 1))
-                       ^ split_parity(288'(release_copies), 2 * (RW + 1))
-                       ^ split_parity(288'(flag_copies), $bits(flags_t))
-                       ^ split_parity(288'(now_copies), 16) ^ split_parity(count_copies, 96)
-                       ^ split_parity(288'(lane_copies), 4) ^ split_parity(288'(head_copies), 2)
-                       ^ split_parity(288'(event_copies), 12);
-
-  // Skewed release of the three resets is not an upset
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk or posedge rst)
-    if (rst) mismatch_q <= 1'b0;
-    else     mismatch_q <= (copies_parity[0] != copies_parity[1]
-                            || copies_parity[0] != copies_parity[2]) && rst_tmr == 3'b000;
-  /* verilator lint_on SYNCASYNCNET */
-
-  assign tmr_mismatch = mismatch_q;
   assign counters = count_q;
+
+  // Compute no mismatch, because the vote removes an upset on the next clock
 
   // ------------------------------------------------------------------
   // Accept queue
   // ------------------------------------------------------------------
 
   pending_t accept_queue [ACCEPT_DEPTH];
-  pending_t head, head_next, second, queued, unresolved, arriving;
-  logic     pending, accept_full, resolve, taking;
+  pending_t second, queued, arriving;
+  head_t    head, head_next;
+  logic     accept_full, resolve, taking;
   logic [AW:0]   accept_level;
   logic [AW-1:0] write_slot;
 
-  assign pending = accept_write_q != accept_read_q;
+  // Keep the pending state in a register, because the classification of every start of
+  // frame waits for it
+  assign pending_d = !resync && (taking || (accept_level != '0 && !(resolve && only_one)));
   assign accept_full = accept_write_q == {~accept_read_q[AW], accept_read_q[AW-1:0]};
   assign accept_level = accept_write_q - accept_read_q;
   assign taking = accept_strobe && !accept_full;
@@ -267,14 +263,16 @@ module link_selector
   // needs when the head moves on. A jump is a step beyond the window or an ECR in between.
   last_accept_t last_q;
   logic [23:0]  arriving_step;
-  logic         last_parity_error;
+  logic         arriving_id_parity, last_parity_error;
+
+  assign arriving_id_parity = ^accept_desc.l1id;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       last_q <= '0;
     else if (taking)
       last_q <= {accept_desc.l1id, accept_desc.ecr_count,
-                 ^{accept_desc.l1id, accept_desc.ecr_count}};
+                 arriving_id_parity ^ ^accept_desc.ecr_count};
 
   assign last_parity_error = taking && ^last_q;
   assign arriving_step = accept_desc.l1id - last_q.l1id;
@@ -284,29 +282,36 @@ module link_selector
     arriving.time_stamp = now_q;
     arriving.jump = accept_desc.ecr_count != last_q.ecr || far_of(arriving_step[23:NEAR-1]);
     arriving.step = arriving_step[NEAR-1:0];
-    arriving.parity = ^{arriving.l1id, arriving.time_stamp, arriving.jump, arriving.step};
+    arriving.parity = arriving_id_parity ^ ^{arriving.time_stamp, arriving.jump, arriving.step};
   end
 
   always_ff @(posedge clk)
     if (taking) accept_queue[write_slot] <= arriving;
 
   // Keep a one-entry queue in a register, so the bypass does not wait for the pointer voters
-  assign only_one_d = resync ? 1'b0
-                      : resolve ? accept_level + (AW + 1)'(taking) == (AW + 1)'(2)
-                      : accept_level + (AW + 1)'(taking) == (AW + 1)'(1);
+  assign only_one_d = !resync && (resolve ? accept_level == (AW + 1)'(taking ? 1 : 2)
+                                           : accept_level == (AW + 1)'(taking ? 0 : 1));
+
+  // Drop the step of an accept that becomes the head and take it out of the parity
+  function automatic head_t head_of(pending_t accept);
+    return '{accept.l1id, accept.time_stamp, accept.parity ^ accept.jump ^ ^accept.step};
+  endfunction
 
   // Hold the head in a register and read the accept behind it from the queue. A one-entry
   // queue is never full, so the bypass uses the strobe.
   always_comb begin
     queued = accept_queue[accept_read_q[AW-1:0]];
     second = accept_strobe && only_one ? arriving : queued;
-    unresolved = pending ? head : arriving;
-    head_next = resolve ? second : unresolved;
+    head_next = resolve ? head_of(second) : pending ? head : head_of(arriving);
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) head <= '0;
     else     head <= head_next;
+
+  logic head_id_parity;
+
+  assign head_id_parity = ^head.l1id;
 
   always_comb begin
     accept_write_d = accept_write_q;
@@ -345,6 +350,8 @@ module link_selector
   class_t       start_class [2];
   copy_t [1:0]  parsed;
   counts_t [1:0] counts_q;
+  frame_t [1:0]  frame_q;
+  logic [1:0]    frame_parity_error;
 
   assign word[0] = a_word;
   assign word[1] = b_word;
@@ -361,7 +368,8 @@ module link_selector
     logic [1:0]  tag;
     logic [23:0] data;
     logic [23:0] start_full;
-    logic [8:0]  objects;
+    logic [10:0] words, words_next;
+    frame_t      frame;
     logic        frame_good, size_good, current;
 
     assign tag = word[c][25:24];
@@ -380,40 +388,67 @@ module link_selector
 
     assign start_distance[c] = start_full[3:0];
 
-    // Check the size on the end word. A frame that ends before its H2 still sees the counts
-    // of an earlier frame, but then has fewer than the three words that any count allows.
-    assign size_good = copy_q[c].words == counts_q[c].end_words
-                       && data[23:16] == counts_q[c].trailer_count;
-    assign frame_good = tag == TAG_EOF_GOOD && size_good && !copy_q[c].link_bad;
+    // Count the words of the frame up to 1,024, beyond which every check fails alike
+    assign words = frame_q[c].words;
+    assign words_next = words + 11'd1;
+
+    // Check the size on the end word, where a good frame has 2 (nc + nt) + 3 words before it
+    // and a trailer count one above that. The counts held before the first H2 give 1,023
+    // words, so a frame that ends before its own H2 still fails.
+    assign size_good = words == {1'b0, counts_q[c].pairs, 1'b1}
+                       && one_above(data[23:16], words[7:0]);
+    assign frame_good = tag == TAG_EOF_GOOD && size_good && !frame_q[c].link_bad;
 
     // Take the header counts and the kept counts, under parity
-    counts_t counts;
-    logic [6:0] kept_clusters, kept_tracks;
+    counts_t    counts;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0] pairs_doubled;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic       clusters_over;
+
+    // Form nc + nt + 1 in one adder by appending a set bit to both operands
+    assign pairs_doubled = {data[15:8], 1'b1} + {data[7:0], 1'b1};
 
     // Both kept counts are at most MAX_FRAME_OBJECTS, so seven bits hold them
-    assign objects = 9'(data[15:8]) + 9'(data[7:0]);
-    assign kept_clusters = data[15:8] > 8'(MAX_FRAME_OBJECTS) ? 7'(MAX_FRAME_OBJECTS) : data[14:8];
-    assign kept_tracks = objects > 9'(MAX_FRAME_OBJECTS) ? 7'(MAX_FRAME_OBJECTS) - kept_clusters
-                         : data[6:0];
+    assign clusters_over = !below(16'(data[15:8]), MAX_FRAME_OBJECTS + 1);
 
     always_comb begin
-      counts.end_words = {1'b0, objects, 1'b1} + 11'd2;
-      counts.trailer_count = 8'({objects, 1'b0} + 10'd4);
-      counts.kept_clusters = kept_clusters;
-      counts.kept_tracks = kept_tracks;
-      counts.truncated = objects > 9'(MAX_FRAME_OBJECTS);
-      counts.parity = ^{counts.end_words, counts.trailer_count, counts.kept_clusters,
-                        counts.kept_tracks, counts.truncated};
+      counts.pairs = pairs_doubled[9:1];
+      counts.kept_clusters = clusters_over ? 7'(MAX_FRAME_OBJECTS) : data[14:8];
+      counts.truncated = !below(16'(counts.pairs), MAX_FRAME_OBJECTS + 2);
+      counts.kept_tracks = counts.truncated ? 7'(MAX_FRAME_OBJECTS) - counts.kept_clusters
+                                            : data[6:0];
+      counts.parity = ^{counts.pairs, counts.kept_clusters, counts.kept_tracks, counts.truncated};
     end
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
-        counts_q[c] <= '0;
-      else if (take[c] && copy_q[c].parse == BODY && tag == TAG_DATA && copy_q[c].words == 11'd2)
+        counts_q[c] <= {9'h1ff, 15'd0, 1'b1};
+      else if (take[c] && copy_q[c].parse == BODY && tag == TAG_DATA && words == 11'd2)
         counts_q[c] <= counts;
+
+    // Keep the word count and link check of the open frame under parity, and check it on
+    // every word that the frame reads, before an update could hide an upset. Check the
+    // header counts on the end word, where the size check uses them.
+    always_ff @(posedge clk or posedge rst)
+      if (rst) frame_q[c] <= '0;
+      else     frame_q[c] <= frame;
+
+    assign frame_parity_error[c] = take[c] && copy_q[c].parse == BODY
+                                   && (^frame_q[c] || (tag[1] && ^counts_q[c]));
+
+    // Count a data word apart from the parse decision, which then only selects it
+    frame_t counted;
+
+    always_comb begin
+      counted.words = words[10] ? words : words_next;
+      counted.link_bad = words == 11'd1 ? data[23:20] != 4'(LINK) : frame_q[c].link_bad;
+      counted.parity = ^{counted.words, counted.link_bad};
+    end
 
     always_comb begin
       result = copy_q[c];
+      frame = frame_q[c];
       local_store = 1'b0;
       local_fail_current = 1'b0;
       local_mismatch_seen = 1'b0;
@@ -442,8 +477,7 @@ module link_selector
                 local_fail_current = start_class[c] == CURRENT;
               end else begin
                 result.parse = BODY;
-                result.words = 11'd1;
-                result.link_bad = 1'b0;
+                frame = '{11'd1, 1'b0, 1'b1};
                 local_store = 1'b1;
               end
             end
@@ -451,9 +485,8 @@ module link_selector
 
           BODY: begin
             if (tag == TAG_DATA) begin
-              if (copy_q[c].words != 11'h7ff) result.words = copy_q[c].words + 11'd1;
-              if (copy_q[c].words == 11'd1) result.link_bad = data[23:20] != 4'(LINK);
-              if (copy_q[c].words < 11'(KEPT_WORDS)) begin
+              frame = counted;
+              if (below(16'(words), KEPT_WORDS)) begin
                 if (fifo_full[c]) begin
                   local_overflow = 1'b1;
                   local_fail_current = current;
@@ -529,8 +562,9 @@ module link_selector
                                || (copy_q[c].parse == HELD && copy_q[c].place == AHEAD);
   end
 
-  assign queue_space = commit_write_q - commit_read_q != (CW + 1)'(COMMIT_DEPTH)
-                       && release_write_q - release_read_q != (RW + 1)'(RELEASE_DEPTH);
+  // Keep the full state of both queues in registers, so that the resolution does not wait
+  // for the pointer differences. A full queue takes no entry, so only a pop leaves it.
+  assign queue_space = !commit_full && !release_full;
 
   always_comb begin
     commit_a = 1'b0;
@@ -564,7 +598,8 @@ module link_selector
     copy_t  result;
     logic   committing, end_taken;
     logic [10:0] release_next;
-    logic signed [NEAR:0] moved_held, moved_start;
+    logic signed [NEAR:0] moved;
+    logic [3:0] kept_distance;
     class_t moved_class;
     logic [3:0] moved_distance;
 
@@ -573,15 +608,15 @@ module link_selector
 
     // Place the kept frame against the accept behind the head. A kept frame is current or
     // ahead, so its distance fits in four bits and the step from the head is enough. The place
-    // of a copy that holds no frame is never used, so a start of frame that turns out late or
-    // foreign may leave any value here, and the select does not wait for its class.
-    assign moved_held = $signed({{(NEAR - 3){1'b0}}, copy_q[c].distance}) - step;
-    assign moved_start = $signed({{(NEAR - 3){1'b0}}, start_distance[c]}) - step;
+    // of a copy that holds no frame is never used, so an idle copy takes the distance of the
+    // lane word whatever it is, and the select waits neither for the parse nor for the class.
+    assign kept_distance = copy_q[c].parse == IDLE ? start_distance[c] : copy_q[c].distance;
+    assign moved = $signed({{(NEAR - 3){1'b0}}, kept_distance}) - step;
 
     always_comb begin
-      moved_class = class_of(starting[c] ? moved_start : moved_held);
+      moved_class = class_of(moved);
       if (second_foreign) moved_class = FOREIGN;
-      moved_distance = starting[c] ? moved_start[3:0] : moved_held[3:0];
+      moved_distance = moved[3:0];
     end
 
     always_comb begin
@@ -622,8 +657,7 @@ module link_selector
     always_comb begin
       release_next = copy_q[c].released;
       if (release_pop && release_head.has_copy && release_head.copy == 1'(c))
-        release_next = {copy_q[c].released[10] ^ (release_head.last < copy_q[c].released[9:0]),
-                        release_head.last};
+        release_next = release_head.last;
     end
 
     assign copy_d[c] = result;
@@ -650,7 +684,26 @@ module link_selector
   // Commit queue
   // ------------------------------------------------------------------
 
-  logic [$bits(commit_entry_t):0] commit_queue [COMMIT_DEPTH];
+  logic [CW:0] commit_level;
+  logic [RW:0] release_level;
+  logic        commit_pop;
+
+  assign commit_level = commit_write_q - commit_read_q;
+  assign release_level = release_write_q - release_read_q;
+  assign commit_pop = entry_valid && entry_ready;
+
+  assign commit_full_d = !resync && (commit_full ? !commit_pop
+                                     : commit_level == (CW + 1)'(COMMIT_DEPTH - 1) && resolve
+                                       && !commit_pop);
+  assign release_full_d = !resync && (release_full ? !release_pop
+                                      : release_level == (RW + 1)'(RELEASE_DEPTH - 1) && resolve
+                                        && !release_pop);
+
+  // Queue word: the entry, a second copy of its flags and the parity of the other fields.
+  // The flags are duplicated rather than folded into the parity, because they settle
+  // last in the cycle of the resolution.
+  logic [$bits(commit_entry_t)+$bits(flags_t):0] commit_queue [COMMIT_DEPTH];
+  flags_t        entry_flags;
   commit_entry_t new_entry;
   counts_t       winner_counts;
   logic          winner, no_winner, entry_parity, new_parity;
@@ -666,8 +719,8 @@ module link_selector
   // Carry the parity of the header counts into the entry, so that an upset there is caught
   // when the router takes the entry
   for (genvar c = 0; c < 2; c++) begin : gen_entry_parity
-    assign copy_parity[c] = counts_q[c].parity ^ ^counts_q[c].end_words
-                            ^ ^counts_q[c].trailer_count ^ ^copy_q[c].committed[9:0] ^ 1'(c);
+    assign copy_parity[c] = counts_q[c].parity ^ ^counts_q[c].pairs ^ ^copy_q[c].committed[9:0]
+                            ^ 1'(c);
   end
 
   always_comb begin
@@ -686,14 +739,14 @@ module link_selector
       new_entry.tracks = winner_counts.kept_tracks;
       new_entry.truncated = winner_counts.truncated;
     end
-    new_parity = ^head.l1id ^ no_winner ^ ^flags_seen ^ (no_winner ? 1'b0 : copy_parity[winner]);
+    new_parity = head_id_parity ^ no_winner ^ (no_winner ? 1'b0 : copy_parity[winner]);
   end
 
   always_ff @(posedge clk)
-    if (resolve) commit_queue[commit_write_q[CW-1:0]] <= {new_entry, new_parity};
+    if (resolve) commit_queue[commit_write_q[CW-1:0]] <= {new_entry, flags_seen, new_parity};
 
   assign entry_valid = commit_write_q != commit_read_q && !resync;
-  assign {entry, entry_parity} = commit_queue[commit_read_q[CW-1:0]];
+  assign {entry, entry_flags, entry_parity} = commit_queue[commit_read_q[CW-1:0]];
 
   always_comb begin
     commit_write_d = commit_write_q;
@@ -703,7 +756,7 @@ module link_selector
       commit_read_d = '0;
     end else begin
       if (resolve) commit_write_d = commit_write_q + 1'b1;
-      if (entry_valid && entry_ready) commit_read_d = commit_read_q + 1'b1;
+      if (commit_pop) commit_read_d = commit_read_q + 1'b1;
     end
   end
 
@@ -717,7 +770,7 @@ module link_selector
   always_comb begin
     release_new.has_copy = !no_winner;
     release_new.copy = winner;
-    release_new.last = copy_q[winner].speculative[9:0];
+    release_new.last = copy_q[winner].speculative;
     release_new.parity = ^{release_new.has_copy, release_new.copy, release_new.last};
   end
 
@@ -742,9 +795,13 @@ module link_selector
 
   logic parity_error, parity_error_q;
 
-  assign parity_error = last_parity_error
-                        || (resolve && ^head)
-                        || (entry_valid && entry_ready && ^{entry, entry_parity})
+  assign parity_error = last_parity_error || |frame_parity_error
+                        || (resolve && (head_id_parity ^ ^{head.time_stamp, head.parity}))
+                        || (entry_valid && entry_ready
+                            && (^{entry, entry_parity} ^ ^entry_flags
+                                || entry_flags != {entry.l1id_error, entry.size_error,
+                                                   entry.crc_error, entry.copy_a_failed,
+                                                   entry.copy_b_failed}))
                         || (release_pop && ^release_head);
 
   always_ff @(posedge clk or posedge rst)
@@ -755,40 +812,72 @@ module link_selector
   // Counters
   // ------------------------------------------------------------------
 
+  // Add none, one or two events. Near the top only bit 0 can still change, so hold the
+  // increment there instead of widening the adder for the saturation.
   function automatic logic [15:0] bump(logic [15:0] value, logic [1:0] events);
-    logic [16:0] sum;
-    sum = 17'(value) + 17'({events[0] && events[1], events[0] ^ events[1]});
-    return sum[16] ? 16'hffff : sum[15:0];
+    logic        top;
+    logic [15:0] sum;
+
+    top = &value[15:1];
+    sum = value + 16'(top ? 2'd0 : events);
+    sum[0] = top ? value[0] || events != 2'd0 : sum[0];
+    return sum;
   endfunction
 
-  // Count one cycle after the events to keep the adders off the resolution path
-  logic [5:0][1:0] events_d, events_q;
+  // Count one cycle after the events to keep the adders off the resolution path. Committed
+  // and missing events come once per resolution, the others once per copy.
+  logic [1:0] events_single, events_single_q;
+  logic [3:0][1:0] events_pair, events_pair_q;
 
-  assign events_d[COUNT_COMMITTED] = {1'b0, commit_a || commit_b};
-  assign events_d[COUNT_MISSING] = {1'b0, missing};
-  assign events_d[COUNT_LATE] = late_seen | (roll_back & ~mask_q);
-  assign events_d[COUNT_MISMATCH] = mismatch_seen;
-  assign events_d[COUNT_OVERFLOW] = {overflow[1], overflow[0] || (accept_strobe && accept_full)};
-  assign events_d[COUNT_DISCARDED] = discarded;
+  function automatic logic [1:0] both(logic [1:0] seen);
+    return {seen[0] && seen[1], seen[0] ^ seen[1]};
+  endfunction
 
-  tmr_reg #(.WIDTH(12)) u_events (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(events_d), .q(events_q),
-    .q_copies(event_copies), .mismatch());
+  assign events_single = {missing, commit_a || commit_b};
+  assign events_pair[0] = both(late_seen | (roll_back & ~mask_q));
+  assign events_pair[1] = both(mismatch_seen);
+  assign events_pair[2] = both({overflow[1], overflow[0] || (accept_strobe && accept_full)});
+  assign events_pair[3] = both(discarded);
 
-  always_comb
-    for (int kind = 0; kind < 6; kind++) count_d[kind] = bump(count_q[kind], events_q[kind]);
+  tmr_reg #(.WIDTH(10)) u_events (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({events_pair, events_single}),
+    .q({events_pair_q, events_single_q}), .q_copies(), .mismatch());
+
+  always_comb begin
+    count_d[COUNT_COMMITTED] = bump(count_q[COUNT_COMMITTED], {1'b0, events_single_q[0]});
+    count_d[COUNT_MISSING] = bump(count_q[COUNT_MISSING], {1'b0, events_single_q[1]});
+    for (int kind = 0; kind < 4; kind++)
+      count_d[COUNT_LATE + kind] = bump(count_q[COUNT_LATE + kind], events_pair_q[kind]);
+  end
 
   // ------------------------------------------------------------------
   // Event FIFOs and the router read port
   // ------------------------------------------------------------------
 
-  logic [1:0]       ram_rvalid, ram_rsingle, ram_rdouble, ram_err_single, ram_err_double;
-  logic [25:0]      ram_rdata [2];
-  logic [READ_LATENCY-1:0] read_copy;
+  localparam int CHECK_WIDTH = ecc_pkg::check_width(26);
+  localparam int CODE_WIDTH = 26 + CHECK_WIDTH;
+  localparam ecc_pkg::table_t COLUMNS = ecc_pkg::column_table(CHECK_WIDTH);
+  localparam logic [(1 << ecc_pkg::MAX_CHECK)-1:0] SINGLES =
+    ecc_pkg::single_syndromes(26, CHECK_WIDTH, COLUMNS);
+
+  if (READ_LATENCY < 2 || READ_LATENCY > 4) begin : gen_bad_latency
+    $error("link_selector: READ_LATENCY must be 2, 3 or 4");
+  end
+
+  typedef logic [CODE_WIDTH-1:0] code_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [CHECK_WIDTH-1:0] check_of(logic [25:0] value);
+    ecc_pkg::check_t check = ecc_pkg::encode_with(ecc_pkg::data_t'(value), 26, COLUMNS);
+    return check[CHECK_WIDTH-1:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  code_t [1:0] raw;
 
   for (genvar c = 0; c < 2; c++) begin : gen_ram
-    logic       write_q;
-    logic [9:0] write_address_q;
+    logic        write_q;
+    logic [9:0]  write_address_q;
     logic [25:0] write_word_q;
 
     // Register the write so that the parse decision does not reach the block RAM port. The
@@ -799,23 +888,152 @@ module link_selector
       write_word_q <= word[c];
     end
 
-    ecc_ram #(.DEPTH(EVENT_FIFO_DEPTH), .DATA_WIDTH(26), .STYLE("block"),
-              .READ_LATENCY(READ_LATENCY), .SCRUB(1'b0)) u_event_fifo (
-      .wclk(clk), .we(write_q), .waddr(write_address_q), .wdata(write_word_q),
-      .rclk(clk), .rrst_tmr(rst_tmr), .re(rd_req && rd_copy == 1'(c)), .raddr(rd_addr),
-      .rvalid(ram_rvalid[c]), .rdata(ram_rdata[c]), .rsingle(ram_rsingle[c]),
-      .rdouble(ram_rdouble[c]),
-      .scrub_req(1'b0), .scrub_addr('0), .scrub_ack(),
-      .err_single(ram_err_single[c]), .err_double(ram_err_double[c]));
+`ifdef SYNTHESIS
+    (* ram_style = "block", no_rw_check *)
+`endif
+    code_t fifo [EVENT_FIFO_DEPTH];
+
+`ifndef SYNTHESIS
+    // Register the array for the upset registry, so that a bench can flip a stored bit
+    int hook = -1;
+
+    initial hook = tmr_pkg::register_ram($sformatf("%m"), "block", EVENT_FIFO_DEPTH, CODE_WIDTH);
+
+    always_ff @(posedge clk) begin
+      int    flip_word, flip_bit;
+      code_t flip_base;
+
+      if (write_q) fifo[write_address_q] <= {check_of(write_word_q), write_word_q};
+
+      flip_word = tmr_pkg::ram_flip_word_of(hook);
+      flip_bit = tmr_pkg::take_ram_flip(hook);
+      if (flip_bit >= 0) begin
+        flip_base = write_q && flip_word == int'(write_address_q)
+                    ? {check_of(write_word_q), write_word_q} : fifo[flip_word];
+        flip_base[flip_bit] = ~flip_base[flip_bit];
+        fifo[flip_word] <= flip_base;
+      end
+    end
+`else
+    always_ff @(posedge clk)
+      if (write_q) fifo[write_address_q] <= {check_of(write_word_q), write_word_q};
+`endif
+
+    always_ff @(posedge clk)
+      if (rd_req && rd_copy == 1'(c)) raw[c] <= fifo[rd_addr];
   end
 
-  // Steer the output by the copy that was asked for READ_LATENCY cycles ago
-  always_ff @(posedge clk) read_copy <= READ_LATENCY'({read_copy, rd_copy});
+  // Track reads and the copy asked for. The raw words of both arrays meet at one mux, so a
+  // single decoder serves both.
+  logic [READ_LATENCY-1:0] read_valid, read_valid_d;
+  logic                    read_copy, read_copy_d;
 
-  assign rd_data = ram_rdata[read_copy[READ_LATENCY-1]];
-  assign rd_double = ram_rdouble[read_copy[READ_LATENCY-1]];
-  assign ram_single = |ram_err_single;
-  assign ram_double = |ram_err_double || parity_error_q;
+  assign read_valid_d = READ_LATENCY'({read_valid, rd_req});
+  assign read_copy_d = rd_req ? rd_copy : read_copy;
+
+  tmr_reg #(.WIDTH(READ_LATENCY + 1)) u_read_pipe (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({read_copy_d, read_valid_d}),
+    .q({read_copy, read_valid}), .q_copies(), .mismatch());
+
+  code_t decode_word;
+
+  if (READ_LATENCY >= 3) begin : gen_word_reg
+    always_ff @(posedge clk) decode_word <= raw[read_copy];
+  end else begin : gen_word_direct
+    assign decode_word = raw[read_copy];
+  end
+
+  // Fold every syndrome bit from four XOR groups of about equal size
+  localparam int LOW_BITS = ecc_pkg::low_width(CHECK_WIDTH);
+  localparam int LOW_LINES = 1 << LOW_BITS;
+  localparam int LINES = LOW_LINES + (1 << (CHECK_WIDTH - LOW_BITS));
+
+  function automatic int column_of(int position);
+    if (position < 26) return int'(COLUMNS[position*ecc_pkg::MAX_CHECK +: ecc_pkg::MAX_CHECK]);
+    return 1 << (position - 26);
+  endfunction
+
+  function automatic code_t group_mask(int check, int group);
+    code_t selected = '0;
+    int    count = 0, total = 0;
+
+    for (int position = 0; position < CODE_WIDTH; position++)
+      if (((column_of(position) >> check) & 1) != 0) total++;
+    for (int position = 0; position < CODE_WIDTH; position++)
+      if (((column_of(position) >> check) & 1) != 0) begin
+        if (count * 4 / total == group) selected[position] = 1'b1;
+        count++;
+      end
+    return selected;
+  endfunction
+
+  logic [CHECK_WIDTH-1:0] syndrome;
+  logic [LINES-1:0]       line;
+  logic [25:0]            fixed;
+  logic                   decoded_single, decoded_double;
+
+  // Instantiate the last XOR of each syndrome bit, the line decoders and the correction
+  // cells, because ABC otherwise folds the line decode into every data bit
+  for (genvar check = 0; check < CHECK_WIDTH; check++) begin : gen_syndrome
+    logic [3:0] pins;
+
+    for (genvar group = 0; group < 4; group++) begin : gen_group
+      assign pins[group] = ^(decode_word & group_mask(check, group));
+    end
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'h6996)) u_lut (.A(pins[0]), .B(pins[1]), .C(pins[2]), .D(pins[3]),
+                                   .Z(syndrome[check]));
+`else
+    assign syndrome[check] = ^pins;
+`endif
+  end
+
+  for (genvar index = 0; index < LINES; index++) begin : gen_line
+    localparam int VALUE = index < LOW_LINES ? index : index - LOW_LINES;
+    logic [3:0] pins;
+
+    assign pins = 4'(index < LOW_LINES ? syndrome[LOW_BITS-1:0] : syndrome[CHECK_WIDTH-1:LOW_BITS]);
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'(1) << VALUE)) u_lut (.A(pins[0]), .B(pins[1]), .C(pins[2]), .D(pins[3]),
+                                          .Z(line[index]));
+`else
+    assign line[index] = pins == 4'(VALUE);
+`endif
+  end
+
+  for (genvar position = 0; position < 26; position++) begin : gen_fix
+    localparam int LOW = ecc_pkg::low_part(column_of(position), CHECK_WIDTH);
+    localparam int HIGH = LOW_LINES + ecc_pkg::high_part(column_of(position), CHECK_WIDTH);
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'h6A6A)) u_lut (.A(decode_word[position]), .B(line[LOW]), .C(line[HIGH]),
+                                   .D(1'b0), .Z(fixed[position]));
+`else
+    assign fixed[position] = decode_word[position] ^ (line[LOW] && line[HIGH]);
+`endif
+  end
+
+  assign decoded_single = SINGLES[ecc_pkg::MAX_CHECK'(syndrome)];
+  assign decoded_double = syndrome != '0 && !decoded_single;
+
+  localparam int RESULT_STAGES = READ_LATENCY >= 3 ? READ_LATENCY - 2 : 1;
+
+  logic [RESULT_STAGES-1:0][25:0] result_data;
+  logic [RESULT_STAGES-1:0][1:0]  result_flags;
+
+  always_ff @(posedge clk) begin
+    result_data[0] <= fixed;
+    result_flags[0] <= {decoded_double, decoded_single};
+    for (int stage = 1; stage < RESULT_STAGES; stage++) begin
+      result_data[stage] <= result_data[stage - 1];
+      result_flags[stage] <= result_flags[stage - 1];
+    end
+  end
+
+  assign rd_data = result_data[RESULT_STAGES-1];
+  assign rd_double = result_flags[RESULT_STAGES-1][1];
+  assign ram_single = read_valid[READ_LATENCY-1] && result_flags[RESULT_STAGES-1][0];
+  assign ram_double = (read_valid[READ_LATENCY-1] && result_flags[RESULT_STAGES-1][1])
+                      || parity_error_q;
 
   // ------------------------------------------------------------------
   // Busy at three-quarter fill
@@ -824,14 +1042,13 @@ module link_selector
   // The commit and release queues count too, because a full commit queue stops
   // the parsers, and the lane FIFOs then cut frames
   assign busy_level = fill[0] >= 11'd768 || fill[1] >= 11'd768
-                      || accept_level >= (AW + 1)'(ACCEPT_DEPTH * 3 / 4)
-                      || commit_write_q - commit_read_q >= (CW + 1)'(COMMIT_DEPTH * 3 / 4)
-                      || release_write_q - release_read_q >= (RW + 1)'(RELEASE_DEPTH * 3 / 4);
+                      || !below(16'(accept_level), ACCEPT_DEPTH * 3 / 4)
+                      || !below(16'(commit_level), COMMIT_DEPTH * 3 / 4)
+                      || !below(16'(release_level), RELEASE_DEPTH * 3 / 4);
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = |ram_rvalid ^ |winner_counts.end_words ^ |winner_counts.trailer_count
-                  ^ winner_counts.parity ^ |ram_rsingle
+  assign unused = |winner_counts.pairs ^ winner_counts.parity
                   ^ |accept_desc.bcid ^ |accept_desc.orbit ^ accept_desc.ecr_missed;
   /* verilator lint_on UNUSEDSIGNAL */
 

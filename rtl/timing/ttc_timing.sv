@@ -57,8 +57,7 @@ module ttc_timing
   output logic [31:0]             accepts_discarded,
   output logic [31:0]             resyncs,
   output logic                    ram_single,
-  output logic                    ram_double,
-  output logic                    tmr_mismatch
+  output logic                    ram_double
 );
 
   localparam int OPEN_DEPTH = 16;
@@ -74,8 +73,6 @@ module ttc_timing
     logic [11:0] bcid;
   } l1a_entry_t;
 
-  logic [9:0]  bunch_mismatch;
-  logic [15:0] link_mismatch;
   logic        link_busy;
   logic        l1a_empty, l1a_read, l1a_rvalid_raw;
   logic        type_empty, type_read, type_rvalid_raw;
@@ -104,14 +101,14 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(12)) bcid_reg (
     .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(bcid_now + 12'd1), .q(bcid),
-    .q_copies(), .mismatch(bunch_mismatch[0]));
+    .q_copies(), .mismatch());
 
   // Free-running time stamp for the type window
   logic [11:0] now;
 
   tmr_reg #(.WIDTH(12)) now_reg (
     .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(now + 12'd1), .q(now),
-    .q_copies(), .mismatch(bunch_mismatch[1]));
+    .q_copies(), .mismatch());
 
   // Take the window setting once two synchronized samples agree
   logic [11:0] window_sync, window_seen, window;
@@ -121,11 +118,11 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(12), .RESET_VALUE(12'd400)) window_seen_reg (
     .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(window_sync), .q(window_seen),
-    .q_copies(), .mismatch(bunch_mismatch[2]));
+    .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(12), .RESET_VALUE(12'd400)) window_reg (
     .clk(bunch_clk), .rst(bunch_rst_tmr), .en(window_sync == window_seen), .d(window_seen),
-    .q(window), .q_copies(), .mismatch(bunch_mismatch[3]));
+    .q(window), .q_copies(), .mismatch());
 
   // Open accepts, oldest at the head
   logic [12:0] stamps [OPEN_DEPTH];
@@ -137,7 +134,7 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(10)) open_pointer_reg (
     .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d({open_head_d, open_tail_d}),
-    .q({open_head, open_tail}), .q_copies(), .mismatch(bunch_mismatch[4]));
+    .q({open_head, open_tail}), .q_copies(), .mismatch());
 
   assign open_count   = open_tail - open_head;
   assign open_full    = open_count == 5'(OPEN_DEPTH);
@@ -199,7 +196,7 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(1)) overflow_reg (
     .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(overflow_d), .q(overflow),
-    .q_copies(), .mismatch(bunch_mismatch[5]));
+    .q_copies(), .mismatch());
 
   // Trigger FIFOs to the link domain
   logic         l1a_re, l1a_rvalid, l1a_read_ready;
@@ -251,8 +248,6 @@ module ttc_timing
     if (bunch_rst) busy_pin <= 1'b1;
     else           busy_pin <= bunch_busy;
 
-  assign bunch_mismatch[9:6] = '0;
-
   // ==========================================================================
   // Link domain
 
@@ -281,7 +276,7 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(2), .RESET_VALUE(2'(HOLD_CLOCK))) state_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(2'(state_d)), .q(state_bits), .q_copies(),
-    .mismatch(link_mismatch[0]));
+    .mismatch());
   assign state = resync_t'(state_bits);
 
   assign l1a_read_ready  = !l1a_r_blocked;
@@ -289,15 +284,15 @@ module ttc_timing
   assign fifos_ready     = l1a_read_ready && type_read_ready;
 
   // Present both FIFO heads one cycle ahead
-  fifo_head #(.WIDTH($bits(l1a_entry_t)), .LATENCY(3)) l1a_head (
+  fifo_head #(.WIDTH($bits(l1a_entry_t)), .LATENCY(3), .BUFFERED(1'b1)) l1a_head (
     .clk, .rst_tmr, .blocked(l1a_r_blocked), .fifo_empty(l1a_empty), .fifo_read(l1a_read),
     .fifo_valid(l1a_rvalid_raw), .fifo_data(l1a_rdata_raw),
-    .valid(l1a_rvalid), .data(l1a_rdata), .pop(l1a_re), .mismatch(link_mismatch[13]));
+    .valid(l1a_rvalid), .data(l1a_rdata), .pop(l1a_re));
 
   fifo_head #(.WIDTH($bits(type_entry_t)), .LATENCY(3)) type_head (
     .clk, .rst_tmr, .blocked(type_r_blocked), .fifo_empty(type_empty), .fifo_read(type_read),
     .fifo_valid(type_rvalid_raw), .fifo_data(type_rdata_raw),
-    .valid(type_rvalid), .data(type_rdata), .pop(type_re), .mismatch(link_mismatch[14]));
+    .valid(type_rvalid), .data(type_rdata), .pop(type_re));
   assign hold_request = !clock_good || !fifos_ready || overflow_seen;
 
   // Count the realignment time in microseconds of 72 link cycles
@@ -310,7 +305,7 @@ module ttc_timing
     .d(state != HOLD_ALIGN ? '0
        : prescale == 7'd71 ? {7'd0, microseconds + 16'(microseconds != 16'hFFFF)}
        : {prescale + 7'd1, microseconds}),
-    .q({prescale, microseconds}), .q_copies(), .mismatch(link_mismatch[1]));
+    .q({prescale, microseconds}), .q_copies(), .mismatch());
 
   assign realign_expired = microseconds >= realign_timeout;
 
@@ -326,7 +321,8 @@ module ttc_timing
   assign take_entry  = l1a_rvalid && entry_ready;
   assign l1a_re      = take_entry;
 
-  assign resume      = take_entry && l1a_rdata.ecr && state == WAIT_ECR;
+  // Outside RUN every valid entry is taken, so the resume needs no queue check
+  assign resume      = l1a_rvalid && l1a_rdata.ecr && state == WAIT_ECR;
   assign accept_live = take_entry && l1a_rdata.accept && (state == RUN || resume) && !hold_request;
 
   always_comb begin
@@ -344,7 +340,12 @@ module ttc_timing
   //
   // The increment is formed ahead of accept_live and only selected by it,
   // because accept_live arrives late through the FIFO and hold checks.
-  assign l1id_plus = l1id + 24'd1;
+  logic [7:0]  ecr_plus;
+  logic [31:0] orbit_plus;
+
+  assign l1id_plus  = l1id + 24'd1;
+  assign ecr_plus   = ecr_count + 8'd1;
+  assign orbit_plus = orbit + 32'd1;
 
   always_comb begin
     ecr_count_d = ecr_count;
@@ -352,10 +353,10 @@ module ttc_timing
     orbit_d     = orbit;
     missed_d    = ecr_missed;
 
-    if (take_entry && l1a_rdata.bcr) orbit_d = orbit + 32'd1;
+    if (take_entry && l1a_rdata.bcr) orbit_d = orbit_plus;
     if (accept_live) l1id_d = l1id_plus;
     if (take_entry && l1a_rdata.ecr) begin
-      ecr_count_d = ecr_count + 8'd1;
+      ecr_count_d = ecr_plus;
       l1id_d      = 24'(accept_live);
       orbit_d     = '0;
       if (state == RUN) missed_d = 1'b0;
@@ -371,12 +372,12 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(8 + 24 + 32)) counters_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d({ecr_count_d, l1id_d, orbit_d}),
-    .q({ecr_count, l1id, orbit}), .q_copies(), .mismatch(link_mismatch[2]));
+    .q({ecr_count, l1id, orbit}), .q_copies(), .mismatch());
 
   // Until the host sets the count, any ECR before this reset may be missing
   tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) missed_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(missed_d), .q(ecr_missed), .q_copies(),
-    .mismatch(link_mismatch[3]));
+    .mismatch());
 
   assign ext_l1id_next = {ecr_count, l1id};
 
@@ -384,10 +385,10 @@ module ttc_timing
   accept_desc_t live_desc;
 
   always_comb begin
-    live_desc.ecr_count  = l1a_rdata.ecr ? ecr_count + 8'd1 : ecr_count;
+    live_desc.ecr_count  = l1a_rdata.ecr ? ecr_plus : ecr_count;
     live_desc.l1id       = l1a_rdata.ecr ? 24'd0 : l1id;
     live_desc.bcid       = l1a_rdata.bcid;
-    live_desc.orbit      = l1a_rdata.ecr ? 32'd0 : orbit + 32'(l1a_rdata.bcr);
+    live_desc.orbit      = l1a_rdata.ecr ? 32'd0 : l1a_rdata.bcr ? orbit_plus : orbit;
     live_desc.ecr_missed = l1a_rdata.ecr ? state != RUN : ecr_missed;
   end
 
@@ -395,7 +396,7 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(1)) strobe_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(accept_live), .q(strobe_q), .q_copies(),
-    .mismatch(link_mismatch[4]));
+    .mismatch());
 
   always_ff @(posedge clk)
     if (accept_live) accept_desc <= live_desc;
@@ -446,7 +447,7 @@ module ttc_timing
     .clk, .rst(rst_tmr), .en(1'b1),
     .d({queue_write_d, queue_read_d, queue_count_d, head_loaded_d, read_pending_d}),
     .q({queue_write, queue_read, queue_count, head_loaded, read_pending}),
-    .q_copies(), .mismatch(link_mismatch[5]));
+    .q_copies(), .mismatch());
 
   ecc_ram #(.DEPTH(QUEUE_DEPTH), .DATA_WIDTH($bits(accept_desc_t)), .STYLE("block"),
             .READ_LATENCY(3)) queue_ram (
@@ -466,7 +467,7 @@ module ttc_timing
   // Count owed types one cycle late, in step with the queue count
   tmr_reg #(.WIDTH(1)) entry_accept_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(take_entry && l1a_rdata.accept), .q(entry_accept),
-    .q_copies(), .mismatch(link_mismatch[15]));
+    .q_copies(), .mismatch());
 
   assign discard_type = type_rvalid && types_owed > 11'(queue_count);
   assign type_valid   = type_rvalid && !discard_type && !flush_queue;
@@ -478,7 +479,7 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(11)) types_owed_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(types_owed_d), .q(types_owed), .q_copies(),
-    .mismatch(link_mismatch[6]));
+    .mismatch());
 
   // Busy sources in the link domain
   assign resync          = state != RUN;
@@ -491,34 +492,32 @@ module ttc_timing
 
   tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) holding_last_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(resync), .q(holding_last), .q_copies(),
-    .mismatch(link_mismatch[7]));
+    .mismatch());
 
   event_counter busy_counter (
     .clk, .rst_tmr, .clear(counters_clear), .increment(busy_pin_seen),
-    .count(busy_cycles), .mismatch(link_mismatch[8]));
+    .count(busy_cycles));
 
   event_counter stray_counter (
     .clk, .rst_tmr, .clear(counters_clear), .increment(take_entry && l1a_rdata.stray),
-    .count(strobes_discarded), .mismatch(link_mismatch[9]));
+    .count(strobes_discarded));
 
   event_counter missing_counter (
     .clk, .rst_tmr, .clear(counters_clear), .increment(type_pop && type_valid && type_rdata.missing),
-    .count(types_missing), .mismatch(link_mismatch[10]));
+    .count(types_missing));
 
   event_counter discarded_counter (
     .clk, .rst_tmr, .clear(counters_clear),
     .increment(take_entry && l1a_rdata.accept && !accept_live),
-    .count(accepts_discarded), .mismatch(link_mismatch[11]));
+    .count(accepts_discarded));
 
   event_counter resync_counter (
     .clk, .rst_tmr, .clear(counters_clear), .increment(resync && !holding_last),
-    .count(resyncs), .mismatch(link_mismatch[12]));
+    .count(resyncs));
 
 
   // Report RAM errors, every read side is in this domain
   assign ram_single = queue_single || l1a_single || type_single;
   assign ram_double = queue_double || l1a_double || type_double;
-
-  assign tmr_mismatch = |bunch_mismatch || |link_mismatch;
 
 endmodule

@@ -134,17 +134,44 @@ module pf_top
   logic [7:0]           lane_counters [NUM_LANES][3];
   logic [6:0]           lane_taps [NUM_LANES];
 
+  // Slot timing, scan bookkeeping and reset crossings shared by the lanes of a side
+  logic [1:0]       scan_step, scan_walk, scan_walk_end, scan_pulse, scan_tick_end;
+  logic [1:0]       scan_measure, scan_slot_end;
+  logic [1:0][2:0]  link_rst_in_sclk, sclk_rst_in_link;
+  logic [6:0]       scan_tap [2][16];
+  logic [6:0]       scan_centre [2][16];
+  logic [1:0][15:0] scan_bad, scan_record, scan_found;
+
+  for (genvar side = 0; side < 2; side++) begin : gen_lane_side
+    lane_side u_lane_side (
+      .sclk(side_sclk[side]), .sclk_rst_tmr(lane_rst_tmr[side]), .link_clk, .link_rst_tmr,
+      .scan_step(scan_step[side]), .scan_walk(scan_walk[side]),
+      .scan_walk_end(scan_walk_end[side]), .scan_pulse(scan_pulse[side]),
+      .scan_tick_end(scan_tick_end[side]), .scan_measure(scan_measure[side]),
+      .scan_slot_end(scan_slot_end[side]), .scan_tap(scan_tap[side]),
+      .scan_bad(scan_bad[side]), .scan_record(scan_record[side]),
+      .scan_centre(scan_centre[side]), .scan_found(scan_found[side]),
+      .link_rst_in_sclk(link_rst_in_sclk[side]), .sclk_rst_in_link(sclk_rst_in_link[side]));
+  end
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_lane
     localparam int SIDE = lane / 16;
     localparam int PIN = lane % 16;
 
     lane_receiver u_lane (
       .sclk(side_sclk[SIDE]), .sclk_rst_tmr(lane_rst_tmr[SIDE]), .sclk_rst(lane_rst[SIDE]),
+      .scan_step(scan_step[SIDE]), .scan_walk(scan_walk[SIDE]),
+      .scan_walk_end(scan_walk_end[SIDE]), .scan_pulse(scan_pulse[SIDE]),
+      .scan_tick_end(scan_tick_end[SIDE]), .scan_measure(scan_measure[SIDE]),
+      .scan_slot_end(scan_slot_end[SIDE]), .scan_tap(scan_tap[SIDE][PIN]),
+      .scan_bad(scan_bad[SIDE][PIN]), .scan_record(scan_record[SIDE][PIN]),
+      .scan_centre(scan_centre[SIDE][PIN]), .scan_found(scan_found[SIDE][PIN]),
+      .link_rst_in_sclk(link_rst_in_sclk[SIDE]),
       .rx_bits(side_bits[SIDE][4*PIN +: 4]),
       .delay_loadn(delay_load_n[lane]), .delay_move(delay_move[lane]),
       .delay_direction(delay_direction[lane]), .delay_cflag(delay_limit[lane]),
       .sclk_mismatch(),
-      .link_clk, .link_rst_tmr, .link_rst,
+      .link_clk, .link_rst_tmr, .link_rst, .sclk_rst_in_link(sclk_rst_in_link[SIDE]),
       .mask(lane_mask[lane]), .clear_counters(counters_clear),
       .rd_en(lane_rd_en[lane]), .rd_word(lane_word[lane]), .rd_valid(lane_rd_valid[lane]),
       .aligned(lane_aligned[lane]), .tap(lane_taps[lane]),
@@ -183,7 +210,7 @@ module pf_top
   logic        resync, waiting_for_ecr, ecr_missed, ttc_ready;
   logic [31:0] busy_cycles, strobes_discarded, types_missing, accepts_discarded, resyncs;
   logic        timing_ram_single, timing_ram_double;
-  logic        busy_pin, timing_tmr_mismatch, builder_tmr_mismatch;
+  logic        busy_pin;
   logic [17:0] busy_levels;
   logic        links_aligned;
 
@@ -209,8 +236,7 @@ module pf_top
     .resync, .waiting_for_ecr, .ecr_missed, .ttc_ready,
     .counters_clear, .busy_cycles, .strobes_discarded, .types_missing,
     .accepts_discarded, .resyncs,
-    .ram_single(timing_ram_single), .ram_double(timing_ram_double),
-    .tmr_mismatch(timing_tmr_mismatch));
+    .ram_single(timing_ram_single), .ram_double(timing_ram_double));
 
   out_reg_io #(.WIDTH(1), .RESET_VALUE(1'b1)) u_busy_pin (
     .clk(bunch_clk), .rst(bunch_rst), .d(busy_pin), .pad(BUSY));
@@ -225,7 +251,6 @@ module pf_top
   logic [NUM_LINKS-1:0][9:0]     sel_rd_addr;
   logic [NUM_LINKS-1:0][25:0]    sel_rd_data;
   logic [NUM_LINKS-1:0]          selector_busy, selector_single, selector_double;
-  logic [NUM_LINKS-1:0]          selector_mismatch;
   logic [5:0][15:0]              selector_counters [NUM_LINKS];
   logic [NUM_LINKS-1:0]          link_has_lane;
 
@@ -244,8 +269,7 @@ module pf_top
       .rd_data(sel_rd_data[link]), .rd_double(sel_rd_double[link]),
       .release_event(sel_release[link]),
       .busy_level(selector_busy[link]), .counters(selector_counters[link]),
-      .ram_single(selector_single[link]), .ram_double(selector_double[link]),
-      .tmr_mismatch(selector_mismatch[link]));
+      .ram_single(selector_single[link]), .ram_double(selector_double[link]));
 
     assign link_has_lane[link] =
       (lane_aligned[link] && !lane_mask[link]) || (lane_aligned[16 + link] && !lane_mask[16 + link])
@@ -265,6 +289,13 @@ module pf_top
     assign pt_link_copies[copy] = engine_config[copy].pt_link;
   end
 
+  // Vote the engine configuration once for all eight engines
+  engine_config_t engine_config_voted;
+
+  assign engine_config_voted = (engine_config[0] & engine_config[1])
+                             | (engine_config[0] & engine_config[2])
+                             | (engine_config[1] & engine_config[2]);
+
   logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, fill_valid, fill_ready;
   logic [NUM_REGIONS-1:0][8:0]     stage_wr_addr;
   logic [NUM_REGIONS-1:0][63:0]    stage_wr_data;
@@ -275,21 +306,20 @@ module pf_top
   /* verilator lint_on UNUSEDSIGNAL */
   logic          bend_write;
   logic [9:0]    bend_address, bend_write_data, bend_read_data;
-  logic          router_datapath_error;
+  logic          router_datapath_error, bend_err_single, bend_err_double;
 
   region_router #(.SEL_READ_LAT(3)) u_router (
     .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
     .run, .pt_link_copies,
     .entry_valid, .entry_ready, .entry,
     .sel_rd_req, .sel_rd_copy, .sel_rd_addr, .sel_rd_data, .sel_rd_double, .sel_release,
-    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data, .stage_wr_parity(),
+    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,
     .fill_valid, .fill_desc, .fill_ready,
     .status_valid(route_status_valid), .status_ready(route_status_ready),
     .status(route_status), .busy(),
     .bend_write, .bend_address, .bend_write_data, .bend_read_data,
-    .bend_scrub_req(1'b0), .bend_scrub_addr(10'd0), .bend_scrub_ack(),
-    .bend_err_single(), .bend_err_double(),
-    .datapath_error(router_datapath_error), .tmr_upset());
+    .bend_err_single, .bend_err_double,
+    .datapath_error(router_datapath_error));
 
   logic [NUM_REGIONS-1:0] cal_req, cal_error;
   logic [10:0]            cal_addr [NUM_REGIONS];
@@ -298,12 +328,13 @@ module pf_top
   logic [NUM_REGIONS-1:0] blk_valid, blk_release, engine_dp_error, blk_rsingle, blk_rdouble;
   block_desc_t            blk_desc [NUM_REGIONS];
   logic [8:0]             blk_raddr [NUM_REGIONS];
+  logic [NUM_REGIONS-1:0] blk_re;
   logic [63:0]            blk_rdata [NUM_REGIONS];
   logic [15:0]            engine_cycles [NUM_REGIONS];
 
   for (genvar region = 0; region < NUM_REGIONS; region++) begin : gen_region
     linker_engine #(.REGION(3'(region))) u_engine (
-      .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst), .cfg_copies(engine_config),
+      .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst), .cfg_copies('{engine_config_voted, engine_config_voted, engine_config_voted}),
       .wr_en(stage_wr_en[region]), .wr_addr(stage_wr_addr[region]),
       .wr_data(stage_wr_data[region]), .bank_free(bank_free[region]),
       .fill_valid(fill_valid[region]), .fill_desc(fill_desc[region]),
@@ -311,7 +342,7 @@ module pf_top
       .cal_req(cal_req[region]), .cal_addr(cal_addr[region]), .cal_entry(cal_entry[region]),
       .cal_parity(cal_parity[region]), .cal_error(cal_error[region]),
       .blk_valid(blk_valid[region]), .blk_desc(blk_desc[region]),
-      .blk_raddr(blk_raddr[region]), .blk_re(1'b1), .blk_rvalid(),
+      .blk_raddr(blk_raddr[region]), .blk_re(blk_re[region]), .blk_rvalid(),
       .blk_rdata(blk_rdata[region]), .blk_rsingle(blk_rsingle[region]),
       .blk_rdouble(blk_rdouble[region]), .blk_release(blk_release[region]),
       .engine_cycles(engine_cycles[region]), .busy(), .dp_error(engine_dp_error[region]),
@@ -371,13 +402,13 @@ module pf_top
     .copy_b_failed(route_status.copy_b_failed | lane_absent[31:16]),
     .l1id_error_seen(route_status.l1id_error), .size_error_seen(route_status.size_error),
     .crc_error_seen(route_status.crc_error), .regions_overflowed(route_status.regions_overflowed),
-    .blk_valid, .blk_desc, .blk_raddr, .blk_rdata, .blk_release,
+    .blk_valid, .blk_desc, .blk_raddr, .blk_re, .blk_rdata, .blk_release,
     .length_valid, .length_drop, .length_words, .length_pop,
     .data_valid, .data(fragment_data), .data_pop, .read_port_ready,
     .fragment_dropped_toggle,
     .busy_level(builder_busy), .counters_clear,
     .fragments_built, .fragments_abandoned, .fragments_dropped, .block_errors,
-    .output_ram_single(), .output_ram_double(), .tmr_mismatch(builder_tmr_mismatch));
+    .output_ram_single(), .output_ram_double());
 
   logic [31:0] ud;
   logic        uctrl_n, uwen_n, ureset_n, lff_n, ldown_n;
@@ -392,7 +423,7 @@ module pf_top
     .port_ready(read_port_ready),
     .ud, .uctrl_n, .uwen_n, .ureset_n, .uclk_d0(), .uclk_d1(),
     .lff_n, .ldown_n,
-    .fragment_dropped_toggle, .tmr_mismatch());
+    .fragment_dropped_toggle);
 
   out_reg_io #(.WIDTH(35), .RESET_VALUE({32'd0, 3'b110})) u_link_outputs (
     .clk(bunch_clk), .rst(bunch_rst), .d({ud, uctrl_n, uwen_n, ureset_n}),
@@ -427,7 +458,7 @@ module pf_top
   logic [31:0] status_word;
   logic [10:0] engine_cycles_reg [NUM_REGIONS];
   logic [31:0] counter_values [9];
-  logic [6:0]  count_pulses;
+  logic [5:0]  count_pulses;
 
   assign status_word = {22'd0, ecr_missed, ttc_ready, busy_link, waiting_for_ecr, sram_lock, link_lock,
                         clock_state[1:0], on_osc, clock_loss_seen};
@@ -447,16 +478,15 @@ module pf_top
     if (link_rst) clock_event_seen <= '0;
     else          clock_event_seen <= {switch_forced_link, ~clock_state[2]};
 
-  assign count_pulses = {timing_tmr_mismatch | builder_tmr_mismatch | (|selector_mismatch),
-                         switch_forced_link & ~clock_event_seen[1],
+  assign count_pulses = {switch_forced_link & ~clock_event_seen[1],
                          ~clock_state[2] & ~clock_event_seen[0],
                          cal_write_ignored,
                          router_datapath_error | (|engine_dp_error)
                          | (route_status_valid & route_status_ready & route_status.datapath_error),
                          timing_ram_double | (|lane_fifo_double) | (|blk_rdouble)
-                         | (|selector_double),
+                         | (|selector_double) | bend_err_double,
                          timing_ram_single | (|lane_fifo_single) | (|blk_rsingle)
-                         | (|selector_single)};
+                         | (|selector_single) | bend_err_single};
 
   reg_bank u_regs (
     .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),

@@ -54,7 +54,7 @@ module tb_fragment_builder;
   logic [63:0]  fifo_data;
   logic         dropped_toggle, busy_level, counters_clear = 1'b0;
   logic [31:0]  fragments_built, fragments_abandoned, fragments_dropped, block_errors;
-  logic         output_ram_single, output_ram_double, builder_mismatch, link_mismatch;
+  logic         output_ram_single, output_ram_double;
   logic [31:0]  ud;
   logic         uctrl_n, uwen_n, ureset_n, uclk_d0, uclk_d1, uclk;
   logic         lff_n = 1'b1, ldown_n = 1'b1;
@@ -65,18 +65,18 @@ module tb_fragment_builder;
     .accept_valid, .accept_desc, .accept_pop, .type_valid, .type_entry, .type_pop,
     .status_valid, .status_ready, .links_missing, .links_truncated, .copy_a_failed,
     .copy_b_failed, .l1id_error_seen, .size_error_seen, .crc_error_seen, .regions_overflowed,
-    .blk_valid, .blk_desc, .blk_raddr, .blk_rdata, .blk_release,
+    .blk_valid, .blk_desc, .blk_raddr, .blk_re(), .blk_rdata, .blk_release,
     .length_valid, .length_drop, .length_words, .length_pop, .data_valid, .data(fifo_data),
     .data_pop, .read_port_ready, .fragment_dropped_toggle(dropped_toggle),
     .busy_level, .counters_clear, .fragments_built, .fragments_abandoned, .fragments_dropped,
-    .block_errors, .output_ram_single, .output_ram_double, .tmr_mismatch(builder_mismatch));
+    .block_errors, .output_ram_single, .output_ram_double);
 
   output_link u_link (
     .clk(bunch_clk), .rst_tmr(bunch_rst_tmr), .rst(bunch_rst),
     .length_valid, .length_drop, .length_words, .length_pop,
     .data_valid, .data(fifo_data), .data_pop, .port_ready(read_port_ready),
     .ud, .uctrl_n, .uwen_n, .ureset_n, .uclk_d0, .uclk_d1, .lff_n, .ldown_n,
-    .fragment_dropped_toggle(dropped_toggle), .tmr_mismatch(link_mismatch));
+    .fragment_dropped_toggle(dropped_toggle));
 
   ODDRX1F u_uclk (.SCLK(bunch_clk), .RST(bunch_rst), .D0(uclk_d0), .D1(uclk_d1), .Q(uclk));
 

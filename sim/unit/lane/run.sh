@@ -38,32 +38,41 @@ fi
 rtl=(rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv
      rtl/common/sync_level.sv
      rtl/common/reset_sync_tmr.sv rtl/common/ecc_ram.sv rtl/common/async_fifo_tmr.sv
-     rtl/lane/lane_receiver.sv)
+     rtl/lane/lane_side.sv rtl/lane/lane_receiver.sv)
 for file in "${rtl[@]}"; do
   [ -f "$file" ] || { fail "missing $file"; close; }
 done
-echo "run.sh: building tb_lane in Verilator"
-rm -rf "$out/obj"
-if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal \
-     -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-     --top-module tb_lane -Mdir "$out/obj" -o tb_lane "${rtl[@]}" sim/unit/lane/tb_lane.sv \
-     > "$out/build.log" 2>&1; then
-  fail "Verilator build, see $out/build.log"
-  close
-fi
 
-# Run and judge by the closing line
-echo "run.sh: running tb_lane"
-timeout 1500 "$out/obj/tb_lane" +stream="$out/stream" 2>&1 | tee "$out/run.log"
-status=${PIPESTATUS[0]}
-line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -n 1)
-if [ "$status" -eq 124 ]; then
-  fail "tb_lane timed out"
-elif [ -z "$line" ]; then
-  fail "tb_lane ended without a closing line (status $status)"
-else
-  passed=$((passed + ${line%% passed*}))
-  count=${line#*, }
-  failed=$((failed + ${count%% failed*}))
-fi
+# Build and run each bench, and judge it by its closing line
+run_bench() {
+  local bench=$1
+  shift
+  echo "run.sh: building $bench in Verilator"
+  rm -rf "$out/obj_$bench"
+  if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal \
+       -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+       --top-module "$bench" -Mdir "$out/obj_$bench" -o "$bench" "${rtl[@]}" \
+       "sim/unit/lane/$bench.sv" > "$out/build_$bench.log" 2>&1; then
+    fail "Verilator build of $bench, see $out/build_$bench.log"
+    return
+  fi
+
+  echo "run.sh: running $bench"
+  timeout 1500 "$out/obj_$bench/$bench" "$@" 2>&1 | tee "$out/run_$bench.log"
+  local status=${PIPESTATUS[0]}
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$bench.log" | tail -n 1)
+  if [ "$status" -eq 124 ]; then
+    fail "$bench timed out"
+  elif [ -z "$line" ]; then
+    fail "$bench ended without a closing line (status $status)"
+  else
+    passed=$((passed + ${line%% passed*}))
+    local count=${line#*, }
+    failed=$((failed + ${count%% failed*}))
+  fi
+}
+
+run_bench tb_lane +stream="$out/stream"
+run_bench tb_lanes
 close

@@ -7,7 +7,7 @@ module tb_lane;
   localparam int EYE_LOW = 37;
   localparam int EYE_HIGH = 70;
   localparam int CENTRE = EYE_LOW + (EYE_HIGH - EYE_LOW) / 2;
-  localparam int DOC_ALIGN_CYCLES = 167307 + 9 * CENTRE;
+  localparam int DOC_ALIGN_CYCLES = 1 + 130 * 1274;
   localparam int ALIGN_TOLERANCE = 16;
   localparam logic [9:0] K28_5_NEG = 10'b0011111010;
   localparam logic [9:0] K28_5_POS = 10'b1100000101;
@@ -50,11 +50,35 @@ module tb_lane;
   logic [7:0]  code_errors, crc_errors, lock_losses;
   logic        fifo_corrected, fifo_uncorrectable, link_mismatch;
 
+  logic        scan_step, scan_walk, scan_walk_end, scan_pulse, scan_tick_end, scan_measure;
+  logic        scan_slot_end, scan_bad, scan_record;
+  logic [6:0]  scan_tap;
+  logic [2:0]  link_rst_in_sclk, sclk_rst_in_link;
+  logic [6:0]  side_taps [16];
+  logic [6:0]  side_centres [16];
+  logic [15:0] side_bad, side_record, side_found;
+
+  // The lane sits in slot 0 of its side, and the other slots stay idle
+  always_comb begin
+    for (int slot = 0; slot < 16; slot++) side_taps[slot] = slot == 0 ? scan_tap : 7'd0;
+    side_bad = {15'd0, scan_bad};
+    side_record = {15'd0, scan_record};
+  end
+
+  lane_side side (
+    .sclk, .sclk_rst_tmr, .link_clk, .link_rst_tmr, .scan_step, .scan_walk, .scan_walk_end,
+    .scan_pulse, .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap(side_taps),
+    .scan_bad(side_bad), .scan_record(side_record), .scan_centre(side_centres),
+    .scan_found(side_found), .link_rst_in_sclk, .sclk_rst_in_link);
+
   lane_receiver dut (
-    .sclk, .sclk_rst_tmr, .sclk_rst, .rx_bits, .delay_loadn, .delay_move, .delay_direction,
-    .delay_cflag, .sclk_mismatch, .link_clk, .link_rst_tmr, .link_rst, .mask, .clear_counters,
-    .rd_en, .rd_word, .rd_valid, .aligned, .tap, .code_errors, .crc_errors, .lock_losses,
-    .fifo_corrected, .fifo_uncorrectable, .link_mismatch);
+    .sclk, .sclk_rst_tmr, .sclk_rst, .scan_step, .scan_walk, .scan_walk_end, .scan_pulse,
+    .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap, .scan_bad, .scan_record,
+    .scan_centre(side_centres[0]), .scan_found(side_found[0]), .link_rst_in_sclk, .rx_bits,
+    .delay_loadn, .delay_move, .delay_direction, .delay_cflag, .sclk_mismatch, .link_clk,
+    .link_rst_tmr, .link_rst, .sclk_rst_in_link, .mask, .clear_counters, .rd_en, .rd_word,
+    .rd_valid, .aligned, .tap, .code_errors, .crc_errors, .lock_losses, .fifo_corrected,
+    .fifo_uncorrectable, .link_mismatch);
 
   // Delay line: reload to tap 0, step up on the falling edge of MOVE
   int   setting;

@@ -41,7 +41,7 @@ module tb_router;
   logic [NUM_LINKS-1:0]            sel_rd_req, sel_rd_copy, sel_rd_double, sel_release;
   logic [NUM_LINKS-1:0][9:0]       sel_rd_addr;
   logic [NUM_LINKS-1:0][25:0]      sel_rd_data;
-  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, stage_wr_parity, fill_valid, fill_ready;
+  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, fill_valid, fill_ready;
   logic [NUM_REGIONS-1:0][8:0]     stage_wr_addr;
   logic [NUM_REGIONS-1:0][63:0]    stage_wr_data;
   staging_desc_t [NUM_REGIONS-1:0] fill_desc;
@@ -49,19 +49,18 @@ module tb_router;
   route_status_t                   status;
   logic                            bend_write;
   logic [9:0]                      bend_address, bend_write_data, bend_read_data;
-  logic                            bend_scrub_ack, bend_err_single, bend_err_double;
-  logic                            datapath_error, tmr_upset;
+  logic                            bend_err_single, bend_err_double;
+  logic                            datapath_error;
 
   region_router #(.SEL_READ_LAT(LAT)) dut (
     .clk, .rst_tmr, .rst, .run, .pt_link_copies,
     .entry_valid, .entry_ready, .entry,
     .sel_rd_req, .sel_rd_copy, .sel_rd_addr, .sel_rd_data, .sel_rd_double, .sel_release,
-    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data, .stage_wr_parity,
+    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,
     .fill_valid, .fill_desc, .fill_ready,
     .status_valid, .status_ready, .status, .busy,
     .bend_write, .bend_address, .bend_write_data, .bend_read_data,
-    .bend_scrub_req(1'b0), .bend_scrub_addr(10'd0), .bend_scrub_ack,
-    .bend_err_single, .bend_err_double, .datapath_error, .tmr_upset);
+    .bend_err_single, .bend_err_double, .datapath_error);
 
   // Vectors
   string folder;
@@ -365,11 +364,10 @@ module tb_router;
   always @(posedge clk) status_ready <= stall == 0 ? 1'b1 : ($urandom(seed) % 4) != 0;
 
   // Error flags
-  int error_cycles, upset_cycles, releases;
+  int error_cycles, releases;
 
   always @(posedge clk) begin
     error_cycles += int'(datapath_error);
-    upset_cycles += int'(tmr_upset && !rst);
     releases += int'(sel_release[0]);
   end
 
@@ -527,7 +525,6 @@ module tb_router;
     check(stray_reads == 0, $sformatf("%0d selector reads outside the event", stray_reads));
     check(wrong_bank_writes == 0, $sformatf("%0d staging writes into a full bank", wrong_bank_writes));
     check(error_cycles == 0, $sformatf("datapath_error asserted in %0d cycles", error_cycles));
-    check(upset_cycles == 0, $sformatf("tmr_upset asserted in %0d cycles", upset_cycles));
 
     // The order cases must stage the same core clusters and tracks
     mismatches = 0;

@@ -106,7 +106,7 @@ module tb_select;
   logic             release_event;
   logic             busy_level;
   logic [5:0][15:0] counters;
-  logic             ram_single, ram_double, tmr_mismatch;
+  logic             ram_single, ram_double;
 
   link_selector #(.LINK(LINK), .READ_LATENCY(READ_LATENCY)) dut (.*);
 

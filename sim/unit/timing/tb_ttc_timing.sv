@@ -56,7 +56,7 @@ module tb_ttc_timing;
   logic         resync, waiting_for_ecr, ecr_missed, ttc_ready;
   logic         counters_clear = 1'b0;
   logic [31:0]  busy_cycles, strobes_discarded, types_missing, accepts_discarded, resyncs;
-  logic         ram_single, ram_double, tmr_mismatch;
+  logic         ram_single, ram_double;
 
   ttc_timing dut (
     .bunch_clk, .bunch_rst_tmr, .bunch_rst,
@@ -70,7 +70,7 @@ module tb_ttc_timing;
     .type_valid, .type_entry, .type_pop,
     .resync, .waiting_for_ecr, .ecr_missed, .ttc_ready,
     .counters_clear, .busy_cycles, .strobes_discarded, .types_missing, .accepts_discarded,
-    .resyncs, .ram_single, .ram_double, .tmr_mismatch);
+    .resyncs, .ram_single, .ram_double);
 
   // Results
   int    passed = 0;
