@@ -54,9 +54,8 @@ module lane_side #(
   } timing_t;
 
   // Leave reset on the last cycle of a slot, so that waiting lanes start at the next cycle
-  localparam timing_t RESET_TIMING = '{
-    slot: SW'(SLOT_CYCLES - 1), tick: 4'd0, step: 1'b0, walk: 1'b0, walk_end: 1'b0,
-    pulse: 1'b0, tick_end: 1'b0, measure: 1'b1, slot_end: 1'b1};
+  localparam timing_t RESET_TIMING = {SW'(SLOT_CYCLES - 1), 4'd0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+                                      1'b1, 1'b1};
 
   timing_t timing, timing_next;
   logic [3*$bits(timing_t)-1:0] unused_copies;

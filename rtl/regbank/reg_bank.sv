@@ -95,15 +95,17 @@ module reg_bank
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
     .read_strobe, .write_strobe, .address, .write_data, .read_data);
 
-  function automatic logic hit(input logic [15:0] target);
-    return write_strobe && address == target;
+  // Take the strobe and address as arguments, so that every simulator reevaluates a call
+  function automatic logic hit_at(input logic strobe, input logic [15:0] at,
+                                  input logic [15:0] target);
+    return strobe && at == target;
   endfunction
 
   // Configuration registers
   logic [3:0] control;
 
   tmr_reg #(.WIDTH(4), .RESET_VALUE(4'b0010)) control_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_CONTROL)), .d(write_data[3:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CONTROL)), .d(write_data[3:0]),
     .q(control), .q_copies(), .mismatch());
 
   assign run        = control[0];
@@ -112,31 +114,31 @@ module reg_bank
   assign spy_freeze = control[3];
 
   tmr_reg #(.WIDTH(32)) source_id_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_SOURCE_ID)), .d(write_data),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_SOURCE_ID)), .d(write_data),
     .q(source_id), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(32)) run_number_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_RUN_NUMBER)), .d(write_data),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_RUN_NUMBER)), .d(write_data),
     .q(run_number), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(32)) det_event_type_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_DET_EVENT_TYPE)), .d(write_data),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_DET_EVENT_TYPE)), .d(write_data),
     .q(det_event_type), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(32)) lane_mask_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_LANE_MASK)), .d(write_data),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_LANE_MASK)), .d(write_data),
     .q(lane_mask), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd2048)) frame_timeout_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_FRAME_TIMEOUT)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_FRAME_TIMEOUT)), .d(write_data[15:0]),
     .q(frame_timeout), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(12), .RESET_VALUE(12'd400)) type_window_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_TYPE_WINDOW)), .d(write_data[11:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_TYPE_WINDOW)), .d(write_data[11:0]),
     .q(type_window), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd4096)) realign_timeout_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_REALIGN_TIMEOUT)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_REALIGN_TIMEOUT)), .d(write_data[15:0]),
     .q(realign_timeout), .q_copies(), .mismatch());
 
   // Engine configuration, sent as three copies for voting at each engine
@@ -149,31 +151,29 @@ module reg_bank
   logic [71:0] cal_b_copies;
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd16)) pt_link_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_PT_LINK)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_PT_LINK)), .d(write_data[15:0]),
     .q(pt_link), .q_copies(pt_link_copies), .mismatch());
 
   tmr_reg #(.WIDTH(9), .RESET_VALUE(9'd256)) dr2_max_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_DR2_MAX)), .d(write_data[8:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_DR2_MAX)), .d(write_data[8:0]),
     .q(dr2_max), .q_copies(dr2_max_copies), .mismatch());
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd64)) cal_a_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_CAL_A)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CAL_A)), .d(write_data[15:0]),
     .q(cal_a), .q_copies(cal_a_copies), .mismatch());
 
   tmr_reg #(.WIDTH(24), .RESET_VALUE(24'd1024)) cal_b_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_CAL_B)), .d(write_data[23:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CAL_B)), .d(write_data[23:0]),
     .q(cal_b), .q_copies(cal_b_copies), .mismatch());
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd144)) cal_k2_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_CAL_K2)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CAL_K2)), .d(write_data[15:0]),
     .q(cal_k2), .q_copies(cal_k2_copies), .mismatch());
 
   for (genvar copy = 0; copy < 3; copy++) begin : gen_config_copy
-    assign engine_config[copy].pt_link = pt_link_copies[16*copy +: 16];
-    assign engine_config[copy].dr2_max = dr2_max_copies[9*copy +: 9];
-    assign engine_config[copy].cal_a   = cal_a_copies[16*copy +: 16];
-    assign engine_config[copy].cal_b   = cal_b_copies[24*copy +: 24];
-    assign engine_config[copy].cal_k2  = cal_k2_copies[16*copy +: 16];
+    assign engine_config[copy] = {pt_link_copies[16*copy +: 16], dr2_max_copies[9*copy +: 9],
+                                  cal_a_copies[16*copy +: 16], cal_b_copies[24*copy +: 24],
+                                  cal_k2_copies[16*copy +: 16]};
   end
 
   // Table windows with address increment after each data access
@@ -189,18 +189,18 @@ module reg_bank
   assign cal_data_access  = (write_strobe || read_done[1]) && address == ADDR_CAL_DATA;
 
   tmr_reg #(.WIDTH(10)) bend_address_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_BEND_ADDR) || bend_data_access),
-    .d(hit(ADDR_BEND_ADDR) ? write_data[9:0] : bend_address + 10'd1),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_BEND_ADDR) || bend_data_access),
+    .d(hit_at(write_strobe, address, ADDR_BEND_ADDR) ? write_data[9:0] : bend_address + 10'd1),
     .q(bend_address), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(11)) cal_address_reg (
-    .clk, .rst(rst_tmr), .en(hit(ADDR_CAL_ADDR) || cal_data_access),
-    .d(hit(ADDR_CAL_ADDR) ? write_data[10:0] : cal_address + 11'd1),
+    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CAL_ADDR) || cal_data_access),
+    .d(hit_at(write_strobe, address, ADDR_CAL_ADDR) ? write_data[10:0] : cal_address + 11'd1),
     .q(cal_address), .q_copies(), .mismatch());
 
-  assign bend_write      = hit(ADDR_BEND_DATA);
+  assign bend_write      = hit_at(write_strobe, address, ADDR_BEND_DATA);
   assign bend_write_data = write_data[9:0];
-  assign cal_write       = hit(ADDR_CAL_DATA);
+  assign cal_write       = hit_at(write_strobe, address, ADDR_CAL_DATA);
   assign cal_write_data  = write_data;
 
   // Register the soft resets, because they drive asynchronous resets, and the
@@ -210,12 +210,12 @@ module reg_bank
       soft_reset     <= '0;
       counters_clear <= 1'b0;
     end else begin
-      soft_reset     <= hit(ADDR_SOFT_RESET) ? write_data[4:0] : 5'd0;
-      counters_clear <= hit(ADDR_SOFT_RESET) && write_data[8];
+      soft_reset     <= hit_at(write_strobe, address, ADDR_SOFT_RESET) ? write_data[4:0] : 5'd0;
+      counters_clear <= hit_at(write_strobe, address, ADDR_SOFT_RESET) && write_data[8];
     end
 
-  assign clock_loss_clear = hit(ADDR_STATUS) && write_data[0];
-  assign ext_l1id_write   = hit(ADDR_EXT_L1ID);
+  assign clock_loss_clear = hit_at(write_strobe, address, ADDR_STATUS) && write_data[0];
+  assign ext_l1id_write   = hit_at(write_strobe, address, ADDR_EXT_L1ID);
   assign ext_l1id_data    = write_data;
 
   // Count error events seen as one-cycle pulses

@@ -220,17 +220,23 @@ module region_router
   end
 
   // Report a failed check only where it cost the link its event
+  logic l1id_failed, size_failed, crc_failed;
+
   always_comb begin
-    fresh_head.l1id = entry[0].l1id;
-    fresh_head.l1id_error = 1'b0;
-    fresh_head.size_error = 1'b0;
-    fresh_head.crc_error = 1'b0;
+    l1id_failed = 1'b0;
+    size_failed = 1'b0;
+    crc_failed = 1'b0;
     for (int k = 0; k < NUM_LINKS; k++) begin
-      fresh_head.l1id_error |= entry[k].missing && entry[k].l1id_error;
-      fresh_head.size_error |= entry[k].missing && entry[k].size_error;
-      fresh_head.crc_error |= entry[k].missing && entry[k].crc_error;
+      l1id_failed |= entry[k].missing && entry[k].l1id_error;
+      size_failed |= entry[k].missing && entry[k].size_error;
+      crc_failed |= entry[k].missing && entry[k].crc_error;
     end
   end
+
+  assign fresh_head.l1id = entry[0].l1id;
+  assign fresh_head.l1id_error = l1id_failed;
+  assign fresh_head.size_error = size_failed;
+  assign fresh_head.crc_error = crc_failed;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -512,7 +518,7 @@ module region_router
 
   // Each bus carries one object per cycle. A track takes both buses in a cycle that its
   // issue has kept free of walker objects.
-  bus_object_t bus [2];
+  bus_object_t [1:0] bus;
   logic [1:0]  bus_error;
 
   for (genvar b = 0; b < 2; b++) begin : gen_bus

@@ -138,19 +138,27 @@ module pf_top
   logic [1:0]       scan_step, scan_walk, scan_walk_end, scan_pulse, scan_tick_end;
   logic [1:0]       scan_measure, scan_slot_end;
   logic [1:0][2:0]  link_rst_in_sclk, sclk_rst_in_link;
-  logic [6:0]       scan_tap [2][16];
-  logic [6:0]       scan_centre [2][16];
+  logic [1:0][15:0][6:0] scan_tap, scan_centre;
   logic [1:0][15:0] scan_bad, scan_record, scan_found;
 
   for (genvar side = 0; side < 2; side++) begin : gen_lane_side
+    logic [6:0] side_tap [16];
+    logic [6:0] side_centre [16];
+
+    // Pass the per-lane words element by element, which every simulator takes
+    for (genvar pin = 0; pin < 16; pin++) begin : gen_pin
+      assign side_tap[pin] = scan_tap[side][pin];
+      assign scan_centre[side][pin] = side_centre[pin];
+    end
+
     lane_side u_lane_side (
       .sclk(side_sclk[side]), .sclk_rst_tmr(lane_rst_tmr[side]), .link_clk, .link_rst_tmr,
       .scan_step(scan_step[side]), .scan_walk(scan_walk[side]),
       .scan_walk_end(scan_walk_end[side]), .scan_pulse(scan_pulse[side]),
       .scan_tick_end(scan_tick_end[side]), .scan_measure(scan_measure[side]),
-      .scan_slot_end(scan_slot_end[side]), .scan_tap(scan_tap[side]),
+      .scan_slot_end(scan_slot_end[side]), .scan_tap(side_tap),
       .scan_bad(scan_bad[side]), .scan_record(scan_record[side]),
-      .scan_centre(scan_centre[side]), .scan_found(scan_found[side]),
+      .scan_centre(side_centre), .scan_found(scan_found[side]),
       .link_rst_in_sclk(link_rst_in_sclk[side]), .sclk_rst_in_link(sclk_rst_in_link[side]));
   end
 
@@ -286,7 +294,12 @@ module pf_top
   logic [2:0][15:0] pt_link_copies;
 
   for (genvar copy = 0; copy < 3; copy++) begin : gen_pt_link
-    assign pt_link_copies[copy] = engine_config[copy].pt_link;
+    /* verilator lint_off UNUSEDSIGNAL */
+    engine_config_t config_copy;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign config_copy = engine_config[copy];
+    assign pt_link_copies[copy] = config_copy.pt_link;
   end
 
   // Vote the engine configuration once for all eight engines
@@ -334,7 +347,8 @@ module pf_top
 
   for (genvar region = 0; region < NUM_REGIONS; region++) begin : gen_region
     linker_engine #(.REGION(3'(region))) u_engine (
-      .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst), .cfg_copies('{engine_config_voted, engine_config_voted, engine_config_voted}),
+      .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
+      .cfg_copies('{engine_config_voted, engine_config_voted, engine_config_voted}),
       .wr_en(stage_wr_en[region]), .wr_addr(stage_wr_addr[region]),
       .wr_data(stage_wr_data[region]), .bank_free(bank_free[region]),
       .fill_valid(fill_valid[region]), .fill_desc(fill_desc[region]),
@@ -360,12 +374,23 @@ module pf_top
   assign cal_write_ignored = |cal_ignored;
 
   for (genvar table_index = 0; table_index < 2; table_index++) begin : gen_table
+    logic [10:0] port_addr [4];
+    logic [31:0] port_entry [4];
+    logic [1:0]  port_parity [4];
+
+    // Connect the four engines of this copy element by element, which every simulator takes
+    for (genvar port = 0; port < 4; port++) begin : gen_port
+      assign port_addr[port] = cal_addr[4*table_index + port];
+      assign cal_entry[4*table_index + port] = port_entry[port];
+      assign cal_parity[4*table_index + port] = port_parity[port];
+    end
+
     cal_table u_cal_table (
       .clk(link_clk), .rst_tmr(link_rst_tmr),
       .eng_req(cal_req[4*table_index +: 4]),
-      .eng_addr(cal_addr[4*table_index +: 4]),
-      .eng_entry(cal_entry[4*table_index +: 4]),
-      .eng_parity(cal_parity[4*table_index +: 4]),
+      .eng_addr(port_addr),
+      .eng_entry(port_entry),
+      .eng_parity(port_parity),
       .eng_error(cal_error[4*table_index +: 4]),
       .run, .host_write(cal_write), .host_addr(cal_address), .host_wdata(cal_write_data),
       .host_rdata(cal_read_data[table_index]),
