@@ -203,6 +203,14 @@ to write a case that breaks one of these rules.
   return and ``align_margin`` (4,000) crossings later, a BCR comes in that
   interval, and the first ECR after it is the one at which the board resumes.
   The realignment of the lanes must finish within that margin.
+* A copy that fails beside a good copy fails either no later than the good
+  copy's end, or at least 12 slots after it. A copy with a foreign Level-1 ID
+  is read before the good copy ends and after the previous event of its link
+  has resolved.
+* A lane changes state (lost, returned, or reset with its side) only when
+  every fragment that it could mark has had its status words written. The
+  generator takes them as written 250 crossings after the event's last frame
+  ends, and no sooner than one crossing per word of the fragment before.
 
 The expected results follow the behaviour described in the model chapter: the
 pairing of trigger types with accepts, the Level-1 ID and ECR count, the
@@ -272,7 +280,8 @@ Scenarios
        2 and 3, the failed check's bit, and the region header's missing bits.
    * - ``lane_loss_permanent``
      - no
-     - copy B of link 7 is lost for good in a gap after the fifth event. Later
+     - copy B of link 7 is lost for good late in the first gap that follows
+       the fifth event and leaves every earlier fragment written. Later
        fragments differ only in S2 (DR-04).
    * - ``lane_loss_transient``
      - no

@@ -528,8 +528,8 @@ Read-Out Drivers Production and Firmware Developments, section 3.5.2).
      - links missing, links truncated
    * - S2
      - [15:0], [31:16]
-     - links whose copy A failed a check or was cut, or whose lane A was
-       masked or not aligned when the fragment was built, the same for copy B
+     - copy A failed or absent, copy B failed or absent, one bit per link (see
+       below)
    * - S3
      - [7:0], [15:8]
      - regions with staging overflow, regions with a datapath error
@@ -539,6 +539,36 @@ Read-Out Drivers Production and Firmware Developments, section 3.5.2).
 
 S0 is zero for a clean event. A nominal event (150 clusters, 40 tracks) gives
 1 + 9 + 5 + (8 + 150 + 80) + 3 + 1 = 257 words.
+
+Copy status
+~~~~~~~~~~~
+
+S2 tells you, with each event, which inputs did not serve it, in the way that
+the reference drivers report the CRC status of every input block and the
+timed-out links with the event (TileCal Read-Out Drivers Production and
+Firmware Developments, sections 3.5.3.1 and 4.3.2.3, and LUCID ROD User's
+Manual, section V.a). Bit *n* belongs to copy A of link *n* (lane *n*) and
+bit 16 + *n* to copy B (lane 16 + *n*). The builder sets a copy's bit when at
+least one of these holds:
+
+#. the link is missing from the fragment (its S1 bit is set),
+#. the copy's frame of the event ended with tag 11, failed the size or link
+   number check, or was masked while open, no later than the link cycle in
+   which the selector committed the event or reported it missing (the commit
+   entry's ``copy_a_failed`` or ``copy_b_failed``),
+#. the copy's LANE_MASK bit is set, or its lane is not aligned, in the link
+   cycle in which the builder writes S2.
+
+Note that the selector checks a copy only until the event resolves. A copy that fails after the other
+copy has committed is rolled back unchecked and is not marked. A header with a
+foreign Level-1 ID is not marked either, because the selector cannot tell a
+corrupted header from a stray frame of another event. It is counted as a
+mismatch and, on a missing link, sets S0 bit 21.
+
+The lane state is taken when the fragment is written, not when the frame was
+sent, so a lane that is lost while earlier fragments still wait for the
+builder also marks those fragments. Use the lane status registers and the
+lock-loss counters to find when a lane went down.
 
 The output FIFO stores two words per 72-bit entry with 8 check bits. A
 fragment-length FIFO beside it holds each fragment's word count, so the output

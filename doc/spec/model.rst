@@ -78,8 +78,9 @@ Board model
 The model follows the data formats chapter step by step.
 
 #. Link selection. For each link and event the model takes the outcome of
-   each copy (good, CRC failure, size failure, Level-1 ID failure, or absent
-   because the lane is masked or down). A link with a good copy uses it, and a
+   each copy (good, CRC failure, size failure, Level-1 ID failure, absent
+   because the lane is masked or down, or unchecked because it fails after the
+   other copy has committed). A link with a good copy uses it, and a
    frame above 120 objects keeps its first 120 objects with clusters first. A
    link with no good copy is missing.
 #. Router. Tracks are projected with the bend table, objects are placed in
@@ -150,8 +151,14 @@ following choices, and the RTL must make the same ones.
    * - What "any other bit of S0" means for bit 3
      - Bit 3 is set when any S0 bit other than bit 3 is set, bit 2 included.
    * - S2 for a masked or lost lane
-     - The copy counts as absent, so its S2 bit is set. A good copy that
-       arrives after the other copy has committed is not marked.
+     - The copy counts as absent, so its S2 bit is set. The model decides it
+       from the lane's state when the frame is sent, which equals its state
+       when the status words are written because the generator keeps lane
+       changes away from fragments in flight.
+   * - S2 for a failure after the other copy committed
+     - The copy is unchecked and not marked. A copy with a foreign Level-1 ID
+       beside a good copy is not marked either, as the data formats chapter
+       says.
    * - Region header of an overflowed region
      - The core track and core cluster counts are 0, matching the absence of
        object words.
@@ -212,9 +219,9 @@ neutral efficiency.
    * - events
      - 1,000
    * - largest slowest-engine count
-     - 610 cycles (event 354 of the scan, written as case ``max_worst``)
+     - 615 cycles (event 354 of the scan, written as case ``max_worst``)
    * - mean slowest-engine count
-     - 485.5 cycles
+     - 490.5 cycles
    * - events above 721 cycles
      - 0
 

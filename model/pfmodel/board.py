@@ -23,6 +23,9 @@ CRC = "crc"
 SIZE = "size"
 L1ID = "l1id"
 ABSENT = "absent"
+# A copy whose failure comes after the other copy has committed. The selector
+# never checks it, so it is neither used nor reported.
+UNCHECKED = "unchecked"
 
 _FAILURE_BITS = {CRC: S0_CRC_FAILED, SIZE: S0_SIZE_FAILED, L1ID: S0_L1ID_FAILED}
 
@@ -63,10 +66,20 @@ class LinkResult:
     tracks: list
 
 
+def _reported(state, other):
+    """True when a copy's outcome sets its S2 bit."""
+    if state in (GOOD, UNCHECKED):
+        return False
+    # A foreign header cannot be told from a stray frame, so it counts only on a missing link
+    return not (state == L1ID and other == GOOD)
+
+
 def select_link(link, clusters, tracks, state_a=GOOD, state_b=GOOD):
     """Outcome of one link for one event from the two copies' outcomes."""
-    failed_a = state_a != GOOD
-    failed_b = state_b != GOOD
+    if UNCHECKED in (state_a, state_b) and GOOD not in (state_a, state_b):
+        raise ValueError("link %d: an unchecked copy needs a good copy beside it" % link)
+    failed_a = _reported(state_a, state_b)
+    failed_b = _reported(state_b, state_a)
     if failed_a and failed_b:
         failures = frozenset(s for s in (state_a, state_b) if s in _FAILURE_BITS)
         return LinkResult(link, True, False, True, True, failures, [], [])

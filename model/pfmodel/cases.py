@@ -312,14 +312,23 @@ def case_lane_loss_permanent(seed=1010):
     events = nominal_events(seed, 20)
     triggers = make_triggers(rng, events, poisson_bcs(rng, len(events)))
     scenario = sc.Scenario("lane_loss_permanent", "copy B of link 7 lost for good", seed, triggers)
-    for after in range(4, 10):
-        try:
-            down = quiet_slot(sc.run(scenario), 16 + 7, after)
-            break
-        except sc.ScenarioError:
+    lane = 16 + 7
+    plain = sc.run(scenario)
+
+    # lose the lane late in the first gap that lets every earlier fragment be written
+    for after in range(4, len(triggers) - 1):
+        start, length = plain.frame_slots[(after, lane)]
+        following = [s for (t, l), (s, _) in plain.frame_slots.items() if l == lane and s > start]
+        down = min(following) - 2 * sc.FRAME_MARGIN_SLOTS
+        if down < start + length + 2 * sc.FRAME_MARGIN_SLOTS:
             continue
-    scenario.lane_faults = {16 + 7: [(down, None)]}
-    return scenario
+        scenario.lane_faults = {lane: [(down, None)]}
+        try:
+            sc.run(scenario)
+            return scenario
+        except sc.ScenarioError:
+            scenario.lane_faults = {}
+    raise sc.ScenarioError("lane_loss_permanent: no gap for the loss")
 
 
 def case_lane_loss_transient(seed=1111):

@@ -47,6 +47,14 @@ RESET_QUIET_BC = 600
 # built while that side realigns. None may fall between the span and the realignment.
 LANE_RESET_LEAD = 150
 LANE_RESET_SPAN = 30000
+# A failed copy is reported only when the selector reads its failure while the
+# event is expected. A failure that comes after the other copy's good end is
+# unchecked, and one closer than this to either edge is refused.
+FAIL_MARGIN_SLOTS = 12
+# The builder takes the lane state when it writes a fragment's status words. They
+# are taken as written within STATUS_BC crossings of the event's last frame end, and
+# no sooner than one crossing per word of the fragment before.
+STATUS_BC = 250
 
 
 class ScenarioError(Exception):
@@ -350,7 +358,7 @@ def schedule_lanes(scenario, fe_ids, signals, accepted_ids):
                     lanes[lane].append((slot, FRAME, frame_characters(payload)))
                 if scenario.config.lane_mask >> lane & 1 or not sent:
                     states[(index, lane)] = board.ABSENT
-                elif _realigning(scenario, lane, trigger.bc, index in seen):
+                elif _realigning(scenario, lane, trigger.bc, index in seen, slot + length):
                     states[(index, lane)] = board.ABSENT
                 else:
                     states[(index, lane)] = kind or board.GOOD
@@ -365,7 +373,7 @@ def schedule_lanes(scenario, fe_ids, signals, accepted_ids):
     return lanes, states, frames
 
 
-def _realigning(scenario, lane, bc, seen):
+def _realigning(scenario, lane, bc, seen, end_slot):
     """True when a reset of the lane's side leaves it unaligned while this accept is built."""
     side = "left" if lane < 16 else "right"
     for reset_bc, domain in scenario.resets:
@@ -377,8 +385,61 @@ def _realigning(scenario, lane, bc, seen):
             raise ScenarioError("%s: accept at %d too close to the %s lane reset"
                                 % (scenario.name, bc, side))
         if reset_bc - LANE_RESET_LEAD <= bc <= reset_bc + LANE_RESET_SPAN:
+            # keep the frame running into the reset, so that its fragment is written after it
+            if seen and end_slot <= slot_of_bc(reset_bc):
+                raise ScenarioError("%s: frame on lane %d ends before the %s lane reset"
+                                    % (scenario.name, lane, side))
             return True
     return False
+
+
+def _failure_slot(state, slot, length):
+    """Slot of the word on which a copy fails, None for a good or absent copy."""
+    if state == board.L1ID:
+        return slot
+    if state in (board.CRC, board.SIZE):
+        return slot + length
+    return None
+
+
+def check_failures(scenario, states, frames, accepted_ids):
+    """Mark failures that the selector reads after the event resolved, refuse close calls."""
+    checked = dict(states)
+    timeout_slots = slot_of_bc(int(scenario.frame_timeout / LINK_CYCLES_PER_BC))
+    for link in range(16):
+        resolved = None
+        for index in accepted_ids:
+            accept_slot = slot_of_bc(scenario.triggers[index].bc)
+            head = accept_slot if resolved is None else max(resolved, accept_slot)
+            copies = [(lane, states[(index, lane)]) + frames[(index, lane)]
+                      for lane in (link, link + 16)]
+            good_ends = [slot + length for _, state, slot, length in copies
+                         if state == board.GOOD]
+
+            # find when the event resolves
+            failures = [(lane, state, _failure_slot(state, slot, length))
+                        for lane, state, slot, length in copies
+                        if _failure_slot(state, slot, length) is not None]
+            if good_ends:
+                resolution = min(good_ends)
+            elif any(state == board.L1ID for _, state, _ in failures):
+                resolution = head + timeout_slots
+            else:
+                resolution = max([failed for _, _, failed in failures] + [head])
+
+            # keep failures read while the event is expected
+            for lane, state, failed in failures:
+                if failed < head:
+                    raise ScenarioError("%s: lane %d fails accept %d before it is expected"
+                                        % (scenario.name, lane, index))
+                if failed <= resolution:
+                    continue
+                if failed < resolution + FAIL_MARGIN_SLOTS or state == board.L1ID:
+                    raise ScenarioError("%s: lane %d fails accept %d %d slots after it resolved"
+                                        % (scenario.name, lane, index, failed - resolution))
+                checked[(index, lane)] = board.UNCHECKED
+            resolved = resolution
+    return checked
 
 
 def _lane_up(scenario, lane, slot, length, seen):
@@ -449,10 +510,49 @@ def reset_records(scenario, accepted, held, frames):
     return records
 
 
+def written_by(scenario, accepted, results, frames):
+    """Latest crossing at which each fragment's status words can still be written."""
+    bounds, free = [], 0
+    for item, result in zip(accepted, results):
+        ends = [bc_of_slot(slot + length) for (index, _), (slot, length) in frames.items()
+                if index == item.trigger]
+        written = max(ends + [scenario.triggers[item.trigger].bc]) + STATUS_BC
+        written = max(written, free)
+        free = written + len(result.fragment)
+        bounds.append(written)
+    return bounds
+
+
+def check_lane_changes(scenario, accepted, results, frames, states):
+    """Refuse a lane that changes state while a fragment that reports it is in flight."""
+    changes = []
+    for lane, faults in scenario.lane_faults.items():
+        for down, up in faults:
+            changes.append((lane, bc_of_slot(down), True))
+            if up is not None:
+                changes.append((lane, bc_of_slot(up), False))
+    for reset_bc, domain in scenario.resets:
+        if domain in ("left", "right"):
+            first = 0 if domain == "left" else 16
+            changes += [(lane, reset_bc, True) for lane in range(first, first + 16)]
+    if changes and scenario.stalls:
+        raise ScenarioError("%s: lane changes with output stalls" % scenario.name)
+    bounds = written_by(scenario, accepted, results, frames)
+    for lane, bc, falling in changes:
+        for item, bound in zip(accepted, bounds):
+            absent = states[(item.trigger, lane)] == board.ABSENT
+            # refuse a change between the event's accept and the writing of its status words
+            if falling != absent and scenario.triggers[item.trigger].bc < bc <= bound:
+                raise ScenarioError("%s: lane %d changes at bc %d before the fragment of "
+                                    "accept %d is written" % (scenario.name, lane, bc,
+                                                              item.trigger))
+
+
 def run(scenario):
     signals, end_bc, accepted, fe_ids, discarded, dropped, missing, held = run_timing(scenario)
     lanes, states, frames = schedule_lanes(scenario, fe_ids, signals,
                                            [a.trigger for a in accepted])
+    states = check_failures(scenario, states, frames, [a.trigger for a in accepted])
     records = reset_records(scenario, accepted, held, frames)
     results = []
     for item in accepted:
@@ -461,6 +561,7 @@ def run(scenario):
                        for link in range(16)]
         results.append(board.process_event(item.info, trigger.event.link_objects(), copy_states,
                                            scenario.config))
+    check_lane_changes(scenario, accepted, results, frames, states)
     encoded = [encode_lane(records) for records in lanes]
     last_slot = max([r[0] + len(r[2]) for lane in encoded for r in lane] + [0])
     end_bc = max(end_bc, int(bc_of_slot(last_slot)) + scenario.end_margin)

@@ -77,11 +77,30 @@ def test_single_copy_failure_changes_only_s2():
     clean = board.process_event(ACCEPT, event.link_objects(), CLEAN, CONFIG).fragment
     states = list(CLEAN)
     states[4] = (board.CRC, board.GOOD)
-    states[9] = (board.GOOD, board.L1ID)
+    states[9] = (board.GOOD, board.SIZE)
     faulty = board.process_event(ACCEPT, event.link_objects(), states, CONFIG).fragment
     differences = [i for i, (a, b) in enumerate(zip(clean, faulty)) if a != b]
     assert differences == [1 + 9 + 2]
     assert faulty[12][1] == (1 << 4) | (1 << (16 + 9))
+
+
+def test_foreign_header_counts_only_on_missing_link():
+    event = nominal()
+    clean = board.process_event(ACCEPT, event.link_objects(), CLEAN, CONFIG).fragment
+    states = list(CLEAN)
+    states[9] = (board.GOOD, board.L1ID)
+    states[11] = (board.UNCHECKED, board.GOOD)
+    assert board.process_event(ACCEPT, event.link_objects(), states, CONFIG).fragment == clean
+    states[9] = (board.ABSENT, board.L1ID)
+    words = [w for _, w in board.process_event(ACCEPT, event.link_objects(), states,
+                                               CONFIG).fragment]
+    assert words[10] == (1 << 2) | (1 << 3) | (1 << 21)
+    assert words[12] == (1 << 9) | (1 << (16 + 9))
+
+
+def test_unchecked_copy_needs_good_copy():
+    with pytest.raises(ValueError):
+        board.select_link(2, [], [], board.UNCHECKED, board.CRC)
 
 
 def test_dual_failure_makes_link_missing():

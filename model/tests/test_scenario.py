@@ -114,6 +114,39 @@ def test_lane_states():
     assert s2 == [(1 << 3) | (1 << 9), (1 << 9) | (1 << 20), (1 << 9) | (1 << 20)]
 
 
+def test_failure_after_commit_is_unchecked():
+    triggers = [trigger(200, 250), trigger(1000, 1050)]
+    triggers[0].faults = {16 + 3: "crc"}
+    triggers[1].faults = {16 + 3: "crc"}
+    skew = [0] * 16
+    skew[3] = sc.FAIL_MARGIN_SLOTS
+    outcome = run(triggers, skew_b=skew)
+    assert [r.fragment[12][1] for r in outcome.results] == [0, 0]
+    skew[3] = sc.FAIL_MARGIN_SLOTS - 1
+    with pytest.raises(sc.ScenarioError):
+        run(triggers, skew_b=skew)
+    skew[3] = -4
+    outcome = run(triggers, skew_b=skew)
+    assert [r.fragment[12][1] for r in outcome.results] == [1 << 19, 1 << 19]
+
+
+def test_foreign_header_after_commit_refused():
+    triggers = [trigger(200, 250)]
+    triggers[0].faults = {16 + 3: "l1id"}
+    skew = [0] * 16
+    skew[3] = 200
+    with pytest.raises(sc.ScenarioError):
+        run(triggers, skew_b=skew)
+
+
+def test_lane_loss_before_fragment_written_refused():
+    triggers = [trigger(200, 250), trigger(3000, 3050)]
+    with pytest.raises(sc.ScenarioError):
+        run(triggers, lane_faults={16 + 4: [(sc.slot_of_bc(530), None)]})
+    outcome = run(triggers, lane_faults={16 + 4: [(sc.slot_of_bc(1500), None)]})
+    assert [r.fragment[12][1] for r in outcome.results] == [0, 1 << 20]
+
+
 def test_frame_next_to_lane_loss_refused():
     with pytest.raises(sc.ScenarioError):
         run([trigger(200, 250)], lane_faults={5: [(sc.slot_of_bc(300), None)]})

@@ -409,7 +409,7 @@ module pf_top
   logic        fragment_dropped_toggle, builder_busy;
   logic [31:0] fragments_built, fragments_abandoned, fragments_dropped, block_errors;
 
-  // Report a masked or unaligned lane as an absent copy in every fragment
+  // Report a masked or unaligned lane as an absent copy, and both copies of a missing link
   logic [31:0] lane_absent;
 
   assign lane_absent = lane_mask | ~lane_aligned;
@@ -423,8 +423,8 @@ module pf_top
     .type_valid, .type_entry, .type_pop,
     .status_valid(route_status_valid), .status_ready(route_status_ready),
     .links_missing(route_status.links_missing), .links_truncated(route_status.links_truncated),
-    .copy_a_failed(route_status.copy_a_failed | lane_absent[15:0]),
-    .copy_b_failed(route_status.copy_b_failed | lane_absent[31:16]),
+    .copy_a_failed(route_status.copy_a_failed | route_status.links_missing | lane_absent[15:0]),
+    .copy_b_failed(route_status.copy_b_failed | route_status.links_missing | lane_absent[31:16]),
     .l1id_error_seen(route_status.l1id_error), .size_error_seen(route_status.size_error),
     .crc_error_seen(route_status.crc_error), .regions_overflowed(route_status.regions_overflowed),
     .blk_valid, .blk_desc, .blk_raddr, .blk_re, .blk_rdata, .blk_release,
