@@ -235,7 +235,7 @@ offers.
    * - Step
      - Expected
    * - alignment from reset
-     - tap 53, the centre of the eye, after 167,307 + 9 × 53 = 167,784 SCLK
+     - tap 53, the centre of the eye, after 1 + 130 × 1,274 = 165,621 SCLK
        cycles as given in the lane receiver chapter (±16 cycles for the
        synchronizer)
    * - the 20 frames of lane 5

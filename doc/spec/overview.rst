@@ -129,9 +129,9 @@ SRAM spy buffer
 Resources
 ---------
 
-The figures come from whole-design synthesis 3 and its packing (the run in
-``runs/pnr_01_attempt.rst``), and the unit figures from each unit's resource
-section.
+The figures come from whole-design synthesis 4 and its packing (the run in
+``runs/synth_04_area.rst``, RTL of commit ``8b3dcc8``), and the unit figures
+from each unit's resource section.
 
 .. list-table:: Resources against the requirements' estimates
    :header-rows: 1
@@ -142,7 +142,7 @@ section.
      - Device
    * - LUT4 (logic cells after packing)
      - 48,760
-     - 163,415
+     - 127,004
      - 83,640
    * - Block RAM (DP16KD)
      - 128
@@ -150,17 +150,21 @@ section.
      - 208
    * - Multipliers (MULT18X18D)
      - 96
-     - 56
+     - 152
      - 156
 
 The block RAM figure exceeds the estimate because each link keeps two event
 FIFOs of 1,024 words (four EBRs per link, 64 in all, set by DR-09) and the
 staging banks are two EBRs wide (32 in all, set by DR-01). The engines use
-seven multipliers each, as the linker engine chapter lists, fewer than the
-estimate.
+19 multipliers each, as the linker engine chapter lists: seven for the
+expected energy and the compare, and one per slot for dR2 in twelve of the 24
+slots, which saves logic cells. That is more than the estimate and leaves
+four of the device's multipliers free.
 
 The logic exceeds both the estimate and the device. Per unit the excess comes
-from triplication (three flip-flops and a voter per protected bit, 13,462
+from triplication (three flip-flops and a voter per protected bit, 11,542
 protected bits), a SECDED encoder and decoder on every RAM port, the mod-3
-residue checks, and the engines' 24 parallel slots. The design does not fit
-the LFE5U-85F, and this is the first open item of the project.
+residue checks, and the engines' 24 parallel slots. Two rounds of area work
+took the design from 163,415 to 127,004 logic cells, 1.52 times the device.
+The design does not fit the LFE5U-85F, and this is the first open item of the
+project.

@@ -58,99 +58,108 @@ inputs changes.
 ## Status
 
 The figures below come from the runs named with them, on the RTL of commit
-`bf00e79` (no RTL file has changed since). The unit figures out of context
-come from the resource sections of the unit chapters.
+`8b3dcc8` unless another commit is named. The unit figures out of context come
+from the resource sections of the unit chapters.
 
 ### Met
 
 - Every unit of the requirements except the spy buffer is built at full size
-  and instantiated in `rtl/top/pf_top.sv`: 32 lane receivers, 16 link
-  selectors with 1,024-entry event FIFOs per copy, the region router, 8
-  linker engines with P = 24 track slots and two shared calibration tables,
-  the fragment builder and output link, the timing unit and the register
-  bank with its SPI port. Every port has a site and an I/O standard
-  (`flow/lpf/pins.lpf`, generated from the Trellis database).
+  and instantiated in `rtl/top/pf_top.sv`: 32 lane receivers with one
+  alignment block per side, 16 link selectors with 1,024-entry event FIFOs per
+  copy, the region router, 8 linker engines with P = 24 track slots and two
+  shared calibration tables, the fragment builder and output link, the timing
+  unit and the register bank with its SPI port. Every port has a site and an
+  I/O standard (`flow/lpf/pins.lpf`, generated from the Trellis database).
 - The top-level testbench compares every output word and every engine cycle
-  count with the bit-exact model. On the full design the short set passes
-  (nominal 97 checks, max_balanced 61, short_frames 69 with clock drift,
-  output_stall 77), and so do 300 events with both copies good at 100 kHz
-  with BUSY asserted in 0 of 121,905 crossings (DR-08, and busy under 1%),
-  clock loss with resume at the ECR (DR-05, SR-05), the worst of 1,000
-  maximum-occupancy events (DR-02), the region-boundary ties under three
-  lane skews (DR-07), the bending track (SR-04), late and bursty trigger
-  types (DR-06, SR-01), transient lane loss, masked lanes, the ECR in
-  flight, the frame limits and the bend table over SPI (doc/verification.rst).
+  count with the bit-exact model. On the RTL of `8b3dcc8` the short set passes
+  5 of 5 (nominal 97 checks, max_balanced 61, short_frames 69 with clock
+  drift, output_stall 77, reset_link_left 131), and so does the whole long
+  set of 26 runs (crc_single, crc_dual and lane_loss_permanent on the RTL of
+  `dbfdd26` with the status rule for S2): 300 events with
+  both copies good at 100 kHz (DR-08, busy under 1%), clock loss with resume
+  at the ECR (DR-05, SR-05), the worst of 1,000 maximum-occupancy events
+  (DR-02), the region-boundary ties under three lane skews (DR-07), the
+  bending track (SR-04), late and bursty trigger types (DR-06, SR-01),
+  transient lane loss, masked lanes, the ECR in flight, the frame limits, both
+  tables over SPI, the flip sweep, single- and dual-lane CRC errors,
+  permanent lane loss, and each clock domain's reset alone in mid-traffic
+  with an access in the first cycle after it (DR-03, doc/verification.rst).
 - Unit benches: 8 suites pass (`make test-units`), the ninth (selector) passes
   76 of 78 checks with its two misses listed.
-- The model: 130 pytest tests; slowest engine 615 of 721 cycles over 1,000
+- The model: 141 pytest tests; slowest engine 615 of 721 cycles over 1,000
   uniform maximum-occupancy events; regional linking equal to whole-event
   linking on 912,096 core objects (`runs/model_report_01.rst`).
 - The link selector's rules are model-checked before its RTL (`make model`:
   13,320,192 and 3,003,904 states, both pass; ten planted faults caught).
-- Three flip-flops per protected bit after synthesis (13,462 bits, 40,386
-  copies), and the check fails on a netlist built without the protection.
-- Flipping one copy of one bit of every triplicated cell in turn during the
-  nominal run, the 16 reset synchronizers included, leaves every fragment
-  unchanged (`nominal_flips`, doc/verification.rst); two upsets in two
-  synchronizer chains in consecutive cycles are not masked, as expected of
-  a scheme built for single upsets.
-  The pre-place script constrains every copy to its stripe
-  (`runs/pnr_01_attempt.rst`).
-- Out of context, every unit meets its own clock. The engine (98.8, 104.8
-  MHz), selector (99.4 MHz) and timing unit (99.7 MHz) also meet the goal of
-  96 MHz, a third above the link clock.
+- Three flip-flops per protected bit after synthesis (11,542 bits, 34,626
+  copies, `runs/synth_04_area.rst`), and the check fails on a netlist built
+  without the protection. Flipping one copy of one bit of each of the 859
+  triplicated cells in turn, the 16 reset synchronizers included, during the
+  nominal run leaves every fragment unchanged (nominal case with
+  `+flip_sweep=20`, 1,025 flips, 99 checks passed; the long set's
+  `nominal_flips` makes 107).
+- Out of context, every unit meets its own clock, and all but the timing unit
+  (83.4 to 96.3 MHz over four seeds with the current crossing FIFO) meet the
+  goal of a third above it.
 
 ### Open
 
-- **The design does not fit the device.** After packing it needs 163,415
-  logic cells and 87,009 flip-flops against 83,640 of each
-  (`runs/pnr_01_attempt.rst`); the requirements estimate 48,760 LUT4. The
-  engine (9,142 cells each), the selector (2,881), the lane receiver (806),
-  the router (9,821) and the ECC wrapper have each been reduced once. What
-  limits each is in its chapter's resource section: P = 24 parallel slots
-  with their comparators, the residue checks and three SECDED RAMs per
-  engine, the triplicated state with its voters everywhere, and a SECDED
-  decoder per RAM port. Because the placer cannot place the design, no full
-  place and route, whole-device Fmax, hold figure, placement picture or
-  bitstream exists.
-- Out of context the router (91.8 to 96.1 MHz), the fragment builder
-  (91.0 MHz) and the lane receiver (135.4 MHz on SCLK against 160) miss the
-  goal of a third above their clocks, though they meet the clocks.
+- **The design does not fit the device.** After packing it needs 127,004
+  logic cells (152%) and 78,919 flip-flops (94%) of the LFE5U-85F's 83,640
+  each (`runs/synth_04_area.rst`); the requirements estimate 48,760 LUT4. Two
+  rounds of unit rework took it down from 163,415 cells (`runs/pnr_01_attempt.rst`).
+  Every unit misses its area target, and what limits each is in its
+  chapter's resource section: the engines' 24 slots, five SECDED wrappers and
+  residue checks (6,557 cells each in the whole design), the selectors' 254
+  triplicated bits, counters, queues and two parsers (1,927 each), the lanes'
+  FIFO coder, counters and copy flip-flops (690 each). Fitting needs a third,
+  structural attempt that shares datapaths: for example one parser per link
+  for both copies, the accumulate and compare datapaths of the four engines
+  of a calibration table copy shared in fixed alternate cycles as the table
+  port already is, and the per-link and per-lane counters in one triplicated
+  counter store. Each changes the plan and needs its review. Because the
+  design cannot be placed, no full place and route, whole-device Fmax, hold
+  figure, placement picture or bitstream exists.
 - Not built: the spy buffer and SRAM controller (specified; the pins idle
-  safely), the RAM scrubber that steps the wrappers' scrub ports, the later
-  change.
-- Not run: the datapath flip campaign at the top level, single-domain
-  resets at the top level, coverage, the netlist smoke test, the four-state
-  Icarus run of the top level. The top-level flip sweep flips one copy of
-  one bit of each of the 916 triplicated cells once (not every bit of every
-  copy).
+  safely), the later change. The block RAMs with long-lived contents scrub
+  themselves (engine arrays, calibration and bend tables); see the known
+  issues for those that do not.
+- Release checks (doc/verification.rst): the four-state Icarus run compiles
+  the current RTL and stops on an unknown trigger-type head valid after the
+  first ECR; line coverage was 87.9% on the RTL of `519ff05` against 90%; the
+  netlist smoke test has not completed a run.
 
 ### Known issues
 
 - The area excess above.
-- `tests/known_misses.txt` lists the tests that fail, each with its cause:
-  two maximum-occupancy frames arriving after BUSY overflow the quarter of
-  the event FIFO above its threshold (DR-09), and crc_single, crc_dual and
-  lane_loss_permanent differ from the model in status word S2 only (when a
-  failed or absent copy is recorded).
-- The selector's three queues in distributed RAM carry parity, not SECDED,
-  which the requirements ask for every RAM.
+- `tests/known_misses.txt` lists the tests that fail, each with its cause.
+- The review of the area rework (doc/design_review.rst, AR-01 to AR-06) is
+  open: the router needs about 1,100 cycles, against 721, when the two links
+  of one walker carry 120 clusters each (AR-01); the event FIFOs and the
+  descriptor queue's block RAMs are not scrubbed, although every word is
+  written before it is read (AR-02); the router's staging writes carry no
+  parity into the engine (AR-03); a block descriptor's parity is checked only
+  at release (AR-04); the selector's three queues in distributed RAM carry
+  parity, not SECDED (AR-05); the L1A head slots carry no check (AR-06).
+- The selector's event FIFOs use their own SECDED coder, shared by the two
+  arrays, instead of the common ECC wrapper.
+- 152 of the 156 multipliers are used, so the later change must not need
+  more than four.
 - A trigger-type strobe lost inside a burst shifts the types of the rest of
   that burst when TYPE_WINDOW exceeds the accept spacing (SR-01).
 - An uncorrectable word read from an engine's output buffer is counted but
-  does not set the fragment's datapath-error bit. The router's and
-  selector's read data carry no parity into the engine.
+  does not set the fragment's datapath-error bit.
 - Complete fragments in the output FIFO are lost, uncounted, on a reset of
-  either domain.
+  either domain, and a fragment cut at the output by a bunch-domain reset is
+  not counted.
 - The DCSC's documented switching behaviour could not be read, so the clock
   switch is not shown free of runt pulses; the bunch domain is held in reset
   across every switch. The DELAYF step (25 ps, 128 taps) is taken from the
   primitive's simulation model, not the data sheet.
-- The lanes realign in about 1.4 ms after a loss, with no phase tracking.
-- CI takes about 50 minutes, most of it whole-design synthesis, against the
-  twenty minutes aimed at: `.ci/run` on a clean clone of commit `47adc81`
-  finished in 49 minutes with `ci: 7 passed, 0 failed`, of which synthesis
-  took about 45 (the ABC mapper alone 1,126 s, its built-in equivalence check
-  a large share of that).
+- The lanes realign 165,621 to 166,894 SCLK cycles (about 1.38 ms) after a
+  loss, with no phase tracking. The routes between a side's alignment block
+  and its sixteen lanes have not been timed with real placement.
+- CI synthesizes the whole design, which took 1,531 s on a loaded machine;
+  CI as a whole takes longer than the twenty minutes aimed at.
 - Bench scripts repeat one another (the `duplicates` tool lists their shared
   runs); a common helper would shorten them.
