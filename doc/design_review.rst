@@ -325,4 +325,7 @@ chapter was still changing.
      - Timing testbench with an upset in each bit of each slot while entries
        wait there (descriptor queue held at 508 entries), every fragment equal
        to the model.
-     - open
+     - passes: the slots are gone; the L1A FIFO is read at a latency of two
+       and its decode register reloads from the waiting codeword in every
+       cycle. Timing bench ``l1a_head_upset`` (22 codeword and 16 register
+       bits flipped, 22 corrections counted, descriptors equal to the model)

@@ -86,13 +86,29 @@ the queue full is lost, which raises the overflow hold described below.
 Crossing FIFOs and depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both FIFOs are ``async_fifo_tmr`` instances in one EBR each. The link domain
-reads the L1A FIFO at one entry per link cycle, so it stays nearly empty. The
-type FIFO is read by the builder, so its fill follows the accepts waiting for
-a fragment. Its head is the output word of the FIFO's RAM, and a new read
-waits until the head is empty, so the head takes one entry every four link
-cycles. That is ample for one type per fragment, and for the types discarded
-after a resync.
+Both FIFOs are ``async_fifo_tmr`` instances in one EBR each. The L1A FIFO is
+read with a latency of two cycles, and its head is the decode register of the
+FIFO's RAM. The EBR output keeps the entry's 16 data bits and 6 check bits
+until the next read, and the decode register is loaded from it in every
+cycle. An upset in an entry that waits at the head, behind a full descriptor
+queue for example, is therefore corrected before the entry is used, and an
+upset in the decode register is overwritten in the next cycle. A new read
+waits until the head is empty, so the link domain takes one entry every three
+link cycles (24.05 M entries/s). The bunch side writes at most one entry per
+crossing, and at 100 kHz of accepts and one BCR per orbit (11.2 kHz) it
+writes 0.11 M entries/s, which uses 0.5% of the read rate. A burst of entries
+faster than the read rate is held by the FIFO, whose BUSY level is 384.
+
+The L1A FIFO reports its error flags when the head entry is taken, once per
+entry, because an entry can wait at the head for many cycles. A corrected
+entry pulses ``ram_single``. An entry with a double error pulses
+``ram_double`` and is applied as read.
+
+The type FIFO is read by the builder, so its fill follows the accepts
+waiting for a fragment. Its head is the output word of the FIFO's RAM, and a
+new read waits until the head is empty, so the head takes one entry every
+four link cycles. That is ample for one type per fragment, and for the types
+discarded after a resync.
 
 .. list-table:: Queues and busy thresholds
    :header-rows: 1
@@ -425,10 +441,44 @@ flip-flops. The unit takes 1,827 logic cells against the requirements' estimate 
 1,600 LUT4, and its flip-flops are mostly the three copies of the FIFO
 pointers, the counters and the Level-1 ID.
 
-The L1A FIFO head keeps four LUT RAM slots, without SECDED, because the link
-domain reads one entry per cycle through a read latency of three. The
-open-accept queue is LUT RAM with parity, as described under Trigger type
-matching.
+The L1A FIFO head has no storage of its own. The open-accept queue is LUT RAM
+with parity, as described under Trigger type matching.
+
+The L1A head once kept four LUT RAM slots without a code, filled through a
+read latency of three. Reading the FIFO through its decode register removed
+the slots and their triplicated pointers. Both versions were synthesized with
+the shared cells of the current tree and placed and routed on seeds 1 and 2
+with the commands above.
+
+.. list-table:: L1A head, slots and decode register
+   :header-rows: 1
+
+   * - Head
+     - LUT4
+     - DPR16X4
+     - FF
+     - COMB
+     - link, seeds 1 and 2
+     - bunch, seeds 1 and 2
+   * - four slots
+     - 1,290
+     - 8
+     - 2,078
+     - 1,816
+     - 91.4, 88.1 MHz
+     - 68.4, 69.2 MHz
+   * - decode register
+     - 1,271
+     - 4
+     - 2,023
+     - 1,773
+     - 89.7, 90.7 MHz
+     - 74.0, 78.8 MHz
+
+CCU2C stays at 239 and EBR at 5. With the decode register the slowest link
+path on seed 1 runs from the L1A FIFO's EBR output through the syndrome to
+its double-error flag (11.2 ns, of which 4.9 ns is the EBR clock-to-output),
+which leaves 2.7 ns at 72.144 MHz.
 
 The link clock misses 96 MHz on seeds 2 to 4. On seed 2 the slowest path
 (11.3 ns, 8.0 ns of it routing) runs inside the type FIFO, from its Gray read

@@ -206,15 +206,21 @@ module ttc_timing
 
   logic l1a_r_blocked, type_r_blocked;
   logic l1a_single, l1a_double, type_single, type_double;
+  logic l1a_held_single, l1a_held_double;
 
+  // Read the L1A FIFO with a latency of two. A waiting head entry stays as a
+  // codeword in the EBR output and the decode register is loaded from it in
+  // every cycle, so an upset in the codeword is corrected and an upset in the
+  // register lasts one cycle.
   async_fifo_tmr #(.DEPTH(L1A_DEPTH), .DATA_WIDTH($bits(l1a_entry_t)), .STYLE("block"),
-                   .READ_LATENCY(3)) l1a_fifo (
+                   .READ_LATENCY(2)) l1a_fifo (
     .wclk(bunch_clk), .wrst_tmr(bunch_rst_tmr), .wrst(bunch_rst), .w_en(l1a_we),
     .w_data(l1a_wdata), .w_full(l1a_full), .w_level(l1a_wlevel), .w_blocked(l1a_w_blocked),
     .w_pair_reset(),
     .rclk(clk), .rrst_tmr(rst_tmr), .rrst(rst), .r_en(l1a_read), .r_empty(l1a_empty),
-    .r_level(), .r_valid(l1a_rvalid_raw), .r_data(l1a_rdata_raw), .r_single(), .r_double(),
-    .r_blocked(l1a_r_blocked), .r_pair_reset(), .err_single(l1a_single), .err_double(l1a_double));
+    .r_level(), .r_valid(l1a_rvalid_raw), .r_data(l1a_rdata_raw), .r_single(l1a_held_single),
+    .r_double(l1a_held_double), .r_blocked(l1a_r_blocked), .r_pair_reset(), .err_single(),
+    .err_double());
 
   async_fifo_tmr #(.DEPTH(TYPE_DEPTH), .DATA_WIDTH($bits(type_entry_t)), .STYLE("block"),
                    .READ_LATENCY(3)) type_fifo (
@@ -284,7 +290,7 @@ module ttc_timing
   assign fifos_ready     = l1a_read_ready && type_read_ready;
 
   // Present both FIFO heads one cycle ahead
-  fifo_head #(.WIDTH($bits(l1a_entry_t)), .LATENCY(3), .BUFFERED(1'b1)) l1a_head (
+  fifo_head #(.WIDTH($bits(l1a_entry_t)), .LATENCY(2)) l1a_head (
     .clk, .rst_tmr, .blocked(l1a_r_blocked), .fifo_empty(l1a_empty), .fifo_read(l1a_read),
     .fifo_valid(l1a_rvalid_raw), .fifo_data(l1a_rdata_raw),
     .valid(l1a_rvalid), .data(l1a_rdata), .pop(l1a_re));
@@ -517,6 +523,12 @@ module ttc_timing
 
 
   // Report RAM errors, every read side is in this domain
+  //
+  // The L1A head can wait behind a full descriptor queue, so its flags are
+  // taken as the entry is used, once per entry, and not as it is read.
+  assign l1a_single = take_entry && l1a_held_single;
+  assign l1a_double = take_entry && l1a_held_double;
+
   assign ram_single = queue_single || l1a_single || type_single;
   assign ram_double = queue_double || l1a_double || type_double;
 

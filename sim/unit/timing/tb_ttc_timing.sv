@@ -989,6 +989,72 @@ module tb_ttc_timing;
     end_test();
   endtask
 
+
+  // A single upset in the L1A FIFO head while it waits behind a full descriptor queue
+  int singles_seen = 0;
+  int doubles_seen = 0;
+
+  always @(posedge clk) begin
+    if (ram_single) singles_seen++;
+    if (ram_double) doubles_seen++;
+  end
+
+  // Wait for a new accept at the head, one that the Level-1 ID has moved past
+  task automatic wait_head_held(int limit, logic [31:0] previous);
+    int waited = 0;
+    while (!(dut.queue_full && dut.l1a_rvalid && dut.l1a_rdata.accept && ext_l1id_next !== previous)
+           && waited < limit) begin
+      run(1);
+      waited++;
+    end
+  endtask
+
+  task automatic test_head_upset();
+    localparam int WORD_BITS = 22;
+    localparam int DATA_BITS = 16;
+    int          singles, doubles, flipped = 0;
+    logic [31:0] held_at = 'x;
+    begin_test("l1a_head_upset");
+    restart();
+    singles = singles_seen;
+    doubles = doubles_seen;
+    pop_enable = 1'b0;
+    traffic(508 + 3 * (WORD_BITS + DATA_BITS), 4, 4, 40, 40, -1);
+
+    // Flip each bit of the held codeword, then each bit of the decode register
+    for (int position = 0; position < WORD_BITS + DATA_BITS; position++) begin
+      wait_head_held(3000, held_at);
+      if (!(dut.queue_full && dut.l1a_rvalid)) begin
+        fail($sformatf("no accept held at the L1A head for bit %0d", position));
+        break;
+      end
+      held_at = ext_l1id_next;
+      #2;
+      if (position < WORD_BITS) begin
+        dut.l1a_fifo.u_ram.word_q[position] = ~dut.l1a_fifo.u_ram.word_q[position];
+        flipped++;
+      end else begin
+        dut.l1a_fifo.u_ram.result_data[position - WORD_BITS] =
+          ~dut.l1a_fifo.u_ram.result_data[position - WORD_BITS];
+      end
+      pop_enable = 1'b1;
+      pop_chance = 100;
+      run(1);
+      pop_enable = 1'b0;
+      run(2);
+    end
+    $display("tb_ttc_timing: note flipped %0d codeword and %0d decode register bits at the L1A head, %0d singles and %0d doubles reported",
+             flipped, DATA_BITS, singles_seen - singles, doubles_seen - doubles);
+
+    drain();
+    check(singles_seen - singles == flipped,
+          $sformatf("%0d single errors reported for %0d upsets", singles_seen - singles, flipped));
+    check(doubles_seen == doubles, "a double error reported");
+    check(ext_l1id_next === {ecr_model, l1id_model},
+          $sformatf("EXT_L1ID reads %08h, expected %02h%06h", ext_l1id_next, ecr_model, l1id_model));
+    end_test();
+  endtask
+
   // ==========================================================================
 
   initial begin
@@ -1012,6 +1078,7 @@ module tb_ttc_timing;
     test_link_reset();
     test_clock_loss();
     test_realign_timeout();
+    test_head_upset();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
