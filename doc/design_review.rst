@@ -277,7 +277,11 @@ chapter was still changing.
      - The DR-11 datapath flip campaign extended to the engine's staging write
        register, the track word register and the held entries. Every flip
        leaves the fragments unchanged or flags and counts its own event.
-     - open
+     - partly fixed: the router sends one parity bit per region over each
+       staging write and the engine checks it before its encoder (router
+       bench, 7,456 writes; engine bench, three planted upsets flagged and
+       counted once); the track word register and the held entries remain
+       open
    * - AR-04
      - The block descriptor's parity is checked only at the release, after its
        region header is in the fragment. An upset that clears bit 27 of the

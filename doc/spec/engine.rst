@@ -93,6 +93,11 @@ router and the block port to the fragment builder.
      - 1, 9, 64
      - staging word write into the bank being filled, ignored while
        ``bank_free`` is low
+   * - ``wr_parity``
+     - in
+     - 1
+     - even parity over ``wr_en``, ``wr_addr`` and bits 62 to 47 and 35 to 0
+       of ``wr_data``, in every cycle
    * - ``bank_free``
      - out
      - 1
@@ -145,7 +150,9 @@ router and the block port to the fragment builder.
      - 1
      - pulse, two cycles after the check, for each cycle in which a parity
        or residue check fails or the engine reads an uncorrectable word, and
-       one cycle after a release whose block descriptor fails its parity
+       one cycle after a block handover whose staging descriptor or staging
+       writes failed their parity, or a release whose block descriptor fails
+       its parity
    * - ``ecc_single``, ``ecc_double``
      - out
      - 1, 1
@@ -484,7 +491,20 @@ parity bit, which follows the descriptor from the handover to the working
 register. The parity is checked when the block is handed over, and a failure
 sets the region's datapath-error bit. An upset there can change the loop
 limits of its own event, but every loop still ends, so it spoils only that
-event.
+event. The failure is counted through ``dp_error`` one cycle after the
+handover and not through the event error, because the next event can start in
+the cycle after the handover and would then take the error bit.
+
+The engine registers ``wr_parity`` with the staging write (enable, address
+and the 52 stored bits) and checks the write register against it in every
+cycle, ahead of the encoder. Checking the cycles without a write catches a
+lost or a stray enable as well. The bank being written belongs to a later
+event than the one in progress, so a failure does not go to the event error.
+It is held in a flag until the bank is handed over, and then inverts the
+parity taken with the waiting descriptor. The block of that event carries the
+datapath-error bit, and ``dp_error`` pulses once at its handover. The router
+must raise ``fill_valid`` no earlier than the cycle after its last write, so
+that the check of that write is still counted with its own bank.
 
 The block descriptor is a plain register with one parity bit as well, loaded
 at the handover. Its parity is checked once, when the builder releases the
@@ -512,6 +532,9 @@ them to the encoder or output that consumes them.
    * - track payload and slot result
      - SECDED in their RAMs
      - queue service
+   * - staging write register
+     - parity from the router
+     - every cycle, result held until the bank is handed over
    * - staging descriptors
      - parity
      - block handover

@@ -277,6 +277,9 @@ there spoils that event and is counted.
    * - status record, entry fields and results apart
      - the entries and the results
      - as the record leaves the FIFO
+   * - staging write of each region (``stage_wr_parity``)
+     - the bus register parity, with the address and the enable
+     - by the engine, in its write register
 
 The parity of a staged object is carried from the words read from the selector
 and is never recomputed from data that could have been upset since, except for
@@ -296,6 +299,19 @@ written. The sources are registered once before they reach the pulse and the
 event's flag.
 The status record carries its parity through the FIFO, and a failure there
 sets the bit in the record as it leaves.
+
+Each staging write leaves with one even parity bit over ``stage_wr_en``,
+``stage_wr_addr`` and the 52 bits of ``stage_wr_data`` that the engine stores
+(bits 62 to 47 and 35 to 0). The track bit, the zero bit and φ at the vertex
+are left out because the engine drops them. The router takes the bit from the
+parity of the bus register, removes the routing fields (track bit, core
+address, target regions and core region) and adds the core bit, the address
+and the enable as they leave. The object fields are never read again for it,
+so an upset in them, in the bus register or in the engine's write register,
+fails the engine's check. An upset in the routing fields gives a consistent
+parity on the write and is reported by the router's own bus check instead.
+The parity is valid in every cycle, with or without a write, because the
+engine checks every cycle.
 
 Status record and busy
 ----------------------
@@ -399,6 +415,10 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
      - 8, 8 × 9, 8 × 64
      - staging write port of each engine, from the bus registers and the
        region counts
+   * - stage_wr_parity
+     - out
+     - 8
+     - even parity of each region's write (see protection)
    * - fill_valid, fill_desc, fill_ready
      - out, out, in
      - 8, 8 × staging_desc_t, 8
@@ -432,10 +452,6 @@ The read request outputs are combinational, so the selector must register them
 before they reach its RAM, or the path must be timed with the selector. The
 staging write outputs pass one level of region logic after the bus registers,
 and the engine registers them before anything else.
-
-The retired ports remain only so that the top level still connects. The router
-scrubs its bend table itself, and the engine has no parity input. Drop them from
-the top level and then from the router.
 
 Resources and timing
 --------------------
@@ -520,9 +536,9 @@ entry in the cycle of the accept is not seen. The word register of the track
 reader takes no parity, so an upset in it between the selector and the holding
 stage is not seen either.
 
-The staging write outputs are combinational after the bus registers and the
-region counts, so the path into the engine's input register must be timed in
-the whole design.
+The staging write outputs, the parity included, are combinational after the
+bus registers and the region counts, so the path into the engine's input
+register must be timed in the whole design.
 
 The router relies on the selector for the type-bit check of every object,
 because it reads objects by position and ignores the type bit.

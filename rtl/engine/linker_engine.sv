@@ -15,6 +15,7 @@ module linker_engine
   input  logic                 wr_en,
   input  logic [8:0]           wr_addr,
   input  logic [63:0]          wr_data,
+  input  logic                 wr_parity,
   output logic                 bank_free,
   input  logic                 fill_valid,
   input  staging_desc_t        fill_desc,
@@ -168,16 +169,17 @@ module linker_engine
     .clk, .rst(rst_tmr), .en(1'b1), .d(nx), .q(ctl),
     .q_copies(), .mismatch());
 
-  // Descriptors, held with parity because an upset in them spoils only their own event
+  // Descriptors, held with parity because an upset in them spoils only their own event.
+  // A failed staging write check inverts the parity of the descriptor of its own bank.
   staging_desc_t pending, ev;
-  logic          pending_parity, ev_parity, ev_bad, start_event;
+  logic          pending_parity, ev_parity, ev_bad, start_event, fill_bad;
 
   assign start_event = ctl.state == ST_IDLE && ctl.pending_valid;
 
   always_ff @(posedge clk) begin
     if (fill_valid && fill_ready) begin
       pending <= fill_desc;
-      pending_parity <= ^fill_desc;
+      pending_parity <= ^fill_desc ^ fill_bad;
     end
     if (start_event) begin
       ev <= pending;
@@ -227,10 +229,24 @@ module linker_engine
     if (rst) stage_we <= 1'b0;
     else     stage_we <= wr_en && bank_free;
 
+  logic        stage_parity, stage_bad, fill_error;
+
   always_ff @(posedge clk) begin
     stage_waddr <= {ctl.fill_bank, wr_addr};
     stage_wdata <= {wr_data[62:47], wr_data[35:0]};
+    stage_parity <= wr_parity;
   end
+
+  // Check the write register against the router's parity in every cycle, so that a lost or
+  // stray enable is caught as well as a wrong address or word. Keep the result until the
+  // bank is handed over, because the engine is still working on the other bank.
+  assign stage_bad = ^{stage_we, stage_waddr[8:0], stage_wdata, stage_parity};
+  assign fill_bad = fill_error || stage_bad;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                            fill_error <= 1'b0;
+    else if (fill_valid && fill_ready)  fill_error <= 1'b0;
+    else if (stage_bad)                 fill_error <= 1'b1;
 
   // Both staging banks share one array, so that one decoder serves them
   ecc_ram #(.DEPTH(2*STAGING_DEPTH), .DATA_WIDTH(STAGE_BITS), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1)) u_stage (
@@ -877,7 +893,7 @@ module linker_engine
   assign err_desc = handover && ev_bad;
 
   // Register each check, then their OR, so that no residue tree feeds the control state
-  logic [14:0] bad_q;
+  logic [13:0] bad_q;
   logic        err_q;
 
   always_ff @(posedge clk or posedge rst)
@@ -885,7 +901,7 @@ module linker_engine
       bad_q <= '0;
       err_q <= 1'b0;
     end else begin
-      bad_q <= {err_stream, err_serve, err_slots, err_copy, err_desc, compare_bad,
+      bad_q <= {err_stream, err_serve, err_slots, err_copy, compare_bad,
                 serve_bad_operand, serve_bad_product, serve_bad_sum};
       err_q <= |bad_q;
     end
@@ -914,9 +930,11 @@ module linker_engine
   // Check it once at the release. The block has gone by then, so the error is only counted.
   assign err_block = ctl.blk_valid && blk_release && ^{blk, blk_parity};
 
+  // Count a failed staging descriptor here and not through the event error, which the next
+  // event could already own two cycles after the handover
   always_ff @(posedge clk or posedge rst)
     if (rst) err_block_q <= 1'b0;
-    else     err_block_q <= err_block;
+    else     err_block_q <= err_block || err_desc;
 
   // RAM ports drive
 

@@ -30,6 +30,7 @@ module region_router
   output logic [NUM_REGIONS-1:0]           stage_wr_en,
   output logic [NUM_REGIONS-1:0][8:0]      stage_wr_addr,
   output logic [NUM_REGIONS-1:0][63:0]     stage_wr_data,
+  output logic [NUM_REGIONS-1:0]           stage_wr_parity,
   output logic [NUM_REGIONS-1:0]           fill_valid,
   output staging_desc_t [NUM_REGIONS-1:0]  fill_desc,
   input  logic [NUM_REGIONS-1:0]           fill_ready,
@@ -519,7 +520,7 @@ module region_router
   // Each bus carries one object per cycle. A track takes both buses in a cycle that its
   // issue has kept free of walker objects.
   bus_object_t [1:0] bus;
-  logic [1:0]  bus_error;
+  logic [1:0]  bus_error, bus_carry;
 
   for (genvar b = 0; b < 2; b++) begin : gen_bus
     logic [1:0]  a_slot, b_slot;
@@ -592,6 +593,10 @@ module region_router
 
     // Check every object on its way out, because the engine encodes it as it stands
     assign bus_error[b] = ^bus[b] || (bus[b].is_track && ^{hold_b, hold_b_parity});
+
+    // Strip the routing fields from the object parity, leaving that of the fields the engine keeps
+    assign bus_carry[b] = ^{bus[b].parity, bus[b].is_track, bus[b].core_address, bus[b].targets,
+                            bus[b].core_region};
   end
 
   // ---------------------------------------------------------------- staging writes
@@ -600,15 +605,18 @@ module region_router
     logic [9:0]  clusters, clusters_next, tracks, tracks_next, core_tracks, core_tracks_next;
     logic        region_overflow, overflow_next, target, core, new_object, full, accept;
     bus_object_t source;
-    logic        unused_parity;
+    logic        source_carry, unused_parity;
 
     // Regions 0 and 4 sit where the two halves meet, and take whichever bus names them
     if (r >= 1 && r <= 3) begin : gen_low
       assign source = bus[0];
+      assign source_carry = bus_carry[0];
     end else if (r >= 5) begin : gen_high
       assign source = bus[1];
+      assign source_carry = bus_carry[1];
     end else begin : gen_shared
       assign source = bus[0].targets[r] ? bus[0] : bus[1];
+      assign source_carry = bus[0].targets[r] ? bus_carry[0] : bus_carry[1];
     end
 
     // Stop writing once clusters and tracks would meet. Every object up to the overflow
@@ -639,6 +647,12 @@ module region_router
     assign stage_wr_data[r] = {source.is_track, core, source.key, source.a.quality, source.a.flag, 1'b0,
                                source.is_track ? hold_b[9:0] : 10'd0, source.a.energy, source.eta,
                                source.phi};
+
+    // Send the carried parity with the write, over the enable, the address and the bits the
+    // engine stores. The track bit, the zero bit and phi at the vertex are left out.
+    assign stage_wr_parity[r] = source_carry ^ core ^ stage_wr_en[r] ^
+                                (source.is_track ? !(^tracks[8:0]) :
+                                 core            ? ^source.core_address : ^clusters[8:0]);
 
     assign fill_desc[r] = {status_slot_head[status_wptr[1:0]].l1id, {2'b00, core_count[r]}, clusters,
                            tracks, core_tracks, region_overflow,

@@ -309,7 +309,7 @@ module pf_top
                              | (engine_config[0] & engine_config[2])
                              | (engine_config[1] & engine_config[2]);
 
-  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, fill_valid, fill_ready;
+  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, stage_wr_parity, fill_valid, fill_ready;
   logic [NUM_REGIONS-1:0][8:0]     stage_wr_addr;
   logic [NUM_REGIONS-1:0][63:0]    stage_wr_data;
   staging_desc_t [NUM_REGIONS-1:0] fill_desc;
@@ -326,7 +326,7 @@ module pf_top
     .run, .pt_link_copies,
     .entry_valid, .entry_ready, .entry,
     .sel_rd_req, .sel_rd_copy, .sel_rd_addr, .sel_rd_data, .sel_rd_double, .sel_release,
-    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,
+    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data, .stage_wr_parity,
     .fill_valid, .fill_desc, .fill_ready,
     .status_valid(route_status_valid), .status_ready(route_status_ready),
     .status(route_status), .busy(),
@@ -350,7 +350,8 @@ module pf_top
       .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
       .cfg_copies('{engine_config_voted, engine_config_voted, engine_config_voted}),
       .wr_en(stage_wr_en[region]), .wr_addr(stage_wr_addr[region]),
-      .wr_data(stage_wr_data[region]), .bank_free(bank_free[region]),
+      .wr_data(stage_wr_data[region]), .wr_parity(stage_wr_parity[region]),
+      .bank_free(bank_free[region]),
       .fill_valid(fill_valid[region]), .fill_desc(fill_desc[region]),
       .fill_ready(fill_ready[region]),
       .cal_req(cal_req[region]), .cal_addr(cal_addr[region]), .cal_entry(cal_entry[region]),

@@ -47,6 +47,9 @@ module tb_engine;
   logic [7:0]          wr_en, bank_free, fill_valid, fill_ready;
   logic [8:0]          wr_addr [8];
   logic [63:0]         wr_data [8];
+  logic [7:0]          wr_parity, flip_en;
+  logic [8:0]          flip_addr [8];
+  logic [63:0]         flip_data [8];
   staging_desc_t       fill_desc [8];
   logic [7:0]          cal_req, cal_error;
   logic [10:0]         cal_addr [8];
@@ -64,9 +67,13 @@ module tb_engine;
   logic [23:0] work_l1id [8];
 
   for (genvar r = 0; r < 8; r++) begin : gen_engine
+    // Take the parity from the write as the router sends it, then apply any planted flip
+    assign wr_parity[r] = ^{wr_en[r], wr_addr[r], wr_data[r][62:47], wr_data[r][35:0]};
+
     linker_engine #(.REGION(3'(r))) u_engine (
       .clk, .rst_tmr, .rst, .cfg_copies,
-      .wr_en(wr_en[r]), .wr_addr(wr_addr[r]), .wr_data(wr_data[r]), .bank_free(bank_free[r]),
+      .wr_en(wr_en[r] ^ flip_en[r]), .wr_addr(wr_addr[r] ^ flip_addr[r]),
+      .wr_data(wr_data[r] ^ flip_data[r]), .wr_parity(wr_parity[r]), .bank_free(bank_free[r]),
       .fill_valid(fill_valid[r]), .fill_desc(fill_desc[r]), .fill_ready(fill_ready[r]),
       .cal_req(cal_req[r]), .cal_addr(cal_addr[r]), .cal_entry(cal_entry[r]),
       .cal_parity(cal_parity[r]), .cal_error(cal_error[r]),
@@ -143,6 +150,23 @@ module tb_engine;
   logic [7:0]  table_check [2048];
   int    events;
   int    fault_mark [64], fault_mark_double [64], fault_mark_error [64];
+
+  // Staging write upsets, each on the write of core cluster 17 of one region
+  localparam int WRITE_UPSETS = 3;
+  localparam int UPSET_ADDRESS = 17;
+  localparam string UPSET_EVENT [WRITE_UPSETS] = '{"back_to_back_0", "back_to_back_1",
+                                                   "back_to_back_2"};
+  localparam int UPSET_REGION [WRITE_UPSETS] = '{1, 4, 0};
+  localparam string UPSET_FIELD [WRITE_UPSETS] = '{"address", "word", "enable"};
+  localparam int UPSET_BIT [WRITE_UPSETS] = '{5, 28, 0};
+  bit    upset_planted [WRITE_UPSETS];
+  int    upset_mark [WRITE_UPSETS];
+
+  function automatic int find_write_upset(int e, int region);
+    for (int u = 0; u < WRITE_UPSETS; u++)
+      if (event_name[e] == UPSET_EVENT[u] && region == UPSET_REGION[u]) return u;
+    return -1;
+  endfunction
 
   task automatic load_vectors(output bit ok);
     string path, line, token, name;
@@ -374,15 +398,35 @@ module tb_engine;
         #1;
         for (int r = 0; r < 8; r++) begin
           int region = 8*e + r;
+          int u = find_write_upset(e, r);
           wr_en[r] = w < write_count[region];
+          flip_en[r] = 1'b0;
+          flip_addr[r] = '0;
+          flip_data[r] = '0;
           if (w < write_count[region]) begin
             wr_addr[r] = 9'(write_addr_list[write_first[region] + w]);
             wr_data[r] = write_data_list[write_first[region] + w];
+
+            // Plant the upset after the parity is formed, as a flip in the write register would
+            if (u >= 0 && int'(wr_addr[r]) == UPSET_ADDRESS) begin
+              if (UPSET_FIELD[u] == "address") flip_addr[r][UPSET_BIT[u]] = 1'b1;
+              else if (UPSET_FIELD[u] == "word") flip_data[r][UPSET_BIT[u]] = 1'b1;
+              else flip_en[r] = 1'b1;
+              upset_planted[u] = 1'b1;
+              upset_mark[u] = error_seen[r];
+              $display("tb_engine: flipped the staging write %s bit %0d of %s region %0d address %0d",
+                       UPSET_FIELD[u], UPSET_BIT[u], event_name[e], r, UPSET_ADDRESS);
+            end
           end
         end
         @(posedge clk);
       end
       #1 wr_en = '0;
+      flip_en = '0;
+      for (int r = 0; r < 8; r++) begin
+        flip_addr[r] = '0;
+        flip_data[r] = '0;
+      end
 
       // Upset a staged word in the bank being filled
       for (int r = 0; r < 8; r++) begin
@@ -497,7 +541,7 @@ module tb_engine;
     for (int e = 0; e < events; e++) begin
       for (int r = 0; r < 8; r++) begin
         int region, waited, cc, tc, entries, expected_entries, first_wrong;
-        int f_out, f_stage, f_acc, f_any, mark;
+        int f_out, f_stage, f_acc, f_any, mark, write_upset;
         logic [31:0] expected_header, got, want;
         logic [31:0] words [$];
         logic [63:0] data;
@@ -546,6 +590,8 @@ module tb_engine;
         tc = int'(expected_header[19:10]);
         expected_entries = (cc + 1) / 2 + tc;
         if (double_fault && f_out < 0) expected_header[27] = 1'b1;
+        write_upset = find_write_upset(e, r);
+        if (write_upset >= 0) expected_header[27] = 1'b1;
         check(blk_desc[r].l1id == 24'(event_l1id[e]),
               $sformatf("%s: block Level-1 ID %h, expected %h", label, blk_desc[r].l1id,
                         event_l1id[e]));
@@ -586,7 +632,13 @@ module tb_engine;
             words.push_back(data[63:32]);
           end
         end
-        if (!double_fault || f_out >= 0) begin
+        if (write_upset >= 0) begin
+          int differ = 0;
+          for (int k = 1; k < word_count[region]; k++)
+            if (k >= words.size() || words[k] !== word_list[word_first[region] + k]) differ++;
+          $display("tb_engine: %s is spoiled by its staging write upset, %0d of %0d words differ, not compared",
+                   label, differ, word_count[region] - 1);
+        end else if (!double_fault || f_out >= 0) begin
           for (int k = 1; k < word_count[region]; k++) begin
             want = word_list[word_first[region] + k];
             got = k < words.size() ? words[k] : 32'hx;
@@ -622,6 +674,14 @@ module tb_engine;
           end
         end
 
+        // A staging write upset is counted once, when its block is handed over
+        if (write_upset >= 0) begin
+          repeat (4) @(posedge clk);
+          check(upset_planted[write_upset] && error_seen[r] - upset_mark[write_upset] == 1,
+                $sformatf("%s: staging write upset of the %s counted %0d times, expected once",
+                          label, UPSET_FIELD[write_upset], error_seen[r] - upset_mark[write_upset]));
+        end
+
         // Documented read latency, once on a block of at least eight entries
         if (!probe_done && entries >= 8 && f_any < 0) begin
           latency_probe(r, 8);
@@ -644,6 +704,7 @@ module tb_engine;
     rst_tmr = 3'b111;
     rst = 1'b1;
     wr_en = '0;
+    flip_en = '0;
     fill_valid = '0;
     blk_re = '0;
     blk_release = '0;
@@ -654,6 +715,8 @@ module tb_engine;
     for (int r = 0; r < 8; r++) begin
       wr_addr[r] = '0;
       wr_data[r] = '0;
+      flip_addr[r] = '0;
+      flip_data[r] = '0;
       blk_raddr[r] = '0;
       fill_desc[r] = '0;
     end
@@ -689,6 +752,10 @@ module tb_engine;
                       held_writes[r]));
     check(table_flags == 0, $sformatf("%0d table ECC flags without an upset", table_flags));
     check(probe_done, "the read latency probe never ran");
+    for (int u = 0; u < WRITE_UPSETS; u++)
+      check(upset_planted[u], $sformatf("no write to address %0d in %s region %0d for the %s upset",
+                                        UPSET_ADDRESS, UPSET_EVENT[u], UPSET_REGION[u],
+                                        UPSET_FIELD[u]));
     check(read_latency_errors == 0,
           $sformatf("%0d single reads without blk_rvalid exactly %0d cycles after blk_re",
                     read_latency_errors, DOC_READ_LATENCY));

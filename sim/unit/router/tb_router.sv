@@ -41,7 +41,7 @@ module tb_router;
   logic [NUM_LINKS-1:0]            sel_rd_req, sel_rd_copy, sel_rd_double, sel_release;
   logic [NUM_LINKS-1:0][9:0]       sel_rd_addr;
   logic [NUM_LINKS-1:0][25:0]      sel_rd_data;
-  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, fill_valid, fill_ready;
+  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, stage_wr_parity, fill_valid, fill_ready;
   logic [NUM_REGIONS-1:0][8:0]     stage_wr_addr;
   logic [NUM_REGIONS-1:0][63:0]    stage_wr_data;
   staging_desc_t [NUM_REGIONS-1:0] fill_desc;
@@ -56,7 +56,7 @@ module tb_router;
     .clk, .rst_tmr, .rst, .run, .pt_link_copies,
     .entry_valid, .entry_ready, .entry,
     .sel_rd_req, .sel_rd_copy, .sel_rd_addr, .sel_rd_data, .sel_rd_double, .sel_release,
-    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,
+    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data, .stage_wr_parity,
     .fill_valid, .fill_desc, .fill_ready,
     .status_valid, .status_ready, .status, .busy,
     .bend_write, .bend_address, .bend_write_data, .bend_read_data,
@@ -250,6 +250,23 @@ module tb_router;
       end
     end
   end
+
+  // Check the staging write parity in every cycle out of reset, over the enable, the address
+  // and the 52 bits that the engine stores
+  int parity_errors, parity_writes;
+
+  always @(posedge clk)
+    if (!rst)
+      for (int r = 0; r < 8; r++) begin
+        if (^{stage_wr_en[r], stage_wr_addr[r], stage_wr_data[r][62:47], stage_wr_data[r][35:0],
+              stage_wr_parity[r]}) begin
+          parity_errors++;
+          if (parity_errors <= 5)
+            $display("tb_router: FAIL region %0d write parity wrong, enable %0d address %0d word %h",
+                     r, stage_wr_en[r], stage_wr_addr[r], stage_wr_data[r]);
+        end
+        parity_writes += int'(stage_wr_en[r]);
+      end
 
   // Staged words of the order cases, kept for a direct comparison
   logic [63:0] order_words [3][8][512];
@@ -525,6 +542,11 @@ module tb_router;
     check(stray_reads == 0, $sformatf("%0d selector reads outside the event", stray_reads));
     check(wrong_bank_writes == 0, $sformatf("%0d staging writes into a full bank", wrong_bank_writes));
     check(error_cycles == 0, $sformatf("datapath_error asserted in %0d cycles", error_cycles));
+    $display("tb_router: staging write parity checked on %0d writes, %0d cycles wrong",
+             parity_writes, parity_errors);
+    check(parity_writes > 0 && parity_errors == 0,
+          $sformatf("staging write parity wrong in %0d cycles, %0d writes seen", parity_errors,
+                    parity_writes));
 
     // The order cases must stage the same core clusters and tracks
     mismatches = 0;
