@@ -71,8 +71,20 @@ model:
 	command -v rumur > /dev/null || (apt-get update -q && apt-get install -y -q rumur)
 	$(MAKE) -f murphi/model.mk model
 
+# Release checks outside CI: four-state run, netlist smoke test, line coverage
+.PHONY: fourstate netlist-smoke coverage
+
+fourstate:
+	FOURSTATE_BUILD=$(BUILD)/fourstate bash sim/fourstate/run_fourstate.sh
+
+netlist-smoke: synth
+	NETLIST_JSON=$(BUILD)/synth/$(TOP).json NETLIST_BUILD=$(BUILD)/netlist bash sim/netlist/run_netlist.sh
+
+coverage:
+	COVERAGE_BUILD=$(BUILD)/coverage bash sim/coverage/run_coverage.sh
+
 # Full-size results outside CI
-release: ci
+release: ci fourstate netlist-smoke coverage
 	for s in $(SEEDS); do bash flow/pnr.sh $$s & done; wait
 	ecppack --compress $(BUILD)/pnr/seed1/$(TOP).config $(BUILD)/pnr/seed1/$(TOP).bit
 	bash sim/run_top.sh long

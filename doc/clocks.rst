@@ -251,7 +251,8 @@ synchronously by ``reset_sync_tmr`` on that domain's clock.
      - RESET_N low
      - ``clock_core``
    * - bunch
-     - osc reset, or ``bunch_rst_req`` from the switch
+     - osc reset, or the switch's request (both in ``bunch_rst_req`` from
+       ``clock_core``)
      - top level
    * - link
      - RESET_N low, or link PLL unlocked

@@ -525,7 +525,8 @@ Test plan
      - the domain reset requirement
 
 The bench does not yet cover datapath flips, single and double RAM errors, the spy buffer
-and SRAM, the netlist smoke test or the four-state Icarus run.
+and SRAM. The netlist smoke test, the four-state Icarus run and the coverage
+run are release checks, described at the end of this chapter.
 
 Results
 -------
@@ -770,8 +771,8 @@ Domain reset runs
 These runs used the RTL of commit ``519ff05`` with the sources of
 ``flow/rtl_files.f`` passed in ``TB_DUT_FILES``, for example::
 
-   TB_DUT_FILES="..." TB_BUILD=build/h_resets/b2 bash sim/run_top.sh long reset_bunch reset_link reset_left reset_right reset_sram
-   TB_DUT_FILES="..." TB_BUILD=build/h_resets/b2 bash sim/run_top.sh short reset_link_left
+   TB_DUT_FILES="..." TB_BUILD=build/tb_resets bash sim/run_top.sh long reset_bunch reset_link reset_left reset_right reset_sram
+   TB_DUT_FILES="..." TB_BUILD=build/tb_resets bash sim/run_top.sh short reset_link_left
 
 Verilator 5.046 built the bench in 289 s. The machine was shared with other
 jobs, so the wall times are long. The ``nominal`` run took 107 s on it at the
@@ -861,3 +862,319 @@ files were also damaged on purpose:
        control 1 b0f00000)``
    * - the left side's closing words treated as faults
      - ``lane read ports: 16 faults around the lane resets``
+
+Release checks
+--------------
+
+Three checks run outside CI as part of ``make release``, because each takes
+longer than the CI budget allows. Each one prints its progress and ends with a
+single line that starts with ``fourstate:``, ``netlist-smoke:`` or
+``coverage:`` followed by ``PASS`` or ``FAIL``. A check that cannot run (a
+missing tool or input, a crash or a time-out) fails in the same way.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make fourstate`` compiles ``pf_top`` with the primitive models of
+``sim/prim`` and the bench ``sim/fourstate/tb_fourstate.sv`` in Icarus Verilog
+13 (``iverilog -g2012``) and runs 80 µs. The bench holds RESET_N low for 1 µs,
+sends K28.5 on every lane, reads BOARD_ID, masks every lane so that the events
+are empty, sets RUN, and sends an ECR and four accepts with their trigger
+types before it reads STATUS.
+
+``sim/fourstate/control_signals.txt`` lists the checked signals by their path
+below ``pf_top``: BUSY, UCTRL_N, UWEN_N, URESET_N, the SRAM control pins,
+SPI_MISO while SPI_CS_N is low, and the ready and valid signals between the
+units. Each line also names the clock on whose rising edge the signal is
+sampled and the reset that must be released first. The run stops at the first
+sample that holds X or Z and names the signal. It also fails if one of the
+listed resets is never asserted while RESET_N is low, or never released. Note
+that a reset that goes from X straight to 0 counts as released although it
+never reset its domain, so the assertion is checked on its own.
+
+If Icarus rejects the RTL, the target prints every file and line that stopped
+the compile, with the source line and the construct, and fails. Icarus ignores
+``unique`` on a case and warns that an ``always_comb`` with constant selects
+is sensitive to the whole vector. Neither warning is a fault.
+
+To see the check fire you set ``FOURSTATE_FORCE`` to a path below ``pf_top``,
+which is forced to X 10 µs into the run. Icarus rejects a force on a variable
+that a port drives, so you force the register behind a pin, for example
+``u_link_outputs.gen_bit[1].gen_preset.u_reg.Q`` for UWEN_N.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` writes ``build/synth/pf_top.json`` as Verilog with
+Yosys, with the ECP5 cells kept, and runs the ``nominal`` case of the
+top-level testbench on it in Verilator. It passes only when ``run_top.sh``
+reports the case as passed, so every fragment must equal ``fragments.txt``
+exactly as in an RTL run. The bench is built with ``TB_NETLIST`` defined.
+
+The target depends on ``make synth``, which synthesizes the whole design again
+when any RTL file has changed since the netlist was written. To test the
+netlist that is already there, you call the script directly::
+
+   NETLIST_JSON=build/synth/pf_top.json NETLIST_BUILD=build/netlist bash sim/netlist/run_netlist.sh
+
+.. list-table:: Cell models of the netlist run
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - LUT4, PFUMX, L6MUX21, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4
+     - installed with Yosys (``share/yosys/ecp5``), read where they are
+   * - DP16KD, MULT18X18D
+     - ``sim/netlist``, because Yosys installs only their declarations
+   * - TRELLIS_IO
+     - ``sim/netlist``
+   * - DCCA, DCSC, EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, ODDRX1F
+     - ``sim/prim``
+
+The block RAM model covers the modes that synthesis uses (9, 18 and 36 bits,
+no output register, chip select 0b000) and stops the run on any other
+setting, and the multiplier model covers the unregistered multiplier only.
+Verilator rejects an input port wired to the inout pad of the installed I/O
+buffer model, so input pads are written as ``TRELLIS_IO_INPUT`` cells.
+
+A netlist keeps few of the RTL's names, so ``TB_NETLIST`` changes four things
+in the bench:
+
+* The table backdoor writes the block RAM cells ``u_router.u_bend.mem.0.0``
+  and ``gen_table[n].u_cal_table.mem.0.0`` to ``mem.0.3`` (18 bits of the word
+  each, low bits first). The sample read through the register windows checks
+  this mapping.
+* The engine probe is left out, so the engine cycle counts are compared only
+  through ENGINE_CYCLES after the last fragment.
+* The upset options ``+flip_sweep`` and ``+flip_double`` fail at once, because
+  the cell registry exists only in the RTL.
+* A case with domain resets (``resets.txt``) fails at once, because the reset
+  checks watch the domain resets, the lane read ports and the SRAM clock by
+  their RTL names. The SPI host's ``port_reset`` input is tied low.
+
+To see the comparison fail you set ``NETLIST_MUTATE`` to a regular expression.
+The truth table of the first LUT4 whose instance name matches is inverted
+before the build. In the netlist of commit ``519ff05``,
+``NETLIST_MUTATE='^u_output\.ud_LUT4_Z_5$'`` inverts a LUT that drives one
+bit of UD (INIT 00ac becomes ff53).
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds the bench with ``--coverage-line``, counting the
+files under ``rtl/`` only (``sim/coverage/coverage.vlt``). It runs the short
+set and thirteen runs of the long set (``both_copies_long``, ``clock_loss``,
+``lane_loss_transient``, ``masked_lanes``, ``trigger_type``, ``limits``,
+``ecr_in_flight``, ``nominal_flips`` and the five domain reset runs), eight at
+a time (``COVERAGE_JOBS``), merges their data with ``verilator_coverage`` and
+writes the table per file and per unit to ``build/coverage/coverage_rtl.txt``.
+It fails when the total is below 90% (``COVERAGE_TARGET``) or when a run
+leaves no data. A run listed in ``tests/known_misses.txt`` ends in ``$fatal``,
+which writes no data, so a listed miss is left out of the default runs. Toggle
+coverage is not collected, because the line coverage build alone takes seven
+to twelve minutes.
+
+``sim/coverage/exclusions.txt`` lists the RTL lines that are left out of the
+count, in groups, each under its reason. An entry names a function, from its
+header to ``endfunction`` with the blank and comment lines after it, or a
+range of lines. The table script prints the figure before the exclusions,
+every group with its reason, and every entry with the lines it stands for. It
+fails if an excluded line ran or if a named function is gone. Only lines that
+cannot run in a simulation belong in the file. The constant functions of
+``lane_receiver.sv``, ``ecc_pkg.sv`` and ``ecc_ram.sv`` are listed, because
+they are called only with parameter arguments and Verilator evaluates them
+while it elaborates. The simulation-only code of ``tmr_pkg.sv`` and
+``ecc_ram.sv`` (the RAM registry, its upset requests and the backdoor) can
+run, so it is not listed, and it counts as missed until a bench uses it.
+
+Verilator 5.046 splits a large generated function in a way that leaves a
+trigger variable of the bench's ``wait`` on a function call undeclared, so the
+coverage build uses ``--output-split-cfuncs 0``.
+
+Results on the current tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state run below was made on commit ``2a971b8`` with the bunch reset
+fix of ``clock_core.sv`` and the files of this section. The coverage run
+started from the same working folder while commits ``b651380`` to ``2a971b8``
+were landing, and its short set and its long set were built at different
+times. The two builds differ in ``ttc_timing.sv`` (commit ``e4e70bb``), so the
+figure mixes two versions of that file and must be repeated on a fixed tree.
+The machine was shared with other jobs, so the wall times are long.
+
+.. list-table:: Release checks
+   :header-rows: 1
+
+   * - Command
+     - Closing line
+     - Wall time
+   * - ``make fourstate``
+     - ``fourstate: PASS, no unknown control output after reset in 80 us``
+     - 323 s
+   * - ``NETLIST_JSON=build/synth/pf_top.json bash sim/netlist/run_netlist.sh``
+     - no closing line, because the C++ compile of the model had not finished
+     - more than 75 min
+   * - ``make coverage``
+     - ``coverage: FAIL, RTL line coverage 89.2% (1818 of 2038 lines) is below 90%``
+     - 3,011 s with ``COVERAGE_JOBS=12`` (two builds of 758 and 813 s)
+
+Four-state result
+"""""""""""""""""
+
+The first run, on the tree of commit ``dbfdd26``, stopped with ``fourstate: FAIL, type_valid unknown
+at 39165000 ps``, 121 ns after the bench's ECR. A dump of the timing unit
+showed that the bunch domain had never been reset. ``bunch_rst_tmr`` went from
+X straight to 0 at 87 ns, so every triplicated register of the bunch domain
+(``now``, ``bcid``, the open-accept pointers) stayed X. The open-accept count
+was therefore X, which made the type FIFO's write enable X in the first bunch
+cycle after reset, and both pointers of ``type_fifo`` followed. The head of
+the type FIFO was hidden behind ``flush_queue`` until the ECR moved the timing
+unit to RUN.
+
+The bunch reset request came only from the clock switch in ``clock_core``, a
+state bit that resets to 0 with the osc domain, so RESET_N never reached the
+bunch domain. The clock and reset plan asks for the osc reset as well.
+``clock_core`` now drives ``bunch_rst_req`` as the switch's request or
+``osc_rst``, and the state bit alone feeds the switch logic back. The
+two-state Verilator runs did not show the fault, because their random initial
+values are valid numbers, and the link reset empties the open-accept queue
+through the FIFO's pair reset.
+
+.. list-table:: Four-state run before and after the fix
+   :header-rows: 1
+
+   * - RTL
+     - Closing line
+     - Words with UWEN_N low
+     - Wall time
+   * - commit ``dbfdd26``
+     - ``fourstate: FAIL, type_valid unknown at 39165000 ps``
+     - 0
+     - 232 s
+   * - commit ``2a971b8`` with the fix
+     - ``fourstate: PASS, no unknown control output after reset in 80 us``
+       (207,826 samples)
+     - 108 (four empty fragments)
+     - 323 s
+
+With the fix, the unit benches of the clock core (``bash
+sim/unit/clocks/run.sh``, ``12 passed, 0 failed``) and of the lane I/O
+(``bash sim/unit/io/run.sh``, ``260 passed, 0 failed``) and ``make lint``
+pass, and so does the short top-level set (``bash sim/run_top.sh short``,
+``5 passed, 0 failed`` in 660 s, on commit ``dbfdd26``).
+
+Netlist result
+""""""""""""""
+
+The netlist is the one left by the last whole-design synthesis in
+``build/synth``, 150,510 LUT4 cells. It is older than this tree (it predates
+commits ``6764074`` and ``8b3dcc8`` and the bunch reset fix), and it was
+tested without synthesizing again. Yosys wrote it as Verilog in 26 s. With the
+reset checks guarded, Verilator elaborated the bench on the netlist without
+an error and wrote the model as 610 C++ files, which took 30 minutes and
+12.8 GB. make then compiles them as 16 combined units with eight jobs. 13
+units were built within 25 minutes, and the last three had been compiling
+for 45 minutes, about 2 GB each, when these results were recorded. The test
+therefore has no result and counts as failed. The mutated LUT was not tried.
+
+Coverage result
+"""""""""""""""
+
+The merged data of the 18 runs (every run passed) gives 88.0% (1818 of 2067
+lines) before the exclusions and 89.2% after them, 17 lines short of the
+target. The exclusions take out 29 lines of eight constant functions.
+
+.. list-table:: Line coverage of the RTL (``make coverage``)
+   :header-rows: 1
+
+   * - Unit
+     - Lines hit
+     - Lines
+     - Coverage
+   * - ``rtl/builder/``
+     - 192
+     - 207
+     - 92.8%
+   * - ``rtl/common/``
+     - 226
+     - 309
+     - 73.1%
+   * - ``rtl/engine/``
+     - 446
+     - 466
+     - 95.7%
+   * - ``rtl/io/``
+     - 66
+     - 73
+     - 90.4%
+   * - ``rtl/lane/``
+     - 303
+     - 374
+     - 81.0%
+   * - ``rtl/regbank/``
+     - 88
+     - 88
+     - 100.0%
+   * - ``rtl/router/``
+     - 144
+     - 144
+     - 100.0%
+   * - ``rtl/select/``
+     - 272
+     - 296
+     - 91.9%
+   * - ``rtl/timing/``
+     - 74
+     - 74
+     - 100.0%
+   * - ``rtl/top/``
+     - 7
+     - 7
+     - 100.0%
+   * - total
+     - 1,818
+     - 2,038
+     - 89.2%
+
+Most of the missed lines are of two kinds:
+
+* Lines that hold a ``return`` inside a branch. Verilator 5.046 never counts
+  them, although they run. The 8b/10b decoders ``decode_6b`` and
+  ``decode_4b`` of ``lane_receiver.sv`` run on every symbol, yet all 41 of
+  their case arms are reported as missed, and so is the ``return r`` of
+  ``ecc_pkg::check_width``. Of the 220 missed lines, 64 hold a ``return``.
+  They cannot be excluded, because they run. Written with the result held in
+  a variable and one ``return`` at the end, the decoders would be counted.
+* The simulation-only upset and RAM registry of ``tmr_pkg.sv`` (53 lines) and
+  ``ecc_pkg::decode``, which only the unit benches call.
+
+``ecc_ram.sv`` calls ``part_width``, ``part_shift`` and ``line_of`` in
+continuous assignments, with parameter arguments. Verilator evaluates these
+calls at run time (6.6 billion calls of ``part_width`` in the short set
+alone), so those functions are counted and are not excluded.
+
+Checks seen to fail
+"""""""""""""""""""
+
+.. list-table:: Checks seen to fail
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - four-state run
+     - ``FOURSTATE_FORCE=u_link_outputs.gen_bit[1].gen_preset.u_reg.Q``
+     - ``fourstate: FAIL, UWEN_N unknown at 10017000 ps``, exit 2 from make
+   * - four-state run
+     - ``clock_core.sv`` of commit ``8b3dcc8``
+     - ``fourstate: FAIL, type_valid unknown at 39165000 ps``
+   * - four-state run, with every unknown reported and the run carried on
+     - ``clock_core.sv`` of commit ``8b3dcc8``
+     - type_valid, BUSY and SPI_MISO unknown, then ``FAIL bunch_rst was never
+       asserted``, ``fourstate: FAIL, 4 failures``
+   * - netlist smoke test
+     - ``NETLIST_MUTATE='^u_output\.ud_LUT4_Z_5$'``
+     - not run
+   * - line coverage
+     - ``sim/coverage/exclusions.txt`` with ``ecc_ram.sv`` ``part_width`` added
+     - ``coverage: FAIL, rtl/common/ecc_ram.sv line 212 is excluded but ran``, exit 1

@@ -123,7 +123,7 @@ module clock_core #(
   DCCA u_sram_global (.CLKI(sram_pll_out), .CE(1'b1), .CLKO(sram_clk));
 
   // Bunch clock switch
-  logic select_osc, mux_mode;
+  logic select_osc, mux_mode, switch_rst_req;
 
   // nextpnr takes DCSMODE from the attribute and ignores the parameter,
   // so both are set.
@@ -201,7 +201,7 @@ module clock_core #(
     phase_next   = phase;
     select_next  = select_osc;
     mux_next     = mux_mode;
-    reset_next   = bunch_rst_req;
+    reset_next   = switch_rst_req;
     forced_next  = switch_forced;
     timer_next   = (timer == TIMER_BITS'(RETURN_CYCLES)) ? timer : timer + 1'b1;
     edges_next   = (switched_edge && edges != 2'd3) ? edges + 2'd1 : edges;
@@ -272,12 +272,16 @@ module clock_core #(
     .d        ({phase_next, silence_next, timer_next, edges_next, ttc_sample, switched_sample,
                 select_next, mux_next, reset_next, forced_next}),
     .q        ({phase, silence, timer, edges, ttc_last, switched_last,
-                select_osc, mux_mode, bunch_rst_req, switch_forced}),
+                select_osc, mux_mode, switch_rst_req, switch_forced}),
     .q_copies (unused_copies),
     .mismatch (unused_mismatch)
   );
 
   assign clock_lost = lost;
   assign on_osc     = select_osc;
+
+  // Hold the bunch domain in reset with the osc domain, because the switch state
+  // resets to 0 and would otherwise let the bunch domain start without a reset
+  assign bunch_rst_req = switch_rst_req || osc_rst;
 
 endmodule

@@ -42,8 +42,14 @@ module tb_top;
 
   tb_ttc u_ttc (.fe_clk, .l1a, .ecr, .bcr, .ttype, .ttype_stb, .ready(ttc_ready));
 
+  // A netlist run takes no domain resets, so the port's own reset is not watched there
+`ifdef TB_NETLIST
+  tb_spi u_spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso),
+                .port_reset(1'b0));
+`else
   tb_spi u_spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso),
                 .port_reset(`TB_LINK_RST));
+`endif
 
   tb_lanes u_lanes (.fe_clk, .lane_a, .lane_b);
 
@@ -384,6 +390,11 @@ module tb_top;
 
     // A case without resets has no entry and no resets.txt
     if (!tb_pkg::meta_exists("resets") || tb_pkg::meta("resets") == 0) return 1;
+`ifdef TB_NETLIST
+    // The reset checks watch the domain resets and lane ports by their RTL names
+    tb_pkg::fail("domain resets need the RTL's reset and lane port names and are left out of netlist runs");
+    return 0;
+`endif
     fd = tb_pkg::open_case("resets.txt");
     if (fd == 0) return 0;
     while (tb_pkg::next_line(fd, tokens, line_number)) begin
@@ -416,6 +427,7 @@ module tb_top;
     else begin if (signal !== 1'b0) @(negedge signal); end
 
   task automatic wait_domain_reset(string domain, bit level);
+`ifndef TB_NETLIST
     case (domain)
       "bunch": `TB_WAIT_LEVEL(`TB_BUNCH_RST)
       "link":  `TB_WAIT_LEVEL(`TB_LINK_RST)
@@ -423,6 +435,7 @@ module tb_top;
       "right": `TB_WAIT_LEVEL(`TB_LANE_RST[1])
       default: `TB_WAIT_LEVEL(`TB_SRAM_RST)
     endcase
+`endif
   endtask
 
   function automatic bit has_lane_reset(int side);
@@ -495,6 +508,7 @@ module tb_top;
     if (port_faults <= 5) $display("[%0t] BC %0d: lane %0d read port: %s", $time, tb_pkg::bc(), lane, what);
   endfunction
 
+`ifndef TB_NETLIST
   always @(posedge `TB_LINK_CLK) begin
     for (int lane = 0; lane < 32; lane++) begin
       logic        taken;
@@ -537,12 +551,14 @@ module tb_top;
       end
     end
   end
+`endif
 
   // SRAM pins idle and SRAM_CLK running around an SRAM reset
   bit sram_watch = 0;
   int sram_pin_faults = 0;
   int sram_clock_edges = 0;
 
+`ifndef TB_NETLIST
   always @(posedge `TB_SRAM_CLK)
     if (sram_watch && !(sram_ce_n === 1'b1 && sram_we_n === 1'b1 && sram_oe_n === 1'b1 && sram_zz === 1'b1 &&
                         sram_dq === 'z)) begin
@@ -551,6 +567,7 @@ module tb_top;
         $display("[%0t] SRAM pins not idle: CE_N %b WE_N %b OE_N %b ZZ %b", $time, sram_ce_n, sram_we_n,
                  sram_oe_n, sram_zz);
     end
+`endif
 
   always @(posedge sram_clk[0]) if (sram_watch) sram_clock_edges++;
 

@@ -1,0 +1,6 @@
+`verilator_config
+
+// Count the RTL only
+coverage_off -file "sim/*"
+coverage_off -file "*/sim/*"
+coverage_off -file "*/prim/*"
