@@ -43,14 +43,18 @@ The test command that CI runs is:
 
 It lints the RTL, runs the model's tests, the unit benches and the short
 top-level testbench, synthesizes the whole design, counts the triplicated
-flip-flops and packs the netlist for the device. The full-size results
+flip-flops, packs the netlist for the device, and plants the bugs of
+`flow/mutants/table.txt` in copies of the RTL and constraints, each of which
+a check must catch (`make mutants`). The full-size results
 (place and route on four seeds, long runs, coverage, netlist smoke test,
 four-state run, bitstream) come from:
 
     make release
 
 Other targets: `make lint`, `make synth`, `make pnr SEED=n`, `make bit`,
-`make model` (Murphi models), `make cases` (regenerate `tests/cases/`).
+`make model` (Murphi models), `make cases` (regenerate `tests/cases/`),
+`make fourstate`, `make netlist-smoke` and `make coverage` (the release
+checks).
 
 `build/` holds every product. Each stage is rebuilt when the content of its
 inputs changes.
@@ -86,6 +90,10 @@ from the resource sections of the unit chapters.
   with an access in the first cycle after it (DR-03, doc/verification.rst).
 - Unit benches: 8 suites pass (`make test-units`), the ninth (selector) passes
   76 of 78 checks with its two misses listed.
+- Planted bugs: `make mutants` catches all six live rows of
+  `flow/mutants/table.txt`, four in the RTL and two in the clock constraints,
+  with a seventh row kept as an equivalent mutant (doc/verification.rst). The
+  constraint check compares both LPF files with the pin and clock plans.
 - The model: 141 pytest tests; slowest engine 615 of 721 cycles over 1,000
   uniform maximum-occupancy events; regional linking equal to whole-event
   linking on 912,096 core objects (`runs/model_report_01.rst`).
@@ -124,10 +132,15 @@ from the resource sections of the unit chapters.
   safely), the later change. The block RAMs with long-lived contents scrub
   themselves (engine arrays, calibration and bend tables); see the known
   issues for those that do not.
-- Release checks (doc/verification.rst): the four-state Icarus run compiles
-  the current RTL and stops on an unknown trigger-type head valid after the
-  first ECR; line coverage was 87.9% on the RTL of `519ff05` against 90%; the
-  netlist smoke test has not completed a run.
+- Release checks (doc/verification.rst): `make fourstate` passes (no unknown
+  control output in 80 us after reset, every domain reset seen asserted)
+  after it found that the board reset never reset the bunch domain, which is
+  now fixed in the clock core. `make coverage` fails at 89.2% line coverage
+  (1,818 of 2,038 lines, with 29 elaboration-only lines excluded and listed)
+  against 90%; Verilator does not count a `return` inside a case arm, which
+  leaves the 8b/10b decoder's arms uncounted although they run. The netlist
+  smoke test has no result: the Verilator model of the synthesized netlist
+  did not finish compiling in 85 minutes.
 
 ### Known issues
 
@@ -159,7 +172,9 @@ from the resource sections of the unit chapters.
 - The lanes realign 165,621 to 166,894 SCLK cycles (about 1.38 ms) after a
   loss, with no phase tracking. The routes between a side's alignment block
   and its sixteen lanes have not been timed with real placement.
-- CI synthesizes the whole design, which took 1,531 s on a loaded machine;
-  CI as a whole takes longer than the twenty minutes aimed at.
+- CI takes longer than the twenty minutes aimed at: `.ci/run` on a clean
+  clone of commit `439a23a`, with an empty HOME, passed in 1,640 s on a
+  machine shared with other runs, most of it whole-design synthesis and the
+  bench builds.
 - Bench scripts repeat one another (the `duplicates` tool lists their shared
   runs); a common helper would shorten them.
