@@ -61,9 +61,11 @@ inputs changes.
 
 ## Status
 
-The figures below come from the runs named with them, on the RTL of commit
-`8b3dcc8` unless another commit is named. The unit figures out of context come
-from the resource sections of the unit chapters.
+The figures below come from the runs named with them. The area figures are
+from the RTL of commit `8b3dcc8`; the later commits add checks and
+protection (the S2 rule, the L1A head, the staging-write parity, the bunch
+reset at board reset) and were not synthesized again. The unit figures out of
+context come from the resource sections of the unit chapters.
 
 ### Met
 
@@ -75,11 +77,11 @@ from the resource sections of the unit chapters.
   unit and the register bank with its SPI port. Every port has a site and an
   I/O standard (`flow/lpf/pins.lpf`, generated from the Trellis database).
 - The top-level testbench compares every output word and every engine cycle
-  count with the bit-exact model. On the RTL of `8b3dcc8` the short set passes
+  count with the bit-exact model. On the RTL of `2a971b8` the short set passes
   5 of 5 (nominal 97 checks, max_balanced 61, short_frames 69 with clock
-  drift, output_stall 77, reset_link_left 131), and so does the whole long
-  set of 26 runs (crc_single, crc_dual and lane_loss_permanent on the RTL of
-  `dbfdd26` with the status rule for S2): 300 events with
+  drift, output_stall 77, reset_link_left 131) and the whole long set passes
+  26 of 26; with the bunch reset fix of `b9c61cd` the short set and the clock
+  loss, domain reset and flip runs pass again. The long set covers 300 events with
   both copies good at 100 kHz (DR-08, busy under 1%), clock loss with resume
   at the ECR (DR-05, SR-05), the worst of 1,000 maximum-occupancy events
   (DR-02), the region-boundary ties under three lane skews (DR-07), the
