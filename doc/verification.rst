@@ -765,6 +765,149 @@ lanes unless stated.
 
 ``tests/known_misses.txt`` gives the cause of each listed miss.
 
+Runs on the reworked design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the second area rework these sets ran on the RTL of commit ``2a971b8``
+with ``bash sim/run_top.sh short`` and ``bash sim/run_top.sh long`` (six runs
+at a time on a machine shared with other work, so the times are wall times
+under load). Every run passed, and ``tests/known_misses.txt`` lists no
+top-level run. With the bunch reset fix of commit ``b9c61cd`` the short set
+passed again, 5 of 5, and so did ``clock_loss``, ``clock_loss_host``,
+``reset_bunch``, ``reset_link`` and ``nominal_flips``.
+
+.. list-table:: Top-level runs on the RTL of 2a971b8
+   :header-rows: 1
+
+   * - Run
+     - Set
+     - Result
+     - Wall time (s)
+   * - ``short_frames``
+     - short
+     - 69 passed, 0 failed
+     - 97
+   * - ``max_balanced``
+     - short
+     - 61 passed, 0 failed
+     - 104
+   * - ``output_stall``
+     - short
+     - 77 passed, 0 failed
+     - 106
+   * - ``nominal``
+     - short
+     - 97 passed, 0 failed
+     - 111
+   * - ``reset_link_left``
+     - short
+     - 131 passed, 0 failed
+     - 156
+   * - ``bend_boundary``
+     - long
+     - 65 passed, 0 failed
+     - 106
+   * - ``both_copies_long``
+     - long
+     - 658 passed, 0 failed
+     - 297
+   * - ``clock_loss``
+     - long
+     - 90 passed, 0 failed
+     - 220
+   * - ``clock_loss_host``
+     - long
+     - 90 passed, 0 failed
+     - 221
+   * - ``crc_dual``
+     - long
+     - 77 passed, 0 failed
+     - 101
+   * - ``crc_single``
+     - long
+     - 77 passed, 0 failed
+     - 102
+   * - ``ecr_in_flight``
+     - long
+     - 73 passed, 0 failed
+     - 99
+   * - ``lane_loss_permanent``
+     - long
+     - 98 passed, 0 failed
+     - 108
+   * - ``lane_loss_transient``
+     - long
+     - 81 passed, 0 failed
+     - 205
+   * - ``limits``
+     - long
+     - 63 passed, 0 failed
+     - 104
+   * - ``masked_lanes``
+     - long
+     - 73 passed, 0 failed
+     - 103
+   * - ``max_worst``
+     - long
+     - 59 passed, 0 failed
+     - 115
+   * - ``nominal_flips``
+     - long
+     - 99 passed, 0 failed
+     - 107
+   * - ``nominal_spi_bend``
+     - long
+     - 97 passed, 0 failed
+     - 736
+   * - ``nominal_spi_cal``
+     - long
+     - 97 passed, 0 failed
+     - 1315
+   * - ``output_stall_random``
+     - long
+     - 77 passed, 0 failed
+     - 121
+   * - ``reset_bunch``
+     - long
+     - 93 passed, 0 failed
+     - 122
+   * - ``reset_left``
+     - long
+     - 114 passed, 0 failed
+     - 226
+   * - ``reset_link``
+     - long
+     - 94 passed, 0 failed
+     - 117
+   * - ``reset_right``
+     - long
+     - 114 passed, 0 failed
+     - 230
+   * - ``reset_sram``
+     - long
+     - 97 passed, 0 failed
+     - 131
+   * - ``short_frames_serial``
+     - long
+     - 67 passed, 0 failed
+     - 329
+   * - ``ties_skew_lead``
+     - long
+     - 69 passed, 0 failed
+     - 105
+   * - ``ties_skew_mixed``
+     - long
+     - 69 passed, 0 failed
+     - 104
+   * - ``ties_skew_zero``
+     - long
+     - 69 passed, 0 failed
+     - 107
+   * - ``trigger_type``
+     - long
+     - 97 passed, 0 failed
+     - 107
+
 Domain reset runs
 ~~~~~~~~~~~~~~~~~
 
