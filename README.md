@@ -175,8 +175,8 @@ context come from the resource sections of the unit chapters.
   loss, with no phase tracking. The routes between a side's alignment block
   and its sixteen lanes have not been timed with real placement.
 - CI takes longer than the twenty minutes aimed at: `.ci/run` on a clean
-  clone of commit `439a23a`, with an empty HOME, passed in 1,640 s on a
-  machine shared with other runs, most of it whole-design synthesis and the
-  bench builds.
+  clone of commit `ecfe129`, with an empty HOME, passed in 1,397 s with
+  `ci: 8 passed, 0 failed` (planted bugs 6 caught, 0 missed in 907 s, beside
+  whole-design synthesis and the bench builds).
 - Bench scripts repeat one another (the `duplicates` tool lists their shared
   runs); a common helper would shorten them.
