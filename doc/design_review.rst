@@ -258,7 +258,10 @@ chapter was still changing.
      - Full-length top-level run of at least 7.3 million link cycles in which
        every scrub address of every block RAM that is not a crossing FIFO
        wraps, and an upset planted in an unread word of each is corrected.
-     - open
+     - open: the builder now enables only the output buffer it walks, so
+       the other engines' buffers scrub in their idle cycles (no bench shows
+       the scrub address wrapping); the event FIFOs and the descriptor queue
+       are not scrubbed
    * - AR-03
      - The router's parity ends at its bus registers and the engine has no
        parity input, so the engine's registered staging write (enable,
