@@ -108,9 +108,11 @@ context come from the resource sections of the unit chapters.
   nominal run leaves every fragment unchanged (nominal case with
   `+flip_sweep=20`, 1,025 flips, 99 checks passed; the long set's
   `nominal_flips` makes 107).
-- Out of context, every unit meets its own clock, and all but the timing unit
-  (83.4 to 96.3 MHz over four seeds with the current crossing FIFO) meet the
-  goal of a third above it.
+- Out of context, every unit meets its own clock. The goal of a third above
+  it (96 MHz on the link clock) is missed by the timing unit (89.7 and 90.7
+  MHz on seeds 1 and 2 with the L1A head fix) and by the engine with the
+  staging-write parity (95.4 MHz on seed 1; 102.4 and 101.1 MHz before it),
+  as their chapters record.
 
 ### Open
 
