@@ -111,8 +111,8 @@ context come from the resource sections of the unit chapters.
 - Out of context, every unit meets its own clock. The goal of a third above
   it (96 MHz on the link clock) is missed by the timing unit (89.7 and 90.7
   MHz on seeds 1 and 2 with the L1A head fix) and by the engine with the
-  staging-write parity (95.4 MHz on seed 1; 102.4 and 101.1 MHz before it),
-  as their chapters record.
+  staging-write parity (95.4 MHz on seed 1; 102.4 and 101.1 MHz before it,
+  as the engine chapter records).
 
 ### Open
 
