@@ -6,6 +6,7 @@ module ecc_ram #(
   parameter        STYLE        = "block",
   parameter int    READ_LATENCY = 2,
   parameter bit    SCRUB        = 1'b0,
+  parameter bit    SCRUB_STEP   = 1'b0,
   parameter int    ADDR_WIDTH   = $clog2(DEPTH)
 ) (
   input  logic                  wclk,
@@ -46,16 +47,19 @@ module ecc_ram #(
   if (STYLE_NAME != "block" && STYLE_NAME != "distributed") begin : gen_bad_style
     $error("ecc_ram: STYLE must be block or distributed");
   end
+
+  // Let the block RAM's own output register hold the word for the second read stage
+  localparam bit OUTPUT_REG = STYLE_NAME == "block" && READ_LATENCY >= 3 && DEPTH <= 2048;
+`else
+  localparam bit OUTPUT_REG = 1'b0;
 `endif
   if (DATA_WIDTH > ecc_pkg::MAX_DATA) begin : gen_bad_width
     $error("ecc_ram: DATA_WIDTH above ecc_pkg::MAX_DATA");
   end
 
-  // Storage
-`ifdef SYNTHESIS
-  (* ram_style = STYLE, no_rw_check *)
-`endif
+`ifndef SYNTHESIS
   word_t mem [DEPTH];
+`endif
 
   // Scrub slot. The write-back goes through the write port, so SCRUB needs wclk and rclk
   // to be the same clock.
@@ -143,15 +147,11 @@ module ecc_ram #(
     end
   end
   /* verilator lint_on UNUSEDSIGNAL */
-`else
-  always_ff @(posedge wclk)
-    if (write_en) mem[write_addr] <= write_word;
 `endif
 
   // Read the array on a user read or a scrub read
   logic                  read_en;
   logic [ADDR_WIDTH-1:0] read_addr;
-  word_t                 word_q;
 
   assign issue_scrub = SCRUB && scrub_req && !re && !slot_active;
   assign scrub_ack   = issue_scrub;
@@ -163,8 +163,112 @@ module ecc_ram #(
     assign read_addr = raddr;
   end
 
-  always_ff @(posedge rclk)
-    if (read_en) word_q <= mem[read_addr];
+  // Hold the word for two stages, in the array register and then in the output register,
+  // when the latency has room for both
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t word_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  word_t held_word;
+
+  if (!OUTPUT_REG) begin : gen_array
+    // Storage
+`ifdef SYNTHESIS
+    (* ram_style = STYLE, no_rw_check *)
+    word_t mem [DEPTH];
+
+    always_ff @(posedge wclk)
+      if (write_en) mem[write_addr] <= write_word;
+
+`endif
+    always_ff @(posedge rclk)
+      if (read_en) word_q <= mem[read_addr];
+
+    if (READ_LATENCY >= 3) begin : gen_held
+      always_ff @(posedge rclk) held_word <= word_q;
+    end else begin : gen_not_held
+      assign held_word = word_q;
+    end
+`ifdef SYNTHESIS
+  end else begin : gen_tiles
+    localparam int TILE_WIDTH = DEPTH <= 512 ? 36 : DEPTH <= 1024 ? 18 : 9;
+    localparam int TILE_SHIFT = DEPTH <= 512 ? 5 : DEPTH <= 1024 ? 4 : 3;
+    localparam int TILES = (WORD_WIDTH + TILE_WIDTH - 1) / TILE_WIDTH;
+    localparam bit WIDE = TILE_WIDTH == 36;
+
+    logic [TILES*TILE_WIDTH-1:0] tile_in;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [TILES*TILE_WIDTH-1:0] tile_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [13:0]                 write_pins, read_pins;
+
+    // Put the byte enables on the low address pins, as the 36- and 18-bit modes expect
+    assign write_pins = 14'(write_addr) << TILE_SHIFT |
+                        (WIDE ? {10'd0, {4{write_en}}} : TILE_WIDTH == 18 ? {12'd0, {2{write_en}}} : '0);
+    assign read_pins  = 14'(read_addr) << TILE_SHIFT;
+    assign tile_in    = (TILES*TILE_WIDTH)'(write_word);
+    assign held_word  = tile_out[WORD_WIDTH-1:0];
+    assign word_q     = '0;
+
+    for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
+      logic [17:0] data_a, data_b;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [17:0] out_a, out_b;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [13:0] address_a, address_b;
+
+      assign address_a = write_pins;
+      assign address_b = read_pins;
+
+      // Split a 36-bit tile over both data buses
+      if (WIDE) begin : gen_wide
+        assign {data_b, data_a} = tile_in[36*tile +: 36];
+        assign tile_out[36*tile +: 36] = {out_b, out_a};
+      end else begin : gen_narrow
+        assign data_a = 18'(tile_in[TILE_WIDTH*tile +: TILE_WIDTH]);
+        assign data_b = '0;
+        assign tile_out[TILE_WIDTH*tile +: TILE_WIDTH] = out_b[TILE_WIDTH-1:0];
+      end
+
+      DP16KD #(
+        .DATA_WIDTH_A(TILE_WIDTH), .DATA_WIDTH_B(TILE_WIDTH),
+        .REGMODE_A(WIDE ? "OUTREG" : "NOREG"), .REGMODE_B("OUTREG"),
+        .RESETMODE("ASYNC"), .ASYNC_RESET_RELEASE("ASYNC"),
+        .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+        .WRITEMODE_A(WIDE ? "NORMAL" : "READBEFOREWRITE"),
+        .WRITEMODE_B(WIDE ? "NORMAL" : "READBEFOREWRITE"),
+        .CLKAMUX("CLKA"), .CLKBMUX("CLKB"), .GSR("DISABLED")
+      ) u_ebr (
+        .CLKA(wclk), .CEA(1'b1), .OCEA(1'b1), .WEA(WIDE ? 1'b1 : write_en), .RSTA(1'b0),
+        .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+        .CLKB(rclk), .CEB(read_en), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+        .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+        .DIA0(data_a[0]), .DIA1(data_a[1]), .DIA2(data_a[2]), .DIA3(data_a[3]), .DIA4(data_a[4]),
+        .DIA5(data_a[5]), .DIA6(data_a[6]), .DIA7(data_a[7]), .DIA8(data_a[8]), .DIA9(data_a[9]),
+        .DIA10(data_a[10]), .DIA11(data_a[11]), .DIA12(data_a[12]), .DIA13(data_a[13]),
+        .DIA14(data_a[14]), .DIA15(data_a[15]), .DIA16(data_a[16]), .DIA17(data_a[17]),
+        .ADA0(address_a[0]), .ADA1(address_a[1]), .ADA2(address_a[2]), .ADA3(address_a[3]),
+        .ADA4(address_a[4]), .ADA5(address_a[5]), .ADA6(address_a[6]), .ADA7(address_a[7]),
+        .ADA8(address_a[8]), .ADA9(address_a[9]), .ADA10(address_a[10]), .ADA11(address_a[11]),
+        .ADA12(address_a[12]), .ADA13(address_a[13]),
+        .DOA0(out_a[0]), .DOA1(out_a[1]), .DOA2(out_a[2]), .DOA3(out_a[3]), .DOA4(out_a[4]),
+        .DOA5(out_a[5]), .DOA6(out_a[6]), .DOA7(out_a[7]), .DOA8(out_a[8]), .DOA9(out_a[9]),
+        .DOA10(out_a[10]), .DOA11(out_a[11]), .DOA12(out_a[12]), .DOA13(out_a[13]),
+        .DOA14(out_a[14]), .DOA15(out_a[15]), .DOA16(out_a[16]), .DOA17(out_a[17]),
+        .DIB0(data_b[0]), .DIB1(data_b[1]), .DIB2(data_b[2]), .DIB3(data_b[3]), .DIB4(data_b[4]),
+        .DIB5(data_b[5]), .DIB6(data_b[6]), .DIB7(data_b[7]), .DIB8(data_b[8]), .DIB9(data_b[9]),
+        .DIB10(data_b[10]), .DIB11(data_b[11]), .DIB12(data_b[12]), .DIB13(data_b[13]),
+        .DIB14(data_b[14]), .DIB15(data_b[15]), .DIB16(data_b[16]), .DIB17(data_b[17]),
+        .ADB0(address_b[0]), .ADB1(address_b[1]), .ADB2(address_b[2]), .ADB3(address_b[3]),
+        .ADB4(address_b[4]), .ADB5(address_b[5]), .ADB6(address_b[6]), .ADB7(address_b[7]),
+        .ADB8(address_b[8]), .ADB9(address_b[9]), .ADB10(address_b[10]), .ADB11(address_b[11]),
+        .ADB12(address_b[12]), .ADB13(address_b[13]),
+        .DOB0(out_b[0]), .DOB1(out_b[1]), .DOB2(out_b[2]), .DOB3(out_b[3]), .DOB4(out_b[4]),
+        .DOB5(out_b[5]), .DOB6(out_b[6]), .DOB7(out_b[7]), .DOB8(out_b[8]), .DOB9(out_b[9]),
+        .DOB10(out_b[10]), .DOB11(out_b[11]), .DOB12(out_b[12]), .DOB13(out_b[13]),
+        .DOB14(out_b[14]), .DOB15(out_b[15]), .DOB16(out_b[16]), .DOB17(out_b[17]));
+    end
+`endif
+  end
 
   // Syndrome
   typedef logic [CHECK_WIDTH-1:0] syndrome_t;
@@ -175,26 +279,20 @@ module ecc_ram #(
   syndrome_t syndrome;
 
   if (READ_LATENCY == 4) begin : gen_syndrome_reg
-    word_t                  word_q2;
     logic [CHECK_WIDTH-1:0] syndrome_now;
 
     ecc_check_tree #(.DATA_WIDTH(DATA_WIDTH), .SYNDROME(1'b1)) u_syndrome (
-      .data  (word_q2[DATA_WIDTH-1:0]),
-      .check (word_q2[WORD_WIDTH-1:DATA_WIDTH]),
+      .data  (held_word[DATA_WIDTH-1:0]),
+      .check (held_word[WORD_WIDTH-1:DATA_WIDTH]),
       .result(syndrome_now)
     );
 
     always_ff @(posedge rclk) begin
-      word_q2     <= word_q;
-      decode_word <= word_q2;
+      decode_word <= held_word;
       syndrome    <= syndrome_now;
     end
   end else begin : gen_syndrome_direct
-    if (READ_LATENCY == 3) begin : gen_array_reg
-      always_ff @(posedge rclk) decode_word <= word_q;
-    end else begin : gen_array_direct
-      assign decode_word = word_q;
-    end
+    assign decode_word = held_word;
 
     ecc_check_tree #(.DATA_WIDTH(DATA_WIDTH), .SYNDROME(1'b1)) u_syndrome (
       .data  (decode_word[DATA_WIDTH-1:0]),
@@ -288,10 +386,101 @@ module ecc_ram #(
   localparam logic [(1 << ecc_pkg::MAX_CHECK)-1:0] SINGLES =
     ecc_pkg::single_syndromes(DATA_WIDTH, CHECK_WIDTH, COLUMNS);
 
+  // Test whether every odd syndrome is a single error, as when every odd column is used
+  function automatic logic odd_is_single();
+    for (int value = 0; value < (1 << CHECK_WIDTH); value++)
+      if (ecc_pkg::weight(value) % 2 == 1 && !SINGLES[value]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  localparam bit PARITY_FLAG = odd_is_single();
+
   logic decoded_single, decoded_double;
 
-  assign decoded_single = SINGLES[ecc_pkg::MAX_CHECK'(syndrome)];
-  assign decoded_double = syndrome != '0 && !decoded_single;
+  // Chain the flag cells four pins at a time. Item CHECK_WIDTH of the double chain is the
+  // single flag, which vetoes the result, so the double flag costs no separate cell.
+  function automatic int chain_item(int node, int pin);
+    return node == 0 ? pin : 3*node + pin;
+  endfunction
+
+  function automatic logic [15:0] chain_init(int node, int items, bit parity);
+    logic [15:0] table_bits = '0;
+    for (int index = 0; index < 16; index++) begin
+      logic value = 1'b0, veto = 1'b0;
+      for (int pin = 0; pin < 4; pin++)
+        if ((node > 0 && pin == 0) || chain_item(node, pin) < items) begin
+          if (!parity && node > 0 && pin > 0 && chain_item(node, pin) == CHECK_WIDTH)
+            veto = ((index >> pin) & 1) == 1;
+          else if (parity)
+            value ^= ((index >> pin) & 1) == 1;
+          else
+            value |= ((index >> pin) & 1) == 1;
+        end
+      table_bits[index] = value && !veto;
+    end
+    return table_bits;
+  endfunction
+
+  // Fill each even syndrome, which is never a single error, with the entry of its neighbour
+  // across one bit, so that the lookup after the parity needs one input fewer. The bit was
+  // found by trial with ABC, 2 at 64 data bits and 7 at 77. Every bit maps alike at the
+  // other widths.
+  localparam int FOLD_BIT = CHECK_WIDTH == 8 ? (DATA_WIDTH > 64 ? 7 : 2) : 0;
+
+  function automatic logic [(1 << ecc_pkg::MAX_CHECK)-1:0] folded_singles();
+    logic [(1 << ecc_pkg::MAX_CHECK)-1:0] folded = '0;
+    for (int value = 0; value < (1 << CHECK_WIDTH); value++)
+      folded[value] = ecc_pkg::weight(value) % 2 == 1 ? SINGLES[value] : SINGLES[value ^ (1 << FOLD_BIT)];
+    return folded;
+  endfunction
+
+  localparam logic [(1 << ecc_pkg::MAX_CHECK)-1:0] FOLDED = folded_singles();
+
+  if (!PARITY_FLAG) begin : gen_single_table
+    assign decoded_single = ^syndrome && FOLDED[ecc_pkg::MAX_CHECK'(syndrome)];
+  end
+
+  for (genvar chain = PARITY_FLAG ? 0 : 1; chain < 2; chain++) begin : gen_flag
+    localparam bit PARITY = chain == 0;
+    localparam int ITEMS = PARITY ? CHECK_WIDTH : CHECK_WIDTH + 1;
+    localparam int NODES = (ITEMS + 1) / 3;
+
+    logic [ITEMS-1:0] item;
+    logic [NODES-1:0] node_out;
+
+    if (PARITY) begin : gen_parity_items
+      assign item = syndrome;
+    end else begin : gen_double_items
+      assign item = {decoded_single, syndrome};
+    end
+
+    for (genvar node = 0; node < NODES; node++) begin : gen_node
+      localparam logic [15:0] INIT = chain_init(node, ITEMS, PARITY);
+
+      logic [3:0] pins;
+
+      for (genvar pin = 0; pin < 4; pin++) begin : gen_pin
+        if (node > 0 && pin == 0) begin : gen_chain
+          assign pins[pin] = node_out[node-1];
+        end else if (chain_item(node, pin) < ITEMS) begin : gen_item
+          assign pins[pin] = item[chain_item(node, pin)];
+        end else begin : gen_tied
+          assign pins[pin] = 1'b0;
+        end
+      end
+`ifdef SYNTHESIS
+      LUT4 #(.INIT(INIT)) u_lut (.A(pins[0]), .B(pins[1]), .C(pins[2]), .D(pins[3]), .Z(node_out[node]));
+`else
+      assign node_out[node] = INIT[pins];
+`endif
+    end
+
+    if (PARITY) begin : gen_single
+      assign decoded_single = node_out[NODES-1];
+    end else begin : gen_double
+      assign decoded_double = node_out[NODES-1];
+    end
+  end
 
   logic [DATA_WIDTH-1:0] result_data;
   logic                  result_single, result_double;
@@ -366,12 +555,76 @@ module ecc_ram #(
   assign err_double   = (rvalid || scrub_result) && result_double;
 
   if (SCRUB) begin : gen_scrub
-    logic                  slot_dirty, slot_hit, dirty_now, pending_next, active_next;
-    logic [3*ADDR_WIDTH+8:0] unused_slot_copies;
-    logic [1:0]              unused_slot_mismatch;
+    logic                    slot_dirty, slot_hit, dirty_now, pending_next, active_next;
+    logic [ADDR_WIDTH-1:0]   slot_next;
+    logic [(ADDR_WIDTH+1)/2-1:0] address_match;
+    logic [8:0]              unused_slot_copies;
+    logic                    unused_slot_mismatch;
+
+    // Take the slot address from the caller's counter when it steps by one on every
+    // acknowledge and holds otherwise, which saves a triplicated copy of the address
+    if (SCRUB_STEP) begin : gen_slot_step
+      assign slot_addr = scrub_addr - 1'b1;
+      assign slot_next = issue_scrub ? scrub_addr : slot_addr;
+    end else begin : gen_slot_held
+      logic [ADDR_WIDTH-1:0]   unused_slot_vote;
+      logic [3*ADDR_WIDTH-1:0] slot_copies;
+      logic                    unused_slot_address_mismatch;
+
+      // Vote the slot address in cells of its own and load it on every clock, so that the
+      // write port and the hit test share one vote instead of ABC copying it into each
+      localparam logic [15:0] VOTE_INIT = 16'h00E8;
+      localparam logic [15:0] SELECT_INIT = 16'h00CA;
+
+      for (genvar position = 0; position < ADDR_WIDTH; position++) begin : gen_slot_bit
+        logic [3:0] vote_pins, next_pins;
+
+        assign vote_pins = {1'b0, slot_copies[2*ADDR_WIDTH + position],
+                            slot_copies[ADDR_WIDTH + position], slot_copies[position]};
+        assign next_pins = {1'b0, issue_scrub, scrub_addr[position], slot_addr[position]};
+`ifdef SYNTHESIS
+        LUT4 #(.INIT(VOTE_INIT)) u_vote (.A(vote_pins[0]), .B(vote_pins[1]), .C(vote_pins[2]),
+                                         .D(vote_pins[3]), .Z(slot_addr[position]));
+        LUT4 #(.INIT(SELECT_INIT)) u_next (.A(next_pins[0]), .B(next_pins[1]), .C(next_pins[2]),
+                                           .D(next_pins[3]), .Z(slot_next[position]));
+`else
+        assign slot_addr[position] = VOTE_INIT[vote_pins];
+        assign slot_next[position] = SELECT_INIT[next_pins];
+`endif
+      end
+
+      tmr_reg #(.WIDTH(ADDR_WIDTH)) u_slot_addr (
+        .clk      (rclk),
+        .rst      (rrst_tmr),
+        .en       (1'b1),
+        .d        (slot_next),
+        .q        (unused_slot_vote),
+        .q_copies (slot_copies),
+        .mismatch (unused_slot_address_mismatch)
+      );
+    end
+
+    // Compare the user write address with the address being scrubbed, two bits to a cell
+    localparam logic [15:0] PAIR_INIT = 16'h9009;
+
+    for (genvar pair = 0; pair < (ADDR_WIDTH + 1) / 2; pair++) begin : gen_match
+      logic [3:0] pins;
+
+      if (2*pair + 1 < ADDR_WIDTH) begin : gen_two
+        assign pins = {slot_next[2*pair + 1], waddr[2*pair + 1], slot_next[2*pair], waddr[2*pair]};
+      end else begin : gen_one
+        assign pins = {2'b00, slot_next[2*pair], waddr[2*pair]};
+      end
+`ifdef SYNTHESIS
+      LUT4 #(.INIT(PAIR_INIT)) u_lut (.A(pins[0]), .B(pins[1]), .C(pins[2]), .D(pins[3]),
+                                      .Z(address_match[pair]));
+`else
+      assign address_match[pair] = PAIR_INIT[pins];
+`endif
+    end
 
     // Drop the write-back if the user writes the word, because the user data is newer
-    assign slot_hit  = we && waddr == (issue_scrub ? scrub_addr : slot_addr);
+    assign slot_hit  = we && &address_match;
     assign dirty_now = slot_dirty || slot_hit;
 
     always_comb begin
@@ -396,19 +649,10 @@ module ecc_ram #(
       .en       (1'b1),
       .d        ({active_next, pending_next, issue_scrub ? slot_hit : dirty_now}),
       .q        ({slot_active, slot_pending, slot_dirty}),
-      .q_copies (unused_slot_copies[8:0]),
-      .mismatch (unused_slot_mismatch[0])
+      .q_copies (unused_slot_copies),
+      .mismatch (unused_slot_mismatch)
     );
 
-    tmr_reg #(.WIDTH(ADDR_WIDTH)) u_slot_addr (
-      .clk      (rclk),
-      .rst      (rrst_tmr),
-      .en       (issue_scrub),
-      .d        (scrub_addr),
-      .q        (slot_addr),
-      .q_copies (unused_slot_copies[3*ADDR_WIDTH+8:9]),
-      .mismatch (unused_slot_mismatch[1])
-    );
 
     // Hold the corrected data from the correction stage until the write port is free.
     // No second scrub read can start before the slot is released, so the data stays put.
@@ -648,5 +892,45 @@ module LUT4 #(
 );
   assign Z = INIT[{D, C, B, A}];
 endmodule
+/* verilator lint_on DECLFILENAME */
+
+// Block RAM primitive for the output-register tiles, kept as a black box like LUT4
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNDRIVEN */
+(* blackbox *)
+module DP16KD #(
+  parameter int    DATA_WIDTH_A        = 18,
+  parameter int    DATA_WIDTH_B        = 18,
+  parameter string REGMODE_A           = "NOREG",
+  parameter string REGMODE_B           = "NOREG",
+  parameter string RESETMODE           = "SYNC",
+  parameter string ASYNC_RESET_RELEASE = "SYNC",
+  parameter string CSDECODE_A          = "0b000",
+  parameter string CSDECODE_B          = "0b000",
+  parameter string WRITEMODE_A         = "NORMAL",
+  parameter string WRITEMODE_B         = "NORMAL",
+  parameter string CLKAMUX             = "CLKA",
+  parameter string CLKBMUX             = "CLKB",
+  parameter string GSR                 = "ENABLED"
+) (
+  input  logic DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+  input  logic DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  logic ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  logic CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+  output logic DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+  output logic DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  input  logic DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+  input  logic DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  logic ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  logic CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+  output logic DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+  output logic DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+endmodule
+/* verilator lint_on UNDRIVEN */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on DECLFILENAME */
 `endif

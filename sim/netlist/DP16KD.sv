@@ -123,8 +123,9 @@ module DP16KD #(
     if (!(DATA_WIDTH_A inside {9, 18, 36}) || !(DATA_WIDTH_B inside {9, 18, 36}) ||
         (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "DP16KD %m: output registers are not modelled");
+    if (!(REGMODE_A inside {"NOREG", "OUTREG"}) || !(REGMODE_B inside {"NOREG", "OUTREG"}) ||
+        (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B))
+      $fatal(1, "DP16KD %m: output register modes %s and %s are not modelled", REGMODE_A, REGMODE_B);
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD %m: chip select decoding is not modelled");
     if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
@@ -146,9 +147,29 @@ module DP16KD #(
   assign select_a = {CSA2, CSA1, CSA0} == 3'b000;
   assign select_b = {CSB2, CSB1, CSB0} == 3'b000;
 
-  // In the 36-bit mode port B reads onto both output buses
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? out_wide[17:0] : out_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? out_wide[35:18] : out_b;
+  // Pass the array output through the output register where OUTREG is set. In the 36-bit
+  // mode port B reads onto both output buses, so both registers take port B's clock.
+  logic [17:0] latch_a, latch_b, held_a, held_b;
+
+  assign latch_a = WIDE ? out_wide[17:0] : out_a;
+  assign latch_b = WIDE ? out_wide[35:18] : out_b;
+
+  if (WIDE) begin : gen_wide_reg
+    always @(posedge CLKB)
+      if (OCEB) begin
+        held_a <= RSTB ? '0 : latch_a;
+        held_b <= RSTB ? '0 : latch_b;
+      end
+  end else begin : gen_port_reg
+    always @(posedge CLKA)
+      if (OCEA) held_a <= RSTA ? '0 : latch_a;
+
+    always @(posedge CLKB)
+      if (OCEB) held_b <= RSTB ? '0 : latch_b;
+  end
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? held_a : latch_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? held_b : latch_b;
 
   // Read one word of the port's width from the shared storage
   function automatic logic [35:0] read_word(int width, logic [13:0] address);
@@ -215,6 +236,8 @@ module DP16KD #(
     out_a = '0;
     out_b = '0;
     out_wide = '0;
+    held_a = '0;
+    held_b = '0;
   end
 
   if (ASYNC) begin : gen_async

@@ -88,14 +88,16 @@ run_untimed() {
 run_verilator tb_ecc
 run_verilator tb_tmr_reg
 run_verilator tb_ecc_ram
+run_verilator tb_ecc_shapes
 run_verilator tb_async_fifo sim/unit/common/fifo_harness.sv
 run_untimed
 run_icarus tb_ecc
 run_icarus tb_tmr_reg
 run_icarus tb_ecc_ram
+run_icarus tb_ecc_shapes
 run_icarus tb_async_fifo sim/unit/common/fifo_harness.sv
 
-echo "$((9 - failures)) passed, $failures failed"
+echo "$((11 - failures)) passed, $failures failed"
 if [ "$failures" -ne 0 ]; then
   echo "run.sh: $failures bench runs failed"
   exit 1
