@@ -1074,18 +1074,22 @@ netlist that is already there, you call the script directly::
    * - DCCA, DCSC, EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, ODDRX1F
      - ``sim/prim``
 
-The block RAM model covers the modes that synthesis uses (9, 18 and 36 bits,
-no output register, chip select 0b000) and stops the run on any other
-setting, and the multiplier model covers the unregistered multiplier only.
+The block RAM model covers the modes that the design uses (9, 18 and 36 bits,
+with or without the output register, chip select 0b000) and stops the run on
+any other setting. In the 36-bit mode both output registers take port B's
+clock, and the model requires the same REGMODE on both ports. The multiplier
+model covers the input and output registers on CLK0 with a synchronous reset,
+and stops the run on the pipeline register, the C input and the cascades.
 Verilator rejects an input port wired to the inout pad of the installed I/O
 buffer model, so input pads are written as ``TRELLIS_IO_INPUT`` cells.
 
 A netlist keeps few of the RTL's names, so ``TB_NETLIST`` changes four things
 in the bench:
 
-* The table backdoor writes the block RAM cells ``u_router.u_bend.mem.0.0``
-  and ``gen_table[n].u_cal_table.mem.0.0`` to ``mem.0.3`` (18 bits of the word
-  each, low bits first). The sample read through the register windows checks
+* The table backdoor writes the block RAM cells
+  ``u_router.u_bend.gen_tiles.gen_tile[0].u_ebr`` and
+  ``gen_table[n].u_cal_table.gen_tile[0].u_ebr`` to ``gen_tile[3].u_ebr``
+  (18 bits of the word each, low bits first), which the RTL places itself. The sample read through the register windows checks
   this mapping.
 * The engine probe is left out, so the engine cycle counts are compared only
   through ENGINE_CYCLES after the last fragment.
@@ -1209,16 +1213,34 @@ pass, and so does the short top-level set (``bash sim/run_top.sh short``,
 Netlist result
 """"""""""""""
 
-The netlist is the one left by the last whole-design synthesis in
-``build/synth``, 150,510 LUT4 cells. It is older than this tree (it predates
-commits ``6764074`` and ``8b3dcc8`` and the bunch reset fix), and it was
-tested without synthesizing again. Yosys wrote it as Verilog in 26 s. With the
-reset checks guarded, Verilator elaborated the bench on the netlist without
-an error and wrote the model as 610 C++ files, which took 30 minutes and
-12.8 GB. make then compiles them as 16 combined units with eight jobs. 13
-units were built within 25 minutes, and the last three had been compiling
-for 45 minutes, about 2 GB each, when these results were recorded. The test
-therefore has no result and counts as failed. The mutated LUT was not tried.
+The first attempt built the model with the C++ compiler's default
+optimization. Verilator wrote it as 610 C++ files in 30 minutes, and the last
+three compile units were still compiling after 45 minutes, so that run has no
+result. ``run_netlist.sh`` now compiles the model without optimization
+(``OPT_FAST``, ``OPT_SLOW`` and ``OPT_GLOBAL`` set to ``-O0``), which trades
+simulation speed for compile time.
+
+.. list-table:: Netlist runs on the synthesis of commit ``8b3dcc8`` (91,180 LUT4)
+   :header-rows: 1
+
+   * - Netlist
+     - Build
+     - Run
+     - Result
+   * - as synthesized, six compile jobs
+     - 1,204 s
+     - 1,475 s (1.2 µs of simulated time per second)
+     - PASS, ``nominal: 77 passed, 0 failed``
+   * - with ``NETLIST_MUTATE='u_output\.active_reg\.d_PFUMX_Z_ALUT'``
+       (INIT 5100 becomes aeff), five jobs
+     - 1,381 s
+     - 1,491 s
+     - FAIL, ``nominal: 49 passed, 2 failed``, as intended
+
+The bench came from the tree of this chapter, the netlist from the RTL of
+commit ``8b3dcc8``. The netlist run makes 77 checks against 97 in an RTL run,
+because the engine probe is left out under ``TB_NETLIST``. The whole test,
+including writing the netlist, took 2,679 s.
 
 Coverage result
 """""""""""""""
@@ -1316,8 +1338,9 @@ Checks seen to fail
      - type_valid, BUSY and SPI_MISO unknown, then ``FAIL bunch_rst was never
        asserted``, ``fourstate: FAIL, 4 failures``
    * - netlist smoke test
-     - ``NETLIST_MUTATE='^u_output\.ud_LUT4_Z_5$'``
-     - not run
+     - ``NETLIST_MUTATE='u_output\.active_reg\.d_PFUMX_Z_ALUT'`` on the
+       netlist of commit ``8b3dcc8``
+     - ``netlist-smoke: FAIL, FAIL nominal: 49 passed, 2 failed``
    * - line coverage
      - ``sim/coverage/exclusions.txt`` with ``ecc_ram.sv`` ``part_width`` added
      - ``coverage: FAIL, rtl/common/ecc_ram.sv line 212 is excluded but ran``, exit 1

@@ -55,21 +55,34 @@ module MULT18X18D #(
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNUSEDPARAM */
 
-  // Only the unregistered multiplier is modelled, as the netlist uses it
+  // Model the input and output registers on CLK0 only, which is all that the netlist uses
   initial
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
-        REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE" || SOURCEA || SOURCEB)
-      $fatal(1, "MULT18X18D %m: registers and cascades are not modelled");
+    if (!(REG_INPUTA_CLK inside {"NONE", "CLK0"}) || !(REG_INPUTB_CLK inside {"NONE", "CLK0"}) ||
+        !(REG_OUTPUT_CLK inside {"NONE", "CLK0"}) || REG_INPUTC_CLK != "NONE" ||
+        REG_PIPELINE_CLK != "NONE" || SOURCEA || SOURCEB)
+      $fatal(1, "MULT18X18D %m: this register or cascade setting is not modelled");
 
-  logic [17:0] a, b;
-  logic [35:0] product;
+  logic [17:0] a_in, b_in, a_reg, b_reg, a, b;
+  logic [35:0] product, product_reg, p;
 
-  assign a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-  assign b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+  assign a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  assign b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+
+  // Register with a synchronous reset, as RESETMODE SYNC gives
+  always @(posedge CLK0)
+    if (CE0) begin
+      a_reg <= RST0 ? '0 : a_in;
+      b_reg <= RST0 ? '0 : b_in;
+      product_reg <= RST0 ? '0 : product;
+    end
+
+  assign a = REG_INPUTA_CLK == "CLK0" ? a_reg : a_in;
+  assign b = REG_INPUTB_CLK == "CLK0" ? b_reg : b_in;
   assign product = 36'($signed({SIGNEDA & a[17], a}) * $signed({SIGNEDB & b[17], b}));
+  assign p = REG_OUTPUT_CLK == "CLK0" ? product_reg : product;
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
-          P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
+          P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = p;
   assign SIGNEDP = SIGNEDA | SIGNEDB;
 
   assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9,

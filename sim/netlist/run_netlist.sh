@@ -51,7 +51,9 @@ export TB_DUT_FILES="$packages $netlist sim/netlist/TRELLIS_IO.sv $share/common_
 # The installed TRELLIS_FF serves every flip-flop, so the project's copy is left out
 export TB_PRIM_FILES=$(ls sim/prim/*.sv | grep -v 'TRELLIS_FF.sv$' | tr '\n' ' ')
 # The project's TRELLIS_IO is read ahead of the installed one, which Verilator then ignores (MODDUP)
-export TB_VERILATOR_FLAGS="+define+TB_NETLIST +define+NO_INCLUDES -Isim/netlist -Wno-MODDUP"
+# Compile the model's C++ without optimization, because at -Os the flattened
+# netlist took more than 85 minutes to compile
+export TB_VERILATOR_FLAGS="+define+TB_NETLIST +define+NO_INCLUDES -Isim/netlist -Wno-MODDUP -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0"
 export TB_BUILD=$out/tb
 export TB_BUILD_JOBS=${NETLIST_BUILD_JOBS:-8}
 export TB_TIMEOUT=${NETLIST_TIMEOUT:-5400}
