@@ -16,14 +16,14 @@ Memories
 --------
 
 Every memory goes through the project's ECC wrapper with a Hsiao code sized to
-its width. The three block RAMs use the wrapper's scrub port, each with its
-own scrub address that steps on in every cycle in which the RAM's read port is
-idle. Even with maximum-occupancy events back to back the staging port is idle
+its width. The staging, accumulator and output-buffer RAMs use the wrapper's
+scrub port, each with its own scrub address that steps on in every cycle in
+which the RAM's read port is idle. Even with maximum-occupancy events back to back the staging port is idle
 for at least 20 cycles per event, so every array is visited well inside
 100 ms. The output buffer is scrubbed only in cycles without ``blk_re``, so
-the builder must keep ``blk_re`` low while it does not read. The two
-distributed RAMs are rewritten on every pass before they are read, so they are
-not scrubbed.
+the builder must keep ``blk_re`` low while it does not read. The track payload
+RAM and the result queue are rewritten on every pass before they are read, so
+they are not scrubbed.
 
 .. list-table:: Engine memories
    :header-rows: 1
@@ -48,9 +48,8 @@ not scrubbed.
        bits
    * - track payload
      - 48
-     - 0
-     - 52 data and 7 check bits per track, by slot and pass half, in
-       distributed RAM
+     - 2
+     - 52 data and 7 check bits per track, by slot and pass half
    * - result queue
      - 24
      - 0
@@ -190,14 +189,18 @@ pass reads its payload while the next pass writes the other half.
 The broadcast register holds the cluster's η and φ offset by 16, so that a
 slot finds the cluster inside its window exactly when the offset difference
 lies between 0 and 32, and takes the 5-bit magnitude from the low five bits of
-that difference. Each slot forms the differences, the window and the
-magnitudes in one stage, ΔR² in the next, and compares ΔR² with its best
-(ΔR², link number) in the third. Slots 0 to 11 form ΔR² in one MULT18X18D
-each. With a = \|Δη\| and b = \|Δφ\| below 32, the product
+that difference. Slots 0 to 11 form ΔR² in one MULT18X18D each. They form the
+differences, the window and the magnitudes in one stage into the
+multiplier's input registers, ΔR² in the next into its output register, and
+compare ΔR² with their best (ΔR², link number) in the third. With
+a = \|Δη\| and b = \|Δφ\| below 32, the product
 (a·2\ :sup:`11` + b)(a + b·2\ :sup:`11`) holds a² + b² in bits 21 to 11, apart
-from ab, so no adder follows the multiplier. Slots 12 to 23 take the squares
-from 4-input tables and add them. A track below PT_LINK is loaded but never
-takes a candidate.
+from ab, so no adder follows the multiplier. Slots 12 to 23 work from a second
+broadcast register one cycle behind the first. They form the differences, the
+window and the magnitudes in one stage, then take the squares from 4-input
+tables, add them and compare the sum with their best in the next, so both
+kinds of slot update their best in the same cycle. A track below PT_LINK is
+loaded but never takes a candidate.
 
 A slot breaks a tie on the link number of the cluster key alone and keeps the
 earlier cluster when the link numbers are equal too. This gives the tie to the
@@ -225,8 +228,10 @@ cycles later, and the service reads entry *k* in cycle 4\ *k* + 1, so the
 copy always runs ahead of both.
 
 The queue is served in slot order, one entry every ACC_II = 4 cycles, while
-the next pass runs. The result is read in the issue cycle and the payload a
-cycle earlier, so both arrive in the cycle after the issue. Serving an entry writes its track entry into the output
+the next pass runs. The result is read in the issue cycle and the payload two
+cycles earlier, so both arrive in the cycle after the issue. The payload of
+entry 0 is read in the cycle before the copy, which the engine knows from the
+next state of its sequencer. Serving an entry writes its track entry into the output
 buffer when the track is a core track (at entry ⌈C/2⌉ plus the number of core
 tracks served before it), and for a track linked to a core cluster it looks up
 the table, forms E_exp and σ²_t with three registered MULT18X18D multipliers
@@ -275,10 +280,12 @@ and each row gives the cycle in which a register holds the named value.
      - link fields of a track, or cluster broadcast register (η and φ offset
        by 16) with the parity check of η and φ
    * - 5
-     - the slot holds the new track, or per slot: the differences, the window
-       and the magnitudes
+     - the slot holds the new track, or the second broadcast register with
+       its parity check, and in slots 0 to 11 the differences, the window and
+       the magnitudes
    * - 6
-     - per slot: ΔR² and the window bit
+     - slots 0 to 11: ΔR² and the window bit, slots 12 to 23: the
+       differences, the window and the magnitudes
    * - 7
      - per slot: best (ΔR², link number) updated
 
@@ -287,7 +294,7 @@ and each row gives the cycle in which a register holds the named value.
 
    * - Cycle
      - Stage
-   * - −1
+   * - −2
      - payload read issued
    * - 0
      - result read issued
@@ -299,11 +306,12 @@ and each row gives the cycle in which a register holds the named value.
    * - 8
      - table entry arrives, accumulator read issued
    * - 9
-     - multiplier operands, parity checks
+     - multiplier operands in fabric registers, parity checks
    * - 10
-     - r·pT and s·pT, residue checks
+     - r·pT and s·pT in the output registers, residue checks
    * - 11
-     - E_exp and σ²_t, accumulator word arrives, saturating add
+     - E_exp, and σ²_t in its multiplier's output register, accumulator word
+       arrives, saturating add
    * - 12
      - sums, residue checks, write prepared
    * - 13
@@ -321,9 +329,9 @@ and each row gives the cycle in which a register holds the named value.
    * - 3
      - both words out of their RAMs
    * - 4
-     - fields registered with their residues
+     - fields registered with their residues, count saturated to 3 bits
    * - 5
-     - excess and CAL_B + Σσ²
+     - excess and CAL_B + Σσ², E_c in a fabric register with its parity
    * - 6
      - CAL_A·E_c, excess saturated to 17 bits
    * - 7
@@ -429,7 +437,8 @@ its read into the selected 32-bit entry with the parity of r and of s and an
 uncorrectable flag, and keeps that result one cycle longer in a second
 register. An engine takes the second register in its own slot phase and the
 first one in the other phase, so every lookup takes exactly CAL_LAT = 6
-cycles and the outputs need no state of their own.
+cycles and the outputs need no state of their own. The array output register
+of both ports is the block RAM's own output register.
 
 .. list-table:: Calibration table ports
    :header-rows: 1
@@ -520,9 +529,9 @@ them to the encoder or output that consumes them.
    * - Word
      - Check
      - Taken at
-   * - cluster η, φ in the broadcast register
+   * - cluster η, φ in the two broadcast registers
      - parity
-     - broadcast register
+     - each broadcast register
    * - slot link fields (η, φ_face, linkable)
      - parity
      - every cycle, in each slot
@@ -543,18 +552,19 @@ them to the encoder or output that consumes them.
      - block release
    * - pT and accumulator address behind the queue
      - parity
-     - multiplier input, accumulator read and write
+     - multiplier operand register, accumulator read and write
    * - table entry r and s
      - parity from the table decoder
-     - multiplier input
+     - multiplier operand registers
    * - r·pT, s·pT, σ_t²
-     - residue of the product against the residues of the operands
+     - residue of the product against the residues of the operands, taken
+       ahead of the operand registers
      - product register
    * - count, ΣE_exp, Σσ² after the add
      - residue against the operands, when not saturated
      - sum register
-   * - excess, CAL_B + Σσ²
-     - residue
+   * - excess, CAL_B + Σσ², and E_c in the multiplier operand register
+     - residue, and parity for E_c
      - stage 5
    * - CAL_A·E_c, excess²
      - residue
@@ -577,6 +587,15 @@ datapath-error bit (header bit 27) and pulses ``dp_error``. Each check is
 registered on its own and their OR is registered again, so no residue tree
 feeds the triplicated control. The last check of an event is taken two cycles
 before the block is handed over, so its error still reaches the header.
+
+The multipliers of the service and compare stages keep their products in
+their own output registers, and a single upset there changes the product by a
+power of two, which its residue check always sees. Their operands stay in
+fabric registers under parity. A residue check of a product misses any upset
+of one operand while the other operand is a multiple of 3, so an operand in a
+multiplier's input register would be covered only two times in three. The
+slot multipliers keep the magnitudes in their input registers, because the
+slot arithmetic is not covered in any case.
 
 The neutral comparison, the window and ΔR² arithmetic in the slots and the
 best-candidate ΔR² are not covered. An upset there can change a link without
@@ -626,15 +645,6 @@ cells that the unit takes of the 83,640 in the LFE5U-85F.
      - MULT18X18D
      - Fmax (MHz)
    * - engine, previous version
-     - 5,799
-     - 960
-     - 59
-     - 8,073
-     - 4,922
-     - 8
-     - 7
-     -
-   * - engine, this version
      - 5,064
      - 709
      - 59
@@ -643,16 +653,16 @@ cells that the unit takes of the 83,640 in the LFE5U-85F.
      - 8
      - 19
      - 102.4, 101.1 (seeds 1, 2)
+   * - engine, this version
+     - 4,868
+     - 717
+     - 14
+     - 6,386
+     - 3,891
+     - 10
+     - 19
+     - 90.9, 101.0, 100.5 (seeds 1, 2, 3)
    * - calibration table copy, previous version
-     - 1,471
-     - 12
-     - 0
-     - 1,495
-     - 1,022
-     - 4
-     - 0
-     -
-   * - calibration table copy, this version
      - 1,078
      - 5
      - 0
@@ -661,32 +671,55 @@ cells that the unit takes of the 83,640 in the LFE5U-85F.
      - 4
      - 0
      - 105.7, 105.4 (seeds 1, 2)
+   * - calibration table copy, this version
+     - 961
+     - 5
+     - 0
+     - 971
+     - 489
+     - 4
+     - 0
+     - 104.4, 111.2 (seeds 1, 2)
 
-In the slots the comparison is 14 bits wide instead of 20 (ΔR² and the link
-number instead of the whole key), the cut moves to the queue copy, the
-broadcast offset turns the window into a 6-bit test, and the magnitude needs
-no sign bit. A slot with table squares takes about 86 LUT4 positions, and one
-with a multiplier about 50, each with 75 flip-flops. The multiplier needs a
-slot stage of its own, which takes the place of the second broadcast
-register, so the cycle count is unchanged. The working descriptor replaces
-the loop limits, the next-pass split and the track base in the control state, and the block descriptor moved out of it, so
-the triplicated control shrank from 303 to 196 bits. The residue trees of the
-accumulator word are shared between the service and the compare stage, and
-the residues of E_exp, CAL_A·E_c without its low four bits and the upper
-variance half are taken from the residues of the whole words. The staging
-array stores 52 data bits.
+The engine figures of this version were taken with the ECC wrapper that keeps
+the array output register inside the block RAM. With the wrapper that holds it
+in the fabric, the same engine takes 6,402 COMB and 4,153 flip-flops and
+reaches 108.1 and 109.6 MHz (seeds 1 and 2). The slowest path of every engine
+seed with the newer wrapper lies in the wrapper. On seed 1 it runs from
+the output buffer's block RAM output register through the decoder into the
+uncorrectable flag (11.0 ns), and on seeds 2 and 3 through the accumulator's
+decoder and scrub slot (9.9 ns).
+
+Every multiplier keeps its operands and its product in its own input and
+output registers, which removes about 530 flip-flops from the fabric. Yosys
+does not pack these registers, so the engine instantiates MULT18X18D through a
+small wrapper, whose simulation model holds the same registers. The track
+payload moved into two EBRs, which removes 45 of the 59 TRELLIS_DPR16X4 and
+their read multiplexers, about 430 positions. The table slots start a cycle
+later from a shared second broadcast register and keep no register behind
+their adder, and the compare stage saturates the count to 3 bits as soon as
+it arrives. The slot load index is taken from the arrival counter instead of
+a triplicated copy of it.
+
+In the slots the comparison is 14 bits wide (ΔR² and the link number), the cut
+is applied at the queue copy, the broadcast offset turns the window into a
+6-bit test, and the magnitude needs no sign bit. The working descriptor
+replaces the loop limits, the next-pass split and the track base in the
+control state. The residue trees of the accumulator word are shared between
+the service and the compare stage, and the residues of E_exp, CAL_A·E_c
+without its low four bits and the upper variance half are taken from the
+residues of the whole words.
 
 In the calibration table each port keeps its decoded entry in two registers
-that both of its engines share, instead of two registers for every engine and
-a held address per engine, and the decoder corrects each bit from one line of
-each syndrome half. Its array output register stays, because the block RAM's
-clock-to-output time is 5.05 ns and a decoder straight behind it reached only
-75 MHz.
+that both of its engines share. The array output register is the block RAM's
+own output register (REGMODE OUTREG) instead of 144 fabric flip-flops, and the
+syndrome and check trees are the ECC wrapper's shared-group trees. The decoder
+corrects each bit from one line of each syndrome half.
 
-The engine's slots take about 1,640 positions, the five ECC wrappers about
-1,900 (the payload RAM alone about 590), the residue checks about 550 and the
-voting of the three configuration copies with their residues about 130. By
-these figures eight engines and two table copies take about 56,900 COMB,
-40,100 flip-flops and 152 of the 156 MULT18X18D. The engine misses the target
-of 3,400 COMB and 2,300 flip-flops, and the table copy misses 700 COMB and
-500 flip-flops.
+Counted by the names of the nets that they drive, the slots take about 2,150
+positions and 1,370 flip-flops, the five ECC wrappers about 1,380 positions,
+and the triplicated control about 510 positions and 570 flip-flops. By the
+figures above eight engines and two table copies take about 53,000 COMB,
+32,100 flip-flops, 88 EBR and 152 of the 156 MULT18X18D. The engine misses the
+target of 3,400 COMB and 2,300 flip-flops, and the table copy misses the
+target of 700 COMB and meets that of 500 flip-flops.

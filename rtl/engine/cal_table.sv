@@ -72,15 +72,14 @@ module cal_table
     .clk, .rst(rst_tmr), .en(1'b1), .d(nx), .q(ctl), .q_copies(), .mismatch());
 
   // Storage, with no collision logic because the slot rules keep reads off a written row
-  (* ram_style = "block", no_rw_check *)
-  word_t mem [1024];
-
   logic        a_we;
   logic [9:0]  a_addr, b_addr;
-  word_t       a_wdata, a_q, b_q, a_raw, b_raw;
+  word_t       a_wdata, a_raw, b_raw;
 
 `ifndef SYNTHESIS
-  int hook = -1;
+  word_t mem [1024];
+  word_t a_q, b_q;
+  int    hook = -1;
 
   initial hook = tmr_pkg::register_ram($sformatf("%m"), "block", 1024, WORD_WIDTH);
 
@@ -99,10 +98,6 @@ module cal_table
       mem[flip_word] <= flip_base;
     end
   end
-`else
-  always_ff @(posedge clk)
-    if (a_we) mem[a_addr] <= a_wdata;
-`endif
 
   always_ff @(posedge clk)
     if (!a_we) a_q <= mem[a_addr];
@@ -114,6 +109,57 @@ module cal_table
     a_raw <= a_q;
     b_raw <= b_q;
   end
+`else
+  // Keep the array output register inside the block RAM, because its clock-to-output time
+  // leaves no room for the decoder. Port A reads and writes, port B only reads.
+  logic [13:0] a_pins, b_pins;
+
+  assign a_pins = {a_addr, 2'b00, {2{a_we}}};
+  assign b_pins = {b_addr, 4'b0000};
+
+  for (genvar tile = 0; tile < 4; tile++) begin : gen_tile
+    logic [17:0] a_in, a_out, b_out;
+
+    assign a_in = a_wdata[18*tile +: 18];
+    assign a_raw[18*tile +: 18] = a_out;
+    assign b_raw[18*tile +: 18] = b_out;
+
+    DP16KD #(
+      .DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+      .RESETMODE("ASYNC"), .ASYNC_RESET_RELEASE("ASYNC"),
+      .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+      .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+      .CLKAMUX("CLKA"), .CLKBMUX("CLKB"), .GSR("DISABLED")
+    ) u_ebr (
+      .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(a_we), .RSTA(1'b0),
+      .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+      .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+      .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+      .DIA0(a_in[0]), .DIA1(a_in[1]), .DIA2(a_in[2]), .DIA3(a_in[3]), .DIA4(a_in[4]),
+      .DIA5(a_in[5]), .DIA6(a_in[6]), .DIA7(a_in[7]), .DIA8(a_in[8]), .DIA9(a_in[9]),
+      .DIA10(a_in[10]), .DIA11(a_in[11]), .DIA12(a_in[12]), .DIA13(a_in[13]),
+      .DIA14(a_in[14]), .DIA15(a_in[15]), .DIA16(a_in[16]), .DIA17(a_in[17]),
+      .ADA0(a_pins[0]), .ADA1(a_pins[1]), .ADA2(a_pins[2]), .ADA3(a_pins[3]),
+      .ADA4(a_pins[4]), .ADA5(a_pins[5]), .ADA6(a_pins[6]), .ADA7(a_pins[7]),
+      .ADA8(a_pins[8]), .ADA9(a_pins[9]), .ADA10(a_pins[10]), .ADA11(a_pins[11]),
+      .ADA12(a_pins[12]), .ADA13(a_pins[13]),
+      .DOA0(a_out[0]), .DOA1(a_out[1]), .DOA2(a_out[2]), .DOA3(a_out[3]), .DOA4(a_out[4]),
+      .DOA5(a_out[5]), .DOA6(a_out[6]), .DOA7(a_out[7]), .DOA8(a_out[8]), .DOA9(a_out[9]),
+      .DOA10(a_out[10]), .DOA11(a_out[11]), .DOA12(a_out[12]), .DOA13(a_out[13]),
+      .DOA14(a_out[14]), .DOA15(a_out[15]), .DOA16(a_out[16]), .DOA17(a_out[17]),
+      .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0),
+      .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0),
+      .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
+      .ADB0(b_pins[0]), .ADB1(b_pins[1]), .ADB2(b_pins[2]), .ADB3(b_pins[3]),
+      .ADB4(b_pins[4]), .ADB5(b_pins[5]), .ADB6(b_pins[6]), .ADB7(b_pins[7]),
+      .ADB8(b_pins[8]), .ADB9(b_pins[9]), .ADB10(b_pins[10]), .ADB11(b_pins[11]),
+      .ADB12(b_pins[12]), .ADB13(b_pins[13]),
+      .DOB0(b_out[0]), .DOB1(b_out[1]), .DOB2(b_out[2]), .DOB3(b_out[3]), .DOB4(b_out[4]),
+      .DOB5(b_out[5]), .DOB6(b_out[6]), .DOB7(b_out[7]), .DOB8(b_out[8]), .DOB9(b_out[9]),
+      .DOB10(b_out[10]), .DOB11(b_out[11]), .DOB12(b_out[12]), .DOB13(b_out[13]),
+      .DOB14(b_out[14]), .DOB15(b_out[15]), .DOB16(b_out[16]), .DOB17(b_out[17]));
+  end
+`endif
 
   // Decode both ports. Port B also keeps the whole corrected word of a maintenance read.
   word_t       raw [2];
@@ -125,16 +171,14 @@ module cal_table
   assign raw[1] = b_raw;
 
   for (genvar port = 0; port < 2; port++) begin : gen_decode
-    /* verilator lint_off UNUSEDSIGNAL */
-    ecc_pkg::check_t expected;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [CHECK_WIDTH-1:0] syndrome;
     logic [DATA_WIDTH-1:0]  fixed;
     logic                   single;
 
-    assign expected = ecc_pkg::encode_with(ecc_pkg::data_t'(raw[port][DATA_WIDTH-1:0]),
-                                           DATA_WIDTH, COLUMNS);
-    assign syndrome = expected[CHECK_WIDTH-1:0] ^ raw[port][WORD_WIDTH-1:DATA_WIDTH];
+    // Share the wrapper's check trees, which pair data bits into common LUTs
+    ecc_check_tree #(.DATA_WIDTH(DATA_WIDTH), .SYNDROME(1'b1)) u_syndrome (
+      .data(raw[port][DATA_WIDTH-1:0]), .check(raw[port][WORD_WIDTH-1:DATA_WIDTH]),
+      .result(syndrome));
     assign single = SINGLES[ecc_pkg::MAX_CHECK'(syndrome)];
 
     // Decode each syndrome half to one-hot lines and correct every bit from one line of
@@ -243,13 +287,13 @@ module cal_table
     end
   end
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  ecc_pkg::check_t merged_check;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign merged_check = ecc_pkg::encode_with(ecc_pkg::data_t'(merged_data), DATA_WIDTH, COLUMNS);
+  logic [CHECK_WIDTH-1:0] merged_check;
+
+  ecc_check_tree #(.DATA_WIDTH(DATA_WIDTH), .SYNDROME(1'b0)) u_encode (
+    .data(merged_data), .check('0), .result(merged_check));
 
   assign a_we = port_maint_write;
-  assign a_wdata = {merged_check[CHECK_WIDTH-1:0], merged_data};
+  assign a_wdata = {merged_check, merged_data};
   assign a_addr = a_we ? maint_row : port_row[0];
   assign b_addr = port_maint_read ? maint_row : port_row[1];
 

@@ -14,6 +14,7 @@ module engine_cluster
   input  logic [3:0]     wr_en,
   input  logic [8:0]     wr_addr [4],
   input  logic [63:0]    wr_data [4],
+  input  logic [3:0]     wr_parity,
   output logic [3:0]     bank_free,
   input  logic [3:0]     fill_valid,
   input  staging_desc_t  fill_desc [4],
@@ -64,7 +65,8 @@ module engine_cluster
     linker_engine #(.REGION(FIRST_REGION + 3'(engine))) u_engine (
       .clk, .rst_tmr, .rst, .cfg_copies,
       .wr_en(wr_en[engine]), .wr_addr(wr_addr[engine]), .wr_data(wr_data[engine]),
-      .bank_free(bank_free[engine]), .fill_valid(fill_valid[engine]),
+      .wr_parity(wr_parity[engine]), .bank_free(bank_free[engine]),
+      .fill_valid(fill_valid[engine]),
       .fill_desc(fill_desc[engine]), .fill_ready(fill_ready[engine]),
       .cal_req(cal_req[engine]), .cal_addr(cal_addr[engine]), .cal_entry(cal_entry[engine]),
       .cal_parity(cal_parity[engine]), .cal_error(cal_error[engine]),

@@ -96,7 +96,6 @@ module linker_engine
     logic [RAM_LAT:1]               stream_track;
     logic [4:0]                     arrive_slot;
     logic                           load_valid;
-    logic [4:0]                     load_index;
     logic                           reading;
     logic                           loading;
     logic                           comparing;
@@ -249,21 +248,24 @@ module linker_engine
     else if (stage_bad)                 fill_error <= 1'b1;
 
   // Both staging banks share one array, so that one decoder serves them
-  ecc_ram #(.DEPTH(2*STAGING_DEPTH), .DATA_WIDTH(STAGE_BITS), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1)) u_stage (
+  ecc_ram #(.DEPTH(2*STAGING_DEPTH), .DATA_WIDTH(STAGE_BITS), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1),
+           .SCRUB_STEP(1'b1)) u_stage (
     .wclk(clk), .we(stage_we), .waddr(stage_waddr), .wdata(stage_wdata),
     .rclk(clk), .rrst_tmr(rst_tmr), .re(stage_re), .raddr({ctl.work_bank, stage_raddr}),
     .rvalid(stage_rvalid), .rdata(stage_data), .rsingle(stage_rsingle), .rdouble(stage_double),
     .scrub_req(1'b1), .scrub_addr(ctl.scrub_stage), .scrub_ack(stage_scrub_ack),
     .err_single(stage_err_single), .err_double(stage_err_double));
 
-  ecc_ram #(.DEPTH(512), .DATA_WIDTH(64), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1)) u_acc (
+  ecc_ram #(.DEPTH(512), .DATA_WIDTH(64), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1),
+           .SCRUB_STEP(1'b1)) u_acc (
     .wclk(clk), .we(acc_we), .waddr(acc_waddr), .wdata(acc_wdata),
     .rclk(clk), .rrst_tmr(rst_tmr), .re(acc_re), .raddr(acc_raddr), .rvalid(acc_rvalid),
     .rdata(acc_rdata), .rsingle(acc_rsingle), .rdouble(acc_rdouble),
     .scrub_req(1'b1), .scrub_addr(ctl.scrub_acc), .scrub_ack(acc_scrub_ack),
     .err_single(acc_err_single), .err_double(acc_err_double));
 
-  ecc_ram #(.DEPTH(OUTBUF_DEPTH), .DATA_WIDTH(64), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1)) u_out (
+  ecc_ram #(.DEPTH(OUTBUF_DEPTH), .DATA_WIDTH(64), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1),
+           .SCRUB_STEP(1'b1)) u_out (
     .wclk(clk), .we(out_we), .waddr(out_waddr), .wdata(out_wdata),
     .rclk(clk), .rrst_tmr(rst_tmr), .re(blk_re), .raddr(blk_raddr), .rvalid(blk_rvalid),
     .rdata(blk_rdata), .rsingle(blk_rsingle), .rdouble(blk_rdouble),
@@ -271,9 +273,11 @@ module linker_engine
     .err_single(out_err_single), .err_double(out_err_double));
 
   // Payload of both passes in flight, addressed by slot and pass half. Every word is
-  // written at load before it is read, so it needs no scrub.
-  ecc_ram #(.DEPTH(2*P), .DATA_WIDTH($bits(payload_t)), .STYLE("distributed"),
-            .READ_LATENCY(2)) u_payload (
+  // written at load before it is read, so it needs no scrub. The array is a block RAM,
+  // which needs the decoder a cycle behind its output, so the payload is read two cycles
+  // ahead of the result.
+  ecc_ram #(.DEPTH(2*P), .DATA_WIDTH($bits(payload_t)), .STYLE("block"),
+            .READ_LATENCY(RAM_LAT)) u_payload (
     .wclk(clk), .we(payload_we), .waddr(payload_waddr), .wdata(payload_wdata),
     .rclk(clk), .rrst_tmr(rst_tmr), .re(payload_re), .raddr(payload_raddr),
     .rvalid(payload_rvalid), .rdata(sp), .rsingle(payload_rsingle), .rdouble(payload_rdouble),
@@ -350,8 +354,9 @@ module linker_engine
   end
 
   // Broadcast registers and the cluster fields that follow the slot stages
-  logic [10:0] bc_eta;
-  logic [9:0]  bc_phi;
+  logic [10:0] bc_eta, bc2_eta;
+  logic [9:0]  bc_phi, bc2_phi;
+  logic        bc2_p_link;
   logic [10:0] word_eta_offset;
   logic [9:0]  word_phi_offset;
   logic [10:0] bc_key, sa_key, sb_key;
@@ -372,6 +377,9 @@ module linker_engine
     bc_addr <= issue_addr[RAM_LAT];
     bc_p_link <= ^{word_eta_offset, word_phi_offset};
     bc_p_tag <= ^{word_key, word_core} ^ issue_p_addr[RAM_LAT];
+    bc2_eta <= bc_eta;
+    bc2_phi <= bc_phi;
+    bc2_p_link <= bc_p_link;
     sa_key <= bc_key;
     sa_core <= bc_core;
     sa_addr <= bc_addr;
@@ -386,7 +394,8 @@ module linker_engine
   assign sb_valid = ctl.cluster_pipe[RAM_LAT+3];
 
   assign err_stream = (arrive_valid && stage_double) ||
-                      (ctl.cluster_pipe[RAM_LAT+1] && (^{bc_eta, bc_phi} != bc_p_link));
+                      (ctl.cluster_pipe[RAM_LAT+1] && (^{bc_eta, bc_phi} != bc_p_link)) ||
+                      (ctl.cluster_pipe[RAM_LAT+2] && (^{bc2_eta, bc2_phi} != bc2_p_link));
 
   // Slots
   best_t        slot_best [32], slot_after [32];
@@ -398,15 +407,19 @@ module linker_engine
   // clusters are staged in frame order.
   assign sb_link = sb_key[10:7];
 
+  // Load the slot behind the arrival counter, which steps on with every arriving track
+  logic [4:0] load_index;
+
+  assign load_index = ctl.arrive_slot - 5'd1;
+
   for (genvar slot = 0; slot < P; slot++) begin : gen_slot
     link_t       track;
     logic [8:0]  best_dr2;
     logic [21:0] best_tag;
     logic        a_window;
-    logic [4:0]  a_meta, a_mphi;
     logic        load;
 
-    assign load = ctl.load_valid && ctl.load_index == 5'(slot);
+    assign load = ctl.load_valid && load_index == 5'(slot);
 
     // Reset the link fields so that their parity starts consistent
     always_ff @(posedge clk or posedge rst)
@@ -415,39 +428,59 @@ module linker_engine
 
     assign slot_bad[slot] = ^track;
 
-    // Take the differences and the window
-    logic [10:0] deta;
-    logic [9:0]  dphi;
+    // Take the differences and the window. Table slots start a cycle later from the second
+    // broadcast register, so that they need no register behind their adder.
+    logic [10:0] cluster_eta, deta;
+    logic [9:0]  cluster_phi, dphi;
 
-    assign deta = bc_eta - {track.eta[9], track.eta};
-    assign dphi = bc_phi - track.phi;
+    if (slot < MULT_SLOTS) begin : gen_first
+      assign cluster_eta = bc_eta;
+      assign cluster_phi = bc_phi;
+    end else begin : gen_second
+      assign cluster_eta = bc2_eta;
+      assign cluster_phi = bc2_phi;
+    end
 
-    always_ff @(posedge clk) begin
+    assign deta = cluster_eta - {track.eta[9], track.eta};
+    assign dphi = cluster_phi - track.phi;
+
+    always_ff @(posedge clk)
       a_window <= deta[10:6] == '0 && (!deta[5] || deta[4:0] == '0) &&
                   dphi[9:6] == '0 && (!dphi[5] || dphi[4:0] == '0);
-      a_meta <= magnitude(deta[4:0]);
-      a_mphi <= magnitude(dphi[4:0]);
-    end
 
     // Square and sum
     logic [9:0] dr2;
     logic       m_window;
 
     if (slot < MULT_SLOTS) begin : gen_mult
-      // Form both squares in one multiplier. With a and b below 32 the product
-      // (a*2^11 + b)(a + b*2^11) holds a^2 + b^2 in bits 21 to 11 and ab apart from it.
+      // Form both squares in one multiplier, whose registers hold the magnitudes and
+      // dR2. With a and b below 32 the product (a*2^11 + b)(a + b*2^11) holds a^2 + b^2 in
+      // bits 21 to 11 and ab apart from it.
+      logic [4:0]  meta, mphi;
       /* verilator lint_off UNUSEDSIGNAL */
-      logic [31:0] product;
+      logic [35:0] product;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign product = {a_meta, 6'd0, a_mphi} * {a_mphi, 6'd0, a_meta};
+      assign meta = magnitude(deta[4:0]);
+      assign mphi = magnitude(dphi[4:0]);
 
-      always_ff @(posedge clk) dr2 <= product[20:11];
+      engine_mult u_mult (
+        .clk, .a({2'd0, meta, 6'd0, mphi}), .b({2'd0, mphi, 6'd0, meta}), .p(product));
+
+      assign dr2 = product[20:11];
+
+      always_ff @(posedge clk) m_window <= a_window;
     end else begin : gen_table
-      always_ff @(posedge clk) dr2 <= {1'b0, square(a_meta)} + {1'b0, square(a_mphi)};
-    end
+      logic [4:0] a_meta, a_mphi;
 
-    always_ff @(posedge clk) m_window <= a_window;
+      always_ff @(posedge clk) begin
+        a_meta <= magnitude(deta[4:0]);
+        a_mphi <= magnitude(dphi[4:0]);
+      end
+
+      assign dr2 = {1'b0, square(a_meta)} + {1'b0, square(a_mphi)};
+      assign m_window = a_window;
+    end
 
     // Keep the smallest (dR2, link)
     logic better;
@@ -485,15 +518,32 @@ module linker_engine
   // cycle. Every later slot is selected a cycle ahead into a register, to keep the slot
   // multiplexer out of the RAM's write path.
   logic  copy_now, copying;
-  best_t copy_next, copy_word;
+  logic [21:0] copy_next;
+  logic [8:0]  unused_copy_dr2;
+  best_t       copy_word;
 
-  always_ff @(posedge clk) copy_next <= slot_after[ctl.copy_index];
+  logic  copy_next_found, copy_found;
+  best_t copy_pick;
+
+  // Apply the cut ahead of the copy multiplexer, to keep it off the path into the queue
+  assign copy_pick = slot_after[ctl.copy_index];
+
+  always_ff @(posedge clk) begin
+    copy_next <= copy_pick[21:0];
+    copy_next_found <= copy_pick.dr2 <= dr2_limit;
+  end
+
+  best_t first_best;
+
+  assign first_best = slot_best[0];
+  assign copy_found = copy_now ? first_best.dr2 <= dr2_limit : copy_next_found;
 
   assign copying = copy_now || ctl.copy_left != '0;
-  assign copy_word = copy_now ? slot_best[0] : copy_next;
+  assign copy_word = copy_now ? first_best : {9'd0, copy_next};
+  assign unused_copy_dr2 = copy_word.dr2;
   assign queue_we = copying;
   assign queue_waddr = ctl.copy_index;
-  assign queue_wdata = {copy_word.dr2 <= dr2_limit, copy_word.key, copy_word.addr, copy_word.core};
+  assign queue_wdata = {copy_found, copy_word.key, copy_word.addr, copy_word.core};
   assign err_copy = copying && ^{copy_word.key, copy_word.addr, copy_word.core, copy_word.parity};
 
   // Queue service
@@ -501,13 +551,28 @@ module linker_engine
   logic serve_issue;
   assign serve_issue = ctl.serve_left != '0 && ctl.serve_phase == 2'd0;
 
-  // Read the result in the issue cycle and fetch the payload a cycle earlier, so both
-  // arrive together in the cycle after the issue
+  // Read the result in the issue cycle and fetch the payload two cycles earlier, so both
+  // arrive together in the cycle after the issue. The payload of slot 0 is read in the
+  // cycle before the copy, which the next state already shows.
+  logic copy_ahead;
+
+  // Spell out the next-state condition of the copy, because the whole next-state decode is
+  // too slow in front of the payload RAM address
+  assign copy_ahead =
+      ((ctl.state == ST_DRAIN && ctl.count == 10'(LINK_LAT - 1)) ||
+       (ctl.state == ST_COPY && !copy_now)) &&
+      (ctl.serve_left == '0 || (ctl.serve_left == 5'd1 && ctl.serve_phase == 2'd3)) &&
+      !(ctl.blk_valid && !blk_release);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (copy_ahead == nx.copy_go) else $error("copy_ahead differs from the next state");
+`endif
   assign queue_re = serve_issue;
   assign queue_raddr = ctl.serve_index;
-  assign payload_re = copy_now || (ctl.serve_phase == 2'd3 && ctl.serve_left > 5'd1);
-  assign payload_raddr = copy_now ? {5'd0, ctl.load_half} :
-                                    {ctl.serve_index + 5'd1, !ctl.load_half};
+  assign payload_re = copy_ahead || (ctl.serve_phase == 2'd2 && ctl.serve_left > 5'd1);
+  assign payload_raddr = copy_ahead ? {5'd0, ctl.load_half} :
+                                      {ctl.serve_index + 5'd1, !ctl.load_half};
 
   logic se_valid, se_acc;
   assign se_valid = ctl.serve_pipe[1];
@@ -558,44 +623,56 @@ module linker_engine
   assign tap_acc = carry_third;
   assign tap_write = carry_third;
 
-  // Operands
-  logic [15:0] m_r, m_s, m_pt;
-  logic        m_p_r, m_p_s, m_p_pt, m_cal_error;
+  // Products r*pT and s*pT. Keep the operands in fabric registers under parity, not in the
+  // multipliers' input registers, because the product residue misses an upset of one operand
+  // whenever the other is a multiple of 3.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] p_e, p_s;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  r_m_r, r_m_s, r_m_pt, x_e, x_s;
+  logic [15:0] op_r, op_s, op_pt;
+  logic        op_p_r, op_p_s, op_p_pt, op_error, operand_bad;
+
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_e (.clk, .a({2'd0, op_r}), .b({2'd0, op_pt}), .p(p_e));
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_s (.clk, .a({2'd0, op_s}), .b({2'd0, op_pt}), .p(p_s));
+
+  assign operand_bad = op_error || ^op_r != op_p_r || ^op_s != op_p_s || ^op_pt != op_p_pt;
 
   always_ff @(posedge clk) begin
-    m_r <= cal_entry[31:16];
-    m_s <= cal_entry[15:0];
-    m_p_r <= cal_parity[1];
-    m_p_s <= cal_parity[0];
-    m_pt <= tap_cal.pt;
-    m_p_pt <= tap_cal.p_pt;
-    m_cal_error <= cal_error;
-  end
-
-  // Products r*pT and s*pT
-  logic [31:0] p_e, p_s;
-  logic [1:0]  x_e, x_s;
-
-  always_ff @(posedge clk) begin
-    p_e <= m_r * m_pt;
-    p_s <= m_s * m_pt;
-    x_e <= mod3_mul(mod3(64'(m_r)), mod3(64'(m_pt)));
-    x_s <= mod3_mul(mod3(64'(m_s)), mod3(64'(m_pt)));
+    op_r <= cal_entry[31:16];
+    op_s <= cal_entry[15:0];
+    op_pt <= tap_cal.pt;
+    op_p_r <= cal_parity[1];
+    op_p_s <= cal_parity[0];
+    op_p_pt <= tap_cal.p_pt;
+    op_error <= cal_error;
+    r_m_r <= mod3(64'(cal_entry[31:16]));
+    r_m_s <= mod3(64'(cal_entry[15:0]));
+    r_m_pt <= mod3(64'(tap_cal.pt));
+    x_e <= mod3_mul(r_m_r, r_m_pt);
+    x_s <= mod3_mul(r_m_s, r_m_pt);
   end
 
   // Expected energy and sigma squared. Take the residue of E_exp from that of the product,
   // because 2^12 is 1 modulo 3.
   logic [19:0] e_exp;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] p_sigma2;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] sigma2;
   logic [1:0]  r_e, x_sigma2, r_p_e, r_p_s;
 
-  assign r_p_e = mod3(64'(p_e));
-  assign r_p_s = mod3(64'(p_s));
+  assign r_p_e = mod3(64'(p_e[31:0]));
+  assign r_p_s = mod3(64'(p_s[31:0]));
+
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_sigma2 (
+    .clk, .a({2'd0, p_s[31:16]}), .b({2'd0, p_s[31:16]}), .p(p_sigma2));
+
+  assign sigma2 = p_sigma2[31:0];
 
   always_ff @(posedge clk) begin
     e_exp <= p_e[31:12];
     r_e <= mod3_sub(r_p_e, mod3(64'(p_e[11:0])));
-    sigma2 <= p_s[31:16] * p_s[31:16];
     x_sigma2 <= mod3_mul(mod3(64'(p_s[31:16])), mod3(64'(p_s[31:16])));
   end
 
@@ -657,9 +734,7 @@ module linker_engine
   // Serve checks, each taken in the stage that holds the word
   logic serve_bad_operand, serve_bad_product, serve_bad_sum;
 
-  assign serve_bad_operand =
-      ctl.serve_pipe[SERVE_CAL+1] && tap_operand.acc &&
-      (m_cal_error || ^m_r != m_p_r || ^m_s != m_p_s || ^m_pt != m_p_pt);
+  assign serve_bad_operand = ctl.serve_pipe[SERVE_CAL+1] && tap_operand.acc && operand_bad;
 
   assign serve_bad_product =
       (ctl.serve_pipe[SERVE_CAL+2] && tap_product.acc &&
@@ -685,37 +760,44 @@ module linker_engine
   // Register the decoded words
   logic [15:0] c1_energy;
   logic [10:0] c1_key;
-  logic [7:0]  c1_count;
+  logic [2:0]  c1_count;
   logic [23:0] c1_sum_energy;
   logic [31:0] c1_sum_sigma2;
   logic [1:0]  c1_r_energy, c1_r_sum_energy, c1_r_sum_sigma2;
   logic        c1_p_tag;
 
+  // Saturate the count to its 3-bit field here, so that the stages behind carry 3 bits
+  logic [2:0] count_sat;
+
+  assign count_sat = (acc_rdata[63:56] > 8'd7) ? 3'd7 : acc_rdata[58:56];
+
   always_ff @(posedge clk) begin
     c1_energy <= word_energy;
     c1_key <= word_key;
-    c1_count <= acc_rdata[63:56];
+    c1_count <= count_sat;
     c1_sum_energy <= acc_rdata[55:32];
     c1_sum_sigma2 <= acc_rdata[31:0];
     c1_r_energy <= mod3(64'(word_energy));
     c1_r_sum_energy <= r_acc_energy;
     c1_r_sum_sigma2 <= r_acc_sigma2;
-    c1_p_tag <= ^{word_key, acc_rdata[63:56]};
+    c1_p_tag <= ^{word_key, count_sat};
   end
 
   // Form excess and CAL_B + sum
   logic [24:0] c2_excess;
   logic [32:0] c2_bpart;
-  logic [15:0] c2_energy;
   logic [10:0] c2_key;
-  logic [7:0]  c2_count;
+  logic [2:0]  c2_count;
   logic [1:0]  c2_r_excess, c2_r_bpart, c2_r_energy;
   logic        c2_p_tag;
+  logic [15:0] c2_energy;
+  logic        c2_p_energy;
 
   always_ff @(posedge clk) begin
     c2_excess <= {9'd0, c1_energy} - {1'b0, c1_sum_energy};
     c2_bpart <= {9'd0, cfg.cal_b} + {1'b0, c1_sum_sigma2};
     c2_energy <= c1_energy;
+    c2_p_energy <= ^c1_energy;
     c2_key <= c1_key;
     c2_count <= c1_count;
     c2_r_excess <= mod3_sub(c1_r_energy, c1_r_sum_energy);
@@ -724,14 +806,17 @@ module linker_engine
     c2_p_tag <= c1_p_tag;
   end
 
-  // Multiply a*E
+  // Multiply a*E, with E_c in a fabric register under parity for the same reason as r and s
   logic        c2_positive;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] p_aprod;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] c3_aprod;
   logic [32:0] c3_bpart;
   logic [16:0] c2_excess_sat, c3_excess;
   logic        c3_positive;
   logic [10:0] c3_key;
-  logic [7:0]  c3_count;
+  logic [2:0]  c3_count;
   logic [1:0]  c3_x_aprod, c3_r_bpart, c3_r_excess;
   logic        c3_p_tag;
 
@@ -744,8 +829,12 @@ module linker_engine
     else c2_excess_sat = c2_excess[16:0];
   end
 
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_aprod (
+    .clk, .a({2'd0, cfg.cal_a}), .b({2'd0, c2_energy}), .p(p_aprod));
+
+  assign c3_aprod = p_aprod[31:0];
+
   always_ff @(posedge clk) begin
-    c3_aprod <= cfg.cal_a * c2_energy;
     c3_bpart <= c2_bpart;
     c3_excess <= c2_excess_sat;
     c3_positive <= c2_positive;
@@ -763,7 +852,7 @@ module linker_engine
   logic        c4_saturated, c4_positive;
   logic [16:0] c4_excess;
   logic [10:0] c4_key;
-  logic [7:0]  c4_count;
+  logic [2:0]  c4_count;
   logic [1:0]  c4_x_variance, c4_r_excess;
   logic        c4_p_tag;
 
@@ -786,11 +875,14 @@ module linker_engine
   end
 
   // Multiply k2 by each variance half
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] p_low, p_high, p_square;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] c5_low, c5_high;
   logic        c5_positive;
   logic [16:0] c5_excess;
   logic [10:0] c5_key;
-  logic [7:0]  c5_count;
+  logic [2:0]  c5_count;
   logic [1:0]  c5_x_low, c5_x_high, c5_r_excess;
   logic        c5_p_tag;
 
@@ -799,9 +891,15 @@ module linker_engine
   assign r_variance = mod3(64'(c4_variance));
   assign r_variance_low = mod3(64'(c4_variance[15:0]));
 
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_low (
+    .clk, .a({2'd0, cfg.cal_k2}), .b({2'd0, c4_variance[15:0]}), .p(p_low));
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_high (
+    .clk, .a({2'd0, cfg.cal_k2}), .b({2'd0, c4_variance[31:16]}), .p(p_high));
+
+  assign c5_low = p_low[31:0];
+  assign c5_high = p_high[31:0];
+
   always_ff @(posedge clk) begin
-    c5_low <= cfg.cal_k2 * c4_variance[15:0];
-    c5_high <= cfg.cal_k2 * c4_variance[31:16];
     c5_x_low <= mod3_mul(res_cal_k2, r_variance_low);
     c5_x_high <= mod3_mul(res_cal_k2, mod3_sub(r_variance, r_variance_low));
     c5_positive <= c4_positive;
@@ -818,7 +916,7 @@ module linker_engine
   logic        c6_positive;
   logic [16:0] c6_excess;
   logic [10:0] c6_key;
-  logic [7:0]  c6_count;
+  logic [2:0]  c6_count;
   logic [1:0]  c6_x_kvar, c6_x_square;
   logic        c6_p_tag;
 
@@ -826,10 +924,14 @@ module linker_engine
   assign r_low = mod3(64'(c5_low));
   assign r_high = mod3(64'(c5_high));
 
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_square (
+    .clk, .a({2'd0, c5_excess[15:0]}), .b({2'd0, c5_excess[15:0]}), .p(p_square));
+
+  assign c6_square = p_square[31:0];
+
   always_ff @(posedge clk) begin
     c6_kvar <= {16'd0, c5_low} + {c5_high, 16'd0};
     c6_x_kvar <= mod3_add(r_low, r_high);
-    c6_square <= c5_excess[15:0] * c5_excess[15:0];
     c6_x_square <= mod3_mul(c5_r_excess, c5_r_excess);
     c6_positive <= c5_positive;
     c6_excess <= c5_excess;
@@ -840,14 +942,12 @@ module linker_engine
 
   // Decide and build the cluster word
   logic        c6_neutral;
-  logic [2:0]  c6_count_sat;
   logic [31:0] c6_word, c7_word;
   logic        c7_p_word;
 
   assign c6_neutral = c6_positive && {12'd0, c6_square, 4'd0} > c6_kvar;
-  assign c6_count_sat = (c6_count > 8'd7) ? 3'd7 : c6_count[2:0];
 
-  assign c6_word = {c6_neutral, c6_count_sat, c6_key, c6_excess};
+  assign c6_word = {c6_neutral, c6_count, c6_key, c6_excess};
 
   always_ff @(posedge clk) begin
     c7_word <= c6_word;
@@ -875,7 +975,7 @@ module linker_engine
   assign compare_bad[0] = cmp_arrive && (stage_double || acc_rdouble);
   assign compare_bad[1] = ctl.compare_valid[RAM_LAT+2] &&
       (mod3_signed_odd(64'(c2_excess), c2_excess[24]) != c2_r_excess ||
-       mod3(64'(c2_bpart)) != c2_r_bpart);
+       mod3(64'(c2_bpart)) != c2_r_bpart || ^c2_energy != c2_p_energy);
   assign compare_bad[2] = ctl.compare_valid[RAM_LAT+3] && r_aprod != c3_x_aprod;
   assign compare_bad[3] = ctl.compare_valid[RAM_LAT+4] && !c4_saturated &&
       r_variance != c4_x_variance;
@@ -1050,7 +1150,6 @@ module linker_engine
     nx.stream_valid = {ctl.stream_valid[RAM_LAT-1:1], 1'b0};
     nx.stream_track = {ctl.stream_track[RAM_LAT-1:1], 1'b0};
     nx.load_valid = arrive_valid && arrive_track;
-    nx.load_index = ctl.arrive_slot;
     if (arrive_valid && arrive_track) nx.arrive_slot = ctl.arrive_slot + 5'd1;
     nx.cluster_pipe[RAM_LAT+1] = arrive_valid && !arrive_track;
     nx.cluster_pipe[RAM_LAT+2] = ctl.cluster_pipe[RAM_LAT+1];
@@ -1241,3 +1340,92 @@ module linker_engine
                           wr_data[63], wr_data[46:36]};
 
 endmodule
+
+// Unsigned multiplier with its own registers
+/* verilator lint_off DECLFILENAME */
+module engine_mult #(
+  parameter bit REG_INPUTS = 1'b1,
+  parameter bit REG_OUTPUT = 1'b1
+) (
+  input  logic        clk,
+  input  logic [17:0] a,
+  input  logic [17:0] b,
+  output logic [35:0] p
+);
+
+`ifdef SYNTHESIS
+  localparam string INPUT_CLK = REG_INPUTS ? "CLK0" : "NONE";
+  localparam string OUTPUT_CLK = REG_OUTPUT ? "CLK0" : "NONE";
+
+  // Instantiate the primitive, because synth_ecp5 leaves every register in the fabric
+  MULT18X18D #(
+    .REG_INPUTA_CLK(INPUT_CLK), .REG_INPUTB_CLK(INPUT_CLK), .REG_OUTPUT_CLK(OUTPUT_CLK),
+    .GSR("DISABLED"), .RESETMODE("SYNC")
+  ) u_mult (
+    .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]),
+    .A8(a[8]), .A9(a[9]), .A10(a[10]), .A11(a[11]), .A12(a[12]), .A13(a[13]), .A14(a[14]),
+    .A15(a[15]), .A16(a[16]), .A17(a[17]),
+    .B0(b[0]), .B1(b[1]), .B2(b[2]), .B3(b[3]), .B4(b[4]), .B5(b[5]), .B6(b[6]), .B7(b[7]),
+    .B8(b[8]), .B9(b[9]), .B10(b[10]), .B11(b[11]), .B12(b[12]), .B13(b[13]), .B14(b[14]),
+    .B15(b[15]), .B16(b[16]), .B17(b[17]),
+    .SIGNEDA(1'b0), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+    .P0(p[0]), .P1(p[1]), .P2(p[2]), .P3(p[3]), .P4(p[4]), .P5(p[5]), .P6(p[6]), .P7(p[7]),
+    .P8(p[8]), .P9(p[9]), .P10(p[10]), .P11(p[11]), .P12(p[12]), .P13(p[13]), .P14(p[14]),
+    .P15(p[15]), .P16(p[16]), .P17(p[17]), .P18(p[18]), .P19(p[19]), .P20(p[20]),
+    .P21(p[21]), .P22(p[22]), .P23(p[23]), .P24(p[24]), .P25(p[25]), .P26(p[26]),
+    .P27(p[27]), .P28(p[28]), .P29(p[29]), .P30(p[30]), .P31(p[31]), .P32(p[32]),
+    .P33(p[33]), .P34(p[34]), .P35(p[35]));
+`else
+  logic [17:0] a_q, b_q;
+  logic [35:0] product;
+
+  if (REG_INPUTS) begin : gen_input_reg
+    always_ff @(posedge clk) begin
+      a_q <= a;
+      b_q <= b;
+    end
+  end else begin : gen_input_direct
+    assign a_q = a;
+    assign b_q = b;
+  end
+
+  assign product = 36'(a_q) * 36'(b_q);
+
+  if (REG_OUTPUT) begin : gen_output_reg
+    always_ff @(posedge clk) p <= product;
+  end else begin : gen_output_direct
+    assign p = product;
+  end
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+`ifdef SYNTHESIS
+// Multiplier primitive, kept by read_slang as a black box with its parameters
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNDRIVEN */
+(* blackbox *)
+module MULT18X18D #(
+  parameter string REG_INPUTA_CLK = "NONE",
+  parameter string REG_INPUTB_CLK = "NONE",
+  parameter string REG_OUTPUT_CLK = "NONE",
+  parameter string GSR = "ENABLED",
+  parameter string RESETMODE = "SYNC"
+) (
+  input  logic A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
+  input  logic B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
+  input  logic SIGNEDA, SIGNEDB, SOURCEA, SOURCEB, CLK0, CE0, RST0,
+  output logic P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20,
+  output logic P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3,
+  output logic P2, P1, P0
+);
+endmodule
+/* verilator lint_on UNDRIVEN */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on DECLFILENAME */
+`endif
