@@ -252,6 +252,14 @@ and overflow bit, the bend scrub address and the status FIFO pointers. The
 vote removes an upset on the next clock. The router does not report copies
 that disagree.
 
+The track and core track counts of each region are counter cells
+(``event_counter`` of the timing unit), which keep the count and the
+increment of the previous cycle in ``tmr_reg`` and vote inside the carry
+chain. Their output reads zero in the setup cycle. Nothing is accepted in the
+cycle before setup, so the clear is kept off the carry input
+(``CLEAR_HELD`` is 0), which keeps the setup decode off the chain into the
+full check.
+
 Words that describe one event or one object carry parity instead, so an upset
 there spoils that event and is counted.
 
@@ -462,16 +470,21 @@ context with nextpnr-ecp5 0.11.1, from the repository root:
 .. code-block:: sh
 
    yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv flow/pins/io_cells_bb.sv \
-     rtl/pkg/pf_pkg.sv rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv \
-     rtl/router/router_pkg.sv rtl/router/region_router.sv --top region_router; \
+     rtl/pkg/pf_pkg.sv rtl/common/ecc_pkg.sv rtl/common/tmr_pkg.sv rtl/common/tmr_reg.sv \
+     rtl/common/ecc_ram.sv rtl/timing/event_counter.sv rtl/router/router_pkg.sv \
+     rtl/router/region_router.sv --top region_router; \
      synth_ecp5 -top region_router -json router.json; stat"
    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 96 \
      --seed 1 --json router.json
 
-The table compares the previous version, which had a queue of two clusters per
-link and a five-way write select per region, with the version described here.
-Both were run with the same commands. Logic cells count a CCU2C as two and a
-TRELLIS_DPR16X4 as six.
+The table compares the previous version, whose region counts were all plain
+triplicated registers, with the version described here. Both were synthesized
+with the same shared cells. Logic cells count a CCU2C as two and a
+TRELLIS_DPR16X4 as six. Yosys maps with ABC9 against the unit's own critical
+path, and in this unit a small change moves the logic cells by up to 350. The
+row at a 20 ns target was made with ``scratchpad -set abc9.D 20000`` ahead
+of ``synth_ecp5``, which leaves the mapper free to save area and shows the
+change without that noise.
 
 .. list-table:: Out-of-context results at 96 MHz
    :header-rows: 1
@@ -480,51 +493,62 @@ TRELLIS_DPR16X4 as six.
      - Previous version
      - This version
    * - LUT4
-     - 8,702
-     - 4,444
+     - 4,337
+     - 4,325
    * - CCU2C
-     - 538
+     - 323
      - 323
    * - TRELLIS_DPR16X4
      - 0
      - 0
    * - logic cells
-     - 9,778
-     - 5,090
+     - 4,983
+     - 4,971
+   * - logic cells at a 20 ns target
+     - 4,695
+     - 4,388
    * - flip-flops
-     - 5,591
-     - 2,397
+     - 2,392
+     - 2,440
    * - EBR (DP16KD)
      - 1 (bend table)
      - 1 (bend table)
    * - MULT18X18D
      - 0
      - 0
-   * - Fmax seed 1 and 2
-     - 98.4 and 96.4 MHz
-     - 102.4 and 105.0 MHz
+   * - Fmax, seeds 1 to 4
+     - 102.4 and 105.0 MHz on seeds 1 and 2, when committed
+     - 98.9, 99.5, 101.7 and 99.1 MHz
 
-The cut comes from four changes. The walkers replace the sixteen cluster
-readers with their queues, and their fixed slots replace the per-region
-arbitration. Two buses carry the objects, so only regions 0 and 4 select
-between two words. Parity replaces triplication for the held entries and the
-held words. The mismatch trees of the triplicated registers are gone.
+The track and core track counts of the eight regions moved into counter
+cells, which saves about 300 logic cells at the 20 ns target and costs three
+flip-flops per count for the held increment. A first version cleared the
+counts through the carry input, and its slowest path ran from the event state
+through the setup decode, down the track count's chain and into the full
+check (11.0 ns, 91.2 and 93.2 MHz on seeds 1 and 2). Keeping the clear off the
+carry input gave the figures in the table. Counting the overlap clusters the
+same way, with the core count added after the counter, saved a further 59
+cells at the 20 ns target but put a second adder in front of the full check,
+so it was left out.
 
-On both seeds the critical path runs from the slot count through the walker
-select of a bus and its core address adder into the bus register, and most of
-it is routing.
+On seeds 1 and 3 the slowest path (10.1 and 9.8 ns, 70% of it routing) runs
+from the event state through the placement decode and the write enable of
+region 0 into its overflow bit.
 
 Known issues
 ------------
 
-The router needs 5,090 logic cells and 2,397 flip-flops against the 3,200 LUT4
-of the requirements' estimate and the 2,000 flip-flops sought. The largest
-parts are the eight regions' triplicated counts with their adders and address
-selects (about 1,000 cells), the word selects of the walkers, the buses and the
-track reader (about 550), the walkers' counts and address adders (about 450)
-and the status FIFO with its read select (about 350). Going further needs fewer counting regions or a
-narrower status record, which the interfaces of the engine and the fragment
-builder fix.
+The router needs 4,971 logic cells (4,388 at a 20 ns target) and 2,440
+flip-flops against the 3,200 LUT4 of the requirements' estimate and the 1,500
+flip-flops sought. The largest parts are the two buses with the walkers' word
+selects (about 1,050 cells), the walkers' counts and address adders (about
+850), the eight regions' counts, write address selects and parity (about
+800) and the status FIFO with its read select (about 350). The flip-flops
+are mostly the regions' triplicated counts (about 790), the status FIFO's
+four records (about 500) and the held start addresses and counts (400). Going
+further needs fewer counting regions or a narrower status record, which the
+interfaces of the engine and the fragment builder fix, or a status FIFO in
+block RAM, which changes the cycle in which a record appears.
 
 It places a balanced maximum-occupancy event in about 615 cycles instead of
 302, which is slower than the engine's 465. It still meets the 721 cycles of

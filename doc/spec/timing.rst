@@ -14,7 +14,9 @@ Bunch domain
 
 The TTC inputs arrive through input registers at the top level. The BCID
 counter is reset by BCR, and the crossing in which BCR is seen has BCID 0.
-Without BCR the counter wraps at 4,096.
+Without BCR the counter wraps at 4,096. The BCID counter and the free-running
+time stamp of the type window are counter cells (see Counters), whose output
+reads zero in the cycle of a clear.
 
 Every crossing with an accept, ECR, BCR or discarded type strobe writes one
 16-bit entry into the L1A FIFO:
@@ -208,7 +210,9 @@ Resync sequence
 
 The hold conditions are a bad bunch clock, a trigger FIFO in reset and a
 pending overflow. The link-domain reset value is HOLD_CLOCK. A microsecond is
-counted as 72 link cycles (0.998 µs). Lane state enters the sequence only in
+counted as 72 link cycles (0.998 µs). The microseconds are counted in a counter
+cell that is cleared outside HOLD_ALIGN. The count needs no saturation,
+because it expires at 0xFFFF at the latest and the state then moves on. Lane state enters the sequence only in
 HOLD_ALIGN, so a dead lane never holds BUSY in normal running.
 
 Outside RUN the unit asserts ``resync``. The selectors, the router, the
@@ -359,7 +363,8 @@ Ports
 
 The timing receiver's ``ready`` is only reported. TYPE_WINDOW crosses to the
 bunch domain through a synchronizer and is taken once two successive samples
-agree. The builder must pop the descriptor and the type in the same cycle.
+agree. The earlier sample is a single register, because an upset in it only
+makes the samples differ and delays the load by a cycle. The builder must pop the descriptor and the type in the same cycle.
 
 Resources and timing
 --------------------
@@ -381,7 +386,10 @@ repository root, with these commands::
 is timed at 60 MHz and the link side at 96 MHz, a third above their clocks.
 COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4, the share of the device's
 83,640 logic cells. Both versions were synthesized with the same shared
-cells.
+cells. The column at a 20 ns target was made with
+``scratchpad -set abc9.D 20000`` ahead of ``synth_ecp5``. It removes the
+noise of the delay-driven mapping, which can move COMB by a hundred cells
+after a small change.
 
 .. list-table:: ttc_timing results
    :header-rows: 1
@@ -392,54 +400,82 @@ cells.
      - DPR16X4
      - FF
      - COMB
+     - COMB at a 20 ns target
      - EBR
    * - previous
-     - 2,206
-     - 255
-     - 11
-     - 2,093
-     - 2,782
+     - 1,271
+     - 239
+     - 4
+     - 2,023
+     - 1,773
+     - 1,711
      - 5
    * - this
-     - 1,301
+     - 1,189
      - 239
-     - 8
-     - 2,078
-     - 1,827
+     - 4
+     - 2,008
+     - 1,691
+     - 1,637
      - 5
 
 .. list-table:: Routed Fmax, seeds 1 to 4
    :header-rows: 1
 
    * - Clock
+     - Version
      - Target
      - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
    * - link
+     - previous
      - 96 MHz
-     - 96.3 MHz
-     - 88.9 MHz
-     - 91.0 MHz
-     - 83.4 MHz
+     - 89.7 MHz
+     - 90.7 MHz
+     - not run
+     - not run
+   * - link
+     - this
+     - 96 MHz
+     - 95.6 MHz
+     - 93.6 MHz
+     - 89.4 MHz
+     - 87.5 MHz
    * - bunch
+     - previous
      - 60 MHz
-     - 81.9 MHz
-     - 82.9 MHz
-     - 77.1 MHz
-     - 78.1 MHz
+     - 74.0 MHz
+     - 78.8 MHz
+     - not run
+     - not run
+   * - bunch
+     - this
+     - 60 MHz
+     - 79.3 MHz
+     - 81.7 MHz
+     - 76.8 MHz
+     - 72.0 MHz
 
-The unit came down by removing the comparison of the triplicated copies,
-by the counters that vote inside their carry chains (see the fragment builder
-chapter), by sharing the ECR and orbit increments between the broadcast and
-the counters, and by reading the type FIFO through its RAM output word, which
-removes that head's LUT RAM. The three RAM queues take 915 COMB and 832
-flip-flops of the unit, measured alone (L1A FIFO 317 and 325, type FIFO 318
-and 334, descriptor queue 280 and 173), and the five counters take 495
-flip-flops. The unit takes 1,827 logic cells against the requirements' estimate of
-1,600 LUT4, and its flip-flops are mostly the three copies of the FIFO
-pointers, the counters and the Level-1 ID.
+The unit came down by three changes. The BCID counter, the type-window time
+stamp and the microsecond count of HOLD_ALIGN use the counter cell, which
+votes inside its carry chain, instead of a triplicated register with a
+separate adder. The microsecond count lost its saturation. The earlier of the
+two TYPE_WINDOW samples is a single register. The three RAM queues still take
+about 900 COMB and 800 flip-flops of the unit, and the five counters take 495
+flip-flops, so the unit stays above the requirements' estimate of 1,600 LUT4
+and far above 1,500 flip-flops. The queues are sized by the table under
+Crossing FIFOs and depths, and the triplicated pointers of the two crossing
+FIFOs, with a synchronizer for each copy, are most of their flip-flops.
+
+The link clock misses 96 MHz on every seed, as the previous version did on
+seeds 1 and 2. On seed 1 the slowest path (10.5 ns, 6.1 ns of it logic) runs
+from the L1A FIFO's EBR output through the syndrome to its double-error flag
+inside the shared ECC RAM cell. On seeds 2 to 4 it starts at the Gray read
+pointer copies of the same FIFO, passes the empty compare and the head's read
+request, and ends at the EBR's read clock enable, about 70% of it routing.
+Neither path passes through logic that this version changed.
 
 The L1A FIFO head has no storage of its own. The open-accept queue is LUT RAM
 with parity, as described under Trigger type matching.
@@ -479,14 +515,3 @@ CCU2C stays at 239 and EBR at 5. With the decode register the slowest link
 path on seed 1 runs from the L1A FIFO's EBR output through the syndrome to
 its double-error flag (11.2 ns, of which 4.9 ns is the EBR clock-to-output),
 which leaves 2.7 ns at 72.144 MHz.
-
-The link clock misses 96 MHz on seeds 2 to 4. On seed 2 the slowest path
-(11.3 ns, 8.0 ns of it routing) runs inside the type FIFO, from its Gray read
-pointer through the decode to binary and the empty compare into the read
-enable of the EBR. The shared FIFO cell of the previous version kept a binary
-copy of each pointer, and with it the same unit reached 97.7, 99.3, 101.1 and
-107.5 MHz on seeds 1 to 4 (2,144 COMB, 2,204 flip-flops). On seed 4 the path
-runs from the L1A head through the hold logic into the owed-type count and is
-three quarters routing. The resume at an ECR no longer waits for the
-descriptor queue check, because every entry is taken outside RUN, which took
-the queue count off the loop through the hold.

@@ -101,11 +101,43 @@ module reg_bank
     return strobe && at == target;
   endfunction
 
+  // Register the write enables of the configuration registers, so that the address
+  // decode is off their reload path. The written word stays in the port's shift
+  // register, and the write lands one cycle after the strobe. Each enable is gated
+  // by a triplicated copy of the strobe, so that an upset in one of the single
+  // enable flip-flops cannot write a register on its own.
+  localparam int CONFIG_REGISTERS = 13;
+
+  logic [CONFIG_REGISTERS-1:0] config_decode, config_write;
+  logic                        write_done;
+
+  tmr_reg #(.WIDTH(1)) write_done_reg (
+    .clk, .rst(rst_tmr), .en(1'b1), .d(write_strobe), .q(write_done), .q_copies(), .mismatch());
+
+  assign config_write = write_done ? config_decode : '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) config_decode <= '0;
+    else     config_decode <= {
+                      hit_at(write_strobe, address, ADDR_CAL_K2),
+                      hit_at(write_strobe, address, ADDR_CAL_B),
+                      hit_at(write_strobe, address, ADDR_CAL_A),
+                      hit_at(write_strobe, address, ADDR_DR2_MAX),
+                      hit_at(write_strobe, address, ADDR_PT_LINK),
+                      hit_at(write_strobe, address, ADDR_REALIGN_TIMEOUT),
+                      hit_at(write_strobe, address, ADDR_TYPE_WINDOW),
+                      hit_at(write_strobe, address, ADDR_FRAME_TIMEOUT),
+                      hit_at(write_strobe, address, ADDR_LANE_MASK),
+                      hit_at(write_strobe, address, ADDR_DET_EVENT_TYPE),
+                      hit_at(write_strobe, address, ADDR_RUN_NUMBER),
+                      hit_at(write_strobe, address, ADDR_SOURCE_ID),
+                      hit_at(write_strobe, address, ADDR_CONTROL)};
+
   // Configuration registers
   logic [3:0] control;
 
   tmr_reg #(.WIDTH(4), .RESET_VALUE(4'b0010)) control_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CONTROL)), .d(write_data[3:0]),
+    .clk, .rst(rst_tmr), .en(config_write[0]), .d(write_data[3:0]),
     .q(control), .q_copies(), .mismatch());
 
   assign run        = control[0];
@@ -114,31 +146,31 @@ module reg_bank
   assign spy_freeze = control[3];
 
   tmr_reg #(.WIDTH(32)) source_id_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_SOURCE_ID)), .d(write_data),
+    .clk, .rst(rst_tmr), .en(config_write[1]), .d(write_data),
     .q(source_id), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(32)) run_number_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_RUN_NUMBER)), .d(write_data),
+    .clk, .rst(rst_tmr), .en(config_write[2]), .d(write_data),
     .q(run_number), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(32)) det_event_type_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_DET_EVENT_TYPE)), .d(write_data),
+    .clk, .rst(rst_tmr), .en(config_write[3]), .d(write_data),
     .q(det_event_type), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(32)) lane_mask_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_LANE_MASK)), .d(write_data),
+    .clk, .rst(rst_tmr), .en(config_write[4]), .d(write_data),
     .q(lane_mask), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd2048)) frame_timeout_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_FRAME_TIMEOUT)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(config_write[5]), .d(write_data[15:0]),
     .q(frame_timeout), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(12), .RESET_VALUE(12'd400)) type_window_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_TYPE_WINDOW)), .d(write_data[11:0]),
+    .clk, .rst(rst_tmr), .en(config_write[6]), .d(write_data[11:0]),
     .q(type_window), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd4096)) realign_timeout_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_REALIGN_TIMEOUT)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(config_write[7]), .d(write_data[15:0]),
     .q(realign_timeout), .q_copies(), .mismatch());
 
   // Engine configuration, sent as three copies for voting at each engine
@@ -151,23 +183,23 @@ module reg_bank
   logic [71:0] cal_b_copies;
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd16)) pt_link_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_PT_LINK)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(config_write[8]), .d(write_data[15:0]),
     .q(pt_link), .q_copies(pt_link_copies), .mismatch());
 
   tmr_reg #(.WIDTH(9), .RESET_VALUE(9'd256)) dr2_max_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_DR2_MAX)), .d(write_data[8:0]),
+    .clk, .rst(rst_tmr), .en(config_write[9]), .d(write_data[8:0]),
     .q(dr2_max), .q_copies(dr2_max_copies), .mismatch());
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd64)) cal_a_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CAL_A)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(config_write[10]), .d(write_data[15:0]),
     .q(cal_a), .q_copies(cal_a_copies), .mismatch());
 
   tmr_reg #(.WIDTH(24), .RESET_VALUE(24'd1024)) cal_b_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CAL_B)), .d(write_data[23:0]),
+    .clk, .rst(rst_tmr), .en(config_write[11]), .d(write_data[23:0]),
     .q(cal_b), .q_copies(cal_b_copies), .mismatch());
 
   tmr_reg #(.WIDTH(16), .RESET_VALUE(16'd144)) cal_k2_reg (
-    .clk, .rst(rst_tmr), .en(hit_at(write_strobe, address, ADDR_CAL_K2)), .d(write_data[15:0]),
+    .clk, .rst(rst_tmr), .en(config_write[12]), .d(write_data[15:0]),
     .q(cal_k2), .q_copies(cal_k2_copies), .mismatch());
 
   for (genvar copy = 0; copy < 3; copy++) begin : gen_config_copy
@@ -233,30 +265,55 @@ module reg_bank
   logic [31:0] small_word, table_word, counter_word, engine_word, lane_word, selector_word;
   logic [31:0] counter_page [16];
   logic [7:0]  lane_page [128];
-  logic [15:0] selector_page [128];
 
-  always_comb
+  // Pack the small page's registers into a wide and a narrow group of eight, so that
+  // each goes through one eight-way cell select instead of a sparse 32-way one
+  logic [2:0]  small_index;
+  logic        small_wide, small_narrow;
+  logic [31:0] wide_page [8];
+  logic [15:0] narrow_page [8];
+  logic [31:0] wide_word;
+  logic [15:0] narrow_word;
+
+  always_comb begin
+    small_index  = 3'd0;
+    small_wide   = 1'b0;
+    small_narrow = 1'b0;
     unique case (address[4:0])
-      5'h00:   small_word = BOARD_ID;
-      5'h01:   small_word = FW_VERSION;
-      5'h02:   small_word = {28'd0, control};
-      5'h04:   small_word = status;
-      5'h08:   small_word = source_id;
-      5'h09:   small_word = run_number;
-      5'h0A:   small_word = det_event_type;
-      5'h0B:   small_word = ext_l1id_next;
-      5'h10:   small_word = lane_mask;
-      5'h11:   small_word = lane_aligned;
-      5'h12:   small_word = {16'd0, frame_timeout};
-      5'h13:   small_word = {20'd0, type_window};
-      5'h14:   small_word = {16'd0, realign_timeout};
-      5'h18:   small_word = {16'd0, pt_link};
-      5'h19:   small_word = {23'd0, dr2_max};
-      5'h1A:   small_word = {16'd0, cal_a};
-      5'h1B:   small_word = {8'd0, cal_b};
-      5'h1C:   small_word = {16'd0, cal_k2};
-      default: small_word = '0;
+      ADDR_STATUS[4:0]:          begin small_index = 3'd0; small_wide = 1'b1;   end
+      ADDR_SOURCE_ID[4:0]:       begin small_index = 3'd1; small_wide = 1'b1;   end
+      ADDR_RUN_NUMBER[4:0]:      begin small_index = 3'd2; small_wide = 1'b1;   end
+      ADDR_DET_EVENT_TYPE[4:0]:  begin small_index = 3'd3; small_wide = 1'b1;   end
+      ADDR_EXT_L1ID[4:0]:        begin small_index = 3'd4; small_wide = 1'b1;   end
+      ADDR_LANE_MASK[4:0]:       begin small_index = 3'd5; small_wide = 1'b1;   end
+      ADDR_LANE_ALIGNED[4:0]:    begin small_index = 3'd6; small_wide = 1'b1;   end
+      ADDR_CAL_B[4:0]:           begin small_index = 3'd7; small_wide = 1'b1;   end
+      ADDR_CONTROL[4:0]:         begin small_index = 3'd0; small_narrow = 1'b1; end
+      ADDR_FRAME_TIMEOUT[4:0]:   begin small_index = 3'd1; small_narrow = 1'b1; end
+      ADDR_TYPE_WINDOW[4:0]:     begin small_index = 3'd2; small_narrow = 1'b1; end
+      ADDR_REALIGN_TIMEOUT[4:0]: begin small_index = 3'd3; small_narrow = 1'b1; end
+      ADDR_PT_LINK[4:0]:         begin small_index = 3'd4; small_narrow = 1'b1; end
+      ADDR_DR2_MAX[4:0]:         begin small_index = 3'd5; small_narrow = 1'b1; end
+      ADDR_CAL_A[4:0]:           begin small_index = 3'd6; small_narrow = 1'b1; end
+      ADDR_CAL_K2[4:0]:          begin small_index = 3'd7; small_narrow = 1'b1; end
+      default:                   ;
     endcase
+  end
+
+  assign wide_page = '{status, source_id, run_number, det_event_type, ext_l1id_next, lane_mask,
+                       lane_aligned, {8'd0, cal_b}};
+  assign narrow_page = '{{12'd0, control}, frame_timeout, {4'd0, type_window}, realign_timeout,
+                         pt_link, {7'd0, dr2_max}, cal_a, cal_k2};
+
+  page_mux #(.WIDTH(32), .SELECT(3)) wide_mux (
+    .select(small_index), .words(wide_page), .word(wide_word));
+
+  page_mux #(.WIDTH(16), .SELECT(3)) narrow_mux (
+    .select(small_index), .words(narrow_page), .word(narrow_word));
+
+  assign small_word = (small_wide ? wide_word : '0) | (small_narrow ? {16'd0, narrow_word} : '0) |
+                      (address[4:0] == ADDR_BOARD_ID[4:0] ? BOARD_ID : '0) |
+                      (address[4:0] == ADDR_FW_VERSION[4:0] ? FW_VERSION : '0);
 
   always_comb
     unique case (address[1:0])
@@ -285,16 +342,6 @@ module reg_bank
     assign lane_page[4*lane + 3] = {1'b0, lane_taps[lane]};
   end
 
-  for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_selector_page
-    for (genvar index = 0; index < 8; index++) begin : gen_word
-      if (index < 6) begin : gen_counter
-        assign selector_page[8*link + index] = selector_counters[link][index];
-      end else begin : gen_gap
-        assign selector_page[8*link + index] = '0;
-      end
-    end
-  end
-
   page_mux #(.WIDTH(32), .SELECT(4)) counter_mux (
     .select(address[3:0]), .words(counter_page), .word(counter_word));
 
@@ -304,26 +351,49 @@ module reg_bank
   page_mux #(.WIDTH(8), .SELECT(7)) lane_mux (
     .select(address[6:0]), .words(lane_page), .word(lane_byte));
 
-  page_mux #(.WIDTH(16), .SELECT(7)) selector_mux (
-    .select(address[6:0]), .words(selector_page), .word(selector_half));
+  // Split each link's six counters into words 0 to 3 and words 4 and 5, so that the
+  // two select trees have no empty inputs. Words 6 and 7 of a link read zero.
+  logic [15:0] selector_low_page [64];
+  logic [15:0] selector_high_page [32];
+  logic [15:0] selector_low, selector_high;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_selector_page
+    for (genvar index = 0; index < 4; index++) begin : gen_low
+      assign selector_low_page[4*link + index] = selector_counters[link][index];
+    end
+    for (genvar index = 0; index < 2; index++) begin : gen_high
+      assign selector_high_page[2*link + index] = selector_counters[link][4 + index];
+    end
+  end
+
+  page_mux #(.WIDTH(16), .SELECT(6)) selector_low_mux (
+    .select({address[6:3], address[1:0]}), .words(selector_low_page), .word(selector_low));
+
+  page_mux #(.WIDTH(16), .SELECT(5)) selector_high_mux (
+    .select({address[6:3], address[0]}), .words(selector_high_page), .word(selector_high));
+
+  assign selector_half = !address[2] ? selector_low : !address[1] ? selector_high : '0;
 
   assign lane_word     = {24'd0, lane_byte};
   assign selector_word = {16'd0, selector_half};
 
-  // Combine the pages
-  always_comb begin
-    read_word = '0;
-    if (address[15:5] == '0)                       read_word = small_word;
-    if (address[15:4] == ADDR_COUNTER_BASE[15:4])  read_word = counter_word;
-    if (address[15:2] == ADDR_BEND_ADDR[15:2])     read_word = table_word;
-    if (address[15:3] == ADDR_ENGINE_CYCLES[15:3]) read_word = engine_word;
-    if (address[15:7] == ADDR_LANE_BASE[15:7])     read_word = lane_word;
-    if (address[15:7] == ADDR_SELECTOR_BASE[15:7]) read_word = selector_word;
-  end
+  // Combine the pages on address bits [10:8], and zero every address outside the map
+  logic page_valid;
 
-  // Sample the word in the cycle after the command, so that the port loads it one
-  // cycle later from a flip-flop instead of through the page multiplexers
-  always_ff @(posedge clk)
-    read_data <= read_word;
+  assign page_valid = address[15:11] == '0 &&
+                      (address[10:8] == 3'd0 ? address[7:6] == 2'd0 && address[5:4] != 2'b11 :
+                       address[10:8] == 3'd1 ? address[7:2] == '0 :
+                       address[10:8] == 3'd2 ? address[7:3] == '0 :
+                       address[10:8] == 3'd4 || address[10:8] == 3'd6 ? !address[7] : 1'b0);
+
+  assign read_word = !page_valid ? '0 :
+                     (address[10:8] == 3'd0 ? (address[5] ? counter_word : small_word) : '0) |
+                     (address[10:8] == 3'd1 ? table_word : '0) |
+                     (address[10:8] == 3'd2 ? engine_word : '0) |
+                     (address[10:8] == 3'd4 ? lane_word : '0) |
+                     (address[10:8] == 3'd6 ? selector_word : '0);
+
+  // The port loads the word straight into its shift register with the read strobe
+  assign read_data = read_word;
 
 endmodule

@@ -77,18 +77,12 @@ module spi_slave (
     end
 
   // Share one data register between the two directions: shift a write word in on
-  // rising edges, or load the read word one cycle after the strobe and shift it out
-  // on falling edges
-  logic load_read;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) load_read <= 1'b0;
-    else     load_read <= read_strobe;
-
+  // rising edges, or load the read word in the strobe cycle and shift it out on
+  // falling edges
   always_ff @(posedge clk or posedge rst)
     if (rst)
       data_shift <= '0;
-    else if (load_read)
+    else if (read_strobe)
       data_shift <= read_data;
     else if (selected && is_read && sclk_fall && bit_count > 7'd32)
       data_shift <= {data_shift[30:0], 1'b0};

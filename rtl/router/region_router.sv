@@ -408,7 +408,8 @@ module region_router
   assign bend_re = track_tag[LAT+1] || host_poll;
 
   ecc_ram #(
-    .DEPTH(BEND_DEPTH), .DATA_WIDTH(10), .STYLE("block"), .READ_LATENCY(BEND_LAT), .SCRUB(1'b1)
+    .DEPTH(BEND_DEPTH), .DATA_WIDTH(10), .STYLE("block"), .READ_LATENCY(BEND_LAT), .SCRUB(1'b1),
+    .SCRUB_STEP(1'b1)
   ) u_bend (
     .wclk(clk), .we(bend_we), .waddr(bend_address), .wdata(bend_write_data),
     .rclk(clk), .rrst_tmr(rst_tmr), .re(bend_re),
@@ -602,7 +603,7 @@ module region_router
   // ---------------------------------------------------------------- staging writes
 
   for (genvar r = 0; r < NUM_REGIONS; r++) begin : gen_region
-    logic [9:0]  clusters, clusters_next, tracks, tracks_next, core_tracks, core_tracks_next;
+    logic [9:0]  clusters, clusters_next, tracks, core_tracks;
     logic        region_overflow, overflow_next, target, core, new_object, full, accept;
     bus_object_t source;
     logic        source_carry, unused_parity;
@@ -632,15 +633,23 @@ module region_router
     assign overflow[r] = region_overflow;
 
     assign clusters_next = setup ? 10'(core_count[r]) : clusters + 10'(accept && !source.is_track && !core);
-    assign tracks_next = setup ? 10'd0 : tracks + 10'(accept && source.is_track);
-    assign core_tracks_next = setup ? 10'd0 : core_tracks + 10'(accept && source.is_track && core);
     assign overflow_next = !setup && (region_overflow || (target && new_object && full));
 
-    tmr_reg #(.WIDTH(31)) u_state (
+    tmr_reg #(.WIDTH(11)) u_state (
       .clk, .rst(rst_tmr), .en(1'b1),
-      .d({clusters_next, tracks_next, core_tracks_next, overflow_next}),
-      .q({clusters, tracks, core_tracks, region_overflow}),
+      .d({clusters_next, overflow_next}), .q({clusters, region_overflow}),
       .q_copies(), .mismatch());
+
+    // Count the tracks with the counter cell, which votes inside its carry chain. Its
+    // output already holds the previous cycle's track, and it reads zero in the setup
+    // cycle, when nothing is written. Nothing is accepted in the cycle before setup, so
+    // the clear can stay off the carry input.
+    event_counter #(.WIDTH(10), .CLEAR_HELD(1'b0)) u_tracks (
+      .clk, .rst_tmr, .clear(setup), .increment(accept && source.is_track), .count(tracks));
+
+    event_counter #(.WIDTH(10), .CLEAR_HELD(1'b0)) u_core_tracks (
+      .clk, .rst_tmr, .clear(setup), .increment(accept && source.is_track && core),
+      .count(core_tracks));
 
     assign stage_wr_en[r] = accept && !(new_object && full);
     assign stage_wr_addr[r] = source.is_track ? ~tracks[8:0] : core ? source.core_address : clusters[8:0];

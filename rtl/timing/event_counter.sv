@@ -3,7 +3,8 @@
 /* verilator lint_off PINCONNECTEMPTY */
 
 module event_counter #(
-  parameter int WIDTH = 32
+  parameter int WIDTH      = 32,
+  parameter bit CLEAR_HELD = 1'b1
 ) (
   input  logic             clk,
   input  logic [2:0]       rst_tmr,
@@ -19,11 +20,13 @@ module event_counter #(
   // Hold the event for a cycle in the triplicated cell, so that a late
   // increment never runs down the carry chain, and reload all three copies from
   // the sum. The output is the sum, so it includes the event of the cycle before.
+  // Clear drops that event too, unless CLEAR_HELD is 0. Set it to 0 only where no
+  // event can come in the cycle before a clear, to keep clear out of the carry input.
   assign copy_a   = copies[0 +: WIDTH + 1];
   assign copy_b   = copies[WIDTH + 1 +: WIDTH + 1];
   assign copy_c   = copies[2*WIDTH + 2 +: WIDTH + 1];
   assign carry_in = ((copy_a[WIDTH] & copy_b[WIDTH]) | (copy_a[WIDTH] & copy_c[WIDTH])
-                   | (copy_b[WIDTH] & copy_c[WIDTH])) && !clear;
+                   | (copy_b[WIDTH] & copy_c[WIDTH])) && !(CLEAR_HELD && clear);
 
   tmr_reg #(.WIDTH(WIDTH + 1)) count_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d({increment, count}), .q(), .q_copies(copies),

@@ -94,21 +94,18 @@ module ttc_timing
   assign l1a_write_ready  = !l1a_full;
   assign type_write_ready = !type_full;
 
-  // Bunch counter, reset by BCR
-  logic [11:0] bcid, bcid_now;
+  // Bunch counter, reset by BCR. The counter cell reads zero in the BCR cycle and
+  // counts on from there, which is the BCID of that crossing.
+  logic [11:0] bcid_now;
 
-  assign bcid_now = bcr ? 12'd0 : bcid;
-
-  tmr_reg #(.WIDTH(12)) bcid_reg (
-    .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(bcid_now + 12'd1), .q(bcid),
-    .q_copies(), .mismatch());
+  event_counter #(.WIDTH(12)) bcid_counter (
+    .clk(bunch_clk), .rst_tmr(bunch_rst_tmr), .clear(bcr), .increment(1'b1), .count(bcid_now));
 
   // Free-running time stamp for the type window
   logic [11:0] now;
 
-  tmr_reg #(.WIDTH(12)) now_reg (
-    .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(now + 12'd1), .q(now),
-    .q_copies(), .mismatch());
+  event_counter #(.WIDTH(12)) now_counter (
+    .clk(bunch_clk), .rst_tmr(bunch_rst_tmr), .clear(1'b0), .increment(1'b1), .count(now));
 
   // Take the window setting once two synchronized samples agree
   logic [11:0] window_sync, window_seen, window;
@@ -116,9 +113,11 @@ module ttc_timing
   sync_level #(.WIDTH(12), .COPIES(1), .RESET_VALUE(12'd400)) window_sync_cells (
     .clk(bunch_clk), .rst(bunch_rst), .d(type_window), .q(window_sync));
 
-  tmr_reg #(.WIDTH(12), .RESET_VALUE(12'd400)) window_seen_reg (
-    .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(window_sync), .q(window_seen),
-    .q_copies(), .mismatch());
+  // Keep the previous sample in one copy. An upset in it only makes the two samples
+  // differ, which delays the load by a cycle.
+  always_ff @(posedge bunch_clk or posedge bunch_rst)
+    if (bunch_rst) window_seen <= 12'd400;
+    else           window_seen <= window_sync;
 
   tmr_reg #(.WIDTH(12), .RESET_VALUE(12'd400)) window_reg (
     .clk(bunch_clk), .rst(bunch_rst_tmr), .en(window_sync == window_seen), .d(window_seen),
@@ -306,12 +305,17 @@ module ttc_timing
   logic [15:0] microseconds;
   logic        realign_expired;
 
-  tmr_reg #(.WIDTH(7 + 16)) realign_reg (
+  tmr_reg #(.WIDTH(7)) prescale_reg (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d(state != HOLD_ALIGN ? '0
-       : prescale == 7'd71 ? {7'd0, microseconds + 16'(microseconds != 16'hFFFF)}
-       : {prescale + 7'd1, microseconds}),
-    .q({prescale, microseconds}), .q_copies(), .mismatch());
+    .d(state != HOLD_ALIGN || prescale == 7'd71 ? 7'd0 : prescale + 7'd1), .q(prescale),
+    .q_copies(), .mismatch());
+
+  // Count without saturation, because the count expires at 0xFFFF at the latest and the
+  // state then leaves HOLD_ALIGN, which clears it. The count reads zero outside
+  // HOLD_ALIGN, where nothing looks at it.
+  event_counter #(.WIDTH(16)) microsecond_counter (
+    .clk, .rst_tmr, .clear(state != HOLD_ALIGN), .increment(state == HOLD_ALIGN && prescale == 7'd71),
+    .count(microseconds));
 
   assign realign_expired = microseconds >= realign_timeout;
 

@@ -42,7 +42,8 @@ fi
 
 # Build
 rtl=(rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv
-     rtl/common/ecc_ram.sv rtl/router/router_pkg.sv rtl/router/region_router.sv)
+     rtl/common/ecc_ram.sv rtl/timing/event_counter.sv rtl/router/router_pkg.sv
+     rtl/router/region_router.sv)
 for file in "${rtl[@]}"; do
   [ -f "$file" ] || { fail "missing $file"; close; }
 done
