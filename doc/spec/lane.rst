@@ -14,7 +14,8 @@ the data formats chapter.
 The sixteen receivers of a side share one side block (``rtl/lane/lane_side.sv``).
 It gives every receiver of the side the slot timing of the phase scan, keeps the
 run bookkeeping of every lane's scan and brings each clock's reset into the other
-clock for the crossing FIFOs.
+clock for the crossing FIFOs. It can also hold the crossing FIFOs of its lanes,
+four lanes to a block RAM.
 
 The I/O cells are outside the receiver. You connect ``rx_bits[0]`` to the
 IDDRX2F output Q0 and so on up to Q3. Q0 must carry the earliest bit of the
@@ -168,8 +169,9 @@ Crossing FIFO and read port
 
 The FIFO is built into the receiver. Its 16 words of 26 data bits are held in
 distributed RAM through ``ecc_ram`` with SECDED and a read latency of one link
-cycle. ``FIFO_STYLE`` can place them in a block RAM instead, as described at the
-end of this section. Each side keeps its pointer as a 4-bit Gray count in a
+cycle. ``FIFO_STYLE`` can place them in a block RAM of the lane or in a block RAM
+of the side block shared by four lanes instead, as described at the end of this
+section and in the next. Each side keeps its pointer as a 4-bit Gray count in a
 ``tmr_reg``, and the RAM is addressed by the Gray count itself. Each copy of a
 pointer crosses to the other side on its own two-stage synchronizer, and the
 three copies are voted there.
@@ -199,6 +201,52 @@ the distributed RAM in every lane and costs 32 EBR for the 32 lanes. The EBR
 scrubber does not visit these block RAMs. Every FIFO word is written before it is
 read, and a word that waits is read within microseconds, so a scrub would find
 nothing that the read does not correct.
+
+Shared block RAM FIFO
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``FIFO_STYLE`` set to ``shared`` in the receivers and ``SHARED_FIFO`` set in
+their side block, the words of four lanes are held in one DP16KD of the side
+block, so a side uses four and the design eight. Lane *i* of the side is member
+*i* mod 4 of group ⌊*i*/4⌋, and its words sit at address 16 × member + write
+pointer. One SECDED encoder and one decoder serve the four lanes. The pointers,
+their synchronizers, the full flag and the read port stay in the receiver and
+behave as above, except for the points below.
+
+Each member has the write port in one SCLK cycle of four and the read port in
+one link cycle of four (``fifo_read_turn``). The turns come from a 2-bit count
+per clock in a ``tmr_reg`` of the side block.
+
+The word that the frame logic writes is taken into a holding register of the
+receiver one cycle after the decision and offered to the side block for the next
+four SCLK cycles, one of which is the lane's write turn. The side block
+registers the word of the member in turn and writes it into the block RAM one
+cycle later. The write pointer moves at the end of the fourth cycle whatever the
+turn, so the turn adds nothing to the spread of the write latency, and the word
+is in the RAM at most one SCLK cycle after the pointer moves. The far side sees
+a pointer no earlier than two link cycles after it moves, so the word is always
+in the RAM before it can be read. The full flag stays high while the holding
+register is occupied. Three symbols take at least seven SCLK cycles, so a data
+or end word always finds the register free. A cut word that finds it occupied is
+owed and written later, as for a full FIFO, and the first word of a new frame
+that finds it occupied drops that frame whole.
+
+A fetch goes out at the lane's read turn. The block RAM output is registered
+before the decoder and the decoded word is registered again, so the word reaches
+the receiver three link cycles after the turn and is loaded into its head
+register. ``rd_word`` comes straight from that register, and the tag 11 word of
+a cut is loaded into it as well. A word can be taken at most every fourth link
+cycle, which is 18.0 M words/s against the 16.03 M words/s that a lane can
+deliver. Together with the four cycles of the write side, a word is offered four
+to eight link cycles later than with distributed RAM, and the read turn can put
+up to three link cycles more between the two copies of a link than FIFOs of
+their own would. A fetch that is in flight when either reset arrives is dropped
+when it returns. ``fifo_corrected`` and ``fifo_uncorrectable`` pulse in the
+cycle that the word reaches the lane.
+
+The block RAMs of the side block, like that of the single-lane block style, are
+not visited by the EBR scrubber, because every word is written before it is read
+and is read within microseconds.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -306,15 +354,19 @@ aligned level on the link side,
 and both FIFO pointers are ``tmr_reg`` cells. The synchronizers of the pointers,
 the events and ``aligned`` carry three chains each. Together these are 98
 protected bits held in 294 flip-flops, as ``flow/check_tmr.py`` counts them, and
-100 with a block RAM FIFO, whose wrapper and fetch add one stage each. The side
-block adds 26 protected bits in 78 flip-flops for its side.
+100 with a block RAM FIFO, whose wrapper and fetch add one stage each. With the
+shared FIFO the receiver has 102, because the write age (three bits) and the
+fetch and drop flags take the place of the wrapper's stage. The side block adds
+26 protected bits in 78 flip-flops for its side, and 42 with the shared FIFOs,
+whose turn counts and read stages add 16.
 
 ``sclk_mismatch`` and ``link_mismatch`` are tied low. The top level leaves them
 open, and the comparators cost about a tenth of the lane's logic.
 
 The window error flag and record flag, the data path (history, code word,
-symbol, word, CRC and FIFO write registers), the mask and CFLAG synchronizers,
-the DELAYF control registers and the read register are single registers. An
+symbol, word, CRC and FIFO write registers, and the holding and head registers of
+the shared FIFO), the mask and CFLAG synchronizers, the DELAYF control registers
+and the read register are single registers. An
 upset there can spoil one frame, one tap decision or one scan, which the confirm
 window and the next loss of lock catch. The delay setting itself is held in the
 DELAYF, which cannot be triplicated.
@@ -339,7 +391,7 @@ Ports
      - crossing FIFO entries
    * - ``FIFO_STYLE``
      - ``"distributed"``
-     - ``"distributed"`` or ``"block"``, the RAM that holds the FIFO
+     - ``"distributed"``, ``"block"`` or ``"shared"``, the RAM that holds the FIFO
 
 .. list-table:: Ports
    :header-rows: 1
@@ -437,6 +489,23 @@ Ports
      - out
      - link
      - one pulse per corrected or uncorrectable FIFO word
+   * - ``fifo_write_valid``, ``fifo_write_address[3:0]``, ``fifo_write_word[25:0]``
+     - out
+     - sclk
+     - shared FIFO: word held for writing, its write pointer and the word
+   * - ``fifo_read_request``, ``fifo_read_address[3:0]``
+     - out
+     - link
+     - shared FIFO: fetch wanted, and the read pointer
+   * - ``fifo_read_turn``
+     - in
+     - link
+     - shared FIFO: the lane's read turn
+   * - ``fifo_read_valid``, ``fifo_read_word[25:0]``, ``fifo_read_single``,
+       ``fifo_read_double``
+     - in
+     - link
+     - shared FIFO: decoded word for this lane, and its SECDED flags
    * - ``link_mismatch``
      - out
      - link
@@ -534,9 +603,8 @@ A receiver raises ``scan_record`` at the end of every slot in which it measured 
 tap, and holds ``scan_tap`` (the tap just measured) and ``scan_bad`` (its window
 saw an error) steady until ``scan_walk_end``. In cycle *s* = *i* of every slot,
 for *i* from 0 to ``LANES`` − 1, the block samples these three inputs of lane
-*i*. If ``scan_record`` was high, it updates the lane in the next cycle, so the
-lane's outputs change at the end of cycle *i* + 1 and every lane is up to date
-when ``scan_walk_end`` is high.
+*i*. If ``scan_record`` was high, it updates the lane in the next cycle, and
+every lane is up to date when ``scan_walk_end`` is high.
 
 For each lane the block holds a run length *r* and a best length *b* (8 bits
 each), the centre ``scan_centre`` (7 bits) and ``scan_found``. With *t* the
@@ -557,14 +625,16 @@ sampled tap, a record at *t* = 0 starts a new scan.
    * - ``scan_found``
      - not ``scan_bad`` if *t* = 0, else ``scan_found`` or not ``scan_bad``
 
-The run and best lengths of all lanes sit on a ring of registers that turns one
-place in each cycle from *s* = 1 to *s* = ``LANES``, so the lane being updated is
-always at its head. The ring is back in place at the end of the walk. Because
-*r* never exceeds *b* within a scan, the block finds *r'* > *b₀* by testing
-*t* = 0 or *r* = *b* on a good tap. The
-bookkeeping is held in single registers without reset. An upset there can spoil
-one scan, which the confirm window catches.
-``scan_centre`` and ``scan_found`` are undefined until the lane's first record.
+The four values of all lanes sit on a ring of registers that turns one place in
+each cycle from *s* = 1 to *s* = ``LANES``, so the lane being updated is always
+at its head. ``scan_centre`` and ``scan_found`` of lane *i* are read from place
+*i* of the ring, so they hold the lane's values from *s* = ``LANES`` + 1 to the
+end of the slot and are undefined while the ring turns. The receiver reads them
+only outside the walk. Because *r* never exceeds *b* within a scan, the block
+finds *r'* > *b₀* by testing *t* = 0 or *r* = *b* on a good tap. The bookkeeping
+is held in single registers without reset. An upset there can spoil one scan,
+which the confirm window catches. ``scan_centre`` and ``scan_found`` are
+undefined until the lane's first record.
 
 Reset crossing
 ~~~~~~~~~~~~~~
@@ -575,6 +645,23 @@ synchronizer on the link clock, one chain per copy. Each output is set at once
 when its reset copy is asserted and falls on the second clock edge of its own
 clock after that copy is released. The receivers of the side use them to clear
 and block their crossing FIFOs.
+
+Shared crossing FIFOs
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``SHARED_FIFO`` set, the block holds the crossing FIFOs of its lanes for
+receivers whose ``FIFO_STYLE`` is ``shared``, one ``ecc_ram`` of 64 words in
+block RAM (read latency three link cycles) for each group of four lanes. The
+write turn of member *m* is the SCLK cycle in which the write count equals *m*,
+and its read turn the link cycle in which the read count equals *m*. In its
+write turn the member's ``fifo_write_valid``, ``fifo_write_address`` and
+``fifo_write_word`` are registered and written in the next cycle, and its
+``fifo_read_request`` and ``fifo_read_address`` go to the block RAM. A word read
+in the turn of member *m* leaves the decoder three cycles later, when the read
+count is *m* + 3 modulo 4, and is shown on ``fifo_read_valid`` of that member.
+The counts are ``tmr_reg`` cells reset by ``sclk_rst_tmr`` and ``link_rst_tmr``.
+Without ``SHARED_FIFO`` the FIFO ports are unused and their outputs are held at
+zero.
 
 .. list-table:: Side block parameters
    :header-rows: 1
@@ -591,6 +678,12 @@ and block their crossing FIFOs.
    * - ``WINDOW_CYCLES``
      - 1,025
      - error window at a tap, 16 or more
+   * - ``SHARED_FIFO``
+     - 0
+     - 1 holds the lanes' crossing FIFOs in block RAM, 4 or more lanes
+   * - ``FIFO_DEPTH``
+     - 16
+     - entries of each lane's FIFO, as in the receivers
 
 .. list-table:: Side block ports
    :header-rows: 1
@@ -629,6 +722,20 @@ and block their crossing FIFOs.
      - out
      - sclk
      - centre of the best run and found flag of each receiver
+   * - ``fifo_write_valid``, ``fifo_write_address[LANES]``,
+       ``fifo_write_word[LANES]``
+     - in
+     - sclk
+     - shared FIFO write side of each receiver
+   * - ``fifo_read_request``, ``fifo_read_address[LANES]``
+     - in
+     - link
+     - shared FIFO read side of each receiver
+   * - ``fifo_read_turn``, ``fifo_read_valid``, ``fifo_read_word[LANES]``,
+       ``fifo_read_single``, ``fifo_read_double``
+     - out
+     - link
+     - read turn of each receiver, and the decoded word with its flags
    * - ``link_rst_in_sclk[2:0]``
      - out
      - sclk
@@ -662,127 +769,203 @@ from ``stat``::
   stat
 
 The side block is read the same way from ``rtl/lane/lane_side.sv`` with ``--top
-lane_side``. A logic cell count (COMB) is LUT4 + 2 × CCU2C + 6 ×
+lane_side``. The other FIFO styles add ``-G FIFO_STYLE="block"`` or ``-G
+FIFO_STYLE="shared"`` to the receiver's ``read_slang`` and ``-G SHARED_FIFO=1``
+to the side block's. A logic cell count (COMB) is LUT4 + 2 × CCU2C + 6 ×
 TRELLIS_DPR16X4, which is what the unit takes of the 83,640 logic cells of the
-device. The earlier receiver is the one that kept its own scan timer, run
-bookkeeping and reset synchronizers.
+device.
 
 .. list-table:: Resources
    :header-rows: 1
 
    * - Item
-     - Earlier receiver
      - Receiver
      - Receiver, block RAM FIFO
+     - Receiver, shared FIFO
      - Side block
+     - Side block, shared FIFOs
    * - LUT4
-     - 723
-     - 622
-     - 623
-     - 337
+     - 613
+     - 631
+     - 498
+     - 242
+     - 1,101
    * - CCU2C
-     - 37
+     - 19
      - 19
      - 19
      - 30
+     - 30
    * - TRELLIS_DPR16X4
      - 8
-     - 8
+     - 0
+     - 0
      - 0
      - 0
    * - TRELLIS_FF
-     - 474
      - 424
      - 426
-     - 476
+     - 456
+     - 472
+     - 758
    * - DP16KD
-     - 0
      - 0
      - 1
      - 0
+     - 0
+     - 4
    * - MULT18X18D
      - 0
      - 0
      - 0
      - 0
+     - 0
    * - COMB
-     - 845
-     - 708
-     - 661
-     - 397
+     - 699
+     - 669
+     - 536
+     - 302
+     - 1,161
    * - Triplicated bits (``flow/check_tmr.py``)
-     - 104
      - 98
      - 100
+     - 102
      - 26
+     - 42
 
-With a sixteenth of its side block, one lane takes 733 logic cells and 454
-flip-flops with distributed RAM, or 686 logic cells, 456 flip-flops and one EBR
-with block RAM. Thirty-two lanes and two side blocks take 23,450 logic cells and
-14,520 flip-flops with distributed RAM, against 27,040 and 15,168 before. The
-estimate of 7,680 LUT4 in the requirements is not met. In every lane the SECDED
-wrapper of the FIFO takes 106 LUT4, the triplicated counters with their votes
-about 70, the 8b/10b decoder about 80 and the votes of the other triplicated
-registers about 75. The LUT4 count moves by up to about 30 from one synthesis to
-the next for changes that leave the logic equivalent, so differences below that
-size are not significant.
+Thirty-two receivers and their two side blocks compare as follows. The earlier
+design is the one before the shared FIFO and before the side block kept the
+centre and found flag on its ring (708 and 397 logic cells, 424 and 476
+flip-flops).
+
+.. list-table:: Thirty-two lanes with two side blocks
+   :header-rows: 1
+
+   * - Design
+     - COMB
+     - TRELLIS_FF
+     - DP16KD
+   * - Earlier, distributed RAM
+     - 23,450
+     - 14,520
+     - 0
+   * - Distributed RAM
+     - 22,972
+     - 14,512
+     - 0
+   * - Shared FIFO
+     - 19,474
+     - 16,108
+     - 8
+
+The shared FIFO saves 3,976 logic cells (17 %) against the earlier design and
+costs 1,588 flip-flops and eight EBR. In a lane it removes the distributed RAM,
+the SECDED wrapper and the multiplexer of the cut word, and adds the holding and
+head registers (52 flip-flops). In the side block each group of four lanes costs
+about 215 logic cells (the write multiplexer, one encoder and one decoder) and 69
+flip-flops (the registered write word and the decoded word). The ring of the
+side block saves about 95 logic cells, because the centre and found flag no
+longer need a load decode for every lane. The estimate of 7,680 LUT4 in the
+requirements is not met. The LUT4 count moves by up to about 30 from one
+synthesis to the next for changes that leave the logic equivalent, so
+differences below that size are not significant.
 
 Place and route is nextpnr-ecp5 0.11 with ``--85k --package CABGA554 --speed 7
---out-of-context --freq 96``, SCLK constrained to 160 MHz and the link clock to
-96 MHz by a pre-pack script, on seeds 1 to 4.
+--out-of-context --freq 96`` and a pre-pack script that constrains SCLK to 160
+MHz and the link clock to 96 MHz (``ctx.addClock("sclk", 160)`` and
+``ctx.addClock("link_clk", 96)``), on seeds 1 to 8.
 
 .. list-table:: Fmax out of context (MHz)
    :header-rows: 1
 
    * - Seed
-     - Earlier SCLK
-     - Earlier link
-     - SCLK
-     - Link
-     - Block RAM SCLK
-     - Block RAM link
+     - Receiver SCLK
+     - Receiver link
+     - Shared FIFO SCLK
+     - Shared FIFO link
      - Side block SCLK
+     - Side block shared SCLK
+     - Side block shared link
    * - 1
-     - 133.8
-     - 123.2
+     - 156.0
+     - 133.4
+     - 158.2
+     - 158.6
      - 159.6
-     - 124.3
-     - 159.7
-     - 91.5
-     - 173.4
-   * - 2
+     - 173.3
      - 140.9
-     - 117.4
-     - 153.7
-     - 126.4
-     - 140.4
-     - 90.7
-     - 163.2
+   * - 2
+     - 151.8
+     - 128.9
+     - 158.1
+     - 161.3
+     - 167.9
+     - 171.8
+     - 141.6
    * - 3
-     - 141.5
-     - 114.7
-     - 167.2
-     - 133.1
-     - 146.7
-     - 91.2
-     - 166.0
-   * - 4
-     - 148.2
-     - 122.9
-     - 160.7
-     - 122.4
-     - 163.5
-     - 82.8
+     - 158.4
+     - 127.5
+     - 157.8
      - 169.0
+     - 169.2
+     - 173.2
+     - 142.5
+   * - 4
+     - 160.0
+     - 129.4
+     - 161.5
+     - 173.6
+     - 172.2
+     - 169.8
+     - 133.9
+   * - 5
+     - 156.3
+     - 123.4
+     - 166.6
+     - 162.2
+     - 173.0
+     - 172.9
+     - 128.9
+   * - 6
+     - 160.4
+     - 121.0
+     - 160.8
+     - 154.3
+     - 180.5
+     - 173.6
+     - 141.6
+   * - 7
+     - 159.3
+     - 128.5
+     - 161.1
+     - 165.3
+     - 169.2
+     - 172.2
+     - 137.4
+   * - 8
+     - 158.0
+     - 127.1
+     - 158.6
+     - 161.6
+     - 174.4
+     - 166.4
+     - 138.4
 
-Every run meets 120.24 MHz on SCLK and 72.144 MHz on the link clock. With
-distributed RAM the receiver meets the 96 MHz margin on the link clock on every
-seed and the 160 MHz margin on SCLK on seeds 3 and 4, missing it by 0.4 and 6.3
-MHz on seeds 1 and 2. The side block meets 160 MHz on every seed, and its link
-clock holds only a reset synchronizer. With block RAM the link clock path runs
-from the DP16KD output, about 5 ns after the clock, through the SECDED decoder
-to the decoded word register, and it misses the 96 MHz margin by 4.5 to 13 MHz
-on every seed. The lane ports between the receivers and the side block are
-unconstrained ports in these runs, so the routes between the lanes of a side and
-their side block are not timed. Hold was not examined, and no run with the
-side's clock constraints in the full design has been made.
+Every run meets 120.24 MHz on SCLK and 72.144 MHz on the link clock, and every
+run meets the 96 MHz margin on the link clock. The receiver meets the 160 MHz
+margin on SCLK on seed 6 and misses it on seed 4 by less than 0.01 MHz, and with
+the shared FIFO it meets it on seeds 4 to 7. The misses are up to 8.2 MHz. The
+longest SCLK paths run from the code word register through the decoder into the
+symbol register, from the phase and error counts of the lane state through the
+alignment logic back into the state, and from the frame state into the reset of
+the FIFO tag register. The LUT4 netlist of the receiver changes from one
+synthesis to the next, and the SCLK figure of the same logic moves by about 5
+MHz with it. The side block meets 160 MHz on seeds 2 to 8, and its link clock
+holds only a reset synchronizer. With the shared FIFO the block RAM output is
+registered before the decoder, so the link clock of the side block holds 129 MHz
+or more. A first trial that wrote the multiplexed word into the block RAM in the
+turn itself, without the side's write register, reached only 119 to 125 MHz on
+SCLK. The lane ports between the receivers and the side block are unconstrained
+ports in these runs, so the routes between the lanes of a side and their side
+block, including the shared FIFO ports, are not timed. Hold was not examined,
+and no run with the side's clock constraints in the full design has been made.

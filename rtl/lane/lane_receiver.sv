@@ -28,6 +28,9 @@ module lane_receiver #(
   output logic                   delay_direction,
   input  logic                   delay_cflag,
   output logic                   sclk_mismatch,
+  output logic                   fifo_write_valid,
+  output logic [$clog2(FIFO_DEPTH)-1:0] fifo_write_address,
+  output logic [25:0]            fifo_write_word,
 
   input  logic                   link_clk,
   input  logic [2:0]             link_rst_tmr,
@@ -45,12 +48,21 @@ module lane_receiver #(
   output logic [COUNT_WIDTH-1:0] lock_losses,
   output logic                   fifo_corrected,
   output logic                   fifo_uncorrectable,
+  output logic                   fifo_read_request,
+  output logic [$clog2(FIFO_DEPTH)-1:0] fifo_read_address,
+  input  logic                   fifo_read_turn,
+  input  logic                   fifo_read_valid,
+  input  logic [25:0]            fifo_read_word,
+  input  logic                   fifo_read_single,
+  input  logic                   fifo_read_double,
   output logic                   link_mismatch
 );
 
   localparam int BLANK_SYMBOLS = 2;
   localparam int PW = $clog2(FIFO_DEPTH);
-  localparam bit BLOCK_FIFO = FIFO_STYLE == "block";
+  localparam string STYLE_NAME = FIFO_STYLE;
+  localparam bit BLOCK_FIFO = STYLE_NAME == "block";
+  localparam bit SHARED_FIFO = STYLE_NAME == "shared";
 
   localparam logic [9:0] K28_5_NEG = 10'b001111_1010;
   localparam logic [9:0] K28_5_POS = 10'b110000_0101;
@@ -104,54 +116,58 @@ module lane_receiver #(
 
   // 8b/10b decoding, code bit 9 is a (first on the line) and bit 0 is j
   function automatic logic [4:0] decode_6b(logic [5:0] code);
+    logic [4:0] value;
     case (code)
-      6'b100111, 6'b011000: return 5'd0;
-      6'b011101, 6'b100010: return 5'd1;
-      6'b101101, 6'b010010: return 5'd2;
-      6'b110001:            return 5'd3;
-      6'b110101, 6'b001010: return 5'd4;
-      6'b101001:            return 5'd5;
-      6'b011001:            return 5'd6;
-      6'b111000, 6'b000111: return 5'd7;
-      6'b111001, 6'b000110: return 5'd8;
-      6'b100101:            return 5'd9;
-      6'b010101:            return 5'd10;
-      6'b110100:            return 5'd11;
-      6'b001101:            return 5'd12;
-      6'b101100:            return 5'd13;
-      6'b011100:            return 5'd14;
-      6'b010111, 6'b101000: return 5'd15;
-      6'b011011, 6'b100100: return 5'd16;
-      6'b100011:            return 5'd17;
-      6'b010011:            return 5'd18;
-      6'b110010:            return 5'd19;
-      6'b001011:            return 5'd20;
-      6'b101010:            return 5'd21;
-      6'b011010:            return 5'd22;
-      6'b111010, 6'b000101: return 5'd23;
-      6'b110011, 6'b001100: return 5'd24;
-      6'b100110:            return 5'd25;
-      6'b010110:            return 5'd26;
-      6'b110110, 6'b001001: return 5'd27;
-      6'b001110, 6'b001111, 6'b110000: return 5'd28;
-      6'b101110, 6'b010001: return 5'd29;
-      6'b011110, 6'b100001: return 5'd30;
-      6'b101011, 6'b010100: return 5'd31;
-      default:              return 5'd0;
+      6'b100111, 6'b011000: value = 5'd0;
+      6'b011101, 6'b100010: value = 5'd1;
+      6'b101101, 6'b010010: value = 5'd2;
+      6'b110001:            value = 5'd3;
+      6'b110101, 6'b001010: value = 5'd4;
+      6'b101001:            value = 5'd5;
+      6'b011001:            value = 5'd6;
+      6'b111000, 6'b000111: value = 5'd7;
+      6'b111001, 6'b000110: value = 5'd8;
+      6'b100101:            value = 5'd9;
+      6'b010101:            value = 5'd10;
+      6'b110100:            value = 5'd11;
+      6'b001101:            value = 5'd12;
+      6'b101100:            value = 5'd13;
+      6'b011100:            value = 5'd14;
+      6'b010111, 6'b101000: value = 5'd15;
+      6'b011011, 6'b100100: value = 5'd16;
+      6'b100011:            value = 5'd17;
+      6'b010011:            value = 5'd18;
+      6'b110010:            value = 5'd19;
+      6'b001011:            value = 5'd20;
+      6'b101010:            value = 5'd21;
+      6'b011010:            value = 5'd22;
+      6'b111010, 6'b000101: value = 5'd23;
+      6'b110011, 6'b001100: value = 5'd24;
+      6'b100110:            value = 5'd25;
+      6'b010110:            value = 5'd26;
+      6'b110110, 6'b001001: value = 5'd27;
+      6'b001110, 6'b001111, 6'b110000: value = 5'd28;
+      6'b101110, 6'b010001: value = 5'd29;
+      6'b011110, 6'b100001: value = 5'd30;
+      6'b101011, 6'b010100: value = 5'd31;
+      default:              value = 5'd0;
     endcase
+    return value;
   endfunction
 
   function automatic logic [2:0] decode_4b(logic [3:0] code);
+    logic [2:0] value;
     case (code)
-      4'b1011, 4'b0100: return 3'd0;
-      4'b1001:          return 3'd1;
-      4'b0101:          return 3'd2;
-      4'b1100, 4'b0011: return 3'd3;
-      4'b1101, 4'b0010: return 3'd4;
-      4'b1010:          return 3'd5;
-      4'b0110:          return 3'd6;
-      default:          return 3'd7;
+      4'b1011, 4'b0100: value = 3'd0;
+      4'b1001:          value = 3'd1;
+      4'b0101:          value = 3'd2;
+      4'b1100, 4'b0011: value = 3'd3;
+      4'b1101, 4'b0010: value = 3'd4;
+      4'b1010:          value = 3'd5;
+      4'b0110:          value = 3'd6;
+      default:          value = 3'd7;
     endcase
+    return value;
   endfunction
 
   // CRC-16, polynomial 0x1021, most significant bit first
@@ -272,6 +288,7 @@ module lane_receiver #(
   logic [3:0] code_4b;
   logic [2:0] ones_6b, ones_4b;
   logic       k28, k7, legal, middle_disparity, symbol_disparity;
+  logic [1:0] disparity_error;
   decoded_t   symbol_decoded, decoded;
   logic       decoded_valid;
 
@@ -301,12 +318,19 @@ module lane_receiver #(
     middle_disparity = ones_6b == 3'd3 ? state.disparity : ones_6b > 3'd3;
     symbol_disparity = ones_4b == 3'd2 ? middle_disparity : ones_4b > 3'd2;
 
-    // The balanced 111000 and 1100 need a negative disparity, 000111 and 0011 a positive one
-    symbol_decoded.error = !legal ||
-                           ((ones_6b == 3'd4 || code_6b == 6'b111000) && state.disparity) ||
-                           ((ones_6b == 3'd2 || code_6b == 6'b000111) && !state.disparity) ||
-                           ((ones_4b == 3'd3 || code_4b == 4'b1100) && middle_disparity) ||
-                           ((ones_4b == 3'd1 || code_4b == 4'b0011) && !middle_disparity);
+    // Judge the symbol at both running disparities and pick one last, which keeps the
+    // voted disparity off the deep end of the decoder. The balanced 111000 and 1100 need a
+    // negative disparity, 000111 and 0011 a positive one.
+    for (int disparity = 0; disparity < 2; disparity++) begin
+      logic middle;
+
+      middle = ones_6b == 3'd3 ? 1'(disparity) : ones_6b > 3'd3;
+      disparity_error[disparity] = ((ones_6b == 3'd4 || code_6b == 6'b111000) && disparity == 1) ||
+                                   ((ones_6b == 3'd2 || code_6b == 6'b000111) && disparity == 0) ||
+                                   ((ones_4b == 3'd3 || code_4b == 4'b1100) && middle) ||
+                                   ((ones_4b == 3'd1 || code_4b == 4'b0011) && !middle);
+    end
+    symbol_decoded.error = !legal || disparity_error[state.disparity];
     symbol_decoded.control = k28 || (k7 && (code_4b == 4'b0111 || code_4b == 4'b1000));
     symbol_decoded.value = {decode_4b(code_4b), decode_6b(code_6b)};
     symbol_decoded.comma = code == K28_5_NEG || code == K28_5_POS;
@@ -347,7 +371,7 @@ module lane_receiver #(
 
   // FIFO write side
   logic [PW-1:0] write_gray, read_gray_far;
-  logic [PW-1:0] write_level, write_level_after;
+  logic [PW-1:0] write_level;
   logic [3*PW-1:0] write_gray_copies, read_gray_copies, read_gray_in_sclk;
   logic        fifo_write, fifo_write_next, fifo_full, write_accept;
   logic [1:0]  write_tag, write_tag_next;
@@ -617,6 +641,49 @@ module lane_receiver #(
     write_zero <= write_zero_next;
   end
 
+  // Hold the word for the shared FIFO over four cycles, one of which is the lane's
+  // turn, or present it to the lane's own FIFO in the next cycle
+  logic       write_pending, commit;
+
+  if (SHARED_FIFO) begin : gen_write_shared
+    logic [25:0] write_buffer;
+    logic [2:0]  write_age;
+    logic [8:0]  unused_age_copies;
+    logic        unused_age_mismatch;
+
+    // Clear the data of an end word with the flip-flops' own reset
+    always_ff @(posedge sclk) begin
+      if (fifo_write) write_buffer[25:24] <= write_tag;
+      if (fifo_write && write_zero) write_buffer[23:0] <= 24'h0;
+      else if (fifo_write)          write_buffer[23:0] <= word_shift;
+    end
+
+    // Move the pointer at the end of the fourth cycle whatever the turn, so that the
+    // write latency of the lane does not depend on its turn
+    tmr_reg #(.WIDTH(3)) u_write_age (
+      .clk      (sclk),
+      .rst      (write_side_tmr),
+      .en       (1'b1),
+      .d        (write_blocked ? 3'd0 :
+                 fifo_write ? 3'd1 : (write_pending && !commit) ? write_age + 3'd1 : 3'd0),
+      .q        (write_age),
+      .q_copies (unused_age_copies),
+      .mismatch (unused_age_mismatch)
+    );
+
+    assign write_pending = write_age != 3'd0;
+    assign commit = write_age == 3'd4 && !write_blocked;
+    assign fifo_write_valid = write_pending && !write_blocked;
+    assign fifo_write_word = write_buffer;
+  end else begin : gen_write_local
+    assign write_pending = 1'b0;
+    assign commit = fifo_write && !write_blocked;
+    assign fifo_write_valid = 1'b0;
+    assign fifo_write_word = '0;
+  end
+
+  assign fifo_write_address = write_gray;
+
   // Crossing FIFO write pointer
   logic [1:0] unused_pointer_mismatch;
 
@@ -645,15 +712,21 @@ module lane_receiver #(
 
   // Use one entry fewer than the depth, because the pointers carry no wrap bit. The full
   // flag already counts the write under way, and the frame logic never decides two writes
-  // in consecutive cycles, so a write that the flag allowed always finds room.
+  // in consecutive cycles, so a write that the flag allowed always finds room. A word held
+  // for the shared FIFO also counts as full, so that the holding register is never
+  // overwritten.
   logic       full_next;
   logic [2:0] unused_full_copies;
   logic       unused_full_mismatch;
 
+  // Compare the level both ways and let the write pick one, which keeps the write off
+  // the subtractor
   assign write_level = gray_to_binary(write_gray) - gray_to_binary(read_gray_far);
-  assign write_level_after = write_level + PW'(write_accept);
-  assign write_accept = fifo_write && !write_blocked;
-  assign full_next = write_blocked || write_level_after == PW'(FIFO_DEPTH - 1);
+  assign write_accept = commit;
+  assign full_next = write_blocked ||
+                     (write_accept ? write_level == PW'(FIFO_DEPTH - 2)
+                                   : write_level == PW'(FIFO_DEPTH - 1)) ||
+                     (SHARED_FIFO && (fifo_write || (write_pending && !commit)));
 
   tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) u_full (
     .clk      (sclk),
@@ -667,36 +740,52 @@ module lane_receiver #(
 
   // Crossing FIFO storage, addressed by the Gray pointers themselves
   logic        fetch, fetched, fetched_double, read_accept, read_empty;
-  logic [25:0] fetched_word;
-  logic        unused_fetched_single, unused_scrub_ack;
+  logic [25:0] fetched_word, head_word;
   logic [PW-1:0] read_gray, write_gray_far;
   logic [3*PW-1:0] write_gray_in_link;
 
-  ecc_ram #(
-    .DEPTH        (FIFO_DEPTH),
-    .DATA_WIDTH   (26),
-    .STYLE        (FIFO_STYLE),
-    .READ_LATENCY (BLOCK_FIFO ? 2 : 1),
-    .SCRUB        (1'b0)
-  ) u_fifo_ram (
-    .wclk       (sclk),
-    .we         (write_accept),
-    .waddr      (write_gray),
-    .wdata      ({write_tag, write_zero ? 24'h0 : word_shift}),
-    .rclk       (link_clk),
-    .rrst_tmr   (read_side_tmr),
-    .re         (read_accept),
-    .raddr      (read_gray),
-    .rvalid     (fetched),
-    .rdata      (fetched_word),
-    .rsingle    (unused_fetched_single),
-    .rdouble    (fetched_double),
-    .scrub_req  (1'b0),
-    .scrub_addr ('0),
-    .scrub_ack  (unused_scrub_ack),
-    .err_single (fifo_corrected),
-    .err_double (fifo_uncorrectable)
-  );
+  if (SHARED_FIFO) begin : gen_storage_shared
+    logic unused_write;
+
+    assign unused_write = ^fetched_word[23:0];
+    assign fetched_word = fifo_read_word;
+    assign fetched_double = fifo_read_double;
+    assign fifo_corrected = fifo_read_valid && fifo_read_single;
+    assign fifo_uncorrectable = fifo_read_valid && fifo_read_double;
+  end else begin : gen_storage_local
+    logic unused_fetched_single, unused_scrub_ack, unused_shared;
+
+    assign unused_shared = ^{fifo_read_turn, fifo_read_valid, fifo_read_word, fifo_read_single,
+                             fifo_read_double};
+
+    ecc_ram #(
+      .DEPTH        (FIFO_DEPTH),
+      .DATA_WIDTH   (26),
+      .STYLE        (FIFO_STYLE),
+      .READ_LATENCY (BLOCK_FIFO ? 2 : 1),
+      .SCRUB        (1'b0)
+    ) u_fifo_ram (
+      .wclk       (sclk),
+      .we         (write_accept),
+      .waddr      (write_gray),
+      .wdata      ({write_tag, write_zero ? 24'h0 : word_shift}),
+      .rclk       (link_clk),
+      .rrst_tmr   (read_side_tmr),
+      .re         (read_accept),
+      .raddr      (read_gray),
+      .rvalid     (fetched),
+      .rdata      (fetched_word),
+      .rsingle    (unused_fetched_single),
+      .rdouble    (fetched_double),
+      .scrub_req  (1'b0),
+      .scrub_addr ('0),
+      .scrub_ack  (unused_scrub_ack),
+      .err_single (fifo_corrected),
+      .err_double (fifo_uncorrectable)
+    );
+
+    assign head_word = fetched_word;
+  end
 
   // Crossing FIFO read pointer
   tmr_reg #(.WIDTH(PW)) u_read_pointer (
@@ -723,7 +812,6 @@ module lane_receiver #(
                                            write_gray_in_link[position]});
 
   assign read_empty = read_blocked || write_gray_far == read_gray;
-  assign read_accept = fetch && !read_empty;
 
   // Link clock state
   typedef struct packed {
@@ -812,25 +900,63 @@ module lane_receiver #(
   // the next read.
   logic fetch_pending;
 
-  if (BLOCK_FIFO) begin : gen_fetch_pending
-    logic [2:0] unused_pending_copies;
+  if (SHARED_FIFO) begin : gen_fetch_shared
+    logic       fetch_stale;
+    logic [5:0] unused_pending_copies;
     logic       unused_pending_mismatch;
 
-    tmr_reg #(.WIDTH(1)) u_fetch_pending (
+    // Drop a word that was fetched before a reset cleared the FIFO, because the side
+    // still delivers it after the reset may have ended
+    tmr_reg #(.WIDTH(2)) u_fetch_pending (
       .clk      (link_clk),
       .rst      (link_rst_tmr),
       .en       (1'b1),
-      .d        (read_accept),
-      .q        (fetch_pending),
+      .d        ({fetch_pending && !fifo_read_valid && (fetch_stale || read_blocked),
+                  read_accept || (fetch_pending && !fifo_read_valid)}),
+      .q        ({fetch_stale, fetch_pending}),
       .q_copies (unused_pending_copies),
       .mismatch (unused_pending_mismatch)
     );
-  end else begin : gen_no_pending
-    assign fetch_pending = 1'b0;
+
+    assign fetched = fifo_read_valid && fetch_pending && !fetch_stale;
+    assign fetch = !read_empty && !link.head_cut && !fetch_pending &&
+                   (!link.head_full || rd_en);
+    assign read_accept = fetch && fifo_read_turn;
+
+    // Load the end word of a cut frame into the head register itself, which needs no
+    // multiplexer on the read port
+    always_ff @(posedge link_clk)
+      if (link_next.head_cut && !link.head_cut) head_word <= {pf_pkg::TAG_EOF_BAD, 24'h0};
+      else if (fetched && !read_blocked)        head_word <= fifo_read_word;
+
+    assign rd_word = head_word;
+  end else begin : gen_fetch_local
+    assign rd_word = link.head_cut ? {pf_pkg::TAG_EOF_BAD, 24'h0} : head_word;
+
+    if (BLOCK_FIFO) begin : gen_fetch_pending
+      logic [2:0] unused_pending_copies;
+      logic       unused_pending_mismatch;
+
+      tmr_reg #(.WIDTH(1)) u_fetch_pending (
+        .clk      (link_clk),
+        .rst      (link_rst_tmr),
+        .en       (1'b1),
+        .d        (read_accept),
+        .q        (fetch_pending),
+        .q_copies (unused_pending_copies),
+        .mismatch (unused_pending_mismatch)
+      );
+    end else begin : gen_no_pending
+      assign fetch_pending = 1'b0;
+    end
+
+    assign fetch = !read_empty && !link.head_cut && !fetch_pending && !fetched &&
+                   (!link.head_full || (BLOCK_FIFO && rd_en));
+    assign read_accept = fetch && !read_empty;
   end
 
-  assign fetch = !read_empty && !link.head_cut && !fetch_pending && !fetched &&
-                 (!link.head_full || (BLOCK_FIFO && rd_en));
+  assign fifo_read_request = SHARED_FIFO && fetch;
+  assign fifo_read_address = read_gray;
   assign code_delta = {events_link.code_gray[1], ^events_link.code_gray} -
                       {events_seen.code_gray[1], ^events_seen.code_gray};
 
@@ -857,15 +983,15 @@ module lane_receiver #(
         link_next.in_frame = 1'b0;
       end else begin
         link_next.head_full = 1'b0;
-        if (fetched_word[25:24] == pf_pkg::TAG_SOF) link_next.in_frame = 1'b1;
-        else if (fetched_word[25]) link_next.in_frame = 1'b0;
+        if (head_word[25:24] == pf_pkg::TAG_SOF) link_next.in_frame = 1'b1;
+        else if (head_word[25]) link_next.in_frame = 1'b0;
       end
     end
 
     if (read_blocked) begin
       // A reset on either side cleared the FIFO, so end a delivered frame here
       link_next.skip = 1'b0;
-      if (!(link_next.head_full && fetched_word[25])) begin
+      if (!(link_next.head_full && head_word[25])) begin
         link_next.head_full = 1'b0;
         link_next.head_cut = link_next.in_frame;
       end
@@ -881,7 +1007,6 @@ module lane_receiver #(
   end
 
   assign rd_valid = link.head_full || link.head_cut;
-  assign rd_word = link.head_cut ? {pf_pkg::TAG_EOF_BAD, 24'h0} : fetched_word;
   // Report aligned one cycle late, once the tap register has been loaded
   assign aligned = aligned_link && link.aligned_seen;
   assign tap = tap_held;

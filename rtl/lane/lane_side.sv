@@ -3,7 +3,9 @@
 module lane_side #(
   parameter int LANES         = 16,
   parameter int SETTLE_CYCLES = 240,
-  parameter int WINDOW_CYCLES = 1025
+  parameter int WINDOW_CYCLES = 1025,
+  parameter bit SHARED_FIFO   = 1'b0,
+  parameter int FIFO_DEPTH    = 16
 ) (
   input  logic             sclk,
   input  logic [2:0]       sclk_rst_tmr,
@@ -23,6 +25,18 @@ module lane_side #(
   input  logic [LANES-1:0] scan_record,
   output logic [6:0]       scan_centre [LANES],
   output logic [LANES-1:0] scan_found,
+
+  input  logic [LANES-1:0] fifo_write_valid,
+  input  logic [$clog2(FIFO_DEPTH)-1:0] fifo_write_address [LANES],
+  input  logic [25:0]      fifo_write_word [LANES],
+
+  input  logic [LANES-1:0] fifo_read_request,
+  input  logic [$clog2(FIFO_DEPTH)-1:0] fifo_read_address [LANES],
+  output logic [LANES-1:0] fifo_read_turn,
+  output logic [LANES-1:0] fifo_read_valid,
+  output logic [25:0]      fifo_read_word [LANES],
+  output logic [LANES-1:0] fifo_read_single,
+  output logic [LANES-1:0] fifo_read_double,
 
   output logic [2:0]       link_rst_in_sclk,
   output logic [2:0]       sclk_rst_in_link
@@ -102,7 +116,7 @@ module lane_side #(
   // Pick one lane in each of the first cycles of the slot, while the lanes hold their
   // tap and window result
   logic          walk_read, pick_valid, pick_record, pick_bad;
-  logic [LW-1:0] walk_lane, pick_lane;
+  logic [LW-1:0] walk_lane;
   logic [6:0]    pick_tap;
 
   assign walk_lane = timing.slot[LW-1:0];
@@ -111,51 +125,174 @@ module lane_side #(
   always_ff @(posedge sclk) begin
     pick_valid <= walk_read;
     pick_record <= walk_read && scan_record[walk_lane];
-    pick_lane <= walk_lane;
     pick_bad <= scan_bad[walk_lane];
     pick_tap <= scan_tap[walk_lane];
   end
 
-  // Keep the run and best lengths of every lane on a ring that turns once per pick, so
-  // that the picked lane is always at the head. Sixteen turns bring every lane back to
-  // its own place. A scan always starts at tap 0, which restarts its bookkeeping.
-  logic [15:0] ring [LANES];
-  logic [7:0]  head_run, head_best, new_run, base_best;
-  logic        pick_first, pick_longer;
+  // Keep the bookkeeping of every lane on a ring that turns once per pick, so that the
+  // picked lane is always at the head. Sixteen turns bring every lane back to its own
+  // place by the end of the walk, where the lanes read their centre and found flag. A
+  // scan always starts at tap 0, which restarts its bookkeeping.
+  typedef struct packed {
+    logic [7:0] run;
+    logic [7:0] best;
+    logic [6:0] centre;
+    logic       found;
+  } record_t;
 
-  assign {head_run, head_best} = ring[0];
+  record_t    ring [LANES];
+  record_t    head, update;
+  logic [7:0] new_run;
+  logic       pick_first, pick_longer;
+
+  assign head = ring[0];
   assign pick_first = pick_tap == 7'd0;
-  assign new_run = pick_bad ? 8'd0 : (pick_first ? 8'd1 : head_run + 8'd1);
-  assign base_best = pick_first ? 8'd0 : head_best;
+  assign new_run = pick_bad ? 8'd0 : (pick_first ? 8'd1 : head.run + 8'd1);
   // A run never outgrows the best run, so a longer run shows as equal lengths, and the
   // equality keeps the compare off the adder
-  assign pick_longer = !pick_bad && (pick_first || head_run == head_best);
+  assign pick_longer = !pick_bad && (pick_first || head.run == head.best);
+
+  always_comb begin
+    update = head;
+    if (pick_record) begin
+      update.run = new_run;
+      if (pick_longer) begin
+        update.best = new_run;
+        update.centre = pick_tap - 7'(new_run >> 1);
+      end else if (pick_first) begin
+        update.best = 8'd0;
+      end
+      update.found = !pick_bad || (!pick_first && head.found);
+    end
+  end
 
   always_ff @(posedge sclk)
     if (pick_valid) begin
       for (int position = 0; position < LANES - 1; position++)
         ring[position] <= ring[position + 1];
-      ring[LANES-1] <= pick_record ? {new_run, pick_longer ? new_run : base_best} : ring[0];
+      ring[LANES-1] <= update;
     end
 
-  // Centre and found flag of every lane, read by the lane while it moves to the centre
-  logic [6:0]       best_centre [LANES];
-  logic [LANES-1:0] found;
-
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    logic load;
-
-    assign load = pick_record && pick_lane == LW'(lane);
-
-    always_ff @(posedge sclk)
-      if (load) begin
-        if (pick_longer) best_centre[lane] <= pick_tap - 7'(new_run >> 1);
-        found[lane] <= pick_first ? !pick_bad : found[lane] || !pick_bad;
-      end
+    assign scan_centre[lane] = ring[lane].centre;
+    assign scan_found[lane] = ring[lane].found;
   end
 
-  assign scan_centre = best_centre;
-  assign scan_found = found;
+  // Crossing FIFOs of four lanes in one block RAM
+  localparam int GROUP = 4;
+  localparam int PW = $clog2(FIFO_DEPTH);
+
+  if (SHARED_FIFO) begin : gen_shared_fifo
+    logic [1:0] write_phase, read_phase;
+    logic [11:0] unused_phase_copies;
+    logic [1:0] unused_phase_mismatch;
+
+    if (LANES < GROUP) begin : gen_bad_group
+      $error("lane_side: a shared FIFO needs LANES of 4 or more");
+    end
+
+    // Give each lane of a group its turn at the write port and at the read port
+    tmr_reg #(.WIDTH(2)) u_write_phase (
+      .clk      (sclk),
+      .rst      (sclk_rst_tmr),
+      .en       (1'b1),
+      .d        (write_phase + 2'd1),
+      .q        (write_phase),
+      .q_copies (unused_phase_copies[5:0]),
+      .mismatch (unused_phase_mismatch[0])
+    );
+
+    tmr_reg #(.WIDTH(2)) u_read_phase (
+      .clk      (link_clk),
+      .rst      (link_rst_tmr),
+      .en       (1'b1),
+      .d        (read_phase + 2'd1),
+      .q        (read_phase),
+      .q_copies (unused_phase_copies[11:6]),
+      .mismatch (unused_phase_mismatch[1])
+    );
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_turn
+      assign fifo_read_turn[lane] = read_phase == 2'(lane % GROUP);
+    end
+
+    for (genvar group = 0; group < LANES / GROUP; group++) begin : gen_group
+      logic              write_enable;
+      logic [PW+1:0]     write_address;
+      logic [25:0]       write_word, read_word;
+      logic              read_valid, read_double, read_corrected;
+      logic [1:0]        read_lane;
+      logic              unused_single, unused_uncorrectable, unused_scrub_ack;
+
+      // Register the word of the lane whose turn it is, one cycle ahead of the encoder.
+      // The lane's pointer moves at its turn, and the far side sees it two link cycles
+      // later at the earliest, after the word is written.
+      always_ff @(posedge sclk or posedge sclk_rst_tmr[0])
+        if (sclk_rst_tmr[0]) write_enable <= 1'b0;
+        else                 write_enable <= fifo_write_valid[GROUP * group + int'(write_phase)];
+
+      always_ff @(posedge sclk) begin
+        write_address <= {write_phase, fifo_write_address[GROUP * group + int'(write_phase)]};
+        write_word <= fifo_write_word[GROUP * group + int'(write_phase)];
+      end
+
+      // Register the array output ahead of the decoder, so that the block RAM's slow
+      // output does not meet the decoder in one link cycle
+      ecc_ram #(
+        .DEPTH        (GROUP * FIFO_DEPTH),
+        .DATA_WIDTH   (26),
+        .STYLE        ("block"),
+        .READ_LATENCY (3),
+        .SCRUB        (1'b0)
+      ) u_fifo_ram (
+        .wclk       (sclk),
+        .we         (write_enable),
+        .waddr      (write_address),
+        .wdata      (write_word),
+        .rclk       (link_clk),
+        .rrst_tmr   (link_rst_tmr),
+        .re         (fifo_read_request[GROUP * group + int'(read_phase)]),
+        .raddr      ({read_phase, fifo_read_address[GROUP * group + int'(read_phase)]}),
+        .rvalid     (read_valid),
+        .rdata      (read_word),
+        .rsingle    (unused_single),
+        .rdouble    (read_double),
+        .scrub_req  (1'b0),
+        .scrub_addr ('0),
+        .scrub_ack  (unused_scrub_ack),
+        .err_single (read_corrected),
+        .err_double (unused_uncorrectable)
+      );
+
+      // The word out of the decoder belongs to the lane whose turn was three cycles ago
+      assign read_lane = read_phase + 2'd1;
+
+      for (genvar member = 0; member < GROUP; member++) begin : gen_member
+        localparam int LANE = GROUP * group + member;
+
+        assign fifo_read_valid[LANE] = read_valid && read_lane == 2'(member);
+        assign fifo_read_word[LANE] = read_word;
+        assign fifo_read_single[LANE] = read_corrected && read_lane == 2'(member);
+        assign fifo_read_double[LANE] = read_double;
+      end
+    end
+  end else begin : gen_no_shared_fifo
+    logic unused_fifo;
+
+    always_comb begin
+      unused_fifo = ^{fifo_write_valid, fifo_read_request};
+      for (int lane = 0; lane < LANES; lane++)
+        unused_fifo ^= ^{fifo_write_address[lane], fifo_write_word[lane], fifo_read_address[lane]};
+    end
+
+    assign fifo_read_turn = '0;
+    assign fifo_read_valid = '0;
+    assign fifo_read_single = '0;
+    assign fifo_read_double = '0;
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_word
+      assign fifo_read_word[lane] = '0;
+    end
+  end
 
   // Each reset seen from the other clock, for the crossing FIFOs of every lane
   sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3), .RESET_VALUE(1'b1)) u_link_reset_sync (

@@ -45,27 +45,30 @@ done
 
 # Build and run each bench, and judge it by its closing line
 run_bench() {
-  local bench=$1
-  shift
-  echo "run.sh: building $bench in Verilator"
-  rm -rf "$out/obj_$bench"
+  local bench=$1 style=$2
+  shift 2
+  local name=${bench}_$style
+  local defines=()
+  [ "$style" = shared ] && defines=(+define+LANE_SHARED_FIFO)
+  echo "run.sh: building $bench with the $style FIFO in Verilator"
+  rm -rf "$out/obj_$name"
   if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal \
        -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-       --top-module "$bench" -Mdir "$out/obj_$bench" -o "$bench" "${rtl[@]}" \
-       "sim/unit/lane/$bench.sv" > "$out/build_$bench.log" 2>&1; then
-    fail "Verilator build of $bench, see $out/build_$bench.log"
+       "${defines[@]}" --top-module "$bench" -Mdir "$out/obj_$name" -o "$bench" "${rtl[@]}" \
+       "sim/unit/lane/$bench.sv" > "$out/build_$name.log" 2>&1; then
+    fail "Verilator build of $name, see $out/build_$name.log"
     return
   fi
 
-  echo "run.sh: running $bench"
-  timeout 1500 "$out/obj_$bench/$bench" "$@" 2>&1 | tee "$out/run_$bench.log"
+  echo "run.sh: running $bench with the $style FIFO"
+  timeout 1500 "$out/obj_$name/$bench" "$@" 2>&1 | tee "$out/run_$name.log"
   local status=${PIPESTATUS[0]}
   local line
-  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$bench.log" | tail -n 1)
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$name.log" | tail -n 1)
   if [ "$status" -eq 124 ]; then
-    fail "$bench timed out"
+    fail "$name timed out"
   elif [ -z "$line" ]; then
-    fail "$bench ended without a closing line (status $status)"
+    fail "$name ended without a closing line (status $status)"
   else
     passed=$((passed + ${line%% passed*}))
     local count=${line#*, }
@@ -73,6 +76,8 @@ run_bench() {
   fi
 }
 
-run_bench tb_lane +stream="$out/stream"
-run_bench tb_lanes
+for style in distributed shared; do
+  run_bench tb_lane "$style" +stream="$out/stream"
+  run_bench tb_lanes "$style"
+done
 close

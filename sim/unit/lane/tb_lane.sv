@@ -11,6 +11,13 @@ module tb_lane;
   localparam int ALIGN_TOLERANCE = 16;
   localparam logic [9:0] K28_5_NEG = 10'b0011111010;
   localparam logic [9:0] K28_5_POS = 10'b1100000101;
+`ifdef LANE_SHARED_FIFO
+  localparam string FIFO_STYLE = "shared";
+  localparam bit    SHARED_FIFO = 1'b1;
+`else
+  localparam string FIFO_STYLE = "distributed";
+  localparam bit    SHARED_FIFO = 1'b0;
+`endif
 
   int passed, failed;
 
@@ -58,27 +65,60 @@ module tb_lane;
   logic [6:0]  side_centres [16];
   logic [15:0] side_bad, side_record, side_found;
 
+  // Crossing FIFO ports between the lane and the side
+  logic        fifo_write_valid, fifo_read_request, fifo_read_turn;
+  logic        fifo_read_valid, fifo_read_single, fifo_read_double;
+  logic [3:0]  fifo_write_address, fifo_read_address;
+  logic [25:0] fifo_write_word, fifo_read_word;
+  logic [15:0] side_write_valid, side_read_request, side_read_turn;
+  logic [15:0] side_read_valid, side_read_single, side_read_double;
+  logic [3:0]  side_write_address [16];
+  logic [3:0]  side_read_address [16];
+  logic [25:0] side_write_word [16];
+  logic [25:0] side_read_word [16];
+
   // The lane sits in slot 0 of its side, and the other slots stay idle
   always_comb begin
     for (int slot = 0; slot < 16; slot++) side_taps[slot] = slot == 0 ? scan_tap : 7'd0;
     side_bad = {15'd0, scan_bad};
     side_record = {15'd0, scan_record};
+    for (int slot = 0; slot < 16; slot++) begin
+      side_write_address[slot] = slot == 0 ? fifo_write_address : 4'd0;
+      side_write_word[slot] = slot == 0 ? fifo_write_word : 26'd0;
+      side_read_address[slot] = slot == 0 ? fifo_read_address : 4'd0;
+    end
+    side_write_valid = {15'd0, fifo_write_valid};
+    side_read_request = {15'd0, fifo_read_request};
   end
 
-  lane_side side (
+  assign fifo_read_turn = side_read_turn[0];
+  assign fifo_read_valid = side_read_valid[0];
+  assign fifo_read_word = side_read_word[0];
+  assign fifo_read_single = side_read_single[0];
+  assign fifo_read_double = side_read_double[0];
+
+  lane_side #(.SHARED_FIFO(SHARED_FIFO)) side (
     .sclk, .sclk_rst_tmr, .link_clk, .link_rst_tmr, .scan_step, .scan_walk, .scan_walk_end,
     .scan_pulse, .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap(side_taps),
     .scan_bad(side_bad), .scan_record(side_record), .scan_centre(side_centres),
-    .scan_found(side_found), .link_rst_in_sclk, .sclk_rst_in_link);
+    .scan_found(side_found), .fifo_write_valid(side_write_valid),
+    .fifo_write_address(side_write_address), .fifo_write_word(side_write_word),
+    .fifo_read_request(side_read_request),
+    .fifo_read_address(side_read_address), .fifo_read_turn(side_read_turn),
+    .fifo_read_valid(side_read_valid), .fifo_read_word(side_read_word),
+    .fifo_read_single(side_read_single), .fifo_read_double(side_read_double),
+    .link_rst_in_sclk, .sclk_rst_in_link);
 
-  lane_receiver dut (
+  lane_receiver #(.FIFO_STYLE(FIFO_STYLE)) dut (
     .sclk, .sclk_rst_tmr, .sclk_rst, .scan_step, .scan_walk, .scan_walk_end, .scan_pulse,
     .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap, .scan_bad, .scan_record,
     .scan_centre(side_centres[0]), .scan_found(side_found[0]), .link_rst_in_sclk, .rx_bits,
     .delay_loadn, .delay_move, .delay_direction, .delay_cflag, .sclk_mismatch, .link_clk,
     .link_rst_tmr, .link_rst, .sclk_rst_in_link, .mask, .clear_counters, .rd_en, .rd_word,
     .rd_valid, .aligned, .tap, .code_errors, .crc_errors, .lock_losses, .fifo_corrected,
-    .fifo_uncorrectable, .link_mismatch);
+    .fifo_uncorrectable, .fifo_write_valid, .fifo_write_address, .fifo_write_word,
+    .fifo_read_request, .fifo_read_address, .fifo_read_turn, .fifo_read_valid,
+    .fifo_read_word, .fifo_read_single, .fifo_read_double, .link_mismatch);
 
   // Delay line: reload to tap 0, step up on the falling edge of MOVE
   int   setting;

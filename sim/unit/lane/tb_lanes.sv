@@ -11,6 +11,13 @@ module tb_lanes;
   localparam int LOST_LANE = 3;
   localparam logic [9:0] K28_5_NEG = 10'b0011111010;
   localparam logic [9:0] K28_5_POS = 10'b1100000101;
+`ifdef LANE_SHARED_FIFO
+  localparam string FIFO_STYLE = "shared";
+  localparam bit    SHARED_FIFO = 1'b1;
+`else
+  localparam string FIFO_STYLE = "distributed";
+  localparam bit    SHARED_FIFO = 1'b0;
+`endif
 
   int passed, failed;
 
@@ -40,11 +47,20 @@ module tb_lanes;
   logic [6:0]       scan_tap [LANES];
   logic [6:0]       scan_centre [LANES];
   logic [LANES-1:0] scan_bad, scan_record, scan_found;
+  logic [LANES-1:0] fifo_write_valid, fifo_read_request, fifo_read_turn;
+  logic [LANES-1:0] fifo_read_valid, fifo_read_single, fifo_read_double;
+  logic [3:0]       fifo_write_address [LANES];
+  logic [3:0]       fifo_read_address [LANES];
+  logic [25:0]      fifo_write_word [LANES];
+  logic [25:0]      fifo_read_word [LANES];
 
-  lane_side side (
+  lane_side #(.SHARED_FIFO(SHARED_FIFO)) side (
     .sclk, .sclk_rst_tmr, .link_clk, .link_rst_tmr, .scan_step, .scan_walk, .scan_walk_end,
     .scan_pulse, .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap, .scan_bad,
-    .scan_record, .scan_centre, .scan_found, .link_rst_in_sclk, .sclk_rst_in_link);
+    .scan_record, .scan_centre, .scan_found, .fifo_write_valid, .fifo_write_address,
+    .fifo_write_word, .fifo_read_request, .fifo_read_address, .fifo_read_turn,
+    .fifo_read_valid, .fifo_read_word, .fifo_read_single, .fifo_read_double, .link_rst_in_sclk,
+    .sclk_rst_in_link);
 
   // Lanes, each with its own eye and an idle comma stream
   int  eye_low [LANES], eye_high [LANES], setting [LANES], disturbed [LANES];
@@ -59,7 +75,7 @@ module tb_lanes;
     logic [25:0] rd_word;
     logic [7:0]  code_errors, crc_errors, lock_losses;
 
-    lane_receiver dut (
+    lane_receiver #(.FIFO_STYLE(FIFO_STYLE)) dut (
       .sclk, .sclk_rst_tmr, .sclk_rst, .scan_step, .scan_walk, .scan_walk_end, .scan_pulse,
       .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap(scan_tap[lane]),
       .scan_bad(scan_bad[lane]), .scan_record(scan_record[lane]),
@@ -68,7 +84,13 @@ module tb_lanes;
       .link_clk, .link_rst_tmr, .link_rst, .sclk_rst_in_link, .mask(1'b0),
       .clear_counters(1'b0), .rd_en(rd_valid), .rd_word, .rd_valid, .aligned(aligned[lane]),
       .tap(tap[lane]), .code_errors, .crc_errors, .lock_losses, .fifo_corrected,
-      .fifo_uncorrectable, .link_mismatch);
+      .fifo_uncorrectable, .fifo_write_valid(fifo_write_valid[lane]),
+      .fifo_write_address(fifo_write_address[lane]), .fifo_write_word(fifo_write_word[lane]),
+      .fifo_read_request(fifo_read_request[lane]),
+      .fifo_read_address(fifo_read_address[lane]), .fifo_read_turn(fifo_read_turn[lane]),
+      .fifo_read_valid(fifo_read_valid[lane]), .fifo_read_word(fifo_read_word[lane]),
+      .fifo_read_single(fifo_read_single[lane]), .fifo_read_double(fifo_read_double[lane]),
+      .link_mismatch);
 
     // Delay line, and every delay control seen while the lane is aligned
     logic move_last;
