@@ -20,6 +20,12 @@ released, as in the case files. Each lane is a first-word fall-through FIFO
 that is never full, and a word that the selector reads with ``x_rd_en`` is
 gone in the next cycle.
 
+The bench also stands in for the top level on the inputs that the top level
+computes once for all selectors. It keeps the link-cycle counter, cleared by
+``rst`` and counting in every cycle, the step of every accept from the
+previous one and the two parity bits, as the selector chapter defines them
+under the shared inputs.
+
 Frames are built from the data formats chapter: H0 with the Level-1 ID, H1
 with the link number, a random BCID and format 0x01, H2 with the counts, the
 cluster and track objects with their fields in range, and T0 with the word

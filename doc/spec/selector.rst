@@ -21,7 +21,8 @@ Accepts and the expected ID
 
 Every ``accept_strobe`` pushes ``{Level-1 ID, ECR count, arrival time}`` into
 the selector's own accept queue (16 entries). The arrival time is the value of
-a free-running 16-bit link-cycle counter. The oldest unresolved accept is the
+``link_cycle``, a free-running 16-bit link-cycle counter that the top level
+keeps once for all sixteen selectors. The oldest unresolved accept is the
 *head*, and its Level-1 ID is the *expected ID* E. The selector resolves E
 (commits it or reports it missing), pushes one commit entry and moves to the
 next accept. Entries therefore leave in accept order, one per accept.
@@ -111,7 +112,8 @@ queues, the selector takes the first of these that applies:
 #. the head has timed out, or neither copy can still deliver E: report E
    missing.
 
-The timeout holds when (now − arrival time) mod 2\ :sup:`16` ≥ FRAME_TIMEOUT.
+The timeout holds when (``link_cycle`` − arrival time) mod 2\ :sup:`16` ≥
+FRAME_TIMEOUT.
 A copy can no longer deliver E when its lane is not aligned, or it is masked,
 or it has already ended or been cut in a frame of E, or it holds a complete
 ahead frame. With both lanes down or masked this reports E missing in the
@@ -194,12 +196,24 @@ Ports
      - in
      - link clock and its resets (the three copies drive the protected
        registers)
+   * - ``link_cycle[15:0]``, ``link_cycle_next[15:0]``
+     - in
+     - link-cycle counter and its value plus one, from one triplicated
+       counter in the top level, reset with the link domain
    * - ``frame_timeout[15:0]``, ``resync``
      - in
      - FRAME_TIMEOUT register and the timing unit's resync level
    * - ``accept_strobe``, ``accept_desc``
      - in
-     - accept pulse and descriptor (``l1id`` and ``ecr_count`` are used)
+     - accept pulse and descriptor (``l1id`` is used)
+   * - ``accept_step[5:0]``, ``accept_jump``, ``accept_step_parity``
+     - in
+     - step of the accept's Level-1 ID from the previous accept, from the top
+       level, below
+   * - ``accept_parity``
+     - in
+     - parity of the accept's Level-1 ID and ``link_cycle``, from the top
+       level
    * - ``a_rd_en``, ``a_word``, ``a_valid``
      - out, in, in
      - lane A crossing FIFO read side, first word fall-through
@@ -246,6 +260,41 @@ Ports
      - event FIFO overflows, and accepts lost to a full accept queue
    * - 5
      - frames discarded with no accept pending
+
+Inputs shared by all selectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top level computes the link-cycle counter, the accept step and two
+parity bits once, on the link clock, and feeds the same values to all sixteen
+selectors.
+
+.. list-table:: Shared inputs
+   :header-rows: 1
+
+   * - Port
+     - Value
+   * - ``link_cycle``
+     - a ``tmr_reg`` of 16 bits, reset by the link domain's resets and loaded
+       with ``link_cycle_next`` in every cycle, so it reads 0 in the first
+       cycle after the reset
+   * - ``link_cycle_next``
+     - ``link_cycle`` + 1 modulo 2\ :sup:`16`
+   * - ``accept_step``
+     - bits 5 to 0 of (``l1id`` − previous ``l1id``) mod 2\ :sup:`24`
+   * - ``accept_jump``
+     - set when ``ecr_count`` differs from the previous one, or that
+       difference lies outside −32 to 31
+   * - ``accept_step_parity``
+     - parity of ``accept_step`` and ``accept_jump``, inverted when the
+       register holding the previous accept fails its own parity
+   * - ``accept_parity``
+     - parity of ``l1id`` and ``link_cycle``, which the selector completes
+       with the step to form the parity of the stored accept
+
+The previous accept is the ``l1id`` and ``ecr_count`` of the last
+``accept_strobe``, with one parity bit, in a register that ``rst`` clears to
+zero. A selector checks the parity of the step word on every accept, so an
+upset in that register is counted once by every selector.
 
 Special cases
 -------------
@@ -303,9 +352,9 @@ before an outage, with a Level-1 ID within eight of the new expected ID in the
 same ECR period, would be taken as ahead. Both are outside the link's normal
 operation and are not covered by the models.
 
-A parity error in the head, the open frame's word count, the header counts or
-a queue entry is counted through ``ram_double``, but the event itself is not
-flagged, because the commit entry has no field for it. The protection is
+A parity error in the head, the open frame's word count, the header counts,
+the step of an accept or a queue entry is counted through ``ram_double``, but
+the event itself is not flagged, because the commit entry has no field for it. The protection is
 described under Implementation.
 
 Protocol models
@@ -559,15 +608,12 @@ event FIFOs in block RAM under a Hsiao SECDED code.
      - 42
      - parse state, class and distance of the kept frame, finished flag,
        speculative, committed and released pointers
-   * - accept, commit and release pointers
-     - 10, 10, 10
-     - write and read pointer of each 16-entry queue
+   * - queue pointers
+     - 5, 5, 5, 5
+     - accept write, resolution, commit read and release read pointer
    * - flags
      - 5
      - resolution flags of the head
-   * - link-cycle counter
-     - 16
-     - arrival time source
    * - counters and their events
      - 96, 10
      - the six counters and the counts of the previous cycle
@@ -579,14 +625,16 @@ event FIFOs in block RAM under a Hsiao SECDED code.
      - accept pending, one-entry queue, timeout, commit queue full, release
        queue full
    * - read pipeline
-     - 4
-     - a read in each of the READ_LATENCY stages and the copy asked for
+     - 5
+     - a read in each of the READ_LATENCY stages and the copy asked for, in
+       two stages
 
-That is 254 bits, or 762 flip-flops, at READ_LATENCY 3. No triplication
-mismatch is computed. An upset in one copy is removed by the vote on the next
-clock. The data registers and queue words below carry parity, as the
-architecture asks for datapath words. The registered write into the event
-FIFO (enable, address and word) is not protected.
+That is 229 bits, or 687 flip-flops, at READ_LATENCY 3. The resolution
+pointer serves as the accept queue's read pointer and as the write pointer of
+the commit and release queues, because every resolution moves all three and a
+resync clears them together. No triplication mismatch is computed. An upset
+in one copy is removed by the vote on the next clock. The data registers and
+queue words below carry parity, as the architecture asks for datapath words.
 
 .. list-table:: State under parity
    :header-rows: 1
@@ -597,9 +645,9 @@ FIFO (enable, address and word) is not protected.
    * - head accept (ID and arrival time)
      - 41
      - when the head is resolved
-   * - last accept (ID and ECR count)
-     - 33
-     - when the next accept is taken
+   * - summed steps of lost accepts
+     - 9
+     - on every accept
    * - word count and link check of the open frame, per copy
      - 13
      - on every word read in BODY
@@ -635,24 +683,35 @@ alone with ``synth_ecp5`` at the queue widths of an earlier revision, the
 ``ecc_ram`` wrapper cost 268, 305 and 109 LUT4 for the three queues, about a
 third of the whole selector now. A queue word is held only until its event is
 resolved or released, so one parity bit is kept for its single upsets, and
-this deviation is recorded for the architecture.
+this deviation is recorded for the architecture. One spare DP16KD per link
+does not remove it either. The three queues need three writes and three reads
+in one cycle, the reads without a clock so that the head and the commit entry
+are ready in the cycle their pointer moves, while a DP16KD has two clocked
+ports of at most 36 bits, and an accept word with its check bits takes 54
+bits and a commit word 64.
 
 Event FIFOs
 ~~~~~~~~~~~
 
 Each copy writes its own array of 1,024 words of 33 bits (26 data bits and
-seven check bits, two DP16KD). The check bits are added after the registered
-write. The router reads one copy at a time, so the raw words of both arrays
-are selected by the copy of the read before they are decoded, and one decoder
-serves both. The decoder follows the one in ``ecc_ram`` (four XOR groups per
+seven check bits, two DP16KD). Every word that the lane gives is written at
+the speculative pointer in the cycle it is read, whether it is kept or not,
+unless the FIFO is full. A word that is not kept lands in free space and is
+overwritten by the next kept word, so the write enable does not wait for the
+parse decision and the write needs no register. The router reads one copy at
+a time, so the raw words of both arrays are selected by the copy of the read
+before they are decoded, and one decoder serves both. The decoder follows the one in ``ecc_ram`` (four XOR groups per
 syndrome bit, two one-hot line decoders, one correction cell per data bit).
 Its cells are instantiated, because ABC otherwise folds the line decode into
 every data bit, which cost about 250 more LUT4 here. The ``LUT4`` cell is
 declared for synthesis in ``ecc_ram.sv``, so that file must be read with the
 selector even though the selector no longer uses the wrapper. At READ_LATENCY
-3 the selected word is registered before the decoder, so the block RAM output
-reaches a register through one LUT. In simulation each array is registered
-with ``tmr_pkg::register_ram``, so you can flip a stored bit from a bench.
+3 and 4 the DP16KD tiles are instantiated with the output register of port B
+(``REGMODE_B`` OUTREG, declared beside ``LUT4`` in ``ecc_ram.sv``), which
+takes the place of a fabric register before the decoder. The copy select then
+uses the copy of the read one cycle later. At READ_LATENCY 2 the array is
+inferred. In simulation each array is registered with
+``tmr_pkg::register_ram``, so you can flip a stored bit from a bench.
 
 Classifying kept frames
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -667,6 +726,17 @@ exact, because the new distance can only be within W of the new E when the
 step is between −W and 2W, well inside the stored range, and a jump makes the
 frame foreign. A frame that starts in the cycle E moves is placed from the
 distance found at its start in the same way.
+
+The step of each accept from the previous one comes from the top level
+(``accept_step`` and ``accept_jump``). An accept that is lost to a full
+accept queue is not stored, so its step is added to a sum under parity
+(seven bits, signed, and a flag that is set by a jump or when the sum leaves
+−64 to 63), and the next accept taken stores the sum with its own step. This
+gives the step from the last accept taken, as the selector computed it
+before. The two differ only when a Level-1 ID moves by 32 or more and comes
+back, or the ECR count goes round all 256 values, while accepts are being
+lost. The summed step then reads as a jump, and a kept frame is rolled back
+instead of being moved.
 
 Short paths
 ~~~~~~~~~~~
@@ -711,9 +781,9 @@ word is taken during a link-domain reset.
 Checks
 ~~~~~~
 
-The following was run on 2026-12-20 between 19:50 and 21:30 UTC against the
-RTL of commit 159dd32, with the working copy of ``rtl/common`` of that
-evening.
+The following was run on 2026-12-21 against the working-tree RTL, with the
+working copy of ``rtl/common`` of that night, and compared with the RTL of
+commit 8f49ff1.
 
 .. list-table:: Checks run
    :header-rows: 1
@@ -721,34 +791,40 @@ evening.
    * - Check
      - Result
    * - ``verilator --lint-only -Wall`` with the waivers of ``make lint``, and
-       Yosys ``read_slang -D SYNTHESIS``
+       Yosys ``read_slang`` with and without ``-D SYNTHESIS``
      - clean, and elaborates
-   * - random comparison with the RTL of commit 159dd32, cycle by cycle on
-       every output (a bench kept outside the repository), four seeds of
-       200,000 cycles in each of three traffic mixes (short frames, large
-       frames, large frames with a slow router so that both FIFOs fill and
-       overflow), at READ_LATENCY 3 and 2, with long router stalls that fill
-       the commit queue
-     - no difference
-   * - the same with single and double upsets in the event FIFO words of
-       both versions, about 650 per run
-     - no difference
-   * - one upset per run in a word under parity (head, last accept, word
-       count, header counts, and the accept, commit and release queues), 350
-       runs
-     - every run that changed an output also pulsed ``ram_double``
+   * - random comparison with the RTL of commit 8f49ff1, cycle by cycle on
+       every output (a bench kept outside the repository that computes the
+       shared inputs as the top level does), with accepts in bursts, ECRs and
+       ID jumps, frames near and far from the accepts with bad ends, wrong
+       sizes, cuts and truncation, lane loss and masks, resyncs, and router
+       stalls that fill the commit and accept queues so that accepts are
+       lost, six seeds of 1,000,000 cycles at READ_LATENCY 3, four at
+       READ_LATENCY 2 and two of 500,000 at READ_LATENCY 4
+     - no difference on any output, with 230 to 2,160 events committed
+       and 5,900 to 11,100 missing per run, up to 31,000 overflows and lost
+       accepts and up to 38,000 checked reads
+   * - the synthesized netlist (LINK 5, READ_LATENCY 3) against this RTL in
+       the same comparison bench, with the Yosys cell models and the
+       project's DP16KD model, three seeds of 200,000 cycles and two of
+       1,000,000
+     - no difference, so the block RAM tiles are wired as the RTL expects
+   * - one upset in the register of the previous accept (top side) and one
+       in the sum of lost steps
+     - each pulsed ``ram_double`` once, with no other difference
    * - the selector bench, ``sim/unit/select/run.sh`` (a copy that writes
        to its own build folder), at READ_LATENCY 3 and 2
      - 76 passed, 2 failed (``max_occupancy_react2`` at both latencies,
-       where two maximum-occupancy frames after busy exceed the quarter above
-       it), as before the change
+       the listed miss), as before the change
    * - the same bench in ``planted`` mode
      - 5 passed, 0 failed, every planted fault caught
+   * - the short top-level set with a copy of the top level that adds the
+       shared inputs
+     - 5 passed, 0 failed
 
-The release pointer fix changes the outputs only when an event leaves its
-FIFO exactly full, which the comparison did not produce. No protocol rule
-changed, so the Murphi models
-were not run again. The whole design was not synthesized with this selector.
+No protocol rule changed, so the Murphi models were not run again. The whole
+design was elaborated with ``read_slang`` and linted with Verilator with that
+copy of the top level, but it was not synthesized with this selector.
 
 Resources and timing
 --------------------
@@ -768,8 +844,8 @@ with these commands (READ_LATENCY 3 is the value the top uses).
 
 COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4, the share of the device's
 83,640 logic cells. The target is 96 MHz, a third above the 72.144 MHz link
-clock. Both revisions were run on 2026-12-20 with the same ``rtl/common``
-files.
+clock. Both revisions were run on 2026-12-21 with the same ``rtl/common``
+files. No MULT18X18D is used.
 
 .. list-table:: Out-of-context results
    :header-rows: 1
@@ -782,59 +858,68 @@ files.
      - FF
      - COMB
      - DP16KD
-     - Fmax seed 1
-     - Fmax seed 2
-   * - commit 159dd32
+     - Fmax seeds 1, 2, 3
+   * - commit 8f49ff1
      - 3
-     - 2,064
-     - 272
-     - 31
-     - 1,185
-     - 2,794
-     - 4
-     - 96.72 MHz
-     - 92.96 MHz
-   * - this
-     - 3
-     - 1,451
+     - 1,501
      - 211
      - 32
      - 1,047
-     - 2,065
+     - 2,115
      - 4
-     - 102.40 MHz
-     - 100.42 MHz
-   * - commit 159dd32
-     - 2
-     - 1,967
-     - 274
-     - 31
-     - 1,114
-     - 2,701
-     - 4
-     - not run
-     - not run
+     - 96.60, 102.52, 97.86 MHz
    * - this
+     - 3
+     - 1,455
+     - 189
+     - 32
+     - 842
+     - 2,025
+     - 4
+     - 103.70, 107.25, 106.09 MHz
+   * - commit 8f49ff1
      - 2
-     - 1,512
+     - 1,639
      - 211
      - 32
      - 1,012
-     - 2,126
+     - 2,253
      - 4
      - not run
+   * - this
+     - 2
+     - 1,542
+     - 189
+     - 32
+     - 836
+     - 2,112
+     - 4
      - not run
 
-Note that ABC's LUT count moves by up to about 170 LUT4 between
-formulations of the same logic, so a change of less than that in one run
-says little. The limiting path is 9.77 ns on seed 1, from the link-cycle
-counter through the age of the head into the timeout. On seed 2 it is
-9.96 ns, from the head ID through the classification of a start of frame into
-the enable of a parse register. Other builds of nearly the same RTL had the
-flags written to the commit queue as their limit, at up to 10.4 ns.
+The flip-flops fell by 205. The link-cycle counter that moved to the top
+level accounts for 48 of them, the shared queue pointer for 30, the
+unregistered event FIFO writes for 74, the block RAM output register in place
+of the fabric word register for 29 and the accept step from the top level for
+24. The logic fell by 90 cells, 44 of them in the 22 CCU2C of the adders that
+left. The rest comes from ``keep`` on the voted copy state, the queue
+pointers, the head state and the winner select. Without it ABC folds the
+voters into their consumers and builds wide LUTs from PFUMX and L6MUX21, and
+the same RTL then took 1,745 LUT4. Note that ABC's count moves by up to about
+300 LUT4 between formulations of the same logic, so a change of less than
+that in one run says little.
 
-The selector does not reach the estimate of about 1,000 LUT4 and 600
-flip-flops per link. The parts below are fixed by the architecture's
+Seed 4 gave 101.26 MHz. The limiting path is 9.64 ns on seed 1 and 9.43 ns
+on seed 3, from the head ID through the classification of a start of frame
+into the counter events. On seed 2 it is 9.32 ns, from the accept pointers
+through the timeout of the next head, and on seed 4 it is 9.88 ns, from the
+accept pointers into the class of a copy.
+
+The top level adds one 16-bit ``tmr_reg`` (48 flip-flops), a register of 33
+bits for the previous accept, a 24-bit subtractor and about 30 LUT4 for the
+step and the parity bits, once for all sixteen selectors.
+
+The selector does not reach the 1,000 logic cells and 650 flip-flops per link
+that the whole design needs to fit the device. The parts below are fixed by the architecture's
 protection rules and the counts that this chapter specifies.
 
 .. list-table:: Fixed part of the selector
@@ -843,27 +928,36 @@ protection rules and the counts that this chapter specifies.
    * - Part
      - COMB
      - Flip-flops
-   * - 254 triplicated bits, one LUT4 per bit for the vote
-     - about 250
-     - 762
+   * - 229 triplicated bits, one LUT4 per bit for the vote
+     - about 230
+     - 687
    * - six 16-bit saturating counter adders
      - about 130
      - 0
    * - three queues in 32 distributed RAM slices
      - 192
      - 0
-   * - two SECDED encoders, the copy select and one decoder
+   * - two SECDED encoders, the copy select, one decoder and its output
+       register
      - about 160
-     - 61
-   * - registered writes into both event FIFOs
-     - 0
-     - 74
+     - 28
    * - total
-     - about 730
-     - 897
+     - about 710
+     - 715
 
-The triplicated bits alone exceed 600 flip-flops. Of their 762 flip-flops,
-288 are the six counters and 198 are the event FIFO pointers. The rest of
-the logic is the two parsers, the classification, the resolution, the parity
-trees and the timeout arithmetic. Sixteen selectors take about
-33,000 logic cells against the requirements' 2,880 LUT4.
+The triplicated bits alone exceed 650 flip-flops. Of their 687 flip-flops,
+288 are the six counters, 198 are the event FIFO pointers and 60 are the
+queue pointers. The rest of the logic is the two parsers, the classification,
+the resolution, the parity trees and the timeout arithmetic. Sixteen
+selectors take about 32,400 logic cells and 13,470 flip-flops against the
+requirements' 2,880 LUT4.
+
+Three further changes were weighed and left out. One parser and classifier
+for both copies in alternate cycles would change the cycle at which lane
+words are read and frames are held, which the decided cases fix, and every
+triplicated bit would then need a load enable, which costs about as much
+logic as the second parser. One adder for all six counters needs a load
+enable on each of their 96 bits for the same reason. Narrower time stamps,
+or a timeout computed once in the top level for each accept, are exact only
+while a selector's head lags the newest accept by a bounded number of
+accepts, and a router stall can make that lag unbounded.

@@ -42,10 +42,10 @@ package select_pkg;
   } counts_t;
 
   typedef struct packed {
-    logic [23:0] l1id;
-    logic [7:0]  ecr;
-    logic        parity;
-  } last_accept_t;
+    logic              beyond;
+    logic signed [6:0] sum;
+    logic              parity;
+  } lost_steps_t;
 
   typedef struct packed {
     logic        has_copy;
@@ -72,10 +72,16 @@ module link_selector
   input  logic [2:0]          rst_tmr,
   input  logic                rst,
 
+  input  logic [15:0]         link_cycle,
+  input  logic [15:0]         link_cycle_next,
   input  logic [15:0]         frame_timeout,
   input  logic                resync,
   input  logic                accept_strobe,
   input  accept_desc_t        accept_desc,
+  input  logic [5:0]          accept_step,
+  input  logic                accept_jump,
+  input  logic                accept_step_parity,
+  input  logic                accept_parity,
 
   output logic                a_rd_en,
   input  logic [25:0]         a_word,
@@ -133,6 +139,7 @@ module link_selector
     return same;
   endfunction
 
+  // A window of 15 keeps the near range inside the six-bit step that the top computes
   if (WINDOW < 1 || WINDOW > 15) begin : gen_bad_window
     $error("link_selector: WINDOW must be 1 to 15, because a kept distance has four bits");
   end
@@ -165,15 +172,19 @@ module link_selector
   // Triplicated registers
   // ------------------------------------------------------------------
 
-  copy_t [1:0]      copy_q, copy_d;
-  logic [AW:0]      accept_write_q, accept_write_d, accept_read_q, accept_read_d;
-  logic [CW:0]      commit_write_q, commit_write_d, commit_read_q, commit_read_d;
-  logic [RW:0]      release_write_q, release_write_d, release_read_q, release_read_d;
+  // Keep the voted copy state, queue pointers and head state as nets. ABC otherwise folds
+  // the voters into every consumer and builds wide LUTs there, up to 290 LUT4 more.
+  (* keep *) copy_t [1:0] copy_q;
+  copy_t [1:0]      copy_d;
+  (* keep *) logic [AW:0] accept_write_q, resolved_q;
+  logic [AW:0]      accept_write_d, resolved_d;
+  logic [CW:0]      commit_read_q, commit_read_d;
+  logic [RW:0]      release_read_q, release_read_d;
   flags_t           flags_q, flags_d;
-  logic [15:0]      now_q, now_next;
   logic [5:0][15:0] count_q, count_d;
   logic [1:0]       mask_q, aligned_q;
-  logic             only_one, only_one_d, timeout_q, timeout_d;
+  (* keep *) logic only_one, timeout_q;
+  logic             only_one_d, timeout_d;
   logic             commit_full, commit_full_d, release_full, release_full_d;
   logic             pending, pending_d;
 
@@ -183,24 +194,22 @@ module link_selector
       .q_copies(), .mismatch());
   end
 
+  // Share one pointer between the accept read, commit write and release write sides, because
+  // each resolution moves all three and a resync clears them together
+  if (ACCEPT_DEPTH != COMMIT_DEPTH || ACCEPT_DEPTH != RELEASE_DEPTH) begin : gen_bad_depth
+    $error("link_selector: the accept, commit and release queues must be equally deep");
+  end
+
   tmr_reg #(.WIDTH(2 * (AW + 1))) u_accept_ptr (
-    .clk, .rst(rst_tmr), .en(1'b1), .d({accept_write_d, accept_read_d}),
-    .q({accept_write_q, accept_read_q}), .q_copies(), .mismatch());
+    .clk, .rst(rst_tmr), .en(1'b1), .d({accept_write_d, resolved_d}),
+    .q({accept_write_q, resolved_q}), .q_copies(), .mismatch());
 
-  tmr_reg #(.WIDTH(2 * (CW + 1))) u_commit_ptr (
-    .clk, .rst(rst_tmr), .en(1'b1), .d({commit_write_d, commit_read_d}),
-    .q({commit_write_q, commit_read_q}), .q_copies(), .mismatch());
-
-  tmr_reg #(.WIDTH(2 * (RW + 1))) u_release_ptr (
-    .clk, .rst(rst_tmr), .en(1'b1), .d({release_write_d, release_read_d}),
-    .q({release_write_q, release_read_q}), .q_copies(), .mismatch());
+  tmr_reg #(.WIDTH(CW + RW + 2)) u_read_ptr (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({commit_read_d, release_read_d}),
+    .q({commit_read_q, release_read_q}), .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH($bits(flags_t))) u_flags (
     .clk, .rst(rst_tmr), .en(1'b1), .d(flags_d), .q(flags_q),
-    .q_copies(), .mismatch());
-
-  tmr_reg #(.WIDTH(16)) u_now (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(now_next), .q(now_q),
     .q_copies(), .mismatch());
 
   tmr_reg #(.WIDTH(96)) u_counters (
@@ -235,8 +244,8 @@ module link_selector
   // Keep the pending state in a register, because the classification of every start of
   // frame waits for it
   assign pending_d = !resync && (taking || (accept_level != '0 && !(resolve && only_one)));
-  assign accept_full = accept_write_q == {~accept_read_q[AW], accept_read_q[AW-1:0]};
-  assign accept_level = accept_write_q - accept_read_q;
+  assign accept_full = accept_write_q == {~resolved_q[AW], resolved_q[AW-1:0]};
+  assign accept_level = accept_write_q - resolved_q;
   assign taking = accept_strobe && !accept_full;
 
   // Write each accept one slot early, so that the accept behind the head sits at the read
@@ -259,30 +268,42 @@ module link_selector
     return FOREIGN;
   endfunction
 
-  // Store each accept's step from the one before it, which is all that the classification
-  // needs when the head moves on. A jump is a step beyond the window or an ECR in between.
-  last_accept_t last_q;
-  logic [23:0]  arriving_step;
-  logic         arriving_id_parity, last_parity_error;
+  // Store each accept's step from the one taken before it, which is all that the
+  // classification needs when the head moves on. A jump is a step beyond the near range or an
+  // ECR in between. The top gives the step from the previous accept, so the steps of accepts
+  // lost to a full queue are added up until the next one is taken.
+  lost_steps_t       lost_q, lost_d;
+  logic signed [7:0] step_sum;
+  logic [24-NEAR:0]  step_upper;
+  logic              step_far, step_parity_error;
 
-  assign arriving_id_parity = ^accept_desc.l1id;
+  assign step_sum = 8'(lost_q.sum) + 8'($signed(accept_step));
+  assign step_far = lost_q.beyond || accept_jump;
+  assign step_upper = (25 - NEAR)'(step_sum >>> (NEAR - 1));
+
+  always_comb begin
+    lost_d.beyond = step_far || step_sum[7] != step_sum[6];
+    lost_d.sum = step_sum[6:0];
+    lost_d.parity = lost_d.beyond ^ ^lost_d.sum;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      last_q <= '0;
+      lost_q <= '0;
     else if (taking)
-      last_q <= {accept_desc.l1id, accept_desc.ecr_count,
-                 arriving_id_parity ^ ^accept_desc.ecr_count};
+      lost_q <= '0;
+    else if (accept_strobe)
+      lost_q <= lost_d;
 
-  assign last_parity_error = taking && ^last_q;
-  assign arriving_step = accept_desc.l1id - last_q.l1id;
+  assign step_parity_error = accept_strobe
+                             && (^{accept_step, accept_jump, accept_step_parity} || ^lost_q);
 
   always_comb begin
     arriving.l1id = accept_desc.l1id;
-    arriving.time_stamp = now_q;
-    arriving.jump = accept_desc.ecr_count != last_q.ecr || far_of(arriving_step[23:NEAR-1]);
-    arriving.step = arriving_step[NEAR-1:0];
-    arriving.parity = arriving_id_parity ^ ^{arriving.time_stamp, arriving.jump, arriving.step};
+    arriving.time_stamp = link_cycle;
+    arriving.jump = step_far || far_of(step_upper);
+    arriving.step = step_sum[NEAR-1:0];
+    arriving.parity = accept_parity ^ ^{arriving.jump, arriving.step};
   end
 
   always_ff @(posedge clk)
@@ -300,7 +321,7 @@ module link_selector
   // Hold the head in a register and read the accept behind it from the queue. A one-entry
   // queue is never full, so the bypass uses the strobe.
   always_comb begin
-    queued = accept_queue[accept_read_q[AW-1:0]];
+    queued = accept_queue[resolved_q[AW-1:0]];
     second = accept_strobe && only_one ? arriving : queued;
     head_next = resolve ? head_of(second) : pending ? head : head_of(arriving);
   end
@@ -315,13 +336,13 @@ module link_selector
 
   always_comb begin
     accept_write_d = accept_write_q;
-    accept_read_d = accept_read_q;
+    resolved_d = resolved_q;
     if (resync) begin
       accept_write_d = '0;
-      accept_read_d = '0;
+      resolved_d = '0;
     end else begin
       if (taking) accept_write_d = accept_write_q + 1'b1;
-      if (resolve) accept_read_d = accept_read_q + 1'b1;
+      if (resolve) resolved_d = resolved_q + 1'b1;
     end
   end
 
@@ -341,7 +362,7 @@ module link_selector
   // Copy parsers
   // ------------------------------------------------------------------
 
-  logic [1:0]   take, store, fail_current, holds, late_drop, mismatch_seen;
+  logic [1:0]   take, fail_current, holds, late_drop, mismatch_seen;
   logic [1:0]   size_failed, crc_failed, overflow, discarded, late_seen, starting;
   logic [1:0]   held_current, cannot_deliver, roll_back, fifo_full;
   logic [25:0]  word [2];
@@ -524,7 +545,6 @@ module link_selector
       if (local_store) result.speculative = copy_q[c].speculative + 11'd1;
     end
 
-    assign store[c] = local_store;
     assign fail_current[c] = local_fail_current;
     assign mismatch_seen[c] = local_mismatch_seen;
     assign size_failed[c] = local_size_failed;
@@ -547,9 +567,8 @@ module link_selector
 
   // Compare the age of every possible next head a cycle early, then pick one. An accept that
   // arrives now is one cycle old by then.
-  assign now_next = now_q + 16'd1;
-  assign head_age = now_next - head.time_stamp;
-  assign queued_age = now_next - queued.time_stamp;
+  assign head_age = link_cycle_next - head.time_stamp;
+  assign queued_age = link_cycle_next - queued.time_stamp;
   assign fresh_timeout = frame_timeout <= 16'd1;
   assign unresolved_timeout = pending ? head_age >= frame_timeout : fresh_timeout;
   assign second_timeout = accept_strobe && only_one ? fresh_timeout : queued_age >= frame_timeout;
@@ -688,8 +707,8 @@ module link_selector
   logic [RW:0] release_level;
   logic        commit_pop;
 
-  assign commit_level = commit_write_q - commit_read_q;
-  assign release_level = release_write_q - release_read_q;
+  assign commit_level = resolved_q - commit_read_q;
+  assign release_level = resolved_q - release_read_q;
   assign commit_pop = entry_valid && entry_ready;
 
   assign commit_full_d = !resync && (commit_full ? !commit_pop
@@ -706,7 +725,9 @@ module link_selector
   flags_t        entry_flags;
   commit_entry_t new_entry;
   counts_t       winner_counts;
-  logic          winner, no_winner, entry_parity, new_parity;
+  // Keep the winner select as a net for the same reason
+  (* keep *) logic winner, no_winner;
+  logic          entry_parity, new_parity;
   logic [1:0]    copy_parity;
 
   // Build the entry from the held copies alone, so that the write data does not wait for the
@@ -743,21 +764,15 @@ module link_selector
   end
 
   always_ff @(posedge clk)
-    if (resolve) commit_queue[commit_write_q[CW-1:0]] <= {new_entry, flags_seen, new_parity};
+    if (resolve) commit_queue[resolved_q[CW-1:0]] <= {new_entry, flags_seen, new_parity};
 
-  assign entry_valid = commit_write_q != commit_read_q && !resync;
+  assign entry_valid = resolved_q != commit_read_q && !resync;
   assign {entry, entry_flags, entry_parity} = commit_queue[commit_read_q[CW-1:0]];
 
   always_comb begin
-    commit_write_d = commit_write_q;
     commit_read_d = commit_read_q;
-    if (resync) begin
-      commit_write_d = '0;
-      commit_read_d = '0;
-    end else begin
-      if (resolve) commit_write_d = commit_write_q + 1'b1;
-      if (commit_pop) commit_read_d = commit_read_q + 1'b1;
-    end
+    if (resync) commit_read_d = '0;
+    else if (commit_pop) commit_read_d = commit_read_q + 1'b1;
   end
 
   // ------------------------------------------------------------------
@@ -765,7 +780,7 @@ module link_selector
   // ------------------------------------------------------------------
 
   assign release_head = release_queue[release_read_q[RW-1:0]];
-  assign release_pop = release_event && release_write_q != release_read_q && !resync;
+  assign release_pop = release_event && resolved_q != release_read_q && !resync;
 
   always_comb begin
     release_new.has_copy = !no_winner;
@@ -775,18 +790,12 @@ module link_selector
   end
 
   always_ff @(posedge clk)
-    if (resolve) release_queue[release_write_q[RW-1:0]] <= release_new;
+    if (resolve) release_queue[resolved_q[RW-1:0]] <= release_new;
 
   always_comb begin
-    release_write_d = release_write_q;
     release_read_d = release_read_q;
-    if (resync) begin
-      release_write_d = '0;
-      release_read_d = '0;
-    end else begin
-      if (resolve) release_write_d = release_write_q + 1'b1;
-      if (release_pop) release_read_d = release_read_q + 1'b1;
-    end
+    if (resync) release_read_d = '0;
+    else if (release_pop) release_read_d = release_read_q + 1'b1;
   end
 
   // ------------------------------------------------------------------
@@ -795,7 +804,7 @@ module link_selector
 
   logic parity_error, parity_error_q;
 
-  assign parity_error = last_parity_error || |frame_parity_error
+  assign parity_error = step_parity_error || |frame_parity_error
                         || (resolve && (head_id_parity ^ ^{head.time_stamp, head.parity}))
                         || (entry_valid && entry_ready
                             && (^{entry, entry_parity} ^ ^entry_flags
@@ -876,24 +885,91 @@ module link_selector
   code_t [1:0] raw;
 
   for (genvar c = 0; c < 2; c++) begin : gen_ram
-    logic        write_q;
-    logic [9:0]  write_address_q;
-    logic [25:0] write_word_q;
+    logic       write, read;
+    logic [9:0] write_address;
+    code_t      stored;
 
-    // Register the write so that the parse decision does not reach the block RAM port. The
-    // word lands long before its event can be committed, because the trailer is not stored.
-    always_ff @(posedge clk) begin
-      write_q <= store[c] && !resync;
-      write_address_q <= copy_q[c].speculative[9:0];
-      write_word_q <= word[c];
-    end
+    // Write every word the lane gives at the speculative pointer, kept or not, so that the
+    // parse decision stays off the block RAM port. A word that is not kept lands in free space
+    // and is overwritten by the next kept word. Only a full FIFO must not be written.
+    assign write = take[c] && !fifo_full[c];
+    assign write_address = copy_q[c].speculative[9:0];
+    assign read = rd_req && rd_copy == 1'(c);
+    assign stored = {check_of(word[c]), word[c]};
 
 `ifdef SYNTHESIS
-    (* ram_style = "block", no_rw_check *)
-`endif
-    code_t fifo [EVENT_FIFO_DEPTH];
+    if (READ_LATENCY >= 3) begin : gen_tiles
+      logic [13:0] write_pins, read_pins;
 
-`ifndef SYNTHESIS
+      // Use the output register of the block RAM as the second read stage. The byte enables
+      // sit on the two low address pins in the 18-bit mode.
+      assign write_pins = {write_address, 2'b00, {2{write}}};
+      assign read_pins = {rd_addr, 4'd0};
+
+      for (genvar tile = 0; tile < 2; tile++) begin : gen_tile
+        logic [17:0] tile_in;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [17:0] tile_out, unused_out;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign tile_in = 18'(stored >> (18 * tile));
+        if (tile == 0) begin : gen_low
+          assign raw[c][17:0] = tile_out;
+        end else begin : gen_high
+          assign raw[c][CODE_WIDTH-1:18] = tile_out[CODE_WIDTH-19:0];
+        end
+
+        DP16KD #(
+          .DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+          .RESETMODE("ASYNC"), .ASYNC_RESET_RELEASE("ASYNC"),
+          .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+          .WRITEMODE_A("READBEFOREWRITE"), .WRITEMODE_B("READBEFOREWRITE"),
+          .CLKAMUX("CLKA"), .CLKBMUX("CLKB"), .GSR("DISABLED")
+        ) u_ebr (
+          .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(write), .RSTA(1'b0), .CSA0(1'b0),
+          .CSA1(1'b0), .CSA2(1'b0), .CLKB(clk), .CEB(read), .OCEB(1'b1), .WEB(1'b0),
+          .RSTB(1'b0), .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0), .DIA0(tile_in[0]),
+          .DIA1(tile_in[1]), .DIA2(tile_in[2]), .DIA3(tile_in[3]), .DIA4(tile_in[4]),
+          .DIA5(tile_in[5]), .DIA6(tile_in[6]), .DIA7(tile_in[7]), .DIA8(tile_in[8]),
+          .DIA9(tile_in[9]), .DIA10(tile_in[10]), .DIA11(tile_in[11]), .DIA12(tile_in[12]),
+          .DIA13(tile_in[13]), .DIA14(tile_in[14]), .DIA15(tile_in[15]), .DIA16(tile_in[16]),
+          .DIA17(tile_in[17]), .ADA0(write_pins[0]), .ADA1(write_pins[1]), .ADA2(write_pins[2]),
+          .ADA3(write_pins[3]), .ADA4(write_pins[4]), .ADA5(write_pins[5]),
+          .ADA6(write_pins[6]), .ADA7(write_pins[7]), .ADA8(write_pins[8]),
+          .ADA9(write_pins[9]), .ADA10(write_pins[10]), .ADA11(write_pins[11]),
+          .ADA12(write_pins[12]), .ADA13(write_pins[13]), .DOA0(unused_out[0]),
+          .DOA1(unused_out[1]), .DOA2(unused_out[2]), .DOA3(unused_out[3]),
+          .DOA4(unused_out[4]), .DOA5(unused_out[5]), .DOA6(unused_out[6]),
+          .DOA7(unused_out[7]), .DOA8(unused_out[8]), .DOA9(unused_out[9]),
+          .DOA10(unused_out[10]), .DOA11(unused_out[11]), .DOA12(unused_out[12]),
+          .DOA13(unused_out[13]), .DOA14(unused_out[14]), .DOA15(unused_out[15]),
+          .DOA16(unused_out[16]), .DOA17(unused_out[17]), .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0),
+          .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0), .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0),
+          .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0), .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0),
+          .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0), .ADB0(read_pins[0]), .ADB1(read_pins[1]),
+          .ADB2(read_pins[2]), .ADB3(read_pins[3]), .ADB4(read_pins[4]), .ADB5(read_pins[5]),
+          .ADB6(read_pins[6]), .ADB7(read_pins[7]), .ADB8(read_pins[8]), .ADB9(read_pins[9]),
+          .ADB10(read_pins[10]), .ADB11(read_pins[11]), .ADB12(read_pins[12]),
+          .ADB13(read_pins[13]), .DOB0(tile_out[0]), .DOB1(tile_out[1]), .DOB2(tile_out[2]),
+          .DOB3(tile_out[3]), .DOB4(tile_out[4]), .DOB5(tile_out[5]), .DOB6(tile_out[6]),
+          .DOB7(tile_out[7]), .DOB8(tile_out[8]), .DOB9(tile_out[9]), .DOB10(tile_out[10]),
+          .DOB11(tile_out[11]), .DOB12(tile_out[12]), .DOB13(tile_out[13]),
+          .DOB14(tile_out[14]), .DOB15(tile_out[15]), .DOB16(tile_out[16]), .DOB17(tile_out[17]));
+      end
+    end else begin : gen_array
+      (* ram_style = "block", no_rw_check *)
+      code_t fifo [EVENT_FIFO_DEPTH];
+
+      always_ff @(posedge clk)
+        if (write) fifo[write_address] <= stored;
+
+      always_ff @(posedge clk)
+        if (read) raw[c] <= fifo[rd_addr];
+    end
+`else
+    code_t fifo [EVENT_FIFO_DEPTH];
+    code_t fifo_out;
+
     // Register the array for the upset registry, so that a bench can flip a stored bit
     int hook = -1;
 
@@ -903,45 +979,46 @@ module link_selector
       int    flip_word, flip_bit;
       code_t flip_base;
 
-      if (write_q) fifo[write_address_q] <= {check_of(write_word_q), write_word_q};
+      if (write) fifo[write_address] <= stored;
 
       flip_word = tmr_pkg::ram_flip_word_of(hook);
       flip_bit = tmr_pkg::take_ram_flip(hook);
       if (flip_bit >= 0) begin
-        flip_base = write_q && flip_word == int'(write_address_q)
-                    ? {check_of(write_word_q), write_word_q} : fifo[flip_word];
+        flip_base = write && flip_word == int'(write_address) ? stored : fifo[flip_word];
         flip_base[flip_bit] = ~flip_base[flip_bit];
         fifo[flip_word] <= flip_base;
       end
     end
-`else
-    always_ff @(posedge clk)
-      if (write_q) fifo[write_address_q] <= {check_of(write_word_q), write_word_q};
-`endif
 
     always_ff @(posedge clk)
-      if (rd_req && rd_copy == 1'(c)) raw[c] <= fifo[rd_addr];
+      if (read) fifo_out <= fifo[rd_addr];
+
+    // Model the output register of the block RAM when the latency has room for it
+    if (READ_LATENCY >= 3) begin : gen_output_reg
+      always_ff @(posedge clk) raw[c] <= fifo_out;
+    end else begin : gen_output_direct
+      assign raw[c] = fifo_out;
+    end
+`endif
   end
 
   // Track reads and the copy asked for. The raw words of both arrays meet at one mux, so a
-  // single decoder serves both.
+  // single decoder serves both. Behind the output register the copy is needed a cycle later.
+  localparam int COPY_STAGES = READ_LATENCY >= 3 ? 2 : 1;
+
   logic [READ_LATENCY-1:0] read_valid, read_valid_d;
-  logic                    read_copy, read_copy_d;
+  logic [COPY_STAGES-1:0]  read_copy, read_copy_d;
 
   assign read_valid_d = READ_LATENCY'({read_valid, rd_req});
-  assign read_copy_d = rd_req ? rd_copy : read_copy;
+  assign read_copy_d = COPY_STAGES'({read_copy, rd_req ? rd_copy : read_copy[0]});
 
-  tmr_reg #(.WIDTH(READ_LATENCY + 1)) u_read_pipe (
+  tmr_reg #(.WIDTH(READ_LATENCY + COPY_STAGES)) u_read_pipe (
     .clk, .rst(rst_tmr), .en(1'b1), .d({read_copy_d, read_valid_d}),
     .q({read_copy, read_valid}), .q_copies(), .mismatch());
 
   code_t decode_word;
 
-  if (READ_LATENCY >= 3) begin : gen_word_reg
-    always_ff @(posedge clk) decode_word <= raw[read_copy];
-  end else begin : gen_word_direct
-    assign decode_word = raw[read_copy];
-  end
+  assign decode_word = raw[read_copy[COPY_STAGES-1]];
 
   // Fold every syndrome bit from four XOR groups of about equal size
   localparam int LOW_BITS = ecc_pkg::low_width(CHECK_WIDTH);
@@ -1049,7 +1126,8 @@ module link_selector
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = |winner_counts.pairs ^ winner_counts.parity
-                  ^ |accept_desc.bcid ^ |accept_desc.orbit ^ accept_desc.ecr_missed;
+                  ^ |accept_desc.bcid ^ |accept_desc.orbit ^ accept_desc.ecr_missed
+                  ^ |accept_desc.ecr_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

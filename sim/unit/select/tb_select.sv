@@ -108,6 +108,39 @@ module tb_select;
   logic [5:0][15:0] counters;
   logic             ram_single, ram_double;
 
+  logic [15:0]      link_cycle, link_cycle_next;
+
+  // Count link cycles as the top does for every selector
+  always_ff @(posedge clk or posedge rst)
+    if (rst) link_cycle <= '0;
+    else     link_cycle <= link_cycle_next;
+
+  assign link_cycle_next = link_cycle + 16'd1;
+
+  // Step each accept from the one before it as the top does for every selector
+  logic [5:0]  accept_step;
+  logic        accept_jump, accept_step_parity;
+  logic [23:0] last_l1id, step_full;
+  logic [7:0]  last_ecr;
+  logic        last_parity;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      {last_l1id, last_ecr, last_parity} <= '0;
+    else if (accept_strobe)
+      {last_l1id, last_ecr, last_parity} <= {accept_desc.l1id, accept_desc.ecr_count,
+                                             ^{accept_desc.l1id, accept_desc.ecr_count}};
+
+  assign step_full = accept_desc.l1id - last_l1id;
+  assign accept_step = step_full[5:0];
+  assign accept_jump = accept_desc.ecr_count != last_ecr
+                       || (step_full[23:5] != '0 && step_full[23:5] != '1);
+  assign accept_step_parity = ^{accept_jump, accept_step} ^ ^{last_l1id, last_ecr, last_parity};
+
+  logic accept_parity;
+
+  assign accept_parity = ^{accept_desc.l1id, link_cycle};
+
   link_selector #(.LINK(LINK), .READ_LATENCY(READ_LATENCY)) dut (.*);
 
   // Fill of one copy, the only internal value the bench reads
