@@ -203,6 +203,12 @@ arrive after that cycle appear at the next read. Counters of the form
 "cycles with" count one per link-clock cycle in which any source reports the
 event.
 
+The two RAM counters take the error pulses of the RAMs read on the link clock:
+the read side of the lane FIFOs, the selectors' event FIFOs and queues, the
+timing unit's FIFOs, the bend table, every memory of every engine (scrub reads
+included) and both calibration table copies. The builder's output and length
+FIFOs are read on the bunch clock, and their errors are not counted.
+
 Address 0x002F is reserved and reads 0. No unit compares the three copies of
 its triplicated registers, because the comparison would cost about one LUT4
 per protected bit, so there is no count of copies out of step. The vote masks
@@ -226,7 +232,8 @@ commands::
 (``ecc_pkg``, ``tmr_pkg``, ``tmr_reg``, ``ecc_ram``, which declares the LUT4
 cell), ``rtl/timing/event_counter.sv``, ``rtl/regbank/spi_slave.sv`` and
 ``rtl/regbank/reg_bank.sv``. COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4,
-the share of the device's 83,640 logic cells.
+the share of the device's 83,640 logic cells. Both versions were synthesized
+with the same shared cells, and neither uses an EBR or a multiplier.
 
 .. list-table:: reg_bank results
    :header-rows: 1
@@ -236,34 +243,68 @@ the share of the device's 83,640 logic cells.
      - CCU2C
      - FF
      - COMB
+     - COMB at a 20 ns target
      - Fmax, seeds 1 to 4
    * - previous
-     - 4,730
-     - 127
-     - 1,640
-     - 4,984
-     - not routed
-   * - this
-     - 3,692
+     - 3,759
      - 111
      - 1,548
-     - 3,914
+     - 3,981
+     - 3,449
      - 98.8, 111.2, 105.8 and 101.3 MHz
+   * - this
+     - 3,020
+     - 111
+     - 1,532
+     - 3,242
+     - 3,121
+     - 99.7, 96.3, 102.5 and 95.7 MHz
+
+Yosys maps the logic with ABC9 against the unit's own critical path, so the
+COMB figure can move by a few hundred cells after a small change elsewhere in
+the unit. The column at a 20 ns target was made with
+``scratchpad -set abc9.D 20000`` ahead of ``synth_ecp5``, which leaves the
+mapper free to save area, and it shows the change with that noise removed. The
+Fmax of the previous version was measured when it was committed and was not
+run again.
 
 Most of the bank is the read multiplexer, because about 3,500 register bits
-can be read. The lane and selector pages alone are 2,528 bits. These pages
-and the counter page are selected by ``page_mux`` cells (four LUT4, two PFUMX
-and one L6MUX21 per eight inputs), which take about half of what the LUT
-mapper made of the same selection. The pages are combined by address, and
-the word is registered in the cycle after the command word, so the port
-loads it from a flip-flop. The pulse counters use the same carry-chain vote
-as the other counters, and the clear is registered. The SPI port keeps the
-read bit and the 16 address bits of the command, and shares one data
-register between the write word and the read word.
+can be read. The selection is built as follows:
 
-The bank alone exceeds the requirements' estimate of 3,000 LUT4, which also
-covers the RAM scrubber, because about 3,500 bits must reach the read
-register and that takes at least one LUT4 per two bits with these cells. Its
-flip-flops cannot drop below about 1,430, the three copies of the 278
-configuration bits and of the six pulse counters (32 bits and a held event
-each).
+* The lane page and the counter page are selected by ``page_mux`` cells (four
+  LUT4, two PFUMX and one L6MUX21 per eight inputs).
+* The selector page is split into words 0 to 3 of every link (a 64-way
+  ``page_mux``) and words 4 and 5 (a 32-way one), so neither tree has the
+  empty inputs of words 6 and 7.
+* The sixteen small-page registers that can change are packed into a wide
+  group of eight 32-bit words and a narrow group of eight 16-bit words, each
+  selected by one eight-way ``page_mux``. BOARD_ID and FW_VERSION are added as
+  constants.
+* The pages are combined on address bits [10:8], and one decode of the upper
+  address bits zeroes every address outside the map.
+
+The SPI port loads the selected word into its shift register in the read
+strobe cycle, which is the cycle in which the previous version sampled it
+into a separate 32-bit register. The sampling cycle is therefore unchanged,
+but the read selection now ends at the shift register. On seed 4, which
+misses 96 MHz, the slowest path (10.45 ns, 7.1 ns of it routing) runs from the
+registered counter clear down a pulse counter's carry chain and through the
+counter page into the shift register.
+
+The write enables of the thirteen configuration registers are registered, so
+a written value takes effect one link-clock cycle after the write strobe. The
+written word stays in the port's shift register until the next transaction.
+With the address decode off the reload path, every configuration bit takes
+two LUT4 (the vote and the reload), where the delay-driven mapping had used
+three. The enable registers are single flip-flops, so each is gated by a
+triplicated copy of the write strobe taken in the same cycle. An upset in an
+enable register can therefore write only in the cycle that follows a real
+write strobe.
+
+The bank stays above the requirements' estimate of 3,000 LUT4, which also
+covers the RAM scrubber. The read selection needs at least one LUT4 per two
+readable bits with these cells (about 1,700), the 278 configuration bits
+take two LUT4 each (556) and the six pulse counters take 204, before the SPI
+port and the decode. Its flip-flops cannot drop below about 1,430, the three
+copies of the 278 configuration bits and of the six pulse counters (32 bits
+and a held event each).

@@ -140,15 +140,27 @@ module pf_top
   logic [1:0][2:0]  link_rst_in_sclk, sclk_rst_in_link;
   logic [1:0][15:0][6:0] scan_tap, scan_centre;
   logic [1:0][15:0] scan_bad, scan_record, scan_found;
+  logic [1:0][15:0] fifo_write_valid, fifo_read_request, fifo_read_turn;
+  logic [1:0][15:0] fifo_read_valid, fifo_read_single, fifo_read_double;
+  logic [1:0][15:0][3:0]  fifo_write_address, fifo_read_address;
+  logic [1:0][15:0][25:0] fifo_write_word, fifo_read_word;
 
   for (genvar side = 0; side < 2; side++) begin : gen_lane_side
     logic [6:0] side_tap [16];
     logic [6:0] side_centre [16];
+    logic [3:0] side_write_address [16];
+    logic [3:0] side_read_address [16];
+    logic [25:0] side_write_word [16];
+    logic [25:0] side_read_word [16];
 
     // Pass the per-lane words element by element, which every simulator takes
     for (genvar pin = 0; pin < 16; pin++) begin : gen_pin
       assign side_tap[pin] = scan_tap[side][pin];
       assign scan_centre[side][pin] = side_centre[pin];
+      assign side_write_address[pin] = fifo_write_address[side][pin];
+      assign side_write_word[pin] = fifo_write_word[side][pin];
+      assign side_read_address[pin] = fifo_read_address[side][pin];
+      assign fifo_read_word[side][pin] = side_read_word[pin];
     end
 
     lane_side u_lane_side (
@@ -159,6 +171,11 @@ module pf_top
       .scan_slot_end(scan_slot_end[side]), .scan_tap(side_tap),
       .scan_bad(scan_bad[side]), .scan_record(scan_record[side]),
       .scan_centre(side_centre), .scan_found(scan_found[side]),
+      .fifo_write_valid(fifo_write_valid[side]), .fifo_write_address(side_write_address),
+      .fifo_write_word(side_write_word), .fifo_read_request(fifo_read_request[side]),
+      .fifo_read_address(side_read_address), .fifo_read_turn(fifo_read_turn[side]),
+      .fifo_read_valid(fifo_read_valid[side]), .fifo_read_word(side_read_word),
+      .fifo_read_single(fifo_read_single[side]), .fifo_read_double(fifo_read_double[side]),
       .link_rst_in_sclk(link_rst_in_sclk[side]), .sclk_rst_in_link(sclk_rst_in_link[side]));
   end
 
@@ -186,6 +203,14 @@ module pf_top
       .code_errors(lane_counters[lane][0]), .crc_errors(lane_counters[lane][1]),
       .lock_losses(lane_counters[lane][2]),
       .fifo_corrected(lane_fifo_single[lane]), .fifo_uncorrectable(lane_fifo_double[lane]),
+      .fifo_write_valid(fifo_write_valid[SIDE][PIN]),
+      .fifo_write_address(fifo_write_address[SIDE][PIN]),
+      .fifo_write_word(fifo_write_word[SIDE][PIN]),
+      .fifo_read_request(fifo_read_request[SIDE][PIN]),
+      .fifo_read_address(fifo_read_address[SIDE][PIN]),
+      .fifo_read_turn(fifo_read_turn[SIDE][PIN]), .fifo_read_valid(fifo_read_valid[SIDE][PIN]),
+      .fifo_read_word(fifo_read_word[SIDE][PIN]), .fifo_read_single(fifo_read_single[SIDE][PIN]),
+      .fifo_read_double(fifo_read_double[SIDE][PIN]),
       .link_mismatch());
   end
 
@@ -262,11 +287,41 @@ module pf_top
   logic [5:0][15:0]              selector_counters [NUM_LINKS];
   logic [NUM_LINKS-1:0]          link_has_lane;
 
+  // Count link cycles and step the accepts once for all selectors
+  logic [15:0] link_cycle, link_cycle_next;
+
+  tmr_reg #(.WIDTH(16)) u_link_cycle (
+    .clk(link_clk), .rst(link_rst_tmr), .en(1'b1), .d(link_cycle_next), .q(link_cycle),
+    .q_copies(), .mismatch());
+
+  assign link_cycle_next = link_cycle + 16'd1;
+
+  logic [23:0] last_l1id, step_full;
+  logic [7:0]  last_ecr;
+  logic        last_parity, accept_jump, accept_step_parity, accept_parity;
+  logic [5:0]  accept_step;
+
+  // Keep the previous accept under parity and fold its check into the step word
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst)
+      {last_l1id, last_ecr, last_parity} <= '0;
+    else if (accept_strobe)
+      {last_l1id, last_ecr, last_parity} <= {accept_desc.l1id, accept_desc.ecr_count,
+                                             ^{accept_desc.l1id, accept_desc.ecr_count}};
+
+  assign step_full = accept_desc.l1id - last_l1id;
+  assign accept_step = step_full[5:0];
+  assign accept_jump = accept_desc.ecr_count != last_ecr
+                       || (step_full[23:5] != '0 && step_full[23:5] != '1);
+  assign accept_step_parity = ^{accept_jump, accept_step} ^ ^{last_l1id, last_ecr, last_parity};
+  assign accept_parity = ^{accept_desc.l1id, link_cycle};
+
   for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_link
     link_selector #(.LINK(link), .READ_LATENCY(3)) u_selector (
       .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
-      .frame_timeout, .resync,
-      .accept_strobe, .accept_desc,
+      .link_cycle, .link_cycle_next, .frame_timeout, .resync,
+      .accept_strobe, .accept_desc, .accept_step, .accept_jump, .accept_step_parity,
+      .accept_parity,
       .a_rd_en(lane_rd_en[link]), .a_word(lane_word[link]), .a_valid(lane_rd_valid[link]),
       .a_aligned(lane_aligned[link]), .a_mask(lane_mask[link]),
       .b_rd_en(lane_rd_en[16 + link]), .b_word(lane_word[16 + link]),
@@ -338,7 +393,9 @@ module pf_top
   logic [10:0]            cal_addr [NUM_REGIONS];
   logic [31:0]            cal_entry [NUM_REGIONS];
   logic [1:0]             cal_parity [NUM_REGIONS];
-  logic [NUM_REGIONS-1:0] blk_valid, blk_release, engine_dp_error, blk_rsingle, blk_rdouble;
+  logic [NUM_REGIONS-1:0] blk_valid, blk_release, engine_dp_error;
+  logic [NUM_REGIONS-1:0] engine_ecc_single, engine_ecc_double;
+  logic [1:0]             table_ecc_single, table_ecc_double;
   block_desc_t            blk_desc [NUM_REGIONS];
   logic [8:0]             blk_raddr [NUM_REGIONS];
   logic [NUM_REGIONS-1:0] blk_re;
@@ -358,10 +415,10 @@ module pf_top
       .cal_parity(cal_parity[region]), .cal_error(cal_error[region]),
       .blk_valid(blk_valid[region]), .blk_desc(blk_desc[region]),
       .blk_raddr(blk_raddr[region]), .blk_re(blk_re[region]), .blk_rvalid(),
-      .blk_rdata(blk_rdata[region]), .blk_rsingle(blk_rsingle[region]),
-      .blk_rdouble(blk_rdouble[region]), .blk_release(blk_release[region]),
+      .blk_rdata(blk_rdata[region]), .blk_rsingle(),
+      .blk_rdouble(), .blk_release(blk_release[region]),
       .engine_cycles(engine_cycles[region]), .busy(), .dp_error(engine_dp_error[region]),
-      .ecc_single(), .ecc_double());
+      .ecc_single(engine_ecc_single[region]), .ecc_double(engine_ecc_double[region]));
   end
 
   // One calibration table copy serves four engines
@@ -396,7 +453,7 @@ module pf_top
       .run, .host_write(cal_write), .host_addr(cal_address), .host_wdata(cal_write_data),
       .host_rdata(cal_read_data[table_index]),
       .host_write_ignored(cal_ignored[table_index]),
-      .ecc_single(), .ecc_double());
+      .ecc_single(table_ecc_single[table_index]), .ecc_double(table_ecc_double[table_index]));
   end
 
   // ---------------------------------------------------------------
@@ -509,10 +566,10 @@ module pf_top
                          cal_write_ignored,
                          router_datapath_error | (|engine_dp_error)
                          | (route_status_valid & route_status_ready & route_status.datapath_error),
-                         timing_ram_double | (|lane_fifo_double) | (|blk_rdouble)
-                         | (|selector_double) | bend_err_double,
-                         timing_ram_single | (|lane_fifo_single) | (|blk_rsingle)
-                         | (|selector_single) | bend_err_single};
+                         timing_ram_double | (|lane_fifo_double) | (|engine_ecc_double)
+                         | (|table_ecc_double) | (|selector_double) | bend_err_double,
+                         timing_ram_single | (|lane_fifo_single) | (|engine_ecc_single)
+                         | (|table_ecc_single) | (|selector_single) | bend_err_single};
 
   reg_bank u_regs (
     .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
