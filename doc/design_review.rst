@@ -336,3 +336,185 @@ chapter was still changing.
        and its decode register reloads from the waiting codeword in every
        cycle. Timing bench ``l1a_head_upset`` (22 codeword and 16 register
        bits flipped, 22 corrections counted, descriptors equal to the model)
+
+The third area rework was read against the requirements in the same way at
+about 04:00 UTC on 2026-12-21, for the engine, the selector and its inputs
+from the top, the ECC wrapper, the router, the timing unit, the register bank
+and the netlist models. The lane receiver and side block were still changing
+and were not part of that reading. AR-08, AR-10, AR-11 and AR-13 were present
+before the rework.
+
+.. list-table:: Third area rework
+   :header-rows: 1
+   :widths: 6 34 6 30 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - AR-07
+     - A calibration entry with r = 1536, a multiple of 3, serves a linked
+       track with pT = 100. In cycle 9 r and pT enter the input registers of
+       ``u_mult_e``, and beside them ``r_m_r`` = 0 and ``r_m_pt`` = 1 are
+       registered from the same values, so ``x_e`` = 0. An upset clears bit 2
+       of the pT input register during cycle 9. Cycle 10 latches 1536 × 96 =
+       147,456 instead of 153,600. Its residue is 0, equal to ``x_e``, so no
+       residue error is raised and ``operand_bad`` has already passed. E_exp
+       is 36 instead of 37, the linked cluster's excess is one count high and
+       its neutral flag can change, with no status bit and no count. The
+       previous revision held r, s and pT in fabric registers whose parity
+       was checked at the multiplier. A residue check cannot see an operand
+       upset whenever the other operand is a multiple of 3. A bench of the
+       multiplier wrapper's simulation model, not kept in the repository,
+       flips every bit of both input registers of the
+       ``engine_mult`` model for 200 random operand pairs, and 2,144 of the
+       6,400 flips change the product without a residue error, every one of
+       them with the other operand a multiple of 3. ``u_mult_aprod`` has the
+       same gap for CAL_A in its new A register when E_c is a multiple of 3,
+       and for E_c whenever CAL_A is (96, for example).
+     - medium
+     - Set ``REG_INPUTS`` to 0 on ``u_mult_e``, ``u_mult_s`` and
+       ``u_mult_aprod`` and keep their operands in fabric registers under
+       parity, as before. Keep the output registers, because an upset there
+       changes the product by ±2\ :sup:`k`, never a multiple of 3, and the
+       residue check always sees it. Correct the engine chapter, which says
+       that an input-register upset always shows as a residue error.
+     - Engine testbench flip campaign over ``a_q`` and ``b_q`` of every
+       ``engine_mult`` with table entries r and s that are multiples of 3
+       and CAL_A = 96. Every flip leaves the region block unchanged or flags
+       and counts its own event.
+     - fixed in the RTL: r, s, pT and E_c sit in fabric registers under
+       parity again, the products in the output registers (engine bench 1,617
+       checks); the flip campaign over the operand registers is not built
+   * - AR-08
+     - The host sets RUN and then reads CONTROL (0x0002). The SPI port keeps
+       0x0002 in ``address_shift``, and after the 32 read bits have been
+       shifted out ``data_shift`` holds 0. Later an upset sets the single
+       flip-flop ``write_strobe`` for one cycle. In the next cycle
+       ``config_decode[0]`` is 1, and ``write_done`` is 1 as well, because
+       its three copies load the same upset strobe. All three copies of
+       ``control`` load ``data_shift[3:0]`` = 0, RUN falls, the router starts
+       no further event, BUSY rises once the selector FIFOs fill, and nothing
+       is flagged or counted. A bench of the register bank, not kept in the repository, shows CONTROL going
+       from 0xD to 0x0 after that one flip. An upset of ``is_read`` during a
+       read turns it into a write of the host's MOSI bits, and an upset of
+       ``address_shift`` before the strobe sends the word to another register.
+       The registers chapter now says that an upset in an enable register can
+       write only after a real strobe, which is true of ``config_decode`` but
+       not of the strobe it is gated with.
+     - medium
+     - Hold ``write_strobe``, ``read_strobe``, ``is_read`` and the 16 address
+       bits in a ``tmr_reg`` (54 flip-flops), so that ``write_done`` and
+       ``config_decode`` are formed from voted values, and include them in the
+       flip sweep.
+     - Register bank testbench flipping each SPI port flip-flop between
+       transactions, with every configuration register unchanged afterwards,
+       and the post-synthesis copy count including these bits.
+     - open
+   * - AR-09
+     - The requirements ask that every block RAM is scrubbed every 100 ms. The
+       track payload moved from distributed RAM into a block RAM (2 EBR per
+       engine, 16 in all) with ``scrub_req`` tied low. The covering run of
+       AR-02, in which every scrub address of every block RAM that is not a
+       crossing FIFO wraps, cannot pass for these 16 EBR. The reason given in
+       the code (every word is loaded in the pass that reads it) holds, but it
+       is recorded nowhere as a deviation from the requirement.
+     - low
+     - Record the deviation with that reason in the protection chapter and in
+       the AR-02 row, or give the payload the scrub port with a stepping
+       counter, since its read port is idle for most of every event.
+     - The AR-02 full-length run listing the payload RAMs, or the recorded
+       deviation.
+     - open
+   * - AR-10
+     - The engine is idle, so ``stage_re`` is 0 and the staging scrub issues
+       a read in every free cycle. The router writes word 529 of the staging
+       array in the cycle in which ``scrub_stage`` is 529. Port A writes and
+       port B reads the same DP16KD row in one clock edge. The Lattice
+       simulation model of the ECP3 DP16KC, from which the ECP5 primitive
+       keeps its ports, returns X on every byte being written in that case,
+       while ``ecc_ram`` and the project's ``DP16KD.sv`` return the old word
+       (the netlist model by the order of its two ``always`` blocks). The slot
+       is marked dirty, so no write-back follows, but the decoder takes the
+       undefined word and can pulse ``err_single`` or ``err_double`` for an
+       upset that never happened, so the RAM error counters count upsets
+       that did not occur. With tens of staging writes per engine per event
+       at 100 kHz and the scrub walking the 1,024 words in the idle cycles,
+       such meetings recur many times a second. No bench can show it,
+       because both models hide the collision.
+     - low
+     - Drop the error pulses of a scrub result whose slot is dirty, or issue
+       no scrub read when ``we`` is set and ``waddr`` equals ``scrub_addr``
+       (the ``address_match`` cells already compare them). Make
+       ``DP16KD.sv`` return X, or a random word, on a same-edge read of a row
+       that the other port writes.
+     - ``ecc_ram`` unit testbench with the collision rule in the DP16KD
+       model: a scrub read meeting a user write to its word gives no error
+       pulse and no write-back.
+     - open
+   * - AR-11
+     - A configuration register is used in every cycle, so a host write meets
+       its use whenever RUN is 1. The host writes CAL_K2 while engine 3 is in
+       ST_CMP at cluster 40 of 96. Clusters 0 to 40 are compared with the old
+       k² and the rest with the new one, one link cycle after the write
+       strobe, so the region block matches the model under neither value.
+       doc/interface.rst gives the outcome for table writes, LANE_MASK and
+       EXT_L1ID, but not for PT_LINK, DR2_MAX, CAL_A, CAL_B, CAL_K2,
+       FRAME_TIMEOUT, TYPE_WINDOW, REALIGN_TIMEOUT, SOURCE_ID, RUN_NUMBER or
+       DET_EVENT_TYPE, and it does not give the cycle in which a write takes
+       effect, which the rework moved.
+     - low
+     - State in doc/interface.rst either that these registers must be
+       written with RUN at 0, or that a write takes effect one link cycle
+       after the write strobe and that an event in flight may use both
+       values, so that its fragment is outside the model.
+     - Review of doc/interface.rst against the register map. A top-level
+       case that writes CAL_K2 between events with RUN at 1 and expects the
+       model's output under the new value from the next event.
+     - open
+   * - AR-12
+     - The selector chapter says that the summed steps of lost accepts differ
+       from the old step only when the Level-1 ID moves by 32 or more and
+       comes back, or the ECR count goes round all 256 values. A third route
+       exists. Accept A (ID 5, ECR count 7) is taken, and the accept queue is
+       full for accept B, which follows an ECR (ID 0, ECR count 8), so
+       ``accept_jump`` sets ``beyond``. The host then writes EXT_L1ID with ECR
+       count 7 and ID 7, and accept C (ID 7, ECR count 7) is taken. The
+       previous selector compared C with A (same ECR count, step 2) and moved
+       the kept frames by 2. The rework reads a jump and rolls them back. The
+       ID moved by 5 only and the ECR count did not go round.
+     - low
+     - Add the case of an ECR count set back by an EXT_L1ID write to the
+       sentence, and to the model cases if the chapter keeps it as a known
+       difference.
+     - Selector testbench case with the accept sequence above and the
+       expected rollback.
+     - open
+   * - AR-13
+     - The RAM error counters (pulses 0 and 1 of the register bank) take the
+       engines' RAMs only through ``blk_rsingle`` and ``blk_rdouble``, and
+       ``ecc_single`` and ``ecc_double`` of every ``linker_engine`` and
+       ``cal_table`` are left open in ``pf_top``. A double error that the
+       staging scrub finds in a word that is overwritten before it is read is
+       therefore never counted, and no error of the accumulator, payload,
+       result queue or calibration tables reaches a RAM error counter, while
+       the requirements ask that double errors are counted. The output-buffer flags that are counted
+       are the decode register's levels, not the one-cycle ``err_*`` pulses.
+       A bench of the wrapper, not kept in the repository, plants one single error in word 40 of a 512
+       × 64 ``ecc_ram`` with ``SCRUB_STEP`` as the engine uses it. The scrub
+       corrects it with one ``err_single`` pulse, but ``rsingle`` stays high
+       for 5 cycles, because no read follows while the slot waits for the
+       write-back, so one upset is counted five times.
+     - medium
+     - Count the ``err_single`` and ``err_double`` pulses of every engine,
+       table copy and builder RAM, and take ``blk_rsingle`` and
+       ``blk_rdouble`` out of the counter inputs.
+     - Top-level testbench planting one single and one double error in an
+       unread word of each engine RAM and table copy, with each RAM error
+       counter raised by exactly one.
+     - fixed in the RTL: the counters take the pulses of every engine memory
+       and both table copies; the builder's FIFOs, read on the bunch clock,
+       are still not counted, and the top-level case with one planted error
+       per RAM is not built

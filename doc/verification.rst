@@ -1006,6 +1006,52 @@ files were also damaged on purpose:
    * - the left side's closing words treated as faults
      - ``lane read ports: 16 faults around the lane resets``
 
+Planted bugs
+------------
+
+``make mutants`` (``flow/mutants/run.sh``) copies the tree once for every live
+row of ``flow/mutants/table.txt``, plants that row's fault in its copy, and
+runs the row's check there. A row is caught when its check fails, or when it
+does not finish within ``MUTANT_LIMIT`` (900 s), because a check that hangs
+has not passed. Each check also runs on an unchanged copy, and the target
+fails if that copy does not pass. The target fails on any missed row.
+
+``flow/mutants/draw.py`` draws the rows with a fixed seed from the RTL files
+whose unit benches finish in a few minutes (lane receiver, side block, router,
+ECC wrapper) and from the two LPF files, whose check
+(``flow/mutants/check_constraints.py``) compares every site, I/O type and
+frequency with the pin and clock plans. Each fault comes from a fixed list of
+operators. The table is committed before a run. A row whose line has changed
+is marked ``line gone`` by the planting step and stays listed, and
+``draw.py --fill`` adds rows until three RTL rows and one constraint row are
+live. A row shown to be equivalent stays as ``equivalent``.
+
+.. list-table:: Planted bugs on the RTL of ``4b47e7d`` (907 s)
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Check and result
+   * - m05
+     - ``clocks.lpf`` line 16, right ECLK at 240.49 MHz
+     - constraint check, 1 fault
+   * - m06
+     - ``clocks.lpf`` line 6, bunch clock constraint dropped
+     - constraint check, 1 fault
+   * - m08
+     - ``lane_receiver.sv`` line 141, a 6b code of D20 changed
+     - lane bench, 160 passed, 6 failed
+   * - m09
+     - ``lane_side.sv`` line 157, record condition inverted
+     - lane bench, no end within 900 s (181 s unchanged)
+   * - m10
+     - ``region_router.sv`` line 171, ``==`` turned into ``!=``
+     - router bench, 4 passed, 1 failed
+
+Rows m01, m02, m04 and m07 lost their lines in the third area rework. Row
+m03, the reset value of the lane FIFO's full flag, was found equivalent when
+the table was drawn and stays listed.
+
 Release checks
 --------------
 

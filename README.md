@@ -62,10 +62,9 @@ inputs changes.
 ## Status
 
 The figures below come from the runs named with them. The area figures are
-from the RTL of commit `8b3dcc8`; the later commits add checks and
-protection (the S2 rule, the L1A head, the staging-write parity, the bunch
-reset at board reset) and were not synthesized again. The unit figures out of
-context come from the resource sections of the unit chapters.
+from the RTL of commit `4b47e7d` (synthesis 5, `runs/synth_05_structural.rst`).
+The unit figures out of context come from the resource sections of the unit
+chapters.
 
 ### Met
 
@@ -81,7 +80,9 @@ context come from the resource sections of the unit chapters.
   5 of 5 (nominal 97 checks, max_balanced 61, short_frames 69 with clock
   drift, output_stall 77, reset_link_left 131) and the whole long set passes
   26 of 26; with the bunch reset fix of `b9c61cd` the short set and the clock
-  loss, domain reset and flip runs pass again. The long set covers 300 events with
+  loss, domain reset and flip runs pass again. On the RTL of `4b47e7d`, after
+  the third area rework, the short set passes 5 of 5 with the same check
+  counts; the long set was not repeated on it. The long set covers 300 events with
   both copies good at 100 kHz (DR-08, busy under 1%), clock loss with resume
   at the ECR (DR-05, SR-05), the worst of 1,000 maximum-occupancy events
   (DR-02), the region-boundary ties under three lane skews (DR-07), the
@@ -91,47 +92,57 @@ context come from the resource sections of the unit chapters.
   permanent lane loss, and each clock domain's reset alone in mid-traffic
   with an access in the first cycle after it (DR-03, doc/verification.rst).
 - Unit benches: 8 suites pass (`make test-units`), the ninth (selector) passes
-  76 of 78 checks with its two misses listed.
-- Planted bugs: `make mutants` catches all six live rows of
-  `flow/mutants/table.txt`, four in the RTL and two in the clock constraints,
-  with a seventh row kept as an equivalent mutant (doc/verification.rst). The
-  constraint check compares both LPF files with the pin and clock plans.
+  76 of 78 checks with its two misses listed, on the tree of the third area
+  rework before the fixes of AR-07 and AR-13; the engine bench passes 1,617
+  checks after them. A new common bench checks 14 shapes of the ECC wrapper
+  against a cycle model, every syndrome included.
+- Planted bugs: `make mutants` catches all five live rows of
+  `flow/mutants/table.txt` on the RTL of `4b47e7d`, three in the RTL (lane
+  decoder, side block, router) and two in the clock constraints, in 907 s;
+  four earlier rows are marked line gone after the third rework and one is
+  kept as an equivalent mutant (doc/verification.rst). The constraint check
+  compares both LPF files with the pin and clock plans.
 - The model: 141 pytest tests; slowest engine 615 of 721 cycles over 1,000
   uniform maximum-occupancy events; regional linking equal to whole-event
   linking on 912,096 core objects (`runs/model_report_01.rst`).
 - The link selector's rules are model-checked before its RTL (`make model`:
   13,320,192 and 3,003,904 states, both pass; ten planted faults caught).
-- Three flip-flops per protected bit after synthesis (11,542 bits, 34,626
-  copies, `runs/synth_04_area.rst`), and the check fails on a netlist built
-  without the protection. Flipping one copy of one bit of each of the 859
-  triplicated cells in turn, the 16 reset synchronizers included, during the
-  nominal run leaves every fragment unchanged (nominal case with
-  `+flip_sweep=20`, 1,025 flips, 99 checks passed; the long set's
-  `nominal_flips` makes 107).
+- Three flip-flops per protected bit after synthesis (10,889 bits, 32,667
+  copies, `runs/synth_05_structural.rst`), and the check fails on a netlist
+  built without the protection. Flipping one copy of one bit of each of the
+  859 triplicated cells in turn, the 16 reset synchronizers included, during
+  the nominal run leaves every fragment unchanged (RTL of `8b3dcc8`, nominal
+  case with `+flip_sweep=20`, 1,025 flips, 99 checks passed; the long set's
+  `nominal_flips` makes 107). The sweep was not repeated after the third
+  rework.
+- The netlist smoke test passes on the synthesis of `8b3dcc8` (nominal, 77
+  checks, 2,679 s with the model compiled at `-O0`) and fails as intended
+  with one LUT of the output link inverted (doc/verification.rst).
 - Out of context, every unit meets its own clock. The goal of a third above
-  it (96 MHz on the link clock) is missed by the timing unit (89.7 and 90.7
-  MHz on seeds 1 and 2 with the L1A head fix) and by the engine with the
-  staging-write parity (95.4 MHz on seed 1; 102.4 and 101.1 MHz before it,
-  as the engine chapter records).
+  it (96 MHz on the link clock) is met on at least one seed by the engine
+  (101.0 and 100.5 MHz on seeds 2 and 3, 90.9 MHz on seed 1 with the path in
+  the ECC wrapper's decoder, measured before the AR-07 fix), the selector,
+  the router, the register bank and the table copy, and missed by the timing
+  unit (95.6 MHz at best, seed 1). The lane receiver meets 160 MHz on SCLK on
+  one seed of eight.
 
 ### Open
 
-- **The design does not fit the device.** After packing it needs 127,004
-  logic cells (152%) and 78,919 flip-flops (94%) of the LFE5U-85F's 83,640
-  each (`runs/synth_04_area.rst`); the requirements estimate 48,760 LUT4. Two
-  rounds of unit rework took it down from 163,415 cells (`runs/pnr_01_attempt.rst`).
-  Every unit misses its area target, and what limits each is in its
-  chapter's resource section: the engines' 24 slots, five SECDED wrappers and
-  residue checks (6,557 cells each in the whole design), the selectors' 254
-  triplicated bits, counters, queues and two parsers (1,927 each), the lanes'
-  FIFO coder, counters and copy flip-flops (690 each). Fitting needs a third,
-  structural attempt that shares datapaths: for example one parser per link
-  for both copies, the accumulate and compare datapaths of the four engines
-  of a calibration table copy shared in fixed alternate cycles as the table
-  port already is, and the per-link and per-lane counters in one triplicated
-  counter store. Each changes the plan and needs its review. Because the
-  design cannot be placed, no full place and route, whole-device Fmax, hold
-  figure, placement picture or bitstream exists.
+- **The design does not fit the device, after three attempts.** After
+  packing it needs 122,337 logic cells (146%) and 67,556 flip-flops (80%) of
+  the LFE5U-85F's 83,640 each (`runs/synth_05_structural.rst`); the
+  requirements estimate 48,760 LUT4. The first rework took it from 163,415
+  cells to 127,004 (`runs/synth_04_area.rst`), and the third, which moved
+  storage and registers into block RAM and multipliers and shared what the
+  selectors computed alike, to 122,337. What limits it: the 10,889
+  triplicated bits (32,667 flip-flops and about 10,900 vote cells), the 192
+  track slots (about 12,900 cells), the SECDED coders of about 120 RAMs and
+  FIFOs (about 20,800 cells) and the engines' residue checks (about 4,400)
+  take about 49,000 cells before any control or datapath logic. Fitting needs
+  a change that the plan does not allow, such as fewer slots, slots shared
+  between engines at twice the link clock, or counters moved into a store in
+  block RAM. Because the design cannot be placed, no full place and route,
+  whole-device Fmax, hold figure, placement picture or bitstream exists.
 - Not built: the spy buffer and SRAM controller (specified; the pins idle
   safely), the later change. The block RAMs with long-lived contents scrub
   themselves (engine arrays, calibration and bend tables); see the known
@@ -142,14 +153,30 @@ context come from the resource sections of the unit chapters.
   now fixed in the clock core. `make coverage` fails at 89.2% line coverage
   (1,818 of 2,038 lines, with 29 elaboration-only lines excluded and listed)
   against 90%; Verilator does not count a `return` inside a case arm, which
-  leaves the 8b/10b decoder's arms uncounted although they run. The netlist
-  smoke test has no result: the Verilator model of the synthesized netlist
-  did not finish compiling in 85 minutes.
+  leaves the 8b/10b decoder's arms uncounted although they run; the decode
+  functions now return once, and the coverage run has not been repeated.
 
 ### Known issues
 
 - The area excess above.
 - `tests/known_misses.txt` lists the tests that fail, each with its cause.
+- The review of the third area rework (AR-07 to AR-13) found that operands in
+  the multipliers' input registers escape the residue check (AR-07, fixed),
+  that one upset of the SPI port's single write strobe can rewrite a
+  configuration register (AR-08, open), that the engine payload's block RAMs
+  are not scrubbed (AR-09), that a scrub read meeting a write to the same
+  word can count a false error (AR-10), that doc/interface.rst does not give
+  the outcome of a configuration write while RUN is set, which now takes
+  effect one link cycle after the strobe (AR-11), a third case in which the
+  selector's summed lost-accept steps differ from the earlier rule (AR-12),
+  and that most engine RAM errors were never counted (AR-13, fixed; the
+  builder's FIFOs, read on the bunch clock, are still not counted). The lane
+  changes were not part of that reading.
+- The lane receiver has a shared block RAM FIFO option (`FIFO_STYLE`
+  shared) that would save about 4,000 cells, but with it the crc_single case
+  fails: one copy of a link reaches the selector up to three link cycles
+  later, and the selector then drops the other copy's CRC failure that the
+  model reports. The top uses the distributed FIFO.
 - The review of the area rework (doc/design_review.rst, AR-01 to AR-06) is
   open: the router needs about 1,100 cycles, against 721, when the two links
   of one walker carry 120 clusters each (AR-01); the event FIFOs and the
@@ -157,7 +184,8 @@ context come from the resource sections of the unit chapters.
   written before it is read (AR-02); the router's staging writes carry no
   parity into the engine (AR-03); a block descriptor's parity is checked only
   at release (AR-04); the selector's three queues in distributed RAM carry
-  parity, not SECDED (AR-05); the L1A head slots carry no check (AR-06).
+  parity, not SECDED (AR-05); the L1A head slots carry no check (AR-06,
+  fixed since).
 - The selector's event FIFOs use their own SECDED coder, shared by the two
   arrays, instead of the common ECC wrapper.
 - 152 of the 156 multipliers are used, so the later change must not need
