@@ -412,7 +412,10 @@ before the rework.
      - Register bank testbench flipping each SPI port flip-flop between
        transactions, with every configuration register unchanged afterwards,
        and the post-synthesis copy count including these bits.
-     - open
+     - fixed in the RTL: the SPI port keeps its read bit, 16 address bits and
+       both strobes in one triplicated register, which the flip sweep
+       covers; the data shift register and the pin synchronizers remain
+       single flip-flops
    * - AR-09
      - The requirements ask that every block RAM is scrubbed every 100 ms. The
        track payload moved from distributed RAM into a block RAM (2 EBR per
@@ -427,7 +430,10 @@ before the rework.
        counter, since its read port is idle for most of every event.
      - The AR-02 full-length run listing the payload RAMs, or the recorded
        deviation.
-     - open
+     - open: a scrub port on the payload RAM, with a counter wrapping at
+       2P − 1, was tried and broke the engine bench (1,458 passed, 159
+       failed), and the cause was not traced, so the payload RAMs stay
+       unscrubbed
    * - AR-10
      - The engine is idle, so ``stage_re`` is 0 and the staging scrub issues
        a read in every free cycle. The router writes word 529 of the staging
@@ -473,7 +479,8 @@ before the rework.
      - Review of doc/interface.rst against the register map. A top-level
        case that writes CAL_K2 between events with RUN at 1 and expects the
        model's output under the new value from the next event.
-     - open
+     - documented: doc/interface.rst gives the outcome and asks for writes
+       with RUN at 0; no top-level case writes CAL_K2 with RUN at 1
    * - AR-12
      - The selector chapter says that the summed steps of lost accepts differ
        from the old step only when the Level-1 ID moves by 32 or more and
@@ -491,7 +498,8 @@ before the rework.
        difference.
      - Selector testbench case with the accept sequence above and the
        expected rollback.
-     - open
+     - documented in the selector chapter; no selector case runs the
+       sequence
    * - AR-13
      - The RAM error counters (pulses 0 and 1 of the register bank) take the
        engines' RAMs only through ``blk_rsingle`` and ``blk_rdouble``, and

@@ -138,6 +138,14 @@ Where requests meet
    * - Host write of EXT_L1ID while accepts arrive
      - The write sets the ECR count and the Level-1 ID of the next accept
        counted after it in the link domain, and clears the ECR-missed flag.
+   * - Host write of any other configuration register (PT_LINK, DR2_MAX,
+       CAL_A, CAL_B, CAL_K2, FRAME_TIMEOUT, TYPE_WINDOW, REALIGN_TIMEOUT,
+       SOURCE_ID, RUN_NUMBER, DET_EVENT_TYPE) while CONTROL.RUN is 1
+     - The new value takes effect one link-clock cycle after the SPI write
+       strobe. An event in flight at that cycle may be processed partly with
+       the old and partly with the new value, so its fragment is outside the
+       model. Write these registers with RUN at 0, or discard the events in
+       flight at the write.
 
 A soft reset is written through SOFT_RESET. The reset request is asserted in
 the link cycle after the write and released by the domain's own three-stage

@@ -299,7 +299,12 @@ two LUT4 (the vote and the reload), where the delay-driven mapping had used
 three. The enable registers are single flip-flops, so each is gated by a
 triplicated copy of the write strobe taken in the same cycle. An upset in an
 enable register can therefore write only in the cycle that follows a real
-write strobe.
+write strobe. The SPI port keeps its command (the read bit and the 16 address
+bits) and both strobes in one triplicated register, so an upset in the port
+cannot start a write or send one to another address. The shift register of
+the data word and the pin synchronizers are single flip-flops: an upset in
+the data word during a write changes the value written, and an upset in the
+clock synchronizer can add or drop a bit of the transaction in progress.
 
 The bank stays above the requirements' estimate of 3,000 LUT4, which also
 covers the RAM scrubber. The read selection needs at least one LUT4 per two

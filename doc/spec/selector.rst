@@ -733,10 +733,11 @@ accept queue is not stored, so its step is added to a sum under parity
 (seven bits, signed, and a flag that is set by a jump or when the sum leaves
 −64 to 63), and the next accept taken stores the sum with its own step. This
 gives the step from the last accept taken, as the selector computed it
-before. The two differ only when a Level-1 ID moves by 32 or more and comes
-back, or the ECR count goes round all 256 values, while accepts are being
-lost. The summed step then reads as a jump, and a kept frame is rolled back
-instead of being moved.
+before. The two differ only while accepts are being lost, in three cases: a
+Level-1 ID moves by 32 or more and comes back, the ECR count goes round all
+256 values, or an EXT_L1ID write sets the ECR count back to that of the last
+accept taken. The summed step then reads as a jump, and a kept frame is
+rolled back instead of being moved.
 
 Short paths
 ~~~~~~~~~~~

@@ -49,32 +49,32 @@ module spi_slave (
   assign count_en = !selected || sclk_rise;
   assign bit_count_next = !selected ? 7'd0 : (bit_count == 7'd64 ? bit_count : bit_count + 7'd1);
 
-  logic [15:0] address_shift;
+  logic [15:0] address_shift, address_next;
   logic [31:0] data_shift;
-  logic        is_read;
+  logic        is_read, is_read_next, read_strobe_next, write_strobe_next;
 
   assign address = address_shift;
   assign write_data = data_shift;
 
+  // Triplicate the command and the strobes, because one upset there would write a register
+  tmr_reg #(.WIDTH(19)) command_reg (
+    .clk, .rst(rst_tmr), .en(1'b1),
+    .d({is_read_next, address_next, read_strobe_next, write_strobe_next}),
+    .q({is_read, address_shift, read_strobe, write_strobe}), .q_copies(), .mismatch());
+
   // Keep the read bit and the low 16 command bits, because bits [30:16] are zero
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      is_read       <= 1'b0;
-      address_shift <= '0;
-    end else if (selected && sclk_rise && bit_count < 7'd32) begin
-      if (bit_count == 7'd0) is_read <= mosi_sync[1];
-      address_shift <= {address_shift[14:0], mosi_sync[1]};
+  always_comb begin
+    is_read_next = is_read;
+    address_next = address_shift;
+    if (selected && sclk_rise && bit_count < 7'd32) begin
+      if (bit_count == 7'd0) is_read_next = mosi_sync[1];
+      address_next = {address_shift[14:0], mosi_sync[1]};
     end
+  end
 
   // Fetch read data after the command, store on the last write bit
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      read_strobe  <= 1'b0;
-      write_strobe <= 1'b0;
-    end else begin
-      read_strobe  <= selected && sclk_rise && bit_count == 7'd31 && is_read;
-      write_strobe <= selected && sclk_rise && bit_count == 7'd63 && !is_read;
-    end
+  assign read_strobe_next = selected && sclk_rise && bit_count == 7'd31 && is_read;
+  assign write_strobe_next = selected && sclk_rise && bit_count == 7'd63 && !is_read;
 
   // Share one data register between the two directions: shift a write word in on
   // rising edges, or load the read word in the strobe cycle and shift it out on

@@ -163,8 +163,9 @@ chapters.
 - The review of the third area rework (AR-07 to AR-13) found that operands in
   the multipliers' input registers escape the residue check (AR-07, fixed),
   that one upset of the SPI port's single write strobe can rewrite a
-  configuration register (AR-08, open), that the engine payload's block RAMs
-  are not scrubbed (AR-09), that a scrub read meeting a write to the same
+  configuration register (AR-08, fixed by triplicating the port's command and
+  strobes), that the engine payload's block RAMs are not scrubbed (AR-09,
+  open: a scrub port broke the engine bench and was taken out), that a scrub read meeting a write to the same
   word can count a false error (AR-10), that doc/interface.rst does not give
   the outcome of a configuration write while RUN is set, which now takes
   effect one link cycle after the strobe (AR-11), a third case in which the
