@@ -106,7 +106,9 @@ two and each TRELLIS_DPR16X4 as six:
      - 1,928
 
 The attempt took 4,667 logic cells (4%) and 11,363 flip-flops (14%) off
-synthesis 4. The design still needs 1.46 times the device's logic cells, so
+synthesis 4. It is the third attempt to fit: the first took synthesis 2's
+182,842 LUT4 positions to 163,415 packed cells (``runs/pnr_01_attempt.rst``)
+and the second to 127,004 (``runs/synth_04_area.rst``). The design still needs 1.46 times the device's logic cells, so
 it cannot be placed, and no place and route was run.
 
 What limits the fit

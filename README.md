@@ -82,7 +82,10 @@ chapters.
   26 of 26; with the bunch reset fix of `b9c61cd` the short set and the clock
   loss, domain reset and flip runs pass again. On the RTL of `4b47e7d`, after
   the third area rework, the short set passes 5 of 5 with the same check
-  counts; the long set was not repeated on it. The long set covers 300 events with
+  counts. On the RTL of `e386321` the 13 long runs of the coverage set pass
+  (both_copies_long, clock_loss, lane_loss_transient, masked_lanes,
+  trigger_type, limits, ecr_in_flight, nominal_flips and the five domain
+  resets); the rest of the long set was not repeated. The long set covers 300 events with
   both copies good at 100 kHz (DR-08, busy under 1%), clock loss with resume
   at the ECR (DR-05, SR-05), the worst of 1,000 maximum-occupancy events
   (DR-02), the region-boundary ties under three lane skews (DR-07), the
@@ -115,9 +118,10 @@ chapters.
   case with `+flip_sweep=20`, 1,025 flips, 99 checks passed; the long set's
   `nominal_flips` makes 107). The sweep was not repeated after the third
   rework.
-- The netlist smoke test passes on the synthesis of `8b3dcc8` (nominal, 77
-  checks, 2,679 s with the model compiled at `-O0`) and fails as intended
-  with one LUT of the output link inverted (doc/verification.rst).
+- The netlist smoke test passes on the synthesis of `4b47e7d` (nominal, 77
+  checks, 2,615 s with the model compiled at `-O0`) and of `8b3dcc8`, and
+  fails as intended on `8b3dcc8` with one LUT of the output link inverted
+  (doc/verification.rst).
 - Out of context, every unit meets its own clock. The goal of a third above
   it (96 MHz on the link clock) is met on at least one seed by the engine
   (101.0 and 100.5 MHz on seeds 2 and 3, 90.9 MHz on seed 1 with the path in
@@ -125,16 +129,25 @@ chapters.
   the router, the register bank and the table copy, and missed by the timing
   unit (95.6 MHz at best, seed 1). The lane receiver meets 160 MHz on SCLK on
   one seed of eight.
+- Release checks (doc/verification.rst): `make fourstate` passes on the RTL
+  of `b9c61cd` (no unknown control output in 80 us after reset, every domain
+  reset seen asserted) after it found that the board reset never reset the
+  bunch domain, which is now fixed in the clock core. `make coverage` passes at 90.4% line coverage
+  (1,882 of 2,083 lines after the listed exclusions, 18 runs passing; short
+  set on the RTL of `4b47e7d`, long runs on `e386321`) after the 8b/10b
+  decoders were rewritten to return once, which Verilator needs to count
+  their arms.
 
 ### Open
 
 - **The design does not fit the device, after three attempts.** After
   packing it needs 122,337 logic cells (146%) and 67,556 flip-flops (80%) of
   the LFE5U-85F's 83,640 each (`runs/synth_05_structural.rst`); the
-  requirements estimate 48,760 LUT4. The first rework took it from 163,415
-  cells to 127,004 (`runs/synth_04_area.rst`), and the third, which moved
-  storage and registers into block RAM and multipliers and shared what the
-  selectors computed alike, to 122,337. What limits it: the 10,889
+  requirements estimate 48,760 LUT4. The first rework took synthesis 2's
+  182,842 LUT4 positions to 163,415 packed cells (`runs/pnr_01_attempt.rst`),
+  the second to 127,004 (`runs/synth_04_area.rst`), and the third, which
+  moved storage and registers into block RAM and multipliers and shared what
+  the selectors computed alike, to 122,337. What limits it: the 10,889
   triplicated bits (32,667 flip-flops and about 10,900 vote cells), the 192
   track slots (about 12,900 cells), the SECDED coders of about 120 RAMs and
   FIFOs (about 20,800 cells) and the engines' residue checks (about 4,400)
@@ -147,15 +160,6 @@ chapters.
   safely), the later change. The block RAMs with long-lived contents scrub
   themselves (engine arrays, calibration and bend tables); see the known
   issues for those that do not.
-- Release checks (doc/verification.rst): `make fourstate` passes (no unknown
-  control output in 80 us after reset, every domain reset seen asserted)
-  after it found that the board reset never reset the bunch domain, which is
-  now fixed in the clock core. `make coverage` fails at 89.2% line coverage
-  (1,818 of 2,038 lines, with 29 elaboration-only lines excluded and listed)
-  against 90%; Verilator does not count a `return` inside a case arm, which
-  leaves the 8b/10b decoder's arms uncounted although they run; the decode
-  functions now return once, and the coverage run has not been repeated.
-
 ### Known issues
 
 - The area excess above.
@@ -165,8 +169,8 @@ chapters.
   that one upset of the SPI port's single write strobe can rewrite a
   configuration register (AR-08, fixed by triplicating the port's command and
   strobes), that the engine payload's block RAMs are not scrubbed (AR-09,
-  open: a scrub port broke the engine bench and was taken out), that a scrub read meeting a write to the same
-  word can count a false error (AR-10), that doc/interface.rst does not give
+  open: a scrub port broke the engine bench and was taken out), that a scrub
+  read meeting a write to the same word can count a false error (AR-10), that doc/interface.rst does not give
   the outcome of a configuration write while RUN is set, which now takes
   effect one link cycle after the strobe (AR-11), a third case in which the
   selector's summed lost-accept steps differ from the earlier rule (AR-12),
