@@ -60,9 +60,8 @@ module lane_receiver #(
 
   localparam int BLANK_SYMBOLS = 2;
   localparam int PW = $clog2(FIFO_DEPTH);
-  localparam string STYLE_NAME = FIFO_STYLE;
-  localparam bit BLOCK_FIFO = STYLE_NAME == "block";
-  localparam bit SHARED_FIFO = STYLE_NAME == "shared";
+  localparam bit BLOCK_FIFO = FIFO_STYLE == "block";
+  localparam bit SHARED_FIFO = FIFO_STYLE == "shared";
 
   localparam logic [9:0] K28_5_NEG = 10'b001111_1010;
   localparam logic [9:0] K28_5_POS = 10'b110000_0101;

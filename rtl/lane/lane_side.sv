@@ -173,9 +173,15 @@ module lane_side #(
       ring[LANES-1] <= update;
     end
 
+  // Copy each record out whole before taking its fields, which Icarus needs
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    assign scan_centre[lane] = ring[lane].centre;
-    assign scan_found[lane] = ring[lane].found;
+    /* verilator lint_off UNUSEDSIGNAL */
+    record_t record;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign record = ring[lane];
+    assign scan_centre[lane] = record.centre;
+    assign scan_found[lane] = record.found;
   end
 
   // Crossing FIFOs of four lanes in one block RAM
