@@ -1249,6 +1249,21 @@ through the FIFO's pair reset.
        (207,826 samples)
      - 108 (four empty fragments)
      - 323 s
+   * - third area rework, commit ``e386321``
+     - ``fourstate: FAIL, Icarus cannot compile
+       rtl/lane/lane_receiver.sv:63``
+     - none
+     - none
+   * - commit ``ac07027``, Icarus-friendly lane forms
+     - ``fourstate: PASS, no unknown control output after reset in 80 us``
+       (207,826 samples)
+     - 108
+     - 185 s
+
+After the third area rework Icarus 13 could not bind a string localparam
+taken from the untyped ``FIFO_STYLE`` parameter, and then crashed on a member
+select of an element of an unpacked array of packed structs in the side
+block. Both were rewritten in forms that Icarus compiles.
 
 With the fix, the unit benches of the clock core (``bash
 sim/unit/clocks/run.sh``, ``12 passed, 0 failed``) and of the lane I/O
@@ -1369,814 +1384,6 @@ benches call, are counted. ``ecc_ram.sv`` calls ``part_width``,
 ``part_shift`` and ``line_of`` in continuous assignments with parameter
 arguments, and Verilator evaluates these calls at run time, so those
 functions are counted and are not excluded.
-
-Checks seen to fail
-   :header-rows: 1
-
-   * - Bad input
-     - Result
-   * - one bit of word 100 of ``short_frames`` flipped in the stand-in's output
-     - ``MISMATCH fragment 2 word 30 (case word 100): expected control 0
-       60000800, got control 0 60000801``, 67 passed, 1 failed, exit 1
-   * - the stand-in sends three words after LFF_N
-     - ``word 25 arrived 3 UCLK cycles after LFF_N went low`` and ``2 words
-       arrived later than two UCLK cycles after LFF_N or LDOWN_N went low``,
-       76 passed, 1 failed, exit 1
-   * - region 3 of fragment 1 reports one cycle too many
-     - ``engine cycles of fragment 1 (L1ID 00000001), got/expected: r3 21/20``,
-       exit 1
-   * - a damaged line in ``fragments.txt``
-     - ``fragments.txt line 5: expected a control flag and a word``,
-       0 passed, 2 failed, exit 1
-   * - the ``rd`` flag of one frame flipped in ``lanes.txt``
-     - ``lane streams: 1 disparity mismatches``, exit 1
-   * - ``cycles.txt`` missing
-     - ``case file ... cycles.txt cannot be read``, exit 1
-   * - a watchdog of 500 µs
-     - ``watchdog: case still running after 500 us``, exit 1
-   * - a source of ``flow/rtl_files.f`` that does not compile
-     - ``run_top: build failed``, ``0 passed, 4 failed``, exit 1
-   * - a run name that is not in the set
-     - ``run_top: the short set has no run nosuch``, exit 1
-
-Short set on ``pf_top``
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``bash sim/run_top.sh short`` on the real ``pf_top`` with the sources of
-``flow/rtl_files.f`` gave ``4 passed, 0 failed``. The IDDRX2F model had no
-hook line, so the copy with the line appended was used. The bench built in
-119 s and the four runs took 106 to 118 s each, in parallel.
-
-.. list-table:: Short set on ``pf_top``
-   :header-rows: 1
-
-   * - Run
-     - Result
-     - Notes
-   * - ``nominal``
-     - 97 passed, 0 failed
-     - BUSY asserted in 2.36% of the crossings
-   * - ``max_balanced``
-     - 61 passed, 0 failed
-     - engine counts equal to ``cycles.txt`` (DR-01)
-   * - ``short_frames``
-     - 69 passed, 0 failed
-     - with bunch clock drift and the oscillator at −30 ppm
-   * - ``output_stall``
-     - 77 passed, 0 failed
-     - BUSY 0.62%
-
-The state of the RTL just before this run sent words 3 and 4 UCLK cycles
-after LFF_N went low, and the ``output_stall`` run failed on it. Earlier
-states failed every fragment (first at fragment 0 word 18 of ``nominal``,
-expected 800400ac, got 00000001, the lower word of the previous output buffer
-entry), with every engine 5 cycles above ``cycles.txt``, until the cases were
-written again with the RTL's engine constants. On those states UWEN_N was low
-at the first UCLK edge, while URESET_N was low, and the 2 words were ignored.
-
-Long set on ``pf_top``
-~~~~~~~~~~~~~~~~~~~~~~
-
-The long set was run on the earliest of those states, with
-``rtl/select/select_pkg.sv`` added to the sources because
-``flow/rtl_files.f`` did not list it then. No run passed. The fragment and
-engine cycle failures of the short set repeat in every run, and these runs
-showed further faults:
-
-.. list-table:: Long set on the earlier RTL
-   :header-rows: 1
-
-   * - Run
-     - Result
-     - Notes
-   * - ``both_copies_long``
-     - 47 passed, 212 failed
-     - 105 of 300 fragments by ``bc_end``, BUSY 92.0%
-   * - ``lane_loss_permanent``
-     - 48 passed, 49 failed
-     - BUSY 1.97%, above the 1% limit
-   * - ``clock_loss``, ``clock_loss_host``
-     - 47 passed, 13 failed each
-     - fragment 0 word 12 (S2): expected 00020000, got 00000000. 6 of 16
-       fragments arrived, none after the clock returned
-   * - ``short_frames_serial``
-     - 48 passed, 18 failed
-     - the same failures as with parallel lanes, 593 s
-   * - ``nominal_spi_tables`` (both tables over SPI)
-     - timed out after 1,800 s
-     - replaced by the two runs below
-
-Four runs of the long set were made on later states of the RTL, after the
-cases had been written again with the RTL's engine constants.
-
-.. list-table:: Long set on later RTL
-   :header-rows: 1
-
-   * - Run
-     - Result
-     - Notes
-   * - ``max_worst``
-     - 58 passed, 0 failed
-     - engine counts equal to ``cycles.txt`` (DR-02)
-   * - ``nominal_spi_bend``
-     - 96 passed, 0 failed
-     - 802 s, 14 ms simulated
-   * - ``nominal_spi_cal``
-     - timed out after 1,800 s
-     - the 2,062 writes had finished at 22.7 ms on the loaded machine, so the
-       calibration window over SPI is still unproven
-   * - ``both_copies_long``
-     - 382 passed, 265 failed
-     - fragments 0 to 36 equal to ``fragments.txt``. Fragment 37 differs from
-       word 10 (S0): expected 00000000, got 0080000c, with S1 7fff and
-       nearly empty regions, the pattern of DR-08. 299 of 300 fragments by
-       ``bc_end``, BUSY 3.59%, above the 1% limit
-
-The rest of the long set has not been run on those states.
-
-Note that ``clock_loss``, ``clock_loss_host`` and ``lane_loss_transient`` allow
-4,000 and 2,000 crossings (100 µs and 50 µs) for a lane to realign, while the
-lane receiver chapter gives 1.39 to 1.40 ms for a whole alignment. These runs
-cannot pass until the two chapters agree.
-
-Runs on the full design at the release commit
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-These runs used ``bash sim/run_top.sh`` on the RTL of commit ``bf00e79``,
-with the cases regenerated for the lane receiver's 1.4 ms realignment, except
-where a row names an earlier RTL. Each is one run of the case, with parallel
-lanes unless stated.
-
-.. list-table:: Long and short runs on the full design
-   :header-rows: 1
-
-   * - Run
-     - Result
-     - Note
-   * - ``nominal``
-     - 97 passed, 0 failed
-     - short set
-   * - ``max_balanced``
-     - 61 passed, 0 failed
-     - short set, engine counts equal to the model
-   * - ``short_frames``
-     - 69 passed, 0 failed
-     - short set, clock drift
-   * - ``output_stall``
-     - 77 passed, 0 failed
-     - short set
-   * - ``nominal_spi_bend``
-     - 97 passed, 0 failed
-     - the bend table loaded and read back over SPI
-   * - ``max_worst``
-     - 59 passed, 0 failed
-     - engine counts equal to the model (DR-02)
-   * - ``ties_skew_zero``, ``_lead``, ``_mixed``
-     - 69 passed, 0 failed each
-     - identical fragments under three skews (DR-07)
-   * - ``bend_boundary``
-     - 65 passed, 0 failed
-     - SR-04
-   * - ``trigger_type``
-     - 97 passed, 0 failed
-     - DR-06, SR-01
-   * - ``output_stall_random``
-     - 77 passed, 0 failed
-     -
-   * - ``short_frames_serial``
-     - 66 passed, 0 failed
-     - serial lanes with 60 ps jitter (earlier RTL of the same day)
-   * - ``ecr_in_flight``, ``limits``
-     - 72 and 62 passed, 0 failed
-     - earlier RTL of the same day
-   * - ``both_copies_long``
-     - 658 passed, 0 failed
-     - 300 events at 100 kHz, BUSY asserted in 0 of 121,905 crossings
-   * - ``clock_loss``, ``clock_loss_host``
-     - 89 passed, 0 failed each
-     - resume at the ECR, extended Level-1 ID, status bit 20
-   * - ``lane_loss_transient``
-     - 81 passed, 0 failed
-     -
-   * - ``masked_lanes``
-     - 73 passed, 0 failed
-     -
-   * - ``crc_single``
-     - 76 passed, 1 failed
-     - listed miss: status word S2 of fragment 8
-   * - ``crc_dual``
-     - 76 passed, 1 failed
-     - listed miss: status word S2 of fragment 5
-   * - ``lane_loss_permanent``
-     - 96 passed, 2 failed
-     - listed miss: status word S2 of fragments 5 and 6, BUSY 0.000%
-
-``tests/known_misses.txt`` gives the cause of each listed miss.
-
-Runs on the reworked design
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-After the second area rework these sets ran on the RTL of commit ``2a971b8``
-with ``bash sim/run_top.sh short`` and ``bash sim/run_top.sh long`` (six runs
-at a time on a machine shared with other work, so the times are wall times
-under load). Every run passed, and ``tests/known_misses.txt`` lists no
-top-level run. With the bunch reset fix of commit ``b9c61cd`` the short set
-passed again, 5 of 5, and so did ``clock_loss``, ``clock_loss_host``,
-``reset_bunch``, ``reset_link`` and ``nominal_flips``.
-
-.. list-table:: Top-level runs on the RTL of 2a971b8
-   :header-rows: 1
-
-   * - Run
-     - Set
-     - Result
-     - Wall time (s)
-   * - ``short_frames``
-     - short
-     - 69 passed, 0 failed
-     - 97
-   * - ``max_balanced``
-     - short
-     - 61 passed, 0 failed
-     - 104
-   * - ``output_stall``
-     - short
-     - 77 passed, 0 failed
-     - 106
-   * - ``nominal``
-     - short
-     - 97 passed, 0 failed
-     - 111
-   * - ``reset_link_left``
-     - short
-     - 131 passed, 0 failed
-     - 156
-   * - ``bend_boundary``
-     - long
-     - 65 passed, 0 failed
-     - 106
-   * - ``both_copies_long``
-     - long
-     - 658 passed, 0 failed
-     - 297
-   * - ``clock_loss``
-     - long
-     - 90 passed, 0 failed
-     - 220
-   * - ``clock_loss_host``
-     - long
-     - 90 passed, 0 failed
-     - 221
-   * - ``crc_dual``
-     - long
-     - 77 passed, 0 failed
-     - 101
-   * - ``crc_single``
-     - long
-     - 77 passed, 0 failed
-     - 102
-   * - ``ecr_in_flight``
-     - long
-     - 73 passed, 0 failed
-     - 99
-   * - ``lane_loss_permanent``
-     - long
-     - 98 passed, 0 failed
-     - 108
-   * - ``lane_loss_transient``
-     - long
-     - 81 passed, 0 failed
-     - 205
-   * - ``limits``
-     - long
-     - 63 passed, 0 failed
-     - 104
-   * - ``masked_lanes``
-     - long
-     - 73 passed, 0 failed
-     - 103
-   * - ``max_worst``
-     - long
-     - 59 passed, 0 failed
-     - 115
-   * - ``nominal_flips``
-     - long
-     - 99 passed, 0 failed
-     - 107
-   * - ``nominal_spi_bend``
-     - long
-     - 97 passed, 0 failed
-     - 736
-   * - ``nominal_spi_cal``
-     - long
-     - 97 passed, 0 failed
-     - 1315
-   * - ``output_stall_random``
-     - long
-     - 77 passed, 0 failed
-     - 121
-   * - ``reset_bunch``
-     - long
-     - 93 passed, 0 failed
-     - 122
-   * - ``reset_left``
-     - long
-     - 114 passed, 0 failed
-     - 226
-   * - ``reset_link``
-     - long
-     - 94 passed, 0 failed
-     - 117
-   * - ``reset_right``
-     - long
-     - 114 passed, 0 failed
-     - 230
-   * - ``reset_sram``
-     - long
-     - 97 passed, 0 failed
-     - 131
-   * - ``short_frames_serial``
-     - long
-     - 67 passed, 0 failed
-     - 329
-   * - ``ties_skew_lead``
-     - long
-     - 69 passed, 0 failed
-     - 105
-   * - ``ties_skew_mixed``
-     - long
-     - 69 passed, 0 failed
-     - 104
-   * - ``ties_skew_zero``
-     - long
-     - 69 passed, 0 failed
-     - 107
-   * - ``trigger_type``
-     - long
-     - 97 passed, 0 failed
-     - 107
-
-Domain reset runs
-~~~~~~~~~~~~~~~~~
-
-These runs used the RTL of commit ``519ff05`` with the sources of
-``flow/rtl_files.f`` passed in ``TB_DUT_FILES``, for example::
-
-   TB_DUT_FILES="..." TB_BUILD=build/tb_resets bash sim/run_top.sh long reset_bunch reset_link reset_left reset_right reset_sram
-   TB_DUT_FILES="..." TB_BUILD=build/tb_resets bash sim/run_top.sh short reset_link_left
-
-Verilator 5.046 built the bench in 289 s. The machine was shared with other
-jobs, so the wall times are long. The ``nominal`` run took 107 s on it at the
-same time.
-
-.. list-table:: Domain reset runs on ``pf_top`` (parallel lanes)
-   :header-rows: 1
-
-   * - Run
-     - Result
-     - Wall time
-     - Seen at the reset
-   * - ``reset_link_left``
-     - 131 passed, 0 failed
-     - 231 s
-     - link reset for 55 ns, fragment 6 cut after 83 words and 0x0022 = 1,
-       fragment 7 lost, 0x0027 = 2, fragments from the ECR on equal to the
-       model. Left reset for 45 ns, 16 lanes closed their frames, copy B
-       served the four events at risk, BUSY never asserted
-   * - ``reset_bunch``
-     - 93 passed, 0 failed
-     - 315 s
-     - reset for 107 ns, fragment 6 cut after 107 words and not counted,
-       fragment 7 lost, the accept of the first cycle stored and discarded
-       (0x0027 up by 3), 0x0028 up by 1
-   * - ``reset_link``
-     - 94 passed, 0 failed
-     - 322 s
-     - reset for 55 ns, fragment 6 cut after 83 words and 0x0022 = 1,
-       fragment 7 lost, 0x0027 = 2, 0x0028 = 0
-   * - ``reset_left``
-     - 114 passed, 0 failed
-     - 446 s
-     - 11 data words handed over in the link cycle after the reset, none
-       later, side aligned again within 58,000 crossings, no fragment lost,
-       BUSY never asserted
-   * - ``reset_right``
-     - 114 passed, 0 failed
-     - 440 s
-     - 5 data words handed over in the link cycle after the reset, none later,
-       no fragment lost, BUSY never asserted
-   * - ``reset_sram``
-     - 97 passed, 0 failed
-     - 321 s
-     - SRAM pins idle throughout, no fragment lost, BUSY never asserted
-
-The whole short set on the same build (``bash sim/run_top.sh short``, which
-also checks the ``ci`` entries of ``meta.txt``) gave ``5 passed, 0 failed``,
-with ``reset_link_left`` at 131 passed in 190 s and the other four runs at 270
-to 279 s each, four at a time.
-
-On this RTL a lane or SRAM reset does not hold the board, which is the timing
-chapter's reading. The link reset does not count the start of its hold in
-0x0028.
-
-Two faults of the bench itself were found on the way. The BUSY monitor first
-declared its crossing count with an initializer, which a static block runs
-only once, so the BUSY checks passed without looking at BUSY until the late
-ECR below showed it. The first ``reset_sram`` run failed fragments 12 to 16,
-because the counter reads after the ECR held the SPI port and delayed the
-EXT_L1ID write of ``host.txt`` past the accept at BC 17,717. The bench now
-lets the host writes go first.
-
-Every reset check was seen to fail once. A copy of the bench taken before
-these two fixes, with each expectation of the reset checks reversed, gave 11
-failures in ``reset_bunch``, 12 in ``reset_link``, 23 in ``reset_left`` and 5
-of its own in ``reset_sram``, one for each reversed check and lane. Three case
-files were also damaged on purpose:
-
-.. list-table:: Reset checks seen to fail
-   :header-rows: 1
-
-   * - Bad input
-     - Result
-   * - ``resets.txt`` of ``reset_link`` with 3 accepts held instead of 2
-     - ``link reset: 0x0027 counts 2 accepts discarded, 3 sent in the hold``
-       and ``16 accepts sent, 3 of them held by a reset``, exit 1
-   * - ``resets.txt`` of ``reset_bunch`` with no fragment at risk
-     - ``fragment cut after 107 words is not the start of fragment 6 at
-       risk``, then fragment 6 compared with the fragment of the next
-       accept, exit 1
-   * - ``resets.txt`` of ``reset_link_left`` with the ECR 1,000 crossings late
-     - ``link reset: BUSY asserted from BC 4487 to the ECR at BC 15489 (990
-       crossings low)``, 130 passed, 1 failed, exit 1
-   * - the restart word expected to be 0xE0F00000
-     - ``output restarts at a fragment boundary after its reset (first word:
-       control 1 b0f00000)``
-   * - the left side's closing words treated as faults
-     - ``lane read ports: 16 faults around the lane resets``
-
-Planted bugs
-------------
-
-``make mutants`` (``flow/mutants/run.sh``) copies the tree once for every live
-row of ``flow/mutants/table.txt``, plants that row's fault in its copy, and
-runs the row's check there. A row is caught when its check fails, or when it
-does not finish within ``MUTANT_LIMIT`` (900 s), because a check that hangs
-has not passed. Each check also runs on an unchanged copy, and the target
-fails if that copy does not pass. The target fails on any missed row.
-
-``flow/mutants/draw.py`` draws the rows with a fixed seed from the RTL files
-whose unit benches finish in a few minutes (lane receiver, side block, router,
-ECC wrapper) and from the two LPF files, whose check
-(``flow/mutants/check_constraints.py``) compares every site, I/O type and
-frequency with the pin and clock plans. Each fault comes from a fixed list of
-operators. The table is committed before a run. A row whose line has changed
-is marked ``line gone`` by the planting step and stays listed, and
-``draw.py --fill`` adds rows until three RTL rows and one constraint row are
-live. A row shown to be equivalent stays as ``equivalent``.
-
-.. list-table:: Planted bugs on the RTL of ``4b47e7d`` (907 s)
-   :header-rows: 1
-
-   * - Row
-     - Fault
-     - Check and result
-   * - m05
-     - ``clocks.lpf`` line 16, right ECLK at 240.49 MHz
-     - constraint check, 1 fault
-   * - m06
-     - ``clocks.lpf`` line 6, bunch clock constraint dropped
-     - constraint check, 1 fault
-   * - m08
-     - ``lane_receiver.sv`` line 141, a 6b code of D20 changed
-     - lane bench, 160 passed, 6 failed
-   * - m09
-     - ``lane_side.sv`` line 157, record condition inverted
-     - lane bench, no end within 900 s (181 s unchanged)
-   * - m10
-     - ``region_router.sv`` line 171, ``==`` turned into ``!=``
-     - router bench, 4 passed, 1 failed
-
-Rows m01, m02, m04 and m07 lost their lines in the third area rework. Row
-m03, the reset value of the lane FIFO's full flag, was found equivalent when
-the table was drawn and stays listed.
-
-Release checks
---------------
-
-Three checks run outside CI as part of ``make release``, because each takes
-longer than the CI budget allows. Each one prints its progress and ends with a
-single line that starts with ``fourstate:``, ``netlist-smoke:`` or
-``coverage:`` followed by ``PASS`` or ``FAIL``. A check that cannot run (a
-missing tool or input, a crash or a time-out) fails in the same way.
-
-Four-state run
-~~~~~~~~~~~~~~
-
-``make fourstate`` compiles ``pf_top`` with the primitive models of
-``sim/prim`` and the bench ``sim/fourstate/tb_fourstate.sv`` in Icarus Verilog
-13 (``iverilog -g2012``) and runs 80 µs. The bench holds RESET_N low for 1 µs,
-sends K28.5 on every lane, reads BOARD_ID, masks every lane so that the events
-are empty, sets RUN, and sends an ECR and four accepts with their trigger
-types before it reads STATUS.
-
-``sim/fourstate/control_signals.txt`` lists the checked signals by their path
-below ``pf_top``: BUSY, UCTRL_N, UWEN_N, URESET_N, the SRAM control pins,
-SPI_MISO while SPI_CS_N is low, and the ready and valid signals between the
-units. Each line also names the clock on whose rising edge the signal is
-sampled and the reset that must be released first. The run stops at the first
-sample that holds X or Z and names the signal. It also fails if one of the
-listed resets is never asserted while RESET_N is low, or never released. Note
-that a reset that goes from X straight to 0 counts as released although it
-never reset its domain, so the assertion is checked on its own.
-
-If Icarus rejects the RTL, the target prints every file and line that stopped
-the compile, with the source line and the construct, and fails. Icarus ignores
-``unique`` on a case and warns that an ``always_comb`` with constant selects
-is sensitive to the whole vector. Neither warning is a fault.
-
-To see the check fire you set ``FOURSTATE_FORCE`` to a path below ``pf_top``,
-which is forced to X 10 µs into the run. Icarus rejects a force on a variable
-that a port drives, so you force the register behind a pin, for example
-``u_link_outputs.gen_bit[1].gen_preset.u_reg.Q`` for UWEN_N.
-
-Netlist smoke test
-~~~~~~~~~~~~~~~~~~
-
-``make netlist-smoke`` writes ``build/synth/pf_top.json`` as Verilog with
-Yosys, with the ECP5 cells kept, and runs the ``nominal`` case of the
-top-level testbench on it in Verilator. It passes only when ``run_top.sh``
-reports the case as passed, so every fragment must equal ``fragments.txt``
-exactly as in an RTL run. The bench is built with ``TB_NETLIST`` defined.
-
-The target depends on ``make synth``, which synthesizes the whole design again
-when any RTL file has changed since the netlist was written. To test the
-netlist that is already there, you call the script directly::
-
-   NETLIST_JSON=build/synth/pf_top.json NETLIST_BUILD=build/netlist bash sim/netlist/run_netlist.sh
-
-.. list-table:: Cell models of the netlist run
-   :header-rows: 1
-
-   * - Cells
-     - Model
-   * - LUT4, PFUMX, L6MUX21, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4
-     - installed with Yosys (``share/yosys/ecp5``), read where they are
-   * - DP16KD, MULT18X18D
-     - ``sim/netlist``, because Yosys installs only their declarations
-   * - TRELLIS_IO
-     - ``sim/netlist``
-   * - DCCA, DCSC, EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, ODDRX1F
-     - ``sim/prim``
-
-The block RAM model covers the modes that the design uses (9, 18 and 36 bits,
-with or without the output register, chip select 0b000) and stops the run on
-any other setting. In the 36-bit mode both output registers take port B's
-clock, and the model requires the same REGMODE on both ports. The multiplier
-model covers the input and output registers on CLK0 with a synchronous reset,
-and stops the run on the pipeline register, the C input and the cascades.
-Verilator rejects an input port wired to the inout pad of the installed I/O
-buffer model, so input pads are written as ``TRELLIS_IO_INPUT`` cells.
-
-A netlist keeps few of the RTL's names, so ``TB_NETLIST`` changes four things
-in the bench:
-
-* The table backdoor writes the block RAM cells
-  ``u_router.u_bend.gen_tiles.gen_tile[0].u_ebr`` and
-  ``gen_table[n].u_cal_table.gen_tile[0].u_ebr`` to ``gen_tile[3].u_ebr``
-  (18 bits of the word each, low bits first), which the RTL places itself. The sample read through the register windows checks
-  this mapping.
-* The engine probe is left out, so the engine cycle counts are compared only
-  through ENGINE_CYCLES after the last fragment.
-* The upset options ``+flip_sweep`` and ``+flip_double`` fail at once, because
-  the cell registry exists only in the RTL.
-* A case with domain resets (``resets.txt``) fails at once, because the reset
-  checks watch the domain resets, the lane read ports and the SRAM clock by
-  their RTL names. The SPI host's ``port_reset`` input is tied low.
-
-To see the comparison fail you set ``NETLIST_MUTATE`` to a regular expression.
-The truth table of the first LUT4 whose instance name matches is inverted
-before the build. In the netlist of commit ``519ff05``,
-``NETLIST_MUTATE='^u_output\.ud_LUT4_Z_5$'`` inverts a LUT that drives one
-bit of UD (INIT 00ac becomes ff53).
-
-Line coverage
-~~~~~~~~~~~~~
-
-``make coverage`` builds the bench with ``--coverage-line``, counting the
-files under ``rtl/`` only (``sim/coverage/coverage.vlt``). It runs the short
-set and thirteen runs of the long set (``both_copies_long``, ``clock_loss``,
-``lane_loss_transient``, ``masked_lanes``, ``trigger_type``, ``limits``,
-``ecr_in_flight``, ``nominal_flips`` and the five domain reset runs), eight at
-a time (``COVERAGE_JOBS``), merges their data with ``verilator_coverage`` and
-writes the table per file and per unit to ``build/coverage/coverage_rtl.txt``.
-It fails when the total is below 90% (``COVERAGE_TARGET``) or when a run
-leaves no data. A run listed in ``tests/known_misses.txt`` ends in ``$fatal``,
-which writes no data, so a listed miss is left out of the default runs. Toggle
-coverage is not collected, because the line coverage build alone takes seven
-to twelve minutes.
-
-``sim/coverage/exclusions.txt`` lists the RTL lines that are left out of the
-count, in groups, each under its reason. An entry names a function, from its
-header to ``endfunction`` with the blank and comment lines after it, or a
-range of lines. The table script prints the figure before the exclusions,
-every group with its reason, and every entry with the lines it stands for. It
-fails if an excluded line ran or if a named function is gone. Only lines that
-cannot run in a simulation belong in the file. The constant functions of
-``lane_receiver.sv``, ``ecc_pkg.sv`` and ``ecc_ram.sv`` are listed, because
-they are called only with parameter arguments and Verilator evaluates them
-while it elaborates. The simulation-only code of ``tmr_pkg.sv`` and
-``ecc_ram.sv`` (the RAM registry, its upset requests and the backdoor) can
-run, so it is not listed, and it counts as missed until a bench uses it.
-
-Verilator 5.046 splits a large generated function in a way that leaves a
-trigger variable of the bench's ``wait`` on a function call undeclared, so the
-coverage build uses ``--output-split-cfuncs 0``.
-
-Results on the current tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The four-state run below was made on commit ``2a971b8`` with the bunch reset
-fix of ``clock_core.sv`` and the files of this section. The coverage run
-started from the same working folder while commits ``b651380`` to ``2a971b8``
-were landing, and its short set and its long set were built at different
-times. The two builds differ in ``ttc_timing.sv`` (commit ``e4e70bb``), so the
-figure mixes two versions of that file and must be repeated on a fixed tree.
-The machine was shared with other jobs, so the wall times are long.
-
-.. list-table:: Release checks
-   :header-rows: 1
-
-   * - Command
-     - Closing line
-     - Wall time
-   * - ``make fourstate``
-     - ``fourstate: PASS, no unknown control output after reset in 80 us``
-     - 323 s
-   * - ``NETLIST_JSON=build/synth/pf_top.json bash sim/netlist/run_netlist.sh``
-     - no closing line, because the C++ compile of the model had not finished
-     - more than 75 min
-   * - ``make coverage``
-     - ``coverage: FAIL, RTL line coverage 89.2% (1818 of 2038 lines) is below 90%``
-     - 3,011 s with ``COVERAGE_JOBS=12`` (two builds of 758 and 813 s)
-
-Four-state result
-"""""""""""""""""
-
-The first run, on the tree of commit ``dbfdd26``, stopped with ``fourstate: FAIL, type_valid unknown
-at 39165000 ps``, 121 ns after the bench's ECR. A dump of the timing unit
-showed that the bunch domain had never been reset. ``bunch_rst_tmr`` went from
-X straight to 0 at 87 ns, so every triplicated register of the bunch domain
-(``now``, ``bcid``, the open-accept pointers) stayed X. The open-accept count
-was therefore X, which made the type FIFO's write enable X in the first bunch
-cycle after reset, and both pointers of ``type_fifo`` followed. The head of
-the type FIFO was hidden behind ``flush_queue`` until the ECR moved the timing
-unit to RUN.
-
-The bunch reset request came only from the clock switch in ``clock_core``, a
-state bit that resets to 0 with the osc domain, so RESET_N never reached the
-bunch domain. The clock and reset plan asks for the osc reset as well.
-``clock_core`` now drives ``bunch_rst_req`` as the switch's request or
-``osc_rst``, and the state bit alone feeds the switch logic back. The
-two-state Verilator runs did not show the fault, because their random initial
-values are valid numbers, and the link reset empties the open-accept queue
-through the FIFO's pair reset.
-
-.. list-table:: Four-state run before and after the fix
-   :header-rows: 1
-
-   * - RTL
-     - Closing line
-     - Words with UWEN_N low
-     - Wall time
-   * - commit ``dbfdd26``
-     - ``fourstate: FAIL, type_valid unknown at 39165000 ps``
-     - 0
-     - 232 s
-   * - commit ``2a971b8`` with the fix
-     - ``fourstate: PASS, no unknown control output after reset in 80 us``
-       (207,826 samples)
-     - 108 (four empty fragments)
-     - 323 s
-
-With the fix, the unit benches of the clock core (``bash
-sim/unit/clocks/run.sh``, ``12 passed, 0 failed``) and of the lane I/O
-(``bash sim/unit/io/run.sh``, ``260 passed, 0 failed``) and ``make lint``
-pass, and so does the short top-level set (``bash sim/run_top.sh short``,
-``5 passed, 0 failed`` in 660 s, on commit ``dbfdd26``).
-
-Netlist result
-""""""""""""""
-
-The first attempt built the model with the C++ compiler's default
-optimization. Verilator wrote it as 610 C++ files in 30 minutes, and the last
-three compile units were still compiling after 45 minutes, so that run has no
-result. ``run_netlist.sh`` now compiles the model without optimization
-(``OPT_FAST``, ``OPT_SLOW`` and ``OPT_GLOBAL`` set to ``-O0``), which trades
-simulation speed for compile time.
-
-.. list-table:: Netlist runs on the synthesis of commit ``8b3dcc8`` (91,180 LUT4)
-   :header-rows: 1
-
-   * - Netlist
-     - Build
-     - Run
-     - Result
-   * - as synthesized, six compile jobs
-     - 1,204 s
-     - 1,475 s (1.2 µs of simulated time per second)
-     - PASS, ``nominal: 77 passed, 0 failed``
-   * - with ``NETLIST_MUTATE='u_output\.active_reg\.d_PFUMX_Z_ALUT'``
-       (INIT 5100 becomes aeff), five jobs
-     - 1,381 s
-     - 1,491 s
-     - FAIL, ``nominal: 49 passed, 2 failed``, as intended
-
-On the synthesis of commit ``4b47e7d`` (88,999 LUT4, block RAM output
-registers and multiplier registers in use, the table backdoor on the tiles
-that the RTL places), ``make netlist-smoke`` with six compile jobs built the
-model in 1,153 s and passed, ``nominal: 77 passed, 0 failed`` in 1,462 s, for
-2,615 s in all.
-
-The bench came from the tree of this chapter, the netlist from the RTL of
-commit ``8b3dcc8``. The netlist run makes 77 checks against 97 in an RTL run,
-because the engine probe is left out under ``TB_NETLIST``. The whole test,
-including writing the netlist, took 2,679 s.
-
-Coverage result
-"""""""""""""""
-
-The merged data of the 18 runs (every run passed) gives 88.0% (1818 of 2067
-lines) before the exclusions and 89.2% after them, 17 lines short of the
-target. The exclusions take out 29 lines of eight constant functions.
-
-.. list-table:: Line coverage of the RTL (``make coverage``)
-   :header-rows: 1
-
-   * - Unit
-     - Lines hit
-     - Lines
-     - Coverage
-   * - ``rtl/builder/``
-     - 192
-     - 207
-     - 92.8%
-   * - ``rtl/common/``
-     - 226
-     - 309
-     - 73.1%
-   * - ``rtl/engine/``
-     - 446
-     - 466
-     - 95.7%
-   * - ``rtl/io/``
-     - 66
-     - 73
-     - 90.4%
-   * - ``rtl/lane/``
-     - 303
-     - 374
-     - 81.0%
-   * - ``rtl/regbank/``
-     - 88
-     - 88
-     - 100.0%
-   * - ``rtl/router/``
-     - 144
-     - 144
-     - 100.0%
-   * - ``rtl/select/``
-     - 272
-     - 296
-     - 91.9%
-   * - ``rtl/timing/``
-     - 74
-     - 74
-     - 100.0%
-   * - ``rtl/top/``
-     - 7
-     - 7
-     - 100.0%
-   * - total
-     - 1,818
-     - 2,038
-     - 89.2%
-
-Most of the missed lines are of two kinds:
-
-* Lines that hold a ``return`` inside a branch. Verilator 5.046 never counts
-  them, although they run. The 8b/10b decoders ``decode_6b`` and
-  ``decode_4b`` of ``lane_receiver.sv`` run on every symbol, yet all 41 of
-  their case arms are reported as missed, and so is the ``return r`` of
-  ``ecc_pkg::check_width``. Of the 220 missed lines, 64 hold a ``return``.
-  They cannot be excluded, because they run. Written with the result held in
-  a variable and one ``return`` at the end, the decoders would be counted.
-* The simulation-only upset and RAM registry of ``tmr_pkg.sv`` (53 lines) and
-  ``ecc_pkg::decode``, which only the unit benches call.
-
-``ecc_ram.sv`` calls ``part_width``, ``part_shift`` and ``line_of`` in
-continuous assignments, with parameter arguments. Verilator evaluates these
-calls at run time (6.6 billion calls of ``part_width`` in the short set
-alone), so those functions are counted and are not excluded.
 
 Checks seen to fail
 """""""""""""""""""

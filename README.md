@@ -116,8 +116,9 @@ chapters.
   859 triplicated cells in turn, the 16 reset synchronizers included, during
   the nominal run leaves every fragment unchanged (RTL of `8b3dcc8`, nominal
   case with `+flip_sweep=20`, 1,025 flips, 99 checks passed; the long set's
-  `nominal_flips` makes 107). The sweep was not repeated after the third
-  rework.
+  `nominal_flips` makes 107). On the RTL of `e386321` the same sweep flips
+  1,025 times and hits all 821 triplicated cells, the 16 reset synchronizers
+  and the SPI port's new command register included (99 checks passed).
 - The netlist smoke test passes on the synthesis of `4b47e7d` (nominal, 77
   checks, 2,615 s with the model compiled at `-O0`) and of `8b3dcc8`, and
   fails as intended on `8b3dcc8` with one LUT of the output link inverted
@@ -130,9 +131,10 @@ chapters.
   unit (95.6 MHz at best, seed 1). The lane receiver meets 160 MHz on SCLK on
   one seed of eight.
 - Release checks (doc/verification.rst): `make fourstate` passes on the RTL
-  of `b9c61cd` (no unknown control output in 80 us after reset, every domain
-  reset seen asserted) after it found that the board reset never reset the
-  bunch domain, which is now fixed in the clock core. `make coverage` passes at 90.4% line coverage
+  of `ac07027` (no unknown control output in 80 us after reset, every domain
+  reset seen asserted, 207,826 samples), after it found that the board reset
+  never reset the bunch domain (fixed in the clock core) and, after the third
+  rework, two lane constructs that Icarus could not compile. `make coverage` passes at 90.4% line coverage
   (1,882 of 2,083 lines after the listed exclusions, 18 runs passing; short
   set on the RTL of `4b47e7d`, long runs on `e386321`) after the 8b/10b
   decoders were rewritten to return once, which Verilator needs to count
