@@ -1026,7 +1026,7 @@ is marked ``line gone`` by the planting step and stays listed, and
 ``draw.py --fill`` adds rows until three RTL rows and one constraint row are
 live. A row shown to be equivalent stays as ``equivalent``.
 
-.. list-table:: Planted bugs on the RTL of ``4b47e7d`` (907 s)
+.. list-table:: Planted bugs on the RTL of ``ac07027`` (906 s)
    :header-rows: 1
 
    * - Row
@@ -1038,19 +1038,28 @@ live. A row shown to be equivalent stays as ``equivalent``.
    * - m06
      - ``clocks.lpf`` line 6, bunch clock constraint dropped
      - constraint check, 1 fault
-   * - m08
-     - ``lane_receiver.sv`` line 141, a 6b code of D20 changed
-     - lane bench, 160 passed, 6 failed
    * - m09
      - ``lane_side.sv`` line 157, record condition inverted
      - lane bench, no end within 900 s (181 s unchanged)
    * - m10
      - ``region_router.sv`` line 171, ``==`` turned into ``!=``
      - router bench, 4 passed, 1 failed
+   * - m14
+     - ``lane_receiver.sv`` line 837, enable of the link-domain lane state
+       held low
+     - lane bench, no end within 900 s (186 s unchanged)
 
-Rows m01, m02, m04 and m07 lost their lines in the third area rework. Row
+On the RTL of ``4b47e7d`` the same check caught m05, m06, m08, m09 and m10
+(907 s). Rows m01, m02, m04 and m07 lost their lines in the third area
+rework, and m08 lost its line in the Icarus fix of the lane receiver. Row
 m03, the reset value of the lane FIFO's full flag, was found equivalent when
-the table was drawn and stays listed.
+the table was drawn. The lane bench passed with m11, which keeps the side
+block's scan step one cycle longer: that cycle carries no move pulse and the
+delay line already holds its loaded tap, so neither consumer of the step
+changes, and the row is kept as equivalent. Rows m12 (``slot_pending`` in the
+wrapper's branch without a scrub port, where it is unused) and m13
+(``SCRUB_STEP`` cleared on the bend table, whose counter steps by one on every
+acknowledge) are equivalent by reading and were not run.
 
 Release checks
 --------------

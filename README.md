@@ -100,11 +100,12 @@ chapters.
   checks after them. A new common bench checks 14 shapes of the ECC wrapper
   against a cycle model, every syndrome included.
 - Planted bugs: `make mutants` catches all five live rows of
-  `flow/mutants/table.txt` on the RTL of `4b47e7d`, three in the RTL (lane
-  decoder, side block, router) and two in the clock constraints, in 907 s;
-  four earlier rows are marked line gone after the third rework and one is
-  kept as an equivalent mutant (doc/verification.rst). The constraint check
-  compares both LPF files with the pin and clock plans.
+  `flow/mutants/table.txt` on the RTL of `ac07027`, three in the RTL (side
+  block, router, lane receiver) and two in the clock constraints, in 906 s.
+  Rows whose lines the third rework changed are marked line gone, and four
+  rows are kept as equivalent mutants with their reasons
+  (doc/verification.rst). The constraint check compares both LPF files with
+  the pin and clock plans.
 - The model: 141 pytest tests; slowest engine 615 of 721 cycles over 1,000
   uniform maximum-occupancy events; regional linking equal to whole-event
   linking on 912,096 core objects (`runs/model_report_01.rst`).
