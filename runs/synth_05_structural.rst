@@ -163,5 +163,9 @@ Checks on this tree
 Lint passes. The unit benches pass on a snapshot taken before the fixes of
 AR-07 and AR-13 (``bash sim/run_units.sh``: 8 suites, selector with its listed
 miss), and the engine bench passes after them (1,617 checks). The short
-top-level set passes 5 of 5 on the same snapshot. The long set, the flip sweep
-and the coverage run were not repeated on this tree.
+top-level set passes 5 of 5 on ``4b47e7d``. The netlist smoke test passes on
+this synthesis (nominal, 77 checks, 2,615 s). On ``e386321``, which adds the
+SPI port's triplicated command, the 13 long runs of the coverage set pass,
+the merged line coverage is 90.4%, and the flip sweep hits all 821
+triplicated cells. The four-state run needed two lane constructs rewritten for
+Icarus and passes on ``ac07027``. The rest of the long set was not repeated.
