@@ -212,9 +212,11 @@ chapters.
 - The lanes realign 165,621 to 166,894 SCLK cycles (about 1.38 ms) after a
   loss, with no phase tracking. The routes between a side's alignment block
   and its sixteen lanes have not been timed with real placement.
-- CI takes longer than the twenty minutes aimed at: `.ci/run` on a clean
-  clone of commit `ecfe129`, with an empty HOME, passed in 1,397 s with
-  `ci: 8 passed, 0 failed` (planted bugs 6 caught, 0 missed in 907 s, beside
-  whole-design synthesis and the bench builds).
+- CI takes a little longer than the twenty minutes aimed at: `.ci/run` on a
+  clean clone of commit `19420ea`, with an empty HOME, passed in 1,271 s with
+  `ci: 8 passed, 0 failed` (planted bugs 5 caught, 0 missed in 906 s, two of
+  them by the 900 s limit, beside whole-design synthesis and the bench
+  builds). Its synthesis packs to 122,270 logic cells with 10,908 protected
+  bits, the SPI port's command included.
 - Bench scripts repeat one another (the `duplicates` tool lists their shared
   runs); a common helper would shorten them.
