@@ -19,8 +19,8 @@ NEXTPNR_FLAGS := --85k --package CABGA554 --speed 7
 all: ci
 
 # CI set: lint, model tests, unit and short top-level benches, synthesis, count, pack,
-# planted bugs
-ci: lint test-model test-units test-top synth tmrcheck pack mutants
+# area and protected-bit caps, planted bugs
+ci: lint test-model test-units test-top synth tmrcheck pack budget mutants
 
 # Unused outputs of the triplicated cell, unused package constants, the
 # primitive models' timescales and the synchronous use of the released resets
@@ -61,6 +61,11 @@ pack: synth
 	  $(foreach f,$(LPF_FILES),--lpf $(f)) --pack-only \
 	  --log $(BUILD)/synth/pack.log > /dev/null
 	grep -A40 'Device utilisation' $(BUILD)/synth/pack.log | grep -E '^Info:\s+\w+:\s+[0-9]+/' | grep -v ' 0/'
+
+# Logic cells by unit against the area plan, the 68,000-cell cap and the 5,000-bit cap
+.PHONY: budget
+budget: pack
+	$(PYTHON) flow/unit_cells.py $(BUILD)/synth/$(TOP).json --pack-log $(BUILD)/synth/pack.log --top $(TOP)
 
 # Planted bugs in copies of the RTL and constraints, each of which a check must catch
 .PHONY: mutants

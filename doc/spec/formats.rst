@@ -124,37 +124,212 @@ onward, after truncation). Keys order objects by link, then by position. Ties
 in the link metric are broken on the key, and every region block is emitted
 in key order.
 
-Lane receiver to link selector
-------------------------------
+Lane ring
+---------
 
-Each lane receiver writes 26-bit words into its crossing FIFO.
+Each lane writes the words of its frames straight into its own ring, which is
+both the clock crossing and the event buffer. The ring is 1,024 entries of 32
+bits in two EBRs (two 1,024 × 18 halves), written on the lane's SCLK and read
+on the link clock. An entry is a 26-bit ring word under 6 Hsiao check bits,
+bits [25:0] data and [31:26] check, encoded once by the lane and decoded by
+the link selector's read port.
 
-.. list-table:: Lane FIFO word
+.. list-table:: Ring word
    :header-rows: 1
 
-   * - Tag [25:24]
-     - Meaning of data [23:0]
-   * - 00
-     - frame word H1 to the last object
-   * - 01
-     - H0, start of frame
-   * - 10
-     - T0, end of frame, CRC correct and no code, disparity or K error
-   * - 11
-     - end of a bad frame: T0 with a CRC error, or a frame cut by an error,
-       loss of lock or a new K27.7 (data is then 0)
+   * - Bits
+     - Content
+   * - [25:24]
+     - tag, 00 in every frame word, record flags in the two record entries
+   * - [23:0]
+     - frame word, or record field
 
-A frame cut short always ends with tag 11 before any other word, so the
-selector sees every start matched by exactly one end.
+A frame that starts at base *b* (modulo 1,024) takes the entries
 
-Link selector storage and commit entry
---------------------------------------
+.. list-table:: Frame in the ring
+   :header-rows: 1
 
-Each copy's event FIFO word is the 26-bit lane word with 6 Hsiao check bits
-(32 bits in 1,024 × 36). The selector stores H0, H1, H2 and the kept objects,
-not the trailer, so object *i* of an event starting at address *s* is at
-*s* + 3 + 2\ *i* and *s* + 4 + 2\ *i* (modulo 1,024). The commit entry and the
-rules are given in the link selector chapter.
+   * - Entry
+     - Content
+   * - *b*, *b* + 1
+     - frame record R0 and R1, written last
+   * - *b* + 2 onward
+     - H0, H1, H2, the kept object words and T0, as received, *L* words in all
+
+The next frame starts at *b* + 2 + *L*, so a frame of *n* objects takes
+6 + 2\ *n* entries and the largest takes 246. Object *i* of a frame whose H0
+is at *s* = *b* + 2 is at *s* + 3 + 2\ *i* and *s* + 4 + 2\ *i*, as in the first
+edition's event FIFO, so the router's addressing is unchanged.
+
+The lane reserves R0 and R1 at K27.7 and writes them after the last word of
+the frame. Only then does the frame count as committed. The lane keeps three
+pointers on SCLK: the write pointer, the base of the open frame, and a
+follower that steps one entry per SCLK cycle toward the committed end (the
+base of the open frame, or the write pointer when no frame is open). The
+follower's Gray value crosses to the link clock, three copies on their own
+two-stage synchronizers, voted there (``ring_commit``). Every entry between
+the selector's release pointer and ``ring_commit`` belongs to a complete frame
+with its record. The selector's release pointer jumps by whole frames, so a
+follower on the link side steps one entry per link cycle toward it, and its
+Gray value crosses back to SCLK the same way. A pointer that crosses a clock
+boundary therefore changes by at most one Gray step per cycle of its own
+clock. A largest frame needs at most 246 follower steps and takes at least
+1,837 SCLK cycles to arrive, so the follower never falls behind by more than
+a frame.
+
+The lane counts every entry written, the open frame included, against the
+synchronized release follower. The ring is full when one more write would
+reach it. The busy level is set at 768 entries or more and crosses to the link
+clock on a two-stage synchronizer.
+
+.. list-table:: Lane cases at the ring
+   :header-rows: 1
+
+   * - Case
+     - Action
+   * - fewer than 3 free entries at K27.7
+     - the frame is not started, and the lane counts a dropped frame
+   * - the ring becomes full inside a frame
+     - the remaining words are not written, and the record has *cut* set
+   * - more than 120 objects
+     - the words after the 120th object are not written, and the record has
+       *cut* and *truncated* set
+   * - code, disparity or K-character error inside a frame
+     - the frame ends there with *code error* set
+   * - K27.7 inside a frame, loss of lock, or mask while open
+     - the frame ends there with *lost* set, and a K27.7 starts the next frame
+   * - K29.7 without T0, or a CRC mismatch
+     - *crc error* set
+
+Frame record
+------------
+
+.. list-table:: Frame record
+   :header-rows: 1
+
+   * - Entry
+     - Bits
+     - Field
+   * - R0
+     - [25], [24]
+     - *lost*, *cut*
+   * - R0
+     - [23:0]
+     - Level-1 ID from H0, zero when the frame ended before H0
+   * - R1
+     - [25], [24]
+     - *crc error*, *code error*
+   * - R1
+     - [23]
+     - *size error*: T0's word count differs from the words H0 to T0 modulo
+       256, the object words differ from 2 (nc + nt), or H1's link number
+       differs from the lane's link
+   * - R1
+     - [22]
+     - *truncated*, the frame was kept to 120 objects
+   * - R1
+     - [21:15], [14:8]
+     - kept track count and kept cluster count: nc and nt of H2, limited to
+       120 objects with clusters first and to the objects written
+   * - R1
+     - [7:0]
+     - *L*, the frame words written from H0 on (at most 244)
+
+A frame is *good* when *crc error*, *code error*, *size error*, *cut* and
+*lost* are all clear, and *damaged* otherwise. A damaged frame's Level-1 ID
+is never used to classify it.
+
+Copy outcomes
+-------------
+
+For each Level-1 accept the link selector gives every copy of its link one
+outcome, taken when it decides the event.
+
+.. list-table:: Copy outcome (``copy_outcome_t``)
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - GOOD
+     - a good frame with the expected Level-1 ID E
+   * - 1
+     - CRC
+     - a damaged frame with ID E whose record has *crc error* or *code error*
+   * - 2
+     - SIZE
+     - a damaged frame with ID E with *size error* and neither of the above
+   * - 3
+     - CUT
+     - a damaged frame with ID E with only *cut*, *truncated* or *lost* set
+   * - 4
+     - NEWER
+     - a good frame whose ID lies after E, up to the newest accept, so the
+       copy lost E
+   * - 5
+     - DOWN
+     - the copy's lane was down or masked
+   * - 6
+     - LATE
+     - no frame when the skew or event timeout decided E
+
+The kept copy is the first of A and B whose outcome is GOOD. With no GOOD
+copy, the first of A and B that holds a damaged frame with ID E is kept with
+its error bits set, and with none the link is missing.
+
+Commit entry
+------------
+
+The selector offers the router one entry per Level-1 accept
+(``commit_entry_t``). The router takes the entries of all sixteen links in one
+cycle and releases all sixteen selectors in one cycle when the event is placed.
+
+.. list-table:: Commit entry
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``event_low``
+     - 4
+     - low bits of the E that the selector decided, checked by the router
+       against its own event
+   * - ``missing``
+     - 1
+     - no copy kept, the link contributes no objects
+   * - ``copy``
+     - 1
+     - kept copy, 0 for A
+   * - ``start``
+     - 10
+     - ring address of H0 of the kept frame
+   * - ``clusters``, ``tracks``
+     - 7, 7
+     - kept counts from R1
+   * - ``truncated``
+     - 1
+     - the kept frame was kept to 120 objects
+   * - ``damaged``
+     - 1
+     - the kept frame is damaged (no copy was GOOD)
+   * - ``outcome_a``, ``outcome_b``
+     - 3, 3
+     - copy outcomes
+
+At the release each copy's release pointer moves past its frame of the event,
+whether it was kept or not. A copy whose outcome is NEWER, DOWN or LATE has no
+frame of the event and keeps its pointer. Nothing written is ever undone.
+
+Staging and output codewords
+----------------------------
+
+The router encodes each staging word once per write bus, and the banks store
+the 72-bit codeword, data in [63:0] and 8 Hsiao check bits in [71:64]. The
+engine decodes staging words where it reads them and keeps a track's payload
+as the codeword it read. The engine encodes its output-buffer entries, and the
+fragment builder decodes them after its block multiplexer, with the same
+layout.
 
 Region router
 -------------
@@ -520,16 +695,16 @@ Read-Out Drivers Production and Firmware Developments, section 3.5.2).
      - specific errors: bit 16 trigger type missing, bit 17 staging overflow,
        bit 18 a frame truncated at 120 objects, bit 19 datapath error, bit 20
        ECRs may have been missed (set from a clock loss until the ECR after
-       the one at which the board resumes, or until a host write of EXT_L1ID), bit 21 a link is missing and
-       a copy failed its Level-1 ID check, bit 22 the same for the size check,
-       bit 23 the same for the CRC
+       the one at which the board resumes, or until a host write of EXT_L1ID),
+       bit 21 a link was kept from a damaged copy because neither copy was
+       GOOD, bit 22 such a kept copy failed its size check, bit 23 such a kept
+       copy failed its CRC or code check
    * - S1
      - [15:0], [31:16]
      - links missing, links truncated
    * - S2
      - [15:0], [31:16]
-     - copy A failed or absent, copy B failed or absent, one bit per link (see
-       below)
+     - copy A not GOOD, copy B not GOOD, one bit per link (see below)
    * - S3
      - [7:0], [15:8]
      - regions with staging overflow, regions with a datapath error
@@ -548,27 +723,16 @@ the reference drivers report the CRC status of every input block and the
 timed-out links with the event (TileCal Read-Out Drivers Production and
 Firmware Developments, sections 3.5.3.1 and 4.3.2.3, and LUCID ROD User's
 Manual, section V.a). Bit *n* belongs to copy A of link *n* (lane *n*) and
-bit 16 + *n* to copy B (lane 16 + *n*). The builder sets a copy's bit when at
-least one of these holds:
+bit 16 + *n* to copy B (lane 16 + *n*). A copy's bit is set when its outcome
+for the event (see Copy outcomes) is anything but GOOD. The selector decides
+an event only when both copies have answered, or when a lane is down or
+masked, or when a timeout runs out, so the bits never depend on which copy
+arrived first. A copy whose frame arrives after the skew timeout has decided
+the event without it is LATE, and its frame is then skipped as stale.
 
-#. the link is missing from the fragment (its S1 bit is set),
-#. the copy's frame of the event ended with tag 11, failed the size or link
-   number check, or was masked while open, no later than the link cycle in
-   which the selector committed the event or reported it missing (the commit
-   entry's ``copy_a_failed`` or ``copy_b_failed``),
-#. the copy's LANE_MASK bit is set, or its lane is not aligned, in the link
-   cycle in which the builder writes S2.
-
-Note that the selector checks a copy only until the event resolves. A copy that fails after the other
-copy has committed is rolled back unchecked and is not marked. A header with a
-foreign Level-1 ID is not marked either, because the selector cannot tell a
-corrupted header from a stray frame of another event. It is counted as a
-mismatch and, on a missing link, sets S0 bit 21.
-
-The lane state is taken when the fragment is written, not when the frame was
-sent, so a lane that is lost while earlier fragments still wait for the
-builder also marks those fragments. Use the lane status registers and the
-lock-loss counters to find when a lane went down.
+S1 bits [15:0] mark the links with no copy kept (both copies absent or lost
+the event, or both damaged without a frame of ID E). S1 bits [31:16] mark the
+links whose kept frame was kept to 120 objects.
 
 The output FIFO stores two words per 72-bit entry with 8 check bits. A
 fragment-length FIFO beside it holds each fragment's word count, so the output

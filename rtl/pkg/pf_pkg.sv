@@ -7,7 +7,6 @@ package pf_pkg;
   localparam int NUM_REGIONS = 8;
   localparam int TRACK_SLOTS = 24;
   localparam int MAX_FRAME_OBJECTS = 120;
-  localparam int EVENT_FIFO_DEPTH = 1024;
   localparam int STAGING_DEPTH = 512;
   localparam int OUTBUF_DEPTH = 512;
   localparam int BEND_DEPTH = 1024;
@@ -37,20 +36,50 @@ package pf_pkg;
     logic [23:0] data;
   } lane_word_t;
 
+  // lane ring
+  localparam int RING_DEPTH = 1024;
+  localparam int RING_BUSY_LEVEL = 768;
+  localparam int RING_WORD_BITS = 26;
+  localparam int RING_CODE_BITS = 32;
+
+  typedef struct packed {
+    logic        lost;
+    logic        cut;
+    logic [23:0] l1id;
+  } record0_t;
+
+  typedef struct packed {
+    logic        crc_error;
+    logic        code_error;
+    logic        size_error;
+    logic        truncated;
+    logic [6:0]  tracks;
+    logic [6:0]  clusters;
+    logic [7:0]  length;
+  } record1_t;
+
+  typedef enum logic [2:0] {
+    OUTCOME_GOOD  = 3'd0,
+    OUTCOME_CRC   = 3'd1,
+    OUTCOME_SIZE  = 3'd2,
+    OUTCOME_CUT   = 3'd3,
+    OUTCOME_NEWER = 3'd4,
+    OUTCOME_DOWN  = 3'd5,
+    OUTCOME_LATE  = 3'd6
+  } copy_outcome_t;
+
   // one per accept per link, in accept order
   typedef struct packed {
-    logic        copy;
-    logic [9:0]  start;
-    logic [6:0]  clusters;
-    logic [6:0]  tracks;
-    logic [23:0] l1id;
-    logic        missing;
-    logic        truncated;
-    logic        copy_a_failed;
-    logic        copy_b_failed;
-    logic        l1id_error;
-    logic        size_error;
-    logic        crc_error;
+    logic [3:0]    event_low;
+    logic          missing;
+    logic          copy;
+    logic [9:0]    start;
+    logic [6:0]    clusters;
+    logic [6:0]    tracks;
+    logic          truncated;
+    logic          damaged;
+    copy_outcome_t outcome_a;
+    copy_outcome_t outcome_b;
   } commit_entry_t;
 
   // staging word data bits
