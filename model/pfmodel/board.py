@@ -4,12 +4,13 @@ from dataclasses import dataclass, field as dc_field
 
 from . import engine_constants as ec
 from . import tables
+from . import formats
 from .formats import (
     CTRL_BOF, CTRL_EOF, FORMAT_VERSION, HEADER_MARKER, HEADER_SIZE, MAX_FRAME_OBJECTS,
     STAGING_DEPTH, STATUS_WORDS, Staged, key, pack_cluster_word, pack_region_header,
     pack_track_words, status_s0,
-    S0_CRC_FAILED, S0_ECR_MISSED, S0_L1ID_FAILED, S0_LINK_MISSING, S0_OVERFLOW,
-    S0_SIZE_FAILED, S0_TRUNCATED, S0_TYPE_MISSING,
+    S0_CRC_KEPT, S0_DAMAGED_KEPT, S0_ECR_MISSED, S0_LINK_MISSING, S0_OVERFLOW,
+    S0_SIZE_KEPT, S0_TRUNCATED, S0_TYPE_MISSING,
 )
 
 NUM_LINKS = 16
@@ -17,17 +18,21 @@ NUM_REGIONS = 8
 OVERLAP = 32
 DR_WINDOW = 16
 
-# Copy outcomes seen by the link selector
+# Copy outcomes
 GOOD = "good"
 CRC = "crc"
 SIZE = "size"
-L1ID = "l1id"
-ABSENT = "absent"
-# A copy whose failure comes after the other copy has committed. The selector
-# never checks it, so it is neither used nor reported.
-UNCHECKED = "unchecked"
+CUT = "cut"
+NEWER = "newer"
+DOWN = "down"
+LATE = "late"
 
-_FAILURE_BITS = {CRC: S0_CRC_FAILED, SIZE: S0_SIZE_FAILED, L1ID: S0_L1ID_FAILED}
+OUTCOME_CODES = {GOOD: formats.OUTCOME_GOOD, CRC: formats.OUTCOME_CRC,
+                 SIZE: formats.OUTCOME_SIZE, CUT: formats.OUTCOME_CUT,
+                 NEWER: formats.OUTCOME_NEWER, DOWN: formats.OUTCOME_DOWN,
+                 LATE: formats.OUTCOME_LATE}
+DAMAGED = (CRC, SIZE, CUT)
+KEPT_BITS = {CRC: S0_CRC_KEPT, SIZE: S0_SIZE_KEPT}
 
 SUM_ENERGY_MAX = (1 << 24) - 1
 SUM_VARIANCE_MAX = (1 << 32) - 1
@@ -54,41 +59,64 @@ class Config:
 
 # Link selection
 
+@dataclass(frozen=True)
+class Copy:
+    """One copy's outcome with the objects of its frame as written."""
+    outcome: str
+    clusters: tuple = ()
+    tracks: tuple = ()
+    truncated: bool = False
+
+
 @dataclass
 class LinkResult:
     link: int
     missing: bool
+    kept: int              # 0 for copy A, 1 for copy B, None when missing
     truncated: bool
-    copy_a_failed: bool
-    copy_b_failed: bool
-    failures: frozenset
+    damaged: str           # outcome of a kept damaged copy, None otherwise
+    outcome_a: str
+    outcome_b: str
     clusters: list
     tracks: list
 
 
-def _reported(state, other):
-    """True when a copy's outcome sets its S2 bit."""
-    if state in (GOOD, UNCHECKED):
-        return False
-    # A foreign header cannot be told from a stray frame, so it counts only on a missing link
-    return not (state == L1ID and other == GOOD)
-
-
-def select_link(link, clusters, tracks, state_a=GOOD, state_b=GOOD):
-    """Outcome of one link for one event from the two copies' outcomes."""
-    if UNCHECKED in (state_a, state_b) and GOOD not in (state_a, state_b):
-        raise ValueError("link %d: an unchecked copy needs a good copy beside it" % link)
-    failed_a = _reported(state_a, state_b)
-    failed_b = _reported(state_b, state_a)
-    if failed_a and failed_b:
-        failures = frozenset(s for s in (state_a, state_b) if s in _FAILURE_BITS)
-        return LinkResult(link, True, False, True, True, failures, [], [])
-    objects = list(clusters) + list(tracks)
-    truncated = len(objects) > MAX_FRAME_OBJECTS
+def sent_copy(outcome, clusters, tracks):
+    """A copy whose frame was written as sent, kept to 120 objects with clusters first."""
+    if outcome not in OUTCOME_CODES:
+        raise ValueError("unknown copy outcome %r" % (outcome,))
+    truncated = len(clusters) + len(tracks) > MAX_FRAME_OBJECTS
+    if truncated and outcome == GOOD:
+        raise ValueError("a frame of more than %d objects is never good" % MAX_FRAME_OBJECTS)
     kept_clusters = list(clusters)[:MAX_FRAME_OBJECTS]
     kept_tracks = list(tracks)[:MAX_FRAME_OBJECTS - len(kept_clusters)]
-    return LinkResult(link, False, truncated, failed_a, failed_b, frozenset(),
-                      kept_clusters, kept_tracks)
+    return Copy(outcome, tuple(kept_clusters), tuple(kept_tracks), truncated)
+
+
+def clean_states(link_objects):
+    """Both copies good on every link, or both cut where the lanes truncate the frame."""
+    return [(CUT, CUT) if len(c) + len(t) > MAX_FRAME_OBJECTS else (GOOD, GOOD)
+            for c, t in link_objects]
+
+
+def select_link(link, clusters, tracks, copy_a=GOOD, copy_b=GOOD):
+    """Kept copy of one link for one event.
+
+    A copy is a Copy, or an outcome whose frame is the one sent (clusters, tracks).
+    """
+    copies = [c if isinstance(c, Copy) else sent_copy(c, clusters, tracks)
+              for c in (copy_a, copy_b)]
+    outcomes = [c.outcome for c in copies]
+    if GOOD in outcomes:
+        kept = outcomes.index(GOOD)
+    elif any(o in DAMAGED for o in outcomes):
+        kept = next(i for i, o in enumerate(outcomes) if o in DAMAGED)
+    else:
+        return LinkResult(link, True, None, False, None, outcomes[0], outcomes[1], [], [])
+    copy = copies[kept]
+    damaged = copy.outcome if copy.outcome in DAMAGED else None
+    return LinkResult(link, False, kept, copy.truncated, damaged, outcomes[0], outcomes[1],
+                      list(copy.clusters), list(copy.tracks))
 
 
 # Region router
@@ -307,8 +335,8 @@ def status_words(accept, results, regions):
     bits = []
     missing = sum(1 << r.link for r in results if r.missing)
     truncated = sum(1 << r.link for r in results if r.truncated)
-    copy_a = sum(1 << r.link for r in results if r.copy_a_failed)
-    copy_b = sum(1 << r.link for r in results if r.copy_b_failed)
+    copy_a = sum(1 << r.link for r in results if r.outcome_a != GOOD)
+    copy_b = sum(1 << r.link for r in results if r.outcome_b != GOOD)
     overflow = sum(1 << r.region for r in regions if r.stage.overflow)
     if missing:
         bits.append(S0_LINK_MISSING)
@@ -321,7 +349,10 @@ def status_words(accept, results, regions):
     if accept.ecr_missed:
         bits.append(S0_ECR_MISSED)
     for result in results:
-        bits.extend(_FAILURE_BITS[f] for f in result.failures)
+        if result.damaged:
+            bits.append(S0_DAMAGED_KEPT)
+            if result.damaged in KEPT_BITS:
+                bits.append(KEPT_BITS[result.damaged])
     return [status_s0(bits), missing | (truncated << 16), copy_a | (copy_b << 16), overflow,
             accept.orbit & 0xFFFFFFFF]
 
@@ -352,7 +383,7 @@ def process_event(accept, link_objects, copy_states, config):
     """Run one event through selector, router, engines and builder.
 
     link_objects is 16 (clusters, tracks) pairs as sent; copy_states is 16
-    (copy A, copy B) outcome pairs.
+    (copy A, copy B) pairs of outcomes or Copy values.
     """
     results = [select_link(link, clusters, tracks, *copy_states[link])
                for link, (clusters, tracks) in enumerate(link_objects)]

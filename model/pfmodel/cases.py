@@ -11,7 +11,8 @@ from .formats import Cluster, Staged, Track
 from .generator import Event, Truth
 
 REGISTERS = dict(CONTROL=0x0002, SOURCE_ID=0x0008, RUN_NUMBER=0x0009, DET_EVENT_TYPE=0x000A,
-                 EXT_L1ID=0x000B, LANE_MASK=0x0010, FRAME_TIMEOUT=0x0012, TYPE_WINDOW=0x0013,
+                 EXT_L1ID=0x000B, LANE_MASK=0x0010, EVENT_TIMEOUT=0x0012, TYPE_WINDOW=0x0013,
+                 SKEW_TIMEOUT=0x0015,
                  PT_LINK=0x0018, DR2_MAX=0x0019, CAL_A=0x001A, CAL_B=0x001B, CAL_K2=0x001C,
                  BEND_ADDR=0x0100, BEND_DATA=0x0101, CAL_ADDR=0x0102, CAL_DATA=0x0103)
 CONTROL_RUN = 0x1
@@ -79,8 +80,8 @@ def worst_uniform(seed=303, scan=WORST_SCAN, progress=None):
     best, counts = None, []
     for index in range(scan):
         event = generator.maximum_event(gen)
-        result = board.process_event(accept, event.link_objects(), [(board.GOOD, board.GOOD)] * 16,
-                                     config)
+        result = board.process_event(accept, event.link_objects(),
+                                     board.clean_states(event.link_objects()), config)
         slowest = max(result.cycles)
         counts.append(slowest)
         if best is None or slowest > best[0]:
@@ -280,7 +281,8 @@ def case_crc_single(seed=808):
     triggers[3].faults = {lane: "crc" for lane in range(16)}
     triggers[5].faults = {5: "crc", 16 + 6: "crc"}
     triggers[6].faults = {16 + 11: "size"}
-    triggers[8].faults = {14: "l1id"}
+    # the next frame of copy A follows within the skew timeout, so copy A is NEWER
+    triggers[4].faults = {14: "l1id"}
     return sc.Scenario("crc_single", "CRC, size and Level-1 ID failures on one copy", seed, triggers)
 
 
@@ -290,7 +292,7 @@ def case_crc_dual(seed=909):
     triggers = make_triggers(rng, events, poisson_bcs(rng, len(events)))
     triggers[1].faults = {4: "crc", 20: "crc"}
     triggers[3].faults = {10: "crc", 26: "size"}
-    triggers[5].faults = {0: "l1id", 16: "crc"}
+    triggers[8].faults = {0: "l1id", 16: "crc"}
     triggers[7].faults = {6: "crc", 22: "crc", 7: "crc", 23: "crc"}
     return sc.Scenario("crc_dual", "failures on both copies of a link", seed, triggers)
 
@@ -427,10 +429,8 @@ def case_limits(seed=1515):
     crowd_tracks += [Track(27, 7 * k - 130, 452 + k % 4, 0) for k in range(40)]
     overflow = manual_event(crowd, crowd_tracks)
     events = [truncated, overflow, generator.nominal_event(gen)]
-    # frames beyond 120 objects take longer than the default timeout allows
     return sc.Scenario("limits", "a frame truncated at 120 objects and a staging overflow", seed,
-                       make_triggers(rng, events, regular_bcs(len(events), gap=1500)),
-                       frame_timeout=4096)
+                       make_triggers(rng, events, regular_bcs(len(events), gap=1500)))
 
 
 def _hold_reset(rng, domain, start, ext_l1id):
@@ -526,6 +526,157 @@ def case_reset_link_left(seed=2222):
                        resets=[(reset, "link"), (lane_reset, "left")], ci=True)
 
 
+SKEW_INSIDE_SLOTS = 120
+SKEW_BEYOND_SLOTS = 300
+
+
+def case_skew(name, slots, seed=2323):
+    """Copy B late on even links and copy A late on odd links by the same number of slots."""
+    rng = random.Random(seed)
+    events = nominal_events(seed, 8)
+    return sc.Scenario(name, "", seed, make_triggers(rng, events, regular_bcs(len(events))),
+                       skew_a=[slots * (link % 2) for link in range(16)],
+                       skew_b=[slots * (1 - link % 2) for link in range(16)])
+
+
+def case_skew_inside(seed=2323):
+    scenario = case_skew("skew_inside", SKEW_INSIDE_SLOTS, seed)
+    scenario.description = "one copy of every link %d slots late, inside the skew timeout" \
+        % SKEW_INSIDE_SLOTS
+    return scenario
+
+
+def case_skew_beyond(seed=2323):
+    scenario = case_skew("skew_beyond", SKEW_BEYOND_SLOTS, seed)
+    scenario.description = "one copy of every link %d slots late, beyond the skew timeout" \
+        % SKEW_BEYOND_SLOTS
+    scenario.ci = True
+    return scenario
+
+
+def case_header_crc(seed=2424):
+    rng = random.Random(seed)
+    events = nominal_events(seed, 10)
+    bcs = regular_bcs(4, gap=1500)
+    # an accept 20 crossings after the fourth brings copy A's next frame inside the skew timeout
+    bcs += [bcs[-1] + 20]
+    bcs += regular_bcs(5, start=bcs[-1] + 1500, gap=1500)
+    triggers = make_triggers(rng, events, bcs)
+    triggers[1].faults = {6: "l1id"}
+    triggers[2].faults = {16 + 12: "l1id"}
+    triggers[3].faults = {9: "l1id"}
+    triggers[5].faults = {2: "l1id", 16 + 2: "l1id"}
+    triggers[7].faults = {15: "l1id", 16 + 15: "crc"}
+    return sc.Scenario("header_crc", "a Level-1 ID bit flipped on one or both copies", seed,
+                       triggers, ci=True)
+
+
+def case_stale_ecr(seed=2525):
+    """Copy B's frame of the last accept before an ECR arrives after the ECR."""
+    rng = random.Random(seed)
+    events = nominal_events(seed, 10)
+    before = regular_bcs(5, gap=900)
+    ecr = before[-1] + 300
+    after = regular_bcs(5, start=ecr + 60, gap=900)
+    triggers = make_triggers(rng, events, before + after)
+    # hold copy B of link 4 back past the skew timeout and the ECR
+    triggers[4].delays = {16 + 4: 360}
+    return sc.Scenario("stale_ecr", "a frame of the last accept before an ECR arrives after it",
+                       seed, triggers, ecrs=[ecr])
+
+
+OUTAGE_LINK = 5
+LIGHT_CLUSTERS = 16
+LIGHT_TRACKS = 4
+
+
+def outage_plan(seed, count):
+    """Accepts, trigger types and the crossings at which both lanes go down and return."""
+    rng = random.Random(seed)
+    before = poisson_bcs(rng, 5)
+    down_bc = before[-1] + 1500
+    during = poisson_bcs(rng, count, start=down_bc + 500)
+    up_bc = during[-1] + 1000
+    after = poisson_bcs(rng, 10, start=up_bc + int(sc.bc_of_slot(sc.REALIGN_SLOTS)) + 500)
+    bcs = before + during + after
+    types = [rng.randint(1, 255) for _ in bcs]
+    return bcs, types, down_bc, up_bc
+
+
+def outage_events(seed, count, light):
+    """Nominal events, or light ones (16 clusters, 4 tracks) while the link is down."""
+    gen = generator.Generator(seed)
+    for index in range(count + 15):
+        if light and 5 <= index < 5 + count:
+            yield gen.event(LIGHT_TRACKS, LIGHT_CLUSTERS)
+        else:
+            yield generator.nominal_event(gen, mode="jet" if index % 4 == 3 else "uniform")
+
+
+def outage_faults(down_bc, up_bc):
+    return {lane: [(sc.slot_of_bc(down_bc), sc.slot_of_bc(up_bc))]
+            for lane in (OUTAGE_LINK, 16 + OUTAGE_LINK)}
+
+
+def case_link_outage(seed=2626, count=100, name="link_outage", light=False):
+    """Both lanes of one link lost for count accepts at 100 kHz, then realigned."""
+    bcs, types, down_bc, up_bc = outage_plan(seed, count)
+    triggers = [sc.Trigger(bc, event, value, bc + 50)
+                for bc, event, value in zip(bcs, outage_events(seed, count, light), types)]
+    return sc.Scenario(name, "both lanes of link %d lost for %d accepts at 100 kHz"
+                       % (OUTAGE_LINK, count), seed, triggers,
+                       lane_faults=outage_faults(down_bc, up_bc))
+
+
+MASKED_LINK = 9
+
+
+def case_link_masked(seed=2727):
+    """Both lanes of a live link masked by the host, then unmasked."""
+    rng = random.Random(seed)
+    before = poisson_bcs(rng, 4)
+    mask_bc = before[-1] + 2000
+    during = poisson_bcs(rng, 6, start=mask_bc + 2500)
+    unmask_bc = during[-1] + 2000
+    after = poisson_bcs(rng, 4, start=unmask_bc + 2500)
+    bcs = before + during + after
+    both = (1 << MASKED_LINK) | (1 << (16 + MASKED_LINK))
+    writes = [(mask_bc, REGISTERS["LANE_MASK"], both), (unmask_bc, REGISTERS["LANE_MASK"], 0)]
+    return sc.Scenario("link_masked", "both lanes of link %d masked and unmasked by the host"
+                       % MASKED_LINK, seed, make_triggers(rng, nominal_events(seed, len(bcs)), bcs),
+                       host_writes=writes)
+
+
+RING_LINK = 3
+HOLD_LINK = 0
+
+
+def largest_frame_event(gen, link=RING_LINK):
+    """A nominal event whose link carries a largest frame of 100 clusters and 20 tracks."""
+    base = generator.nominal_event(gen)
+    low = 64 * link
+    clusters = [c for c in base.clusters if c.phi >> 6 != link]
+    tracks = [t for t in base.tracks if t.phi >> 6 != link]
+    clusters += [Cluster(120 + 3 * k, -380 + 7 * k, low + k % 64, k & 1, k & 7) for k in range(100)]
+    tracks += [Track(90 + 5 * k, -300 + 29 * k, low + 3 * k, k & 1, 3) for k in range(20)]
+    return manual_event(clusters, tracks)
+
+
+def case_ring_fill(seed=2828):
+    """Back-to-back largest frames fill both rings of a link while the router waits."""
+    rng = random.Random(seed)
+    gen = generator.Generator(seed)
+    fill = [largest_frame_event(gen) for _ in range(6)]
+    later = nominal_events(seed, 3)
+    # four frames reach the busy level, two accepts follow within the busy reaction
+    bcs = [200, 700, 1200, 1700, 2300, 2400] + regular_bcs(3, start=16000)
+    triggers = make_triggers(rng, fill + later, bcs)
+    # Hold link 0 back so that the router takes no event until the rings are full.
+    triggers[0].delays = {HOLD_LINK: 4600, 16 + HOLD_LINK: 4600}
+    return sc.Scenario("ring_fill", "both rings of link %d filled to the cut by largest frames"
+                       % RING_LINK, seed, triggers, event_timeout=255)
+
+
 def case_both_copies_long(seed=1616):
     scenario = case_nominal(seed, 300, name="both_copies_long", ci=False, committed=False)
     scenario.description = "300 nominal events with both copies good"
@@ -559,6 +710,13 @@ BUILDERS = [
     case_reset_right,
     case_reset_sram,
     case_reset_link_left,
+    case_skew_inside,
+    case_skew_beyond,
+    case_header_crc,
+    case_stale_ecr,
+    case_link_outage,
+    case_link_masked,
+    case_ring_fill,
 ]
 
 
@@ -571,7 +729,8 @@ def register_writes(scenario):
               (REGISTERS["RUN_NUMBER"], config.run_number),
               (REGISTERS["DET_EVENT_TYPE"], config.det_event_type),
               (REGISTERS["LANE_MASK"], config.lane_mask),
-              (REGISTERS["FRAME_TIMEOUT"], scenario.frame_timeout),
+              (REGISTERS["EVENT_TIMEOUT"], scenario.event_timeout),
+              (REGISTERS["SKEW_TIMEOUT"], scenario.skew_timeout),
               (REGISTERS["TYPE_WINDOW"], config.type_window),
               (REGISTERS["PT_LINK"], config.pt_link),
               (REGISTERS["DR2_MAX"], config.dr2_max),
@@ -597,17 +756,60 @@ def _open(folder, name):
     return handle
 
 
-def write_case(outcome, folder):
-    scenario = outcome.scenario
-    os.makedirs(folder, exist_ok=True)
+def lane_lines(lane, slot, kind, symbols, rd):
+    lines = ["%d %d %d %d %d\n" % (lane, slot, kind, len(symbols), int(rd > 0))]
+    for i in range(0, len(symbols), 16):
+        lines.append(" ".join("%03x" % s for s in symbols[i:i + 16]) + "\n")
+    return lines
 
+
+def cycles_line(result):
+    return "%08x %s\n" % (result.accept.ext_l1id, " ".join(str(c) for c in result.cycles))
+
+
+def outcomes_line(result):
+    codes = ["%d%d" % (board.OUTCOME_CODES[r.outcome_a], board.OUTCOME_CODES[r.outcome_b])
+             for r in result.links]
+    return "%08x %s\n" % (result.accept.ext_l1id, " ".join(codes))
+
+
+def meta_entries(scenario, totals):
+    """meta.txt entries; totals holds the figures counted while writing."""
+    meta = [("ci", int(scenario.ci)), ("committed", int(scenario.committed)),
+            ("seed", scenario.seed), ("accepts", totals["accepts"]),
+            ("accepts_unseen", totals["unseen"]), ("fragments", totals["fragments"]),
+            ("fragment_words", totals["words"]), ("bc_end", totals["bc_end"]),
+            ("fe_latency", sc.FE_LATENCY), ("type_window", scenario.config.type_window),
+            ("skew_a_min", min(scenario.skew_a)), ("skew_a_max", max(scenario.skew_a)),
+            ("skew_b_min", min(scenario.skew_b)), ("skew_b_max", max(scenario.skew_b)),
+            ("lane_mask", scenario.config.lane_mask), ("outages", len(scenario.outages)),
+            ("align_margin", scenario.align_margin), ("types_missing", totals["types_missing"]),
+            ("strobes_discarded", totals["discarded"]), ("stalls", len(scenario.stalls)),
+            ("host_writes", len(scenario.host_writes)), ("slowest_engine", totals["slowest"]),
+            ("cycle_budget", 721), ("skew_timeout", scenario.skew_timeout),
+            ("event_timeout", scenario.event_timeout)]
+    if scenario.resets:
+        meta.append(("resets", len(scenario.resets)))
+    return meta
+
+
+def write_fixed(scenario, folder):
+    """Files that do not depend on the run: registers, host writes and stalls."""
+    os.makedirs(folder, exist_ok=True)
     with _open(folder, "regs.txt") as handle:
         for address, data in register_writes(scenario):
             handle.write("%04x %08x\n" % (address, data))
-
     with _open(folder, "host.txt") as handle:
         for bc, address, data in scenario.host_writes:
             handle.write("%d %04x %08x\n" % (bc, address, data))
+    with _open(folder, "lff.txt") as handle:
+        for bc, length in scenario.stalls:
+            handle.write("%d %d\n" % (bc, length))
+
+
+def write_case(outcome, folder):
+    scenario = outcome.scenario
+    write_fixed(scenario, folder)
 
     with _open(folder, "ttc.txt") as handle:
         for bc, flags, value in outcome.ttc:
@@ -620,13 +822,7 @@ def write_case(outcome, folder):
     records.sort(key=lambda r: (r[0], r[1]))
     with _open(folder, "lanes.txt") as handle:
         for slot, lane, kind, symbols, rd in records:
-            handle.write("%d %d %d %d %d\n" % (lane, slot, kind, len(symbols), int(rd > 0)))
-            for i in range(0, len(symbols), 16):
-                handle.write(" ".join("%03x" % s for s in symbols[i:i + 16]) + "\n")
-
-    with _open(folder, "lff.txt") as handle:
-        for bc, length in scenario.stalls:
-            handle.write("%d %d\n" % (bc, length))
+            handle.writelines(lane_lines(lane, slot, kind, symbols, rd))
 
     words = 0
     with _open(folder, "fragments.txt") as handle:
@@ -636,30 +832,21 @@ def write_case(outcome, folder):
                 words += 1
 
     with _open(folder, "cycles.txt") as handle:
-        for result in outcome.results:
-            handle.write("%08x %s\n" % (result.accept.ext_l1id, " ".join(str(c) for c in result.cycles)))
+        handle.writelines(cycles_line(result) for result in outcome.results)
+    with _open(folder, "outcomes.txt") as handle:
+        handle.writelines(outcomes_line(result) for result in outcome.results)
 
     if scenario.resets:
         with _open(folder, "resets.txt") as handle:
             for bc, domain, ecr, first, count, held in outcome.reset_records:
                 handle.write("%d %s %d %d %d %d\n" % (bc, domain, ecr, first, count, held))
 
-    slowest = max([max(r.cycles) for r in outcome.results] + [0])
-    meta = [("ci", int(scenario.ci)), ("committed", int(scenario.committed)),
-            ("seed", scenario.seed), ("accepts", len(outcome.accepted)),
-            ("accepts_unseen", outcome.accepts_dropped), ("fragments", len(outcome.results)),
-            ("fragment_words", words), ("bc_end", outcome.end_bc),
-            ("fe_latency", sc.FE_LATENCY), ("type_window", scenario.config.type_window),
-            ("skew_b_min", min(scenario.skew_b)), ("skew_b_max", max(scenario.skew_b)),
-            ("lane_mask", scenario.config.lane_mask), ("outages", len(scenario.outages)),
-            ("align_margin", scenario.align_margin), ("types_missing", outcome.types_missing),
-            ("strobes_discarded", outcome.strobes_discarded), ("stalls", len(scenario.stalls)),
-            ("host_writes", len(scenario.host_writes)), ("slowest_engine", slowest),
-            ("cycle_budget", 721)]
-    if scenario.resets:
-        meta.append(("resets", len(scenario.resets)))
+    totals = dict(accepts=len(outcome.accepted), unseen=outcome.accepts_dropped,
+                  fragments=len(outcome.results), words=words, bc_end=outcome.end_bc,
+                  types_missing=outcome.types_missing, discarded=outcome.strobes_discarded,
+                  slowest=max([max(r.cycles) for r in outcome.results] + [0]))
     with _open(folder, "meta.txt") as handle:
-        for name, value in meta:
+        for name, value in meta_entries(scenario, totals):
             handle.write("%s %d\n" % (name, value))
     return words
 
@@ -670,6 +857,8 @@ def main(argv=None):
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--long", action="store_true", help="also write the cases generated on demand")
     parser.add_argument("--only", nargs="*", help="scenario names to write")
+    parser.add_argument("--long-events", type=int, default=None,
+                        help="accepts during the outage of %s" % "link_outage_long")
     args = parser.parse_args(argv)
 
     def progress(message):
@@ -691,6 +880,19 @@ def main(argv=None):
                  max([max(r.cycles) for r in outcome.results] + [0]), time.time() - started),
               flush=True)
         written += 1
+
+    # The long outage is written event by event, because it does not fit in memory.
+    from . import longcase
+    if args.long and (not args.only or longcase.LONG_NAME in args.only):
+        started = time.time()
+        count = args.long_events or longcase.LONG_EVENTS
+        words = longcase.write_outage(os.path.join(args.out, longcase.LONG_NAME), count=count,
+                                      progress=progress)
+        print("wrote %-24s %4d accepts in the outage %7d words (%.1f s)"
+              % (longcase.LONG_NAME, count, words, time.time() - started), flush=True)
+        written += 1
+    elif not args.only or longcase.LONG_NAME in args.only:
+        print("skip %s (generated on demand, use --long)" % longcase.LONG_NAME, flush=True)
     print("%d cases written to %s" % (written, args.out))
     return 0
 

@@ -16,10 +16,8 @@ HEADER_SIZE = 9
 FORMAT_VERSION = 0x03000001
 STATUS_WORDS = 5
 
+RING_DEPTH = 1024
 TAG_DATA = 0b00
-TAG_SOF = 0b01
-TAG_EOF_GOOD = 0b10
-TAG_EOF_BAD = 0b11
 
 
 def field(word, high, low):
@@ -80,14 +78,19 @@ def pack_track(track):
             | put(track.phi, 9, 0))
 
 
+def unpack_cluster(word):
+    return Cluster(field(word, 39, 24), to_signed(field(word, 19, 10), 10), field(word, 9, 0),
+                   field(word, 43, 43), field(word, 46, 44))
+
+
+def unpack_track(word):
+    return Track(field(word, 39, 24), to_signed(field(word, 19, 10), 10), field(word, 9, 0),
+                 field(word, 43, 43), field(word, 46, 44))
+
+
 def unpack_object(word):
     """Return a Cluster or Track by the type bit; zero fields are ignored."""
-    eta = to_signed(field(word, 19, 10), 10)
-    if field(word, 47, 47):
-        return Track(field(word, 39, 24), eta, field(word, 9, 0), field(word, 43, 43),
-                     field(word, 46, 44))
-    return Cluster(field(word, 39, 24), eta, field(word, 9, 0), field(word, 43, 43),
-                   field(word, 46, 44))
+    return unpack_track(word) if field(word, 47, 47) else unpack_cluster(word)
 
 
 def pack_object(item):
@@ -127,10 +130,11 @@ def unpack_frame_words(words):
     h0, h1, h2 = words[0], words[1], words[2]
     nc, nt = field(h2, 15, 8), field(h2, 7, 0)
     body = words[3:-1]
-    objects = [unpack_object((body[2 * i] << 24) | body[2 * i + 1]) for i in range(len(body) // 2)]
+    values = [(body[2 * i] << 24) | body[2 * i + 1] for i in range(len(body) // 2)]
     trailer = words[-1]
     return Frame(l1id=h0, link=field(h1, 23, 20), bcid=field(h1, 19, 8), fmt=field(h1, 7, 0),
-                 clusters=objects[:nc], tracks=objects[nc:nc + nt],
+                 clusters=[unpack_cluster(v) for v in values[:nc]],
+                 tracks=[unpack_track(v) for v in values[nc:nc + nt]],
                  count=field(trailer, 23, 16), crc=field(trailer, 15, 0),
                  crc_ok=crc16_words(words[:-1]) == field(trailer, 15, 0),
                  size_ok=field(trailer, 23, 16) == (len(words) & 0xFF)
@@ -144,19 +148,115 @@ def frame_bytes(words):
     return data
 
 
-# Lane FIFO and event FIFO words
+# Lane ring
 
-def pack_lane_word(tag, data):
+def pack_ring_word(tag, data):
     return put(tag, 25, 24) | put(data, 23, 0)
 
 
-def unpack_lane_word(word):
+def unpack_ring_word(word):
     return field(word, 25, 24), field(word, 23, 0)
 
 
-def pack_event_fifo_word(tag, data):
-    """26-bit lane word with its 6 Hsiao check bits above it (32 bits)."""
-    return secded.codeword(pack_lane_word(tag, data), 26)
+def ring_codeword(tag, data):
+    """26-bit ring word with its 6 Hsiao check bits above it (32 bits)."""
+    return secded.codeword(pack_ring_word(tag, data), 26)
+
+
+@dataclass(frozen=True)
+class FrameRecord:
+    l1id: int
+    lost: bool = False
+    cut: bool = False
+    crc_error: bool = False
+    code_error: bool = False
+    size_error: bool = False
+    truncated: bool = False
+    clusters: int = 0
+    tracks: int = 0
+    length: int = 0
+
+    @property
+    def good(self):
+        return not (self.crc_error or self.code_error or self.size_error or self.cut
+                    or self.lost)
+
+    @property
+    def entries(self):
+        return 2 + self.length
+
+
+def pack_record(record):
+    """R0 and R1 as 26-bit ring words."""
+    r0 = put(int(record.lost), 25, 25) | put(int(record.cut), 24, 24) | put(record.l1id, 23, 0)
+    r1 = (put(int(record.crc_error), 25, 25) | put(int(record.code_error), 24, 24)
+          | put(int(record.size_error), 23, 23) | put(int(record.truncated), 22, 22)
+          | put(record.tracks, 21, 15) | put(record.clusters, 14, 8) | put(record.length, 7, 0))
+    return r0, r1
+
+
+def unpack_record(r0, r1):
+    return FrameRecord(l1id=field(r0, 23, 0), lost=bool(field(r0, 25, 25)),
+                       cut=bool(field(r0, 24, 24)), crc_error=bool(field(r1, 25, 25)),
+                       code_error=bool(field(r1, 24, 24)), size_error=bool(field(r1, 23, 23)),
+                       truncated=bool(field(r1, 22, 22)), tracks=field(r1, 21, 15),
+                       clusters=field(r1, 14, 8), length=field(r1, 7, 0))
+
+
+def lane_record(words, link, room=RING_DEPTH - 1):
+    """Record and written words of a frame as the lane stores it, (None, []) when dropped.
+
+    words are H0 to T0 as received, room is the free ring entries at K27.7.
+    """
+    if room < 3:
+        return None, []
+
+    # truncate at 120 objects
+    nc, nt = field(words[2], 15, 8), field(words[2], 7, 0)
+    object_words = len(words) - 4
+    truncated = object_words > 2 * MAX_FRAME_OBJECTS
+    written = words[:3 + 2 * MAX_FRAME_OBJECTS] if truncated else list(words)
+
+    # cut at a full ring
+    cut = truncated
+    if len(written) > room - 2:
+        written = written[:room - 2]
+        cut = True
+
+    # The checks cover the frame as received, not the part that was written.
+    trailer = words[-1]
+    crc_error = crc16_words(words[:-1]) != field(trailer, 15, 0)
+    size_error = (field(trailer, 23, 16) != len(words) & 0xFF or object_words != 2 * (nc + nt)
+                  or field(words[1], 23, 20) != link)
+
+    # keep clusters first
+    body = written[3:len(words) - 1]
+    kept = min(nc + nt, MAX_FRAME_OBJECTS, len(body) // 2)
+    clusters = min(nc, kept)
+    record = FrameRecord(l1id=words[0], cut=cut, crc_error=crc_error, size_error=size_error,
+                         truncated=truncated, clusters=clusters, tracks=kept - clusters,
+                         length=len(written))
+    return record, written
+
+
+def written_objects(record, written):
+    """Clusters and tracks that a record keeps, decoded by their position in the frame."""
+    body = written[3:]
+    values = [(body[2 * i] << 24) | body[2 * i + 1] for i in range(record.clusters + record.tracks)]
+    clusters = [unpack_cluster(v) for v in values[:record.clusters]]
+    tracks = [unpack_track(v) for v in values[record.clusters:]]
+    return clusters, tracks
+
+
+# Copy outcomes and commit entry
+
+OUTCOME_GOOD = 0
+OUTCOME_CRC = 1
+OUTCOME_SIZE = 2
+OUTCOME_CUT = 3
+OUTCOME_NEWER = 4
+OUTCOME_DOWN = 5
+OUTCOME_LATE = 6
 
 
 def key(link, position):
@@ -292,9 +392,9 @@ S0_OVERFLOW = 17
 S0_TRUNCATED = 18
 S0_DATAPATH = 19
 S0_ECR_MISSED = 20
-S0_L1ID_FAILED = 21
-S0_SIZE_FAILED = 22
-S0_CRC_FAILED = 23
+S0_DAMAGED_KEPT = 21
+S0_SIZE_KEPT = 22
+S0_CRC_KEPT = 23
 
 
 def status_s0(bits):

@@ -6,13 +6,12 @@ import os
 import sys
 import time
 
-from . import board, cases, engine_constants as ec, generator
+from . import board, cases, engine_constants as ec, generator, scenario as sc
 
 NOMINAL_SEED = 2024
 NOMINAL_EVENTS = 2000
 MAXIMUM_SEED = 303
 MAXIMUM_EVENTS = 1000
-CLEAN = [(board.GOOD, board.GOOD)] * 16
 ACCEPT = board.AcceptInfo(0, 0, 0, 0, False, 0, False)
 
 
@@ -36,7 +35,8 @@ def residuals(events, seed, config):
     tracks_total = tracks_right = 0
     for index in range(events):
         event = generator.nominal_event(gen, mode="jet" if index % 4 == 3 else "uniform")
-        result = board.process_event(ACCEPT, event.link_objects(), CLEAN, config)
+        result = board.process_event(ACCEPT, event.link_objects(),
+                                     board.clean_states(event.link_objects()), config)
         cluster_keys, track_keys = event.frame_index()
         truth = {(link << 7) | position: event.truth[i]
                  for i, (link, position) in enumerate(cluster_keys)}
@@ -86,7 +86,8 @@ def maximum_scan(events, seed, config):
     slowest, mismatches, checked = [], [], 0
     for index in range(events):
         event = generator.maximum_event(gen)
-        result = board.process_event(ACCEPT, event.link_objects(), CLEAN, config)
+        result = board.process_event(ACCEPT, event.link_objects(),
+                                     board.clean_states(event.link_objects()), config)
         slowest.append(max(result.cycles))
         problems = board.regional_mismatches(result, config)
         checked += sum(len(r.links) + len(r.accumulated) for r in result.regions)
@@ -95,10 +96,36 @@ def maximum_scan(events, seed, config):
             say("  maximum occupancy: %d of %d events, slowest %d cycles, %d mismatches"
                 % (index + 1, events, max(slowest), len(mismatches)))
     tie = cases.tie_constructs(config)
-    result = board.process_event(ACCEPT, tie.link_objects(), CLEAN, config)
+    result = board.process_event(ACCEPT, tie.link_objects(), board.clean_states(tie.link_objects()),
+                                 config)
     checked += sum(len(r.links) + len(r.accumulated) for r in result.regions)
     mismatches += [("ties",) + p for p in board.regional_mismatches(result, config)]
     return slowest, mismatches, checked
+
+
+def outcome_tally(progress=None):
+    """Copies per outcome in every case the writer commits."""
+    names = list(board.OUTCOME_CODES)
+    rows = []
+    for builder in cases.BUILDERS:
+        if builder is cases.case_max_worst:
+            continue
+        scenario = builder()
+        if not scenario.committed:
+            continue
+        outcome = sc.run(scenario)
+        counts = dict.fromkeys(names, 0)
+        kept = dict(missing=0, damaged=0)
+        for result in outcome.results:
+            for link in result.links:
+                counts[link.outcome_a] += 1
+                counts[link.outcome_b] += 1
+                kept["missing"] += link.missing
+                kept["damaged"] += link.damaged is not None
+        rows.append((scenario.name, len(outcome.results), counts, kept))
+        if progress:
+            progress("  outcomes: %s" % scenario.name)
+    return names, rows
 
 
 def main(argv=None):
@@ -108,6 +135,8 @@ def main(argv=None):
     parser.add_argument("--maximum", type=int, default=MAXIMUM_EVENTS)
     parser.add_argument("--overlap", type=int, default=board.OVERLAP,
                         help="overlap band in φ units (32 in the design)")
+    parser.add_argument("--outcomes", action="store_true",
+                        help="also count the copy outcomes of the committed cases")
     args = parser.parse_args(argv)
     os.makedirs(args.out, exist_ok=True)
     config = board.Config(overlap=args.overlap)
@@ -180,6 +209,21 @@ def main(argv=None):
     if mismatches or not checked:
         failures.append("regional linking differs from whole-event linking in %d places"
                         % len(mismatches))
+
+    if args.outcomes:
+        say("copy outcomes of the committed cases")
+        names, rows = outcome_tally(say)
+        lines = ["command: python -m pfmodel.report --outcomes",
+                 "case events " + " ".join(names) + " missing damaged_kept"]
+        for name, events, counts, kept in rows:
+            lines.append("%s %d %s %d %d" % (name, events, " ".join(str(counts[n]) for n in names),
+                                             kept["missing"], kept["damaged"]))
+        with open(os.path.join(args.out, "outcomes.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        for line in lines[1:]:
+            say("  " + line)
+        if not rows:
+            failures.append("no case was run for the outcome count")
 
     say("reports written to %s in %.0f s" % (args.out, time.time() - started))
     for failure in failures:

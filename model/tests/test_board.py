@@ -30,16 +30,45 @@ def test_overlap_bands():
     assert board.overlap_regions(1023) == [0]
 
 
-def test_select_link():
-    clusters = [Cluster(1, 0, 0)] * 100
-    tracks = [Track(1, 0, 0)] * 30
+def test_select_link_keeps_first_good_copy():
+    clusters = [Cluster(k, 0, 200) for k in range(10)]
+    tracks = [Track(1, 0, 200)] * 3
     result = board.select_link(3, clusters, tracks, board.CRC, board.GOOD)
-    assert result.truncated and not result.missing and result.copy_a_failed
+    assert result.kept == 1 and not result.missing and result.damaged is None
+    assert (result.outcome_a, result.outcome_b) == (board.CRC, board.GOOD)
+    assert result.clusters == clusters and result.tracks == tracks
+    result = board.select_link(3, clusters, tracks, board.GOOD, board.GOOD)
+    assert result.kept == 0
+
+
+def test_select_link_keeps_first_damaged_copy():
+    written = board.Copy(board.SIZE, (Cluster(7, 1, 200),), ())
+    result = board.select_link(3, [Cluster(9, 9, 200)], [], board.LATE, written)
+    assert result.kept == 1 and result.damaged == board.SIZE
+    assert result.clusters == [Cluster(7, 1, 200)] and result.tracks == []
+    result = board.select_link(3, [Cluster(9, 9, 200)], [], board.CUT, board.CRC)
+    assert result.kept == 0 and result.damaged == board.CUT
+
+
+def test_select_link_missing_without_a_frame_of_the_event():
+    for pair in ((board.NEWER, board.LATE), (board.DOWN, board.DOWN), (board.LATE, board.NEWER)):
+        result = board.select_link(3, [Cluster(1, 0, 200)], [], *pair)
+        assert result.missing and result.kept is None and result.clusters == []
+
+
+def test_truncated_frame_is_cut():
+    clusters = [Cluster(1, 0, 200)] * 100
+    tracks = [Track(1, 0, 200)] * 30
+    result = board.select_link(3, clusters, tracks, board.CUT, board.CUT)
+    assert result.truncated and result.damaged == board.CUT and result.kept == 0
     assert len(result.clusters) == 100 and len(result.tracks) == 20
-    result = board.select_link(3, clusters, tracks, board.CRC, board.SIZE)
-    assert result.missing and result.failures == {board.CRC, board.SIZE}
-    result = board.select_link(3, [], [], board.ABSENT, board.ABSENT)
-    assert result.missing and result.failures == frozenset()
+    with pytest.raises(ValueError):
+        board.select_link(3, clusters, tracks, board.GOOD, board.CUT)
+
+
+def test_unknown_outcome_refused():
+    with pytest.raises(ValueError):
+        board.select_link(2, [], [], "unchecked", board.GOOD)
 
 
 def test_nominal_fragment_layout():
@@ -84,37 +113,69 @@ def test_single_copy_failure_changes_only_s2():
     assert faulty[12][1] == (1 << 4) | (1 << (16 + 9))
 
 
-def test_foreign_header_counts_only_on_missing_link():
+def status(states, event=None):
+    event = event or nominal()
+    words = [w for _, w in board.process_event(ACCEPT, event.link_objects(), states,
+                                               CONFIG).fragment]
+    return words[10:13]
+
+
+def test_copy_without_the_event_changes_only_s2():
     event = nominal()
     clean = board.process_event(ACCEPT, event.link_objects(), CLEAN, CONFIG).fragment
     states = list(CLEAN)
-    states[9] = (board.GOOD, board.L1ID)
-    states[11] = (board.UNCHECKED, board.GOOD)
-    assert board.process_event(ACCEPT, event.link_objects(), states, CONFIG).fragment == clean
-    states[9] = (board.ABSENT, board.L1ID)
-    words = [w for _, w in board.process_event(ACCEPT, event.link_objects(), states,
-                                               CONFIG).fragment]
-    assert words[10] == (1 << 2) | (1 << 3) | (1 << 21)
-    assert words[12] == (1 << 9) | (1 << (16 + 9))
+    states[9] = (board.GOOD, board.NEWER)
+    states[11] = (board.LATE, board.GOOD)
+    states[12] = (board.DOWN, board.GOOD)
+    faulty = board.process_event(ACCEPT, event.link_objects(), states, CONFIG).fragment
+    assert [i for i, (a, b) in enumerate(zip(clean, faulty)) if a != b] == [12]
+    assert faulty[12][1] == (1 << 11) | (1 << 12) | (1 << (16 + 9))
 
 
-def test_unchecked_copy_needs_good_copy():
-    with pytest.raises(ValueError):
-        board.select_link(2, [], [], board.UNCHECKED, board.CRC)
-
-
-def test_dual_failure_makes_link_missing():
+def test_missing_link_without_a_frame_of_the_event():
     event = nominal()
     states = list(CLEAN)
-    states[6] = (board.CRC, board.CRC)
+    states[6] = (board.NEWER, board.LATE)
     result = board.process_event(ACCEPT, event.link_objects(), states, CONFIG)
     words = [w for _, w in result.fragment]
-    s0, s1, s2 = words[10], words[11], words[12]
-    assert s0 == (1 << 2) | (1 << 3) | (1 << 23)
-    assert s1 == 1 << 6 and s2 == (1 << 6) | (1 << 22)
-    header = result.regions[3].words[0]
-    assert (header >> 25) & 3 == 1
+    assert words[10:13] == [(1 << 2) | (1 << 3), 1 << 6, (1 << 6) | (1 << 22)]
+    assert (result.regions[3].words[0] >> 25) & 3 == 1
     assert all(k >> 7 != 6 for r in result.regions for k in r.residuals)
+
+
+def test_damaged_copies_are_kept_with_their_bits():
+    states = list(CLEAN)
+    states[6] = (board.CRC, board.CRC)
+    assert status(states) == [(1 << 3) | (1 << 21) | (1 << 23), 0, (1 << 6) | (1 << 22)]
+    states[6] = (board.LATE, board.SIZE)
+    assert status(states) == [(1 << 3) | (1 << 21) | (1 << 22), 0, (1 << 6) | (1 << 22)]
+    states[6] = (board.CUT, board.DOWN)
+    assert status(states) == [(1 << 3) | (1 << 21), 0, (1 << 6) | (1 << 22)]
+
+
+def test_damaged_copy_keeps_its_objects_as_written():
+    event = nominal()
+    clean = board.process_event(ACCEPT, event.link_objects(), CLEAN, CONFIG)
+    clusters, tracks = event.link_objects()[6]
+    changed = Cluster(clusters[0].energy ^ 0x100, clusters[0].eta, clusters[0].phi,
+                      clusters[0].em, clusters[0].quality)
+    states = list(CLEAN)
+    states[6] = (board.Copy(board.CRC, (changed,) + tuple(clusters[1:]), tuple(tracks)),
+                 board.CRC)
+    result = board.process_event(ACCEPT, event.link_objects(), states, CONFIG)
+    assert result.links[6].clusters[0] == changed
+    region = 6 >> 1
+    assert result.regions[region].words != clean.regions[region].words
+    assert [r.words for r in result.regions if r.region != region] == \
+        [r.words for r in clean.regions if r.region != region]
+
+
+def test_both_copies_truncated():
+    event = cases.case_limits().triggers[0].event
+    states = list(CLEAN)
+    states[3] = (board.CUT, board.CUT)
+    assert status(states, event) == [(1 << 3) | (1 << 18) | (1 << 21), 1 << (16 + 3),
+                                     (1 << 3) | (1 << 19)]
 
 
 def test_overflow_region_is_empty():
@@ -130,7 +191,8 @@ def test_overflow_region_is_empty():
 @pytest.mark.parametrize("seed", [11, 12, 13])
 def test_regional_equals_whole_event(seed):
     event = generator.maximum_event(generator.Generator(seed), mode="jet")
-    result = board.process_event(ACCEPT, event.link_objects(), CLEAN, CONFIG)
+    result = board.process_event(ACCEPT, event.link_objects(),
+                                 board.clean_states(event.link_objects()), CONFIG)
     assert board.regional_mismatches(result, CONFIG) == []
 
 

@@ -6,15 +6,18 @@ import os
 import pytest
 
 from conftest import REPOSITORY
-from pfmodel import board, cases, enc8b10b as code
-from pfmodel.formats import unpack_frame_words
+from pfmodel import board, cases, enc8b10b as code, longcase, scenario as sc
+from pfmodel.formats import MAX_FRAME_OBJECTS, unpack_frame_words
 
 CASES = os.environ.get("PFMODEL_CASES", os.path.join(REPOSITORY, "tests", "cases"))
 NAMES = [builder.__name__[5:] for builder in cases.BUILDERS]
 COMMITTED = [name for name in NAMES if name != "both_copies_long"]
+# Cases whose fragments follow from the lanes alone, without the selector's timing
 CLEAN_LANES = ["nominal", "max_balanced", "short_frames", "output_stall", "max_worst",
                "ties_skew_zero", "ties_skew_lead", "ties_skew_mixed", "bend_boundary",
-               "trigger_type", "crc_single", "crc_dual", "ecr_in_flight", "limits"]
+               "trigger_type", "crc_single", "crc_dual", "ecr_in_flight", "limits",
+               "skew_inside", "header_crc"]
+CODES = {code: name for name, code in board.OUTCOME_CODES.items()}
 
 
 def read_lines(folder, name):
@@ -79,16 +82,25 @@ def read_lanes(folder):
     return frames
 
 
-def copy_state(frame, l1id, masked):
+def copy_from_frame(frame, l1id, masked):
+    """A copy as the lanes show it; a frame without the expected ID is LATE or NEWER alike."""
     if masked:
-        return board.ABSENT
-    if not frame.crc_ok:
-        return board.CRC
-    if not frame.size_ok:
-        return board.SIZE
+        return board.Copy(board.DOWN)
+    objects = list(frame.clusters) + list(frame.tracks)
+    truncated = len(objects) > MAX_FRAME_OBJECTS
     if frame.l1id != l1id:
-        return board.L1ID
-    return board.GOOD
+        outcome = board.LATE
+    elif not frame.crc_ok:
+        outcome = board.CRC
+    elif not frame.size_ok:
+        outcome = board.SIZE
+    elif truncated:
+        outcome = board.CUT
+    else:
+        outcome = board.GOOD
+    clusters = frame.clusters[:MAX_FRAME_OBJECTS]
+    tracks = frame.tracks[:MAX_FRAME_OBJECTS - len(clusters)]
+    return board.Copy(outcome, tuple(clusters), tuple(tracks), truncated)
 
 
 @pytest.mark.parametrize("name", COMMITTED)
@@ -132,16 +144,40 @@ def test_fragments_follow_from_lanes(name):
         link_objects, states = [], []
         for link in range(16):
             frame_a, frame_b = frames[link][index], frames[link + 16][index]
-            good = frame_a if frame_a.crc_ok else frame_b
-            link_objects.append((good.clusters, good.tracks))
-            states.append(tuple(copy_state(f, accept.l1id, meta["lane_mask"] >> lane & 1)
+            link_objects.append((frame_a.clusters, frame_a.tracks))
+            states.append(tuple(copy_from_frame(f, accept.l1id, meta["lane_mask"] >> lane & 1)
                                 for f, lane in ((frame_a, link), (frame_b, link + 16))))
         result = board.process_event(accept, link_objects, states, config)
         assert result.fragment == fragment, "fragment %d of %s" % (index, name)
 
 
+@pytest.mark.parametrize("name", COMMITTED)
+def test_outcomes_agree_with_status(name):
+    """S1, S2 and the kept-copy bits of S0 follow from each link's two outcomes."""
+    folder = os.path.join(CASES, name)
+    lines = read_lines(folder, "outcomes.txt")
+    fragments = read_fragments(folder)
+    assert len(lines) == len(fragments)
+    for line, fragment in zip(lines, fragments):
+        words = [w for _, w in fragment]
+        assert int(line[0], 16) == words[6]
+        pairs = [(CODES[int(t[0])], CODES[int(t[1])]) for t in line[1:]]
+        assert len(pairs) == 16
+        s0, s1, s2 = words[10:13]
+        kept = [next((o for o in pair if o == board.GOOD), None)
+                or next((o for o in pair if o in board.DAMAGED), None) for pair in pairs]
+        assert s2 == sum((pair[0] != board.GOOD) << link | (pair[1] != board.GOOD) << (16 + link)
+                         for link, pair in enumerate(pairs))
+        assert s1 & 0xFFFF == sum((k is None) << link for link, k in enumerate(kept))
+        assert bool(s0 >> 21 & 1) == any(k in board.DAMAGED for k in kept)
+        assert bool(s0 >> 22 & 1) == (board.SIZE in kept)
+        assert bool(s0 >> 23 & 1) == (board.CRC in kept)
+        assert bool(s0 >> 2 & 1) == (None in kept)
+
+
 def test_lane_loss_cases_decode():
-    for name in ("lane_loss_permanent", "lane_loss_transient", "clock_loss", "masked_lanes"):
+    for name in ("lane_loss_permanent", "lane_loss_transient", "clock_loss", "masked_lanes",
+                 "link_outage"):
         frames = read_lanes(os.path.join(CASES, name))
         assert sum(len(f) for f in frames) > 0
 
@@ -152,6 +188,45 @@ def test_skews_give_identical_fragments():
         assert filecmp.cmp(reference, os.path.join(CASES, name, "fragments.txt"), shallow=False)
     lanes = [os.path.join(CASES, n, "lanes.txt") for n in ("ties_skew_zero", "ties_skew_mixed")]
     assert not filecmp.cmp(*lanes, shallow=False)
+
+
+def fragment_words(name):
+    return [[w for _, w in f] for f in read_fragments(os.path.join(CASES, name))]
+
+
+def test_skew_inside_the_timeout_changes_nothing():
+    scenario = cases.case_skew_inside()
+    scenario.skew_a, scenario.skew_b = [0] * 16, [0] * 16
+    reference = [[w for _, w in r.fragment] for r in sc.run(scenario).results]
+    assert fragment_words("skew_inside") == reference
+
+
+def test_skew_beyond_the_timeout_changes_only_s2():
+    inside, beyond = fragment_words("skew_inside"), fragment_words("skew_beyond")
+    assert len(inside) == len(beyond) == 8
+    for clean, late in zip(inside, beyond):
+        assert [i for i, (a, b) in enumerate(zip(clean, late)) if a != b] == [12]
+        assert late[12] == 0x5555AAAA
+
+
+def test_masked_link_is_missing_at_once():
+    fragments = fragment_words("link_masked")
+    missing = [f[11] >> cases.MASKED_LINK & 1 for f in fragments]
+    assert missing == [0] * 4 + [1] * 6 + [0] * 4
+
+
+def test_outage_recovers():
+    fragments = fragment_words("link_outage")
+    missing = [f[11] >> cases.OUTAGE_LINK & 1 for f in fragments]
+    assert missing == [0] * 5 + [1] * 100 + [0] * 10
+
+
+def test_streamed_outage_equals_general_writer(tmp_path):
+    longcase.write_outage(str(tmp_path), seed=2626, count=100, light=False, name="link_outage",
+                          committed=True)
+    for file in sorted(os.listdir(tmp_path)):
+        assert filecmp.cmp(tmp_path / file, os.path.join(CASES, "link_outage", file),
+                           shallow=False), file
 
 
 def test_committed_cases_are_current(tmp_path):

@@ -101,3 +101,69 @@ def test_default_tables():
     cal = tables.default_cal()
     assert len(cal) == 2048
     assert all(0 < entry >> 16 < 1 << 16 for entry in cal)
+
+
+def frame(clusters=5, tracks=3, link=3):
+    return formats.pack_frame_words(0x00ABCD, link, 0x123,
+                                    [Cluster(100 + k, k, 64 * link + k) for k in range(clusters)],
+                                    [Track(300 + k, -k, 64 * link + k, 1, 2) for k in range(tracks)])
+
+
+def test_record_round_trip():
+    record = formats.FrameRecord(0x00ABCD, lost=True, crc_error=True, truncated=True,
+                                 clusters=100, tracks=20, length=243)
+    r0, r1 = formats.pack_record(record)
+    assert r0 == (1 << 25) | 0x00ABCD
+    assert r1 == (1 << 25) | (1 << 22) | (20 << 15) | (100 << 8) | 243
+    assert formats.unpack_record(r0, r1) == record
+    assert formats.ring_codeword(0, 0x123456) & 0x3FFFFFF == 0x123456
+    assert formats.unpack_ring_word(formats.pack_ring_word(2, r0 & 0xFFFFFF)) == (2, 0x00ABCD)
+
+
+def test_lane_record_of_good_frame():
+    words = frame()
+    record, written = formats.lane_record(words, 3)
+    assert record.good and record.l1id == 0x00ABCD and written == words
+    assert (record.clusters, record.tracks, record.length, record.entries) == (5, 3, 20, 22)
+    clusters, tracks = formats.written_objects(record, written)
+    assert [c.energy for c in clusters] == [100, 101, 102, 103, 104]
+    assert [t.pt for t in tracks] == [300, 301, 302]
+
+
+def test_lane_record_errors():
+    words = frame()
+    assert formats.lane_record(words, 4)[0].size_error
+    bad = list(words)
+    bad[3] ^= 0x000100
+    record, _ = formats.lane_record(bad, 3)
+    assert record.crc_error and not record.size_error and not record.good
+    bad = list(words)
+    bad[-1] += 1 << 16
+    record, _ = formats.lane_record(bad, 3)
+    assert record.size_error and not record.crc_error
+
+
+def test_lane_record_truncates_at_120_objects():
+    words = frame(110, 20)
+    record, written = formats.lane_record(words, 3)
+    assert record.truncated and record.cut and not record.crc_error and not record.size_error
+    assert (record.clusters, record.tracks, record.length) == (110, 10, 243)
+    assert written == words[:243]
+
+
+def test_lane_record_at_a_full_ring():
+    words = frame(100, 20)
+    record, written = formats.lane_record(words, 3, room=39)
+    assert record.cut and not record.truncated and not record.crc_error
+    assert (record.clusters, record.tracks, record.length, record.entries) == (17, 0, 37, 39)
+    assert formats.lane_record(words, 3, room=2) == (None, [])
+    record, _ = formats.lane_record(words, 3, room=4)
+    assert record.length == 2 and record.clusters == 0
+
+
+def test_objects_decoded_by_position():
+    words = frame(1, 1)
+    words[3] ^= 0x800000
+    record, written = formats.lane_record(words, 3)
+    clusters, tracks = formats.written_objects(record, written)
+    assert clusters == [Cluster(100, 0, 192)] and len(tracks) == 1

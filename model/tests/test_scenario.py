@@ -2,7 +2,8 @@
 
 import pytest
 
-from pfmodel import board, scenario as sc
+from pfmodel import board, cases, scenario as sc
+from pfmodel.formats import Cluster
 from pfmodel.generator import Event
 
 EMPTY = Event([], [], [])
@@ -114,42 +115,189 @@ def test_lane_states():
     assert s2 == [(1 << 3) | (1 << 9), (1 << 9) | (1 << 20), (1 << 9) | (1 << 20)]
 
 
-def test_failure_after_commit_is_unchecked():
+INF = sc.INF
+GOOD, CRC, NEWER = board.GOOD, board.CRC, board.NEWER
+
+
+def rules(kinds, arrivals, downs=((INF, INF), (INF, INF)), head=0, skew=300, timeout=4000):
+    return sc._rules(kinds, arrivals[0], arrivals[1], *downs[0], *downs[1], head, skew, timeout)
+
+
+def test_rules_wait_for_both_copies():
+    assert rules((GOOD, GOOD), (100, 350)) == ((GOOD, GOOD), 350)
+    assert rules((CRC, GOOD), (350, 100)) == ((CRC, GOOD), 350)
+    assert rules((GOOD, NEWER), (100, 200)) == ((GOOD, NEWER), 200)
+    # a late head finds both frames there
+    assert rules((GOOD, GOOD), (100, 900), head=1000) == ((GOOD, GOOD), 1000)
+
+
+def test_rules_skew_timeout():
+    assert rules((GOOD, GOOD), (100, 401)) == ((GOOD, board.LATE), 400)
+    assert rules((GOOD, None), (100, INF)) == ((GOOD, board.LATE), 400)
+    assert rules((None, CRC), (INF, 100), head=500) == ((board.LATE, CRC), 800)
+
+
+def test_rules_event_timeout():
+    # a NEWER frame starts no skew timeout
+    assert rules((NEWER, None), (100, INF)) == ((NEWER, board.LATE), 4000)
+    assert rules((None, None), (INF, INF), head=50) == ((board.LATE, board.LATE), 4050)
+
+
+def test_rules_down_copies():
+    down = ((-INF, INF), (INF, INF))
+    assert rules((None, GOOD), (INF, 100), downs=down) == ((board.DOWN, GOOD), 100)
+    assert rules((None, NEWER), (INF, 100), downs=down) == ((board.DOWN, NEWER), 100)
+    both = ((-INF, INF), (-INF, INF))
+    assert rules((None, None), (INF, INF), downs=both, head=70) == ((board.DOWN, board.DOWN), 70)
+    # a lane that goes down after its frame arrived still answers with the frame
+    assert rules((GOOD, GOOD), (100, 200), downs=((150, INF), (INF, INF))) == ((GOOD, GOOD), 200)
+    # a lane realigned before the decision is no longer down
+    assert rules((None, GOOD), (INF, 100), downs=((-INF, 50), (INF, INF))) == \
+        ((board.LATE, GOOD), 400)
+
+
+def skewed(slots, copy=1):
+    skew = [0] * 16
+    skew[3] = slots
+    return {"skew_b" if copy else "skew_a": skew}
+
+
+def test_skew_inside_the_timeout_is_not_reported():
     triggers = [trigger(200, 250), trigger(1000, 1050)]
-    triggers[0].faults = {16 + 3: "crc"}
     triggers[1].faults = {16 + 3: "crc"}
-    skew = [0] * 16
-    skew[3] = sc.FAIL_MARGIN_SLOTS
-    outcome = run(triggers, skew_b=skew)
-    assert [r.fragment[12][1] for r in outcome.results] == [0, 0]
-    skew[3] = sc.FAIL_MARGIN_SLOTS - 1
-    with pytest.raises(sc.ScenarioError):
-        run(triggers, skew_b=skew)
-    skew[3] = -4
-    outcome = run(triggers, skew_b=skew)
+    for copy in (0, 1):
+        outcome = run(triggers, **skewed(120, copy))
+        assert [r.fragment[12][1] for r in outcome.results] == [0, 1 << 19]
+
+
+def test_skew_beyond_the_timeout_makes_the_copy_late():
+    triggers = [trigger(200, 250), trigger(1000, 1050)]
+    outcome = run(triggers, **skewed(300))
     assert [r.fragment[12][1] for r in outcome.results] == [1 << 19, 1 << 19]
+    assert outcome.selections[0][3] == (board.GOOD, board.LATE)
+    outcome = run(triggers, **skewed(300, copy=0))
+    assert [r.fragment[12][1] for r in outcome.results] == [1 << 3, 1 << 3]
 
 
-def test_foreign_header_after_commit_refused():
-    triggers = [trigger(200, 250)]
-    triggers[0].faults = {16 + 3: "l1id"}
-    skew = [0] * 16
-    skew[3] = 200
+def test_skew_at_the_timeout_refused():
     with pytest.raises(sc.ScenarioError):
-        run(triggers, skew_b=skew)
+        run([trigger(200, 250)], **skewed(180))
 
 
-def test_lane_loss_before_fragment_written_refused():
-    triggers = [trigger(200, 250), trigger(3000, 3050)]
+def test_header_fault_is_skipped():
+    # the next frame of the copy comes after the skew timeout
+    triggers = [trigger(200, 250), trigger(1000, 1050)]
+    triggers[0].faults = {3: "l1id"}
+    outcome = run(triggers)
+    assert outcome.selections[0][3] == (board.LATE, board.GOOD)
+    assert [r.fragment[10][1] for r in outcome.results] == [0, 0]
+    assert [r.fragment[12][1] for r in outcome.results] == [1 << 3, 0]
+
+    # it comes within the skew timeout
+    triggers = [trigger(200, 250), trigger(230, 280)]
+    triggers[0].faults = {3: "l1id"}
+    outcome = run(triggers)
+    assert outcome.selections[0][3] == (board.NEWER, board.GOOD)
+    assert [r.fragment[12][1] for r in outcome.results] == [1 << 3, 0]
+
+
+def test_header_fault_racing_the_skew_timeout_refused():
+    # copy A's next frame comes inside the latency ranges of the skew timeout
+    triggers = [trigger(200, 250), trigger(210, 260), trigger(404, 454)]
+    triggers[1].faults = {3: "l1id"}
     with pytest.raises(sc.ScenarioError):
-        run(triggers, lane_faults={16 + 4: [(sc.slot_of_bc(530), None)]})
-    outcome = run(triggers, lane_faults={16 + 4: [(sc.slot_of_bc(1500), None)]})
-    assert [r.fragment[12][1] for r in outcome.results] == [0, 1 << 20]
+        run(triggers)
+    triggers[2] = trigger(440, 490)
+    assert run(triggers).selections[1][3] == (board.LATE, board.GOOD)
+
+
+def test_damaged_id_inside_the_window_is_skipped(monkeypatch):
+    def corrupt(words, kind):
+        words = list(words)
+        words[0] ^= 0x000001
+        return words
+
+    # ID 0 becomes 1, the ID of the next accept, which is already held
+    monkeypatch.setattr(sc, "_corrupt", corrupt)
+    triggers = [trigger(200, 250), trigger(260, 310), trigger(2000, 2050)]
+    triggers[0].faults = {3: "l1id"}
+    outcome = run(triggers)
+    assert [sel[3] for sel in outcome.selections] == [
+        (board.NEWER, board.GOOD), (board.GOOD, board.GOOD), (board.GOOD, board.GOOD)]
+
+
+def test_header_fault_on_both_copies_times_out():
+    triggers = [trigger(200, 250), trigger(5000, 5050)]
+    triggers[0].faults = {3: "l1id", 19: "l1id"}
+    outcome = run(triggers)
+    assert outcome.selections[0][3] == (board.LATE, board.LATE)
+    words = [w for _, w in outcome.results[0].fragment]
+    assert words[10:13] == [(1 << 2) | (1 << 3), 1 << 3, (1 << 3) | (1 << 19)]
+
+
+def test_damaged_copy_kept_with_its_objects():
+    event = Event([Cluster(320, 5, 200)], [], [])
+    triggers = [sc.Trigger(200, event, 1, 250)]
+    triggers[0].faults = {3: "crc", 19: "size"}
+    outcome = run(triggers)
+    assert outcome.selections[0][3] == (board.CRC, board.SIZE)
+    result = outcome.results[0]
+    assert result.links[3].clusters == [Cluster(320 ^ 0x100, 5, 200)]
+    assert result.fragment[10][1] == (1 << 3) | (1 << 21) | (1 << 23)
+
+
+def test_frame_from_before_an_ecr_is_stale():
+    triggers = [trigger(200, 250), trigger(1100, 1150), trigger(1600, 1650), trigger(2500, 2550)]
+    triggers[1].delays = {16 + 3: 360}
+    outcome = run(triggers, ecrs=[1400])
+    assert [a.ext_l1id for a in infos(outcome)] == [0, 1, 0x01000000, 0x01000001]
+    assert outcome.selections[1][3] == (board.GOOD, board.LATE)
+    assert [sel[3] for sel in outcome.selections[2:]] == [(board.GOOD, board.GOOD)] * 2
+
+
+def test_frame_from_before_an_ecr_inside_the_window_refused():
+    triggers = [trigger(200, 250), trigger(1100, 1150), trigger(1460, 1510),
+                trigger(1470, 1520), trigger(1480, 1530)]
+    triggers[1].delays = {16 + 3: 360}
+    with pytest.raises(sc.ScenarioError):
+        run(triggers, ecrs=[1400])
+
+
+def test_both_lanes_masked_by_the_host():
+    triggers = [trigger(200, 250), trigger(5000, 5050), trigger(9000, 9050)]
+    both = (1 << 3) | (1 << 19)
+    writes = [(2500, 0x0010, both), (7000, 0x0010, 0)]
+    outcome = run(triggers, host_writes=writes)
+    assert [sel[3] for sel in outcome.selections] == [
+        (board.GOOD, board.GOOD), (board.DOWN, board.DOWN), (board.GOOD, board.GOOD)]
+    assert outcome.results[1].fragment[11][1] == 1 << 3
+    with pytest.raises(sc.ScenarioError):
+        run(triggers, host_writes=[(4800, 0x0010, both)])
 
 
 def test_frame_next_to_lane_loss_refused():
     with pytest.raises(sc.ScenarioError):
         run([trigger(200, 250)], lane_faults={5: [(sc.slot_of_bc(300), None)]})
+
+
+def test_ring_filled_to_its_cut():
+    outcome = sc.run(cases.case_ring_fill())
+    link = cases.RING_LINK
+    assert [sel[link] for sel in outcome.selections[:6]] == [(board.GOOD, board.GOOD)] * 4 + [
+        (board.CUT, board.CUT), (board.LATE, board.LATE)]
+    kept = outcome.results[4].links[link]
+    assert kept.kept == 0 and kept.damaged == board.CUT and len(kept.clusters) == 17
+    assert outcome.results[4].fragment[10][1] == (1 << 3) | (1 << 21)
+    assert outcome.results[5].fragment[11][1] == 1 << link
+    for lane in (link, link + 16):
+        assert [outcome.records[(index, lane)].entries for index in range(5)] == [246] * 4 + [39]
+        assert outcome.records[(5, lane)] is None
+
+
+def test_timeout_spans():
+    assert sc.timeout_span(5) == (257, 320)
+    assert sc.timeout_span(64) == (4033, 4096)
+    assert sc.timeout_span(0) == (0, 0)
 
 
 def test_slot_mapping():
