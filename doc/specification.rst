@@ -36,3 +36,4 @@ registers, and then unit by unit. The chapters are:
    verification_units
    verification_units2
    verification_select
+   verification_spy
