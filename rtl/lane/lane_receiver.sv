@@ -1,78 +1,52 @@
 // Lane receiver
 
 module lane_receiver #(
-  parameter int TAPS           = 128,
-  parameter int COUNT_WIDTH    = 8,
-  parameter int FIFO_DEPTH     = 16,
-  parameter     FIFO_STYLE     = "distributed"
+  parameter int TAPS = 128,
+  parameter int LINK = 0
 ) (
-  input  logic                   sclk,
-  input  logic [2:0]             sclk_rst_tmr,
-  input  logic                   sclk_rst,
-  input  logic                   scan_step,
-  input  logic                   scan_walk,
-  input  logic                   scan_walk_end,
-  input  logic                   scan_pulse,
-  input  logic                   scan_tick_end,
-  input  logic                   scan_measure,
-  input  logic                   scan_slot_end,
-  output logic [6:0]             scan_tap,
-  output logic                   scan_bad,
-  output logic                   scan_record,
-  input  logic [6:0]             scan_centre,
-  input  logic                   scan_found,
-  input  logic [2:0]             link_rst_in_sclk,
-  input  logic [3:0]             rx_bits,
-  output logic                   delay_loadn,
-  output logic                   delay_move,
-  output logic                   delay_direction,
-  input  logic                   delay_cflag,
-  output logic                   sclk_mismatch,
-  output logic                   fifo_write_valid,
-  output logic [$clog2(FIFO_DEPTH)-1:0] fifo_write_address,
-  output logic [25:0]            fifo_write_word,
+  input  logic        sclk,
+  input  logic [2:0]  sclk_rst_tmr,
+  input  logic        sclk_rst,
+  input  logic        scan_step,
+  input  logic        scan_walk,
+  input  logic        scan_walk_end,
+  input  logic        scan_pulse,
+  input  logic        scan_tick_end,
+  input  logic        scan_measure,
+  input  logic        scan_slot_end,
+  output logic [6:0]  scan_tap,
+  output logic        scan_bad,
+  output logic        scan_record,
+  input  logic [6:0]  scan_centre,
+  input  logic        scan_found,
+  input  logic [2:0]  link_rst_in_sclk,
+  input  logic [3:0]  rx_bits,
+  output logic        delay_loadn,
+  output logic        delay_move,
+  output logic        delay_direction,
+  input  logic        delay_cflag,
 
-  input  logic                   link_clk,
-  input  logic [2:0]             link_rst_tmr,
-  input  logic                   link_rst,
-  input  logic [2:0]             sclk_rst_in_link,
-  input  logic                   mask,
-  input  logic                   clear_counters,
-  input  logic                   rd_en,
-  output logic [25:0]            rd_word,
-  output logic                   rd_valid,
-  output logic                   aligned,
-  output logic [6:0]             tap,
-  output logic [COUNT_WIDTH-1:0] code_errors,
-  output logic [COUNT_WIDTH-1:0] crc_errors,
-  output logic [COUNT_WIDTH-1:0] lock_losses,
-  output logic                   fifo_corrected,
-  output logic                   fifo_uncorrectable,
-  output logic                   fifo_read_request,
-  output logic [$clog2(FIFO_DEPTH)-1:0] fifo_read_address,
-  input  logic                   fifo_read_turn,
-  input  logic                   fifo_read_valid,
-  input  logic [25:0]            fifo_read_word,
-  input  logic                   fifo_read_single,
-  input  logic                   fifo_read_double,
-  output logic                   link_mismatch
+  input  logic        link_clk,
+  input  logic [2:0]  link_rst_tmr,
+  input  logic        link_rst,
+  input  logic [2:0]  sclk_rst_in_link,
+  input  logic        mask,
+  input  logic [9:0]  ring_raddr,
+  output logic [31:0] ring_rdata,
+  output logic [9:0]  ring_commit,
+  input  logic [9:0]  ring_release,
+  output logic        ring_busy,
+  output logic        ring_reset,
+  output logic        aligned,
+  output logic [6:0]  tap,
+  output logic        lock_lost,
+  output logic        frame_dropped
 );
 
   localparam int BLANK_SYMBOLS = 2;
-  localparam int PW = $clog2(FIFO_DEPTH);
-  localparam bit BLOCK_FIFO = FIFO_STYLE == "block";
-  localparam bit SHARED_FIFO = FIFO_STYLE == "shared";
 
-  localparam logic [9:0] K28_5_NEG = 10'b001111_1010;
-  localparam logic [9:0] K28_5_POS = 10'b110000_0101;
-  localparam logic [9:0] K27_7_NEG = 10'b110110_1000;
-  localparam logic [9:0] K27_7_POS = 10'b001001_0111;
-  localparam logic [9:0] K29_7_NEG = 10'b101110_1000;
-  localparam logic [9:0] K29_7_POS = 10'b010001_0111;
-
-  if (FIFO_DEPTH != (1 << PW) || PW < 2) begin : gen_bad_depth
-    $error("lane_receiver: FIFO_DEPTH must be a power of two of 4 or more");
-  end
+  // Largest frame: 120 objects, so 243 words before T0
+  localparam logic [7:0] WORDS_BEFORE_T0 = 8'd243;
 
   typedef enum logic [2:0] {
     SCAN_WAIT = 3'd0,
@@ -83,517 +57,736 @@ module lane_receiver #(
     TRACK     = 3'd5
   } phase_t;
 
-  typedef struct packed {
-    logic [3:0] fill;
-    logic       disparity;
-    logic       locked;
-    logic [1:0] lock_count;
-    logic [3:0] good_count;
-    phase_t     phase;
-    logic [6:0] tap;
-    logic       in_frame;
-    logic [1:0] word_pos;
-    logic       have_pending;
-    logic       frame_open;
-    logic       cut_owed;
-    logic       aligned;
-  } lane_state_t;
+  // Ring frame states. The record entries are reserved one per cycle in IDLE and
+  // RESERVE. LAST writes T0, and SWAP exchanges the write pointer and the frame base, so
+  // that the record entries are written through the write pointer itself. SETTLE gives
+  // the fill levels a cycle with the write pointer back in place.
+  typedef enum logic [2:0] {
+    IDLE    = 3'd0,
+    RESERVE = 3'd1,
+    OPEN    = 3'd2,
+    LAST    = 3'd3,
+    SWAP    = 3'd4,
+    HEAD    = 3'd5,
+    TAIL    = 3'd6,
+    SETTLE  = 3'd7
+  } ring_state_t;
 
   typedef struct packed {
-    logic [1:0] code_gray;
-    logic       crc_toggle;
-  } lane_events_t;
+    phase_t phase;
+    logic   aligned;
+    logic   locked;
+  } control_t;
+
+  typedef struct packed {
+    ring_state_t state;
+    logic        start_pending;
+  } ring_control_t;
 
   typedef struct packed {
     logic       error;
     logic       control;
-    logic [7:0] value;
     logic       comma;
     logic       frame_start;
     logic       frame_end;
+    logic [7:0] value;
   } decoded_t;
 
-  // 8b/10b decoding, code bit 9 is a (first on the line) and bit 0 is j
-  function automatic logic [4:0] decode_6b(logic [5:0] code);
-    logic [4:0] value;
-    case (code)
-      6'b100111, 6'b011000: value = 5'd0;
-      6'b011101, 6'b100010: value = 5'd1;
-      6'b101101, 6'b010010: value = 5'd2;
-      6'b110001:            value = 5'd3;
-      6'b110101, 6'b001010: value = 5'd4;
-      6'b101001:            value = 5'd5;
-      6'b011001:            value = 5'd6;
-      6'b111000, 6'b000111: value = 5'd7;
-      6'b111001, 6'b000110: value = 5'd8;
-      6'b100101:            value = 5'd9;
-      6'b010101:            value = 5'd10;
-      6'b110100:            value = 5'd11;
-      6'b001101:            value = 5'd12;
-      6'b101100:            value = 5'd13;
-      6'b011100:            value = 5'd14;
-      6'b010111, 6'b101000: value = 5'd15;
-      6'b011011, 6'b100100: value = 5'd16;
-      6'b100011:            value = 5'd17;
-      6'b010011:            value = 5'd18;
-      6'b110010:            value = 5'd19;
-      6'b001011:            value = 5'd20;
-      6'b101010:            value = 5'd21;
-      6'b011010:            value = 5'd22;
-      6'b111010, 6'b000101: value = 5'd23;
-      6'b110011, 6'b001100: value = 5'd24;
-      6'b100110:            value = 5'd25;
-      6'b010110:            value = 5'd26;
-      6'b110110, 6'b001001: value = 5'd27;
-      6'b001110, 6'b001111, 6'b110000: value = 5'd28;
-      6'b101110, 6'b010001: value = 5'd29;
-      6'b011110, 6'b100001: value = 5'd30;
-      6'b101011, 6'b010100: value = 5'd31;
-      default:              value = 5'd0;
-    endcase
-    return value;
-  endfunction
-
-  function automatic logic [2:0] decode_4b(logic [3:0] code);
-    logic [2:0] value;
-    case (code)
-      4'b1011, 4'b0100: value = 3'd0;
-      4'b1001:          value = 3'd1;
-      4'b0101:          value = 3'd2;
-      4'b1100, 4'b0011: value = 3'd3;
-      4'b1101, 4'b0010: value = 3'd4;
-      4'b1010:          value = 3'd5;
-      4'b0110:          value = 3'd6;
-      default:          value = 3'd7;
-    endcase
-    return value;
-  endfunction
-
-  // CRC-16, polynomial 0x1021, most significant bit first
-  function automatic logic [15:0] crc_byte(logic [15:0] crc, logic [7:0] data);
+  // CRC-16, polynomial 0x1021, one nibble, most significant bit first
+  function automatic logic [15:0] crc_nibble(logic [15:0] crc, logic [3:0] data);
     logic [15:0] value = crc;
-    for (int position = 7; position >= 0; position--)
+    for (int position = 3; position >= 0; position--)
       value = {value[14:0], 1'b0} ^ ((value[15] ^ data[position]) ? 16'h1021 : 16'h0000);
     return value;
-  endfunction
-
-  function automatic logic [1:0] gray2_next(logic [1:0] gray);
-    return {gray[0], ~gray[1]};
-  endfunction
-
-  function automatic logic [PW-1:0] gray_to_binary(logic [PW-1:0] gray);
-    logic [PW-1:0] value;
-    value[PW-1] = gray[PW-1];
-    for (int position = PW - 2; position >= 0; position--)
-      value[position] = value[position+1] ^ gray[position];
-    return value;
-  endfunction
-
-  function automatic logic [PW-1:0] gray_increment(logic [PW-1:0] gray);
-    logic [PW-1:0] value = gray_to_binary(gray) + 1'b1;
-    return value ^ (value >> 1);
   endfunction
 
   function automatic logic majority(logic [2:0] copies);
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
 
-  function automatic logic [COUNT_WIDTH-1:0] saturate_add(logic [COUNT_WIDTH-1:0] count,
-                                                          logic [1:0] increment);
-    logic [COUNT_WIDTH:0] sum = {1'b0, count} + {{(COUNT_WIDTH - 1){1'b0}}, increment};
-    return sum[COUNT_WIDTH] ? '1 : sum[COUNT_WIDTH-1:0];
-  endfunction
-
-  // Either reset clears the FIFO, through the other side's reset as seen from this clock
+  // Either reset clears the ring crossing, through the other side's reset as seen from this clock
   logic [2:0] write_side_tmr, read_side_tmr;
-  logic       write_blocked, read_blocked;
+  logic       read_blocked;
 
   assign write_side_tmr = sclk_rst_tmr | link_rst_in_sclk;
   assign read_side_tmr  = link_rst_tmr | sclk_rst_in_link;
-  assign write_blocked  = sclk_rst || majority(link_rst_in_sclk);
   assign read_blocked   = link_rst || majority(sclk_rst_in_link);
 
-  // Lane clock state
-  lane_state_t  state, state_next;
-  lane_events_t events, events_next;
-  logic [3*$bits(lane_state_t)-1:0]  state_copies;
-  logic [3*$bits(lane_events_t)-1:0] events_copies;
-  logic [1:0] unused_sclk_mismatch;
+  // Protected alignment and ring frame state. Only the lane reset clears the alignment,
+  // and either reset clears the ring.
+  localparam int CW = $bits(control_t);
 
-  localparam int SW = $bits(lane_state_t);
+  control_t      control, control_next;
+  ring_control_t ring, ring_next;
+  logic [3*CW-1:0] control_copies;
+  logic [11:0]   unused_ring_copies;
+  logic [1:0]    unused_control_mismatch;
 
-  tmr_reg #(.WIDTH(SW)) u_state (
+  tmr_reg #(.WIDTH(CW)) u_control (
     .clk      (sclk),
     .rst      (sclk_rst_tmr),
     .en       (1'b1),
-    .d        (state_next),
-    .q        (state),
-    .q_copies (state_copies),
-    .mismatch (unused_sclk_mismatch[0])
+    .d        (control_next),
+    .q        (control),
+    .q_copies (control_copies),
+    .mismatch (unused_control_mismatch[0])
   );
 
-  // Clear the event counts only with the link reset, so that a lane reset never looks like an event
-  tmr_reg #(.WIDTH($bits(lane_events_t))) u_events (
+  tmr_reg #(.WIDTH($bits(ring_control_t))) u_ring (
     .clk      (sclk),
-    .rst      (link_rst_in_sclk),
+    .rst      (write_side_tmr),
     .en       (1'b1),
-    .d        (events_next),
-    .q        (events),
-    .q_copies (events_copies),
-    .mismatch (unused_sclk_mismatch[1])
+    .d        (ring_next),
+    .q        (ring),
+    .q_copies (unused_ring_copies),
+    .mismatch (unused_control_mismatch[1])
   );
 
-  assign sclk_mismatch = 1'b0;
+  // Gearbox. A slip while the input is taken as it comes delays it by one bit and
+  // drops two held bits, and a slip while it is delayed takes the delay out again, so
+  // every slip moves the symbol boundary back by exactly one bit. The held count then
+  // stays even, and the symbol sits at one of two offsets.
+  logic [2:0]  half_fill, half_fill_next;
+  logic        gear_delay, last_bit, emit, emit_q, slip, slip_q;
+  logic [3:0]  nibble;
+  logic [7:0]  history;
+  logic [11:0] history_next;
 
-  // Gearbox steps, indexed by {slip, fill}: {emit, offset, next fill}
-  function automatic logic [7*32-1:0] gear_steps();
-    logic [7*32-1:0] steps = '0;
-    for (int index = 0; index < 32; index++) begin
-      int total = (index % 16) + 4 - index / 16;
-      if (total >= 10) steps[index*7 +: 7] = {1'b1, 2'(total - 10), 4'(total - 10)};
-      else             steps[index*7 +: 7] = {1'b0, 2'b00, 4'(total)};
-    end
-    return steps;
-  endfunction
+  assign nibble = gear_delay ? {last_bit, rx_bits[0], rx_bits[1], rx_bits[2]}
+                             : {rx_bits[0], rx_bits[1], rx_bits[2], rx_bits[3]};
+  assign history_next = {history, nibble};
+  assign emit = half_fill >= 3'd3;
 
-  localparam logic [7*32-1:0] GEAR_STEPS = gear_steps();
+  always_comb begin
+    half_fill_next = emit ? half_fill - 3'd3 : half_fill + 3'd2;
+    if (slip_q && !gear_delay) half_fill_next = half_fill_next == 3'd0 ? 3'd4 : half_fill_next - 3'd1;
+  end
 
-  // Gearbox, newest bit at the bottom of the history
-  logic [8:0]  history;
-  logic [12:0] history_next;
-  logic [6:0]  gear_step;
-  logic        emit, emit_q, slip, slip_q;
-
-  assign gear_step = GEAR_STEPS[{slip_q, state.fill}*7 +: 7];
-  assign emit = gear_step[6];
-  assign history_next = {history[8:0], rx_bits[0], rx_bits[1], rx_bits[2], rx_bits[3]};
-
-  always_ff @(posedge sclk)
-    history <= history_next[8:0];
+  always_ff @(posedge sclk) begin
+    history <= history_next[7:0];
+    last_bit <= rx_bits[3];
+  end
 
   always_ff @(posedge sclk or posedge sclk_rst)
     if (sclk_rst) begin
+      half_fill <= 3'd0;
+      gear_delay <= 1'b0;
       emit_q <= 1'b0;
       slip_q <= 1'b0;
     end else begin
+      half_fill <= half_fill_next;
+      if (slip_q) gear_delay <= !gear_delay;
       emit_q <= emit;
       slip_q <= slip;
     end
 
-  // Take the code word out of the incoming bits one cycle early, so that the decoder
-  // reads a register and never merges with the offset multiplexer
+  // Code word register, so that the decoder reads a register
   logic [9:0] code;
-  logic [5:0] code_6b;
-  logic [3:0] code_4b;
-  logic [2:0] ones_6b, ones_4b;
-  logic       k28, k7, legal, middle_disparity, symbol_disparity;
-  logic [1:0] disparity_error;
-  decoded_t   symbol_decoded, decoded;
-  logic       decoded_valid;
 
   always_ff @(posedge sclk)
-    if (emit) code <= history_next[{2'b00, gear_step[5:4]} +: 10];
+    if (emit) code <= half_fill[2] ? history_next[11:2] : history_next[9:0];
 
   // Decode against the running disparity held before this symbol
-  always_comb begin
-    code_6b = code[9:4];
-    code_4b = code[3:0];
-    ones_6b = 3'($countones(code_6b));
-    ones_4b = 3'($countones(code_4b));
-    k28 = code_6b == 6'b001111 || code_6b == 6'b110000;
-    k7 = code_6b == 6'b111010 || code_6b == 6'b000101 || code_6b == 6'b110110 ||
-         code_6b == 6'b001001 || code_6b == 6'b101110 || code_6b == 6'b010001 ||
-         code_6b == 6'b011110 || code_6b == 6'b100001;
+  logic     disparity, symbol_disparity;
+  decoded_t symbol_decoded, decoded;
+  logic     decoded_valid;
 
-    legal = ones_6b >= 3'd2 && ones_6b <= 3'd4 && code_6b != 6'b111100 && code_6b != 6'b000011 &&
-            ones_4b >= 3'd1 && ones_4b <= 3'd3;
-
-    // Reject D.x.P7 and D.x.A7 where the other one is required
-    if (code_4b == 4'b0111 && !(code[5:4] == 2'b11 || k7 || k28)) legal = 1'b0;
-    if (code_4b == 4'b1000 && !(code[5:4] == 2'b00 || k7 || k28)) legal = 1'b0;
-    if (code_4b == 4'b1110 && (code[5:4] == 2'b11 || k28)) legal = 1'b0;
-    if (code_4b == 4'b0001 && (code[5:4] == 2'b00 || k28)) legal = 1'b0;
-
-    middle_disparity = ones_6b == 3'd3 ? state.disparity : ones_6b > 3'd3;
-    symbol_disparity = ones_4b == 3'd2 ? middle_disparity : ones_4b > 3'd2;
-
-    // Judge the symbol at both running disparities and pick one last, which keeps the
-    // voted disparity off the deep end of the decoder. The balanced 111000 and 1100 need a
-    // negative disparity, 000111 and 0011 a positive one.
-    for (int disparity = 0; disparity < 2; disparity++) begin
-      logic middle;
-
-      middle = ones_6b == 3'd3 ? 1'(disparity) : ones_6b > 3'd3;
-      disparity_error[disparity] = ((ones_6b == 3'd4 || code_6b == 6'b111000) && disparity == 1) ||
-                                   ((ones_6b == 3'd2 || code_6b == 6'b000111) && disparity == 0) ||
-                                   ((ones_4b == 3'd3 || code_4b == 4'b1100) && middle) ||
-                                   ((ones_4b == 3'd1 || code_4b == 4'b0011) && !middle);
-    end
-    symbol_decoded.error = !legal || disparity_error[state.disparity];
-    symbol_decoded.control = k28 || (k7 && (code_4b == 4'b0111 || code_4b == 4'b1000));
-    symbol_decoded.value = {decode_4b(code_4b), decode_6b(code_6b)};
-    symbol_decoded.comma = code == K28_5_NEG || code == K28_5_POS;
-    symbol_decoded.frame_start = code == K27_7_NEG || code == K27_7_POS;
-    symbol_decoded.frame_end = code == K29_7_NEG || code == K29_7_POS;
-  end
+  lane_symbol_decoder u_decoder (
+    .code             (code),
+    .disparity        (disparity),
+    .error            (symbol_decoded.error),
+    .control          (symbol_decoded.control),
+    .comma            (symbol_decoded.comma),
+    .frame_start      (symbol_decoded.frame_start),
+    .frame_end        (symbol_decoded.frame_end),
+    .value            (symbol_decoded.value),
+    .disparity_after  (symbol_disparity)
+  );
 
   always_ff @(posedge sclk)
     if (emit_q) decoded <= symbol_decoded;
 
   always_ff @(posedge sclk or posedge sclk_rst)
-    if (sclk_rst) decoded_valid <= 1'b0;
-    else          decoded_valid <= emit_q;
+    if (sclk_rst) begin
+      decoded_valid <= 1'b0;
+      disparity <= 1'b0;
+    end else begin
+      decoded_valid <= emit_q;
+      if (emit_q) disparity <= symbol_disparity;
+    end
+
+  logic frame_start_symbol, frame_end_symbol;
+
+  assign frame_start_symbol = decoded.frame_start;
+  assign frame_end_symbol = decoded.frame_end;
 
   // Mask and delay flag into this clock
   logic       mask_sync, cflag_sync;
-  logic [1:0] mask_chain, cflag_chain;
+  logic [1:0] cflag_chain;
+  logic [2:0] mask_copies;
+
+  sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3), .RESET_VALUE(1'b1)) u_mask_sync (
+    .clk (sclk),
+    .rst (sclk_rst_tmr),
+    .d   ({3{mask}}),
+    .q   (mask_copies)
+  );
+
+  assign mask_sync = majority(mask_copies);
+
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst) cflag_chain <= 2'b00;
+    else          cflag_chain <= {cflag_chain[0], delay_cflag};
+
+  assign cflag_sync = cflag_chain[1];
+
+  // Word lock counts and tap counter
+  logic [1:0] lock_count, lock_count_next;
+  logic [3:0] good_count, good_count_next;
+  logic [6:0] tap_count, tap_count_next;
 
   always_ff @(posedge sclk or posedge sclk_rst)
     if (sclk_rst) begin
-      mask_chain <= 2'b11;
-      cflag_chain <= 2'b00;
+      lock_count <= 2'd0;
+      good_count <= 4'd0;
+      tap_count <= 7'd0;
     end else begin
-      mask_chain <= {mask_chain[0], mask};
-      cflag_chain <= {cflag_chain[0], delay_cflag};
+      lock_count <= lock_count_next;
+      good_count <= good_count_next;
+      tap_count <= tap_count_next;
     end
-
-  assign mask_sync = mask_chain[1];
-  assign cflag_sync = cflag_chain[1];
 
   // Window result, held for the side's bookkeeping walk
   logic window_error, window_error_next;
   logic record_tap, record_held, centre_reached;
 
   assign window_error_next = window_error || (decoded_valid && decoded.error);
+  assign centre_reached = tap_count == scan_centre;
 
-  assign centre_reached = state.tap == scan_centre;
+  // Ring pointers on SCLK: write pointer, frame base, and the fill against the release
+  logic [9:0] write_pointer, frame_base, release_far, ring_fill;
+  logic [9:0] pointer_next;
+  logic [7:0] frame_words;
+  logic       pointer_step, pointer_load, base_load;
+  logic [59:0] unused_pointer_copies;
+  logic [1:0]  unused_pointer_mismatch;
 
-  // FIFO write side
-  logic [PW-1:0] write_gray, read_gray_far;
-  logic [PW-1:0] write_level;
-  logic [3*PW-1:0] write_gray_copies, read_gray_copies, read_gray_in_sclk;
-  logic        fifo_write, fifo_write_next, fifo_full, write_accept;
-  logic [1:0]  write_tag, write_tag_next;
-  logic        write_zero, write_zero_next;
-  logic [23:0] word_shift;
-  logic [15:0] crc;
-  logic        shift_word, shift_q, fold_crc, fold_q, start_crc;
+  // Form the increment from the vote alone, so that the step decision meets it only at
+  // the final multiplexer
+  assign pointer_next = pointer_load ? frame_base : write_pointer + 10'd1;
 
-  // Next lane state
-  logic enable, framing_error, crc_error, cut, side_slot;
-  logic code_event, crc_event, code_event_q, crc_event_q;
-  logic [1:0] write_kind;
+  tmr_reg #(.WIDTH(10)) u_write_pointer (
+    .clk      (sclk),
+    .rst      (write_side_tmr),
+    .en       (pointer_step || pointer_load),
+    .d        (pointer_next),
+    .q        (write_pointer),
+    .q_copies (unused_pointer_copies[29:0]),
+    .mismatch (unused_pointer_mismatch[0])
+  );
 
-  localparam logic [1:0] WRITE_NONE = 2'd0;
-  localparam logic [1:0] WRITE_WORD = 2'd1;
-  localparam logic [1:0] WRITE_END  = 2'd2;
-  localparam logic [1:0] WRITE_CUT  = 2'd3;
+  tmr_reg #(.WIDTH(10)) u_frame_base (
+    .clk      (sclk),
+    .rst      (write_side_tmr),
+    .en       (base_load),
+    .d        (write_pointer),
+    .q        (frame_base),
+    .q_copies (unused_pointer_copies[59:30]),
+    .mismatch (unused_pointer_mismatch[1])
+  );
+
+  // Hold the release pointer as seen on SCLK in its own triplicated register, so that
+  // the synchronizer vote and the Gray decoding stay out of the fill subtractor
+  logic [9:0]  release_seen;
+  logic [29:0] unused_release_copies;
+  logic        unused_release_mismatch;
+
+  tmr_reg #(.WIDTH(10)) u_release_seen (
+    .clk      (sclk),
+    .rst      (write_side_tmr),
+    .en       (1'b1),
+    .d        (release_far),
+    .q        (release_seen),
+    .q_copies (unused_release_copies),
+    .mismatch (unused_release_mismatch)
+  );
+
+  // Words of the open frame up to and including the one being written
+  assign frame_words = write_pointer[7:0] + ~frame_base[7:0];
+  assign ring_fill = write_pointer - release_seen;
+
+  // Fill levels: busy at 768 entries, room to start a frame up to 1,020, and full at
+  // 1,023. They are registered, which takes the subtractor out of the frame decisions. A
+  // level is one cycle old when it is used, and the write pointer never moves in the
+  // cycle before a decision that reads it, so no write can pass the release. Busy holds
+  // while the write pointer is swapped out, and the others are not read then.
+  typedef struct packed {
+    logic busy;
+    logic room;
+    logic full;
+  } levels_t;
+
+  levels_t    levels, levels_next;
+  logic [8:0] levels_copies;
+  logic       unused_levels_mismatch, pointers_swapped;
+
+  assign pointers_swapped = ring.state == SWAP || ring.state == HEAD || ring.state == TAIL;
 
   always_comb begin
-    state_next = state;
-    events_next = events;
+    levels_next.busy = pointers_swapped ? levels.busy : &ring_fill[9:8];
+    levels_next.room = !(&ring_fill[9:2] && |ring_fill[1:0]);
+    levels_next.full = &ring_fill;
+  end
+
+  tmr_reg #(.WIDTH($bits(levels_t))) u_levels (
+    .clk      (sclk),
+    .rst      (write_side_tmr),
+    .en       (1'b1),
+    .d        (levels_next),
+    .q        (levels),
+    .q_copies (levels_copies),
+    .mismatch (unused_levels_mismatch)
+  );
+
+  // Frame parse
+  logic        enable, in_frame, have_word, stopped, release_q, shift_q;
+  logic [1:0]  word_pos;
+  logic [23:0] word_shift;
+  logic [7:0]  received_words;
+  logic        frame_end, end_lost, end_code, end_no_t0, end_t0, write_t0, write_q;
+  logic        release_word, write_word_now, stop_cut, stop_truncated, start_frame, drop_event;
+
+  // Record fields
+  logic        rec_lost, rec_cut, rec_code, rec_truncated, rec_no_t0, rec_t0;
+  logic        cut_seen, truncated_seen;
+  logic        crc_bad, size_bad, link_bad, extra_object, header_seen;
+  logic [23:0] level1_id;
+  logic [7:0]  clusters_sent, tracks_sent, record_length;
+  logic [6:0]  clusters_count, tracks_count, clusters_kept, tracks_kept;
+  logic        clusters_done, tracks_done;
+
+  // CRC, one nibble per cycle from the byte that leaves the word window
+  logic [15:0] crc;
+  logic [7:0]  crc_feed;
+  logic [1:0]  crc_steps;
+
+  // Take frames only from an aligned, unmasked lane. The enable is registered, which
+  // delays a change of either by one cycle.
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst) enable <= 1'b0;
+    else          enable <= control.aligned && !mask_sync;
+
+  always_comb begin
+    control_next = control;
     slip = 1'b0;
     record_tap = 1'b0;
-    framing_error = 1'b0;
-    crc_error = 1'b0;
-    cut = 1'b0;
-    shift_word = 1'b0;
-    fold_crc = 1'b0;
-    start_crc = 1'b0;
-    write_kind = WRITE_NONE;
-    fifo_write_next = 1'b0;
-    write_tag_next = pf_pkg::TAG_EOF_BAD;
-    write_zero_next = 1'b1;
-
-    // Gearbox fill and running disparity
-    state_next.fill = gear_step[3:0];
-    if (emit_q)
-      state_next.disparity = symbol_disparity;
+    lock_count_next = lock_count;
+    good_count_next = good_count;
+    tap_count_next = tap_count;
 
     // Word alignment on K28.5
-    if (!state.locked) begin
+    if (!control.locked) begin
       if (decoded_valid) begin
-        if (state.good_count != 4'd0) begin
-          state_next.good_count = state.good_count - 4'd1;
+        if (good_count != 4'd0) begin
+          good_count_next = good_count - 4'd1;
         end else if (decoded.error) begin
-          state_next.lock_count = 2'd0;
-          state_next.good_count = 4'(BLANK_SYMBOLS);
+          lock_count_next = 2'd0;
+          good_count_next = 4'(BLANK_SYMBOLS);
           slip = 1'b1;
         end else if (decoded.comma) begin
-          state_next.lock_count = state.lock_count + 2'd1;
-          if (state.lock_count == 2'd3) begin
-            state_next.locked = 1'b1;
-            state_next.good_count = 4'd0;
+          lock_count_next = lock_count + 2'd1;
+          if (lock_count == 2'd3) begin
+            control_next.locked = 1'b1;
+            good_count_next = 4'd0;
           end
         end
       end
     end else if (decoded_valid) begin
       if (decoded.error) begin
-        state_next.good_count = 4'd0;
-        state_next.lock_count = state.lock_count + 2'd1;
-        if (state.lock_count == 2'd3) begin
-          state_next.locked = 1'b0;
-          state_next.lock_count = 2'd0;
+        good_count_next = 4'd0;
+        lock_count_next = lock_count + 2'd1;
+        if (lock_count == 2'd3) begin
+          control_next.locked = 1'b0;
+          lock_count_next = 2'd0;
         end
       end else begin
-        state_next.good_count = state.good_count + 4'd1;
-        if (state.good_count == 4'd15 && state.lock_count != 2'd0)
-          state_next.lock_count = state.lock_count - 2'd1;
+        good_count_next = good_count + 4'd1;
+        if (good_count == 4'd15 && lock_count != 2'd0)
+          lock_count_next = lock_count - 2'd1;
       end
     end
 
     // Phase alignment on the side's slot timing
-    case (state.phase)
+    case (control.phase)
       SCAN_WAIT:
-        if (scan_slot_end) state_next.phase = SCAN_LOAD;
+        if (scan_slot_end) control_next.phase = SCAN_LOAD;
       SCAN_LOAD:
         if (scan_walk_end) begin
-          state_next.tap = 7'd0;
-          state_next.phase = SCAN;
+          tap_count_next = 7'd0;
+          control_next.phase = SCAN;
         end
       SCAN: begin
         // Count the move only after the walk, which reads the tap of the last window
-        if (scan_walk_end) state_next.tap = state.tap + 7'd1;
+        if (scan_walk_end) tap_count_next = tap_count + 7'd1;
         if (scan_slot_end) begin
           record_tap = 1'b1;
-          if (&state.tap[$clog2(TAPS)-1:0] || cflag_sync) state_next.phase = CENTRE;
+          if (&tap_count[$clog2(TAPS)-1:0] || cflag_sync) control_next.phase = CENTRE;
         end
       end
       CENTRE: begin
         // The reload also serves as the reload of a new scan when no tap was good
         if (scan_walk_end) begin
-          state_next.tap = 7'd0;
-          if (!scan_found) state_next.phase = SCAN;
+          tap_count_next = 7'd0;
+          if (!scan_found) control_next.phase = SCAN;
         end else if (!scan_walk && scan_tick_end && !centre_reached) begin
-          state_next.tap = state.tap + 7'd1;
+          tap_count_next = tap_count + 7'd1;
         end
-        if (scan_slot_end) state_next.phase = CONFIRM;
+        if (scan_slot_end) control_next.phase = CONFIRM;
       end
       CONFIRM:
         if (scan_slot_end) begin
-          if (window_error_next || !state.locked) begin
-            state_next.phase = SCAN_LOAD;
+          if (window_error_next || !control.locked) begin
+            control_next.phase = SCAN_LOAD;
           end else begin
-            state_next.phase = TRACK;
-            state_next.aligned = 1'b1;
+            control_next.phase = TRACK;
+            control_next.aligned = 1'b1;
           end
         end
       TRACK:
-        if (!state.locked) begin
-          state_next.phase = SCAN_WAIT;
-          state_next.aligned = 1'b0;
+        if (!control.locked) begin
+          control_next.phase = SCAN_WAIT;
+          control_next.aligned = 1'b0;
         end
       default:
-        state_next.phase = SCAN_WAIT;
+        control_next.phase = SCAN_WAIT;
     endcase
-
-    // Frames are taken only from an aligned, unmasked lane
-    enable = state.aligned && !mask_sync;
-    side_slot = !decoded_valid && !emit_q && !fifo_write;
-
-    if (write_blocked) begin
-      // The FIFO was cleared under this frame, so the read side ends it
-      state_next.in_frame = 1'b0;
-      state_next.frame_open = 1'b0;
-      state_next.cut_owed = 1'b0;
-    end else if (state.cut_owed) begin
-      if (side_slot && !fifo_full) begin
-        write_kind = WRITE_CUT;
-        state_next.cut_owed = 1'b0;
-      end
-      if (decoded_valid && !enable) state_next.in_frame = 1'b0;
-    end else if (!enable) begin
-      state_next.in_frame = 1'b0;
-      if (state.frame_open) begin
-        state_next.frame_open = 1'b0;
-        if (side_slot && !fifo_full) write_kind = WRITE_CUT;
-        else state_next.cut_owed = 1'b1;
-      end
-    end
-
-    // Frame parse
-    if (decoded_valid && enable && !write_blocked) begin
-      if (decoded.error) begin
-        cut = state.in_frame;
-      end else if (decoded.control) begin
-        if (decoded.frame_start) begin
-          cut = state.in_frame;
-          framing_error = state.in_frame;
-          state_next.in_frame = 1'b1;
-          state_next.word_pos = 2'd0;
-          state_next.have_pending = 1'b0;
-          start_crc = 1'b1;
-        end else if (decoded.frame_end && state.in_frame) begin
-          state_next.in_frame = 1'b0;
-          if (state.word_pos == 2'd0 && state.have_pending && state.frame_open) begin
-            write_kind = WRITE_END;
-            crc_error = crc != word_shift[15:0];
-          end else begin
-            cut = 1'b1;
-            framing_error = 1'b1;
-          end
-        end else if (!decoded.comma || state.in_frame) begin
-          cut = state.in_frame;
-          framing_error = 1'b1;
-        end
-      end else if (state.in_frame) begin
-        shift_word = 1'b1;
-        fold_crc = state.have_pending;
-        if (state.word_pos == 2'd0 && state.have_pending) write_kind = WRITE_WORD;
-        state_next.word_pos = state.word_pos == 2'd2 ? 2'd0 : state.word_pos + 2'd1;
-        if (state.word_pos == 2'd2) state_next.have_pending = 1'b1;
-      end
-
-      if (cut) begin
-        if (!decoded.frame_start) state_next.in_frame = 1'b0;
-        if (state.frame_open) write_kind = WRITE_CUT;
-      end
-    end
-
-    // Write, or settle what is owed when the FIFO is full
-    case (write_kind)
-      WRITE_WORD: begin
-        write_tag_next = state.frame_open ? pf_pkg::TAG_DATA : pf_pkg::TAG_SOF;
-        write_zero_next = 1'b0;
-        if (state.cut_owed || fifo_full) begin
-          state_next.in_frame = 1'b0;
-          if (state.frame_open) state_next.cut_owed = 1'b1;
-          state_next.frame_open = 1'b0;
-        end else begin
-          fifo_write_next = 1'b1;
-          state_next.frame_open = 1'b1;
-        end
-      end
-      WRITE_END: begin
-        write_tag_next = crc_error ? pf_pkg::TAG_EOF_BAD : pf_pkg::TAG_EOF_GOOD;
-        write_zero_next = 1'b0;
-        state_next.frame_open = 1'b0;
-        if (fifo_full) state_next.cut_owed = 1'b1;
-        else fifo_write_next = 1'b1;
-      end
-      WRITE_CUT: begin
-        state_next.frame_open = 1'b0;
-        if (fifo_full) state_next.cut_owed = 1'b1;
-        else fifo_write_next = 1'b1;
-      end
-      default: ;
-    endcase
-
-    // Count errors only while aligned
-    code_event = state.aligned && decoded_valid && (decoded.error || (enable && framing_error));
-    crc_event = state.aligned && crc_error;
-    if (code_event_q) events_next.code_gray = gray2_next(events.code_gray);
-    if (crc_event_q) events_next.crc_toggle = !events.crc_toggle;
   end
 
+  // Frame decisions on each decoded symbol. After a cut the frame is still parsed to
+  // its end, because its checks cover the frame as received.
+  logic ring_full;
+
+  assign ring_full = levels.full;
+
+  always_comb begin
+    frame_end = 1'b0;
+    end_lost = 1'b0;
+    end_code = 1'b0;
+    end_no_t0 = 1'b0;
+    end_t0 = 1'b0;
+    write_t0 = 1'b0;
+    release_word = 1'b0;
+    write_word_now = 1'b0;
+    stop_cut = 1'b0;
+    stop_truncated = 1'b0;
+    start_frame = 1'b0;
+
+    if (in_frame && !enable) begin
+      frame_end = 1'b1;
+      end_lost = 1'b1;
+    end else if (decoded_valid && enable) begin
+      if (decoded.error) begin
+        frame_end = in_frame;
+        end_code = 1'b1;
+      end else if (frame_start_symbol) begin
+        frame_end = in_frame;
+        end_lost = 1'b1;
+        start_frame = 1'b1;
+      end else if (frame_end_symbol) begin
+        frame_end = in_frame;
+        if (word_pos != 2'd0 || !have_word) begin
+          end_no_t0 = 1'b1;
+        end else begin
+          end_t0 = 1'b1;
+          write_t0 = !stopped && !ring_full;
+          stop_cut = !stopped && ring_full;
+        end
+      end else if (decoded.control) begin
+        frame_end = in_frame;
+        end_code = 1'b1;
+      end else if (in_frame && word_pos == 2'd0 && have_word) begin
+        // The held word is not T0, so it is written unless the frame is at a limit
+        release_word = 1'b1;
+        if (!stopped) begin
+          if (received_words == WORDS_BEFORE_T0 + 8'd1) begin
+            stop_cut = 1'b1;
+            stop_truncated = 1'b1;
+          end else if (ring_full) begin
+            stop_cut = 1'b1;
+          end else begin
+            write_word_now = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Parse state and word window
   always_ff @(posedge sclk or posedge sclk_rst)
     if (sclk_rst) begin
-      code_event_q <= 1'b0;
-      crc_event_q <= 1'b0;
+      in_frame <= 1'b0;
+      have_word <= 1'b0;
+      word_pos <= 2'd0;
+      write_q <= 1'b0;
+      release_q <= 1'b0;
+      shift_q <= 1'b0;
+      crc_steps <= 2'b00;
     end else begin
-      code_event_q <= code_event;
-      crc_event_q <= crc_event;
+      write_q <= write_word_now && ring.state == OPEN;
+      release_q <= release_word;
+      shift_q <= decoded_valid && enable && in_frame && !decoded.error && !decoded.control;
+
+      // Drop the last nibbles of a frame that a K27.7 ends
+      crc_steps <= start_frame ? 2'b00 : {crc_steps[0], shift_q && have_word};
+      if (start_frame) begin
+        in_frame <= 1'b1;
+        have_word <= 1'b0;
+        word_pos <= 2'd0;
+      end else if (frame_end) begin
+        in_frame <= 1'b0;
+      end else if (shift_q) begin
+        word_pos <= word_pos == 2'd2 ? 2'd0 : word_pos + 2'd1;
+        if (word_pos == 2'd2) have_word <= 1'b1;
+      end
     end
+
+  // Shift one cycle after the decision, so that the write still sees the held word
+  always_ff @(posedge sclk) begin
+    if (shift_q) word_shift <= {word_shift[15:0], decoded.value};
+    if (shift_q && have_word) crc_feed <= word_shift[23:16];
+    if (start_frame) crc <= 16'hFFFF;
+    else if (crc_steps != 2'b00) crc <= crc_nibble(crc, crc_steps[0] ? crc_feed[7:4] : crc_feed[3:0]);
+  end
+
+  // Received words and objects, counted as each held word is released. The word count
+  // starts at one, so that it equals the words up to T0 when T0 arrives.
+  logic [6:0] clusters_next, tracks_next;
+  logic       object_done;
+
+  assign object_done = release_q && received_words[0] && received_words >= 8'd5;
+  assign clusters_next = clusters_count + 7'(object_done && !clusters_done);
+  assign tracks_next = tracks_count + 7'(object_done && clusters_done && !tracks_done);
+
+  always_ff @(posedge sclk) begin
+    if (start_frame) begin
+      received_words <= 8'd1;
+      clusters_count <= 7'd0;
+      tracks_count <= 7'd0;
+      extra_object <= 1'b0;
+      header_seen <= 1'b0;
+      link_bad <= 1'b0;
+      stopped <= 1'b0;
+      cut_seen <= 1'b0;
+      truncated_seen <= 1'b0;
+    end else begin
+      clusters_count <= clusters_next;
+      tracks_count <= tracks_next;
+      if (object_done && clusters_done && tracks_done) extra_object <= 1'b1;
+      if (release_q) received_words <= received_words + 8'd1;
+      if (release_q && received_words == 8'd2) link_bad <= word_shift[23:20] != 4'(LINK);
+      if (release_q && received_words == 8'd3) begin
+        {clusters_sent, tracks_sent} <= word_shift[15:0];
+        header_seen <= 1'b1;
+      end
+      if (stop_cut) begin
+        stopped <= 1'b1;
+        cut_seen <= 1'b1;
+        truncated_seen <= stop_truncated;
+      end
+    end
+
+    // Keep the counts of the objects written, taken where writing stops
+    if (!stopped && (stop_cut || frame_end)) begin
+      clusters_kept <= clusters_next;
+      tracks_kept <= tracks_next;
+    end
+  end
+
+  assign clusters_done = {1'b0, clusters_count} == clusters_sent;
+  assign tracks_done = {1'b0, tracks_count} == tracks_sent;
+
+  // Ring frame control
+  logic start_room, hold_follower, opening, t0_written, ring_end;
+
+  // A frame that the lane left in the cycle that the ring opened it ends at once as lost
+  assign ring_end = frame_end || !in_frame;
+
+  assign start_room = levels.room;
+  assign opening = ring.state == IDLE && ring.start_pending && in_frame && start_room;
+
+  always_comb begin
+    ring_next = ring;
+    pointer_step = 1'b0;
+    pointer_load = 1'b0;
+    base_load = 1'b0;
+    drop_event = 1'b0;
+
+    case (ring.state)
+      IDLE:
+        if (ring.start_pending) begin
+          ring_next.start_pending = 1'b0;
+          if (opening) begin
+            ring_next.state = RESERVE;
+            pointer_step = 1'b1;
+          end else begin
+            drop_event = 1'b1;
+          end
+        end
+      RESERVE: begin
+        pointer_step = 1'b1;
+        ring_next.state = OPEN;
+      end
+      OPEN: begin
+        if (write_q) pointer_step = 1'b1;
+        if (ring_end) ring_next.state = LAST;
+      end
+      LAST: begin
+        if (t0_written) pointer_step = 1'b1;
+        ring_next.state = SWAP;
+      end
+      SWAP: begin
+        pointer_load = 1'b1;
+        base_load = 1'b1;
+        ring_next.state = HEAD;
+      end
+      HEAD: begin
+        pointer_step = 1'b1;
+        ring_next.state = TAIL;
+      end
+      TAIL: begin
+        pointer_load = 1'b1;
+        ring_next.state = SETTLE;
+      end
+      default:
+        ring_next.state = IDLE;
+    endcase
+
+    // A frame that ends before the ring takes it finds the lane idle at the check above
+    if (start_frame) ring_next.start_pending = 1'b1;
+  end
+
+  assign hold_follower = ring.state == HEAD || ring.state == TAIL;
+
+  // Record fields of the open frame
+  always_ff @(posedge sclk) begin
+    if (opening) begin
+      level1_id <= 24'd0;
+      record_length <= 8'd0;
+    end else if ((ring.state == OPEN && write_q) || (ring.state == LAST && t0_written)) begin
+      record_length <= frame_words;
+    end
+
+    // An opened frame always has room for H0, so H0 is taken as it is released or ends
+    // the frame as T0
+    if ((release_q || (ring.state == LAST && t0_written)) && received_words == 8'd1)
+      level1_id <= word_shift;
+
+    if (ring.state == OPEN && ring_end) begin
+      t0_written <= write_t0;
+      {rec_lost, rec_cut, rec_code, rec_truncated, rec_no_t0, rec_t0} <=
+        {end_lost || !in_frame, cut_seen || stop_cut, end_code, truncated_seen, end_no_t0, end_t0};
+    end
+
+    // Judge the sizes before a new frame can clear the counts, and the CRC once its last
+    // nibble is in
+    if (ring.state == LAST)
+      size_bad <= rec_t0 && (word_shift[23:16] != received_words || link_bad || extra_object ||
+                             !clusters_done || !tracks_done || received_words[0] || !header_seen);
+    if (ring.state == HEAD) crc_bad <= rec_no_t0 || (rec_t0 && crc != word_shift[15:0]);
+  end
+
+  // Ring write port, one cycle behind the pointer decisions
+  logic        write_enable;
+  logic [9:0]  write_address;
+  logic [25:0] write_word;
+  logic [5:0]  write_check;
+
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst) write_enable <= 1'b0;
+    else          write_enable <= (ring.state == OPEN && write_q) || (ring.state == LAST && t0_written) ||
+                                  ring.state == HEAD || ring.state == TAIL;
+
+  always_ff @(posedge sclk) begin
+    write_address <= write_pointer;
+    case (ring.state)
+      HEAD:    write_word <= {rec_lost, rec_cut, level1_id};
+      TAIL:    write_word <= {crc_bad, rec_code, size_bad, rec_truncated, tracks_kept, clusters_kept,
+                              record_length};
+      default: write_word <= {2'b00, word_shift};
+    endcase
+  end
+
+  ecc_check_tree #(.DATA_WIDTH(26)) u_encode (
+    .data   (write_word),
+    .check  (6'd0),
+    .result (write_check)
+  );
+
+  // Ring storage, written on SCLK and read on the link clock through the array output register
+  logic [31:0] ring_word;
+
+  assign ring_word = {write_check, write_word};
+
+`ifdef SYNTHESIS
+  for (genvar half = 0; half < 2; half++) begin : gen_ring
+    logic [17:0] data_in, data_out;
+    logic [13:0] address_a, address_b;
+
+    assign data_in = {2'b00, ring_word[16*half +: 16]};
+    assign address_a = {write_address, 2'b00, {2{write_enable}}};
+    assign address_b = {ring_raddr, 4'b0000};
+    assign ring_rdata[16*half +: 16] = data_out[15:0];
+
+    DP16KD #(
+      .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
+      .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+      .RESETMODE("ASYNC"), .ASYNC_RESET_RELEASE("ASYNC"),
+      .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+      .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+      .CLKAMUX("CLKA"), .CLKBMUX("CLKB"), .GSR("DISABLED")
+    ) u_ebr (
+      .CLKA(sclk), .CEA(1'b1), .OCEA(1'b1), .WEA(write_enable), .RSTA(1'b0),
+      .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+      .CLKB(link_clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+      .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+      .DIA0(data_in[0]), .DIA1(data_in[1]), .DIA2(data_in[2]), .DIA3(data_in[3]),
+      .DIA4(data_in[4]), .DIA5(data_in[5]), .DIA6(data_in[6]), .DIA7(data_in[7]),
+      .DIA8(data_in[8]), .DIA9(data_in[9]), .DIA10(data_in[10]), .DIA11(data_in[11]),
+      .DIA12(data_in[12]), .DIA13(data_in[13]), .DIA14(data_in[14]), .DIA15(data_in[15]),
+      .DIA16(data_in[16]), .DIA17(data_in[17]),
+      .ADA0(address_a[0]), .ADA1(address_a[1]), .ADA2(address_a[2]), .ADA3(address_a[3]),
+      .ADA4(address_a[4]), .ADA5(address_a[5]), .ADA6(address_a[6]), .ADA7(address_a[7]),
+      .ADA8(address_a[8]), .ADA9(address_a[9]), .ADA10(address_a[10]), .ADA11(address_a[11]),
+      .ADA12(address_a[12]), .ADA13(address_a[13]),
+      .DOA0(), .DOA1(), .DOA2(), .DOA3(), .DOA4(), .DOA5(), .DOA6(), .DOA7(), .DOA8(),
+      .DOA9(), .DOA10(), .DOA11(), .DOA12(), .DOA13(), .DOA14(), .DOA15(), .DOA16(), .DOA17(),
+      .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0),
+      .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0),
+      .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
+      .ADB0(address_b[0]), .ADB1(address_b[1]), .ADB2(address_b[2]), .ADB3(address_b[3]),
+      .ADB4(address_b[4]), .ADB5(address_b[5]), .ADB6(address_b[6]), .ADB7(address_b[7]),
+      .ADB8(address_b[8]), .ADB9(address_b[9]), .ADB10(address_b[10]), .ADB11(address_b[11]),
+      .ADB12(address_b[12]), .ADB13(address_b[13]),
+      .DOB0(data_out[0]), .DOB1(data_out[1]), .DOB2(data_out[2]), .DOB3(data_out[3]),
+      .DOB4(data_out[4]), .DOB5(data_out[5]), .DOB6(data_out[6]), .DOB7(data_out[7]),
+      .DOB8(data_out[8]), .DOB9(data_out[9]), .DOB10(data_out[10]), .DOB11(data_out[11]),
+      .DOB12(data_out[12]), .DOB13(data_out[13]), .DOB14(data_out[14]), .DOB15(data_out[15]),
+      .DOB16(data_out[16]), .DOB17(data_out[17]));
+  end
+`else
+  logic [31:0] ring_memory [1024];
+  logic [31:0] ring_array_q, ring_output_q;
+
+  always_ff @(posedge sclk)
+    if (write_enable) ring_memory[write_address] <= ring_word;
+
+  always_ff @(posedge link_clk) begin
+    ring_array_q <= ring_memory[ring_raddr];
+    ring_output_q <= ring_array_q;
+  end
+
+  assign ring_rdata = ring_output_q;
+`endif
 
   // Window result and delay controls
   always_ff @(posedge sclk or posedge sclk_rst)
@@ -609,408 +802,311 @@ module lane_receiver #(
       if (record_tap) record_held <= 1'b1;
       else if (scan_walk_end) record_held <= 1'b0;
 
-      delay_loadn <= !((state.phase == SCAN_LOAD || state.phase == CENTRE) && scan_step);
-      delay_move <= scan_pulse && ((state.phase == SCAN && scan_step) ||
-                                   (state.phase == CENTRE && !scan_walk && !centre_reached));
+      delay_loadn <= !((control.phase == SCAN_LOAD || control.phase == CENTRE) && scan_step);
+      delay_move <= scan_pulse && ((control.phase == SCAN && scan_step) ||
+                                   (control.phase == CENTRE && !scan_walk && !centre_reached));
     end
 
-  assign scan_tap = state.tap;
+  assign scan_tap = tap_count;
   assign scan_bad = window_error;
   assign scan_record = record_held;
-
   assign delay_direction = 1'b0;
 
-  // Shift the word one cycle after the decision, so the write still sees the held word
-  always_ff @(posedge sclk or posedge sclk_rst)
-    if (sclk_rst) begin
-      shift_q <= 1'b0;
-      fold_q <= 1'b0;
-      fifo_write <= 1'b0;
-    end else begin
-      shift_q <= shift_word;
-      fold_q <= fold_crc;
-      fifo_write <= fifo_write_next;
-    end
+  // Busy level, every entry written, one chain per copy
+  logic [2:0] busy_in_link;
 
-  always_ff @(posedge sclk) begin
-    if (shift_q) word_shift <= {word_shift[15:0], decoded.value};
-    if (start_crc) crc <= 16'hFFFF;
-    else if (fold_q) crc <= crc_byte(crc, word_shift[23:16]);
-    write_tag <= write_tag_next;
-    write_zero <= write_zero_next;
-  end
-
-  // Hold the word for the shared FIFO over four cycles, one of which is the lane's
-  // turn, or present it to the lane's own FIFO in the next cycle
-  logic       write_pending, commit;
-
-  if (SHARED_FIFO) begin : gen_write_shared
-    logic [25:0] write_buffer;
-    logic [2:0]  write_age;
-    logic [8:0]  unused_age_copies;
-    logic        unused_age_mismatch;
-
-    // Clear the data of an end word with the flip-flops' own reset
-    always_ff @(posedge sclk) begin
-      if (fifo_write) write_buffer[25:24] <= write_tag;
-      if (fifo_write && write_zero) write_buffer[23:0] <= 24'h0;
-      else if (fifo_write)          write_buffer[23:0] <= word_shift;
-    end
-
-    // Move the pointer at the end of the fourth cycle whatever the turn, so that the
-    // write latency of the lane does not depend on its turn
-    tmr_reg #(.WIDTH(3)) u_write_age (
-      .clk      (sclk),
-      .rst      (write_side_tmr),
-      .en       (1'b1),
-      .d        (write_blocked ? 3'd0 :
-                 fifo_write ? 3'd1 : (write_pending && !commit) ? write_age + 3'd1 : 3'd0),
-      .q        (write_age),
-      .q_copies (unused_age_copies),
-      .mismatch (unused_age_mismatch)
-    );
-
-    assign write_pending = write_age != 3'd0;
-    assign commit = write_age == 3'd4 && !write_blocked;
-    assign fifo_write_valid = write_pending && !write_blocked;
-    assign fifo_write_word = write_buffer;
-  end else begin : gen_write_local
-    assign write_pending = 1'b0;
-    assign commit = fifo_write && !write_blocked;
-    assign fifo_write_valid = 1'b0;
-    assign fifo_write_word = '0;
-  end
-
-  assign fifo_write_address = write_gray;
-
-  // Crossing FIFO write pointer
-  logic [1:0] unused_pointer_mismatch;
-
-  tmr_reg #(.WIDTH(PW)) u_write_pointer (
-    .clk      (sclk),
-    .rst      (write_side_tmr),
-    .en       (write_accept),
-    .d        (gray_increment(write_gray)),
-    .q        (write_gray),
-    .q_copies (write_gray_copies),
-    .mismatch (unused_pointer_mismatch[0])
-  );
-
-  sync_level #(.WIDTH(PW), .STAGES(2), .COPIES(3)) u_read_pointer_sync (
-    .clk (sclk),
-    .rst (write_side_tmr),
-    .d   (read_gray_copies),
-    .q   (read_gray_in_sclk)
-  );
-
-  always_comb
-    for (int position = 0; position < PW; position++)
-      read_gray_far[position] = majority({read_gray_in_sclk[2*PW + position],
-                                          read_gray_in_sclk[PW + position],
-                                          read_gray_in_sclk[position]});
-
-  // Use one entry fewer than the depth, because the pointers carry no wrap bit. The full
-  // flag already counts the write under way, and the frame logic never decides two writes
-  // in consecutive cycles, so a write that the flag allowed always finds room. A word held
-  // for the shared FIFO also counts as full, so that the holding register is never
-  // overwritten.
-  logic       full_next;
-  logic [2:0] unused_full_copies;
-  logic       unused_full_mismatch;
-
-  // Compare the level both ways and let the write pick one, which keeps the write off
-  // the subtractor
-  assign write_level = gray_to_binary(write_gray) - gray_to_binary(read_gray_far);
-  assign write_accept = commit;
-  assign full_next = write_blocked ||
-                     (write_accept ? write_level == PW'(FIFO_DEPTH - 2)
-                                   : write_level == PW'(FIFO_DEPTH - 1)) ||
-                     (SHARED_FIFO && (fifo_write || (write_pending && !commit)));
-
-  tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) u_full (
-    .clk      (sclk),
-    .rst      (sclk_rst_tmr),
-    .en       (1'b1),
-    .d        (full_next),
-    .q        (fifo_full),
-    .q_copies (unused_full_copies),
-    .mismatch (unused_full_mismatch)
-  );
-
-  // Crossing FIFO storage, addressed by the Gray pointers themselves
-  logic        fetch, fetched, fetched_double, read_accept, read_empty;
-  logic [25:0] fetched_word, head_word;
-  logic [PW-1:0] read_gray, write_gray_far;
-  logic [3*PW-1:0] write_gray_in_link;
-
-  if (SHARED_FIFO) begin : gen_storage_shared
-    logic unused_write;
-
-    assign unused_write = ^fetched_word[23:0];
-    assign fetched_word = fifo_read_word;
-    assign fetched_double = fifo_read_double;
-    assign fifo_corrected = fifo_read_valid && fifo_read_single;
-    assign fifo_uncorrectable = fifo_read_valid && fifo_read_double;
-  end else begin : gen_storage_local
-    logic unused_fetched_single, unused_scrub_ack, unused_shared;
-
-    assign unused_shared = ^{fifo_read_turn, fifo_read_valid, fifo_read_word, fifo_read_single,
-                             fifo_read_double};
-
-    ecc_ram #(
-      .DEPTH        (FIFO_DEPTH),
-      .DATA_WIDTH   (26),
-      .STYLE        (FIFO_STYLE),
-      .READ_LATENCY (BLOCK_FIFO ? 2 : 1),
-      .SCRUB        (1'b0)
-    ) u_fifo_ram (
-      .wclk       (sclk),
-      .we         (write_accept),
-      .waddr      (write_gray),
-      .wdata      ({write_tag, write_zero ? 24'h0 : word_shift}),
-      .rclk       (link_clk),
-      .rrst_tmr   (read_side_tmr),
-      .re         (read_accept),
-      .raddr      (read_gray),
-      .rvalid     (fetched),
-      .rdata      (fetched_word),
-      .rsingle    (unused_fetched_single),
-      .rdouble    (fetched_double),
-      .scrub_req  (1'b0),
-      .scrub_addr ('0),
-      .scrub_ack  (unused_scrub_ack),
-      .err_single (fifo_corrected),
-      .err_double (fifo_uncorrectable)
-    );
-
-    assign head_word = fetched_word;
-  end
-
-  // Crossing FIFO read pointer
-  tmr_reg #(.WIDTH(PW)) u_read_pointer (
-    .clk      (link_clk),
-    .rst      (read_side_tmr),
-    .en       (read_accept),
-    .d        (gray_increment(read_gray)),
-    .q        (read_gray),
-    .q_copies (read_gray_copies),
-    .mismatch (unused_pointer_mismatch[1])
-  );
-
-  sync_level #(.WIDTH(PW), .STAGES(2), .COPIES(3)) u_write_pointer_sync (
+  sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3)) u_busy_sync (
     .clk (link_clk),
-    .rst (read_side_tmr),
-    .d   (write_gray_copies),
-    .q   (write_gray_in_link)
+    .rst (link_rst_tmr),
+    .d   ({levels_copies[8], levels_copies[5], levels_copies[2]}),
+    .q   (busy_in_link)
   );
 
-  always_comb
-    for (int position = 0; position < PW; position++)
-      write_gray_far[position] = majority({write_gray_in_link[2*PW + position],
-                                           write_gray_in_link[PW + position],
-                                           write_gray_in_link[position]});
+  assign ring_busy = majority(busy_in_link);
 
-  assign read_empty = read_blocked || write_gray_far == read_gray;
+  // Frame drop events, counted by a toggle that only the link reset clears. A frame
+  // still open or waiting when the lane reset arrives is counted in the first cycle of
+  // the reset, from the state of the cycle before.
+  logic [1:0] events, events_next;
+  logic [5:0] events_copies;
+  logic       unused_events_mismatch;
 
-  // Link clock state
-  typedef struct packed {
-    logic                   head_full;
-    logic                   head_cut;
-    logic                   in_frame;
-    logic                   skip;
-    logic                   aligned_seen;
-    logic [COUNT_WIDTH-1:0] code_errors;
-    logic [COUNT_WIDTH-1:0] crc_errors;
-    logic [COUNT_WIDTH-1:0] lock_losses;
-  } link_state_t;
+  always_comb begin
+    events_next[1] = (ring.state != IDLE && ring.state != SETTLE) || ring.start_pending;
+    events_next[0] = events[0] ^ (drop_event || (events[1] && sclk_rst));
+  end
 
-  link_state_t  link, link_next;
-  lane_events_t events_link, events_seen;
-  logic [3*$bits(link_state_t)-1:0]  unused_link_copies;
-  logic [3*$bits(lane_events_t)-1:0] events_in_link, unused_seen_copies;
-  logic [2:0]   aligned_in_link;
-  logic [1:0]   unused_link_mismatch;
+  tmr_reg #(.WIDTH(2)) u_events (
+    .clk      (sclk),
+    .rst      (link_rst_in_sclk),
+    .en       (1'b1),
+    .d        (events_next),
+    .q        (events),
+    .q_copies (events_copies),
+    .mismatch (unused_events_mismatch)
+  );
 
-  tmr_reg #(.WIDTH($bits(link_state_t))) u_link (
+  // Commit follower toward the frame base, and its crossing to the link clock
+  lane_ring_follower u_commit (
+    .clk          (sclk),
+    .rst_tmr      (write_side_tmr),
+    .hold         (hold_follower),
+    .target       (frame_base),
+    .far_clk      (link_clk),
+    .far_rst_tmr  (read_side_tmr),
+    .far_position (ring_commit)
+  );
+
+  // Release follower on the link clock, and its crossing back to SCLK
+  lane_ring_follower u_release (
+    .clk          (link_clk),
+    .rst_tmr      (read_side_tmr),
+    .hold         (1'b0),
+    .target       (ring_release),
+    .far_clk      (sclk),
+    .far_rst_tmr  (write_side_tmr),
+    .far_position (release_far)
+  );
+
+  // Aligned and the drop toggle on the link clock
+  localparam int ALIGNED_BIT = 1;
+
+  logic [2:0] aligned_in_link, dropped_in_link;
+  logic       aligned_link, dropped_link;
+  logic [1:0] seen;
+  logic [5:0] unused_seen_copies;
+  logic       unused_seen_mismatch;
+
+  sync_level #(.WIDTH(2), .STAGES(2), .COPIES(3)) u_status_sync (
+    .clk (link_clk),
+    .rst (link_rst_tmr),
+    .d   ({control_copies[2*CW + ALIGNED_BIT], events_copies[4],
+           control_copies[CW + ALIGNED_BIT], events_copies[2],
+           control_copies[ALIGNED_BIT], events_copies[0]}),
+    .q   ({aligned_in_link[2], dropped_in_link[2], aligned_in_link[1], dropped_in_link[1],
+           aligned_in_link[0], dropped_in_link[0]})
+  );
+
+  assign aligned_link = majority(aligned_in_link);
+  assign dropped_link = majority(dropped_in_link);
+
+  tmr_reg #(.WIDTH(2)) u_seen (
     .clk      (link_clk),
     .rst      (link_rst_tmr),
     .en       (1'b1),
-    .d        (link_next),
-    .q        (link),
-    .q_copies (unused_link_copies),
-    .mismatch (unused_link_mismatch[0])
-  );
-
-  assign link_mismatch = 1'b0;
-
-  // Bring each copy of the events and of aligned across on its own chain
-  localparam int EW = $bits(lane_events_t);
-
-  sync_level #(.WIDTH(EW), .STAGES(2), .COPIES(3)) u_events_sync (
-    .clk (link_clk),
-    .rst (link_rst_tmr),
-    .d   (events_copies),
-    .q   (events_in_link)
-  );
-
-  sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3)) u_aligned_sync (
-    .clk (link_clk),
-    .rst (link_rst_tmr),
-    .d   ({state_copies[2*SW], state_copies[SW], state_copies[0]}),
-    .q   (aligned_in_link)
-  );
-
-  always_comb
-    for (int position = 0; position < EW; position++)
-      events_link[position] = majority({events_in_link[2*EW + position],
-                                        events_in_link[EW + position],
-                                        events_in_link[position]});
-
-  tmr_reg #(.WIDTH(EW)) u_events_seen (
-    .clk      (link_clk),
-    .rst      (link_rst_tmr),
-    .en       (1'b1),
-    .d        (events_link),
-    .q        (events_seen),
+    .d        ({aligned_link, dropped_link}),
+    .q        (seen),
     .q_copies (unused_seen_copies),
-    .mismatch (unused_link_mismatch[1])
+    .mismatch (unused_seen_mismatch)
   );
 
   // Take the tap across as held data while aligned. The lane side keeps it still
   // for eighteen cycles after aligned falls, so this path needs only a maximum delay
   // below one link period.
-  logic       aligned_link, lock_lost;
   logic [6:0] tap_held;
-  logic [1:0] code_delta;
-
-  assign aligned_link = majority(aligned_in_link);
 
   always_ff @(posedge link_clk or posedge link_rst)
     if (link_rst) tap_held <= '0;
-    else if (aligned_link) tap_held <= state.tap;
+    else if (aligned_link) tap_held <= tap_count;
 
-  // Count a lock loss where aligned falls, unless a lane reset took it down. The reset
-  // is seen here at once, and aligned only after its synchronizer.
-  assign lock_lost = link.aligned_seen && !aligned_link && !read_blocked;
-
-  // Fetch one word at a time, once the previous one has been handed over. A block RAM
-  // answers a cycle later, so its fetch goes out in the cycle that hands the head over,
-  // which keeps a word every third cycle. The decoded word stays until two cycles after
-  // the next read.
-  logic fetch_pending;
-
-  if (SHARED_FIFO) begin : gen_fetch_shared
-    logic       fetch_stale;
-    logic [5:0] unused_pending_copies;
-    logic       unused_pending_mismatch;
-
-    // Drop a word that was fetched before a reset cleared the FIFO, because the side
-    // still delivers it after the reset may have ended
-    tmr_reg #(.WIDTH(2)) u_fetch_pending (
-      .clk      (link_clk),
-      .rst      (link_rst_tmr),
-      .en       (1'b1),
-      .d        ({fetch_pending && !fifo_read_valid && (fetch_stale || read_blocked),
-                  read_accept || (fetch_pending && !fifo_read_valid)}),
-      .q        ({fetch_stale, fetch_pending}),
-      .q_copies (unused_pending_copies),
-      .mismatch (unused_pending_mismatch)
-    );
-
-    assign fetched = fifo_read_valid && fetch_pending && !fetch_stale;
-    assign fetch = !read_empty && !link.head_cut && !fetch_pending &&
-                   (!link.head_full || rd_en);
-    assign read_accept = fetch && fifo_read_turn;
-
-    // Load the end word of a cut frame into the head register itself, which needs no
-    // multiplexer on the read port
-    always_ff @(posedge link_clk)
-      if (link_next.head_cut && !link.head_cut) head_word <= {pf_pkg::TAG_EOF_BAD, 24'h0};
-      else if (fetched && !read_blocked)        head_word <= fifo_read_word;
-
-    assign rd_word = head_word;
-  end else begin : gen_fetch_local
-    assign rd_word = link.head_cut ? {pf_pkg::TAG_EOF_BAD, 24'h0} : head_word;
-
-    if (BLOCK_FIFO) begin : gen_fetch_pending
-      logic [2:0] unused_pending_copies;
-      logic       unused_pending_mismatch;
-
-      tmr_reg #(.WIDTH(1)) u_fetch_pending (
-        .clk      (link_clk),
-        .rst      (link_rst_tmr),
-        .en       (1'b1),
-        .d        (read_accept),
-        .q        (fetch_pending),
-        .q_copies (unused_pending_copies),
-        .mismatch (unused_pending_mismatch)
-      );
-    end else begin : gen_no_pending
-      assign fetch_pending = 1'b0;
-    end
-
-    assign fetch = !read_empty && !link.head_cut && !fetch_pending && !fetched &&
-                   (!link.head_full || (BLOCK_FIFO && rd_en));
-    assign read_accept = fetch && !read_empty;
-  end
-
-  assign fifo_read_request = SHARED_FIFO && fetch;
-  assign fifo_read_address = read_gray;
-  assign code_delta = {events_link.code_gray[1], ^events_link.code_gray} -
-                      {events_seen.code_gray[1], ^events_seen.code_gray};
-
-  always_comb begin
-    link_next = link;
-    link_next.aligned_seen = aligned_link;
-
-    // Counters
-    if (clear_counters) begin
-      link_next.code_errors = '0;
-      link_next.crc_errors = '0;
-      link_next.lock_losses = '0;
-    end else begin
-      link_next.code_errors = saturate_add(link.code_errors, code_delta);
-      link_next.crc_errors = saturate_add(link.crc_errors,
-                                          {1'b0, events_link.crc_toggle ^ events_seen.crc_toggle});
-      link_next.lock_losses = saturate_add(link.lock_losses, {1'b0, lock_lost});
-    end
-
-    // Hand the head word over
-    if (rd_en && rd_valid) begin
-      if (link.head_cut) begin
-        link_next.head_cut = 1'b0;
-        link_next.in_frame = 1'b0;
-      end else begin
-        link_next.head_full = 1'b0;
-        if (head_word[25:24] == pf_pkg::TAG_SOF) link_next.in_frame = 1'b1;
-        else if (head_word[25]) link_next.in_frame = 1'b0;
-      end
-    end
-
-    if (read_blocked) begin
-      // A reset on either side cleared the FIFO, so end a delivered frame here
-      link_next.skip = 1'b0;
-      if (!(link_next.head_full && head_word[25])) begin
-        link_next.head_full = 1'b0;
-        link_next.head_cut = link_next.in_frame;
-      end
-    end else if (fetched) begin
-      if (fetched_double) begin
-        link_next.skip = 1'b1;
-        if (link.in_frame) link_next.head_cut = 1'b1;
-      end else if (!link.skip || fetched_word[25:24] == pf_pkg::TAG_SOF) begin
-        link_next.skip = 1'b0;
-        link_next.head_full = 1'b1;
-      end
-    end
-  end
-
-  assign rd_valid = link.head_full || link.head_cut;
-  // Report aligned one cycle late, once the tap register has been loaded
-  assign aligned = aligned_link && link.aligned_seen;
+  // Count a lock loss where aligned falls on an unmasked lane, unless a lane reset took
+  // it down. The reset is seen here at once, and aligned only after its synchronizer.
+  assign lock_lost = seen[1] && !aligned_link && !mask && !read_blocked;
+  assign frame_dropped = seen[0] ^ dropped_link;
+  assign aligned = aligned_link && seen[1];
   assign tap = tap_held;
-  assign code_errors = link.code_errors;
-  assign crc_errors = link.crc_errors;
-  assign lock_losses = link.lock_losses;
+  assign ring_reset = read_blocked;
 
 endmodule
+
+// 8b/10b symbol decoder
+/* verilator lint_off DECLFILENAME */
+module lane_symbol_decoder (
+  input  logic [9:0] code,
+  input  logic       disparity,
+  output logic       error,
+  output logic       control,
+  output logic       comma,
+  output logic       frame_start,
+  output logic       frame_end,
+  output logic [7:0] value,
+  output logic       disparity_after
+);
+
+  // Code bit 9 is a, the first on the line, and bit 0 is j
+  function automatic logic [4:0] decode_6b(logic [5:0] block);
+    logic [4:0] result;
+    case (block)
+      6'b100111, 6'b011000: result = 5'd0;
+      6'b011101, 6'b100010: result = 5'd1;
+      6'b101101, 6'b010010: result = 5'd2;
+      6'b110001:            result = 5'd3;
+      6'b110101, 6'b001010: result = 5'd4;
+      6'b101001:            result = 5'd5;
+      6'b011001:            result = 5'd6;
+      6'b111000, 6'b000111: result = 5'd7;
+      6'b111001, 6'b000110: result = 5'd8;
+      6'b100101:            result = 5'd9;
+      6'b010101:            result = 5'd10;
+      6'b110100:            result = 5'd11;
+      6'b001101:            result = 5'd12;
+      6'b101100:            result = 5'd13;
+      6'b011100:            result = 5'd14;
+      6'b010111, 6'b101000: result = 5'd15;
+      6'b011011, 6'b100100: result = 5'd16;
+      6'b100011:            result = 5'd17;
+      6'b010011:            result = 5'd18;
+      6'b110010:            result = 5'd19;
+      6'b001011:            result = 5'd20;
+      6'b101010:            result = 5'd21;
+      6'b011010:            result = 5'd22;
+      6'b111010, 6'b000101: result = 5'd23;
+      6'b110011, 6'b001100: result = 5'd24;
+      6'b100110:            result = 5'd25;
+      6'b010110:            result = 5'd26;
+      6'b110110, 6'b001001: result = 5'd27;
+      6'b001110, 6'b001111, 6'b110000: result = 5'd28;
+      6'b101110, 6'b010001: result = 5'd29;
+      6'b011110, 6'b100001: result = 5'd30;
+      6'b101011, 6'b010100: result = 5'd31;
+      default:              result = 5'd0;
+    endcase
+    return result;
+  endfunction
+
+  function automatic logic [2:0] decode_4b(logic [3:0] block);
+    logic [2:0] result;
+    case (block)
+      4'b1011, 4'b0100: result = 3'd0;
+      4'b1001:          result = 3'd1;
+      4'b0101:          result = 3'd2;
+      4'b1100, 4'b0011: result = 3'd3;
+      4'b1101, 4'b0010: result = 3'd4;
+      4'b1010:          result = 3'd5;
+      4'b0110:          result = 3'd6;
+      default:          result = 3'd7;
+    endcase
+    return result;
+  endfunction
+
+  // Ones in each half of the 6b block, kept as cells so that the block's properties are
+  // mapped from the two counts instead of as six-input functions
+  logic [1:0] ones_low, ones_high;
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(16'h0096)) u_ones_low0 (.A(code[4]), .B(code[5]), .C(code[6]), .D(1'b0), .Z(ones_low[0]));
+  LUT4 #(.INIT(16'h00E8)) u_ones_low1 (.A(code[4]), .B(code[5]), .C(code[6]), .D(1'b0), .Z(ones_low[1]));
+  LUT4 #(.INIT(16'h0096)) u_ones_high0 (.A(code[7]), .B(code[8]), .C(code[9]), .D(1'b0), .Z(ones_high[0]));
+  LUT4 #(.INIT(16'h00E8)) u_ones_high1 (.A(code[7]), .B(code[8]), .C(code[9]), .D(1'b0), .Z(ones_high[1]));
+`else
+  assign ones_low = 2'(code[4]) + 2'(code[5]) + 2'(code[6]);
+  assign ones_high = 2'(code[7]) + 2'(code[8]) + 2'(code[9]);
+`endif
+
+  logic [2:0] ones_6b, ones_4b;
+  logic       bad_after_negative, bad_after_positive, k28, k_family, middle;
+  logic       alternate_error, block4_error;
+
+  always_comb begin
+    ones_6b = 3'(ones_low) + 3'(ones_high);
+    ones_4b = 3'($countones(code[3:0]));
+
+    // 111100 and 000011 are the only codes of their counts with d = 1 and d = 0
+    bad_after_negative = ones_6b < 3'd3 || ones_6b > 3'd4 ||
+                         (ones_high == 2'd3 && ones_low == 2'd1 && code[6]) ||
+                         (ones_high == 2'd0 && ones_low == 2'd3);
+    bad_after_positive = ones_6b < 3'd2 || ones_6b > 3'd3 ||
+                         (ones_high == 2'd0 && ones_low == 2'd2 && !code[6]) ||
+                         (ones_high == 2'd3 && ones_low == 2'd0);
+    k28 = code[9:4] == 6'b001111 || code[9:4] == 6'b110000;
+    k_family = k28 || code[9:4] == 6'b111010 || code[9:4] == 6'b000101 ||
+               code[9:4] == 6'b110110 || code[9:4] == 6'b001001 || code[9:4] == 6'b101110 ||
+               code[9:4] == 6'b010001 || code[9:4] == 6'b011110 || code[9:4] == 6'b100001;
+    middle = ones_6b == 3'd3 ? disparity : ones_6b > 3'd3;
+
+    // The balanced 1100 needs a negative disparity before it and 0011 a positive one
+    block4_error = ones_4b == 3'd0 || ones_4b == 3'd4 ||
+                   (middle ? ones_4b == 3'd3 || code[3:0] == 4'b1100
+                           : ones_4b == 3'd1 || code[3:0] == 4'b0011);
+
+    // D.x.P7 and D.x.A7 where the code requires the other
+    alternate_error = (code[3:0] == 4'b0111 && !(code[5:4] == 2'b11 || k_family)) ||
+                      (code[3:0] == 4'b1000 && !(code[5:4] == 2'b00 || k_family)) ||
+                      (code[3:0] == 4'b1110 && (code[5:4] == 2'b11 || k28)) ||
+                      (code[3:0] == 4'b0001 && (code[5:4] == 2'b00 || k28));
+
+    disparity_after = ones_4b == 3'd2 ? middle : ones_4b > 3'd2;
+    error = (disparity ? bad_after_positive : bad_after_negative) || block4_error ||
+            alternate_error;
+    control = k28 || (k_family && (code[3:0] == 4'b0111 || code[3:0] == 4'b1000));
+    comma = k28 && (code[3:0] == 4'b1010 || code[3:0] == 4'b0101) && code[3] == code[4];
+    frame_start = code == 10'b110110_1000 || code == 10'b001001_0111;
+    frame_end = code == 10'b101110_1000 || code == 10'b010001_0111;
+    value = {decode_4b(code[3:0]), decode_6b(code[9:4])};
+  end
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// Ring pointer follower and its crossing
+/* verilator lint_off DECLFILENAME */
+module lane_ring_follower (
+  input  logic       clk,
+  input  logic [2:0] rst_tmr,
+  input  logic       hold,
+  input  logic [9:0] target,
+  input  logic       far_clk,
+  input  logic [2:0] far_rst_tmr,
+  output logic [9:0] far_position
+);
+
+  // Step one entry per cycle. The Gray copies are registered from the next count, so
+  // that each copy changes one bit at a time and no logic sits before the synchronizers.
+  logic [9:0]  position, step, next;
+  logic [29:0] unused_binary_copies, gray_copies, far_copies;
+  logic [9:0]  unused_gray, far_gray;
+  logic [1:0]  unused_mismatch;
+
+  assign step = position + 10'd1;
+  assign next = !hold && position != target ? step : position;
+
+  tmr_reg #(.WIDTH(10)) u_binary (
+    .clk      (clk),
+    .rst      (rst_tmr),
+    .en       (1'b1),
+    .d        (next),
+    .q        (position),
+    .q_copies (unused_binary_copies),
+    .mismatch (unused_mismatch[0])
+  );
+
+  tmr_reg #(.WIDTH(10)) u_gray (
+    .clk      (clk),
+    .rst      (rst_tmr),
+    .en       (1'b1),
+    .d        (next ^ (next >> 1)),
+    .q        (unused_gray),
+    .q_copies (gray_copies),
+    .mismatch (unused_mismatch[1])
+  );
+
+  sync_level #(.WIDTH(10), .STAGES(2), .COPIES(3)) u_sync (
+    .clk (far_clk),
+    .rst (far_rst_tmr),
+    .d   (gray_copies),
+    .q   (far_copies)
+  );
+
+  // Vote, then undo the Gray code
+  always_comb
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      far_gray[bit_index] = (far_copies[bit_index] & far_copies[10 + bit_index]) |
+                            (far_copies[bit_index] & far_copies[20 + bit_index]) |
+                            (far_copies[10 + bit_index] & far_copies[20 + bit_index]);
+
+  for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : gen_binary
+    assign far_position[bit_index] = ^far_gray[9:bit_index];
+  end
+
+endmodule
+/* verilator lint_on DECLFILENAME */

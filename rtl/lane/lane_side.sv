@@ -3,9 +3,7 @@
 module lane_side #(
   parameter int LANES         = 16,
   parameter int SETTLE_CYCLES = 240,
-  parameter int WINDOW_CYCLES = 1025,
-  parameter bit SHARED_FIFO   = 1'b0,
-  parameter int FIFO_DEPTH    = 16
+  parameter int WINDOW_CYCLES = 1025
 ) (
   input  logic             sclk,
   input  logic [2:0]       sclk_rst_tmr,
@@ -25,18 +23,6 @@ module lane_side #(
   input  logic [LANES-1:0] scan_record,
   output logic [6:0]       scan_centre [LANES],
   output logic [LANES-1:0] scan_found,
-
-  input  logic [LANES-1:0] fifo_write_valid,
-  input  logic [$clog2(FIFO_DEPTH)-1:0] fifo_write_address [LANES],
-  input  logic [25:0]      fifo_write_word [LANES],
-
-  input  logic [LANES-1:0] fifo_read_request,
-  input  logic [$clog2(FIFO_DEPTH)-1:0] fifo_read_address [LANES],
-  output logic [LANES-1:0] fifo_read_turn,
-  output logic [LANES-1:0] fifo_read_valid,
-  output logic [25:0]      fifo_read_word [LANES],
-  output logic [LANES-1:0] fifo_read_single,
-  output logic [LANES-1:0] fifo_read_double,
 
   output logic [2:0]       link_rst_in_sclk,
   output logic [2:0]       sclk_rst_in_link
@@ -184,123 +170,7 @@ module lane_side #(
     assign scan_found[lane] = record.found;
   end
 
-  // Crossing FIFOs of four lanes in one block RAM
-  localparam int GROUP = 4;
-  localparam int PW = $clog2(FIFO_DEPTH);
-
-  if (SHARED_FIFO) begin : gen_shared_fifo
-    logic [1:0] write_phase, read_phase;
-    logic [11:0] unused_phase_copies;
-    logic [1:0] unused_phase_mismatch;
-
-    if (LANES < GROUP) begin : gen_bad_group
-      $error("lane_side: a shared FIFO needs LANES of 4 or more");
-    end
-
-    // Give each lane of a group its turn at the write port and at the read port
-    tmr_reg #(.WIDTH(2)) u_write_phase (
-      .clk      (sclk),
-      .rst      (sclk_rst_tmr),
-      .en       (1'b1),
-      .d        (write_phase + 2'd1),
-      .q        (write_phase),
-      .q_copies (unused_phase_copies[5:0]),
-      .mismatch (unused_phase_mismatch[0])
-    );
-
-    tmr_reg #(.WIDTH(2)) u_read_phase (
-      .clk      (link_clk),
-      .rst      (link_rst_tmr),
-      .en       (1'b1),
-      .d        (read_phase + 2'd1),
-      .q        (read_phase),
-      .q_copies (unused_phase_copies[11:6]),
-      .mismatch (unused_phase_mismatch[1])
-    );
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : gen_turn
-      assign fifo_read_turn[lane] = read_phase == 2'(lane % GROUP);
-    end
-
-    for (genvar group = 0; group < LANES / GROUP; group++) begin : gen_group
-      logic              write_enable;
-      logic [PW+1:0]     write_address;
-      logic [25:0]       write_word, read_word;
-      logic              read_valid, read_double, read_corrected;
-      logic [1:0]        read_lane;
-      logic              unused_single, unused_uncorrectable, unused_scrub_ack;
-
-      // Register the word of the lane whose turn it is, one cycle ahead of the encoder.
-      // The lane's pointer moves at its turn, and the far side sees it two link cycles
-      // later at the earliest, after the word is written.
-      always_ff @(posedge sclk or posedge sclk_rst_tmr[0])
-        if (sclk_rst_tmr[0]) write_enable <= 1'b0;
-        else                 write_enable <= fifo_write_valid[GROUP * group + int'(write_phase)];
-
-      always_ff @(posedge sclk) begin
-        write_address <= {write_phase, fifo_write_address[GROUP * group + int'(write_phase)]};
-        write_word <= fifo_write_word[GROUP * group + int'(write_phase)];
-      end
-
-      // Register the array output ahead of the decoder, so that the block RAM's slow
-      // output does not meet the decoder in one link cycle
-      ecc_ram #(
-        .DEPTH        (GROUP * FIFO_DEPTH),
-        .DATA_WIDTH   (26),
-        .STYLE        ("block"),
-        .READ_LATENCY (3),
-        .SCRUB        (1'b0)
-      ) u_fifo_ram (
-        .wclk       (sclk),
-        .we         (write_enable),
-        .waddr      (write_address),
-        .wdata      (write_word),
-        .rclk       (link_clk),
-        .rrst_tmr   (link_rst_tmr),
-        .re         (fifo_read_request[GROUP * group + int'(read_phase)]),
-        .raddr      ({read_phase, fifo_read_address[GROUP * group + int'(read_phase)]}),
-        .rvalid     (read_valid),
-        .rdata      (read_word),
-        .rsingle    (unused_single),
-        .rdouble    (read_double),
-        .scrub_req  (1'b0),
-        .scrub_addr ('0),
-        .scrub_ack  (unused_scrub_ack),
-        .err_single (read_corrected),
-        .err_double (unused_uncorrectable)
-      );
-
-      // The word out of the decoder belongs to the lane whose turn was three cycles ago
-      assign read_lane = read_phase + 2'd1;
-
-      for (genvar member = 0; member < GROUP; member++) begin : gen_member
-        localparam int LANE = GROUP * group + member;
-
-        assign fifo_read_valid[LANE] = read_valid && read_lane == 2'(member);
-        assign fifo_read_word[LANE] = read_word;
-        assign fifo_read_single[LANE] = read_corrected && read_lane == 2'(member);
-        assign fifo_read_double[LANE] = read_double;
-      end
-    end
-  end else begin : gen_no_shared_fifo
-    logic unused_fifo;
-
-    always_comb begin
-      unused_fifo = ^{fifo_write_valid, fifo_read_request};
-      for (int lane = 0; lane < LANES; lane++)
-        unused_fifo ^= ^{fifo_write_address[lane], fifo_write_word[lane], fifo_read_address[lane]};
-    end
-
-    assign fifo_read_turn = '0;
-    assign fifo_read_valid = '0;
-    assign fifo_read_single = '0;
-    assign fifo_read_double = '0;
-    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_word
-      assign fifo_read_word[lane] = '0;
-    end
-  end
-
-  // Each reset seen from the other clock, for the crossing FIFOs of every lane
+  // Each reset seen from the other clock, for the ring crossing of every lane
   sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3), .RESET_VALUE(1'b1)) u_link_reset_sync (
     .clk (sclk),
     .rst (link_rst_tmr),

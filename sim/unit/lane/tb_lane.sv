@@ -4,20 +4,15 @@ module tb_lane;
 
   /* verilator lint_off BLKSEQ */
   /* verilator lint_off UNUSEDSIGNAL */
+  localparam int LINK = 5;
   localparam int EYE_LOW = 37;
   localparam int EYE_HIGH = 70;
   localparam int CENTRE = EYE_LOW + (EYE_HIGH - EYE_LOW) / 2;
   localparam int DOC_ALIGN_CYCLES = 1 + 130 * 1274;
   localparam int ALIGN_TOLERANCE = 16;
+  localparam int BUSY_LEVEL = 768;
   localparam logic [9:0] K28_5_NEG = 10'b0011111010;
   localparam logic [9:0] K28_5_POS = 10'b1100000101;
-`ifdef LANE_SHARED_FIFO
-  localparam string FIFO_STYLE = "shared";
-  localparam bit    SHARED_FIFO = 1'b1;
-`else
-  localparam string FIFO_STYLE = "distributed";
-  localparam bit    SHARED_FIFO = 1'b0;
-`endif
 
   int passed, failed;
 
@@ -50,12 +45,11 @@ module tb_lane;
   logic [2:0]  sclk_rst_tmr, link_rst_tmr;
   logic        sclk_rst, link_rst;
   logic [3:0]  rx_bits;
-  logic        delay_loadn, delay_move, delay_direction, delay_cflag, sclk_mismatch;
-  logic        mask, clear_counters, rd_en, rd_valid, aligned;
-  logic [25:0] rd_word;
+  logic        delay_loadn, delay_move, delay_direction, delay_cflag;
+  logic        mask, aligned, lock_lost, frame_dropped, ring_busy, ring_reset;
+  logic [9:0]  ring_raddr, ring_commit, ring_release;
+  logic [31:0] ring_rdata;
   logic [6:0]  tap;
-  logic [7:0]  code_errors, crc_errors, lock_losses;
-  logic        fifo_corrected, fifo_uncorrectable, link_mismatch;
 
   logic        scan_step, scan_walk, scan_walk_end, scan_pulse, scan_tick_end, scan_measure;
   logic        scan_slot_end, scan_bad, scan_record;
@@ -65,60 +59,26 @@ module tb_lane;
   logic [6:0]  side_centres [16];
   logic [15:0] side_bad, side_record, side_found;
 
-  // Crossing FIFO ports between the lane and the side
-  logic        fifo_write_valid, fifo_read_request, fifo_read_turn;
-  logic        fifo_read_valid, fifo_read_single, fifo_read_double;
-  logic [3:0]  fifo_write_address, fifo_read_address;
-  logic [25:0] fifo_write_word, fifo_read_word;
-  logic [15:0] side_write_valid, side_read_request, side_read_turn;
-  logic [15:0] side_read_valid, side_read_single, side_read_double;
-  logic [3:0]  side_write_address [16];
-  logic [3:0]  side_read_address [16];
-  logic [25:0] side_write_word [16];
-  logic [25:0] side_read_word [16];
-
   // The lane sits in slot 0 of its side, and the other slots stay idle
   always_comb begin
     for (int slot = 0; slot < 16; slot++) side_taps[slot] = slot == 0 ? scan_tap : 7'd0;
     side_bad = {15'd0, scan_bad};
     side_record = {15'd0, scan_record};
-    for (int slot = 0; slot < 16; slot++) begin
-      side_write_address[slot] = slot == 0 ? fifo_write_address : 4'd0;
-      side_write_word[slot] = slot == 0 ? fifo_write_word : 26'd0;
-      side_read_address[slot] = slot == 0 ? fifo_read_address : 4'd0;
-    end
-    side_write_valid = {15'd0, fifo_write_valid};
-    side_read_request = {15'd0, fifo_read_request};
   end
 
-  assign fifo_read_turn = side_read_turn[0];
-  assign fifo_read_valid = side_read_valid[0];
-  assign fifo_read_word = side_read_word[0];
-  assign fifo_read_single = side_read_single[0];
-  assign fifo_read_double = side_read_double[0];
-
-  lane_side #(.SHARED_FIFO(SHARED_FIFO)) side (
+  lane_side side (
     .sclk, .sclk_rst_tmr, .link_clk, .link_rst_tmr, .scan_step, .scan_walk, .scan_walk_end,
     .scan_pulse, .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap(side_taps),
     .scan_bad(side_bad), .scan_record(side_record), .scan_centre(side_centres),
-    .scan_found(side_found), .fifo_write_valid(side_write_valid),
-    .fifo_write_address(side_write_address), .fifo_write_word(side_write_word),
-    .fifo_read_request(side_read_request),
-    .fifo_read_address(side_read_address), .fifo_read_turn(side_read_turn),
-    .fifo_read_valid(side_read_valid), .fifo_read_word(side_read_word),
-    .fifo_read_single(side_read_single), .fifo_read_double(side_read_double),
-    .link_rst_in_sclk, .sclk_rst_in_link);
+    .scan_found(side_found), .link_rst_in_sclk, .sclk_rst_in_link);
 
-  lane_receiver #(.FIFO_STYLE(FIFO_STYLE)) dut (
+  lane_receiver #(.LINK(LINK)) dut (
     .sclk, .sclk_rst_tmr, .sclk_rst, .scan_step, .scan_walk, .scan_walk_end, .scan_pulse,
     .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap, .scan_bad, .scan_record,
     .scan_centre(side_centres[0]), .scan_found(side_found[0]), .link_rst_in_sclk, .rx_bits,
-    .delay_loadn, .delay_move, .delay_direction, .delay_cflag, .sclk_mismatch, .link_clk,
-    .link_rst_tmr, .link_rst, .sclk_rst_in_link, .mask, .clear_counters, .rd_en, .rd_word,
-    .rd_valid, .aligned, .tap, .code_errors, .crc_errors, .lock_losses, .fifo_corrected,
-    .fifo_uncorrectable, .fifo_write_valid, .fifo_write_address, .fifo_write_word,
-    .fifo_read_request, .fifo_read_address, .fifo_read_turn, .fifo_read_valid,
-    .fifo_read_word, .fifo_read_single, .fifo_read_double, .link_mismatch);
+    .delay_loadn, .delay_move, .delay_direction, .delay_cflag, .link_clk, .link_rst_tmr,
+    .link_rst, .sclk_rst_in_link, .mask, .ring_raddr, .ring_rdata, .ring_commit, .ring_release,
+    .ring_busy, .ring_reset, .aligned, .tap, .lock_lost, .frame_dropped);
 
   // Delay line: reload to tap 0, step up on the falling edge of MOVE
   int   setting;
@@ -141,14 +101,14 @@ module tb_lane;
   bit    stream_done;
   int unsigned seed = 32'd777;
 
-  // Marks: names and the SCLK cycle at which each was reached
+  // Marks, release control and reset requests from the stream
   string mark_name [$];
-  int    mark_words [$], mark_cycle [$];
-  int    received_count;
+  bit    mask_request, hold_request, link_reset_request, sclk_reset_request, flip_request;
+  int    sclk_cycles;
 
   logic [9:0] shift;
-  int         shift_left, sclk_cycles;
-  bit         mask_request, aligned_sclk;
+  int         shift_left;
+  bit         aligned_sclk;
 
   function automatic logic [9:0] idle_symbol();
     return disparity < 0 ? K28_5_NEG : K28_5_POS;
@@ -177,7 +137,7 @@ module tb_lane;
         position++;
         rest = text.substr(position, position + 2);
         fields = $sscanf(rest, "%h", value);
-        if (fields != 1) $display("tb_lane: FAIL unparsed symbol in '%s'", text.substr(0, 40));
+        if (fields != 1) check(1'b0, $sformatf("unparsed symbol in '%s'", text.substr(0, 40)));
         item_symbols.push_back(10'(value));
         position += 3;
       end
@@ -231,11 +191,20 @@ module tb_lane;
         void'($sscanf(items[item], "%s %d", kind, value));
         mask_request = value != 0;
       end
+      if (kind == "flips") begin
+        void'($sscanf(items[item], "%s %s", kind, name));
+        flip_request = name == "on";
+      end
+      if (kind == "hold") hold_request = 1'b1;
+      if (kind == "go") hold_request = 1'b0;
+      if (kind == "reset") begin
+        void'($sscanf(items[item], "%s %s", kind, name));
+        if (name == "link") link_reset_request = 1'b1;
+        else sclk_reset_request = 1'b1;
+      end
       if (kind == "mark") begin
         void'($sscanf(items[item], "%s %s", kind, name));
         mark_name.push_back(name);
-        mark_words.push_back(received_count);
-        mark_cycle.push_back(sclk_cycles);
       end
       item++;
       start_item();
@@ -243,7 +212,6 @@ module tb_lane;
   endfunction
 
   // Serial eye: bits are right only while the delay sits inside the eye
-
   always @(posedge sclk) begin
     logic [3:0] bits;
     sclk_cycles++;
@@ -263,23 +231,349 @@ module tb_lane;
 
   always @(posedge link_clk) mask <= mask_request;
 
-  // Read port: take every word offered
-  logic [25:0] received [$];
-
-  assign rd_en = rd_valid;
+  // Resets asked for by the stream, each side alone
+  int link_resets, sclk_resets;
 
   always @(posedge link_clk)
-    if (rd_en && rd_valid) begin
-      received.push_back(rd_word);
-      received_count++;
+    if (link_reset_request) begin
+      link_reset_request = 1'b0;
+      link_resets++;
+      $display("tb_lane: link reset at SCLK cycle %0d", sclk_cycles);
+      #1;
+      link_rst_tmr = 3'b111;
+      link_rst = 1'b1;
+      repeat (6) @(posedge link_clk);
+      #1;
+      link_rst_tmr = 3'b000;
+      link_rst = 1'b0;
+
+      // The first link cycle after the reset sees an empty ring
+      @(posedge link_clk);
+      check(!ring_reset && ring_commit == 10'd0 && !ring_busy,
+            $sformatf("first link cycle after the link reset: ring_reset %0d ring_commit %0d ring_busy %0d",
+                      ring_reset, ring_commit, ring_busy));
     end
+
+  always @(posedge sclk)
+    if (sclk_reset_request) begin
+      sclk_reset_request = 1'b0;
+      sclk_resets++;
+      $display("tb_lane: lane reset at SCLK cycle %0d", sclk_cycles);
+      #1;
+      sclk_rst_tmr = 3'b111;
+      sclk_rst = 1'b1;
+      repeat (8) @(posedge sclk);
+      #1;
+      sclk_rst_tmr = 3'b000;
+      sclk_rst = 1'b0;
+
+      // The first link cycle after the lane reset is seen there sees an empty ring
+      @(negedge ring_reset);
+      @(posedge link_clk);
+      check(ring_commit == 10'd0 && !ring_busy && !aligned,
+            $sformatf("first link cycle after the lane reset: ring_commit %0d ring_busy %0d aligned %0d",
+                      ring_commit, ring_busy, aligned));
+    end
+
+  // Flip sweep: one bit of one copy of every triplicated cell in turn, one every 150 SCLK
+  // cycles while the stream asks for it. Single chains are left alone.
+  int flip_cell, flip_bit, flips_requested, flips_applied, cells_hit;
+
+  always @(posedge sclk) begin
+    int wait_cycles;
+    if (flip_request && flip_cell < tmr_pkg::cells()) begin
+      if (wait_cycles > 0) begin
+        wait_cycles--;
+      end else if (!tmr_pkg::flip_pending()) begin
+        if (tmr_pkg::copies_of(flip_cell) == 3) begin
+          void'(tmr_pkg::request_flip(flip_cell, flips_requested % 3, flip_bit));
+          flips_requested++;
+          if (flip_bit == 0) cells_hit++;
+        end
+        flip_bit++;
+        if (flip_bit >= tmr_pkg::width_of(flip_cell) || tmr_pkg::copies_of(flip_cell) != 3) begin
+          flip_bit = 0;
+          flip_cell++;
+        end
+        wait_cycles = 150;
+      end
+    end
+  end
+
+  // Expected ring frames
+  typedef struct {
+    bit      prefix;
+    int      shortest, longest, clusters_sent, tracks_sent;
+    bit      lost, cut, crc, code, size, truncated;
+    int      l1id, tracks, clusters, length;
+    int      words [$];
+  } frame_t;
+
+  frame_t expected [$];
+  string  expect_mark [$];
+  int     expect_dropped [$], expect_lock_lost [$], expect_busy [$];
+
+  task automatic read_expect(string path);
+    string line, kind, name;
+    int file, fields, value;
+    frame_t frame;
+    bit open_frame;
+
+    file = $fopen(path, "r");
+    check(file != 0, $sformatf("cannot open %s", path));
+    if (file == 0) return;
+    void'($fgets(line, file));
+    open_frame = 1'b0;
+    forever begin
+      fields = $fscanf(file, "%s", kind);
+      if (fields != 1 || kind == "end") break;
+      if (kind == "frame" || kind == "frame_prefix") begin
+        if (open_frame) expected.push_back(frame);
+        frame.words.delete();
+        frame.shortest = 0;
+        frame.longest = 0;
+        frame.clusters_sent = 0;
+        frame.tracks_sent = 0;
+        frame.prefix = kind == "frame_prefix";
+        if (frame.prefix)
+          void'($fscanf(file, "%d %d %d %d", frame.shortest, frame.longest, frame.clusters_sent,
+                        frame.tracks_sent));
+        fields = $fscanf(file, "%d %d %h %d %d %d %d %d %d %d", frame.lost, frame.cut, frame.l1id,
+                         frame.crc, frame.code, frame.size, frame.truncated, frame.tracks,
+                         frame.clusters, frame.length);
+        if (fields != 10) check(1'b0, $sformatf("%s: unparsed frame line", path));
+        open_frame = 1'b1;
+      end else if (kind == "word") begin
+        void'($fscanf(file, "%h", value));
+        frame.words.push_back(value);
+      end else if (kind == "mark") begin
+        int dropped, lost, busy;
+        string label_a, label_b, label_c;
+        fields = $fscanf(file, "%s %s %d %s %d %s %d", name, label_a, dropped, label_b, lost,
+                         label_c, busy);
+        if (fields != 7) check(1'b0, $sformatf("%s: unparsed mark line", path));
+        expect_mark.push_back(name);
+        expect_dropped.push_back(dropped);
+        expect_lock_lost.push_back(lost);
+        expect_busy.push_back(busy);
+      end else begin
+        check(1'b0, $sformatf("%s: unparsed line '%s'", path, kind));
+        break;
+      end
+    end
+    if (open_frame) expected.push_back(frame);
+    $fclose(file);
+    check(kind == "end", $sformatf("%s: no end line", path));
+    $display("tb_lane: %0d ring frames and %0d marks expected", expected.size(), expect_mark.size());
+  endtask
+
+  // Events seen on the link side
+  int lock_lost_count, dropped_count, busy_rises;
+
+  always @(posedge link_clk) begin
+    if (lock_lost) lock_lost_count++;
+    if (frame_dropped) dropped_count++;
+  end
+
+  // Ring reader in the place of the link selector. It waits for the committed pointer to
+  // cover a record, then the whole frame, reads it word by word, checks the codewords and
+  // the record, and moves the release pointer past the frame unless the stream holds it.
+  int          read_position, frames_read, frame_index;
+  bit          reader_reset;
+  logic [9:0]  last_commit;
+  int          commit_faults;
+
+  initial begin
+    ring_raddr = '0;
+    ring_release = '0;
+    read_position = 0;
+  end
+
+  always @(posedge link_clk) begin
+    if (ring_reset) begin
+      reader_reset = 1'b1;
+      last_commit = 10'd0;
+    end else begin
+      // The committed pointer moves forward by at most two entries per link cycle
+      if (ring_commit - last_commit > 10'd2) begin
+        commit_faults++;
+        if (commit_faults <= 4)
+          $display("tb_lane: ring_commit moved from %0d to %0d in one link cycle", last_commit,
+                   ring_commit);
+      end
+      last_commit = ring_commit;
+    end
+  end
+
+  always @(posedge link_clk) begin
+    if (ring_reset || reader_reset) ring_release <= '0;
+    else if (!hold_request) ring_release <= 10'(read_position);
+  end
+
+  function automatic bit codeword_ok(logic [31:0] word);
+    return word[31:26] == 6'(ecc_pkg::encode(ecc_pkg::data_t'(word[25:0]), 26));
+  endfunction
+
+  // Read entries one per link cycle. The address is set on the falling edge, and the
+  // data is taken two falling edges later, after the array and output registers.
+  logic [31:0] entries [$];
+
+  task automatic read_entries(int first, int count, output bit aborted);
+    entries.delete();
+    for (int cycle = 0; cycle < count + 2; cycle++) begin
+      @(negedge link_clk);
+      if (cycle >= 2) entries.push_back(ring_rdata);
+      if (cycle < count) ring_raddr = 10'((first + cycle) % 1024);
+    end
+    aborted = reader_reset;
+  endtask
+
+  // Committed entries ahead of the read position
+  function automatic int committed();
+    logic [9:0] ahead = ring_commit - 10'(read_position);
+    return int'(ahead);
+  endfunction
+
+  task automatic compare_frame(logic [31:0] r0, logic [31:0] r1, int length, int words [$]);
+    frame_t e;
+    int clusters, tracks, objects, first_wrong;
+    string where;
+
+    where = $sformatf("ring frame %0d at entry %0d", frames_read, read_position);
+    if (frame_index >= expected.size()) begin
+      check(1'b0, $sformatf("%s: more frames than expected", where));
+      return;
+    end
+    e = expected[frame_index];
+    frame_index++;
+
+    // A frame that the mask ended has its length in a range, and its counts follow from it
+    if (e.prefix) begin
+      check(length >= e.shortest && length <= e.longest,
+            $sformatf("%s: length %0d outside %0d to %0d", where, length, e.shortest, e.longest));
+      objects = length >= 3 ? (length - 3) / 2 : 0;
+      clusters = objects < e.clusters_sent ? objects : e.clusters_sent;
+      tracks = objects - clusters < e.tracks_sent ? objects - clusters : e.tracks_sent;
+      e.length = length;
+      e.clusters = clusters;
+      e.tracks = tracks;
+    end
+
+    check(r0[25] == e.lost && r0[24] == e.cut && int'(r0[23:0]) == e.l1id,
+          $sformatf("%s: R0 lost %0d cut %0d ID %06x, expected %0d %0d %06x", where, r0[25], r0[24],
+                    r0[23:0], e.lost, e.cut, e.l1id));
+    check(r1[25] == e.crc && r1[24] == e.code && r1[23] == e.size && r1[22] == e.truncated,
+          $sformatf("%s: R1 crc %0d code %0d size %0d truncated %0d, expected %0d %0d %0d %0d", where,
+                    r1[25], r1[24], r1[23], r1[22], e.crc, e.code, e.size, e.truncated));
+    check(int'(r1[21:15]) == e.tracks && int'(r1[14:8]) == e.clusters && length == e.length,
+          $sformatf("%s: R1 tracks %0d clusters %0d length %0d, expected %0d %0d %0d", where,
+                    r1[21:15], r1[14:8], length, e.tracks, e.clusters, e.length));
+    first_wrong = -1;
+    for (int k = 0; k < length && k < e.words.size(); k++)
+      if (words[k] != e.words[k] && first_wrong < 0) first_wrong = k;
+    check(first_wrong < 0 && length <= e.words.size(),
+          $sformatf("%s: frame word %0d is %06x, expected %06x", where, first_wrong,
+                    first_wrong >= 0 ? words[first_wrong] : 0,
+                    first_wrong >= 0 ? e.words[first_wrong] : 0));
+  endtask
+
+  task automatic reader();
+    logic [31:0] r0, r1;
+    int length, words [$];
+    bit aborted, bad_code;
+
+    forever begin
+      // Wait for a record
+      while (committed() < 2 || reader_reset) begin
+        if (reader_reset) begin
+          reader_reset = 1'b0;
+          read_position = 0;
+          $display("tb_lane: reader restarts at entry 0 after a ring reset");
+        end
+        @(posedge link_clk);
+      end
+
+      read_entries(read_position, 2, aborted);
+      if (aborted || reader_reset) continue;
+      r0 = entries[0];
+      r1 = entries[1];
+      bad_code = !codeword_ok(r0) || !codeword_ok(r1);
+      length = int'(r1[7:0]);
+
+      // Wait until the whole frame is committed
+      while (committed() < 2 + length && !reader_reset) @(posedge link_clk);
+      if (reader_reset) continue;
+
+      words.delete();
+      read_entries((read_position + 2) % 1024, length, aborted);
+      if (aborted || reader_reset) continue;
+      for (int k = 0; k < length; k++) begin
+        if (!codeword_ok(entries[k]) || entries[k][25:24] != 2'b00) bad_code = 1'b1;
+        words.push_back(int'(entries[k][23:0]));
+      end
+
+      check(!bad_code, $sformatf("ring frame %0d at entry %0d: a codeword or frame word tag is wrong",
+                                 frames_read, read_position));
+      if (hold_request) $display("tb_lane: held frame at entry %0d, length %0d", read_position, length);
+      compare_frame(r0, r1, length, words);
+      frames_read++;
+      read_position = (read_position + 2 + length) % 1024;
+    end
+  endtask
+
+  // Busy against the entries written, while the release is held and the follower has caught up
+  logic last_busy;
+
+  always @(posedge link_clk) begin
+    if (ring_busy && !last_busy && !ring_reset) begin
+      logic [9:0] written;
+      int fill;
+      written = dut.write_pointer - ring_release;
+      fill = int'(written);
+      busy_rises++;
+      $display("tb_lane: ring_busy rose with %0d entries written (write %0d, release %0d, lane's release %0d)",
+               fill, dut.write_pointer, ring_release, dut.release_far);
+      if (hold_request)
+        check(fill >= BUSY_LEVEL && fill <= BUSY_LEVEL + 3,
+              $sformatf("ring_busy rose with %0d entries written, level %0d", fill, BUSY_LEVEL));
+    end
+    last_busy = ring_busy;
+  end
+
+  // The commit follower stays behind a record until it is in the RAM: R0 is written at the
+  // end of TAIL and R1 at the end of SETTLE, and the follower must not pass them before.
+  // The synchronizers alone would hide an early step from the reader, so it is checked
+  // here on the lane side. States SWAP to SETTLE are 4 to 7.
+  logic [9:0] record_base;
+  int         early_commits;
+
+  always @(posedge sclk) begin
+    logic [9:0] ahead;
+    ahead = dut.u_commit.position - record_base;
+    if (dut.ring.state == 3'd4) record_base = dut.frame_base;
+    if ((dut.ring.state == 3'd5 || dut.ring.state == 3'd6) && ahead != 10'd0 && ahead < 10'd512 ||
+        dut.ring.state == 3'd7 && ahead > 10'd1 && ahead < 10'd512) begin
+      early_commits++;
+      if (early_commits <= 4)
+        $display("tb_lane: commit follower at %0d while the record at %0d is being written",
+                 dut.u_commit.position, record_base);
+    end
+  end
 
   // Alignment times
   int align_start, align_cycles [$], align_taps [$];
   bit aligned_last;
 
+  bit link_reset_gap;
+
   always @(posedge sclk) begin
-    if (aligned && !aligned_last) begin
+    // A link reset takes aligned down on the link side only, so it is not an alignment
+    if (!aligned && aligned_last && (link_rst || link_rst_tmr != 3'b000)) begin
+      link_reset_gap = 1'b1;
+    end else if (aligned && !aligned_last && link_reset_gap) begin
+      link_reset_gap = 1'b0;
+      $display("tb_lane: aligned again after the link reset");
+    end else if (aligned && !aligned_last) begin
       align_cycles.push_back(sclk_cycles - align_start);
       align_taps.push_back(int'(tap));
       $display("tb_lane: aligned after %0d SCLK cycles at tap %0d", sclk_cycles - align_start, tap);
@@ -292,98 +586,33 @@ module tb_lane;
   end
 
   // Counters sampled a while after each mark
-  int counters_at [$][3];
-
-  task automatic sample_counters();
-    int seen = 0, values [3];
+  task automatic sample_marks();
+    int seen = 0;
     forever begin
       @(posedge link_clk);
       if (mark_name.size() > seen) begin
-        repeat (40) @(posedge link_clk);
-        values[0] = int'(code_errors);
-        values[1] = int'(crc_errors);
-        values[2] = int'(lock_losses);
-        counters_at.push_back(values);
-        $display("tb_lane: at mark %s: %0d words, code_errors %0d crc_errors %0d lock_losses %0d",
-                 mark_name[seen], received_count, values[0], values[1], values[2]);
+        repeat (60) @(posedge link_clk);
+        $display("tb_lane: at mark %s: %0d frames read, %0d dropped, %0d lock losses, busy %0d",
+                 mark_name[seen], frames_read, dropped_count, lock_lost_count, ring_busy);
+        if (seen < expect_mark.size()) begin
+          check(mark_name[seen] == expect_mark[seen],
+                $sformatf("mark %s reached where %s was expected", mark_name[seen], expect_mark[seen]));
+          check(dropped_count == expect_dropped[seen],
+                $sformatf("at mark %s: %0d frames dropped, expected %0d", mark_name[seen],
+                          dropped_count, expect_dropped[seen]));
+          check(lock_lost_count == expect_lock_lost[seen],
+                $sformatf("at mark %s: %0d lock losses, expected %0d", mark_name[seen],
+                          lock_lost_count, expect_lock_lost[seen]));
+          check(int'(ring_busy) == expect_busy[seen],
+                $sformatf("at mark %s: ring_busy %0d, expected %0d", mark_name[seen], ring_busy,
+                          expect_busy[seen]));
+        end else begin
+          check(1'b0, $sformatf("mark %s is not in the expected list", mark_name[seen]));
+        end
         seen++;
       end
     end
   endtask
-
-  // Compare the words with the expected list
-  task automatic compare_words(string path);
-    string line, kind;
-    int file, tag, data, fields, position, prefix_left, first_wrong;
-    int expect_tag [$], expect_data [$], prefix_start [$], prefix_length [$];
-
-    file = $fopen(path, "r");
-    check(file != 0, $sformatf("cannot open %s", path));
-    if (file == 0) return;
-    void'($fgets(line, file));
-    forever begin
-      fields = $fscanf(file, "%s", kind);
-      if (fields != 1 || kind == "end") break;
-      if (kind == "prefix") begin
-        fields = $fscanf(file, "%d", data);
-        prefix_start.push_back(expect_tag.size());
-        prefix_length.push_back(data);
-      end else if (kind == "word") begin
-        fields = $fscanf(file, "%d %h", tag, data);
-        expect_tag.push_back(tag);
-        expect_data.push_back(data);
-      end else begin
-        check(1'b0, $sformatf("%s: unparsed line '%s'", path, kind));
-        return;
-      end
-    end
-    $fclose(file);
-    check(kind == "end", $sformatf("%s: no end line", path));
-
-    // Walk both lists, letting a prefix segment stop early
-    position = 0;
-    first_wrong = -1;
-    for (int e = 0; e < expect_tag.size() && first_wrong < 0; e++) begin
-      int segment = -1;
-      for (int s = 0; s < prefix_start.size(); s++)
-        if (e == prefix_start[s]) segment = s;
-      if (segment >= 0) begin
-        int length = prefix_length[segment];
-        int taken = 0;
-        while (taken < length && position < received.size() &&
-               received[position] == {2'(expect_tag[e + taken]), 24'(expect_data[e + taken])}) begin
-          taken++;
-          position++;
-        end
-        $display("tb_lane: prefix of %0d words delivered out of %0d before the cut", taken, length);
-        e += length - 1;
-        continue;
-      end
-      if (position >= received.size()) begin
-        first_wrong = e;
-        $display("tb_lane: expected word %0d (%0d %06x) never arrived", e, expect_tag[e],
-                 expect_data[e]);
-      end else if (received[position] != {2'(expect_tag[e]), 24'(expect_data[e])}) begin
-        first_wrong = e;
-        $display("tb_lane: word %0d is %0d %06x, expected %0d %06x", position,
-                 received[position][25:24], received[position][23:0], expect_tag[e],
-                 expect_data[e]);
-      end
-      position++;
-    end
-    check(first_wrong < 0, $sformatf("lane words differ from the frames, first at expected word %0d",
-                                     first_wrong));
-    check(first_wrong >= 0 || position == received.size(),
-          $sformatf("%0d words received beyond the expected %0d", received.size() - position,
-                    position));
-  endtask
-
-  // Counter value at a named mark
-  function automatic int counter_at(string name, int which);
-    for (int k = 0; k < mark_name.size() && k < counters_at.size(); k++)
-      if (mark_name[k] == name) return counters_at[k][which];
-    return -1;
-  endfunction
 
   // Sequence
   initial begin
@@ -395,7 +624,7 @@ module tb_lane;
     link_rst_tmr = 3'b111;
     link_rst = 1'b1;
     mask_request = 1'b0;
-    clear_counters = 1'b0;
+    hold_request = 1'b0;
     disparity = -1;
     setting = 0;
 
@@ -415,6 +644,7 @@ module tb_lane;
     $fclose(file);
     check(line == "end", "stream.txt has no end line");
     $display("tb_lane: %0d stream items read", items.size());
+    read_expect({folder, "/expect.txt"});
     item = 0;
     start_item();
 
@@ -429,19 +659,36 @@ module tb_lane;
     align_start = sclk_cycles;
 
     fork
-      sample_counters();
+      sample_marks();
+      reader();
     join_none
 
-    // Run the whole stream, then let the last words through
+    // Run the whole stream, then let the last frames through
     limit = 0;
-    while (!stream_done && limit < 2000000) begin
+    while (!stream_done && limit < 3000000) begin
       @(posedge sclk);
       limit++;
     end
     check(stream_done, "time-out: the stream did not finish");
-    repeat (400) @(posedge link_clk);
+    repeat (2000) @(posedge link_clk);
 
-    compare_words({folder, "/expect.txt"});
+    // Every expected frame read, and the committed pointer at the end of the last one
+    check(frame_index == expected.size(), $sformatf("%0d ring frames read, %0d expected",
+                                                    frame_index, expected.size()));
+    check(ring_commit == 10'(read_position),
+          $sformatf("ring_commit %0d at the end, the last frame ends at %0d", ring_commit,
+                    read_position));
+    check(commit_faults == 0, $sformatf("ring_commit jumped %0d times", commit_faults));
+    check(early_commits == 0, $sformatf("the commit follower passed an unwritten record %0d times",
+                                        early_commits));
+    check(busy_rises >= 1, "ring_busy never rose");
+    check(link_resets == 1 && sclk_resets == 1, "the resets of the stream did not all happen");
+    $display("tb_lane: flip sweep: %0d flips requested, %0d taken, %0d triplicated cells hit of %0d registered",
+             flips_requested, tmr_pkg::flips_done, cells_hit, tmr_pkg::cells());
+    check(flips_requested > 100 && tmr_pkg::flips_done == flips_requested,
+          $sformatf("flip sweep: %0d flips requested, %0d taken", flips_requested, tmr_pkg::flips_done));
+    check(flip_cell >= tmr_pkg::cells(), $sformatf("flip sweep reached cell %0d of %0d", flip_cell,
+                                                   tmr_pkg::cells()));
 
     // Alignment: chosen tap and time against the documented figures
     check(align_cycles.size() >= 1, "the lane never aligned");
@@ -455,25 +702,14 @@ module tb_lane;
             $sformatf("alignment took %0d SCLK cycles, documented %0d", align_cycles[0],
                       DOC_ALIGN_CYCLES));
     end
-    check(align_cycles.size() == 2, $sformatf("%0d alignments, expected the first and one after the lock loss",
-                                              align_cycles.size()));
-    if (align_cycles.size() >= 2)
-      $display("tb_lane: realignment after the lock loss took %0d SCLK cycles at tap %0d",
-               align_cycles[1], align_taps[1]);
-
-    // Counters at the marks
-    check(counter_at("frames", 0) == 0 && counter_at("frames", 1) == 0 &&
-          counter_at("frames", 2) == 0,
-          $sformatf("counters after the clean frames %0d %0d %0d", counter_at("frames", 0),
-                    counter_at("frames", 1), counter_at("frames", 2)));
-    check(counter_at("crc", 1) == 1, $sformatf("crc_errors %0d after the CRC error",
-                                               counter_at("crc", 1)));
-    check(counter_at("code", 0) == 2,
-          $sformatf("code_errors %0d after the code error, expected 2 (the symbol and the K29.7 out of place)",
-                    counter_at("code", 0)));
-    check(counter_at("lock", 2) == 1, $sformatf("lock_losses %0d after the lock loss",
-                                                counter_at("lock", 2)));
-    check(!fifo_uncorrectable && !link_mismatch && !sclk_mismatch, "error flags raised at the end");
+    check(align_cycles.size() == 3,
+          $sformatf("%0d alignments, expected the first, one after the lock loss and one after the lane reset",
+                    align_cycles.size()));
+    for (int k = 1; k < align_cycles.size(); k++) begin
+      $display("tb_lane: realignment %0d took %0d SCLK cycles at tap %0d", k, align_cycles[k],
+               align_taps[k]);
+      check(align_taps[k] == CENTRE, $sformatf("realignment %0d at tap %0d", k, align_taps[k]));
+    end
     finish();
   end
 

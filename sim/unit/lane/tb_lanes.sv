@@ -11,13 +11,6 @@ module tb_lanes;
   localparam int LOST_LANE = 3;
   localparam logic [9:0] K28_5_NEG = 10'b0011111010;
   localparam logic [9:0] K28_5_POS = 10'b1100000101;
-`ifdef LANE_SHARED_FIFO
-  localparam string FIFO_STYLE = "shared";
-  localparam bit    SHARED_FIFO = 1'b1;
-`else
-  localparam string FIFO_STYLE = "distributed";
-  localparam bit    SHARED_FIFO = 1'b0;
-`endif
 
   int passed, failed;
 
@@ -47,20 +40,11 @@ module tb_lanes;
   logic [6:0]       scan_tap [LANES];
   logic [6:0]       scan_centre [LANES];
   logic [LANES-1:0] scan_bad, scan_record, scan_found;
-  logic [LANES-1:0] fifo_write_valid, fifo_read_request, fifo_read_turn;
-  logic [LANES-1:0] fifo_read_valid, fifo_read_single, fifo_read_double;
-  logic [3:0]       fifo_write_address [LANES];
-  logic [3:0]       fifo_read_address [LANES];
-  logic [25:0]      fifo_write_word [LANES];
-  logic [25:0]      fifo_read_word [LANES];
 
-  lane_side #(.SHARED_FIFO(SHARED_FIFO)) side (
+  lane_side side (
     .sclk, .sclk_rst_tmr, .link_clk, .link_rst_tmr, .scan_step, .scan_walk, .scan_walk_end,
     .scan_pulse, .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap, .scan_bad,
-    .scan_record, .scan_centre, .scan_found, .fifo_write_valid, .fifo_write_address,
-    .fifo_write_word, .fifo_read_request, .fifo_read_address, .fifo_read_turn,
-    .fifo_read_valid, .fifo_read_word, .fifo_read_single, .fifo_read_double, .link_rst_in_sclk,
-    .sclk_rst_in_link);
+    .scan_record, .scan_centre, .scan_found, .link_rst_in_sclk, .sclk_rst_in_link);
 
   // Lanes, each with its own eye and an idle comma stream
   int  eye_low [LANES], eye_high [LANES], setting [LANES], disturbed [LANES];
@@ -68,29 +52,26 @@ module tb_lanes;
   logic [LANES-1:0] aligned;
   logic [6:0]       tap [LANES];
 
+  int lock_losses [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic [3:0]  rx_bits;
     logic        delay_loadn, delay_move, delay_direction, delay_cflag;
-    logic        rd_valid, fifo_corrected, fifo_uncorrectable, sclk_mismatch, link_mismatch;
-    logic [25:0] rd_word;
-    logic [7:0]  code_errors, crc_errors, lock_losses;
+    logic        lock_lost, frame_dropped, ring_busy, ring_reset;
+    logic [9:0]  ring_commit;
+    logic [31:0] ring_rdata;
 
-    lane_receiver #(.FIFO_STYLE(FIFO_STYLE)) dut (
+    lane_receiver #(.LINK(lane)) dut (
       .sclk, .sclk_rst_tmr, .sclk_rst, .scan_step, .scan_walk, .scan_walk_end, .scan_pulse,
       .scan_tick_end, .scan_measure, .scan_slot_end, .scan_tap(scan_tap[lane]),
       .scan_bad(scan_bad[lane]), .scan_record(scan_record[lane]),
       .scan_centre(scan_centre[lane]), .scan_found(scan_found[lane]), .link_rst_in_sclk,
-      .rx_bits, .delay_loadn, .delay_move, .delay_direction, .delay_cflag, .sclk_mismatch,
-      .link_clk, .link_rst_tmr, .link_rst, .sclk_rst_in_link, .mask(1'b0),
-      .clear_counters(1'b0), .rd_en(rd_valid), .rd_word, .rd_valid, .aligned(aligned[lane]),
-      .tap(tap[lane]), .code_errors, .crc_errors, .lock_losses, .fifo_corrected,
-      .fifo_uncorrectable, .fifo_write_valid(fifo_write_valid[lane]),
-      .fifo_write_address(fifo_write_address[lane]), .fifo_write_word(fifo_write_word[lane]),
-      .fifo_read_request(fifo_read_request[lane]),
-      .fifo_read_address(fifo_read_address[lane]), .fifo_read_turn(fifo_read_turn[lane]),
-      .fifo_read_valid(fifo_read_valid[lane]), .fifo_read_word(fifo_read_word[lane]),
-      .fifo_read_single(fifo_read_single[lane]), .fifo_read_double(fifo_read_double[lane]),
-      .link_mismatch);
+      .rx_bits, .delay_loadn, .delay_move, .delay_direction, .delay_cflag,
+      .link_clk, .link_rst_tmr, .link_rst, .sclk_rst_in_link, .mask(1'b0), .ring_raddr(10'd0),
+      .ring_rdata, .ring_commit, .ring_release(10'd0), .ring_busy, .ring_reset,
+      .aligned(aligned[lane]), .tap(tap[lane]), .lock_lost, .frame_dropped);
+
+    always @(posedge link_clk) if (lock_lost) lock_losses[lane]++;
 
     // Delay line, and every delay control seen while the lane is aligned
     logic move_last;
@@ -142,8 +123,7 @@ module tb_lanes;
 
   // Sequence
   initial begin
-    int lost_at, found_at;
-    logic [7:0] losses_before;
+    int lost_at, found_at, losses_before;
 
     for (int lane = 0; lane < LANES; lane++) begin
       eye_low[lane] = 5 + 6 * lane;
@@ -153,6 +133,7 @@ module tb_lanes;
       lost[lane] = 1'b0;
       first_aligned[lane] = 0;
       disturbed[lane] = 0;
+      lock_losses[lane] = 0;
     end
 
     sclk_rst_tmr = 3'b111;
@@ -208,7 +189,7 @@ module tb_lanes;
 
     // Reset the side's lanes while aligned, which must not count as a lock loss
     repeat (200) @(posedge link_clk);
-    losses_before = gen_lane[5].lock_losses;
+    losses_before = lock_losses[5];
     $display("tb_lanes: resetting the lanes at SCLK cycle %0d", sclk_cycles);
     @(posedge sclk);
     #1;
@@ -219,12 +200,12 @@ module tb_lanes;
     sclk_rst_tmr = 3'b000;
     sclk_rst = 1'b0;
     repeat (200) @(posedge link_clk);
-    check(gen_lane[5].lock_losses == losses_before,
-          $sformatf("lane 5 counted %0d lock losses after a lane reset, %0d before",
-                    gen_lane[5].lock_losses, losses_before));
-    check(gen_lane[LOST_LANE].lock_losses == 8'd1,
-          $sformatf("lane %0d counted %0d lock losses, expected 1", LOST_LANE,
-                    gen_lane[LOST_LANE].lock_losses));
+    check(lock_losses[5] == losses_before,
+          $sformatf("lane 5 reported %0d lock losses after a lane reset, %0d before",
+                    lock_losses[5], losses_before));
+    check(lock_losses[LOST_LANE] == 1,
+          $sformatf("lane %0d reported %0d lock losses, expected 1", LOST_LANE,
+                    lock_losses[LOST_LANE]));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
