@@ -18,6 +18,7 @@ rtl/io/lane_io_side.sv
 rtl/io/clock_core.sv
 rtl/lane/lane_side.sv
 rtl/lane/lane_receiver.sv
+rtl/select/event_sequencer.sv
 rtl/select/link_selector.sv
 rtl/router/region_router.sv
 rtl/engine/cal_table.sv
@@ -28,5 +29,11 @@ rtl/timing/ttc_timing.sv
 rtl/builder/fragment_builder.sv
 rtl/builder/output_link.sv
 rtl/regbank/spi_slave.sv
+rtl/regbank/pulse_counter.sv
 rtl/regbank/reg_bank.sv
+rtl/spy/spy_ecc_fix.sv
+rtl/spy/spy_fifo.sv
+rtl/spy/spy_capture.sv
+rtl/spy/spy_sram.sv
+rtl/spy/spy_buffer.sv
 rtl/top/pf_top.sv

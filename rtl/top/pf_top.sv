@@ -3,6 +3,7 @@
 module pf_top
   import pf_pkg::*;
   import router_pkg::*;
+  import engine_pkg::*;
 (
   // front-end lanes, copy A on the left, copy B on the right
   input  logic [15:0] LANE_A_P,
@@ -48,6 +49,8 @@ module pf_top
   output logic [1:0]  SRAM_CLK
 );
 
+  /* verilator lint_off PINCONNECTEMPTY */
+
   // ---------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------
@@ -72,10 +75,7 @@ module pf_top
 
   // Soft resets come from the register bank as link-clock pulses
   logic [4:0] soft_reset;
-  logic [2:0] link_rst_tmr, bunch_rst_tmr;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0] sram_rst_tmr;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0] link_rst_tmr, bunch_rst_tmr, sram_rst_tmr;
   logic       link_rst, bunch_rst, sram_rst;
 
   reset_sync_tmr u_link_reset (
@@ -91,7 +91,7 @@ module pf_top
     .rst_tmr(sram_rst_tmr), .rst(sram_rst));
 
   // ---------------------------------------------------------------
-  // Lane I/O and receivers
+  // Lane I/O, receivers and rings
   // ---------------------------------------------------------------
 
   logic [1:0]       side_sclk, side_lock, side_rst;
@@ -126,13 +126,13 @@ module pf_top
       .rst_tmr(lane_rst_tmr[side]), .rst(lane_rst[side]));
   end
 
-  logic [31:0] lane_mask;
-  logic        counters_clear;
-  logic [NUM_LANES-1:0] lane_rd_en, lane_rd_valid, lane_aligned;
-  logic [NUM_LANES-1:0] lane_fifo_single, lane_fifo_double;
-  logic [25:0]          lane_word [NUM_LANES];
-  logic [7:0]           lane_counters [NUM_LANES][3];
+  logic [31:0]          lane_mask;
+  logic [NUM_LANES-1:0] lane_aligned, ring_busy, ring_reset, lane_lock_lost, lane_frame_dropped;
   logic [6:0]           lane_taps [NUM_LANES];
+  logic [9:0]           ring_raddr [NUM_LANES];
+  logic [9:0]           ring_commit [NUM_LANES];
+  logic [9:0]           ring_release [NUM_LANES];
+  logic [31:0]          ring_rdata [NUM_LANES];
 
   // Slot timing, scan bookkeeping and reset crossings shared by the lanes of a side
   logic [1:0]       scan_step, scan_walk, scan_walk_end, scan_pulse, scan_tick_end;
@@ -140,27 +140,15 @@ module pf_top
   logic [1:0][2:0]  link_rst_in_sclk, sclk_rst_in_link;
   logic [1:0][15:0][6:0] scan_tap, scan_centre;
   logic [1:0][15:0] scan_bad, scan_record, scan_found;
-  logic [1:0][15:0] fifo_write_valid, fifo_read_request, fifo_read_turn;
-  logic [1:0][15:0] fifo_read_valid, fifo_read_single, fifo_read_double;
-  logic [1:0][15:0][3:0]  fifo_write_address, fifo_read_address;
-  logic [1:0][15:0][25:0] fifo_write_word, fifo_read_word;
 
   for (genvar side = 0; side < 2; side++) begin : gen_lane_side
     logic [6:0] side_tap [16];
     logic [6:0] side_centre [16];
-    logic [3:0] side_write_address [16];
-    logic [3:0] side_read_address [16];
-    logic [25:0] side_write_word [16];
-    logic [25:0] side_read_word [16];
 
     // Pass the per-lane words element by element, which every simulator takes
     for (genvar pin = 0; pin < 16; pin++) begin : gen_pin
       assign side_tap[pin] = scan_tap[side][pin];
       assign scan_centre[side][pin] = side_centre[pin];
-      assign side_write_address[pin] = fifo_write_address[side][pin];
-      assign side_write_word[pin] = fifo_write_word[side][pin];
-      assign side_read_address[pin] = fifo_read_address[side][pin];
-      assign fifo_read_word[side][pin] = side_read_word[pin];
     end
 
     lane_side u_lane_side (
@@ -171,11 +159,6 @@ module pf_top
       .scan_slot_end(scan_slot_end[side]), .scan_tap(side_tap),
       .scan_bad(scan_bad[side]), .scan_record(scan_record[side]),
       .scan_centre(side_centre), .scan_found(scan_found[side]),
-      .fifo_write_valid(fifo_write_valid[side]), .fifo_write_address(side_write_address),
-      .fifo_write_word(side_write_word), .fifo_read_request(fifo_read_request[side]),
-      .fifo_read_address(side_read_address), .fifo_read_turn(fifo_read_turn[side]),
-      .fifo_read_valid(fifo_read_valid[side]), .fifo_read_word(side_read_word),
-      .fifo_read_single(fifo_read_single[side]), .fifo_read_double(fifo_read_double[side]),
       .link_rst_in_sclk(link_rst_in_sclk[side]), .sclk_rst_in_link(sclk_rst_in_link[side]));
   end
 
@@ -183,7 +166,7 @@ module pf_top
     localparam int SIDE = lane / 16;
     localparam int PIN = lane % 16;
 
-    lane_receiver u_lane (
+    lane_receiver #(.LINK(PIN)) u_lane (
       .sclk(side_sclk[SIDE]), .sclk_rst_tmr(lane_rst_tmr[SIDE]), .sclk_rst(lane_rst[SIDE]),
       .scan_step(scan_step[SIDE]), .scan_walk(scan_walk[SIDE]),
       .scan_walk_end(scan_walk_end[SIDE]), .scan_pulse(scan_pulse[SIDE]),
@@ -195,23 +178,13 @@ module pf_top
       .rx_bits(side_bits[SIDE][4*PIN +: 4]),
       .delay_loadn(delay_load_n[lane]), .delay_move(delay_move[lane]),
       .delay_direction(delay_direction[lane]), .delay_cflag(delay_limit[lane]),
-      .sclk_mismatch(),
       .link_clk, .link_rst_tmr, .link_rst, .sclk_rst_in_link(sclk_rst_in_link[SIDE]),
-      .mask(lane_mask[lane]), .clear_counters(counters_clear),
-      .rd_en(lane_rd_en[lane]), .rd_word(lane_word[lane]), .rd_valid(lane_rd_valid[lane]),
+      .mask(lane_mask[lane]),
+      .ring_raddr(ring_raddr[lane]), .ring_rdata(ring_rdata[lane]),
+      .ring_commit(ring_commit[lane]), .ring_release(ring_release[lane]),
+      .ring_busy(ring_busy[lane]), .ring_reset(ring_reset[lane]),
       .aligned(lane_aligned[lane]), .tap(lane_taps[lane]),
-      .code_errors(lane_counters[lane][0]), .crc_errors(lane_counters[lane][1]),
-      .lock_losses(lane_counters[lane][2]),
-      .fifo_corrected(lane_fifo_single[lane]), .fifo_uncorrectable(lane_fifo_double[lane]),
-      .fifo_write_valid(fifo_write_valid[SIDE][PIN]),
-      .fifo_write_address(fifo_write_address[SIDE][PIN]),
-      .fifo_write_word(fifo_write_word[SIDE][PIN]),
-      .fifo_read_request(fifo_read_request[SIDE][PIN]),
-      .fifo_read_address(fifo_read_address[SIDE][PIN]),
-      .fifo_read_turn(fifo_read_turn[SIDE][PIN]), .fifo_read_valid(fifo_read_valid[SIDE][PIN]),
-      .fifo_read_word(fifo_read_word[SIDE][PIN]), .fifo_read_single(fifo_read_single[SIDE][PIN]),
-      .fifo_read_double(fifo_read_double[SIDE][PIN]),
-      .link_mismatch());
+      .lock_lost(lane_lock_lost[lane]), .frame_dropped(lane_frame_dropped[lane]));
   end
 
   // ---------------------------------------------------------------
@@ -226,28 +199,30 @@ module pf_top
     .pad({TTC_L1A, TTC_ECR, TTC_BCR, TTC_TTYPE, TTC_TTYPE_STB, TTC_READY}),
     .q({ttc_l1a, ttc_ecr, ttc_bcr, ttc_ttype, ttc_ttype_stb, ttc_ready_in}));
 
-  logic        busy_force, run;
-  // Spy controls wait for the spy buffer
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        spy_enable, spy_freeze;
-  /* verilator lint_on UNUSEDSIGNAL */
+  localparam int BUSY_SOURCES = NUM_LANES + 1;
+
+  logic        busy_force, run, spy_enable, spy_freeze;
   logic [11:0] type_window;
-  logic [15:0] frame_timeout, realign_timeout;
+  logic [15:0] realign_timeout;
+  logic [2:0]  skew_timeout;
+  logic [7:0]  event_timeout_ticks;
   logic        ext_l1id_write;
   logic [31:0] ext_l1id_data, ext_l1id_next;
-  logic        accept_strobe;
-  accept_desc_t accept_desc;
   logic        queued_valid, queued_pop, type_valid, type_pop;
   accept_desc_t queued_desc;
   type_entry_t type_entry;
+  logic        event_valid, event_pop;
+  accept_desc_t event_desc;
+  logic [23:0] newest_l1id;
   logic        resync, waiting_for_ecr, ecr_missed, ttc_ready;
-  logic [31:0] busy_cycles, strobes_discarded, types_missing, accepts_discarded, resyncs;
+  logic [31:0] busy_cycles;
+  logic        strobe_discarded, type_missing, accept_discarded, resync_entered;
   logic        timing_ram_single, timing_ram_double;
-  logic        busy_pin;
-  logic [17:0] busy_levels;
+  logic        busy_pin, scrub_tick, counters_clear;
+  logic [BUSY_SOURCES-1:0] busy_levels;
   logic        links_aligned;
 
-  // Cross the clock and lane state into the link domain
+  // Cross the clock state into the link domain
   logic [2:0] clock_state;
   logic       switch_forced_link, busy_link;
 
@@ -255,7 +230,7 @@ module pf_top
     .clk(link_clk), .rst(link_rst), .d({busy_pin, switch_forced, ~clock_lost, side_lock}),
     .q({busy_link, switch_forced_link, clock_state}));
 
-  ttc_timing u_timing (
+  ttc_timing #(.BUSY_SOURCES(BUSY_SOURCES)) u_timing (
     .bunch_clk, .bunch_rst_tmr, .bunch_rst,
     .l1a(ttc_l1a), .ecr(ttc_ecr), .bcr(ttc_bcr), .ttype(ttc_ttype),
     .ttype_stb(ttc_ttype_stb), .ready(ttc_ready_in), .busy_pin,
@@ -264,75 +239,69 @@ module pf_top
     .ext_l1id_write, .ext_l1id_data, .ext_l1id_next,
     .bunch_clock_good(clock_state[2]), .lane_pll_locked(clock_state[1:0]),
     .links_aligned, .busy_levels,
-    .accept_strobe, .accept_desc,
+    .accept_strobe(), .accept_desc(), .newest_l1id,
+    .event_valid, .event_desc, .event_pop,
     .queued_valid, .queued_desc, .queued_pop, .type_valid, .type_entry, .type_pop,
     .resync, .waiting_for_ecr, .ecr_missed, .ttc_ready,
-    .counters_clear, .busy_cycles, .strobes_discarded, .types_missing,
-    .accepts_discarded, .resyncs,
+    .counters_clear, .busy_cycles, .strobe_discarded, .type_missing,
+    .accept_discarded, .resync_entered, .scrub_tick,
     .ram_single(timing_ram_single), .ram_double(timing_ram_double));
 
   out_reg_io #(.WIDTH(1), .RESET_VALUE(1'b1)) u_busy_pin (
     .clk(bunch_clk), .rst(bunch_rst), .d(busy_pin), .pad(BUSY));
 
   // ---------------------------------------------------------------
-  // Link selectors
+  // Event sequencer and link selectors
   // ---------------------------------------------------------------
+
+  logic        select_valid, event_timeout, skew_tick, entry_take;
+  logic [23:0] select_l1id, select_window;
+
+  event_sequencer u_events (
+    .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
+    .event_valid, .event_desc, .event_pop, .newest_l1id,
+    .entry_take, .event_timeout_ticks, .resync,
+    .select_valid, .select_l1id, .select_window, .event_timeout, .skew_tick);
 
   logic [NUM_LINKS-1:0]          entry_valid, entry_ready;
   commit_entry_t [NUM_LINKS-1:0] entry;
   logic [NUM_LINKS-1:0]          sel_rd_req, sel_rd_copy, sel_rd_double, sel_release;
   logic [NUM_LINKS-1:0][9:0]     sel_rd_addr;
   logic [NUM_LINKS-1:0][25:0]    sel_rd_data;
-  logic [NUM_LINKS-1:0]          selector_busy, selector_single, selector_double;
-  logic [5:0][15:0]              selector_counters [NUM_LINKS];
+  logic [NUM_LINKS-1:0][9:0]     selector_pulses;
+  logic [NUM_LINKS-1:0][1:0]     copy_failed;
+  logic [NUM_LINKS-1:0]          link_failed, ring_single, ring_double;
   logic [NUM_LINKS-1:0]          link_has_lane;
 
-  // Count link cycles and step the accepts once for all selectors
-  logic [15:0] link_cycle, link_cycle_next;
-
-  tmr_reg #(.WIDTH(16)) u_link_cycle (
-    .clk(link_clk), .rst(link_rst_tmr), .en(1'b1), .d(link_cycle_next), .q(link_cycle),
-    .q_copies(), .mismatch());
-
-  assign link_cycle_next = link_cycle + 16'd1;
-
-  logic [23:0] last_l1id, step_full;
-  logic [7:0]  last_ecr;
-  logic        last_parity, accept_jump, accept_step_parity, accept_parity;
-  logic [5:0]  accept_step;
-
-  // Keep the previous accept under parity and fold its check into the step word
-  always_ff @(posedge link_clk or posedge link_rst)
-    if (link_rst)
-      {last_l1id, last_ecr, last_parity} <= '0;
-    else if (accept_strobe)
-      {last_l1id, last_ecr, last_parity} <= {accept_desc.l1id, accept_desc.ecr_count,
-                                             ^{accept_desc.l1id, accept_desc.ecr_count}};
-
-  assign step_full = accept_desc.l1id - last_l1id;
-  assign accept_step = step_full[5:0];
-  assign accept_jump = accept_desc.ecr_count != last_ecr
-                       || (step_full[23:5] != '0 && step_full[23:5] != '1);
-  assign accept_step_parity = ^{accept_jump, accept_step} ^ ^{last_l1id, last_ecr, last_parity};
-  assign accept_parity = ^{accept_desc.l1id, link_cycle};
+  assign entry_take = entry_valid[0] && entry_ready[0];
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_link
+    logic [1:0][9:0]  copy_raddr, copy_commit, copy_release;
+    logic [1:0][31:0] copy_rdata;
+
+    // Copy A is lane link on the left, copy B lane 16 + link on the right
+    for (genvar copy = 0; copy < 2; copy++) begin : gen_copy
+      assign ring_raddr[16*copy + link] = copy_raddr[copy];
+      assign copy_rdata[copy] = ring_rdata[16*copy + link];
+      assign copy_commit[copy] = ring_commit[16*copy + link];
+      assign ring_release[16*copy + link] = copy_release[copy];
+    end
+
     link_selector #(.LINK(link), .READ_LATENCY(3)) u_selector (
       .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
-      .link_cycle, .link_cycle_next, .frame_timeout, .resync,
-      .accept_strobe, .accept_desc, .accept_step, .accept_jump, .accept_step_parity,
-      .accept_parity,
-      .a_rd_en(lane_rd_en[link]), .a_word(lane_word[link]), .a_valid(lane_rd_valid[link]),
-      .a_aligned(lane_aligned[link]), .a_mask(lane_mask[link]),
-      .b_rd_en(lane_rd_en[16 + link]), .b_word(lane_word[16 + link]),
-      .b_valid(lane_rd_valid[16 + link]),
-      .b_aligned(lane_aligned[16 + link]), .b_mask(lane_mask[16 + link]),
+      .event_valid(select_valid), .event_l1id(select_l1id), .event_window(select_window),
+      .event_timeout, .skew_tick, .skew_timeout, .resync,
+      .ring_raddr(copy_raddr), .ring_rdata(copy_rdata), .ring_commit(copy_commit),
+      .ring_clear({ring_reset[16 + link], ring_reset[link]}), .ring_release(copy_release),
+      .lane_aligned({lane_aligned[16 + link], lane_aligned[link]}),
+      .lane_mask({lane_mask[16 + link], lane_mask[link]}),
       .entry_valid(entry_valid[link]), .entry_ready(entry_ready[link]), .entry(entry[link]),
       .rd_req(sel_rd_req[link]), .rd_copy(sel_rd_copy[link]), .rd_addr(sel_rd_addr[link]),
       .rd_data(sel_rd_data[link]), .rd_double(sel_rd_double[link]),
       .release_event(sel_release[link]),
-      .busy_level(selector_busy[link]), .counters(selector_counters[link]),
-      .ram_single(selector_single[link]), .ram_double(selector_double[link]));
+      .count_pulse(selector_pulses[link]), .sticky_copy(copy_failed[link]),
+      .sticky_link(link_failed[link]),
+      .ram_single(ring_single[link]), .ram_double(ring_double[link]));
 
     assign link_has_lane[link] =
       (lane_aligned[link] && !lane_mask[link]) || (lane_aligned[16 + link] && !lane_mask[16 + link])
@@ -364,59 +333,66 @@ module pf_top
                              | (engine_config[0] & engine_config[2])
                              | (engine_config[1] & engine_config[2]);
 
-  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, stage_wr_parity, fill_valid, fill_ready;
+  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, fill_valid, fill_ready;
   logic [NUM_REGIONS-1:0][8:0]     stage_wr_addr;
-  logic [NUM_REGIONS-1:0][63:0]    stage_wr_data;
+  logic [NUM_REGIONS-1:0][71:0]    stage_wr_data;
   staging_desc_t [NUM_REGIONS-1:0] fill_desc;
   logic          route_status_valid, route_status_ready;
-  /* verilator lint_off UNUSEDSIGNAL */
   route_status_t route_status;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic          bend_write;
   logic [9:0]    bend_address, bend_write_data, bend_read_data;
-  logic          router_datapath_error, bend_err_single, bend_err_double;
+  logic          router_datapath_error, entry_mismatch, bend_err_single, bend_err_double;
+  logic          tap_start, tap_end;
+  logic [23:0]   tap_l1id;
+  logic [7:0]    tap_ecr;
+  logic [11:0]   tap_bcid;
+  logic [1:0]    tap_valid;
+  logic [95:0]   tap_word;
+  logic [7:0]    tap_link;
+  logic [15:0]   tap_position;
 
   region_router #(.SEL_READ_LAT(3)) u_router (
     .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
     .run, .pt_link_copies,
-    .entry_valid, .entry_ready, .entry,
+    .entry_valid, .entry_ready, .entry, .event_desc,
     .sel_rd_req, .sel_rd_copy, .sel_rd_addr, .sel_rd_data, .sel_rd_double, .sel_release,
-    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data, .stage_wr_parity,
+    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,
     .fill_valid, .fill_desc, .fill_ready,
     .status_valid(route_status_valid), .status_ready(route_status_ready),
-    .status(route_status), .busy(),
+    .status(route_status),
+    .tap_start, .tap_l1id, .tap_ecr, .tap_bcid, .tap_end, .tap_valid, .tap_word, .tap_link,
+    .tap_position,
     .bend_write, .bend_address, .bend_write_data, .bend_read_data,
     .bend_err_single, .bend_err_double,
-    .datapath_error(router_datapath_error));
+    .datapath_error(router_datapath_error), .entry_mismatch);
 
-  logic [NUM_REGIONS-1:0] cal_req, cal_error;
+  logic [NUM_REGIONS-1:0] cal_req, cal_valid;
   logic [10:0]            cal_addr [NUM_REGIONS];
-  logic [31:0]            cal_entry [NUM_REGIONS];
-  logic [1:0]             cal_parity [NUM_REGIONS];
+  logic [15:0]            cal_pt [NUM_REGIONS];
+  cal_result_t            cal_result [2];
   logic [NUM_REGIONS-1:0] blk_valid, blk_release, engine_dp_error;
   logic [NUM_REGIONS-1:0] engine_ecc_single, engine_ecc_double;
   logic [1:0]             table_ecc_single, table_ecc_double;
   block_desc_t            blk_desc [NUM_REGIONS];
   logic [8:0]             blk_raddr [NUM_REGIONS];
   logic [NUM_REGIONS-1:0] blk_re;
-  logic [63:0]            blk_rdata [NUM_REGIONS];
+  logic [71:0]            blk_rdata [NUM_REGIONS];
   logic [15:0]            engine_cycles [NUM_REGIONS];
 
   for (genvar region = 0; region < NUM_REGIONS; region++) begin : gen_region
     linker_engine #(.REGION(3'(region))) u_engine (
       .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
-      .cfg_copies('{engine_config_voted, engine_config_voted, engine_config_voted}),
+      .cfg(engine_config_voted),
       .wr_en(stage_wr_en[region]), .wr_addr(stage_wr_addr[region]),
-      .wr_data(stage_wr_data[region]), .wr_parity(stage_wr_parity[region]),
+      .wr_data(stage_wr_data[region]),
       .bank_free(bank_free[region]),
       .fill_valid(fill_valid[region]), .fill_desc(fill_desc[region]),
       .fill_ready(fill_ready[region]),
-      .cal_req(cal_req[region]), .cal_addr(cal_addr[region]), .cal_entry(cal_entry[region]),
-      .cal_parity(cal_parity[region]), .cal_error(cal_error[region]),
+      .cal_req(cal_req[region]), .cal_addr(cal_addr[region]), .cal_pt(cal_pt[region]),
+      .cal_valid(cal_valid[region]), .cal_result(cal_result[region / 4]),
       .blk_valid(blk_valid[region]), .blk_desc(blk_desc[region]),
       .blk_raddr(blk_raddr[region]), .blk_re(blk_re[region]), .blk_rvalid(),
-      .blk_rdata(blk_rdata[region]), .blk_rsingle(),
-      .blk_rdouble(), .blk_release(blk_release[region]),
+      .blk_rdata(blk_rdata[region]), .blk_release(blk_release[region]),
       .engine_cycles(engine_cycles[region]), .busy(), .dp_error(engine_dp_error[region]),
       .ecc_single(engine_ecc_single[region]), .ecc_double(engine_ecc_double[region]));
   end
@@ -427,29 +403,21 @@ module pf_top
   logic [31:0] cal_write_data;
   logic [31:0] cal_read_data [2];
   logic [1:0]  cal_ignored;
-  logic        cal_write_ignored;
-
-  assign cal_write_ignored = |cal_ignored;
 
   for (genvar table_index = 0; table_index < 2; table_index++) begin : gen_table
     logic [10:0] port_addr [4];
-    logic [31:0] port_entry [4];
-    logic [1:0]  port_parity [4];
+    logic [15:0] port_pt [4];
 
     // Connect the four engines of this copy element by element, which every simulator takes
     for (genvar port = 0; port < 4; port++) begin : gen_port
       assign port_addr[port] = cal_addr[4*table_index + port];
-      assign cal_entry[4*table_index + port] = port_entry[port];
-      assign cal_parity[4*table_index + port] = port_parity[port];
+      assign port_pt[port] = cal_pt[4*table_index + port];
     end
 
     cal_table u_cal_table (
       .clk(link_clk), .rst_tmr(link_rst_tmr),
-      .eng_req(cal_req[4*table_index +: 4]),
-      .eng_addr(port_addr),
-      .eng_entry(port_entry),
-      .eng_parity(port_parity),
-      .eng_error(cal_error[4*table_index +: 4]),
+      .eng_req(cal_req[4*table_index +: 4]), .eng_addr(port_addr), .eng_pt(port_pt),
+      .eng_valid(cal_valid[4*table_index +: 4]), .eng_result(cal_result[table_index]),
       .run, .host_write(cal_write), .host_addr(cal_address), .host_wdata(cal_write_data),
       .host_rdata(cal_read_data[table_index]),
       .host_write_ignored(cal_ignored[table_index]),
@@ -463,14 +431,11 @@ module pf_top
   logic [31:0] source_id, run_number, det_event_type;
   logic        length_valid, length_drop, length_pop, data_valid, data_pop, read_port_ready;
   logic [12:0] length_words;
+  logic [9:0]  length_entries;
   logic [63:0] fragment_data;
-  logic        fragment_dropped_toggle, builder_busy;
-  logic [31:0] fragments_built, fragments_abandoned, fragments_dropped, block_errors;
-
-  // Report a masked or unaligned lane as an absent copy, and both copies of a missing link
-  logic [31:0] lane_absent;
-
-  assign lane_absent = lane_mask | ~lane_aligned;
+  logic        fragment_dropped_toggle, fragment_lost_toggle, reader_busy, builder_busy;
+  logic        fragment_lost, block_corrected, block_uncorrectable;
+  logic [1:0]  fifo_corrected, fifo_uncorrectable;
 
   fragment_builder #(.BLOCK_LATENCY(3)) u_builder (
     .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
@@ -479,19 +444,15 @@ module pf_top
     .source_id, .run_number, .det_event_type,
     .accept_valid(queued_valid), .accept_desc(queued_desc), .accept_pop(queued_pop),
     .type_valid, .type_entry, .type_pop,
-    .status_valid(route_status_valid), .status_ready(route_status_ready),
-    .links_missing(route_status.links_missing), .links_truncated(route_status.links_truncated),
-    .copy_a_failed(route_status.copy_a_failed | route_status.links_missing | lane_absent[15:0]),
-    .copy_b_failed(route_status.copy_b_failed | route_status.links_missing | lane_absent[31:16]),
-    .l1id_error_seen(route_status.l1id_error), .size_error_seen(route_status.size_error),
-    .crc_error_seen(route_status.crc_error), .regions_overflowed(route_status.regions_overflowed),
+    .status_valid(route_status_valid), .status_ready(route_status_ready), .status(route_status),
     .blk_valid, .blk_desc, .blk_raddr, .blk_re, .blk_rdata, .blk_release,
     .length_valid, .length_drop, .length_words, .length_pop,
-    .data_valid, .data(fragment_data), .data_pop, .read_port_ready,
-    .fragment_dropped_toggle,
+    .data_valid, .data(fragment_data), .data_pop, .read_port_ready, .length_entries,
+    .fragment_dropped_toggle, .fragment_lost_toggle, .reader_busy,
     .busy_level(builder_busy), .counters_clear,
-    .fragments_built, .fragments_abandoned, .fragments_dropped, .block_errors,
-    .output_ram_single(), .output_ram_double());
+    .fragments_built(), .fragments_abandoned(), .fragments_dropped(), .block_errors(),
+    .fragment_lost, .block_corrected, .block_uncorrectable,
+    .fifo_corrected, .fifo_uncorrectable);
 
   logic [31:0] ud;
   logic        uctrl_n, uwen_n, ureset_n, lff_n, ldown_n;
@@ -501,12 +462,12 @@ module pf_top
 
   output_link #(.OUTPUT_REGISTERS(1'b0)) u_output (
     .clk(bunch_clk), .rst_tmr(bunch_rst_tmr), .rst(bunch_rst),
-    .length_valid, .length_drop, .length_words, .length_pop,
+    .length_valid, .length_drop, .length_words, .length_pop, .length_entries,
     .data_valid, .data(fragment_data), .data_pop,
     .port_ready(read_port_ready),
     .ud, .uctrl_n, .uwen_n, .ureset_n, .uclk_d0(), .uclk_d1(),
     .lff_n, .ldown_n,
-    .fragment_dropped_toggle);
+    .fragment_dropped_toggle, .fragment_lost_toggle, .reader_busy);
 
   out_reg_io #(.WIDTH(35), .RESET_VALUE({32'd0, 3'b110})) u_link_outputs (
     .clk(bunch_clk), .rst(bunch_rst), .d({ud, uctrl_n, uwen_n, ureset_n}),
@@ -514,10 +475,33 @@ module pf_top
 
   clk_out_oddr u_uclk (.clk(bunch_clk), .rst(bunch_rst), .pad(UCLK));
 
-  // The router's status FIFO is left out of BUSY: the router stalls when it is full and
-  // loses nothing, and at a depth of four it raised BUSY whenever the output link ran
-  // three events behind
-  assign busy_levels = {builder_busy, 1'b0, selector_busy};
+  // Rings and the output FIFO hold busy; the trigger FIFOs join inside the timing unit.
+  // The staging banks hold the router instead, so they never need busy.
+  assign busy_levels = {builder_busy, ring_busy};
+
+  // ---------------------------------------------------------------
+  // Spy buffer
+  // ---------------------------------------------------------------
+
+  logic [2:0]  spy_offset;
+  logic        spy_write, spy_read, spy_frozen;
+  logic [31:0] spy_write_data, spy_read_data;
+  logic [47:0] spy_tap_word;
+
+  // Take the decoded words of each bus from the router's tap
+  assign spy_tap_word = {tap_word[71:48], tap_word[23:0]};
+
+  spy_buffer u_spy (
+    .link_clk, .link_rst_tmr, .link_rst, .sram_clk, .sram_rst_tmr, .sram_rst,
+    .spy_enable, .spy_freeze, .counters_clear,
+    .freeze_event({block_uncorrectable, router_datapath_error, |selector_pulses[0][9:8]}),
+    .tap_start, .tap_l1id, .tap_ecr, .tap_bcid, .tap_end, .tap_valid,
+    .tap_word(spy_tap_word), .tap_link, .tap_position,
+    .reg_offset(spy_offset), .reg_write(spy_write), .reg_write_data(spy_write_data),
+    .reg_read(spy_read), .reg_read_data(spy_read_data), .spy_frozen,
+    .sram_dq(SRAM_DQ), .sram_a(SRAM_A), .sram_ce_n(SRAM_CE_N), .sram_we_n(SRAM_WE_N),
+    .sram_oe_n(SRAM_OE_N), .sram_adv_n(SRAM_ADV_N), .sram_cke_n(SRAM_CKE_N), .sram_zz(SRAM_ZZ),
+    .sram_bw_n(SRAM_BW_N), .sram_clk_pad(SRAM_CLK));
 
   // ---------------------------------------------------------------
   // Register bank
@@ -540,66 +524,51 @@ module pf_top
 
   logic [31:0] status_word;
   logic [10:0] engine_cycles_reg [NUM_REGIONS];
-  logic [31:0] counter_values [9];
-  logic [5:0]  count_pulses;
 
-  assign status_word = {22'd0, ecr_missed, ttc_ready, busy_link, waiting_for_ecr, sram_lock, link_lock,
-                        clock_state[1:0], on_osc, clock_loss_seen};
+  assign status_word = {21'd0, spy_frozen, ecr_missed, ttc_ready, busy_link, waiting_for_ecr, sram_lock,
+                        link_lock, clock_state[1:0], on_osc, clock_loss_seen};
 
   for (genvar region = 0; region < NUM_REGIONS; region++) begin : gen_cycles
     assign engine_cycles_reg[region] = engine_cycles[region][10:0];
   end
 
-  assign counter_values = '{fragments_built, fragments_abandoned, fragments_dropped, block_errors,
-                            busy_cycles, strobes_discarded, types_missing, accepts_discarded,
-                            resyncs};
-
-  // Count one event per cycle in which any source reports it
+  // Count each clock event once, on its first link cycle
   logic [1:0] clock_event_seen;
 
   always_ff @(posedge link_clk or posedge link_rst)
     if (link_rst) clock_event_seen <= '0;
     else          clock_event_seen <= {switch_forced_link, ~clock_state[2]};
 
-  assign count_pulses = {switch_forced_link & ~clock_event_seen[1],
-                         ~clock_state[2] & ~clock_event_seen[0],
-                         cal_write_ignored,
-                         router_datapath_error | (|engine_dp_error)
-                         | (route_status_valid & route_status_ready & route_status.datapath_error),
-                         timing_ram_double | (|lane_fifo_double) | (|engine_ecc_double)
-                         | (|table_ecc_double) | (|selector_double) | bend_err_double,
-                         timing_ram_single | (|lane_fifo_single) | (|engine_ecc_single)
-                         | (|table_ecc_single) | (|selector_single) | bend_err_single};
-
   reg_bank u_regs (
     .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
     .run, .busy_force, .spy_enable, .spy_freeze,
     .source_id, .run_number, .det_event_type, .lane_mask,
-    .frame_timeout, .type_window, .realign_timeout, .engine_config,
-    .soft_reset, .counters_clear, .clock_loss_clear,
+    .skew_timeout, .event_timeout(event_timeout_ticks), .type_window, .realign_timeout,
+    .engine_config, .soft_reset, .counters_clear, .clock_loss_clear,
     .ext_l1id_write, .ext_l1id_data, .ext_l1id_next,
     .bend_write, .bend_address, .bend_write_data, .bend_read_data,
     .cal_write, .cal_address, .cal_write_data, .cal_read_data(cal_read_data[0]),
-    .status(status_word), .lane_aligned, .engine_cycles(engine_cycles_reg), .counter_values,
-    .count_pulses, .lane_counters, .lane_taps, .selector_counters);
+    .spy_offset, .spy_write, .spy_write_data, .spy_read, .spy_read_data,
+    .status(status_word), .lane_aligned, .engine_cycles(engine_cycles_reg), .busy_cycles,
+    .selector_pulses, .copy_failed, .link_failed,
+    .lock_lost(lane_lock_lost), .frame_dropped(lane_frame_dropped),
+    .entry_mismatch, .datapath_error({router_datapath_error, engine_dp_error}),
+    .fragment_lost, .strobe_discarded, .type_missing, .accept_discarded, .resync_entered,
+    .clock_lost(~clock_state[2] & ~clock_event_seen[0]),
+    .switch_forced(switch_forced_link & ~clock_event_seen[1]),
+    .cal_write_ignored(|cal_ignored),
+    .ring_single, .ring_double,
+    .staging_single(engine_ecc_single), .staging_double(engine_ecc_double),
+    .accumulator_single('0), .accumulator_double('0),
+    .outbuf_single({block_corrected, 8'd0}), .outbuf_double({block_uncorrectable, 8'd0}),
+    .payload_single('0), .payload_double('0),
+    .table_single(table_ecc_single), .table_double(table_ecc_double),
+    .bend_single(bend_err_single), .bend_double(bend_err_double),
+    .output_fifo_single(fifo_corrected), .output_fifo_double(fifo_uncorrectable),
+    .trigger_single(timing_ram_single), .trigger_double(timing_ram_double),
+    .scrub_tick);
 
-  // ---------------------------------------------------------------
-  // Spy SRAM pins, held deselected until the spy buffer is built
-  // ---------------------------------------------------------------
-
-  localparam logic [7:0] SRAM_IDLE = 8'b1110_1111;
-
-  out_reg_io #(.WIDTH(29), .RESET_VALUE({21'd0, SRAM_IDLE})) u_sram_outputs (
-    .clk(sram_clk), .rst(sram_rst), .d({21'd0, SRAM_IDLE}),
-    .pad({SRAM_A, SRAM_CE_N, SRAM_WE_N, SRAM_OE_N, SRAM_ADV_N, SRAM_CKE_N, SRAM_ZZ,
-          SRAM_BW_N}));
-
-  bidir_reg_io #(.WIDTH(72)) u_sram_dq (
-    .clk(sram_clk), .rst(sram_rst), .d('0), .oe(1'b0), .q(), .pad(SRAM_DQ));
-
-  for (genvar device = 0; device < 2; device++) begin : gen_sram_clock
-    clk_out_oddr u_sram_clk (.clk(sram_clk), .rst(sram_rst), .pad(SRAM_CLK[device]));
-  end
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
