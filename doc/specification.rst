@@ -37,3 +37,4 @@ registers, and then unit by unit. The chapters are:
    verification_units2
    verification_select
    verification_spy
+   verification_ring
