@@ -9,21 +9,19 @@ the schedule recurrence are those of the Data formats chapter (sections Link,
 Calibration table, Expected energy and variance, Compare, Engine schedule and
 Output words), and the RTL follows them bit for bit.
 
-Eight engines run in parallel, one per region. Four engines share one copy of
-the calibration table, so the image holds two copies.
+Eight engines (``rtl/engine/linker_engine.sv``) run in parallel, one per
+region. One calibration table copy (``rtl/engine/cal_table.sv``) serves four
+engines and forms E_exp and σ²\ :sub:`t` for them, so the image holds two
+copies. ``rtl/engine/engine_cluster.sv`` shows how four engines and a copy
+are wired.
 
 Memories
 --------
 
-Every memory goes through the project's ECC wrapper with a Hsiao code sized to
-its width. The staging, accumulator and output-buffer RAMs use the wrapper's
-scrub port, each with its own scrub address that steps on in every cycle in
-which the RAM's read port is idle. Even with maximum-occupancy events back to back the staging port is idle
-for at least 20 cycles per event, so every array is visited well inside
-100 ms. The output buffer is scrubbed only in cycles without ``blk_re``, so
-the builder must keep ``blk_re`` low while it does not read. The track payload
-RAM and the result queue are rewritten on every pass before they are read, so
-they are not scrubbed.
+Every word in an engine block RAM is a 72-bit codeword, 64 data bits and 8
+Hsiao check bits of ``ecc_pkg``. A word is encoded where it is produced and
+decoded where it is read, so apart from the result queue's own small coder the
+engine holds two decoders and one encoder.
 
 .. list-table:: Engine memories
    :header-rows: 1
@@ -31,42 +29,52 @@ they are not scrubbed.
    * - Memory
      - Words
      - EBR
-     - Contents
+     - Written by
+     - Decoded by
    * - staging
      - 1,024
      - 4
-     - both staging banks, bank in address bit 9, 52 data and 7 check bits
-       per object
-   * - accumulator
-     - 512
-     - 2
-     - count, ΣE_exp and Σσ² per staging address, 64 data and 8 check bits
-   * - output buffer
-     - 512
-     - 2
-     - the region block, two output words per entry, 64 data and 8 check
-       bits
+     - the router, as codewords (bank in address bit 9)
+     - the staging decoder
    * - track payload
      - 48
      - 2
-     - 52 data and 7 check bits per track, by slot and pass half
+     - the raw staging codeword of each loaded track, by slot and pass half
+     - the shared decoder
+   * - accumulator
+     - 512
+     - 2
+     - the engine's encoder, zero for a clear
+     - the shared decoder
+   * - output buffer
+     - 512
+     - 2
+     - the engine's encoder
+     - the fragment builder, after its block multiplexer
    * - result queue
      - 24
      - 0
-     - 22 data and 6 check bits per slot result, in distributed RAM
+     - its own 10-bit coder (5 check bits, 8 TRELLIS_DPR16X4)
+     - its own decoder
 
-The two staging banks share one array because the router writes only the bank
-that it fills and the engine reads only the bank that it works on, so one
-write port and one read port are enough, and one decoder serves both banks.
-The engine stores only the 52 bits of a staging word that it reads (φ, η,
-energy or pT, the EM or charge bit, quality, key and core bit). The track bit,
-the zero bit and φ at the vertex are dropped at the write.
+The staging array is true dual-port in the 18-bit mode, so the staging scrub
+writes its corrections back through the engine's read port. The other three
+arrays are pseudo dual-port in the 36-bit mode and every write goes through
+port A. All four are read without the block RAM output register. A fabric
+register holds each read word, and the decoder works from it.
+
+The accumulator, payload and output buffer share one decoder, because at most
+one of them is read in any cycle. The fabric register of an array that was
+not read in the cycle before is cleared, so the decoder takes the OR of the
+three registers and no multiplexer is needed. The accumulator bypass feeds
+the same OR.
 
 Ports
 -----
 
 All ports are on the link clock. The staging port belongs to the region
-router and the block port to the fragment builder.
+router, the table port to the calibration table copy and the block port to
+the fragment builder.
 
 .. list-table:: Linker engine ports
    :header-rows: 1
@@ -78,25 +86,21 @@ router and the block port to the fragment builder.
    * - ``rst_tmr``
      - in
      - 3
-     - one reset per copy of the triplicated control
+     - one reset per copy of the triplicated state
    * - ``rst``
      - in
      - 1
      - voted reset for the datapath flags
-   * - ``cfg_copies``
+   * - ``cfg``
      - in
-     - 3 × engine_config_t
-     - the three copies of the engine configuration registers
+     - engine_config_t
+     - the engine configuration registers, voted once at the top for all
+       engines
    * - ``wr_en``, ``wr_addr``, ``wr_data``
      - in
-     - 1, 9, 64
-     - staging word write into the bank being filled, ignored while
-       ``bank_free`` is low
-   * - ``wr_parity``
-     - in
-     - 1
-     - even parity over ``wr_en``, ``wr_addr`` and bits 62 to 47 and 35 to 0
-       of ``wr_data``, in every cycle
+     - 1, 9, 72
+     - staging codeword write into the bank being filled, ``wr_data`` is
+       {check[7:0], data[63:0]}, ignored while ``bank_free`` is low
    * - ``bank_free``
      - out
      - 1
@@ -109,15 +113,17 @@ router and the block port to the fragment builder.
      - out
      - 1
      - the handover is taken in a cycle with ``fill_valid`` and ``fill_ready``
-   * - ``cal_req``, ``cal_addr``
+   * - ``cal_req``, ``cal_addr``, ``cal_pt``
      - out
-     - 1, 11
-     - calibration lookup, table index ``{pt_bin, eta_bin}``
-   * - ``cal_entry``, ``cal_parity``, ``cal_error``
+     - 1, 11, 16
+     - lookup of table index {pt_bin, eta_bin} for a track of pT ``cal_pt``,
+       index and pT held for four cycles
+   * - ``cal_valid``, ``cal_result``
      - in
-     - 32, 2, 1
-     - the entry exactly CAL_LAT cycles after ``cal_req``, the parity of r and
-       of s, and an uncorrectable table word
+     - 1, cal_result_t
+     - the table result of this engine's lookup, 5 to 8 cycles after
+       ``cal_req`` (uncorrectable flag, parity of σ²\ :sub:`t`, parity of
+       E_exp, σ²\ :sub:`t` [31:0], E_exp [19:0])
    * - ``blk_valid``, ``blk_desc``
      - out
      - 1, block_desc_t
@@ -127,11 +133,11 @@ router and the block port to the fragment builder.
      - in
      - 1, 9
      - output-buffer read
-   * - ``blk_rvalid``, ``blk_rdata``, ``blk_rsingle``, ``blk_rdouble``
+   * - ``blk_rvalid``, ``blk_rdata``
      - out
-     - 1, 64, 1, 1
-     - read data exactly 3 cycles after ``blk_re``, valid for that one cycle,
-       with the corrected and uncorrectable flags
+     - 1, 72
+     - the raw codeword exactly 3 cycles after ``blk_re``, valid for that
+       one cycle
    * - ``blk_release``
      - in
      - 1
@@ -147,20 +153,19 @@ router and the block port to the fragment builder.
    * - ``dp_error``
      - out
      - 1
-     - pulse, two cycles after the check, for each cycle in which a parity
-       or residue check fails or the engine reads an uncorrectable word, and
-       one cycle after a block handover whose staging descriptor or staging
-       writes failed their parity, or a release whose block descriptor fails
-       its parity
+     - pulse, two cycles after the check, for each cycle in which a datapath
+       check fails or the engine uses an uncorrectable word, and one cycle
+       after a block handover or release whose descriptor fails its parity
    * - ``ecc_single``, ``ecc_double``
      - out
      - 1, 1
-     - pulses for corrected and uncorrectable words on any engine memory,
+     - pulses for corrected and uncorrectable words that the engine decodes,
        scrub reads included
 
-Word 0 of an output-buffer entry is bits [31:0] and word 1 is bits [63:32].
-The builder must sample ``blk_rdata`` in the ``blk_rvalid`` cycle, because
-the scrub port reads the buffer in idle cycles.
+Word 0 of an output-buffer entry is data bits [31:0] and word 1 is bits
+[63:32]. The builder decodes ``blk_rdata`` and counts its errors. It must
+sample ``blk_rdata`` in the ``blk_rvalid`` cycle, because the scrub reads the
+buffer in cycles without ``blk_re``.
 
 Operation
 ---------
@@ -169,10 +174,12 @@ Staging handover
 ~~~~~~~~~~~~~~~~
 
 The router writes the free bank while ``bank_free`` is high and then hands it
-over with ``fill_valid``. The engine keeps one descriptor waiting while it
-works on the other bank. It copies the descriptor into its own event register
-when it starts the event, and it releases the bank and raises ``blk_valid`` in
-the same cycle when the event is done.
+over with ``fill_valid``. The engine registers each write and stores the
+codeword as it arrives. It keeps one descriptor waiting while it works on the
+other bank, copies the descriptor into its own event register when it starts
+the event, and releases the bank and raises ``blk_valid`` in the same cycle
+when the event is done. The router must raise ``fill_valid`` no earlier than
+the cycle after its last write.
 
 Link passes
 ~~~~~~~~~~~
@@ -180,84 +187,98 @@ Link passes
 A pass reads up to 24 tracks from the track area (address 511 downward, in
 track-area order) and then streams every staged cluster (address 0 upward)
 past them, one per cycle. A slot keeps only the fields that take part in the
-link (η, φ_face and the linkable bit). The rest of the track (pT, key,
-quality, charge, core flag, η and φ_face for the output word) is written into
-the track payload RAM as the track arrives, at the address of its slot in the
-half that belongs to the pass. The two halves alternate, so the service of one
-pass reads its payload while the next pass writes the other half.
+link (η, φ_face and the linkable bit). The raw staging codeword of each track
+goes into the track payload RAM as the track arrives, at the address of its
+slot in the half that belongs to the pass. The two halves alternate, so the
+service of one pass reads its payload while the next pass writes the other
+half.
+
+A cluster is carried past the slots as its rank and position. A region sees
+clusters from links 2\ *r* − 1 to 2\ *r* + 2 only, and the rank orders these
+four links by link number, so link 15 ranks last in region 0 and link 0 first
+in region 7. The position is key bits [6:0]. The engine learns where the
+clusters of link 2\ *r* + 1 start among the core clusters from the first of
+them that streams past (address minus position), and finds a core cluster's
+accumulator address from its rank and position.
 
 The broadcast register holds the cluster's η and φ offset by 16, so that a
 slot finds the cluster inside its window exactly when the offset difference
 lies between 0 and 32, and takes the 5-bit magnitude from the low five bits of
-that difference. Slots 0 to 11 form ΔR² in one MULT18X18D each. They form the
-differences, the window and the magnitudes in one stage into the
-multiplier's input registers, ΔR² in the next into its output register, and
-compare ΔR² with their best (ΔR², link number) in the third. With
-a = \|Δη\| and b = \|Δφ\| below 32, the product
-(a·2\ :sup:`11` + b)(a + b·2\ :sup:`11`) holds a² + b² in bits 21 to 11, apart
-from ab, so no adder follows the multiplier. Slots 12 to 23 work from a second
-broadcast register one cycle behind the first. They form the differences, the
-window and the magnitudes in one stage, then take the squares from 4-input
-tables, add them and compare the sum with their best in the next, so both
+that difference. Slots 0 to 13 form ΔR² in one MULT18X18D each. With a =
+\|Δη\| and b = \|Δφ\| below 32, the product (a·2\ :sup:`11` + b)(a +
+b·2\ :sup:`11`) holds a² + b² in bits 21 to 11, apart from ab, so no adder
+follows the multiplier. Slots 14 to 23 work from a second broadcast register
+one cycle behind the first and take the squares from 4-input tables, so both
 kinds of slot update their best in the same cycle. A track below PT_LINK is
 loaded but never takes a candidate.
 
-A slot breaks a tie on the link number of the cluster key alone and keeps the
-earlier cluster when the link numbers are equal too. This gives the tie to the
-lower key, because inside one link the stream order is the key order: core
-clusters sit at key-fixed addresses, and the overlap clusters of one link are
-staged in frame order. The router must keep both rules.
-
-The best ΔR² starts at 511 when the slot is loaded, and the cut against
+A slot keeps the smallest (ΔR², rank) and the earlier cluster when both are
+equal. This gives the tie to the lower key, because inside one link the
+stream order is the key order: core clusters sit at key-fixed addresses, and
+the overlap clusters of one link are staged in frame order. The router must
+keep both rules. The best ΔR² starts at 511 on load, and the cut against
 min(DR2_MAX, 256) is applied once, when the slot is copied into the result
-queue. This gives the same link as a cut in every slot, because the smallest
-ΔR² passes the cut exactly when some candidate does. A window holds no ΔR² of
-511, since 511 is not a sum of two squares.
+queue.
 
-Result queue
-~~~~~~~~~~~~
+Queue service
+~~~~~~~~~~~~~
 
-At the end of a pass the slot results (found bit, cluster key, cluster
-address and core flag) are copied into the result queue RAM, one slot per
-cycle from the cycle in which the service starts. The found bit is the cut of
-the slot's best ΔR². Slot 0 is written directly
-in that cycle, because the service reads it in the next one. Every later slot
-is selected a cycle ahead into a register and written from there, so slot *k*
-is written in cycle *k* after the start. The next pass reloads slot *k* five
-cycles later, and the service reads entry *k* in cycle 4\ *k* + 1, so the
-copy always runs ahead of both.
+At the end of a pass the slot results (found bit, rank and position) are
+copied into the result queue, one slot per cycle from the copy cycle on. Slot
+0 is written directly, because the service reads it in the next cycle, and
+every later slot is selected a cycle ahead into a register. The next pass
+reloads slot *k* five cycles after the copy of it, and the service reads entry
+*k* in cycle 4\ *k* + 1, so the copy always runs ahead of both.
 
 The queue is served in slot order, one entry every ACC_II = 4 cycles, while
-the next pass runs. The result is read in the issue cycle and the payload two
-cycles earlier, so both arrive in the cycle after the issue. The payload of
-entry 0 is read in the cycle before the copy, which the engine knows from the
-next state of its sequencer. Serving an entry writes its track entry into the output
-buffer when the track is a core track (at entry ⌈C/2⌉ plus the number of core
-tracks served before it), and for a track linked to a core cluster it looks up
-the table, forms E_exp and σ²_t with three registered MULT18X18D multipliers
-and adds them into the cluster's accumulator word.
+the next pass runs. The payload is read two cycles before the result, so both
+arrive decoded in the cycle after the issue. The payload of entry 0 is read in
+the cycle before the copy, which the engine knows from the next state of its
+sequencer. The engine latches the table index and pT in that cycle and holds
+them until the next entry, so a later read of the payload RAM cannot change a
+lookup in flight. Serving an entry writes its track entry through the encoder
+into the output buffer when the track is a core track (at entry ⌈C/2⌉ plus the
+number of core tracks served before it). For a track linked to a core cluster
+it requests the table and adds the returned E_exp, σ²\ :sub:`t` and 1 into the
+cluster's accumulator word. An address at or above the core cluster count is
+never accumulated.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The accumulator is read at cycle 8 of an entry, its word arrives decoded at
+cycle 11, the saturating sum is registered at the end of cycle 11, encoded in
+cycle 12 and written in cycle 13. Entry *i* + 1 reads one cycle before entry
+*i* writes, or in the same cycle when a pass boundary leaves five cycles
+between them. The accumulator write register keeps the codeword and address
+of the last write, so when the next entry names the same address the engine
+feeds that codeword into the shared decoder instead of the RAM word. It skips
+the RAM read altogether when the write is in the same cycle, because the block
+RAM returns an undefined word for a read of a row written at the same edge.
+The add therefore always starts from the last word written, and no
+single-cycle loop runs through the RAM or the decoder.
 
 Compare and emit
 ~~~~~~~~~~~~~~~~
 
 After the last pass has been served, the engine reads the core clusters and
-their accumulator words in address order, one per cycle, and writes zero to
-each accumulator word behind the read, so the next event starts from a clear
-accumulator. Four more MULT18X18D multipliers form CAL_A·E_c, excess² and
-CAL_K2·variance (two halves). Cluster words are packed two per entry from
-entry 0. The engine writes nothing into the output buffer before the builder
-has released the previous block, but it can run the link passes of the next
-event while the builder reads.
+their accumulator words in address order, one per cycle, and writes a zero
+codeword to each accumulator word behind the read, so the next event starts
+from a clear accumulator. Four MULT18X18D form CAL_A·E_c, CAL_K2 times each
+16-bit half of the variance, and excess². Cluster words are paired two per
+entry from entry 0 and written through the encoder. The engine writes nothing
+into the output buffer before the builder has released the previous block,
+but it can run the link passes of the next event while the builder reads.
 
 A region with its overflow bit set, or with no staged object, writes no entry.
 Its header word carries the overflow bit, the missing-link bits and zero
 counts, because no object word follows.
 
-While in reset the engine holds ``bank_free`` and ``fill_ready`` low and
+While in reset the engine holds ``bank_free``, ``fill_ready`` and
 ``blk_valid`` low, so no transfer is taken and an event in progress is
-dropped. After a reset the engine writes zero to all 512 accumulator words
-(512 cycles) and only then starts an event. The router may fill a bank in that
-time.
+dropped. After a reset the engine writes a zero codeword to all 512
+accumulator words (512 cycles) and only then starts an event. The router may
+fill a bank in that time.
 
 Pipeline
 --------
@@ -272,22 +293,20 @@ and each row gives the cycle in which a register holds the named value.
      - Stage
    * - 0
      - staging address issued
+   * - 2
+     - raw codeword in the fabric register, a track's codeword written into
+       the payload RAM
    * - 3
-     - corrected word out of the RAM
-   * - 3
-     - a track's payload written into the payload RAM
+     - decoded fields
    * - 4
-     - link fields of a track, or cluster broadcast register (η and φ offset
-       by 16) with the parity check of η and φ
+     - link fields of a track, or cluster broadcast register
    * - 5
-     - the slot holds the new track, or the second broadcast register with
-       its parity check, and in slots 0 to 11 the differences, the window and
-       the magnitudes
+     - the slot holds the new track, or the second broadcast register, and in
+       slots 0 to 13 the differences, the window and the magnitudes
    * - 6
-     - slots 0 to 11: ΔR² and the window bit, slots 12 to 23: the
-       differences, the window and the magnitudes
+     - slots 0 to 13: ΔR² in the multiplier, slots 14 to 23: the magnitudes
    * - 7
-     - per slot: best (ΔR², link number) updated
+     - per slot: best (ΔR², rank) updated
 
 .. list-table:: Queue service stages (one entry)
    :header-rows: 1
@@ -296,24 +315,22 @@ and each row gives the cycle in which a register holds the named value.
      - Stage
    * - −2
      - payload read issued
-   * - 0
-     - result read issued
    * - 1
-     - corrected payload and result, table index, output-buffer write
-       prepared
+     - decoded payload and result, track entry registered, table index and
+       pT registered
    * - 2
-     - ``cal_req`` to the table, track entry written
+     - ``cal_req`` to the table, track entry encoded
+   * - 3
+     - track entry written
+   * - 7 to 10
+     - table result captured on ``cal_valid``
    * - 8
-     - table entry arrives, accumulator read issued
-   * - 9
-     - multiplier operands in fabric registers, parity checks
-   * - 10
-     - r·pT and s·pT in the output registers, residue checks
+     - accumulator read issued, unless the bypass takes the word
    * - 11
-     - E_exp, and σ²_t in its multiplier's output register, accumulator word
-       arrives, saturating add
+     - accumulator word decoded, parity of the table result checked,
+       saturating add
    * - 12
-     - sums, residue checks, write prepared
+     - sum encoded into the accumulator write register
    * - 13
      - accumulator word written
 
@@ -325,24 +342,22 @@ and each row gives the cycle in which a register holds the named value.
    * - 0
      - staging and accumulator addresses issued
    * - 1
-     - zero written into the accumulator word
+     - zero codeword written into the accumulator word
    * - 3
-     - both words out of their RAMs
+     - both words decoded
    * - 4
-     - fields registered with their residues, count saturated to 3 bits
+     - excess and CAL_B + Σσ², count saturated to 3 bits
    * - 5
-     - excess and CAL_B + Σσ², E_c in a fabric register with its parity
-   * - 6
      - CAL_A·E_c, excess saturated to 17 bits
-   * - 7
+   * - 6
      - variance, saturated to 32 bits
+   * - 7
+     - CAL_K2 times each variance half, excess²
    * - 8
-     - CAL_K2 times each 16-bit half of the variance
+     - CAL_K2·variance joined (48 bits), neutral decision, cluster word paired
    * - 9
-     - CAL_K2·variance joined (48 bits), excess²
+     - entry encoded
    * - 10
-     - neutral decision and cluster word
-   * - 11
      - output-buffer entry written
 
 Schedule constants
@@ -351,7 +366,8 @@ Schedule constants
 The recurrence of the Data formats chapter (section Engine schedule) uses these
 constants. The engine counts from the first cycle of an event to the cycle in
 which it raises ``blk_valid``, and leaves out every cycle in which it waits
-only for ``blk_release``.
+only for ``blk_release``, or for a scrub read that holds the shared decoder
+when the compare would start.
 
 .. list-table:: Schedule constants
    :header-rows: 1
@@ -373,10 +389,7 @@ only for ``blk_release``.
      - the last accumulator write is 9 cycles after the queue is empty
    * - CMP_LAT
      - 11
-     - the last entry is written 11 cycles after the last compare read
-   * - CAL_LAT
-     - 6
-     - table latency from ``cal_req`` to ``cal_entry``
+     - the last entry is written 10 cycles after the last compare read
 
 A region with its overflow bit set or with no staged object takes
 START_LAT + CMP_LAT = 13 cycles.
@@ -408,37 +421,24 @@ all regions that fit a staging bank is 3,597 (N = 271, T = 241, C = 271),
 which needs 12 bits of ENGINE_CYCLES. The engine's counter has 12 bits, and
 the upper four bits of ``engine_cycles`` are zero.
 
-Accumulator loop
-----------------
-
-The accumulator is read at cycle 8 of an entry and written at cycle 13, so
-the loop through the RAM, the decoder, the adder and the encoder spans 6
-cycles, longer than the issue interval. Entry *i* + 1 reads at cycle 12 of
-entry *i*, one cycle before entry *i* writes. When both entries add to the
-same cluster, the engine takes the old word from its own sum register instead
-of the RAM, and ignores that read's ECC flags, because the RAM read collides
-with the pending write. The sum register always holds the last word written,
-so the bypass is exact. Entry *i* + 2 reads at cycle 16 of entry *i*, after
-the write. The only single-cycle loop is the sum register through the bypass
-multiplexer and the saturating adder, which contains no RAM and no decoder.
-The bypass is disabled at the start of each event.
-
 Calibration table
 -----------------
 
-One copy holds the 2,048 entries as 1,024 words of 72 bits in four EBRs used as
-true dual-port RAM. Port A serves engines 0 and 1 and port B engines 2 and 3,
-each engine in its own phase of a free-running toggle, so each engine has a
-slot every second cycle and its 4-cycle window always contains two. A request
-is issued in its engine's first slot at least two cycles after ``eng_req``,
-and the engine must hold ``eng_addr`` steady until then (three cycles at
-most). The linker engine holds ``cal_addr`` for four cycles. Each port decodes
-its read into the selected 32-bit entry with the parity of r and of s and an
-uncorrectable flag, and keeps that result one cycle longer in a second
-register. An engine takes the second register in its own slot phase and the
-first one in the other phase, so every lookup takes exactly CAL_LAT = 6
-cycles and the outputs need no state of their own. The array output register
-of both ports is the block RAM's own output register.
+One copy holds the 2,048 entries as 1,024 words of 72 bits in four EBRs. Port
+B reads, port A writes. Engine *e* of the copy owns port B in phase *e* of a
+free-running 4-cycle phase counter, so a request waits at most three cycles,
+and engines need at most one lookup every four cycles. In its phase the copy
+reads the row, takes ``eng_pt`` into its pipeline, decodes the selected half
+of the row word, and forms
+
+* E_exp = (r · pT) >> 12 in one MULT18X18D,
+* σ_t = (s · pT) >> 16 in a second, and σ²\ :sub:`t` = σ_t · σ_t in a third.
+
+The result leaves on one bus for the four engines five cycles after the read,
+in phase *e* + 1, with ``eng_valid[e]`` and the parity of each product.
+Counted from ``cal_req``, a lookup takes 5 to 8 cycles, and the engine holds
+``cal_addr`` and ``cal_pt`` for four. A row word with an uncorrectable error
+sets the result's error bit, which the engine turns into a datapath error.
 
 .. list-table:: Calibration table ports
    :header-rows: 1
@@ -447,14 +447,19 @@ of both ports is the block RAM's own output register.
      - Direction
      - Width
      - Meaning
-   * - ``eng_req``, ``eng_addr``
+   * - ``eng_req``, ``eng_addr``, ``eng_pt``
      - in
-     - 4 × (1, 11)
+     - 4 × (1, 11, 16)
      - lookup requests of the four engines
-   * - ``eng_entry``, ``eng_parity``, ``eng_error``
+   * - ``eng_valid``
      - out
-     - 4 × (32, 2, 1)
-     - the entries, CAL_LAT cycles after the request
+     - 4
+     - the result on ``eng_result`` belongs to this engine
+   * - ``eng_result``
+     - out
+     - cal_result_t
+     - uncorrectable flag, parity of σ²\ :sub:`t`, parity of E_exp,
+       σ²\ :sub:`t`, E_exp
    * - ``run``
      - in
      - 1
@@ -466,7 +471,7 @@ of both ports is the block RAM's own output register.
    * - ``host_rdata``
      - out
      - 32
-     - the entry at ``host_addr``, refreshed about every 16 cycles
+     - the entry at ``host_addr``, refreshed about every 14 cycles
    * - ``host_write_ignored``
      - out
      - 1
@@ -474,54 +479,130 @@ of both ports is the block RAM's own output register.
    * - ``ecc_single``, ``ecc_double``
      - out
      - 1, 1
-     - pulses for corrected and uncorrectable table words
+     - pulses for corrected and uncorrectable table words, and for a host
+       write dropped on a parity error
 
-A host write is a read-modify-write of its 72-bit word, because the word holds
-two entries. Its read takes an idle slot of port B and its write an idle slot
-of port A. The same sequencer alternates a scrub of the next word, which it
-writes back when it corrects it, with the read-back of the host address. The
-sequencer completes one operation before it starts the next, so a scrub never
-writes back a word that a host write has changed. Host writes must be at least
-16 cycles apart, which the SPI port guarantees.
+A maintenance sequencer runs in the cycles in which no engine reads. It takes
+a pending host write first, and otherwise alternates a scrub of the next row
+with a read-back of the host address. A host write or a scrub reads both
+halves of the row, low half first, into a 64-bit register, takes the host data
+in place of the half that the write replaces, and writes the row word through
+the copy's encoder on port A in a cycle without an engine read. The copy keeps
+the host address and data with one parity bit from the strobe to the write
+and drops the write, with an ``ecc_double`` pulse, when the parity fails. Host
+writes must be at least 32 cycles apart, which the SPI port guarantees many
+times over.
+
+Scrub
+-----
+
+Every block RAM of the engine and the table copy is read and, where a word
+carries a single error, rewritten corrected while it holds live data. A scrub
+read takes an idle cycle of the array's read port and the decoder behind it.
+The write-back writes the read codeword with the one bit that the syndrome
+names flipped: the staging decoder corrects the check bits as well and the
+staging write-back goes out on the read port, while the shared decoder's
+corrected data go through the write register and the encoder, which gives back
+the original check bits.
+
+One walk of 4,096 steps in each engine covers the staging banks (steps 0 to
+1,023), the accumulator (1,024 to 1,535), the output buffer (1,536 to 2,047)
+and the payload, whose 48 words it visits 32 times in steps 2,048 to 4,095 and
+whose 16 unused addresses it skips. One scrub is in flight at a time. The
+walk follows these rules.
+
+* A staging word is scrubbed only while its bank belongs to the engine, from
+  the handover of the bank to its release. The router writes only the bank it
+  fills, so no write meets a staging scrub, and a pending staging write-back
+  is dropped at the release. A word of a bank that the engine does not own is
+  skipped in one cycle.
+* The accumulator, the output buffer and the payload are scrubbed only while
+  no queue entry is in flight and the engine is not in the accumulate wait or
+  the compare, and never in a cycle in which the decoder is taken. Waits for
+  the builder count as idle. A compare that would start while such a scrub is
+  in flight waits for it, and those cycles are not counted.
+* An output-buffer scrub read takes a cycle without ``blk_re``, and its
+  write-back is cancelled in a cycle with ``blk_re``.
+* A payload load between the scrub read and its write-back, or a payload read
+  in the write-back cycle, cancels the write-back, and the walk reads the word
+  again.
+* The simulation model of each array counts the reads of a row that the
+  other port writes at the same edge, and the testbench expects none.
+
+A step takes 4 cycles when the word is clean, 6 when it is corrected, and 1
+when it is skipped. An idle engine, which owns no staging bank, therefore
+completes a walk in 1,024 + 2,048 + 2,048 + 1,536 × 4 + 512 = 11,776 cycles,
+or 163 µs at 72.144 MHz. The testbench measured 7,875 cycles from planting
+four single errors in an idle engine to the last of them rewritten. A busy
+engine needs at most 3,584 reads of 6 cycles, 21,504 cycles in all, which is
+0.3% of the 7,214,400 link cycles in 100 ms. Its staging read port is idle for
+at least START_LAT + LINK_LAT + ACC_LAT + CMP_LAT = 29 cycles per event, which
+gives 7 staging scrubs per event and 147 events for both banks, and at
+100 kHz an engine that needs at most 623 of the 721 cycles per event leaves
+98 idle cycles per event for the other arrays, which gives 24 scrubs per event
+and 107 events for them. A walk under full load therefore ends within about
+254 events, or 2.6 ms, well inside 100 ms.
+
+The table copy scrubs one row for every read-back. A scrub takes two reads and
+at most one write and a read-back one read, so with the port free the pair
+takes 14 cycles and a walk of the 1,024 rows about 14,300 cycles (0.2 ms). The
+four engines of a copy make at most 4 × 41 = 164 lookups in a 3σ event, one
+port cycle each, so at 100 kHz at least 557 of the 721 port cycles per event
+are free, and a walk ends within about 30 events (0.3 ms).
 
 Protection
 ----------
 
-The control state is held in triplicated registers: the state machine, the
-counters and pointers, the pass bookkeeping, the stream, copy, queue and
-compare valid flags, the cycle counters and the scrub addresses. The loop
-limits are compared with the working descriptor directly instead of being
-copied into the control state. The configuration arrives as the register bank's three copies and
-is voted where it is used, with no local copy. The table's slot phase, request
-flags and sequencer are triplicated in the same way.
+The control state is held in triplicated registers (``tmr_reg``) whose next
+value is formed once from the vote and loaded into all three copies. The
+configuration arrives voted from the top and is not stored in the engine.
 
-The waiting and working staging descriptors are plain registers with one
-parity bit, which follows the descriptor from the handover to the working
-register. The parity is checked when the block is handed over, and a failure
-sets the region's datapath-error bit. An upset there can change the loop
-limits of its own event, but every loop still ends, so it spoils only that
-event. The failure is counted through ``dp_error`` one cycle after the
-handover and not through the event error, because the next event can start in
-the cycle after the handover and would then take the error bit.
+.. list-table:: Protected bits of one engine
+   :header-rows: 1
 
-The engine registers ``wr_parity`` with the staging write (enable, address
-and the 52 stored bits) and checks the write register against it in every
-cycle, ahead of the encoder. Checking the cycles without a write catches a
-lost or a stray enable as well. The bank being written belongs to a later
-event than the one in progress, so a failure does not go to the event error.
-It is held in a flag until the bank is handed over, and then inverts the
-parity taken with the waiting descriptor. The block of that event carries the
-datapath-error bit, and ``dp_error`` pulses once at its handover. The router
-must raise ``fill_valid`` no earlier than the cycle after its last write, so
-that the check of that write is still counted with its own bank.
+   * - Class
+     - Bits
+     - Contents
+   * - FSM state and flags
+     - 13
+     - state, bank ownership, fill and work bank, waiting descriptor, pass
+       half, copy start, event error, ``blk_valid``
+   * - pipeline tags
+     - 33
+     - stream, slot load and broadcast tags, service and compare tags, queue
+       read tag
+   * - counters and pointers
+     - 55
+     - loop counter, track pointer, pass size, arrival slot, copy index, queue
+       service counters, track entry address
+   * - monitoring counter
+     - 12
+     - cycle counter of ENGINE_CYCLES
+   * - scrub
+     - 17
+     - walk, stage, cancel and write-back flags
+   * - RAM write control
+     - 21
+     - staging write enable and address, accumulator write enable and address
+   * - total
+     - 151
+     -
 
-The block descriptor is a plain register with one parity bit as well, loaded
-at the handover. Its parity is checked once, when the builder releases the
-block. The block has been read by then, so a failure is only counted through
-``dp_error`` and does not set the error bit of the event in progress.
+The staging write register's enable and address are voted, because a lost or
+misplaced write would leave a word of an earlier event with good check bits in
+the bank. The accumulator write enable and address are voted for the same
+reason, since a clear that misses its word spoils the next event. A table copy
+protects 34 bits: its phase counter, the waiting requests, the lookup and
+maintenance tags, the half select, the maintenance sequencer and the scrub row.
+``flow/check_tmr.py`` counts three copies for each of these bits after
+synthesis.
 
-Datapath words carry parity or a mod-3 residue from the decoder that produces
-them to the encoder or output that consumes them.
+Datapath upsets are caught by the codewords and by parity where it is cheap,
+and each check that fails, and each uncorrectable word that the engine uses,
+sets the region's datapath-error bit (header bit 27) and pulses ``dp_error``.
+Each check is registered on its own and their OR is registered again. The last
+check of an event is taken two cycles before the block is handed over, so its
+error still reaches the header.
 
 .. list-table:: Datapath checks
    :header-rows: 1
@@ -529,77 +610,42 @@ them to the encoder or output that consumes them.
    * - Word
      - Check
      - Taken at
-   * - cluster η, φ in the two broadcast registers
-     - parity
-     - each broadcast register
-   * - slot link fields (η, φ_face, linkable)
-     - parity
-     - every cycle, in each slot
-   * - cluster key, core flag and address
-     - parity, carried into each slot's best candidate
-     - queue copy
-   * - track payload and slot result
-     - SECDED in their RAMs
-     - queue service
-   * - staging write register
-     - parity from the router
-     - every cycle, result held until the bank is handed over
+   * - staging word, payload, accumulator word, queue entry
+     - SECDED
+     - their decoders
+   * - table row word
+     - SECDED in the copy, then the result's error bit
+     - stage 11 of the service
+   * - E_exp and σ²\ :sub:`t` from the table
+     - one parity bit each
+     - stage 11 of the service
+   * - accumulator flag and address behind the queue
+     - parity, taken at stage 5, and a write with bad parity is dropped
+     - stage 12 of the service
    * - staging descriptors
      - parity
      - block handover
    * - block descriptor
      - parity
      - block release
-   * - pT and accumulator address behind the queue
-     - parity
-     - multiplier operand register, accumulator read and write
-   * - table entry r and s
-     - parity from the table decoder
-     - multiplier operand registers
-   * - r·pT, s·pT, σ_t²
-     - residue of the product against the residues of the operands, taken
-       ahead of the operand registers
-     - product register
-   * - count, ΣE_exp, Σσ² after the add
-     - residue against the operands, when not saturated
-     - sum register
-   * - excess, CAL_B + Σσ², and E_c in the multiplier operand register
-     - residue, and parity for E_c
-     - stage 5
-   * - CAL_A·E_c, excess²
-     - residue
-     - stage 6
-   * - variance
-     - residue, when not saturated
-     - stage 7
-   * - CAL_K2·variance halves and their sum
-     - residue
-     - stages 8 and 9
-   * - saturated excess, cluster key and count, cluster word
-     - parity
-     - stages 9 and 10
+   * - output-buffer entries
+     - SECDED
+     - the builder's decoder
 
-The residue of a value is its remainder modulo 3, taken as the sum of its bit
-pairs because 4 is 1 modulo 3. A shift by 4, 12 or 16 bits keeps the residue
-of the dropped and kept parts additive for the same reason. Any check that
-fails, and any uncorrectable word that the engine reads, sets the region's
-datapath-error bit (header bit 27) and pulses ``dp_error``. Each check is
-registered on its own and their OR is registered again, so no residue tree
-feeds the triplicated control. The last check of an event is taken two cycles
-before the block is handed over, so its error still reaches the header.
+The descriptor parity follows the descriptor from the handover to the working
+register and is checked when the block is handed over. A failure there is
+counted through ``dp_error`` one cycle after the handover and not through the
+event error, because the next event can start in the cycle after the handover
+and would then take the error bit. The block descriptor's parity is checked
+once, when the builder releases the block, and a failure is only counted.
 
-The multipliers of the service and compare stages keep their products in
-their own output registers, and a single upset there changes the product by a
-power of two, which its residue check always sees. Their operands stay in
-fabric registers under parity. A residue check of a product misses any upset
-of one operand while the other operand is a multiple of 3, so an operand in a
-multiplier's input register would be covered only two times in three. The
-slot multipliers keep the magnitudes in their input registers, because the
-slot arithmetic is not covered in any case.
-
-The neutral comparison, the window and ΔR² arithmetic in the slots and the
-best-candidate ΔR² are not covered. An upset there can change a link without
-a flag.
+These words carry no check, and an upset in them can change a link or a result
+without a flag: the slot link fields, the window and ΔR² arithmetic and the
+best candidate in the slots, the broadcast registers, the start of link
+2\ *r* + 1, the track entry and cluster pair registers, the sum and the compare
+arithmetic, and the table's index and pT while they wait for the table. The
+write register of the output buffer and the payload is covered by its
+codeword, and the accumulator's by the codeword and the vote on its address.
 
 Choices where the formats are silent
 ------------------------------------
@@ -622,15 +668,25 @@ These choices are the engine's, and the model must make the same ones.
 Resources and timing
 --------------------
 
-The figures below come from the unit synthesized alone and placed alone. The
-synthesis is ``yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv
-flow/pins/io_cells_bb.sv rtl/pkg/pf_pkg.sv rtl/common/ecc_pkg.sv
-rtl/engine/engine_pkg.sv rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv
-rtl/engine/<unit>.sv --top <unit>; synth_ecp5 -top <unit> -json <unit>.json;
-stat"`` (Yosys 0.69). The placement is ``nextpnr-ecp5 --85k --package CABGA554
---speed 7 --out-of-context --freq 96 --seed <seed> --json <unit>.json``
-(nextpnr 0.11). COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4, the logic
-cells that the unit takes of the 83,640 in the LFE5U-85F.
+The figures below come from each unit synthesized alone and placed alone. The
+synthesis is
+
+.. code-block:: text
+
+   TMPDIR=/tmp yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv
+     flow/pins/io_cells_bb.sv rtl/pkg/pf_pkg.sv rtl/common/ecc_pkg.sv
+     rtl/engine/engine_pkg.sv rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv
+     rtl/engine/cal_table.sv rtl/engine/engine_cluster.sv
+     rtl/engine/linker_engine.sv --top <unit>; hierarchy -check -top <unit>;
+     scratchpad -set abc9.verify 0; synth_ecp5 -top <unit> -json <unit>.json; stat"
+
+with Yosys 0.69, and the placement is ``nextpnr-ecp5 --85k --package CABGA554
+--speed 7 --out-of-context --freq 96 --seed <seed> --json <unit>.json`` with
+nextpnr 0.11, on seeds 1, 2 and 3. Cells are LUT4 + 2 × CCU2C + 6 ×
+TRELLIS_DPR16X4 after synthesis, the logic cells that the unit takes of the
+83,640 in the LFE5U-85F. Protected bits are counted by ``flow/check_tmr.py``
+on the same netlist. The previous-version rows are the same commands on the RTL
+that this version replaced.
 
 .. list-table:: Timed alone
    :header-rows: 1
@@ -639,87 +695,97 @@ cells that the unit takes of the 83,640 in the LFE5U-85F.
      - LUT4
      - CCU2C
      - DPR16X4
-     - COMB
+     - Cells
+     - Budget
      - TRELLIS_FF
      - EBR
      - MULT18X18D
-     - Fmax (MHz)
+     - Protected bits
+     - Fmax (MHz), seeds 1, 2, 3
    * - engine, previous version
-     - 5,064
-     - 709
-     - 59
-     - 6,836
-     - 4,860
-     - 8
-     - 19
-     - 102.4, 101.1 (seeds 1, 2)
-   * - engine, this version
-     - 4,868
-     - 717
+     - 4,927
+     - 731
      - 14
-     - 6,386
-     - 3,891
+     - 6,473
+     -
+     - 3,875
      - 10
      - 19
-     - 90.9, 101.0, 100.5 (seeds 1, 2, 3)
-   * - calibration table copy, previous version
-     - 1,078
-     - 5
-     - 0
-     - 1,088
-     - 633
-     - 4
-     - 0
-     - 105.7, 105.4 (seeds 1, 2)
-   * - calibration table copy, this version
+     - 221
+     - 102.55, 96.75, 101.52
+   * - engine
+     - 2,807
+     - 653
+     - 8
+     - 4,161
+     - 4,300
+     - 3,523
+     - 10
+     - 18
+     - 151
+     - 101.03, 97.22, 99.33
+   * - table copy, previous version
      - 961
      - 5
      - 0
      - 971
+     -
      - 489
      - 4
      - 0
-     - 104.4, 111.2 (seeds 1, 2)
+     - 85
+     - not placed
+   * - table copy
+     - 572
+     - 5
+     - 0
+     - 582
+     - 800
+     - 348
+     - 4
+     - 3
+     - 34
+     - 112.33, 115.82, 109.89
 
-The engine figures of this version were taken with the ECC wrapper that keeps
-the array output register inside the block RAM. With the wrapper that holds it
-in the fabric, the same engine takes 6,402 COMB and 4,153 flip-flops and
-reaches 108.1 and 109.6 MHz (seeds 1 and 2). The slowest path of every engine
-seed with the newer wrapper lies in the wrapper. On seed 1 it runs from
-the output buffer's block RAM output register through the decoder into the
-uncorrectable flag (11.0 ns), and on seeds 2 and 3 through the accumulator's
-decoder and scrub slot (9.9 ns).
+After packing, nextpnr reports 4,619 TRELLIS_COMB for the engine and 588 for
+the table copy. The slowest path of every engine seed runs from a fabric
+register in front of the shared decoder through the syndrome into the
+uncorrectable flag (9.9 to 10.3 ns), and that of every table seed from the
+block RAM output register through the decoder into the entry register (8.6 to
+9.1 ns).
 
-Every multiplier keeps its operands and its product in its own input and
-output registers, which removes about 530 flip-flops from the fabric. Yosys
-does not pack these registers, so the engine instantiates MULT18X18D through a
-small wrapper, whose simulation model holds the same registers. The track
-payload moved into two EBRs, which removes 45 of the 59 TRELLIS_DPR16X4 and
-their read multiplexers, about 430 positions. The table slots start a cycle
-later from a shared second broadcast register and keep no register behind
-their adder, and the compare stage saturates the count to 3 bits as soon as
-it arrives. The slot load index is taken from the arrival counter instead of
-a triplicated copy of it.
+Eight engines and two table copies take 34,452 cells against the 36,000 of
+their two budgets, 28,880 flip-flops, 88 EBR, 150 of the 156 MULT18X18D
+(14 slot and 4 compare multipliers per engine, 3 per table copy) and 1,276
+protected bits.
 
-In the slots the comparison is 14 bits wide (ΔR² and the link number), the cut
-is applied at the queue copy, the broadcast offset turns the window into a
-6-bit test, and the magnitude needs no sign bit. The working descriptor
-replaces the loop limits, the next-pass split and the track base in the
-control state. The residue trees of the accumulator word are shared between
-the service and the compare stage, and the residues of E_exp, CAL_A·E_c
-without its low four bits and the upper variance half are taken from the
-residues of the whole words.
+The engine cells fall into these groups, counted by the names of the nets that
+the cells drive, so the split between neighbouring groups is approximate.
 
-In the calibration table each port keeps its decoded entry in two registers
-that both of its engines share. The array output register is the block RAM's
-own output register (REGMODE OUTREG) instead of 144 fabric flip-flops, and the
-syndrome and check trees are the ECC wrapper's shared-group trees. The decoder
-corrects each bit from one line of each syndrome half.
+.. list-table:: Engine cells by function
+   :header-rows: 1
 
-Counted by the names of the nets that they drive, the slots take about 2,150
-positions and 1,370 flip-flops, the five ECC wrappers about 1,380 positions,
-and the triplicated control about 510 positions and 570 flip-flops. By the
-figures above eight engines and two table copies take about 53,000 COMB,
-32,100 flip-flops, 88 EBR and 152 of the 156 MULT18X18D. The engine misses the
-target of 3,400 COMB and 2,300 flip-flops, and the table copy misses the
-target of 700 COMB and meets that of 500 flip-flops.
+   * - Function
+     - Previous version
+     - This version
+   * - 24 slots, result copy and slot parity
+     - 2,292
+     - 1,757
+   * - RAM coders, result queue, write multiplexers
+     - 1,377
+     - 735
+   * - triplicated control and its next state
+     - 890
+     - 857
+   * - service, accumulate, compare, descriptors, residue checks
+     - 1,914
+     - 812
+
+The coder cells fell because a staging word is decoded once where it is read
+and the track payload is kept as the staging codeword it was read as, because
+one decoder serves the accumulator, the payload and the output-buffer scrub,
+and because one encoder serves every word the engine writes. The residue
+trees are gone, the table copy forms E_exp and σ²\ :sub:`t`, the accumulator
+bypass goes through the shared decoder instead of a 64-bit multiplexer, and a
+slot carries a 9-bit rank and position instead of the cluster key, address and
+core flag, which narrows the result copy from 22 to 18 bits.

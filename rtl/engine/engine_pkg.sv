@@ -1,58 +1,29 @@
-// Linker engine helpers
+// Linker engine constants and functions
 
 package engine_pkg;
 
-  // Staging, accumulator and output buffer read latency
+  // Staging, accumulator, payload and output buffer read latency
   localparam int RAM_LAT = 3;
-
-  // Calibration lookup latency, request cycle to entry
-  localparam int CAL_LAT = 6;
 
   // Constants of the schedule recurrence
   localparam int START_LAT = 2;
   localparam int LINK_LAT = RAM_LAT + 3;
-  localparam int ACC_LAT = CAL_LAT + 4;
-  localparam int CMP_LAT = RAM_LAT + 8;
+  localparam int ACC_LAT = 10;
+  localparam int CMP_LAT = 11;
 
   // Width of the cycle counter, enough for the slowest region that fits a staging bank
   localparam int CYCLE_BITS = 12;
 
-  function automatic logic [1:0] mod3_add(input logic [1:0] a, input logic [1:0] b);
-    logic [2:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    case (sum)
-      3'd1, 3'd4: return 2'd1;
-      3'd2, 3'd5: return 2'd2;
-      default:    return 2'd0;
-    endcase
-  endfunction
+  // Table result: sigma squared, E_exp, their parity bits and the uncorrectable flag
+  localparam int CAL_RESULT_BITS = 55;
 
-  function automatic logic [1:0] mod3_sub(input logic [1:0] a, input logic [1:0] b);
-    return mod3_add(a, mod3_add(b, b));
-  endfunction
-
-  function automatic logic [1:0] mod3_mul(input logic [1:0] a, input logic [1:0] b);
-    logic [1:0] x, y;
-    x = mod3_add(a, 2'd0);
-    y = mod3_add(b, 2'd0);
-    if (x == 2'd0 || y == 2'd0) return 2'd0;
-    return (x == y) ? 2'd1 : 2'd2;
-  endfunction
-
-  // Reduce bit pairs in a balanced tree, because 4 is 1 modulo 3
-  function automatic logic [1:0] mod3(input logic [63:0] value);
-    logic [63:0] level;
-    level = value;
-    for (int pairs = 32; pairs > 1; pairs = pairs / 2)
-      for (int i = 0; i < pairs / 2; i++)
-        level[2*i +: 2] = mod3_add(level[4*i +: 2], level[4*i+2 +: 2]);
-    return mod3_add(level[1:0], 2'd0);
-  endfunction
-
-  // Residue of a two's complement value of odd width, because 2^odd is 2 modulo 3
-  function automatic logic [1:0] mod3_signed_odd(input logic [63:0] bits, input logic sign);
-    return mod3_add(mod3(bits), {1'b0, sign});
-  endfunction
+  typedef struct packed {
+    logic        error;
+    logic        parity_sigma2;
+    logic        parity_energy;
+    logic [31:0] sigma2;
+    logic [19:0] energy;
+  } cal_result_t;
 
   // Magnitude of a window difference from the low five bits of the difference offset by
   // 16. Inside the window the offset difference is 0 to 32, and both 0 and 32 mean 16.
@@ -86,6 +57,31 @@ package engine_pkg;
     coarse = 6'((eta[9] ? 10'(-eta) : eta) >> 4);
     eta_bin = coarse[5] ? 5'd31 : coarse[4:0];
     return {pt_bin, eta_bin};
+  endfunction
+
+  // A region sees clusters from links 2r-1 to 2r+2. Rank them in key order, which puts
+  // link 15 last in region 0 and link 0 first in region 7.
+  function automatic logic [3:0] link_of_rank(input logic [2:0] region, input logic [1:0] rank);
+    logic [3:0] first;
+    first = 4'({region, 1'b0}) - 4'd1;
+    if (region == 3'd0) return rank == 2'd3 ? 4'd15 : 4'(rank);
+    if (region == 3'd7) return rank == 2'd0 ? 4'd0 : 4'd12 + 4'(rank);
+    return first + 4'(rank);
+  endfunction
+
+  function automatic logic [1:0] rank_of_link(input logic [2:0] region, input logic [3:0] link);
+    for (int rank = 0; rank < 4; rank++)
+      if (link_of_rank(region, 2'(rank)) == link) return 2'(rank);
+    return 2'd0;
+  endfunction
+
+  // Rank of the odd core link 2r+1, whose clusters follow those of link 2r in the bank
+  function automatic logic [1:0] second_core_rank(input logic [2:0] region);
+    return rank_of_link(region, {region, 1'b1});
+  endfunction
+
+  function automatic logic core_rank(input logic [2:0] region, input logic [1:0] rank);
+    return link_of_rank(region, rank)[3:1] == region;
   endfunction
 
 endpackage

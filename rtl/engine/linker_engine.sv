@@ -9,13 +9,12 @@ module linker_engine
   input  logic                 clk,
   input  logic [2:0]           rst_tmr,
   input  logic                 rst,
-  input  engine_config_t       cfg_copies [3],
+  input  engine_config_t       cfg,
 
-  // staging fill from the region router
+  // staging fill from the region router, one codeword per write
   input  logic                 wr_en,
   input  logic [8:0]           wr_addr,
-  input  logic [63:0]          wr_data,
-  input  logic                 wr_parity,
+  input  logic [71:0]          wr_data,
   output logic                 bank_free,
   input  logic                 fill_valid,
   input  staging_desc_t        fill_desc,
@@ -24,9 +23,9 @@ module linker_engine
   // calibration table port
   output logic                 cal_req,
   output logic [10:0]          cal_addr,
-  input  logic [31:0]          cal_entry,
-  input  logic [1:0]           cal_parity,
-  input  logic                 cal_error,
+  output logic [15:0]          cal_pt,
+  input  logic                 cal_valid,
+  input  cal_result_t          cal_result,
 
   // fragment builder
   output logic                 blk_valid,
@@ -34,9 +33,7 @@ module linker_engine
   input  logic [8:0]           blk_raddr,
   input  logic                 blk_re,
   output logic                 blk_rvalid,
-  output logic [63:0]          blk_rdata,
-  output logic                 blk_rsingle,
-  output logic                 blk_rdouble,
+  output logic [71:0]          blk_rdata,
   input  logic                 blk_release,
 
   // status
@@ -48,67 +45,52 @@ module linker_engine
 );
 
   localparam int P = TRACK_SLOTS;
-  localparam int STAGE_BITS = 52;
-  localparam int MULT_SLOTS = 12;
-  localparam int SERVE_STAGES = CAL_LAT + 6;
-  localparam int SERVE_CAL = CAL_LAT + 2;
-  localparam int SERVE_READ = SERVE_CAL + 3 - RAM_LAT;
-  localparam int CMP_WRITE = RAM_LAT + 7;
+  localparam int MULT_SLOTS = 14;
+  localparam int SERVE_STAGES = 12;
+  localparam int CMP_STAGES = 10;
+  localparam int CMP_WORD = 8;
+  localparam int PAYLOAD_WORDS = 2 * P;
+  localparam logic [1:0] SECOND_RANK = second_core_rank(REGION);
 
   typedef enum logic [3:0] {
     ST_INIT, ST_IDLE, ST_START, ST_LOAD, ST_STREAM, ST_DRAIN, ST_COPY,
     ST_ACCWAIT, ST_CMP, ST_CMPDRAIN, ST_DONE
   } state_t;
 
-  // Variable fields of the block descriptor
-  typedef struct packed {
-    logic [23:0] l1id;
-    logic        overflow;
-    logic        error;
-    logic [1:0]  links_missing;
-    logic [9:0]  core_tracks;
-    logic [9:0]  core_clusters;
-    logic [9:0]  entries;
-  } block_t;
+  typedef enum logic [1:0] {
+    SK_STAGE, SK_ACC, SK_OUT, SK_PAYLOAD
+  } scrub_kind_t;
 
   typedef struct packed {
-    state_t                         state;
-    logic [9:0]                     count;
-    logic [1:0]                     bank_full;
-    logic                           fill_bank;
-    logic                           work_bank;
-    logic                           pending_valid;
-    logic [8:0]                     track_ptr;
-    logic [9:0]                     tracks_rest;
-    logic [4:0]                     pass_tracks;
-    logic                           load_half;
-    logic [4:0]                     copy_index;
-    logic [4:0]                     copy_left;
-    logic [4:0]                     serve_left;
-    logic [1:0]                     serve_phase;
-    logic [4:0]                     serve_index;
-    logic [SERVE_STAGES:1]          serve_pipe;
-    logic                           bypass_ok;
-    logic [8:0]                     track_addr;
-    logic [9:0]                     write_count;
-    logic [8:0]                     clear_addr;
-    logic [RAM_LAT:1]               stream_valid;
-    logic [RAM_LAT:1]               stream_track;
-    logic [4:0]                     arrive_slot;
-    logic                           load_valid;
-    logic                           reading;
-    logic                           loading;
-    logic                           comparing;
-    logic                           copy_go;
-    logic [RAM_LAT+3:RAM_LAT+1]     cluster_pipe;
-    logic [CMP_WRITE:1]             compare_valid;
-    logic [CYCLE_BITS-1:0]          cycles;
-    logic                           error;
-    logic                           blk_valid;
-    logic [CYCLE_BITS-1:0]          last_cycles;
-    logic [9:0]                     scrub_stage;
-    logic [8:0]                     scrub_acc;
-    logic [8:0]                     scrub_out;
+    state_t                 state;
+    logic [9:0]             count;
+    logic [1:0]             bank_full;
+    logic                   fill_bank;
+    logic                   work_bank;
+    logic                   pending_valid;
+    logic [8:0]             track_ptr;
+    logic [4:0]             pass_tracks;
+    logic                   load_half;
+    logic [4:0]             arrive_slot;
+    logic [3:1]             stream_valid;
+    logic [3:1]             stream_track;
+    logic [6:4]             cluster_pipe;
+    logic                   load_valid;
+    logic                   copy_go;
+    logic [4:0]             copy_index;
+    logic [4:0]             serve_left;
+    logic [1:0]             serve_phase;
+    logic [4:0]             serve_index;
+    logic [SERVE_STAGES:1]  serve_pipe;
+    logic [8:0]             track_addr;
+    logic [CMP_STAGES:1]    compare_valid;
+    logic [CYCLE_BITS-1:0]  cycles;
+    logic                   error;
+    logic                   blk_valid;
+    logic [11:0]            scrub_walk;
+    logic [2:0]             scrub_stage;
+    logic                   scrub_dirty;
+    logic                   scrub_pending;
   } control_t;
 
   // Link fields held in a slot
@@ -116,69 +98,79 @@ module linker_engine
     logic [9:0] eta;
     logic [9:0] phi;
     logic       linkable;
-    logic       parity;
   } link_t;
-
-  typedef struct packed {
-    logic        found;
-    logic [10:0] key;
-    logic [8:0]  addr;
-    logic        core;
-  } result_t;
 
   // Best candidate of a slot. The cut is applied when the slot is copied, because the
   // smallest distance passes the cut exactly when some candidate does.
   typedef struct packed {
-    logic [8:0]  dr2;
-    logic [10:0] key;
-    logic [8:0]  addr;
-    logic        core;
-    logic        parity;
+    logic [8:0] dr2;
+    logic [1:0] rank;
+    logic [6:0] position;
   } best_t;
 
-  // Track fields that only the queue service needs
   typedef struct packed {
-    logic [15:0] pt;
+    logic       found;
+    logic [1:0] rank;
+    logic [6:0] position;
+  } result_t;
+
+  // Staging word fields that the engine reads
+  typedef struct packed {
+    logic        core;
     logic [10:0] key;
     logic [2:0]  quality;
-    logic        charge;
-    logic        core;
+    logic        flag;
+    logic [15:0] energy;
     logic [9:0]  eta;
     logic [9:0]  phi;
-  } payload_t;
+  } stage_fields_t;
 
-  // Vote the configuration at its use, because the register bank keeps the three copies
-  engine_config_t cfg;
-
-  assign cfg = (cfg_copies[0] & cfg_copies[1]) | (cfg_copies[0] & cfg_copies[2]) |
-               (cfg_copies[1] & cfg_copies[2]);
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic stage_fields_t fields_of(input logic [63:0] word);
+    return {word[62:47], word[35:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [8:0] dr2_limit;
-  logic [1:0] res_cal_a, res_cal_b, res_cal_k2;
+  logic [9:0] scrub_addr;
+  scrub_kind_t scrub_kind;
 
   assign dr2_limit = (cfg.dr2_max > 9'd256) ? 9'd256 : cfg.dr2_max;
-  assign res_cal_a = mod3(64'(cfg.cal_a));
-  assign res_cal_b = mod3(64'(cfg.cal_b));
-  assign res_cal_k2 = mod3(64'(cfg.cal_k2));
 
   // Control state
   control_t ctl, nx;
 
   tmr_reg #(.WIDTH($bits(control_t)), .RESET_VALUE('0)) u_ctl (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(nx), .q(ctl),
-    .q_copies(), .mismatch());
+    .clk, .rst(rst_tmr), .en(1'b1), .d(nx), .q(ctl), .q_copies(), .mismatch());
 
-  // Descriptors, held with parity because an upset in them spoils only their own event.
-  // A failed staging write check inverts the parity of the descriptor of its own bank.
+  // Reads of this cycle, decoded from the state. The compare waits for the builder and for
+  // a scrub read that holds the shared decoder, and the schedule counts neither.
+  logic loading, comparing, shared_scrub_busy;
+
+  assign loading = ctl.state == ST_LOAD;
+  assign comparing = ctl.state == ST_CMP && !ctl.blk_valid && !shared_scrub_busy;
+
+  // The scrub walks the staging banks (0 to 1023), the accumulator (1024 to 1535), the
+  // output buffer (1536 to 2047) and then the payload, whose 48 words it visits 32 times in
+  // the upper half of the walk
+  always_comb begin
+    scrub_addr = ctl.scrub_walk[9:0];
+    if (ctl.scrub_walk[11]) scrub_kind = SK_PAYLOAD;
+    else if (!ctl.scrub_walk[10]) scrub_kind = SK_STAGE;
+    else if (!ctl.scrub_walk[9]) scrub_kind = SK_ACC;
+    else scrub_kind = SK_OUT;
+  end
+
+  // Descriptors, held with parity because an upset in them spoils only their own event
   staging_desc_t pending, ev;
-  logic          pending_parity, ev_parity, ev_bad, start_event, fill_bad;
+  logic          pending_parity, ev_parity, ev_bad, start_event;
 
   assign start_event = ctl.state == ST_IDLE && ctl.pending_valid;
 
   always_ff @(posedge clk) begin
     if (fill_valid && fill_ready) begin
       pending <= fill_desc;
-      pending_parity <= ^fill_desc ^ fill_bad;
+      pending_parity <= ^fill_desc;
     end
     if (start_event) begin
       ev <= pending;
@@ -188,245 +180,236 @@ module linker_engine
 
   assign ev_bad = ^{ev, ev_parity};
 
-  // RAM ports
-  logic        stage_re;
-  logic [8:0]  stage_raddr;
-  logic [STAGE_BITS-1:0] stage_data;
-  logic        stage_rsingle, stage_double, stage_rvalid;
-  logic        stage_err_single, stage_err_double, stage_scrub_ack;
-
-  logic        acc_re, acc_we;
-  logic [8:0]  acc_raddr, acc_waddr;
-  logic [63:0] acc_rdata, acc_wdata;
-  logic        acc_rsingle, acc_rdouble, acc_rvalid;
-  logic        acc_err_single, acc_err_double, acc_scrub_ack;
-
-  logic        out_we;
-  logic [8:0]  out_waddr;
-  logic [63:0] out_wdata;
-  logic        out_err_single, out_err_double, out_scrub_ack;
-
-  logic        payload_we, payload_re;
-  logic [5:0]  payload_waddr, payload_raddr;
-  payload_t    payload_wdata, sp;
-  logic        payload_rsingle, payload_rdouble, payload_rvalid;
-  logic        payload_err_single, payload_err_double;
-
-  logic        queue_we, queue_re;
-  logic [4:0]  queue_waddr, queue_raddr;
-  result_t     queue_wdata, sr;
-  logic        queue_rsingle, queue_rdouble, queue_rvalid;
-  logic        queue_err_single, queue_err_double;
-
-  // Register the router's writes ahead of the RAM scrub logic. Store only the fields
-  // that the engine reads, leaving out the track type, the zero bit and phi at the vertex.
-  logic        stage_we;
-  logic [9:0]  stage_waddr;
-  logic [STAGE_BITS-1:0] stage_wdata;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) stage_we <= 1'b0;
-    else     stage_we <= wr_en && bank_free;
-
-  logic        stage_parity, stage_bad, fill_error;
-
-  always_ff @(posedge clk) begin
-    stage_waddr <= {ctl.fill_bank, wr_addr};
-    stage_wdata <= {wr_data[62:47], wr_data[35:0]};
-    stage_parity <= wr_parity;
-  end
-
-  // Check the write register against the router's parity in every cycle, so that a lost or
-  // stray enable is caught as well as a wrong address or word. Keep the result until the
-  // bank is handed over, because the engine is still working on the other bank.
-  assign stage_bad = ^{stage_we, stage_waddr[8:0], stage_wdata, stage_parity};
-  assign fill_bad = fill_error || stage_bad;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)                            fill_error <= 1'b0;
-    else if (fill_valid && fill_ready)  fill_error <= 1'b0;
-    else if (stage_bad)                 fill_error <= 1'b1;
-
-  // Both staging banks share one array, so that one decoder serves them
-  ecc_ram #(.DEPTH(2*STAGING_DEPTH), .DATA_WIDTH(STAGE_BITS), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1),
-           .SCRUB_STEP(1'b1)) u_stage (
-    .wclk(clk), .we(stage_we), .waddr(stage_waddr), .wdata(stage_wdata),
-    .rclk(clk), .rrst_tmr(rst_tmr), .re(stage_re), .raddr({ctl.work_bank, stage_raddr}),
-    .rvalid(stage_rvalid), .rdata(stage_data), .rsingle(stage_rsingle), .rdouble(stage_double),
-    .scrub_req(1'b1), .scrub_addr(ctl.scrub_stage), .scrub_ack(stage_scrub_ack),
-    .err_single(stage_err_single), .err_double(stage_err_double));
-
-  ecc_ram #(.DEPTH(512), .DATA_WIDTH(64), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1),
-           .SCRUB_STEP(1'b1)) u_acc (
-    .wclk(clk), .we(acc_we), .waddr(acc_waddr), .wdata(acc_wdata),
-    .rclk(clk), .rrst_tmr(rst_tmr), .re(acc_re), .raddr(acc_raddr), .rvalid(acc_rvalid),
-    .rdata(acc_rdata), .rsingle(acc_rsingle), .rdouble(acc_rdouble),
-    .scrub_req(1'b1), .scrub_addr(ctl.scrub_acc), .scrub_ack(acc_scrub_ack),
-    .err_single(acc_err_single), .err_double(acc_err_double));
-
-  ecc_ram #(.DEPTH(OUTBUF_DEPTH), .DATA_WIDTH(64), .READ_LATENCY(RAM_LAT), .SCRUB(1'b1),
-           .SCRUB_STEP(1'b1)) u_out (
-    .wclk(clk), .we(out_we), .waddr(out_waddr), .wdata(out_wdata),
-    .rclk(clk), .rrst_tmr(rst_tmr), .re(blk_re), .raddr(blk_raddr), .rvalid(blk_rvalid),
-    .rdata(blk_rdata), .rsingle(blk_rsingle), .rdouble(blk_rdouble),
-    .scrub_req(1'b1), .scrub_addr(ctl.scrub_out), .scrub_ack(out_scrub_ack),
-    .err_single(out_err_single), .err_double(out_err_double));
-
-  // Payload of both passes in flight, addressed by slot and pass half. Every word is
-  // written at load before it is read, so it needs no scrub. The array is a block RAM,
-  // which needs the decoder a cycle behind its output, so the payload is read two cycles
-  // ahead of the result.
-  ecc_ram #(.DEPTH(2*P), .DATA_WIDTH($bits(payload_t)), .STYLE("block"),
-            .READ_LATENCY(RAM_LAT)) u_payload (
-    .wclk(clk), .we(payload_we), .waddr(payload_waddr), .wdata(payload_wdata),
-    .rclk(clk), .rrst_tmr(rst_tmr), .re(payload_re), .raddr(payload_raddr),
-    .rvalid(payload_rvalid), .rdata(sp), .rsingle(payload_rsingle), .rdouble(payload_rdouble),
-    .scrub_req(1'b0), .scrub_addr('0), .scrub_ack(),
-    .err_single(payload_err_single), .err_double(payload_err_double));
-
-  ecc_ram #(.DEPTH(P), .DATA_WIDTH($bits(result_t)), .STYLE("distributed"),
-            .READ_LATENCY(1)) u_queue (
-    .wclk(clk), .we(queue_we), .waddr(queue_waddr), .wdata(queue_wdata),
-    .rclk(clk), .rrst_tmr(rst_tmr), .re(queue_re), .raddr(queue_raddr),
-    .rvalid(queue_rvalid), .rdata(sr), .rsingle(queue_rsingle), .rdouble(queue_rdouble),
-    .scrub_req(1'b0), .scrub_addr('0), .scrub_ack(),
-    .err_single(queue_err_single), .err_double(queue_err_double));
-
-  assign ecc_single = stage_err_single || acc_err_single || out_err_single ||
-                      payload_err_single || queue_err_single;
-  assign ecc_double = stage_err_double || acc_err_double || out_err_double ||
-                      payload_err_double || queue_err_double;
-
-  // Router handshake
-  // Refuse the router while in reset, so that no bank or descriptor is lost
+  // Router handshake. Refuse the router while in reset, so that no bank or descriptor is lost.
   assign bank_free = !rst && (ctl.fill_bank ? !ctl.bank_full[1] : !ctl.bank_full[0]);
   assign fill_ready = bank_free && !ctl.pending_valid;
 
-  logic err_stream, err_serve, err_slots, err_copy;
+  // Staging write register. The enable and address are voted, because a lost or misplaced
+  // write would leave an earlier event's word with good check bits in the bank.
+  logic        stage_we;
+  logic [9:0]  stage_waddr;
+  logic [71:0] stage_wdata;
+
+  tmr_reg #(.WIDTH(11)) u_stage_write (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({wr_en && bank_free, ctl.fill_bank, wr_addr}),
+    .q({stage_we, stage_waddr}), .q_copies(), .mismatch());
+
+  always_ff @(posedge clk)
+    if (wr_en && bank_free) stage_wdata <= wr_data;
+
+  // Engine reads and scrub requests of this cycle
+  logic        stage_re, payload_re, acc_re;
+  logic [8:0]  stage_raddr, acc_raddr;
+  logic [5:0]  payload_raddr;
+  logic        scrub_issue, scrub_skip, scrub_done, scrub_retry;
+  logic        scrub_stage_read, scrub_acc_read, scrub_out_read, scrub_payload_read;
+  logic        stage_writeback;
+
+  // Staging RAM, both banks, bank in address bit 9
+  logic [71:0] stage_raw, stage_q, stage_wb;
+  logic        stage_port_re;
+  logic [9:0]  stage_port_addr;
+
+  assign stage_port_re = stage_re || scrub_stage_read;
+  assign stage_port_addr = stage_re ? {ctl.work_bank, stage_raddr} : scrub_addr;
+
+  engine_ebr #(.DEPTH(1024), .PORT_B_WRITE(1'b1)) u_stage (
+    .clk,
+    .a_we(stage_we), .a_addr(stage_waddr), .a_wdata(stage_wdata),
+    .b_re(stage_port_re), .b_we(stage_writeback), .b_addr(stage_port_addr), .b_wdata(stage_wb),
+    .b_rdata(stage_raw));
+
+  always_ff @(posedge clk) stage_q <= stage_raw;
+
+  // Decode staging words once, for the stream, the compare and the staging scrub
+  logic [63:0]   stage_fixed;
+  logic [7:0]    stage_check_fixed;
+  logic          stage_single_now, stage_double_now;
+  stage_fields_t stage_data;
+  logic          stage_single, stage_double;
+
+  engine_decoder #(.FIX_CHECK(1'b1)) u_stage_decode (
+    .word(stage_q), .half(1'b0), .data(stage_fixed), .check(stage_check_fixed),
+    .single_error(stage_single_now), .double_error(stage_double_now));
+
+  always_ff @(posedge clk) begin
+    stage_data <= fields_of(stage_fixed);
+    stage_single <= stage_single_now;
+    stage_double <= stage_double_now;
+  end
+
+  // Keep the corrected codeword of a staging scrub read for its write-back
+  always_ff @(posedge clk)
+    if (scrub_kind == SK_STAGE && ctl.scrub_stage == 3'd2)
+      stage_wb <= {stage_check_fixed, stage_fixed};
+
+  // Accumulator, payload and output buffer share one decoder. At most one of them is read in
+  // any cycle, and the fabric register of every array that was not read is cleared, so the
+  // decoder takes their OR.
+  logic [71:0] acc_raw, payload_raw, out_raw;
+  logic [71:0] acc_q, payload_q, out_scrub_q, out_q, out_hold, bypass_q;
+  logic        bypass;
+  logic        acc_read_q, payload_read_q, out_scrub_q_en;
+
+  logic        acc_we;
+  logic [8:0]  acc_waddr;
+  logic [71:0] acc_wdata;
+  logic        out_we, out_port_re;
+  logic [8:0]  out_waddr, out_port_addr;
+  logic [71:0] enc_q;
+  logic        payload_we;
+  logic [5:0]  payload_waddr, payload_port_addr;
+  logic [71:0] payload_wdata;
+  logic        payload_port_re;
+  logic        acc_port_re;
+  logic [8:0]  acc_port_addr;
+
+  assign acc_port_re = acc_re || scrub_acc_read;
+  assign acc_port_addr = acc_re ? acc_raddr : scrub_addr[8:0];
+
+  engine_ebr #(.DEPTH(512)) u_acc (
+    .clk,
+    .a_we(acc_we), .a_addr(acc_waddr), .a_wdata(acc_wdata),
+    .b_re(acc_port_re), .b_we(1'b0), .b_addr(acc_port_addr), .b_wdata('0),
+    .b_rdata(acc_raw));
+
+  assign payload_port_re = payload_re || scrub_payload_read;
+  assign payload_port_addr = payload_re ? payload_raddr : scrub_addr[5:0];
+
+  engine_ebr #(.DEPTH(PAYLOAD_WORDS)) u_payload (
+    .clk,
+    .a_we(payload_we), .a_addr(payload_waddr), .a_wdata(payload_wdata),
+    .b_re(payload_port_re), .b_we(1'b0), .b_addr(payload_port_addr), .b_wdata('0),
+    .b_rdata(payload_raw));
+
+  // The builder owns the read port of the output buffer. A scrub read takes a cycle
+  // without blk_re.
+  assign out_port_re = blk_re || scrub_out_read;
+  assign out_port_addr = blk_re ? blk_raddr : scrub_addr[8:0];
+
+  engine_ebr #(.DEPTH(OUTBUF_DEPTH)) u_out (
+    .clk,
+    .a_we(out_we), .a_addr(out_waddr), .a_wdata(enc_q),
+    .b_re(out_port_re), .b_we(1'b0), .b_addr(out_port_addr), .b_wdata('0),
+    .b_rdata(out_raw));
+
+  always_ff @(posedge clk) begin
+    acc_read_q <= acc_port_re;
+    payload_read_q <= payload_port_re;
+    out_scrub_q_en <= scrub_out_read;
+    out_q <= out_raw;
+    out_hold <= out_q;
+  end
+
+  // An accumulator read issued before the last write to its address, or in the same cycle,
+  // takes that write's codeword instead of the RAM word
+  always_ff @(posedge clk) acc_q <= (acc_read_q && !bypass) ? acc_raw : '0;
+  always_ff @(posedge clk) bypass_q <= bypass ? acc_wdata : '0;
+  always_ff @(posedge clk) payload_q <= payload_read_q ? payload_raw : '0;
+  always_ff @(posedge clk) out_scrub_q <= out_scrub_q_en ? out_raw : '0;
+
+  logic [63:0] shared_fixed, d2_data;
+  logic        shared_single_now, shared_double_now, d2_single, d2_double;
+
+  engine_decoder u_shared_decode (
+    .word(acc_q | payload_q | out_scrub_q | bypass_q), .half(1'b0), .data(shared_fixed), .check(),
+    .single_error(shared_single_now), .double_error(shared_double_now));
+
+  always_ff @(posedge clk) begin
+    d2_data <= shared_fixed;
+    d2_single <= shared_single_now;
+    d2_double <= shared_double_now;
+  end
+
+  // Builder read data, three cycles after blk_re
+  logic [2:0] read_pipe;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_pipe <= '0;
+    else     read_pipe <= {read_pipe[1:0], blk_re};
+
+  assign blk_rdata = out_hold;
+  assign blk_rvalid = read_pipe[2];
 
   // Link passes
 
   logic arrive_valid, arrive_track;
+
   assign arrive_valid = ctl.stream_valid[RAM_LAT];
   assign arrive_track = ctl.stream_track[RAM_LAT];
 
-  // Split the staging word
-  logic [9:0]  word_eta, word_phi;
-  logic [15:0] word_energy;
-  logic [10:0] word_key;
-  logic [2:0]  word_quality;
-  logic        word_flag, word_core;
+  // Carry the read address beside each staging read
+  logic [8:0] issue_addr [1:RAM_LAT];
 
-  assign word_eta = stage_data[19:10];
-  assign word_phi = stage_data[9:0];
-  assign word_energy = stage_data[35:20];
-  assign word_flag = stage_data[36];
-  assign word_quality = stage_data[39:37];
-  assign word_key = stage_data[50:40];
-  assign word_core = stage_data[51];
+  always_ff @(posedge clk) begin
+    issue_addr[1] <= stage_raddr;
+    for (int stage = 2; stage <= RAM_LAT; stage++) issue_addr[stage] <= issue_addr[stage-1];
+  end
 
-  // Write the arriving track's payload into the half of this pass
-  assign payload_we = arrive_valid && arrive_track;
-  assign payload_waddr = {ctl.arrive_slot, ctl.load_half};
-  assign payload_wdata = {word_energy, word_key, word_quality, word_flag, word_core, word_eta,
-                          word_phi};
+  // Write the raw staging codeword of an arriving track into the payload half of this pass
+  logic [4:0] slot_two, load_index;
+  logic       payload_load;
+
+  assign payload_load = ctl.stream_valid[2] && ctl.stream_track[2];
+
+  always_ff @(posedge clk) begin
+    slot_two <= ctl.arrive_slot;
+    load_index <= slot_two;
+  end
 
   // Register the link fields once before they fan out to the slots
   link_t track_bc;
-  logic  word_linkable;
-
-  assign word_linkable = word_energy >= cfg.pt_link;
 
   always_ff @(posedge clk)
-    track_bc <= {word_eta, word_phi, word_linkable, ^{word_eta, word_phi, word_linkable}};
+    track_bc <= {stage_data.eta, stage_data.phi, stage_data.energy >= cfg.pt_link};
 
-  // Carry the cluster address beside the read, with its parity taken from the counter
-  logic [8:0] issue_addr [1:RAM_LAT];
-  logic       issue_p_addr [1:RAM_LAT];
+  // Learn where link 2r+1 starts among the core clusters, from any of its clusters
+  logic [8:0] second_base;
 
-  always_ff @(posedge clk) begin
-    issue_addr[1] <= ctl.count[8:0];
-    issue_p_addr[1] <= ^ctl.count[8:0];
-    for (int stage = 2; stage <= RAM_LAT; stage++) begin
-      issue_addr[stage] <= issue_addr[stage-1];
-      issue_p_addr[stage] <= issue_p_addr[stage-1];
-    end
-  end
+  always_ff @(posedge clk)
+    if (arrive_valid && !arrive_track && stage_data.core &&
+        rank_of_link(REGION, stage_data.key[10:7]) == SECOND_RANK)
+      second_base <= issue_addr[RAM_LAT] - 9'(stage_data.key[6:0]);
 
-  // Broadcast registers and the cluster fields that follow the slot stages
+  // Broadcast registers, offset by the window half-width so that each slot finds its
+  // window as a difference between 0 and 32
   logic [10:0] bc_eta, bc2_eta;
   logic [9:0]  bc_phi, bc2_phi;
-  logic        bc2_p_link;
-  logic [10:0] word_eta_offset;
-  logic [9:0]  word_phi_offset;
-  logic [10:0] bc_key, sa_key, sb_key;
-  logic [8:0]  bc_addr, sa_addr, sb_addr;
-  logic        bc_core, sa_core, sb_core;
-  logic        bc_p_link, bc_p_tag, sa_p_tag, sb_p_tag;
-
-  // Offset the cluster by the window half-width, so that each slot finds its window as
-  // a difference between 0 and 32
-  assign word_eta_offset = {word_eta[9], word_eta} + 11'(DR_WINDOW);
-  assign word_phi_offset = word_phi + 10'(DR_WINDOW);
+  logic [1:0]  bc_rank, sa_rank, sb_rank;
+  logic [6:0]  bc_position, sa_position, sb_position;
 
   always_ff @(posedge clk) begin
-    bc_eta <= word_eta_offset;
-    bc_phi <= word_phi_offset;
-    bc_key <= word_key;
-    bc_core <= word_core;
-    bc_addr <= issue_addr[RAM_LAT];
-    bc_p_link <= ^{word_eta_offset, word_phi_offset};
-    bc_p_tag <= ^{word_key, word_core} ^ issue_p_addr[RAM_LAT];
+    bc_eta <= {stage_data.eta[9], stage_data.eta} + 11'(DR_WINDOW);
+    bc_phi <= stage_data.phi + 10'(DR_WINDOW);
+    bc_rank <= rank_of_link(REGION, stage_data.key[10:7]);
+    bc_position <= stage_data.key[6:0];
     bc2_eta <= bc_eta;
     bc2_phi <= bc_phi;
-    bc2_p_link <= bc_p_link;
-    sa_key <= bc_key;
-    sa_core <= bc_core;
-    sa_addr <= bc_addr;
-    sa_p_tag <= bc_p_tag;
-    sb_key <= sa_key;
-    sb_core <= sa_core;
-    sb_addr <= sa_addr;
-    sb_p_tag <= sa_p_tag;
+    sa_rank <= bc_rank;
+    sa_position <= bc_position;
+    sb_rank <= sa_rank;
+    sb_position <= sa_position;
   end
 
   logic sb_valid;
+
   assign sb_valid = ctl.cluster_pipe[RAM_LAT+3];
 
-  assign err_stream = (arrive_valid && stage_double) ||
-                      (ctl.cluster_pipe[RAM_LAT+1] && (^{bc_eta, bc_phi} != bc_p_link)) ||
-                      (ctl.cluster_pipe[RAM_LAT+2] && (^{bc2_eta, bc2_phi} != bc2_p_link));
-
   // Slots
-  best_t        slot_best [32], slot_after [32];
-  logic [P-1:0] slot_bad;
-  logic [3:0]   sb_link;
-
-  // Break ties on the link number alone. Inside one link the stream order is the key
-  // order, because core clusters sit at key-fixed addresses and each link's overlap
-  // clusters are staged in frame order.
-  assign sb_link = sb_key[10:7];
-
-  // Load the slot behind the arrival counter, which steps on with every arriving track
-  logic [4:0] load_index;
-
-  assign load_index = ctl.arrive_slot - 5'd1;
+  best_t slot_best [32], slot_after [32];
 
   for (genvar slot = 0; slot < P; slot++) begin : gen_slot
     link_t       track;
     logic [8:0]  best_dr2;
-    logic [21:0] best_tag;
+    logic [1:0]  best_rank;
+    logic [6:0]  best_position;
     logic        a_window;
     logic        load;
 
     assign load = ctl.load_valid && load_index == 5'(slot);
 
-    // Reset the link fields so that their parity starts consistent
-    always_ff @(posedge clk or posedge rst)
-      if (rst)       track <= '0;
-      else if (load) track <= track_bc;
-
-    assign slot_bad[slot] = ^track;
+    always_ff @(posedge clk)
+      if (load) track <= track_bc;
 
     // Take the differences and the window. Table slots start a cycle later from the second
     // broadcast register, so that they need no register behind their adder.
@@ -446,7 +429,7 @@ module linker_engine
 
     always_ff @(posedge clk)
       a_window <= deta[10:6] == '0 && (!deta[5] || deta[4:0] == '0) &&
-                  dphi[9:6] == '0 && (!dphi[5] || dphi[4:0] == '0);
+                  dphi[9:6] == '0 && (!dphi[5] || dphi[4:0] == '0) && track.linkable;
 
     // Square and sum
     logic [9:0] dr2;
@@ -482,22 +465,22 @@ module linker_engine
       assign m_window = a_window;
     end
 
-    // Keep the smallest (dR2, link)
+    // Keep the smallest (dR2, rank). Inside one link the stream order is the key order,
+    // because core clusters sit at key-fixed addresses and each link's overlap clusters are
+    // staged in frame order, so the earlier cluster wins a full tie.
     logic better;
 
-    assign better = m_window && track.linkable && {dr2, sb_link} < {1'b0, best_dr2, best_tag[21:18]};
+    assign better = m_window && !dr2[9] && {dr2[8:0], sb_rank} < {best_dr2, best_rank};
 
-    // Start the distance above every cut on load. Its key, address and parity stay as
-    // they were, which keeps the parity consistent.
+    // Start the distance above every cut on load
     always_ff @(posedge clk)
       if (load) best_dr2 <= '1;
       else if (sb_valid && better) best_dr2 <= dr2[8:0];
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) best_tag <= '0;
-      else if (sb_valid && better) best_tag <= {sb_key, sb_addr, sb_core, sb_p_tag};
+    always_ff @(posedge clk)
+      if (sb_valid && better) {best_rank, best_position} <= {sb_rank, sb_position};
 
-    assign slot_best[slot] = {best_dr2, best_tag};
+    assign slot_best[slot] = {best_dr2, best_rank, best_position};
   end
 
   for (genvar slot = P; slot < 32; slot++) begin : gen_no_slot
@@ -510,50 +493,50 @@ module linker_engine
 
   assign slot_after[31] = '0;
 
-  assign err_slots = |slot_bad;
-
   // Copy the results into the queue one slot per cycle from the copy cycle on, so that
   // slot k is copied before the next pass reloads it and before the service reads entry k.
   // Slot 0 is written directly in the copy cycle, because the service reads it in the next
-  // cycle. Every later slot is selected a cycle ahead into a register, to keep the slot
-  // multiplexer out of the RAM's write path.
-  logic  copy_now, copying;
-  logic [21:0] copy_next;
-  logic [8:0]  unused_copy_dr2;
-  best_t       copy_word;
+  // cycle. Every later slot is selected a cycle ahead into a register.
+  logic    copy_now, copying, copy_next_found, queue_we;
+  best_t   copy_pick, copy_next;
+  result_t queue_wdata, sr;
+  logic    queue_single, queue_double, queue_rvalid;
 
-  logic  copy_next_found, copy_found;
-  best_t copy_pick;
-
-  // Apply the cut ahead of the copy multiplexer, to keep it off the path into the queue
+  assign copy_now = ctl.copy_go;
   assign copy_pick = slot_after[ctl.copy_index];
 
   always_ff @(posedge clk) begin
-    copy_next <= copy_pick[21:0];
+    copy_next <= copy_pick;
     copy_next_found <= copy_pick.dr2 <= dr2_limit;
   end
 
-  best_t first_best;
-
-  assign first_best = slot_best[0];
-  assign copy_found = copy_now ? first_best.dr2 <= dr2_limit : copy_next_found;
-
-  assign copying = copy_now || ctl.copy_left != '0;
-  assign copy_word = copy_now ? first_best : {9'd0, copy_next};
-  assign unused_copy_dr2 = copy_word.dr2;
+  assign copying = copy_now || ctl.copy_index != '0;
   assign queue_we = copying;
-  assign queue_waddr = ctl.copy_index;
-  assign queue_wdata = {copy_found, copy_word.key, copy_word.addr, copy_word.core};
-  assign err_copy = copying && ^{copy_word.key, copy_word.addr, copy_word.core, copy_word.parity};
+
+  always_comb begin
+    if (copy_now)
+      queue_wdata = {slot_best[0].dr2 <= dr2_limit, slot_best[0].rank, slot_best[0].position};
+    else
+      queue_wdata = {copy_next_found, copy_next.rank, copy_next.position};
+  end
+
+  logic serve_issue;
+
+  assign serve_issue = ctl.serve_left != '0 && ctl.serve_phase == 2'd0;
+
+  ecc_ram #(.DEPTH(P), .DATA_WIDTH($bits(result_t)), .STYLE("distributed"),
+            .READ_LATENCY(1)) u_queue (
+    .wclk(clk), .we(queue_we), .waddr(ctl.copy_index), .wdata(queue_wdata),
+    .rclk(clk), .rrst_tmr(rst_tmr), .re(serve_issue), .raddr(ctl.serve_index),
+    .rvalid(queue_rvalid), .rdata(sr), .rsingle(queue_single), .rdouble(queue_double),
+    .scrub_req(1'b0), .scrub_addr('0), .scrub_ack(),
+    .err_single(), .err_double());
 
   // Queue service
 
-  logic serve_issue;
-  assign serve_issue = ctl.serve_left != '0 && ctl.serve_phase == 2'd0;
-
   // Read the result in the issue cycle and fetch the payload two cycles earlier, so both
-  // arrive together in the cycle after the issue. The payload of slot 0 is read in the
-  // cycle before the copy, which the next state already shows.
+  // arrive in the cycle after the issue. The payload of slot 0 is read in the cycle before
+  // the copy, which the next state already shows.
   logic copy_ahead;
 
   // Spell out the next-state condition of the copy, because the whole next-state decode is
@@ -568,572 +551,522 @@ module linker_engine
   always @(posedge clk)
     assert (copy_ahead == nx.copy_go) else $error("copy_ahead differs from the next state");
 `endif
-  assign queue_re = serve_issue;
-  assign queue_raddr = ctl.serve_index;
+
   assign payload_re = copy_ahead || (ctl.serve_phase == 2'd2 && ctl.serve_left > 5'd1);
   assign payload_raddr = copy_ahead ? {5'd0, ctl.load_half} :
                                       {ctl.serve_index + 5'd1, !ctl.load_half};
 
-  logic se_valid, se_acc;
-  assign se_valid = ctl.serve_pipe[1];
-  assign se_acc = sr.found && sr.core;
+  // Stage 1: the result and the decoded payload of the entry
+  logic          se_valid, se_core_link, se_acc;
+  stage_fields_t sp;
+  logic [10:0]   se_key;
+  logic [8:0]    se_addr;
 
-  // Request the table entry
+  assign se_valid = ctl.serve_pipe[1];
+  assign sp = fields_of(d2_data);
+  assign se_core_link = core_rank(REGION, sr.rank);
+  assign se_acc = sr.found && se_core_link;
+  assign se_key = sr.found ? {link_of_rank(REGION, sr.rank), sr.position} : 11'd0;
+  assign se_addr = 9'(sr.position) + (sr.rank == SECOND_RANK ? second_base : 9'd0);
+
+  // Carry the accumulate flag and address, with parity, to the accumulator stages. Entries
+  // are at least ACC_II cycles apart, so each register holds its entry for four cycles.
+  typedef struct packed {
+    logic       acc;
+    logic [8:0] addr;
+    logic       parity;
+  } carry_t;
+
+  // The range check and the parity are taken in the second register, to keep them off the
+  // path from the queue decoder.
+  carry_t carry_first, carry_second, carry_third, carry_checked;
+
+  always_comb begin
+    carry_checked.acc = carry_first.acc && {1'b0, carry_first.addr} < ev.core_clusters;
+    carry_checked.addr = carry_first.addr;
+    carry_checked.parity = ^{carry_checked.acc, carry_first.addr};
+  end
+
+  always_ff @(posedge clk) begin
+    if (se_valid) carry_first <= {se_acc, se_addr, 1'b0};
+    if (ctl.serve_pipe[1 + ACC_II]) carry_second <= carry_checked;
+    if (ctl.serve_pipe[1 + 2*ACC_II]) carry_third <= carry_second;
+  end
+
+  // Request the table entry, with pT for the products that the table forms
   always_ff @(posedge clk or posedge rst)
     if (rst) cal_req <= 1'b0;
     else     cal_req <= se_valid && se_acc;
 
-  always_ff @(posedge clk) cal_addr <= cal_index(sp.pt, sp.eta);
-
-  // Carry pT and the accumulator address to the multipliers, with parity
-  typedef struct packed {
-    logic [15:0] pt;
-    logic        p_pt;
-    logic        acc;
-    logic [8:0]  addr;
-    logic        p_addr;
-  } carry_t;
-
-  carry_t carry_in, carry_first, carry_second, carry_third;
-  /* verilator lint_off UNUSEDSIGNAL */
-  carry_t tap_cal, tap_read, tap_operand, tap_product, tap_acc, tap_write;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_comb begin
-    carry_in.pt = sp.pt;
-    carry_in.p_pt = ^sp.pt;
-    carry_in.acc = se_acc;
-    carry_in.addr = sr.addr;
-    carry_in.p_addr = ^{se_acc, sr.addr};
-  end
-
-  // Step each entry through three registers instead of a shift line. Entries are issued at
-  // least ACC_II cycles apart, so each register holds its entry for four cycles (pipe stages
-  // 2 to 5, 6 to 9 and 10 to 13).
-  always_ff @(posedge clk) begin
-    if (se_valid) carry_first <= carry_in;
-    if (ctl.serve_pipe[1 + ACC_II]) carry_second <= carry_first;
-    if (ctl.serve_pipe[1 + 2*ACC_II]) carry_third <= carry_second;
-  end
-
-  assign tap_cal = carry_second;
-  assign tap_read = carry_second;
-  assign tap_operand = carry_second;
-  assign tap_product = carry_third;
-  assign tap_acc = carry_third;
-  assign tap_write = carry_third;
-
-  // Products r*pT and s*pT. Keep the operands in fabric registers under parity, not in the
-  // multipliers' input registers, because the product residue misses an upset of one operand
-  // whenever the other is a multiple of 3.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] p_e, p_s;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  r_m_r, r_m_s, r_m_pt, x_e, x_s;
-  logic [15:0] op_r, op_s, op_pt;
-  logic        op_p_r, op_p_s, op_p_pt, op_error, operand_bad;
-
-  engine_mult #(.REG_INPUTS(1'b0)) u_mult_e (.clk, .a({2'd0, op_r}), .b({2'd0, op_pt}), .p(p_e));
-  engine_mult #(.REG_INPUTS(1'b0)) u_mult_s (.clk, .a({2'd0, op_s}), .b({2'd0, op_pt}), .p(p_s));
-
-  assign operand_bad = op_error || ^op_r != op_p_r || ^op_s != op_p_s || ^op_pt != op_p_pt;
-
-  always_ff @(posedge clk) begin
-    op_r <= cal_entry[31:16];
-    op_s <= cal_entry[15:0];
-    op_pt <= tap_cal.pt;
-    op_p_r <= cal_parity[1];
-    op_p_s <= cal_parity[0];
-    op_p_pt <= tap_cal.p_pt;
-    op_error <= cal_error;
-    r_m_r <= mod3(64'(cal_entry[31:16]));
-    r_m_s <= mod3(64'(cal_entry[15:0]));
-    r_m_pt <= mod3(64'(tap_cal.pt));
-    x_e <= mod3_mul(r_m_r, r_m_pt);
-    x_s <= mod3_mul(r_m_s, r_m_pt);
-  end
-
-  // Expected energy and sigma squared. Take the residue of E_exp from that of the product,
-  // because 2^12 is 1 modulo 3.
-  logic [19:0] e_exp;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] p_sigma2;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0] sigma2;
-  logic [1:0]  r_e, x_sigma2, r_p_e, r_p_s;
-
-  assign r_p_e = mod3(64'(p_e[31:0]));
-  assign r_p_s = mod3(64'(p_s[31:0]));
-
-  engine_mult #(.REG_INPUTS(1'b0)) u_mult_sigma2 (
-    .clk, .a({2'd0, p_s[31:16]}), .b({2'd0, p_s[31:16]}), .p(p_sigma2));
-
-  assign sigma2 = p_sigma2[31:0];
-
-  always_ff @(posedge clk) begin
-    e_exp <= p_e[31:12];
-    r_e <= mod3_sub(r_p_e, mod3(64'(p_e[11:0])));
-    x_sigma2 <= mod3_mul(mod3(64'(p_s[31:16])), mod3(64'(p_s[31:16])));
-  end
-
-  // Accumulate with a bypass from the last written word
-  logic [7:0]  sum_count;
-  logic [23:0] sum_energy;
-  logic [31:0] sum_sigma2;
-  logic [8:0]  sum_addr;
-  logic        sum_p_addr;
-  logic [1:0]  x_count, x_energy, x_sigma2_sum;
-  logic        sat_count, sat_energy, sat_sigma2;
-
-  logic        acc_stage, bypass;
-  logic [63:0] acc_old;
-  logic [8:0]  acc_cnt_next;
-  logic [24:0] acc_energy_next;
-  logic [32:0] acc_sigma2_next;
-
-  assign acc_stage = ctl.serve_pipe[SERVE_CAL+3];
-  // Decide the bypass a cycle ahead, because the sum address is steady until the add
-  always_ff @(posedge clk or posedge rst)
-    if (rst) bypass <= 1'b0;
-    else     bypass <= ctl.bypass_ok && sum_addr == tap_product.addr;
-
-  // Take each residue of the accumulator word and of the sums once. The compare stage
-  // shares the accumulator ones.
-  logic [1:0] r_acc_count, r_acc_energy, r_acc_sigma2, r_sum_count, r_sum_energy, r_sum_sigma2;
-
-  assign r_acc_count = mod3(64'(acc_rdata[63:56]));
-  assign r_acc_energy = mod3(64'(acc_rdata[55:32]));
-  assign r_acc_sigma2 = mod3(64'(acc_rdata[31:0]));
-  assign r_sum_count = mod3(64'(sum_count));
-  assign r_sum_energy = mod3(64'(sum_energy));
-  assign r_sum_sigma2 = mod3(64'(sum_sigma2));
-
-  assign acc_old = bypass ? {sum_count, sum_energy, sum_sigma2} : acc_rdata;
-  assign acc_cnt_next = {1'b0, acc_old[63:56]} + 9'd1;
-  assign acc_energy_next = {1'b0, acc_old[55:32]} + {5'd0, e_exp};
-  assign acc_sigma2_next = {1'b0, acc_old[31:0]} + {1'b0, sigma2};
-
   always_ff @(posedge clk)
-    if (acc_stage && tap_acc.acc) begin
-      sum_count <= acc_cnt_next[8] ? 8'hFF : acc_cnt_next[7:0];
-      sum_energy <= acc_energy_next[24] ? 24'hFF_FFFF : acc_energy_next[23:0];
-      sum_sigma2 <= acc_sigma2_next[32] ? 32'hFFFF_FFFF : acc_sigma2_next[31:0];
-      sat_count <= acc_cnt_next[8];
-      sat_energy <= acc_energy_next[24];
-      sat_sigma2 <= acc_sigma2_next[32];
-      x_count <= mod3_add(bypass ? r_sum_count : r_acc_count, 2'd1);
-      x_energy <= mod3_add(bypass ? r_sum_energy : r_acc_energy, r_e);
-      x_sigma2_sum <= mod3_add(bypass ? r_sum_sigma2 : r_acc_sigma2, x_sigma2);
-      sum_addr <= tap_acc.addr;
-      sum_p_addr <= tap_acc.p_addr;
+    if (se_valid) begin
+      cal_addr <= cal_index(sp.energy, sp.eta);
+      cal_pt <= sp.energy;
     end
 
-  logic write_stage;
-  assign write_stage = ctl.serve_pipe[SERVE_CAL+4];
+  // Table result, held until the add. It is cleared behind the last entry so that a scrub
+  // adds nothing, but not behind an entry whose successor may already hold its result.
+  cal_result_t cal_q;
 
-  // Serve checks, each taken in the stage that holds the word
-  logic serve_bad_operand, serve_bad_product, serve_bad_sum;
+  always_ff @(posedge clk)
+    if (cal_valid)                                                   cal_q <= cal_result;
+    else if (ctl.serve_pipe[SERVE_STAGES] && !ctl.serve_pipe[8])     cal_q <= '0;
 
-  assign serve_bad_operand = ctl.serve_pipe[SERVE_CAL+1] && tap_operand.acc && operand_bad;
+  // Sum register: accumulator adds and scrub write-backs, saturating each field
+  logic        sum_add, add_count;
+  logic [63:0] sum, out_word, track_entry, pair_word;
+  logic [31:0] cluster_word, cluster_low;
+  logic [8:0]  sum_count_next;
+  logic [24:0] energy_next;
+  logic [32:0] sigma2_next;
+  logic        track_core_two, track_core_three, sum_track, sum_pair;
 
-  assign serve_bad_product =
-      (ctl.serve_pipe[SERVE_CAL+2] && tap_product.acc &&
-       (r_p_e != x_e || r_p_s != x_s)) ||
-      (acc_stage && tap_acc.acc &&
-       (mod3(64'(sigma2)) != x_sigma2 || (!bypass && acc_rdouble) ||
-        ^{tap_acc.acc, tap_acc.addr} != tap_acc.p_addr));
+  assign sum_count_next = {1'b0, d2_data[63:56]} + 9'(add_count);
+  assign energy_next = {1'b0, d2_data[55:32]} + {5'd0, cal_q.energy};
+  assign sigma2_next = {1'b0, d2_data[31:0]} + {1'b0, cal_q.sigma2};
 
-  assign serve_bad_sum =
-      write_stage && tap_write.acc &&
-      ((!sat_count && r_sum_count != x_count) ||
-       (!sat_energy && r_sum_energy != x_energy) ||
-       (!sat_sigma2 && r_sum_sigma2 != x_sigma2_sum) ||
-       ^{1'b1, sum_addr} != sum_p_addr);
+  always_ff @(posedge clk)
+    if (sum_add) begin
+      if (sum_count_next[8]) sum[63:56] <= '1;
+      else sum[63:56] <= sum_count_next[7:0];
+      if (energy_next[24]) sum[55:32] <= '1;
+      else sum[55:32] <= energy_next[23:0];
+      if (sigma2_next[32]) sum[31:0] <= '1;
+      else sum[31:0] <= sigma2_next[31:0];
+    end
 
-  assign err_serve = se_valid && (payload_rdouble || queue_rdouble);
+  // Output word register: track entries and cluster pairs
+  assign track_entry = {1'b0, se_key, sp.eta, sp.phi, sr.found, sp.flag, sp.quality, sp.key,
+                        sp.energy};
+
+  always_ff @(posedge clk)
+    if (sum_track || sum_pair) out_word <= sum_pair ? pair_word : track_entry;
+
+  // One encoder for every word the engine writes
+  logic        enc_from_sum;
+  logic [63:0] enc_data;
+  logic [7:0]  enc_check;
+
+  assign enc_data = enc_from_sum ? sum : out_word;
+
+  ecc_check_tree #(.DATA_WIDTH(64), .SYNDROME(1'b0)) u_encode (
+    .data(enc_data), .check('0), .result(enc_check));
 
   // Compare and emit
 
-  logic cmp_arrive;
-  assign cmp_arrive = ctl.compare_valid[RAM_LAT];
-
-  // Register the decoded words
-  logic [15:0] c1_energy;
-  logic [10:0] c1_key;
-  logic [2:0]  c1_count;
-  logic [23:0] c1_sum_energy;
-  logic [31:0] c1_sum_sigma2;
-  logic [1:0]  c1_r_energy, c1_r_sum_energy, c1_r_sum_sigma2;
-  logic        c1_p_tag;
-
-  // Saturate the count to its 3-bit field here, so that the stages behind carry 3 bits
-  logic [2:0] count_sat;
-
-  assign count_sat = (acc_rdata[63:56] > 8'd7) ? 3'd7 : acc_rdata[58:56];
+  // Stage 4: excess and CAL_B + sum
+  logic [24:0] c4_excess;
+  logic [32:0] c4_bpart;
+  logic [15:0] c4_energy;
+  logic [10:0] c4_key;
+  logic [2:0]  c4_count;
 
   always_ff @(posedge clk) begin
-    c1_energy <= word_energy;
-    c1_key <= word_key;
-    c1_count <= count_sat;
-    c1_sum_energy <= acc_rdata[55:32];
-    c1_sum_sigma2 <= acc_rdata[31:0];
-    c1_r_energy <= mod3(64'(word_energy));
-    c1_r_sum_energy <= r_acc_energy;
-    c1_r_sum_sigma2 <= r_acc_sigma2;
-    c1_p_tag <= ^{word_key, count_sat};
+    c4_excess <= {9'd0, stage_data.energy} - {1'b0, d2_data[55:32]};
+    c4_bpart <= {9'd0, cfg.cal_b} + {1'b0, d2_data[31:0]};
+    c4_energy <= stage_data.energy;
+    c4_key <= stage_data.key;
+    c4_count <= (d2_data[63:56] > 8'd7) ? 3'd7 : d2_data[58:56];
   end
 
-  // Form excess and CAL_B + sum
-  logic [24:0] c2_excess;
-  logic [32:0] c2_bpart;
-  logic [10:0] c2_key;
-  logic [2:0]  c2_count;
-  logic [1:0]  c2_r_excess, c2_r_bpart, c2_r_energy;
-  logic        c2_p_tag;
-  logic [15:0] c2_energy;
-  logic        c2_p_energy;
-
-  always_ff @(posedge clk) begin
-    c2_excess <= {9'd0, c1_energy} - {1'b0, c1_sum_energy};
-    c2_bpart <= {9'd0, cfg.cal_b} + {1'b0, c1_sum_sigma2};
-    c2_energy <= c1_energy;
-    c2_p_energy <= ^c1_energy;
-    c2_key <= c1_key;
-    c2_count <= c1_count;
-    c2_r_excess <= mod3_sub(c1_r_energy, c1_r_sum_energy);
-    c2_r_bpart <= mod3_add(res_cal_b, c1_r_sum_sigma2);
-    c2_r_energy <= c1_r_energy;
-    c2_p_tag <= c1_p_tag;
-  end
-
-  // Multiply a*E, with E_c in a fabric register under parity for the same reason as r and s
-  logic        c2_positive;
+  // Stage 5: CAL_A * E_c, with the excess saturated
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] p_aprod;
+  logic [35:0] p_aprod, p_low, p_high, p_square;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0] c3_aprod;
-  logic [32:0] c3_bpart;
-  logic [16:0] c2_excess_sat, c3_excess;
-  logic        c3_positive;
-  logic [10:0] c3_key;
-  logic [2:0]  c3_count;
-  logic [1:0]  c3_x_aprod, c3_r_bpart, c3_r_excess;
-  logic        c3_p_tag;
+  logic [32:0] c5_bpart;
+  logic [16:0] c4_excess_sat, c5_excess;
+  logic        c4_positive, c5_positive;
+  logic [10:0] c5_key;
+  logic [2:0]  c5_count;
 
-  assign c2_positive = !c2_excess[24] && c2_excess != '0;
+  assign c4_positive = !c4_excess[24] && c4_excess != '0;
 
-  // Saturate the excess once its residue is taken, and carry it under the tag parity
   always_comb begin
-    if (!c2_excess[24] && c2_excess[23:16] != '0) c2_excess_sat = 17'h0FFFF;
-    else if (c2_excess[24] && c2_excess[23:16] != '1) c2_excess_sat = 17'h10000;
-    else c2_excess_sat = c2_excess[16:0];
+    if (!c4_excess[24] && c4_excess[23:16] != '0) c4_excess_sat = 17'h0FFFF;
+    else if (c4_excess[24] && c4_excess[23:16] != '1) c4_excess_sat = 17'h10000;
+    else c4_excess_sat = c4_excess[16:0];
   end
 
   engine_mult #(.REG_INPUTS(1'b0)) u_mult_aprod (
-    .clk, .a({2'd0, cfg.cal_a}), .b({2'd0, c2_energy}), .p(p_aprod));
-
-  assign c3_aprod = p_aprod[31:0];
+    .clk, .a({2'd0, cfg.cal_a}), .b({2'd0, c4_energy}), .p(p_aprod));
 
   always_ff @(posedge clk) begin
-    c3_bpart <= c2_bpart;
-    c3_excess <= c2_excess_sat;
-    c3_positive <= c2_positive;
-    c3_key <= c2_key;
-    c3_count <= c2_count;
-    c3_x_aprod <= mod3_mul(res_cal_a, c2_r_energy);
-    c3_r_bpart <= c2_r_bpart;
-    c3_r_excess <= c2_r_excess;
-    c3_p_tag <= c2_p_tag ^ ^c2_excess_sat;
-  end
-
-  // Add the variance, saturated to 32 bits
-  logic [33:0] c3_vsum;
-  logic [31:0] c4_variance;
-  logic        c4_saturated, c4_positive;
-  logic [16:0] c4_excess;
-  logic [10:0] c4_key;
-  logic [2:0]  c4_count;
-  logic [1:0]  c4_x_variance, c4_r_excess;
-  logic        c4_p_tag;
-
-  assign c3_vsum = {6'd0, c3_aprod[31:4]} + {1'b0, c3_bpart};
-
-  // Share the product residue with its check, because 2^4 is 1 modulo 3
-  logic [1:0] r_aprod;
-  assign r_aprod = mod3(64'(c3_aprod));
-
-  always_ff @(posedge clk) begin
-    c4_variance <= (c3_vsum[33:32] != '0) ? 32'hFFFF_FFFF : c3_vsum[31:0];
-    c4_saturated <= c3_vsum[33:32] != '0;
-    c4_x_variance <= mod3_add(mod3_sub(r_aprod, mod3(64'(c3_aprod[3:0]))), c3_r_bpart);
-    c4_positive <= c3_positive;
-    c4_excess <= c3_excess;
-    c4_key <= c3_key;
-    c4_count <= c3_count;
-    c4_r_excess <= c3_r_excess;
-    c4_p_tag <= c3_p_tag;
-  end
-
-  // Multiply k2 by each variance half
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] p_low, p_high, p_square;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0] c5_low, c5_high;
-  logic        c5_positive;
-  logic [16:0] c5_excess;
-  logic [10:0] c5_key;
-  logic [2:0]  c5_count;
-  logic [1:0]  c5_x_low, c5_x_high, c5_r_excess;
-  logic        c5_p_tag;
-
-  // Take the upper half's residue from the whole variance, because 2^16 is 1 modulo 3
-  logic [1:0] r_variance, r_variance_low;
-  assign r_variance = mod3(64'(c4_variance));
-  assign r_variance_low = mod3(64'(c4_variance[15:0]));
-
-  engine_mult #(.REG_INPUTS(1'b0)) u_mult_low (
-    .clk, .a({2'd0, cfg.cal_k2}), .b({2'd0, c4_variance[15:0]}), .p(p_low));
-  engine_mult #(.REG_INPUTS(1'b0)) u_mult_high (
-    .clk, .a({2'd0, cfg.cal_k2}), .b({2'd0, c4_variance[31:16]}), .p(p_high));
-
-  assign c5_low = p_low[31:0];
-  assign c5_high = p_high[31:0];
-
-  always_ff @(posedge clk) begin
-    c5_x_low <= mod3_mul(res_cal_k2, r_variance_low);
-    c5_x_high <= mod3_mul(res_cal_k2, mod3_sub(r_variance, r_variance_low));
+    c5_bpart <= c4_bpart;
+    c5_excess <= c4_excess_sat;
     c5_positive <= c4_positive;
-    c5_excess <= c4_excess;
     c5_key <= c4_key;
     c5_count <= c4_count;
-    c5_r_excess <= c4_r_excess;
-    c5_p_tag <= c4_p_tag;
   end
 
-  // Join the halves and square the excess, which is below 2^16 whenever it is positive
-  logic [47:0] c6_kvar;
-  logic [31:0] c6_square;
+  // Stage 6: the variance, saturated to 32 bits
+  logic [33:0] c5_vsum;
+  logic [31:0] c6_variance;
   logic        c6_positive;
   logic [16:0] c6_excess;
   logic [10:0] c6_key;
   logic [2:0]  c6_count;
-  logic [1:0]  c6_x_kvar, c6_x_square;
-  logic        c6_p_tag;
 
-  logic [1:0] r_low, r_high;
-  assign r_low = mod3(64'(c5_low));
-  assign r_high = mod3(64'(c5_high));
-
-  engine_mult #(.REG_INPUTS(1'b0)) u_mult_square (
-    .clk, .a({2'd0, c5_excess[15:0]}), .b({2'd0, c5_excess[15:0]}), .p(p_square));
-
-  assign c6_square = p_square[31:0];
+  assign c5_vsum = {6'd0, p_aprod[31:4]} + {1'b0, c5_bpart};
 
   always_ff @(posedge clk) begin
-    c6_kvar <= {16'd0, c5_low} + {c5_high, 16'd0};
-    c6_x_kvar <= mod3_add(r_low, r_high);
-    c6_x_square <= mod3_mul(c5_r_excess, c5_r_excess);
+    c6_variance <= (c5_vsum[33:32] != '0) ? 32'hFFFF_FFFF : c5_vsum[31:0];
     c6_positive <= c5_positive;
     c6_excess <= c5_excess;
     c6_key <= c5_key;
     c6_count <= c5_count;
-    c6_p_tag <= c5_p_tag;
   end
 
-  // Decide and build the cluster word
-  logic        c6_neutral;
-  logic [31:0] c6_word, c7_word;
-  logic        c7_p_word;
+  // Stage 7: CAL_K2 times each variance half, and the square of the excess, which is below
+  // 2^16 whenever it is positive
+  logic        c7_positive;
+  logic [16:0] c7_excess;
+  logic [10:0] c7_key;
+  logic [2:0]  c7_count;
 
-  assign c6_neutral = c6_positive && {12'd0, c6_square, 4'd0} > c6_kvar;
-
-  assign c6_word = {c6_neutral, c6_count, c6_key, c6_excess};
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_low (
+    .clk, .a({2'd0, cfg.cal_k2}), .b({2'd0, c6_variance[15:0]}), .p(p_low));
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_high (
+    .clk, .a({2'd0, cfg.cal_k2}), .b({2'd0, c6_variance[31:16]}), .p(p_high));
+  engine_mult #(.REG_INPUTS(1'b0)) u_mult_square (
+    .clk, .a({2'd0, c6_excess[15:0]}), .b({2'd0, c6_excess[15:0]}), .p(p_square));
 
   always_ff @(posedge clk) begin
-    c7_word <= c6_word;
-    c7_p_word <= ^c6_word;
+    c7_positive <= c6_positive;
+    c7_excess <= c6_excess;
+    c7_key <= c6_key;
+    c7_count <= c6_count;
   end
 
-  // Hold the even word until its odd partner
-  logic [31:0] cmp_low;
-  logic        cmp_p_low;
-  logic write_valid, write_odd, write_last;
-  assign write_valid = ctl.compare_valid[CMP_WRITE];
-  assign write_odd = ctl.write_count[0];
-  assign write_last = ctl.write_count + 10'd1 == ev.core_clusters;
+  // Stage 8: CAL_K2 * variance joined, then the decision and the cluster word
+  logic [47:0] c8_kvar;
+  logic [31:0] c8_square;
+  logic        c8_positive, c8_neutral;
+  logic [16:0] c8_excess;
+  logic [10:0] c8_key;
+  logic [2:0]  c8_count;
+
+  always_ff @(posedge clk) begin
+    c8_kvar <= {16'd0, p_low[31:0]} + {p_high[31:0], 16'd0};
+    c8_square <= p_square[31:0];
+    c8_positive <= c7_positive;
+    c8_excess <= c7_excess;
+    c8_key <= c7_key;
+    c8_count <= c7_count;
+  end
+
+  assign c8_neutral = c8_positive && {12'd0, c8_square, 4'd0} > c8_kvar;
+  assign cluster_word = {c8_neutral, c8_count, c8_key, c8_excess};
+
+  // Carry the cluster address to the write
+  logic [8:0] cmp_addr [1:CMP_STAGES];
+
+  always_ff @(posedge clk) begin
+    cmp_addr[1] <= ctl.count[8:0];
+    for (int stage = 2; stage <= CMP_STAGES; stage++) cmp_addr[stage] <= cmp_addr[stage-1];
+  end
+
+  // Pair the cluster words two to an entry, with the upper half of an odd last entry zero
+  logic word_valid, word_odd, word_last;
+
+  assign word_valid = ctl.compare_valid[CMP_WORD];
+  assign word_odd = cmp_addr[CMP_WORD][0];
+  assign word_last = {1'b0, cmp_addr[CMP_WORD]} + 10'd1 == ev.core_clusters;
+  assign pair_word = word_odd ? {cluster_word, cluster_low} : {32'd0, cluster_word};
 
   always_ff @(posedge clk)
-    if (write_valid && !write_odd) begin
-      cmp_low <= c7_word;
-      cmp_p_low <= c7_p_word;
-    end
+    if (word_valid && !word_odd) cluster_low <= cluster_word;
 
-  // Compare checks
+  logic pair_two, pair_three;
 
-  logic [6:0] compare_bad;
+  always_ff @(posedge clk) begin
+    pair_two <= word_valid && (word_odd || word_last);
+    pair_three <= pair_two;
+  end
 
-  assign compare_bad[0] = cmp_arrive && (stage_double || acc_rdouble);
-  assign compare_bad[1] = ctl.compare_valid[RAM_LAT+2] &&
-      (mod3_signed_odd(64'(c2_excess), c2_excess[24]) != c2_r_excess ||
-       mod3(64'(c2_bpart)) != c2_r_bpart || ^c2_energy != c2_p_energy);
-  assign compare_bad[2] = ctl.compare_valid[RAM_LAT+3] && r_aprod != c3_x_aprod;
-  assign compare_bad[3] = ctl.compare_valid[RAM_LAT+4] && !c4_saturated &&
-      r_variance != c4_x_variance;
-  assign compare_bad[4] = ctl.compare_valid[RAM_LAT+5] &&
-      (r_low != c5_x_low || r_high != c5_x_high);
-  assign compare_bad[5] = ctl.compare_valid[RAM_LAT+6] &&
-      (mod3(64'(c6_kvar)) != c6_x_kvar || (c6_positive && mod3(64'(c6_square)) != c6_x_square) ||
-       ^{c6_key, c6_count, c6_excess} != c6_p_tag);
-  assign compare_bad[6] = write_valid && (^c7_word != c7_p_word ||
-                                          (write_odd && ^cmp_low != cmp_p_low));
+  // Scrub
+
+  // A scrub read of the accumulator, payload or output buffer goes through the shared
+  // decoder, the write register and the encoder, so it must not meet a service entry, the
+  // compare or a copy. The staging scrub only needs an idle staging read port.
+  logic service_quiet, shared_free, scrub_allowed, bank_owned, builder_wait;
+
+  assign builder_wait = (ctl.state == ST_CMP || ctl.state == ST_DONE) && ctl.blk_valid;
+  assign service_quiet = ctl.serve_left == '0 && ctl.serve_pipe == '0 && !copy_ahead &&
+                         (ctl.state == ST_IDLE || ctl.state == ST_START || ctl.state == ST_LOAD ||
+                          ctl.state == ST_STREAM || ctl.state == ST_DRAIN ||
+                          ctl.state == ST_COPY || builder_wait);
+  assign shared_free = !payload_re && !acc_re;
+  assign bank_owned = scrub_addr[9] ? ctl.bank_full[1] : ctl.bank_full[0];
+
+  always_comb begin
+    scrub_allowed = 1'b0;
+    case (scrub_kind)
+      SK_STAGE:   scrub_allowed = !stage_re && bank_owned;
+      SK_ACC:     scrub_allowed = service_quiet && shared_free;
+      SK_OUT:     scrub_allowed = service_quiet && shared_free && !blk_re;
+      SK_PAYLOAD: scrub_allowed = service_quiet && shared_free && !payload_load &&
+                                  scrub_addr[5:4] != 2'b11;
+      default:    scrub_allowed = 1'b0;
+    endcase
+  end
+
+  logic scrub_idle;
+
+  assign shared_scrub_busy = ctl.scrub_stage != '0 && scrub_kind != SK_STAGE;
+
+  assign scrub_idle = ctl.scrub_stage == '0 && !ctl.scrub_pending;
+  assign scrub_skip = scrub_idle && ((scrub_kind == SK_STAGE && !bank_owned) ||
+                                     (scrub_kind == SK_PAYLOAD && scrub_addr[5:4] == 2'b11));
+  assign scrub_issue = scrub_idle && scrub_allowed;
+  assign scrub_stage_read = scrub_issue && scrub_kind == SK_STAGE;
+  assign scrub_acc_read = scrub_issue && scrub_kind == SK_ACC;
+  assign scrub_out_read = scrub_issue && scrub_kind == SK_OUT;
+  assign scrub_payload_read = scrub_issue && scrub_kind == SK_PAYLOAD;
+
+  // Result of the scrub read, three cycles after it
+  logic scrub_result, scrub_single, scrub_double, scrub_write, scrub_write_ok;
+
+  assign scrub_result = ctl.scrub_stage == 3'd3;
+  assign scrub_single = scrub_kind == SK_STAGE ? stage_single : d2_single;
+  assign scrub_double = scrub_kind == SK_STAGE ? stage_double : d2_double;
+
+  // Write back in stage 5 through the encoder, unless the owner wrote the array in between
+  // or the write port or the row is busy. A cancelled write-back reads the word again.
+  logic scrub_clean, scrub_cancel;
+
+  assign scrub_clean = !scrub_single || scrub_double;
+  assign scrub_write = ctl.scrub_stage == 3'd5 && !ctl.scrub_dirty && scrub_write_ok;
+
+  always_comb begin
+    scrub_write_ok = 1'b1;
+    case (scrub_kind)
+      SK_OUT:     scrub_write_ok = !blk_re;
+      SK_PAYLOAD: scrub_write_ok = !payload_load && !payload_re;
+      default:    scrub_write_ok = 1'b1;
+    endcase
+  end
+
+  assign scrub_cancel = (scrub_result && !scrub_clean && ctl.scrub_dirty) ||
+                        (ctl.scrub_stage == 3'd5 && !scrub_write);
+
+  // The staging write-back waits for an idle read port and is dropped when the bank is
+  // released, because the router may then refill it
+  assign stage_writeback = ctl.scrub_pending && !stage_re && bank_owned;
+
+  assign scrub_done = scrub_skip || (scrub_result && scrub_clean) || scrub_write ||
+                      (ctl.scrub_pending && (stage_writeback || !bank_owned));
+  assign scrub_retry = scrub_cancel;
+
+  // Accumulate, write and clear
+  logic serve_add, serve_add_bad, scrub_add, last_write_same;
+
+  // The last accumulator write is still in acc_wdata one cycle after the read of the next
+  // entry, which was issued before that write or in its cycle
+  assign last_write_same = acc_waddr == carry_second.addr;
+  assign bypass = ctl.serve_pipe[9] && carry_second.acc && last_write_same;
+
+  assign serve_add = ctl.serve_pipe[SERVE_STAGES-1] && carry_third.acc;
+  assign scrub_add = scrub_result && scrub_kind != SK_STAGE;
+  assign serve_add_bad = cal_q.error || ^cal_q.energy != cal_q.parity_energy ||
+                         ^cal_q.sigma2 != cal_q.parity_sigma2;
+
+  always_comb begin
+    sum_track = se_valid && sp.core;
+    sum_pair = word_valid && (word_odd || word_last);
+    sum_add = serve_add || scrub_add;
+    add_count = serve_add;
+  end
+
+  always_ff @(posedge clk) begin
+    track_core_two <= sum_track;
+    track_core_three <= track_core_two;
+  end
+
+  // Encoded words into the write registers
+  logic enc_out, enc_acc, acc_clear, carry_ok, scrub_stage_four;
+
+  assign scrub_stage_four = ctl.scrub_stage == 3'd4;
+  logic acc_we_next;
+  logic [8:0] acc_waddr_next;
+
+  assign carry_ok = ^{carry_third.acc, carry_third.addr} == carry_third.parity;
+  assign enc_out = track_core_two || pair_two ||
+                   (ctl.scrub_stage == 3'd4 && (scrub_kind == SK_OUT ||
+                                               scrub_kind == SK_PAYLOAD));
+  assign enc_acc = (ctl.serve_pipe[SERVE_STAGES] && carry_third.acc && carry_ok) ||
+                   (ctl.scrub_stage == 3'd4 && scrub_kind == SK_ACC);
+  assign acc_clear = comparing || ctl.state == ST_INIT;
+
+  assign enc_from_sum = ctl.serve_pipe[SERVE_STAGES] || scrub_stage_four;
+
+  always_ff @(posedge clk)
+    if (enc_out) enc_q <= {enc_check, enc_data};
+
+  always_ff @(posedge clk)
+    if (acc_clear)    acc_wdata <= '0;
+    else if (enc_acc) acc_wdata <= {enc_check, enc_data};
+
+  always_comb begin
+    acc_we_next = enc_acc || acc_clear;
+    acc_waddr_next = acc_waddr;
+    if (acc_clear) acc_waddr_next = ctl.count[8:0];
+    else if (enc_acc) acc_waddr_next = ctl.scrub_stage == 3'd4 ? scrub_addr[8:0] :
+                                                                carry_third.addr;
+  end
+
+  tmr_reg #(.WIDTH(10)) u_acc_write (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({acc_we_next, acc_waddr_next}),
+    .q({acc_we, acc_waddr}), .q_copies(), .mismatch());
+
+  // Output buffer writes: track entries, cluster pairs and scrub write-backs
+  always_comb begin
+    out_we = track_core_three || pair_three || (scrub_write && scrub_kind == SK_OUT);
+    out_waddr = scrub_addr[8:0];
+    if (track_core_three) out_waddr = ctl.track_addr;
+    if (pair_three) out_waddr = cmp_addr[CMP_STAGES] >> 1;
+  end
+
+  // Payload writes: loads and scrub write-backs
+  always_comb begin
+    payload_we = payload_load || (scrub_write && scrub_kind == SK_PAYLOAD);
+    payload_waddr = payload_load ? {ctl.arrive_slot, ctl.load_half} : scrub_addr[5:0];
+    payload_wdata = payload_load ? stage_q : enc_q;
+  end
+
+  // Accumulator reads: the service entry, the compare, scrubs
+  always_comb begin
+    // Skip the read that would meet the write of the same word in its cycle, since the
+    // bypass takes that word anyway
+    acc_re = (ctl.serve_pipe[8] && carry_second.acc && !(acc_we && last_write_same)) ||
+             comparing;
+    acc_raddr = comparing ? ctl.count[8:0] : carry_second.addr;
+  end
+
+  // Staging reads
+  always_comb begin
+    stage_re = loading || ctl.state == ST_STREAM || comparing;
+    stage_raddr = loading ? ctl.track_ptr : ctl.count[8:0];
+  end
+
+  // Checks
+
+  // Register each check, then their OR, so that no wide OR feeds the control state
+  logic [6:0] bad_q;
+  logic       err_q;
+  logic       err_stream, err_serve, err_add, err_compare, err_carry;
+
+  assign err_stream = arrive_valid && stage_double;
+  assign err_serve = se_valid && (d2_double || queue_double);
+  assign err_add = serve_add && (serve_add_bad || d2_double);
+  assign err_compare = ctl.compare_valid[RAM_LAT] && (stage_double || d2_double);
+  assign err_carry = ctl.serve_pipe[SERVE_STAGES] && !carry_ok;
 
   // Check the descriptor when the block is handed over
   logic handover, err_desc;
+
   assign handover = ctl.state == ST_DONE && !ctl.blk_valid;
   assign err_desc = handover && ev_bad;
-
-  // Register each check, then their OR, so that no residue tree feeds the control state
-  logic [13:0] bad_q;
-  logic        err_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       bad_q <= '0;
       err_q <= 1'b0;
     end else begin
-      bad_q <= {err_stream, err_serve, err_slots, err_copy, compare_bad,
-                serve_bad_operand, serve_bad_product, serve_bad_sum};
+      bad_q <= {err_stream, err_serve, err_add, err_compare, err_carry, 2'b00};
       err_q <= |bad_q;
     end
 
   // Hold the block descriptor with parity, like the staging descriptors
-  block_t blk, blk_next;
-  logic   blk_parity, err_block, err_block_q;
+  typedef struct packed {
+    logic [23:0] l1id;
+    logic        overflow;
+    logic        error;
+    logic [1:0]  links_missing;
+    logic [9:0]  core_tracks;
+    logic [9:0]  core_clusters;
+    logic [9:0]  entries;
+  } block_t;
 
-  always_comb begin
-    blk_next.l1id = ev.l1id;
-    blk_next.overflow = ev.overflow;
-    blk_next.error = ctl.error || err_q || ev_bad;
-    blk_next.links_missing = ev.links_missing;
-    blk_next.core_tracks = ev.overflow ? 10'd0 : ev.core_tracks;
-    blk_next.core_clusters = ev.overflow ? 10'd0 : ev.core_clusters;
-    blk_next.entries = ev.overflow ? 10'd0 :
-                       10'((11'(ev.core_clusters) + 11'd1) >> 1) + ev.core_tracks;
-  end
+  block_t blk;
+  logic   blk_parity, err_block, err_block_q, blk_error;
+
+  // A region with its overflow bit set reports zero counts, because no object word follows
+  assign blk_error = ctl.error || err_q || ev_bad;
 
   always_ff @(posedge clk)
     if (handover) begin
-      blk <= blk_next;
-      blk_parity <= ^blk_next;
+      blk.l1id <= ev.l1id;
+      blk.overflow <= ev.overflow;
+      blk.error <= blk_error;
+      blk.links_missing <= ev.links_missing;
+      if (ev.overflow) begin
+        blk.core_tracks <= '0;
+        blk.core_clusters <= '0;
+        blk.entries <= '0;
+      end else begin
+        blk.core_tracks <= ev.core_tracks;
+        blk.core_clusters <= ev.core_clusters;
+        blk.entries <= 10'((11'(ev.core_clusters) + 11'd1) >> 1) + ev.core_tracks;
+      end
+      blk_parity <= ^{ev.l1id, ev.overflow, blk_error, ev.links_missing} ^
+                    (!ev.overflow && ^{ev.core_tracks, ev.core_clusters,
+                                       10'((11'(ev.core_clusters) + 11'd1) >> 1) + ev.core_tracks});
     end
 
   // Check it once at the release. The block has gone by then, so the error is only counted.
   assign err_block = ctl.blk_valid && blk_release && ^{blk, blk_parity};
 
-  // Count a failed staging descriptor here and not through the event error, which the next
-  // event could already own two cycles after the handover
   always_ff @(posedge clk or posedge rst)
     if (rst) err_block_q <= 1'b0;
     else     err_block_q <= err_block || err_desc;
 
-  // RAM ports drive
-
-  always_comb begin
-    stage_re = ctl.reading;
-    stage_raddr = ctl.loading ? ctl.track_ptr : ctl.count[8:0];
-  end
-
-  // Register both write ports, so that no control path runs into the RAM scrub logic
-  logic        acc_we_next;
-  logic [8:0]  acc_waddr_next;
-  logic [63:0] acc_wdata_next;
-
-  always_comb begin
-    acc_re = 1'b0;
-    acc_raddr = tap_read.addr;
-    if (ctl.serve_pipe[SERVE_READ] && tap_read.acc) acc_re = 1'b1;
-    if (ctl.comparing) begin
-      acc_re = 1'b1;
-      acc_raddr = ctl.count[8:0];
-    end
-
-    acc_we_next = 1'b0;
-    acc_waddr_next = sum_addr;
-    acc_wdata_next = {sum_count, sum_energy, sum_sigma2};
-    if (write_stage && tap_write.acc) acc_we_next = 1'b1;
-    if (ctl.compare_valid[1]) begin
-      acc_we_next = 1'b1;
-      acc_waddr_next = ctl.clear_addr;
-      acc_wdata_next = '0;
-    end
-    if (ctl.state == ST_INIT) begin
-      acc_we_next = 1'b1;
-      acc_waddr_next = ctl.count[8:0];
-      acc_wdata_next = '0;
-    end
-  end
+  // RAM error pulses, scrub reads included
+  logic [2:0] stage_read_pipe, shared_read_pipe;
+  logic       shared_flags_valid, stage_flags_valid;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) acc_we <= 1'b0;
-    else     acc_we <= acc_we_next;
-
-  always_ff @(posedge clk) begin
-    acc_waddr <= acc_waddr_next;
-    acc_wdata <= acc_wdata_next;
-  end
-
-  // Output buffer: track entries while serving, cluster pairs while comparing
-  logic        out_we_next;
-  logic [8:0]  out_waddr_next;
-  logic [63:0] out_wdata_next;
-
-  always_comb begin
-    out_we_next = 1'b0;
-    out_waddr_next = ctl.track_addr;
-    out_wdata_next = {1'b0, sr.found ? sr.key : 11'd0, sp.eta, sp.phi,
-                      sr.found, sp.charge, sp.quality, sp.key, sp.pt};
-    if (se_valid && sp.core) out_we_next = 1'b1;
-    if (write_valid && (write_odd || write_last)) begin
-      out_we_next = 1'b1;
-      out_waddr_next = ctl.write_count[9:1];
-      out_wdata_next = write_odd ? {c7_word, cmp_low} : {32'd0, c7_word};
+    if (rst) begin
+      stage_read_pipe <= '0;
+      shared_read_pipe <= '0;
+    end else begin
+      stage_read_pipe <= {stage_read_pipe[1:0], stage_port_re};
+      shared_read_pipe <= {shared_read_pipe[1:0], acc_port_re || payload_port_re || scrub_out_read};
     end
-  end
+
+  assign stage_flags_valid = stage_read_pipe[2];
+  assign shared_flags_valid = shared_read_pipe[2];
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) out_we <= 1'b0;
-    else     out_we <= out_we_next;
-
-  always_ff @(posedge clk) begin
-    out_waddr <= out_waddr_next;
-    out_wdata <= out_wdata_next;
-  end
+    if (rst) begin
+      ecc_single <= 1'b0;
+      ecc_double <= 1'b0;
+    end else begin
+      ecc_single <= (stage_flags_valid && stage_single) || (shared_flags_valid && d2_single) ||
+                    (queue_rvalid && queue_single);
+      ecc_double <= (stage_flags_valid && stage_double) || (shared_flags_valid && d2_double) ||
+                    (queue_rvalid && queue_double);
+    end
 
   // Sequencer
 
   logic       serve_idle, counted, skip;
   logic [9:0] count_next;
+  logic [9:0] tracks_rest;
 
   assign skip = ev.overflow || (ev.clusters == '0 && ev.tracks == '0);
   assign count_next = ctl.count + 10'd1;
-
   assign serve_idle = ctl.serve_left == '0;
-  assign copy_now = ctl.copy_go;
 
-  // Split the remaining tracks into the next pass and the rest
-  function automatic logic [14:0] split_tracks(input logic [9:0] rest);
-    if (rest > 10'(P)) return {5'(P), rest - 10'(P)};
-    return {rest[4:0], 10'd0};
+  // Tracks not yet loaded, from the track pointer, which starts at 511 and steps down
+  assign tracks_rest = ev.tracks - 10'(9'd511 - ctl.track_ptr);
+
+  function automatic logic [4:0] pass_size(input logic [9:0] rest);
+    return rest > 10'(P) ? 5'(P) : rest[4:0];
   endfunction
 
   always_comb begin
     nx = ctl;
     counted = 1'b1;
-
-    // Scrub address steps
-    if (stage_scrub_ack) nx.scrub_stage = ctl.scrub_stage + 10'd1;
-    if (acc_scrub_ack) nx.scrub_acc = ctl.scrub_acc + 9'd1;
-    if (out_scrub_ack) nx.scrub_out = ctl.scrub_out + 9'd1;
 
     // Bank handover
     if (fill_valid && fill_ready) begin
@@ -1150,21 +1083,19 @@ module linker_engine
     nx.stream_valid = {ctl.stream_valid[RAM_LAT-1:1], 1'b0};
     nx.stream_track = {ctl.stream_track[RAM_LAT-1:1], 1'b0};
     nx.load_valid = arrive_valid && arrive_track;
-    if (arrive_valid && arrive_track) nx.arrive_slot = ctl.arrive_slot + 5'd1;
+    if (payload_load) nx.arrive_slot = ctl.arrive_slot + 5'd1;
     nx.cluster_pipe[RAM_LAT+1] = arrive_valid && !arrive_track;
     nx.cluster_pipe[RAM_LAT+2] = ctl.cluster_pipe[RAM_LAT+1];
     nx.cluster_pipe[RAM_LAT+3] = ctl.cluster_pipe[RAM_LAT+2];
 
     // Queue copy, which returns its index to zero for the next pass
-    if (copying) begin
-      nx.copy_left = (copy_now ? ctl.pass_tracks : ctl.copy_left) - 5'd1;
-      nx.copy_index = (nx.copy_left == '0) ? 5'd0 : ctl.copy_index + 5'd1;
-    end
+    if (copying)
+      nx.copy_index = (5'(ctl.copy_index + 5'd1) == (copy_now ? ctl.pass_tracks :
+                                                   ctl.serve_left + ctl.serve_index)) ?
+                      5'd0 : ctl.copy_index + 5'd1;
 
     // Compare tags
-    nx.compare_valid = {ctl.compare_valid[CMP_WRITE-1:1], 1'b0};
-    if (ctl.compare_valid[1]) nx.clear_addr = ctl.clear_addr + 9'd1;
-    if (write_valid) nx.write_count = ctl.write_count + 10'd1;
+    nx.compare_valid = {ctl.compare_valid[CMP_STAGES-1:1], 1'b0};
 
     // Queue service
     nx.serve_pipe = {ctl.serve_pipe[SERVE_STAGES-1:1], serve_issue};
@@ -1175,11 +1106,29 @@ module linker_engine
         nx.serve_index = ctl.serve_index + 5'd1;
       end
     end
-    if (se_valid && sp.core) nx.track_addr = ctl.track_addr + 9'd1;
-    if (write_stage && tap_write.acc) nx.bypass_ok = 1'b1;
+    if (track_core_three) nx.track_addr = ctl.track_addr + 9'd1;
 
     // Event error
     if (err_q) nx.error = 1'b1;
+
+    // Scrub walk: the staging banks, the accumulator, the output buffer, the payload
+    if (scrub_issue) begin
+      nx.scrub_stage = 3'd1;
+      nx.scrub_dirty = 1'b0;
+    end else if (ctl.scrub_stage != '0) begin
+      nx.scrub_stage = ctl.scrub_stage + 3'd1;
+    end
+    if (scrub_kind == SK_PAYLOAD && ctl.scrub_stage != '0 && payload_load)
+      nx.scrub_dirty = 1'b1;
+    if (scrub_result && scrub_kind == SK_STAGE) begin
+      nx.scrub_stage = 3'd0;
+      nx.scrub_pending = !scrub_clean;
+    end
+    if (scrub_done || scrub_retry) begin
+      nx.scrub_stage = 3'd0;
+      nx.scrub_pending = 1'b0;
+    end
+    nx.scrub_walk = ctl.scrub_walk + 12'(scrub_done);
 
     case (ctl.state)
       ST_INIT: begin
@@ -1199,10 +1148,7 @@ module linker_engine
           nx.count = '0;
           nx.cycles = '0;
           nx.error = 1'b0;
-          nx.write_count = '0;
-          nx.clear_addr = '0;
           nx.track_ptr = 9'd511;
-          nx.bypass_ok = 1'b0;
         end
       end
 
@@ -1212,7 +1158,7 @@ module linker_engine
         nx.arrive_slot = '0;
         if (ctl.count == '0) begin
           nx.track_addr = 9'((11'(ev.core_clusters) + 11'd1) >> 1);
-          {nx.pass_tracks, nx.tracks_rest} = split_tracks(ev.tracks);
+          nx.pass_tracks = pass_size(ev.tracks);
         end
         if (ctl.count == 10'(START_LAT - 1)) begin
           nx.count = '0;
@@ -1260,8 +1206,8 @@ module linker_engine
           nx.serve_phase = 2'd0;
           nx.serve_index = '0;
           nx.load_half = !ctl.load_half;
-          {nx.pass_tracks, nx.tracks_rest} = split_tracks(ctl.tracks_rest);
-          if (ctl.tracks_rest == '0) nx.state = ST_ACCWAIT;
+          nx.pass_tracks = pass_size(tracks_rest);
+          if (tracks_rest == '0) nx.state = ST_ACCWAIT;
           else nx.state = ST_LOAD;
         end
       end
@@ -1278,8 +1224,8 @@ module linker_engine
       end
 
       ST_CMP: begin
-        counted = !ctl.blk_valid;
-        if (!ctl.blk_valid) begin
+        counted = comparing;
+        if (comparing) begin
           nx.compare_valid[1] = 1'b1;
           nx.count = ctl.count + 10'd1;
           if (count_next == ev.core_clusters) begin
@@ -1301,7 +1247,6 @@ module linker_engine
         counted = 1'b0;
         if (!ctl.blk_valid) begin
           nx.blk_valid = 1'b1;
-          nx.last_cycles = ctl.cycles;
           if (ctl.work_bank) nx.bank_full[1] = 1'b0;
           else nx.bank_full[0] = 1'b0;
           nx.work_bank = !ctl.work_bank;
@@ -1317,29 +1262,298 @@ module linker_engine
 
     if (counted) nx.cycles = ctl.cycles + CYCLE_BITS'(1);
 
-    // Decode the RAM reads of the next cycle here, to keep the state decode off the RAM ports
-    nx.loading = nx.state == ST_LOAD;
-    nx.comparing = nx.state == ST_CMP && !nx.blk_valid;
-    nx.reading = nx.loading || nx.state == ST_STREAM || nx.comparing;
     nx.copy_go = nx.state == ST_COPY && nx.serve_left == '0 && !nx.blk_valid;
   end
+
+  // Cycle count of the last event, a status value rewritten at every handover
+  logic [CYCLE_BITS-1:0] last_cycles;
+
+  always_ff @(posedge clk)
+    if (handover) last_cycles <= ctl.cycles;
 
   // Outputs
   assign blk_valid = ctl.blk_valid;
   assign blk_desc = {blk.l1id, REGION, blk.overflow, blk.error, blk.links_missing, 5'd0,
                      blk.core_tracks, blk.core_clusters, blk.entries, blk.error};
-  assign engine_cycles = 16'(ctl.last_cycles);
+  assign engine_cycles = 16'(last_cycles);
   assign busy = ctl.state != ST_IDLE;
-
   assign dp_error = err_q || err_block_q;
 
-  // Read flags that the error outputs already cover, and staging bits the engine never reads
-  logic unused_flags;
-  assign unused_flags = ^{stage_rsingle, stage_rvalid, acc_rsingle, acc_rvalid,
-                          payload_rsingle, payload_rvalid, queue_rsingle, queue_rvalid,
-                          wr_data[63], wr_data[46:36]};
+  // Staging fields that the engine never reads, and flags that the error outputs cover
+  logic unused;
+  assign unused = ^{stage_fixed[63], stage_fixed[46:36], stage_data.quality, stage_data.flag,
+                    carry_first.parity,
+                    copy_next.dr2, queue_rvalid, p_aprod[35:32]};
 
 endmodule
+
+// Block RAM of 72-bit codewords, read on port B without an output register unless asked
+/* verilator lint_off DECLFILENAME */
+module engine_ebr #(
+  parameter int DEPTH        = 512,
+  parameter bit PORT_B_WRITE = 1'b0,
+  parameter bit OUTPUT_REG   = 1'b0,
+  parameter int ADDR_WIDTH   = $clog2(DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  a_we,
+  input  logic [ADDR_WIDTH-1:0] a_addr,
+  input  logic [71:0]           a_wdata,
+  input  logic                  b_re,
+  input  logic                  b_we,
+  input  logic [ADDR_WIDTH-1:0] b_addr,
+  input  logic [71:0]           b_wdata,
+  output logic [71:0]           b_rdata
+);
+
+  if (PORT_B_WRITE ? DEPTH > 1024 : DEPTH > 512) begin : gen_bad_depth
+    $error("engine_ebr: DEPTH too large for the tile width");
+  end
+
+`ifndef SYNTHESIS
+  logic [71:0] mem [DEPTH];
+  logic [71:0] b_q;
+  int          hook = -1;
+  int          collisions;
+
+  initial begin
+    collisions = 0;
+    for (int word = 0; word < DEPTH; word++) mem[word] = '0;
+    hook = tmr_pkg::register_ram($sformatf("%m"), "block", DEPTH, 72);
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [71:0] backdoor_read(int word);
+    return mem[word];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Apply a registry upset on top of a write to the same word. A read of a row that the
+  // other port writes at the same edge is undefined on the device, so it returns the word
+  // inverted, which the decoder flags, and is counted.
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    int          flip_word, flip_bit;
+    logic [71:0] flip_base;
+
+    if (a_we) mem[a_addr] <= a_wdata;
+    if (b_we) mem[b_addr] <= b_wdata;
+    if (a_we && b_we && a_addr == b_addr) collisions++;
+
+    flip_word = tmr_pkg::ram_flip_word_of(hook);
+    flip_bit = tmr_pkg::take_ram_flip(hook);
+    if (flip_bit >= 0) begin
+      flip_base = (a_we && flip_word == int'(a_addr)) ? a_wdata :
+                  (b_we && flip_word == int'(b_addr)) ? b_wdata : mem[flip_word];
+      flip_base[flip_bit] = ~flip_base[flip_bit];
+      mem[flip_word] <= flip_base;
+    end
+
+    if (b_re) begin
+      if (a_we && a_addr == b_addr) begin
+        b_q <= ~mem[b_addr];
+        collisions++;
+      end else begin
+        b_q <= mem[b_addr];
+      end
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
+  if (OUTPUT_REG) begin : gen_output_reg
+    always_ff @(posedge clk) b_rdata <= b_q;
+  end else begin : gen_output_direct
+    assign b_rdata = b_q;
+  end
+`else
+  localparam int  TILE_WIDTH = PORT_B_WRITE ? 18 : 36;
+  localparam int  TILE_SHIFT = PORT_B_WRITE ? 4 : 5;
+  localparam int  TILES = 72 / TILE_WIDTH;
+  localparam bit  WIDE = !PORT_B_WRITE;
+  localparam string READ_REG = OUTPUT_REG ? "OUTREG" : "NOREG";
+
+  logic [13:0] pins_a, pins_b;
+
+  // Put the byte enables on the low address pins, as the 36- and 18-bit modes expect
+  assign pins_a = 14'(a_addr) << TILE_SHIFT | (WIDE ? {10'd0, {4{a_we}}} : {12'd0, {2{a_we}}});
+  assign pins_b = 14'(b_addr) << TILE_SHIFT | (WIDE ? 14'd0 : {12'd0, {2{b_we}}});
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
+    logic [17:0] data_a, data_b;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] out_a, out_b;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Split a 36-bit tile over both data buses
+    if (WIDE) begin : gen_wide
+      assign {data_b, data_a} = a_wdata[36*tile +: 36];
+      assign b_rdata[36*tile +: 36] = {out_b, out_a};
+    end else begin : gen_narrow
+      assign data_a = a_wdata[18*tile +: 18];
+      assign data_b = b_wdata[18*tile +: 18];
+      assign b_rdata[18*tile +: 18] = out_b;
+    end
+
+    DP16KD #(
+      .DATA_WIDTH_A(TILE_WIDTH), .DATA_WIDTH_B(TILE_WIDTH),
+      .REGMODE_A(WIDE ? READ_REG : "NOREG"), .REGMODE_B(READ_REG),
+      .RESETMODE("ASYNC"), .ASYNC_RESET_RELEASE("ASYNC"),
+      .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+      .WRITEMODE_A(WIDE ? "NORMAL" : "READBEFOREWRITE"), .WRITEMODE_B("NORMAL"),
+      .CLKAMUX("CLKA"), .CLKBMUX("CLKB"), .GSR("DISABLED")
+    ) u_ebr (
+      .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(WIDE ? 1'b1 : a_we), .RSTA(1'b0),
+      .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+      .CLKB(clk), .CEB(b_re || b_we), .OCEB(1'b1), .WEB(WIDE ? 1'b0 : b_we), .RSTB(1'b0),
+      .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+      .DIA0(data_a[0]), .DIA1(data_a[1]), .DIA2(data_a[2]), .DIA3(data_a[3]), .DIA4(data_a[4]),
+      .DIA5(data_a[5]), .DIA6(data_a[6]), .DIA7(data_a[7]), .DIA8(data_a[8]), .DIA9(data_a[9]),
+      .DIA10(data_a[10]), .DIA11(data_a[11]), .DIA12(data_a[12]), .DIA13(data_a[13]),
+      .DIA14(data_a[14]), .DIA15(data_a[15]), .DIA16(data_a[16]), .DIA17(data_a[17]),
+      .ADA0(pins_a[0]), .ADA1(pins_a[1]), .ADA2(pins_a[2]), .ADA3(pins_a[3]),
+      .ADA4(pins_a[4]), .ADA5(pins_a[5]), .ADA6(pins_a[6]), .ADA7(pins_a[7]),
+      .ADA8(pins_a[8]), .ADA9(pins_a[9]), .ADA10(pins_a[10]), .ADA11(pins_a[11]),
+      .ADA12(pins_a[12]), .ADA13(pins_a[13]),
+      .DOA0(out_a[0]), .DOA1(out_a[1]), .DOA2(out_a[2]), .DOA3(out_a[3]), .DOA4(out_a[4]),
+      .DOA5(out_a[5]), .DOA6(out_a[6]), .DOA7(out_a[7]), .DOA8(out_a[8]), .DOA9(out_a[9]),
+      .DOA10(out_a[10]), .DOA11(out_a[11]), .DOA12(out_a[12]), .DOA13(out_a[13]),
+      .DOA14(out_a[14]), .DOA15(out_a[15]), .DOA16(out_a[16]), .DOA17(out_a[17]),
+      .DIB0(data_b[0]), .DIB1(data_b[1]), .DIB2(data_b[2]), .DIB3(data_b[3]), .DIB4(data_b[4]),
+      .DIB5(data_b[5]), .DIB6(data_b[6]), .DIB7(data_b[7]), .DIB8(data_b[8]), .DIB9(data_b[9]),
+      .DIB10(data_b[10]), .DIB11(data_b[11]), .DIB12(data_b[12]), .DIB13(data_b[13]),
+      .DIB14(data_b[14]), .DIB15(data_b[15]), .DIB16(data_b[16]), .DIB17(data_b[17]),
+      .ADB0(pins_b[0]), .ADB1(pins_b[1]), .ADB2(pins_b[2]), .ADB3(pins_b[3]),
+      .ADB4(pins_b[4]), .ADB5(pins_b[5]), .ADB6(pins_b[6]), .ADB7(pins_b[7]),
+      .ADB8(pins_b[8]), .ADB9(pins_b[9]), .ADB10(pins_b[10]), .ADB11(pins_b[11]),
+      .ADB12(pins_b[12]), .ADB13(pins_b[13]),
+      .DOB0(out_b[0]), .DOB1(out_b[1]), .DOB2(out_b[2]), .DOB3(out_b[3]), .DOB4(out_b[4]),
+      .DOB5(out_b[5]), .DOB6(out_b[6]), .DOB7(out_b[7]), .DOB8(out_b[8]), .DOB9(out_b[9]),
+      .DOB10(out_b[10]), .DOB11(out_b[11]), .DOB12(out_b[12]), .DOB13(out_b[13]),
+      .DOB14(out_b[14]), .DOB15(out_b[15]), .DOB16(out_b[16]), .DOB17(out_b[17]));
+  end
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// SECDED decoder of a codeword, data in the low bits
+/* verilator lint_off DECLFILENAME */
+module engine_decoder #(
+  parameter int DATA_WIDTH  = 64,
+  parameter bit FIX_CHECK   = 1'b0,
+  parameter bit HALF        = 1'b0,
+  parameter int CHECK_WIDTH = ecc_pkg::check_width(DATA_WIDTH),
+  parameter int OUT_WIDTH   = HALF ? DATA_WIDTH / 2 : DATA_WIDTH
+) (
+  input  logic [DATA_WIDTH+CHECK_WIDTH-1:0] word,
+  input  logic                              half,
+  output logic [OUT_WIDTH-1:0]              data,
+  output logic [CHECK_WIDTH-1:0]            check,
+  output logic                              single_error,
+  output logic                              double_error
+);
+
+  localparam ecc_pkg::table_t COLUMNS = ecc_pkg::column_table(CHECK_WIDTH);
+  localparam int LOW = ecc_pkg::low_width(CHECK_WIDTH);
+  localparam int HIGH = CHECK_WIDTH - LOW;
+  localparam logic [(1 << ecc_pkg::MAX_CHECK)-1:0] SINGLES =
+    ecc_pkg::single_syndromes(DATA_WIDTH, CHECK_WIDTH, COLUMNS);
+
+  if (LOW > 4 || HIGH > 4) begin : gen_bad_width
+    $error("engine_decoder: the line decoder takes at most 8 check bits");
+  end
+
+  function automatic int column_of(int position);
+    return int'(COLUMNS[position*ecc_pkg::MAX_CHECK +: ecc_pkg::MAX_CHECK]);
+  endfunction
+
+  logic [CHECK_WIDTH-1:0] syndrome;
+
+  ecc_check_tree #(.DATA_WIDTH(DATA_WIDTH), .SYNDROME(1'b1)) u_syndrome (
+    .data(word[DATA_WIDTH-1:0]), .check(word[DATA_WIDTH +: CHECK_WIDTH]), .result(syndrome));
+
+  // Decode each syndrome half to one-hot lines. The cells are instantiated, because ABC
+  // otherwise folds the lines back into every corrected bit.
+  logic [(1 << LOW)-1:0]  low_line;
+  logic [(1 << HIGH)-1:0] high_line;
+  logic [3:0]             low_pins, high_pins;
+
+  assign low_pins = 4'(syndrome[LOW-1:0]);
+  assign high_pins = 4'(syndrome[CHECK_WIDTH-1:LOW]);
+
+  for (genvar value = 0; value < (1 << LOW); value++) begin : gen_low
+    localparam logic [15:0] INIT = 16'(1) << value;
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(INIT)) u_lut (.A(low_pins[0]), .B(low_pins[1]), .C(low_pins[2]),
+                               .D(low_pins[3]), .Z(low_line[value]));
+`else
+    assign low_line[value] = INIT[low_pins];
+`endif
+  end
+
+  for (genvar value = 0; value < (1 << HIGH); value++) begin : gen_high
+    localparam logic [15:0] INIT = 16'(1) << value;
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(INIT)) u_lut (.A(high_pins[0]), .B(high_pins[1]), .C(high_pins[2]),
+                               .D(high_pins[3]), .Z(high_line[value]));
+`else
+    assign high_line[value] = INIT[high_pins];
+`endif
+  end
+
+  // Correct a bit as A ^ (B & C) from its own line in each half
+  localparam logic [15:0] FIX_INIT = 16'h6A6A;
+
+  function automatic int low_of(int column);
+    return column % (1 << LOW);
+  endfunction
+
+  function automatic int high_of(int column);
+    return column >> LOW;
+  endfunction
+
+  logic [DATA_WIDTH-1:0] fixed;
+
+  for (genvar position = 0; position < DATA_WIDTH; position++) begin : gen_fix
+    localparam int COLUMN = column_of(position);
+
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(FIX_INIT)) u_lut (.A(word[position]), .B(low_line[low_of(COLUMN)]),
+                                   .C(high_line[high_of(COLUMN)]), .D(1'b0),
+                                   .Z(fixed[position]));
+`else
+    assign fixed[position] = word[position] ^ (low_line[low_of(COLUMN)] &&
+                                               high_line[high_of(COLUMN)]);
+`endif
+  end
+
+  if (HALF) begin : gen_half
+    assign data = half ? fixed[DATA_WIDTH-1:OUT_WIDTH] : fixed[OUT_WIDTH-1:0];
+  end else begin : gen_whole
+    logic unused_half;
+
+    assign unused_half = half;
+    assign data = fixed;
+  end
+
+  // Check bits name themselves with a unit syndrome
+  if (FIX_CHECK) begin : gen_check
+    for (genvar j = 0; j < CHECK_WIDTH; j++) begin : gen_bit
+      if (j < LOW) begin : gen_low_bit
+        assign check[j] = word[DATA_WIDTH + j] ^ (low_line[1 << j] && high_line[0]);
+      end else begin : gen_high_bit
+        assign check[j] = word[DATA_WIDTH + j] ^ (low_line[0] && high_line[1 << (j - LOW)]);
+      end
+    end
+  end else begin : gen_no_check
+    assign check = word[DATA_WIDTH +: CHECK_WIDTH];
+  end
+
+  assign single_error = SINGLES[ecc_pkg::MAX_CHECK'(syndrome)];
+  assign double_error = syndrome != '0 && !single_error;
+
+endmodule
+/* verilator lint_on DECLFILENAME */
 
 // Unsigned multiplier with its own registers
 /* verilator lint_off DECLFILENAME */

@@ -289,8 +289,8 @@ def build(rng):
         config=board.Config(pt_link=0, dr2_max=40, cal_a=0, cal_b=0, cal_k2=0))
 
     missing = [(board.GOOD, board.GOOD)] * 16
-    missing[9] = (board.CRC, board.ABSENT)
-    missing[14] = (board.SIZE, board.L1ID)
+    missing[9] = (board.NEWER, board.DOWN)
+    missing[14] = (board.LATE, board.NEWER)
     add("overflow_missing", overflow_event(), copy_states=missing)
 
     add("late_builder", links_of(nominal[2]), release_delay=3000)

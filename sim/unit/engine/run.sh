@@ -3,7 +3,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/tb_units2/engine
+out=${ENGINE_BUILD:-$root/build/tb_units2/engine}
 cases=${ENGINE_CASES:-$root/tests/cases/engine}
 mkdir -p "$out"
 cd "$root"

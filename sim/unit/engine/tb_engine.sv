@@ -7,6 +7,7 @@ module tb_engine;
   /* verilator lint_off UNUSEDSIGNAL */
   localparam int WAIT_READ = 8;
   localparam int WAIT_LIMIT = 400000;
+  localparam int ST_COPY = 6;
   localparam int ST_CMP = 8;
 
   // Schedule constants and read latency of the linker engine chapter
@@ -42,45 +43,44 @@ module tb_engine;
   // Engines and table copies
   logic [2:0]     rst_tmr;
   logic           rst;
-  engine_config_t cfg_copies [3];
+  engine_config_t cfg;
 
   logic [7:0]          wr_en, bank_free, fill_valid, fill_ready;
   logic [8:0]          wr_addr [8];
   logic [63:0]         wr_data [8];
-  logic [7:0]          wr_parity, flip_en;
-  logic [8:0]          flip_addr [8];
-  logic [63:0]         flip_data [8];
+  logic [71:0]         wr_code [8];
+  logic [71:0]         wr_flip [8];
   staging_desc_t       fill_desc [8];
-  logic [7:0]          cal_req, cal_error;
+  logic [7:0]          cal_req, cal_valid;
   logic [10:0]         cal_addr [8];
-  logic [31:0]         cal_entry [8];
-  logic [1:0]          cal_parity [8];
-  logic [7:0]          blk_valid, blk_re, blk_rvalid, blk_rsingle, blk_rdouble, blk_release;
+  logic [15:0]         cal_pt [8];
+  engine_pkg::cal_result_t cal_result [2];
+  logic [7:0]          blk_valid, blk_re, blk_rvalid, blk_release;
   block_desc_t         blk_desc [8];
   logic [8:0]          blk_raddr [8];
-  logic [63:0]         blk_rdata [8];
+  logic [71:0]         blk_rdata [8];
   logic [15:0]         engine_cycles [8];
   logic [7:0]          busy, dp_error, ecc_single, ecc_double;
 
   logic [7:0] fill_bank, out_write;
   logic [3:0] state [8];
   logic [23:0] work_l1id [8];
+  int          collisions [8];
 
   for (genvar r = 0; r < 8; r++) begin : gen_engine
-    // Take the parity from the write as the router sends it, then apply any planted flip
-    assign wr_parity[r] = ^{wr_en[r], wr_addr[r], wr_data[r][62:47], wr_data[r][35:0]};
+    // Encode each staging word as the router does, then apply any planted codeword flip
+    assign wr_code[r] = {ecc_pkg::encode(ecc_pkg::data_t'(wr_data[r]), 64)[7:0], wr_data[r]} ^
+                        wr_flip[r];
 
     linker_engine #(.REGION(3'(r))) u_engine (
-      .clk, .rst_tmr, .rst, .cfg_copies,
-      .wr_en(wr_en[r] ^ flip_en[r]), .wr_addr(wr_addr[r] ^ flip_addr[r]),
-      .wr_data(wr_data[r] ^ flip_data[r]), .wr_parity(wr_parity[r]), .bank_free(bank_free[r]),
+      .clk, .rst_tmr, .rst, .cfg,
+      .wr_en(wr_en[r]), .wr_addr(wr_addr[r]), .wr_data(wr_code[r]), .bank_free(bank_free[r]),
       .fill_valid(fill_valid[r]), .fill_desc(fill_desc[r]), .fill_ready(fill_ready[r]),
-      .cal_req(cal_req[r]), .cal_addr(cal_addr[r]), .cal_entry(cal_entry[r]),
-      .cal_parity(cal_parity[r]), .cal_error(cal_error[r]),
+      .cal_req(cal_req[r]), .cal_addr(cal_addr[r]), .cal_pt(cal_pt[r]),
+      .cal_valid(cal_valid[r]), .cal_result(cal_result[r / 4]),
       .blk_valid(blk_valid[r]), .blk_desc(blk_desc[r]), .blk_raddr(blk_raddr[r]),
       .blk_re(blk_re[r]), .blk_rvalid(blk_rvalid[r]), .blk_rdata(blk_rdata[r]),
-      .blk_rsingle(blk_rsingle[r]),
-      .blk_rdouble(blk_rdouble[r]), .blk_release(blk_release[r]),
+      .blk_release(blk_release[r]),
       .engine_cycles(engine_cycles[r]), .busy(busy[r]), .dp_error(dp_error[r]),
       .ecc_single(ecc_single[r]), .ecc_double(ecc_double[r]));
 
@@ -89,6 +89,8 @@ module tb_engine;
     assign state[r] = 4'(u_engine.ctl.state);
     assign work_l1id[r] = u_engine.ev.l1id;
     assign out_write[r] = u_engine.out_we;
+    assign collisions[r] = u_engine.u_stage.collisions + u_engine.u_acc.collisions +
+                           u_engine.u_out.collisions + u_engine.u_payload.collisions;
   end
 
   logic        run, host_write;
@@ -99,30 +101,39 @@ module tb_engine;
 
   for (genvar t = 0; t < 2; t++) begin : gen_table
     logic [10:0] addr [4];
-    logic [31:0] entry [4];
-    logic [1:0]  parity [4];
+    logic [15:0] pt [4];
 
     for (genvar e = 0; e < 4; e++) begin : gen_port
       assign addr[e] = cal_addr[4*t + e];
-      assign cal_entry[4*t + e] = entry[e];
-      assign cal_parity[4*t + e] = parity[e];
+      assign pt[e] = cal_pt[4*t + e];
     end
 
     cal_table u_table (
-      .clk, .rst_tmr, .eng_req(cal_req[4*t +: 4]), .eng_addr(addr), .eng_entry(entry),
-      .eng_parity(parity), .eng_error(cal_error[4*t +: 4]),
+      .clk, .rst_tmr, .eng_req(cal_req[4*t +: 4]), .eng_addr(addr), .eng_pt(pt),
+      .eng_valid(cal_valid[4*t +: 4]), .eng_result(cal_result[t]),
       .run, .host_write, .host_addr, .host_wdata, .host_rdata(host_rdata[t]),
       .host_write_ignored(write_ignored[t]), .ecc_single(table_single[t]),
       .ecc_double(table_double[t]));
   end
 
   function automatic logic [71:0] table_word(int t, int row);
-    if (t == 0) return gen_table[0].u_table.mem[row];
-    return gen_table[1].u_table.mem[row];
+    if (t == 0) return gen_table[0].u_table.u_ram.mem[row];
+    return gen_table[1].u_table.u_ram.mem[row];
+  endfunction
+
+  // Decode an output-buffer entry as the fragment builder does
+  function automatic logic [63:0] decode_entry(logic [71:0] word, output bit single,
+                                               output bit double);
+    ecc_pkg::decode_t result = ecc_pkg::decode(ecc_pkg::data_t'(word[63:0]),
+                                               ecc_pkg::check_t'(word[71:64]), 64);
+    single = result.single_error;
+    double = result.double_error;
+    return result.data[63:0];
   endfunction
 
   // Flag counters
   int single_seen [8], double_seen [8], error_seen [8], held_writes [8], read_latency_errors;
+  int scrub_cancels;
   int read_single [8], read_double [8], table_flags;
 
   always @(posedge clk) begin
@@ -133,6 +144,8 @@ module tb_engine;
       held_writes[r] += int'(out_write[r] && blk_valid[r]);
     end
     table_flags += int'(|table_single) + int'(|table_double);
+    scrub_cancels += int'(gen_engine[0].u_engine.scrub_retry) +
+                     int'(gen_engine[SCRUB_REGION].u_engine.scrub_retry);
   end
 
   // Vectors
@@ -151,16 +164,17 @@ module tb_engine;
   int    events;
   int    fault_mark [64], fault_mark_double [64], fault_mark_error [64];
 
-  // Staging write upsets, each on the write of core cluster 17 of one region
+  // Staging write upsets, each on the write of core cluster 17 of one region: one copy of
+  // the voted write address or enable, or one bit of the codeword on the bus
   localparam int WRITE_UPSETS = 3;
   localparam int UPSET_ADDRESS = 17;
   localparam string UPSET_EVENT [WRITE_UPSETS] = '{"back_to_back_0", "back_to_back_1",
                                                    "back_to_back_2"};
   localparam int UPSET_REGION [WRITE_UPSETS] = '{1, 4, 0};
-  localparam string UPSET_FIELD [WRITE_UPSETS] = '{"address", "word", "enable"};
-  localparam int UPSET_BIT [WRITE_UPSETS] = '{5, 28, 0};
+  localparam string UPSET_FIELD [WRITE_UPSETS] = '{"address copy", "codeword", "enable copy"};
+  localparam int UPSET_BIT [WRITE_UPSETS] = '{5, 28, 10};
   bit    upset_planted [WRITE_UPSETS];
-  int    upset_mark [WRITE_UPSETS];
+  int    upset_mark [WRITE_UPSETS], upset_single [WRITE_UPSETS];
 
   function automatic int find_write_upset(int e, int region);
     for (int u = 0; u < WRITE_UPSETS; u++)
@@ -202,22 +216,22 @@ module tb_engine;
       return;
     end
     for (int e = 0; e < events; e++) begin
-      engine_config_t cfg;
+      engine_config_t event_config;
       fields = $fscanf(file, "%s %s %h %d %d %d %d %d %d %d", token, name, l1id, delay, pt_link,
                        dr2_max, cal_a, cal_b, cal_k2, faults);
       if (fields != 10 || token != "event") begin
         check(1'b0, $sformatf("%s: unparsed event line %0d", path, e));
         return;
       end
-      cfg.pt_link = 16'(pt_link);
-      cfg.dr2_max = 9'(dr2_max);
-      cfg.cal_a = 16'(cal_a);
-      cfg.cal_b = 24'(cal_b);
-      cfg.cal_k2 = 16'(cal_k2);
+      event_config.pt_link = 16'(pt_link);
+      event_config.dr2_max = 9'(dr2_max);
+      event_config.cal_a = 16'(cal_a);
+      event_config.cal_b = 24'(cal_b);
+      event_config.cal_k2 = 16'(cal_k2);
       event_name.push_back(name);
       event_l1id.push_back(l1id);
       event_delay.push_back(delay);
-      event_cfg.push_back(cfg);
+      event_cfg.push_back(event_config);
       fault_first.push_back(fault_region.size());
       fault_count.push_back(faults);
       for (int f = 0; f < faults; f++) begin
@@ -378,7 +392,7 @@ module tb_engine;
           end
         end
         current_cfg = event_cfg[e];
-        for (int k = 0; k < 3; k++) cfg_copies[k] = current_cfg;
+        cfg = current_cfg;
         repeat (4) @(posedge clk);
       end
 
@@ -400,20 +414,24 @@ module tb_engine;
           int region = 8*e + r;
           int u = find_write_upset(e, r);
           wr_en[r] = w < write_count[region];
-          flip_en[r] = 1'b0;
-          flip_addr[r] = '0;
-          flip_data[r] = '0;
+          wr_flip[r] = '0;
           if (w < write_count[region]) begin
             wr_addr[r] = 9'(write_addr_list[write_first[region] + w]);
             wr_data[r] = write_data_list[write_first[region] + w];
 
-            // Plant the upset after the parity is formed, as a flip in the write register would
+            // Flip one copy of the write register as it takes this write, or the bus word
             if (u >= 0 && int'(wr_addr[r]) == UPSET_ADDRESS) begin
-              if (UPSET_FIELD[u] == "address") flip_addr[r][UPSET_BIT[u]] = 1'b1;
-              else if (UPSET_FIELD[u] == "word") flip_data[r][UPSET_BIT[u]] = 1'b1;
-              else flip_en[r] = 1'b1;
+              if (UPSET_FIELD[u] == "codeword") begin
+                wr_flip[r][UPSET_BIT[u]] = 1'b1;
+              end else begin
+                int index = tmr_pkg::index_of(
+                    $sformatf("tb_engine.gen_engine[%0d].u_engine.u_stage_write", r));
+                check(index >= 0, $sformatf("no upset hook for the staging write of region %0d", r));
+                if (index >= 0) void'(tmr_pkg::request_flip(index, u, UPSET_BIT[u]));
+              end
               upset_planted[u] = 1'b1;
               upset_mark[u] = error_seen[r];
+              upset_single[u] = single_seen[r];
               $display("tb_engine: flipped the staging write %s bit %0d of %s region %0d address %0d",
                        UPSET_FIELD[u], UPSET_BIT[u], event_name[e], r, UPSET_ADDRESS);
             end
@@ -422,11 +440,7 @@ module tb_engine;
         @(posedge clk);
       end
       #1 wr_en = '0;
-      flip_en = '0;
-      for (int r = 0; r < 8; r++) begin
-        flip_addr[r] = '0;
-        flip_data[r] = '0;
-      end
+      for (int r = 0; r < 8; r++) wr_flip[r] = '0;
 
       // Upset a staged word in the bank being filled
       for (int r = 0; r < 8; r++) begin
@@ -485,12 +499,137 @@ module tb_engine;
     end
   endtask
 
+  // Scrub checks. A single error planted in an idle word must be rewritten corrected, and
+  // counted, within one walk of the scrub.
+  localparam int SCRUB_REGION = 5;
+  localparam int SCRUB_LIMIT = 40000;
+
+  function automatic logic [71:0] engine_word(int ram, int word);
+    case (ram)
+      0: return gen_engine[SCRUB_REGION].u_engine.u_stage.backdoor_read(word);
+      1: return gen_engine[SCRUB_REGION].u_engine.u_acc.backdoor_read(word);
+      2: return gen_engine[SCRUB_REGION].u_engine.u_out.backdoor_read(word);
+      default: return gen_engine[SCRUB_REGION].u_engine.u_payload.backdoor_read(word);
+    endcase
+  endfunction
+
+  function automatic int engine_ram_index(int ram);
+    string suffix, name, unit;
+    unit = ram == 0 ? "u_stage" : ram == 1 ? "u_acc" : ram == 2 ? "u_out" : "u_payload";
+    suffix = $sformatf("gen_engine[%0d].u_engine.%s", SCRUB_REGION, unit);
+    for (int index = 0; index < tmr_pkg::rams(); index++) begin
+      name = tmr_pkg::ram_name_of(index);
+      if (name.len() >= suffix.len() &&
+          name.substr(name.len() - suffix.len(), name.len() - 1) == suffix)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  task automatic scrub_words(string label, int rams [$], int words [$], int bits [$]);
+    logic [71:0] original [$];
+    int mark, waited, restored, index;
+    mark = single_seen[SCRUB_REGION];
+    for (int k = 0; k < rams.size(); k++) begin
+      original.push_back(engine_word(rams[k], words[k]));
+      index = engine_ram_index(rams[k]);
+      check(index >= 0, $sformatf("%s: no RAM hook for RAM %0d", label, rams[k]));
+      if (index < 0) return;
+      void'(tmr_pkg::request_ram_flip(index, words[k], bits[k]));
+      while (tmr_pkg::ram_flip_pending()) @(posedge clk);
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      restored = 0;
+      for (int k = 0; k < rams.size(); k++)
+        restored += int'(engine_word(rams[k], words[k]) == original[k]);
+    end while (restored < rams.size() && waited < SCRUB_LIMIT);
+    $display("tb_engine: %s: %0d of %0d planted single errors rewritten by the scrub in %0d cycles",
+             label, restored, rams.size(), waited);
+    check(restored == rams.size(),
+          $sformatf("%s: %0d of %0d words still wrong after %0d cycles", label,
+                    rams.size() - restored, rams.size(), waited));
+    check(single_seen[SCRUB_REGION] - mark >= rams.size(),
+          $sformatf("%s: %0d corrected words counted, expected at least %0d", label,
+                    single_seen[SCRUB_REGION] - mark, rams.size()));
+  endtask
+
+  // While the builder holds the blocks, the engine waits before its queue copy or its
+  // compare and owns the bank of its next event, which the scrub must then cover
+  function automatic bit held(int r);
+    return state[r] == 4'(ST_COPY) || state[r] == 4'(ST_CMP);
+  endfunction
+
+  task automatic staging_scrub_check();
+    int waited = 0, bank, half;
+    int rams [$], words [$], bits [$];
+    while (!held(SCRUB_REGION) && waited < WAIT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(held(SCRUB_REGION), "the held engine never waited for the builder");
+    // Take a core cluster that the compare reads later, the payload of slot 0 that the
+    // service reads later, and an idle accumulator word
+    bank = int'(gen_engine[SCRUB_REGION].u_engine.ctl.work_bank);
+    half = int'(gen_engine[SCRUB_REGION].u_engine.ctl.load_half);
+    if (state[SCRUB_REGION] == 4'(ST_CMP)) half = 1 - half;
+    rams = '{0, 1, 3};
+    words = '{512 * bank + 2, 450, half};
+    bits = '{41, 66, 3};
+    scrub_words("scrub of words in use while the builder holds the block", rams, words, bits);
+  endtask
+
+  // A reader that reads the output buffer in five of every six cycles leaves the scrub its
+  // read cycle but takes every write-back cycle, so a corrected word must stay wrong, its
+  // write-back cancelled, until the reader stops
+  task automatic scrub_cancel_check();
+    localparam int WORD = 200;
+    logic [71:0] original;
+    int index, cancels, waited, phase;
+    original = gen_engine[0].u_engine.u_out.backdoor_read(WORD);
+    index = -1;
+    for (int k = 0; k < tmr_pkg::rams(); k++)
+      if (tmr_pkg::ram_name_of(k) == "tb_engine.gen_engine[0].u_engine.u_out") index = k;
+    check(index >= 0, "no RAM hook for the output buffer of region 0");
+    if (index < 0) return;
+    void'(tmr_pkg::request_ram_flip(index, WORD, 9));
+    while (tmr_pkg::ram_flip_pending()) @(posedge clk);
+    cancels = 0;
+    waited = 0;
+    phase = 0;
+    while (cancels < 3 && waited < SCRUB_LIMIT) begin
+      #1 blk_raddr[0] = 9'd7;
+      blk_re[0] = phase != 0;
+      phase = phase == 5 ? 0 : phase + 1;
+      @(posedge clk);
+      waited++;
+      cancels += int'(gen_engine[0].u_engine.scrub_retry);
+    end
+    #1 blk_re[0] = 1'b0;
+    $display("tb_engine: %0d output-buffer write-backs cancelled by reads in %0d cycles", cancels,
+             waited);
+    check(cancels >= 3, $sformatf("cancel: %0d cancelled write-backs, expected 3", cancels));
+    check(gen_engine[0].u_engine.u_out.backdoor_read(WORD) != original,
+          "cancel: the word was rewritten while the reads took every write-back cycle");
+    waited = 0;
+    while (gen_engine[0].u_engine.u_out.backdoor_read(WORD) != original && waited < SCRUB_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(gen_engine[0].u_engine.u_out.backdoor_read(WORD) == original,
+          "cancel: the word was not rewritten after the reads stopped");
+    $display("tb_engine: the cancelled word was rewritten %0d cycles after the reads stopped",
+             waited);
+  endtask
+
   // Consumer: the fragment builder side
-  logic [63:0] probe_entries [8];
+  logic [71:0] probe_entries [8];
   bit          probe_done;
 
   task automatic read_entry(int r, int entry, output logic [63:0] data, output bit single,
-                            output bit double);
+                            output bit double, output logic [71:0] raw);
     int latency = 0;
     #1;
     blk_raddr[r] = 9'(entry);
@@ -501,15 +640,14 @@ module tb_engine;
       @(posedge clk);
       #1 latency++;
     end
-    data = blk_rdata[r];
-    single = blk_rsingle[r];
-    double = blk_rdouble[r];
+    raw = blk_rdata[r];
+    data = decode_entry(raw, single, double);
     if (latency + 1 != DOC_READ_LATENCY) read_latency_errors++;
   endtask
 
   // Read entries on every cycle and find the latency at which they line up
   task automatic latency_probe(int r, int entries);
-    logic [63:0] seen [32];
+    logic [71:0] seen [32];
     bit          valid [32];
     int measured = -1, valid_at = -1;
     #1 blk_raddr[r] = 9'd0;
@@ -545,6 +683,7 @@ module tb_engine;
         logic [31:0] expected_header, got, want;
         logic [31:0] words [$];
         logic [63:0] data;
+        logic [71:0] raw;
         bit single, double, any_single, any_double, double_fault;
         int cycles_expected, cycles_rtl;
         string label;
@@ -568,6 +707,7 @@ module tb_engine;
           $display("tb_engine: holding the blocks of %s for %0d cycles", event_name[e],
                    event_delay[e]);
           repeat (event_delay[e]) @(posedge clk);
+          staging_scrub_check();
           #1;
         end
 
@@ -591,7 +731,6 @@ module tb_engine;
         expected_entries = (cc + 1) / 2 + tc;
         if (double_fault && f_out < 0) expected_header[27] = 1'b1;
         write_upset = find_write_upset(e, r);
-        if (write_upset >= 0) expected_header[27] = 1'b1;
         check(blk_desc[r].l1id == 24'(event_l1id[e]),
               $sformatf("%s: block Level-1 ID %h, expected %h", label, blk_desc[r].l1id,
                         event_l1id[e]));
@@ -620,10 +759,10 @@ module tb_engine;
         if (entries > expected_entries) entries = expected_entries;
         words.push_back(blk_desc[r].header);
         for (int k = 0; k < entries; k++) begin
-          read_entry(r, k, data, single, double);
+          read_entry(r, k, data, single, double, raw);
           any_single |= single;
           any_double |= double;
-          if (k < 8) probe_entries[k] = data;
+          if (k < 8) probe_entries[k] = raw;
           if (k < (cc + 1) / 2) begin
             words.push_back(data[31:0]);
             if (2*k + 1 < cc) words.push_back(data[63:32]);
@@ -632,13 +771,7 @@ module tb_engine;
             words.push_back(data[63:32]);
           end
         end
-        if (write_upset >= 0) begin
-          int differ = 0;
-          for (int k = 1; k < word_count[region]; k++)
-            if (k >= words.size() || words[k] !== word_list[word_first[region] + k]) differ++;
-          $display("tb_engine: %s is spoiled by its staging write upset, %0d of %0d words differ, not compared",
-                   label, differ, word_count[region] - 1);
-        end else if (!double_fault || f_out >= 0) begin
+        if (!double_fault || f_out >= 0) begin
           for (int k = 1; k < word_count[region]; k++) begin
             want = word_list[word_first[region] + k];
             got = k < words.size() ? words[k] : 32'hx;
@@ -658,28 +791,37 @@ module tb_engine;
           $display("tb_engine: %s is spoiled by its double upset, words not compared", label);
         end
 
-        // Upset outcomes
+        // Upset outcomes. The output buffer is decoded by its reader, so its upsets must show
+        // in the reader's flags, and the others in the engine's.
         if (f_any >= 0) begin
           mark = double_fault ? fault_mark_double[f_any] : fault_mark[f_any];
-          if (double_fault) begin
-            check((double_seen[r] > mark) && (f_out < 0 || any_double),
-                  $sformatf("%s: double upset not flagged (ecc_double %0d, read flag %0d)", label,
-                            double_seen[r] - mark, any_double));
-            if (f_out < 0)
-              check(error_seen[r] > fault_mark_error[f_any],
-                    $sformatf("%s: dp_error not pulsed after the upset", label));
+          if (f_out >= 0) begin
+            check(double_fault ? any_double : any_single,
+                  $sformatf("%s: output buffer %s upset not flagged by the decoder", label,
+                            double_fault ? "double" : "single"));
+          end else if (double_fault) begin
+            check(double_seen[r] > mark,
+                  $sformatf("%s: double upset not flagged (ecc_double %0d)", label,
+                            double_seen[r] - mark));
+            check(error_seen[r] > fault_mark_error[f_any],
+                  $sformatf("%s: dp_error not pulsed after the upset", label));
           end else begin
             check(single_seen[r] > mark,
                   $sformatf("%s: single upset not reported as corrected", label));
           end
         end
 
-        // A staging write upset is counted once, when its block is handed over
+        // A staging write upset is masked or corrected: the block is unchanged, no datapath
+        // error is counted, and a codeword upset is counted as corrected
         if (write_upset >= 0) begin
           repeat (4) @(posedge clk);
-          check(upset_planted[write_upset] && error_seen[r] - upset_mark[write_upset] == 1,
-                $sformatf("%s: staging write upset of the %s counted %0d times, expected once",
+          check(upset_planted[write_upset] && error_seen[r] == upset_mark[write_upset] &&
+                !blk_desc[r].datapath_error,
+                $sformatf("%s: staging write upset of the %s counted %0d times as a datapath error",
                           label, UPSET_FIELD[write_upset], error_seen[r] - upset_mark[write_upset]));
+          if (UPSET_FIELD[write_upset] == "codeword")
+            check(single_seen[r] > upset_single[write_upset],
+                  $sformatf("%s: staging codeword upset not reported as corrected", label));
         end
 
         // Documented read latency, once on a block of at least eight entries
@@ -704,7 +846,6 @@ module tb_engine;
     rst_tmr = 3'b111;
     rst = 1'b1;
     wr_en = '0;
-    flip_en = '0;
     fill_valid = '0;
     blk_re = '0;
     blk_release = '0;
@@ -715,13 +856,12 @@ module tb_engine;
     for (int r = 0; r < 8; r++) begin
       wr_addr[r] = '0;
       wr_data[r] = '0;
-      flip_addr[r] = '0;
-      flip_data[r] = '0;
+      wr_flip[r] = '0;
       blk_raddr[r] = '0;
       fill_desc[r] = '0;
     end
     current_cfg = '0;
-    for (int k = 0; k < 3; k++) cfg_copies[k] = '0;
+    cfg = '0;
 
     if (!$value$plusargs("cases=%s", folder)) begin
       check(1'b0, "no +cases=FOLDER given");
@@ -745,6 +885,24 @@ module tb_engine;
       consume();
       accumulator_faults();
     join
+
+    // Scrub of the idle engine: the accumulator, the output buffer and the payload
+    begin
+      int rams [$], words [$], bits [$];
+      repeat (100) @(posedge clk);
+      rams = '{1, 2, 3, 2};
+      words = '{300, 400, 30, 17};
+      bits = '{5, 70, 33, 0};
+      scrub_words("scrub of the idle engine", rams, words, bits);
+    end
+    $display("tb_engine: %0d scrub write-backs or reads cancelled in regions 0 and %0d",
+             scrub_cancels, SCRUB_REGION);
+    scrub_cancel_check();
+    for (int r = 0; r < 8; r++)
+      check(collisions[r] == 0,
+            $sformatf("region %0d: %0d reads met a write to the same row", r, collisions[r]));
+    check(gen_table[0].u_table.u_ram.collisions + gen_table[1].u_table.u_ram.collisions == 0,
+          "a table read met a write to the same row");
 
     for (int r = 0; r < 8; r++)
       check(held_writes[r] == 0,
