@@ -130,7 +130,13 @@ characters. The running disparity is updated from every symbol, block by block,
 valid or not. The ones in each half of the 6b block are counted in LUT4 cells
 that are instantiated, so that the block's properties are mapped from the two
 counts. A registered trial of the same function took 118 LUT4 when ABC mapped it
-from the code bits and 55 with the counts as cells.
+from the code bits and 55 with the counts as cells. Each bit of the 5b value is
+built as a six-input LUT from four instantiated LUT4 cells, two PFUMX and one
+L6MUX21, with the tables computed from the decoding function at elaboration.
+This takes 20 cells where ABC took about 34. The value of an invalid or control
+symbol is never used, and the tables give 0 there. Synthesis of the receiver
+alone needs the declarations of ``sim/unit/lane/slice_cells_bb.sv``, which the
+whole design takes from the timing unit.
 
 Frames and ring writes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +241,14 @@ The selector's release pointer ``ring_release`` jumps by whole frames. A followe
 on the link clock steps toward it one entry per link cycle, 246 cycles (3.41 µs)
 for a largest frame, and its Gray value crosses back to SCLK the same way. On
 SCLK the voted, decoded value is held in a triplicated register, which keeps the
-synchronizer vote and the Gray decoding out of the fill subtractor.
+synchronizer vote and the Gray decoding out of the path into the fill levels.
+Without it the path missed 120.24 MHz on one of three seeds.
+
+Each follower is held as its Gray count alone, in one triplicated register, and
+is stepped in Gray. When the count has even parity bit 0 flips, and otherwise
+the bit above the lowest one flips (the top bit at the wrap from 1,023 to 0).
+The follower stops when its count equals the Gray code of its target. No binary
+copy is kept, so the synchronizers see only the flip-flops of that register.
 
 Fill levels, busy and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +256,9 @@ Fill levels, busy and drops
 The fill is the write pointer minus the release follower as seen on SCLK. It
 counts every entry written and reserved, the open frame included, against a
 release that lags the selector's own, so it is never too low. Three levels are
-formed from it and registered.
+formed from it and registered. Room and full are triplicated, because one wrong
+cycle of either could let a write reach the release. Busy is a plain register,
+since a wrong cycle only raises busy for one cycle.
 
 .. list-table:: Fill levels
    :header-rows: 1
@@ -253,7 +268,7 @@ formed from it and registered.
      - Use
    * - busy
      - 768 or more
-     - ``ring_busy``, through a two-stage synchronizer per copy
+     - ``ring_busy``, through a plain two-stage synchronizer
    * - room
      - 1,020 or less (three or more free entries)
      - a frame may start
@@ -283,8 +298,8 @@ output registers. The read port takes no scrub, because every entry is written
 once, read and corrected by the selector's decoder, and written again only
 after the selector has released it.
 
-``aligned`` is the lane's aligned level through a two-stage synchronizer per
-copy, voted, and reported one link cycle late so that ``tap`` is loaded first.
+``aligned`` is the lane's voted aligned level through a plain two-stage
+synchronizer, reported one link cycle late so that ``tap`` is loaded first.
 ``tap`` is the tap chosen by the last scan, taken across as held data while
 ``aligned`` is high. ``lock_lost`` pulses when ``aligned`` falls on an unmasked
 lane, unless ``ring_reset`` shows a reset. ``frame_dropped`` pulses for each
@@ -297,7 +312,7 @@ Special cases
 Mask
 ~~~~
 
-``mask`` is taken into SCLK through a two-stage synchronizer per copy. A masked
+``mask`` is taken into SCLK through a plain two-stage synchronizer. A masked
 lane starts no frame and writes nothing. A frame open when the mask takes effect
 ends with *lost* set. Clearing the mask takes effect at the next K27.7.
 Alignment goes on while the lane is masked.
@@ -348,7 +363,9 @@ Protection
 ~~~~~~~~~~
 
 The protected state is held in ``tmr_reg`` cells and triplicated
-synchronizers, 134 bits in 402 flip-flops as ``flow/check_tmr.py`` counts them.
+synchronizers, 106 bits in 318 flip-flops as ``flow/check_tmr.py`` counts them.
+It is what must survive an upset: the control state, the pointers and the
+chains that carry them across, and the drop toggle that feeds a counter.
 
 .. list-table:: Protected bits of one receiver
    :header-rows: 1
@@ -365,32 +382,43 @@ synchronizers, 134 bits in 402 flip-flops as ``flow/check_tmr.py`` counts them.
    * - write pointer and frame base
      - sclk
      - 20
-   * - commit follower, count and Gray copy
+   * - commit follower, Gray count
+     - sclk
+     - 10
+   * - room and full levels, drop toggle and open frame
+     - sclk
+     - 4
+   * - release follower as seen on SCLK
+     - sclk
+     - 10
+   * - release follower synchronizer
      - sclk
      - 20
-   * - release follower as seen, fill levels, drop toggle
-     - sclk
-     - 15
-   * - release follower synchronizer and mask synchronizer
-     - sclk
-     - 22
-   * - release follower, count and Gray copy
+   * - release follower, Gray count
+     - link
+     - 10
+   * - commit follower synchronizer
      - link
      - 20
-   * - last seen aligned and drop toggle
+   * - drop toggle synchronizer and last seen drop toggle
      - link
-     - 2
-   * - commit follower, status and busy synchronizers
-     - link
-     - 26
+     - 3
 
-Each follower keeps its count in binary and its Gray copy in a second register
-loaded from the same next value, so that the synchronizers see only flip-flops.
-The gearbox, bit history, running disparity, word window, CRC, counts, record
-fields, write staging, DELAYF controls and tap counter are datapath registers.
-An upset there can spoil one frame or one scan, which the confirm window, the
-next loss of lock or the CRC of the twin copy catches. The delay setting itself
-is held in the DELAYF.
+Values that can be formed again from protected state are not stored twice. The
+binary position of a follower and the fill are decoded or computed from the
+voted registers in every cycle. The release follower as seen on SCLK is the one
+exception, held for timing as described above.
+
+The busy level, ``aligned`` on the link side and ``mask`` on SCLK cross on plain
+two-stage synchronizers, and the busy level and the last seen ``aligned`` are
+plain registers. An upset there lasts one cycle. It can end an open frame as
+*lost*, show as one lock loss with ``aligned`` low for one link cycle, or raise
+busy for one cycle, so it spoils at most one frame or event and is counted,
+and it never moves a pointer. The gearbox, bit history, running disparity,
+word window, CRC, counts, record fields, write staging, DELAYF controls and tap
+counter are datapath registers as well. An upset there can spoil one frame or
+one scan, which the confirm window, the next loss of lock or the CRC of the
+twin copy catches. The delay setting itself is held in the DELAYF.
 
 Ports
 -----
@@ -524,9 +552,12 @@ Clock crossings
    * - release follower
      - link to sclk
      - Gray count, one step per link cycle, two-stage synchronizer per copy, voted
-   * - busy level, aligned, drop toggle
+   * - drop toggle
      - sclk to link
      - two-stage synchronizer per copy, voted
+   * - busy level, aligned
+     - sclk to link
+     - plain two-stage synchronizer
    * - either reset
      - each way
      - two-stage reset synchronizer per copy, one pair per side in the side block
@@ -537,7 +568,7 @@ Clock crossings
        one link period
    * - ``mask``
      - link to sclk
-     - two-stage synchronizer per copy, voted
+     - plain two-stage synchronizer
 
 Side block
 ----------
@@ -702,12 +733,17 @@ crossings as one unit.
 Testbench
 ---------
 
-``sim/unit/lane/run.sh`` builds three benches in Verilator and fails on any
+``sim/unit/lane/run.sh`` builds four benches in Verilator and fails on any
 failed check, a build failure, a time-out or a missing closing line.
 ``LANE_BUILD`` sets its output folder and ``LANE_OOC`` that of ``ooc.sh``.
 
 ``tb_lane_decoder`` compares the decoder with the model's 8b/10b decoding for all
-1,024 code words at both running disparities, 536 of them valid.
+1,024 code words at both running disparities, 536 of them valid. It runs twice,
+on the RTL and on the decoder synthesized alone with Yosys, whose netlist is
+simulated with the slice cell models of ``sim/unit/lane/slice_cells.sv``. The
+second run checks the instantiated cells, which the RTL simulation does not
+use. It fails with 248 misses when the two inputs of one of the decoder's PFUMX
+cells are swapped in the RTL.
 
 ``tb_lane`` runs one receiver in slot 0 of a side block. It drives ``rx_bits``
 with four bits per SCLK cycle and models the DELAYF, with the eye open from tap
@@ -740,7 +776,7 @@ rising at 768 entries, and the drop and lock-loss counts at marks in the stream.
    * - the release held until frames are dropped, four times, with the fill at
        the start of a frame made exactly 1,022 − *L*, 1,020 and 1,021
      - busy, a frame cut before T0, one cut after H0 and one dropped
-   * - one flip of one copy of every triplicated bit, 145 flips under traffic
+   * - one flip of one copy of every triplicated bit, 132 flips under traffic
      - every frame unchanged
    * - a link reset and a lane reset in mid-frame
      - the ring restarting at entry 0, an empty ring in the first link cycle
@@ -754,15 +790,14 @@ Resources and timing
 --------------------
 
 The figures below come from ``sim/unit/lane/ooc.sh`` on the receiver and side
-block of this chapter. The script synthesizes each block alone with Yosys 0.69
-(``read_slang -D SYNTHESIS flow/tmr_cells_bb.sv`` and the common RTL, then
-``synth_ecp5``), counts the
-triplicated flip-flops with ``flow/check_tmr.py``, and places and routes
-``sim/unit/lane/lane_ooc_top.sv``, one receiver in slot 0 of a side block whose
-other fifteen slots are ports, with ``nextpnr-ecp5 --85k --package CABGA554
---speed 7 --out-of-context --freq 96`` and a pre-pack script that sets SCLK to
-160 MHz and the link clock to 96 MHz. A logic cell count is LUT4 + 2 × CCU2C + 6
-× TRELLIS_DPR16X4.
+block of this chapter (run ``lane_03_area``). The script synthesizes each block
+alone with Yosys 0.69 (``read_slang -D SYNTHESIS flow/tmr_cells_bb.sv`` and the
+common RTL, then ``synth_ecp5``), counts the triplicated flip-flops with
+``flow/check_tmr.py``, and places and routes ``sim/unit/lane/lane_ooc_top.sv``,
+one receiver in slot 0 of a side block whose other fifteen slots are ports, with
+``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 96``
+and a pre-pack script that sets SCLK to 160 MHz and the link clock to 96 MHz. A
+logic cell count is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4.
 
 .. list-table:: Resources
    :header-rows: 1
@@ -772,11 +807,11 @@ other fifteen slots are ports, with ``nextpnr-ecp5 --85k --package CABGA554
      - Side block
      - Budget, receiver and side block
    * - LUT4
-     - 613
+     - 593
      - 221
      -
    * - CCU2C
-     - 44
+     - 34
      - 30
      -
    * - TRELLIS_DPR16X4
@@ -784,11 +819,11 @@ other fifteen slots are ports, with ``nextpnr-ecp5 --85k --package CABGA554
      - 0
      -
    * - Logic cells
-     - 701
+     - 661
      - 281
      - 330 and 420
    * - TRELLIS_FF
-     - 661
+     - 585
      - 472
      -
    * - DP16KD
@@ -800,60 +835,65 @@ other fifteen slots are ports, with ``nextpnr-ecp5 --85k --package CABGA554
      - 0
      -
    * - Protected bits
-     - 134
+     - 106
      - 26
      -
 
-Thirty-two receivers and two side blocks take 22,994 logic cells against the
-budget of 11,400, and the receiver alone misses its 330 by more than a factor of
-two. The table shows where the receiver's cells go. Each figure is the drop in
-the receiver's count when the part is replaced by a stub and the rest is
-synthesized again, so the parts overlap and do not add up exactly.
+Thirty-two receivers and two side blocks take 21,714 logic cells against the
+budget of 11,400, and the receiver alone misses its 330 by 331 cells. The table
+shows where the receiver's cells go. Each LUT4 and CCU2C is charged to the
+registers and ports that its output reaches before the next flip-flop, and a
+cell that reaches several parts is split evenly between them. ABC9 moves these
+figures by up to about ten cells from one build to the next.
 
-.. list-table:: Where the receiver's cells go
+.. list-table:: Where the receiver's cells go (run lane_03_area)
    :header-rows: 1
 
    * - Part
      - Logic cells
-   * - record fields, their checks and the record multiplexer
-     - 172
-   * - release follower, its crossing back and its held copy on SCLK
-     - 71
+   * - record fields, counts, size check and kept counts
+     - 110
+   * - release follower, its crossing, the held copy, the fill and the levels
+     - 105
    * - commit follower and its crossing
-     - 61
-   * - phase alignment
+     - 84
+   * - write word multiplexer, ring encoder and write port
+     - 83
+   * - 8b/10b decoder
+     - 72
+   * - phase alignment and DELAYF controls
+     - 54
+   * - write pointer and frame base
+     - 47
+   * - gearbox and word lock
+     - 41
+   * - CRC and its check
      - 32
-   * - ring encoder
-     - 17
-   * - CRC update
-     - 13
+   * - the rest (frame parse, ring control, event crossings)
+     - 33
 
-The rest, about 335 cells, is the gearbox, the decoder, word lock, the frame
-parse, the write pointer, frame base, fill levels and the event and status
-crossings. The decoder alone, synthesized as its own top, takes 87 cells.
-
-.. list-table:: Fmax out of context (MHz)
+.. list-table:: Fmax out of context (MHz, run lane_03_area)
    :header-rows: 1
 
    * - Seed
      - SCLK
      - Link clock
    * - 1
-     - 148.37
-     - 167.28
+     - 145.56
+     - 156.05
    * - 2
-     - 155.45
-     - 170.91
+     - 137.55
+     - 148.88
    * - 3
-     - 147.73
-     - 177.56
+     - 141.06
+     - 167.70
 
-Every seed meets 120.24 MHz on SCLK and the 96 MHz goal on the link clock, and
-every seed misses the 160 MHz goal on SCLK, by 3 to 8 %. The longest SCLK paths
-run from the write pointer through the fill subtractor into the fill levels
-(seed 2) and, in the side block, from the sampled tap through the centre
-subtractor into the run ring (seeds 1 and 3). The lane ports between the
-receivers and the side block are unconstrained in these runs except where the
-harness ties them together, so the routes from the other fifteen lanes are not
-timed. Hold was not examined, and no run of the side's clocks in the full
-design has been made.
+Every seed meets 120.24 MHz on SCLK, by 14 to 21 %, and the 96 MHz goal on the
+link clock. Every seed misses the 160 MHz goal on SCLK, by 9 to 14 %. The
+longest SCLK paths run from the ring state through the step decision into the
+write pointer's carry chain (seeds 2 and 3) and, in the side block, from the
+sampled tap through the centre subtractor into the run ring (seed 1). The lane
+ports between the receivers and the side block are unconstrained in these runs
+except where the harness ties them together, so the routes from the other
+fifteen lanes are not timed. Hold was not examined, and no run of the side's
+clocks in the full design has been made.

@@ -114,21 +114,19 @@ module lane_receiver #(
 
   // Protected alignment and ring frame state. Only the lane reset clears the alignment,
   // and either reset clears the ring.
-  localparam int CW = $bits(control_t);
-
   control_t      control, control_next;
   ring_control_t ring, ring_next;
-  logic [3*CW-1:0] control_copies;
+  logic [3*$bits(control_t)-1:0] unused_control_copies;
   logic [11:0]   unused_ring_copies;
   logic [1:0]    unused_control_mismatch;
 
-  tmr_reg #(.WIDTH(CW)) u_control (
+  tmr_reg #(.WIDTH($bits(control_t))) u_control (
     .clk      (sclk),
     .rst      (sclk_rst_tmr),
     .en       (1'b1),
     .d        (control_next),
     .q        (control),
-    .q_copies (control_copies),
+    .q_copies (unused_control_copies),
     .mismatch (unused_control_mismatch[0])
   );
 
@@ -223,16 +221,13 @@ module lane_receiver #(
   // Mask and delay flag into this clock
   logic       mask_sync, cflag_sync;
   logic [1:0] cflag_chain;
-  logic [2:0] mask_copies;
 
-  sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3), .RESET_VALUE(1'b1)) u_mask_sync (
+  sync_level #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) u_mask_sync (
     .clk (sclk),
-    .rst (sclk_rst_tmr),
-    .d   ({3{mask}}),
-    .q   (mask_copies)
+    .rst (sclk_rst),
+    .d   (mask),
+    .q   (mask_sync)
   );
-
-  assign mask_sync = majority(mask_copies);
 
   always_ff @(posedge sclk or posedge sclk_rst)
     if (sclk_rst) cflag_chain <= 2'b00;
@@ -271,14 +266,13 @@ module lane_receiver #(
   logic [59:0] unused_pointer_copies;
   logic [1:0]  unused_pointer_mismatch;
 
-  // Form the increment from the vote alone, so that the step decision meets it only at
-  // the final multiplexer
-  assign pointer_next = pointer_load ? frame_base : write_pointer + 10'd1;
+  // Step through the carry input, which saves the multiplexer after the incrementer
+  assign pointer_next = pointer_load ? frame_base : write_pointer + 10'(pointer_step);
 
   tmr_reg #(.WIDTH(10)) u_write_pointer (
     .clk      (sclk),
     .rst      (write_side_tmr),
-    .en       (pointer_step || pointer_load),
+    .en       (1'b1),
     .d        (pointer_next),
     .q        (write_pointer),
     .q_copies (unused_pointer_copies[29:0]),
@@ -295,8 +289,9 @@ module lane_receiver #(
     .mismatch (unused_pointer_mismatch[1])
   );
 
-  // Hold the release pointer as seen on SCLK in its own triplicated register, so that
-  // the synchronizer vote and the Gray decoding stay out of the fill subtractor
+  // Hold the release follower as seen on SCLK, which takes the vote and the Gray decoding
+  // out of the path into the levels. It is triplicated, because the levels must never
+  // see a wrong release.
   logic [9:0]  release_seen;
   logic [29:0] unused_release_copies;
   logic        unused_release_mismatch;
@@ -315,38 +310,33 @@ module lane_receiver #(
   assign frame_words = write_pointer[7:0] + ~frame_base[7:0];
   assign ring_fill = write_pointer - release_seen;
 
-  // Fill levels: busy at 768 entries, room to start a frame up to 1,020, and full at
-  // 1,023. They are registered, which takes the subtractor out of the frame decisions. A
-  // level is one cycle old when it is used, and the write pointer never moves in the
-  // cycle before a decision that reads it, so no write can pass the release. Busy holds
-  // while the write pointer is swapped out, and the others are not read then.
-  typedef struct packed {
-    logic busy;
-    logic room;
-    logic full;
-  } levels_t;
-
-  levels_t    levels, levels_next;
-  logic [8:0] levels_copies;
-  logic       unused_levels_mismatch, pointers_swapped;
+  // Register room and full, which takes the subtractor out of the frame decisions. A level
+  // is one cycle old when it is used, and the write pointer never moves in the cycle before
+  // a decision that reads it, so no write can pass the release. Both stay triplicated,
+  // because one wrong cycle of either could let a write reach the release.
+  logic [1:0] levels, levels_next;
+  logic       ring_room, ring_full, fill_busy, unused_levels_mismatch, pointers_swapped;
+  logic [5:0] unused_levels_copies;
 
   assign pointers_swapped = ring.state == SWAP || ring.state == HEAD || ring.state == TAIL;
+  assign levels_next = {!(&ring_fill[9:2] && |ring_fill[1:0]), &ring_fill};
+  assign {ring_room, ring_full} = levels;
 
-  always_comb begin
-    levels_next.busy = pointers_swapped ? levels.busy : &ring_fill[9:8];
-    levels_next.room = !(&ring_fill[9:2] && |ring_fill[1:0]);
-    levels_next.full = &ring_fill;
-  end
-
-  tmr_reg #(.WIDTH($bits(levels_t))) u_levels (
+  tmr_reg #(.WIDTH(2)) u_levels (
     .clk      (sclk),
     .rst      (write_side_tmr),
     .en       (1'b1),
     .d        (levels_next),
     .q        (levels),
-    .q_copies (levels_copies),
+    .q_copies (unused_levels_copies),
     .mismatch (unused_levels_mismatch)
   );
+
+  // Keep busy in a plain register, since a wrong cycle only raises busy for a cycle. It
+  // holds while the write pointer is swapped out.
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst)               fill_busy <= 1'b0;
+    else if (!pointers_swapped) fill_busy <= &ring_fill[9:8];
 
   // Frame parse
   logic        enable, in_frame, have_word, stopped, release_q, shift_q;
@@ -464,10 +454,6 @@ module lane_receiver #(
 
   // Frame decisions on each decoded symbol. After a cut the frame is still parsed to
   // its end, because its checks cover the frame as received.
-  logic ring_full;
-
-  assign ring_full = levels.full;
-
   always_comb begin
     frame_end = 1'b0;
     end_lost = 1'b0;
@@ -611,7 +597,7 @@ module lane_receiver #(
   // A frame that the lane left in the cycle that the ring opened it ends at once as lost
   assign ring_end = frame_end || !in_frame;
 
-  assign start_room = levels.room;
+  assign start_room = ring_room;
   assign opening = ring.state == IDLE && ring.start_pending && in_frame && start_room;
 
   always_comb begin
@@ -670,15 +656,17 @@ module lane_receiver #(
   // Record fields of the open frame
   always_ff @(posedge sclk) begin
     if (opening) begin
-      level1_id <= 24'd0;
       record_length <= 8'd0;
     end else if ((ring.state == OPEN && write_q) || (ring.state == LAST && t0_written)) begin
       record_length <= frame_words;
     end
 
     // An opened frame always has room for H0, so H0 is taken as it is released or ends
-    // the frame as T0
-    if ((release_q || (ring.state == LAST && t0_written)) && received_words == 8'd1)
+    // the frame as T0. The clear at the opening never meets the load, because H0 comes at
+    // least four characters after K27.7.
+    if (opening)
+      level1_id <= 24'd0;
+    else if ((release_q || (ring.state == LAST && t0_written)) && received_words == 8'd1)
       level1_id <= word_shift;
 
     if (ring.state == OPEN && ring_end) begin
@@ -812,17 +800,13 @@ module lane_receiver #(
   assign scan_record = record_held;
   assign delay_direction = 1'b0;
 
-  // Busy level, every entry written, one chain per copy
-  logic [2:0] busy_in_link;
-
-  sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3)) u_busy_sync (
+  // Busy level into the link clock
+  sync_level #(.WIDTH(1), .STAGES(2)) u_busy_sync (
     .clk (link_clk),
-    .rst (link_rst_tmr),
-    .d   ({levels_copies[8], levels_copies[5], levels_copies[2]}),
-    .q   (busy_in_link)
+    .rst (link_rst),
+    .d   (fill_busy),
+    .q   (ring_busy)
   );
-
-  assign ring_busy = majority(busy_in_link);
 
   // Frame drop events, counted by a toggle that only the link reset clears. A frame
   // still open or waiting when the lane reset arrives is counted in the first cycle of
@@ -868,34 +852,37 @@ module lane_receiver #(
     .far_position (release_far)
   );
 
-  // Aligned and the drop toggle on the link clock
-  localparam int ALIGNED_BIT = 1;
+  // Take aligned across on a plain chain, where an upset spoils at most one event and
+  // shows as a lock loss. The drop toggle feeds a counter, so it stays triplicated.
+  logic       aligned_link, aligned_seen, dropped_link, dropped_seen, unused_seen_mismatch;
+  logic [2:0] dropped_in_link, unused_seen_copies;
 
-  logic [2:0] aligned_in_link, dropped_in_link;
-  logic       aligned_link, dropped_link;
-  logic [1:0] seen;
-  logic [5:0] unused_seen_copies;
-  logic       unused_seen_mismatch;
-
-  sync_level #(.WIDTH(2), .STAGES(2), .COPIES(3)) u_status_sync (
+  sync_level #(.WIDTH(1), .STAGES(2)) u_aligned_sync (
     .clk (link_clk),
-    .rst (link_rst_tmr),
-    .d   ({control_copies[2*CW + ALIGNED_BIT], events_copies[4],
-           control_copies[CW + ALIGNED_BIT], events_copies[2],
-           control_copies[ALIGNED_BIT], events_copies[0]}),
-    .q   ({aligned_in_link[2], dropped_in_link[2], aligned_in_link[1], dropped_in_link[1],
-           aligned_in_link[0], dropped_in_link[0]})
+    .rst (link_rst),
+    .d   (control.aligned),
+    .q   (aligned_link)
   );
 
-  assign aligned_link = majority(aligned_in_link);
+  sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3)) u_dropped_sync (
+    .clk (link_clk),
+    .rst (link_rst_tmr),
+    .d   ({events_copies[4], events_copies[2], events_copies[0]}),
+    .q   (dropped_in_link)
+  );
+
   assign dropped_link = majority(dropped_in_link);
 
-  tmr_reg #(.WIDTH(2)) u_seen (
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) aligned_seen <= 1'b0;
+    else          aligned_seen <= aligned_link;
+
+  tmr_reg #(.WIDTH(1)) u_dropped_seen (
     .clk      (link_clk),
     .rst      (link_rst_tmr),
     .en       (1'b1),
-    .d        ({aligned_link, dropped_link}),
-    .q        (seen),
+    .d        (dropped_link),
+    .q        (dropped_seen),
     .q_copies (unused_seen_copies),
     .mismatch (unused_seen_mismatch)
   );
@@ -911,9 +898,9 @@ module lane_receiver #(
 
   // Count a lock loss where aligned falls on an unmasked lane, unless a lane reset took
   // it down. The reset is seen here at once, and aligned only after its synchronizer.
-  assign lock_lost = seen[1] && !aligned_link && !mask && !read_blocked;
-  assign frame_dropped = seen[0] ^ dropped_link;
-  assign aligned = aligned_link && seen[1];
+  assign lock_lost = aligned_seen && !aligned_link && !mask && !read_blocked;
+  assign frame_dropped = dropped_seen ^ dropped_link;
+  assign aligned = aligned_link && aligned_seen;
   assign tap = tap_held;
   assign ring_reset = read_blocked;
 
@@ -1003,6 +990,38 @@ module lane_symbol_decoder (
   assign ones_high = 2'(code[7]) + 2'(code[8]) + 2'(code[9]);
 `endif
 
+  // Build each bit of the 5b decode as a six-input LUT from four LUT4 cells and the slice
+  // multiplexers. ABC spread the table over about 34 cells, and this takes 20.
+  function automatic logic [63:0] table_6b(int position);
+    logic [63:0] bits;
+    for (int block = 0; block < 64; block++) begin
+      logic [4:0] decoded = decode_6b(6'(block));
+      bits[block] = decoded[position];
+    end
+    return bits;
+  endfunction
+
+  logic [4:0] value_6b;
+
+`ifdef SYNTHESIS
+  for (genvar position = 0; position < 5; position++) begin : gen_value
+    localparam logic [63:0] TABLE = table_6b(position);
+    logic [3:0] quarter;
+    logic [1:0] half;
+
+    for (genvar part = 0; part < 4; part++) begin : gen_quarter
+      LUT4 #(.INIT(TABLE[16*part +: 16])) u_lut (
+        .A(code[4]), .B(code[5]), .C(code[6]), .D(code[7]), .Z(quarter[part]));
+    end
+
+    PFUMX u_low (.ALUT(quarter[1]), .BLUT(quarter[0]), .C0(code[8]), .Z(half[0]));
+    PFUMX u_high (.ALUT(quarter[3]), .BLUT(quarter[2]), .C0(code[8]), .Z(half[1]));
+    L6MUX21 u_top (.D0(half[0]), .D1(half[1]), .SD(code[9]), .Z(value_6b[position]));
+  end
+`else
+  assign value_6b = decode_6b(code[9:4]);
+`endif
+
   logic [2:0] ones_6b, ones_4b;
   logic       bad_after_negative, bad_after_positive, k28, k_family, middle;
   logic       alternate_error, block4_error;
@@ -1042,7 +1061,7 @@ module lane_symbol_decoder (
     comma = k28 && (code[3:0] == 4'b1010 || code[3:0] == 4'b0101) && code[3] == code[4];
     frame_start = code == 10'b110110_1000 || code == 10'b001001_0111;
     frame_end = code == 10'b101110_1000 || code == 10'b010001_0111;
-    value = {decode_4b(code[3:0]), decode_6b(code[9:4])};
+    value = {decode_4b(code[3:0]), value_6b};
   end
 
 endmodule
@@ -1060,34 +1079,36 @@ module lane_ring_follower (
   output logic [9:0] far_position
 );
 
-  // Step one entry per cycle. The Gray copies are registered from the next count, so
-  // that each copy changes one bit at a time and no logic sits before the synchronizers.
-  logic [9:0]  position, step, next;
-  logic [29:0] unused_binary_copies, gray_copies, far_copies;
-  logic [9:0]  unused_gray, far_gray;
-  logic [1:0]  unused_mismatch;
+  // Keep only the Gray count, which is what crosses, and step it in Gray
+  logic [9:0]  gray, next, flip, lower_zero;
+  logic [29:0] gray_copies, far_copies;
+  logic [9:0]  far_gray;
+  logic        parity, arrived, unused_mismatch;
 
-  assign step = position + 10'd1;
-  assign next = !hold && position != target ? step : position;
+  // Flip bit 0 on even parity, otherwise the bit above the lowest one, and the top bit
+  // at the wrap from 1,023 to 0
+  always_comb begin
+    parity = ^gray;
+    lower_zero[0] = 1'b1;
+    for (int bit_index = 1; bit_index < 10; bit_index++)
+      lower_zero[bit_index] = lower_zero[bit_index - 1] && !gray[bit_index - 1];
+    flip[0] = !parity;
+    for (int bit_index = 1; bit_index < 9; bit_index++)
+      flip[bit_index] = parity && gray[bit_index - 1] && lower_zero[bit_index - 1];
+    flip[9] = parity && ((gray[8] && lower_zero[8]) || (gray[9] && lower_zero[9]));
+  end
 
-  tmr_reg #(.WIDTH(10)) u_binary (
-    .clk      (clk),
-    .rst      (rst_tmr),
-    .en       (1'b1),
-    .d        (next),
-    .q        (position),
-    .q_copies (unused_binary_copies),
-    .mismatch (unused_mismatch[0])
-  );
+  assign arrived = gray == (target ^ (target >> 1));
+  assign next = !hold && !arrived ? gray ^ flip : gray;
 
   tmr_reg #(.WIDTH(10)) u_gray (
     .clk      (clk),
     .rst      (rst_tmr),
     .en       (1'b1),
-    .d        (next ^ (next >> 1)),
-    .q        (unused_gray),
+    .d        (next),
+    .q        (gray),
     .q_copies (gray_copies),
-    .mismatch (unused_mismatch[1])
+    .mismatch (unused_mismatch)
   );
 
   sync_level #(.WIDTH(10), .STAGES(2), .COPIES(3)) u_sync (

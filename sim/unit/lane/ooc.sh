@@ -15,6 +15,7 @@ done
 
 common="rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv"
 common="$common rtl/common/sync_level.sv rtl/common/reset_sync_tmr.sv rtl/common/ecc_ram.sv"
+common="$common sim/unit/lane/slice_cells_bb.sv"
 
 # Synthesize the receiver, the side block and the harness alone
 synth() {

@@ -22,7 +22,7 @@ close() {
 }
 
 # Stop at once on a missing tool
-for tool in verilator python3 timeout; do
+for tool in verilator yosys python3 timeout; do
   command -v "$tool" > /dev/null || { fail "$tool not found"; close; }
 done
 
@@ -51,29 +51,29 @@ for file in "${rtl[@]}"; do
   [ -f "$file" ] || { fail "missing $file"; close; }
 done
 
-# Build and run each bench, and judge it by its closing line
+# Build and run each bench on the sources given, and judge it by its closing line
 run_bench() {
-  local bench=$1
-  shift
-  echo "run.sh: building $bench in Verilator"
-  rm -rf "$out/obj_$bench"
+  local name=$1 bench=$2
+  shift 2
+  echo "run.sh: building $name in Verilator"
+  rm -rf "$out/obj_$name"
   if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal \
        -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-       --top-module "$bench" -Mdir "$out/obj_$bench" -o "$bench" "${rtl[@]}" \
-       "sim/unit/lane/$bench.sv" > "$out/build_$bench.log" 2>&1; then
-    fail "Verilator build of $bench, see $out/build_$bench.log"
+       --top-module "$bench" -Mdir "$out/obj_$name" -o "$bench" "${sources[@]}" \
+       "sim/unit/lane/$bench.sv" > "$out/build_$name.log" 2>&1; then
+    fail "Verilator build of $name, see $out/build_$name.log"
     return
   fi
 
-  echo "run.sh: running $bench"
-  timeout 1500 "$out/obj_$bench/$bench" "$@" 2>&1 | tee "$out/run_$bench.log"
+  echo "run.sh: running $name"
+  timeout 1500 "$out/obj_$name/$bench" "$@" 2>&1 | tee "$out/run_$name.log"
   local status=${PIPESTATUS[0]}
   local line
-  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$bench.log" | tail -n 1)
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$name.log" | tail -n 1)
   if [ "$status" -eq 124 ]; then
-    fail "$bench timed out"
+    fail "$name timed out"
   elif [ -z "$line" ]; then
-    fail "$bench ended without a closing line (status $status)"
+    fail "$name ended without a closing line (status $status)"
   else
     passed=$((passed + ${line%% passed*}))
     local count=${line#*, }
@@ -81,7 +81,22 @@ run_bench() {
   fi
 }
 
-run_bench tb_lane_decoder +vectors="$out/decoder.txt"
-run_bench tb_lane +stream="$out/stream"
-run_bench tb_lanes
+sources=("${rtl[@]}")
+run_bench tb_lane_decoder tb_lane_decoder +vectors="$out/decoder.txt"
+
+# Synthesize the decoder alone, so that its slice cells are checked as they are mapped
+echo "run.sh: synthesizing the decoder"
+if ! TMPDIR=/tmp timeout 600 yosys -q -l "$out/decoder_synth.log" -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv \
+     ${rtl[*]} sim/unit/lane/slice_cells_bb.sv --top lane_symbol_decoder; \
+     synth_ecp5 -top lane_symbol_decoder; write_verilog -noattr $out/decoder_netlist.v" \
+     > /dev/null 2>&1; then
+  fail "synthesis of the decoder, see $out/decoder_synth.log"
+else
+  sources=("$out/decoder_netlist.v" sim/unit/lane/slice_cells.sv)
+  run_bench tb_lane_decoder_netlist tb_lane_decoder +vectors="$out/decoder.txt"
+fi
+
+sources=("${rtl[@]}")
+run_bench tb_lane tb_lane +stream="$out/stream"
+run_bench tb_lanes tb_lanes
 close

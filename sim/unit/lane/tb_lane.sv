@@ -544,19 +544,26 @@ module tb_lane;
   // end of TAIL and R1 at the end of SETTLE, and the follower must not pass them before.
   // The synchronizers alone would hide an early step from the reader, so it is checked
   // here on the lane side. States SWAP to SETTLE are 4 to 7.
-  logic [9:0] record_base;
+  logic [9:0] record_base, commit_position;
   int         early_commits;
+
+  // The follower keeps only its Gray count
+  always_comb begin
+    commit_position[9] = dut.u_commit.gray[9];
+    for (int bit_index = 8; bit_index >= 0; bit_index--)
+      commit_position[bit_index] = commit_position[bit_index + 1] ^ dut.u_commit.gray[bit_index];
+  end
 
   always @(posedge sclk) begin
     logic [9:0] ahead;
-    ahead = dut.u_commit.position - record_base;
+    ahead = commit_position - record_base;
     if (dut.ring.state == 3'd4) record_base = dut.frame_base;
     if ((dut.ring.state == 3'd5 || dut.ring.state == 3'd6) && ahead != 10'd0 && ahead < 10'd512 ||
         dut.ring.state == 3'd7 && ahead > 10'd1 && ahead < 10'd512) begin
       early_commits++;
       if (early_commits <= 4)
         $display("tb_lane: commit follower at %0d while the record at %0d is being written",
-                 dut.u_commit.position, record_base);
+                 commit_position, record_base);
     end
   end
 
