@@ -18,6 +18,7 @@ rtl/io/lane_io_side.sv
 rtl/io/clock_core.sv
 rtl/lane/lane_side.sv
 rtl/lane/lane_receiver.sv
+rtl/select/ring_decoder.sv
 rtl/select/event_sequencer.sv
 rtl/select/link_selector.sv
 rtl/router/region_router.sv

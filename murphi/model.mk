@@ -5,21 +5,13 @@ MODEL_BUILD ?= build/select/murphi
 RUMUR ?= rumur
 CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 
 MODELS := selector_msg selector_pipe
 
-# Planted faults and the message each must produce
-BROKEN_msg_1 := commit out of order
-BROKEN_msg_2 := good copy lost
-BROKEN_msg_3 := space reclaimed when idle
-BROKEN_msg_4 := good copy lost
-BROKEN_msg_5 := violated
-BROKEN_pipe_1 := ID resolved before its accept
-BROKEN_pipe_2 := good copy lost
-BROKEN_pipe_3 := late frame kept
-BROKEN_pipe_4 := start of frame inside a dropped frame
-BROKEN_pipe_5 := space reclaimed when idle
+# Planted faults, one a line in murphi/planted.txt
+PLANTED := $(MODEL_DIR)/planted.txt
 
 .PHONY: model model-broken
 
@@ -28,7 +20,7 @@ model:
 	@mkdir -p $(MODEL_BUILD)
 	@set -e; for name in $(MODELS); do \
 	  echo "model: building $$name"; \
-	  $(RUMUR) --quiet $(MODEL_DIR)/$$name.m -o $(MODEL_BUILD)/$$name.c; \
+	  $(RUMUR) --quiet --threads $(MODEL_THREADS) $(MODEL_DIR)/$$name.m -o $(MODEL_BUILD)/$$name.c; \
 	  $(CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
 	  echo "model: checking $$name"; \
 	  start=$$(date +%s); \
@@ -43,27 +35,29 @@ model:
 	  echo "model: $$name passed"; \
 	done
 
+# Each variant must stop with its own message
+model-broken: SHELL := /bin/bash
 model-broken:
 	@command -v $(RUMUR) >/dev/null || { echo "model-broken: rumur not found"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
-	@set -e; failures=0; for kind in msg pipe; do for n in 1 2 3 4 5; do \
-	  case "$$kind.$$n" in \
-	    msg.1) expect="$(BROKEN_msg_1)";; msg.2) expect="$(BROKEN_msg_2)";; \
-	    msg.3) expect="$(BROKEN_msg_3)";; msg.4) expect="$(BROKEN_msg_4)";; \
-	    msg.5) expect="$(BROKEN_msg_5)";; pipe.1) expect="$(BROKEN_pipe_1)";; \
-	    pipe.2) expect="$(BROKEN_pipe_2)";; pipe.3) expect="$(BROKEN_pipe_3)";; \
-	    pipe.4) expect="$(BROKEN_pipe_4)";; pipe.5) expect="$(BROKEN_pipe_5)";; \
-	  esac; \
-	  base=$(MODEL_BUILD)/selector_$${kind}_broken$$n; \
-	  sed "s/^  BROKEN: 0;/  BROKEN: $$n;/" $(MODEL_DIR)/selector_$$kind.m > $$base.m; \
-	  $(RUMUR) --quiet $$base.m -o $$base.c; \
-	  $(CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread; \
+	@failures=0; \
+	while IFS=: read -r kind name value expect; do \
+	  [ -n "$$kind" ] || continue; \
+	  base=$(MODEL_BUILD)/selector_$${kind}_$${name}_$$value; \
+	  sed "s/^  $$name: [0-9]*;/  $$name: $$value;/" $(MODEL_DIR)/selector_$$kind.m > $$base.m; \
+	  if cmp -s $$base.m $(MODEL_DIR)/selector_$$kind.m; then \
+	    echo "model-broken: $$kind $$name=$$value NOT planted (constant missing)"; failures=$$((failures + 1)); continue; \
+	  fi; \
+	  $(RUMUR) --quiet --threads $(MODEL_THREADS) $$base.m -o $$base.c && \
+	  $(CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread || { echo "model-broken: $$kind $$name=$$value does not build"; failures=$$((failures + 1)); continue; }; \
 	  timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1 || true; \
 	  if grep -q "$$expect" $$base.log && grep -q "error(s) found" $$base.log; then \
-	    echo "model-broken: $$kind variant $$n caught: $$expect ($$(grep -o '[0-9]* states' $$base.log | tail -1))"; \
+	    echo "model-broken: $$kind $$name=$$value caught: $$expect ($$(grep -o '[0-9]* states' $$base.log | tail -1))"; \
 	  else \
-	    echo "model-broken: $$kind variant $$n NOT caught (expected '$$expect')"; \
+	    echo "model-broken: $$kind $$name=$$value NOT caught (expected '$$expect')"; \
+	    grep -m2 -E "failed|error" $$base.log || true; \
 	    failures=$$((failures + 1)); \
 	  fi; \
-	done; done; \
-	if [ $$failures -ne 0 ]; then echo "model-broken: $$failures variants not caught"; exit 1; fi
+	done < <(grep -v "^#" $(PLANTED)); \
+	if [ $$failures -ne 0 ]; then echo "model-broken: $$failures variants not caught"; exit 1; fi; \
+	echo "model-broken: every planted fault caught"

@@ -1,486 +1,643 @@
 -- Link selector message model
 
 const
-  ID_COUNT: 4;
-  WINDOW: 1;
-  PENDING_MAX: 2;
-  LANE_DEPTH: 1;
-  FIFO_SIZE: 2;
-  QUEUE_DEPTH: 1;
+  ID_COUNT: 8;
+  QUEUE_DEPTH: 2;
+  RING: 4;
 
-  -- Set BROKEN to plant one fault: 1 commits an ahead frame, 2 resolves missing
-  -- when either copy is finished, 3 keeps a late copy's words as before the
-  -- DR-08 fix, 4 keeps the class found at the header, 5 never commits a frame
-  -- that was ahead when its header was read.
+  -- Every ID is kept relative to the ID of the next accept, so that the model has
+  -- one state for all translations of the IDs. An ECR moves the next ID back by
+  -- ECR_JUMP against the frames already sent, which stands for a long period.
+  ECR_JUMP: 4;
+
+  -- BROKEN plants one fault (see the protocol models in the selector chapter).
+  -- LOOSE_ECR makes the jump 1, which stands for a period shorter than the backlog.
   BROKEN: 0;
+  LOOSE_ECR: 0;
 
 type
   id_t: 0..ID_COUNT-1;
-  lane_t: 0..1;
-  tag_t: enum { START, END_GOOD, END_BAD };
-  word_t: record
-    tag: tag_t;
+  copy_t: 0..1;
+  pointer_t: 0..RING-1;
+  hold_t: enum { NOTHING, CANDIDATE, DAMAGED_CANDIDATE, NEWER };
+  kind_t: enum { K_GOOD, K_DAMAGED, K_WRONG_ID, K_DROP, K_LATER };
+
+  accept_t: record
     id: id_t;
-    clean: boolean;
+    epoch: boolean;
   end;
-  pointer_t: 0..2*FIFO_SIZE-1;
-  slot_t: 0..FIFO_SIZE-1;
-  parse_t: enum { IDLE, BODY, HELD, DROP };
-  class_t: enum { CURRENT, AHEAD, LATE, FOREIGN };
-  fault_t: enum { CLEAN, BAD_CRC };
-  send_t: enum { SEND_NONE, SEND_END };
+
+  -- A good frame is a record and one word, a damaged frame a record alone. The
+  -- epoch is a ghost that tells frames of two ECR periods apart.
   entry_t: record
-    missing: boolean;
-    copy: lane_t;
-    start: pointer_t;
+    is_record: boolean;
     id: id_t;
+    damaged: boolean;
+    epoch: boolean;
   end;
 
 var
-  -- accepts
-  expected: id_t;
-  pending: 0..PENDING_MAX;
-
-  -- front ends and lanes
-  unsent: array [lane_t] of 0..PENDING_MAX+1;
-  sending: array [lane_t] of send_t;
-  sending_id: array [lane_t] of id_t;
-  fault: array [lane_t] of fault_t;
-  locked: array [lane_t] of boolean;
-  masked: array [lane_t] of boolean;
-  lane_count: array [lane_t] of 0..LANE_DEPTH;
-  lane_fifo: array [lane_t] of array [0..LANE_DEPTH-1] of word_t;
-
-  -- selector copies
-  parse: array [lane_t] of parse_t;
-  frame_id: array [lane_t] of id_t;
-  held_class: array [lane_t] of class_t;
-  finished: array [lane_t] of boolean;
-  speculative: array [lane_t] of pointer_t;
-  committed: array [lane_t] of pointer_t;
-  released: array [lane_t] of pointer_t;
-  memory: array [lane_t] of array [slot_t] of word_t;
-
-  -- commit queue and router
+  -- accept source and the shared queue
+  epoch: boolean;
   queue_count: 0..QUEUE_DEPTH;
-  queue: array [0..QUEUE_DEPTH-1] of entry_t;
-  router_next: id_t;
+  queue: array [0..QUEUE_DEPTH-1] of accept_t;
+  resync: boolean;
 
-  -- observers
-  missed_live: array [id_t] of boolean;
-  cut: array [lane_t] of boolean;
+  -- front ends, each holding at most one frame to send later
+  owed: array [copy_t] of accept_t;
 
-function next_id(i: id_t): id_t;
+  -- lanes and rings. Positions are kept relative to the release follower, which
+  -- stays at 0, so that rotations of a ring are one state.
+  aligned: array [copy_t] of boolean;
+  masked: array [copy_t] of boolean;
+  ring: array [copy_t] of array [pointer_t] of entry_t;
+  write: array [copy_t] of pointer_t;
+  commit_follower: array [copy_t] of pointer_t;
+
+  -- selector
+  head: array [copy_t] of pointer_t;
+  release: array [copy_t] of pointer_t;
+  hold: array [copy_t] of hold_t;
+  pass: array [copy_t] of boolean;
+  offered: boolean;
+  placing: boolean;
+  missing: boolean;
+  kept: copy_t;
+  spoiled_offer: boolean;
+  spoiled_place: boolean;
+
+  -- router
+  router_busy: boolean;
+  router_copy: copy_t;
+  router_address: pointer_t;
+  router_reads: 0..1;
+
+  -- observer
+  last_taken: accept_t;
+
+-- Ring arithmetic, modulo the ring as in the design
+function ahead(first: pointer_t; last: pointer_t): pointer_t;
 begin
-  return (i + 1) % ID_COUNT;
+  return (last + RING - first) % RING;
 end;
 
-function newest(): id_t;
+function step(p: pointer_t; n: 0..RING): pointer_t;
 begin
-  return (expected + pending + ID_COUNT - 1) % ID_COUNT;
+  return (p + n) % RING;
 end;
 
--- Bounded skew: no lane word is older than WINDOW accepts behind the next one
-function lane_recent(c: lane_t): boolean;
-var next_accept: id_t;
+function present(c: copy_t): boolean;
 begin
-  next_accept := (expected + pending) % ID_COUNT;
-  for k: 0..LANE_DEPTH-1 do
-    if k < lane_count[c] then
-      if (next_accept + ID_COUNT - lane_fifo[c][k].id) % ID_COUNT >= WINDOW then
-        return false;
+  return commit_follower[c] != head[c];
+end;
+
+function record_at_head(c: copy_t): boolean;
+begin
+  return !isundefined(ring[c][head[c]].is_record) & ring[c][head[c]].is_record;
+end;
+
+function frame_size(c: copy_t): pointer_t;
+begin
+  if ring[c][head[c]].damaged then return 1; endif;
+  return 2;
+end;
+
+-- A frame counts only when the commit follower has passed all of it
+function complete(c: copy_t): boolean;
+begin
+  if !present(c) then return false; endif;
+  assert record_at_head(c) "record expected at the head";
+  if BROKEN = 7 then
+    return commit_follower[c] = step(head[c], frame_size(c));
+  endif;
+  if BROKEN = 5 then return true; endif;
+  return ahead(head[c], commit_follower[c]) >= frame_size(c);
+end;
+
+function candidate(c: copy_t): boolean;
+begin
+  return hold[c] = CANDIDATE | hold[c] = DAMAGED_CANDIDATE;
+end;
+
+function down(c: copy_t): boolean;
+begin
+  return hold[c] = NOTHING & (masked[c] | !aligned[c]) & !present(c);
+end;
+
+function answered(c: copy_t): boolean;
+begin
+  return hold[c] != NOTHING | down(c);
+end;
+
+-- Timeouts are longer than the crossing, the record reads and a drain, so they expire
+-- only when a copy that holds nothing has read every frame written to its ring. A
+-- frame that its front end still owes can come after them.
+function settled(c: copy_t): boolean;
+begin
+  return hold[c] != NOTHING | head[c] = write[c];
+end;
+
+function expected_valid(): boolean;
+begin
+  return queue_count > 0 & !resync;
+end;
+
+function window(): id_t;
+begin
+  return (queue[queue_count-1].id + ID_COUNT - queue[0].id) % ID_COUNT;
+end;
+
+function queued_later(c: copy_t; p: pointer_t): boolean;
+begin
+  for k: 0..QUEUE_DEPTH-1 do
+    if k > 0 & k < queue_count then
+      if queue[k].id = ring[c][p].id & queue[k].epoch = ring[c][p].epoch then
+        return true;
       endif;
     endif;
   endfor;
-  if sending[c] != SEND_NONE then
-    if (next_accept + ID_COUNT - sending_id[c]) % ID_COUNT >= WINDOW then
-      return false;
+  return false;
+end;
+
+function pending(i: id_t; e: boolean): boolean;
+begin
+  for k: 0..QUEUE_DEPTH-1 do
+    if k < queue_count then
+      if queue[k].id = i & queue[k].epoch = e then return true; endif;
     endif;
-  endif;
+  endfor;
+  return false;
+end;
+
+-- Whether every frame not yet passed, and every frame still owed, belongs to an
+-- accept in the queue, and every accept in the queue to the current period
+function only_pending_frames(): boolean;
+var p: pointer_t;
+begin
+  for c: copy_t do
+    if !isundefined(owed[c].id) then
+      if !pending(owed[c].id, owed[c].epoch) then return false; endif;
+    endif;
+    p := head[c];
+    while p != write[c] do
+      if ring[c][p].is_record then
+        if !pending(ring[c][p].id, ring[c][p].epoch) then return false; endif;
+      endif;
+      p := step(p, 1);
+    endwhile;
+  endfor;
+  for k: 0..QUEUE_DEPTH-1 do
+    if k < queue_count then
+      if queue[k].epoch != epoch then return false; endif;
+    endif;
+  endfor;
   return true;
 end;
 
-function classify(i: id_t): class_t;
-var distance: 0..ID_COUNT-1;
+-- Whether nothing but the environment can move: every follower has caught up, no
+-- frame can be read or passed, and the router and the front ends are idle
+function quiet(): boolean;
 begin
-  if pending = 0 then return FOREIGN; endif;
-  distance := (i + ID_COUNT - expected) % ID_COUNT;
-  if distance = 0 then return CURRENT; endif;
-  if distance <= WINDOW then return AHEAD; endif;
-  if distance >= ID_COUNT - WINDOW then return LATE; endif;
-  return FOREIGN;
-end;
-
-function copy_class(c: lane_t): class_t;
-begin
-  if BROKEN = 4 then return held_class[c]; endif;
-  return classify(frame_id[c]);
-end;
-
-function fill(c: lane_t): 0..2*FIFO_SIZE;
-begin
-  return (speculative[c] + 2*FIFO_SIZE - released[c]) % (2*FIFO_SIZE);
-end;
-
-function live(c: lane_t): boolean;
-begin
-  return locked[c] & !masked[c];
-end;
-
--- A copy that can no longer deliver the expected ID
-function finished_with_expected(c: lane_t): boolean;
-begin
-  return !live(c) | finished[c]
-         | (parse[c] = HELD & copy_class(c) = AHEAD);
-end;
-
-function nobody_can_deliver(): boolean;
-begin
-  if BROKEN = 2 then
-    return finished_with_expected(0) | finished_with_expected(1);
-  endif;
-  return finished_with_expected(0) & finished_with_expected(1);
-end;
-
-function held_current(): boolean;
-begin
-  return (parse[0] = HELD & copy_class(0) = CURRENT)
-       | (parse[1] = HELD & copy_class(1) = CURRENT);
-end;
-
-procedure clear_slots(c: lane_t; first: pointer_t; last: pointer_t);
-var p: pointer_t;
-begin
-  p := first;
-  while p != last do
-    undefine memory[c][p % FIFO_SIZE];
-    p := (p + 1) % (2*FIFO_SIZE);
-  endwhile;
-end;
-
-procedure roll_back(c: lane_t);
-begin
-  clear_slots(c, committed[c], speculative[c]);
-  speculative[c] := committed[c];
-  if parse[c] = BODY then
-    parse[c] := DROP;
-  else
-    parse[c] := IDLE;
-  endif;
-  undefine frame_id[c];
-  undefine held_class[c];
-end;
-
-procedure idle_copy(c: lane_t);
-begin
-  parse[c] := IDLE;
-  undefine frame_id[c];
-  undefine held_class[c];
-end;
-
-procedure push_lane(c: lane_t; t: tag_t; i: id_t; k: boolean);
-begin
-  lane_fifo[c][lane_count[c]].tag := t;
-  lane_fifo[c][lane_count[c]].id := i;
-  if t = END_GOOD then
-    lane_fifo[c][lane_count[c]].clean := k;
-  else
-    undefine lane_fifo[c][lane_count[c]].clean;
-  endif;
-  lane_count[c] := lane_count[c] + 1;
-end;
-
-procedure pop_lane(c: lane_t);
-var k: 0..LANE_DEPTH;
-begin
-  k := 0;
-  while k + 1 < LANE_DEPTH do
-    lane_fifo[c][k] := lane_fifo[c][k+1];
-    k := k + 1;
-  endwhile;
-  undefine lane_fifo[c][LANE_DEPTH-1];
-  lane_count[c] := lane_count[c] - 1;
-end;
-
--- Write one word speculatively, failing the copy on overflow
-procedure store(c: lane_t; w: word_t);
-begin
-  if fill(c) = FIFO_SIZE then
-    if copy_class(c) = CURRENT then finished[c] := true; endif;
-    cut[c] := true;
-    roll_back(c);
-  else
-    memory[c][speculative[c] % FIFO_SIZE] := w;
-    speculative[c] := (speculative[c] + 1) % (2*FIFO_SIZE);
-  endif;
-end;
-
--- Move to the next expected ID and drop frames that no longer fit it
-procedure advance();
-begin
-  expected := next_id(expected);
-  pending := pending - 1;
-  finished[0] := false;
-  finished[1] := false;
-  for c: lane_t do
-    if (parse[c] = BODY | parse[c] = HELD)
-       & (copy_class(c) = LATE | copy_class(c) = FOREIGN)
-       & BROKEN != 3 then
-      roll_back(c);
+  for c: copy_t do
+    if commit_follower[c] != write[c] | release[c] != 0 | !isundefined(owed[c].id) then
+      return false;
     endif;
+    if complete(c) & (pass[c] | hold[c] = NOTHING) then return false; endif;
+    if !placing & release[c] != head[c] then return false; endif;
   endfor;
+  return !router_busy;
 end;
 
-procedure push_entry(m: boolean; c: lane_t; s: pointer_t; i: id_t);
+function decision_possible(): boolean;
 begin
-  assert queue_count < QUEUE_DEPTH "commit queue overrun";
-  queue[queue_count].missing := m;
-  queue[queue_count].id := i;
-  if m then
-    undefine queue[queue_count].copy;
-    undefine queue[queue_count].start;
-  else
-    queue[queue_count].copy := c;
-    queue[queue_count].start := s;
-  endif;
-  queue_count := queue_count + 1;
+  if pass[0] | pass[1] then return false; endif;
+  return (answered(0) & answered(1))
+         | (candidate(0) & !answered(1) & settled(1))
+         | (candidate(1) & !answered(0) & settled(0))
+         | (settled(0) & settled(1));
 end;
 
-startstate "reset"
+procedure clear_ring(c: copy_t);
 begin
-  expected := 0;
-  pending := 0;
-  router_next := 0;
-  queue_count := 0;
-  undefine queue;
-  for c: lane_t do
-    unsent[c] := 0;
-    sending[c] := SEND_NONE;
-    undefine sending_id[c];
-    undefine fault[c];
-    locked[c] := true;
-    masked[c] := false;
-    lane_count[c] := 0;
-    undefine lane_fifo[c];
-    idle_copy(c);
-    finished[c] := false;
-    cut[c] := false;
-    speculative[c] := 0;
-    committed[c] := 0;
-    released[c] := 0;
-    undefine memory[c];
-  endfor;
-  for i: id_t do missed_live[i] := false; endfor;
+  write[c] := 0;
+  commit_follower[c] := 0;
+  head[c] := 0;
+  release[c] := 0;
+  undefine ring[c];
 end;
 
--- Trigger
-
-rule "accept"
-  pending < PENDING_MAX & unsent[0] < PENDING_MAX & unsent[1] < PENDING_MAX
-  & lane_recent(0) & lane_recent(1)
-==>
+-- Free the entry at the release follower and renumber the copy's positions
+procedure free_entry(c: copy_t);
 begin
-  pending := pending + 1;
-  missed_live[newest()] := false;
-  unsent[0] := unsent[0] + 1;
-  unsent[1] := unsent[1] + 1;
-end;
-
--- Front ends and lane receivers
-
-ruleset c: lane_t; f: fault_t do
-  rule "send start of frame"
-    sending[c] = SEND_NONE & unsent[c] > 0 & locked[c] & lane_count[c] < LANE_DEPTH
-  ==>
-  begin
-    sending_id[c] := (expected + pending + ID_COUNT - unsent[c]) % ID_COUNT;
-    push_lane(c, START, sending_id[c], false);
-    unsent[c] := unsent[c] - 1;
-    fault[c] := f;
-    sending[c] := SEND_END;
-  end;
-endruleset;
-
-ruleset c: lane_t do
-  rule "send end of frame"
-    sending[c] = SEND_END & locked[c] & lane_count[c] < LANE_DEPTH
-  ==>
-  begin
-    if fault[c] = BAD_CRC then
-      push_lane(c, END_BAD, sending_id[c], false);
+  for p: pointer_t do
+    if p + 1 < RING then
+      ring[c][p] := ring[c][p+1];
     else
-      push_lane(c, END_GOOD, sending_id[c], fault[c] = CLEAN);
-    endif;
-    sending[c] := SEND_NONE;
-    undefine sending_id[c];
-    undefine fault[c];
-  end;
-
-  rule "frame lost while lane down"
-    sending[c] = SEND_NONE & unsent[c] > 0 & !locked[c]
-  ==>
-  begin
-    unsent[c] := unsent[c] - 1;
-  end;
-
-  rule "lose lock"
-    locked[c] & (sending[c] = SEND_NONE | lane_count[c] < LANE_DEPTH)
-  ==>
-  begin
-    locked[c] := false;
-    if sending[c] != SEND_NONE then
-      push_lane(c, END_BAD, sending_id[c], false);
-      sending[c] := SEND_NONE;
-      undefine sending_id[c];
-      undefine fault[c];
-    endif;
-  end;
-
-  rule "regain lock"
-    !locked[c]
-  ==>
-  begin
-    locked[c] := true;
-  end;
-
-  rule "toggle mask"
-    c = 1
-  ==>
-  begin
-    masked[c] := !masked[c];
-    if masked[c] & (parse[c] = BODY | parse[c] = HELD) then
-      if copy_class(c) = CURRENT then finished[c] := true; endif;
-      cut[c] := true;
-      roll_back(c);
-    endif;
-  end;
-endruleset;
-
--- Selector parsers
-
-ruleset c: lane_t do
-  rule "pop lane word"
-    lane_count[c] > 0 & parse[c] != HELD
-  ==>
-  var w: word_t;
-      k: class_t;
-  begin
-    w := lane_fifo[c][0];
-    pop_lane(c);
-    if w.tag = END_GOOD & w.clean & !cut[c] then
-      assert !missed_live[w.id] "good copy lost";
-    endif;
-    switch parse[c]
-    case IDLE:
-      assert w.tag = START "word outside a frame";
-      k := classify(w.id);
-      assert masked[c] | pending = 0 | k != FOREIGN "frame outside both windows";
-      cut[c] := masked[c];
-      if masked[c] | k = FOREIGN | (k = LATE & BROKEN != 3) then
-        parse[c] := DROP;
-      else
-        parse[c] := BODY;
-        frame_id[c] := w.id;
-        held_class[c] := k;
-        store(c, w);
-      endif;
-    case BODY:
-      assert w.tag = END_GOOD | w.tag = END_BAD "unexpected word inside a frame";
-      if w.tag = END_GOOD then
-        if BROKEN = 3 & copy_class(c) = LATE then
-          idle_copy(c);
-        else
-          parse[c] := HELD;
-        endif;
-      else
-        if copy_class(c) = CURRENT then finished[c] := true; endif;
-        roll_back(c);
-        parse[c] := IDLE;
-      endif;
-    case DROP:
-      assert w.tag = END_GOOD | w.tag = END_BAD "unexpected word inside a dropped frame";
-      parse[c] := IDLE;
-    endswitch;
-  end;
-endruleset;
-
--- Resolution
-
-ruleset c: lane_t do
-  rule "commit"
-    parse[c] = HELD & queue_count < QUEUE_DEPTH
-    & (copy_class(c) = CURRENT | (BROKEN = 1 & copy_class(c) = AHEAD))
-    & !(BROKEN = 5 & held_class[c] = AHEAD)
-  ==>
-  begin
-    push_entry(false, c, committed[c], frame_id[c]);
-    committed[c] := speculative[c];
-    idle_copy(c);
-    if (parse[1-c] = BODY | parse[1-c] = HELD) & frame_id[1-c] = expected
-       & BROKEN != 3 then
-      roll_back(1-c);
-    endif;
-    advance();
-  end;
-endruleset;
-
-ruleset timed_out: boolean do
-rule "resolve missing"
-  pending > 0 & queue_count < QUEUE_DEPTH & !held_current()
-  & (timed_out | nobody_can_deliver())
-==>
-begin
-  assert !exists c: lane_t do parse[c] = HELD & frame_id[c] = expected endexists
-    "good copy lost";
-  missed_live[expected] := !timed_out & live(0) & live(1);
-  push_entry(true, 0, 0, expected);
-  for c: lane_t do
-    if (parse[c] = BODY | parse[c] = HELD) & frame_id[c] = expected then
-      roll_back(c);
+      undefine ring[c][p];
     endif;
   endfor;
-  advance();
-end;
-endruleset;
-
--- Router
-
-rule "read and release event"
-  queue_count > 0
-==>
-var e: entry_t;
-    k: 0..QUEUE_DEPTH;
-begin
-  e := queue[0];
-  assert e.id = router_next "commit out of order";
-  router_next := next_id(router_next);
-  if !e.missing then
-    assert memory[e.copy][e.start % FIFO_SIZE].tag = START
-         & memory[e.copy][e.start % FIFO_SIZE].id = e.id "event header overwritten";
-    assert e.start = released[e.copy] "release out of order";
-    clear_slots(e.copy, e.start, (e.start + 1) % (2*FIFO_SIZE));
-    released[e.copy] := (e.start + 1) % (2*FIFO_SIZE);
+  write[c] := write[c] - 1;
+  commit_follower[c] := commit_follower[c] - 1;
+  head[c] := (head[c] + RING - 1) % RING;
+  release[c] := release[c] - 1;
+  if router_busy & router_reads = 1 then
+    if router_copy = c then router_address := (router_address + RING - 1) % RING; endif;
   endif;
-  k := 0;
-  while k + 1 < QUEUE_DEPTH do
-    queue[k] := queue[k+1];
-    k := k + 1;
-  endwhile;
-  undefine queue[QUEUE_DEPTH-1];
+end;
+
+-- Move every stored ID by n against the next accept
+procedure shift_ids(n: id_t);
+begin
+  for k: 0..QUEUE_DEPTH-1 do
+    if k < queue_count then queue[k].id := (queue[k].id + n) % ID_COUNT; endif;
+  endfor;
+  for c: copy_t do
+    for p: pointer_t do
+      if !isundefined(ring[c][p].is_record) then
+        if ring[c][p].is_record then
+          ring[c][p].id := (ring[c][p].id + n) % ID_COUNT;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  if !isundefined(last_taken.id) then
+    last_taken.id := (last_taken.id + n) % ID_COUNT;
+  endif;
+  for c: copy_t do
+    if !isundefined(owed[c].id) then owed[c].id := (owed[c].id + n) % ID_COUNT; endif;
+  endfor;
+end;
+
+-- Move the head past its frame, whose contents nobody reads again
+procedure advance(c: copy_t);
+var size: pointer_t;
+begin
+  size := frame_size(c);
+  undefine ring[c][head[c]];
+  if size = 2 then undefine ring[c][step(head[c], 1)]; endif;
+  head[c] := step(head[c], size);
+end;
+
+procedure pop_queue();
+begin
+  queue[0] := queue[1];
+  undefine queue[1];
   queue_count := queue_count - 1;
 end;
 
--- Properties
+procedure forget_event();
+begin
+  offered := false;
+  placing := false;
+  spoiled_offer := false;
+  spoiled_place := false;
+  undefine missing;
+  undefine kept;
+  for c: copy_t do
+    hold[c] := NOTHING;
+    pass[c] := false;
+  endfor;
+end;
 
-invariant "fill within the event FIFO"
-  forall c: lane_t do fill(c) <= FIFO_SIZE endforall;
+-- Write one frame into a lane's ring as the lane does, cutting it at a full ring
+procedure write_frame(c: copy_t; i: id_t; a: accept_t; damaged: boolean);
+var free, need, used: 0..RING;
+begin
+  free := RING - 1 - write[c];
+  if BROKEN = 2 then free := RING - write[c]; endif;
+  need := 2;
+  if damaged then need := 1; endif;
+  used := 0;
+  if free >= need then
+    used := need;
+  elsif free >= 1 then
+    used := 1;
+  endif;
+  if used > 0 then
+    assert write[c] + used < RING "lane wrote past its free entries";
+    ring[c][write[c]].is_record := true;
+    ring[c][write[c]].id := i;
+    ring[c][write[c]].damaged := damaged | used < need;
+    ring[c][write[c]].epoch := a.epoch;
+    if used = 2 then
+      ring[c][write[c] + 1].is_record := false;
+    endif;
+    write[c] := write[c] + used;
+  endif;
+end;
 
-invariant "space reclaimed when idle"
-  (queue_count = 0 & forall c: lane_t do parse[c] = IDLE | parse[c] = DROP endforall)
-  -> forall c: lane_t do
-       speculative[c] = committed[c] & committed[c] = released[c]
-     endforall;
+procedure send(c: copy_t; k: kind_t; a: accept_t);
+begin
+  if aligned[c] & !masked[c] then
+    switch k
+    case K_GOOD: write_frame(c, a.id, a, false);
+    case K_DAMAGED: write_frame(c, a.id, a, true);
+    case K_WRONG_ID: write_frame(c, (a.id + 1) % ID_COUNT, a, true);
+    else
+    endswitch;
+  endif;
+end;
 
-liveness "everything resolved and released"
-  pending = 0 & queue_count = 0
-  & forall c: lane_t do parse[c] != BODY & parse[c] != HELD endforall;
+-- Decide E with the holdings as they stand
+procedure decide();
+var choice: 0..2;
+begin
+  choice := 2;
+  if hold[0] = CANDIDATE then choice := 0;
+  elsif hold[1] = CANDIDATE then choice := 1;
+  elsif hold[0] = DAMAGED_CANDIDATE then choice := 0;
+  elsif hold[1] = DAMAGED_CANDIDATE then choice := 1;
+  endif;
+  missing := choice = 2;
+  if choice != 2 then
+    kept := choice;
+  else
+    undefine kept;
+  endif;
+  offered := true;
+end;
+
+-- Accept source and front ends. Each accept sends its frame on both lanes at once,
+-- and the commit followers give every skew between the copies.
+
+-- Lane A sends frames with a wrong ID and lane B damaged frames with the right one
+function sent_kind(c: copy_t; k: kind_t): boolean;
+begin
+  return (c = 0 & k != K_DAMAGED) | (c = 1 & k != K_WRONG_ID);
+end;
+
+-- The commit followers catch up within microseconds, long before the IDs could
+-- wrap, so they have caught up before the next accept
+ruleset ka: kind_t; kb: kind_t do
+  rule "accept, with a frame on each lane"
+    !resync & queue_count < QUEUE_DEPTH & isundefined(owed[0].id) & isundefined(owed[1].id)
+    & commit_follower[0] = write[0] & commit_follower[1] = write[1]
+    & sent_kind(0, ka) & sent_kind(1, kb)
+  ==>
+  var a: accept_t;
+  begin
+    a.id := 0;
+    a.epoch := epoch;
+    queue[queue_count] := a;
+    queue_count := queue_count + 1;
+    if ka = K_LATER then owed[0] := a; else send(0, ka, a); endif;
+    if kb = K_LATER then owed[1] := a; else send(1, kb, a); endif;
+    shift_ids(ID_COUNT - 1);
+  end;
+endruleset;
+
+-- An ECR comes long after the stale frames of the period before it have gone
+rule "ECR"
+  !resync & (LOOSE_ECR = 1 | only_pending_frames())
+==>
+begin
+  if LOOSE_ECR = 1 then shift_ids(1); else shift_ids(ECR_JUMP); endif;
+  epoch := !epoch;
+end;
+
+ruleset c: copy_t; k: kind_t do
+  rule "front end sends a frame it owed"
+    !isundefined(owed[c].id) & k != K_LATER & sent_kind(c, k)
+  ==>
+  begin
+    send(c, k, owed[c]);
+    undefine owed[c];
+  end;
+endruleset;
+
+ruleset c: copy_t do
+  rule "commit follower steps"
+    commit_follower[c] != write[c]
+  ==>
+  begin
+    commit_follower[c] := commit_follower[c] + 1;
+  end;
+
+  rule "release follower steps"
+    release[c] != 0
+  ==>
+  begin
+    assert release[c] <= write[c] "release beyond the written entries";
+    free_entry(c);
+  end;
+
+  rule "lane loses or regains alignment"
+    c = 1
+  ==>
+  begin
+    aligned[c] := !aligned[c];
+  end;
+
+  rule "host masks or unmasks the lane"
+    c = 0
+  ==>
+  begin
+    masked[c] := !masked[c];
+  end;
+
+  rule "lane side reset"
+    write[c] != 0
+  ==>
+  begin
+    if offered & !missing then
+      if kept = c then spoiled_offer := true; endif;
+    endif;
+    if router_busy & router_reads = 1 then
+      if router_copy = c then spoiled_place := true; endif;
+    endif;
+    clear_ring(c);
+    hold[c] := NOTHING;
+    pass[c] := false;
+  end;
+endruleset;
+
+-- The crossing resets as a unit and the timing unit resyncs
+rule "link domain reset"
+  queue_count != 0 | write[0] != 0 | write[1] != 0
+==>
+begin
+  for c: copy_t do clear_ring(c); endfor;
+  forget_event();
+  queue_count := 0;
+  undefine queue;
+  router_busy := false;
+  router_reads := 0;
+  undefine router_copy;
+  undefine router_address;
+  undefine last_taken;
+  resync := true;
+end;
+
+rule "resync ends at an ECR"
+  resync
+==>
+begin
+  resync := false;
+  epoch := !epoch;
+end;
+
+-- Selector
+
+ruleset c: copy_t do
+  rule "pass the frame of the taken event"
+    pass[c] & complete(c)
+  ==>
+  begin
+    advance(c);
+    pass[c] := false;
+  end;
+
+  rule "drain a masked ring"
+    (masked[c] | resync) & hold[c] = NOTHING & !pass[c] & complete(c)
+  ==>
+  begin
+    advance(c);
+  end;
+
+  rule "classify the head frame"
+    expected_valid() & !offered & hold[c] = NOTHING & !pass[c] & !masked[c] & complete(c)
+  ==>
+  var r: entry_t;
+  var distance: id_t;
+  begin
+    r := ring[c][head[c]];
+    distance := (r.id + ID_COUNT - queue[0].id) % ID_COUNT;
+    if distance = 0 then
+      if r.damaged then hold[c] := DAMAGED_CANDIDATE; else hold[c] := CANDIDATE; endif;
+    elsif (!r.damaged | BROKEN = 3) & distance <= window() then
+      hold[c] := NEWER;
+    else
+      advance(c);
+    endif;
+  end;
+
+  rule "release follows the head"
+    (!placing | BROKEN = 1) & release[c] != head[c]
+  ==>
+  begin
+    release[c] := head[c];
+  end;
+endruleset;
+
+rule "decide: both copies answered"
+  expected_valid() & !offered & !pass[0] & !pass[1] & answered(0) & answered(1)
+==>
+begin
+  decide();
+end;
+
+rule "decide: skew timeout"
+  expected_valid() & !offered & !pass[0] & !pass[1]
+  & ((candidate(0) & !answered(1) & settled(1)) | (candidate(1) & !answered(0) & settled(0)))
+==>
+begin
+  decide();
+end;
+
+rule "decide: event timeout"
+  expected_valid() & !offered & !pass[0] & !pass[1] & settled(0) & settled(1)
+==>
+begin
+  decide();
+end;
+
+-- Router
+
+rule "router takes the entry"
+  offered & !router_busy & !resync & queue_count > 0
+==>
+var start: pointer_t;
+begin
+  if !isundefined(last_taken.id) then
+    assert queue[0].id = (last_taken.id + 1) % ID_COUNT | queue[0].epoch != last_taken.epoch
+      "entry out of order";
+  endif;
+  last_taken := queue[0];
+  router_busy := true;
+  router_reads := 0;
+  if !missing then
+    start := head[kept];
+    if BROKEN = 4 then start := head[1 - kept]; endif;
+    if !spoiled_offer then
+      assert !isundefined(ring[kept][start].is_record) & ring[kept][start].is_record
+        "kept frame is not a frame record";
+      if !ring[kept][start].damaged then
+        assert ring[kept][start].id = queue[0].id & ring[kept][start].epoch = queue[0].epoch
+          "kept frame is not a frame of E";
+      endif;
+    endif;
+    router_copy := kept;
+    router_address := start;
+    router_reads := 1;
+  endif;
+  for c: copy_t do
+    pass[c] := candidate(c);
+    hold[c] := NOTHING;
+  endfor;
+  offered := false;
+  placing := true;
+  spoiled_place := spoiled_offer;
+  spoiled_offer := false;
+  undefine missing;
+  undefine kept;
+  if BROKEN != 6 then pop_queue(); endif;
+end;
+
+rule "router reads the kept frame and releases the event"
+  router_busy
+==>
+var c: copy_t;
+var a: pointer_t;
+begin
+  if router_reads = 1 & !spoiled_place then
+    c := router_copy;
+    a := router_address;
+    assert ahead(release[c], a) < ahead(release[c], write[c]) "router read a released entry";
+  endif;
+  assert placing "release while no event is taken";
+  placing := false;
+  spoiled_place := false;
+  router_busy := false;
+  router_reads := 0;
+  undefine router_copy;
+  undefine router_address;
+end;
+
+startstate
+begin
+  epoch := false;
+  queue_count := 0;
+  undefine queue;
+  resync := false;
+  for c: copy_t do
+    aligned[c] := true;
+    masked[c] := false;
+    clear_ring(c);
+    undefine owed[c];
+  endfor;
+  forget_event();
+  router_busy := false;
+  router_reads := 0;
+  undefine router_copy;
+  undefine router_address;
+  undefine last_taken;
+end;
+
+invariant "NEWER frame belongs to a later pending accept"
+  forall c: copy_t do
+    hold[c] = NEWER -> queued_later(c, head[c])
+  endforall;
+
+invariant "good candidate belongs to E"
+  forall c: copy_t do
+    (hold[c] = CANDIDATE & expected_valid())
+      -> (ring[c][head[c]].id = queue[0].id & ring[c][head[c]].epoch = queue[0].epoch)
+  endforall;
+
+invariant "head between release and commit follower"
+  forall c: copy_t do
+    ahead(release[c], head[c]) <= ahead(release[c], commit_follower[c])
+  endforall;
+
+invariant "no deadlock"
+  (expected_valid() & !offered & quiet()) -> decision_possible();

@@ -1,445 +1,518 @@
 -- Link selector pipeline model
 
-const
-  ID_COUNT: 4;
-  WINDOW: 1;
-  PENDING_MAX: 2;
-  FIFO_SIZE: 2;
-  QUEUE_DEPTH: 1;
+-- One rule is one link clock cycle. Every register of the selector takes its next
+-- value from the values at the start of the cycle, as in the RTL. The router, the
+-- lanes, the accepts and the event timeout are inputs chosen anew in every cycle.
 
-  -- Set BROKEN to plant one fault: 1 loses the pending decrement when an
-  -- accept arrives in the cycle of a resolution, 2 resolves missing when
-  -- either copy is finished, 3 skips the late-frame rollback, 4 sends a copy
-  -- rolled back while reading its end of frame to DROP, 5 forgets to restore
-  -- the speculative pointer of a held copy rolled back by the other's commit.
+const
+  ID_COUNT: 8;
+  QUEUE_DEPTH: 2;
+  RING: 6;
+
+  -- BROKEN plants one fault (see the protocol models in the selector chapter)
   BROKEN: 0;
 
 type
   id_t: 0..ID_COUNT-1;
-  lane_t: 0..1;
-  tag_t: enum { START, END_GOOD, END_BAD };
-  word_t: record
-    tag: tag_t;
-    id: id_t;
-    clean: boolean;
-  end;
-  pointer_t: 0..2*FIFO_SIZE-1;
-  slot_t: 0..FIFO_SIZE-1;
-  parse_t: enum { IDLE, BODY, HELD, DROP };
-  class_t: enum { CURRENT, AHEAD, LATE, FOREIGN };
+  copy_t: 0..1;
+  pointer_t: 0..RING-1;
+  age_t: 0..4;
+  hold_t: enum { NOTHING, CANDIDATE, DAMAGED_CANDIDATE, NEWER };
+  part_t: enum { R0, R1, WORD };
+  who_t: enum { NOBODY, ROUTER, SELECTOR };
+  kind_t: enum { K_GOOD, K_DAMAGED, K_DROP, K_NONE };
+
+  -- A good frame is R0, R1 and one word, a damaged frame R0 and R1
   entry_t: record
-    missing: boolean;
-    copy: lane_t;
-    start: pointer_t;
+    part: part_t;
     id: id_t;
+    damaged: boolean;
   end;
-  lane_action_t: 0..4;
+
+  read_t: record
+    who: who_t;
+    copy: copy_t;
+    address: pointer_t;
+    word: entry_t;
+  end;
 
 var
-  -- descriptor head and count
-  expected: id_t;
-  pending: 0..PENDING_MAX;
-
-  -- front ends, with one lane FIFO word each
-  unsent: array [lane_t] of 0..PENDING_MAX;
-  open_frame: array [lane_t] of boolean;
-  open_id: array [lane_t] of id_t;
-  locked: array [lane_t] of boolean;
-  lane_full: array [lane_t] of boolean;
-  lane_word: array [lane_t] of word_t;
-
-  -- registered inputs
-  mask_q: array [lane_t] of boolean;
-
-  -- copy registers
-  parse: array [lane_t] of parse_t;
-  frame_id: array [lane_t] of id_t;
-  finished: array [lane_t] of boolean;
-  speculative: array [lane_t] of pointer_t;
-  committed: array [lane_t] of pointer_t;
-  released: array [lane_t] of pointer_t;
-  memory: array [lane_t] of array [slot_t] of word_t;
-
-  -- commit queue and router
+  -- accepts, IDs relative to the next accept
   queue_count: 0..QUEUE_DEPTH;
-  queue: array [0..QUEUE_DEPTH-1] of entry_t;
-  router_next: id_t;
+  queue: array [0..QUEUE_DEPTH-1] of id_t;
+  expected_gap: boolean;
 
-  -- observers
-  accepted_next: id_t;
-  was_late: array [lane_t] of boolean;
-  missed_live: array [id_t] of boolean;
-  cut: array [lane_t] of boolean;
+  -- lanes
+  ring: array [copy_t] of array [pointer_t] of entry_t;
+  write: array [copy_t] of pointer_t;
+  commit_follower: array [copy_t] of pointer_t;
+  release_follower: array [copy_t] of pointer_t;
 
-function classify(i: id_t): class_t;
-var distance: 0..ID_COUNT-1;
+  -- selector registers
+  head: array [copy_t] of pointer_t;
+  release: array [copy_t] of pointer_t;
+  hold: array [copy_t] of hold_t;
+  pass: array [copy_t] of boolean;
+  offered: boolean;
+  placing: boolean;
+  placed_copy: copy_t;
+  fetch_busy: boolean;
+  fetch_r1: boolean;
+  fetch_age: age_t;
+  fetch_copy: copy_t;
+  captured: boolean;
+  captured_distance: id_t;
+  complete: boolean;
+  found: hold_t;
+  stays: boolean;
+  frame_pos: pointer_t;
+  kept: 0..2;
+  kept_start: pointer_t;
+  late: array [copy_t] of boolean;
+
+  -- read port, one stage per cycle from the address to the decoded word
+  stage: array [1..3] of read_t;
+
+  -- router
+  router_busy: boolean;
+  router_reads: 0..1;
+  router_copy: copy_t;
+  router_address: pointer_t;
+  router_id: id_t;
+
+  -- observer
+  last_taken: id_t;
+
+function ahead(first: pointer_t; last: pointer_t): pointer_t;
 begin
-  if pending = 0 then return FOREIGN; endif;
-  distance := (i + ID_COUNT - expected) % ID_COUNT;
-  if distance = 0 then return CURRENT; endif;
-  if distance <= WINDOW then return AHEAD; endif;
-  if distance >= ID_COUNT - WINDOW then return LATE; endif;
-  return FOREIGN;
+  return (last + RING - first) % RING;
 end;
 
-function holds(c: lane_t): boolean;
+function step(p: pointer_t; n: 0..RING): pointer_t;
 begin
-  return parse[c] = BODY | parse[c] = HELD;
+  return (p + n) % RING;
 end;
 
-function fill(c: lane_t): 0..2*FIFO_SIZE;
+function present(c: copy_t): boolean;
 begin
-  return (speculative[c] + 2*FIFO_SIZE - released[c]) % (2*FIFO_SIZE);
+  return commit_follower[c] != head[c];
 end;
 
-function live(c: lane_t): boolean;
+function candidate(c: copy_t): boolean;
 begin
-  return locked[c] & !mask_q[c];
+  return hold[c] = CANDIDATE | hold[c] = DAMAGED_CANDIDATE;
 end;
 
-function finished_with_expected(c: lane_t): boolean;
+function expected_valid(): boolean;
 begin
-  return !live(c) | finished[c]
-         | (parse[c] = HELD & classify(frame_id[c]) = AHEAD);
+  return queue_count > 0 & !expected_gap;
 end;
 
-function held_current(c: lane_t): boolean;
+function window(): id_t;
 begin
-  return parse[c] = HELD & classify(frame_id[c]) = CURRENT & !mask_q[c];
+  return (queue[queue_count-1] + ID_COUNT - queue[0]) % ID_COUNT;
 end;
 
-function lane_recent(c: lane_t): boolean;
-var next_accept: id_t;
+function wants(c: copy_t): boolean;
 begin
-  next_accept := (expected + pending) % ID_COUNT;
-  if lane_full[c] then
-    if (next_accept + ID_COUNT - lane_word[c].id) % ID_COUNT >= WINDOW then
-      return false;
-    endif;
+  if BROKEN = 7 then
+    return present(c) & !pass[c] & hold[c] = NOTHING & expected_valid() & !offered;
   endif;
-  if open_frame[c] then
-    if (next_accept + ID_COUNT - open_id[c]) % ID_COUNT >= WINDOW then
-      return false;
-    endif;
-  endif;
-  return true;
+  return present(c) & (pass[c] | (hold[c] = NOTHING & expected_valid() & !offered));
 end;
 
--- Lane actions that change something, so that no two instances of the cycle
--- rule repeat each other. A full lane word is free again if it is read now.
-function useful(c: lane_t; action: lane_action_t): boolean;
-var free: boolean;
+-- A timeout can expire in any cycle, also while a record read is on its way, but not
+-- while a stale frame waits at a head, because a timeout lasts far longer than the
+-- reads that skip such a frame
+function no_stale_frame(c: copy_t): boolean;
+var distance: id_t;
 begin
-  free := !lane_full[c] | parse[c] != HELD;
-  switch action
-  case 0: return true;
-  case 1: return free & (open_frame[c] | unsent[c] > 0);
-  case 2: return locked[c] & !(open_frame[c] & !free);
-  case 3: return !locked[c];
-  else return true;
-  endswitch;
+  if hold[c] != NOTHING | !present(c) then return true; endif;
+  distance := (ring[c][head[c]].id + ID_COUNT - queue[0]) % ID_COUNT;
+  return distance <= window();
 end;
 
-procedure clear_slots(c: lane_t; first: pointer_t; last: pointer_t);
+procedure shift_ids();
+begin
+  for k: 0..QUEUE_DEPTH-1 do
+    if k < queue_count then queue[k] := (queue[k] + ID_COUNT - 1) % ID_COUNT; endif;
+  endfor;
+  for c: copy_t do
+    for p: pointer_t do
+      if !isundefined(ring[c][p].id) then
+        ring[c][p].id := (ring[c][p].id + ID_COUNT - 1) % ID_COUNT;
+      endif;
+    endfor;
+  endfor;
+  for s: 1..3 do
+    if !isundefined(stage[s].word.id) then
+      stage[s].word.id := (stage[s].word.id + ID_COUNT - 1) % ID_COUNT;
+    endif;
+  endfor;
+  if !isundefined(router_id) then router_id := (router_id + ID_COUNT - 1) % ID_COUNT; endif;
+  if !isundefined(last_taken) then last_taken := (last_taken + ID_COUNT - 1) % ID_COUNT; endif;
+end;
+
+procedure write_frame(c: copy_t; k: kind_t);
+var free, need: 0..RING;
 var p: pointer_t;
 begin
-  p := first;
-  while p != last do
-    undefine memory[c][p % FIFO_SIZE];
-    p := (p + 1) % (2*FIFO_SIZE);
-  endwhile;
+  if k = K_GOOD | k = K_DAMAGED then
+    free := (release_follower[c] + RING - write[c] - 1) % RING;
+    need := 3;
+    if k = K_DAMAGED then need := 2; endif;
+    if free >= need then
+      assert (release[c] + RING - write[c] - 1) % RING >= need
+        "lane wrote over an unreleased entry";
+      p := write[c];
+      ring[c][p].part := R0;
+      ring[c][p].id := 0;
+      undefine ring[c][p].damaged;
+      ring[c][step(p, 1)].part := R1;
+      ring[c][step(p, 1)].damaged := k = K_DAMAGED;
+      undefine ring[c][step(p, 1)].id;
+      if need = 3 then
+        ring[c][step(p, 2)].part := WORD;
+        ring[c][step(p, 2)].id := 0;
+        undefine ring[c][step(p, 2)].damaged;
+      endif;
+      write[c] := step(p, need);
+    endif;
+  endif;
 end;
 
-startstate "reset"
+function frame_end_ok(c: copy_t; length: 0..1): boolean;
 begin
-  expected := 0;
-  pending := 0;
-  queue_count := 0;
-  undefine queue;
-  router_next := 0;
-  accepted_next := 0;
-  for c: lane_t do
-    unsent[c] := 0;
-    open_frame[c] := false;
-    undefine open_id[c];
-    locked[c] := true;
-    lane_full[c] := false;
-    undefine lane_word[c];
-    mask_q[c] := false;
-    parse[c] := IDLE;
-    undefine frame_id[c];
-    finished[c] := false;
-    speculative[c] := 0;
-    committed[c] := 0;
-    released[c] := 0;
-    undefine memory[c];
-    cut[c] := false;
-    was_late[c] := false;
-  endfor;
-  for i: id_t do missed_live[i] := false; endfor;
+  return ahead(head[c], commit_follower[c]) >= 2 + length;
 end;
 
--- One link clock cycle. Lane actions: 0 nothing, 1 next word, 2 lose lock,
--- 3 regain lock, 4 toggle the mask. Lane A can lose lock and lane B can be
--- masked. Every copy and table register is computed from the values it had
--- at the start of the cycle.
-ruleset a: lane_action_t; b: lane_action_t; accept: boolean; take: boolean;
+-- One link clock cycle
+
+ruleset ka: kind_t; kb: kind_t; grow_a: 0..1; grow_b: 0..1; router_acts: boolean;
         timeout: boolean do
-rule "cycle"
-  a != 4 & b != 2 & b != 3 & useful(0, a) & useful(1, b)
-  & (timeout -> pending > 0) & (take -> queue_count > 0)
-  & (accept -> pending < PENDING_MAX & unsent[0] < PENDING_MAX
-               & unsent[1] < PENDING_MAX & lane_recent(0) & lane_recent(1))
-==>
-var
-  action: array [lane_t] of lane_action_t;
-  consumed: array [lane_t] of boolean;
-  word: array [lane_t] of word_t;
-  next_parse: array [lane_t] of parse_t;
-  next_id: array [lane_t] of id_t;
-  next_spec: array [lane_t] of pointer_t;
-  fail_current: array [lane_t] of boolean;
-  roll: array [lane_t] of boolean;
-  commit_copy: 0..2;
-  commit_start: pointer_t;
-  resolve: boolean;
-  missing: boolean;
-  entry: entry_t;
-  head: entry_t;
-  k: class_t;
-begin
-  action[0] := a;
-  action[1] := b;
+  rule "cycle"
+    (ka = K_NONE) = (kb = K_NONE) & kb != K_DAMAGED
+    & (ka = K_NONE | (queue_count < QUEUE_DEPTH & commit_follower[0] = write[0]
+                      & commit_follower[1] = write[1]))
+    & (grow_a = 0 | commit_follower[0] != write[0])
+    & (grow_b = 0 | commit_follower[1] != write[1])
+    & (!timeout | (expected_valid() & !offered & no_stale_frame(0) & no_stale_frame(1)))
+  ==>
+  var request: boolean;
+  var own_issue: boolean;
+  var choice: 0..2;
+  var address: pointer_t;
+  var mux: copy_t;
+  var decoded: read_t;
+  var take, release_event, decide, classify: boolean;
+  var n_head, n_release: array [copy_t] of pointer_t;
+  var n_hold: array [copy_t] of hold_t;
+  var n_pass: array [copy_t] of boolean;
+  var length: 0..1;
+  var r0, r1: entry_t;
+  var distance: id_t;
+  begin
+    -- router inputs
+    request := router_acts & router_busy & router_reads = 1;
+    take := router_acts & !router_busy & offered;
+    release_event := router_acts & router_busy & router_reads = 0 & stage[1].who != ROUTER
+                     & stage[2].who != ROUTER & stage[3].who != ROUTER;
 
-  -- Check that no frame stays late for a second cycle
-  for c: lane_t do
-    if holds(c) then
-      k := classify(frame_id[c]);
-      assert !(was_late[c] & (k = LATE | k = FOREIGN)) "late frame kept";
-      was_late[c] := k = LATE | k = FOREIGN;
-    else
-      was_late[c] := false;
-    endif;
-  endfor;
+    -- word in the decode register this cycle
+    decoded := stage[3];
 
-  -- Parse the lane words
-  for c: lane_t do
-    consumed[c] := lane_full[c] & parse[c] != HELD;
-    next_parse[c] := parse[c];
-    if holds(c) then next_id[c] := frame_id[c]; else undefine next_id[c]; endif;
-    next_spec[c] := speculative[c];
-    fail_current[c] := false;
-    if consumed[c] then
-      word[c] := lane_word[c];
-      switch parse[c]
-      case IDLE:
-        assert word[c].tag = START "word outside a frame";
-        k := classify(word[c].id);
-        assert mask_q[c] | pending = 0 | k != FOREIGN "frame outside both windows";
-        cut[c] := mask_q[c];
-        if mask_q[c] | k = LATE | k = FOREIGN then
-          next_parse[c] := DROP;
-        elsif fill(c) = FIFO_SIZE then
-          cut[c] := true;
-          fail_current[c] := k = CURRENT;
-          next_parse[c] := DROP;
-        else
-          next_parse[c] := BODY;
-          next_id[c] := word[c].id;
-          memory[c][speculative[c] % FIFO_SIZE] := word[c];
-          next_spec[c] := (speculative[c] + 1) % (2*FIFO_SIZE);
-        endif;
-      case BODY:
-        assert word[c].tag != START "start of frame inside a frame";
-        if word[c].tag = END_GOOD & !mask_q[c] then
-          next_parse[c] := HELD;
-        else
-          fail_current[c] := classify(frame_id[c]) = CURRENT;
-          clear_slots(c, committed[c], speculative[c]);
-          next_spec[c] := committed[c];
-          next_parse[c] := IDLE;
-          undefine next_id[c];
-        endif;
-      case DROP:
-        assert word[c].tag != START "start of frame inside a dropped frame";
-        next_parse[c] := IDLE;
-      endswitch;
-      if word[c].tag = END_GOOD & word[c].clean & !cut[c] then
-        assert !missed_live[word[c].id] "good copy lost";
+    -- selector choice of a record read
+    choice := 2;
+    if !fetch_busy then
+      if present(0) & pass[0] & BROKEN != 7 then choice := 0;
+      elsif present(1) & pass[1] & BROKEN != 7 then choice := 1;
+      elsif wants(0) & wants(1) then choice := 1 - fetch_copy;
+      elsif wants(0) then choice := 0;
+      elsif wants(1) then choice := 1;
       endif;
     endif;
-  endfor;
 
-  -- Resolve the expected ID
-  commit_copy := 2;
-  missing := false;
-  if pending > 0 & queue_count < QUEUE_DEPTH then
-    if held_current(0) then
-      commit_copy := 0;
-    elsif held_current(1) then
-      commit_copy := 1;
-    elsif timeout | finished_with_expected(0) & finished_with_expected(1) then
-      missing := true;
-    elsif BROKEN = 2 & (finished_with_expected(0) | finished_with_expected(1)) then
-      missing := true;
-    endif;
-  endif;
-  resolve := missing | commit_copy != 2;
-  if commit_copy != 2 then
-    commit_start := committed[commit_copy];
-  else
-    undefine commit_start;
-  endif;
+    own_issue := !request & fetch_busy & (fetch_age = 0 | (fetch_age = 3 & !fetch_r1));
 
-  -- Find the copies to roll back
-  for c: lane_t do
-    roll[c] := false;
-    if holds(c) then
-      k := classify(frame_id[c]);
-      if mask_q[c] then roll[c] := true; endif;
-      if (k = LATE | k = FOREIGN) & BROKEN != 3 then roll[c] := true; endif;
-      if resolve & frame_id[c] = expected & commit_copy != c then roll[c] := true; endif;
-      if mask_q[c] & k = CURRENT then fail_current[c] := true; endif;
-    endif;
-  endfor;
+    n_head := head;
+    n_hold := hold;
+    n_pass := pass;
+    classify := false;
 
-  if missing then
-    assert !exists c: lane_t do parse[c] = HELD & frame_id[c] = expected
-                                & !mask_q[c] endexists "good copy lost";
-    missed_live[expected] := !timeout & live(0) & live(1);
-  endif;
-
-  -- Update the copies
-  for c: lane_t do
-    if commit_copy = c then
-      committed[c] := speculative[c];
-      parse[c] := IDLE;
-      undefine frame_id[c];
-    elsif roll[c] & BROKEN = 5 & commit_copy = 1 - c & parse[c] = HELD then
-      parse[c] := IDLE;
-      undefine frame_id[c];
-    elsif roll[c] then
-      clear_slots(c, committed[c], speculative[c]);
-      if mask_q[c] then cut[c] := true; endif;
-      speculative[c] := committed[c];
-      if parse[c] = BODY & (!consumed[c] | BROKEN = 4) then
-        parse[c] := DROP;
+    -- consume the selector's word, and act on R1 one cycle after it arrives
+    if fetch_busy & fetch_age = 3 then
+      if fetch_r1 then address := step(head[fetch_copy], 1); else address := head[fetch_copy]; endif;
+      assert decoded.who = SELECTOR & decoded.copy = fetch_copy & decoded.address = address
+        "selector took a word of another read";
+      assert !isundefined(decoded.word.part) "read returned the wrong word";
+      if !fetch_r1 then
+        assert decoded.word.part = R0 "read returned the wrong word";
       else
-        parse[c] := IDLE;
-      endif;
-      undefine frame_id[c];
-    else
-      parse[c] := next_parse[c];
-      if isundefined(next_id[c]) then
-        undefine frame_id[c];
-      else
-        frame_id[c] := next_id[c];
-      endif;
-      speculative[c] := next_spec[c];
-    endif;
-    if resolve then
-      finished[c] := false;
-    elsif fail_current[c] then
-      finished[c] := true;
-    endif;
-  endfor;
-
-  -- Router takes the head entry and releases its event
-  if take & queue_count > 0 then
-    head := queue[0];
-    assert head.id = router_next "commit out of order";
-    router_next := (router_next + 1) % ID_COUNT;
-    if !head.missing then
-      assert memory[head.copy][head.start % FIFO_SIZE].tag = START
-           & memory[head.copy][head.start % FIFO_SIZE].id = head.id "event overwritten";
-      assert head.start = released[head.copy] "release out of order";
-      clear_slots(head.copy, head.start, (head.start + 1) % (2*FIFO_SIZE));
-      released[head.copy] := (head.start + 1) % (2*FIFO_SIZE);
-    endif;
-    undefine queue[0];
-    queue_count := queue_count - 1;
-  endif;
-
-  -- Push the commit entry
-  if resolve then
-    assert queue_count < QUEUE_DEPTH "commit queue overrun";
-    assert expected != accepted_next "ID resolved before its accept";
-    entry.missing := missing;
-    entry.id := expected;
-    if missing then
-      undefine entry.copy;
-      undefine entry.start;
-    else
-      entry.copy := commit_copy;
-      entry.start := commit_start;
-    endif;
-    queue[queue_count] := entry;
-    queue_count := queue_count + 1;
-    expected := (expected + 1) % ID_COUNT;
-    if !(BROKEN = 1 & accept) then pending := pending - 1; endif;
-  endif;
-  if accept then
-    accepted_next := (accepted_next + 1) % ID_COUNT;
-    pending := pending + 1;
-    missed_live[(expected + pending - 1) % ID_COUNT] := false;
-    for c: lane_t do unsent[c] := unsent[c] + 1; endfor;
-  endif;
-
-  -- Lane receivers fill their FIFO words
-  for c: lane_t do
-    if consumed[c] then
-      lane_full[c] := false;
-      undefine lane_word[c];
-    endif;
-  endfor;
-  for c: lane_t do
-    if action[c] = 2 & locked[c] & !(open_frame[c] & lane_full[c]) then
-      locked[c] := false;
-      if open_frame[c] then
-        lane_full[c] := true;
-        lane_word[c].tag := END_BAD;
-        lane_word[c].id := open_id[c];
-        undefine lane_word[c].clean;
-        open_frame[c] := false;
-        undefine open_id[c];
+        assert decoded.word.part = R1 "read returned the wrong word";
+        if decoded.word.damaged then length := 0; else length := 1; endif;
+        complete := frame_end_ok(fetch_copy, length);
+        found := NOTHING;
+        if captured then
+          if captured_distance = 0 then
+            if decoded.word.damaged then found := DAMAGED_CANDIDATE; else found := CANDIDATE; endif;
+          elsif !decoded.word.damaged & captured_distance <= window() then
+            found := NEWER;
           endif;
-    elsif action[c] = 3 then
-      locked[c] := true;
-    elsif action[c] = 4 then
-      mask_q[c] := !mask_q[c];
-    elsif action[c] = 1 & !lane_full[c] then
-      if !locked[c] then
-        if !open_frame[c] & unsent[c] > 0 then
-          unsent[c] := unsent[c] - 1;
         endif;
-      elsif open_frame[c] then
-        lane_full[c] := true;
-        lane_word[c].id := open_id[c];
-        lane_word[c].tag := END_GOOD;
-        lane_word[c].clean := true;
-        open_frame[c] := false;
-        undefine open_id[c];
-          elsif unsent[c] > 0 then
-        open_id[c] := (expected + pending + ID_COUNT - unsent[c]) % ID_COUNT;
-        open_frame[c] := true;
-        unsent[c] := unsent[c] - 1;
-        lane_full[c] := true;
-        lane_word[c].tag := START;
-        lane_word[c].id := open_id[c];
-        undefine lane_word[c].clean;
+        stays := (found = CANDIDATE | found = DAMAGED_CANDIDATE) & !pass[fetch_copy];
+        if stays then
+          frame_pos := step(head[fetch_copy], 2);
+        else
+          frame_pos := step(head[fetch_copy], 2 + length);
+        endif;
       endif;
     endif;
-  endfor;
-end;
+
+    if fetch_busy & fetch_age = 4 & complete then
+      if !stays & pass[fetch_copy] then
+        n_head[fetch_copy] := frame_pos;
+        n_pass[fetch_copy] := false;
+      elsif !pass[fetch_copy] & hold[fetch_copy] = NOTHING & expected_valid() & !offered & captured
+            & stays = (found = CANDIDATE | found = DAMAGED_CANDIDATE) then
+        classify := true;
+        n_hold[fetch_copy] := found;
+        if found = NOTHING then n_head[fetch_copy] := frame_pos; endif;
+      endif;
+    endif;
+
+    -- check the router's word
+    if decoded.who = ROUTER then
+      assert decoded.copy = router_copy & decoded.address = router_address
+        "router got a word of another read";
+      assert !isundefined(decoded.word.part) & decoded.word.part = WORD
+        & decoded.word.id = router_id
+        "read returned the wrong word";
+    endif;
+
+    -- decision, from the holdings at the start of the cycle, and never in the cycle
+    -- that a classification changes them
+    decide := expected_valid() & !offered & !pass[0] & !pass[1]
+              & (!classify | BROKEN = 4)
+              & ((hold[0] != NOTHING & hold[1] != NOTHING) | timeout);
+
+    -- release pointers follow the heads while no taken event awaits its release
+    n_release := release;
+    for c: copy_t do
+      if !placing | BROKEN = 1 then n_release[c] := head[c]; endif;
+    endfor;
+
+    -- read port: the ring gives the word of the address two cycles back, which is
+    -- selected and decoded now, then every stage moves on
+    if !isundefined(stage[2].who) then
+      if stage[2].who != NOBODY then
+        if fetch_busy & (fetch_age = 2 | (BROKEN = 3 & fetch_age = 3)) then
+          mux := fetch_copy;
+        else
+          mux := placed_copy;
+        endif;
+        stage[2].word := ring[mux][stage[2].address];
+      endif;
+    endif;
+    stage[3] := stage[2];
+    stage[2] := stage[1];
+    if request then
+      assert ahead(release[router_copy], router_address) < ahead(release[router_copy], write[router_copy])
+        "router read a released entry";
+      stage[1].who := ROUTER;
+      stage[1].copy := router_copy;
+      stage[1].address := router_address;
+      undefine stage[1].word;
+    elsif own_issue then
+      stage[1].who := SELECTOR;
+      stage[1].copy := fetch_copy;
+      if fetch_age = 3 | fetch_r1 then
+        stage[1].address := step(head[fetch_copy], 1);
+      else
+        stage[1].address := head[fetch_copy];
+      endif;
+      undefine stage[1].word;
+    else
+      stage[1].who := NOBODY;
+      undefine stage[1].copy;
+      undefine stage[1].address;
+      undefine stage[1].word;
+    endif;
+
+    -- record read state
+    if fetch_busy & fetch_age = 4 then
+      fetch_busy := false;
+      undefine fetch_r1;
+      undefine fetch_age;
+      undefine complete;
+      undefine found;
+      undefine stays;
+      undefine frame_pos;
+    elsif fetch_busy & fetch_age = 3 & fetch_r1 then
+      fetch_age := 4;
+    elsif fetch_busy & fetch_age = 3 then
+      captured := expected_valid() & !offered;
+      if captured then
+        captured_distance := (decoded.word.id + ID_COUNT - queue[0]) % ID_COUNT;
+      else
+        undefine captured_distance;
+      endif;
+      fetch_r1 := true;
+      if own_issue then fetch_age := 1; else fetch_age := 0; endif;
+    elsif fetch_busy & fetch_age = 0 then
+      if own_issue then fetch_age := 1; endif;
+    elsif fetch_busy then
+      fetch_age := fetch_age + 1;
+      if BROKEN = 2 & fetch_age = 2 & fetch_r1 then fetch_age := 3; endif;
+    elsif choice != 2 then
+      fetch_busy := true;
+      fetch_r1 := false;
+      fetch_copy := choice;
+      fetch_age := 0;
+    endif;
+
+    -- decide, take and release
+    if decide then
+      offered := true;
+      kept := 2;
+      if hold[0] = CANDIDATE then kept := 0;
+      elsif hold[1] = CANDIDATE then kept := 1;
+      elsif hold[0] = DAMAGED_CANDIDATE then kept := 0;
+      elsif hold[1] = DAMAGED_CANDIDATE then kept := 1;
+      endif;
+      if kept != 2 then kept_start := step(head[kept], 2); else undefine kept_start; endif;
+      for c: copy_t do late[c] := hold[c] = NOTHING; endfor;
+    endif;
+    expected_gap := false;
+    if take then
+      for c: copy_t do
+        assert !(late[c] & candidate(c)) "entry outcome differs from the holding";
+      endfor;
+      if !isundefined(last_taken) then
+        assert queue[0] = (last_taken + 1) % ID_COUNT "entry out of order";
+      endif;
+      last_taken := queue[0];
+      router_busy := true;
+      router_reads := 0;
+      if kept != 2 then placed_copy := kept; endif;
+      if kept != 2 then
+        if ring[kept][head[kept]].id != queue[0] then
+          assert false "kept frame is not a frame of E";
+        endif;
+        if !ring[kept][step(head[kept], 1)].damaged then
+          router_reads := 1;
+          router_copy := kept;
+          router_address := kept_start;
+          router_id := queue[0];
+        endif;
+      endif;
+      for c: copy_t do
+        n_pass[c] := candidate(c);
+        n_hold[c] := NOTHING;
+      endfor;
+      offered := false;
+      placing := true;
+      captured := false;
+      undefine captured_distance;
+      undefine kept;
+      undefine kept_start;
+      undefine late;
+      if BROKEN != 6 then
+        if queue_count > 1 then queue[0] := queue[1]; else undefine queue[0]; endif;
+        undefine queue[1];
+        queue_count := queue_count - 1;
+      endif;
+      expected_gap := true;
+    endif;
+    if request then
+      router_reads := 0;
+    endif;
+    if release_event then
+      assert placing "release while no event is taken";
+      placing := false;
+      router_busy := false;
+      undefine router_copy;
+      undefine router_address;
+      undefine router_id;
+    endif;
+
+    head := n_head;
+    release := n_release;
+    hold := n_hold;
+    pass := n_pass;
+
+    -- lanes: release follower, commit follower and new frames
+    for c: copy_t do
+      if release_follower[c] != release[c] | (BROKEN = 5 & release_follower[c] != head[c]) then
+        assert release_follower[c] != release[c] "lane freed an unreleased entry";
+        undefine ring[c][release_follower[c]];
+        release_follower[c] := step(release_follower[c], 1);
+      endif;
+    endfor;
+    if grow_a = 1 then commit_follower[0] := step(commit_follower[0], 1); endif;
+    if grow_b = 1 then commit_follower[1] := step(commit_follower[1], 1); endif;
+    if ka != K_NONE then
+      queue[queue_count] := 0;
+      queue_count := queue_count + 1;
+      write_frame(0, ka);
+      write_frame(1, kb);
+      shift_ids();
+    endif;
+  end;
 endruleset;
 
--- Properties
+startstate
+begin
+  queue_count := 0;
+  undefine queue;
+  expected_gap := false;
+  for c: copy_t do
+    undefine ring[c];
+    write[c] := 0;
+    commit_follower[c] := 0;
+    release_follower[c] := 0;
+    head[c] := 0;
+    release[c] := 0;
+    hold[c] := NOTHING;
+    pass[c] := false;
+  endfor;
+  offered := false;
+  placing := false;
+  placed_copy := 0;
+  fetch_busy := false;
+  undefine fetch_r1;
+  undefine fetch_age;
+  fetch_copy := 0;
+  captured := false;
+  undefine captured_distance;
+  undefine complete;
+  undefine found;
+  undefine stays;
+  undefine frame_pos;
+  undefine kept;
+  undefine kept_start;
+  undefine late;
+  for s: 1..3 do
+    stage[s].who := NOBODY;
+    undefine stage[s].copy;
+    undefine stage[s].address;
+    undefine stage[s].word;
+  endfor;
+  router_busy := false;
+  router_reads := 0;
+  undefine router_copy;
+  undefine router_address;
+  undefine router_id;
+  undefine last_taken;
+end;
 
-invariant "fill within the event FIFO"
-  forall c: lane_t do fill(c) <= FIFO_SIZE endforall;
+invariant "head between release and commit follower"
+  forall c: copy_t do
+    ahead(release[c], head[c]) <= ahead(release[c], commit_follower[c])
+  endforall;
 
-invariant "space reclaimed when idle"
-  (queue_count = 0 & forall c: lane_t do parse[c] = IDLE | parse[c] = DROP endforall)
-  -> forall c: lane_t do
-       speculative[c] = committed[c] & committed[c] = released[c]
-     endforall;
+invariant "no deadlock"
+  (expected_valid() & !offered & !fetch_busy & !router_busy
+   & stage[1].who = NOBODY & stage[2].who = NOBODY & stage[3].who = NOBODY
+   & commit_follower[0] = write[0] & commit_follower[1] = write[1]
+   & !wants(0) & !wants(1))
+  -> (!pass[0] & !pass[1]);

@@ -2,191 +2,457 @@ Link selector
 =============
 
 Each of the 16 links has one selector (``rtl/select/link_selector.sv``) on the
-link clock (72.144 MHz). It reads the two copies of the link, lane A from the
-left side and lane B from the right, out of their 16-entry crossing FIFOs,
-writes each copy into its own 1,024-entry event FIFO and keeps exactly one
-entry per Level-1 accept in a commit queue for the region router. The first
-copy of a Level-1 ID that passes its checks is committed, and everything else
-written for that ID is rolled back. The practice follows TileCal Read-Out
-Drivers Production and Firmware Developments, sections 4.3.2.1 (event size),
-4.3.2.2 (CRC) and 4.4.7.2 (synchronization with the TTC events, where data
-behind the expected event are discarded). The lane word, frame and event FIFO
-layouts are those of the data formats chapter.
+link clock (72.144 MHz). It keeps no copy of the data. The two lanes of the
+link, lane A on the left side and lane B on the right, write their frames
+straight into their own rings, and the selector reads only the two-entry frame
+record at the head of each ring. From the records it decides, for every
+Level-1 accept in turn, which copy the region router reads, and it offers the
+router one commit entry per accept. Frames are never copied, rolled back or
+rewritten. A frame leaves a ring when the selector moves that ring's release
+pointer past it.
+
+One event sequencer (``rtl/select/event_sequencer.sv``) serves all sixteen
+selectors. It takes the accepts in order from the timing unit, gives every
+selector the same expected Level-1 ID E, and counts the event timeout. The
+router takes the entries of all sixteen links in one cycle and releases all
+sixteen selectors in one cycle, so every selector always works on the same E.
+
+The practice follows TileCal Read-Out Drivers Production and Firmware
+Developments, sections 4.3.2.1 (event size), 4.3.2.2 (CRC) and 4.4.7.2
+(synchronization with the TTC events). The ring, frame record, copy outcomes
+and commit entry are fixed in the data formats chapter, and this chapter gives
+the rules that produce them.
 
 Normal operation
 ----------------
 
-Accepts and the expected ID
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Expected event
+~~~~~~~~~~~~~~
 
-Every ``accept_strobe`` pushes ``{Level-1 ID, ECR count, arrival time}`` into
-the selector's own accept queue (16 entries). The arrival time is the value of
-``link_cycle``, a free-running 16-bit link-cycle counter that the top level
-keeps once for all sixteen selectors. The oldest unresolved accept is the
-*head*, and its Level-1 ID is the *expected ID* E. The selector resolves E
-(commits it or reports it missing), pushes one commit entry and moves to the
-next accept. Entries therefore leave in accept order, one per accept.
+The timing unit gives a second read head on its link-domain accept queue
+(``event_valid``, ``event_desc``, ``event_pop``) and the Level-1 ID of the
+newest accept in the link domain (``newest_l1id``). The sequencer registers
+the head as E and registers the window W = (``newest_l1id`` − E) mod
+2\ :sup:`24` beside it. Both registers are loaded again in every cycle, so
+an upset in them lasts one cycle. E is valid for the selectors from the cycle
+after the accept reaches the head of the queue.
 
-Copies
-~~~~~~
+When the router takes the entries, the sequencer pops the queue in the same
+cycle, and E is invalid for at least the next cycle. The ECR count of E is not
+used by the selectors.
 
-Each copy is a parser with four states.
+Reading the rings
+~~~~~~~~~~~~~~~~~
 
-.. list-table:: Copy states
-   :header-rows: 1
+Each copy has a head pointer and a release pointer, both ten bits. The head is
+the base *b* of the next frame that the selector has not passed. A frame is
+present when ``ring_commit`` differs from the head, and then R0 is at *b* and
+R1 at *b* + 1. The selector reads R0 and then R1 through its read port, and
+acts on the frame only when the frame is complete, which means that
+(``ring_commit`` − *b*) mod 1,024 ≥ 2 + *L*. The lane writes a frame and its
+record before it commits the frame, but ``ring_commit`` is a follower that
+steps one entry per lane clock cycle, so it can show R0 of a frame whose last
+entries it has not yet reached. A selector that moved its head past such a
+frame would see the head ahead of ``ring_commit`` and could not tell it from a
+nearly full ring. Waiting for the whole frame keeps the head between the
+release pointer and ``ring_commit`` at all times. An incomplete frame is read
+again later.
 
-   * - State
-     - Meaning
-   * - IDLE
-     - between frames, waiting for a start of frame
-   * - BODY
-     - receiving a frame that is kept, writing it speculatively
-   * - HELD
-     - the frame ended good and waits for its turn, the lane is not read
-   * - DROP
-     - discarding words up to the next end of frame
-
-A copy writes from its committed pointer. It stores H0, H1, H2 and the first
-120 objects, never the trailer, so a frame of *n* objects takes 3 + 2·min(*n*,
-120) entries. When the copy commits, its committed pointer takes the
-speculative pointer. When it is rolled back, the speculative pointer returns to
-the committed pointer and a copy in BODY goes to DROP. A copy that is rolled
-back in the cycle it reads its own end word goes to IDLE instead, because it
-has nothing left to drop.
+The selector reads one copy at a time and starts a record read only when the
+previous one has been acted on. Passes of the frames of the event just taken
+come first, copy A before copy B. After them a copy is read for a
+classification or a drain, and when both copies want a read, the copy that was
+not read last goes first, so that a frame whose follower lags cannot hold off
+the other copy. R0 arrives three cycles after its address and R1 three cycles
+after its own, and the selector acts on the frame in the cycle after R1
+arrives.
 
 Classification
 ~~~~~~~~~~~~~~
 
-When a start of frame is read, its H0 is compared with E, with
-*d* = (H0 − E) mod 2\ :sup:`24` and a window W of 8.
+A complete head frame of a copy that holds nothing for E is classified while E
+is valid, no entry is offered, and the copy is not being drained. *x* is the
+Level-1 ID in R0, *d* = (*x* − E) mod 2\ :sup:`24`, and a frame is good or
+damaged as defined under Frame record in the data formats chapter.
 
-.. list-table:: Classes of a frame
+.. list-table:: Classes of a head frame
    :header-rows: 1
 
-   * - Class
+   * - Frame
      - Condition
+     - Class
      - Action
-   * - current
+   * - good
      - *d* = 0
-     - kept (BODY)
-   * - ahead
+     - candidate, outcome GOOD
+     - held at the head
+   * - good
      - 1 ≤ *d* ≤ W
-     - kept (BODY), held when complete until it becomes current
-   * - late
-     - *d* ≥ 2\ :sup:`24` − W
-     - dropped silently and counted as late
-   * - foreign
-     - any other *d*, a frame in another ECR period, or no accept pending
-     - dropped, flagged as a Level-1 ID mismatch on E when an accept is pending,
-       counted as discarded otherwise
+     - NEWER, the copy lost E
+     - held at the head
+   * - good
+     - any other *d*
+     - stale
+     - skipped, head + 2 + *L*
+   * - damaged
+     - *d* = 0
+     - damaged candidate, outcome CRC, SIZE or CUT
+     - held at the head
+   * - damaged
+     - *d* ≠ 0
+     - damaged
+     - skipped, head + 2 + *L*
 
-A frame in BODY or HELD is compared again with E in every cycle, using the ECR
-count recorded at its start. A frame that becomes late or foreign (E moved past
-it, or an ECR lies between) is rolled back at once. A frame therefore never
-survives into another ECR period, and an ahead frame becomes current when E
-reaches it.
+A damaged frame's ID is never used to classify it as NEWER, because one
+flipped bit of H0 would otherwise hold the copy until E reached the wrong ID.
+Once a copy holds a candidate or NEWER for E, its head stays put and it reads
+nothing more until E is decided. A NEWER frame stays at the head and is
+classified again against each later E until it becomes a candidate.
 
-Checks
-~~~~~~
+Decision
+~~~~~~~~
 
-A frame ends good when all of these hold:
+A copy has answered for E when it holds a candidate or NEWER, or when it holds
+nothing and is down. A copy is down when its ring is in reset, or when its
+lane is masked or not aligned and its ring holds no frame. A masked ring is
+drained, so a masked copy is down as soon as its frames have been skipped. An
+unmasked lane that loses alignment keeps the frames it committed before the
+loss, and those are still read.
 
-* the end tag is 10 (CRC and codes correct, as seen by the lane receiver),
-* H1[23:20] equals the selector's link number,
-* the number of words from H0 to T0 inclusive equals 4 + 2(*nc* + *nt*),
-* T0[23:16] equals that number modulo 256.
+The selector decides E in the first cycle in which E is valid, no entry is
+offered, no pass is pending, resync is low, and one of these holds:
 
-A frame that fails is rolled back at its end. The CRC itself is checked by
-the lane receiver, so T0[15:0] is not looked at here. A size error is
-reported only for an end with tag 10, because a bad end already explains a
-short frame.
+#. both copies have answered,
+#. one copy holds a candidate, the other has not answered, and the skew
+   timeout has run since the candidate was classified,
+#. the event timeout has expired.
 
-Resolution
-~~~~~~~~~~
+With both lanes down or masked, the first rule decides E as missing as soon as
+both rings are empty. The decision waits for both copies wherever it can, so
+an outcome never depends on which copy arrived first. It is never taken in a
+cycle in which a classification changes what a copy holds, because the
+outcomes are formed from the holdings at the start of the cycle.
 
-In every cycle with an accept pending and room in the commit and release
-queues, the selector takes the first of these that applies:
+.. list-table:: Copy outcome at the decision
+   :header-rows: 1
 
-#. copy A is HELD, current and unmasked: commit copy A,
-#. copy B is HELD, current and unmasked: commit copy B,
-#. the head has timed out, or neither copy can still deliver E: report E
-   missing.
-
-The timeout holds when (``link_cycle`` − arrival time) mod 2\ :sup:`16` ≥
-FRAME_TIMEOUT.
-A copy can no longer deliver E when its lane is not aligned, or it is masked,
-or it has already ended or been cut in a frame of E, or it holds a complete
-ahead frame. With both lanes down or masked this reports E missing in the
-first cycle, as required, and the same holds when both copies have failed.
-
-On a commit or a missing report, every other copy whose frame is E is rolled
-back, whether it is still arriving or complete, and a copy of E that arrives
-later is late and dropped at its start.
+   * - Copy holds
+     - Outcome
+   * - a candidate
+     - GOOD, or CRC, SIZE or CUT for a damaged candidate, in that order of
+       precedence (CRC for *crc error* or *code error*, SIZE for *size
+       error*, CUT for *cut*, *truncated* or *lost* alone)
+   * - NEWER
+     - NEWER
+   * - nothing, lane masked or not aligned, or ring in reset
+     - DOWN
+   * - nothing, lane aligned and unmasked
+     - LATE
 
 Commit entry
 ~~~~~~~~~~~~
 
-The entry is ``commit_entry_t`` of ``pf_pkg``. Flags collect what was seen
-while E was the head, up to and including the cycle of its resolution.
+The kept copy is the first of A and B whose outcome is GOOD, or else the first
+that holds a damaged candidate, or else there is none and the link is missing.
+The entry is offered from the cycle after the decision until the router takes
+it. Its fields are those of ``commit_entry_t``.
 
-.. list-table:: Commit entry
+.. list-table:: Entry fields
    :header-rows: 1
 
    * - Field
-     - Bits
-     - Meaning
-   * - copy
-     - 1
-     - 0 for copy A, 1 for copy B
-   * - start
-     - 10
-     - event FIFO address of H0 in that copy
-   * - clusters, tracks
-     - 7, 7
-     - kept counts *nc*\ ' = min(*nc*, 120), *nt*\ ' = min(*nt*, 120 − *nc*\ ')
-   * - l1id
-     - 24
-     - the expected ID
-   * - missing
-     - 1
-     - no copy committed; copy, start and counts are then 0
-   * - truncated
-     - 1
-     - the committed frame held more than 120 objects
-   * - copy_a_failed, copy_b_failed
-     - 1, 1
-     - a frame of E on that lane was cut or failed a check, or was masked
-       while open
-   * - l1id_error
-     - 1
-     - a foreign header arrived while E was the head
-   * - size_error
-     - 1
-     - a copy of E ended with tag 10 and a wrong word count
-   * - crc_error
-     - 1
-     - a copy of E ended with tag 11
+     - Value
+   * - ``event_low``
+     - E[3:0]
+   * - ``missing``
+     - 1 when no copy is kept, and then ``copy``, ``start``, ``clusters``,
+       ``tracks``, ``truncated`` and ``damaged`` are 0
+   * - ``copy``
+     - kept copy, 0 for A
+   * - ``start``
+     - *b* + 2 of the kept frame, the address of its H0
+   * - ``clusters``, ``tracks``, ``truncated``
+     - from R1 of the kept frame
+   * - ``damaged``
+     - 1 when the kept frame is a damaged candidate
+   * - ``outcome_a``, ``outcome_b``
+     - the copy outcomes
 
-Note that a copy rolled back because the other copy committed first is not a
-failure and sets no flag. A frame with a wrong link number sets only its
-copy's failed flag.
+Take and release
+~~~~~~~~~~~~~~~~
 
-Event FIFO, router port and busy
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The router takes the entry in a cycle in which ``entry_valid`` and
+``entry_ready`` are both high. ``entry_valid`` stays high until the take, and
+falls without a take only when ``resync`` rises or the link domain is reset. In that cycle every copy that holds a candidate,
+kept or not, is marked for a pass, both copies drop what they hold, and the
+sequencer pops E. A pass reads R1 of the frame again and moves the head past
+it. A copy whose outcome was NEWER, DOWN or LATE keeps its head.
 
-The router reads a committed event with ``rd_req``, ``rd_copy`` and
-``rd_addr``. Data (``rd_data``) and the uncorrectable flag (``rd_double``)
-follow READ_LATENCY cycles later (parameter, 2 by default, 2 to 4 allowed).
-Every resolution, missing ones included, also pushes the event's end address
-into a release queue, and each ``release_event`` pulse frees the oldest one,
-so the router must release every entry it took, in order. ``busy_level`` is
-asserted while either copy holds 768 or more entries (speculative words
-included) or the accept queue holds 12 or more.
+The release pointer of each copy follows its head, one cycle later, in every
+cycle in which no taken event awaits its release. From the take to
+``release_event`` it stays where it was, so it never passes the frame that
+the router is reading. At the release it follows the head again, which by then
+lies past the copy's frame of the released event and past any stale frame
+skipped since. The decision of the next E waits for every pending pass, so the
+head cannot stop short of the released frame when the next entry is taken.
+The selector can classify and decide the next E while the router places the
+current one. The router takes the next entry only after it has released the
+current one, and a take in the cycle of a release starts the new event.
+
+``ring_release`` is the voted release pointer in binary. A follower on the link
+side steps toward it one entry per link cycle and crosses to the lane clock,
+as described under Lane ring in the data formats chapter.
+
+Router read port
+~~~~~~~~~~~~~~~~
+
+The selector holds the only SECDED decoder of the link's rings, for its own
+record reads and for the router's reads of the kept frame. The router has
+priority. In a cycle with ``rd_req`` high, ``rd_addr`` goes to both rings. In
+every other cycle the selector may put its own record address on both rings.
+The ring returns the raw codeword two cycles after the address, and the copy
+is selected and decoded in that cycle. The selector's own read takes the copy
+it reads, and every other read takes the kept copy of the event being placed,
+because the router reads nothing else, so ``rd_copy`` is not used. The decoded
+word is registered, so ``rd_data`` and ``rd_double`` hold the word in cycle
+*t* + 3 for an address in cycle *t*. ``READ_LATENCY`` must be 3, the value that
+the router uses.
+
+The router reads a frame from *b* + 2 to *b* + 1 + *L*, and the later entries
+can still lie beyond ``ring_commit`` when it starts. They were written before
+the record, so they are valid.
+
+One decoder per link instead of one in the router for each of its read buses
+was priced at about 45 logic cells per selector, taken from the router's
+budget, because the router no longer decodes ring words. The decoder measures
+71 cells and the copy select in front of it 32 (see Resources and timing).
+
+Timeouts
+--------
+
+Both timeouts are counted in ticks of a prescaler in the sequencer, one tick
+every 64 link cycles (0.887 µs), which keeps the selectors' share of protected
+bits at three per selector for the skew count. A tick comes at a fixed phase,
+so a timeout of *n* ticks expires between (*n* − 1) × 64 + 1 and *n* × 64 link
+cycles after it starts.
+
+.. list-table:: Timeout registers
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Default
+     - Starts
+     - Default time
+   * - SKEW_TIMEOUT
+     - 3
+     - 5
+     - when the first candidate of E is classified while the other copy has
+       not answered
+     - 3.56 to 4.44 µs
+   * - EVENT_TIMEOUT
+     - 8
+     - 64
+     - when E becomes valid
+     - 55.9 to 56.8 µs
+
+The two copies of a frame leave the front end together. Their arrival at the
+heads differs by the lane paths (below 0.1 µs, assumed), by the ring
+followers when one copy is cut short (up to 246 lane clock cycles, 2.05 µs,
+for a largest frame) and by the selector's own reads of the other copy while
+the router holds the port (about 0.4 µs). That is about 2.6 µs, and the
+default SKEW_TIMEOUT of 5 waits at least 3.56 µs. A SKEW_TIMEOUT of 0 decides
+on the first candidate, so the outcomes then depend on arrival order.
+
+The event timeout decides E when a copy never answers. It must cover the front
+end's latency (up to 10 µs, assumed), a largest frame still on the lane ahead
+of the frame of E and the frame of E itself (15.26 µs each), the follower
+(2.05 µs) and the crossing, about 43 µs in all. The default of 64 ticks waits
+at least 55.9 µs. A link whose lane stays aligned while its front end sends
+nothing holds every event for the whole timeout, so you should mask its lanes.
+An EVENT_TIMEOUT of 0 decides every E as soon as it is valid.
+
+Busy headroom
+-------------
+
+The lane raises its busy level when it holds 768 or more entries, counted
+against the release follower and including the frame in progress. The lane
+keeps one entry free, so 255 entries remain above the level. The level reaches
+the BUSY pin in about 130 ns (two link cycles to the link clock, one for the
+busy OR, three bunch cycles to the pin), and the timing chapter allows for
+four accepts after BUSY is raised. At most five frames can therefore still
+arrive: the rest of the frame that crossed the level, and one frame for each
+of those four accepts. A front end that still holds unsent frames of earlier
+accepts adds them.
+
+.. list-table:: Frames that fit above the busy level
+   :header-rows: 1
+
+   * - Frame
+     - Entries (2 + *L*)
+     - Frames after the one that crossed the level
+   * - nominal occupancy, 12 objects per link
+     - 30
+     - 7
+   * - maximum occupancy, 57 objects per link
+     - 120
+     - 1
+   * - largest, 120 objects
+     - 246
+     - 0
+
+With the rest of the open frame and four more, the headroom holds frames of up
+to 51 entries (22 objects), so nominal traffic is covered with room to spare,
+and a run of maximum-occupancy or largest frames is not. The three-quarter
+level is the requirements' figure and is kept. A frame that reaches the full
+ring is cut by the lane, which sets *cut* in its record and counts it. The
+selector treats it as a damaged candidate with outcome CUT when its ID is E
+and counts it as cut or lost. Both copies fill alike, so such an event is
+usually kept from copy A with ``damaged`` set, which the fragment shows in S0
+bits 21 and 3. A frame that finds fewer than three free entries is not started
+and is counted by the lane, and the selector then sees no frame of that event
+on the copy.
+
+Special cases
+-------------
+
+Masks and lane loss
+~~~~~~~~~~~~~~~~~~~
+
+A masked copy that holds nothing is drained. Every complete frame at its head
+is read and skipped without being classified or counted, and its release
+pointer follows. A copy that already holds a candidate or NEWER when its mask
+is set keeps it until E is decided, and its frame is passed at the take. The
+mask is never applied to a decision already made.
+
+A lane that loses alignment stops writing, and the open frame is committed with
+*lost* set. The aligned level and ``ring_commit`` cross separately, so a frame
+committed within about 2 µs before the loss can become visible after the
+selector has decided E with that copy DOWN. Such a frame is then stale and is
+skipped.
+
+Resync
+~~~~~~
+
+While ``resync`` is high the selector offers no entry, forgets a decided or
+taken event, drops what each copy holds, cancels pending passes and drains both
+rings. The release pointers follow the heads, because the router discards its
+event as well. When ``resync`` falls, the selector waits for E. The first E is
+the first accept after the resuming ECR, with Level-1 ID 0.
+
+ECR and the Level-1 ID wrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record carries only the 24-bit Level-1 ID of the front end, and every
+compare is modulo 2\ :sup:`24`, so the wrap from 0xFFFFFF to 0 needs nothing
+special. After an ECR the IDs restart at 0. A frame from before the ECR that is
+still in a ring when E has passed the ECR is good or damaged with an ID of the
+old period. When that ID lies outside E to ``newest_l1id`` it is stale or
+damaged and is skipped and counted (DR-16), which is the normal case, because
+such frames carry the large IDs of a long period and the window holds only the
+backlog of accepts.
+
+The rules leave two cases open:
+
+* A frame from before the ECR whose ID falls inside the window of the new
+  period is taken as a candidate or as NEWER. It needs an old period shorter
+  than the backlog of accepts, or a frame late by a whole period. The kept
+  frame then belongs to the wrong event, and the router's check of
+  ``event_low`` does not see it.
+* When an ECR lies between E and the newest accept, W covers the IDs after E
+  up to 0xFFFFFF and from 0 up to ``newest_l1id``. If the new period has
+  already passed E's own ID, W wraps short and frames of the new period below
+  E are taken as stale.
+
+Both need an ECR period shorter than the accept backlog, which is at most the
+512 entries of the descriptor queue. The first is shown by a variant of the
+message model (see Protocol models).
+
+Resets
+~~~~~~
+
+A link-domain reset clears every selector and the sequencer. The head and
+release pointers go to 0, nothing is offered, and no record read is issued
+while ``rst`` is asserted. The crossing is reset as one unit, so the lane's
+pointers and followers also return to 0, and the first frame after the reset
+starts at entry 0.
+
+A reset of one lane side alone reaches the selector as ``ring_clear`` of that
+copy, which the lane asserts from the lane reset until both halves of
+the crossing are out of reset. ``ring_commit`` of that copy must read 0 when
+``ring_clear`` falls. While it is high the copy's head and release
+pointers are held at 0, the copy holds nothing, its pending pass is cancelled,
+a record read of it is abandoned, and the copy counts as down. The other copy
+goes on. If the cleared copy is the kept copy of an offered or taken event,
+every router read of that event returns ``rd_double`` high, so the router flags
+its datapath error. The entry is not withdrawn, because the other fifteen
+links already hold theirs. The offered entry and the event being placed keep a
+flag each, because the release of the placed event can fall between the reset
+and the take of the offered one. When a copy that holds a candidate is
+cleared before the decision, both copies drop what they hold and read their
+frames again, because the kept fields may have come from the cleared copy.
+
+RAM errors
+~~~~~~~~~~
+
+A corrected word pulses ``ram_single`` and an uncorrectable one ``ram_double``,
+one cycle after the word is in ``rd_data``, for the router's reads and the
+selector's own alike. A record is read at least twice, at its classification
+and at its pass, so a stored single error can be counted more than once. A
+record with an uncorrectable word is classified as read. Its ID and *L* can be
+wrong, and a wrong *L* misframes the ring until the next reset of that ring or
+of the link domain. The completeness rule still keeps the head inside the
+committed entries. This needs two upsets in one word between its write and its
+read, and the known issues list it.
+
+Counters and sticky pulses
+--------------------------
+
+The selector pulses one output for one cycle per event below. The register bank
+counts each kind for the whole board and keeps a sticky bit per lane and per
+link that the host clears. Drained frames and passes are not counted.
+
+.. list-table:: Count pulses (``count_pulse``)
+   :header-rows: 1
+
+   * - Bit
+     - Counts
+   * - 0
+     - good frames skipped as stale
+   * - 1
+     - damaged frames skipped because their ID is not E
+   * - 2
+     - classified frames with *crc error* or *code error*
+   * - 3
+     - classified frames with *size error*
+   * - 4
+     - classified frames with *cut* or *lost*
+   * - 5
+     - decisions with a copy NEWER
+   * - 6
+     - decisions by the skew timeout
+   * - 7
+     - decisions by the event timeout, where neither of the other rules held
+   * - 8
+     - entries offered with ``missing``
+   * - 9
+     - entries offered with ``damaged``
+
+.. list-table:: Sticky pulses
+   :header-rows: 1
+
+   * - Output
+     - Pulses when
+   * - ``sticky_copy[0]``, ``sticky_copy[1]``
+     - the copy's outcome at a decision is not GOOD, except DOWN while its
+       lane is masked, or a frame of the copy is skipped as stale or damaged
+   * - ``sticky_link``
+     - an entry is offered with ``missing`` or ``damaged``
 
 Ports
-~~~~~
+-----
 
-.. list-table:: Ports
+.. list-table:: ``link_selector`` ports
    :header-rows: 1
 
    * - Port
@@ -194,271 +460,230 @@ Ports
      - Meaning
    * - ``clk``, ``rst_tmr[2:0]``, ``rst``
      - in
-     - link clock and its resets (the three copies drive the protected
-       registers)
-   * - ``link_cycle[15:0]``, ``link_cycle_next[15:0]``
+     - link clock, the reset copies of the protected registers, and the
+       voted reset
+   * - ``event_valid``, ``event_l1id[23:0]``, ``event_window[23:0]``
      - in
-     - link-cycle counter and its value plus one, from one triplicated
-       counter in the top level, reset with the link domain
-   * - ``frame_timeout[15:0]``, ``resync``
+     - E and W from the sequencer
+   * - ``event_timeout``, ``skew_tick``
      - in
-     - FRAME_TIMEOUT register and the timing unit's resync level
-   * - ``accept_strobe``, ``accept_desc``
+     - event timeout level and prescaler tick from the sequencer
+   * - ``skew_timeout[2:0]``, ``resync``
      - in
-     - accept pulse and descriptor (``l1id`` is used)
-   * - ``accept_step[5:0]``, ``accept_jump``, ``accept_step_parity``
+     - SKEW_TIMEOUT and the timing unit's resync level
+   * - ``ring_raddr[1:0][9:0]``
+     - out
+     - read address of each ring, index 0 for copy A
+   * - ``ring_rdata[1:0][31:0]``
      - in
-     - step of the accept's Level-1 ID from the previous accept, from the top
-       level, below
-   * - ``accept_parity``
+     - raw codeword of each ring, two cycles after the address
+   * - ``ring_commit[1:0][9:0]``, ``ring_clear[1:0]``
      - in
-     - parity of the accept's Level-1 ID and ``link_cycle``, from the top
-       level
-   * - ``a_rd_en``, ``a_word``, ``a_valid``
-     - out, in, in
-     - lane A crossing FIFO read side, first word fall-through
-   * - ``a_aligned``, ``a_mask``
+     - voted commit follower in binary, and the ring's reset request
+   * - ``ring_release[1:0][9:0]``
+     - out
+     - voted release pointer in binary
+   * - ``lane_aligned[1:0]``, ``lane_mask[1:0]``
      - in
-     - lane A aligned level and LANE_MASK bit
-   * - ``b_…``
-     - 
-     - the same for lane B
+     - synchronized aligned level and LANE_MASK bit of each lane
    * - ``entry_valid``, ``entry_ready``, ``entry``
      - out, in, out
-     - head of the commit queue (16 entries)
-   * - ``rd_req``, ``rd_copy``, ``rd_addr``, ``rd_data``, ``rd_double``
-     - in, in, in, out, out
-     - router read port, latency READ_LATENCY
+     - commit entry (``pf_pkg::commit_entry_t``)
+   * - ``rd_req``, ``rd_copy``, ``rd_addr[9:0]``
+     - in
+     - router read request
+   * - ``rd_data[25:0]``, ``rd_double``
+     - out
+     - decoded word and its uncorrectable flag, ``READ_LATENCY`` cycles after
+       the request
    * - ``release_event``
      - in
-     - frees the oldest resolved event
-   * - ``busy_level``
+     - the router has placed the taken event
+   * - ``count_pulse[9:0]``, ``sticky_copy[1:0]``, ``sticky_link``
      - out
-     - three-quarter fill
-   * - ``counters[5:0][15:0]``
-     - out
-     - saturating counters, below
+     - event pulses (Counters and sticky pulses)
    * - ``ram_single``, ``ram_double``
      - out
-     - corrected and uncorrectable event FIFO reads, and parity errors
+     - corrected and uncorrectable words read
 
-.. list-table:: Counters
-   :header-rows: 1
+The window is the same for all sixteen selectors, so the sequencer forms it
+once from ``newest_l1id`` and each selector takes ``event_window``, which saves
+a 24-bit subtractor per selector.
 
-   * - Index
-     - Counts
-   * - 0
-     - committed events
-   * - 1
-     - missing events
-   * - 2
-     - late copies (dropped at the start, or rolled back by the other copy's
-       commit)
-   * - 3
-     - foreign headers while an accept was pending
-   * - 4
-     - event FIFO overflows, and accepts lost to a full accept queue
-   * - 5
-     - frames discarded with no accept pending
-
-Inputs shared by all selectors
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The top level computes the link-cycle counter, the accept step and two
-parity bits once, on the link clock, and feeds the same values to all sixteen
-selectors.
-
-.. list-table:: Shared inputs
+.. list-table:: ``event_sequencer`` ports
    :header-rows: 1
 
    * - Port
-     - Value
-   * - ``link_cycle``
-     - a ``tmr_reg`` of 16 bits, reset by the link domain's resets and loaded
-       with ``link_cycle_next`` in every cycle, so it reads 0 in the first
-       cycle after the reset
-   * - ``link_cycle_next``
-     - ``link_cycle`` + 1 modulo 2\ :sup:`16`
-   * - ``accept_step``
-     - bits 5 to 0 of (``l1id`` − previous ``l1id``) mod 2\ :sup:`24`
-   * - ``accept_jump``
-     - set when ``ecr_count`` differs from the previous one, or that
-       difference lies outside −32 to 31
-   * - ``accept_step_parity``
-     - parity of ``accept_step`` and ``accept_jump``, inverted when the
-       register holding the previous accept fails its own parity
-   * - ``accept_parity``
-     - parity of ``l1id`` and ``link_cycle``, which the selector completes
-       with the step to form the parity of the stored accept
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_tmr[2:0]``, ``rst``
+     - in
+     - link clock and resets
+   * - ``event_valid``, ``event_desc``, ``event_pop``
+     - in, in, out
+     - second read head of the timing unit's accept queue, first word fall
+       through, popped in the cycle of the take
+   * - ``newest_l1id[23:0]``
+     - in
+     - Level-1 ID of the newest accept in the link domain
+   * - ``entry_take``
+     - in
+     - the router takes the sixteen entries in this cycle
+   * - ``event_timeout_ticks[7:0]``, ``resync``
+     - in
+     - EVENT_TIMEOUT and the resync level
+   * - ``select_valid``, ``select_l1id[23:0]``, ``select_window[23:0]``
+     - out
+     - E and W for every selector's ``event_valid``, ``event_l1id`` and
+       ``event_window``
+   * - ``event_timeout``, ``skew_tick``
+     - out
+     - to every selector
 
-The previous accept is the ``l1id`` and ``ecr_count`` of the last
-``accept_strobe``, with one parity bit, in a register that ``rst`` clears to
-zero. A selector checks the parity of the step word on every accept, so an
-upset in that register is counted once by every selector.
+``TICK_BITS`` (6) sets the prescaler to 2\ :sup:`TICK_BITS` link cycles. A
+testbench can set it lower to shorten the timeouts. The sequencer pops nothing
+while ``resync`` is high, because the timing unit empties the queue itself.
 
-Special cases
--------------
+Protected state
+---------------
 
-.. list-table:: Decided cases
+.. list-table:: Triplicated bits per selector
    :header-rows: 1
 
-   * - Case
-     - Outcome
-   * - Both copies end good in the same cycle
-     - Copy A commits one cycle later and copy B is rolled back.
-   * - Timeout in the cycle a good end is read
-     - The frame is too late. A copy must be HELD, which is one cycle after
-       its end word is read, before the timeout expires to be committed.
-   * - Mask change in the cycle of a commit
-     - The mask input is registered first. A commit decided while the
-       registered mask is still clear goes through, and from the next cycle
-       the masked copy's open or held frame is rolled back.
-   * - Lock loss
-     - An open frame is cut by the bad end that the lane receiver writes, in
-       order with the data. The aligned level only feeds the rule that ends a
-       wait for a copy. A complete frame still commits after its lane loses
-       lock.
-   * - Copy masked while HELD
-     - Rolled back, so the host can exclude a lane at any time.
-   * - Event FIFO full
-     - The word that does not fit fails the copy, which is rolled back and
-       drops the rest of the frame (counter 4). Busy at 768 should prevent it.
-   * - Start of frame inside a frame
-     - Taken as a cut frame. The open copy fails and the new frame is
-       dropped. The lane receiver never sends this.
-   * - Data or end word in IDLE
-     - Discarded without a count, as after a resync.
-   * - Accept queue full
-     - The accept is lost and counted (counter 4). Busy at 12 should prevent
-       it.
-   * - ``resync`` asserted
-     - All pointers, queues and flags are cleared, lane words are read and
-       discarded, and no entry is offered. After it falls, frames are kept
-       again from their next start of frame, and only against accepts that
-       arrive after it. The first of those, after the resuming ECR, has
-       Level-1 ID 0.
-   * - 24-bit wrap
-     - Classification is modular, so E = 0xFFFFFF with H0 = 0x000001 is
-       ahead.
+   * - Register
+     - Bits
+   * - head pointers
+     - 20
+   * - release pointers
+     - 20
+   * - what each copy holds (nothing, candidate, damaged candidate, NEWER)
+     - 4
+   * - pass pending per copy
+     - 2
+   * - entry offered, event taken
+     - 2
+   * - skew count
+     - 3
+   * - record read (busy, R0 or R1, age, copy)
+     - 6
+   * - kept copy of the event being placed
+     - 1
+   * - total
+     - 58
 
-Limits
-~~~~~~
-
-A frame that reaches the lane before its accept reaches the selector is
-dropped as foreign or discarded. This assumes the front-end latency is well
-above the accept crossing. Skew between the two lanes beyond eight events makes
-late copies look foreign, so they flag the expected event. A stale frame from
-before an outage, with a Level-1 ID within eight of the new expected ID in the
-same ECR period, would be taken as ahead. Both are outside the link's normal
-operation and are not covered by the models.
-
-A parity error in the head, the open frame's word count, the header counts,
-the step of an accept or a queue entry is counted through ``ram_double``, but
-the event itself is not flagged, because the commit entry has no field for it. The protection is
-described under Implementation.
+The sequencer holds 15 more, shared by the sixteen selectors: the prescaler
+(6), the event timer (8) and the valid bit of E (1). Everything else is
+datapath: the entry, the R0 compare results, the damaged kind of each copy,
+the decoded word and the pulses. An upset there can spoil the outcome of one
+event and does not move a pointer.
 
 Protocol models
 ---------------
 
-Two Murphi models in ``murphi/`` check the rules above with rumur. You run
-them with ``make model``, which builds each verifier with ``cc -O2 -mcx16``
-and fails on any error or on a run longer than five minutes.
+Two Murphi models in ``murphi/`` were checked with rumur before the RTL was
+written, and again after it. You run them with ``make model``, which builds
+each verifier with ``cc -O2 -mcx16``, runs it with four threads and fails on
+any error or on a run longer than five minutes. ``make -f murphi/model.mk
+model-broken`` builds every planted fault listed in ``murphi/planted.txt`` and
+fails unless each one stops with its own message.
 
-``selector_msg.m`` is the message model. Two lanes deliver frames of
-start and end words for accepts the model issues. A frame can be clean, end
-bad, be cut by loss of lock, be lost while its lane is down, or be late by any
-interleaving. Lane B can be masked and unmasked at any time. A word that the
-copy's state does not expect is an assertion failure. Each rule is one step of
-one party, so it checks the rules without their timing.
+``selector_msg.m`` is the model of the messages. Each rule is one step of one
+party: an accept with its frame on each lane (good, damaged, with a wrong ID,
+lost, or owed and sent later), a step of either commit follower, a step of
+either release follower, a record read with its classification, drain or pass,
+the decision by each of its three rules, the router's take, its read and its
+release, lane loss, a mask, an ECR, a reset of one lane side and a reset of the
+link domain with its resync. A message that arrives where the receiving state
+does not expect it is an assertion failure: a record that is not at the head,
+a release with no event taken, a release pointer beyond the written entries.
 
-``selector_pipe.m`` is the pipeline model. One rule is one link clock cycle.
-Every copy register, pointer, queue count and the head are computed from their
-values at the start of the cycle, exactly as the RTL does. It keeps the only
-stall (resolution waits for a free commit queue entry, with no bypass from the
-router's pop in the same cycle) and has no other bypass. A start of frame read
-in the cycle E is resolved is classified against the old E and rolled back in
-the next cycle, which is the reason for the classification in every cycle.
-
-For timing, the RTL does not compare a held frame with E in every cycle. It
-updates the class of each copy's frame when E moves and computes the timeout
-of every possible next head a cycle early, as described under
-Implementation. This gives the same decisions as the model's comparison at
-the start of the cycle, but that equivalence is covered by the test cases
-and a random comparison with the earlier RTL, not by the model.
+``selector_pipe.m`` is the model of the selector's pipeline. One rule is one
+link cycle, and every register takes its next value from the values at the
+start of the cycle, as in ``link_selector.sv``: the record read state and its
+age, the three stages of the read port with the copy select, R0 and R1 as they
+arrive, the action one cycle after R1, the holdings, passes, the decision, the
+take, the release pointers and the release followers. The router's read has
+priority in every cycle. The router, the accepts, the commit followers and the
+event timeout are inputs chosen anew in every cycle.
 
 .. list-table:: What the models check
    :header-rows: 1
 
    * - Property
-     - How
-   * - committed at most once and in order
-     - the router side asserts that every entry carries the next ID
-       (``commit out of order``) and that no ID is resolved before its accept
-       (pipeline model)
+     - Check
+   * - ownership
+     - the lane never writes past its free entries or frees an unreleased
+       entry, and the router never reads an entry behind the release pointer
    * - data
-     - the router side checks that the stored header at the entry's start
-       carries the entry's ID
-   * - a good copy is never lost when it is the only one
-     - a HELD current copy blocks a missing report, and a clean frame whose
-       ID was reported missing while both lanes were live and untimed-out is
-       an error when its end is read
-   * - space reclaimed (DR-08)
-     - with the commit queue empty and both copies IDLE or DROP, every copy's
-       speculative, committed and released pointers are equal
-   * - no deadlock
-     - message model: from every state, a state with no pending accept, an
-       empty queue and no open or held copy can be reached (rumur liveness);
-       pipeline model: no frame stays late for a second cycle
-   * - protocol
-     - every word fits the copy state, and no genuine frame is foreign
+     - a good candidate and a good kept frame belong to E, and a NEWER frame
+       belongs to a later accept in the queue. In the pipeline model every word
+       that the selector or the router takes is the word it asked for.
+   * - order
+     - every taken entry is for the accept after the one taken before
+   * - deadlock
+     - in every state in which nothing but the environment can move, E can
+       still be decided (no pending pass that cannot complete)
+   * - framing
+     - the head stays between the release pointer and the commit follower,
+       and a record is found at the head whenever it is read
+   * - pipeline hazard
+     - no entry says LATE for a copy that holds a candidate at the take
 
 .. list-table:: Model sizes
    :header-rows: 1
 
    * - Size
-     - Model
+     - Message model
+     - Pipeline model
      - Design
    * - Level-1 ID
-     - modulo 4
+     - modulo 8
+     - modulo 8
      - modulo 2\ :sup:`24`
-   * - window W
-     - 1
-     - 8
-   * - pending accepts
+   * - accepts in the queue
      - 2
-     - 16
-   * - event FIFO per copy
-     - 2 entries, one per frame
-     - 1,024 entries
-   * - commit queue
-     - 1 entry
-     - 16 entries
-   * - lane FIFO
-     - 1 word
-     - 16 words
+     - 2
+     - 512
+   * - ring entries
+     - 4 (3 usable)
+     - 6 (5 usable)
+     - 1,024
+   * - good frame
+     - record and one word
+     - R0, R1 and one word
+     - R0, R1 and 4 to 244 words
+   * - damaged frame
+     - record alone
+     - R0 and R1
+     - R0, R1 and 0 to 244 words
 
-Each model leaves out:
+The IDs are kept relative to the ID of the next accept, and the ring positions
+of the message model relative to the release follower, so that translations of
+the IDs and rotations of a ring are one state each.
 
-* frame contents, so the size, link number and truncation checks are only
-  an end tag,
-* ECR and the resync state, and the ECR guard of the classification,
-* the release queue as a separate table (the router reads and releases in
-  one step),
-* corrupted headers and lanes skewed by more than the window (the
-  environment issues an accept only while every lane word is within W of
-  it),
-* loss of lock while the lane FIFO word is still a start of frame.
+The models leave out, and so do not check:
 
-The pipeline model also lets only lane A lose lock and only lane B be masked,
-has no separate bad-CRC frames (a bad end comes from lock loss), and has no
-liveness property, because rumur's liveness proof did not finish in five
-minutes on it.
+* frame contents and the size, link and CRC checks, which reach the selector
+  only as record flags,
+* the skew timeout in the pipeline model, where the event timeout stands for
+  both,
+* lane loss, masks, resets and frames sent late in the pipeline model, and
+  damaged frames on lane B there,
+* in the message model, loss of alignment on lane A, masks on lane B, damaged
+  frames with the right ID on lane A and with a wrong ID on lane B,
+* busy, the cut at a full ring beyond the one entry of the message model, and
+  the counters and sticky pulses.
 
-Planted faults
-~~~~~~~~~~~~~~
-
-``make model-broken`` sets the ``BROKEN`` constant of each model to 1 to 5 and
-fails unless every variant is caught with its expected message.
+Both models assume what the design's timing gives. The commit followers catch
+up before the next accept, because a follower needs at most 2.05 µs and the ID
+space is far wider than the accepts that fit in that time. A timeout in the
+message model expires only when a copy that holds nothing has read every
+frame written to its ring, and in the pipeline model only when no stale frame
+waits at a head, because the timeouts last thousands of cycles and the reads
+a few. An ECR comes only when every frame not yet passed belongs to an accept
+in the queue, and every accept in the queue to the current period, which is
+what a period longer than the backlog gives. ``LOOSE_ECR`` drops that
+assumption and shows the open case under ECR and the Level-1 ID wrap.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -467,56 +692,85 @@ fails unless every variant is caught with its expected message.
      - Fault
      - Caught by
    * - message 1
-     - commit an ahead frame
-     - commit out of order
+     - the release pointer follows the head while an event is placed
+     - router read a released entry
    * - message 2
-     - report missing when either copy is finished
-     - good copy lost
+     - the lane fills the entry it must keep free
+     - lane wrote past its free entries
    * - message 3
-     - keep a late copy's words, as before the DR-08 fix
-     - space reclaimed when idle
+     - a damaged frame is classified by its ID like a good one (DR-16)
+     - NEWER frame belongs to a later pending accept
    * - message 4
-     - keep the class found at the header
-     - good copy lost
+     - the kept start is taken from the other copy's head
+     - kept frame is not a frame of E
    * - message 5
-     - never commit a frame that was ahead at its header
-     - liveness
+     - a frame counts as soon as its record is visible
+     - head between release and commit follower
+   * - message 6
+     - the queue is not popped at the take
+     - entry out of order
+   * - message 7
+     - a frame counts only when the follower is exactly at its end
+     - no deadlock
+   * - message ``LOOSE_ECR``
+     - a period shorter than the backlog
+     - good candidate belongs to E
    * - pipeline 1
-     - lose the pending decrement when an accept and a resolution meet
-     - ID resolved before its accept
+     - the release pointer follows the head while an event is placed
+     - router read a released entry
    * - pipeline 2
-     - report missing when either copy is finished
-     - good copy lost
+     - R1 is taken one cycle early
+     - selector took a word of another read
    * - pipeline 3
-     - skip the rollback of late frames
-     - late frame kept
+     - the own copy is selected one stage late
+     - read returned the wrong word
    * - pipeline 4
-     - send a copy rolled back while reading its end to DROP
-     - start of frame inside a dropped frame
+     - the decision is taken in the cycle of a classification
+     - entry outcome differs from the holding
    * - pipeline 5
-     - forget the speculative pointer of a held copy rolled back by the
-       other copy's commit
-     - space reclaimed when idle
+     - the lane's release follower steps toward the head
+     - lane freed an unreleased entry
+   * - pipeline 6
+     - the queue is not popped at the take
+     - entry out of order
+   * - pipeline 7
+     - a pass is never chosen
+     - no deadlock
 
 Findings
 ~~~~~~~~
 
-The message model found two problems with the first rules. A lane masked and
-unmasked inside a frame cut the copy, and the good end that followed was then
-taken as a lost good copy, so masking is now a deliberate cut (case
-``mask_mid_frame``). Lanes skewed by more than the window made a genuine late
-frame foreign, which is why the window must cover the skew (case
-``far_mismatch``). The pipeline model's fault 4 shows why a copy rolled back
-while reading its own end must go to IDLE (case ``end_during_rollback``).
-Message fault 5 was first written as "leave a held frame in place when it
-becomes late", and the message model did not catch it, because without
-same-cycle classification a held frame never becomes late there. Only the
-pipeline model needs that rollback (its fault 3).
+The message model found two faults in the first rules, and both are fixed in
+the rules above. A reset of lane B while event 51 was offered with B kept set
+the spoil flag, and the release of event 50 cleared it before the take, so
+the router read event 51 from a cleared ring without ``rd_double`` (case
+``lane_reset_offered``). The offered entry and the placed event now keep a
+flag each. A masked copy counted as down while its ring still held frames, so
+E was decided, the frames stayed, and after an ECR one of them met a later
+accept with the same ID. A masked copy is now down only when its ring is empty
+(case ``mask_with_frames``). The model also gave the open case of a short ECR
+period (case ``ecr_short_period``). Other traces on the way showed
+assumptions the model lacked, not faults of the rules: IDs that wrapped in
+the small ID space while frames waited, and timeouts that expired before any
+record was read. They are now stated above.
 
-The figures below come from ``make -f murphi/model.mk model`` run on
-2026-12-20 at 15:25 UTC, with 15 threads on a machine shared with other
-builds. An earlier run of the message model on the same day took 101 s while
-the machine was idle.
+The pipeline model was written with the decision suppressed in the cycle of a
+classification, and its fault 4 shows why: a timeout in the cycle that R1
+makes a copy a candidate gives an entry that says LATE for a frame that the
+take then passes. The replay of the test cases against the RTL, with a short
+bench kept outside the repository, found two more faults that the models did
+not. With copy A chosen first, a frame of A whose follower lagged was read
+again and again and held off copy B, which the alternation between the copies
+now prevents (case ``follower_lag``). A take in the cycle of a release cleared
+the new event's taken state, which the order of the two now prevents. The
+pipeline model lets the router take or release in one cycle, never both, and
+its followers catch up before the next accept, so neither fault could show
+there.
+
+The figures below come from ``make -f murphi/model.mk model
+MODEL_BUILD=build/h2_select/murphi MODEL_THREADS=4`` and ``make -f
+murphi/model.mk model-broken`` with the same settings, on the models of this
+revision, on a 15-core machine shared with other builds.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -526,27 +780,27 @@ the machine was idle.
      - Rules fired
      - Time
    * - ``selector_msg``
-     - 13,320,192
-     - 74,428,672
-     - 167 s
+     - 17,680,496
+     - 184,536,796
+     - 205 s
    * - ``selector_pipe``
-     - 3,003,904
-     - 61,987,840
-     - 176 s
+     - 2,623,896
+     - 18,205,406
+     - 60 s
+
+Every one of the fifteen planted faults was caught, after 168 to 45,871
+states.
 
 Test cases
 ----------
 
-``tests/cases/selector/`` holds one text file per case, written by
-``make_cases.py`` in the same folder (``python3 make_cases.py``). Each file
-holds the words of every frame, and its expected entries were worked out by
-hand from the rules above. Every counterexample and decided case above has a
-case. On 2026-12-20 the 19 cases were run against ``link_selector.sv`` with a
-short Verilator bench kept outside the repository, and all 19 matched. That
-bench failed, as it should, on a copy of ``b_only_good`` with the committing
-copy changed.
-
-A line starting with ``#`` is a comment. The other lines are:
+``tests/cases/selector/`` holds one text file per case, written by hand. A
+line starting with ``#`` is a comment, and the comment at the top of each file
+says what the case shows and which model it came from. Cycle 0 is the first
+cycle after the resets are released. Lanes start aligned and unmasked, and
+``resync`` starts low. The router takes an entry as soon as it is offered,
+reads words of the kept frame while it places the event, and pulses
+``release_event`` PLACE cycles after the take.
 
 .. list-table:: Case file lines
    :header-rows: 1
@@ -555,410 +809,126 @@ A line starting with ``#`` is a comment. The other lines are:
      - Meaning
    * - ``case NAME``
      - the case name
-   * - ``link N``
-     - the selector's ``LINK`` parameter
-   * - ``timeout N``
-     - FRAME_TIMEOUT in link cycles
-   * - ``C accept ID ECR``
-     - ``accept_strobe`` in cycle C with the Level-1 ID and ECR count (hex)
-   * - ``C a TAG DATA``, ``C b TAG DATA``
-     - one word appended to lane A or B in cycle C, tag ``sof``, ``dat``,
-       ``eg`` (good end) or ``eb`` (bad end), data in hex
-   * - ``C mask a|b 0|1``, ``C lock a|b 0|1``
-     - ``x_mask`` or ``x_aligned`` takes the value from cycle C on
-   * - ``C release``
-     - ``release_event`` in cycle C
-   * - ``C resync 0|1``
-     - ``resync`` takes the value from cycle C on
+   * - ``tick N``, ``skew N``, ``event N``, ``place N``
+     - link cycles per tick (2\ :sup:`TICK_BITS`), SKEW_TIMEOUT and
+       EVENT_TIMEOUT in ticks, and cycles from a take to the release (defaults
+       64, 5, 64 and 20)
+   * - ``C accept ID``
+     - an accept with Level-1 ID ID (hex) joins the queue in cycle C and
+       becomes ``newest_l1id``
+   * - ``C frame COPY ID NC NT FLAGS``
+     - a frame is committed to ring COPY (``a`` or ``b``) in cycle C, with R0
+       and R1 as in the data formats chapter, *x* = ID, kept counts NC and NT
+       in R1, *L* = 4 + 2(NC + NT), and FLAGS ``-`` or a comma list of
+       ``crc``, ``code``, ``size``, ``cut``, ``lost`` and ``truncated``
+   * - ``C follower COPY N``
+     - from cycle C the commit follower of COPY steps N entries per cycle
+       toward the end of the committed frames (1 at the start, 0 holds it)
+   * - ``C mask COPY 0|1``, ``C aligned COPY 0|1``, ``C clear COPY 0|1``,
+       ``C resync 0|1``
+     - ``lane_mask``, ``lane_aligned``, ``ring_clear`` or ``resync`` takes the
+       value from cycle C on. A ring that is cleared starts again at entry 0.
    * - ``run N``
      - run N cycles in all
-   * - ``expect commit ID COPY START NC NT FLAGS``
-     - the next entry is a commit (copy ``a`` or ``b``, decimal start and
-       counts)
-   * - ``expect missing ID FLAGS``
-     - the next entry is missing
-   * - ``counter NAME N``
-     - counter ``committed``, ``missing``, ``late``, ``mismatch``,
-       ``overflow`` or ``discarded`` equals N after the run
+   * - ``expect ID KEPT OUTCOME_A OUTCOME_B [spoiled]``
+     - the next entry taken is for ID, with ``event_low`` = ID[3:0], kept copy
+       ``a``, ``b`` or ``none``, and the two outcomes by name. ``spoiled``
+       means that every router read of it returns ``rd_double``.
+   * - ``count NAME N``
+     - the pulses of one kind add up to N after the run: ``stale``,
+       ``damaged``, ``crc``, ``size``, ``cut``, ``newer``, ``skew``,
+       ``timeout``, ``missing`` or ``damaged_entry``, in the order of the
+       count pulse table
+   * - ``release COPY N``
+     - ``ring_release`` of COPY after the run
 
-FLAGS is ``-`` or a list of ``truncated``, ``a_failed``, ``b_failed``,
-``l1id``, ``size`` and ``crc`` in that order. Cycle 0 is the first cycle
-after the resets are released, and the arrival time of an accept in cycle C
-is C. Lane words are appended before the cycle's inputs are sampled, each
-lane behaves as a first-word fall-through FIFO that is never full, and a word
-read in cycle C is gone in cycle C + 1. ``entry_ready`` is held high, so an
-entry counts in the cycle it is first valid. The entries must match in number
-and order. Lanes start aligned and unmasked, and ``resync`` starts low.
-
-Implementation
---------------
-
-The selector is one module, ``link_selector``, with its types in
-``select_pkg``. Its state falls into three groups: control state in
-``tmr_reg`` cells, data registers and queue words under parity, and the two
-event FIFOs in block RAM under a Hsiao SECDED code.
-
-.. list-table:: Triplicated state
-   :header-rows: 1
-
-   * - Register
-     - Bits
-     - Contents
-   * - copy state, per copy
-     - 42
-     - parse state, class and distance of the kept frame, finished flag,
-       speculative, committed and released pointers
-   * - queue pointers
-     - 5, 5, 5, 5
-     - accept write, resolution, commit read and release read pointer
-   * - flags
-     - 5
-     - resolution flags of the head
-   * - counters and their events
-     - 96, 10
-     - the six counters and the counts of the previous cycle
-   * - lane levels
-     - 4
-     - registered mask and aligned inputs
-   * - head and queue state
-     - 5
-     - accept pending, one-entry queue, timeout, commit queue full, release
-       queue full
-   * - read pipeline
-     - 5
-     - a read in each of the READ_LATENCY stages and the copy asked for, in
-       two stages
-
-That is 229 bits, or 687 flip-flops, at READ_LATENCY 3. The resolution
-pointer serves as the accept queue's read pointer and as the write pointer of
-the commit and release queues, because every resolution moves all three and a
-resync clears them together. No triplication mismatch is computed. An upset
-in one copy is removed by the vote on the next clock. The data registers and
-queue words below carry parity, as the architecture asks for datapath words.
-
-.. list-table:: State under parity
-   :header-rows: 1
-
-   * - Word
-     - Bits
-     - Checked
-   * - head accept (ID and arrival time)
-     - 41
-     - when the head is resolved
-   * - summed steps of lost accepts
-     - 9
-     - on every accept
-   * - word count and link check of the open frame, per copy
-     - 13
-     - on every word read in BODY
-   * - header counts, per copy
-     - 25
-     - on the end word, and carried into the commit entry's parity
-   * - accept queue, 16 words
-     - 48
-     - as the head, after it moves up
-   * - commit queue, 16 words
-     - 63
-     - when the router takes the entry
-   * - release queue, 16 words
-     - 14
-     - when the event is released
-
-A parity error pulses ``ram_double`` one cycle later, so it is counted with
-the uncorrectable RAM errors. A commit queue word holds the entry, a second
-copy of its five flags and one parity bit over the other fields. The flags
-are duplicated because they settle last in the cycle of the resolution, and
-a parity bit over them would lengthen that path. An entry whose flags differ
-from their copy counts as a parity error.
-
-The word count of a frame only describes that frame, so it is kept under
-parity instead of in the triplicated copy state. An upset there can spoil the
-frame's size check, and it is counted when the next word of the frame is
-read. The count stops at 1,024 words, because every check gives the same
-result for any larger count.
-
-Note that the three queues are distributed RAMs with parity and do not carry
-SECDED, although the architecture puts every RAM under SECDED. Synthesized
-alone with ``synth_ecp5`` at the queue widths of an earlier revision, the
-``ecc_ram`` wrapper cost 268, 305 and 109 LUT4 for the three queues, about a
-third of the whole selector now. A queue word is held only until its event is
-resolved or released, so one parity bit is kept for its single upsets, and
-this deviation is recorded for the architecture. One spare DP16KD per link
-does not remove it either. The three queues need three writes and three reads
-in one cycle, the reads without a clock so that the head and the commit entry
-are ready in the cycle their pointer moves, while a DP16KD has two clocked
-ports of at most 36 bits, and an accept word with its check bits takes 54
-bits and a commit word 64.
-
-Event FIFOs
-~~~~~~~~~~~
-
-Each copy writes its own array of 1,024 words of 33 bits (26 data bits and
-seven check bits, two DP16KD). Every word that the lane gives is written at
-the speculative pointer in the cycle it is read, whether it is kept or not,
-unless the FIFO is full. A word that is not kept lands in free space and is
-overwritten by the next kept word, so the write enable does not wait for the
-parse decision and the write needs no register. The router reads one copy at
-a time, so the raw words of both arrays are selected by the copy of the read
-before they are decoded, and one decoder serves both. The decoder follows the one in ``ecc_ram`` (four XOR groups per
-syndrome bit, two one-hot line decoders, one correction cell per data bit).
-Its cells are instantiated, because ABC otherwise folds the line decode into
-every data bit, which cost about 250 more LUT4 here. The ``LUT4`` cell is
-declared for synthesis in ``ecc_ram.sv``, so that file must be read with the
-selector even though the selector no longer uses the wrapper. At READ_LATENCY
-3 and 4 the DP16KD tiles are instantiated with the output register of port B
-(``REGMODE_B`` OUTREG, declared beside ``LUT4`` in ``ecc_ram.sv``), which
-takes the place of a fabric register before the decoder. The copy select then
-uses the copy of the read one cycle later. At READ_LATENCY 2 the array is
-inferred. In simulation each array is registered with
-``tmr_pkg::register_ram``, so you can flip a stored bit from a bench.
-
-Classifying kept frames
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Only a start of frame is compared with the full 24-bit E, with one
-subtractor per copy. A kept frame is current or ahead, so its distance *d*
-from E is 0 to W and is held in four bits. Each accept is stored with its
-step from the accept before it (six bits, signed) and a jump flag, which is
-set when the step is beyond −32 to 31 or an ECR lies between the two. When
-E moves to the next accept, the new distance is *d* minus that step. This is
-exact, because the new distance can only be within W of the new E when the
-step is between −W and 2W, well inside the stored range, and a jump makes the
-frame foreign. A frame that starts in the cycle E moves is placed from the
-distance found at its start in the same way.
-
-The step of each accept from the previous one comes from the top level
-(``accept_step`` and ``accept_jump``). An accept that is lost to a full
-accept queue is not stored, so its step is added to a sum under parity
-(seven bits, signed, and a flag that is set by a jump or when the sum leaves
-−64 to 63), and the next accept taken stores the sum with its own step. This
-gives the step from the last accept taken, as the selector computed it
-before. The two differ only while accepts are being lost, in three cases: a
-Level-1 ID moves by 32 or more and comes back, the ECR count goes round all
-256 values, or an EXT_L1ID write sets the ECR count back to that of the last
-accept taken. The summed step then reads as a jump, and a kept frame is
-rolled back instead of being moved.
-
-Short paths
-~~~~~~~~~~~
-
-The head is a register, and the accept behind it is read from the queue at
-the read pointer, because each accept is written one slot before its write
-pointer. The timeout of each possible next head is compared a cycle early,
-and the resolution only picks one. Whether an accept is pending and whether
-the commit and release queues are full are kept in registers, so the
-resolution and the classification of a start of frame do not wait for the
-pointer voters and their differences. The commit entry is built from the
-copies that are held and current, not from the resolution, so the queue write
-does not wait for it. The class of a start of frame is written before the
-parse decision is known, because the class of a copy that holds no frame is
-never used.
-
-The size check needs no adder. At H2 the copy stores *nc* + *nt* + 1, and at
-the end word a good frame has a word count (H0 up to the word before T0) of
-twice that plus one, and T0[23:16] one above the count modulo 256. The second
-test is a bitwise compare against the stored count. The counts held before
-the first H2 after a reset give 1,023 words, so a frame that ends before its
-own H2 still fails.
-
-Each counter adds the count of the previous cycle (0, 1 or 2) to its voted
-value. When bits 15 to 1 are all set, only bit 0 can still change, so the
-adder input is held at zero there instead of widening the adder to find the
-overflow.
-
-Release pointer
-~~~~~~~~~~~~~~~
-
-Every release entry holds the whole 11-bit end pointer of its event, wrap bit
-included, and releasing the event copies it into the copy's released pointer.
-An earlier revision stored ten bits and derived the wrap bit from a compare
-with the released pointer. That compare gives the wrong wrap bit for an
-event that leaves the copy's FIFO exactly full, which then stayed full after
-its release.
-
-The lane read enables are held low while ``rst`` is asserted, so no lane
-word is taken during a link-domain reset.
-
-Checks
-~~~~~~
-
-The following was run on 2026-12-21 against the working-tree RTL, with the
-working copy of ``rtl/common`` of that night, and compared with the RTL of
-commit 8f49ff1.
-
-.. list-table:: Checks run
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - ``verilator --lint-only -Wall`` with the waivers of ``make lint``, and
-       Yosys ``read_slang`` with and without ``-D SYNTHESIS``
-     - clean, and elaborates
-   * - random comparison with the RTL of commit 8f49ff1, cycle by cycle on
-       every output (a bench kept outside the repository that computes the
-       shared inputs as the top level does), with accepts in bursts, ECRs and
-       ID jumps, frames near and far from the accepts with bad ends, wrong
-       sizes, cuts and truncation, lane loss and masks, resyncs, and router
-       stalls that fill the commit and accept queues so that accepts are
-       lost, six seeds of 1,000,000 cycles at READ_LATENCY 3, four at
-       READ_LATENCY 2 and two of 500,000 at READ_LATENCY 4
-     - no difference on any output, with 230 to 2,160 events committed
-       and 5,900 to 11,100 missing per run, up to 31,000 overflows and lost
-       accepts and up to 38,000 checked reads
-   * - the synthesized netlist (LINK 5, READ_LATENCY 3) against this RTL in
-       the same comparison bench, with the Yosys cell models and the
-       project's DP16KD model, three seeds of 200,000 cycles and two of
-       1,000,000
-     - no difference, so the block RAM tiles are wired as the RTL expects
-   * - one upset in the register of the previous accept (top side) and one
-       in the sum of lost steps
-     - each pulsed ``ram_double`` once, with no other difference
-   * - the selector bench, ``sim/unit/select/run.sh`` (a copy that writes
-       to its own build folder), at READ_LATENCY 3 and 2
-     - 76 passed, 2 failed (``max_occupancy_react2`` at both latencies,
-       the listed miss), as before the change
-   * - the same bench in ``planted`` mode
-     - 5 passed, 0 failed, every planted fault caught
-   * - the short top-level set with a copy of the top level that adds the
-       shared inputs
-     - 5 passed, 0 failed
-
-No protocol rule changed, so the Murphi models were not run again. The whole
-design was elaborated with ``read_slang`` and linted with Verilator with that
-copy of the top level, but it was not synthesized with this selector.
+Entries must match in number and order. The 13 cases were replayed against
+``link_selector.sv`` and ``event_sequencer.sv`` with the short bench kept
+outside the repository (Verilator 5, ``TICK_BITS`` 2), and all 13 passed after
+the two fixes under Findings. That bench is not the unit bench and checks only
+the lines above.
 
 Resources and timing
 --------------------
 
-The selector alone was synthesized and then placed and routed out of context
-with these commands (READ_LATENCY 3 is the value the top uses).
+One selector was synthesized alone and placed and routed out of context with
+these commands, read from ``stat`` and from the nextpnr log. COMB is LUT4 + 2
+× CCU2C + 6 × TRELLIS_DPR16X4.
 
 .. code-block:: sh
 
-   yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv \
-     flow/pins/io_cells_bb.sv rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv \
-     rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv \
-     rtl/select/link_selector.sv --top link_selector -G READ_LATENCY=3; \
-     synth_ecp5 -top link_selector -json sel.json; stat"
+   yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv rtl/pkg/pf_pkg.sv \
+     rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv \
+     rtl/common/ecc_ram.sv rtl/select/ring_decoder.sv \
+     rtl/select/link_selector.sv --top link_selector; \
+     synth_ecp5 -top link_selector -json link_selector.json; stat"
    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-     --freq 96 --seed 1 --json sel.json
+     --freq 96 --seed 1 --json link_selector.json
 
-COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4, the share of the device's
-83,640 logic cells. The target is 96 MHz, a third above the 72.144 MHz link
-clock. Both revisions were run on 2026-12-21 with the same ``rtl/common``
-files. No MULT18X18D is used.
+``ecc_ram.sv`` is read for the ``LUT4`` declaration and ``ecc_check_tree``.
+The sequencer was read the same way from ``rtl/select/event_sequencer.sv``
+with ``--top event_sequencer``.
 
 .. list-table:: Out-of-context results
    :header-rows: 1
 
-   * - RTL
-     - READ_LATENCY
-     - LUT4
-     - CCU2C
-     - DPR16X4
-     - FF
-     - COMB
-     - DP16KD
-     - Fmax seeds 1, 2, 3
-   * - commit 8f49ff1
-     - 3
-     - 1,501
-     - 211
-     - 32
-     - 1,047
-     - 2,115
-     - 4
-     - 96.60, 102.52, 97.86 MHz
-   * - this
-     - 3
-     - 1,455
-     - 189
-     - 32
-     - 842
-     - 2,025
-     - 4
-     - 103.70, 107.25, 106.09 MHz
-   * - commit 8f49ff1
-     - 2
-     - 1,639
-     - 211
-     - 32
-     - 1,012
-     - 2,253
-     - 4
-     - not run
-   * - this
-     - 2
-     - 1,542
-     - 189
-     - 32
-     - 836
-     - 2,112
-     - 4
-     - not run
+   * - Item
+     - ``link_selector``
+     - ``event_sequencer``
+   * - LUT4
+     - 554
+     - 68
+   * - CCU2C
+     - 44
+     - 23
+   * - TRELLIS_FF
+     - 305
+     - 93
+   * - COMB
+     - 642
+     - 114
+   * - DP16KD, MULT18X18D
+     - 0, 0
+     - 0, 0
+   * - protected bits (``flow/check_tmr.py``)
+     - 58
+     - 15
+   * - Fmax at 96 MHz, seeds 1, 2, 3
+     - 103.41, 103.15, 102.36 MHz
+     - 205.00, 208.94, 205.93 MHz
 
-The flip-flops fell by 205. The link-cycle counter that moved to the top
-level accounts for 48 of them, the shared queue pointer for 30, the
-unregistered event FIFO writes for 74, the block RAM output register in place
-of the fabric word register for 29 and the accept step from the top level for
-24. The logic fell by 90 cells, 44 of them in the 22 CCU2C of the adders that
-left. The rest comes from ``keep`` on the voted copy state, the queue
-pointers, the head state and the winner select. Without it ABC folds the
-voters into their consumers and builds wide LUTs from PFUMX and L6MUX21, and
-the same RTL then took 1,745 LUT4. Note that ABC's count moves by up to about
-300 LUT4 between formulations of the same logic, so a change of less than
-that in one run says little.
+Every run meets the 96 MHz target. On all three seeds the slowest selector
+path runs from a vote of the head pointer through the R1 address adder and
+the commit distance into the ``complete`` register (9.7 to 9.8 ns, about 60%
+routing).
 
-Seed 4 gave 101.26 MHz. The limiting path is 9.64 ns on seed 1 and 9.43 ns
-on seed 3, from the head ID through the classification of a start of frame
-into the counter events. On seed 2 it is 9.32 ns, from the accept pointers
-through the timeout of the next head, and on seed 4 it is 9.88 ns, from the
-accept pointers into the class of a copy.
+The selector does not meet its budget of about 300 logic cells, or 345 with
+the decoder. Sixteen selectors and one sequencer take about 10,390 cells
+against 4,800. The parts were measured by removing each from a copy of the RTL
+and synthesizing it again.
 
-The top level adds one 16-bit ``tmr_reg`` (48 flip-flops), a register of 33
-bits for the previous accept, a 24-bit subtractor and about 30 LUT4 for the
-step and the parity bits, once for all sixteen selectors.
-
-The selector does not reach the 1,000 logic cells and 650 flip-flops per link
-that the whole design needs to fit the device. The parts below are fixed by the architecture's
-protection rules and the counts that this chapter specifies.
-
-.. list-table:: Fixed part of the selector
+.. list-table:: Where the selector's cells go
    :header-rows: 1
 
    * - Part
      - COMB
-     - Flip-flops
-   * - 229 triplicated bits, one LUT4 per bit for the vote
-     - about 230
-     - 687
-   * - six 16-bit saturating counter adders
-     - about 130
-     - 0
-   * - three queues in 32 distributed RAM slices
-     - 192
-     - 0
-   * - two SECDED encoders, the copy select, one decoder and its output
-       register
-     - about 160
-     - 28
-   * - total
-     - about 710
-     - 715
+   * - SECDED decoder and the copy select in front of it
+     - about 100 (71 and 32 when synthesized alone)
+   * - votes of the 58 protected bits, one LUT4 each
+     - 58
+   * - classification (24-bit distance, window compare, zero test)
+     - about 60
+   * - record read, completeness, pointer adders and address select
+     - about 120
+   * - next state of the pointers, holdings and passes, the decision, the
+       entry and the pulses
+     - about 300
 
-The triplicated bits alone exceed 650 flip-flops. Of their 687 flip-flops,
-288 are the six counters, 198 are the event FIFO pointers and 60 are the
-queue pointers. The rest of the logic is the two parsers, the classification,
-the resolution, the parity trees and the timeout arithmetic. Sixteen
-selectors take about 32,400 logic cells and 13,470 flip-flops against the
-requirements' 2,880 LUT4.
-
-Three further changes were weighed and left out. One parser and classifier
-for both copies in alternate cycles would change the cycle at which lane
-words are read and frames are held, which the decided cases fix, and every
-triplicated bit would then need a load enable, which costs about as much
-logic as the second parser. One adder for all six counters needs a load
-enable on each of their 96 bits for the same reason. Narrower time stamps,
-or a timeout computed once in the top level for each accept, are exact only
-while a selector's head lags the newest accept by a bounded number of
-accepts, and a router stall can make that lag unbounded.
+ABC moves the LUT4 count of the same logic by up to about 60 from one
+formulation to the next: two pieces of RTL that differ only in an unused wire
+gave 486 and 550 LUT4, and writing two selects as ``if`` statements for Icarus
+gave 554. The votes are instantiated as ``LUT4`` cells, because
+ABC otherwise folds each majority into every consumer of the bit and builds
+wide LUTs from the three copies. That took the count from 822 LUT4 to 578.
+Synthesized with ``-nowidelut`` the same RTL needs 467 LUT4, so about 80 LUT4
+go to wide-LUT mapping that the flow's settings choose.

@@ -287,7 +287,7 @@ module pf_top
       assign ring_release[16*copy + link] = copy_release[copy];
     end
 
-    link_selector #(.LINK(link), .READ_LATENCY(3)) u_selector (
+    link_selector #(.READ_LATENCY(3)) u_selector (
       .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
       .event_valid(select_valid), .event_l1id(select_l1id), .event_window(select_window),
       .event_timeout, .skew_tick, .skew_timeout, .resync,
