@@ -86,9 +86,9 @@ released, and both clocks running at 100.2 MHz.
 Registers
 ---------
 
-The register map, the SPI transaction and the counters are given in the
-register map chapter of the specification. Every configuration register is
-triplicated.
+The register map, the SPI transaction, the board counters and the sticky bits
+are given in the register bank chapter of the specification. Every
+configuration register, counter and sticky bit is triplicated.
 
 Where requests meet
 -------------------
@@ -102,7 +102,7 @@ Where requests meet
        router lookup
      - Table writes are accepted only while CONTROL.RUN is 0, when no lookup
        runs. A calibration write while RUN is 1 is ignored and counted
-       (0x002C), and a bend write while RUN is 1 is ignored.
+       (0x0055), and a bend write while RUN is 1 is ignored.
    * - Host write of a table word against the scrubber's read and write-back
        of the same word
      - The host write wins. A scrub write-back of a word that the host has
@@ -113,12 +113,23 @@ Where requests meet
        return the current contents, and the order against engine lookups is
        free because reads change nothing.
    * - SPI read of a counter that is counting
-     - The 32-bit value is sampled in one link-clock cycle after the command
-       word, so it is consistent. Increments after that cycle appear at the
-       next read.
+     - The whole value is sampled in the link cycle of the read strobe, two or
+       three link cycles after the SPI_SCLK edge that ends the command word,
+       so it is consistent. An event reaches a board counter two link cycles
+       after its pulse reaches the register bank, and a later event appears
+       at the next read.
+   * - SOFT_RESET bit 8 while events are counted
+     - Every counter clears one link cycle after the write strobe. Events
+       whose pulses reach the register bank from the cycle before the strobe
+       on are counted after the clear.
+   * - Write of a sticky register while its errors occur
+     - The register clears one link cycle after the write strobe. An error
+       whose pulse reaches the register bank in the cycle of the strobe or
+       later stays set, so no error is lost between your read and your
+       clear if you clear after reading.
    * - Spy host read against spy write and scrub
-     - The spy buffer is not built. It will serve host reads between spy
-       writes, and you must set CONTROL.SPY_FREEZE before reading to get a
+     - The outcomes are given in the spy buffer chapter. Set
+       CONTROL.SPY_FREEZE and wait for the stream to drain before you read a
        consistent snapshot.
    * - ECR during an event in flight
      - ECR is queued with the accepts in order. Events accepted before the ECR
@@ -139,8 +150,9 @@ Where requests meet
      - The write sets the ECR count and the Level-1 ID of the next accept
        counted after it in the link domain, and clears the ECR-missed flag.
    * - Host write of any other configuration register (PT_LINK, DR2_MAX,
-       CAL_A, CAL_B, CAL_K2, FRAME_TIMEOUT, TYPE_WINDOW, REALIGN_TIMEOUT,
-       SOURCE_ID, RUN_NUMBER, DET_EVENT_TYPE) while CONTROL.RUN is 1
+       CAL_A, CAL_B, CAL_K2, EVENT_TIMEOUT, SKEW_TIMEOUT, TYPE_WINDOW,
+       REALIGN_TIMEOUT, SOURCE_ID, RUN_NUMBER, DET_EVENT_TYPE) while
+       CONTROL.RUN is 1
      - The new value takes effect one link-clock cycle after the SPI write
        strobe. An event in flight at that cycle may be processed partly with
        the old and partly with the new value, so its fragment is outside the
@@ -162,15 +174,15 @@ synchronizer, so the domain is held for about four cycles of its clock. A reset 
        configuration, the lane masks and EXT_L1ID again. Pending accepts, trigger types and link
        frames are discarded, BUSY is held from the release until the first
        ECR that arrives once the link domain is ready, and the board resumes
-       at that ECR. A fragment being sent is cut and counted in 0x0022, and
+       at that ECR. A fragment being sent is cut and counted in 0x004E, and
        the fragment being built is lost. The SPI port accepts a command in the
        first link cycle after the release.
    * - bunch (SOFT_RESET bit 0, or the clock switch)
      - Pending accepts and trigger types are discarded, BUSY is held until the
        next ECR once the domain is ready, and the board resumes there. An
        accept in the first bunch cycle after the release is stored and then
-       discarded with the others, and counted in 0x0027. A fragment being
-       built is abandoned and counted in 0x0021. A fragment cut on the output
+       discarded with the others, and counted in 0x0051. A fragment being
+       built is abandoned and counted in 0x004E. A fragment cut on the output
        side by this reset is not counted.
    * - left or right lanes (SOFT_RESET bit 2 or 3)
      - The sixteen lanes of that side realign, and each lane's lock loss is

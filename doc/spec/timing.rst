@@ -4,10 +4,10 @@ Timing, trigger and busy
 The timing unit (``ttc_timing``) takes the timing receiver's signals in the
 bunch domain, moves every accept, counter reset and trigger type to the link
 domain through two crossing FIFOs, and keeps the Level-1 ID, the ECR count and
-the orbit count there, triplicated. It hands one accept descriptor per
-Level-1 accept to the link selectors and queues it for the fragment builder.
-It also owns the resync sequence after a clock loss or a reset, and the BUSY
-pin.
+the orbit count there, triplicated. It writes one accept descriptor per
+Level-1 accept into the accept queue, which has two read heads: one for the
+link selectors and the router, and one for the fragment builder. It also owns
+the resync sequence after a clock loss or a reset, and the BUSY pin.
 
 Bunch domain
 ------------
@@ -88,17 +88,18 @@ the queue full is lost, which raises the overflow hold described below.
 Crossing FIFOs and depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both FIFOs are ``async_fifo_tmr`` instances in one EBR each. The L1A FIFO is
-read with a latency of two cycles, and its head is the decode register of the
-FIFO's RAM. The EBR output keeps the entry's 16 data bits and 6 check bits
-until the next read, and the decode register is loaded from it in every
-cycle. An upset in an entry that waits at the head, behind a full descriptor
-queue for example, is therefore corrected before the entry is used, and an
-upset in the decode register is overwritten in the next cycle. A new read
-waits until the head is empty, so the link domain takes one entry every three
-link cycles (24.05 M entries/s). The bunch side writes at most one entry per
-crossing, and at 100 kHz of accepts and one BCR per orbit (11.2 kHz) it
-writes 0.11 M entries/s, which uses 0.5% of the read rate. A burst of entries
+Both FIFOs are ``async_fifo_tmr`` instances in one EBR each, read with a
+latency of three cycles, so that the decode starts at the EBR's output
+register. The head of each FIFO is the RAM's own output word, which holds
+until the next read. An entry that waits at the head stays in the EBR's array
+latch and is decoded again in every cycle, so an upset in the output or decode
+register lasts one cycle, and an upset in the array word is corrected before
+the entry is used. A new read is issued from a triplicated register in the
+cycle after the head is seen empty, which keeps the pop and the head state
+off the EBR's read enable. The link domain therefore takes one entry every
+four link cycles (18.0 M entries/s). The bunch side writes at most one entry
+per crossing, and at 100 kHz of accepts and one BCR per orbit (11.2 kHz) it
+writes 0.11 M entries/s, which uses 0.6% of the read rate. A burst of entries
 faster than the read rate is held by the FIFO, whose BUSY level is 384.
 
 The L1A FIFO reports its error flags when the head entry is taken, once per
@@ -107,10 +108,9 @@ entry pulses ``ram_single``. An entry with a double error pulses
 ``ram_double`` and is applied as read.
 
 The type FIFO is read by the builder, so its fill follows the accepts
-waiting for a fragment. Its head is the output word of the FIFO's RAM, and a
-new read waits until the head is empty, so the head takes one entry every
-four link cycles. That is ample for one type per fragment, and for the types
-discarded after a resync.
+waiting for a fragment. Its head works as the L1A FIFO's and takes one entry
+every four link cycles. That is ample for one type per fragment, and for the
+types discarded after a resync.
 
 .. list-table:: Queues and busy thresholds
    :header-rows: 1
@@ -139,22 +139,21 @@ discarded after a resync.
      - 9 + 5 check bits
      - 1
      - 768
-   * - descriptor queue
+   * - accept queue
      - link
      - 512
      - 77 + 8 check bits
      - 3
-     - 384
+     - 384, counted from the builder's head
 
-The descriptor queue and the type FIFO hold the same accepts, so the queue's
+The accept queue and the type FIFO hold the same accepts, so the queue's
 threshold of 384 is reached first and the type FIFO can never fill while BUSY
-is honoured. The descriptor queue is written from the registered broadcast,
-one link cycle after the accept, and stops reading the L1A FIFO at 508
-entries, which leaves room for the accept in flight.
+is honoured. The accept queue is written from the registered broadcast, one
+link cycle after the accept, and stops reading the L1A FIFO at 508 entries,
+which leaves room for the accept in flight.
 
-The architecture counted 3 EBR for the trigger FIFOs. The descriptor queue
-needs 3 more, because a 77-bit descriptor with its check bits does not fit
-two EBR.
+The architecture counted 3 EBR for the trigger FIFOs. The accept queue needs 3
+more, because a 77-bit descriptor with its check bits does not fit two EBR.
 
 Link domain
 -----------
@@ -162,16 +161,17 @@ Link domain
 Level-1 ID and ECR handling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECR count, the Level-1 ID of the next accept and the orbit count are one
-triplicated register. Every accept takes the current values and then
-increments the Level-1 ID. An ECR increments the ECR count and clears the
-Level-1 ID and the orbit count, and a BCR increments the orbit count. ECRs
-are counted in every state, so an ECR that arrives while the board holds BUSY
-is not lost.
+The ECR count, the Level-1 ID of the newest accept, two flags for the ID of
+the next accept and the orbit count are one triplicated register. An accept
+gets the newest ID plus one and becomes the newest. An ECR increments the ECR
+count, clears the orbit count and sets the first flag, which gives the next
+accept ID 0, and a BCR increments the orbit count. ECRs are counted in every
+state, so an ECR that arrives while the board holds BUSY is not lost.
 
 Writing EXT_L1ID sets the ECR count and the next Level-1 ID and clears the
-ECR-missed flag. A write in the same cycle as an accept applies after that
-accept.
+ECR-missed flag. The written ID is kept in the newest ID with the second flag
+set, which gives it to the next accept unchanged. A write in the same cycle as
+an accept applies after that accept.
 
 The ECR-missed flag (S0 bit 20) is set when the board enters its hold and by a
 link-domain reset. The ECR that ends the hold keeps it, so every fragment from
@@ -180,14 +180,52 @@ EXT_L1ID, clears it. The formats chapter words the bit as "clock loss since
 the last ECR", which under resume-at-ECR would never be seen in a fragment.
 This reading is the one implemented.
 
-Accept descriptor
-~~~~~~~~~~~~~~~~~
+Accept queue
+~~~~~~~~~~~~
 
 For each accept taken while running, ``accept_strobe`` is asserted for one
-link cycle with ``accept_desc`` (``accept_desc_t``) valid in the same cycle.
-Every selector and the router see the same pulse and keep the fields they use.
-The same descriptor is written into the descriptor queue, whose head the
-builder reads through ``queued_valid``, ``queued_desc`` and ``queued_pop``.
+link cycle with ``accept_desc`` (``accept_desc_t``) valid in the same cycle,
+and the same descriptor is written into the accept queue in the next cycle.
+The queue has two read heads, each with its own read pointer.
+
+.. list-table:: Heads of the accept queue
+   :header-rows: 1
+
+   * - Head
+     - Ports
+     - Holds
+     - Popped by
+   * - selectors' head
+     - ``event_valid``, ``event_desc``, ``event_pop``
+     - the oldest accept that the router has not taken
+     - the event sequencer, once per event, when the router takes the
+       sixteen commit entries
+   * - builder's head
+     - ``queued_valid``, ``queued_desc``, ``queued_pop``
+     - the oldest accept without a fragment
+     - the builder, with the type entry
+
+A head is first word fall through: while ``*_valid`` is high, ``*_desc`` holds
+the accept and a pop in that cycle removes it. The next accept appears six to
+nine link cycles after the cycle of the pop. The builder's head offers only accepts
+that the selectors' head has passed, so it is always the older of the two,
+and the queue's fill, its full level of 508 and its BUSY level of 384 are
+counted from it. The builder starts a fragment only after the router has
+placed the event, so this order never delays it.
+
+Both heads share the queue's single read port in a fixed round of four link
+cycles: a read for the selectors' head, a read for the builder's head, and
+two cycles in which the port is idle for the scrub. A head is loaded by the
+first read of its accept and loaded again from the RAM on every later round,
+so an upset in a head register lasts at most four cycles. A single error in a
+queue word is counted once by each head that loads it, and once by each scrub
+read that finds it. The queue RAM takes one scrub step on every
+``scrub_tick`` from the register bank, so its 512 words are covered in 7.3 ms.
+
+``newest_l1id`` gives the Level-1 ID of the newest accept that has reached the
+link domain. It changes in the cycle of ``accept_strobe``. An ECR does not
+change it, and the next accept then gets ID 0. After a write of EXT_L1ID it
+shows the written ID until the next accept.
 
 Resync sequence
 ~~~~~~~~~~~~~~~
@@ -216,11 +254,12 @@ because it expires at 0xFFFF at the latest and the state then moves on. Lane sta
 HOLD_ALIGN, so a dead lane never holds BUSY in normal running.
 
 Outside RUN the unit asserts ``resync``. The selectors, the router, the
-engines and the builder discard what they hold while it is asserted. The
-descriptor queue is emptied, accepts read from the L1A FIFO are counted and
-discarded, and the same number of type entries is discarded as they arrive,
-so the first accept after the resuming ECR is paired with its own type. The
-hold lasts at least three link cycles.
+engines and the builder discard what they hold while it is asserted. Both
+heads of the accept queue are emptied from the first cycle of ``resync`` on,
+accepts read from the L1A FIFO are counted and discarded, and the same number
+of type entries is discarded as they arrive, so the first accept after the
+resuming ECR is paired with its own type. The hold lasts at least three link
+cycles.
 
 An accept, marker or strobe that the bunch domain cannot store sets an
 overflow flag. The flag crosses to the link domain, forces HOLD_CLOCK and is
@@ -257,38 +296,42 @@ BUSY
 The BUSY pin is the OR of these sources, registered in the bunch domain. The
 pin register is a single flip-flop so that it packs into the I/O cell.
 
-* the link-domain busy levels (``busy_levels``: selector FIFOs, router
-  staging, output FIFO), brought over by a triplicated two-flop synchronizer,
-* the descriptor queue at 384 entries,
+* the link-domain busy levels (``busy_levels``: lane rings, router staging,
+  output FIFO), brought over by a triplicated two-flop synchronizer,
+* the accept queue at 384 entries, counted from the builder's head,
 * the resync hold and CONTROL.BUSY_FORCE,
 * the L1A FIFO, type FIFO and open-accept queue at three-quarter fill,
 * the overflow flag and either trigger FIFO blocked by a reset.
 
-The busy-time counter counts link cycles in which the synchronized pin is
-asserted. It wraps after 2\ :sup:`32` cycles (59.5 s).
-
 Counters
 --------
 
-.. list-table:: Counters (32 bits, cleared by SOFT_RESET bit 8)
+The unit counts the link cycles in which the synchronized BUSY pin is
+asserted in a 32-bit counter (``busy_cycles``, BUSY_TIME). It keeps 32 bits,
+because it counts every link cycle and would wrap after 0.9 ms at 16 bits. At
+32 bits it wraps after 59.5 s. SOFT_RESET bit 8 (``counters_clear``) clears
+it.
+
+Every other event leaves the unit as a one-cycle pulse, and the register bank
+counts it in a board counter. The first four pulses below come from
+registers, and the RAM error pulses from the decoders.
+
+.. list-table:: Event pulses
    :header-rows: 1
 
    * - Output
-     - Counts
-   * - ``busy_cycles``
-     - link cycles with BUSY asserted
-   * - ``strobes_discarded``
-     - trigger-type strobes with no open accept
-   * - ``types_missing``
-     - type entries with the missing bit handed to the builder
-   * - ``accepts_discarded``
-     - accepts read while the board was not running
-   * - ``resyncs``
-     - entries into the hold
-
-Each counter holds an event for one link cycle in its triplicated cell before
-adding it, so a late event never runs down the carry chain. A count therefore
-shows an event one cycle after it occurs.
+     - Pulses for
+   * - ``strobe_discarded``
+     - a trigger-type strobe with no open accept
+   * - ``type_missing``
+     - a type entry with the missing bit handed to the builder
+   * - ``accept_discarded``
+     - an accept read while the board was not running
+   * - ``resync_entered``
+     - an entry into the hold
+   * - ``ram_single``, ``ram_double``
+     - a corrected or uncorrectable word of the accept queue, the L1A FIFO
+       or the type FIFO (board counters 0x0066 and 0x0067)
 
 Ports
 -----
@@ -339,11 +382,19 @@ Ports
    * - ``accept_strobe``, ``accept_desc``
      - out
      - link
-     - accept broadcast
+     - accept broadcast, the descriptor written into the accept queue
+   * - ``newest_l1id[23:0]``
+     - out
+     - link
+     - Level-1 ID of the newest accept in the link domain
+   * - ``event_valid``, ``event_desc``, ``event_pop``
+     - out, out, in
+     - link
+     - selectors' head of the accept queue
    * - ``queued_valid``, ``queued_desc``, ``queued_pop``
      - out, out, in
      - link
-     - descriptor queue head
+     - builder's head of the accept queue
    * - ``type_valid``, ``type_entry``, ``type_pop``
      - out, out, in
      - link
@@ -352,19 +403,63 @@ Ports
      - out
      - link
      - hold, STATUS bit 6, S0 bit 20 source, synchronized ``ready``
-   * - ``counters_clear`` and the counters above
+   * - ``counters_clear``, ``busy_cycles[31:0]``
      - in, out
      - link
-     - see Counters
-   * - ``ram_single``, ``ram_double``
+     - SOFT_RESET bit 8 and BUSY_TIME
+   * - ``strobe_discarded``, ``type_missing``, ``accept_discarded``,
+       ``resync_entered``, ``ram_single``, ``ram_double``
      - out
      - link
-     - corrected and uncorrectable words of the three RAMs
+     - event pulses, see Counters
+   * - ``scrub_tick``
+     - in
+     - link
+     - scrub pacing from the register bank
 
 The timing receiver's ``ready`` is only reported. TYPE_WINDOW crosses to the
 bunch domain through a synchronizer and is taken once two successive samples
 agree. The earlier sample is a single register, because an upset in it only
-makes the samples differ and delays the load by a cycle. The builder must pop the descriptor and the type in the same cycle.
+makes the samples differ and delays the load by a cycle. The builder must pop
+the descriptor and the type in the same cycle.
+
+Protected state
+---------------
+
+.. list-table:: Triplicated bits of the timing unit
+   :header-rows: 1
+
+   * - Class
+     - Registers
+     - Bits
+   * - FSM state and control
+     - resync state, broadcast strobe, flush, ECR-missed flag, overflow flag,
+       FIFO heads, read round and head flags of the accept queue, scrub slots
+       and read pipelines of the three RAMs
+     - 42
+   * - configuration
+     - TYPE_WINDOW in the bunch domain
+     - 12
+   * - event counters
+     - ECR count 8, newest Level-1 ID 24 and its two flags, orbit count 32,
+       BCID 13
+     - 79
+   * - timers
+     - type-window time stamp 13, microsecond count 17 and its prescaler 7
+     - 37
+   * - monitoring counters
+     - busy time
+     - 33
+   * - pointers
+     - open accepts 10, accept queue 40, owed types 11, scrub addresses 18,
+       FIFO pointers and their registered far copies 84
+     - 163
+   * - synchronizer chains
+     - FIFO pointer copies 84, far resets 20, hold and busy levels 4
+     - 108
+   * - total
+     -
+     - 474
 
 Resources and timing
 --------------------
@@ -376,22 +471,21 @@ repository root, with these commands::
              $FILES --top ttc_timing; \
              synth_ecp5 -top ttc_timing -json ttc_timing.json; stat"
    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 96 \
-                --seed S --json ttc_timing.json --pre-pack bunch_60.py
+                --seed S --json ttc_timing.json --pre-pack bunch_53.py
 
 ``$FILES`` is ``rtl/pkg/pf_pkg.sv``, the shared cells in ``rtl/common``
 (``ecc_pkg``, ``tmr_pkg``, ``tmr_reg``, ``sync_level``, ``reset_sync_tmr``,
 ``ecc_ram``, ``async_fifo_tmr``), ``rtl/timing/event_counter.sv``,
 ``rtl/timing/fifo_head.sv`` and ``rtl/timing/ttc_timing.sv``.
-``bunch_60.py`` holds ``ctx.addClock("bunch_clk", 60)``, so the bunch side
-is timed at 60 MHz and the link side at 96 MHz, a third above their clocks.
+``bunch_53.py`` holds ``ctx.addClock("bunch_clk", 53.4)``, so the bunch side
+is timed at 53.4 MHz and the link side at 96 MHz, a third above their clocks.
 COMB is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4, the share of the device's
-83,640 logic cells. Both versions were synthesized with the same shared
-cells. The column at a 20 ns target was made with
-``scratchpad -set abc9.D 20000`` ahead of ``synth_ecp5``. It removes the
-noise of the delay-driven mapping, which can move COMB by a hundred cells
-after a small change.
+83,640 logic cells. The previous version is the unit of the first plan, run
+with the same commands on the same shared cells. The column at a 20 ns target
+was made with ``scratchpad -set abc9.D 20000`` ahead of ``synth_ecp5``, which
+removes the noise of the delay-driven mapping.
 
-.. list-table:: ttc_timing results
+.. list-table:: ttc_timing results (budget 1,900 logic cells)
    :header-rows: 1
 
    * - Version
@@ -403,115 +497,75 @@ after a small change.
      - COMB at a 20 ns target
      - EBR
    * - previous
-     - 1,271
+     - 1,191
      - 239
      - 4
-     - 2,023
-     - 1,773
-     - 1,711
+     - 1,909
+     - 1,693
+     - 1,639
      - 5
    * - this
-     - 1,189
-     - 239
+     - 1,458
+     - 190
      - 4
-     - 2,008
-     - 1,691
-     - 1,637
+     - 1,889
+     - 1,862
+     - 1,791
      - 5
 
-.. list-table:: Routed Fmax, seeds 1 to 4
+.. list-table:: Routed Fmax, seeds 1, 2 and 3
    :header-rows: 1
 
    * - Clock
-     - Version
      - Target
-     - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 4
+     - Previous
+     - This
    * - link
-     - previous
      - 96 MHz
-     - 89.7 MHz
-     - 90.7 MHz
-     - not run
-     - not run
-   * - link
-     - this
-     - 96 MHz
-     - 95.6 MHz
-     - 93.6 MHz
-     - 89.4 MHz
-     - 87.5 MHz
+     - 91.4, 93.3, 88.9 MHz
+     - 93.7, 89.1, 100.8 MHz
    * - bunch
-     - previous
-     - 60 MHz
-     - 74.0 MHz
-     - 78.8 MHz
-     - not run
-     - not run
-   * - bunch
-     - this
-     - 60 MHz
-     - 79.3 MHz
-     - 81.7 MHz
-     - 76.8 MHz
-     - 72.0 MHz
+     - 53.4 MHz
+     - 78.1, 71.5, 73.6 MHz
+     - 84.9, 85.4, 79.6 MHz
 
-The unit came down by three changes. The BCID counter, the type-window time
-stamp and the microsecond count of HOLD_ALIGN use the counter cell, which
-votes inside its carry chain, instead of a triplicated register with a
-separate adder. The microsecond count lost its saturation. The earlier of the
-two TYPE_WINDOW samples is a single register. The three RAM queues still take
-about 900 COMB and 800 flip-flops of the unit, and the five counters take 495
-flip-flops, so the unit stays above the requirements' estimate of 1,600 LUT4
-and far above 1,500 flip-flops. The queues are sized by the table under
-Crossing FIFOs and depths, and the triplicated pointers of the two crossing
-FIFOs, with a synchronizer for each copy, are most of their flip-flops.
+The unit grew by 169 logic cells. The scrub of the accept queue takes 141 of
+them, its write-back multiplexer in front of the 77-bit encoder and its scrub
+slot, as a build without it shows (1,721 COMB with the same commands). The
+two heads with their round of reads and registered read decisions, the
+registered flush and the newest Level-1 ID take about 170 more. Their
+descriptor registers load through the flip-flops' clock enable and need no
+logic. Moving four 32-bit counters to the register bank gave back about 140
+cells and 396 flip-flops.
 
-The link clock misses 96 MHz on every seed, as the previous version did on
-seeds 1 and 2. On seed 1 the slowest path (10.5 ns, 6.1 ns of it logic) runs
-from the L1A FIFO's EBR output through the syndrome to its double-error flag
-inside the shared ECC RAM cell. On seeds 2 to 4 it starts at the Gray read
-pointer copies of the same FIFO, passes the empty compare and the head's read
-request, and ends at the EBR's read clock enable, about 70% of it routing.
-Neither path passes through logic that this version changed.
+The link clock now meets 96 MHz on seed 3. In the previous version the
+slowest paths started at the L1A FIFO. On seed 1 (10.9 ns) a path ran from the
+copies of the FIFO's Gray read pointer through the vote, the Gray decode, the
+level and the empty flag, then through the head's read request, and ended at
+the EBR's read clock enable. On seeds 2 and 3 (10.7 and 11.3 ns) a path ran
+from the EBR's array output, which takes 4.85 ns from the clock, through the
+syndrome to the double-error flag. These changes removed both, and the paths
+that the new logic added:
 
-The L1A FIFO head has no storage of its own. The open-accept queue is LUT RAM
-with parity, as described under Trigger type matching.
+* The L1A FIFO is read with a latency of three, so the decode starts at the
+  EBR's output register.
+* The FIFO heads issue each read from a triplicated register, so the head
+  state and the pop no longer reach the read enable.
+* The read decisions of the accept queue are made a cycle ahead and issued
+  from registers. Issued directly from the pointer compares, they ran through
+  the queue RAM's scrub slot and reached only 73 to 77 MHz.
+* The flush of the two heads is registered, in step with ``resync``, so the
+  far side's reset state no longer reaches the pointer adders, and the pops
+  select between sums formed ahead of them.
+* The queue RAM keeps its own copy of the scrub address. With
+  ``SCRUB_STEP`` its decrement of the scrub address lay on the path from the
+  read enable into the scrub slot.
 
-The L1A head once kept four LUT RAM slots without a code, filled through a
-read latency of three. Reading the FIFO through its decode register removed
-the slots and their triplicated pointers. Both versions were synthesized with
-the shared cells of the current tree and placed and routed on seeds 1 and 2
-with the commands above.
-
-.. list-table:: L1A head, slots and decode register
-   :header-rows: 1
-
-   * - Head
-     - LUT4
-     - DPR16X4
-     - FF
-     - COMB
-     - link, seeds 1 and 2
-     - bunch, seeds 1 and 2
-   * - four slots
-     - 1,290
-     - 8
-     - 2,078
-     - 1,816
-     - 91.4, 88.1 MHz
-     - 68.4, 69.2 MHz
-   * - decode register
-     - 1,271
-     - 4
-     - 2,023
-     - 1,773
-     - 89.7, 90.7 MHz
-     - 74.0, 78.8 MHz
-
-CCU2C stays at 239 and EBR at 5. With the decode register the slowest link
-path on seed 1 runs from the L1A FIFO's EBR output through the syndrome to
-its double-error flag (11.2 ns, of which 4.9 ns is the EBR clock-to-output),
-which leaves 2.7 ns at 72.144 MHz.
+On seeds 1 and 2 the slowest paths (10.67 and 11.23 ns) now lie inside the
+shared crossing FIFO cell. Both start at the copies of a FIFO's Gray read
+pointer, run through the vote, the Gray decode, the level subtraction and the
+empty flag, and end at the head's read register (seed 1, L1A FIFO) or, through
+the FIFO's own gate of the read enable with the empty flag, at the EBR's
+clock enable (seed 2, type FIFO). About 70% of each is routing. Registering
+the decoded read pointer or the empty flag inside ``async_fifo_tmr`` would
+remove them, and the unit would not need to change.

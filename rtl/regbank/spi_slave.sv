@@ -18,6 +18,11 @@ module spi_slave (
   input  logic [31:0] read_data
 );
 
+  // The bank samples the read word in the read strobe cycle and registers it twice, and
+  // the port loads it two cycles after the strobe. The first data bit then reaches the
+  // pin at most eight link cycles (111 ns) after the SPI_SCLK edge that ends the
+  // command, ahead of the next rising edge at 6 MHz (167 ns).
+
   logic [2:0] sclk_sync;
   logic [1:0] cs_sync, mosi_sync;
   logic       sclk_rise, sclk_fall, selected;
@@ -52,15 +57,17 @@ module spi_slave (
   logic [15:0] address_shift, address_next;
   logic [31:0] data_shift;
   logic        is_read, is_read_next, read_strobe_next, write_strobe_next;
+  logic [1:0]  read_load;
 
   assign address = address_shift;
   assign write_data = data_shift;
 
   // Triplicate the command and the strobes, because one upset there would write a register
-  tmr_reg #(.WIDTH(19)) command_reg (
+  tmr_reg #(.WIDTH(21)) command_reg (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d({is_read_next, address_next, read_strobe_next, write_strobe_next}),
-    .q({is_read, address_shift, read_strobe, write_strobe}), .q_copies(), .mismatch());
+    .d({is_read_next, address_next, read_strobe_next, write_strobe_next, read_load[0],
+        read_strobe}),
+    .q({is_read, address_shift, read_strobe, write_strobe, read_load}), .q_copies(), .mismatch());
 
   // Keep the read bit and the low 16 command bits, because bits [30:16] are zero
   always_comb begin
@@ -82,7 +89,7 @@ module spi_slave (
   always_ff @(posedge clk or posedge rst)
     if (rst)
       data_shift <= '0;
-    else if (read_strobe)
+    else if (read_load[1])
       data_shift <= read_data;
     else if (selected && is_read && sclk_fall && bit_count > 7'd32)
       data_shift <= {data_shift[30:0], 1'b0};

@@ -21,22 +21,39 @@ module fifo_head #(
 );
 
   // Present the RAM's own output word, which holds until the next read, so
-  // that the head needs no storage of its own. With LATENCY 1 the next read
-  // goes out with the pop. With a longer latency a read waits until the head
-  // is empty, which keeps the pop off the read enable and takes one entry
-  // every LATENCY + 1 cycles.
-  logic loaded, loaded_d, pending, pending_d, waiting, room;
+  // that the head needs no storage of its own
+  logic loaded, loaded_d, pending, pending_d;
 
-  assign waiting   = pending && !fifo_valid;
-  assign valid     = loaded || fifo_valid;
-  assign room      = LATENCY == 1 ? !valid || pop : !valid && !pending;
-  assign fifo_read = !blocked && !fifo_empty && !waiting && room;
-  assign data      = fifo_data;
-  assign loaded_d  = !blocked && valid && !pop;
-  assign pending_d = !blocked && (fifo_read || waiting);
+  assign valid    = loaded || fifo_valid;
+  assign data     = fifo_data;
+  assign loaded_d = !blocked && valid && !pop;
 
-  tmr_reg #(.WIDTH(2)) state_reg (
-    .clk, .rst(rst_tmr), .en(1'b1), .d({pending_d, loaded_d}), .q({pending, loaded}),
-    .q_copies(), .mismatch());
+  if (LATENCY == 1) begin : gen_direct
+    logic room;
+
+    // Send the next read out with the pop
+    assign room      = !valid || pop;
+    assign fifo_read = !blocked && !fifo_empty && !(pending && !fifo_valid) && room;
+    assign pending_d = !blocked && (fifo_read || (pending && !fifo_valid));
+
+    tmr_reg #(.WIDTH(2)) state_reg (
+      .clk, .rst(rst_tmr), .en(1'b1), .d({pending_d, loaded_d}), .q({pending, loaded}),
+      .q_copies(), .mismatch());
+  end else begin : gen_registered
+    logic reading, reading_d;
+
+    // Issue the read from a register, one cycle after the head is seen empty, so that
+    // neither the pop nor the head state reaches the RAM's read enable. The empty flag
+    // cannot go stale in that cycle, because this head is the FIFO's only reader and a
+    // reset that empties the FIFO also blocks the port. One entry is taken every
+    // LATENCY + 1 cycles.
+    assign fifo_read = reading;
+    assign pending_d = !blocked && (reading || (pending && !fifo_valid));
+    assign reading_d = !blocked && !fifo_empty && !pending_d && !loaded_d;
+
+    tmr_reg #(.WIDTH(3)) state_reg (
+      .clk, .rst(rst_tmr), .en(1'b1), .d({reading_d, pending_d, loaded_d}),
+      .q({reading, pending, loaded}), .q_copies(), .mismatch());
+  end
 
 endmodule

@@ -37,7 +37,11 @@ module ttc_timing
 
   output logic                    accept_strobe,
   output accept_desc_t            accept_desc,
+  output logic [23:0]             newest_l1id,
 
+  output logic                    event_valid,
+  output accept_desc_t            event_desc,
+  input  logic                    event_pop,
   output logic                    queued_valid,
   output accept_desc_t            queued_desc,
   input  logic                    queued_pop,
@@ -52,10 +56,12 @@ module ttc_timing
 
   input  logic                    counters_clear,
   output logic [31:0]             busy_cycles,
-  output logic [31:0]             strobes_discarded,
-  output logic [31:0]             types_missing,
-  output logic [31:0]             accepts_discarded,
-  output logic [31:0]             resyncs,
+  output logic                    strobe_discarded,
+  output logic                    type_missing,
+  output logic                    accept_discarded,
+  output logic                    resync_entered,
+
+  input  logic                    scrub_tick,
   output logic                    ram_single,
   output logic                    ram_double
 );
@@ -207,12 +213,12 @@ module ttc_timing
   logic l1a_single, l1a_double, type_single, type_double;
   logic l1a_held_single, l1a_held_double;
 
-  // Read the L1A FIFO with a latency of two. A waiting head entry stays as a
-  // codeword in the EBR output and the decode register is loaded from it in
-  // every cycle, so an upset in the codeword is corrected and an upset in the
-  // register lasts one cycle.
+  // Read the L1A FIFO with a latency of three, so that the decode starts at the
+  // EBR's output register. A waiting head entry stays in the array latch and is
+  // decoded again in every cycle, so an upset in the output or decode register
+  // lasts one cycle.
   async_fifo_tmr #(.DEPTH(L1A_DEPTH), .DATA_WIDTH($bits(l1a_entry_t)), .STYLE("block"),
-                   .READ_LATENCY(2)) l1a_fifo (
+                   .READ_LATENCY(3)) l1a_fifo (
     .wclk(bunch_clk), .wrst_tmr(bunch_rst_tmr), .wrst(bunch_rst), .w_en(l1a_we),
     .w_data(l1a_wdata), .w_full(l1a_full), .w_level(l1a_wlevel), .w_blocked(l1a_w_blocked),
     .w_pair_reset(),
@@ -289,7 +295,7 @@ module ttc_timing
   assign fifos_ready     = l1a_read_ready && type_read_ready;
 
   // Present both FIFO heads one cycle ahead
-  fifo_head #(.WIDTH($bits(l1a_entry_t)), .LATENCY(2)) l1a_head (
+  fifo_head #(.WIDTH($bits(l1a_entry_t)), .LATENCY(3)) l1a_head (
     .clk, .rst_tmr, .blocked(l1a_r_blocked), .fifo_empty(l1a_empty), .fifo_read(l1a_read),
     .fifo_valid(l1a_rvalid_raw), .fifo_data(l1a_rdata_raw),
     .valid(l1a_rvalid), .data(l1a_rdata), .pop(l1a_re));
@@ -323,7 +329,8 @@ module ttc_timing
   logic        queue_full, entry_ready, take_entry;
   logic        resume, accept_live;
   logic [7:0]  ecr_count, ecr_count_d;
-  logic [23:0] l1id, l1id_d, l1id_plus;
+  logic [23:0] newest, newest_d, next_l1id;
+  logic        restart, restart_d, written, written_d;
   logic [31:0] orbit, orbit_d;
   logic        missed_d;
 
@@ -348,55 +355,71 @@ module ttc_timing
 
   // Apply BCR, then ECR, then the accept of one entry
   //
-  // The increment is formed ahead of accept_live and only selected by it,
-  // because accept_live arrives late through the FIFO and hold checks.
+  // The register keeps the Level-1 ID of the newest accept and two flags for the
+  // next one: an ECR gives it ID 0, and a host write gives it the written ID,
+  // which is kept in the same register. The sums are formed ahead of accept_live
+  // and only selected by it, because accept_live arrives late through the FIFO
+  // and hold checks.
   logic [7:0]  ecr_plus;
+  logic [23:0] newest_plus;
   logic [31:0] orbit_plus;
 
-  assign l1id_plus  = l1id + 24'd1;
-  assign ecr_plus   = ecr_count + 8'd1;
-  assign orbit_plus = orbit + 32'd1;
+  assign newest_plus = newest + 24'(!written);
+  assign next_l1id   = restart ? 24'd0 : newest_plus;
+  assign ecr_plus    = ecr_count + 8'd1;
+  assign orbit_plus  = orbit + 32'd1;
 
   always_comb begin
     ecr_count_d = ecr_count;
-    l1id_d      = l1id;
+    newest_d    = newest;
+    restart_d   = restart;
+    written_d   = written;
     orbit_d     = orbit;
     missed_d    = ecr_missed;
 
     if (take_entry && l1a_rdata.bcr) orbit_d = orbit_plus;
-    if (accept_live) l1id_d = l1id_plus;
     if (take_entry && l1a_rdata.ecr) begin
       ecr_count_d = ecr_plus;
-      l1id_d      = 24'(accept_live);
+      restart_d   = 1'b1;
+      written_d   = 1'b0;
       orbit_d     = '0;
       if (state == RUN) missed_d = 1'b0;
+    end
+    if (accept_live) begin
+      newest_d  = l1a_rdata.ecr ? 24'd0 : next_l1id;
+      restart_d = 1'b0;
+      written_d = 1'b0;
     end
 
     if (state == RUN && state_d != RUN) missed_d = 1'b1;
 
     if (ext_l1id_write) begin
-      {ecr_count_d, l1id_d} = ext_l1id_data;
-      missed_d = 1'b0;
+      ecr_count_d = ext_l1id_data[31:24];
+      newest_d    = ext_l1id_data[23:0];
+      restart_d   = 1'b0;
+      written_d   = 1'b1;
+      missed_d    = 1'b0;
     end
   end
 
-  tmr_reg #(.WIDTH(8 + 24 + 32)) counters_reg (
-    .clk, .rst(rst_tmr), .en(1'b1), .d({ecr_count_d, l1id_d, orbit_d}),
-    .q({ecr_count, l1id, orbit}), .q_copies(), .mismatch());
+  tmr_reg #(.WIDTH(8 + 24 + 2 + 32), .RESET_VALUE({8'd0, 24'd0, 2'b10, 32'd0})) counters_reg (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({ecr_count_d, newest_d, restart_d, written_d, orbit_d}),
+    .q({ecr_count, newest, restart, written, orbit}), .q_copies(), .mismatch());
 
   // Until the host sets the count, any ECR before this reset may be missing
   tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) missed_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(missed_d), .q(ecr_missed), .q_copies(),
     .mismatch());
 
-  assign ext_l1id_next = {ecr_count, l1id};
+  assign ext_l1id_next = {ecr_count, next_l1id};
+  assign newest_l1id   = newest;
 
   // Broadcast each accept with the counters after its ECR and BCR
   accept_desc_t live_desc;
 
   always_comb begin
     live_desc.ecr_count  = l1a_rdata.ecr ? ecr_plus : ecr_count;
-    live_desc.l1id       = l1a_rdata.ecr ? 24'd0 : l1id;
+    live_desc.l1id       = l1a_rdata.ecr ? 24'd0 : next_l1id;
     live_desc.bcid       = l1a_rdata.bcid;
     live_desc.orbit      = l1a_rdata.ecr ? 32'd0 : l1a_rdata.bcr ? orbit_plus : orbit;
     live_desc.ecr_missed = l1a_rdata.ecr ? state != RUN : ecr_missed;
@@ -413,73 +436,133 @@ module ttc_timing
 
   assign accept_strobe = strobe_q;
 
-  // Queue the descriptors for the builder
+  // Queue the descriptors for two heads
   //
-  // The queue is written from the registered broadcast, one cycle after the
-  // accept, to keep accept_live off the pointer adders. The full level of 508
-  // leaves room for the accept in flight.
-  logic [9:0] queue_write, queue_read, queue_write_d, queue_read_d;
-  logic [9:0] queue_count, queue_count_d;
-  logic       head_loaded, head_loaded_d, read_pending, read_pending_d;
-  logic       queue_rvalid, flush_queue;
-  logic       queue_single, queue_double, unused_scrub_ack;
+  // The selectors' head (event_*) holds the oldest accept that the router has
+  // not taken, and the builder's head (queued_*) the oldest accept without a
+  // fragment. The builder's head never passes the selectors', so it is the older
+  // of the two and the fill counts from it. The queue is written from the
+  // registered broadcast, one cycle after the accept, to keep accept_live off
+  // the pointer adders. The full level of 508 leaves room for the accept in
+  // flight.
+  localparam logic [1:0] SLOT_SELECT = 2'd0;
+  localparam logic [1:0] SLOT_BUILD  = 2'd1;
 
-  assign flush_queue = !(state == RUN || resume) || hold_request;
-  assign queue_full  = queue_count >= 10'(QUEUE_DEPTH - 4);
+  logic [9:0] queue_write, select_read, build_read, build_count;
+  logic [9:0] queue_write_d, select_read_d, build_read_d, build_count_d;
+  logic [1:0] slot;
+  logic       select_loaded, select_fresh, build_loaded, build_fresh;
+  logic       select_loaded_d, select_fresh_d, build_loaded_d, build_fresh_d;
+  logic       select_issue, build_issue, select_issue_d, build_issue_d;
+  logic       select_return, build_return, select_first, build_first;
+  logic       select_take, build_take, flush_queue;
+  logic       queue_rvalid, queue_rsingle, queue_rdouble;
+  logic       queue_single, queue_double;
+  logic       scrub_pending, scrub_ack;
+  logic [8:0] scrub_address;
+  accept_desc_t queue_rdata;
+
+  assign queue_full = build_count >= 10'(QUEUE_DEPTH - 4);
+
+  // Flush both heads from the cycle after a hold starts, in step with resync, so
+  // that the far side's reset and the FIFO checks stay off the pointer adders
+  tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) flush_reg (
+    .clk, .rst(rst_tmr), .en(1'b1), .d(!(state == RUN || resume) || hold_request),
+    .q(flush_queue), .q_copies(), .mismatch());
+
+  // Share the read port in a fixed round of four cycles: the selectors' head,
+  // the builder's head and two cycles left for the scrub. A read returns three
+  // cycles after it is issued, when the round has moved on by three.
+  //
+  // Each read is decided a cycle ahead and issued from a register, so that the
+  // pointer compares stay off the RAM's read enable and its scrub slot. A head
+  // that pops in the deciding cycle waits for the next round.
+  assign select_issue_d = slot == SLOT_SELECT - 2'd1 && select_read != queue_write
+                          && !select_take && !flush_queue;
+  assign build_issue_d  = slot == SLOT_BUILD - 2'd1 && build_read != select_read
+                          && !build_take && !flush_queue;
+  assign select_return  = queue_rvalid && slot == SLOT_SELECT + 2'd3;
+  assign build_return   = queue_rvalid && slot == SLOT_BUILD + 2'd3;
+
+  assign select_take = event_pop && event_valid;
+  assign build_take  = queued_pop && queued_valid;
+
+  // A head is loaded by the first read issued for its entry, and reloaded from the
+  // RAM on every later round, which repairs an upset in its register. A pop drops
+  // the read in flight, which belongs to the entry before.
+  assign select_fresh_d  = !flush_queue && !select_take && (select_issue || select_fresh);
+  assign build_fresh_d   = !flush_queue && !build_take && (build_issue || build_fresh);
+  assign select_loaded_d = !flush_queue && !select_take
+                           && (select_loaded || (select_return && select_fresh));
+  assign build_loaded_d  = !flush_queue && !build_take
+                           && (build_loaded || (build_return && build_fresh));
+  assign select_first    = select_return && select_fresh && !select_loaded && !select_take;
+  assign build_first     = build_return && build_fresh && !build_loaded && !build_take;
+
+  // Form the sums ahead of the pops, which arrive late from the consumers
+  logic [9:0] select_next, build_next, count_kept, count_taken;
+
+  assign select_next = select_read + 10'd1;
+  assign build_next  = build_read + 10'd1;
+  assign count_kept  = build_count + 10'(strobe_q);
+  assign count_taken = build_count - 10'(!strobe_q);
 
   always_comb begin
-    queue_write_d  = queue_write + 10'(strobe_q);
-    queue_read_d   = queue_read;
-    queue_count_d  = queue_count + 10'(strobe_q) - 10'(queued_pop && queued_valid);
-    head_loaded_d  = head_loaded;
-    read_pending_d = read_pending;
-
-    if (queued_pop && queued_valid) head_loaded_d = 1'b0;
-    if (queue_rvalid) begin
-      head_loaded_d  = 1'b1;
-      read_pending_d = 1'b0;
-    end
-    if (!head_loaded_d && !read_pending && queue_read != queue_write) begin
-      queue_read_d   = queue_read + 10'd1;
-      read_pending_d = 1'b1;
-    end
+    queue_write_d = queue_write + 10'(strobe_q);
+    select_read_d = select_take ? select_next : select_read;
+    build_read_d  = build_take ? build_next : build_read;
+    build_count_d = build_take ? count_taken : count_kept;
 
     // A flush lasts at least three cycles, longer than a read in flight
     if (flush_queue) begin
-      queue_read_d   = queue_write_d;
-      queue_count_d  = '0;
-      head_loaded_d  = 1'b0;
-      read_pending_d = 1'b0;
+      select_read_d = queue_write_d;
+      build_read_d  = queue_write_d;
+      build_count_d = '0;
     end
   end
 
-  tmr_reg #(.WIDTH(10 + 10 + 10 + 1 + 1)) queue_reg (
+  tmr_reg #(.WIDTH(4 * 10 + 2 + 6)) queue_reg (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d({queue_write_d, queue_read_d, queue_count_d, head_loaded_d, read_pending_d}),
-    .q({queue_write, queue_read, queue_count, head_loaded, read_pending}),
+    .d({queue_write_d, select_read_d, build_read_d, build_count_d, slot + 2'd1,
+        select_issue_d, build_issue_d, select_fresh_d, select_loaded_d, build_fresh_d,
+        build_loaded_d}),
+    .q({queue_write, select_read, build_read, build_count, slot,
+        select_issue, build_issue, select_fresh, select_loaded, build_fresh, build_loaded}),
     .q_copies(), .mismatch());
 
+  // Take one scrub step per tick in a free cycle of the round
+  tmr_reg #(.WIDTH(1 + 9)) scrub_reg (
+    .clk, .rst(rst_tmr), .en(1'b1),
+    .d({scrub_tick || (scrub_pending && !scrub_ack), scrub_address + 9'(scrub_ack)}),
+    .q({scrub_pending, scrub_address}), .q_copies(), .mismatch());
+
   ecc_ram #(.DEPTH(QUEUE_DEPTH), .DATA_WIDTH($bits(accept_desc_t)), .STYLE("block"),
-            .READ_LATENCY(3)) queue_ram (
+            .READ_LATENCY(3), .SCRUB(1'b1)) queue_ram (
     .wclk(clk), .we(strobe_q), .waddr(queue_write[8:0]), .wdata(accept_desc),
-    .rclk(clk), .rrst_tmr(rst_tmr), .re(queue_read_d != queue_read && !flush_queue),
-    .raddr(queue_read[8:0]), .rvalid(queue_rvalid), .rdata(queued_desc),
-    .rsingle(), .rdouble(),
-    .scrub_req(1'b0), .scrub_addr('0), .scrub_ack(unused_scrub_ack),
+    .rclk(clk), .rrst_tmr(rst_tmr), .re(select_issue || build_issue),
+    .raddr(select_issue ? select_read[8:0] : build_read[8:0]),
+    .rvalid(queue_rvalid), .rdata(queue_rdata), .rsingle(queue_rsingle), .rdouble(queue_rdouble),
+    .scrub_req(scrub_pending), .scrub_addr(scrub_address), .scrub_ack,
     .err_single(queue_single), .err_double(queue_double));
 
-  assign queued_valid = head_loaded && !flush_queue;
+  always_ff @(posedge clk) begin
+    if (select_return) event_desc <= queue_rdata;
+    if (build_return)  queued_desc <= queue_rdata;
+  end
+
+  assign event_valid  = select_loaded && !flush_queue;
+  assign queued_valid = build_loaded && !flush_queue;
 
   // Discard the types of accepts that were discarded or flushed
   logic [10:0] types_owed, types_owed_d;
   logic        discard_type, entry_accept;
 
-  // Count owed types one cycle late, in step with the queue count
+  // Count owed types one cycle late, in step with the builder's count
   tmr_reg #(.WIDTH(1)) entry_accept_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(take_entry && l1a_rdata.accept), .q(entry_accept),
     .q_copies(), .mismatch());
 
-  assign discard_type = type_rvalid && types_owed > 11'(queue_count);
+  assign discard_type = type_rvalid && types_owed > 11'(build_count);
   assign type_valid   = type_rvalid && !discard_type && !flush_queue;
   assign type_entry   = type_rdata;
   assign type_re      = discard_type || (type_pop && type_valid);
@@ -495,9 +578,12 @@ module ttc_timing
   assign resync          = state != RUN;
   assign waiting_for_ecr = state == WAIT_ECR;
   assign link_busy       = resync || busy_force || |busy_levels
-                        || queue_count >= 10'(QUEUE_DEPTH * 3 / 4);
+                        || build_count >= 10'(QUEUE_DEPTH * 3 / 4);
 
-  // Counters
+  // Count busy time here and send every other event to the board counters
+  //
+  // Busy time keeps 32 bits, because it counts every link cycle and 16 bits
+  // would wrap after 0.9 ms.
   logic holding_last;
 
   tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) holding_last_reg (
@@ -508,32 +594,27 @@ module ttc_timing
     .clk, .rst_tmr, .clear(counters_clear), .increment(busy_pin_seen),
     .count(busy_cycles));
 
-  event_counter stray_counter (
-    .clk, .rst_tmr, .clear(counters_clear), .increment(take_entry && l1a_rdata.stray),
-    .count(strobes_discarded));
-
-  event_counter missing_counter (
-    .clk, .rst_tmr, .clear(counters_clear), .increment(type_pop && type_valid && type_rdata.missing),
-    .count(types_missing));
-
-  event_counter discarded_counter (
-    .clk, .rst_tmr, .clear(counters_clear),
-    .increment(take_entry && l1a_rdata.accept && !accept_live),
-    .count(accepts_discarded));
-
-  event_counter resync_counter (
-    .clk, .rst_tmr, .clear(counters_clear), .increment(resync && !holding_last),
-    .count(resyncs));
-
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {strobe_discarded, type_missing, accept_discarded, resync_entered} <= '0;
+    else     {strobe_discarded, type_missing, accept_discarded, resync_entered} <= {
+               take_entry && l1a_rdata.stray,
+               type_pop && type_valid && type_rdata.missing,
+               take_entry && l1a_rdata.accept && !accept_live,
+               resync && !holding_last};
 
   // Report RAM errors, every read side is in this domain
   //
-  // The L1A head can wait behind a full descriptor queue, so its flags are
-  // taken as the entry is used, once per entry, and not as it is read.
-  assign l1a_single = take_entry && l1a_held_single;
-  assign l1a_double = take_entry && l1a_held_double;
+  // A head entry is reported on its first load and the L1A head as it is taken,
+  // once per entry, because an entry can wait at a head for many cycles and is
+  // read again meanwhile. Scrub reads report every error they find.
+  logic user_single, user_double;
 
-  assign ram_single = queue_single || l1a_single || type_single;
-  assign ram_double = queue_double || l1a_double || type_double;
+  assign l1a_single  = take_entry && l1a_held_single;
+  assign l1a_double  = take_entry && l1a_held_double;
+  assign user_single = (select_first || build_first) && queue_rsingle;
+  assign user_double = (select_first || build_first) && queue_rdouble;
+
+  assign ram_single = (queue_single && !queue_rvalid) || user_single || l1a_single || type_single;
+  assign ram_double = (queue_double && !queue_rvalid) || user_double || l1a_double || type_double;
 
 endmodule

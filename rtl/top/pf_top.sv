@@ -553,7 +553,7 @@ module pf_top
     .status(status_word), .lane_aligned, .engine_cycles(engine_cycles_reg), .busy_cycles,
     .selector_pulses, .copy_failed, .link_failed,
     .lock_lost(lane_lock_lost), .frame_dropped(lane_frame_dropped),
-    .entry_mismatch, .datapath_error({router_datapath_error, engine_dp_error}),
+    .entry_mismatch, .datapath_error({engine_dp_error, router_datapath_error}),
     .fragment_lost, .strobe_discarded, .type_missing, .accept_discarded, .resync_entered,
     .clock_lost(~clock_state[2] & ~clock_event_seen[0]),
     .switch_forced(switch_forced_link & ~clock_event_seen[1]),

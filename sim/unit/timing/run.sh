@@ -3,7 +3,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/tb_units/timing
+out=${TIMING_SIM_DIR:-$root/build/tb_units/timing}
 seed=${SEED:-7}
 limit=${RUN_LIMIT:-900}
 mkdir -p "$out"

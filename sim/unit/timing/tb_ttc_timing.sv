@@ -49,13 +49,18 @@ module tb_ttc_timing;
   logic [17:0]  busy_levels = '0;
   logic         accept_strobe;
   accept_desc_t accept_desc;
+  logic [23:0]  newest_l1id;
+  logic         event_valid, event_pop = 1'b0;
+  accept_desc_t event_desc;
   logic         queued_valid, queued_pop = 1'b0;
   accept_desc_t queued_desc;
   logic         type_valid, type_pop = 1'b0;
   type_entry_t  type_entry;
   logic         resync, waiting_for_ecr, ecr_missed, ttc_ready;
   logic         counters_clear = 1'b0;
-  logic [31:0]  busy_cycles, strobes_discarded, types_missing, accepts_discarded, resyncs;
+  logic [31:0]  busy_cycles;
+  logic         strobe_discarded, type_missing, accept_discarded, resync_entered;
+  logic         scrub_tick = 1'b0;
   logic         ram_single, ram_double;
 
   ttc_timing dut (
@@ -65,12 +70,23 @@ module tb_ttc_timing;
     .busy_force, .type_window, .realign_timeout,
     .ext_l1id_write, .ext_l1id_data, .ext_l1id_next,
     .bunch_clock_good, .lane_pll_locked, .links_aligned, .busy_levels,
-    .accept_strobe, .accept_desc,
+    .accept_strobe, .accept_desc, .newest_l1id,
+    .event_valid, .event_desc, .event_pop,
     .queued_valid, .queued_desc, .queued_pop,
     .type_valid, .type_entry, .type_pop,
     .resync, .waiting_for_ecr, .ecr_missed, .ttc_ready,
-    .counters_clear, .busy_cycles, .strobes_discarded, .types_missing, .accepts_discarded,
-    .resyncs, .ram_single, .ram_double);
+    .counters_clear, .busy_cycles, .strobe_discarded, .type_missing, .accept_discarded,
+    .resync_entered, .scrub_tick, .ram_single, .ram_double);
+
+  // Count the event pulses as the register bank does
+  int pulse_count [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    if (strobe_discarded) pulse_count[0]++;
+    if (type_missing) pulse_count[1]++;
+    if (accept_discarded) pulse_count[2]++;
+    if (resync_entered) pulse_count[3]++;
+  end
 
   // Results
   int    passed = 0;
@@ -78,6 +94,7 @@ module tb_ttc_timing;
   int    test_failures = 0;
   string test_name = "start";
   int    seed = 7;
+  string break_check = "";
 
   task automatic fail(string message);
     test_failures++;
@@ -290,10 +307,14 @@ module tb_ttc_timing;
   endtask
 
   // ==========================================================================
-  // Link side monitor, acting as the fragment builder
+  // Link side monitor, acting as the router and the fragment builder
 
   bit         pop_enable = 1'b1;
   int         pop_chance = 60;
+  bit         release_enable = 1'b1;
+  int         release_chance = 60;
+  int         release_index = 0;
+  int         release_budget = -1;
   bit         resync_before = 1'b1;
   int         missing_popped = 0;
   int         popped_event [$];
@@ -303,6 +324,7 @@ module tb_ttc_timing;
   bit         ext_after_link_reset = 1'b0;
   bit         rst_before = 1'b1;
   time        ext_written_at = 0;
+  int         head_order_failures = 0;
 
   function automatic string describe(accept_desc_t desc);
     return $sformatf("ecr %0d l1id %0d bcid %0d orbit %0d missed %0d",
@@ -325,22 +347,44 @@ module tb_ttc_timing;
   always @(negedge clk) begin
     int event_index;
 
-    // Check every accept broadcast
+    // Check every accept broadcast and the newest Level-1 ID that goes with it
     if (accept_strobe) begin
       if (broadcast_index >= live.size())
         fail($sformatf("accept broadcast with no accept expected (%s)", describe(accept_desc)));
       else
         compare_desc("broadcast", accept_desc, live[broadcast_index]);
+      if (newest_l1id !== accept_desc.l1id)
+        fail($sformatf("newest Level-1 ID %06h with the broadcast of %06h", newest_l1id,
+                       accept_desc.l1id));
       broadcast_index++;
     end
 
-    // Entering a hold drops every accept not yet broadcast and flushes the queue
+    // Entering a hold drops every accept not yet broadcast and flushes both heads
     if (resync && !resync_before) begin
       while (live.size() > broadcast_index) void'(live.pop_back());
       if (broadcast_index > live.size()) broadcast_index = live.size();
       pop_index = broadcast_index;
+      release_index = broadcast_index;
     end
     resync_before = resync;
+
+    // Release the selectors' head as the router does
+    event_pop = 1'b0;
+    if (release_enable && release_budget != 0 && event_valid && pick(0, 99) < release_chance) begin
+      event_pop = 1'b1;
+      if (release_budget > 0) release_budget--;
+      if (release_index >= live.size())
+        fail($sformatf("selectors' head released with no accept expected (%s)", describe(event_desc)));
+      else
+        compare_desc("selectors' head", event_desc, live[release_index]);
+      release_index++;
+    end
+
+    // The builder's head must never show an accept that the router still holds
+    if (queued_valid && pop_index >= release_index) begin
+      head_order_failures++;
+      fail($sformatf("builder's head offers accept %0d before the router released it", pop_index));
+    end
 
     // Pop the descriptor and the type together
     queued_pop = 1'b0;
@@ -428,20 +472,26 @@ module tb_ttc_timing;
     if (!condition) fail(message);
   endtask
 
-  // Drain both queues and check that every accept got exactly one type entry
+  // Drain both heads and the type FIFO, and check that every accept got exactly one type entry
   task automatic drain();
     int waited = 0;
     pop_enable = 1'b1;
     pop_chance = 100;
+    release_enable = 1'b1;
+    release_chance = 100;
     run(window_model + 200);
-    while ((queued_valid || type_valid || pop_index < live.size()) && waited < 4000) begin
+    while ((event_valid || queued_valid || type_valid || pop_index < live.size()) && waited < 4000) begin
       run(1);
       waited++;
     end
     check(broadcast_index == live.size(),
           $sformatf("%0d accepts expected, %0d broadcast", live.size(), broadcast_index));
+    check(release_index == live.size(),
+          $sformatf("%0d accepts expected, %0d released from the selectors' head", live.size(),
+                    release_index));
     check(pop_index == live.size(),
           $sformatf("%0d accepts expected, %0d popped with a type", live.size(), pop_index));
+    check(!event_valid, "an accept is left at the selectors' head");
     check(!queued_valid, "a descriptor is left without a type entry");
     check(!type_valid, "a type entry is left without a descriptor");
   endtask
@@ -487,20 +537,26 @@ module tb_ttc_timing;
     end
   endtask
 
+  // Counts of the event pulses: strobes discarded, types missing, accepts discarded, resyncs
   function automatic int counter_of(int which);
-    case (which)
-      0: return int'(strobes_discarded);
-      1: return int'(types_missing);
-      2: return int'(accepts_discarded);
-      default: return int'(resyncs);
-    endcase
+    return pulse_count[which];
   endfunction
 
   // ==========================================================================
   // Tests
 
+  // Start the queue RAM from zero, as the block RAM is after configuration, so
+  // that a scrub read of a word never written decodes cleanly
+  task automatic clear_queue_ram();
+    for (int address = 0; address < 512; address++) begin
+      dut.queue_ram.backdoor_write(address, '0);
+      @(posedge clk);
+    end
+  endtask
+
   task automatic test_start_up();
     begin_test("start_up");
+    clear_queue_ram();
     bunch_request = 1'b1;
     link_request = 1'b1;
     #200;
@@ -794,9 +850,11 @@ module tb_ttc_timing;
     traffic(60, 20, 20, 40, 80, -1);
     run(600);
     pop_enable = 1'b0;
-    run(300);
+    run(150);
+    release_enable = 1'b0;
+    run(150);
     pending = broadcast_index - pop_index;
-    check(queued_valid && pending > 0, "no descriptor pending when the reset came");
+    check(queued_valid && event_valid && pending > 0, "no descriptor pending when the reset came");
     ecr_before = ecr_model;
     model_hold();
     busy_hold_check = 1'b1;
@@ -808,8 +866,9 @@ module tb_ttc_timing;
     after_first = xing;
     run(300);
     check(access_at >= 0, "no accept in the first crossing after the reset");
-    check(!queued_valid, "pending descriptors still offered after the reset");
+    check(!queued_valid && !event_valid, "pending descriptors still offered after the reset");
     pop_enable = 1'b1;
+    release_enable = 1'b1;
     run(500);
     check(resync && busy_pin, "not holding ahead of the ECR");
     check(counter_of(2) - discarded >= 1, "the accept after the reset was not counted as discarded");
@@ -832,9 +891,11 @@ module tb_ttc_timing;
     traffic(60, 20, 20, 40, 80, -1);
     run(600);
     pop_enable = 1'b0;
-    run(300);
+    run(150);
+    release_enable = 1'b0;
+    run(150);
     pending = broadcast_index - pop_index;
-    check(queued_valid && pending > 0, "no descriptor pending when the reset came");
+    check(queued_valid && event_valid && pending > 0, "no descriptor pending when the reset came");
     model_link_reset();
     popped_event.delete();
     access_after_link_reset = 1'b1;
@@ -855,8 +916,9 @@ module tb_ttc_timing;
     missed_model = 1'b0;
     check(ext_l1id_next === 32'h3F00_0000,
           $sformatf("EXT_L1ID written in the first cycle reads back %08h", ext_l1id_next));
-    check(!queued_valid, "pending descriptors still offered after the reset");
+    check(!queued_valid && !event_valid, "pending descriptors still offered after the reset");
     pop_enable = 1'b1;
+    release_enable = 1'b1;
     run(500);
     check(resync && busy_pin, "not holding ahead of the ECR");
     resume();
@@ -883,6 +945,7 @@ module tb_ttc_timing;
     while (live.size() > broadcast_index) void'(live.pop_back());
     broadcast_index = live.size();
     pop_index = live.size();
+    release_index = live.size();
     resume();
   endtask
 
@@ -1037,6 +1100,7 @@ module tb_ttc_timing;
         dut.l1a_fifo.u_ram.result_data[position - WORD_BITS] =
           ~dut.l1a_fifo.u_ram.result_data[position - WORD_BITS];
       end
+      run(2);
       pop_enable = 1'b1;
       pop_chance = 100;
       run(1);
@@ -1055,10 +1119,213 @@ module tb_ttc_timing;
     end_test();
   endtask
 
+  // The builder's head never passes the selectors' head, and the fill counts from it
+  task automatic test_two_heads();
+    int held_back, first_busy = -1;
+    begin_test("two_heads");
+    restart();
+`ifdef VERILATOR
+    if (break_check == "order") force dut.build_issue_d = 1'b1;
+`endif
+    release_enable = 1'b0;
+    traffic(20, 30, 40, 40, 80, -1);
+    run(1500);
+    check(event_valid, "no accept at the selectors' head");
+    check(!queued_valid, "the builder's head shows an accept that the router holds");
+    held_back = broadcast_index - release_index;
+    check(held_back == 20, $sformatf("%0d of 20 accepts held at the selectors' head", held_back));
+    release_budget = 5;
+    release_enable = 1'b1;
+    release_chance = 100;
+    run(100);
+    check(release_budget == 0, "the router could not release 5 accepts");
+    release_budget = -1;
+    release_enable = 1'b0;
+    check(pop_index == release_index && release_index - (broadcast_index - 20) == 5,
+          $sformatf("builder popped %0d accepts after the router released %0d", pop_index,
+                    release_index));
+    check(!queued_valid, "the builder's head passed the selectors' head");
+    drain();
+
+    // Hold both heads and find the busy level from the builder's count
+    release_enable = 1'b0;
+    traffic(390, 4, 4, 40, 40, -1);
+    for (int step = 0; step < 390 * 4 + 100; step++) begin
+      run(1);
+      if (busy_pin && first_busy < 0) first_busy = broadcast_index - pop_index;
+    end
+    check(first_busy >= 384 && first_busy <= 386,
+          $sformatf("BUSY first seen with %0d accepts held by the router, expected 384 to 386",
+                    first_busy));
+    drain();
+    check(head_order_failures == 0, "the builder's head passed the selectors' head");
+`ifdef VERILATOR
+    release dut.build_issue_d;
+`endif
+    end_test();
+  endtask
+
+  // The newest Level-1 ID stays at the last accept across an ECR, and follows a write
+  task automatic test_newest();
+    int start;
+    logic [23:0] last;
+    begin_test("newest_l1id");
+`ifdef VERILATOR
+    if (break_check == "newest") force dut.restart = 1'b0;
+`endif
+    start = xing + 5;
+    plan_accept(start, 50, 8'h51, 1'b0);
+    plan_accept(start + 30, 50, 8'h52, 1'b0);
+    run(200);
+    last = event_l1id[live[live.size() - 1]];
+    check(newest_l1id === last, $sformatf("newest Level-1 ID %06h, expected %06h", newest_l1id, last));
+    plan_ecr[(xing + 5) % PLAN] = 1'b1;
+    run(100);
+    check(newest_l1id === last,
+          $sformatf("newest Level-1 ID %06h after an ECR without accept, expected %06h", newest_l1id, last));
+    check(ext_l1id_next[23:0] === 24'd0, "next Level-1 ID is not 0 after the ECR");
+    plan_accept(xing + 5, 50, 8'h53, 1'b0);
+    run(200);
+    check(newest_l1id === 24'd0, $sformatf("newest Level-1 ID %06h after the first accept of the ECR",
+                                           newest_l1id));
+    ext_value = {ecr_model, 24'h000100};
+    ext_request = 1'b1;
+    run(4);
+    l1id_model = 24'h000100;
+    missed_model = 1'b0;
+    check(newest_l1id === 24'h000100, $sformatf("newest Level-1 ID %06h after EXT_L1ID 0x100", newest_l1id));
+    check(ext_l1id_next[23:0] === 24'h000100, "next Level-1 ID after EXT_L1ID 0x100");
+`ifdef VERILATOR
+    release dut.restart;
+`endif
+    drain();
+    end_test();
+  endtask
+
+  // Scrub ticks and head reloads from the queue RAM
+  localparam int QUEUE_WORD_BITS = 85;
+
+  bit       scrub_running = 1'b0;
+  bit [8:0] scrub_stop = '0;
+  int       scrub_phase = 0;
+
+  // Tick every 16 cycles, at most once per step, until the scrub reaches the stop address
+  always @(posedge clk) begin
+    scrub_tick <= 1'b0;
+    scrub_phase <= (scrub_phase + 1) % 16;
+    if (scrub_running && scrub_phase == 0 && dut.scrub_address != scrub_stop && !dut.scrub_pending)
+      scrub_tick <= 1'b1;
+  end
+
+  task automatic test_head_reload();
+    accept_desc_t select_want, build_want;
+    int           singles, doubles;
+    begin_test("head_reload");
+    restart();
+    release_enable = 1'b0;
+    pop_enable = 1'b0;
+    traffic(4, 30, 40, 40, 80, -1);
+    run(600);
+    release_budget = 1;
+    release_enable = 1'b1;
+    release_chance = 100;
+    run(20);
+    release_enable = 1'b0;
+    release_budget = -1;
+    check(event_valid && queued_valid, "both heads not loaded");
+    select_want = event_desc;
+    build_want = queued_desc;
+    singles = singles_seen;
+    doubles = doubles_seen;
+
+    // Flip every bit of both head registers in turn
+`ifdef VERILATOR
+    if (break_check == "reload") force dut.select_return = 1'b0;
+`endif
+    for (int position = 0; position < $bits(accept_desc_t); position++) begin
+      dut.event_desc[position] = ~dut.event_desc[position];
+      dut.queued_desc[position] = ~dut.queued_desc[position];
+      run(3);
+      if (event_desc !== select_want || queued_desc !== build_want) begin
+        fail($sformatf("bit %0d of a head register not restored within 3 crossings", position));
+        break;
+      end
+    end
+`ifdef VERILATOR
+    release dut.select_return;
+`endif
+    check(singles_seen == singles && doubles_seen == doubles, "a head reload reported a RAM error");
+`ifdef VERILATOR
+    if (break_check == "once") force dut.select_first = dut.select_return;
+`endif
+
+    // One single error in a waiting entry is reported once by each head
+    dut.queue_ram.backdoor_flip(int'(dut.select_read[8:0]) + 1, 30);
+    run(2);
+    drain();
+    check(singles_seen - singles == 2,
+          $sformatf("%0d single errors reported for one word read by two heads", singles_seen - singles));
+`ifdef VERILATOR
+    release dut.select_first;
+`endif
+    end_test();
+  endtask
+
+  task automatic test_queue_scrub();
+    int          singles, doubles, address;
+    logic [QUEUE_WORD_BITS-1:0] original;
+    begin_test("queue_scrub");
+
+    // Sweep the whole RAM once, which also repairs the word left by the test before
+    scrub_stop = dut.scrub_address - 9'd1;
+    scrub_running = 1'b1;
+    for (int waited = 0; waited < 20000; waited++) begin
+      if (dut.scrub_address == scrub_stop && !dut.scrub_pending) break;
+      run(1);
+    end
+    scrub_running = 1'b0;
+    run(4);
+
+    singles = singles_seen;
+    doubles = doubles_seen;
+    address = (int'(dut.queue_write[8:0]) + 100) % 512;
+    original = dut.queue_ram.backdoor_read(address);
+    dut.queue_ram.backdoor_flip(address, 12);
+    run(1);
+    dut.queue_ram.backdoor_flip((address + 1) % 512, 3);
+    run(1);
+    dut.queue_ram.backdoor_flip((address + 1) % 512, 70);
+    run(2);
+`ifdef VERILATOR
+    if (break_check == "scrub") force dut.queue_ram.scrub_req = 1'b0;
+`endif
+    scrub_stop = 9'((address + 2) % 512);
+    scrub_running = 1'b1;
+    traffic(40, 30, 60, 40, 80, -1);
+    for (int waited = 0; waited < 20000; waited++) begin
+      if (dut.scrub_address == scrub_stop && !dut.scrub_pending) break;
+      run(1);
+    end
+    run(4);
+    scrub_running = 1'b0;
+`ifdef VERILATOR
+    release dut.queue_ram.scrub_req;
+`endif
+    check(dut.queue_ram.backdoor_read(address) === original, "the scrub did not write the corrected word back");
+    check(singles_seen - singles == 1, $sformatf("%0d corrected words counted by the scrub, expected 1",
+                                                 singles_seen - singles));
+    check(doubles_seen - doubles == 1, $sformatf("%0d uncorrectable words counted by the scrub, expected 1",
+                                                 doubles_seen - doubles));
+    drain();
+    end_test();
+  endtask
+
   // ==========================================================================
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) $display("tb_ttc_timing: seed %0d", seed);
+    if ($value$plusargs("break=%s", break_check))
+      $display("tb_ttc_timing: note the unit is broken on purpose (%s), checks must fail", break_check);
     test_start_up();
     test_bcid();
     test_late_types();
@@ -1079,6 +1346,10 @@ module tb_ttc_timing;
     test_clock_loss();
     test_realign_timeout();
     test_head_upset();
+    test_two_heads();
+    test_newest();
+    test_head_reload();
+    test_queue_scrub();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
