@@ -1,408 +1,404 @@
 Link selector bench
 ===================
 
-The link selector bench (``sim/unit/select/tb_select.sv``) drives one
-``link_selector`` with LINK 5 on its own, from the link selector chapter and
-the data formats chapter of the specification. It is built twice, with
-READ_LATENCY 3 as in the top level and with the default of 2, and every test
-runs on both builds. The bench computes what it expects from the rules
-and never from the RTL. The only internal value it reads is each copy's fill
-(speculative pointer less released pointer), which the chapter defines for
-``busy_level``.
+The link selector bench (``sim/unit/select/tb_select.sv``) runs one
+``event_sequencer`` and two ``link_selector`` instances against behavioural
+models of everything around them: four lane rings (two per selector), the
+timing unit's accept queue and the region router. A reference of the link
+selector chapter runs beside the RTL and predicts every entry, pointer, count
+and sticky pulse from the inputs that the selectors see. The bench reads only
+the ports of the two units.
 
-How the bench drives the selector
----------------------------------
-
-One process runs every link cycle. In a cycle the bench first appends the lane
-words that are due, then sets the inputs, samples the outputs 1 ns later and
-waits for the rising edge. Cycle 0 is the first cycle after the resets are
-released, as in the case files. Each lane is a first-word fall-through FIFO
-that is never full, and a word that the selector reads with ``x_rd_en`` is
-gone in the next cycle.
-
-The bench also stands in for the top level on the inputs that the top level
-computes once for all selectors. It keeps the link-cycle counter, cleared by
-``rst`` and counting in every cycle, the step of every accept from the
-previous one and the two parity bits, as the selector chapter defines them
-under the shared inputs.
-
-Frames are built from the data formats chapter: H0 with the Level-1 ID, H1
-with the link number, a random BCID and format 0x01, H2 with the counts, the
-cluster and track objects with their fields in range, and T0 with the word
-count and the CRC-16 over H0 to the last object. The bench checks its own CRC
-on the string ``123456789`` (0x29B1) before any other test. Words are paced
-one every 4 or 5 link cycles, which is the 16.03 M words/s of a lane at
-72.144 MHz, except in the flip sweep and the largest-frame test of the
-release check, which use 1 or 2 cycles. Faults are applied per copy:
-
-.. list-table:: Copy faults
-   :header-rows: 1
-
-   * - Fault
-     - Frame
-   * - CRC
-     - T0 with a wrong CRC and tag 11, as the lane receiver writes it
-   * - cut
-     - the frame stops after a number of words and ends with tag 11 and data
-       0, optionally with ``x_aligned`` low from that word on
-   * - size
-     - the last object is left out and T0 carries the shorter count and its
-       CRC, tag 10
-   * - count
-     - T0[23:16] one too high, tag 10
-   * - link
-     - H1[23:20] carries link 4
-   * - foreign
-     - H0 carries the Level-1 ID plus 0x100
-   * - absent
-     - no frame on that lane
-
-The trigger issues an accept at planned slots and sends each copy's frame
-after its own front-end delay. It honours ``busy_level`` as the timing unit
-does, with a reaction of a given number of accepts after busy is first seen
-(0 unless a test says otherwise). A skipped slot does not use up a Level-1
-ID.
-
-The router side takes every entry (``entry_ready`` held high or random),
-reads every stored word of each committed event and then pulses
-``release_event`` for it, in order. Missing entries are released without
-reads. Reads go out with random gaps and, in the streams, in random address
-order, and each ``rd_data`` is compared with the lane word READ_LATENCY cycles
-after its ``rd_req``. The stored words are taken from what the selector
-actually read from the lane, so the check does not depend on the bench's own
-frame builder.
-
-Checks on every stream entry
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every entry of a planned stream must carry the next Level-1 ID, so each ID is
-resolved exactly once and in order. It is then compared with the plan for
-that event:
-
-* ``missing``, the six flags, and the copy where the plan fixes it,
-* the counts, *nc*' = min(*nc*, 120) and *nt*' = min(*nt*, 120 − *nc*'),
-* copy, start and counts all 0 when missing,
-* the start address. Rolled-back words must take no space, so each copy's
-  committed events are contiguous. An event starts where that copy's previous
-  committed event ended (modulo 1,024), and at 0 after reset.
-
-In every cycle each copy's fill must not exceed the words that the bench
-still allows it to hold. These are the words already read from the lane for
-frames of events that are not yet released, at most 243 per frame. Frames of
-released events count zero, so the fill returns to its baseline after every
-release, and is 0 when nothing is open (DR-08). At the end of a stream both
-fills must be 0, the overflow counter 0, and the counters equal to the plan.
-With both copies good every event adds one to the late counter, or to the
-discarded counter when the losing copy arrives with no accept pending, so
-the bench compares their sum.
-
-Tests
------
-
-.. list-table:: Directed cases
-   :header-rows: 1
-
-   * - Test
-     - Checks
-     - Covers
-   * - ``case NAME``
-     - every case file in ``tests/cases/selector/``, driven cycle by cycle as
-       the case-file format states, and every entry compared in number,
-       order and all fields, and every counter the case names. The case files
-       carry no read-back lines, so the bench also reads back every
-       committed event and compares it with the words the lane delivered.
-     - the selector chapter's decided cases and the models' counterexamples
-
-.. list-table:: Stream tests
-   :header-rows: 1
-
-   * - Test
-     - Checks
-     - Covers
-   * - ``two_copies``
-     - 2,000 events, accepts 400 to 1,040 cycles apart (100 kHz on average),
-       1 to 12 clusters and 0 to 4 tracks, both copies good. Each copy's delay
-       is redrawn every 100 events between 40 and 1,600 cycles, so the copies
-       lead in turn by up to about four events, inside the window of 8.
-       Level-1 IDs start at 0xFFFF00 and wrap. ``busy_level`` must never
-       rise.
-     - DR-08, 24-bit wrap, requirement to keep the copy that passes
-   * - ``lane_lost_mid_event``
-     - copy A cut after 12 words with lane A down for 1,500 cycles, while
-       its event is the head and before copy B arrives. Copy B commits with
-       ``a_failed`` and ``crc``, then 20 more events commit normally.
-     - DR-08, lane loss in the requirements
-   * - ``lane_lost_for_good``
-     - the same cut with lane A down for good and no more frames on A. The
-       20 later events commit from copy B with no flags.
-     - DR-04, DR-08
-   * - ``max_occupancy_react1``
-     - frames of 36 clusters and 21 tracks (118 words) back to back on both
-       lanes with accepts every 540 cycles. The router holds its releases.
-       The trigger sends one more accept after ``busy_level`` rises and then
-       skips its slots. The router releases everything once every accept is
-       resolved, or 3,000 cycles after the first skipped slot, because the
-       selector resolves at most eight unreleased events (its release queue).
-       24 events, no overflow, none missing.
-     - DR-09
-   * - ``max_occupancy_react2``
-     - the same with two accepts after ``busy_level`` rises
-     - DR-09
-   * - ``crc_one_copy``
-     - copy A ends with a CRC error before copy B arrives: copy B commits
-       with ``a_failed crc``
-     - single-lane CRC error in the requirements
-   * - ``crc_both_copies``
-     - both copies end with a CRC error: missing with ``a_failed b_failed
-       crc``
-     - dual-lane CRC error in the requirements
-   * - ``size_words``
-     - copy A one object short: copy B commits with ``a_failed size``
-     - event size check
-   * - ``size_count``
-     - copy A with a wrong T0 count: copy B commits with ``a_failed size``
-     - event size check
-   * - ``l1id_foreign``
-     - copy A with a foreign H0: copy B commits with ``l1id``, mismatch
-       counter 1
-     - Level-1 ID check
-   * - ``wrong_link``
-     - copy A with another link number: copy B commits with ``a_failed``
-       only
-     - selector chapter, commit entry
-   * - ``mask_one``
-     - lane A masked between frames for one event: copy B commits with no
-       flag
-     - lane mask, DR-04
-   * - ``mask_both``
-     - both lanes masked for one event: missing with no flag, offered at most
-       2 cycles after the accept
-     - selector chapter, resolution
-   * - ``frame_timeout``
-     - lane B down, copy A of one event arrives 2,500 cycles after its accept
-       with FRAME_TIMEOUT 2,000: the entry is missing and first offered
-       exactly 2,001 cycles after the accept, the late frame is dropped and
-       counted as late, and the next event commits from copy A
-     - selector chapter, resolution
-   * - ``busy_accepts``
-     - 16 accepts 20 cycles apart with frames 1,200 cycles later:
-       ``busy_level`` rises with the twelfth pending accept, not before
-     - busy at three-quarter fill
-   * - ``router_reads``
-     - 80 events of up to 40 objects with copies leading in turn, reads on
-       40% of cycles in random address order, ``entry_ready`` on 60% and
-       releases on 20% of the cycles where one is due
-     - router port, fixed latency
-   * - ``release_frees``
-     - lane B down, nine frames of 120 objects (243 stored words) on lane A.
-       Four fill copy A to 972 words and raise ``busy_level`` while the
-       router holds its releases. The fifth slot is skipped, and after the
-       releases the rest are stored across the end of the FIFO with no
-       overflow.
-     - router port, release
-   * - ``reset_mid_traffic``
-     - link-domain reset, asserted away from the clock edge with lane A
-       inside a frame and accepts pending, held 10 cycles while lane words,
-       accepts, reads, releases and ``entry_ready`` are offered in every
-       cycle. Then an accept, a start of frame on lane A and a release in the
-       first cycle after the reset, five more events, and the checks below.
-     - requirements on resets, DR-03
-   * - ``flip_sweep``
-     - a stream of 8 events (one with a CRC error on copy A) is run once
-       without upsets. Then, for every ``tmr_reg`` cell under the selector in
-       the ``tmr_pkg`` registry, every copy and every bit, the stream is run
-       again from reset with one flip requested in a cycle between 40 and
-       1,240. The flip must be taken, and every entry and every counter
-       must equal the run without upsets.
-     - requirement on flips, protection chapter
-
-The reset test expects the following, from the lane receiver chapter (the
-selector shares the link reset with the lane FIFO read port, and both are
-cleared) and from the requirements (no port accepts a transfer while the
-logic behind it is in reset):
-
-* ``a_rd_en`` and ``b_rd_en`` low and ``entry_valid`` low in every cycle of
-  the reset,
-* all counters 0 and ``busy_level`` low in the first cycle after it,
-* no entry for any accept from before or during the reset,
-* the start of frame offered in the first cycle taken, the accept of that
-  cycle committed from copy A at start 0, and the next five events
-  committed normally.
+Every test prints its name when it starts and ``pass`` or ``FAIL`` when it
+ends. A failing check prints the test name, the cycle and the first wrong
+values. The last line of a run is ``N passed, M failed``, counted in tests.
 
 Running the bench
 -----------------
 
-You run the bench with
-
 .. code-block:: sh
 
-   bash sim/unit/select/run.sh
+   bash sim/unit/select/run.sh            # build and run every test
+   bash sim/unit/select/run.sh planted    # show that each check can fail
 
-The script prints the md5 sum of every RTL source it builds, builds the bench
-in Verilator (``--binary --timing``) once per latency, runs it, and ends with
-``N passed, M failed`` summed over both builds. It exits non-zero when a test
-fails, a source or tool is missing, a build fails, a run ends without its
-closing line, or a run exceeds ``RUN_LIMIT`` seconds (1,500). Build products
-and logs go to ``build/tb_select/``. ``SELECT_LATENCIES`` selects the builds
-(``3 2``), ``JOBS`` the compile jobs (8) and ``SELECT_CASES`` the case folder.
-The binary takes ``+tests=NAME,...`` to run a subset, ``+events=N`` for the
-length of ``two_copies`` and ``+latency=N`` for the latency at which reads are
-checked.
+The script builds the bench twice in Verilator (``--binary --timing``), both
+with ``READ_LATENCY`` 3. The first build keeps ``TICK_BITS`` at 6 and runs
+every directed test. The second sets ``TICK_BITS`` to 2, because the case
+files count 4 cycles to a tick, and replays the cases. Products and logs go to
+``build/tb_select/`` (``SELECT_OUT`` moves them), and ``SEED`` sets the random
+seed (1 by default). The script exits non-zero when a test fails, when a tool,
+an RTL file or the case folder is missing, when a build fails or elaborates
+with an ``$error``, when a log has no closing line or when a run exceeds
+``RUN_LIMIT`` seconds (1,500 by default). You can run a subset with
+``+tests=name,name`` on a bench binary.
 
-``bash sim/unit/select/run.sh planted`` builds variants with a planted fault
-and passes only when each one makes its test fail.
+The model of the rings
+----------------------
+
+Each ring is an array of 1,024 codewords of 32 bits: a 26-bit ring word under
+6 Hsiao check bits, encoded with ``ecc_pkg``. Before the first frame every
+entry holds an uncorrectable word, so a read of an entry that no frame has
+written is visible. The bench writes a frame as the lane does: the words
+from H0 at *b* + 2 first and then the two record entries at *b* and *b* + 1,
+with every field of R0 and R1 laid out as the data formats chapter gives
+them. A frame is written only when it fits between the lane's write pointer
+and its view of the release pointer with one entry to spare, so the writer
+stalls on a full ring instead of cutting a frame. A frame with *cut*,
+*lost* or *code error* stops after its kept objects and has no T0, a
+truncated frame keeps 120 objects, and a frame lost before H0 has *L* = 0 and
+ID 0.
+
+The commit target jumps past the frame when its record is written. A follower
+steps toward it one entry per link cycle (or at the rate that a case file
+sets), and its Gray value passes two register stages and is decoded to the
+binary ``ring_commit``. With Gray skew on, each
+bit of the decoded value is taken from the second or the third stage at
+random, in every cycle, which is the skew of a real synchronizer. Follower
+pauses (one cycle in four at random) can be added. The release pointer goes
+back through a follower and two stages in the same way, and the writer uses
+that delayed value.
+
+The read port returns the codeword two cycles after the address.
+
+The accept queue and the router
+-------------------------------
+
+The accept queue is first-word fall-through. ``event_valid`` and
+``event_desc`` show its head, ``newest_l1id`` the last accept pushed, and the
+next accept appears at the head in the cycle after ``event_pop``. While ``resync`` or ``rst`` is
+high the queue is empty and accepts are dropped, as in the timing unit.
+
+The router asserts ``entry_ready`` and ``entry_take`` in the same cycle, and
+only when every selector offers an entry, so it takes all entries in one
+cycle. It compares each entry's ``event_low`` with the low bits of the
+accept at the head of its queue. It then reads H0, H1, H2 and every kept
+object of each kept frame through the selector's ``rd_*`` port with a random
+gap between reads (20% of cycles unless a test sets otherwise) and compares
+``rd_data`` and ``rd_double`` ``READ_LATENCY`` cycles after each request
+with the word that the bench wrote. A word with one planted error must come
+back corrected with a ``ram_single`` pulse one cycle later, and a word with
+two must come back with ``rd_double`` and a ``ram_double`` pulse. When the
+last read has returned, the router pulses ``release_event`` to every
+selector and opens again after a random delay of up to 8 cycles.
+
+The reference
+-------------
+
+The reference runs once per link cycle, on the same inputs as each selector,
+and applies the chapter's rules with no read latency. It classifies complete
+head frames against E and W, decides by the three rules, forms the entry,
+passes candidates at the take, drains masked copies and obeys ``resync``,
+``ring_clear`` and ``rst``. A copy is down when its ring is cleared, or when
+its lane is masked or not aligned and ``ring_commit`` equals its head. The
+reference uses the sequencer's outputs as its inputs, so that the sequencer
+is checked on its own.
+
+Where the chapter leaves a choice, the reference takes the reading below.
+
+.. list-table:: Readings of the chapter in the reference
+   :header-rows: 1
+
+   * - Point
+     - Reading
+   * - counts 2, 3 and 4
+     - every classified damaged frame is counted, whether it is held as a
+       damaged candidate or skipped for a wrong ID
+   * - skew count
+     - it starts only when a copy's candidate is classified while the other
+       copy has not answered, and counts ticks after that cycle
+   * - release pointer
+     - it may take the head's value of the take cycle one cycle after the
+       take, and stays put from then to ``release_event``
+   * - event timeout
+     - the reference takes the sequencer's ``event_timeout`` level as it is,
+       and the sequencer check times it from the first valid cycle of E
+   * - sticky pulses
+     - one pulse per event at most, so the bench accepts fewer pulses than
+       events but never none where one is due
+
+Because the reference has no read latency it decides no later than the RTL.
+The scenarios keep every arrival, mask and lane change at least 60 cycles
+away from a timeout boundary, so a few cycles of latency cannot change an
+outcome. The case files rule while they are replayed, and there the
+reference only prints a note where it disagrees.
+
+Checks
+------
+
+.. list-table:: Checks made in every cycle or at every event
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - entry
+     - at every take, every field of every entry equals the reference's
+   * - offer timing
+     - an entry is never offered before the reference decides, never later
+       than the test's slack (176 cycles by default), never changes while
+       offered, and is never withdrawn without a take
+   * - entry ID
+     - ``event_low`` equals the low bits of the router's event
+   * - kept frame
+     - the entry's start is H0 of a frame that ``ring_commit`` covered before
+       the offer
+   * - release pointer
+     - it moves only to frame boundaries, never past a frame that
+       ``ring_commit`` has not covered, never past the frame that the router
+       reads or a frame that can still serve a pending accept (a good frame
+       with 0 ≤ *d* ≤ W, or a damaged one with *d* = 0), unless the copy is
+       masked, in resync or cleared, and it stays put from the cycle after
+       the take to ``release_event``
+   * - own reads
+     - in a cycle without ``rd_req`` the selector's address lies between the
+       release pointer and one entry past ``ring_commit`` on at least one
+       ring
+   * - reset
+     - during ``rst`` no entry is offered and both release pointers are 0.
+       From the second cycle of ``ring_clear`` that copy's release pointer is
+       0
+   * - resync
+     - no entry is offered from the second cycle of ``resync``
+   * - router reads
+     - ``ring_raddr`` of both rings equals ``rd_addr`` whenever ``rd_req`` is
+       high, and each decoded word is as written. After a ``ring_clear`` of
+       the kept copy of an offered or taken event, every read of that event
+       returns ``rd_double``
+   * - RAM errors
+     - a pulse one cycle after each corrected or uncorrectable router read,
+       and no pulse in a test with no planted error
+   * - sequencer
+     - ``event_pop`` exactly in the take cycles outside ``resync``,
+       ``select_valid`` from the cycle after an accept reaches the queue head
+       and low in the cycle after a take, ``select_l1id`` equal
+       to the head, ``select_window`` equal to ``newest_l1id`` of the cycle
+       before less E, ``skew_tick`` every 64 cycles, and ``event_timeout``
+       rising between (*n* − 1) × 64 + 1 and *n* × 64 + 1 cycles after E
+       became valid (at most 1 cycle for *n* = 0)
+   * - pulses
+     - at the end of each test, every ``count_pulse`` bit pulsed exactly as
+       often as the reference counted, and the sticky pulses as stated above
+   * - idle pointers
+     - when the bench is idle, each release pointer equals the reference's
+       head
+
+Tests
+-----
+
+Most tests check some entries against the outcome that the test intends,
+written by hand from the chapter, on top of the reference. Link 1 carries
+ordinary traffic with both copies good while link 0 is driven into the case,
+unless the test says otherwise.
+
+.. list-table:: Tests
+   :header-rows: 1
+
+   * - Test
+     - What it drives and checks
+   * - ``both_good``
+     - 48 events of 0 to 24 objects with the copies up to 12 cycles apart.
+       Every entry is kept from A with GOOD/GOOD, and no timeout decides
+   * - ``skew_inside``
+     - copy B 0, 60, 120 and 180 cycles after A and the reverse, with
+       SKEW_TIMEOUT 5: every entry is GOOD/GOOD and equal apart from
+       ``event_low`` and ``start``
+   * - ``skew_beyond``
+     - copies 520 cycles apart each way, then SKEW_TIMEOUT 0 and 1 with 200
+       cycles: the late copy is LATE, the other kept, four skew decisions,
+       and each late frame is skipped as stale at the next event
+   * - ``event_timeout``
+     - EVENT_TIMEOUT 8 with no frame on link 0 (missing, LATE/LATE), copy A
+       holding the next event and copy B nothing (NEWER/LATE, missing, then
+       GOOD at the next event), EVENT_TIMEOUT 0 with nothing on either link,
+       and the default of 64
+   * - ``damaged_one``
+     - one copy with *crc error*, *code error*, *size error*, *cut*, *lost*,
+       or CRC and size together, the other good, both ways round: the good
+       copy is kept and the damaged one has outcome CRC, SIZE or CUT in the
+       chapter's precedence
+   * - ``damaged_both``
+     - SIZE/CRC, CRC/CUT, CUT/SIZE, CRC/CRC and two truncated frames of 130
+       objects: copy A is kept with ``damaged``, and the truncated entry has
+       98 clusters and 22 tracks
+   * - ``damaged_id``
+     - DR-16. Copy A's frame of E with Level-1 ID bit 20 flipped and a CRC
+       error, then a damaged frame whose ID falls inside the window: both are
+       skipped and counted, A is LATE (never NEWER), and the next two events
+       are GOOD/GOOD
+   * - ``newer``
+     - copy A without E but with E + 1: NEWER/GOOD decided at once, then A
+       kept at E + 1, and both copies NEWER: missing at once
+   * - ``stale``
+     - two old good frames and an old damaged frame ahead of E: skipped and
+       counted
+   * - ``pre_ecr``
+     - DR-16. The last accept before an ECR times out, and its frames (one
+       good, one damaged) arrive after the ECR: both skipped, events 0 onward
+       GOOD/GOOD
+   * - ``lane_down``
+     - lane A not aligned with an empty ring: DOWN/GOOD decided at once, with
+       ``sticky_copy``. Then two frames committed before a loss are still read
+       and kept
+   * - ``both_down_masked``
+     - DR-17. 30 events with both lanes of link 0 down (missing, DOWN/DOWN,
+       offered at most 4 cycles after E is valid) and 20 with both masked
+       while their frames still arrive (missing once the rings are drained,
+       both rings drained to their write pointers, no ``sticky_copy``), with
+       normal events after each
+   * - ``mask_candidate``
+     - a mask on B while A holds a candidate (GOOD/DOWN at once), and a mask
+       on A while A holds it (A kept, GOOD/GOOD, then DOWN while masked)
+   * - ``resync``
+     - resync while the router reads, with frames still arriving: every ring
+       drained, then events from Level-1 ID 0 after the ECR
+   * - ``link_reset``
+     - ``rst`` while the router reads, and in the first cycle after it an
+       accept, a frame on every ring and the router open: the first entry
+       starts at 2, and six more events follow
+   * - ``ring_clear``
+     - ``ring_clear`` of copy A while it holds a candidate, with a frame
+       written at entry 0 in the first cycle after (NEWER/GOOD, then A kept
+       from start 2), and ``ring_clear`` of the kept copy while the router
+       reads it and while its entry waits for the take (``rd_double`` on
+       every later read)
+   * - ``router_priority``
+     - 12 events of 100 objects with back-to-back router reads, and a take in
+       the cycle of each release, while the next events wait to be
+       classified: every word checked
+   * - ``ram_errors``
+     - single errors in data words of both copies, double errors in two words
+       of the kept copy and single errors in R0 and R1: corrected words,
+       ``rd_double`` on the two, a pulse one cycle after each router read,
+       and at least one pulse per record error
+   * - ``largest_frames``
+     - 20 events of 120 objects (246 entries) written back to back, with and
+       without router gaps: the ring wraps at least six times
+   * - ``l1id_wrap``
+     - Level-1 IDs 0xFFFFFB to 0x000004, with copy A holding 0x000000 as
+       NEWER while E is 0xFFFFFF
+   * - ``gray_skew``
+     - per-bit Gray skew and follower pauses, frames of 2 to 120 objects with
+       uneven copies: no read or release beyond a complete frame, counted
+       over the cycles with a partly visible frame
+   * - ``entry_id``
+     - DR-17, the router's entry check. Selector 1's E is offset by one for
+       one event through a bench hook on its ``event_l1id`` input. Its entry
+       is decided for E + 1 and the router's check reports it, then the
+       selector times out on the next event and recovers
+   * - ``lost_before_h0``
+     - a frame of copy A lost before H0 (ID 0, *L* = 0) ahead of A's frame 0
+       after an ECR: A holds it as a damaged candidate with outcome CUT, B is
+       kept, and A's real frame 0 is skipped as stale at the next event. After
+       the next ECR, with lane B down, the empty frame is kept with
+       ``damaged`` and no object, as the rules give
+   * - ``case NAME``
+     - every case file in ``tests/cases/selector/``, on both selectors alike
+
+Case files
+----------
+
+The case replay follows the case file format of the link selector chapter.
+Both selectors receive the same lines, the accepts go to the shared queue,
+and the router takes as soon as every selector offers, reads the kept frames
+back to back and releases ``place`` cycles after the take. A frame line is
+written with *L* = 4 + 2 (NC + NT) and its flags in the record. After ``run``
+the bench compares the entries taken, in number and order, with the
+``expect`` lines, ``spoiled`` included, and the pulse and pointer lines with
+both selectors. A case whose ``tick`` differs from the build's fails.
+
+Planted faults
+--------------
+
+``+plant=NAME`` plants one fault in the bench's own view, and ``run.sh
+planted`` runs each with the test named beside it, which must then fail. The
+script also replays a copy of ``b_only_good`` that expects the wrong copy, and
+builds a copy of ``link_selector.sv`` in which a damaged frame is classified by
+its ID as before the DR-16 fix.
 
 .. list-table:: Planted faults
    :header-rows: 1
 
    * - Fault
-     - Test that must fail
-   * - case ``b_only_good`` expecting copy A
-     - ``case b_only_good.txt``
-   * - reads checked at latency 2 on the latency 3 build
-     - ``router_reads``
-   * - a rolled-back copy keeps its speculative pointer
-     - ``two_copies`` (300 events)
-   * - ``busy_level`` at 1,000 words instead of 768
-     - ``max_occupancy_react1``
-   * - ``tmr_reg`` output taken from copy A instead of the vote
-     - ``flip_sweep``
+     - Test
+     - Check that must fail
+   * - ``entry``
+     - ``both_good``
+     - entry, expected copy inverted at the third take
+   * - ``data``
+     - ``both_good``
+     - router reads, one expected word wrong
+   * - ``release``
+     - ``both_good``
+     - release pointer, every frame counted as needed
+   * - ``commit``
+     - ``gray_skew``
+     - release pointer, frames counted as complete one entry late
+   * - ``count``
+     - ``stale``
+     - pulses, stale skips counted twice
+   * - ``sequencer``
+     - ``both_good``
+     - sequencer, E expected one cycle early
+   * - ``timeout``
+     - ``event_timeout``
+     - sequencer, event timeout expected one tick early
+   * - ``ram``
+     - ``ram_errors``
+     - RAM errors, pulse expected one cycle late
+   * - ``address``
+     - ``both_good``
+     - own reads, no entry past ``ring_commit`` allowed
 
 Results
 -------
 
-The runs below used the working-tree RTL with these md5 sums, in which the
-selector had been reworked for area since its last commit:
+The results below are from ``bash sim/unit/select/run.sh`` and ``bash
+sim/unit/select/run.sh planted`` (``SELECT_OUT`` set to a private folder) on
+``link_selector.sv`` with MD5 1f8c4d6f, ``event_sequencer.sv`` d8cc604a and
+``ring_decoder.sv`` fb200f4e.
 
-.. list-table:: Sources run
+.. list-table:: Runs
    :header-rows: 1
 
-   * - File
-     - md5
-   * - ``rtl/select/link_selector.sv``
-     - 6e083fbee7350151b44e845be96bcce1
-   * - ``rtl/common/ecc_ram.sv``
-     - ad79d373adc7a1db1eb9db1af6858210
-   * - ``rtl/common/ecc_pkg.sv``
-     - 8b36d4aa15c10171b71c9f01abee3a33
-   * - ``rtl/common/tmr_reg.sv``
-     - 48f06aeebde37c81ac5a29db38770971
-   * - ``rtl/common/tmr_pkg.sv``
-     - 5942cacf10282864074476655e07e559
-   * - ``rtl/pkg/pf_pkg.sv``
-     - be1668d25a563483a95785414ed9b99a
+   * - Run
+     - Result
+   * - directed tests, seed 1
+     - 23 passed, 0 failed
+   * - case files (13)
+     - 13 passed, 0 failed, no note from the reference
+   * - planted faults (9 in the bench, 1 case, 1 RTL copy)
+     - 11 caught, 0 missed
+   * - directed tests, seeds 2 to 21 (binary run by hand)
+     - 23 passed, 0 failed at every seed
 
-``bash sim/unit/select/run.sh`` ended with ``74 passed, 4 failed`` (37 and 2
-per build) in 73 s, most of it compiling. ``run.sh planted`` ended with
-``5 passed, 0 failed``, so every planted fault was caught.
+A run with both builds takes about 3.6 minutes on the shared machine, nearly
+all of it in Verilator. The test figures of interest are these.
 
-.. list-table:: Results
+.. list-table:: Figures from the directed run
    :header-rows: 1
 
    * - Test
-     - READ_LATENCY 3
-     - READ_LATENCY 2
-   * - ``bench_crc``
-     - pass
-     - pass
-   * - 19 directed cases
-     - pass
-     - pass
-   * - ``two_copies`` (2,000 events, 1,437,674 cycles, largest fill 35 words
-       per copy)
-     - pass
-     - pass
-   * - ``lane_lost_mid_event``, ``lane_lost_for_good``
-     - pass
-     - pass
-   * - ``max_occupancy_react1`` (busy in cycle 4,112, largest fill 936)
-     - pass
-     - pass
-   * - ``max_occupancy_react2``
-     - FAIL
-     - FAIL
-   * - ``crc_one_copy``, ``crc_both_copies``, ``size_words``, ``size_count``,
-       ``l1id_foreign``, ``wrong_link``
-     - pass
-     - pass
-   * - ``mask_one``, ``mask_both``, ``frame_timeout``, ``busy_accepts``
-     - pass
-     - pass
-   * - ``router_reads``, ``release_frees`` (largest fill 972)
-     - pass
-     - pass
-   * - ``reset_mid_traffic``
-     - FAIL
-     - FAIL
-   * - ``flip_sweep`` (13 cells, 819 and 813 flips)
-     - pass
-     - pass
+     - Figure
+   * - ``both_good``
+     - 2,650 router reads checked
+   * - ``skew_beyond``
+     - the RTL offered at most 17 cycles after the reference
+   * - ``router_priority``
+     - 4,872 router reads checked, the RTL offered up to 237 cycles after
+       the reference because the router held the read port
+   * - ``ram_errors``
+     - 12 corrected and 2 uncorrectable router reads, 27 ``ram_single``
+       pulses for them and 4 record upsets, because a record is read again
+       while its frame is incomplete
+   * - ``largest_frames``
+     - 8 wraps of the rings
+   * - ``gray_skew``
+     - 15,011 ring cycles with a partly visible frame
+   * - ``entry_id``
+     - selector 1 offered ``low 4 kept A start 118 clusters 6 tracks 2,
+       GOOD/GOOD`` for event 0x00D003, and the router's check reported it
+   * - ``lost_before_h0``
+     - the empty frame was kept as ``low 0 kept A start 90 clusters 0 tracks
+       0 damaged, CUT/DOWN``
 
-``max_occupancy_react2`` fails on an overflow of copy A. ``busy_level`` rises
-at 768 words during the seventh frame, with 51 of its 117 stored words still
-to come. Two more frames of 117 words then need 285 words, more than the 256
-above the threshold. The eighth frame after busy fails on copy A at the word
-that does not fit, so the first wrong values are:
-
-.. code-block:: text
-
-   max_occupancy_react2: commit 000008 b 0 36 21 a_failed, expected flags - (cycle 8403)
-   max_occupancy_react2: overflow counter 1 (cycle 16902)
-
-No event is lost, because copy B, whose earlier frames were all rolled back,
-commits event 8. The architecture sizes the quarter above busy for one
-largest frame (244 words) arriving after busy is raised, which is the rest of
-the current frame and one more maximum-occupancy frame, and
-``max_occupancy_react1`` passes with a largest fill of 936 words. A busy
-reaction of two maximum-occupancy events is therefore outside that sizing,
-and the test stays in as a failure to show where the margin ends.
-
-``reset_mid_traffic`` fails because the selector reads the lane FIFOs while
-it is in reset. The first wrong value is:
-
-.. code-block:: text
-
-   reset_mid_traffic: a_rd_en or b_rd_en asserted in 10 of 10 reset cycles (cycle 1411)
-
-The reset returns every copy to IDLE, and a copy in IDLE asserts ``x_rd_en``
-whenever ``x_valid`` is high, so a word offered during the reset is read and
-lost. ``rst`` is not used inside the selector. In the top level the lane FIFO
-read port is cleared by the same link reset, so it should offer no word
-then, but the selector itself does not refuse the transfer. Every other check
-of the test passes: ``entry_valid`` stays low during the reset, the counters
-read 0 and ``busy_level`` is low in the first cycle after it, no entry
-appears for the accepts from before or during the reset, and the accept and
-start of frame in the first cycle after it commit from copy A at start 0,
-followed by five more events.
-
-The committed selector (md5 63d171861df05b642cb5b64fc56332ec, with the
-committed ``ecc_ram.sv`` and ``ecc_pkg.sv``) was also run once at READ_LATENCY
-3, outside ``run.sh``. It passed the 19 directed cases, the error, mask,
-timeout and busy tests and the flip sweep (17 cells, 1,389 flips), and failed
-``two_copies``, ``max_occupancy_react1``, ``max_occupancy_react2``,
-``router_reads``, ``release_frees`` and ``reset_mid_traffic`` (33 passed, 6
-failed). Its first wrong value in ``two_copies`` is a fill that stays a whole
-FIFO ahead of what is held:
-
-.. code-block:: text
-
-   two_copies: copy a holds 1024 words with 60 events released, at most 0 expected (cycle 44533)
-
-The cause was not traced, because that version has since been replaced in
-the working tree.
-
-What is not checked
-~~~~~~~~~~~~~~~~~~~
-
-* ECC on the event FIFO. No stored word is flipped, so ``ram_single``,
-  ``ram_double`` and a non-zero ``rd_double`` are never exercised. Parity on
-  the selector's queues is not exercised either.
-* ``tmr_mismatch`` is not observed in the flip sweep.
-* ``resync`` and an ECR change inside a stream, a start of frame inside a
-  frame, and a full accept queue are covered only by the directed cases or
-  not at all (the full accept queue and counter 4 for lost accepts are not
-  covered).
-* Truncation at 120 objects is covered only by the directed case
-  ``truncated``.
-* Reads during the reset are offered but not judged, because the read port
-  has no valid output.
+The bench was not run in Icarus Verilog, not on ``link_selection.sv``, and not
+on a synthesized netlist. Line coverage of the selector was not measured.

@@ -3,11 +3,11 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/tb_select
+out=${SELECT_OUT:-$root/build/tb_select}
 cases=${SELECT_CASES:-$root/tests/cases/selector}
-latencies=${SELECT_LATENCIES:-3 2}
 run_limit=${RUN_LIMIT:-1500}
-jobs=${JOBS:-8}
+jobs=${JOBS:-2}
+seed=${SEED:-1}
 mode=${1:-normal}
 mkdir -p "$out"
 cd "$root"
@@ -26,11 +26,12 @@ close() {
 }
 
 # Stop at once on a missing tool or source
-for tool in verilator timeout md5sum sed; do
+for tool in verilator timeout md5sum; do
   command -v "$tool" > /dev/null || { fail "$tool not found"; close; }
 done
 rtl=(rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv rtl/common/tmr_reg.sv
-     rtl/common/ecc_ram.sv rtl/select/link_selector.sv)
+     rtl/common/ecc_ram.sv rtl/select/ring_decoder.sv rtl/select/event_sequencer.sv
+     rtl/select/link_selector.sv)
 for file in "${rtl[@]}" sim/unit/select/tb_select.sv; do
   [ -f "$file" ] || { fail "missing $file"; close; }
 done
@@ -38,27 +39,29 @@ for file in "${rtl[@]}"; do
   echo "run.sh: $file md5 $(md5sum "$file" | cut -d' ' -f1)"
 done
 
-# List the directed cases
+# List the counterexample cases
 list=$out/cases.txt
-ls "$cases"/*.txt > "$list" 2> /dev/null
-count=$(wc -l < "$list")
-if [ "$count" -eq 0 ]; then
-  fail "no case files in $cases"
-  close
-fi
-echo "run.sh: $count directed cases in $cases"
+find "$cases" -maxdepth 1 -name '*.txt' 2> /dev/null | sort > "$list"
+echo "run.sh: $(wc -l < "$list") cases in $cases"
+[ -s "$list" ] || { fail "no case files in $cases"; close; }
 
 # Build one bench binary
 build() {
-  local name=$1 latency=$2
-  shift 2
-  echo "run.sh: building $name (READ_LATENCY $latency)"
+  local name=$1
+  shift
+  echo "run.sh: building $name"
   rm -rf "$out/$name"
-  if ! timeout 1200 verilator --binary -j "$jobs" --timing --timescale 1ns/1ps -Wall -Wno-fatal \
+  if ! timeout 1800 verilator --binary -j "$jobs" --timing --timescale 1ns/1ps -Wall -Wno-fatal \
        -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-       -GREAD_LATENCY="$latency" --top-module tb_select -Mdir "$out/$name" -o tb_select \
+       --top-module tb_select -Mdir "$out/$name" -o tb_select \
        "$@" sim/unit/select/tb_select.sv > "$out/$name.build.log" 2>&1; then
     fail "Verilator build of $name, see $out/$name.build.log"
+    return 1
+  fi
+
+  # An elaboration-time $error is only a warning under -Wno-fatal
+  if grep -q 'USERERROR' "$out/$name.build.log"; then
+    fail "$name: $(grep -m 1 -o 'USERERROR.*' "$out/$name.build.log")"
     return 1
   fi
 }
@@ -69,7 +72,7 @@ run() {
   shift
   local log=$out/$name.log
   echo "run.sh: running $name $*"
-  timeout "$run_limit" "$out/$name/tb_select" +case_list="$list" "$@" 2>&1 | tee "$log"
+  timeout "$run_limit" "$out/$name/tb_select" +verilator+seed+"$seed" "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local line
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
@@ -84,81 +87,61 @@ run() {
   fi
 }
 
+# The case files count 4 cycles to a tick
 if [ "$mode" = normal ]; then
-  for latency in $latencies; do
-    build "latency$latency" "$latency" "${rtl[@]}" && run "latency$latency"
-  done
+  build latency3 "${rtl[@]}" && run latency3
+  build tick4 -GTICK_BITS=2 "${rtl[@]}" && run tick4 +tests=cases +case_list="$list"
   close
 fi
 
 [ "$mode" = planted ] || { fail "unknown mode $mode"; close; }
 
-# Planted faults: each must make its test fail
-planted=$out/planted
-mkdir -p "$planted"
-
-# Run one planted variant and count it as passed only when the bench fails
+# Each planted fault must fail the test named with it
 expect_caught() {
-  local name=$1 test=$2
-  shift 2
-  local log=$out/$name.log
-  echo "run.sh: planted $name, expecting $test to fail"
-  timeout "$run_limit" "$out/$name/tb_select" "$@" +tests="$test" +case_list="$list" > "$log" 2>&1
+  local fault=$1 test=$2 binary=$3
+  shift 3
+  local log=$out/planted_$fault.log
+  echo "run.sh: planted $fault, expecting $test to fail"
+  timeout "$run_limit" "$out/$binary/tb_select" +tests="$test" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^tb_select: " "$log" | grep -vE ' \.\.\.$|: tb_select\.dut' | head -n 6
+  grep -E "^tb_select: " "$log" | grep -vE ' \.\.\.$' | head -n 4
   if [ "$status" -eq 124 ]; then
-    fail "planted $name timed out"
-  elif grep -qE '^0 passed, 0 failed$|^[0-9]+ passed, 0 failed$' "$log"; then
-    fail "planted $name was not caught"
+    fail "planted $fault timed out"
   elif grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$log"; then
-    echo "run.sh: planted $name caught"
+    echo "run.sh: planted $fault caught"
     passed=$((passed + 1))
+  elif grep -qE '^[0-9]+ passed, 0 failed$' "$log"; then
+    fail "planted $fault was not caught"
   else
-    fail "planted $name ended without a closing line"
+    fail "planted $fault ended without a closing line"
   fi
 }
 
-# Copy a source, apply one sed command and insist that the change took
-mutate() {
-  local source=$1 target=$2 command=$3
-  sed -e "$command" "$source" > "$target"
-  if cmp -s "$source" "$target"; then
-    fail "planted change did not apply to $source ($command)"
-    return 1
-  fi
-}
+[ -x "$out/latency3/tb_select" ] || build latency3 "${rtl[@]}" || close
+[ -x "$out/tick4/tb_select" ] || build tick4 -GTICK_BITS=2 "${rtl[@]}" || close
+for pair in entry:both_good data:both_good release:both_good commit:gray_skew address:both_good \
+            count:stale sequencer:both_good timeout:event_timeout ram:ram_errors; do
+  expect_caught "${pair%%:*}" "${pair#*:}" latency3 +plant="${pair%%:*}"
+done
 
-# Case expectation with the other copy
-mkdir -p "$planted/cases"
-sed -e 's/^expect commit 000007 b /expect commit 000007 a /' "$cases/b_only_good.txt" \
-  > "$planted/cases/b_only_good.txt"
-echo "$planted/cases/b_only_good.txt" > "$planted/cases.txt"
-build latency3 3 "${rtl[@]}" &&
-  expect_caught latency3 cases +case_list="$planted/cases.txt"
-
-# Reads checked one cycle early
-[ -x "$out/latency3/tb_select" ] && expect_caught latency3 router_reads +latency=2
-
-# A rolled-back copy keeps its words, as before the DR-08 fix
-if mutate rtl/select/link_selector.sv "$planted/selector_dr08.sv" \
-     '/else if (roll_back\[c\]) begin/,/^ *end$/ s/result.speculative = copy_q\[c\].committed;/result.speculative = copy_q[c].speculative;/'; then
-  build planted_dr08 3 rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv \
-    rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv "$planted/selector_dr08.sv" &&
-    expect_caught planted_dr08 two_copies +events=300
+# A case that expects the wrong copy
+mkdir -p "$out/planted"
+sed -e 's/^expect 000007 b CRC GOOD$/expect 000007 a CRC GOOD/' "$cases/b_only_good.txt" \
+  > "$out/planted/b_only_good.txt"
+if cmp -s "$cases/b_only_good.txt" "$out/planted/b_only_good.txt"; then
+  fail "the planted case did not change"
+else
+  echo "$out/planted/b_only_good.txt" > "$out/planted/cases.txt"
+  expect_caught case cases tick4 +case_list="$out/planted/cases.txt"
 fi
 
-# Busy raised so late that the quarter above it no longer holds a frame
-if mutate rtl/select/link_selector.sv "$planted/selector_dr09.sv" \
-     "s/fill\[0\] >= 11'd768 || fill\[1\] >= 11'd768/fill[0] >= 11'd1000 || fill[1] >= 11'd1000/"; then
-  build planted_dr09 3 rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv \
-    rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv "$planted/selector_dr09.sv" &&
-    expect_caught planted_dr09 max_occupancy_react1
-fi
-
-# A register cell that follows copy A instead of the vote
-if mutate rtl/common/tmr_reg.sv "$planted/tmr_reg_novote.sv" 's/assign q = vote;/assign q = copy_a;/'; then
-  build planted_novote 3 rtl/pkg/pf_pkg.sv rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv \
-    "$planted/tmr_reg_novote.sv" rtl/common/ecc_ram.sv rtl/select/link_selector.sv &&
-    expect_caught planted_novote flip_sweep
+# A damaged frame classified by its ID, as before the DR-16 fix
+source=rtl/select/link_selector.sv
+mutant=$out/planted/link_selector_dr16.sv
+sed -e 's/else if (id_newer \&\& !frame_bad)/else if (id_newer)/' "$source" > "$mutant"
+if cmp -s "$source" "$mutant"; then
+  fail "the DR-16 change did not apply to $source"
+else
+  build planted_dr16 "${rtl[@]:0:7}" "$mutant" && expect_caught dr16 damaged_id planted_dr16
 fi
 close
