@@ -1,5 +1,5 @@
-Lane receiver: second area attempt
-==================================
+Lane receiver: second and third area attempts
+=============================================
 
 Run: ``sim/unit/lane/ooc.sh`` (Yosys 0.69, ``synth_ecp5``, ``flow/check_tmr.py``,
 ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 96``
@@ -212,3 +212,145 @@ The flip sweep makes 132 flips, one for each protected bit of the receiver and
 the side block. Not checked: hold times, the routes from the other fifteen lanes
 to the side block, the receiver in the whole design, the bench on build 8r, and
 the planted bugs, whose lane row m14 no longer finds its line.
+
+Third attempt
+-------------
+
+The third attempt started from build 10 at 661 cells with a target of 560 and
+the same run. Synthesizing each follower alone showed where ABC9 spends its
+cells. A follower took 87: 10 for its vote, about 55 for the Gray step and the
+compare with its target, and about 22 for the far-side vote and Gray decoding.
+The step needs 35 LUT4 and the far side 19, so build 11 builds the step
+(``lane_gray_step``) and build 12 the far side (``lane_gray_vote``) from
+instantiated LUT4 cells whose tables are computed at elaboration. A follower
+alone now takes 64 cells. The write pointer took about 20 cells for its
+incrementer and the load multiplexer behind it, and build 13 makes its next
+value (``lane_pointer_next``) from six CCU2C cells that select the frame base
+or the pointer and take the step as the first carry. The receiver now takes 640
+cells. The saving is smaller than the sum of the parts, because ABC9 maps the
+rest of the receiver differently from build to build.
+
+The hand-placed cells are not exercised by the RTL simulation, so the bench now
+runs ``tb_lane_cells`` on the RTL and on the netlists of the three modules
+synthesized alone. Each planted error below was caught, one at a time: a
+decoding cell with one input moved to the wrong bit, one step cell with the
+wrong table, and carry cells that generate a carry of their own.
+
+.. code-block:: text
+
+   tb_lane_cells: FAIL 15872 of 31,744 votes wrong
+   tb_lane_cells: FAIL 2093056 of 4,194,304 pointer steps wrong
+
+Without the held release copy (builds 11a and 12a) the receiver is 6 to 9 cells
+smaller, but on build 12 the path from the synchronizer through the vote, the
+decoding and the fill subtractor into the levels failed 120.24 MHz on every
+seed, so the copy stays:
+
+.. code-block:: text
+
+   seed 1: ERROR: Max frequency for clock     'sclk': 110.56 MHz (FAIL at 160.00 MHz)
+
+A stub that crossed the release under a toggle handshake took 620 cells, 27 fewer
+than the build it was cut from (build 12 at 647, before the vote cells moved to
+their own module). The link side loaded ``ring_release`` into a triplicated held
+copy whenever the handshake was idle and toggled a request, which crossed on
+three chains, and SCLK loaded the held release copy on the voted toggle and sent
+an acknowledge back the same way. The stub was not simulated and is not in the
+tree, because the ring crossing bench checks the release follower itself: one
+entry and one Gray bit per link cycle, never past ``ring_release``, skew on its
+synchronizer and two faults planted in that crossing. A handshake needs those
+checks written again for held data, not only new hierarchy references.
+
+The tap counter was not moved into the side block. In the centre slot every lane
+moves its delay once per nine-cycle tick until it reaches its own centre, so the
+count must advance in every lane in the same tick, while the side block visits
+one lane per cycle and only during the walk. Moving it needs a comparator per
+lane in the side block and a centre output that holds still through the walk,
+which would take back most of the 14 cells measured in the second attempt. The
+fill, room and full levels already come from one subtractor with registered
+comparisons (build 10), and hand-placed cells for the two compares gained about
+one cell, so that was dropped. Selecting the write word from registered record
+flags (build 12b) cost 6 cells.
+
+.. list-table:: Third attempt (receiver synthesized alone)
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Logic cells
+     - Protected bits
+     - SCLK Fmax, seeds 1, 2, 3 (MHz)
+     - Bench
+   * - 10
+     - second attempt, in the tree before this one
+     - 661
+     - 106
+     - 145.6, 137.6, 141.1
+     - 10,252 passed
+   * - 11
+     - 10, Gray step from 35 instantiated LUT4 cells
+     - 653
+     - 106
+     - 137.1, 136.9, 136.1
+     - 12,304 passed
+   * - 11a
+     - 11 without the held release copy
+     - 644
+     - 96
+     - 125.9, 125.6, 132.6
+     - not run, dropped
+   * - 12
+     - 11, far-side vote and Gray decoding from 19 instantiated LUT4 cells
+     - 646
+     - 106
+     - 145.8, 144.9, 136.0
+     - 12,306 passed
+   * - 12a
+     - 12 without the held release copy
+     - 640
+     - 96
+     - 110.6, 112.4, 110.1
+     - not run, dropped
+   * - 12b
+     - 12, write word selected from registered record flags
+     - 652
+     - 106
+     - not placed
+     - not run, dropped
+   * - 12h
+     - 12, release under a toggle handshake (stub)
+     - 620
+     - not counted
+     - not placed
+     - not simulated, not built
+   * - 13
+     - 12, next write pointer from six CCU2C cells
+     - 640
+     - 106
+     - 147.3, 146.2, 142.9
+     - 12,308 passed
+
+.. code-block:: text
+
+   ooc.sh: lane_receiver: 640 logic cells (LUT4 570, CCU2C 35, DPR16X4 0), 585 flip-flops, 2 EBR
+   ooc.sh: check_tmr: PASS 13 cells, 106 bits, three copies each
+   ooc.sh: seed 3: ERROR: Max frequency for clock     'sclk': 142.90 MHz (FAIL at 160.00 MHz)
+   ooc.sh: seed 3: Info: Max frequency for clock 'link_clk': 154.06 MHz (PASS at 96.01 MHz)
+
+Build 13 is the receiver in the tree. It misses the target of 560 by 80 cells and
+the budget of 330 by 310. Thirty-two receivers and two side blocks now take
+21,042 cells out of context, 672 fewer than with build 10. With the handshake
+and the tap counter at their measured figures the receiver would still be about
+600 cells. The receiver's ports, the side block and the top level are unchanged.
+The longest SCLK paths now end in the commit follower's Gray step instead of the
+write pointer's carry chain.
+
+The lane bench passes 12,308 checks on build 13 (decoder 4,170 on the RTL and
+4,170 on its netlist, hand-placed cells 1,028 on the RTL and 1,028 on their
+netlists, lane 1,845, sixteen lanes 67). The ring crossing bench gives 41,021
+passed and 2 failed. The two are the listed ``skew_destination`` miss
+(``COMMIT_AHEAD`` 20 times and ``COMMIT_BACK`` 502 times), exactly as before the
+change, and the bench catches its four planted faults. Not checked: hold times,
+the routes from the other fifteen lanes, the receiver in the whole design and
+the top-level bench on it, the handshake stub in any simulation, and the
+project's planted bugs, whose lane row m14 still finds no line.

@@ -242,13 +242,24 @@ on the link clock steps toward it one entry per link cycle, 246 cycles (3.41 µs
 for a largest frame, and its Gray value crosses back to SCLK the same way. On
 SCLK the voted, decoded value is held in a triplicated register, which keeps the
 synchronizer vote and the Gray decoding out of the path into the fill levels.
-Without it the path missed 120.24 MHz on one of three seeds.
+A build without it reached only 110 to 112 MHz on SCLK.
 
 Each follower is held as its Gray count alone, in one triplicated register, and
 is stepped in Gray. When the count has even parity bit 0 flips, and otherwise
 the bit above the lowest one flips (the top bit at the wrap from 1,023 to 0).
 The follower stops when its count equals the Gray code of its target. No binary
 copy is kept, so the synchronizers see only the flip-flops of that register.
+
+The step (``lane_gray_step``) and the far-side vote with its Gray decoding
+(``lane_gray_vote``) are built from instantiated LUT4 cells, 35 and 19 of them,
+with each table computed from its function at elaboration. ABC took about 55
+and 25 cells for the same logic. The decoding is a prefix parity three cells
+deep, so the path from the synchronizer into the held release copy stays short.
+The write pointer's next value (``lane_pointer_next``) is six CCU2C cells. Each
+carry cell selects the frame base or the pointer, and the step enters as the
+first carry, which a load cuts. This takes 12 cells where ABC took about 20 for
+the incrementer and the multiplexer behind it. Like the decoder, these cells are
+checked on their own netlists, because the RTL simulation does not use them.
 
 Fill levels, busy and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,9 +744,10 @@ crossings as one unit.
 Testbench
 ---------
 
-``sim/unit/lane/run.sh`` builds four benches in Verilator and fails on any
-failed check, a build failure, a time-out or a missing closing line.
-``LANE_BUILD`` sets its output folder and ``LANE_OOC`` that of ``ooc.sh``.
+``sim/unit/lane/run.sh`` builds four benches in Verilator, runs two of them
+again on synthesized netlists, and fails on any failed check, a build failure,
+a time-out or a missing closing line. ``LANE_BUILD`` sets its output folder and
+``LANE_OOC`` that of ``ooc.sh``.
 
 ``tb_lane_decoder`` compares the decoder with the model's 8b/10b decoding for all
 1,024 code words at both running disparities, 536 of them valid. It runs twice,
@@ -744,6 +756,17 @@ simulated with the slice cell models of ``sim/unit/lane/slice_cells.sv``. The
 second run checks the instantiated cells, which the RTL simulation does not
 use. It fails with 248 misses when the two inputs of one of the decoder's PFUMX
 cells are swapped in the RTL.
+
+``tb_lane_cells`` steps every Gray count toward every target, held and free
+(2,097,152 steps against a binary reference), walks the count once round the
+ring checking that each step changes one bit, votes and decodes every count
+with each of the 30 copy bits flipped in turn, and steps and loads the write
+pointer from every pointer and base (4,194,304 cases). It runs on the RTL and on
+the netlists of ``lane_gray_step``, ``lane_gray_vote`` and ``lane_pointer_next``
+synthesized alone, with the cell models of ``sim/unit/lane/slice_cells.sv``. The
+netlist run fails when one input of a decoding cell is moved to the wrong bit,
+when one step cell is given the wrong table, and when the carry cells generate a
+carry of their own.
 
 ``tb_lane`` runs one receiver in slot 0 of a side block. It drives ``rx_bits``
 with four bits per SCLK cycle and models the DELAYF, with the eye open from tap
@@ -807,11 +830,11 @@ logic cell count is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4.
      - Side block
      - Budget, receiver and side block
    * - LUT4
-     - 593
+     - 570
      - 221
      -
    * - CCU2C
-     - 34
+     - 35
      - 30
      -
    * - TRELLIS_DPR16X4
@@ -819,7 +842,7 @@ logic cell count is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4.
      - 0
      -
    * - Logic cells
-     - 661
+     - 640
      - 281
      - 330 and 420
    * - TRELLIS_FF
@@ -839,8 +862,8 @@ logic cell count is LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4.
      - 26
      -
 
-Thirty-two receivers and two side blocks take 21,714 logic cells against the
-budget of 11,400, and the receiver alone misses its 330 by 331 cells. The table
+Thirty-two receivers and two side blocks take 21,042 logic cells against the
+budget of 11,400, and the receiver alone misses its 330 by 310 cells. The table
 shows where the receiver's cells go. Each LUT4 and CCU2C is charged to the
 registers and ports that its output reaches before the next flip-flop, and a
 cell that reaches several parts is split evenly between them. ABC9 moves these
@@ -852,25 +875,25 @@ figures by up to about ten cells from one build to the next.
    * - Part
      - Logic cells
    * - record fields, counts, size check and kept counts
-     - 110
+     - 124
    * - release follower, its crossing, the held copy, the fill and the levels
-     - 105
-   * - commit follower and its crossing
-     - 84
+     - 95
    * - write word multiplexer, ring encoder and write port
-     - 83
+     - 84
    * - 8b/10b decoder
      - 72
+   * - commit follower and its crossing
+     - 70
    * - phase alignment and DELAYF controls
-     - 54
-   * - write pointer and frame base
-     - 47
+     - 55
    * - gearbox and word lock
-     - 41
+     - 40
+   * - write pointer and frame base
+     - 37
    * - CRC and its check
-     - 32
+     - 35
    * - the rest (frame parse, ring control, event crossings)
-     - 33
+     - 29
 
 .. list-table:: Fmax out of context (MHz, run lane_03_area)
    :header-rows: 1
@@ -879,20 +902,20 @@ figures by up to about ten cells from one build to the next.
      - SCLK
      - Link clock
    * - 1
-     - 145.56
-     - 156.05
+     - 147.30
+     - 154.54
    * - 2
-     - 137.55
-     - 148.88
+     - 146.24
+     - 161.19
    * - 3
-     - 141.06
-     - 167.70
+     - 142.90
+     - 154.06
 
-Every seed meets 120.24 MHz on SCLK, by 14 to 21 %, and the 96 MHz goal on the
-link clock. Every seed misses the 160 MHz goal on SCLK, by 9 to 14 %. The
-longest SCLK paths run from the ring state through the step decision into the
-write pointer's carry chain (seeds 2 and 3) and, in the side block, from the
-sampled tap through the centre subtractor into the run ring (seed 1). The lane
+Every seed meets 120.24 MHz on SCLK, by 19 to 23 %, and the 96 MHz goal on the
+link clock. Every seed misses the 160 MHz goal on SCLK, by 8 to 11 %. The
+longest SCLK paths end in the commit follower's Gray step, starting at the ring
+state, which holds the follower while the record is written (seeds 2 and 3), or
+at the follower's own count (seed 1). The lane
 ports between the receivers and the side block are unconstrained in these runs
 except where the harness ties them together, so the routes from the other
 fifteen lanes are not timed. Hold was not examined, and no run of the side's

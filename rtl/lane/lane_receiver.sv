@@ -266,8 +266,14 @@ module lane_receiver #(
   logic [59:0] unused_pointer_copies;
   logic [1:0]  unused_pointer_mismatch;
 
-  // Step through the carry input, which saves the multiplexer after the incrementer
-  assign pointer_next = pointer_load ? frame_base : write_pointer + 10'(pointer_step);
+  // Step or reload the write pointer
+  lane_pointer_next u_pointer_next (
+    .pointer (write_pointer),
+    .base    (frame_base),
+    .load    (pointer_load),
+    .step    (pointer_step),
+    .next    (pointer_next)
+  );
 
   tmr_reg #(.WIDTH(10)) u_write_pointer (
     .clk      (sclk),
@@ -1080,26 +1086,16 @@ module lane_ring_follower (
 );
 
   // Keep only the Gray count, which is what crosses, and step it in Gray
-  logic [9:0]  gray, next, flip, lower_zero;
+  logic [9:0]  gray, next;
   logic [29:0] gray_copies, far_copies;
-  logic [9:0]  far_gray;
-  logic        parity, arrived, unused_mismatch;
+  logic        unused_mismatch;
 
-  // Flip bit 0 on even parity, otherwise the bit above the lowest one, and the top bit
-  // at the wrap from 1,023 to 0
-  always_comb begin
-    parity = ^gray;
-    lower_zero[0] = 1'b1;
-    for (int bit_index = 1; bit_index < 10; bit_index++)
-      lower_zero[bit_index] = lower_zero[bit_index - 1] && !gray[bit_index - 1];
-    flip[0] = !parity;
-    for (int bit_index = 1; bit_index < 9; bit_index++)
-      flip[bit_index] = parity && gray[bit_index - 1] && lower_zero[bit_index - 1];
-    flip[9] = parity && ((gray[8] && lower_zero[8]) || (gray[9] && lower_zero[9]));
-  end
-
-  assign arrived = gray == (target ^ (target >> 1));
-  assign next = !hold && !arrived ? gray ^ flip : gray;
+  lane_gray_step u_step (
+    .gray   (gray),
+    .target (target),
+    .hold   (hold),
+    .next   (next)
+  );
 
   tmr_reg #(.WIDTH(10)) u_gray (
     .clk      (clk),
@@ -1118,16 +1114,250 @@ module lane_ring_follower (
     .q   (far_copies)
   );
 
-  // Vote, then undo the Gray code
+  lane_gray_vote u_vote (
+    .copies   (far_copies),
+    .position (far_position)
+  );
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// Follower vote and Gray decoding
+/* verilator lint_off DECLFILENAME */
+module lane_gray_vote (
+  input  logic [29:0] copies,
+  output logic [9:0]  position
+);
+
+  // Vote each bit, then undo the Gray code with a prefix parity three cells deep. The cells
+  // are placed by hand, which takes six fewer than the mapping that ABC chose.
+  logic [9:0] gray;
+
+  function automatic logic [15:0] cell_table(bit vote_cell);
+    logic [15:0] bits;
+    for (int index = 0; index < 16; index++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(index);
+      bits[index] = vote_cell ? (a & b) | (a & c) | (b & c) : a ^ b ^ c ^ d;
+    end
+    return bits;
+  endfunction
+
+`ifdef SYNTHESIS
+  for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : gen_vote
+    LUT4 #(.INIT(cell_table(1'b1))) u_vote (
+      .A(copies[bit_index]), .B(copies[10 + bit_index]), .C(copies[20 + bit_index]),
+      .D(1'b0), .Z(gray[bit_index]));
+  end
+
+  assign position[9] = gray[9];
+
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary8 (.A(gray[9]), .B(gray[8]), .C(1'b0), .D(1'b0),
+                                             .Z(position[8]));
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary7 (.A(gray[9]), .B(gray[8]), .C(gray[7]),
+                                             .D(1'b0), .Z(position[7]));
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary6 (.A(gray[9]), .B(gray[8]), .C(gray[7]),
+                                             .D(gray[6]), .Z(position[6]));
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary5 (.A(position[6]), .B(gray[5]), .C(1'b0),
+                                             .D(1'b0), .Z(position[5]));
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary4 (.A(position[6]), .B(gray[5]), .C(gray[4]),
+                                             .D(1'b0), .Z(position[4]));
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary3 (.A(position[6]), .B(gray[5]), .C(gray[4]),
+                                             .D(gray[3]), .Z(position[3]));
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary2 (.A(position[3]), .B(gray[2]), .C(1'b0),
+                                             .D(1'b0), .Z(position[2]));
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary1 (.A(position[3]), .B(gray[2]), .C(gray[1]),
+                                             .D(1'b0), .Z(position[1]));
+  LUT4 #(.INIT(cell_table(1'b0))) u_binary0 (.A(position[3]), .B(gray[2]), .C(gray[1]),
+                                             .D(gray[0]), .Z(position[0]));
+`else
   always_comb
     for (int bit_index = 0; bit_index < 10; bit_index++)
-      far_gray[bit_index] = (far_copies[bit_index] & far_copies[10 + bit_index]) |
-                            (far_copies[bit_index] & far_copies[20 + bit_index]) |
-                            (far_copies[10 + bit_index] & far_copies[20 + bit_index]);
+      gray[bit_index] = (copies[bit_index] & copies[10 + bit_index]) |
+                        (copies[bit_index] & copies[20 + bit_index]) |
+                        (copies[10 + bit_index] & copies[20 + bit_index]);
 
   for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : gen_binary
-    assign far_position[bit_index] = ^far_gray[9:bit_index];
+    assign position[bit_index] = ^gray[9:bit_index];
   end
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// Gray follower step
+/* verilator lint_off DECLFILENAME */
+module lane_gray_step (
+  input  logic [9:0] gray,
+  input  logic [9:0] target,
+  input  logic       hold,
+  output logic [9:0] next
+);
+
+  localparam int XOR3       = 0;
+  localparam int XOR4       = 1;
+  localparam int ANY3       = 2;
+  localparam int ANY4       = 3;
+  localparam int ANY_FREE   = 4;
+  localparam int AND2       = 5;
+  localparam int NONE_BELOW = 6;
+  localparam int STEP_EVEN  = 7;
+  localparam int STEP       = 8;
+  localparam int STEP_FIRST = 9;
+  localparam int STEP_TOP   = 10;
+
+  // Step a Gray count by flipping bit 0 on even parity, otherwise the bit above the lowest
+  // one (the top bit at the wrap from 1,023 to 0). The 35 cells are placed by hand, because
+  // ABC took about 55 for the same step. Each table is computed from its kind.
+  function automatic logic [15:0] cell_table(int kind);
+    logic [15:0] bits;
+    for (int index = 0; index < 16; index++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(index);
+      case (kind)
+        XOR3:       bits[index] = a ^ b ^ c;
+        ANY3:       bits[index] = a | b | c;
+        XOR4:       bits[index] = a ^ b ^ c ^ d;
+        AND2:       bits[index] = a && b;
+        NONE_BELOW: bits[index] = a && !(b | c | d);
+        STEP_EVEN:  bits[index] = a ^ (b && !c);
+        STEP:       bits[index] = a ^ (b && c && d);
+        STEP_FIRST: bits[index] = a ^ (b && c && !d);
+        STEP_TOP:   bits[index] = a ^ (b && c && (d || a));
+        ANY4:       bits[index] = a | b | c | d;
+        ANY_FREE:   bits[index] = (a | b | c) && !d;
+        default:    bits[index] = 1'b0;
+      endcase
+    end
+    return bits;
+  endfunction
+
+  // Bits that differ from the target's Gray code, and whether to step
+  logic [10:0] target_wide;
+  logic [9:0]  differ;
+  logic [2:0]  differ_any;
+  logic        advance;
+
+  // Parity of the count and the zeros below each bit
+  logic [1:0] parity_part;
+  logic       parity, step_odd;
+  logic [7:1] zero_below;
+
+  assign target_wide = {1'b0, target};
+
+`ifdef SYNTHESIS
+  for (genvar position = 0; position < 10; position++) begin : gen_differ
+    LUT4 #(.INIT(cell_table(XOR3))) u_differ (
+      .A(gray[position]), .B(target[position]), .C(target_wide[position + 1]),
+      .D(1'b0), .Z(differ[position]));
+  end
+
+  LUT4 #(.INIT(cell_table(ANY4))) u_any_low (.A(differ[0]), .B(differ[1]), .C(differ[2]),
+                                             .D(differ[3]), .Z(differ_any[0]));
+  LUT4 #(.INIT(cell_table(ANY4))) u_any_mid (.A(differ[4]), .B(differ[5]), .C(differ[6]),
+                                             .D(differ[7]), .Z(differ_any[1]));
+  LUT4 #(.INIT(cell_table(ANY3))) u_any_top (.A(differ[8]), .B(differ[9]), .C(1'b0), .D(1'b0),
+                                             .Z(differ_any[2]));
+  LUT4 #(.INIT(cell_table(ANY_FREE))) u_advance (.A(differ_any[0]), .B(differ_any[1]),
+                                                 .C(differ_any[2]), .D(hold), .Z(advance));
+
+  LUT4 #(.INIT(cell_table(XOR4))) u_parity_low (.A(gray[0]), .B(gray[1]), .C(gray[2]),
+                                                .D(gray[3]), .Z(parity_part[0]));
+  LUT4 #(.INIT(cell_table(XOR4))) u_parity_mid (.A(gray[4]), .B(gray[5]), .C(gray[6]),
+                                                .D(gray[7]), .Z(parity_part[1]));
+  LUT4 #(.INIT(cell_table(XOR4))) u_parity (.A(parity_part[0]), .B(parity_part[1]), .C(gray[8]),
+                                            .D(gray[9]), .Z(parity));
+  LUT4 #(.INIT(cell_table(AND2))) u_step_odd (.A(advance), .B(parity), .C(1'b0), .D(1'b0),
+                                              .Z(step_odd));
+
+  LUT4 #(.INIT(cell_table(NONE_BELOW))) u_zero1 (.A(1'b1), .B(gray[0]), .C(gray[1]), .D(1'b0),
+                                                 .Z(zero_below[1]));
+  LUT4 #(.INIT(cell_table(NONE_BELOW))) u_zero2 (.A(1'b1), .B(gray[0]), .C(gray[1]), .D(gray[2]),
+                                                 .Z(zero_below[2]));
+  LUT4 #(.INIT(cell_table(NONE_BELOW))) u_zero3 (.A(zero_below[2]), .B(gray[3]), .C(1'b0),
+                                                 .D(1'b0), .Z(zero_below[3]));
+  LUT4 #(.INIT(cell_table(NONE_BELOW))) u_zero4 (.A(zero_below[2]), .B(gray[3]), .C(gray[4]),
+                                                 .D(1'b0), .Z(zero_below[4]));
+  LUT4 #(.INIT(cell_table(NONE_BELOW))) u_zero5 (.A(zero_below[2]), .B(gray[3]), .C(gray[4]),
+                                                 .D(gray[5]), .Z(zero_below[5]));
+  LUT4 #(.INIT(cell_table(NONE_BELOW))) u_zero6 (.A(zero_below[5]), .B(gray[6]), .C(1'b0),
+                                                 .D(1'b0), .Z(zero_below[6]));
+  LUT4 #(.INIT(cell_table(NONE_BELOW))) u_zero7 (.A(zero_below[5]), .B(gray[6]), .C(gray[7]),
+                                                 .D(1'b0), .Z(zero_below[7]));
+
+  LUT4 #(.INIT(cell_table(STEP_EVEN))) u_next0 (.A(gray[0]), .B(advance), .C(parity), .D(1'b0),
+                                                .Z(next[0]));
+  LUT4 #(.INIT(cell_table(STEP))) u_next1 (.A(gray[1]), .B(step_odd), .C(gray[0]), .D(1'b1),
+                                           .Z(next[1]));
+  LUT4 #(.INIT(cell_table(STEP_FIRST))) u_next2 (.A(gray[2]), .B(step_odd), .C(gray[1]),
+                                                 .D(gray[0]), .Z(next[2]));
+  for (genvar position = 3; position < 9; position++) begin : gen_next
+    LUT4 #(.INIT(cell_table(STEP))) u_next (.A(gray[position]), .B(step_odd),
+                                            .C(gray[position - 1]), .D(zero_below[position - 2]),
+                                            .Z(next[position]));
+  end
+  LUT4 #(.INIT(cell_table(STEP_TOP))) u_next9 (.A(gray[9]), .B(step_odd), .C(zero_below[7]),
+                                               .D(gray[8]), .Z(next[9]));
+`else
+  assign differ = gray ^ target ^ (target >> 1);
+  assign differ_any = {|differ[9:8], |differ[7:4], |differ[3:0]};
+  assign advance = differ_any != 3'b000 && !hold;
+  assign parity_part = {^gray[7:4], ^gray[3:0]};
+  assign parity = ^{parity_part, gray[9:8]};
+  assign step_odd = advance && parity;
+
+  for (genvar position = 1; position < 8; position++) begin : gen_zero
+    assign zero_below[position] = gray[position:0] == '0;
+  end
+
+  assign next[0] = gray[0] ^ (advance && !parity);
+  assign next[1] = gray[1] ^ (step_odd && gray[0]);
+  assign next[2] = gray[2] ^ (step_odd && gray[1] && !gray[0]);
+
+  for (genvar position = 3; position < 9; position++) begin : gen_next
+    assign next[position] = gray[position] ^ (step_odd && gray[position - 1] && zero_below[position - 2]);
+  end
+
+  assign next[9] = gray[9] ^ (step_odd && zero_below[7] && (gray[8] || gray[9]));
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// Write pointer step and load
+/* verilator lint_off DECLFILENAME */
+module lane_pointer_next (
+  input  logic [9:0] pointer,
+  input  logic [9:0] base,
+  input  logic       load,
+  input  logic       step,
+  output logic [9:0] next
+);
+
+`ifdef SYNTHESIS
+  // Select the base or the pointer in each carry cell and enter the step as the carry, so
+  // that the load needs no multiplexer after the incrementer. The upper half of each table
+  // (D high) is the sum term, load ? base : pointer, and the lower half never generates.
+  localparam logic [15:0] SELECT = 16'hE400;
+
+  logic [5:0] carry;
+
+  // Enter the step as the first carry, cut when the base is loaded. With D high the sum
+  // term is 0, so the half passes on its two-input term, step and not load.
+  CCU2C #(.INIT0(16'h0000), .INIT1(16'h0002), .INJECT1_0("NO"), .INJECT1_1("NO")) u_enter (
+    .CIN(1'b0), .A0(1'b0), .B0(1'b0), .C0(1'b0), .D0(1'b0),
+    .A1(step), .B1(load), .C1(1'b0), .D1(1'b1), .S0(), .S1(), .COUT(carry[0]));
+
+  for (genvar pair = 0; pair < 5; pair++) begin : gen_pair
+    CCU2C #(.INIT0(SELECT), .INIT1(SELECT), .INJECT1_0("NO"), .INJECT1_1("NO")) u_count (
+      .CIN(carry[pair]),
+      .A0(load), .B0(pointer[2*pair]), .C0(base[2*pair]), .D0(1'b1),
+      .A1(load), .B1(pointer[2*pair + 1]), .C1(base[2*pair + 1]), .D1(1'b1),
+      .S0(next[2*pair]), .S1(next[2*pair + 1]), .COUT(carry[pair + 1]));
+  end
+`else
+  assign next = load ? base : pointer + 10'(step);
+`endif
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -96,6 +96,27 @@ else
   run_bench tb_lane_decoder_netlist tb_lane_decoder +vectors="$out/decoder.txt"
 fi
 
+# Check the hand-placed follower and pointer cells on the RTL and on their own netlists,
+# which the RTL simulation does not use
+sources=("${rtl[@]}")
+run_bench tb_lane_cells tb_lane_cells
+
+echo "run.sh: synthesizing the follower step, the follower vote and the pointer step"
+netlists=()
+for top in lane_gray_step lane_gray_vote lane_pointer_next; do
+  if TMPDIR=/tmp timeout 600 yosys -q -l "$out/${top}_synth.log" -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv \
+       ${rtl[*]} sim/unit/lane/slice_cells_bb.sv --top $top; \
+       synth_ecp5 -top $top; write_verilog -noattr $out/${top}_netlist.v" > /dev/null 2>&1; then
+    netlists+=("$out/${top}_netlist.v")
+  else
+    fail "synthesis of $top, see $out/${top}_synth.log"
+  fi
+done
+if [ "${#netlists[@]}" -eq 3 ]; then
+  sources=("${netlists[@]}" sim/unit/lane/slice_cells.sv)
+  run_bench tb_lane_cells_netlist tb_lane_cells
+fi
+
 sources=("${rtl[@]}")
 run_bench tb_lane tb_lane +stream="$out/stream"
 run_bench tb_lanes tb_lanes
