@@ -20,8 +20,7 @@ Memories
 
 Every word in an engine block RAM is a 72-bit codeword, 64 data bits and 8
 Hsiao check bits of ``ecc_pkg``. A word is encoded where it is produced and
-decoded where it is read, so apart from the result queue's own small coder the
-engine holds two decoders and one encoder.
+decoded where it is read, so the engine holds two decoders and one encoder.
 
 .. list-table:: Engine memories
    :header-rows: 1
@@ -51,11 +50,6 @@ engine holds two decoders and one encoder.
      - 2
      - the engine's encoder
      - the fragment builder, after its block multiplexer
-   * - result queue
-     - 24
-     - 0
-     - its own 10-bit coder (5 check bits, 8 TRELLIS_DPR16X4)
-     - its own decoder
 
 The staging array is true dual-port in the 18-bit mode, so the staging scrub
 writes its corrections back through the engine's read port. The other three
@@ -217,18 +211,18 @@ equal. This gives the tie to the lower key, because inside one link the
 stream order is the key order: core clusters sit at key-fixed addresses, and
 the overlap clusters of one link are staged in frame order. The router must
 keep both rules. The best ΔR² starts at 511 on load, and the cut against
-min(DR2_MAX, 256) is applied once, when the slot is copied into the result
-queue.
+min(DR2_MAX, 256) is applied once, when the result is read for its service.
 
-Queue service
-~~~~~~~~~~~~~
+Result service
+~~~~~~~~~~~~~~
 
-At the end of a pass the slot results (found bit, rank and position) are
-copied into the result queue, one slot per cycle from the copy cycle on. Slot
-0 is written directly, because the service reads it in the next cycle, and
-every later slot is selected a cycle ahead into a register. The next pass
-reloads slot *k* five cycles after the copy of it, and the service reads entry
-*k* in cycle 4\ *k* + 1, so the copy always runs ahead of both.
+In the copy cycle at the end of a pass, the best (ΔR², rank, position) of all
+24 slots is copied at once into the result queue, which is a bank of 24
+plain registers. The next pass can then reload every slot, and the queue
+holds the results until the copy cycle of the next pass, which comes only
+after the last entry has been read. The service reads entry *k* in cycle
+4\ *k* + 1 through a 24-to-1 select built from slice multiplexers, applies
+the cut and registers the found bit, rank and position.
 
 The queue is served in slot order, one entry every ACC_II = 4 cycles, while
 the next pass runs. The payload is read two cycles before the result, so both
@@ -315,6 +309,8 @@ and each row gives the cycle in which a register holds the named value.
      - Stage
    * - −2
      - payload read issued
+   * - 0
+     - result selected from the queue, cut applied
    * - 1
      - decoded payload and result, track entry registered, table index and
        pT registered
@@ -568,13 +564,12 @@ configuration arrives voted from the top and is not stored in the engine.
      - state, bank ownership, fill and work bank, waiting descriptor, pass
        half, copy start, event error, ``blk_valid``
    * - pipeline tags
-     - 33
-     - stream, slot load and broadcast tags, service and compare tags, queue
-       read tag
+     - 32
+     - stream, slot load and broadcast tags, service and compare tags
    * - counters and pointers
-     - 55
-     - loop counter, track pointer, pass size, arrival slot, copy index, queue
-       service counters, track entry address
+     - 50
+     - loop counter, track pointer, pass size, arrival slot, queue service
+       counters, track entry address
    * - monitoring counter
      - 12
      - cycle counter of ENGINE_CYCLES
@@ -585,7 +580,7 @@ configuration arrives voted from the top and is not stored in the engine.
      - 21
      - staging write enable and address, accumulator write enable and address
    * - total
-     - 151
+     - 145
      -
 
 The staging write register's enable and address are voted, because a lost or
@@ -596,6 +591,11 @@ protects 34 bits: its phase counter, the waiting requests, the lookup and
 maintenance tags, the half select, the maintenance sequencer and the scrub row.
 ``flow/check_tmr.py`` counts three copies for each of these bits after
 synthesis.
+
+In the engine the three copies of each bit feed one vote cell
+(``engine_vote``, one LUT4), and the next state is formed from the voted net.
+When the vote was left to the mapper, it was folded into each consumer of the
+bit, and the same logic took 74 cells more.
 
 Datapath upsets are caught by the codewords and by parity where it is cheap,
 and each check that fails, and each uncorrectable word that the engine uses,
@@ -610,7 +610,7 @@ error still reaches the header.
    * - Word
      - Check
      - Taken at
-   * - staging word, payload, accumulator word, queue entry
+   * - staging word, payload, accumulator word
      - SECDED
      - their decoders
    * - table row word
@@ -641,11 +641,12 @@ once, when the builder releases the block, and a failure is only counted.
 
 These words carry no check, and an upset in them can change a link or a result
 without a flag: the slot link fields, the window and ΔR² arithmetic and the
-best candidate in the slots, the broadcast registers, the start of link
-2\ *r* + 1, the track entry and cluster pair registers, the sum and the compare
-arithmetic, and the table's index and pT while they wait for the table. The
-write register of the output buffer and the payload is covered by its
-codeword, and the accumulator's by the codeword and the vote on its address.
+best candidate in the slots and in the result queue, the broadcast registers,
+the start of link 2\ *r* + 1, the track entry and cluster pair registers, the
+sum and the compare arithmetic, and the table's index and pT while they wait
+for the table. The write register of the output buffer and the payload is
+covered by its codeword, and the accumulator's by the codeword and the vote on
+its address.
 
 Choices where the formats are silent
 ------------------------------------
@@ -674,7 +675,8 @@ synthesis is
 .. code-block:: text
 
    TMPDIR=/tmp yosys -p "read_slang -D SYNTHESIS flow/tmr_cells_bb.sv
-     flow/pins/io_cells_bb.sv rtl/pkg/pf_pkg.sv rtl/common/ecc_pkg.sv
+     flow/pins/io_cells_bb.sv sim/unit/lane/slice_cells_bb.sv
+     rtl/pkg/pf_pkg.sv rtl/common/ecc_pkg.sv
      rtl/engine/engine_pkg.sv rtl/common/tmr_reg.sv rtl/common/ecc_ram.sv
      rtl/engine/cal_table.sv rtl/engine/engine_cluster.sv
      rtl/engine/linker_engine.sv --top <unit>; hierarchy -check -top <unit>;
@@ -685,8 +687,11 @@ with Yosys 0.69, and the placement is ``nextpnr-ecp5 --85k --package CABGA554
 nextpnr 0.11, on seeds 1, 2 and 3. Cells are LUT4 + 2 × CCU2C + 6 ×
 TRELLIS_DPR16X4 after synthesis, the logic cells that the unit takes of the
 83,640 in the LFE5U-85F. Protected bits are counted by ``flow/check_tmr.py``
-on the same netlist. The previous-version rows are the same commands on the RTL
-that this version replaced.
+on the same netlist. The previous-version row is the same commands on the RTL
+that this version replaced. Note that the engine instantiates PFUMX and
+L6MUX21 cells, so a synthesis of the engine alone needs the declarations of
+``sim/unit/lane/slice_cells_bb.sv``, which the whole design takes from
+``rtl/timing/event_counter.sv``.
 
 .. list-table:: Timed alone
    :header-rows: 1
@@ -703,38 +708,27 @@ that this version replaced.
      - Protected bits
      - Fmax (MHz), seeds 1, 2, 3
    * - engine, previous version
-     - 4,927
-     - 731
-     - 14
-     - 6,473
-     -
-     - 3,875
-     - 10
-     - 19
-     - 221
-     - 102.55, 96.75, 101.52
-   * - engine
      - 2,807
      - 653
      - 8
      - 4,161
-     - 4,300
+     -
      - 3,523
      - 10
      - 18
      - 151
      - 101.03, 97.22, 99.33
-   * - table copy, previous version
-     - 961
-     - 5
+   * - engine
+     - 2,412
+     - 650
      - 0
-     - 971
-     -
-     - 489
-     - 4
-     - 0
-     - 85
-     - not placed
+     - 3,712
+     - 4,300
+     - 3,890
+     - 10
+     - 18
+     - 145
+     - 106.36, 104.92, 102.53
    * - table copy
      - 572
      - 5
@@ -747,17 +741,20 @@ that this version replaced.
      - 34
      - 112.33, 115.82, 109.89
 
-After packing, nextpnr reports 4,619 TRELLIS_COMB for the engine and 588 for
-the table copy. The slowest path of every engine seed runs from a fabric
-register in front of the shared decoder through the syndrome into the
-uncorrectable flag (9.9 to 10.3 ns), and that of every table seed from the
-block RAM output register through the decoder into the entry register (8.6 to
-9.1 ns).
+After packing, nextpnr reports 4,162 TRELLIS_COMB for the engine and 588 for
+the table copy. The slowest engine path runs from the shared decoder's input
+register through the syndrome into the uncorrectable flag (9.4 ns, seed 1),
+from the scrub stage through the scrub decode into the accumulator write
+register (9.5 ns, seed 2), or from the loop counter through the scrub step
+into the scrub walk (9.8 ns, seed 3). The slowest path of every table seed
+runs from the block RAM output register through the decoder into the entry
+register (8.6 to 9.1 ns).
 
-Eight engines and two table copies take 34,452 cells against the 36,000 of
-their two budgets, 28,880 flip-flops, 88 EBR, 150 of the 156 MULT18X18D
-(14 slot and 4 compare multipliers per engine, 3 per table copy) and 1,276
-protected bits.
+Eight engines and two table copies take 30,860 cells against the 36,000 of
+their two budgets, 31,816 flip-flops, 88 EBR, 150 of the 156 MULT18X18D
+(14 slot and 4 compare multipliers per engine, 3 per table copy) and 1,228
+protected bits. The result queue moved from distributed RAM into 432
+flip-flops, so an engine now holds more flip-flops than TRELLIS_COMB.
 
 The engine cells fall into these groups, counted by the names of the nets that
 the cells drive, so the split between neighbouring groups is approximate.
@@ -768,24 +765,25 @@ the cells drive, so the split between neighbouring groups is approximate.
    * - Function
      - Previous version
      - This version
-   * - 24 slots, result copy and slot parity
-     - 2,292
+   * - 24 slots, result queue and its select
      - 1,757
-   * - RAM coders, result queue, write multiplexers
-     - 1,377
+     - 1,734
+   * - RAM coders, write multiplexers
      - 735
+     - 623
    * - triplicated control and its next state
-     - 890
      - 857
-   * - service, accumulate, compare, descriptors, residue checks
-     - 1,914
+     - 535
+   * - service, accumulate, compare, descriptors
      - 812
+     - 820
 
-The coder cells fell because a staging word is decoded once where it is read
-and the track payload is kept as the staging codeword it was read as, because
-one decoder serves the accumulator, the payload and the output-buffer scrub,
-and because one encoder serves every word the engine writes. The residue
-trees are gone, the table copy forms E_exp and σ²\ :sub:`t`, the accumulator
-bypass goes through the shared decoder instead of a 64-bit multiplexer, and a
-slot carries a 9-bit rank and position instead of the cluster key, address and
-core flag, which narrows the result copy from 22 to 18 bits.
+The control fell because every protected bit feeds one vote cell, because the
+loop counter and the cycle counter step through their carry input and are
+cleared by one condition instead of taking a next value in every state, and
+because the pass size and the first track-entry address are formed once. The
+result queue is a bank of registers loaded in the copy cycle, which removes
+the copy index, the queue's coder and its distributed RAM. Its 24-to-1 select
+is built from LUT4, PFUMX and L6MUX21 cells, 14 LUT4 per bit, because the LUT
+mapper spent about 25 per bit on the same select. A cluster pair is assembled
+in the output word register, which removes a 64-bit multiplexer.

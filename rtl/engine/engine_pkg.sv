@@ -50,10 +50,12 @@ package engine_pkg;
     logic [5:0]  pt_bin;
     logic [5:0]  coarse;
     logic [4:0]  eta_bin;
+    logic [3:0]  top;
     shifted = {pt, 2'b00};
-    pt_bin = '0;
-    for (int e = 0; e < 16; e++)
-      if (pt[e]) pt_bin = {4'(e), shifted[e+1], shifted[e]};
+    top = '0;
+    for (int e = 1; e < 16; e++)
+      if (pt[e]) top = 4'(e);
+    pt_bin = {top, 2'(shifted >> top)};
     coarse = 6'((eta[9] ? 10'(-eta) : eta) >> 4);
     eta_bin = coarse[5] ? 5'd31 : coarse[4:0];
     return {pt_bin, eta_bin};

@@ -77,7 +77,6 @@ module linker_engine
     logic [6:4]             cluster_pipe;
     logic                   load_valid;
     logic                   copy_go;
-    logic [4:0]             copy_index;
     logic [4:0]             serve_left;
     logic [1:0]             serve_phase;
     logic [4:0]             serve_index;
@@ -100,7 +99,7 @@ module linker_engine
     logic       linkable;
   } link_t;
 
-  // Best candidate of a slot. The cut is applied when the slot is copied, because the
+  // Best candidate of a slot. The cut is applied when the result is read, because the
   // smallest distance passes the cut exactly when some candidate does.
   typedef struct packed {
     logic [8:0] dr2;
@@ -140,8 +139,14 @@ module linker_engine
   // Control state
   control_t ctl, nx;
 
+  logic [3*$bits(control_t)-1:0] ctl_copies;
+
   tmr_reg #(.WIDTH($bits(control_t)), .RESET_VALUE('0)) u_ctl (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(nx), .q(ctl), .q_copies(), .mismatch());
+    .clk, .rst(rst_tmr), .en(1'b1), .d(nx), .q(), .q_copies(ctl_copies), .mismatch());
+
+  // Vote in cells of its own, so that ABC builds the next state from one voted net per bit
+  // instead of folding the three copies into every consumer
+  engine_vote #(.WIDTH($bits(control_t))) u_ctl_vote (.copies(ctl_copies), .vote(ctl));
 
   // Reads of this cycle, decoded from the state. The compare waits for the builder and for
   // a scrub read that holds the shared decoder, and the schedule counts neither.
@@ -190,9 +195,14 @@ module linker_engine
   logic [9:0]  stage_waddr;
   logic [71:0] stage_wdata;
 
+  logic [32:0] stage_write_copies;
+
   tmr_reg #(.WIDTH(11)) u_stage_write (
     .clk, .rst(rst_tmr), .en(1'b1), .d({wr_en && bank_free, ctl.fill_bank, wr_addr}),
-    .q({stage_we, stage_waddr}), .q_copies(), .mismatch());
+    .q(), .q_copies(stage_write_copies), .mismatch());
+
+  engine_vote #(.WIDTH(11)) u_stage_write_vote (
+    .copies(stage_write_copies), .vote({stage_we, stage_waddr}));
 
   always_ff @(posedge clk)
     if (wr_en && bank_free) stage_wdata <= wr_data;
@@ -396,7 +406,7 @@ module linker_engine
   assign sb_valid = ctl.cluster_pipe[RAM_LAT+3];
 
   // Slots
-  best_t slot_best [32], slot_after [32];
+  best_t slot_best [P];
 
   for (genvar slot = 0; slot < P; slot++) begin : gen_slot
     link_t       track;
@@ -483,56 +493,26 @@ module linker_engine
     assign slot_best[slot] = {best_dr2, best_rank, best_position};
   end
 
-  for (genvar slot = P; slot < 32; slot++) begin : gen_no_slot
-    assign slot_best[slot] = '0;
-  end
-
-  for (genvar slot = 0; slot < 31; slot++) begin : gen_after
-    assign slot_after[slot] = slot_best[slot + 1];
-  end
-
-  assign slot_after[31] = '0;
-
-  // Copy the results into the queue one slot per cycle from the copy cycle on, so that
-  // slot k is copied before the next pass reloads it and before the service reads entry k.
-  // Slot 0 is written directly in the copy cycle, because the service reads it in the next
-  // cycle. Every later slot is selected a cycle ahead into a register.
-  logic    copy_now, copying, copy_next_found, queue_we;
-  best_t   copy_pick, copy_next;
-  result_t queue_wdata, sr;
-  logic    queue_single, queue_double, queue_rvalid;
+  // Hold every slot result from the copy cycle until the service has read it, so that the
+  // next pass can reload the slots. The distance cut is applied when the result is read.
+  logic       copy_now, serve_issue;
+  best_t      held [P];
+  best_t      held_pick;
+  result_t    sr;
 
   assign copy_now = ctl.copy_go;
-  assign copy_pick = slot_after[ctl.copy_index];
-
-  always_ff @(posedge clk) begin
-    copy_next <= copy_pick;
-    copy_next_found <= copy_pick.dr2 <= dr2_limit;
-  end
-
-  assign copying = copy_now || ctl.copy_index != '0;
-  assign queue_we = copying;
-
-  always_comb begin
-    if (copy_now)
-      queue_wdata = {slot_best[0].dr2 <= dr2_limit, slot_best[0].rank, slot_best[0].position};
-    else
-      queue_wdata = {copy_next_found, copy_next.rank, copy_next.position};
-  end
-
-  logic serve_issue;
-
   assign serve_issue = ctl.serve_left != '0 && ctl.serve_phase == 2'd0;
 
-  ecc_ram #(.DEPTH(P), .DATA_WIDTH($bits(result_t)), .STYLE("distributed"),
-            .READ_LATENCY(1)) u_queue (
-    .wclk(clk), .we(queue_we), .waddr(ctl.copy_index), .wdata(queue_wdata),
-    .rclk(clk), .rrst_tmr(rst_tmr), .re(serve_issue), .raddr(ctl.serve_index),
-    .rvalid(queue_rvalid), .rdata(sr), .rsingle(queue_single), .rdouble(queue_double),
-    .scrub_req(1'b0), .scrub_addr('0), .scrub_ack(),
-    .err_single(), .err_double());
+  always_ff @(posedge clk)
+    if (copy_now) held <= slot_best;
 
-  // Queue service
+  engine_pick #(.WIDTH($bits(best_t))) u_serve_pick (
+    .select(ctl.serve_index), .words(held), .word(held_pick));
+
+  always_ff @(posedge clk)
+    if (serve_issue) sr <= {held_pick.dr2 <= dr2_limit, held_pick.rank, held_pick.position};
+
+  // Result service
 
   // Read the result in the issue cycle and fetch the payload two cycles earlier, so both
   // arrive in the cycle after the issue. The payload of slot 0 is read in the cycle before
@@ -578,7 +558,7 @@ module linker_engine
   } carry_t;
 
   // The range check and the parity are taken in the second register, to keep them off the
-  // path from the queue decoder.
+  // path from the result read.
   carry_t carry_first, carry_second, carry_third, carry_checked;
 
   always_comb begin
@@ -614,12 +594,12 @@ module linker_engine
 
   // Sum register: accumulator adds and scrub write-backs, saturating each field
   logic        sum_add, add_count;
-  logic [63:0] sum, out_word, track_entry, pair_word;
-  logic [31:0] cluster_word, cluster_low;
+  logic [63:0] sum, out_word, track_entry;
+  logic [31:0] cluster_word;
   logic [8:0]  sum_count_next;
   logic [24:0] energy_next;
   logic [32:0] sigma2_next;
-  logic        track_core_two, track_core_three, sum_track, sum_pair;
+  logic        track_core_two, track_core_three, sum_track;
 
   assign sum_count_next = {1'b0, d2_data[63:56]} + 9'(add_count);
   assign energy_next = {1'b0, d2_data[55:32]} + {5'd0, cal_q.energy};
@@ -638,9 +618,6 @@ module linker_engine
   // Output word register: track entries and cluster pairs
   assign track_entry = {1'b0, se_key, sp.eta, sp.phi, sr.found, sp.flag, sp.quality, sp.key,
                         sp.energy};
-
-  always_ff @(posedge clk)
-    if (sum_track || sum_pair) out_word <= sum_pair ? pair_word : track_entry;
 
   // One encoder for every word the engine writes
   logic        enc_from_sum;
@@ -771,10 +748,15 @@ module linker_engine
   assign word_valid = ctl.compare_valid[CMP_WORD];
   assign word_odd = cmp_addr[CMP_WORD][0];
   assign word_last = {1'b0, cmp_addr[CMP_WORD]} + 10'd1 == ev.core_clusters;
-  assign pair_word = word_odd ? {cluster_word, cluster_low} : {32'd0, cluster_word};
 
+  // A cluster word with an even address goes into the low half and clears the high half,
+  // and the odd word after it fills the high half, so a pair needs no multiplexer
   always_ff @(posedge clk)
-    if (word_valid && !word_odd) cluster_low <= cluster_word;
+    if (sum_track) out_word <= track_entry;
+    else if (word_valid) begin
+      if (!word_odd) out_word[31:0] <= cluster_word;
+      out_word[63:32] <= word_odd ? cluster_word : 32'd0;
+    end
 
   logic pair_two, pair_three;
 
@@ -872,7 +854,6 @@ module linker_engine
 
   always_comb begin
     sum_track = se_valid && sp.core;
-    sum_pair = word_valid && (word_odd || word_last);
     sum_add = serve_add || scrub_add;
     add_count = serve_add;
   end
@@ -914,9 +895,14 @@ module linker_engine
                                                                 carry_third.addr;
   end
 
+  logic [29:0] acc_write_copies;
+
   tmr_reg #(.WIDTH(10)) u_acc_write (
     .clk, .rst(rst_tmr), .en(1'b1), .d({acc_we_next, acc_waddr_next}),
-    .q({acc_we, acc_waddr}), .q_copies(), .mismatch());
+    .q(), .q_copies(acc_write_copies), .mismatch());
+
+  engine_vote #(.WIDTH(10)) u_acc_write_vote (
+    .copies(acc_write_copies), .vote({acc_we, acc_waddr}));
 
   // Output buffer writes: track entries, cluster pairs and scrub write-backs
   always_comb begin
@@ -956,7 +942,7 @@ module linker_engine
   logic       err_stream, err_serve, err_add, err_compare, err_carry;
 
   assign err_stream = arrive_valid && stage_double;
-  assign err_serve = se_valid && (d2_double || queue_double);
+  assign err_serve = se_valid && d2_double;
   assign err_add = serve_add && (serve_add_bad || d2_double);
   assign err_compare = ctl.compare_valid[RAM_LAT] && (stage_double || d2_double);
   assign err_carry = ctl.serve_pipe[SERVE_STAGES] && !carry_ok;
@@ -1041,20 +1027,19 @@ module linker_engine
       ecc_single <= 1'b0;
       ecc_double <= 1'b0;
     end else begin
-      ecc_single <= (stage_flags_valid && stage_single) || (shared_flags_valid && d2_single) ||
-                    (queue_rvalid && queue_single);
-      ecc_double <= (stage_flags_valid && stage_double) || (shared_flags_valid && d2_double) ||
-                    (queue_rvalid && queue_double);
+      ecc_single <= (stage_flags_valid && stage_single) || (shared_flags_valid && d2_single);
+      ecc_double <= (stage_flags_valid && stage_double) || (shared_flags_valid && d2_double);
     end
 
   // Sequencer
 
-  logic       serve_idle, counted, skip;
+  logic       serve_idle, counted, skip, count_step, count_clear, limits;
   logic [9:0] count_next;
   logic [9:0] tracks_rest;
 
   assign skip = ev.overflow || (ev.clusters == '0 && ev.tracks == '0);
   assign count_next = ctl.count + 10'd1;
+  assign limits = ctl.state == ST_START && ctl.count == '0;
   assign serve_idle = ctl.serve_left == '0;
 
   // Tracks not yet loaded, from the track pointer, which starts at 511 and steps down
@@ -1067,6 +1052,8 @@ module linker_engine
   always_comb begin
     nx = ctl;
     counted = 1'b1;
+    count_step = 1'b0;
+    count_clear = 1'b0;
 
     // Bank handover
     if (fill_valid && fill_ready) begin
@@ -1088,16 +1075,10 @@ module linker_engine
     nx.cluster_pipe[RAM_LAT+2] = ctl.cluster_pipe[RAM_LAT+1];
     nx.cluster_pipe[RAM_LAT+3] = ctl.cluster_pipe[RAM_LAT+2];
 
-    // Queue copy, which returns its index to zero for the next pass
-    if (copying)
-      nx.copy_index = (5'(ctl.copy_index + 5'd1) == (copy_now ? ctl.pass_tracks :
-                                                   ctl.serve_left + ctl.serve_index)) ?
-                      5'd0 : ctl.copy_index + 5'd1;
-
     // Compare tags
     nx.compare_valid = {ctl.compare_valid[CMP_STAGES-1:1], 1'b0};
 
-    // Queue service
+    // Result service
     nx.serve_pipe = {ctl.serve_pipe[SERVE_STAGES-1:1], serve_issue};
     if (!serve_idle) begin
       nx.serve_phase = ctl.serve_phase + 2'd1;
@@ -1106,7 +1087,13 @@ module linker_engine
         nx.serve_index = ctl.serve_index + 5'd1;
       end
     end
-    if (track_core_three) nx.track_addr = ctl.track_addr + 9'd1;
+    // Start the track entries behind the cluster pairs
+    if (limits) nx.track_addr = 9'(ev.core_clusters[9:1]) + 9'(ev.core_clusters[0]);
+    else nx.track_addr = ctl.track_addr + 9'(track_core_three);
+
+    // Size the next pass. In the first start cycle the track pointer is still at 511, so
+    // the tracks not yet loaded are all the tracks of the event.
+    if (limits || copy_now) nx.pass_tracks = pass_size(tracks_rest);
 
     // Event error
     if (err_q) nx.error = 1'b1;
@@ -1133,10 +1120,10 @@ module linker_engine
     case (ctl.state)
       ST_INIT: begin
         counted = 1'b0;
-        nx.count = ctl.count + 10'd1;
+        count_step = 1'b1;
         if (ctl.count == 10'd511) begin
           nx.state = ST_IDLE;
-          nx.count = '0;
+          count_clear = 1'b1;
         end
       end
 
@@ -1145,8 +1132,7 @@ module linker_engine
         if (start_event) begin
           nx.state = ST_START;
           nx.pending_valid = 1'b0;
-          nx.count = '0;
-          nx.cycles = '0;
+          count_clear = 1'b1;
           nx.error = 1'b0;
           nx.track_ptr = 9'd511;
         end
@@ -1154,14 +1140,10 @@ module linker_engine
 
       // Derive the loop limits of the event in the first start cycle
       ST_START: begin
-        nx.count = ctl.count + 10'd1;
+        count_step = 1'b1;
         nx.arrive_slot = '0;
-        if (ctl.count == '0) begin
-          nx.track_addr = 9'((11'(ev.core_clusters) + 11'd1) >> 1);
-          nx.pass_tracks = pass_size(ev.tracks);
-        end
         if (ctl.count == 10'(START_LAT - 1)) begin
-          nx.count = '0;
+          count_clear = 1'b1;
           if (skip) nx.state = ST_CMPDRAIN;
           else if (ctl.pass_tracks == '0) nx.state = ST_ACCWAIT;
           else nx.state = ST_LOAD;
@@ -1172,9 +1154,9 @@ module linker_engine
         nx.stream_valid[1] = 1'b1;
         nx.stream_track[1] = 1'b1;
         nx.track_ptr = ctl.track_ptr - 9'd1;
-        nx.count = ctl.count + 10'd1;
+        count_step = 1'b1;
         if (5'(count_next) == ctl.pass_tracks) begin
-          nx.count = '0;
+          count_clear = 1'b1;
           if (ev.clusters == '0) nx.state = ST_DRAIN;
           else nx.state = ST_STREAM;
         end
@@ -1182,22 +1164,22 @@ module linker_engine
 
       ST_STREAM: begin
         nx.stream_valid[1] = 1'b1;
-        nx.count = ctl.count + 10'd1;
+        count_step = 1'b1;
         if (count_next == ev.clusters) begin
-          nx.count = '0;
+          count_clear = 1'b1;
           nx.state = ST_DRAIN;
         end
       end
 
       ST_DRAIN: begin
-        nx.count = ctl.count + 10'd1;
+        count_step = 1'b1;
         if (ctl.count == 10'(LINK_LAT - 1)) begin
-          nx.count = '0;
+          count_clear = 1'b1;
           nx.state = ST_COPY;
         end
       end
 
-      // Wait for the queue, which the schedule counts, then for the builder, which it does not
+      // Wait for the service, which the schedule counts, then for the builder, which it does not
       ST_COPY: begin
         counted = !serve_idle || copy_now;
         nx.arrive_slot = '0;
@@ -1206,7 +1188,6 @@ module linker_engine
           nx.serve_phase = 2'd0;
           nx.serve_index = '0;
           nx.load_half = !ctl.load_half;
-          nx.pass_tracks = pass_size(tracks_rest);
           if (tracks_rest == '0) nx.state = ST_ACCWAIT;
           else nx.state = ST_LOAD;
         end
@@ -1214,9 +1195,9 @@ module linker_engine
 
       ST_ACCWAIT: begin
         if (serve_idle) begin
-          nx.count = ctl.count + 10'd1;
+          count_step = 1'b1;
           if (ctl.count == 10'(ACC_LAT - 1)) begin
-            nx.count = '0;
+            count_clear = 1'b1;
             if (ev.core_clusters == '0) nx.state = ST_CMPDRAIN;
             else nx.state = ST_CMP;
           end
@@ -1227,18 +1208,18 @@ module linker_engine
         counted = comparing;
         if (comparing) begin
           nx.compare_valid[1] = 1'b1;
-          nx.count = ctl.count + 10'd1;
+          count_step = 1'b1;
           if (count_next == ev.core_clusters) begin
-            nx.count = '0;
+            count_clear = 1'b1;
             nx.state = ST_CMPDRAIN;
           end
         end
       end
 
       ST_CMPDRAIN: begin
-        nx.count = ctl.count + 10'd1;
+        count_step = 1'b1;
         if (ctl.count == 10'(CMP_LAT - 1)) begin
-          nx.count = '0;
+          count_clear = 1'b1;
           nx.state = ST_DONE;
         end
       end
@@ -1260,7 +1241,9 @@ module linker_engine
       end
     endcase
 
-    if (counted) nx.cycles = ctl.cycles + CYCLE_BITS'(1);
+    // Step the loop counter and the cycle counter through their carry input
+    nx.count = count_clear ? '0 : ctl.count + 10'(count_step);
+    nx.cycles = start_event ? '0 : ctl.cycles + CYCLE_BITS'(counted);
 
     nx.copy_go = nx.state == ST_COPY && nx.serve_left == '0 && !nx.blk_valid;
   end
@@ -1283,7 +1266,7 @@ module linker_engine
   logic unused;
   assign unused = ^{stage_fixed[63], stage_fixed[46:36], stage_data.quality, stage_data.flag,
                     carry_first.parity,
-                    copy_next.dr2, queue_rvalid, p_aprod[35:32]};
+                    p_aprod[35:32]};
 
 endmodule
 
@@ -1643,3 +1626,75 @@ endmodule
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on DECLFILENAME */
 `endif
+
+// Majority of three copies, one cell per bit
+/* verilator lint_off DECLFILENAME */
+module engine_vote #(
+  parameter int WIDTH = 1
+) (
+  input  logic [3*WIDTH-1:0] copies,
+  output logic [WIDTH-1:0]   vote
+);
+
+  localparam logic [15:0] VOTE_INIT = 16'h00E8;
+
+  for (genvar position = 0; position < WIDTH; position++) begin : gen_bit
+    logic [3:0] pins;
+
+    assign pins = {1'b0, copies[2*WIDTH + position], copies[WIDTH + position], copies[position]};
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(VOTE_INIT)) u_vote (.A(pins[0]), .B(pins[1]), .C(pins[2]), .D(pins[3]),
+                                     .Z(vote[position]));
+`else
+    assign vote[position] = VOTE_INIT[pins];
+`endif
+  end
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+// One of 24 words. Synthesis gets the select tree as slice cells, because the LUT mapper
+// spends about one LUT4 per input on a wide multiplexer.
+/* verilator lint_off DECLFILENAME */
+module engine_pick #(
+  parameter int WIDTH = 1
+) (
+  input  logic [4:0]       select,
+  input  logic [WIDTH-1:0] words [24],
+  output logic [WIDTH-1:0] word
+);
+
+`ifdef SYNTHESIS
+  for (genvar position = 0; position < WIDTH; position++) begin : gen_bit
+    logic [2:0] octet;
+
+    // Take select bits 0 to 2 in each group of eight
+    for (genvar group = 0; group < 3; group++) begin : gen_group
+      logic [3:0] pairs;
+      logic [1:0] quads;
+
+      for (genvar pair = 0; pair < 4; pair++) begin : gen_pair
+        LUT4 #(.INIT(16'hCACA)) u_pair (
+          .A(words[8*group + 2*pair][position]), .B(words[8*group + 2*pair + 1][position]),
+          .C(select[0]), .D(1'b0), .Z(pairs[pair]));
+      end
+
+      PFUMX u_low (.ALUT(pairs[1]), .BLUT(pairs[0]), .C0(select[1]), .Z(quads[0]));
+      PFUMX u_high (.ALUT(pairs[3]), .BLUT(pairs[2]), .C0(select[1]), .Z(quads[1]));
+      L6MUX21 u_octet (.D0(quads[0]), .D1(quads[1]), .SD(select[2]), .Z(octet[group]));
+    end
+
+    // Finish between the three groups
+    logic lower;
+
+    LUT4 #(.INIT(16'hCACA)) u_lower (
+      .A(octet[0]), .B(octet[1]), .C(select[3]), .D(1'b0), .Z(lower));
+    LUT4 #(.INIT(16'hCACA)) u_word (
+      .A(lower), .B(octet[2]), .C(select[4]), .D(1'b0), .Z(word[position]));
+  end
+`else
+  assign word = select[4] ? words[16 + int'(select[2:0])] : words[int'(select[3:0])];
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */
