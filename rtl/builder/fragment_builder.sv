@@ -4,8 +4,9 @@
 
 module fragment_builder
   import pf_pkg::*;
+  import router_pkg::*;
 #(
-  parameter int BLOCK_LATENCY = 2
+  parameter int BLOCK_LATENCY = 3
 ) (
   input  logic                clk,
   input  logic [2:0]          rst_tmr,
@@ -30,20 +31,13 @@ module fragment_builder
 
   input  logic                status_valid,
   output logic                status_ready,
-  input  logic [15:0]         links_missing,
-  input  logic [15:0]         links_truncated,
-  input  logic [15:0]         copy_a_failed,
-  input  logic [15:0]         copy_b_failed,
-  input  logic                l1id_error_seen,
-  input  logic                size_error_seen,
-  input  logic                crc_error_seen,
-  input  logic [7:0]          regions_overflowed,
+  input  route_status_t       status,
 
   input  logic [7:0]          blk_valid,
   input  block_desc_t         blk_desc [NUM_REGIONS],
   output logic [8:0]          blk_raddr [NUM_REGIONS],
   output logic [7:0]          blk_re,
-  input  logic [63:0]         blk_rdata [NUM_REGIONS],
+  input  logic [71:0]         blk_rdata [NUM_REGIONS],
   output logic [7:0]          blk_release,
 
   output logic                length_valid,
@@ -54,8 +48,11 @@ module fragment_builder
   output logic [63:0]         data,
   input  logic                data_pop,
   output logic                read_port_ready,
+  output logic [9:0]          length_entries,
 
   input  logic                fragment_dropped_toggle,
+  input  logic                fragment_lost_toggle,
+  input  logic                reader_busy,
 
   output logic                busy_level,
   input  logic                counters_clear,
@@ -63,13 +60,16 @@ module fragment_builder
   output logic [31:0]         fragments_abandoned,
   output logic [31:0]         fragments_dropped,
   output logic [31:0]         block_errors,
-  output logic                output_ram_single,
-  output logic                output_ram_double
+  output logic                fragment_lost,
+  output logic                block_corrected,
+  output logic                block_uncorrectable,
+  output logic [1:0]          fifo_corrected,
+  output logic [1:0]          fifo_uncorrectable
 );
 
   localparam int DATA_DEPTH = 2048;
   localparam int LENGTH_DEPTH = 512;
-  localparam int PIPE = BLOCK_LATENCY + 1;
+  localparam int PIPE = BLOCK_LATENCY + 2;
   localparam int SPACE_MARGIN = 8;
 
   typedef enum logic [2:0] {
@@ -78,7 +78,8 @@ module fragment_builder
     EMIT    = 3'd2,
     DRAIN   = 3'd3,
     CLOSE   = 3'd4,
-    ABANDON = 3'd5
+    ABANDON = 3'd5,
+    SCAN    = 3'd6
   } state_t;
 
   // Word codes, the fixed steps of a fragment
@@ -89,6 +90,7 @@ module fragment_builder
 
   typedef struct packed {
     logic       valid;
+    logic       scan;
     logic       from_ram;
     logic       final_word;
     logic       release_region;
@@ -125,7 +127,7 @@ module fragment_builder
     .w_full(length_full), .w_level(length_level), .w_blocked(length_w_blocked),
     .w_pair_reset(),
     .rclk(bunch_clk), .rrst_tmr(bunch_rst_tmr), .rrst(bunch_rst), .r_en(length_read),
-    .r_empty(length_empty), .r_level(), .r_valid(length_rvalid), .r_data(length_rdata),
+    .r_empty(length_empty), .r_level(length_entries), .r_valid(length_rvalid), .r_data(length_rdata),
     .r_single(), .r_double(), .r_blocked(length_r_blocked), .r_pair_reset(),
     .err_single(length_single), .err_double(length_double));
 
@@ -141,13 +143,60 @@ module fragment_builder
     .fifo_data(length_rdata), .valid(length_valid), .data({length_drop, length_words}),
     .pop(length_pop));
 
-  assign output_ram_single = data_single || length_single;
-  assign output_ram_double = data_double || length_double;
-
   // The two FIFOs reset as a pair, so each side waits for both
   assign write_port_ready   = !data_w_blocked && !length_w_blocked;
   assign length_write_ready = !length_full;
   assign read_port_ready    = !data_r_blocked && !length_r_blocked;
+
+  // --------------------------------------------------------------------------
+  // Crossings into the link domain
+
+  // Flip a toggle in the bunch domain for every FIFO word corrected or found uncorrectable,
+  // and hold it at 0 while the read port is blocked. A pair reset then leaves both sides at
+  // 0, so no change is counted that did not happen. Two words of one kind in one bunch
+  // cycle would count once, but each FIFO reads one word per cycle.
+  logic [3:0]  ram_toggle, ram_toggle_d, ram_seen, ram_last;
+  logic [11:0] ram_toggle_copies, ram_seen_copies;
+
+  assign ram_toggle_d = read_port_ready
+                      ? ram_toggle ^ {length_double, data_double, length_single, data_single}
+                      : 4'd0;
+
+  tmr_reg #(.WIDTH(4)) ram_toggle_reg (
+    .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(ram_toggle_d), .q(ram_toggle),
+    .q_copies(ram_toggle_copies), .mismatch());
+
+  // Carry the reader's state, the drop and loss toggles and the error toggles across, each
+  // copy on its own synchronizer
+  logic [5:0]  busy_copies, busy_seen_copies;
+  logic [2:0]  lost_copies, lost_seen_copies;
+  logic [1:0]  busy_seen;
+  logic        lost_seen, lost_last;
+
+  assign busy_copies = {3{length_valid, reader_busy}};
+  assign lost_copies = {3{fragment_lost_toggle}};
+
+  sync_level #(.WIDTH(4), .COPIES(3)) ram_sync (
+    .clk, .rst(rst_tmr), .d(ram_toggle_copies), .q(ram_seen_copies));
+
+  sync_level #(.WIDTH(2), .COPIES(3)) busy_sync (
+    .clk, .rst(rst_tmr), .d(busy_copies), .q(busy_seen_copies));
+
+  sync_level #(.WIDTH(1), .COPIES(3)) lost_sync (
+    .clk, .rst(rst_tmr), .d(lost_copies), .q(lost_seen_copies));
+
+  assign ram_seen = (ram_seen_copies[3:0] & ram_seen_copies[7:4]) |
+                    (ram_seen_copies[3:0] & ram_seen_copies[11:8]) |
+                    (ram_seen_copies[7:4] & ram_seen_copies[11:8]);
+  assign busy_seen = (busy_seen_copies[1:0] & busy_seen_copies[3:2]) |
+                     (busy_seen_copies[1:0] & busy_seen_copies[5:4]) |
+                     (busy_seen_copies[3:2] & busy_seen_copies[5:4]);
+  assign lost_seen = (lost_seen_copies[0] & lost_seen_copies[1]) |
+                     (lost_seen_copies[0] & lost_seen_copies[2]) |
+                     (lost_seen_copies[1] & lost_seen_copies[2]);
+
+  // Count a change only while the pair is out of reset
+  assign {fifo_uncorrectable, fifo_corrected} = write_port_ready ? ram_seen ^ ram_last : 4'd0;
 
   assign busy_level = data_level >= 12'(DATA_DEPTH * 3 / 4)
                    || length_level >= 10'(LENGTH_DEPTH * 3 / 4);
@@ -202,6 +251,13 @@ module fragment_builder
   logic [PIPE:1] staged_valid;
   logic   kill;
 
+  // Each tap reads only some of the token fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  token_t fetch, late, last;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] block_word;
+  logic        block_single, block_double;
+
   assign pipe[0] = issue;
 
   for (genvar stage = 1; stage <= PIPE; stage++) begin : gen_pipe
@@ -219,7 +275,7 @@ module fragment_builder
   // --------------------------------------------------------------------------
   // Region geometry from the engine descriptors
 
-  logic [95:0]  region_words [NUM_REGIONS];
+  logic [103:0] region_words [NUM_REGIONS];
   logic [66:0]  block_words [NUM_REGIONS];
   logic [66:0]  walked_word;
   logic [9:0]   summed_clusters, summed_tracks;
@@ -339,9 +395,36 @@ module fragment_builder
           bad_blocks_d[check_region]      = checked_bad;
           bare_regions_d[check_region]    = checked_bare;
           if (check_region == 3'd7) begin
-            state_d      = EMIT;
-            step_d       = STEP_BOF;
+            state_d      = SCAN;
+            region_d     = '0;
             header_due_d = 1'b1;
+          end
+        end
+        if (flush) state_d = ABANDON;
+      end
+
+      // Read every entry of every block once before the status words go out, so that an
+      // uncorrectable word can still set the fragment's datapath-error bit. The header flag
+      // marks a region whose entry count is still to be loaded, and the cluster count
+      // holds the entries left.
+      SCAN: begin
+        if (header_due) begin
+          header_due_d    = 1'b0;
+          address_d       = '0;
+          clusters_left_d = bare_regions[region] ? '0 : 11'(walked_block.entries);
+        end else if (clusters_left != '0) begin
+          issue.valid     = 1'b1;
+          issue.scan      = 1'b1;
+          issue.from_ram  = 1'b1;
+          issue.region    = region;
+          address_d       = address + 9'd1;
+          clusters_left_d = clusters_left - 11'd1;
+        end else begin
+          header_due_d = 1'b1;
+          region_d     = region + 3'd1;
+          if (region == 3'd7) begin
+            state_d = EMIT;
+            step_d  = STEP_BOF;
           end
         end
         if (flush) state_d = ABANDON;
@@ -432,6 +515,9 @@ module fragment_builder
       default: state_d = IDLE;
     endcase
 
+    // Mark a block whose entry the scan found uncorrectable
+    if (late.valid && late.scan && block_double) region_error_d[late.region] = 1'b1;
+
     // A pair reset of the output FIFO has already discarded the fragment
     if (!write_port_ready && state != IDLE) state_d = IDLE;
   end
@@ -442,55 +528,64 @@ module fragment_builder
   // buffer being walked so that the others can scrub
   for (genvar engine = 0; engine < NUM_REGIONS; engine++) begin : gen_raddr
     assign blk_raddr[engine] = address;
-    assign blk_re[engine] = state == EMIT && region == 3'(engine);
+    assign blk_re[engine] = (state == EMIT || state == SCAN) && region == 3'(engine);
   end
 
   // --------------------------------------------------------------------------
   // Word assembly
 
-  // Each tap reads only some of the token fields
-  /* verilator lint_off UNUSEDSIGNAL */
-  token_t      late, last;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] fixed_word, word, low_word;
   logic [31:0] status_0, status_3;
-  logic        any_missing;
+  logic        other_event;
 
+  assign fetch = pipe[PIPE-2];
   assign late = pipe[PIPE-1];
   assign last = pipe[PIPE];
 
-  assign any_missing = |links_missing;
+  // A record from another event, a router error, a bad or flagged block and an
+  // uncorrectable word found by the scan all count as a datapath error of the fragment
+  assign other_event = status.l1id != accept_desc.l1id;
 
   always_comb begin
     status_0 = '0;
-    status_0[2]  = any_missing;
+    status_0[2]  = |status.links_missing;
     status_0[16] = type_entry.missing;
-    status_0[17] = |(regions_overflowed | region_overflow);
-    status_0[18] = |links_truncated;
-    status_0[19] = |region_error;
+    status_0[17] = |(status.regions_overflowed | region_overflow);
+    status_0[18] = |status.links_truncated;
+    status_0[19] = |region_error || status.datapath_error || other_event;
     status_0[20] = accept_desc.ecr_missed;
-    status_0[21] = l1id_error_seen;
-    status_0[22] = size_error_seen;
-    status_0[23] = crc_error_seen;
+    status_0[21] = status.damaged_kept;
+    status_0[22] = status.size_error;
+    status_0[23] = status.crc_error;
     status_0[3]  = |{status_0[31:16], status_0[2]};
 
-    status_3 = {16'd0, region_error, regions_overflowed | region_overflow};
+    status_3 = {16'd0, region_error, status.regions_overflowed | region_overflow};
   end
 
-  // Select the walked region's header and RAM word together
-  logic [95:0] region_word;
-  logic [31:0] header_word;
+  // Select the walked region's header and RAM codeword together, and register them before
+  // the one decoder
+  logic [103:0] region_word, fetched;
+  logic [31:0]  header_word;
 
-  page_mux #(.WIDTH(96), .SELECT(3)) region_mux (
-    .select(late.region), .words(region_words), .word(region_word));
+  page_mux #(.WIDTH(104), .SELECT(3)) region_mux (
+    .select(fetch.region), .words(region_words), .word(region_word));
+
+  always_ff @(posedge clk) fetched <= region_word;
+
+  block_decoder u_decoder (
+    .word(fetched[71:0]), .data(block_word), .single(block_single), .double(block_double));
+
+  // Count each entry once, as the scan reads it
+  assign block_corrected = late.valid && late.scan && block_single;
+  assign block_uncorrectable = late.valid && late.scan && block_double;
 
   always_comb begin
-    header_word     = region_word[95:64];
+    header_word     = fetched[103:72];
     header_word[27] = region_error[late.region];
     if (bad_blocks[late.region]) header_word[19:0] = '0;
   end
 
-  // Pick the fixed word one stage ahead of the RAM data
+  // Pick the fixed word in the stage of the decoded RAM word
   always_comb begin
     unique case (late.code)
       5'd0:    fixed_word = CTRL_BOF;
@@ -504,8 +599,8 @@ module fragment_builder
       5'd8:    fixed_word = {24'd0, type_entry.ttype};
       5'd9:    fixed_word = det_event_type;
       5'd10:   fixed_word = status_0;
-      5'd11:   fixed_word = {links_truncated, links_missing};
-      5'd12:   fixed_word = {copy_b_failed, copy_a_failed};
+      5'd11:   fixed_word = {status.links_truncated, status.links_missing};
+      5'd12:   fixed_word = {status.copy_b_bad, status.copy_a_bad};
       5'd13:   fixed_word = status_3;
       5'd14:   fixed_word = accept_desc.orbit;
       5'd15:   fixed_word = header_word;
@@ -516,10 +611,10 @@ module fragment_builder
     endcase
   end
 
-  // Capture the RAM word when its token reaches the last stage
+  // Capture the word when its token reaches the last stage
   always_ff @(posedge clk)
     if (late.valid)
-      word <= !late.from_ram ? fixed_word : late.half ? region_word[63:32] : region_word[31:0];
+      word <= !late.from_ram ? fixed_word : late.half ? block_word[63:32] : block_word[31:0];
 
   // Pair words into entries, lower half first
   always_comb begin
@@ -529,7 +624,7 @@ module fragment_builder
 
     if (state == IDLE && start) written_d = '0;
 
-    if (last.valid) begin
+    if (last.valid && !last.scan) begin
       written_d = written + 13'd1;
       if (have_low) begin
         data_we    = 1'b1;
@@ -551,7 +646,7 @@ module fragment_builder
   end
 
   always_ff @(posedge clk)
-    if (last.valid && !have_low) low_word <= word;
+    if (last.valid && !last.scan && !have_low) low_word <= word;
 
   // Form the entries from registers alone, so that the SECDED encoder behind them
   // does not wait for the pipeline flags. A lone word goes low with a zero upper
@@ -591,11 +686,39 @@ module fragment_builder
                && (state_d == ABANDON || (state_d == IDLE && !write_port_ready))),
     .count(fragments_abandoned));
 
+  // Keep the last level of the length FIFO and the reader's state seen before a reset of
+  // the bunch domain, which clears both pointer sets. The complete fragments then in the
+  // FIFO and in the length head are lost, and a fragment on the link is cut.
+  logic       ready_last, far_reset, cut_now, lost_change;
+  logic [9:0] last_level, lost_pending, lost_pending_d;
+
+  always_ff @(posedge clk)
+    if (write_port_ready) last_level <= length_level;
+
+  assign far_reset   = ready_last && !write_port_ready && !rst;
+  assign cut_now     = far_reset && busy_seen[0];
+  assign lost_change = write_port_ready && lost_seen != lost_last;
+
+  // Send one loss pulse per fragment, the reader's count after a link-domain reset first
+  always_comb begin
+    lost_pending_d = lost_pending;
+    if (far_reset) lost_pending_d = last_level + 10'(busy_seen[1]);
+    else if (lost_pending != '0 && !lost_change) lost_pending_d = lost_pending - 10'd1;
+  end
+
+  assign fragment_lost = lost_change || lost_pending != '0;
+
+  tmr_reg #(.WIDTH(4 + 1 + 1 + 10)) crossing_reg (
+    .clk, .rst(rst_tmr), .en(1'b1),
+    .d({ram_seen, lost_seen, write_port_ready, lost_pending_d}),
+    .q({ram_last, lost_last, ready_last, lost_pending}),
+    .q_copies(), .mismatch());
+
   // Count a toggle change only while the pair is out of reset, because the
   // reader clears its toggle during every pair reset.
   event_counter dropped_counter (
     .clk, .rst_tmr, .clear(counters_clear),
-    .increment(write_port_ready && dropped_seen != dropped_last),
+    .increment((write_port_ready && dropped_seen != dropped_last) || cut_now),
     .count(fragments_dropped));
 
   event_counter block_counter (
@@ -603,3 +726,71 @@ module fragment_builder
     .count(block_errors));
 
 endmodule
+
+/* verilator lint_off DECLFILENAME */
+// Output buffer decoder
+
+// The syndrome is split into parts of three, three and two bits, each decoded to one-hot
+// lines, and every data bit is corrected by one LUT4 from one line of each part. The cells
+// are instantiated, because ABC otherwise folds the line decode back into every bit.
+module block_decoder (
+  input  logic [71:0] word,
+  output logic [63:0] data,
+  output logic        single,
+  output logic        double
+);
+
+  localparam ecc_pkg::table_t COLUMNS = ecc_pkg::column_table(8);
+  localparam logic [(1 << ecc_pkg::MAX_CHECK)-1:0] SINGLES =
+    ecc_pkg::single_syndromes(64, 8, COLUMNS);
+
+  function automatic int column_of(int position);
+    return int'(COLUMNS[position*ecc_pkg::MAX_CHECK +: ecc_pkg::MAX_CHECK]);
+  endfunction
+
+  logic [7:0]  syndrome;
+  logic [19:0] line;
+
+  ecc_check_tree #(.DATA_WIDTH(64), .SYNDROME(1'b1)) u_syndrome (
+    .data(word[63:0]), .check(word[71:64]), .result(syndrome));
+
+  // Decode the lines, eight for bits 2:0, eight for bits 5:3 and four for bits 7:6
+  for (genvar index = 0; index < 20; index++) begin : gen_line
+    localparam int PART = index < 8 ? 0 : index < 16 ? 1 : 2;
+    localparam int BASE = PART == 0 ? 0 : PART == 1 ? 8 : 16;
+    localparam logic [15:0] LINE_INIT = 16'(1) << (index - BASE);
+
+    logic [3:0] pins;
+
+    assign pins = PART == 0 ? {1'b0, syndrome[2:0]} : PART == 1 ? {1'b0, syndrome[5:3]}
+                            : {2'b00, syndrome[7:6]};
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(LINE_INIT)) u_lut (.A(pins[0]), .B(pins[1]), .C(pins[2]), .D(pins[3]), .Z(line[index]));
+`else
+    assign line[index] = LINE_INIT[pins];
+`endif
+  end
+
+  // Correct each data bit, as A ^ (B & C & D)
+  localparam logic [15:0] FIX_INIT = 16'h6AAA;
+
+  for (genvar position = 0; position < 64; position++) begin : gen_fix
+    localparam int COLUMN = column_of(position);
+
+    logic [3:0] pins;
+
+    assign pins = {line[16 + ((COLUMN >> 6) & 3)], line[8 + ((COLUMN >> 3) & 7)], line[COLUMN & 7],
+                   word[position]};
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(FIX_INIT)) u_lut (.A(pins[0]), .B(pins[1]), .C(pins[2]), .D(pins[3]), .Z(data[position]));
+`else
+    assign data[position] = FIX_INIT[pins];
+`endif
+  end
+
+  assign single = SINGLES[{1'b0, syndrome}];
+  assign double = syndrome != '0 && !single;
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+

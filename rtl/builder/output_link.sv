@@ -13,6 +13,7 @@ module output_link #(
   input  logic        length_drop,
   input  logic [12:0] length_words,
   output logic        length_pop,
+  input  logic [9:0]  length_entries,
 
   input  logic        data_valid,
   input  logic [63:0] data,
@@ -29,7 +30,9 @@ module output_link #(
   input  logic        lff_n,
   input  logic        ldown_n,
 
-  output logic        fragment_dropped_toggle
+  output logic        fragment_dropped_toggle,
+  output logic        fragment_lost_toggle,
+  output logic        reader_busy
 );
 
   logic        active, active_d;
@@ -38,6 +41,8 @@ module output_link #(
   logic [12:0] count, count_d;
   logic        toggle_d;
   logic        drop_pending, drop_pending_d;
+  logic        lost_toggle_d, ready_last;
+  logic [9:0]  waiting, lost_pending, lost_pending_d;
 
   logic        send, last, skip, start, cut;
   logic [12:0] next_index;
@@ -67,6 +72,10 @@ module output_link #(
   tmr_reg #(.WIDTH(1)) drop_pending_reg (
     .clk, .rst(rst_tmr), .en(1'b1), .d(drop_pending_d), .q(drop_pending), .q_copies(),
     .mismatch());
+
+  tmr_reg #(.WIDTH(1 + 1 + 10)) lost_reg (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({lost_toggle_d, port_ready, lost_pending_d}),
+    .q({fragment_lost_toggle, ready_last, lost_pending}), .q_copies(), .mismatch());
 
   // Decide this cycle's word
   assign last  = index == count - 13'd1;
@@ -109,6 +118,24 @@ module output_link #(
       drop_pending_d = 1'b0;
     end
   end
+
+  // Keep the number of complete fragments not yet started, those in the length FIFO and
+  // one in its head, and when a reset of the link domain clears the FIFO, report them with
+  // one flip of the loss toggle per fragment once the port reopens
+  always_ff @(posedge clk)
+    if (port_ready) waiting <= length_entries + 10'(length_valid && !start);
+
+  always_comb begin
+    lost_pending_d = lost_pending;
+    lost_toggle_d  = 1'b0;
+    if (ready_last && !port_ready) lost_pending_d = waiting;
+    if (port_ready) begin
+      lost_toggle_d = fragment_lost_toggle ^ (lost_pending != '0);
+      if (lost_pending != '0) lost_pending_d = lost_pending - 10'd1;
+    end
+  end
+
+  assign reader_busy = active && !dropping;
 
   // Form the next word on the link
   logic [31:0] ud_next;

@@ -3,16 +3,16 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/tb_units/builder
+cd "$root"
+out=${BUILD:-build}/tb_units/builder
 seed=${SEED:-11}
 limit=${RUN_LIMIT:-900}
 mkdir -p "$out"
-cd "$root"
 
 sources=(rtl/common/tmr_pkg.sv rtl/common/ecc_pkg.sv rtl/pkg/pf_pkg.sv rtl/common/tmr_reg.sv
          rtl/common/sync_level.sv rtl/common/reset_sync_tmr.sv rtl/common/ecc_ram.sv
          rtl/common/async_fifo_tmr.sv rtl/timing/fifo_head.sv rtl/timing/event_counter.sv
-         rtl/builder/fragment_builder.sv rtl/builder/output_link.sv sim/prim/ODDRX1F.sv
+         rtl/router/router_pkg.sv rtl/builder/fragment_builder.sv rtl/builder/output_link.sv sim/prim/ODDRX1F.sv
          sim/unit/builder/tb_fragment_builder.sv)
 bench=tb_fragment_builder
 passed=0

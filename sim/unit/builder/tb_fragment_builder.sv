@@ -9,6 +9,7 @@ module tb_fragment_builder;
   timeprecision 1ps;
 
   import pf_pkg::*;
+  import router_pkg::*;
 
   localparam int POOL = 64;
   localparam int WORDS = 512;
@@ -40,43 +41,44 @@ module tb_fragment_builder;
   accept_desc_t accept_desc = '0;
   logic         type_valid = 1'b0, type_pop;
   type_entry_t  type_entry = '0;
-  logic         status_valid = 1'b0, status_ready;
-  logic [15:0]  links_missing = '0, links_truncated = '0, copy_a_failed = '0, copy_b_failed = '0;
-  logic         l1id_error_seen = 1'b0, size_error_seen = 1'b0, crc_error_seen = 1'b0;
-  logic [7:0]   regions_overflowed = '0;
-  logic [7:0]   blk_valid = '0;
-  block_desc_t  blk_desc [NUM_REGIONS];
-  logic [8:0]   blk_raddr [NUM_REGIONS];
-  logic [63:0]  blk_rdata [NUM_REGIONS];
-  logic [7:0]   blk_release;
-  logic         length_valid, length_drop, length_pop, data_valid, data_pop, read_port_ready;
-  logic [12:0]  length_words;
-  logic [63:0]  fifo_data;
-  logic         dropped_toggle, busy_level, counters_clear = 1'b0;
-  logic [31:0]  fragments_built, fragments_abandoned, fragments_dropped, block_errors;
-  logic         output_ram_single, output_ram_double;
+  logic          status_valid = 1'b0, status_ready;
+  route_status_t route_status = '0;
+  logic [7:0]    blk_valid = '0;
+  block_desc_t   blk_desc [NUM_REGIONS];
+  logic [8:0]    blk_raddr [NUM_REGIONS];
+  logic [71:0]   blk_rdata [NUM_REGIONS];
+  logic [7:0]    blk_release;
+  logic          length_valid, length_drop, length_pop, data_valid, data_pop, read_port_ready;
+  logic [12:0]   length_words;
+  logic [9:0]    length_entries;
+  logic [63:0]   fifo_data;
+  logic          dropped_toggle, lost_toggle, reader_busy, busy_level, counters_clear = 1'b0;
+  logic [31:0]   fragments_built, fragments_abandoned, fragments_dropped, block_errors;
+  logic          fragment_lost, block_corrected, block_uncorrectable;
+  logic [1:0]    fifo_corrected, fifo_uncorrectable;
   logic [31:0]  ud;
   logic         uctrl_n, uwen_n, ureset_n, uclk_d0, uclk_d1, uclk;
   logic         lff_n = 1'b1, ldown_n = 1'b1;
 
-  fragment_builder #(.BLOCK_LATENCY(2)) u_builder (
+  fragment_builder #(.BLOCK_LATENCY(3)) u_builder (
     .clk, .rst_tmr, .rst, .bunch_clk, .bunch_rst_tmr, .bunch_rst, .flush,
     .source_id, .run_number, .det_event_type,
     .accept_valid, .accept_desc, .accept_pop, .type_valid, .type_entry, .type_pop,
-    .status_valid, .status_ready, .links_missing, .links_truncated, .copy_a_failed,
-    .copy_b_failed, .l1id_error_seen, .size_error_seen, .crc_error_seen, .regions_overflowed,
+    .status_valid, .status_ready, .status(route_status),
     .blk_valid, .blk_desc, .blk_raddr, .blk_re(), .blk_rdata, .blk_release,
     .length_valid, .length_drop, .length_words, .length_pop, .data_valid, .data(fifo_data),
-    .data_pop, .read_port_ready, .fragment_dropped_toggle(dropped_toggle),
+    .data_pop, .read_port_ready, .length_entries, .fragment_dropped_toggle(dropped_toggle),
+    .fragment_lost_toggle(lost_toggle), .reader_busy,
     .busy_level, .counters_clear, .fragments_built, .fragments_abandoned, .fragments_dropped,
-    .block_errors, .output_ram_single, .output_ram_double);
+    .block_errors, .fragment_lost, .block_corrected, .block_uncorrectable, .fifo_corrected,
+    .fifo_uncorrectable);
 
   output_link u_link (
     .clk(bunch_clk), .rst_tmr(bunch_rst_tmr), .rst(bunch_rst),
-    .length_valid, .length_drop, .length_words, .length_pop,
+    .length_valid, .length_drop, .length_words, .length_pop, .length_entries,
     .data_valid, .data(fifo_data), .data_pop, .port_ready(read_port_ready),
     .ud, .uctrl_n, .uwen_n, .ureset_n, .uclk_d0, .uclk_d1, .lff_n, .ldown_n,
-    .fragment_dropped_toggle(dropped_toggle));
+    .fragment_dropped_toggle(dropped_toggle), .fragment_lost_toggle(lost_toggle), .reader_busy);
 
   ODDRX1F u_uclk (.SCLK(bunch_clk), .RST(bunch_rst), .D0(uclk_d0), .D1(uclk_d1), .Q(uclk));
 
@@ -111,9 +113,13 @@ module tb_fragment_builder;
   logic [15:0] event_missing [POOL], event_truncated [POOL], event_a_failed [POOL];
   logic [15:0] event_b_failed [POOL];
   logic [2:0]  event_errors [POOL];
+  bit          event_router_error [POOL], event_other [POOL];
   logic [7:0]  event_router_overflow [POOL];
   logic [66:0] event_block [POOL * NUM_REGIONS];
   logic [63:0] block_memory [POOL * NUM_REGIONS * WORDS];
+  logic [71:0] block_code [POOL * NUM_REGIONS * WORDS];
+  logic [71:0] block_upset [POOL * NUM_REGIONS * WORDS];
+  int          upsets_single, upsets_double;
 
   int expected_words [$];
   int expected_start [$];
@@ -129,6 +135,7 @@ module tb_fragment_builder;
   int empty_chance = 20;
   int overflow_chance = 10;
   int error_chance = 5;
+  int upset_chance = 0;
 
   function automatic logic [31:0] data_word();
     int roll = pick(0, 99);
@@ -222,6 +229,7 @@ module tb_fragment_builder;
     int          data_words, first;
     int          clusters, tracks, roll, entries, base;
     bit          overflow, empty, datapath_error, header_error, wrong_l1id, wrong_entries, bad;
+    bit          uncorrectable;
     logic [23:0] block_l1id;
     logic [63:0] entry_bits;
 
@@ -232,6 +240,8 @@ module tb_fragment_builder;
     event_a_failed[slot] = pick(0, 99) < 10 ? 16'($random(seed)) : 16'h0;
     event_b_failed[slot] = pick(0, 99) < 10 ? 16'($random(seed)) : 16'h0;
     event_errors[slot] = {pick(0, 99) < 5, pick(0, 99) < 5, pick(0, 99) < 5};
+    event_router_error[slot] = pick(0, 99) < error_chance;
+    event_other[slot] = pick(0, 99) < error_chance;
     event_router_overflow[slot] = '0;
     region_error = '0;
     region_overflow = '0;
@@ -278,7 +288,28 @@ module tb_fragment_builder;
         block_memory[base + (clusters + 1) / 2 + track] = entry_bits;
       end
 
-      region_error[region] = datapath_error || header_error || bad;
+      // Upset some entries of a block that is read: one bit anywhere, or two check bits
+      // so that the data reaches the fragment unchanged while flagged
+      uncorrectable = 1'b0;
+      for (int entry = 0; entry < entries; entry++) begin
+        block_code[base + entry] = {8'(ecc_pkg::encode(ecc_pkg::data_t'(block_memory[base + entry]), 64)),
+                                    block_memory[base + entry]};
+        block_upset[base + entry] = '0;
+        if (!bad && pick(0, 99) < upset_chance) begin
+          if (pick(0, 1) == 0) begin
+            block_upset[base + entry][pick(0, 71)] = 1'b1;
+            upsets_single++;
+          end else begin
+            int low_check = pick(64, 70);
+            block_upset[base + entry][low_check] = 1'b1;
+            block_upset[base + entry][pick(low_check + 1, 71)] = 1'b1;
+            upsets_double++;
+            uncorrectable = 1'b1;
+          end
+        end
+      end
+
+      region_error[region] = datapath_error || header_error || bad || uncorrectable;
       region_overflow[region] = overflow || event_router_overflow[slot][region];
       shown_header = block_header;
       shown_header[27] = region_error[region];
@@ -303,7 +334,7 @@ module tb_fragment_builder;
     status_0[16] = type_missing;
     status_0[17] = region_overflow != 0;
     status_0[18] = event_truncated[slot] != 0;
-    status_0[19] = region_error != 0;
+    status_0[19] = region_error != 0 || event_router_error[slot] || event_other[slot];
     status_0[20] = missed;
     status_0[23:21] = event_errors[slot];
     status_0[3] = status_0[31:16] != 0 || status_0[2];
@@ -346,8 +377,13 @@ module tb_fragment_builder;
 
   bit   pop_accept, pop_type, pop_status;
   logic [7:0] releases;
-  logic [63:0] read_stage_1 [NUM_REGIONS];
-  logic [63:0] read_stage_2 [NUM_REGIONS];
+  logic [71:0] read_stage_1 [NUM_REGIONS];
+  logic [71:0] read_stage_2 [NUM_REGIONS];
+  logic [71:0] read_stage_3 [NUM_REGIONS];
+
+  function automatic logic [71:0] stored(int index);
+    return block_code[index] ^ block_upset[index];
+  endfunction
   int   consumed_fragments = 0;
 
   always @(negedge clk) begin
@@ -357,17 +393,18 @@ module tb_fragment_builder;
     releases = blk_release;
   end
 
-  // Engine output buffers, read latency 2
+  // Engine output buffers, read latency 3, codewords as stored
   always @(posedge clk)
     for (int region = 0; region < NUM_REGIONS; region++) begin
       read_stage_1[region] <= region_size(region) > 0
-        ? block_memory[((region_head(region) % POOL) * NUM_REGIONS + region) * WORDS + int'(blk_raddr[region])]
-        : 64'hDEAD_DEAD_DEAD_DEAD;
+        ? stored(((region_head(region) % POOL) * NUM_REGIONS + region) * WORDS + int'(blk_raddr[region]))
+        : 72'hDE_DEAD_DEAD_DEAD_DEAD;
       read_stage_2[region] <= read_stage_1[region];
+      read_stage_3[region] <= read_stage_2[region];
     end
 
   for (genvar engine = 0; engine < NUM_REGIONS; engine++) begin : gen_read
-    assign blk_rdata[engine] = read_stage_2[engine];
+    assign blk_rdata[engine] = read_stage_3[engine];
   end
 
   always @(posedge clk) begin
@@ -398,17 +435,40 @@ module tb_fragment_builder;
     status_valid = status_queue.size() > 0;
     if (status_valid) begin
       slot = status_queue[0] % POOL;
-      links_missing = event_missing[slot];
-      links_truncated = event_truncated[slot];
-      copy_a_failed = event_a_failed[slot];
-      copy_b_failed = event_b_failed[slot];
-      {crc_error_seen, size_error_seen, l1id_error_seen} = event_errors[slot];
-      regions_overflowed = event_router_overflow[slot];
+      route_status = '0;
+      route_status.l1id = 24'(status_queue[0]) + 24'h00A000 + 24'(event_other[slot]);
+      route_status.links_missing = event_missing[slot];
+      route_status.links_truncated = event_truncated[slot];
+      route_status.copy_a_bad = event_a_failed[slot];
+      route_status.copy_b_bad = event_b_failed[slot];
+      {route_status.crc_error, route_status.size_error, route_status.damaged_kept} = event_errors[slot];
+      route_status.regions_overflowed = event_router_overflow[slot];
+      route_status.datapath_error = event_router_error[slot];
     end
     for (int region = 0; region < NUM_REGIONS; region++) begin
       blk_valid[region] = region_size(region) > 0;
       blk_desc[region] = blk_valid[region]
         ? block_desc_t'(event_block[(region_head(region) % POOL) * NUM_REGIONS + region]) : '0;
+    end
+  end
+
+  // Fragments the reader started, to tell how many complete ones a reset leaves behind
+  int started;
+
+  always @(posedge bunch_clk)
+    if (length_pop && !length_drop && length_words != 0) started++;
+
+  // Counter pulses of the link domain
+  int lost_pulses, block_single_pulses, block_double_pulses;
+  int fifo_single_pulses [2], fifo_double_pulses [2];
+
+  always @(posedge clk) begin
+    lost_pulses += int'(fragment_lost);
+    block_single_pulses += int'(block_corrected);
+    block_double_pulses += int'(block_uncorrectable);
+    for (int fifo = 0; fifo < 2; fifo++) begin
+      fifo_single_pulses[fifo] += int'(fifo_corrected[fifo]);
+      fifo_double_pulses[fifo] += int'(fifo_uncorrectable[fifo]);
     end
   end
 
@@ -420,6 +480,7 @@ module tb_fragment_builder;
   int  next_expected = 0;
   int  seen_fragments = 0;
   int  seen_base = 0;
+  int  started_base = 0;
   int  lost_fragments = 0;
   int  cut_fragments = 0;
   int  resume_first = 0;
@@ -533,6 +594,7 @@ module tb_fragment_builder;
           lff_hold = pick(1, 40);
         end
       end
+      3: lff_n = 1'b0;
       default: lff_n = 1'b1;
     endcase
   end
@@ -706,17 +768,106 @@ module tb_fragment_builder;
     end_test();
   endtask
 
+  // Upsets in the engines' output buffers: singles corrected, doubles flag the block and the
+  // fragment, each entry counted once
+  task automatic test_block_upsets();
+    int singles = upsets_single, doubles = upsets_double;
+    int single_pulses = block_single_pulses, double_pulses = block_double_pulses;
+    begin_test("output_buffer_upsets");
+    upset_chance = 15;
+    add_events(40, 1'b0);
+    wait_all(2000);
+    upset_chance = 0;
+    check(upsets_single - singles > 0 && upsets_double - doubles > 0,
+          "bench: no upsets of one kind were made");
+    check(block_single_pulses - single_pulses == upsets_single - singles,
+          $sformatf("block_corrected pulsed %0d times for %0d corrected entries",
+                    block_single_pulses - single_pulses, upsets_single - singles));
+    check(block_double_pulses - double_pulses == upsets_double - doubles,
+          $sformatf("block_uncorrectable pulsed %0d times for %0d uncorrectable entries",
+                    block_double_pulses - double_pulses, upsets_double - doubles));
+    $display("tb_fragment_builder: note %0d corrected and %0d uncorrectable entries",
+             upsets_single - singles, upsets_double - doubles);
+    end_test();
+  endtask
+
+  // Upsets in both output FIFOs while the link is held: each counted once in the link
+  // domain, and the fragments unchanged
+  task automatic test_fifo_upsets();
+    int single_before [2], double_before [2];
+    int read_entry, write_entry;
+    begin_test("output_fifo_upsets");
+    for (int fifo = 0; fifo < 2; fifo++) begin
+      single_before[fifo] = fifo_single_pulses[fifo];
+      double_before[fifo] = fifo_double_pulses[fifo];
+    end
+    cluster_max = 40;
+    track_max = 20;
+    lff_mode = 3;
+    add_events(6, 1'b0);
+    while ((int'(u_builder.length_fifo.w_bin) - int'(u_builder.length_fifo.r_bin) + 1024) % 1024 < 4)
+      link_cycles(10);
+
+    // Data FIFO: two data bits and one pair of check bits; length FIFO: one of each
+    read_entry = int'(u_builder.data_fifo.r_bin[10:0]);
+    write_entry = int'(u_builder.data_fifo.w_bin[10:0]);
+    check((write_entry - read_entry + 2048) % 2048 > 8, "bench: output FIFO too empty for upsets");
+    u_builder.data_fifo.u_ram.backdoor_flip((read_entry + 2) % 2048, 5);
+    link_cycles(1);
+    u_builder.data_fifo.u_ram.backdoor_flip((read_entry + 4) % 2048, 40);
+    link_cycles(1);
+    u_builder.data_fifo.u_ram.backdoor_flip((read_entry + 6) % 2048, 64);
+    link_cycles(1);
+    u_builder.data_fifo.u_ram.backdoor_flip((read_entry + 6) % 2048, 66);
+    link_cycles(1);
+    read_entry = int'(u_builder.length_fifo.r_bin[8:0]);
+    u_builder.length_fifo.u_ram.backdoor_flip((read_entry + 1) % 512, 3);
+    link_cycles(1);
+    u_builder.length_fifo.u_ram.backdoor_flip((read_entry + 2) % 512, 14);
+    link_cycles(1);
+    u_builder.length_fifo.u_ram.backdoor_flip((read_entry + 2) % 512, 15);
+    link_cycles(1);
+    lff_mode = 0;
+    wait_all(2000);
+    check(fifo_single_pulses[0] - single_before[0] == 2 && fifo_double_pulses[0] - double_before[0] == 1,
+          $sformatf("output FIFO: %0d corrected and %0d uncorrectable pulses, expected 2 and 1",
+                    fifo_single_pulses[0] - single_before[0], fifo_double_pulses[0] - double_before[0]));
+    check(fifo_single_pulses[1] - single_before[1] == 1 && fifo_double_pulses[1] - double_before[1] == 1,
+          $sformatf("length FIFO: %0d corrected and %0d uncorrectable pulses, expected 1 and 1",
+                    fifo_single_pulses[1] - single_before[1], fifo_double_pulses[1] - double_before[1]));
+    cluster_max = 12;
+    track_max = 6;
+    end_test();
+  endtask
+
+  // Stop the link inside the fragment being sent until the builder has finished more
+  task automatic hold_link_for_fragments(int count);
+    int waited = 0;
+    lff_mode = 3;
+    while (int'(fragments_built) - (started - started_base) < count && waited < 4000) begin
+      link_cycles(1);
+      waited++;
+    end
+    check(int'(fragments_built) - (started - started_base) >= count,
+          $sformatf("bench: fewer than %0d complete fragments held in the output FIFO", count));
+
+    // Let the builder start its next fragment
+    link_cycles(30);
+  endtask
+
   // DR-03, bunch side reset alone in mid-fragment, with the resync that follows it
   task automatic test_bunch_reset();
     int abandoned = int'(fragments_abandoned), dropped = int'(fragments_dropped), first;
     int lost_before = lost_fragments, cut_before = cut_fragments, in_fifo;
+    int lost_pulses_before = lost_pulses;
     begin_test("bunch_reset_mid_fragment");
     cluster_max = 60;
     track_max = 20;
     add_events(8, 1'b0);
     wait_mid_fragment();
+    hold_link_for_fragments(2);
     #3 bunch_request = 1'b1;
-    in_fifo = int'(fragments_built) - (seen_fragments - seen_base);
+    in_fifo = int'(fragments_built) - (started - started_base);
     resume_first = expected_count;
     link_cycles(2);
     flush = 1'b1;
@@ -724,6 +875,7 @@ module tb_fragment_builder;
     link_cycles(4);
     flush = 1'b0;
     bunch_request = 1'b0;
+    lff_mode = 0;
 
     // Present an event in the first link cycle after the bunch reset ends
     while (bunch_rst) @(posedge clk);
@@ -738,9 +890,17 @@ module tb_fragment_builder;
     check(cut_fragments - cut_before == 1, "the fragment on the link was not cut by URESET_N");
     check(int'(fragments_abandoned) - abandoned == 1,
           $sformatf("fragments_abandoned rose by %0d, expected 1", int'(fragments_abandoned) - abandoned));
-    check(int'(fragments_dropped) == dropped, "fragments_dropped changed on a bunch-side reset");
+    check(int'(fragments_dropped) - dropped == 1,
+          $sformatf("fragments_dropped rose by %0d on a bunch-side reset, expected 1 for the cut",
+                    int'(fragments_dropped) - dropped));
+    check(lost_pulses - lost_pulses_before == in_fifo,
+          $sformatf("%0d fragment_lost pulses, expected %0d complete fragments in the output FIFO",
+                    lost_pulses - lost_pulses_before, in_fifo));
     $display("tb_fragment_builder: note bunch reset lost %0d fragments, %0d of them complete in the output FIFO (one cut on the link)",
              lost_fragments - lost_before, in_fifo);
+
+    // Fragments lost here were built and never started
+    started_base = started - int'(fragments_built);
     cluster_max = 12;
     track_max = 6;
     end_test();
@@ -748,22 +908,26 @@ module tb_fragment_builder;
 
   // DR-03, link side reset alone in mid-fragment, twice
   task automatic test_link_reset();
-    int first, lost_before, in_fifo;
+    int first, lost_before, in_fifo, lost_pulses_before;
     begin_test("link_reset_mid_fragment");
     cluster_max = 60;
     track_max = 20;
     for (int round = 0; round < 2; round++) begin
       lost_before = lost_fragments;
+      lost_pulses_before = lost_pulses;
       add_events(8, 1'b0);
       wait_mid_fragment();
+      hold_link_for_fragments(2);
       @(posedge clk);
-      in_fifo = int'(fragments_built) - (seen_fragments - seen_base);
+      in_fifo = int'(fragments_built) - (started - started_base);
       #2 link_request = 1'b1;
       clear_upstream();
       resume_first = expected_count;
       link_cycles(3);
       seen_base = seen_fragments;
+      started_base = started;
       link_request = 1'b0;
+      lff_mode = 0;
 
       // Present an event in the first link cycle after the reset ends
       while (rst) @(posedge clk);
@@ -779,6 +943,9 @@ module tb_fragment_builder;
       check(fragments_dropped == 1,
             $sformatf("round %0d: fragments_dropped is %0d after the reset, expected 1", round,
                       fragments_dropped));
+      check(lost_pulses - lost_pulses_before == in_fifo,
+            $sformatf("round %0d: %0d fragment_lost pulses, expected %0d complete fragments in the output FIFO",
+                      round, lost_pulses - lost_pulses_before, in_fifo));
       $display("tb_fragment_builder: note link reset %0d lost %0d fragments, %0d of them complete in the output FIFO (one cut on the link)",
                round, lost_fragments - lost_before, in_fifo);
     end
@@ -802,6 +969,8 @@ module tb_fragment_builder;
     test_lff_random();
     test_lff_bursts();
     test_pause();
+    test_block_upsets();
+    test_fifo_upsets();
     test_flush();
     test_bunch_reset();
     test_link_reset();

@@ -3,10 +3,10 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/tb_units2/router
-cases=${ROUTER_CASES:-$root/tests/cases/router}
-mkdir -p "$out"
 cd "$root"
+out=${BUILD:-build}/tb_units2/router
+cases=${ROUTER_CASES:-tests/cases/router}
+mkdir -p "$out"
 passed=0
 failed=0
 

@@ -6,7 +6,7 @@ module tb_router;
 
   /* verilator lint_off BLKSEQ */
   /* verilator lint_off UNUSEDSIGNAL */
-  localparam int LAT = 2;
+  localparam int LAT = 3;
   localparam int WAIT_LIMIT = 200000;
 
   int passed, failed;
@@ -38,35 +38,46 @@ module tb_router;
   logic [2:0][15:0]                pt_link_copies;
   logic [NUM_LINKS-1:0]            entry_valid, entry_ready;
   commit_entry_t [NUM_LINKS-1:0]   entry;
+  accept_desc_t                    event_desc;
   logic [NUM_LINKS-1:0]            sel_rd_req, sel_rd_copy, sel_rd_double, sel_release;
   logic [NUM_LINKS-1:0][9:0]       sel_rd_addr;
   logic [NUM_LINKS-1:0][25:0]      sel_rd_data;
-  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, stage_wr_parity, fill_valid, fill_ready;
+  logic [NUM_REGIONS-1:0]          bank_free, stage_wr_en, fill_valid, fill_ready;
   logic [NUM_REGIONS-1:0][8:0]     stage_wr_addr;
-  logic [NUM_REGIONS-1:0][63:0]    stage_wr_data;
+  logic [NUM_REGIONS-1:0][71:0]    stage_wr_data;
   staging_desc_t [NUM_REGIONS-1:0] fill_desc;
-  logic                            status_valid, status_ready, busy;
+  logic                            status_valid, status_ready;
   route_status_t                   status;
+  logic                            tap_start, tap_end;
+  logic [23:0]                     tap_l1id;
+  logic [7:0]                      tap_ecr;
+  logic [11:0]                     tap_bcid;
+  logic [1:0]                      tap_valid;
+  logic [95:0]                     tap_word;
+  logic [7:0]                      tap_link;
+  logic [15:0]                     tap_position;
   logic                            bend_write;
   logic [9:0]                      bend_address, bend_write_data, bend_read_data;
   logic                            bend_err_single, bend_err_double;
-  logic                            datapath_error;
+  logic                            datapath_error, entry_mismatch;
 
   region_router #(.SEL_READ_LAT(LAT)) dut (
     .clk, .rst_tmr, .rst, .run, .pt_link_copies,
-    .entry_valid, .entry_ready, .entry,
+    .entry_valid, .entry_ready, .entry, .event_desc,
     .sel_rd_req, .sel_rd_copy, .sel_rd_addr, .sel_rd_data, .sel_rd_double, .sel_release,
-    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data, .stage_wr_parity,
+    .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,
     .fill_valid, .fill_desc, .fill_ready,
-    .status_valid, .status_ready, .status, .busy,
+    .status_valid, .status_ready, .status,
+    .tap_start, .tap_l1id, .tap_ecr, .tap_bcid, .tap_end, .tap_valid, .tap_word, .tap_link,
+    .tap_position,
     .bend_write, .bend_address, .bend_write_data, .bend_read_data,
-    .bend_err_single, .bend_err_double, .datapath_error);
+    .bend_err_single, .bend_err_double, .datapath_error, .entry_mismatch);
 
   // Vectors
   string folder;
   int    events;
   string event_name [$];
-  int    event_l1id [$], event_pt_link [$], event_stall [$];
+  int    event_l1id [$], event_pt_link [$], event_stall [$], event_double [$];
   int    event_delay [$][16];
   int    link_info [$][12];
   int    link_word_first [$];
@@ -74,16 +85,16 @@ module tb_router;
   int    region_info [$][9];
   int    region_first [$];
   int    expect_addr [$];
-  logic [63:0] expect_data [$];
-  int    status_info [$][9];
+  logic [71:0] expect_data [$];
+  int    status_info [$][10];
   logic [9:0] bend_table [1024];
 
   task automatic load_vectors(output bit ok);
     string path, line, token, name;
     int file, fields, values [20];
     logic [25:0] word;
-    logic [63:0] data;
-    int delays [16], info [12], region [9], record [9];
+    logic [71:0] data;
+    int delays [16], info [12], region [9], record [10];
 
     ok = 1'b0;
     path = {folder, "/bend.txt"};
@@ -109,9 +120,10 @@ module tb_router;
       return;
     end
     for (int e = 0; e < events; e++) begin
-      fields = $fscanf(file, "%s %s %h %d %d", token, name, values[0], values[1], values[2]);
+      fields = $fscanf(file, "%s %s %h %d %d %d", token, name, values[0], values[1], values[2],
+                       values[3]);
       for (int k = 0; k < 16; k++) fields += $fscanf(file, "%d", delays[k]);
-      if (fields != 21 || token != "event") begin
+      if (fields != 22 || token != "event") begin
         check(1'b0, $sformatf("%s: unparsed event line %0d", path, e));
         return;
       end
@@ -119,21 +131,24 @@ module tb_router;
       event_l1id.push_back(values[0]);
       event_pt_link.push_back(values[1]);
       event_stall.push_back(values[2]);
+      event_double.push_back(values[3]);
       event_delay.push_back(delays);
 
+      // copy, start, clusters, tracks, missing, truncated, damaged, outcomes, low bits, words
       for (int k = 0; k < 16; k++) begin
         fields = $fscanf(file, "%s", token);
-        for (int n = 0; n < 13; n++) fields += $fscanf(file, "%d", values[n]);
-        if (fields != 14 || token != "link" || values[0] != k) begin
+        for (int n = 0; n < 12; n++) fields += $fscanf(file, "%d", values[n]);
+        if (fields != 13 || token != "link" || values[0] != k) begin
           check(1'b0, $sformatf("%s: unparsed link %0d of event %s", path, k, name));
           return;
         end
-        for (int n = 0; n < 12; n++) info[n] = values[n + 1];
+        for (int n = 0; n < 11; n++) info[n] = values[n + 1];
+        info[11] = 0;
         link_info.push_back(info);
         link_word_first.push_back(link_words.size());
-        for (int w = 0; w < values[12]; w++) begin
+        for (int w = 0; w < values[11]; w++) begin
           if ($fscanf(file, "%h", word) != 1) begin
-            check(1'b0, $sformatf("%s: unparsed FIFO word of event %s", path, name));
+            check(1'b0, $sformatf("%s: unparsed ring word of event %s", path, name));
             return;
           end
           link_words.push_back(word);
@@ -160,10 +175,10 @@ module tb_router;
         end
       end
 
-      fields = $fscanf(file, "%s %h %h %h %h %h %d %d %d %h", token, record[0], record[1],
+      fields = $fscanf(file, "%s %h %h %h %h %h %d %d %d %h %d", token, record[0], record[1],
                        record[2], record[3], record[4], record[5], record[6], record[7],
-                       record[8]);
-      if (fields != 10 || token != "status") begin
+                       record[8], record[9]);
+      if (fields != 11 || token != "status") begin
         check(1'b0, $sformatf("%s: unparsed status of event %s", path, name));
         return;
       end
@@ -173,27 +188,32 @@ module tb_router;
     ok = 1'b1;
   endtask
 
-  // Selector read ports: event FIFO copies behind a fixed read latency
-  logic [25:0] fifo [16][2][1024];
-  logic        pipe_valid [16][LAT];
+  // Selector read ports: both rings of each link behind a fixed read latency. The event's
+  // double_word link returns its first word of the event as uncorrectable.
+  logic [25:0] ring [16][2][1024];
   logic        pipe_copy [16][LAT];
   logic [9:0]  pipe_addr [16][LAT];
+  logic        pipe_double [16][LAT];
   int          window_start [16], window_size [16], window_copy [16];
-  bit          window_open [16];
-  int          stray_reads;
+  bit          window_open [16], double_due [16];
+  int          stray_reads, doubles_sent;
 
   always @(posedge clk)
     for (int k = 0; k < 16; k++) begin
       for (int s = LAT - 1; s > 0; s--) begin
-        pipe_valid[k][s] <= pipe_valid[k][s-1];
         pipe_copy[k][s] <= pipe_copy[k][s-1];
         pipe_addr[k][s] <= pipe_addr[k][s-1];
+        pipe_double[k][s] <= pipe_double[k][s-1];
       end
-      pipe_valid[k][0] <= sel_rd_req[k];
       pipe_copy[k][0] <= sel_rd_copy[k];
       pipe_addr[k][0] <= sel_rd_addr[k];
+      pipe_double[k][0] <= sel_rd_req[k] && double_due[k];
+      if (sel_rd_req[k] && double_due[k]) begin
+        double_due[k] = 1'b0;
+        doubles_sent++;
+      end
 
-      // Every read must fall inside the committed copy of the event being placed
+      // Every read must fall inside the kept frame of the event being placed
       if (sel_rd_req[k]) begin
         int offset = (int'(sel_rd_addr[k]) - window_start[k] + 1024) % 1024;
         if (!window_open[k] || int'(sel_rd_copy[k]) != window_copy[k] ||
@@ -207,15 +227,15 @@ module tb_router;
     end
 
   for (genvar k = 0; k < 16; k++) begin : gen_read
-    assign sel_rd_data[k] = fifo[k][pipe_copy[k][LAT-1]][pipe_addr[k][LAT-1]];
+    assign sel_rd_data[k] = ring[k][pipe_copy[k][LAT-1]][pipe_addr[k][LAT-1]];
+    assign sel_rd_double[k] = pipe_double[k][LAT-1];
   end
-  assign sel_rd_double = '0;
 
   // Engines: two banks per region, held for a while after each handover
   int full_banks [8], hold_left [8][$], stall;
   int unsigned seed;
   int handed [8], wrong_bank_writes;
-  logic [63:0] bank_data [8][512];
+  logic [71:0] bank_data [8][512];
   bit          bank_written [8][512];
   int          bank_writes [8], double_writes [8];
 
@@ -251,25 +271,26 @@ module tb_router;
     end
   end
 
-  // Check the staging write parity in every cycle out of reset, over the enable, the address
-  // and the 52 bits that the engine stores
-  int parity_errors, parity_writes;
+  // Check the check bits of every staging write against the code, overflowed regions too
+  int code_errors, code_writes;
 
   always @(posedge clk)
     if (!rst)
-      for (int r = 0; r < 8; r++) begin
-        if (^{stage_wr_en[r], stage_wr_addr[r], stage_wr_data[r][62:47], stage_wr_data[r][35:0],
-              stage_wr_parity[r]}) begin
-          parity_errors++;
-          if (parity_errors <= 5)
-            $display("tb_router: FAIL region %0d write parity wrong, enable %0d address %0d word %h",
-                     r, stage_wr_en[r], stage_wr_addr[r], stage_wr_data[r]);
+      for (int r = 0; r < 8; r++)
+        if (stage_wr_en[r]) begin
+          logic [7:0] want;
+          want = 8'(ecc_pkg::encode(ecc_pkg::data_t'(stage_wr_data[r][63:0]), 64));
+          code_writes++;
+          if (stage_wr_data[r][71:64] != want) begin
+            code_errors++;
+            if (code_errors <= 5)
+              $display("tb_router: FAIL region %0d address %0d codeword %h, check bits should be %h",
+                       r, stage_wr_addr[r], stage_wr_data[r], want);
+          end
         end
-        parity_writes += int'(stage_wr_en[r]);
-      end
 
   // Staged words of the order cases, kept for a direct comparison
-  logic [63:0] order_words [3][8][512];
+  logic [71:0] order_words [3][8][512];
   bit          order_seen [3][8][512];
 
   function automatic void check_region(int r, int e, staging_desc_t desc);
@@ -277,7 +298,7 @@ module tb_router;
     int info [9];
     int first, core, overlap, tracks, first_wrong, misses;
     string label;
-    logic [63:0] got, want;
+    logic [71:0] got, want;
     bit used [512];
 
     if (e >= events) begin
@@ -313,7 +334,7 @@ module tb_router;
     for (int w = 0; w < core + overlap + tracks; w++) begin
       int address = expect_addr[first + w];
       if (address < 0) continue;
-      got = bank_written[r][address] ? bank_data[r][address] : 64'hx;
+      got = bank_written[r][address] ? bank_data[r][address] : 72'hx;
       want = expect_data[first + w];
       if (got !== want && first_wrong < 0) begin
         first_wrong = address;
@@ -357,21 +378,22 @@ module tb_router;
   always @(posedge clk)
     if (status_valid && status_ready) begin
       if (statuses < events) begin
-        int record [9];
+        int record [10];
         string label;
         record = status_info[statuses];
         label = event_name[statuses];
         check(status.l1id == 24'(record[0]) && status.links_missing == 16'(record[1]) &&
-              status.links_truncated == 16'(record[2]) && status.copy_a_failed == 16'(record[3]) &&
-              status.copy_b_failed == 16'(record[4]) && status.l1id_error == (record[5] != 0) &&
+              status.links_truncated == 16'(record[2]) && status.copy_a_bad == 16'(record[3]) &&
+              status.copy_b_bad == 16'(record[4]) && status.damaged_kept == (record[5] != 0) &&
               status.size_error == (record[6] != 0) && status.crc_error == (record[7] != 0) &&
-              status.regions_overflowed == 8'(record[8]) && !status.datapath_error,
-              $sformatf("%s: status %h %h %h %h %h %0d%0d%0d %h %0d, expected %h %h %h %h %h %0d%0d%0d %h 0",
+              status.regions_overflowed == 8'(record[8]) &&
+              status.datapath_error == (record[9] != 0),
+              $sformatf("%s: status %h %h %h %h %h %0d%0d%0d %h %0d, expected %h %h %h %h %h %0d%0d%0d %h %0d",
                         label, status.l1id, status.links_missing, status.links_truncated,
-                        status.copy_a_failed, status.copy_b_failed, status.l1id_error,
+                        status.copy_a_bad, status.copy_b_bad, status.damaged_kept,
                         status.size_error, status.crc_error, status.regions_overflowed,
                         status.datapath_error, record[0], record[1], record[2], record[3],
-                        record[4], record[5], record[6], record[7], record[8]));
+                        record[4], record[5], record[6], record[7], record[8], record[9]));
       end else begin
         check(1'b0, "status record beyond the last event");
       end
@@ -380,12 +402,121 @@ module tb_router;
 
   always @(posedge clk) status_ready <= stall == 0 ? 1'b1 : ($urandom(seed) % 4) != 0;
 
-  // Error flags
-  int error_cycles, releases;
+  // Error pulses, each counted with the event being placed
+  int error_cycles, mismatch_pulses, releases, pulse_event;
+  int error_events [$], mismatch_events [$];
+  longint cycle, accept_cycle;
 
   always @(posedge clk) begin
-    error_cycles += int'(datapath_error);
+    cycle++;
+    if (sel_release[0])
+      $display("tb_router: event %0d %s released %0d cycles after its accept", releases,
+               event_name[releases], cycle - accept_cycle);
+    if (datapath_error) begin
+      error_cycles++;
+      error_events.push_back(pulse_event);
+    end
+    if (entry_mismatch) begin
+      mismatch_pulses++;
+      mismatch_events.push_back(pulse_event);
+    end
     releases += int'(sel_release[0]);
+  end
+
+  // Spy tap: every object word read from a kept frame, once, between the event's strobes
+  typedef struct {
+    int          link;
+    int          position;
+    logic [47:0] pair;
+  } tap_item_t;
+
+  tap_item_t tap_items [$];
+  int  tap_events, tap_errors, tap_pairs;
+  bit  tap_open;
+
+  function automatic void tap_fail(string what);
+    tap_errors++;
+    if (tap_errors <= 5) $display("tb_router: FAIL tap: %s", what);
+  endfunction
+
+  function automatic void tap_close(int e);
+    int expected, info [12], first, base, misses;
+    bit used [$];
+    expected = 0;
+    misses = 0;
+    for (int n = 0; n < tap_items.size(); n++) used.push_back(1'b0);
+    for (int k = 0; k < 16; k++) begin
+      info = link_info[16*e + k];
+      if (info[4] != 0) continue;
+      first = link_word_first[16*e + k];
+      base = first + 2;
+      for (int i = 0; i < info[2] + info[3]; i++) begin
+        logic [47:0] want;
+        bit found = 1'b0;
+        want = {link_words[base + 4 + 2*i][23:0], link_words[base + 3 + 2*i][23:0]};
+        expected++;
+        for (int n = 0; n < tap_items.size(); n++)
+          if (!found && !used[n] && tap_items[n].link == k && tap_items[n].position == 3 + 2*i &&
+              tap_items[n].pair == want) begin
+            used[n] = 1'b1;
+            found = 1'b1;
+          end
+        if (!found) misses++;
+      end
+    end
+    if (misses != 0 || tap_items.size() != expected)
+      tap_fail($sformatf("%s: %0d pairs seen, %0d expected, %0d not found", event_name[e],
+                         tap_items.size(), expected, misses));
+    tap_pairs += tap_items.size();
+    tap_items.delete();
+  endfunction
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (tap_start && (tap_end || tap_valid != '0)) tap_fail("start strobe beside words or the end");
+      if (tap_end && tap_valid != '0) tap_fail("end strobe beside words");
+      if (tap_start) begin
+        if (tap_open) tap_fail("start strobe inside an event");
+        if (tap_events >= events) tap_fail("start strobe beyond the last event");
+        else if (tap_l1id != 24'(event_l1id[tap_events]) || tap_ecr != 8'(tap_events + 1) ||
+                 tap_bcid != 12'(7 * tap_events + 3))
+          tap_fail($sformatf("%s: start strobe carries %h %h %h", event_name[tap_events], tap_l1id,
+                             tap_ecr, tap_bcid));
+        tap_open = 1'b1;
+      end
+      for (int b = 0; b < 2; b++)
+        if (tap_valid[b]) begin
+          tap_item_t item;
+          if (!tap_open) tap_fail("word outside an event");
+          item.link = int'(tap_link[4*b +: 4]);
+          item.position = int'(tap_position[8*b +: 8]);
+          item.pair = tap_word[48*b +: 48];
+          tap_items.push_back(item);
+        end
+      if (tap_end) begin
+        if (!tap_open) tap_fail("end strobe outside an event");
+        else tap_close(tap_events);
+        tap_open = 1'b0;
+        tap_events++;
+      end
+    end
+
+  // A bend table read must never meet a write of the same word in one clock
+  int bend_collisions;
+
+  always @(posedge clk)
+    if (dut.u_bend.read_en && dut.u_bend.write_en && dut.u_bend.read_addr == dut.u_bend.write_addr) begin
+      bend_collisions++;
+      if (bend_collisions <= 3)
+        $display("tb_router: FAIL bend table word %0d read and written in one clock",
+                 dut.u_bend.read_addr);
+    end
+
+  int bend_singles, bend_doubles;
+
+  always @(posedge clk) begin
+    bend_singles += int'(bend_err_single);
+    bend_doubles += int'(bend_err_double);
   end
 
   // Commit entries, one event at a time, each link after its own delay
@@ -398,7 +529,7 @@ module tb_router;
       // Change PT_LINK only while nothing is placed
       if (pt_link_copies[0] != 16'(event_pt_link[e])) begin
         waited = 0;
-        while (handed[0] < e || handed[7] < e || busy) begin
+        while (handed[0] < e || handed[7] < e || statuses < e) begin
           @(posedge clk);
           if (++waited > WAIT_LIMIT) begin
             check(1'b0, $sformatf("time-out before PT_LINK of %s", event_name[e]));
@@ -409,27 +540,30 @@ module tb_router;
       end
       #1 stall = event_stall[e];
 
-      // Store each committed copy, then offer the entries in delay order
+      // Store each kept frame with its record in its ring, then offer the entries in delay order
       for (int k = 0; k < 16; k++) begin
         info = link_info[16*e + k];
         first = link_word_first[16*e + k];
-        for (int w = 0; w < info[11]; w++)
-          fifo[k][info[0]][(info[1] + w) % 1024] = link_words[first + w];
+        for (int w = 0; w < info[10]; w++)
+          ring[k][info[0]][(info[1] - 2 + w + 1024) % 1024] = link_words[first + w];
         fresh = '0;
+        fresh.event_low = 4'(info[9]);
+        fresh.missing = info[4] != 0;
         fresh.copy = info[0] != 0;
         fresh.start = 10'(info[1]);
         fresh.clusters = 7'(info[2]);
         fresh.tracks = 7'(info[3]);
-        fresh.l1id = 24'(event_l1id[e]);
-        fresh.missing = info[4] != 0;
         fresh.truncated = info[5] != 0;
-        fresh.copy_a_failed = info[6] != 0;
-        fresh.copy_b_failed = info[7] != 0;
-        fresh.l1id_error = info[8] != 0;
-        fresh.size_error = info[9] != 0;
-        fresh.crc_error = info[10] != 0;
+        fresh.damaged = info[6] != 0;
+        fresh.outcome_a = copy_outcome_t'(info[7]);
+        fresh.outcome_b = copy_outcome_t'(info[8]);
         entry[k] = fresh;
       end
+      event_desc = '0;
+      event_desc.ecr_count = 8'(e + 1);
+      event_desc.l1id = 24'(event_l1id[e]);
+      event_desc.bcid = 12'(7 * e + 3);
+      event_desc.orbit = 32'(e);
       clock_count = 0;
       waited = 0;
       forever begin
@@ -453,24 +587,49 @@ module tb_router;
         window_open[k] = info[4] == 0;
         window_start[k] = info[1];
         window_copy[k] = info[0];
-        window_size[k] = info[11];
+        window_size[k] = info[10] - 2;
+        double_due[k] = k == event_double[e];
       end
+      pulse_event = e;
+      accept_cycle = cycle;
       #1 entry_valid = '0;
       accepted = e + 1;
       $display("tb_router: event %0d %s accepted", e, event_name[e]);
     end
   endtask
 
+  // Host window: write the table with gaps so that polls and scrub reads fall between the
+  // writes, then read part of it back
+  task automatic load_bend();
+    int mismatches;
+    for (int index = 0; index < 1024; index++) begin
+      #1 bend_write = 1'b1;
+      bend_address = 10'(index);
+      bend_write_data = bend_table[index];
+      @(posedge clk);
+      #1 bend_write = 1'b0;
+      repeat (index % 3) @(posedge clk);
+    end
+    mismatches = 0;
+    for (int index = 0; index < 1024; index += 61) begin
+      #1 bend_address = 10'(index);
+      repeat (10) @(posedge clk);
+      if (bend_read_data != bend_table[index]) mismatches++;
+    end
+    check(mismatches == 0, $sformatf("%0d bend table read-backs differ", mismatches));
+  endtask
+
   // Sequence
   initial begin
     bit ok;
-    int waited, mismatches;
+    int waited, mismatches, singles_before;
 
     rst_tmr = 3'b111;
     rst = 1'b1;
     run = 1'b0;
     entry_valid = '0;
     entry = '0;
+    event_desc = '0;
     bend_write = 1'b0;
     bend_address = '0;
     bend_write_data = '0;
@@ -479,14 +638,15 @@ module tb_router;
     seed = 32'd12345;
     for (int k = 0; k < 16; k++) begin
       for (int a = 0; a < 1024; a++) begin
-        fifo[k][0][a] = {2'b11, 24'hDEAD00 | 24'(a)};
-        fifo[k][1][a] = {2'b11, 24'hBEEF00 | 24'(a)};
+        ring[k][0][a] = {2'b11, 24'hDEAD00 | 24'(a)};
+        ring[k][1][a] = {2'b11, 24'hBEEF00 | 24'(a)};
       end
       for (int s = 0; s < LAT; s++) begin
-        pipe_valid[k][s] = 1'b0;
         pipe_copy[k][s] = 1'b0;
         pipe_addr[k][s] = '0;
+        pipe_double[k][s] = 1'b0;
       end
+      double_due[k] = 1'b0;
     end
 
     if (!$value$plusargs("cases=%s", folder)) begin
@@ -502,27 +662,22 @@ module tb_router;
     rst = 1'b0;
     repeat (5) @(posedge clk);
 
-    // Load the bend table through the host window and read part of it back
-    for (int index = 0; index < 1024; index++) begin
-      #1 bend_write = 1'b1;
-      bend_address = 10'(index);
-      bend_write_data = bend_table[index];
-      @(posedge clk);
-    end
-    #1 bend_write = 1'b0;
-    mismatches = 0;
-    for (int index = 0; index < 1024; index += 61) begin
-      #1 bend_address = 10'(index);
-      repeat (8) @(posedge clk);
-      if (bend_read_data != bend_table[index]) mismatches++;
-    end
-    check(mismatches == 0, $sformatf("%0d bend table read-backs differ", mismatches));
+    load_bend();
     $display("tb_router: bend table loaded");
+
+    // Upset two table words, one of them the bending track's (pT 39, index 334), and let
+    // the scrub correct them
+    singles_before = bend_singles;
+    dut.u_bend.backdoor_flip(334, 4);
+    @(posedge clk);
+    dut.u_bend.backdoor_flip(1000, 12);
+    repeat (12000) @(posedge clk);
+    check(bend_singles - singles_before >= 2 && bend_doubles == 0,
+          $sformatf("bend table upsets: %0d corrected, %0d uncorrectable, expected 2 and 0",
+                    bend_singles - singles_before, bend_doubles));
     #1 run = 1'b1;
 
-    fork
-      produce();
-    join
+    produce();
 
     // Let the last event drain
     waited = 0;
@@ -534,6 +689,7 @@ module tb_router;
         break;
       end
     end
+    repeat (20) @(posedge clk);
     for (int r = 0; r < 8; r++)
       check(handed[r] == events, $sformatf("region %0d: %0d handovers for %0d events", r,
                                            handed[r], events));
@@ -541,12 +697,25 @@ module tb_router;
     check(releases == events, $sformatf("%0d selector releases for %0d events", releases, events));
     check(stray_reads == 0, $sformatf("%0d selector reads outside the event", stray_reads));
     check(wrong_bank_writes == 0, $sformatf("%0d staging writes into a full bank", wrong_bank_writes));
-    check(error_cycles == 0, $sformatf("datapath_error asserted in %0d cycles", error_cycles));
-    $display("tb_router: staging write parity checked on %0d writes, %0d cycles wrong",
-             parity_writes, parity_errors);
-    check(parity_writes > 0 && parity_errors == 0,
-          $sformatf("staging write parity wrong in %0d cycles, %0d writes seen", parity_errors,
-                    parity_writes));
+    $display("tb_router: staging codewords checked on %0d writes, %0d wrong", code_writes,
+             code_errors);
+    check(code_writes > 0 && code_errors == 0,
+          $sformatf("%0d staging writes with wrong check bits of %0d", code_errors, code_writes));
+
+    // One pulse of each kind, in its own event
+    check(doubles_sent == 1 && error_cycles == 1 && error_events.size() == 1 &&
+          event_name[error_events[0]] == "double_word",
+          $sformatf("datapath_error asserted in %0d cycles for %0d uncorrectable words", error_cycles,
+                    doubles_sent));
+    check(mismatch_pulses == 1 && event_name[mismatch_events[0]] == "skewed_entry",
+          $sformatf("entry_mismatch pulsed %0d times, expected once in skewed_entry",
+                    mismatch_pulses));
+
+    $display("tb_router: tap showed %0d object pairs in %0d events", tap_pairs, tap_events);
+    check(tap_events == events && tap_errors == 0 && !tap_open,
+          $sformatf("tap: %0d events closed of %0d, %0d errors", tap_events, events, tap_errors));
+    check(bend_collisions == 0, $sformatf("%0d bend table reads met a write of their word",
+                                          bend_collisions));
 
     // The order cases must stage the same core clusters and tracks
     mismatches = 0;
