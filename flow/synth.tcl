@@ -21,7 +21,9 @@ hierarchy -check -top $top
 write_json $out/${top}_rtl.json
 
 # Map to ECP5 cells. ABC's own equivalence check of every mapped snippet
-# (&verify) changes no cell and costs run time, so it is left out.
+# (&verify) changes no cell and costs run time, so it is left out. Wide LUTs
+# are left to LUT4 cells, because each PFUMX takes a logic cell of its own
+# after packing and ties two LUTs to one slice.
 scratchpad -set abc9.verify 0
-synth_ecp5 -top $top -json $out/$top.json
+synth_ecp5 -nowidelut -top $top -json $out/$top.json
 tee -o $out/stat.txt stat
