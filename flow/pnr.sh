@@ -3,13 +3,14 @@
 set -uo pipefail
 seed=${1:-1}
 top=${TOP:-pf_top}
-out=build/pnr/seed$seed
+json=${PNR_JSON:-build/synth/$top.json}
+out=${PNR_OUT:-build/pnr}/seed$seed
 mkdir -p "$out"
 
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-  --json build/synth/$top.json \
+  --json "$json" \
   --lpf flow/lpf/pins.lpf --lpf flow/lpf/clocks.lpf \
   --pre-place flow/preplace.py \
   --placer static --seed "$seed" \

@@ -128,7 +128,6 @@ module pf_top
 
   logic [31:0]          lane_mask;
   logic [NUM_LANES-1:0] lane_aligned, ring_busy, ring_reset, lane_lock_lost, lane_frame_dropped;
-  logic [6:0]           lane_taps [NUM_LANES];
   logic [9:0]           ring_raddr [NUM_LANES];
   logic [9:0]           ring_commit [NUM_LANES];
   logic [9:0]           ring_release [NUM_LANES];
@@ -183,7 +182,7 @@ module pf_top
       .ring_raddr(ring_raddr[lane]), .ring_rdata(ring_rdata[lane]),
       .ring_commit(ring_commit[lane]), .ring_release(ring_release[lane]),
       .ring_busy(ring_busy[lane]), .ring_reset(ring_reset[lane]),
-      .aligned(lane_aligned[lane]), .tap(lane_taps[lane]),
+      .aligned(lane_aligned[lane]), .tap(),
       .lock_lost(lane_lock_lost[lane]), .frame_dropped(lane_frame_dropped[lane]));
   end
 
