@@ -43,7 +43,7 @@ def load_top(path, top_name):
             fail(f"{path} has {len(tops)} top modules, name one with --top")
         name = tops[0]
     print(f"check_tmr: read {path} ({name}, {time.time() - started:.1f} s)")
-    return name, modules[name]
+    return name, modules[name], modules
 
 
 # Every tmr_reg, reset_sync_tmr and triplicated sync_level keeps a wire whose
@@ -60,6 +60,19 @@ def markers_of(module):
             continue
         path = net.rsplit(".", 1)[0] if "." in net else ""
         markers[path] = bits
+    return markers
+
+
+# A module that keeps an inout port, such as the spy buffer, stays a submodule
+# in the elaborated netlist, so its markers are collected through its instance
+def markers_below(modules, module, prefix=""):
+    markers = {f"{prefix}{path}" if path else prefix.rstrip("."): bits
+               for path, bits in markers_of(module).items()}
+    for name, cell in module.get("cells", {}).items():
+        child = modules.get(cell.get("type"))
+        if child is None or attribute_int(child.get("attributes", {}).get("blackbox", "0")):
+            continue
+        markers.update(markers_below(modules, child, f"{prefix}{name}."))
     return markers
 
 
@@ -109,16 +122,16 @@ def main():
         check_log(args.log)
 
     # Collect the markers
-    top, module = load_top(args.netlist, args.top)
-    markers = markers_of(module)
+    top, module, modules = load_top(args.netlist, args.top)
+    markers = markers_below(modules, module)
     if not markers:
         fail(f"no tmr_protected markers in {args.netlist}, so nothing can be checked")
     print(f"check_tmr: {len(markers)} protected cells, {sum(markers.values())} protected bits in the netlist")
 
     # Compare with the elaborated RTL
     if args.rtl:
-        _, rtl_module = load_top(args.rtl, top)
-        rtl_markers = markers_of(rtl_module)
+        _, rtl_module, rtl_modules = load_top(args.rtl, top)
+        rtl_markers = markers_below(rtl_modules, rtl_module)
         if not rtl_markers:
             fail(f"no tmr_protected markers in {args.rtl}")
         print(f"check_tmr: {len(rtl_markers)} protected cells, {sum(rtl_markers.values())} protected bits after elaboration")
