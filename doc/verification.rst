@@ -2,42 +2,50 @@ Top-level testbench
 ===================
 
 The top-level testbench runs the real top level, ``pf_top``, with the
-project's behavioural models of the ECP5 primitives, and compares every output
-word with the reference model. It plays the part of everything on the board
-around the FPGA: the timing receiver, the local oscillator, the host on SPI,
-the sixteen front ends with both copies of each link, and the output link
-mezzanine. Every stimulus and expected result comes from one case folder under
-``tests/cases/`` (see the test case chapter). The bench is written in
-SystemVerilog and runs in Verilator with ``--timing``.
+project's behavioural models of the ECP5 primitives and of the two spy SRAMs,
+and compares every output word with the reference model. It plays the part of
+everything on the board around the FPGA: the timing receiver, the local
+oscillator, the host on SPI, the sixteen front ends with both copies of each
+link, the output link mezzanine and the spy SRAMs. Every stimulus and expected
+result comes from one case folder under ``tests/cases/`` (see the test case
+chapter). The bench is written in SystemVerilog and runs in Verilator with
+``--timing``.
 
 Bench structure
 ---------------
 
-.. list-table:: Bench sources in ``sim/tb/``
+.. list-table:: Bench sources
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``tb_top.sv``
+   * - ``sim/tb/tb_top.sv``
      - the board, the run sequence, the table backdoor, the engine cycle
-       check, the BUSY monitor, the domain resets and the closing line
-   * - ``tb_pkg.sv``
-     - check tally, bunch-crossing count, strict reading of the case files
-   * - ``tb_clocks.sv``
+       check, the counter and sticky-bit check, the BUSY monitor, the domain
+       resets with the ring checks, and the closing line
+   * - ``sim/tb/tb_pkg.sv``
+     - register map, check tally, bunch-crossing count, strict reading of the
+       case files
+   * - ``sim/tb/tb_clocks.sv``
      - bunch clock (TTC_CLK) with drift, stop and return, local oscillator
-   * - ``tb_ttc.sv``
+   * - ``sim/tb/tb_ttc.sv``
      - timing receiver, played from ``ttc.txt``
-   * - ``tb_spi.sv``
+   * - ``sim/tb/tb_spi.sv``
      - SPI host, mode 0, 64-bit transactions at 5.95 MHz
-   * - ``tb_lanes.sv``, ``tb_lane_pkg.sv``
+   * - ``sim/tb/tb_lanes.sv``, ``sim/tb/tb_lane_pkg.sv``
      - the 32 lane streams from ``lanes.txt``, serial or parallel
-   * - ``tb_output.sv``
+   * - ``sim/tb/tb_output.sv``
      - output link receiver, LFF_N and LDOWN_N, fragment comparison
-   * - ``tb_flip.sv``
+   * - ``sim/tb/tb_flip.sv``
      - the upset sweep of the triplicated cells and the double upset
-   * - ``tb_paths.svh``
+   * - ``sim/tb/tb_sram.sv``
+     - the two spy SRAMs (``sim/sram/sram_model.sv``) with the board delays
+       of the spy chapter's interface budget
+   * - ``sim/tb/tb_spy_pkg.sv``, ``sim/tb/tb_spy_read.svh``
+     - the records of ``spy.txt`` and the read-back of the spy buffer
+   * - ``sim/tb/tb_paths.svh``
      - every hierarchical path into ``pf_top`` that the bench uses
-   * - ``iddr_hook.svh``
+   * - ``sim/tb/iddr_hook.svh``
      - the hook that the IDDRX2F model includes for parallel lanes
 
 Run sequence
@@ -52,7 +60,7 @@ Every case runs through the same steps.
    are left out and both tables are written straight into the RAM models, as
    described below. The bench then reads 12 bend and 12 calibration entries
    through BEND_DATA and CAL_DATA, reads back every configuration register it
-   wrote, and writes CONTROL.
+   wrote, and writes CONTROL, with SPY_ENABLE set as well in a spy run.
 #. The lanes send idles from the start of the simulation. LANE_ALIGNED is
    read every 50 µs until every lane outside LANE_MASK is aligned. After
    4,000 µs the check fails and the run goes on.
@@ -62,14 +70,24 @@ Every case runs through the same steps.
    This write restores the ECR count that the start ECR incremented and clears
    the ECR-missed flag, so the first fragment carries the count the model
    expects.
+#. The bench clears the four sticky registers and reads the selector counters
+   that it compares at the end. A spy run then waits until the SRAM reports
+   itself initialized.
 #. BC 0 is the first bunch crossing at least 10 crossings later that is a
    multiple of 5 crossings after the lanes started, so every lane is at RD−
    in slot 0. From BC 0 the bench plays ``ttc.txt``, ``lanes.txt``,
    ``host.txt`` and ``lff.txt``, and compares the output as it arrives.
 #. At ``bc_end`` the bench checks that every fragment has arrived, that the
    ENGINE_CYCLES registers read over SPI after the last fragment match its
-   line of ``cycles.txt``, and that the lane streams had no disparity or
-   scheduling fault. It prints the BUSY fraction and the closing line.
+   line of ``cycles.txt``, that the lane streams had no disparity or
+   scheduling fault and were read to the end, the counters and sticky bits
+   against ``outcomes.txt``, the spy records in a spy run, and the SRAM bus.
+   It prints the BUSY fraction and the closing line.
+
+Before the run starts the bench checks that ``regs.txt`` writes the
+``skew_timeout`` and ``event_timeout`` values of ``meta.txt`` to SKEW_TIMEOUT
+and EVENT_TIMEOUT at their addresses in the register map, so a case written
+for another map fails at once.
 
 Clocks
 ------
@@ -108,6 +126,13 @@ returns. The bench checks the ``rd`` field of every frame against its own
 running disparity and fails the run on a difference or on a record that
 finds its lane still busy with an earlier frame.
 
+The bench reads ``lanes.txt`` a window at a time. It keeps the records of the
+next 24,000 slots (20,000 crossings) ahead of the lanes, and drops each
+frame's symbols once they are sent, so a case of any length runs in the same
+memory and the file can be a named pipe. A line that does not parse fails the
+run when it is reached, and the closing checks require that the file was read
+to its end.
+
 In serial mode each lane pin carries 12 bits per crossing at 480.96 Mb/s,
 with a fixed phase offset per lane (``+lane_seed=S``) and an optional jitter
 of ±J ps on every edge (``+lane_jitter=J``). The signal goes through the IB,
@@ -124,12 +149,9 @@ so the word aligners see different positions. The hook needs this line in
    `ifdef TB_IDDR_HOOK `include "iddr_hook.svh" `endif
 
 If the model lacks the line, ``sim/run_top.sh`` builds with a copy of the model
-that has it appended under ``build/tb_top/prim/`` and says so.
-
-Serial lanes cost about ten times the wall time of parallel lanes (453 s
-against about 60 s for ``nominal`` on the stand-in described under Results),
-so every run uses parallel lanes except ``short_frames_serial``, which keeps
-the pin path covered.
+that has it appended and says so. Serial lanes cost about ten times the wall
+time of parallel lanes, so every run uses parallel lanes except
+``short_frames_serial``, which keeps the pin path covered.
 
 Tables
 ------
@@ -180,6 +202,94 @@ compared.
 
 BUSY is sampled once per crossing from BC 0 to ``bc_end``. The bench prints
 the fraction, and ``+busy_limit=L`` makes it a check (below L percent).
+
+Counters and sticky bits
+------------------------
+
+The board counts every kind of event once for the whole board and keeps a
+sticky bit per lane and per link. At the end of every run without a bunch or
+link reset, which would clear or shift them, the bench derives five selector
+counters and two sticky registers from ``outcomes.txt`` and compares them.
+
+.. list-table:: Counts and bits derived from the copy outcomes
+   :header-rows: 1
+
+   * - Register
+     - Expected value, over every event and link
+   * - decisions with a copy NEWER
+     - links with A or B NEWER
+   * - decisions by the skew timeout
+     - links with one copy LATE and the other GOOD, CRC, SIZE or CUT
+   * - decisions by the event timeout
+     - other links with a copy LATE
+   * - entries offered with ``missing``
+     - links with neither copy GOOD, CRC, SIZE or CUT
+   * - entries offered with ``damaged``
+     - links with neither copy GOOD and one of them CRC, SIZE or CUT
+   * - copy sticky bits (bit *n* copy A, bit 16 + *n* copy B)
+     - copies with any outcome but GOOD, except DOWN of a lane that the case
+       masks
+   * - link sticky bits
+     - links with neither copy GOOD in some event
+
+A frame skipped as stale or damaged also sets its copy's sticky bit. In the
+committed cases every such frame belongs to a copy whose outcome is already
+LATE or NEWER, so the rule above gives the same bits. The classification
+counters (stale, damaged skipped, CRC, size, cut) count frames rather than
+decisions and are not compared.
+
+Spy buffer
+----------
+
+With ``+spy`` the bench sets CONTROL.SPY_ENABLE with RUN, waits before BC 0
+for the SRAM to report itself initialized, and reads the buffer back after the
+last fragment as the spy chapter describes under "Reading the buffer". It sets
+SPY_FREEZE, waits for SPY_STATUS to show the buffer frozen with no record
+open, reads SRAM status word 0 until it shows the stream drained, and walks
+the records from the committed pointer backwards. Each record is compared
+with the record of the same event sequence number in ``spy.txt``: the header
+and the trailer word for word, and the data words as sorted lists, because the
+order of the words of different links is free. The walk stops at a blank
+word. In a run without an SRAM reset every record of ``spy.txt`` must be
+found, SPY_RECORDS must count them all with none dropped, and SPY_EVENTS must
+equal the number of events.
+
+Every read of the window is an SPI transaction of 11 µs, so a nominal record
+of 192 words takes 4.3 ms of simulated time. The bench reads the trailer and
+the header of every record over SPI, and the data words of the newest
+``+spy_full=N`` records (1 by default). It reads the data words of the others
+straight from the SRAM models, with their check bits verified.
+
+``spy.txt`` is written by ``model/pfmodel/spy.py`` with the other case files.
+It holds one line per SRAM word, the event sequence number and the word in
+hexadecimal, for every event whose sequence number is a multiple of four. The
+writer assumes that the router reads both words of every object of a kept
+frame, at frame positions 3 + 2\ *i* and 4 + 2\ *i*, one after the other on
+one bus, so that each object fills one data word. A case with a bunch or link
+reset has no ``spy.txt``, because such a reset can cost an event that the
+router has started or restart the sequence numbers.
+
+``sim/tb/tb_sram.sv`` connects two ``sram_model`` devices to the SRAM pins.
+The clock, address, control and write data reach the devices 1 ns after the
+FPGA's pads, and the read data comes back 5 ns after the devices drive it,
+which stands for the 1 ns of flight and the 4 ns of pad delay that the FPGA
+models leave out. At the end of every run the bench requires that the devices
+saw no setup, hold, protocol or period fault and that the two ends never
+drove SRAM_DQ together.
+
+``pf_top`` instantiates the spy buffer with its full 2\ :sup:`21`-word
+address, whose initialization takes 20.9 ms of simulated time. The bench
+therefore forces the SRAM controller's scrub address to its last word once the
+initialization phase has begun, so that the phase ends with its next write. The
+words that are skipped read as zero in the models, which is the blank word.
+With ``+spy_init_us=T`` every initialization after the first runs for T µs
+before it is cut short. When ``pf_top`` passes a smaller SPY_SRAM_ADDR_WIDTH
+to the spy buffer, you define ``TB_SPY_SRAM_BITS`` at the build and the
+initialization runs in full.
+
+The spy path must never raise BUSY. In every link cycle in which the spy FIFO
+holds 384 entries or more or is blocked by a reset, the bench requires that
+any busy level at the timing unit is explained by a ring or by the builder.
 
 Upset sweep
 -----------
@@ -265,6 +375,7 @@ cells took a second one, so most copies and bits of the wide cells were never
 flipped. No sweep was run during a clock loss, a domain reset or a table load
 over SPI, and the RAM upset hooks are not used by this bench.
 
+
 Domain resets
 -------------
 
@@ -278,9 +389,10 @@ number of accepts sent while the board waits for that ECR. The other cases
 have no ``resets`` entry and no such file.
 
 The bench starts the SOFT_RESET write 434 crossings ahead of the reset
-crossing, so that its last bit arrives there, and follows the domain's voted
-reset inside ``pf_top`` (``tb_paths.svh``) to find the release. The access in
-the first cycle after the release depends on the domain.
+crossing, so that its last bit arrives there, and checks that the counter
+reads before it left the write on time. It follows the domain's voted reset
+inside ``pf_top`` (``tb_paths.svh``) to find the release. The access in the
+first cycle after the release depends on the domain.
 
 .. list-table:: Access after the release
    :header-rows: 1
@@ -298,7 +410,8 @@ the first cycle after the release depends on the domain.
      - The frames of the accept sent 130 crossings before the reset are on
        every lane of the side while the reset is released.
    * - sram
-     - The SRAM pins are sampled in every SRAM cycle.
+     - The SRAM pins are sampled in every SRAM cycle, and the first host fetch
+       after SPY_STATUS bit 3 clears reads SRAM status word 0.
 
 The model writes every fragment as for a run without the reset. An accept up
 to 1,500 crossings before a bunch or link reset may still be in flight, so its
@@ -309,6 +422,17 @@ it is open, must be the start of the next fragment at risk, and the first word
 after URESET_N rises again must be 0xB0F00000. Every fragment outside a group
 must arrive and match.
 
+A reset of a lane side, and a link reset for all 32 lanes, is also followed at
+the rings. While a lane's ``ring_reset`` is high its ``ring_commit`` must read
+0, so no frame of that copy is committed while either side of the crossing is
+in reset. After ``ring_reset`` falls, ``ring_commit`` must stay at 0 until the
+lane is aligned again. When it first moves, the bench reads the ring's
+simulation array from entry 0 and requires a complete first frame: both
+record entries and every frame word with correct check bits, tag 00 on the
+frame words, no flag set in the record, a length of 4 + 2 (clusters +
+tracks), H0 equal to the record's Level-1 ID, H1 naming the lane's link, H2
+giving the record's counts, and T0 with the right word count and CRC.
+
 .. list-table:: Checks of each reset
    :header-rows: 1
 
@@ -317,26 +441,31 @@ must arrive and match.
    * - bunch
      - BUSY high in every crossing from the reset to the ECR and low at the
        first accept after it, STATUS bits 6 and 7 set during the wait and bit
-       6 clear after the ECR, URESET_N low, counter 0x0022 unchanged, 0x0027
-       up by the accepts of the wait (one more if the accept of the first
-       cycle was stored), 0x0028 up by 1, 0x0021 up by at most 1
+       6 clear after the ECR, URESET_N low, fragments lost up by at most 1,
+       accepts discarded up by the accepts of the wait (one more if the accept
+       of the first cycle was stored), resyncs up by 1
    * - link
      - SOURCE_ID read back as written in the first cycle, BUSY high from the
        release to the ECR and low at the first accept after it, STATUS as
-       for the bunch reset, URESET_N low, 0x0022 equal to the fragments cut
-       on the output link, 0x0027 equal to the accepts of the wait, and 0x0020
-       at the end equal to the fragments that arrived after the reset
+       for the bunch reset, URESET_N low, fragments lost equal to the
+       fragments cut on the output link, accepts discarded equal to the
+       accepts of the wait, and the ring checks on all 32 lanes
    * - left, right
-     - On every lane of the side the read port closes an open frame with one
-       end or tag 11 word, then hands over nothing until the lane is aligned
-       again and a frame starts. ``aligned`` falls on all 16 lanes, the other
-       side stays aligned, the lock-loss counts of the side are unchanged and
-       URESET_N stays high. When the ECR is at least 60,000 crossings after
-       the reset, LANE_ALIGNED must show the side aligned before it.
+     - ``aligned`` falls on all 16 lanes of the side, the other side stays
+       aligned, the lock-loss counter is unchanged and no lock-lost sticky bit
+       of the side is set, URESET_N stays high, and the ring checks on the 16
+       lanes. When the ECR is at least 60,000 crossings after the reset,
+       LANE_ALIGNED must show the side aligned before it and every lane of
+       the side must commit its first frame before the run ends.
    * - sram
-     - SRAM_CE_N, SRAM_WE_N, SRAM_OE_N and SRAM_ZZ high and SRAM_DQ released
-       in every SRAM cycle from the reset to the ECR, SRAM_CLK[0] running,
-       URESET_N high
+     - SRAM_CE_N, SRAM_WE_N, SRAM_OE_N, SRAM_CKE_N and SRAM_ZZ high,
+       SRAM_ADV_N low, SRAM_BW_N high, SRAM_A zero and SRAM_DQ released in
+       every SRAM cycle of the reset, SRAM_CLK[0] running, no device access
+       for 1,024 SRAM cycles after the release, SPY_STATUS bit 3 clear again,
+       the first fetch after it served with the committed pointer at 0, status
+       word 1 cleared, SPY_EVENTS kept, URESET_N high. In a spy run every
+       record found at the end must belong to an event after the reset, and
+       with ``+spy_init_us`` some captures must have been dropped.
 
 After a link reset the bench writes the configuration of ``regs.txt`` again,
 tables and EXT_L1ID excepted, because the register map does not say whether
@@ -348,26 +477,29 @@ until the next ECR, while the hold conditions of the timing chapter include
 neither the lane nor the SRAM domains. Under either reading the lane and SRAM
 cases give the same fragments, because every accept from 1,500 crossings
 before the reset to the ECR is at risk and EXT_L1ID is written just after the
-ECR. For these domains the bench prints the BUSY crossings, 0x0027 and 0x0028
-and checks none of them.
+ECR. For these domains the bench prints the BUSY crossings and the counters
+and checks neither.
 
 Checks and results
 ------------------
 
 A check is one fragment compared, one engine cycle comparison per fragment,
-one register read-back, or one of the closing checks. The run ends with the
-line ``N passed, M failed`` and a non-zero exit status when M is not zero. An
-unreadable or missing case file, a line that does not parse, a time-out of the
-watchdog (``+watchdog_us``, by default 8 ms plus the case's length) and a
-crash all count as failures.
+one register read-back, one spy record, or one of the closing checks. The run
+ends with the line ``N passed, M failed`` and a non-zero exit status when M is
+not zero. An unreadable or missing case file, a line that does not parse, a
+time-out of the watchdog (``+watchdog_us``, by default 8 ms plus the case's
+length, more for table loads over SPI and spy read-backs) and a crash all
+count as failures.
 
 Running the testbench
 ---------------------
 
-You run the CI set and the release set from the repository root::
+You run the CI set, the release set and the long outage from the repository
+root::
 
    bash sim/run_top.sh short
    bash sim/run_top.sh long
+   bash sim/run_top.sh outage
 
 ``make test-top`` runs the first. The script builds the bench once into
 ``build/tb_top/obj``, runs up to ``TB_JOBS`` cases at a time (4 by default),
@@ -386,7 +518,7 @@ You can name runs after the set to run only those, for example
      - 4
      - runs at a time
    * - ``TB_TIMEOUT``
-     - 900 (short), 1,800 (long)
+     - 900 (short), 1,800 (long), 172,800 (outage)
      - wall-clock limit of one run in seconds
    * - ``TB_BUILD``
      - ``build/tb_top``
@@ -400,14 +532,22 @@ You can name runs after the set to run only those, for example
    * - ``TB_BUILD_JOBS``
      - 8
      - compile jobs of the Verilator build
+   * - ``TB_LANES_PIPE``
+     - unset
+     - feed ``lanes.txt`` of every run through a named pipe
+   * - ``TB_OUTAGE_EVENTS``
+     - 100,000
+     - accepts in the outage of ``link_outage_long``
 
 The short set must match the cases whose ``meta.txt`` has ``ci 1``, and the
 script stops with an error when it does not. A run named in
 ``tests/known_misses.txt`` (a line ``case NAME reason``) is expected to fail.
 It is reported as a miss and does not fail the set, and it fails the set if it
-passes. The long set writes
-``both_copies_long`` into ``build/tb_top/cases`` with the case writer when it
-is not there.
+passes. The long set writes ``both_copies_long`` into ``build/tb_top/cases``
+with the case writer when it is not there, and the outage set does the same
+for ``link_outage_long`` (344 MB) with ``TB_OUTAGE_EVENTS`` accepts in the
+outage. Runs in the mode ``parallel-pipe`` get ``lanes.txt`` through a named
+pipe in ``build/tb_top/pipe/``, beside links to the other case files.
 
 Test plan
 ---------
@@ -423,6 +563,11 @@ Test plan
      - short
      - 20 nominal events at 100 kHz, every word and every engine count
      - the model comparison, DR-07 (key order)
+   * - ``nominal_spy``
+     - short
+     - the same events with the spy enabled, then the records of events 0,
+       4, 8, 12 and 16 read back, the newest over SPI word by word
+     - the spy buffer, SRAM interface, spy never in BUSY
    * - ``max_balanced``
      - short
      - two balanced maximum-occupancy events, engine counts against the model
@@ -437,6 +582,22 @@ Test plan
      - the nominal events with LFF_N low about 30% of the time, at most two
        words after LFF_N
      - output stalls, the builder's LFF_N rule
+   * - ``reset_link_left``
+     - short
+     - a link reset with a fragment on the output link, resume at the ECR,
+       then a left lane reset with copy B serving the events while the left
+       side realigns, with the ring checks
+     - DR-03, the domain reset requirement
+   * - ``skew_beyond``
+     - short
+     - one copy of every link 300 slots late, beyond the skew timeout, S2 of
+       0x5555AAAA in every fragment, the late frames skipped as stale
+     - DR-07, DR-08
+   * - ``header_crc``
+     - short
+     - Level-1 ID bits flipped on one or both copies, NEWER and LATE copies,
+       a link missing and a damaged copy kept
+     - DR-16
    * - ``short_frames_serial``
      - long
      - the lane pins in serial mode with 60 ps of jitter
@@ -449,6 +610,10 @@ Test plan
      - long
      - one table loaded over SPI in each run and sampled back
      - the register windows
+   * - ``nominal_spy_full``
+     - long
+     - as ``nominal_spy``, with every record read over SPI
+     - the spy read window
    * - ``output_stall_random``
      - long
      - random LFF_N bursts on top of ``lff.txt``
@@ -460,6 +625,11 @@ Test plan
    * - ``ties_skew_zero``, ``ties_skew_lead``, ``ties_skew_mixed``
      - long
      - the same tie events with three copy B skews, identical fragments
+     - DR-07
+   * - ``skew_inside``
+     - long
+     - one copy of every link 120 slots late, inside the skew timeout, S2
+       zero
      - DR-07
    * - ``bend_boundary``
      - long
@@ -473,6 +643,11 @@ Test plan
      - long
      - CRC, size and Level-1 ID faults on one or both copies
      - single- and dual-lane CRC errors
+   * - ``stale_ecr``
+     - long
+     - a frame of the last accept before an ECR arriving after it, skipped
+       as stale
+     - DR-16
    * - ``lane_loss_permanent``
      - long
      - copy B of link 7 lost for good, BUSY below 1%
@@ -480,11 +655,26 @@ Test plan
    * - ``lane_loss_transient``
      - long
      - copy A of link 2 lost and back, with realignment
-     - transient lane loss, DR-08 (lane lost mid-event)
+     - transient lane loss
    * - ``masked_lanes``
      - long
      - masked lanes carrying faults that must be ignored
      - LANE_MASK
+   * - ``link_outage``
+     - long
+     - both lanes of link 5 lost for 100 accepts at 100 kHz, the link
+       missing at once, the later fragments equal to the model, BUSY below
+       1%, ``lanes.txt`` through a named pipe
+     - DR-17
+   * - ``link_masked``
+     - long
+     - both lanes of a live link masked by the host and unmasked
+     - DR-17
+   * - ``ring_fill``
+     - long
+     - largest frames filling both rings of a link to the cut while the
+       router waits, a cut frame and a frame not written
+     - DR-09, DR-15
    * - ``clock_loss``, ``clock_loss_host``
      - long
      - bunch clock stopped for two orbits with one dead lane, resume at ECR,
@@ -503,12 +693,6 @@ Test plan
      - the nominal events with one single-copy upset every 200 link cycles,
        fragments and engine counts unchanged
      - triplicated registers, SR-02
-   * - ``reset_link_left``
-     - short
-     - a link reset with a fragment on the output link, resume at the ECR,
-       then a left lane reset with copy B serving the events while the left
-       side realigns
-     - DR-03, the domain reset requirement
    * - ``reset_bunch``, ``reset_link``
      - long
      - one bunch or link reset in mid-traffic, two accepts during the wait,
@@ -521,15 +705,70 @@ Test plan
      - the domain reset requirement
    * - ``reset_sram``
      - long
-     - an SRAM domain reset in mid-traffic
-     - the domain reset requirement
+     - an SRAM domain reset in mid-traffic with the spy enabled, the
+       initialization after it held for 420 µs so that captures meet a full
+       FIFO and are dropped
+     - the domain reset requirement, spy never in BUSY
+   * - ``link_outage_long``
+     - outage
+     - both lanes of link 5 lost for 100,000 accepts at 100 kHz (1 s of
+       board time), ``lanes.txt`` through a named pipe
+     - DR-17
 
-The bench does not yet cover datapath flips, single and double RAM errors, the spy buffer
-and SRAM. The netlist smoke test, the four-state Icarus run and the coverage
-run are release checks, described at the end of this chapter.
+The bench does not yet cover datapath flips or single and double RAM errors.
+The netlist smoke test, the four-state Icarus run and the coverage run are
+release checks, described at the end of this chapter.
 
 Results
 -------
+
+Before ``pf_top`` of the second edition compiled, the bench was built in
+Verilator 5.046 against a stand-in top level with the same ports and the
+hierarchical names of ``tb_paths.svh``. It held the real register bank and SPI
+port and the real spy buffer, with the spy tap replaying the records of
+``spy.txt``, and stand-ins for the lanes, tables and engines. The stand-in is
+not part of the repository. It showed the register map, the spy read-back,
+the SRAM models and the lane stream reading at work, and each new check
+failing once on a bad input.
+
+.. list-table:: Checks seen to fail against the stand-in
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the register bank of that morning, with SKEW_TIMEOUT at 0x0012 and
+       EVENT_TIMEOUT at 0x0015, against cases that write them the other way
+     - ``regs.txt writes 64 to SKEW_TIMEOUT (0x0012) and 5 to EVENT_TIMEOUT
+       (0x0015), meta.txt gives 5 and 64`` and ``read configuration
+       (0x0012): got 00000000, expected 00000040``
+   * - bit 5 of one data word of the records of events 0 and 16 flipped in the
+       tap
+     - ``spy record of event 16, 192 words at 768: data word 60150d602a100029
+       where spy.txt sorts 60150d602a100009`` (read over SPI) and the same
+       for event 0 (read from the SRAM models), ``spy: 3 of 5 records found``
+   * - a symbol ``zz`` on line 20,001 of ``lanes.txt`` of ``link_outage``
+     - ``lanes.txt line 20001: bad or surplus symbol`` at 2.1 ms, then
+       ``lanes.txt read to its end: 2975 frames, 2 lane faults, 251603
+       symbols`` failed
+   * - selectors that never pulse, on ``link_outage``
+     - ``counter 0x0048 grew by 0 over the run, the outcomes give 100``,
+       ``copy sticky bits 00000000, the outcomes give 00200020`` and ``link
+       sticky bits 00000000, the outcomes give 00000020``
+
+With the same stand-in, ``nominal`` with ``+spy`` found all five records
+(one read whole over SPI), ``link_outage`` read its ``lanes.txt`` of 23,401
+lines through a named pipe to the end, and ``reset_sram`` with ``+spy
++spy_init_us=420`` passed every SRAM reset check, with the spy FIFO at its
+peak of 511 entries, three captures dropped and no busy level raised.
+
+Results on the first edition of the design
+------------------------------------------
+
+The runs below were made on the first edition of the design, with lane read
+ports and event FIFOs in the link selectors, and on the bench of that time.
+They are kept for the record, and none of them was repeated on the second
+edition.
+
 
 The bench was first proven against a stand-in top level with the same ports,
 built from the real clock core, both lane sides, the 32 lane receivers, the
@@ -1015,18 +1254,20 @@ runs the row's check there. A row is caught when its check fails, or when it
 does not finish within ``MUTANT_LIMIT`` (900 s), because a check that hangs
 has not passed. Each check also runs on an unchanged copy, and the target
 fails if that copy does not pass. The target fails on any missed row.
+``MUTANT_JOBS`` (4 at most) sets how many checks run at a time, and
+``MUTANT_BUILD`` moves the copies and logs out of ``build/mutants``.
 
 ``flow/mutants/draw.py`` draws the rows with a fixed seed from the RTL files
-whose unit benches finish in a few minutes (lane receiver, side block, router,
-ECC wrapper) and from the two LPF files, whose check
+whose unit benches finish in a few minutes (lane receiver, side block, ECC
+wrapper, link selector) and from the two LPF files, whose check
 (``flow/mutants/check_constraints.py``) compares every site, I/O type and
 frequency with the pin and clock plans. Each fault comes from a fixed list of
-operators. The table is committed before a run. A row whose line has changed
-is marked ``line gone`` by the planting step and stays listed, and
+operators. The table is committed before a run. A live row whose line has
+changed is marked ``line gone`` by the planting step and stays listed, and
 ``draw.py --fill`` adds rows until three RTL rows and one constraint row are
 live. A row shown to be equivalent stays as ``equivalent``.
 
-.. list-table:: Planted bugs on the RTL of ``ac07027`` (906 s)
+.. list-table:: Planted bugs on the RTL of ``f48779d``
    :header-rows: 1
 
    * - Row
@@ -1038,28 +1279,43 @@ live. A row shown to be equivalent stays as ``equivalent``.
    * - m06
      - ``clocks.lpf`` line 6, bunch clock constraint dropped
      - constraint check, 1 fault
-   * - m09
-     - ``lane_side.sv`` line 157, record condition inverted
-     - lane bench, no end within 900 s (181 s unchanged)
-   * - m10
-     - ``region_router.sv`` line 171, ``==`` turned into ``!=``
-     - router bench, 4 passed, 1 failed
-   * - m14
-     - ``lane_receiver.sv`` line 837, enable of the link-domain lane state
-       held low
-     - lane bench, no end within 900 s (186 s unchanged)
+   * - m15
+     - ``lane_side.sv`` line 135, ``pick_first`` set on every tap but the
+       first
+     - lane bench, ``tb_lane`` 7 passed, 8 failed (the lane never aligned),
+       then no end of ``tb_lanes`` within 900 s (86 s unchanged)
+   * - m16
+     - ``link_selector.sv`` line 186, ``id_newer`` set only for an equal ID
+     - selector bench, 30 passed, 6 failed
+   * - m17
+     - ``link_selector.sv`` line 393, ``load_kept`` on every state but
+       ``CANDIDATE``
+     - selector bench, 5 passed, 31 failed
 
-On the RTL of ``4b47e7d`` the same check caught m05, m06, m08, m09 and m10
+The run took 1,180 s with three checks at a time. The unchanged copies passed
+the constraint check in 2 s, the lane bench in 86 s (12,308 checks) and the
+selector bench in 283 s (36 tests). The hang of m15 sets the length of the
+step. With four checks at a time m15 starts with the three selector runs, so
+the step should end about 905 s after it starts. That figure is derived from
+the times above and was not measured.
+
+On the RTL of ``ac07027`` the same check caught m05, m06, m09, m10 and m14
+(906 s), and on the RTL of ``4b47e7d`` it caught m05, m06, m08, m09 and m10
 (907 s). Rows m01, m02, m04 and m07 lost their lines in the third area
-rework, and m08 lost its line in the Icarus fix of the lane receiver. Row
-m03, the reset value of the lane FIFO's full flag, was found equivalent when
-the table was drawn. The lane bench passed with m11, which keeps the side
+rework, and m08 lost its line in the Icarus fix of the lane receiver. Rows m09
+and m14 lost their lines when the lanes began to write their frames straight
+into the rings, and m10 when the router took the new commit entries. The router is no longer in
+the pool.
+
+Row m03, the reset value of the lane FIFO's full flag, was found equivalent
+when the table was drawn. The lane bench passed with m11, which keeps the side
 block's scan step one cycle longer: that cycle carries no move pulse and the
 delay line already holds its loaded tap, so neither consumer of the step
 changes, and the row is kept as equivalent. Rows m12 (``slot_pending`` in the
 wrapper's branch without a scrub port, where it is unused) and m13
 (``SCRUB_STEP`` cleared on the bend table, whose counter steps by one on every
-acknowledge) are equivalent by reading and were not run.
+acknowledge) are equivalent by reading and were not run. The lines of m03, m11
+and m13 have changed since, and the rows keep their status.
 
 Release checks
 --------------

@@ -13,12 +13,12 @@ COLUMNS = ["id", "file", "line", "original", "mutated", "operator", "check", "st
 SEED = 7
 
 # Files that may be drawn, each with the CI check that must catch a fault in it.
-# Only units whose benches finish in about a minute are listed, to keep CI short.
+# Only units whose benches finish in a few minutes are listed, to keep CI short.
 RTL_POOL = [
     ("rtl/lane/lane_receiver.sv", "sim/unit/lane/run.sh"),
     ("rtl/lane/lane_side.sv", "sim/unit/lane/run.sh"),
-    ("rtl/router/region_router.sv", "sim/unit/router/run.sh"),
     ("rtl/common/ecc_ram.sv", "sim/unit/common/run.sh"),
+    ("rtl/select/link_selector.sv", "sim/unit/select/run.sh"),
 ]
 CONSTRAINT_POOL = [
     ("flow/lpf/pins.lpf", "flow/mutants/check_constraints.py"),

@@ -66,7 +66,7 @@ def prepare(args):
     jobs += [(f"base{index}", check) for index, check in enumerate(checks)]
 
     # Start the longest checks first
-    order = {"sim/unit/common/run.sh": 0, "sim/unit/router/run.sh": 1, "sim/unit/lane/run.sh": 2}
+    order = {"sim/unit/select/run.sh": 0, "sim/unit/lane/run.sh": 1, "sim/unit/common/run.sh": 2}
     jobs.sort(key=lambda job: order.get(job[1], 3))
     (args.out / "jobs.txt").write_text("".join(f"{name} {check}\n" for name, check in jobs))
     (args.out / "changed.txt").write_text(f"{changed}\n")

@@ -818,7 +818,9 @@ module lane_receiver #(
   // still open or waiting when the lane reset arrives is counted in the first cycle of
   // the reset, from the state of the cycle before.
   logic [1:0] events, events_next;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0] events_copies;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       unused_events_mismatch;
 
   always_comb begin
@@ -998,6 +1000,7 @@ module lane_symbol_decoder (
 
   // Build each bit of the 5b decode as a six-input LUT from four LUT4 cells and the slice
   // multiplexers. ABC spread the table over about 34 cells, and this takes 20.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [63:0] table_6b(int position);
     logic [63:0] bits;
     for (int block = 0; block < 64; block++) begin
@@ -1006,6 +1009,7 @@ module lane_symbol_decoder (
     end
     return bits;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [4:0] value_6b;
 
@@ -1233,7 +1237,9 @@ module lane_gray_step (
   endfunction
 
   // Bits that differ from the target's Gray code, and whether to step
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0] target_wide;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]  differ;
   logic [2:0]  differ_any;
   logic        advance;

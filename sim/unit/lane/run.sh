@@ -119,5 +119,12 @@ fi
 
 sources=("${rtl[@]}")
 run_bench tb_lane tb_lane +stream="$out/stream"
-run_bench tb_lanes tb_lanes
+
+# Skip the sixteen-lane bench after a failure, because it waits for every lane to align
+# and hangs on a receiver that never does
+if [ "$failed" -eq 0 ]; then
+  run_bench tb_lanes tb_lanes
+else
+  echo "run.sh: tb_lanes skipped after the failures above"
+fi
 close
