@@ -25,6 +25,8 @@ module spy_buffer #(
   input  logic        tap_end,
   input  logic [1:0]  tap_valid,
   input  logic [47:0] tap_word,
+  input  logic [1:0]  tap_pair,
+  input  logic [47:0] tap_word_next,
   input  logic [7:0]  tap_link,
   input  logic [15:0] tap_position,
 
@@ -94,7 +96,7 @@ module spy_buffer #(
     .tap_bcid,
     .tap_end,
     .tap_valid,
-    .tap_word,
+    .tap_word, .tap_pair, .tap_word_next,
     .tap_link,
     .tap_position,
     .reg_offset,

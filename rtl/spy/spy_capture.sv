@@ -20,6 +20,8 @@ module spy_capture #(
   input  logic                     tap_end,
   input  logic [1:0]               tap_valid,
   input  logic [47:0]              tap_word,
+  input  logic [1:0]               tap_pair,
+  input  logic [47:0]              tap_word_next,
   input  logic [7:0]               tap_link,
   input  logic [15:0]              tap_position,
 
@@ -98,10 +100,14 @@ module spy_capture #(
     assign in_position = tap_position[8*bus +: 8];
     assign in_word     = tap_word[24*bus +: 24];
 
+    // Pack a word pair that arrives in one cycle at once. Pairs and single words never
+    // mix on one bus, so nothing is held beside a pair.
     assign consecutive[bus] = hold_valid[bus] && tap_valid[bus] && in_link == hold_link[bus] &&
                               in_position == hold_position[bus] + 8'd1;
-    assign emit[bus]        = hold_valid[bus] && (tap_valid[bus] || tap_end);
-    assign emit_word[bus]   = {2'b01, consecutive[bus], 1'b0, hold_link[bus], hold_position[bus],
+    assign emit[bus]        = (tap_valid[bus] && tap_pair[bus]) || (hold_valid[bus] && (tap_valid[bus] || tap_end));
+    assign emit_word[bus]   = tap_pair[bus]
+                            ? {2'b01, 1'b1, 1'b0, in_link, in_position, tap_word_next[24*bus +: 24], in_word}
+                            : {2'b01, consecutive[bus], 1'b0, hold_link[bus], hold_position[bus],
                                consecutive[bus] ? in_word : 24'd0, hold_word[bus]};
   end
 
@@ -109,12 +115,14 @@ module spy_capture #(
   logic [15:0] record_sequence, link_mask, link_mask_next;
   logic [11:0] record_length, record_words;
   logic [11:0] length_sum, words_sum;
-  logic [1:0]  emit_count, word_count;
+  logic [1:0]  emit_count;
+  logic [2:0]  word_count;
   logic        overflow;
 
   // Stop a record two words short of the 12-bit fields, judged from the registered sizes
   assign emit_count = {1'b0, emit[0]} + {1'b0, emit[1]};
-  assign word_count = {1'b0, tap_valid[0]} + {1'b0, tap_valid[1]};
+  assign word_count = 3'(tap_valid[0]) + 3'(tap_valid[1]) + 3'(tap_valid[0] && tap_pair[0]) +
+                      3'(tap_valid[1] && tap_pair[1]);
   assign length_sum = record_length + 12'(emit_count);
   assign words_sum  = record_words + 12'(word_count);
   assign overflow   = record_length >= 12'd4093 || record_words >= 12'd4094;
@@ -225,7 +233,7 @@ module spy_capture #(
     end else begin
       for (int bus = 0; bus < 2; bus++)
         if (!record_active || tap_end || consecutive[bus]) hold_valid[bus] <= 1'b0;
-        else if (tap_valid[bus]) hold_valid[bus] <= 1'b1;
+        else if (tap_valid[bus] && !tap_pair[bus]) hold_valid[bus] <= 1'b1;
     end
 
   always_ff @(posedge clk)

@@ -485,17 +485,19 @@ module pf_top
   logic [2:0]  spy_offset;
   logic        spy_write, spy_read, spy_frozen;
   logic [31:0] spy_write_data, spy_read_data;
-  logic [47:0] spy_tap_word;
+  logic [47:0] spy_tap_word, spy_tap_next;
 
-  // Take the decoded words of each bus from the router's tap
+  // Hand each bus's object to the spy as one word pair, word A first
   assign spy_tap_word = {tap_word[71:48], tap_word[23:0]};
+  assign spy_tap_next = {tap_word[95:72], tap_word[47:24]};
 
   spy_buffer u_spy (
     .link_clk, .link_rst_tmr, .link_rst, .sram_clk, .sram_rst_tmr, .sram_rst,
     .spy_enable, .spy_freeze, .counters_clear,
     .freeze_event({block_uncorrectable, router_datapath_error, |selector_pulses[0][9:8]}),
     .tap_start, .tap_l1id, .tap_ecr, .tap_bcid, .tap_end, .tap_valid,
-    .tap_word(spy_tap_word), .tap_link, .tap_position,
+    .tap_word(spy_tap_word), .tap_pair(tap_valid), .tap_word_next(spy_tap_next), .tap_link,
+    .tap_position,
     .reg_offset(spy_offset), .reg_write(spy_write), .reg_write_data(spy_write_data),
     .reg_read(spy_read), .reg_read_data(spy_read_data), .spy_frozen,
     .sram_dq(SRAM_DQ), .sram_a(SRAM_A), .sram_ce_n(SRAM_CE_N), .sram_we_n(SRAM_WE_N),
