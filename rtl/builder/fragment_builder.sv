@@ -145,7 +145,9 @@ module fragment_builder
 
   // The two FIFOs reset as a pair, so each side waits for both
   assign write_port_ready   = !data_w_blocked && !length_w_blocked;
-  assign length_write_ready = !length_full;
+  // Take the room of the length FIFO from a register, a cycle late. The data FIFO fills
+  // first anyway (see the sizing), so the late flag never lets a length entry overflow.
+  always_ff @(posedge clk) length_write_ready <= !length_full && length_level < 10'(LENGTH_DEPTH - 2);
   assign read_port_ready    = !data_r_blocked && !length_r_blocked;
 
   // --------------------------------------------------------------------------
@@ -155,12 +157,13 @@ module fragment_builder
   // and hold it at 0 while the read port is blocked. A pair reset then leaves both sides at
   // 0, so no change is counted that did not happen. Two words of one kind in one bunch
   // cycle would count once, but each FIFO reads one word per cycle.
-  logic [3:0]  ram_toggle, ram_toggle_d, ram_seen, ram_last;
+  logic [3:0]  ram_error, ram_toggle, ram_toggle_d, ram_seen, ram_last;
   logic [11:0] ram_toggle_copies, ram_seen_copies;
 
-  assign ram_toggle_d = read_port_ready
-                      ? ram_toggle ^ {length_double, data_double, length_single, data_single}
-                      : 4'd0;
+  // Register the flags first, because they leave the decoders late
+  always_ff @(posedge bunch_clk) ram_error <= {length_double, data_double, length_single, data_single};
+
+  assign ram_toggle_d = read_port_ready ? ram_toggle ^ ram_error : 4'd0;
 
   tmr_reg #(.WIDTH(4)) ram_toggle_reg (
     .clk(bunch_clk), .rst(bunch_rst_tmr), .en(1'b1), .d(ram_toggle_d), .q(ram_toggle),
@@ -338,6 +341,23 @@ module fragment_builder
   assign checked_bare  = check_overflow || checked_bad || check_zero;
   assign checked_words = check_overflow || checked_bad ? 12'd1 : check_span;
 
+  // Register the judgement once more, to keep the count compare off the word count adder
+  logic        judge_due, judged_bad, judged_error, judged_bare, judged_overflow;
+  logic [2:0]  judge_region;
+  logic [11:0] judged_words;
+
+  always_ff @(posedge clk) begin
+    judged_bad      <= checked_bad;
+    judged_error    <= checked_error;
+    judged_bare     <= checked_bare;
+    judged_overflow <= check_overflow;
+    judged_words    <= checked_words;
+  end
+
+  tmr_reg #(.WIDTH(4)) judge_reg (
+    .clk, .rst(rst_tmr), .en(1'b1), .d({check_due && state == SUM, check_region}),
+    .q({judge_due, judge_region}), .q_copies(), .mismatch());
+
   // --------------------------------------------------------------------------
   // Sequencer
 
@@ -385,16 +405,16 @@ module fragment_builder
         end
       end
 
-      // Walk the region blocks and add up each one a cycle later
+      // Walk the region blocks and add up each one two cycles later
       SUM: begin
         region_d = region + 3'd1;
-        if (check_due) begin
-          data_words_d                    = data_words + 15'(checked_words);
-          region_error_d[check_region]    = checked_error;
-          region_overflow_d[check_region] = check_overflow;
-          bad_blocks_d[check_region]      = checked_bad;
-          bare_regions_d[check_region]    = checked_bare;
-          if (check_region == 3'd7) begin
+        if (judge_due) begin
+          data_words_d                    = data_words + 15'(judged_words);
+          region_error_d[judge_region]    = judged_error;
+          region_overflow_d[judge_region] = judged_overflow;
+          bad_blocks_d[judge_region]      = judged_bad;
+          bare_regions_d[judge_region]    = judged_bare;
+          if (judge_region == 3'd7) begin
             state_d      = SCAN;
             region_d     = '0;
             header_due_d = 1'b1;
@@ -535,6 +555,7 @@ module fragment_builder
   // Word assembly
 
   logic [31:0] fixed_word, word, low_word;
+  logic        abandoning;
   logic [31:0] status_0, status_3;
   logic        other_event;
 
@@ -653,8 +674,12 @@ module fragment_builder
   // half, which is the final word of an odd fragment or the half entry written on
   // an abandon. Every word of a fragment passes the last stage, so the written
   // count is also the fragment length.
-  assign data_wdata   = {have_low && state != ABANDON ? word : 32'd0, have_low ? low_word : word};
-  assign length_wdata = {state == ABANDON, written};
+  assign data_wdata   = {have_low && !abandoning ? word : 32'd0, have_low ? low_word : word};
+  assign length_wdata = {abandoning, written};
+
+  // Keep the abandon state in a flip-flop of its own for the entries, which keeps the state
+  // decode off the encoders
+  always_ff @(posedge clk) abandoning <= state_d == ABANDON;
 
   // Release each block once its last word has left the RAM. A flush empties the
   // token pipeline and sends no release, because the engines drop their blocks on
@@ -680,10 +705,10 @@ module fragment_builder
     .clk, .rst_tmr, .clear(counters_clear), .increment(state == CLOSE && length_we),
     .count(fragments_built));
 
+  // Every state but IDLE and ABANDON leaves a fragment behind on a flush or a pair reset
   event_counter abandoned_counter (
     .clk, .rst_tmr, .clear(counters_clear),
-    .increment(state != IDLE && state != ABANDON
-               && (state_d == ABANDON || (state_d == IDLE && !write_port_ready))),
+    .increment(state != IDLE && state != ABANDON && (flush || !write_port_ready)),
     .count(fragments_abandoned));
 
   // Keep the last level of the length FIFO and the reader's state seen before a reset of
@@ -722,7 +747,7 @@ module fragment_builder
     .count(fragments_dropped));
 
   event_counter block_counter (
-    .clk, .rst_tmr, .clear(counters_clear), .increment(state == SUM && check_due && checked_bad),
+    .clk, .rst_tmr, .clear(counters_clear), .increment(state == SUM && judge_due && judged_bad),
     .count(block_errors));
 
 endmodule
