@@ -18,7 +18,10 @@ module region_router
   input  logic [NUM_LINKS-1:0]             entry_valid,
   output logic [NUM_LINKS-1:0]             entry_ready,
   input  commit_entry_t [NUM_LINKS-1:0]    entry,
+  // Only the IDs and the BCID of the descriptor are used
+  /* verilator lint_off UNUSEDSIGNAL */
   input  accept_desc_t                     event_desc,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [NUM_LINKS-1:0]             sel_rd_req,
   output logic [NUM_LINKS-1:0]             sel_rd_copy,
   output logic [NUM_LINKS-1:0][9:0]        sel_rd_addr,
@@ -148,11 +151,13 @@ module region_router
   endfunction
 
   // Form the staging word with the core flag clear, since it depends on the region
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [63:0] staging_data(input bus_object_t item);
     return {item.is_track, 1'b0, item.key, item.word_a[22:19], 1'b0,
             item.is_track ? item.word_b[9:0] : 10'd0, item.word_a[15:0], item.word_b[19:10],
             item.phi};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -675,8 +680,10 @@ module region_router
   for (genvar r = 0; r < NUM_REGIONS; r++) begin : gen_region
     logic [9:0]  clusters, overlap_clusters, tracks, core_tracks, used;
     logic        region_overflow, overflow_next, target, core, new_object, full, accept, added;
+    /* verilator lint_off UNUSEDSIGNAL */
     bus_object_t source;
     logic [63:0] source_data;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0]  source_check;
 
     // Regions 0 and 4 sit where the two halves meet, and take whichever bus names them
