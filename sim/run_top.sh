@@ -7,8 +7,8 @@ cd "$root"
 
 set_name=${1:-}
 shift || true
-if [ "$set_name" != short ] && [ "$set_name" != long ]; then
-  echo "usage: bash sim/run_top.sh short|long [run ...]"
+if [ "$set_name" != short ] && [ "$set_name" != long ] && [ "$set_name" != outage ]; then
+  echo "usage: bash sim/run_top.sh short|long|outage [run ...]"
   exit 2
 fi
 
@@ -19,10 +19,13 @@ mkdir -p "$out/logs"
 # Runs: name, case folder, mode and plusargs
 short_runs=(
   "nominal          tests/cases/nominal        parallel"
+  "nominal_spy      tests/cases/nominal        parallel +spy +spy_full=1"
   "max_balanced     tests/cases/max_balanced   parallel"
   "short_frames     tests/cases/short_frames   parallel +ttc_drift=1000 +osc_ppm=-30"
   "output_stall     tests/cases/output_stall   parallel"
   "reset_link_left  tests/cases/reset_link_left parallel"
+  "skew_beyond      tests/cases/skew_beyond    parallel"
+  "header_crc       tests/cases/header_crc     parallel"
 )
 long_runs=(
   "short_frames_serial  tests/cases/short_frames     serial +lane_jitter=60"
@@ -50,15 +53,27 @@ long_runs=(
   "reset_link           tests/cases/reset_link       parallel"
   "reset_left           tests/cases/reset_left       parallel"
   "reset_right          tests/cases/reset_right      parallel"
-  "reset_sram           tests/cases/reset_sram       parallel"
+  "reset_sram           tests/cases/reset_sram       parallel +spy +spy_init_us=420"
+  "nominal_spy_full     tests/cases/nominal          parallel +spy +spy_full=5"
+  "skew_inside          tests/cases/skew_inside      parallel"
+  "stale_ecr            tests/cases/stale_ecr        parallel"
+  "link_outage          tests/cases/link_outage      parallel-pipe +busy_limit=1.0"
+  "link_masked          tests/cases/link_masked      parallel"
+  "ring_fill            tests/cases/ring_fill        parallel"
+)
+outage_runs=(
+  "link_outage_long     $out/cases/link_outage_long  parallel-pipe +busy_limit=1.0"
 )
 
 if [ "$set_name" = short ]; then
   runs=("${short_runs[@]}")
   limit=${TB_TIMEOUT:-900}
-else
+elif [ "$set_name" = long ]; then
   runs=("${long_runs[@]}")
   limit=${TB_TIMEOUT:-1800}
+else
+  runs=("${outage_runs[@]}")
+  limit=${TB_TIMEOUT:-172800}
 fi
 
 # Keep only the named runs when some are given
@@ -114,8 +129,16 @@ for file in $rtl_files $prim_files; do
     exit 1
   fi
 done
-bench_files="sim/tb/tb_pkg.sv sim/tb/tb_lane_pkg.sv sim/tb/tb_clocks.sv sim/tb/tb_ttc.sv sim/tb/tb_spi.sv"
-bench_files="$bench_files sim/tb/tb_lanes.sv sim/tb/tb_output.sv sim/tb/tb_flip.sv sim/tb/tb_top.sv"
+bench_files="sim/tb/tb_pkg.sv sim/tb/tb_lane_pkg.sv sim/tb/tb_spy_pkg.sv sim/tb/tb_clocks.sv sim/tb/tb_ttc.sv"
+bench_files="$bench_files sim/tb/tb_spi.sv sim/tb/tb_lanes.sv sim/tb/tb_output.sv sim/tb/tb_flip.sv"
+bench_files="$bench_files sim/sram/sram_model.sv sim/tb/tb_sram.sv sim/tb/tb_top.sv"
+for file in $bench_files; do
+  if [ ! -f "$file" ]; then
+    echo "run_top: bench source $file is missing"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+done
 
 # Parallel lanes need the hook line in the gearing register model. Without it the
 # bench is built with a copy of the model that has the line appended.
@@ -142,6 +165,23 @@ if [ "$set_name" = long ] && printf '%s\n' "${runs[@]}" | grep -q '^both_copies_
   fi
 fi
 
+# Generate the long link outage, 344 MB, unless it is there with the requested length
+outage_events=${TB_OUTAGE_EVENTS:-100000}
+if [ "$set_name" = outage ]; then
+  folder=$out/cases/link_outage_long
+  if [ ! -f "$folder/meta.txt" ] || [ "$(cat "$folder/.events" 2>/dev/null)" != "$outage_events" ]; then
+    echo "run_top: writing link_outage_long with $outage_events accepts in the outage into $out/cases"
+    rm -rf "$folder"
+    if PYTHONPATH=model python3 -m pfmodel.cases --out "$out/cases" --long --only link_outage_long \
+        --long-events "$outage_events" > "$out/logs/cases_outage.log" 2>&1; then
+      echo "$outage_events" > "$folder/.events"
+    else
+      cat "$out/logs/cases_outage.log"
+      echo "run_top: case writer failed"
+    fi
+  fi
+fi
+
 # Build once
 echo "run_top: building the bench with Verilator"
 start=$(date +%s)
@@ -162,13 +202,29 @@ run_case() {
   local name=$1 folder=$2 mode=$3
   shift 3
   local log=$out/logs/$name.log
+  local feeder=""
+  # In mode parallel-pipe, or with TB_LANES_PIPE set, lanes.txt reaches the bench
+  # through a named pipe, which it reads a window at a time
+  if { [ "$mode" = parallel-pipe ] || [ -n "${TB_LANES_PIPE:-}" ]; } && [ -d "$folder" ]; then
+    local piped=$out/pipe/$name
+    rm -rf "$piped"
+    mkdir -p "$piped"
+    for file in "$folder"/*; do
+      [ "$(basename "$file")" = lanes.txt ] || ln -s "$(cd "$(dirname "$file")" && pwd)/$(basename "$file")" "$piped/"
+    done
+    mkfifo "$piped/lanes.txt"
+    cat "$folder/lanes.txt" > "$piped/lanes.txt" &
+    feeder=$!
+    folder=$piped
+  fi
   local args=("+case=$folder" "$@")
-  [ "$mode" = parallel ] && args+=("+lanes_parallel")
+  [ "$mode" != serial ] && args+=("+lanes_parallel")
   [ -n "${TB_COVERAGE_DIR:-}" ] && args+=("+verilator+coverage+file+$TB_COVERAGE_DIR/$name.dat")
   local begin rc summary
   begin=$(date +%s)
   timeout "$limit" stdbuf -oL "$out/obj/tb_top" "${args[@]}" > "$log" 2>&1
   rc=$?
+  [ -n "$feeder" ] && kill "$feeder" 2> /dev/null
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ $rc -eq 124 ]; then
     summary="timed out after $limit s"

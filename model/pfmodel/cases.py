@@ -6,7 +6,7 @@ import random
 import sys
 import time
 
-from . import board, generator, tables, scenario as sc
+from . import board, generator, spy, tables, scenario as sc
 from .formats import Cluster, Staged, Track
 from .generator import Event, Truth
 
@@ -840,6 +840,7 @@ def write_case(outcome, folder):
         with _open(folder, "resets.txt") as handle:
             for bc, domain, ecr, first, count, held in outcome.reset_records:
                 handle.write("%d %s %d %d %d %d\n" % (bc, domain, ecr, first, count, held))
+    spy.write_spy(outcome, folder)
 
     totals = dict(accepts=len(outcome.accepted), unseen=outcome.accepts_dropped,
                   fragments=len(outcome.results), words=words, bc_end=outcome.end_bc,

@@ -12,14 +12,13 @@ package tb_lane_pkg;
     longint slot;
     int     kind;
     int     rd;
-    int     first;
     int     count;
   } record_t;
 
-  // Records and frame symbols of every lane
+  // Records and frame symbols of every lane that have been read and not yet played.
+  // A frame's symbols sit at the front of its lane's queue when its record is taken.
   record_t     records [LANES][$];
   logic [9:0]  symbols [LANES][$];
-  int          next_record [LANES];
 
   // Stream state
   longint      char_index [LANES];
@@ -29,22 +28,97 @@ package tb_lane_pkg;
   bit          rd_positive [LANES];
   bit          lost [LANES];
   int          frame_left [LANES];
-  int          frame_next [LANES];
 
   // Findings, reported by the testbench
   int          rd_mismatches = 0;
   int          late_records = 0;
 
+  // lanes.txt is read a window at a time, so that a case of any length can play
+  // from a file or a named pipe
+  localparam longint READ_AHEAD = 24000;
+
+  int          lanes_fd = 0;
+  int          lanes_line = 1;
+  longint      loaded_slot = -1;
+  bit          lanes_done = 0;
+  bit          lanes_bad = 0;
+  longint      frames_read = 0;
+  longint      faults_read = 0;
+  longint      symbols_read = 0;
+
   function automatic void reset_lanes();
     for (int lane = 0; lane < LANES; lane++) begin
-      next_record[lane] = 0;
+      records[lane].delete();
+      symbols[lane].delete();
       char_index[lane] = 0;
       bit_position[lane] = 0;
       rd_positive[lane] = 0;
       lost[lane] = 0;
       frame_left[lane] = 0;
-      frame_next[lane] = 0;
     end
+  endfunction
+
+  function automatic void lanes_fault(string why);
+    tb_pkg::bad_line("lanes.txt", lanes_line, why);
+    lanes_bad = 1;
+    lanes_done = 1;
+    $fclose(lanes_fd);
+  endfunction
+
+  // Read records until one lies beyond the given slot or the file ends
+  function automatic void read_lanes_until(longint slot);
+    string  tokens[$];
+    longint lane, record_slot, kind, count, rd, symbol;
+
+    while (!lanes_done && loaded_slot <= slot) begin
+      if (!tb_pkg::next_line(lanes_fd, tokens, lanes_line)) begin
+        lanes_done = 1;
+        $fclose(lanes_fd);
+        return;
+      end
+      if (tokens.size() != 5 || !tb_pkg::parse_dec(tokens[0], lane) ||
+          !tb_pkg::parse_dec(tokens[1], record_slot) || !tb_pkg::parse_dec(tokens[2], kind) ||
+          !tb_pkg::parse_dec(tokens[3], count) || !tb_pkg::parse_dec(tokens[4], rd) || lane < 0 ||
+          lane >= LANES || kind < 0 || kind > 2 || count < 0 || rd < 0 || rd > 1 ||
+          record_slot < loaded_slot) begin
+        lanes_fault("expected lane, slot, kind, count and rd, sorted by slot");
+        return;
+      end
+      loaded_slot = record_slot;
+      records[lane].push_back('{record_slot, int'(kind), int'(rd), int'(count)});
+      if (kind == 0) frames_read++;
+      else faults_read++;
+
+      // Symbols follow on as many lines as they need
+      while (count > 0) begin
+        if (!tb_pkg::next_line(lanes_fd, tokens, lanes_line)) begin
+          lanes_fault("file ends inside a frame");
+          return;
+        end
+        foreach (tokens[i]) begin
+          if (count == 0 || !tb_pkg::parse_hex(tokens[i], symbol) || symbol > 'h3ff) begin
+            lanes_fault("bad or surplus symbol");
+            return;
+          end
+          symbols[lane].push_back(10'(symbol));
+          symbols_read++;
+          count--;
+        end
+      end
+    end
+  endfunction
+
+  // Open lanes.txt and read its first window, 0 when it cannot be used
+  function automatic bit open_lanes();
+    reset_lanes();
+    lanes_fd = tb_pkg::open_case("lanes.txt");
+    if (lanes_fd == 0) return 0;
+    read_lanes_until(READ_AHEAD);
+    return !lanes_bad;
+  endfunction
+
+  function automatic void drop_symbols(int lane, int count);
+    repeat (count) void'(symbols[lane].pop_front());
   endfunction
 
   function automatic int ones(logic [9:0] symbol);
@@ -66,29 +140,34 @@ package tb_lane_pkg;
 
   // Apply the records of this slot
   function automatic void take_records(int lane, longint slot);
-    while (next_record[lane] < records[lane].size() && records[lane][next_record[lane]].slot <= slot) begin
-      record_t record = records[lane][next_record[lane]];
-      next_record[lane]++;
+    if (!lanes_done && loaded_slot <= slot) read_lanes_until(slot + READ_AHEAD);
+    while (records[lane].size() > 0 && records[lane][0].slot <= slot) begin
+      record_t record = records[lane].pop_front();
       if (record.slot < slot) begin
         late_records++;
         $display("[%0t] lane %0d: record of kind %0d for slot %0d found the lane busy until slot %0d",
                  $time, lane, record.kind, record.slot, slot);
-        if (record.kind == 0) continue;
+        if (record.kind == 0) begin
+          drop_symbols(lane, record.count);
+          continue;
+        end
       end
       case (record.kind)
         0: begin
-          if (!lost[lane]) begin
+          if (lost[lane]) begin
+            drop_symbols(lane, record.count);
+          end else begin
             if (record.rd != int'(rd_positive[lane])) begin
               rd_mismatches++;
               $display("[%0t] lane %0d: frame at slot %0d was encoded with RD%s, the lane is at RD%s",
                        $time, lane, record.slot, record.rd ? "+" : "-", rd_positive[lane] ? "+" : "-");
             end
-            frame_next[lane] = record.first;
             frame_left[lane] = record.count;
           end
         end
         1: begin
           lost[lane] = 1;
+          drop_symbols(lane, frame_left[lane]);
           frame_left[lane] = 0;
         end
         2: begin
@@ -116,8 +195,7 @@ package tb_lane_pkg;
 
     if (lost[lane]) return 10'h000;
     if (frame_left[lane] > 0) begin
-      symbol = symbols[lane][frame_next[lane]];
-      frame_next[lane]++;
+      symbol = symbols[lane].pop_front();
       frame_left[lane]--;
     end else begin
       symbol = idle(lane);

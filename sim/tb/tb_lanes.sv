@@ -21,50 +21,11 @@ module tb_lanes (
     assign lane_b[lane] = pins[16 + lane];
   end
 
-  // Load lanes.txt, 0 when it cannot be used
+  // Open lanes.txt, 0 when it cannot be used
   function automatic bit load();
-    int     fd, line_number = 1, frames = 0, faults = 0;
-    string  tokens[$];
-    longint lane, slot, kind, count, rd, symbol;
-    longint last_slot = -1;
-
-    reset_lanes();
-    fd = tb_pkg::open_case("lanes.txt");
-    if (fd == 0) return 0;
-    while (tb_pkg::next_line(fd, tokens, line_number)) begin
-      if (tokens.size() != 5 || !tb_pkg::parse_dec(tokens[0], lane) || !tb_pkg::parse_dec(tokens[1], slot) ||
-          !tb_pkg::parse_dec(tokens[2], kind) || !tb_pkg::parse_dec(tokens[3], count) ||
-          !tb_pkg::parse_dec(tokens[4], rd) || lane < 0 || lane >= LANES || kind < 0 || kind > 2 ||
-          count < 0 || rd < 0 || rd > 1 || slot < last_slot) begin
-        tb_pkg::bad_line("lanes.txt", line_number, "expected lane, slot, kind, count and rd, sorted by slot");
-        $fclose(fd);
-        return 0;
-      end
-      last_slot = slot;
-      records[lane].push_back('{slot, int'(kind), int'(rd), symbols[lane].size(), int'(count)});
-      if (kind == 0) frames++;
-      else faults++;
-
-      // Symbols follow on as many lines as they need
-      while (count > 0) begin
-        if (!tb_pkg::next_line(fd, tokens, line_number)) begin
-          tb_pkg::bad_line("lanes.txt", line_number, "file ends inside a frame");
-          $fclose(fd);
-          return 0;
-        end
-        foreach (tokens[i]) begin
-          if (count == 0 || !tb_pkg::parse_hex(tokens[i], symbol) || symbol > 'h3ff) begin
-            tb_pkg::bad_line("lanes.txt", line_number, "bad or surplus symbol");
-            $fclose(fd);
-            return 0;
-          end
-          symbols[lane].push_back(10'(symbol));
-          count--;
-        end
-      end
-    end
-    $fclose(fd);
-    $display("lanes.txt: %0d frames, %0d lane faults", frames, faults);
+    if (!open_lanes()) return 0;
+    $display("lanes.txt: %0d frames and %0d lane faults up to slot %0d in the first window%s", frames_read,
+             faults_read, loaded_slot, lanes_done ? ", the whole file" : "");
     return 1;
   endfunction
 

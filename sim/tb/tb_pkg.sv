@@ -2,6 +2,79 @@
 
 package tb_pkg;
 
+  // Register map
+  localparam logic [15:0] ADDR_BOARD_ID        = 16'h0000;
+  localparam logic [15:0] ADDR_FW_VERSION      = 16'h0001;
+  localparam logic [15:0] ADDR_CONTROL         = 16'h0002;
+  localparam logic [15:0] ADDR_SOFT_RESET      = 16'h0003;
+  localparam logic [15:0] ADDR_STATUS          = 16'h0004;
+  localparam logic [15:0] ADDR_SOURCE_ID       = 16'h0008;
+  localparam logic [15:0] ADDR_RUN_NUMBER      = 16'h0009;
+  localparam logic [15:0] ADDR_DET_EVENT_TYPE  = 16'h000A;
+  localparam logic [15:0] ADDR_EXT_L1ID        = 16'h000B;
+  localparam logic [15:0] ADDR_LANE_MASK       = 16'h0010;
+  localparam logic [15:0] ADDR_LANE_ALIGNED    = 16'h0011;
+  localparam logic [15:0] ADDR_EVENT_TIMEOUT   = 16'h0012;
+  localparam logic [15:0] ADDR_TYPE_WINDOW     = 16'h0013;
+  localparam logic [15:0] ADDR_REALIGN_TIMEOUT = 16'h0014;
+  localparam logic [15:0] ADDR_SKEW_TIMEOUT    = 16'h0015;
+  localparam logic [15:0] ADDR_PT_LINK         = 16'h0018;
+  localparam logic [15:0] ADDR_CAL_K2          = 16'h001C;
+  localparam logic [15:0] ADDR_BUSY_TIME       = 16'h0020;
+  localparam logic [15:0] ADDR_STICKY          = 16'h0030;
+  localparam logic [15:0] ADDR_COUNTERS        = 16'h0040;
+  localparam logic [15:0] ADDR_BEND_ADDR       = 16'h0100;
+  localparam logic [15:0] ADDR_BEND_DATA       = 16'h0101;
+  localparam logic [15:0] ADDR_CAL_ADDR        = 16'h0102;
+  localparam logic [15:0] ADDR_CAL_DATA        = 16'h0103;
+  localparam logic [15:0] ADDR_ENGINE_CYCLES   = 16'h0200;
+  localparam logic [15:0] ADDR_SPY             = 16'h0300;
+
+  localparam logic [31:0] BOARD_ID   = 32'h5046_4C42;
+  localparam logic [31:0] FW_VERSION = 32'h0002_0000;
+
+  // Sticky registers, written to clear
+  localparam int STICKY_LOCK_LOST     = 0;
+  localparam int STICKY_FRAME_DROPPED = 1;
+  localparam int STICKY_COPY_FAILED   = 2;
+  localparam int STICKY_LINK_FAILED   = 3;
+
+  // Board counters by index from ADDR_COUNTERS
+  localparam int COUNT_STALE_SKIPPED    = 0;
+  localparam int COUNT_DAMAGED_SKIPPED  = 1;
+  localparam int COUNT_CRC_CLASSIFIED   = 2;
+  localparam int COUNT_SIZE_CLASSIFIED  = 3;
+  localparam int COUNT_CUT_CLASSIFIED   = 4;
+  localparam int COUNT_NEWER_DECIDED    = 5;
+  localparam int COUNT_SKEW_DECIDED     = 6;
+  localparam int COUNT_TIMEOUT_DECIDED  = 7;
+  localparam int COUNT_MISSING_ENTRIES  = 8;
+  localparam int COUNT_DAMAGED_ENTRIES  = 9;
+  localparam int COUNT_LOCK_LOST        = 10;
+  localparam int COUNT_FRAME_DROPPED    = 11;
+  localparam int COUNT_ENTRY_MISMATCH   = 12;
+  localparam int COUNT_DATAPATH_ERROR   = 13;
+  localparam int COUNT_FRAGMENT_LOST    = 14;
+  localparam int COUNT_STROBE_DISCARDED = 15;
+  localparam int COUNT_TYPE_MISSING     = 16;
+  localparam int COUNT_ACCEPT_DISCARDED = 17;
+  localparam int COUNT_RESYNC           = 18;
+  localparam int COUNTERS               = 40;
+
+  // SPY block offsets
+  localparam int SPY_STATUS        = 0;
+  localparam int SPY_FREEZE_SELECT = 1;
+  localparam int SPY_READ_ADDR     = 2;
+  localparam int SPY_READ_LOW      = 3;
+  localparam int SPY_READ_HIGH     = 4;
+  localparam int SPY_RECORDS       = 5;
+  localparam int SPY_EVENTS        = 6;
+
+  // CONTROL bits
+  localparam logic [31:0] CONTROL_RUN        = 32'h1;
+  localparam logic [31:0] CONTROL_SPY_ENABLE = 32'h4;
+  localparam logic [31:0] CONTROL_SPY_FREEZE = 32'h8;
+
   // Check tally
   int passed = 0;
   int failed = 0;

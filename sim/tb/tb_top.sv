@@ -7,22 +7,7 @@ module tb_top;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam logic [15:0] ADDR_BOARD_ID      = 16'h0000;
-  localparam logic [15:0] ADDR_FW_VERSION    = 16'h0001;
-  localparam logic [15:0] ADDR_CONTROL       = 16'h0002;
-  localparam logic [15:0] ADDR_SOFT_RESET    = 16'h0003;
-  localparam logic [15:0] ADDR_STATUS        = 16'h0004;
-  localparam logic [15:0] ADDR_SOURCE_ID     = 16'h0008;
-  localparam logic [15:0] ADDR_EXT_L1ID      = 16'h000B;
-  localparam logic [15:0] ADDR_LANE_MASK     = 16'h0010;
-  localparam logic [15:0] ADDR_LANE_ALIGNED  = 16'h0011;
-  localparam logic [15:0] ADDR_BEND_ADDR     = 16'h0100;
-  localparam logic [15:0] ADDR_BEND_DATA     = 16'h0101;
-  localparam logic [15:0] ADDR_CAL_ADDR      = 16'h0102;
-  localparam logic [15:0] ADDR_CAL_DATA      = 16'h0103;
-  localparam logic [15:0] ADDR_COUNTERS      = 16'h0020;
-  localparam logic [15:0] ADDR_ENGINE_CYCLES = 16'h0200;
-  localparam logic [15:0] ADDR_LANE_STATUS   = 16'h0400;
+  import tb_pkg::*;
 
   // Board
   logic        fe_clk, ttc_clk, osc_clk;
@@ -37,6 +22,7 @@ module tb_top;
   logic [20:0] sram_a;
   logic        sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n, sram_cke_n, sram_zz;
   logic [1:0]  sram_bw_n, sram_clk;
+  logic [71:0] sram_drive_on, sram_drive_value;
 
   tb_clocks u_clocks (.fe_clk, .ttc_clk, .osc_clk);
 
@@ -57,7 +43,15 @@ module tb_top;
 
   tb_flip u_flip ();
 
+  tb_sram u_sram (.sram_dq, .sram_a, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n, .sram_cke_n,
+                  .sram_zz, .sram_bw_n, .sram_clk, .fpga_drive_on(sram_drive_on),
+                  .fpga_drive_value(sram_drive_value));
+
+`ifdef TB_NETLIST
   pf_top u_dut (
+`else
+  pf_top `TB_DUT_PARAMS u_dut (
+`endif
     .LANE_A_P(lane_a), .LANE_B_P(lane_b),
     .TTC_CLK(ttc_clk), .TTC_L1A(l1a), .TTC_ECR(ecr), .TTC_BCR(bcr), .TTC_TTYPE(ttype),
     .TTC_TTYPE_STB(ttype_stb), .TTC_READY(ttc_ready), .OSC_CLK(osc_clk),
@@ -69,6 +63,18 @@ module tb_top;
     .SRAM_OE_N(sram_oe_n), .SRAM_ADV_N(sram_adv_n), .SRAM_CKE_N(sram_cke_n), .SRAM_ZZ(sram_zz),
     .SRAM_BW_N(sram_bw_n), .SRAM_CLK(sram_clk));
 
+  // The SRAM board forwards what the FPGA drives on each SRAM_DQ line. The netlist keeps
+  // no pad names, so there the SRAM only listens.
+`ifdef TB_NETLIST
+  assign sram_drive_on = '0;
+  assign sram_drive_value = '0;
+`else
+  for (genvar index = 0; index < 72; index++) begin : gen_sram_pad
+    assign sram_drive_on[index] = !`TB_SPY_DQ(index / 36, index % 36).tristate;
+    assign sram_drive_value[index] = `TB_SPY_DQ(index / 36, index % 36).data_out;
+  end
+`endif
+
   // Case contents
   logic [15:0] reg_address [$];
   logic [31:0] reg_data [$];
@@ -77,14 +83,25 @@ module tb_top;
   logic [31:0] host_data [$];
   logic [31:0] cycles_l1id [$];
   int          cycles_count [$][8];
+  logic [2:0]  outcome_a [$][16];
+  logic [2:0]  outcome_b [$][16];
   logic [9:0]  bend [1024];
   logic [31:0] cal [2048];
   logic [31:0] ext_l1id_start = '0;
   logic [31:0] lane_mask = '0;
+  logic [31:0] lanes_ever_masked = '0;
   longint      bc_end;
   bit          tables_by_spi = 0;
   bit          bend_by_spi = 0;
   bit          cal_by_spi = 0;
+  logic [31:0] control_value;
+
+  function automatic logic [31:0] register_value(logic [15:0] address);
+    logic [31:0] value = '0;
+    foreach (reg_address[i])
+      if (reg_address[i] == address) value = reg_data[i];
+    return value;
+  endfunction
 
   function automatic bit load_regs();
     int         fd, line_number = 1;
@@ -93,12 +110,12 @@ module tb_top;
     logic [9:0] bend_address = '0;
     logic [10:0] cal_address = '0;
 
-    fd = tb_pkg::open_case("regs.txt");
+    fd = open_case("regs.txt");
     if (fd == 0) return 0;
-    while (tb_pkg::next_line(fd, tokens, line_number)) begin
-      if (tokens.size() != 2 || !tb_pkg::parse_hex(tokens[0], address) || address > 'hffff ||
-          !tb_pkg::parse_hex(tokens[1], data) || data > 'hffffffff) begin
-        tb_pkg::bad_line("regs.txt", line_number, "expected address and data");
+    while (next_line(fd, tokens, line_number)) begin
+      if (tokens.size() != 2 || !parse_hex(tokens[0], address) || address > 'hffff ||
+          !parse_hex(tokens[1], data) || data > 'hffffffff) begin
+        bad_line("regs.txt", line_number, "expected address and data");
         $fclose(fd);
         return 0;
       end
@@ -123,10 +140,18 @@ module tb_top;
       endcase
     end
     $fclose(fd);
-    if (reg_address.size() == 0 || reg_address[$] != ADDR_CONTROL || reg_data[$] != 32'h1) begin
-      tb_pkg::fail("regs.txt does not end with CONTROL = 0x00000001");
+    if (reg_address.size() == 0 || reg_address[$] != ADDR_CONTROL || reg_data[$] != CONTROL_RUN) begin
+      fail("regs.txt does not end with CONTROL = 0x00000001");
       return 0;
     end
+
+    // The timeouts must sit where the register map puts them
+    check(register_value(ADDR_SKEW_TIMEOUT) == meta("skew_timeout") &&
+          register_value(ADDR_EVENT_TIMEOUT) == meta("event_timeout"),
+          $sformatf("regs.txt writes %0d to SKEW_TIMEOUT (0x%04h) and %0d to EVENT_TIMEOUT (0x%04h), meta.txt gives %0d and %0d",
+                    register_value(ADDR_SKEW_TIMEOUT), ADDR_SKEW_TIMEOUT, register_value(ADDR_EVENT_TIMEOUT),
+                    ADDR_EVENT_TIMEOUT, meta("skew_timeout"), meta("event_timeout")));
+    lanes_ever_masked = lane_mask;
     $display("regs.txt: %0d writes", reg_address.size());
     return 1;
   endfunction
@@ -136,18 +161,19 @@ module tb_top;
     string  tokens[$];
     longint bc, address, data;
 
-    fd = tb_pkg::open_case("host.txt");
+    fd = open_case("host.txt");
     if (fd == 0) return 0;
-    while (tb_pkg::next_line(fd, tokens, line_number)) begin
-      if (tokens.size() != 3 || !tb_pkg::parse_dec(tokens[0], bc) || !tb_pkg::parse_hex(tokens[1], address) ||
-          address > 'hffff || !tb_pkg::parse_hex(tokens[2], data) || data > 'hffffffff) begin
-        tb_pkg::bad_line("host.txt", line_number, "expected bc, address and data");
+    while (next_line(fd, tokens, line_number)) begin
+      if (tokens.size() != 3 || !parse_dec(tokens[0], bc) || !parse_hex(tokens[1], address) ||
+          address > 'hffff || !parse_hex(tokens[2], data) || data > 'hffffffff) begin
+        bad_line("host.txt", line_number, "expected bc, address and data");
         $fclose(fd);
         return 0;
       end
       host_bc.push_back(bc);
       host_address.push_back(16'(address));
       host_data.push_back(32'(data));
+      if (16'(address) == ADDR_LANE_MASK) lanes_ever_masked |= 32'(data);
     end
     $fclose(fd);
     return 1;
@@ -159,24 +185,58 @@ module tb_top;
     longint value;
     int     counts [8];
 
-    fd = tb_pkg::open_case("cycles.txt");
+    fd = open_case("cycles.txt");
     if (fd == 0) return 0;
-    while (tb_pkg::next_line(fd, tokens, line_number)) begin
-      if (tokens.size() != 9 || !tb_pkg::parse_hex(tokens[0], value) || value > 'hffffffff) begin
-        tb_pkg::bad_line("cycles.txt", line_number, "expected ext_l1id and eight counts");
+    while (next_line(fd, tokens, line_number)) begin
+      if (tokens.size() != 9 || !parse_hex(tokens[0], value) || value > 'hffffffff) begin
+        bad_line("cycles.txt", line_number, "expected ext_l1id and eight counts");
         $fclose(fd);
         return 0;
       end
       cycles_l1id.push_back(32'(value));
       for (int region = 0; region < 8; region++) begin
-        if (!tb_pkg::parse_dec(tokens[region + 1], value) || value < 0) begin
-          tb_pkg::bad_line("cycles.txt", line_number, "bad cycle count");
+        if (!parse_dec(tokens[region + 1], value) || value < 0) begin
+          bad_line("cycles.txt", line_number, "bad cycle count");
           $fclose(fd);
           return 0;
         end
         counts[region] = int'(value);
       end
       cycles_count.push_back(counts);
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  // Copy outcomes, two digits per link
+  function automatic bit load_outcomes();
+    int         fd, line_number = 1;
+    string      tokens[$];
+    longint     value;
+    logic [2:0] codes_a [16], codes_b [16];
+
+    fd = open_case("outcomes.txt");
+    if (fd == 0) return 0;
+    while (next_line(fd, tokens, line_number)) begin
+      if (tokens.size() != 17 || !parse_hex(tokens[0], value) ||
+          value != longint'(cycles_l1id[outcome_a.size()])) begin
+        bad_line("outcomes.txt", line_number, "expected the ext_l1id of cycles.txt and 16 outcome pairs");
+        $fclose(fd);
+        return 0;
+      end
+      for (int link = 0; link < 16; link++) begin
+        string pair = tokens[link + 1];
+        if (pair.len() != 2 || pair.getc(0) < "0" || pair.getc(0) > "6" || pair.getc(1) < "0" ||
+            pair.getc(1) > "6") begin
+          bad_line("outcomes.txt", line_number, "outcome codes are 0 to 6");
+          $fclose(fd);
+          return 0;
+        end
+        codes_a[link] = 3'(pair.getc(0) - "0");
+        codes_b[link] = 3'(pair.getc(1) - "0");
+      end
+      outcome_a.push_back(codes_a);
+      outcome_b.push_back(codes_b);
     end
     $fclose(fd);
     return 1;
@@ -205,7 +265,7 @@ module tb_top;
     string text = "";
 
     if (fragment >= cycles_l1id.size()) begin
-      tb_pkg::fail($sformatf("cycles.txt has no line for fragment %0d", fragment));
+      fail($sformatf("cycles.txt has no line for fragment %0d", fragment));
       return;
     end
     for (int region = 0; region < 8; region++) begin
@@ -231,10 +291,10 @@ module tb_top;
       end
     end
     if (mismatched == 0)
-      tb_pkg::pass($sformatf("engine cycles of fragment %0d", fragment));
+      pass($sformatf("engine cycles of fragment %0d", fragment));
     else
-      tb_pkg::fail($sformatf("engine cycles of fragment %0d (L1ID %08h), got/expected:%s", fragment,
-                             cycles_l1id[fragment], text));
+      fail($sformatf("engine cycles of fragment %0d (L1ID %08h), got/expected:%s", fragment,
+                     cycles_l1id[fragment], text));
   endfunction
 
   // Register access with a check
@@ -243,9 +303,13 @@ module tb_top;
     logic [31:0] value;
 
     u_spi.read(address, value);
-    tb_pkg::check((value & mask) === (expected & mask),
-                  $sformatf("read %s (0x%04h): got %08h, expected %08h under mask %08h",
-                            name, address, value, expected, mask));
+    check((value & mask) === (expected & mask),
+          $sformatf("read %s (0x%04h): got %08h, expected %08h under mask %08h",
+                    name, address, value, expected, mask));
+  endtask
+
+  task automatic read_counter(input int index, output logic [31:0] value);
+    u_spi.read(ADDR_COUNTERS + 16'(index), value);
   endtask
 
   // Table words with their check bits
@@ -296,7 +360,7 @@ module tb_top;
       if (pass > 0 && rewritten == 0) break;
       #(10us);
     end
-    tb_pkg::check(rewritten == 0, $sformatf("table words still wrong after the backdoor load: %0d", rewritten));
+    check(rewritten == 0, $sformatf("table words still wrong after the backdoor load: %0d", rewritten));
     loaded = bend_by_spi ? "calibration table" : cal_by_spi ? "bend table" : "bend and calibration tables";
     $display("[%0t] %s loaded through the backdoor", $time, loaded);
   endtask
@@ -322,6 +386,12 @@ module tb_top;
     end
   endtask
 
+  function automatic bit configuration_register(logic [15:0] address);
+    return address == ADDR_CONTROL || (address >= ADDR_SOURCE_ID && address <= ADDR_DET_EVENT_TYPE) ||
+           address == ADDR_LANE_MASK || (address >= ADDR_EVENT_TIMEOUT && address <= ADDR_SKEW_TIMEOUT) ||
+           (address >= ADDR_PT_LINK && address <= ADDR_CAL_K2);
+  endfunction
+
   // Write regs.txt, holding back the final RUN write until the tables are checked
   task automatic write_registers();
     int written = 0;
@@ -341,14 +411,12 @@ module tb_top;
     for (int i = 0; i < reg_address.size() - 1; i++) begin
       logic [15:0] address = reg_address[i];
       bit          last_write = 1;
-      if (!(address == ADDR_CONTROL || (address >= 16'h0008 && address <= 16'h000A) ||
-            address == ADDR_LANE_MASK || (address >= 16'h0012 && address <= 16'h0014) ||
-            (address >= 16'h0018 && address <= 16'h001C))) continue;
+      if (!configuration_register(address)) continue;
       for (int j = i + 1; j < reg_address.size() - 1; j++)
         if (reg_address[j] == address) last_write = 0;
       if (last_write) expect_register(address, reg_data[i], 32'hffffffff, "configuration");
     end
-    u_spi.write(reg_address[$], reg_data[$]);
+    u_spi.write(ADDR_CONTROL, control_value);
   endtask
 
   // Domain resets
@@ -364,8 +432,8 @@ module tb_top;
   reset_t      resets [$];
   int          held_total = 0;
   bit          resets_done = 0;
-  logic [31:0] lock_losses_before [32];
-  int          fragments_after_link_reset = -1;
+  bit          counters_kept = 1;
+  logic [31:0] lock_lost_before;
 
   // SOFT_RESET is 64 SCLK periods of 168 ns, 431 crossings, so the write starts
   // this many crossings ahead of the reset crossing of resets.txt
@@ -389,21 +457,21 @@ module tb_top;
     longint bc, ecr, first, count, held;
 
     // A case without resets has no entry and no resets.txt
-    if (!tb_pkg::meta_exists("resets") || tb_pkg::meta("resets") == 0) return 1;
+    if (!meta_exists("resets") || meta("resets") == 0) return 1;
 `ifdef TB_NETLIST
-    // The reset checks watch the domain resets and lane ports by their RTL names
-    tb_pkg::fail("domain resets need the RTL's reset and lane port names and are left out of netlist runs");
+    // The reset checks watch the domain resets and lane rings by their RTL names
+    fail("domain resets need the RTL's reset and lane names and are left out of netlist runs");
     return 0;
 `endif
-    fd = tb_pkg::open_case("resets.txt");
+    fd = open_case("resets.txt");
     if (fd == 0) return 0;
-    while (tb_pkg::next_line(fd, tokens, line_number)) begin
-      if (tokens.size() != 6 || !tb_pkg::parse_dec(tokens[0], bc) || domain_bit(tokens[1]) < 0 ||
-          !tb_pkg::parse_dec(tokens[2], ecr) || !tb_pkg::parse_dec(tokens[3], first) ||
-          !tb_pkg::parse_dec(tokens[4], count) || !tb_pkg::parse_dec(tokens[5], held) ||
+    while (next_line(fd, tokens, line_number)) begin
+      if (tokens.size() != 6 || !parse_dec(tokens[0], bc) || domain_bit(tokens[1]) < 0 ||
+          !parse_dec(tokens[2], ecr) || !parse_dec(tokens[3], first) ||
+          !parse_dec(tokens[4], count) || !parse_dec(tokens[5], held) ||
           bc < 3000 || ecr <= bc || first < 0 || count < 0 || held < 0 ||
           (resets.size() > 0 && bc <= resets[$].ecr)) begin
-        tb_pkg::bad_line("resets.txt", line_number, "expected bc, domain, ECR bc, first, count and held");
+        bad_line("resets.txt", line_number, "expected bc, domain, ECR bc, first, count and held");
         $fclose(fd);
         return 0;
       end
@@ -411,10 +479,11 @@ module tb_top;
       u_output.risk_first.push_back(int'(first));
       u_output.risk_count.push_back(int'(count));
       held_total += int'(held);
+      if (tokens[1] inside {"bunch", "link"}) counters_kept = 0;
     end
     $fclose(fd);
-    if (resets.size() != tb_pkg::meta("resets")) begin
-      tb_pkg::fail($sformatf("resets.txt has %0d resets, meta.txt %0d", resets.size(), tb_pkg::meta("resets")));
+    if (resets.size() != meta("resets")) begin
+      fail($sformatf("resets.txt has %0d resets, meta.txt %0d", resets.size(), meta("resets")));
       return 0;
     end
     $display("resets.txt: %0d domain resets", resets.size());
@@ -438,27 +507,6 @@ module tb_top;
 `endif
   endtask
 
-  function automatic bit has_lane_reset(int side);
-    foreach (resets[i])
-      if (domain_bit(resets[i].domain) == 2 + side) return 1;
-    return 0;
-  endfunction
-
-  // Lock-loss counters of the lanes on a side that the case resets
-  task automatic read_lock_losses(output logic [31:0] counts [32]);
-    for (int lane = 0; lane < 32; lane++) begin
-      counts[lane] = '0;
-      if (has_lane_reset(lane / 16)) u_spi.read(ADDR_LANE_STATUS + 16'(4 * lane + 2), counts[lane]);
-    end
-  endtask
-
-  function automatic logic [31:0] register_value(logic [15:0] address);
-    logic [31:0] value = '0;
-    foreach (reg_address[i])
-      if (reg_address[i] == address) value = reg_data[i];
-    return value;
-  endfunction
-
   // BUSY over a reset: checked high from busy_from to busy_to, counted over
   // busy_count_from to busy_count_to, and sampled at busy_probe_bc
   longint busy_from = -1, busy_to = -1, busy_gaps = 0;
@@ -478,105 +526,160 @@ module tb_top;
     if (bc == busy_probe_bc) busy_at_probe = busy;
   end
 
-  // Lane read ports. After a reset of its side a lane may finish handing over
-  // the words already passed, then one end or tag 11 word closes an open frame,
-  // and nothing follows until the lane is aligned again and a frame starts.
-  typedef enum {PORT_RUN, PORT_CUT, PORT_QUIET} port_state_t;
+  // Lane rings around a reset. While ring_reset is high the copy's commit follower
+  // must read 0. After it falls nothing is committed until the lane is aligned, and
+  // the first frame committed then starts at entry 0 with a complete record.
+  typedef enum {RING_IDLE, RING_RESET, RING_WAIT} ring_state_t;
 
-  port_state_t port_state [32];
-  logic [1:0]  last_tag [32];
-  bit          port_watch [32];
+  ring_state_t ring_state [32];
+  bit          ring_frame_due [32];
+  bit          ring_reset_seen [32];
   bit          aligned_fell [32];
   bit          aligned_again [32];
-  int          words_after_reset [32];
-  int          cut_words [32];
-  int          restarts_seen [32];
-  int          port_faults = 0;
+  int          first_frames = 0;
+  int          ring_faults = 0;
   int          other_side_drops = 0;
   int          watched_side = -1;
-  realtime     side_reset_at = 0;
-  realtime     last_late_word = 0;
 
   initial
-    for (int lane = 0; lane < 32; lane++) begin
-      port_state[lane] = PORT_RUN;
-      last_tag[lane] = 2'b10;
-    end
+    for (int lane = 0; lane < 32; lane++) ring_state[lane] = RING_IDLE;
 
-  function automatic void port_fault(int lane, string what);
-    port_faults++;
-    if (port_faults <= 5) $display("[%0t] BC %0d: lane %0d read port: %s", $time, tb_pkg::bc(), lane, what);
+  function automatic void ring_fault(int lane, string what);
+    ring_faults++;
+    if (ring_faults <= 8) $display("[%0t] BC %0d: lane %0d ring: %s", $time, tb_pkg::bc(), lane, what);
+  endfunction
+
+  function automatic void watch_rings(int first_lane, int last_lane, bit frame_due);
+    for (int lane = first_lane; lane <= last_lane; lane++) begin
+      ring_state[lane] = RING_RESET;
+      ring_frame_due[lane] = frame_due;
+      ring_reset_seen[lane] = 0;
+      aligned_fell[lane] = 0;
+      aligned_again[lane] = 0;
+    end
+  endfunction
+
+  // CRC-16, polynomial 0x1021, initial value 0xFFFF, over the bytes of frame words
+  function automatic logic [15:0] frame_crc(logic [23:0] frame_words [$], int count);
+    logic [15:0] crc = 16'hffff;
+    for (int i = 0; i < count; i++)
+      for (int position = 23; position >= 0; position--)
+        crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ frame_words[i][position]) ? 16'h1021 : 16'h0000);
+    return crc;
+  endfunction
+
+  function automatic bit ring_entry_good(logic [31:0] entry);
+    ecc_pkg::check_t check = ecc_pkg::encode(ecc_pkg::data_t'(entry[25:0]), 26);
+    return check[5:0] == entry[31:26];
+  endfunction
+
+  // First frame after a reset, entries 0 onward of the ring
+  function automatic void check_first_frame(int lane, logic [31:0] entries [$]);
+    logic [31:0] r0 = entries[0], r1 = entries[1];
+    logic [23:0] frame_words [$];
+    int          length = int'(r1[7:0]);
+    int          clusters = int'(r1[14:8]), tracks = int'(r1[21:15]);
+    string       text = "";
+
+    if (!ring_entry_good(r0) || !ring_entry_good(r1)) text = {text, " record check bits wrong"};
+    if (r0[25:24] != 2'b00 || r1[25:22] != 4'b0000)
+      text = {text, $sformatf(" record flags set (R0 %07h, R1 %07h)", r0[25:0], r1[25:0])};
+    if (length < 4 || length > 244 || length != 4 + 2 * (clusters + tracks)) begin
+      text = {text, $sformatf(" length %0d for %0d clusters and %0d tracks", length, clusters, tracks)};
+    end else begin
+      for (int i = 2; i < 2 + length; i++) begin
+        if (!ring_entry_good(entries[i]) || entries[i][25:24] != 2'b00) begin
+          text = {text, $sformatf(" entry %0d is %08h", i, entries[i])};
+          break;
+        end
+        frame_words.push_back(entries[i][23:0]);
+      end
+      if (frame_words.size() == length) begin
+        if (frame_words[0] != r0[23:0]) text = {text, " H0 differs from the record's Level-1 ID"};
+        if (frame_words[1][23:20] != 4'(lane % 16)) text = {text, " H1 names another link"};
+        if (frame_words[2][15:0] != {1'b0, 7'(clusters), 1'b0, 7'(tracks)})
+          text = {text, " H2 counts differ from the record"};
+        if (frame_words[length - 1][23:16] != 8'(length)) text = {text, " T0 word count differs"};
+        if (frame_words[length - 1][15:0] != frame_crc(frame_words, length - 1)) text = {text, " CRC differs"};
+      end
+    end
+    if (text == "") begin
+      first_frames++;
+      $display("[%0t] BC %0d: lane %0d first frame after the reset at entry 0, Level-1 ID %06h, %0d words",
+               $time, tb_pkg::bc(), lane, r0[23:0], length);
+    end else begin
+      ring_fault(lane, {"first frame after the reset:", text});
+    end
   endfunction
 
 `ifndef TB_NETLIST
-  always @(posedge `TB_LINK_CLK) begin
-    for (int lane = 0; lane < 32; lane++) begin
-      logic        taken;
-      logic [25:0] word;
+  for (genvar lane = 0; lane < 32; lane++) begin : gen_ring_watch
+    always @(posedge `TB_LINK_CLK) begin
+      logic        reset_level, aligned;
+      logic [9:0]  commit;
+      logic [31:0] entries [$];
 
-      taken = `TB_LANE_RD_VALID[lane] && `TB_LANE_RD_EN[lane];
-      word = `TB_LANE_WORD[lane];
-      if (port_watch[lane]) begin
-        if (`TB_LANE_ALIGNED[lane] !== 1'b1) aligned_fell[lane] = 1;
-        else if (aligned_fell[lane]) aligned_again[lane] = 1;
-      end else if (watched_side >= 0 && lane / 16 != watched_side && `TB_LANE_ALIGNED[lane] !== 1'b1) begin
-        other_side_drops++;
-      end
-      if (taken === 1'b1) begin
-        if (port_watch[lane])
-          case (port_state[lane])
-            PORT_CUT:
-              if (word[25:24] == 2'b00) begin
-                words_after_reset[lane]++;
-                if ($realtime - side_reset_at > last_late_word) last_late_word = $realtime - side_reset_at;
-              end
-              else if (word[25:24] == 2'b01) port_fault(lane, "start word before the open frame was closed");
-              else begin
-                cut_words[lane]++;
-                port_state[lane] = PORT_QUIET;
-              end
-            PORT_QUIET:
-              if (!aligned_again[lane])
-                port_fault(lane, $sformatf("word %07h handed over before the lane was aligned again", word));
-              else if (word[25:24] != 2'b01)
-                port_fault(lane, $sformatf("first word after the realignment is %07h, not a start word", word));
-              else begin
-                restarts_seen[lane]++;
-                port_state[lane] = PORT_RUN;
-                port_watch[lane] = 0;
-              end
-            default: ;
-          endcase
-        last_tag[lane] = word[25:24];
-      end
+      reset_level = `TB_LANE(lane).ring_reset;
+      commit = `TB_LANE(lane).ring_commit;
+      aligned = `TB_LANE(lane).aligned;
+      if (watched_side >= 0 && lane / 16 != watched_side && aligned !== 1'b1) other_side_drops++;
+      case (ring_state[lane])
+        RING_RESET: begin
+          if (aligned !== 1'b1) aligned_fell[lane] = 1;
+          if (reset_level === 1'b1) begin
+            ring_reset_seen[lane] = 1;
+            if (commit != '0) ring_fault(lane, $sformatf("ring_commit %0d while ring_reset is high", commit));
+          end else if (ring_reset_seen[lane]) begin
+            ring_state[lane] = RING_WAIT;
+          end
+        end
+        RING_WAIT: begin
+          if (aligned !== 1'b1) aligned_fell[lane] = 1;
+          else if (aligned_fell[lane] || watched_side < 0) aligned_again[lane] = 1;
+          if (reset_level === 1'b1) begin
+            ring_fault(lane, "ring_reset high again before the first frame");
+            ring_state[lane] = RING_IDLE;
+          end else if (commit != '0) begin
+            if (!aligned_again[lane]) ring_fault(lane, $sformatf("ring_commit %0d before the lane was aligned again", commit));
+            entries.delete();
+            for (int i = 0; i < 248; i++) entries.push_back(`TB_LANE(lane).ring_memory[i]);
+            check_first_frame(lane, entries);
+            ring_state[lane] = RING_IDLE;
+          end
+        end
+        default: ;
+      endcase
     end
   end
 `endif
 
-  // SRAM pins idle and SRAM_CLK running around an SRAM reset
-  bit sram_watch = 0;
-  int sram_pin_faults = 0;
-  int sram_clock_edges = 0;
+  // SRAM pins held in their reset state while the SRAM domain is in reset, and the
+  // first device access after it
+  bit     sram_watch = 0;
+  int     sram_pin_faults = 0;
+  int     sram_clock_edges = 0;
+  longint sram_cycles_after = -1;
+  longint sram_first_access = -1;
 
 `ifndef TB_NETLIST
-  always @(posedge `TB_SRAM_CLK)
-    if (sram_watch && !(sram_ce_n === 1'b1 && sram_we_n === 1'b1 && sram_oe_n === 1'b1 && sram_zz === 1'b1 &&
-                        sram_dq === 'z)) begin
+  always @(posedge `TB_SRAM_CLK) begin
+    if (sram_watch && `TB_SRAM_RST === 1'b1 &&
+        !(sram_ce_n === 1'b1 && sram_we_n === 1'b1 && sram_oe_n === 1'b1 && sram_cke_n === 1'b1 &&
+          sram_zz === 1'b1 && sram_adv_n === 1'b0 && sram_bw_n === 2'b11 && sram_a === '0 &&
+          sram_drive_on === '0)) begin
       sram_pin_faults++;
       if (sram_pin_faults <= 3)
-        $display("[%0t] SRAM pins not idle: CE_N %b WE_N %b OE_N %b ZZ %b", $time, sram_ce_n, sram_we_n,
-                 sram_oe_n, sram_zz);
+        $display("[%0t] SRAM pins not in their reset state: CE_N %b WE_N %b OE_N %b CKE_N %b ZZ %b A %h", $time,
+                 sram_ce_n, sram_we_n, sram_oe_n, sram_cke_n, sram_zz, sram_a);
     end
+    if (sram_watch && `TB_SRAM_RST === 1'b0) begin
+      sram_cycles_after++;
+      if (sram_first_access < 0 && sram_ce_n === 1'b0) sram_first_access = sram_cycles_after;
+    end
+  end
 `endif
 
   always @(posedge sram_clk[0]) if (sram_watch) sram_clock_edges++;
-
-  // Read the counters that a reset may change
-  task automatic read_counters(output logic [31:0] counts [16]);
-    foreach (counts[i]) counts[i] = '0;
-    foreach (counts[i])
-      if (i inside {0, 1, 2, 7, 8}) u_spi.read(ADDR_COUNTERS + 16'(i), counts[i]);
-  endtask
 
   // Reset edges and the first access, shared with the watcher below
   realtime asserted_at, released_at;
@@ -589,6 +692,8 @@ module tb_top;
 
   // Let the host writes of host.txt up to a crossing go first, so that a read
   // here never delays one past the accepts that depend on it
+  int host_sent = 0;
+
   task automatic wait_host_writes(longint last_bc);
     int due = 0;
 
@@ -597,19 +702,46 @@ module tb_top;
     while (host_sent < due) @(posedge fe_clk);
   endtask
 
+  // Counters that a reset may change: fragments lost, accepts discarded, resyncs, lock losses
+  task automatic read_reset_counters(output logic [31:0] counts [4]);
+    read_counter(COUNT_FRAGMENT_LOST, counts[0]);
+    read_counter(COUNT_ACCEPT_DISCARDED, counts[1]);
+    read_counter(COUNT_RESYNC, counts[2]);
+    read_counter(COUNT_LOCK_LOST, counts[3]);
+  endtask
+
+  // Ring busy levels of the lanes
+  logic ring_busy [32];
+
+`ifndef TB_NETLIST
+  for (genvar lane = 0; lane < 32; lane++) begin : gen_ring_busy
+    assign ring_busy[lane] = `TB_LANE(lane).ring_busy;
+  end
+`endif
+
+  `include "tb_spy_read.svh"
+
   task automatic run_reset(int index);
     reset_t      item = resets[index];
     bit          hold = item.domain == "bunch" || item.domain == "link";
     int          side = item.domain == "left" ? 0 : item.domain == "right" ? 1 : -1;
-    logic [31:0] counts_before [16], counts_after [16], value, lock_losses [32];
+    logic [31:0] counts_before [4], counts_after [4], value, sticky_lock, spy_events_before, spy_records_before;
+    logic [63:0] status_word;
     longint      first_after = -1;
-    int          cuts_before, falls_before;
-    bit          seen;
+    int          cuts_before, falls_before, fragments_before;
+    bit          seen, done;
     string       name = {item.domain, " reset"};
 
-    // Counters ahead of the reset
-    wait_bc(item.bc - SPI_FRAME_BCS - 2300);
-    read_counters(counts_before);
+    // Counters ahead of the reset, 453 crossings per SPI transaction
+    wait_bc(item.bc - SPI_FRAME_BCS - (item.domain == "sram" ? 3300 : 2300));
+    read_reset_counters(counts_before);
+    if (item.domain == "sram") begin
+      spy_read(SPY_EVENTS, spy_events_before);
+      spy_read(SPY_RECORDS, spy_records_before);
+      spy_dropped_before = int'(spy_records_before[31:16]);
+    end
+    check(tb_pkg::bc() <= item.bc - SPI_FRAME_BCS,
+          $sformatf("%s: SOFT_RESET write starts by BC %0d (BC %0d)", name, item.bc - SPI_FRAME_BCS, tb_pkg::bc()));
     wait_bc(item.bc - SPI_FRAME_BCS);
     cuts_before = u_output.cuts;
     falls_before = u_output.ureset_falls;
@@ -623,16 +755,18 @@ module tb_top;
         wait_domain_reset(item.domain, 1);
         asserted_at = $realtime;
         asserted_bc = tb_pkg::bc();
+        fragments_before = fragments_seen;
         if (side >= 0) begin
           watched_side = side;
-          side_reset_at = $realtime;
-          last_late_word = 0;
-          for (int lane = 16 * side; lane < 16 * side + 16; lane++) begin
-            port_watch[lane] = 1;
-            port_state[lane] = last_tag[lane] inside {2'b00, 2'b01} ? PORT_CUT : PORT_QUIET;
-          end
+          watch_rings(16 * side, 16 * side + 15, item.ecr >= item.bc + REALIGN_BCS);
         end
-        if (item.domain == "sram") sram_watch = 1;
+        if (item.domain == "link") watch_rings(0, 31, 1);
+        if (item.domain == "sram") begin
+          sram_watch = 1;
+          sram_cycles_after = -1;
+          sram_first_access = -1;
+          spy_reset_at = fragments_seen;
+        end
         if (hold && item.domain == "bunch") begin
           busy_from = asserted_bc + 1;
           busy_to = item.ecr;
@@ -662,12 +796,12 @@ module tb_top;
 
     if (item.domain == "link") begin
       u_spi.write_resetting(ADDR_SOFT_RESET, 32'h2, seen);
-      tb_pkg::check(seen, "link reset seen within 2 us of the last SOFT_RESET bit");
+      check(seen, "link reset seen within 2 us of the last SOFT_RESET bit");
     end else begin
       u_spi.write(ADDR_SOFT_RESET, 32'(1) << domain_bit(item.domain));
     end
     for (int waited = 0; waited < 20 && !released; waited++) #(1us);
-    tb_pkg::check(released, $sformatf("%s asserted and released within 20 us of the write", name));
+    check(released, $sformatf("%s asserted and released within 20 us of the write", name));
     if (!released) return;
     $display("[%0t] %s asserted at %0.3f ns (BC %0d), released at %0.3f ns (BC %0d)", $time, name,
              asserted_at, asserted_bc, released_at, released_bc);
@@ -686,14 +820,37 @@ module tb_top;
         if (!(reg_address[i] inside {ADDR_SOURCE_ID, ADDR_EXT_L1ID, ADDR_BEND_ADDR, ADDR_BEND_DATA,
                                      ADDR_CAL_ADDR, ADDR_CAL_DATA}))
           u_spi.write(reg_address[i], reg_data[i]);
-      u_spi.write(reg_address[$], reg_data[$]);
+      u_spi.write(ADDR_CONTROL, control_value);
       expect_register(ADDR_SOURCE_ID, register_value(ADDR_SOURCE_ID), 32'hffffffff,
                       "SOURCE_ID written in the first link cycle after the reset");
     end
     if (hold) begin
       u_spi.read(ADDR_STATUS, value);
-      tb_pkg::check(value[6] && value[7], $sformatf("%s: waiting for an ECR with BUSY asserted (STATUS %08h)",
-                                                   name, value));
+      check(value[6] && value[7], $sformatf("%s: waiting for an ECR with BUSY asserted (STATUS %08h)",
+                                           name, value));
+    end
+
+    // The SRAM domain restarts empty: the first fetch after the reset shows the
+    // committed pointer at 0 while the initialization runs
+    if (item.domain == "sram") begin
+      for (int tries = 0; tries < 10; tries++) begin
+        spy_read(SPY_STATUS, value);
+        if (!value[3]) break;
+      end
+      check(!value[3], $sformatf("sram reset: SPY_STATUS bit 3 clear again (%08h)", value));
+      spy_fetch(32'h8000_0000, status_word, done);
+`ifdef TB_SPY_INIT_SKIP
+      check(done && status_word[20:0] == '0,
+            $sformatf("sram reset: first fetch after it served (%0d), committed pointer %0d", done,
+                      status_word[20:0]));
+`else
+      check(done && status_word[20:0] == '0 && !status_word[42],
+            $sformatf("sram reset: first fetch after it served (%0d), committed pointer %0d, initialized %0d",
+                      done, status_word[20:0], status_word[42]));
+`endif
+      spy_fetch(32'h8000_0001, status_word, done);
+      check(done && status_word[47:0] == '0,
+            $sformatf("sram reset: SRAM-domain counters cleared (status word 1 %016h)", status_word));
     end
 
     // Lanes of the reset side aligned again before the ECR when the case waits for it
@@ -703,9 +860,9 @@ module tb_top;
         #(100us);
         u_spi.read(ADDR_LANE_ALIGNED, value);
       end while ((value & side_mask) != side_mask && tb_pkg::bc() < item.ecr);
-      tb_pkg::check((value & side_mask) == side_mask,
-                    $sformatf("%s: lanes aligned again by BC %0d before the ECR at BC %0d (LANE_ALIGNED %08h)",
-                              name, tb_pkg::bc(), item.ecr, value));
+      check((value & side_mask) == side_mask,
+            $sformatf("%s: lanes aligned again by BC %0d before the ECR at BC %0d (LANE_ALIGNED %08h)",
+                      name, tb_pkg::bc(), item.ecr, value));
     end else if (side >= 0) begin
       $display("[%0t] %s: the case ends before the side can realign, so realignment is not awaited",
                $time, name);
@@ -715,8 +872,8 @@ module tb_top;
     wait_bc(item.ecr + 100);
     wait_host_writes(item.ecr + 1000);
     if (hold) begin
-      tb_pkg::check(busy_gaps == 0, $sformatf("%s: BUSY asserted from BC %0d to the ECR at BC %0d (%0d crossings low)",
-                                              name, busy_from, busy_to, busy_gaps));
+      check(busy_gaps == 0, $sformatf("%s: BUSY asserted from BC %0d to the ECR at BC %0d (%0d crossings low)",
+                                      name, busy_from, busy_to, busy_gaps));
       busy_from = -1;
     end else begin
       $display("[%0t] %s: BUSY asserted in %0d of the %0d crossings from the reset to the ECR", $time, name,
@@ -724,47 +881,42 @@ module tb_top;
       busy_count_from = -1;
       busy_high = 0;
     end
-    read_counters(counts_after);
+    read_reset_counters(counts_after);
     u_spi.read(ADDR_STATUS, value);
-    $display("[%0t] %s: counters 0x20 %0d -> %0d, 0x21 %0d -> %0d, 0x22 %0d -> %0d, 0x27 %0d -> %0d, 0x28 %0d -> %0d, %0d cuts seen, STATUS %08h",
-             $time, name, counts_before[0], counts_after[0], counts_before[1], counts_after[1], counts_before[2], counts_after[2], counts_before[7], counts_after[7],
-             counts_before[8], counts_after[8], u_output.cuts - cuts_before, value);
-    tb_pkg::check(!value[6], $sformatf("%s: not waiting for an ECR after it (STATUS %08h)", name, value));
+    $display("[%0t] %s: fragments lost %0d -> %0d, accepts discarded %0d -> %0d, resyncs %0d -> %0d, lock losses %0d -> %0d, %0d cuts seen, STATUS %08h",
+             $time, name, counts_before[0], counts_after[0], counts_before[1], counts_after[1], counts_before[2], counts_after[2], counts_before[3], counts_after[3],
+             u_output.cuts - cuts_before, value);
+    check(!value[6], $sformatf("%s: not waiting for an ECR after it (STATUS %08h)", name, value));
     case (item.domain)
       "link": begin
-        tb_pkg::check(counts_after[2] == u_output.cuts - cuts_before,
-                      $sformatf("link reset: 0x0022 counts %0d partial fragments, %0d cut on the link",
-                                counts_after[2], u_output.cuts - cuts_before));
-        tb_pkg::check(counts_after[7] == item.held,
-                      $sformatf("link reset: 0x0027 counts %0d accepts discarded, %0d sent in the hold",
-                                counts_after[7], item.held));
-        tb_pkg::check(u_output.ureset_falls > falls_before, "link reset: URESET_N driven low");
+        check(counts_after[0] == u_output.cuts - cuts_before,
+              $sformatf("link reset: fragments lost counts %0d, %0d cut on the link", counts_after[0],
+                        u_output.cuts - cuts_before));
+        check(counts_after[1] == item.held,
+              $sformatf("link reset: accepts discarded counts %0d, %0d sent in the hold", counts_after[1], item.held));
+        check(u_output.ureset_falls > falls_before, "link reset: URESET_N driven low");
       end
       "bunch": begin
-        tb_pkg::check(counts_after[2] == counts_before[2],
-                      $sformatf("bunch reset: 0x0022 unchanged at %0d (a cut by the reader's own reset is not counted)",
-                                counts_after[2]));
-        tb_pkg::check(int'(counts_after[7] - counts_before[7]) == item.held ||
-                      int'(counts_after[7] - counts_before[7]) == item.held + 1,
-                      $sformatf("bunch reset: 0x0027 grew by %0d for %0d accepts in the hold and one in the first cycle",
-                                counts_after[7] - counts_before[7], item.held));
-        tb_pkg::check(counts_after[8] - counts_before[8] == 1,
-                      $sformatf("bunch reset: 0x0028 grew by %0d, expected 1", counts_after[8] - counts_before[8]));
-        tb_pkg::check(counts_after[1] - counts_before[1] <= 1,
-                      $sformatf("bunch reset: 0x0021 grew by %0d, at most one fragment in progress",
-                                counts_after[1] - counts_before[1]));
-        tb_pkg::check(u_output.ureset_falls > falls_before, "bunch reset: URESET_N driven low");
+        check(int'(counts_after[0] - counts_before[0]) <= 1,
+              $sformatf("bunch reset: fragments lost grew by %0d, at most the one in progress",
+                        counts_after[0] - counts_before[0]));
+        check(int'(counts_after[1] - counts_before[1]) == item.held || int'(counts_after[1] - counts_before[1]) == item.held + 1,
+              $sformatf("bunch reset: accepts discarded grew by %0d for %0d accepts in the hold and one in the first cycle",
+                        counts_after[1] - counts_before[1], item.held));
+        check(counts_after[2] - counts_before[2] == 1,
+              $sformatf("bunch reset: resyncs grew by %0d, expected 1", counts_after[2] - counts_before[2]));
+        check(u_output.ureset_falls > falls_before, "bunch reset: URESET_N driven low");
       end
       default: begin
-        tb_pkg::check(u_output.ureset_falls == falls_before,
-                      $sformatf("%s: URESET_N stays high, the output FIFO is not reset", name));
+        check(u_output.ureset_falls == falls_before,
+              $sformatf("%s: URESET_N stays high, the output FIFO is not reset", name));
       end
     endcase
     if (first_after >= 0) begin
       wait_bc(first_after + 1);
       if (hold)
-        tb_pkg::check(busy_at_probe === 1'b0, $sformatf("%s: BUSY low by the first accept after the ECR (BC %0d)",
-                                                        name, first_after));
+        check(busy_at_probe === 1'b0, $sformatf("%s: BUSY low by the first accept after the ECR (BC %0d)",
+                                                name, first_after));
       else
         $display("[%0t] %s: BUSY %b at the first accept after the ECR (BC %0d)", $time, name, busy_at_probe,
                  first_after);
@@ -772,32 +924,32 @@ module tb_top;
 
     // Lane side: aligned fell, no lock loss counted, the other side kept going
     if (side >= 0) begin
-      int fell = 0, cut = 0, data_words = 0;
-      for (int lane = 16 * side; lane < 16 * side + 16; lane++) begin
-        fell += aligned_fell[lane];
-        cut += cut_words[lane];
-        data_words += words_after_reset[lane];
-      end
-      tb_pkg::check(fell == 16, $sformatf("%s: aligned fell on %0d of 16 lanes", name, fell));
-      tb_pkg::check(other_side_drops == 0,
-                    $sformatf("%s: the other side stayed aligned (%0d lane cycles not aligned)", name, other_side_drops));
-      $display("[%0t] %s: %0d lanes closed an open frame, %0d data words handed over after the reset, the last %0.3f ns after it",
-               $time, name, cut, data_words, last_late_word);
-      read_lock_losses(lock_losses);
-      for (int lane = 16 * side; lane < 16 * side + 16; lane++)
-        tb_pkg::check(lock_losses[lane] == lock_losses_before[lane],
-                      $sformatf("%s: lane %0d lock losses %0d, %0d before the run", name, lane,
-                                lock_losses[lane], lock_losses_before[lane]));
+      int fell = 0;
+      for (int lane = 16 * side; lane < 16 * side + 16; lane++) fell += aligned_fell[lane];
+      check(fell == 16, $sformatf("%s: aligned fell on %0d of 16 lanes", name, fell));
+      check(other_side_drops == 0,
+            $sformatf("%s: the other side stayed aligned (%0d lane cycles not aligned)", name, other_side_drops));
+      check(counts_after[3] == counts_before[3], $sformatf("%s: lock losses %0d, %0d before", name, counts_after[3], counts_before[3]));
+      u_spi.read(ADDR_STICKY + STICKY_LOCK_LOST, sticky_lock);
+      check((sticky_lock & (side == 0 ? 32'h0000ffff : 32'hffff0000)) == '0,
+            $sformatf("%s: no lock-lost sticky bit on the side (%08h)", name, sticky_lock));
       watched_side = -1;
     end
     if (item.domain == "sram") begin
+      logic [31:0] spy_events_after;
       sram_watch = 0;
-      tb_pkg::check(sram_pin_faults == 0, $sformatf("sram reset: SRAM pins idle in every SRAM cycle (%0d not)",
-                                                   sram_pin_faults));
-      tb_pkg::check(sram_clock_edges > 1000, $sformatf("sram reset: SRAM_CLK[0] ran on after the reset (%0d edges)",
-                                                      sram_clock_edges));
+      check(sram_pin_faults == 0, $sformatf("sram reset: SRAM pins in their reset state in every reset cycle (%0d not)",
+                                           sram_pin_faults));
+      check(sram_clock_edges > 1000, $sformatf("sram reset: SRAM_CLK[0] ran on after the reset (%0d edges)",
+                                              sram_clock_edges));
+      check(sram_first_access >= 1024,
+            $sformatf("sram reset: first device access %0d SRAM cycles after the release, at least 1,024",
+                      sram_first_access));
+      spy_read(SPY_EVENTS, spy_events_after);
+      check(spy_events_after[15:0] >= spy_events_before[15:0],
+            $sformatf("sram reset: event sequence kept (%0d before, %0d after)", spy_events_before[15:0],
+                      spy_events_after[15:0]));
     end
-    if (item.domain == "link") fragments_after_link_reset = item.first + item.count;
   endtask
 
   task automatic run_resets();
@@ -807,26 +959,68 @@ module tb_top;
 
   // Closing checks of the resets
   task automatic close_resets();
-    logic [31:0] value;
-    int          built = 0;
-
     for (int lane = 0; lane < 32; lane++)
-      if (port_watch[lane] && port_state[lane] == PORT_CUT) port_fault(lane, "open frame never closed");
-    tb_pkg::check(port_faults == 0, $sformatf("lane read ports: %0d faults around the lane resets", port_faults));
-    if (fragments_after_link_reset >= 0) begin
-      for (int index = fragments_after_link_reset; index < tb_pkg::fragments_expected; index++)
-        if (!tb_pkg::fragment_lost.exists(index)) built++;
-      expect_register(ADDR_COUNTERS, 32'(built), 32'hffffffff, "0x0020 fragments built since the link reset");
-    end
+      if (ring_state[lane] == RING_RESET && !ring_reset_seen[lane])
+        ring_fault(lane, "ring_reset never rose after the reset");
+      else if (ring_state[lane] != RING_IDLE && ring_frame_due[lane])
+        ring_fault(lane, "no frame committed after the reset by the end of the run");
+    check(ring_faults == 0, $sformatf("lane rings: %0d faults around the resets, %0d first frames checked",
+                                      ring_faults, first_frames));
     $display("resets: %0d cuts, %0d fragments lost, %0d restarts of the output, %0d injected accepts", u_output.cuts,
              u_output.fragments_lost, u_output.restarts, u_ttc.accepts_injected);
   endtask
 
+  // Board counters and sticky bits against the copy outcomes
+  logic [31:0] counts_at_start [COUNTERS];
+
+  localparam logic [2:0] GOOD = 3'd0, NEWER = 3'd4, DOWN = 3'd5, LATE = 3'd6;
+
+  function automatic bit candidate(logic [2:0] outcome);
+    return outcome <= 3'd3;
+  endfunction
+
+  task automatic check_board_counters();
+    int          expected [COUNTERS];
+    logic [31:0] value, copy_failed = '0, sticky_copy, sticky_link, link_failed = '0;
+    logic [15:0] lanes_lost = '0;
+    int          checked = 0;
+
+    foreach (expected[i]) expected[i] = 0;
+    foreach (outcome_a[event_index])
+      for (int link = 0; link < 16; link++) begin
+        logic [2:0] a = outcome_a[event_index][link], b = outcome_b[event_index][link];
+        if (a != GOOD && b != GOOD && (candidate(a) || candidate(b))) expected[COUNT_DAMAGED_ENTRIES]++;
+        if (!candidate(a) && !candidate(b)) expected[COUNT_MISSING_ENTRIES]++;
+        if (a == NEWER || b == NEWER) expected[COUNT_NEWER_DECIDED]++;
+        if ((a == LATE && candidate(b)) || (b == LATE && candidate(a))) expected[COUNT_SKEW_DECIDED]++;
+        else if (a == LATE || b == LATE) expected[COUNT_TIMEOUT_DECIDED]++;
+        if (a != GOOD && !(a == DOWN && lanes_ever_masked[link])) copy_failed[link] = 1;
+        if (b != GOOD && !(b == DOWN && lanes_ever_masked[16 + link])) copy_failed[16 + link] = 1;
+        if (a != GOOD && b != GOOD) link_failed[link] = 1;
+      end
+    foreach (counts_at_start[i]) begin
+      if (!(i inside {COUNT_NEWER_DECIDED, COUNT_SKEW_DECIDED, COUNT_TIMEOUT_DECIDED, COUNT_MISSING_ENTRIES,
+                      COUNT_DAMAGED_ENTRIES})) continue;
+      read_counter(i, value);
+      check(int'(value - counts_at_start[i]) == expected[i],
+            $sformatf("counter 0x%04h grew by %0d over the run, the outcomes give %0d", ADDR_COUNTERS + 16'(i),
+                      value - counts_at_start[i], expected[i]));
+      checked++;
+    end
+    u_spi.read(ADDR_STICKY + STICKY_COPY_FAILED, sticky_copy);
+    check(sticky_copy == copy_failed, $sformatf("copy sticky bits %08h, the outcomes give %08h", sticky_copy,
+                                                copy_failed));
+    u_spi.read(ADDR_STICKY + STICKY_LINK_FAILED, sticky_link);
+    check(sticky_link == link_failed, $sformatf("link sticky bits %08h, the outcomes give %08h", sticky_link,
+                                                link_failed));
+    $display("counters: %0d selector counters and the copy and link sticky bits compared with outcomes.txt", checked);
+  endtask
+
   // Summary and exit status
   task automatic finish_run(string reason);
-    if (reason != "") tb_pkg::fail(reason);
-    $display("%0d passed, %0d failed", tb_pkg::passed, tb_pkg::failed);
-    if (tb_pkg::failed > 0) $fatal(1, "case %s failed", tb_pkg::case_dir);
+    if (reason != "") fail(reason);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed > 0) $fatal(1, "case %s failed", case_dir);
     $finish;
   endtask
 
@@ -841,10 +1035,8 @@ module tb_top;
     end
 
   // Host writes during the run
-  int host_sent = 0;
-
   initial begin
-    wait (tb_pkg::run_started);
+    wait (run_started);
     foreach (host_bc[i]) begin
       wait_bc(host_bc[i]);
       $display("[%0t] BC %0d: host writes %08h to 0x%04h", $time, tb_pkg::bc(), host_data[i], host_address[i]);
@@ -858,16 +1050,15 @@ module tb_top;
 
   initial begin
     int checked = 0;
-    logic [31:0] value;
 
-    wait (tb_pkg::run_started);
+    wait (run_started);
     forever begin
-      wait (tb_pkg::fragments_seen > checked);
+      wait (fragments_seen > checked);
 `ifndef TB_NETLIST
-      if (!tb_pkg::fragment_lost.exists(checked)) check_cycles(checked);
+      if (!fragment_lost.exists(checked)) check_cycles(checked);
 `endif
       checked++;
-      if (checked == tb_pkg::fragments_expected) begin
+      if (checked == fragments_expected) begin
         for (int region = 0; region < 8; region++)
           expect_register(ADDR_ENGINE_CYCLES + 16'(region), 32'(cycles_count[checked - 1][region]), 32'hffff,
                           $sformatf("ENGINE_CYCLES %0d after the last fragment", region));
@@ -882,7 +1073,8 @@ module tb_top;
 
     wait (bc_end > 0);
     if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = 8000 + (bc_end + 8000) / 40 + (bend_by_spi ? 12000 : 0) + (cal_by_spi ? 24000 : 0);
+      limit_us = 8000 + (bc_end + 8000) / 40 + (bend_by_spi ? 12000 : 0) + (cal_by_spi ? 24000 : 0) +
+                 (spy_on ? 2000 + 5000 * spy_full_records : 0);
     #(limit_us * 1us);
     finish_run($sformatf("watchdog: case still running after %0d us of simulated time", limit_us));
   end
@@ -896,7 +1088,7 @@ module tb_top;
     string       lane_mode, table_mode;
 
     reset_n = 1'b0;
-    if (!tb_pkg::load_meta()) finish_run("meta.txt cannot be used");
+    if (!load_meta()) finish_run("meta.txt cannot be used");
     // Load one table or both over SPI (+tables_spi=bend, cal or all)
     if ($value$plusargs("tables_spi=%s", table_mode)) begin
       bend_by_spi = table_mode == "bend" || table_mode == "all";
@@ -904,54 +1096,57 @@ module tb_top;
       if (!bend_by_spi && !cal_by_spi) finish_run($sformatf("+tables_spi=%s is not bend, cal or all", table_mode));
     end
     tables_by_spi = bend_by_spi || cal_by_spi;
+    spy_options();
     loaded = u_ttc.load();
     loaded &= u_lanes.load();
     loaded &= u_output.load();
     loaded &= load_regs();
     loaded &= load_host();
     loaded &= load_cycles();
+    loaded &= load_outcomes();
     loaded &= load_resets();
+    if (spy_on) loaded &= tb_spy_pkg::load();
     if (!loaded) finish_run("case files cannot be used");
-    bc_end = tb_pkg::meta("bc_end");
-    tb_pkg::check(tb_pkg::meta("fragments") == tb_pkg::fragments_expected && cycles_l1id.size() == tb_pkg::fragments_expected &&
-                  tb_pkg::meta("host_writes") == host_bc.size() && tb_pkg::meta("lane_mask") == longint'(lane_mask),
-                  "case files agree with meta.txt");
+    bc_end = meta("bc_end");
+    check(meta("fragments") == fragments_expected && cycles_l1id.size() == fragments_expected &&
+          outcome_a.size() == fragments_expected && meta("host_writes") == host_bc.size() &&
+          meta("lane_mask") == longint'(lane_mask), "case files agree with meta.txt");
+    control_value = reg_data[$] | (spy_on ? CONTROL_SPY_ENABLE : 32'h0);
     lane_mode = tb_lane_pkg::parallel_mode() ? "parallel" : "serial";
     table_mode = bend_by_spi && cal_by_spi ? "over SPI" : bend_by_spi ? "bend over SPI" :
                  cal_by_spi ? "calibration over SPI" : "by backdoor";
-    $display("case %s: %0d fragments up to BC %0d, %s lanes, tables %s", tb_pkg::case_dir,
-             tb_pkg::fragments_expected, bc_end, lane_mode, table_mode);
+    $display("case %s: %0d fragments up to BC %0d, %s lanes, tables %s%s", case_dir, fragments_expected, bc_end,
+             lane_mode, table_mode, spy_on ? ", spy enabled" : "");
 
     // Hold TTC_CLK during a table load over SPI, so that the lane receivers do not
     // scan through the 33 ms it takes. The board then starts as after a clock return.
-    tb_pkg::ttc_hold = tables_by_spi;
+    ttc_hold = tables_by_spi;
 
     // Reset, then configure over SPI
     #(1us);
     reset_n = 1'b1;
     #(20us);
     u_output.link_up = 1;
-    expect_register(ADDR_BOARD_ID, 32'h5046_4C42, 32'hffffffff, "BOARD_ID");
-    expect_register(ADDR_FW_VERSION, 32'h0001_0000, 32'hffffffff, "FW_VERSION");
+    expect_register(ADDR_BOARD_ID, BOARD_ID, 32'hffffffff, "BOARD_ID");
+    expect_register(ADDR_FW_VERSION, FW_VERSION, 32'hffffffff, "FW_VERSION");
     write_registers();
-    if (tb_pkg::ttc_hold) begin
+    if (ttc_hold) begin
       $display("[%0t] tables loaded over SPI, TTC_CLK starts", $time);
-      tb_pkg::ttc_hold = 0;
+      ttc_hold = 0;
     end
 
     // Idles until every unmasked lane is aligned
     if (!$value$plusargs("align_limit_us=%d", align_limit_us)) align_limit_us = 4000;
-    start_edge = tb_pkg::edges;
+    start_edge = edges;
     do begin
       #(50us);
       u_spi.read(ADDR_LANE_ALIGNED, value);
       $display("[%0t] LANE_ALIGNED %08h, mask %08h", $time, value, lane_mask);
-    end while (((value | lane_mask) != 32'hffffffff) &&
-               (tb_pkg::edges - start_edge) < align_limit_us * 40);
-    tb_pkg::check((value | lane_mask) == 32'hffffffff,
-                  $sformatf("every unmasked lane aligned within %0d us (LANE_ALIGNED %08h)", align_limit_us, value));
+    end while (((value | lane_mask) != 32'hffffffff) && (edges - start_edge) < align_limit_us * 40);
+    check((value | lane_mask) == 32'hffffffff,
+          $sformatf("every unmasked lane aligned within %0d us (LANE_ALIGNED %08h)", align_limit_us, value));
     if (tb_lane_pkg::parallel_mode())
-      tb_pkg::check(tb_lane_pkg::hooked == 32, $sformatf("gearing register hook on %0d of 32 lanes", tb_lane_pkg::hooked));
+      check(tb_lane_pkg::hooked == 32, $sformatf("gearing register hook on %0d of 32 lanes", tb_lane_pkg::hooked));
 
     // The board leaves its reset hold at an ECR, so send one and restore the count
     u_ttc.send_ecr();
@@ -959,18 +1154,25 @@ module tb_top;
       u_spi.read(ADDR_STATUS, value);
       if (!value[6]) break;
     end
-    tb_pkg::check(!value[6], $sformatf("board left WAIT_ECR after the start ECR (STATUS %08h)", value));
+    check(!value[6], $sformatf("board left WAIT_ECR after the start ECR (STATUS %08h)", value));
     u_spi.write(ADDR_EXT_L1ID, ext_l1id_start);
     expect_register(ADDR_EXT_L1ID, ext_l1id_start, 32'hffffffff, "EXT_L1ID before the run");
-    read_lock_losses(lock_losses_before);
+
+    // Start the counters and sticky bits from a known state
+    for (int index = 0; index < 4; index++) u_spi.write(ADDR_STICKY + 16'(index), '0);
+    for (int index = 0; index < COUNTERS; index++)
+      if (index inside {COUNT_NEWER_DECIDED, COUNT_SKEW_DECIDED, COUNT_TIMEOUT_DECIDED, COUNT_MISSING_ENTRIES,
+                        COUNT_DAMAGED_ENTRIES})
+        read_counter(index, counts_at_start[index]);
+    if (spy_on) spy_wait_initialized();
 
     // BC 0 falls a multiple of 5 crossings after the lanes started, so every lane is at RD-
-    start_edge = tb_pkg::edges + 10;
+    start_edge = edges + 10;
     start_edge += (5 - (start_edge - 1) % 5) % 5;
     tb_lane_pkg::start_char = 6 * (start_edge - 1) / 5;
-    tb_pkg::bc0_edge = start_edge;
+    bc0_edge = start_edge;
     wait_bc(0);
-    tb_pkg::run_started = 1;
+    run_started = 1;
     for (int lane = 0; lane < 32; lane++) tb_lane_pkg::underruns[lane] = 0;
     if (resets.size() > 0) fork run_resets(); join_none
     $display("[%0t] BC 0", $time);
@@ -980,27 +1182,29 @@ module tb_top;
       @(posedge fe_clk);
       if (tb_pkg::bc() % 4000 == 0)
         $display("[%0t] BC %0d: %0d accepts sent, %0d of %0d fragments received", $time, tb_pkg::bc(),
-                 u_ttc.accepts_sent, tb_pkg::fragments_seen, tb_pkg::fragments_expected);
+                 u_ttc.accepts_sent, fragments_seen, fragments_expected);
     end
-    if (tb_pkg::fragments_seen == tb_pkg::fragments_expected) wait (engine_read_done);
+    if (fragments_seen == fragments_expected) wait (engine_read_done);
     if (resets.size() > 0) begin
       wait (resets_done);
       close_resets();
     end
 
     // Closing checks
-    tb_pkg::check(tb_pkg::fragments_seen == tb_pkg::fragments_expected,
-                  $sformatf("%0d of %0d fragments arrived by BC %0d, %0d of them lost to a reset",
-                            tb_pkg::fragments_seen, tb_pkg::fragments_expected, bc_end,
-                            u_output.fragments_lost));
-    tb_pkg::check(u_ttc.accepts_sent == tb_pkg::meta("accepts") + held_total,
-                  $sformatf("%0d accepts sent, %0d of them held by a reset", u_ttc.accepts_sent, held_total));
-    tb_pkg::check(u_output.stop_violations == 0,
-                  $sformatf("%0d words arrived later than two UCLK cycles after LFF_N or LDOWN_N went low",
-                            u_output.stop_violations));
-    tb_pkg::check(tb_lane_pkg::rd_mismatches == 0 && tb_lane_pkg::late_records == 0,
-                  $sformatf("lane streams: %0d disparity mismatches, %0d late records",
-                            tb_lane_pkg::rd_mismatches, tb_lane_pkg::late_records));
+    check(fragments_seen == fragments_expected,
+          $sformatf("%0d of %0d fragments arrived by BC %0d, %0d of them lost to a reset",
+                    fragments_seen, fragments_expected, bc_end, u_output.fragments_lost));
+    check(u_ttc.accepts_sent == meta("accepts") + held_total,
+          $sformatf("%0d accepts sent, %0d of them held by a reset", u_ttc.accepts_sent, held_total));
+    check(u_output.stop_violations == 0,
+          $sformatf("%0d words arrived later than two UCLK cycles after LFF_N or LDOWN_N went low",
+                    u_output.stop_violations));
+    check(tb_lane_pkg::rd_mismatches == 0 && tb_lane_pkg::late_records == 0,
+          $sformatf("lane streams: %0d disparity mismatches, %0d late records",
+                    tb_lane_pkg::rd_mismatches, tb_lane_pkg::late_records));
+    check(tb_lane_pkg::lanes_done && !tb_lane_pkg::lanes_bad,
+          $sformatf("lanes.txt read to its end: %0d frames, %0d lane faults, %0d symbols",
+                    tb_lane_pkg::frames_read, tb_lane_pkg::faults_read, tb_lane_pkg::symbols_read));
     if (tb_lane_pkg::parallel_mode()) begin
       int slips = 0, underruns = 0;
       for (int lane = 0; lane < 32; lane++) begin
@@ -1008,14 +1212,29 @@ module tb_top;
         underruns += tb_lane_pkg::underruns[lane];
       end
       $display("parallel lanes: %0d slips over 32 lanes, counting the first fill", slips);
-      tb_pkg::check(underruns == 0, $sformatf("parallel lanes: %0d bit underruns after BC 0", underruns));
+      check(underruns == 0, $sformatf("parallel lanes: %0d bit underruns after BC 0", underruns));
     end
+    if (counters_kept) check_board_counters();
+    else $display("counters: a bunch or link reset clears or shifts them, so they are not compared");
+    if (spy_on) begin
+      check_spy();
+      $display("spy: FIFO peak %0d entries, %0d link cycles above 384 entries or blocked", spy_fifo_peak,
+               spy_pressure_cycles);
+      check(spy_busy_faults == 0,
+            $sformatf("spy: busy levels set without a ring or the builder at its level in %0d of %0d link cycles with the spy FIFO above 384 entries or blocked",
+                      spy_busy_faults, spy_pressure_cycles));
+    end
+`ifndef TB_NETLIST
+    u_sram.report();
+    check(u_sram.faults() == 0, $sformatf("SRAM bus: %0d setup, hold, protocol or contention faults",
+                                          u_sram.faults()));
+`endif
     busy_percent = run_bcs > 0 ? 100.0 * busy_bcs / run_bcs : 0.0;
     $display("BUSY asserted in %0d of %0d crossings (%0.3f%%), LFF_N low in %0d crossings",
              busy_bcs, run_bcs, busy_percent, u_output.stall_bcs);
     $display("%0d words ignored while URESET_N was low", u_output.reset_words);
     if ($value$plusargs("busy_limit=%f", busy_limit))
-      tb_pkg::check(busy_percent < busy_limit, $sformatf("BUSY %0.3f%% below %0.2f%%", busy_percent, busy_limit));
+      check(busy_percent < busy_limit, $sformatf("BUSY %0.3f%% below %0.2f%%", busy_percent, busy_limit));
     finish_run("");
   end
 
