@@ -22,7 +22,8 @@ Clocks
    * - bunch
      - 40.08 MHz
      - DCSC between TTC_CLK and OSC_CLK (``u_switch`` in ``clock_core``)
-     - timing receiver, busy pin, output link, output FIFO read
+     - timing receiver, BUSY pin, trigger FIFO write ports, output link,
+       output and length FIFO read ports
    * - osc
      - 40.08 MHz nominal
      - OSC_CLK through a DCCA
@@ -34,15 +35,16 @@ Clocks
    * - lane SCLK left and right
      - 120.24 MHz
      - CLKDIVF (DIV "2.0") of that side's ECLK
-     - IDDRX2F outputs, lane receivers
+     - IDDRX2F outputs, lane receivers, ring write ports
    * - link
      - 72.144 MHz
      - EHXPLLL from OSC_CLK, through a DCCA
-     - selectors, router, engines, builder, register bank, scrubber
+     - ring read ports, selectors, router, engines, builder, timing unit's
+       link half, spy capture, register bank
    * - sram
      - 100.2 MHz
      - EHXPLLL from OSC_CLK, through a DCCA
-     - SRAM controller, spy FIFO read, SRAM_CLK[1:0] through ODDRX1F
+     - spy FIFO read port, SRAM controller, SRAM_CLK[1:0] through ODDRX1F
 
 PLL settings
 ------------
@@ -239,7 +241,9 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously by ``reset_sync_tmr`` on that domain's clock.
+synchronously on that domain's clock by ``reset_sync_tmr``, which gives three
+copies for the triplicated registers and one voted reset for the rest. A soft
+reset is a link-cycle pulse from SOFT_RESET that joins the domain's request.
 
 .. list-table:: Reset domains
    :header-rows: 1
@@ -251,25 +255,193 @@ synchronously by ``reset_sync_tmr`` on that domain's clock.
      - RESET_N low
      - ``clock_core``
    * - bunch
-     - osc reset, or the switch's request (both in ``bunch_rst_req`` from
-       ``clock_core``)
+     - osc reset or the switch's request (both in ``bunch_rst_req`` from
+       ``clock_core``), or SOFT_RESET bit 0
      - top level
    * - link
-     - RESET_N low, or link PLL unlocked
-     - top level
-   * - sram
-     - RESET_N low, or SRAM PLL unlocked
+     - RESET_N low, link PLL unlocked, or SOFT_RESET bit 1
      - top level
    * - lane SCLK left and right
-     - side not ready (start-up sequence, lane PLL unlocked)
-     - ``lane_io_side``
+     - side not ready (start-up sequence, lane PLL unlocked) in
+       ``lane_io_side``, or SOFT_RESET bit 2 (left) or 3 (right)
+     - top level
+   * - sram
+     - RESET_N low, SRAM PLL unlocked, or SOFT_RESET bit 4
+     - top level
 
-The two toggle flops of the detector are reset from the osc domain and
-released asynchronously to their own clocks. A late release can only delay
+The two toggle flops of the clock-loss detector are reset from the osc domain
+and released asynchronously to their own clocks. A late release can only delay
 the first toggle by one edge, so this is accepted.
 
-Constraints and crossings
+Crossings
+---------
+
+Every transfer between two clocks goes through one of the crossings below. A
+pointer that crosses changes by at most one Gray step per cycle of its own
+clock, or crosses as data held under a toggle, and each copy of a triplicated
+value has its own two-stage synchronizer and is voted on the far side. Each
+crossing FIFO and each ring is reset as one unit, so neither port accepts a
+transfer while either side is in reset.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Method
+   * - lane ring entries (32)
+     - SCLK, link
+     - dual-clock DP16KD, every entry written before the commit follower
+       passes it
+   * - ring commit follower (32)
+     - SCLK, link
+     - 10-bit Gray count stepped one entry per SCLK cycle toward the committed
+       end, three copies, voted and decoded on the link side
+       (``ring_commit``)
+   * - ring release follower (32)
+     - link, SCLK
+     - 10-bit Gray count stepped one entry per link cycle toward the
+       selector's ``ring_release``, three copies, voted, decoded and held in a
+       triplicated register on SCLK
+   * - frame drop toggle (32)
+     - SCLK, link
+     - toggle, three copies
+   * - ring busy level and ``aligned`` (32 each)
+     - SCLK, link
+     - plain two-stage synchronizer
+   * - ``mask`` (32)
+     - link, SCLK
+     - plain two-stage synchronizer
+   * - ``tap`` (32)
+     - SCLK, link
+     - held data, loaded while ``aligned`` is seen and held for at least
+       eighteen SCLK cycles after it falls
+   * - lane and link resets, each side
+     - both ways
+     - one two-stage chain per reset copy in the side block
+       (``link_rst_in_sclk``, ``sclk_rst_in_link``)
+   * - L1A FIFO
+     - bunch, link
+     - ``async_fifo_tmr``, 512 entries, 10-bit Gray pointers in three copies
+   * - trigger-type FIFO
+     - bunch, link
+     - ``async_fifo_tmr``, 1,024 entries, 11-bit Gray pointers in three
+       copies
+   * - output FIFO
+     - link, bunch
+     - ``async_fifo_tmr``, 2,048 entries, 12-bit Gray pointers in three
+       copies
+   * - fragment-length FIFO
+     - link, bunch
+     - ``async_fifo_tmr``, 512 entries, 10-bit Gray pointers in three copies
+   * - far-side reset of each crossing FIFO
+     - both ways
+     - reset synchronizer of the far side's reset, one per copy, and a
+       three-copy chain that reports a reset seen by the far side
+   * - builder's RAM error toggles, reader busy and fragment-lost toggle
+     - bunch, link
+     - toggles and levels, three copies
+   * - builder's fragment-dropped toggle
+     - bunch, link
+     - toggle, plain two-stage synchronizer, held at 0 while the read port is
+       blocked
+   * - spy FIFO
+     - link, SRAM
+     - 512 entries of two codewords, 10-bit Gray pointers in three copies, the
+       read pointer also kept in binary
+   * - spy fetch request, acknowledge and clear toggles
+     - link and SRAM, both ways
+     - toggles, three copies, with the address and the response register held
+       under them
+   * - bunch-clock toggle and switched-clock toggle
+     - bunch reference and switched clock, osc
+     - toggles, three copies (``u_ttc_sync``, ``u_switched_sync``)
+   * - lane PLL lock, each side
+     - lane PLL, osc
+     - level, three copies
+   * - clock state, lane PLL locks, BUSY pin
+     - osc and bunch, link
+     - plain two-stage synchronizers in the top level and the timing unit
+   * - link busy levels and resync hold
+     - link, bunch
+     - levels, three copies
+   * - TYPE_WINDOW
+     - link, bunch
+     - plain two-stage synchronizer, taken when two samples agree
+   * - SPI pins
+     - host, link
+     - sampled by the SPI port's own synchronizers
+
+The L1A FIFO carries accepts, ECRs and BCRs into the link domain, where each
+accept's descriptor is written into the accept queue. The queue has two read
+heads. The selectors' head is popped once per event when the router takes the
+commit entries, and the builder's head is popped with the trigger-type entry
+of the same accept. The builder's head is always the older, so the queue's
+fill and its BUSY level are counted from it. The trigger-type FIFO is read by
+the builder beside that head, one entry per accept.
+
+The ring crossings need their skew bounded. The ring crossing bench delayed
+each Gray bit of both followers at random up to a bound. With a bound of
+8.300 ns, just under one SCLK period, every case passed (run
+``skew_sclk``, 20,509 passed, 0 failed). With a bound of one link period
+(13.861 ns) on the commit crossing, two follower steps 8.317 ns apart reached
+the synchronizer out of order, and ``ring_commit`` stepped back by one entry
+or ran one entry past the committed end (run ``skew_destination``, 2
+failed). The routed skew among the Gray bits of one copy must therefore stay
+below one SCLK period, 8.317 ns, on both the commit and the release crossing.
+Under skew ``ring_commit`` can also move by three entries in one link cycle,
+so a reader must not assume at most two. The Ring crossing bench chapter
+(Results) gives the runs.
+
+``tap`` is held data, so its routed delay must stay below one link period.
+The spy buffer's crossings were reported at 2.09 to 2.42 ns (link to SRAM)
+and 5.53 to 5.99 ns (SRAM to link, the response register read by the register
+bank) in its out-of-context runs. No routed delay of any crossing in the full
+design exists, because no full place and route of the design has completed.
+
+Reset of one domain alone
 -------------------------
+
+.. list-table:: Effect on the crossings of a reset of one domain
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - lane SCLK, one side
+     - Each of the sixteen rings restarts at entry 0. ``ring_reset`` rises at
+       once, ``ring_commit`` reads 0, and ``aligned`` falls two link cycles
+       later without a ``lock_lost`` pulse. The selector holds that copy's
+       head and release pointers at 0 and counts the copy as down, and the
+       other copy serves the link. A frame open or waiting to start is
+       dropped and counted, and the receiver starts a new phase scan.
+   * - link
+     - Every ring restarts at entry 0, a frame in progress is not written,
+       and frames start again at the next K27.7 with alignment kept. The L1A
+       and trigger-type FIFOs are cleared as pairs, and the bunch side empties
+       its open-accept queue. The output and length FIFOs are cleared, a
+       fragment being sent is cut and counted once the read port reopens, and
+       URESET_N is driven low. The spy FIFO is cleared, and the SRAM side
+       rolls back an open record, counts it and keeps every committed record.
+       The board holds BUSY and resumes at the next ECR.
+   * - bunch
+     - The L1A and trigger-type FIFOs are cleared as pairs, so the link domain
+       sees them blocked, enters its hold and resumes at the next ECR with the
+       counters it kept. The output and length FIFOs are cleared, the
+       fragment being built is abandoned and counted, and the reader restarts
+       idle with URESET_N low. The rings are not touched.
+   * - sram
+     - The spy FIFO is cleared. The link side drops and counts an open
+       capture, refuses captures while the FIFO is blocked and loses a fetch
+       in flight. The SRAM pins return to their reset state, and the SRAM is
+       initialized again, so the buffer restarts empty.
+
+Complete fragments waiting in the output FIFO and complete spy records in the
+spy FIFO are lost on a reset of either of their domains. An access in the
+first cycle after any reset ends is safe, because every port waits until both
+sides of its crossing are out of reset.
+
+Constraints
+-----------
 
 ``flow/lpf/clocks.lpf`` gives the two input ports and the internal clock nets
 their frequencies, arranged by clock. nextpnr-ecp5 also derives a constraint
@@ -285,8 +457,8 @@ frequency.
 nextpnr-ecp5 0.11 does not time a path between two clocks. It lists each
 crossing as a cross-domain critical path with its delay (``Max delay posedge
 osc_clk -> posedge bunch_clk`` and so on) and never fails the run on one.
-Every crossing must therefore be a synchronizer or a Gray-pointer FIFO, and
-its routed delay is read from these lines.
+Every crossing must therefore be one of those listed above, and its routed
+delay is read from these lines.
 
 Figures
 -------

@@ -1,432 +1,529 @@
 Protection
 ==========
 
-Single-event upsets are routine in the cavern, so every bit of control state
-is triplicated and voted, every RAM word carries a SECDED code, and datapath
-words carry parity between the RAMs. An upset in protected state is masked
-and corrected on the next clock. An upset in the datapath may spoil the event
-it belongs to, and is then flagged in that event's status and counted.
-Upsets in the configuration memory of the FPGA itself are outside this
+Single-event upsets are routine in the cavern, so the control state of the
+board is triplicated and voted, and every RAM word is stored as a SECDED
+codeword. An upset in protected state is removed at the next clock edge and
+changes no output. An upset in the datapath may spoil the event it belongs
+to, and where a check sees it, it is flagged in that event's status and
+counted. Upsets in the configuration memory of the FPGA are outside this
 scheme.
 
-Triplicated registers
----------------------
+Triplicated cell
+----------------
 
-Control FSMs, configuration registers, counters and FIFO pointers use one cell,
-``tmr_reg``. It holds three copies (A, B and C) of every bit. Each copy loads
-the new value when the cell is enabled and the majority of the three copies
-otherwise, so an upset in one copy is removed on the next clock edge. The
-consumer uses the voted value. Where the value crosses to another unit or
-clock domain, the three copies travel separately and are voted at the far
-side.
+Protected state is held in one cell, ``tmr_reg``. It keeps three copies (A, B
+and C) of every bit, and consumers use the majority of the three. The next
+value is formed once, from the vote, and loaded into all three copies: a copy
+takes ``d`` when the cell is enabled and the vote otherwise, so an upset in
+one copy is gone after the next edge. A protected bit costs three flip-flops
+and about two LUT4, one for the vote and one for the next value.
 
 Yosys flattens the hierarchy under ``read_slang``, and ``opt_merge`` merges
 flip-flops with identical inputs even when their wires carry ``keep``. In
-synthesis each copy is therefore a directly instantiated ``TRELLIS_FF`` cell,
-which no optimization pass merges. The cell carries a ``tmr_copy`` attribute
-(``a``, ``b`` or ``c``). After synthesis ``flow/check_tmr.py`` compares the
-protected bits of the elaborated design with the netlist and fails unless every
-bit has exactly one flip-flop of each copy. It fails on a netlist built with
-``TMR_UNPROTECTED``, which replaces the cell by a plain register.
+synthesis every copy is therefore a directly instantiated ``TRELLIS_FF``,
+which no pass merges, and carries a ``tmr_copy`` attribute (``a``, ``b`` or
+``c``). Each cell also keeps a marker wire whose ``tmr_protected`` attribute
+gives its number of protected bits. ``flow/check_tmr.py`` compares the markers
+of the elaborated design with those of the netlist and fails unless every
+protected bit has exactly one flip-flop of each copy. It fails on a netlist
+built with ``TMR_UNPROTECTED``, which turns the cell into a plain register.
 
-Copies in separate regions
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+These rules apply to every protected value:
 
-Before placement, ``flow/preplace.py`` constrains every copy-A flip-flop to one
-region, every copy-B flip-flop to a second and every copy-C flip-flop to a
-third. The regions are interleaved stripes four columns wide, so the three
-copies of a bit are never in the same slice or column, while every voter still
-finds all three within about eight columns. The script fails if a protected bit
-lacks a copy. The floorplan page shows the stripes.
+* The next value is formed once, from the vote, and loaded into all three
+  copies. No copy reloads from itself.
+* A value that crosses to another clock crosses as three copies, each on its
+  own synchronizer chain (``sync_level`` with three copies), and is voted on
+  the far side. A chain stage costs three flip-flops and no LUT.
+* Each clock domain has three reset synchronizers (``reset_sync_tmr``), one
+  for each copy of its triplicated registers, and a voted reset for the rest
+  of its logic. An upset in one synchronizer disturbs one copy, which the
+  other two restore after the release.
+* Copies A, B and C are placed in three interleaved sets of column stripes by
+  ``flow/preplace.py``, so the copies of one bit never share a slice, and the
+  script stops the run if a bit lacks a copy. The floorplan shows the
+  stripes.
+* A value that can be formed again from protected state is recomputed in every
+  cycle and not stored twice.
 
-Resets
-~~~~~~
+In simulation every ``tmr_reg``, triplicated ``sync_level`` and
+``reset_sync_tmr`` registers itself in ``tmr_pkg`` at time zero with its
+hierarchical name and width. A testbench can list the cells and request a flip
+of one copy of one bit of one cell, which is applied at the next clock edge.
 
-Each clock domain has three reset synchronizers, one per copy, built by
-``reset_sync_tmr``. Each resets only its own copy of the triplicated registers,
-so an upset in one synchronizer disturbs one copy, which the other two restore
-after the release. The rest of the domain's logic takes the vote of the three
-synchronizer outputs. The synchronizer flip-flops are in the flip sweep.
+What is protected
+-----------------
 
-Upset hook
-~~~~~~~~~~
+Protected state is kept to what must survive an upset:
 
-In simulation every ``tmr_reg`` and ``reset_sync_tmr`` registers itself in
-``tmr_pkg`` at time zero with its hierarchical name and width. A testbench can
-list the cells and request a flip of one copy of one bit of one cell, which is
-applied at the next clock edge.
+* FSM state, flags and pipeline tags,
+* configuration registers,
+* event counters (Level-1 ID, ECR count, orbit count, BCID, the spy event
+  sequence),
+* monitoring counters, which are one per error kind for the whole board, 16
+  bits wide and wrapping, with BUSY_TIME as the one 32-bit counter, and each
+  lane's and link's sticky status bits,
+* ring, FIFO and buffer pointers, the followers and scrub addresses, and the
+  synchronizer chains that carry them,
+* the reset synchronizers.
+
+Everything else is datapath and sits in single registers: link and frame
+words, CRC and gearbox contents, running disparity, record fields, slot
+distances and candidates, decoded words, descriptors, the spy packers and the
+pin registers. The DELAYF setting is held in the primitive itself.
+
+Protected bits
+--------------
+
+The design must hold at most 5,000 protected bits. The design as built holds
+8,552, so it misses the cap by 3,552 bits.
+
+A cell counts as many protected bits as its marker gives:
+
+* a ``tmr_reg`` counts its width, each bit being three flip-flops behind one
+  vote,
+* a triplicated ``sync_level`` counts its width times its stages, so a 10-bit
+  Gray pointer on a two-stage chain counts 20 bits, each stage of each bit
+  being three flip-flops with no vote,
+* a ``reset_sync_tmr`` counts its stages, and its voted output counts one more
+  bit as a ``tmr_reg``.
+
+The figures come from the whole-design synthesis of the RTL of commit
+``437392e`` with ``flow/synth.tcl`` (Yosys 0.69). ``flow/check_tmr.py``
+passed on that netlist with 706 cells, 8,552 bits and 25,656 flip-flops that
+carry ``tmr_copy``. The markers were read as ``flow/check_tmr.py`` and
+``flow/unit_cells.py`` read them, and each cell was sorted into a unit by the
+instance patterns of ``flow/unit_cells.py`` and into a class by its name:
+
+* configuration: the register bank's configuration registers, the bunch-side
+  copy of TYPE_WINDOW and SPY_FREEZE_SELECT,
+* event counters: the ECR count, newest Level-1 ID, its flags and the orbit
+  count, the BCID and the spy event sequence,
+* monitoring counters: the board counters and sticky bits, BUSY_TIME, the
+  builder's four fragment counters and the spy's record and error counters,
+* pointers: the lanes' write pointers, frame bases and followers (with the
+  held release copy), the crossing FIFO pointers with their registered far
+  copies, the accept queue and open-accept pointers, the owed types, the
+  SRAM write, committed and scrub pointers, SPY_READ_ADDR, the status FIFO
+  pointer, BEND_ADDR, CAL_ADDR and the scrub addresses,
+* control: everything else that is voted, which includes timers and the
+  counts that live for one event.
+
+Note that a cell holding several kinds of state is counted under one class.
+Each selector's ``u_state`` (58 bits) holds its head and release pointers (40
+bits) beside its decision state, and each engine's ``u_ctl`` (124 bits) holds
+counters, pointers, tags and the ENGINE_CYCLES counter. Both are counted as
+control here, and their unit chapters split them further.
+
+.. list-table:: Protected bits by unit and class (commit 437392e)
+   :header-rows: 1
+
+   * - Unit
+     - Control
+     - Configuration
+     - Event counters
+     - Monitoring counters
+     - Pointers
+     - Voted bits
+     - Pointer synchronizer stages
+     - Level and reset synchronizer stages
+     - Total
+   * - Lane receivers (32), side blocks and lane I/O
+     - 514
+     - 0
+     - 0
+     - 0
+     - 1,600
+     - 2,114
+     - 1,280
+     - 88
+     - 3,482
+   * - Link selectors (16) and sequencer
+     - 943
+     - 0
+     - 0
+     - 0
+     - 0
+     - 943
+     - 0
+     - 0
+     - 943
+   * - Region router
+     - 381
+     - 0
+     - 0
+     - 0
+     - 14
+     - 395
+     - 0
+     - 0
+     - 395
+   * - Linker engines (8)
+     - 1,160
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,160
+     - 0
+     - 0
+     - 1,160
+   * - Calibration table copies (2)
+     - 68
+     - 0
+     - 0
+     - 0
+     - 0
+     - 68
+     - 0
+     - 0
+     - 68
+   * - Fragment builder and output link
+     - 257
+     - 0
+     - 0
+     - 132
+     - 88
+     - 477
+     - 88
+     - 30
+     - 595
+   * - Spy buffer
+     - 37
+     - 5
+     - 16
+     - 80
+     - 145
+     - 283
+     - 40
+     - 10
+     - 333
+   * - Timing, trigger and busy
+     - 74
+     - 12
+     - 79
+     - 33
+     - 172
+     - 370
+     - 84
+     - 20
+     - 474
+   * - Register bank
+     - 29
+     - 252
+     - 0
+     - 752
+     - 21
+     - 1,054
+     - 0
+     - 0
+     - 1,054
+   * - Clock core and domain resets
+     - 32
+     - 0
+     - 0
+     - 0
+     - 0
+     - 32
+     - 0
+     - 16
+     - 48
+   * - Total
+     - 3,495
+     - 269
+     - 95
+     - 997
+     - 2,040
+     - 6,896
+     - 1,492
+     - 164
+     - 8,552
+
+The lanes hold 41% of the protected bits. Each receiver keeps four 10-bit
+pointers, a held copy of the release follower and two 20-bit follower
+chains, 106 bits in all, as the lane receiver chapter lists. The register
+bank's 40 board counters take 640 bits.
 
 SECDED
 ------
 
-Every RAM, block or distributed, goes through ``ecc_ram``. The code is a Hsiao
-code sized to the data width. For *k* data bits the check width *r* is the
-smallest value for which the *r*-bit vectors of odd weight 3 or more number at
-least *k* and 2\ :sup:`r−1` ≥ *k* + *r*. Data bit *i* uses the *i*-th of those
-vectors in order of weight, then value. Check bit *j* is the XOR of the data
-bits whose vector has bit *j* set.
+Every RAM word is a Hsiao codeword. For *k* data bits the check width *r* is
+the smallest value for which the *r*-bit columns of odd weight 3 or more number
+at least *k* and 2\ :sup:`r−1` ≥ *k* + *r*. Data bit *i* uses the *i*-th of
+those columns in order of weight, then value, and check bit *j* is the XOR of
+the data bits whose column has bit *j* set.
 
-.. list-table:: Code widths used
+.. list-table:: Code widths in use
    :header-rows: 1
 
    * - Data bits
      - Check bits
      - Used for
+   * - 9
+     - 5
+     - trigger-type FIFO
    * - 10
      - 5
      - bend table
+   * - 14
+     - 6
+     - fragment-length FIFO
+   * - 16
+     - 6
+     - L1A FIFO
    * - 26
      - 6
-     - lane FIFO words, event FIFO words
-   * - 32
-     - 7
-     - fragment-length and trigger FIFOs
+     - lane rings
    * - 64
      - 8
-     - staging, accumulator, calibration table, output buffer and output FIFO
-
-A zero syndrome means no error. A syndrome equal to a data bit's vector is
-corrected by flipping that bit, and a unit vector is a check-bit error with
-the data unchanged. Any other syndrome is an uncorrectable double error, which
-sets the datapath-error status of the event that reads it and is counted
-(0x002A). Corrected words are counted (0x0029).
-
-The wrapper has a scrub port that reads a word only in a cycle when the user
-read port is idle and writes the corrected word back only in a cycle when the
-user write port is idle. A user write to the same address in between cancels
-the write-back. In simulation a backdoor flips any bit of any word.
-
-.. list-table:: ``ecc_ram`` parameters
-   :header-rows: 1
-
-   * - Parameter
-     - Default
-     - Meaning
-   * - ``DEPTH``, ``DATA_WIDTH``
-     - 1024, 26
-     - words and data bits, the check bits are added inside
-   * - ``STYLE``
-     - ``"block"``
-     - ``"block"`` or ``"distributed"``
-   * - ``READ_LATENCY``
-     - 2
-     - cycles from ``re`` to ``rvalid``, 1 to 4
-   * - ``SCRUB``
-     - 0
-     - builds the scrub port, which needs ``wclk`` and ``rclk`` to be one clock
-   * - ``SCRUB_STEP``
-     - 0
-     - the caller promises that ``scrub_addr`` steps by one on every
-       ``scrub_ack`` and holds otherwise, and the depth is a power of two
-
-With ``SCRUB_STEP`` set, the wrapper takes the address of the scrub in flight
-as ``scrub_addr`` − 1 instead of keeping its own triplicated copy, which saves
-3 × ``ADDR_WIDTH`` flip-flops. The engine and the router step their scrub
-counters exactly that way. A caller that jumps its counter must leave the
-parameter at 0, because the write-back would then go to the wrong word.
-
-Encoder and decoder
-~~~~~~~~~~~~~~~~~~~
-
-Each check bit on the write port and each syndrome bit on the read side is a
-balanced tree of instantiated ``LUT4`` cells, four inputs to a cell. Data bits
-whose columns share the same two check bits are first combined four at a time,
-and each such cell feeds both trees, which saves about a sixth of the tree
-cells at 64 bits. The grouping is fixed by the column table, so every width
-gets its own plan at elaboration. Simulation evaluates the same parities
-directly, because the many small cell scopes make the unit bench builds in
-Verilator several times slower. The synthesized trees have been proven equal
-to ``ecc_pkg::encode_with`` by a Yosys SAT run at 1, 4, 9, 10, 14, 16, 22, 26,
-32, 52, 64 and 77 data bits, for the encoder and for the syndrome.
-
-The syndrome is split into three parts of at most three bits, and each part is
-decoded into one-hot lines (4 + 4 + 4 lines for 26 data bits, 8 + 8 + 4 for
-64). Every data bit is then corrected by one ``LUT4`` that takes the bit and
-the line of each part that matches its column, so no bit compares the whole
-syndrome. Check bits are never corrected on the read side. The lines and the
-corrections are instantiated cells, because ABC otherwise folds the line decode
-back into every bit.
-
-Where every odd syndrome is a single error, as at 26 data bits where all 26
-columns of weight 3 and 5 are used, the single-error flag is the parity of the
-syndrome, built from two cells. At the other widths it is the parity ANDed
-with a lookup of the syndrome. The lookup takes each even syndrome, which is
-never a single error, from its neighbour across one fixed bit, so that it
-needs one input fewer. At 64 and 77 data bits this brings the flag from 30
-cells to 11 or 12, and the bit (2 at 64 bits, 7 at 77) was chosen by trial. The double-error flag is a chain of OR cells over the syndrome whose
-last cell is vetoed by the single-error flag, so it adds two or three cells.
-Before this, ABC built each flag and each error pulse as its own function of
-the syndrome and spent 17 cells on the flags of a lane FIFO.
-
-A scrub write-back holds only the corrected data and sends it through the
-encoder of the write port, which also takes the user data. A word that the
-decoder flags as a single error has a zero syndrome once it is corrected, and
-such a word is fixed by its data bits, so the word written back is exactly the
-corrected codeword. Without ``SCRUB`` the write and read ports go straight to
-the array, with no multiplexer in front of them.
-
-The address of the scrub in flight is voted by instantiated cells of its own
-and reloaded in every cycle with ``issue ? scrub_addr : vote``. That value also
-feeds the hit test, two address bits to a cell. When the vote was left to ABC,
-it was copied into the write-port multiplexer and the hit test, and the scrub
-slot, its addresses and the hit test of a 512 × 64 RAM took 75 cells. They
-take 61 now.
-
-.. list-table:: Read pipeline by ``READ_LATENCY``
-   :header-rows: 1
-
-   * - ``READ_LATENCY``
-     - Registers after the array register
-     - Used by
-   * - 1
-     - none, the decode drives the outputs
-     - lane FIFOs, builder FIFOs, engine result queue
-   * - 2
-     - decode register
-     - L1A FIFO
-   * - 3
-     - array output register, decode register
-     - engine RAMs and payload, bend table, accept queue and trigger-type
-       FIFO
-   * - 4
-     - array output register, syndrome register, decode register
-     - no user yet
-
-The triplicated pipeline tracks scrub reads only when ``SCRUB`` is set. With
-``READ_LATENCY`` 4 the syndrome is registered together with the word, and the
-lines and corrections follow in the next cycle.
-
-A block RAM of at most 2,048 words with ``READ_LATENCY`` 3 or 4 holds the word
-in the output register of the DP16KD (``REGMODE`` ``OUTREG``, ``OCE`` tied
-high) instead of in fabric flip-flops. The wrapper then instantiates the
-DP16KD tiles itself, 36 bits wide up to 512 words, 18 bits up to 1,024 and 9
-bits up to 2,048, which is the tiling that Yosys chooses for these shapes, so
-the EBR count does not change. The output register loads in every cycle, like
-the fabric register it replaces, so the ports behave exactly as before. In
-the 36-bit mode both halves of the output register take the read clock, which
-is the clock of every such user. Simulation keeps the behavioural array and
-its two registers. The netlist model in ``sim/netlist/DP16KD.sv`` covers the
-output register, and the synthesized tiles of the 512 × 64, 1024 × 52,
-1024 × 10 and 512 × 77 shapes have been run against the RTL for 40,000 cycles
-each with upsets, resets and scrubs, with no difference at any port.
-
-Note that the DP16KD declaration for synthesis sits at the end of
-``ecc_ram.sv``, and every unit that instantiates the primitive uses it. Note also that the flattened name of a tiled RAM is
-``<instance>.gen_tiles.gen_tile[<n>].u_ebr``, which the netlist bench uses to
-load the bend table.
-
-Crossing FIFO
-~~~~~~~~~~~~~
-
-``async_fifo_tmr`` keeps each pointer only as a triplicated Gray count. The
-binary value that addresses the array and forms the levels is decoded from the
-vote of the three copies. Each copy crosses on its own two-stage synchronizer,
-and the far side votes the three copies, decodes them and registers the result
-in a triplicated register before the flags.
-
-The storage is an ``ecc_ram`` without ``SCRUB``, so a FIFO with
-``READ_LATENCY`` 3 (the trigger-type FIFO) holds the read word in the EBR
-output register, which is clocked by the read clock. The pointers, the
-synchronizers and the flags take 240 to 270 COMB and 270 to 330 FF per FIFO
-beyond the storage, and the design has four such FIFOs. They are unchanged.
-
-Resources and timing
-~~~~~~~~~~~~~~~~~~~~
-
-The figures below come from Yosys 0.69 with ``read_slang -D SYNTHESIS
-flow/tmr_cells_bb.sv flow/pins/io_cells_bb.sv <common files> --top <top> -G
-<parameters>``, then ``synth_ecp5 -top <top>`` and ``stat``, for each shape of
-the design alone with the wrapper or the FIFO as the top. COMB is LUT4 + 2 ×
-CCU2C + 6 × TRELLIS_DPR16X4, which is what the shape takes of the 83,640 logic
-cells. No shape uses a multiplier, and the EBR counts are unchanged. The first
-figure of each pair is the wrapper before the output-register tiles, the flag
-chains and the slot-address cells, the second the current one. ABC moves a
-shape by up to about ten cells from one run to the next when unrelated logic
-changes, so smaller differences are noise.
-
-.. list-table:: Area of the protection cells
-   :header-rows: 1
-
-   * - Shape
-     - Users
-     - LUT4
-     - CCU2C
-     - DPR16X4
-     - FF
-     - COMB
-     - EBR
-   * - 16 × 26 distributed, ``READ_LATENCY`` 1
-     - lane FIFO (32)
-     - 107 / 95
-     - 0 / 0
-     - 8 / 8
-     - 35 / 35
-     - 155 / 143
-     - 0
-   * - 512 × 64 block, ``READ_LATENCY`` 3, ``SCRUB``
-     - accumulator, output buffer (16)
-     - 371 / 349
-     - 0 / 0
-     - 0 / 0
-     - 256 / 184
-     - 371 / 349
-     - 2
-   * - 1024 × 52 block, ``READ_LATENCY`` 3, ``SCRUB``
-     - staging (8)
-     - 362 / 315
-     - 0 / 0
-     - 0 / 0
-     - 222 / 163
-     - 362 / 315
-     - 4
-   * - 48 × 52 distributed, ``READ_LATENCY`` 2
-     - engine payload (8) before it moved into block RAM
-     - 317 / 312
-     - 0 / 0
-     - 45 / 45
-     - 119 / 119
-     - 587 / 582
-     - 0
-   * - 24 × 22 distributed, ``READ_LATENCY`` 1
-     - engine result queue (8)
-     - 129 / 120
-     - 0 / 0
-     - 14 / 14
-     - 31 / 31
-     - 213 / 204
-     - 0
-   * - 1024 × 10 block, ``READ_LATENCY`` 3, ``SCRUB``
-     - bend table (1)
-     - 180 / 131
-     - 0 / 0
-     - 0 / 0
-     - 94 / 79
-     - 180 / 131
-     - 1
-   * - 512 × 77 block, ``READ_LATENCY`` 3
-     - accept queue (1)
-     - 273 / 273
-     - 0 / 0
-     - 0 / 0
-     - 173 / 88
-     - 273 / 273
-     - 3
-   * - FIFO 512 × 16 block, ``READ_LATENCY`` 2
-     - L1A FIFO (1)
-     - 274 / 274
-     - 20 / 20
-     - 0 / 0
-     - 300 / 300
-     - 314 / 314
-     - 1
-   * - FIFO 1024 × 9 block, ``READ_LATENCY`` 3
-     - trigger-type FIFO (1)
-     - 270 / 271
-     - 24 / 24
-     - 0 / 0
-     - 334 / 320
-     - 318 / 319
-     - 1
-   * - FIFO 512 × 14 block, ``READ_LATENCY`` 1
-     - fragment-length FIFO (1)
-     - 273 / 273
-     - 20 / 20
-     - 0 / 0
-     - 279 / 279
-     - 313 / 313
-     - 1
-   * - FIFO 2048 × 64 block, ``READ_LATENCY`` 1
-     - output FIFO (1)
-     - 414 / 414
-     - 24 / 24
-     - 0 / 0
-     - 327 / 327
-     - 462 / 462
+     - staging, track payload, accumulator, output buffers, calibration
+       table, output FIFO, spy FIFO and SRAM
+   * - 77
      - 8
+     - accept queue
 
-The engine payload now uses the 48 × 52 shape in block RAM with
-``READ_LATENCY`` 3, which measures 191 COMB, 60 FF and 2 EBR alone.
+A zero syndrome means no error. A syndrome equal to a data column is corrected
+by flipping that bit, and a unit syndrome is a check-bit error with the data
+unchanged. Any other syndrome is uncorrectable.
 
-Weighted by the number of users, the wrappers and FIFOs came down from 22,052
-to 20,780 COMB and from 9,699 to 7,961 FF. With ``SCRUB_STEP`` set, the 512 ×
-64 shape takes 339 LUT4, 5 CCU2C and 157 FF (349 COMB), the 1024 × 52 shape
-313 LUT4, 5 CCU2C and 133 FF (323 COMB), and the bend table 132 LUT4, 5 CCU2C
-and 49 FF (142 COMB). The decrement of the address costs about what the vote
-cells saved, so the COMB stays within ABC's noise of the figures above, and
-the 25 scrubbed RAMs would give up another 702 FF.
+A word is encoded where it is produced and decoded where it is consumed, and
+it travels as a codeword in between. Every encoder and syndrome is a balanced
+tree of instantiated LUT4 cells (``ecc_check_tree``), and each decoder splits
+the syndrome into one-hot lines so that every data bit is corrected by one
+LUT4. The trees have been proven equal to ``ecc_pkg::encode_with`` by a Yosys
+SAT run at 1, 4, 9, 10, 14, 16, 22, 26, 32, 52, 64 and 77 data bits. A RAM
+that one unit both writes and reads (the bend table, the accept queue and the
+storage of every crossing FIFO) uses ``ecc_ram``, which holds its own encoder
+and decoder. In simulation a backdoor flips any bit of any word.
 
-The triplicated cells are unchanged. A 16-bit ``tmr_reg`` takes 48 FF and 16
-LUT4 with ``en`` tied high, 48 LUT4 with a free ``en`` and 32 LUT4 plus 8
-CCU2C as a counter. A five-bit three-copy ``sync_level`` takes 30 FF and no
-LUT, and ``reset_sync_tmr`` with three stages 12 FF and 2 LUT4. With a free
-``en`` the next value of a copy depends on five signals, so it needs two LUT4s
-per bit besides the vote, and ABC builds it as a five-input function. Giving
-the vote its own instantiated cell brings the register alone to two LUT4s per
-bit, but it stops ABC from folding the vote into the consumers, and the
-timing unit then grew by 122 LUT4. The vote is therefore left to ABC.
-
-Fmax comes from nextpnr-ecp5 0.11 with ``--85k --package CABGA554 --speed 7
---out-of-context --freq F --seed S`` for seeds 1, 2 and 3, with F = 96 MHz on
-the link clock and F = 160 MHz on the lane clock. The block shapes are timed
-with the wrapper as the top, which registers nothing outside it. The lane
-shape is timed in a top that adds input registers on the write clock and
-output registers on the read clock, and both clocks get 160 MHz although the
-read side runs on the link clock.
-
-.. list-table:: Fmax of the protection cells, seeds 1, 2 and 3
+.. list-table:: Encoders and decoders by RAM
    :header-rows: 1
 
-   * - Shape
-     - Clock
-     - Before (MHz)
-     - After (MHz)
-   * - 512 × 64 block, ``READ_LATENCY`` 3, ``SCRUB``
-     - clk
-     - 144.8, 137.5, 139.0
-     - 116.5, 114.0, 111.3
-   * - 1024 × 52 block, ``READ_LATENCY`` 3, ``SCRUB``
-     - clk
-     - not run
-     - 117.2, 123.2, 123.7
-   * - 1024 × 10 block, ``READ_LATENCY`` 3, ``SCRUB``
-     - clk
-     - not run
-     - 141.9, 138.5, 157.8
-   * - 16 × 26 distributed, ``READ_LATENCY`` 1
-     - write, read
-     - 244.0 and 174.0, 250.3 and 174.7, 253.4 and 184.3
-     - 234.7 and 154.6, 224.3 and 177.1, 256.3 and 168.7
+   * - RAM
+     - Words × data bits
+     - EBR
+     - Encoder (producer)
+     - Decoder (consumer)
+     - Clocks
+   * - lane ring (32)
+     - 1,024 × 26
+     - 2 each, 64
+     - lane receiver, one per lane
+     - link selector (``ring_decoder``), one per link for both rings and the
+       router's reads
+     - crossing, SCLK to link
+   * - staging (8)
+     - 1,024 × 64, two banks
+     - 4 each, 32
+     - region router, one per write bus
+     - linker engine, staging decoder
+     - link
+   * - track payload (8)
+     - 48 × 64
+     - 2 each, 16
+     - none, the staging codeword is stored as read
+     - linker engine, shared decoder
+     - link
+   * - accumulator (8)
+     - 512 × 64
+     - 2 each, 16
+     - linker engine
+     - linker engine, shared decoder
+     - link
+   * - output buffer (8)
+     - 512 × 64
+     - 2 each, 16
+     - linker engine
+     - fragment builder (``block_decoder``), one after the block multiplexer,
+       and the engine's shared decoder for scrub reads
+     - link
+   * - calibration table copy (2)
+     - 1,024 × 64
+     - 4 each, 8
+     - the copy, for host writes and scrub write-backs
+     - the copy (``engine_decoder``), half a row per lookup
+     - link
+   * - bend table
+     - 1,024 × 10
+     - 1
+     - ``ecc_ram`` in the router
+     - ``ecc_ram`` in the router
+     - link
+   * - accept queue
+     - 512 × 77
+     - 3
+     - ``ecc_ram`` in the timing unit
+     - ``ecc_ram``, shared by both heads
+     - link
+   * - L1A FIFO
+     - 512 × 16
+     - 1
+     - write side of ``async_fifo_tmr``
+     - read side
+     - crossing, bunch to link
+   * - trigger-type FIFO
+     - 1,024 × 9
+     - 1
+     - write side of ``async_fifo_tmr``
+     - read side, popped by the builder
+     - crossing, bunch to link
+   * - output FIFO
+     - 2,048 × 64
+     - 8
+     - write side of ``async_fifo_tmr``, after the builder's word assembly
+     - read side, in the output link
+     - crossing, link to bunch
+   * - fragment-length FIFO
+     - 512 × 14
+     - 1
+     - write side of ``async_fifo_tmr``
+     - read side, in the output link
+     - crossing, link to bunch
+   * - spy FIFO
+     - 512 × 2 × 64
+     - 4
+     - spy capture, one per lane of an entry
+     - SRAM side of the spy buffer (``spy_ecc_fix``)
+     - crossing, link to SRAM
+   * - SRAM
+     - 2\ :sup:`21` × 64
+     - external
+     - none, the FIFO codeword is stored as corrected
+     - SRAM side of the spy buffer (``spy_ecc_fix``), for scrub and host reads
+     - SRAM
 
-Every shape meets its target on every seed. The block shapes lost about a
-fifth, because the critical path now starts at the EBR output register and
-crosses the route from the EBR column to the decoder (1.8 ns of 8.6 ns at
-seed 1), where it used to start at a fabric flip-flop placed beside the
-decoder. The single-error lookup of the 8-bit syndrome is the deepest part of
-the rest. The engine and router run these RAMs at 72.144 MHz. The lane's
-read side misses 160 MHz on seed 1, which is not its target, because it runs
-on the link clock. Note that the package function ``decode_with`` keeps its
-column-compare form, because it is the reference for the known answers. A
-unit that calls it directly does not get the smaller decoder.
+The design holds 171 EBR. The one distributed RAM is the open-accept queue of
+the timing unit (16 × 13 bits in four TRELLIS_DPR16X4), whose time stamps
+carry one parity bit instead of SECDED. A stamp that fails its parity closes
+its accept as missing, so an upset there costs at most that event's trigger
+type, but the RAM does not meet the rule that every RAM has SECDED.
 
-Scrubbing
-~~~~~~~~~
+Corrected and uncorrectable words are counted per RAM kind in the board
+counters 0x0056 to 0x0067, and the spy FIFO and SRAM in SRAM-domain status
+word 1 of the spy buffer. Note that each engine reports the errors of its two
+decoders on one pair of pulses, which the staging counters (0x0058, 0x0059)
+take. The accumulator and track payload counters and the engine bits of the
+output buffer counters stay at zero, and only the builder's decoder reaches
+0x005C and 0x005D.
 
-The requirement is that every block RAM word is scrubbed within 100 ms and
-every SRAM word within 10 s. The largest block RAM that holds data for long is
-an event FIFO or the calibration table, with 1,024 words. Covering 1,024 words
-in 100 ms needs one word every 97.7 µs, or every 7,046 link-clock cycles. A
-scrubber that steps to the next word of every RAM once every 1,024 cycles
-covers them in 14.5 ms, seven times faster than required. The scrub ports exist in the wrappers, but the
-scrubber that steps through them is not built yet. RAMs that are crossing
-FIFOs are not scrubbed, because their two ports run on different clocks and
-the write-back needs both. Their words are corrected when they are read.
+Scrub
+-----
 
-Datapath words
---------------
+A scrub read takes an idle cycle of the consumer's read port and its decoder.
+When the word has a single error, the write-back writes the read codeword with
+the bit that the syndrome names flipped, so it needs no encoder. The engine's
+accumulator, payload and output buffer send the corrected data through the
+engine's write register and encoder instead, which gives back the same
+codeword. An owner's write to the same address between the scrub read and its
+write-back cancels the write-back, because the owner's word is newer. A
+staging bank is scrubbed only while its engine owns it, from the handover to
+the release, and a write-back still pending at the release is dropped.
 
-Datapath words carry parity from the ECC decode that produces them to the
-encode or output that consumes them. The linker engine's slot registers and
-result queue carry parity, and its multiplier and adder stages carry mod-3
-residue checks, as its chapter describes. A parity or residue error sets the
-region's datapath-error bit and status bit 19 of the fragment, and is counted
-(0x002B).
+Every same-clock block RAM must be visited within 100 ms, which is 7,214,400
+cycles at 72.144 MHz, or 7,045 cycles per word for the largest RAMs of 1,024
+words.
+
+.. list-table:: Scrub of the same-clock block RAMs
+   :header-rows: 1
+
+   * - RAM
+     - Words
+     - Scrub step
+     - Every word visited within
+   * - accept queue
+     - 512
+     - one word per ``scrub_tick`` of the register bank, every 1,024 link
+       cycles, in one of the two idle cycles of the queue's read round
+     - 512 × 1,024 = 524,288 cycles, 7.3 ms
+   * - bend table
+     - 1,024
+     - the router's own, one read in each cycle left by track lookups and
+       the host read-back
+     - 4,400 cycles (61 µs) in the router's unit bench, and tracks take at
+       most one cycle in three
+   * - calibration table copy
+     - 1,024 rows
+     - the copy's maintenance sequencer, one row for each host read-back
+     - 14 cycles per row with the port free, about 14,300 cycles (0.2 ms),
+       and about 30 events (0.3 ms) at 100 kHz under 3σ load
+   * - engine staging, accumulator, output buffer, track payload
+     - 1,024, 512, 512, 48
+     - the engine's own walk of 4,096 steps, one scrub in flight
+     - 11,776 cycles (163 µs) in an idle engine, and about 254 events
+       (2.6 ms) at 100 kHz under 3σ load
+
+The lane rings, the L1A and trigger-type FIFOs, the output and length FIFOs
+and the spy FIFO cannot be written back, because their two ports run on
+different clocks and a write-back from the read clock would meet the writer
+unsynchronized. Each of their words is written once and corrected on its read
+(a ring record on each of its reads), and the stored word stays as written.
+A word in one of these RAMs is therefore not scrubbed within 100 ms.
+
+The SRAM is scrubbed by the spy buffer, one word every 430 SRAM cycles in
+address order. Covering 2\ :sup:`21` words takes 901,775,360 cycles, 9.0 s at
+100.2 MHz, inside the 10 s limit. A capture write to the scrubbed address
+between the scrub read and its write-back cancels the write-back, and the
+scrub does not run while the SRAM is initialized.
+
+Datapath checks
+---------------
+
+Datapath upsets are caught by the codewords, which cover every transfer
+between units, by parity on registers between a decoder and the next encoder
+where that is cheap, and by the frame CRC and 8b/10b checks on the lanes, where
+the twin copy of the link then serves. The parity checks are these:
+
+* the region router's held entries, bus registers, track reader word and
+  status record, and the staging write parity that each engine checks in its
+  write register,
+* the engine's table results (E_exp and σ²\ :sub:`t`), the accumulator flag
+  and address behind the service queue, and the staging and block
+  descriptors,
+* the calibration table copy's held host write,
+* the open-accept time stamps of the timing unit.
+
+An uncorrectable word that the event uses, or a failed parity check, sets the
+datapath-error bit of that event (S0 bit 19, and region header bit 27 for an
+engine) and is counted in 0x004D. The builder's block check (Level-1 ID and
+entry count) sends a failing block as its header alone with bit 27 set and
+counts it in ``block_errors``.
+
+These datapath registers carry no check, so an upset in them can change an
+event without a flag:
+
+.. list-table:: Datapath classes not covered
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - lane receiver
+     - gearbox, bit history, running disparity, word window, CRC, counts,
+       record fields, write staging, DELAYF controls and tap counter, the
+       side block's run bookkeeping, and the plain busy, aligned and mask
+       synchronizers. The confirm window, the next loss of lock or the twin
+       copy's CRC limits the damage to one frame or one scan.
+   * - link selector
+     - the commit entry, the R0 compare results, the damaged kind of each
+       copy, the decoded word and the pulses, which can spoil the outcome of
+       one event
+   * - linker engine
+     - the slot link fields, the window and ΔR² arithmetic, the best
+       candidates in the slots and the result queue, the broadcast registers,
+       the start of link 2\ *r* + 1, the track entry and cluster pair
+       registers, the sum and compare arithmetic, and the table index and pT
+       while they wait
+   * - fragment builder
+     - the word assembly registers between the block decoder and the output
+       FIFO's encoder, which the builder chapter does not list
+   * - spy buffer
+     - the valid flags of the FIFO read pipeline, the packers and the lane
+       registers, the record sizes and link mask, the command address and the
+       pin registers, and the host fetch address and response register
+   * - register bank
+     - the SPI pin synchronizers and shift register, the registered write
+       decodes, the pulse registers in front of the counters, the read word
+       and the scrub tick counter
+
+No datapath flip campaign has been run yet, so the fraction of datapath
+flip-flops whose upset is detected is not known.
