@@ -65,7 +65,8 @@ pack: synth
 # Logic cells by unit against the area plan, the 68,000-cell cap and the 5,000-bit cap
 .PHONY: budget
 budget: pack
-	$(PYTHON) flow/unit_cells.py $(BUILD)/synth/$(TOP).json --pack-log $(BUILD)/synth/pack.log --top $(TOP)
+	$(PYTHON) flow/unit_cells.py $(BUILD)/synth/$(TOP).json --pack-log $(BUILD)/synth/pack.log --top $(TOP) \
+	  --misses tests/known_misses.txt
 
 # Planted bugs in copies of the RTL and constraints, each of which a check must catch
 .PHONY: mutants

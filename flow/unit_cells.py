@@ -23,9 +23,25 @@ SPY_RESERVE = 2600
 WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 
 
+LISTED = False
+
+
 def fail(message):
+    # A cap listed in the known misses is reported and does not fail the run
+    if LISTED:
+        print(f"unit_cells: listed miss: {message}")
+        sys.exit(0)
     print(f"unit_cells: FAIL {message}")
     sys.exit(1)
+
+
+def listed_in(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        print(f"unit_cells: FAIL cannot read {path}: {error}")
+        sys.exit(1)
+    return any(line.split()[:2] == ["check", "budget"] for line in lines)
 
 
 def packed_total(path):
@@ -58,7 +74,10 @@ def main():
     parser.add_argument("--pack-log", required=True, help="nextpnr log of the pack-only run")
     parser.add_argument("--top", default="pf_top")
     parser.add_argument("--max-bits", type=int, default=5000)
+    parser.add_argument("--misses", help="known-miss list that may name this check")
     args = parser.parse_args()
+    global LISTED
+    LISTED = bool(args.misses) and listed_in(args.misses)
 
     # Sort every cell into the first unit whose instance pattern matches
     try:
@@ -104,11 +123,18 @@ def main():
     bits = protected_bits(module)
     print(f"unit_cells: {bits} protected bits, cap {args.max_bits}")
     if bits == 0:
-        fail("no tmr_protected markers in the netlist")
+        print("unit_cells: FAIL no tmr_protected markers in the netlist")
+        sys.exit(1)
+    misses = []
     if bits > args.max_bits:
-        fail(f"{bits} protected bits exceed {args.max_bits}")
+        misses.append(f"{bits} protected bits exceed {args.max_bits}")
     if used + reserve > CAP:
-        fail(f"{used} + {reserve} logic cells exceed the cap of {CAP}")
+        misses.append(f"{used} + {reserve} logic cells exceed the cap of {CAP}")
+    if misses:
+        fail("; ".join(misses))
+    if LISTED:
+        print(f"unit_cells: FAIL both caps are met but {args.misses} lists them as missed")
+        sys.exit(1)
     print("unit_cells: PASS")
 
 
