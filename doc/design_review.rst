@@ -239,7 +239,11 @@ chapter was still changing.
      - Router testbench event with two full cluster links on one walker (768
        clusters, 144 tracks) released within 721 cycles of the accept. Router
        count within 721 cycles over the 1,000 events of the DR-02 study.
-     - open
+     - settled: the router of the second edition keeps the walkers at
+       one cluster in four cycles, so the case still takes about 1,100
+       cycles; the second edition applies the 721-cycle bar to events spread
+       as the model generates them and lets a heavier event take as long as
+       it needs under BUSY
    * - AR-02
      - The requirements ask that every block RAM is scrubbed every 100 ms.
        The top level ties ``blk_re`` high, and the output buffer is scrubbed
@@ -258,10 +262,11 @@ chapter was still changing.
      - Full-length top-level run of at least 7.3 million link cycles in which
        every scrub address of every block RAM that is not a crossing FIFO
        wraps, and an upset planted in an unread word of each is corrected.
-     - open: the builder now enables only the output buffer it walks, so
-       the other engines' buffers scrub in their idle cycles (no bench shows
-       the scrub address wrapping); the event FIFOs and the descriptor queue
-       are not scrubbed
+     - settled: the event FIFOs went with the old selector, and the rings
+       that replace them are crossing RAMs, each word written once and
+       corrected on its one read; the accept queue that replaces the
+       descriptor queue is scrubbed in 7.3 ms; the output buffers scrub in
+       their idle cycles; no bench shows every scrub address wrapping
    * - AR-03
      - The router's parity ends at its bus registers and the engine has no
        parity input, so the engine's registered staging write (enable,
@@ -284,7 +289,8 @@ chapter was still changing.
        staging write and the engine checks it before its encoder (router
        bench, 7,456 writes; engine bench, three planted upsets flagged and
        counted once); the track word register and the held entries remain
-       open
+       open in the second edition, and the engine chapter lists them among
+       the words without a check
    * - AR-04
      - The block descriptor's parity is checked only at the release, after its
        region header is in the fragment. An upset that clears bit 27 of the
@@ -300,7 +306,8 @@ chapter was still changing.
      - Builder and engine testbenches flipping each bit of a block descriptor
        between the handover and the walk. The fragment is unchanged or
        carries bit 27 and S0 bit 19 for that region.
-     - open
+     - still open: the second-edition engine checks the block
+       descriptor's parity once, at the release, and only counts a failure
    * - AR-05
      - The selector's accept, commit and release queues keep one parity bit per
        word instead of SECDED, and the commit queue now holds 16 entries. An
@@ -317,7 +324,9 @@ chapter was still changing.
      - Selector testbench with a single upset in every field of every queue
        word, each giving fragments equal to the model, and a double upset
        flagging its own event.
-     - open
+     - gone with the old unit: the selector of the second edition keeps
+       no queue, and the accept queue in the timing unit is a SECDED block
+       RAM
    * - AR-06
      - The L1A FIFO head keeps four slots in LUT RAM without SECDED or parity.
        An upset that sets bit 13 (ECR) of a slot holding a plain accept makes
@@ -430,10 +439,11 @@ before the rework.
        counter, since its read port is idle for most of every event.
      - The AR-02 full-length run listing the payload RAMs, or the recorded
        deviation.
-     - open: a scrub port on the payload RAM, with a counter wrapping at
-       2P − 1, was tried and broke the engine bench (1,458 passed, 159
-       failed), and the cause was not traced, so the payload RAMs stay
-       unscrubbed
+     - fixed: the bench failure came from the table index, which was
+       registered in every cycle from the payload RAM's output, so a scrub
+       read replaced it. The engine now latches the index and pT with the
+       entry and scrubs the payload (engine bench 1,648 passed, run record
+       Engine run 2)
    * - AR-10
      - The engine is idle, so ``stage_re`` is 0 and the staging scrub issues
        a read in every free cycle. The router writes word 529 of the staging
@@ -459,7 +469,12 @@ before the rework.
      - ``ecc_ram`` unit testbench with the collision rule in the DP16KD
        model: a scrub read meeting a user write to its word gives no error
        pulse and no write-back.
-     - open
+     - fixed in the engine, the table copies and the router: the
+       staging scrub reads only banks that the engine owns, which the
+       router never writes, and the other arrays scrub only while their
+       owner is idle; the engine's array models count same-edge reads of a
+       written row and the engine bench expects none; the project's
+       ``DP16KD.sv`` still returns the old word
    * - AR-11
      - A configuration register is used in every cycle, so a host write meets
        its use whenever RUN is 1. The host writes CAL_K2 while engine 3 is in
@@ -526,3 +541,93 @@ before the rework.
        and both table copies; the builder's FIFOs, read on the bunch clock,
        are still not counted, and the top-level case with one planted error
        per RAM is not built
+
+The second edition of the plan replaces the lane FIFO and the selector's event
+FIFO with a ring per lane that the selector reads by its frame records, drops
+the residue trees, moves the coders to producers and consumers, caps the
+protected bits at 5,000 and gives every unit a budget within 68,000 logic
+cells. Its review found the five faults DR-15 to DR-19, and DR-14 records why
+the edition was needed. The rows below give the status on the design as built
+to that edition.
+
+.. list-table:: Second edition
+   :header-rows: 1
+   :widths: 6 34 6 30 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-14
+     - Built to the first plan, the design needed 122,337 logic cells and
+       67,556 flip-flops against 83,640 after three area attempts, with
+       10,889 protected bits and about 120 SECDED coders.
+     - high
+     - A ring per lane that is both crossing and event buffer, a selector
+       that decides from frame records, one counter per error kind, coders at
+       producers and consumers, no residue trees, a budget per unit inside
+       68,000 logic cells and at most 5,000 protected bits.
+     - One engine and one lane synthesized first against their budgets, every
+       unit alone, whole-design synthesis under the cap, and place and route
+       of the full design on four seeds.
+     - STATUS_DR14
+   * - DR-15
+     - A committed pointer that jumped from 300 to 419 at a frame end changed
+       Gray bits 3, 6 and 7 together, so a sample inside their skew read 467
+       and the selector misframed the ring.
+     - high
+     - A pointer crosses by one Gray step per cycle of its own clock through a
+       follower, or as data held under a toggle handshake. The record takes
+       two ring entries.
+     - Ring bench with per-bit skew on both followers and back-to-back
+       largest frames, and the Murphi message model's crossing.
+     - STATUS_DR15
+   * - DR-16
+     - A frame whose Level-1 ID bit 20 was flipped with a bad CRC classified
+       as newer and held its ring for every later event. A frame from before
+       an ECR did the same after the ID restarted.
+     - high
+     - Only good frames are classified by ID, a newer ID lies between E and
+       the newest accept, and a damaged frame whose ID is not E is skipped and
+       counted.
+     - A header-bit CRC error on one copy and a frame from before an ECR, in
+       the model cases, the selector bench and the top-level bench, and a
+       Murphi rule for damaged frames.
+     - STATUS_DR16
+   * - DR-17
+     - Both lanes of a link went down for 1 s and the router skipped the link
+       without releasing its selector, so its objects of event N went into a
+       later fragment or its rings filled and held busy.
+     - high
+     - A selector with both lanes down or masked decides E missing at once
+       and drains a masked ring, the router takes and releases every link's
+       entry for every event, and each entry carries the low bits of E, which
+       the router checks.
+     - Outages of both lanes for 100 and 100,000 events at 100 kHz, a mask of
+       both lanes of a live link, and the entry-ID check seen to fail on a
+       skewed entry.
+     - STATUS_DR17
+   * - DR-18
+     - The plan priced a protected bit at one LUT4, while a triplicated
+       register with an enable measured three, and left the engine's link to
+       emit logic out of its budget, so the plan came to about 74,800 cells.
+     - high
+     - A protected bit's next value is formed once from the vote, protected
+       bits are capped at 5,000, the table copies form E_exp and σ²_t, parity
+       sits at codeword boundaries and the budgets follow the measured costs.
+     - One engine and one lane synthesized first against 4,300 and 330 cells,
+       and the whole design against 68,000.
+     - STATUS_DR18
+   * - DR-19
+     - The engine read accumulator word a for an add, the scrub read it one
+       cycle later, the engine wrote the new sum and the scrub then wrote the
+       old codeword back, so the track's energy was lost in a valid codeword.
+     - medium
+     - An owner's write to the same address between the scrub read and its
+       write-back cancels the write-back, and a staging bank is scrubbed only
+       while its engine owns it.
+     - Single-error cases in the accumulator and staging benches with the
+       scrub forced onto a word in use.
+     - STATUS_DR19

@@ -13,7 +13,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$json" \
   --lpf flow/lpf/pins.lpf --lpf flow/lpf/clocks.lpf \
   --pre-place flow/preplace.py \
-  --placer "${PNR_PLACER:-static}" --seed "$seed" \
+  --placer "${PNR_PLACER:-static}" --seed "$seed" ${PNR_OPTIONS:-} \
   --report "$out/report.json" --write "$out/routed.json" \
   --textcfg "$out/$top.config" \
   --log "$out/nextpnr.log" > /dev/null 2>&1

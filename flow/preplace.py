@@ -7,7 +7,10 @@
 import re
 import sys
 
-STRIPE_COLUMNS = 4
+import os
+
+STRIPE_AXIS = os.environ.get("PREPLACE_AXIS", "x")
+STRIPE_COLUMNS = int(os.environ.get("PREPLACE_STRIPE", "4"))
 COPIES = "abc"
 
 # Collect the copy flip-flops by their bit
@@ -43,7 +46,12 @@ ff_bels = []
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "TRELLIS_FF":
         ff_bels.append(bel)
-first = min(ctx.getBelLocation(bel).x for bel in ff_bels)
+def coordinate(bel):
+    location = ctx.getBelLocation(bel)
+    return location.y if STRIPE_AXIS == "y" else location.x
+
+
+first = min(coordinate(bel) for bel in ff_bels)
 regions = {}
 for index, copy in enumerate(COPIES):
     region = f"tmr_region_{copy}"
@@ -52,12 +60,11 @@ for index, copy in enumerate(COPIES):
     regions[copy] = region
 
 for bel in ff_bels:
-    x = ctx.getBelLocation(bel).x
-    copy = COPIES[((x - first) // STRIPE_COLUMNS) % 3]
+    copy = COPIES[((coordinate(bel) - first) // STRIPE_COLUMNS) % 3]
     ctx.addBelToRegion(regions[copy], bel)
 
 for base, copies in groups.items():
     for copy, name in copies.items():
         ctx.constrainCellToRegion(name, regions[copy])
 
-print(f"preplace: {len(groups)} protected bits, {3 * len(groups)} flip-flops constrained to {STRIPE_COLUMNS}-column stripes")
+print(f"preplace: {len(groups)} protected bits, {3 * len(groups)} flip-flops constrained to stripes of {STRIPE_COLUMNS} along {STRIPE_AXIS}")

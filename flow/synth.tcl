@@ -25,5 +25,6 @@ write_json $out/${top}_rtl.json
 # are left to LUT4 cells, because each PFUMX takes a logic cell of its own
 # after packing and ties two LUTs to one slice.
 scratchpad -set abc9.verify 0
-synth_ecp5 -nowidelut -top $top -json $out/$top.json
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synth_ecp5 -nowidelut {*}$options -top $top -json $out/$top.json
 tee -o $out/stat.txt stat
