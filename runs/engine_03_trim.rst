@@ -209,7 +209,8 @@ ORed into an accumulator word. The track entry and the accumulator sum
 also meet in the shared encoder in the same case. Encoding the track entry a
 cycle later removed the second meeting and not the failure, so that change
 was not kept. A fix needs a second decoder path or a schedule that keeps such
-gaps away, and the schedule is fixed by the model, so it is left open.
+gaps away, and the schedule is fixed by the model, so it is left open. The
+fix that followed is recorded in Engine run 4: the pass boundary hazard.
 
 Not checked
 -----------

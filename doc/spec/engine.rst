@@ -61,7 +61,9 @@ The accumulator, payload and output buffer share one decoder, because at most
 one of them is read in any cycle. The fabric register of an array that was
 not read in the cycle before is cleared, so the decoder takes the OR of the
 three registers and no multiplexer is needed. The accumulator bypass feeds
-the same OR.
+the same OR. The engine's service keeps its payload and accumulator reads in
+separate cycles across a pass boundary as well (section Result service), and
+the decoded payload fields are loaded into a register of their own.
 
 Ports
 -----
@@ -237,6 +239,28 @@ it requests the table and adds the returned E_exp, σ²\ :sub:`t` and 1 into the
 cluster's accumulator word. An address at or above the core cluster count is
 never accumulated.
 
+At a pass boundary the next pass can start while the last entries of the
+previous one are still in the accumulator loop. When the first entry of the
+next pass is issued 6 or 10 cycles after the last entry of the previous one,
+the payload read of entry 0 falls in the cycle in which an older entry reads
+its accumulator word (stage 8), and at 6 cycles the payload read of entry 1
+does as well. Both words would then
+reach the shared decoder together. The engine therefore issues a payload read
+one cycle earlier whenever its own cycle holds an entry in stage 8. The
+decoded fields of every payload word go into a register that is loaded only
+from a payload word, so it keeps the early word while the accumulator word
+passes through the decoder behind it. Because the builder's release cannot be
+foreseen, the payload of entry 0 is read early in every cycle in which an
+entry is in stage 7 and the copy can come two cycles later. Such a read that
+no copy follows is spare. It takes a cycle in which the payload port and the
+decoder are otherwise idle, but note that a corrected payload word is then
+counted twice on ``ecc_single``.
+
+In the same two cases the track entry of the new entry reaches the encoder in
+the cycle in which the sum of the older entry is encoded. The track entry
+then waits one cycle in the output word register, which the next entry loads
+only four cycles later, and is encoded and written one cycle late.
+
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 
@@ -308,16 +332,18 @@ and each row gives the cycle in which a register holds the named value.
    * - Cycle
      - Stage
    * - −2
-     - payload read issued
+     - payload read issued, or in cycle −3 when cycle −2 holds an entry in
+       stage 8
    * - 0
      - result selected from the queue, cut applied
    * - 1
      - decoded payload and result, track entry registered, table index and
        pT registered
    * - 2
-     - ``cal_req`` to the table, track entry encoded
+     - ``cal_req`` to the table, track entry encoded (in cycle 3 when the sum
+       of an older entry takes the encoder)
    * - 3
-     - track entry written
+     - track entry written (in cycle 4 after a late encode)
    * - 7 to 10
      - table result captured on ``cal_valid``
    * - 8
@@ -642,11 +668,11 @@ once, when the builder releases the block, and a failure is only counted.
 These words carry no check, and an upset in them can change a link or a result
 without a flag: the slot link fields, the window and ΔR² arithmetic and the
 best candidate in the slots and in the result queue, the broadcast registers,
-the start of link 2\ *r* + 1, the track entry and cluster pair registers, the
-sum and the compare arithmetic, and the table's index and pT while they wait
-for the table. The write register of the output buffer and the payload is
-covered by its codeword, and the accumulator's by the codeword and the vote on
-its address.
+the start of link 2\ *r* + 1, the decoded payload fields, the track entry and
+cluster pair registers, the sum and the compare arithmetic, and the table's
+index and pT while they wait for the table. The write register of the output
+buffer and the payload is covered by its codeword, and the accumulator's by
+the codeword and the vote on its address.
 
 Choices where the formats are silent
 ------------------------------------
@@ -708,27 +734,27 @@ L6MUX21 cells, so a synthesis of the engine alone needs the declarations of
      - Protected bits
      - Fmax (MHz), seeds 1, 2, 3
    * - engine, previous version
-     - 2,807
-     - 653
-     - 8
-     - 4,161
-     -
-     - 3,523
-     - 10
-     - 18
-     - 151
-     - 101.03, 97.22, 99.33
-   * - engine
      - 2,412
      - 650
      - 0
      - 3,712
-     - 4,300
+     -
      - 3,890
      - 10
      - 18
      - 145
      - 106.36, 104.92, 102.53
+   * - engine
+     - 2,375
+     - 654
+     - 0
+     - 3,683
+     - 4,300
+     - 3,946
+     - 10
+     - 18
+     - 145
+     - 102.75, 101.45, 98.10
    * - table copy
      - 572
      - 5
@@ -741,30 +767,32 @@ L6MUX21 cells, so a synthesis of the engine alone needs the declarations of
      - 34
      - 112.33, 115.82, 109.89
 
-After packing, nextpnr reports 4,162 TRELLIS_COMB for the engine and 588 for
-the table copy. The slowest engine path runs from the shared decoder's input
-register through the syndrome into the uncorrectable flag (9.4 ns, seed 1),
-from the scrub stage through the scrub decode into the accumulator write
-register (9.5 ns, seed 2), or from the loop counter through the scrub step
-into the scrub walk (9.8 ns, seed 3). The slowest path of every table seed
-runs from the block RAM output register through the decoder into the entry
-register (8.6 to 9.1 ns).
+After packing, nextpnr reports 4,137 TRELLIS_COMB for the engine and 588 for
+the table copy. On all three seeds the slowest engine path runs from the
+shared decoder's input registers through the syndrome into the uncorrectable
+flag (9.7, 9.9 and 10.2 ns on seeds 1, 2 and 3). The slowest path of every
+table seed runs from the block RAM output register through the decoder into
+the entry register (8.6 to 9.1 ns). With ``synth_ecp5 -nowidelut``, as in the
+whole-design synthesis, the engine takes 3,635 cells.
 
-Eight engines and two table copies take 30,860 cells against the 36,000 of
-their two budgets, 31,816 flip-flops, 88 EBR, 150 of the 156 MULT18X18D
+Eight engines and two table copies take 30,628 cells against the 36,000 of
+their two budgets, 32,264 flip-flops, 88 EBR, 150 of the 156 MULT18X18D
 (14 slot and 4 compare multipliers per engine, 3 per table copy) and 1,228
 protected bits. The result queue moved from distributed RAM into 432
-flip-flops, so an engine now holds more flip-flops than TRELLIS_COMB.
+flip-flops, so an engine alone holds 3,946 flip-flops beside 4,137
+TRELLIS_COMB after packing.
 
 The engine cells fall into these groups, counted by the names of the nets that
-the cells drive, so the split between neighbouring groups is approximate.
+the cells drive, so the split between neighbouring groups is approximate. The
+split was counted before the steering at the pass boundary was added, which
+moved the total by less than ABC's spread between runs.
 
 .. list-table:: Engine cells by function
    :header-rows: 1
 
    * - Function
-     - Previous version
-     - This version
+     - Version of 4,161 cells
+     - Version of 3,712 cells
    * - 24 slots, result queue and its select
      - 1,757
      - 1,734

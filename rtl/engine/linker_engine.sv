@@ -331,6 +331,27 @@ module linker_engine
     d2_double <= shared_double_now;
   end
 
+  // Hold the decoded payload fields in their own register, loaded only in a cycle in which
+  // the decoder holds a payload word. An early payload read then keeps its fields while the
+  // accumulator word of an older entry passes through the decoder behind it.
+  stage_fields_t sp;
+  logic          sp_double, payload_decoding, payload_in_d2, payload_double_held;
+
+  always_ff @(posedge clk) begin
+    payload_decoding <= payload_read_q;
+    payload_in_d2 <= payload_decoding;
+  end
+
+  always_ff @(posedge clk)
+    if (payload_decoding) sp <= fields_of(shared_fixed);
+
+  // Keep the payload's uncorrectable flag from d2_double, a cycle later, so that the
+  // syndrome drives no second flag register
+  always_ff @(posedge clk)
+    if (payload_in_d2) payload_double_held <= d2_double;
+
+  assign sp_double = payload_in_d2 ? d2_double : payload_double_held;
+
   // Builder read data, three cycles after blk_re
   logic [2:0] read_pipe;
 
@@ -532,18 +553,41 @@ module linker_engine
     assert (copy_ahead == nx.copy_go) else $error("copy_ahead differs from the next state");
 `endif
 
-  assign payload_re = copy_ahead || (ctl.serve_phase == 2'd2 && ctl.serve_left > 5'd1);
-  assign payload_raddr = copy_ahead ? {5'd0, ctl.load_half} :
-                                      {ctl.serve_index + 5'd1, !ctl.load_half};
+  // Read a payload one cycle early when its own cycle holds an entry in stage 8, whose
+  // accumulator read would reach the shared decoder with it. This happens only when the next
+  // pass starts 6 or 10 cycles after the last entry. The copy waits for blk_release, which
+  // cannot be foreseen, so the first payload is read early whenever the copy can come two
+  // cycles later, and an early read that no copy follows is spare.
+  logic payload_due_copy, payload_due, payload_next, payload_early;
+
+  assign payload_due_copy =
+      ctl.serve_left <= 5'd1 &&
+      ((ctl.state == ST_DRAIN && ctl.count >= 10'(LINK_LAT - 2)) ||
+       (ctl.state == ST_COPY && !copy_now));
+  assign payload_due = ctl.serve_phase == 2'd2 && ctl.serve_left > 5'd1;
+  assign payload_next = ctl.serve_phase == 2'd1 && ctl.serve_left > 5'd1;
+  assign payload_early = ctl.serve_pipe[7] && (payload_due_copy || payload_next);
+
+`ifndef SYNTHESIS
+  logic payload_early_q;
+
+  always @(posedge clk) begin
+    payload_early_q <= payload_early;
+    assert (!((copy_ahead || payload_due) && ctl.serve_pipe[8]) || payload_early_q)
+      else $error("payload read skipped without an early read");
+  end
+`endif
+
+  assign payload_re = payload_early || ((copy_ahead || payload_due) && !ctl.serve_pipe[8]);
+  assign payload_raddr = (copy_ahead || payload_due_copy) ?
+                         {5'd0, ctl.load_half} : {ctl.serve_index + 5'd1, !ctl.load_half};
 
   // Stage 1: the result and the decoded payload of the entry
   logic          se_valid, se_core_link, se_acc;
-  stage_fields_t sp;
   logic [10:0]   se_key;
   logic [8:0]    se_addr;
 
   assign se_valid = ctl.serve_pipe[1];
-  assign sp = fields_of(d2_data);
   assign se_core_link = core_rank(REGION, sr.rank);
   assign se_acc = sr.found && se_core_link;
   assign se_key = sr.found ? {link_of_rank(REGION, sr.rank), sr.position} : 11'd0;
@@ -599,7 +643,7 @@ module linker_engine
   logic [8:0]  sum_count_next;
   logic [24:0] energy_next;
   logic [32:0] sigma2_next;
-  logic        track_core_two, track_core_three, sum_track;
+  logic        track_core_two, track_late, track_encode, track_write, sum_track;
 
   assign sum_count_next = {1'b0, d2_data[63:56]} + 9'(add_count);
   assign energy_next = {1'b0, d2_data[55:32]} + {5'd0, cal_q.energy};
@@ -858,10 +902,22 @@ module linker_engine
     add_count = serve_add;
   end
 
+  // Encode a track entry one cycle late when the sum of an entry ten cycles older takes the
+  // encoder, as at a pass boundary of 6 or 10 cycles. The output word register holds it,
+  // because the next entry loads that register only 4 cycles later.
+  assign track_encode = (track_core_two && !ctl.serve_pipe[SERVE_STAGES]) || track_late;
+
   always_ff @(posedge clk) begin
     track_core_two <= sum_track;
-    track_core_three <= track_core_two;
+    track_late <= track_core_two && ctl.serve_pipe[SERVE_STAGES];
+    track_write <= track_encode;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (!(track_late && ctl.serve_pipe[SERVE_STAGES]))
+      else $error("late track entry meets a sum in the encoder");
+`endif
 
   // Encoded words into the write registers
   logic enc_out, enc_acc, acc_clear, carry_ok, scrub_stage_four;
@@ -871,7 +927,7 @@ module linker_engine
   logic [8:0] acc_waddr_next;
 
   assign carry_ok = ^{carry_third.acc, carry_third.addr} == carry_third.parity;
-  assign enc_out = track_core_two || pair_two ||
+  assign enc_out = track_encode || pair_two ||
                    (ctl.scrub_stage == 3'd4 && (scrub_kind == SK_OUT ||
                                                scrub_kind == SK_PAYLOAD));
   assign enc_acc = (ctl.serve_pipe[SERVE_STAGES] && carry_third.acc && carry_ok) ||
@@ -906,9 +962,9 @@ module linker_engine
 
   // Output buffer writes: track entries, cluster pairs and scrub write-backs
   always_comb begin
-    out_we = track_core_three || pair_three || (scrub_write && scrub_kind == SK_OUT);
+    out_we = track_write || pair_three || (scrub_write && scrub_kind == SK_OUT);
     out_waddr = scrub_addr[8:0];
-    if (track_core_three) out_waddr = ctl.track_addr;
+    if (track_write) out_waddr = ctl.track_addr;
     if (pair_three) out_waddr = cmp_addr[CMP_STAGES] >> 1;
   end
 
@@ -942,7 +998,7 @@ module linker_engine
   logic       err_stream, err_serve, err_add, err_compare, err_carry;
 
   assign err_stream = arrive_valid && stage_double;
-  assign err_serve = se_valid && d2_double;
+  assign err_serve = se_valid && sp_double;
   assign err_add = serve_add && (serve_add_bad || d2_double);
   assign err_compare = ctl.compare_valid[RAM_LAT] && (stage_double || d2_double);
   assign err_carry = ctl.serve_pipe[SERVE_STAGES] && !carry_ok;
@@ -1089,7 +1145,7 @@ module linker_engine
     end
     // Start the track entries behind the cluster pairs
     if (limits) nx.track_addr = 9'(ev.core_clusters[9:1]) + 9'(ev.core_clusters[0]);
-    else nx.track_addr = ctl.track_addr + 9'(track_core_three);
+    else nx.track_addr = ctl.track_addr + 9'(track_write);
 
     // Size the next pass. In the first start cycle the track pointer is still at 511, so
     // the tracks not yet loaded are all the tracks of the event.

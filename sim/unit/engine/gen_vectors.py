@@ -152,6 +152,30 @@ def saturation_construct(rng):
     return add_objects(empty_links(), clusters, tracks)
 
 
+def boundary_construct(further):
+    """Region 5 with 30 linked core tracks and further core clusters outside their windows."""
+    clusters, tracks = [], []
+
+    # each track one unit in eta and phi from its own core cluster
+    for k in range(30):
+        face, eta = 675 + 2 * k, 20 * k - 290
+        tracks.append(face_track(face, eta, 400 + 37 * k, k & 1, k & 7))
+        clusters.append(Cluster(900 + 11 * k, eta + 1, face + 1, k & 1, k & 7))
+
+    # further core clusters out of every track's window
+    for n in range(further):
+        clusters.append(Cluster(150 + 7 * n, 350 + 20 * (n // 64), 672 + n % 64, 0, n & 7))
+    return add_objects(empty_links(), clusters, tracks)
+
+
+def second_pass_gap(tracks, clusters):
+    """Cycles from the last service issue of the first pass to the first of the second."""
+    first = ec.START_LAT + ec.TRACK_SLOTS + clusters + ec.LINK_LAT + 1
+    second = max(first + (tracks - ec.TRACK_SLOTS) + clusters + ec.LINK_LAT,
+                 first + ec.ACC_II * ec.TRACK_SLOTS) + 1
+    return second - (first + ec.ACC_II * (ec.TRACK_SLOTS - 1))
+
+
 def overflow_event():
     crowd = []
     for link, low, high in ((4, 0, 64), (5, 0, 64), (3, 32, 64), (6, 0, 32)):
@@ -316,6 +340,13 @@ def build(rng):
     # back-to-back nominal events
     for k in range(5):
         add("back_to_back_%d" % k, links_of(cases.nominal_events(777 + k, 1)[0]))
+
+    # second passes that start 5 to 13 cycles after the last entry of the first
+    for further in range(50, 63):
+        add("boundary_%d" % (30 + further), boundary_construct(further))
+        stage = events[-1]["regions"][5]["stage"]
+        say("%-18s region 5 second pass %d cycles after the first"
+            % ("", second_pass_gap(len(stage.tracks), len(stage.clusters))))
     return events
 
 
