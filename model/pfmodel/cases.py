@@ -449,12 +449,12 @@ def _hold_reset(rng, domain, start, ext_l1id):
     return bcs, held, after, reset, resume, writes
 
 
-def _lane_reset(rng, start, realign):
+def _lane_reset(rng, start, realign, during_count=4):
     """Accepts around a lane or SRAM reset, with the ECR once the side can be aligned."""
     bcs = poisson_bcs(rng, 6, start=start)
     reset = bcs[-1] + 2200
     bcs.append(reset - 130)
-    during = poisson_bcs(rng, 4, start=reset + 600)
+    during = poisson_bcs(rng, during_count, start=reset + 600)
     resume = reset + (62000 if realign else 10000)
     after = poisson_bcs(rng, 6, start=resume + 1000)
     return bcs + during, after, reset, resume
@@ -471,7 +471,10 @@ def case_reset(name, domain, seed):
         before, held, after, reset, resume, writes = _hold_reset(rng, domain, 200, ext_l1id)
         all_bcs = before + held + after
     else:
-        before, after, reset, resume = _lane_reset(rng, 200, domain in ("left", "right"))
+        # The SRAM case captures five events while the bench holds the initialization after
+        # the reset, more than the spy FIFO takes, so that later captures are dropped.
+        during_count = 12 if domain == "sram" else 4
+        before, after, reset, resume = _lane_reset(rng, 200, domain in ("left", "right"), during_count)
         # the write clears the ECR-missed flag, whether or not the reset held the board
         writes = [(resume + 200, REGISTERS["EXT_L1ID"], _ecr_count(ext_l1id, [resume], resume) << 24)]
         all_bcs = before + after

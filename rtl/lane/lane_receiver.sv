@@ -551,11 +551,13 @@ module lane_receiver #(
   end
 
   // Received words and objects, counted as each held word is released. The word count
-  // starts at one, so that it equals the words up to T0 when T0 arrives.
+  // starts at one, so that it equals the words up to T0 when T0 arrives. It wraps at 256
+  // in a frame of more than 126 objects, so H0 to H2 are recognized only until H2 has been
+  // seen, and objects are counted from then on.
   logic [6:0] clusters_next, tracks_next;
   logic       object_done;
 
-  assign object_done = release_q && received_words[0] && received_words >= 8'd5;
+  assign object_done = release_q && received_words[0] && header_seen;
   assign clusters_next = clusters_count + 7'(object_done && !clusters_done);
   assign tracks_next = tracks_count + 7'(object_done && clusters_done && !tracks_done);
 
@@ -575,8 +577,8 @@ module lane_receiver #(
       tracks_count <= tracks_next;
       if (object_done && clusters_done && tracks_done) extra_object <= 1'b1;
       if (release_q) received_words <= received_words + 8'd1;
-      if (release_q && received_words == 8'd2) link_bad <= word_shift[23:20] != 4'(LINK);
-      if (release_q && received_words == 8'd3) begin
+      if (release_q && received_words == 8'd2 && !header_seen) link_bad <= word_shift[23:20] != 4'(LINK);
+      if (release_q && received_words == 8'd3 && !header_seen) begin
         {clusters_sent, tracks_sent} <= word_shift[15:0];
         header_seen <= 1'b1;
       end
@@ -672,7 +674,7 @@ module lane_receiver #(
     // least four characters after K27.7.
     if (opening)
       level1_id <= 24'd0;
-    else if ((release_q || (ring.state == LAST && t0_written)) && received_words == 8'd1)
+    else if ((release_q || (ring.state == LAST && t0_written)) && received_words == 8'd1 && !header_seen)
       level1_id <= word_shift;
 
     if (ring.state == OPEN && ring_end) begin
@@ -770,9 +772,25 @@ module lane_receiver #(
 `else
   logic [31:0] ring_memory [1024];
   logic [31:0] ring_array_q, ring_output_q;
+  int          ring_hook = -1;
 
-  always_ff @(posedge sclk)
+  initial ring_hook = tmr_pkg::register_ram($sformatf("%m.ring_memory"), "block", 1024, 32);
+
+  // Apply a registry upset on top of a write to the same word
+  always_ff @(posedge sclk) begin
+    int          flip_word, flip_bit;
+    logic [31:0] flip_base;
+
     if (write_enable) ring_memory[write_address] <= ring_word;
+
+    flip_word = tmr_pkg::ram_flip_word_of(ring_hook);
+    flip_bit = tmr_pkg::take_ram_flip(ring_hook);
+    if (flip_bit >= 0) begin
+      flip_base = (write_enable && flip_word == int'(write_address)) ? ring_word : ring_memory[flip_word];
+      flip_base[flip_bit] = ~flip_base[flip_bit];
+      ring_memory[flip_word] <= flip_base;
+    end
+  end
 
   always_ff @(posedge link_clk) begin
     ring_array_q <= ring_memory[ring_raddr];

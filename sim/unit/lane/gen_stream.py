@@ -327,10 +327,13 @@ def build(frames, link):
     stream.idle(20)
     stream.mark("size")
 
-    # the largest frame, then a frame of 125 objects that is kept to 120
+    # the largest frame, then frames of 125 and 143 objects that are kept to 120. The
+    # frame of 143 objects is 290 words long, so the receiver's word count wraps in it.
     stream.frame(synthetic_frame(0x5A0001, link, 64, 56, 11))
     stream.idle(4)
     stream.frame(synthetic_frame(0x5A0002, link, 70, 55, 12))
+    stream.idle(4)
+    stream.frame(synthetic_frame(0x5A0003, link, 122, 21, 13))
     stream.idle(40)
     stream.mark("truncate")
 
