@@ -29,6 +29,17 @@ voter placed anywhere has each copy within eight columns. ``flow/preplace.py``
 builds the regions and constrains the cells before placement, and stops the run
 if a protected bit has fewer than three copies.
 
+The packer puts a flip-flop into the slice of the logic cell that drives its
+data, whatever else that net drives. Where a counter's carry chain drives all
+three copies of its bits, one copy of each bit lands in the chain's slices,
+and the chain then holds copies of different bits and often of different
+copies, so no stripe can take it. The script therefore leaves every copy of
+such a bit unconstrained (1,494 bits in synthesis 7). The copies of a bit
+still never share a slice, because each copy is reset from its own
+synchronizer and the two flip-flops of a slice share one LSR. You can move the
+stripes to rows with ``PREPLACE_AXIS=y`` and change their width with
+``PREPLACE_STRIPE``.
+
 The placement picture of each full run is committed in ``runs/`` with the
-run's record. The design does not yet fit the device, so no full placement
-exists; the first attempt is recorded in ``runs/`` with the reason.
+run's record. No full placement of the design has completed yet; the run
+record Place and route 2 gives the attempts and their causes.

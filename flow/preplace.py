@@ -63,8 +63,29 @@ for bel in ff_bels:
     copy = COPIES[((coordinate(bel) - first) // STRIPE_COLUMNS) % 3]
     ctx.addBelToRegion(regions[copy], bel)
 
+# Leave a bit unconstrained when the packer has put one of its copies into a carry
+# chain's slice. The chain cluster then holds copies of several bits, often of
+# different copies, and no stripe can take it. Each copy still has its own reset
+# net, so two copies of a bit can never share a slice.
+def in_carry_chain(name):
+    # An unpaired flip-flop has its data on M and no DI port
+    try:
+        net = ctx.cells[name].ports["DI"].net
+    except KeyError:
+        return False
+    if net is None or net.driver.cell is None:
+        return False
+    driver = net.driver.cell
+    return driver.type == "TRELLIS_COMB" and "MODE" in driver.params and str(driver.params["MODE"]) == "CCU2"
+
+
+chained = [base for base, copies in groups.items() if any(in_carry_chain(name) for name in copies.values())]
+for base in chained:
+    del groups[base]
+
 for base, copies in groups.items():
     for copy, name in copies.items():
         ctx.constrainCellToRegion(name, regions[copy])
+print(f"preplace: {len(chained)} protected bits left free because a copy sits in a carry chain")
 
 print(f"preplace: {len(groups)} protected bits, {3 * len(groups)} flip-flops constrained to stripes of {STRIPE_COLUMNS} along {STRIPE_AXIS}")
