@@ -43,9 +43,9 @@ test-top:
 	bash sim/run_top.sh short
 
 # Synthesis of the whole design
-$(BUILD)/synth/$(TOP).json: $(RTL_FILES) flow/synth.tcl
+$(BUILD)/synth/$(TOP).json: $(RTL_FILES) flow/synth.tcl flow/trim_carry.py
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) --stamp $(BUILD)/synth/stamp --inputs $(RTL_FILES) flow/synth.tcl \
+	$(STAGE) --stamp $(BUILD)/synth/stamp --inputs $(RTL_FILES) flow/synth.tcl flow/trim_carry.py \
 	  --outputs $@ -- yosys -c flow/synth.tcl -l $(BUILD)/synth/yosys.log
 
 synth: $(BUILD)/synth/$(TOP).json

@@ -28,3 +28,6 @@ scratchpad -set abc9.verify 0
 set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
 synth_ecp5 -nowidelut {*}$options -top $top -json $out/$top.json
 tee -o $out/stat.txt stat
+
+# Disconnect carry outs that nothing reads, which nextpnr would end with a feed-out cell
+exec python3 flow/trim_carry.py $out/$top.json --top $top >@ stdout
