@@ -127,7 +127,13 @@ runs are described in the verification chapters and in ``runs/``.
        checks on multipliers and adders, a status bit and a counter.
      - Datapath flip campaign: every flip leaves the fragments unchanged or
        flags and counts exactly its own event.
-     - open: engine bench double-bit flips set the error bit; datapath flip campaign not run
+     - open: a sampled campaign flipped one bit in each of 48 datapath
+       registers (top-level ``dp_flips`` and ``dp_live`` runs); at random
+       times 46 were masked and 2 detected, but flips of a value in use left
+       7 fragments wrong with no flag (router 4, selector, builder and spy 1
+       each, listed misses). The second edition has no residue checks, so
+       the slot registers are among the unchecked words of the engine
+       chapter
    * - DR-12
      - Output FIFO entries of two words and 8 check bits have no spare bit for
        UCTRL_N, and finding 0xE0F00000 by value breaks on data equal to it.
@@ -572,7 +578,10 @@ to that edition.
      - One engine and one lane synthesized first against their budgets, every
        unit alone, whole-design synthesis under the cap, and place and route
        of the full design on four seeds.
-     - STATUS_DR14
+     - open: the second edition packs to 79,127 logic cells and 8,556
+       protected bits (synthesis 7), above both caps; the engine meets its
+       budget and the lane and selector do not; place and route: see the
+       run record Place and route 2
    * - DR-15
      - A committed pointer that jumped from 300 to 419 at a frame end changed
        Gray bits 3, 6 and 7 together, so a sample inside their skew read 467
@@ -583,7 +592,11 @@ to that edition.
        two ring entries.
      - Ring bench with per-bit skew on both followers and back-to-back
        largest frames, and the Murphi message model's crossing.
-     - STATUS_DR15
+     - fixed in the RTL: both followers step one Gray step per cycle of
+       their own clock; ring bench ``skew_sclk`` passes (20,509 checks) and
+       the top-level ``ring_fill`` passes (86 checks); a skew of one link
+       period fails (``skew_destination``, listed), so the routed skew must
+       stay below one SCLK period, which no placement has measured yet
    * - DR-16
      - A frame whose Level-1 ID bit 20 was flipped with a bad CRC classified
        as newer and held its ring for every later event. A frame from before
@@ -595,7 +608,9 @@ to that edition.
      - A header-bit CRC error on one copy and a frame from before an ECR, in
        the model cases, the selector bench and the top-level bench, and a
        Murphi rule for damaged frames.
-     - STATUS_DR16
+     - passes: top-level ``header_crc`` (88 checks) and ``stale_ecr``
+       (88 checks), the selector bench's header-bit and pre-ECR cases and the
+       Murphi damaged-frame rule
    * - DR-17
      - Both lanes of a link went down for 1 s and the router skipped the link
        without releasing its selector, so its objects of event N went into a
@@ -608,7 +623,9 @@ to that edition.
      - Outages of both lanes for 100 and 100,000 events at 100 kHz, a mask of
        both lanes of a live link, and the entry-ID check seen to fail on a
        skewed entry.
-     - STATUS_DR17
+     - passes for 100 events: top-level ``link_outage`` (299 checks,
+       BUSY under 1%) and ``link_masked`` (96 checks), selector bench
+       ``entry_id``; the 100,000-event outage was not run
    * - DR-18
      - The plan priced a protected bit at one LUT4, while a triplicated
        register with an enable measured three, and left the engine's link to
@@ -619,7 +636,10 @@ to that edition.
        sits at codeword boundaries and the budgets follow the measured costs.
      - One engine and one lane synthesized first against 4,300 and 330 cells,
        and the whole design against 68,000.
-     - STATUS_DR18
+     - open: the next value is formed once from the vote in every
+       ``tmr_reg``, and the engine takes 3,683 cells alone against 4,300, but
+       the lane takes 640 against 330 and the design holds 8,556 protected
+       bits against 5,000
    * - DR-19
      - The engine read accumulator word a for an add, the scrub read it one
        cycle later, the engine wrote the new sum and the scrub then wrote the
@@ -630,4 +650,10 @@ to that edition.
        while its engine owns it.
      - Single-error cases in the accumulator and staging benches with the
        scrub forced onto a word in use.
-     - STATUS_DR19
+     - fixed: the accumulator, payload and output buffer are scrubbed
+       only while their owner is idle, a write-back is cancelled by an
+       owner's write, and a staging bank only while its engine owns it;
+       engine bench (2,272 checks) with planted errors in words in use and a
+       forced cancel; top-level ``ram_scrub_busy`` (137 checks) kept the
+       owner's word in 12 attempts, but no owner write came within 16 cycles
+       of a scrub read, so the cancel path is not exercised at the top level

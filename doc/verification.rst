@@ -373,7 +373,552 @@ the synchronizers of the oscillator, lane, link, bunch and SRAM domains and of
 the crossing FIFOs. Each cell took one upset of one copy of one bit, and 109
 cells took a second one, so most copies and bits of the wide cells were never
 flipped. No sweep was run during a clock loss, a domain reset or a table load
-over SPI, and the RAM upset hooks are not used by this bench.
+over SPI. The RAM upset hooks serve the RAM error campaign below.
+
+
+RAM error campaign
+------------------
+
+Every RAM registers itself in ``tmr_pkg`` at time 0 with its hierarchical
+name, depth and word width, and takes a flip of one stored bit through
+``tmr_pkg::request_ram_flip``. The flip is applied at the RAM's next write
+clock edge, on top of a write to the same word if there is one. ``ecc_ram``
+(and with it every ``async_fifo_tmr``), the engine's and table copies' block
+RAMs and the spy FIFO had the hook already. The lane ring's simulation array
+(``ring_memory``) registers itself under its own name, inside the
+simulation-only branch of ``lane_receiver.sv``, so the netlist is unchanged.
+``+ram_errors=list`` prints the registry at BC 0. With the lane rings it
+holds 73 RAMs: 32 lane rings, 8 staging RAMs, 8 accumulators, 8 output
+buffers, 8 track payloads, 2 calibration table copies, the bend table, the
+output FIFO, the length FIFO, the L1A FIFO, the type FIFO, the accept queue
+and the spy FIFO. Before the lane hook the lane rings were the only kind
+missing.
+
+Flips
+~~~~~
+
+With ``+ram_errors=single`` or ``+ram_errors=double`` the bench makes one flip
+in each RAM kind during the nominal case, each in an event of its own (events
+1 to 14), so that a double error can be traced to its fragment. The length
+FIFO's double error runs alone (``+ram_errors=double_length``), and the spy
+FIFO takes a single error only. A trigger for
+each kind watches the owner's write port mid-cycle and requests the first bit
+in the cycle of the write, so it lands on top of the written word. The second
+bit of a double error follows one edge later. Each flip is then checked in the
+array, where the word must be the word before the flip with the flipped bits
+inverted. The flipped word is always live, either
+written and not yet read, or a table word that a lookup is about to read.
+
+.. list-table:: Words flipped
+   :header-rows: 1
+
+   * - RAM kind
+     - Instance
+     - Word
+     - Bits (single, double)
+   * - lane ring, copy A
+     - lane 3
+     - a data word at least six entries into a frame, as it is written
+     - 5; 5 and 17
+   * - lane ring, copy B
+     - lane 21 (link 5)
+     - the record word R0, as it is written at the end of the frame
+     - 3; 3 and 11 (Level-1 ID bits)
+   * - staging
+     - region 1
+     - a router write into the bank being filled
+     - 7; 7 and 20
+   * - accumulator
+     - region 2
+     - a service write, read again by a later add or the compare
+     - 11; 11 and 40
+   * - output buffer
+     - region 3
+     - entry 2 as the engine writes it
+     - 9; 9 and 40
+   * - track payload
+     - region 4
+     - a payload write at a pass start
+     - 7; 7 and 20
+   * - calibration table
+     - copies 0 and 1 (regions 0 and 5)
+     - the row of an engine request that waits at least one cycle for its port
+       phase
+     - 4; 4 and 21 in the half that is asked for
+   * - bend table
+     - router
+     - the entry of a track, two cycles before the lookup reads it
+     - 2; 2 and 6
+   * - output FIFO
+     - builder
+     - an entry at least 40 words into a fragment, as it is written
+     - 12; 12 and 44 (bit 12 of both words)
+   * - length FIFO
+     - builder
+     - the fragment's length entry, as it is written
+     - 0; 0 and 1
+   * - L1A FIFO
+     - timing unit
+     - the accept entry, as it is written
+     - 1; 1 and 4 (BCID)
+   * - trigger-type FIFO
+     - timing unit
+     - the type entry, as it is written
+     - 2; 2 and 5 (type bits 1 and 4)
+   * - accept queue
+     - timing unit
+     - the accept descriptor, as it is written
+     - 3; 3 and 6 (orbit count bits 2 and 5)
+   * - spy FIFO
+     - spy buffer
+     - the 200th entry written (single only)
+     - 10
+
+The calibration table engines ask one cycle ahead of their port phase, which
+leaves no room for two edges. For a double error there the second bit is
+written straight into the row in the cycle of the first request. A double
+error stays in a table until the host writes the word again, so the bench
+writes the row or entry back 200 ns after the lookup.
+
+Checks
+~~~~~~
+
+The bench counts the pulses of every decoder at the inputs of the register
+bank (each selector, engine and table copy, the router's bend table, the
+builder's block decoder and both output FIFOs, and the L1A FIFO, type FIFO
+and accept queue inside the timing unit). At the end it reads counters
+0x004D and 0x0056 to 0x0067 over SPI and requires each to have grown by
+exactly the pulses of its sources. It takes the starting values straight
+from the register bank at BC 0, because 19 SPI reads would take about 200 µs
+of the 300 µs case.
+
+A single error must leave every fragment as the model has it and give its
+decoder at least one corrected pulse and no uncorrectable one. The spy FIFO is
+checked through SRAM-domain status word 1 instead, in a run with ``+spy``.
+Counter 0x004D must not grow.
+
+A double error must give at least one uncorrectable pulse and no corrected
+one, and must change no fragment but its own. The bench takes each fragment as
+the builder writes it into the output FIFO, judges the damaged fragment
+against the case by the rule of its kind, and then lets the output link
+receiver expect the fragment as built, so the link check still covers every
+word sent. The rules follow from the protection, router, selector, builder
+and timing chapters:
+
+.. list-table:: What a double error may change in its own fragment
+   :header-rows: 1
+
+   * - RAM kind
+     - Allowed difference
+   * - staging, accumulator, output buffer, track payload, calibration table
+     - S0 bits 19 and 3 set, S3 bit 8 + *r* set, the header of region *r*
+       with bit 27 set and the words of region *r*. Every other word and
+       region block is unchanged.
+   * - lane ring data word, bend table
+     - S0 bits 19 and 3 set, any region block, T1 and the engine cycle counts
+       of the event, because the router uses the object with its parity
+       inverted
+   * - lane ring record
+     - S2 bit 16 + *n* of the copy only. The record is classified as read,
+       so copy B has no frame with the right ID and the selector decides by
+       the skew timeout (outcome LATE). The bench expects that outcome in
+       ``outcomes.txt`` for the counter check.
+   * - L1A FIFO, type FIFO, accept queue
+     - the one header or status word that the field feeds (H6, H7 or S4),
+       changed by exactly the flipped bits, because the entry is applied as
+       read
+   * - output FIFO
+     - nothing in the fragment as built. The two words of the entry go out
+       on UD with the flipped bits, since the output link decodes after the
+       status words have left.
+
+Each engine, router and table item must also raise a datapath error from its
+own source, and 0x004D must grow by the datapath pulses. An uncorrectable
+output buffer word is counted by the builder in 0x005D and not in 0x004D.
+``+ram_errors_misjudge`` changes one word of the case fragment before each
+judgement, one bit of each stored word before its check and the expected
+count of 0x0057, so that you can see those checks fail.
+
+Scrub onto a word in use
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+ram_errors=scrub_busy`` covers DR-19 at the top level. The engine's scrub
+walk has no bench hook, so the bench moves it by writing all three copies of
+the engine's control cell while the scrub is idle, and checks that the voted
+walk then points at the word. The bench plants a single error in a word in
+use first, and then watches the scrub read, its write-back, the owner's next
+write to the word and, 8 cycles after that write, the stored word.
+
+* Accumulator of region 6: word 0, which the compare reads and clears first,
+  planted and scrubbed in the stream, drain and copy states in turn.
+* Staging bank of region 7: the first word of the work bank, planted late in
+  the compare drain (count 4 to 9) so that the release of the bank meets a
+  pending write-back, and watched until the router refills the word for a
+  later event.
+
+The owner's word must be in the RAM after its write, the corrected pulses of
+the engine must at least equal the planted errors, and no uncorrectable word
+or datapath error may be counted.
+
+Results
+~~~~~~~
+
+The runs below were made with Verilator 5.046 on the tree of commit
+``8a0d4fc`` with the files of this section, in parallel lane mode. The last
+change to the bench only adds the stored-word and counter faults of
+``+ram_errors_misjudge``, and ``ram_double`` passed again after it (202
+passed, 0 failed, 156 s).
+
+.. list-table:: RAM error runs on ``pf_top``
+   :header-rows: 1
+
+   * - Run
+     - Options
+     - Result
+     - Wall time
+   * - ``ram_single``
+     - ``+spy +ram_errors=single``
+     - 178 passed, 0 failed
+     - 511 s
+   * - ``ram_double``
+     - ``+ram_errors=double``
+     - 202 passed, 0 failed
+     - 149 s
+   * - ``ram_double_length``
+     - ``+ram_errors=double_length``
+     - 121 passed, 1 failed, listed miss
+     - 147 s
+   * - ``ram_scrub_busy``
+     - ``+ram_errors=scrub_busy``
+     - 137 passed, 0 failed
+     - 152 s
+   * - ``ram_double`` with ``+ram_errors_misjudge``, by hand
+     - as ``ram_double``
+     - 176 passed, 26 failed: 11 of the 13 judgements, the 12 stored-word
+       checks (the bend table has none), the 0x0056 and 0x0057 check, and the
+       skew-decision count and copy sticky bit that follow from the lane ring
+       record
+     - about 150 s
+
+.. list-table:: Single and double errors by RAM kind (``ram_single``, ``ram_double``)
+   :header-rows: 1
+
+   * - RAM kind
+     - Event
+     - Single: pulses (corrected, uncorrectable)
+     - Double: pulses
+     - Double: own fragment
+   * - lane ring, copy A data word
+     - 1
+     - 1, 0
+     - 0, 1
+     - S0 0x00080008, engine 2 took 88 cycles (model 87)
+   * - lane ring, copy B record R0
+     - 2
+     - 3, 0 (read at classification and pass)
+     - 0, 2
+     - S2 bit 21, one skew-timeout decision counted
+   * - staging
+     - 3
+     - 1, 0
+     - 0, 1
+     - 3 words: S0, S3 0x200, region 1 header bit 27
+   * - accumulator
+     - 4
+     - 1, 0
+     - 0, 1
+     - 4 words: S0, S3 0x400, region 2 header and one cluster word
+   * - output buffer
+     - 5
+     - 1, 0 (engine scrub, counted in 0x0058)
+     - 0, 1 (builder, 0x005D)
+     - 5 words: S0, S3 0x800, region 3 header and two words
+   * - track payload
+     - 6
+     - 1, 0
+     - 0, 1
+     - 5 words: S0, S3 0x1000, region 4 header and two words
+   * - calibration table copy 0
+     - 7
+     - 3, 0
+     - 0, 1
+     - 4 words: S0, S3 0x100, region 0 header and one word
+   * - calibration table copy 1
+     - 8
+     - 4, 0
+     - 0, 1
+     - 4 words: S0, S3 0x2000, region 5 header and one word
+   * - bend table
+     - 9
+     - 8, 0 (every lookup until the scrub)
+     - 0, 1
+     - 4 words, S0 0x00080008, engine 1 took 92 cycles (model 87)
+   * - output FIFO
+     - 10
+     - 1, 0
+     - 0, 1
+     - built as the model, sent with bit 12 of both words of the entry
+       flipped
+   * - length FIFO
+     - 11
+     - 1, 0
+     - 0, 1 (``ram_double_length``)
+     - sent as 258 words, listed miss
+   * - L1A FIFO
+     - 12
+     - 1, 0
+     - 0, 1
+     - H6 (BCID) changed by 0x12
+   * - trigger-type FIFO
+     - 13
+     - 1, 0
+     - 0, 1
+     - H7 changed by 0x12
+   * - accept queue
+     - 14
+     - 2, 0 (both heads)
+     - 0, 2
+     - S4 changed by 0x24
+   * - spy FIFO
+     - entry 200
+     - 1, 0 (status word 1)
+     - not run
+     - not run
+
+Counters 0x0056 to 0x0067 grew by 4, 0, 4, 0, 0, 0, 0, 0, 0, 0, 7, 0, 8, 0,
+2, 0, 4 and 0 in ``ram_single``, and by 0, 3, 0, 3, 0, 0, 0, 1, 0, 0, 0, 2,
+0, 1, 0, 1, 0 and 4 in ``ram_double``, each equal to the pulses of its
+sources. 0x004D grew by 0 and 7. As the protection chapter says, the
+accumulator and track payload counters (0x005A, 0x005B, 0x005E, 0x005F) stay
+at zero, because each engine reports its two decoders on the staging pair.
+The single error in the output buffer was found by the engine's scrub before
+the builder read the entry, so it was counted in 0x0058, not in 0x005C.
+
+In ``ram_double_length`` the flip turned fragment 11's length entry from 257
+into 258. The output link sent 258 words with UCTRL_N on the pad word of the
+last entry, so the receiver saw the end control word as data::
+
+   [1712710000] MISMATCH fragment 11: expected 257 words, got 258
+   [1712710000] MISMATCH fragment 11 word 256 (case word 3083): expected control 1 e0f00000, got control 0 e0f00000
+
+Fragments 12 to 19 were as the model has them, because 258 words take the
+same 129 entries. The output link uses an uncorrectable length entry as read,
+so a flip that changes the number of entries would misframe every later
+fragment, and nothing in the fragment can flag the error because its status
+words are already in the data FIFO. The run is listed in
+``tests/known_misses.txt``.
+
+.. list-table:: Scrub onto a word in use (``ram_scrub_busy``)
+   :header-rows: 1
+
+   * - RAM
+     - Planted and scrubbed
+     - Owner writes after the scrub read
+     - Cycles from the scrub read to the owner's write
+     - Owner's word kept
+   * - accumulator, region 6
+     - 6
+     - 6 (service adds and compare clears)
+     - 28 to 569
+     - 6
+   * - staging, region 7
+     - 6
+     - 6 (router refills)
+     - 447 to 2,350
+     - 6
+
+Three of the six staging write-backs were still pending at the release of the
+bank and were dropped, as the protection chapter requires, and the three
+others were written back before it. No owner write came within 16 cycles of a
+scrub read. The accumulator scrub is only issued while the service pipeline is
+empty, and the compare waits for a scrub read in flight, so the closest owner
+write is the first service add after the scrub read. A staging bank is only
+scrubbed while its engine owns it, so the router's write comes after the
+release. The run shows that the owner's word survives in both cases, but no
+owner write fell between a scrub read and its write-back, so the cancel of a
+write-back by the owner was not exercised at the top level.
+
+Not covered
+~~~~~~~~~~~
+
+A double error in the spy FIFO was not run, because the spy record check
+reads an uncorrectable word as a failure. Double errors in a ring record's
+length field, which misframe the ring as the selector chapter says, and in
+the ID fields of the accept queue were not run. Each RAM kind took one single
+and one double error in one word and one bit pair, so the campaign shows the
+handling of each kind but not every bit position.
+
+
+Datapath flip campaign
+----------------------
+
+The datapath registers are single flip-flops with no upset hook, so the
+campaign reaches each one by its hierarchical name and inverts one bit between
+two clock edges, as an upset would. No RTL file changes. The sample holds 48
+registers, eight for each of the lanes, the selectors, the router, the engines
+and the builder, two for the timing unit and six for the spy capture, listed
+in ``sim/tb/tb_dp_flips.svh``. ``+dp_flips=S`` runs sample set S (0 to 5),
+one register after another. Flip *f* lands at a random time in a slot of 600
+crossings that starts at BC 600 + 1,350 *f*, on a random bit, with the seed
+1000 + S. An event lives for about 700 crossings and the accepts of the
+nominal case come unevenly, so each flip owns the fragments built and the
+counter growth seen until the next flip, rather than a fixed event. With
+``+dp_live`` the flip waits in its slot for the register to load a new value
+and lands one link cycle later, so that it hits a value in use. A register
+that keeps its value through the slot is flipped at the end of it.
+
+The outcome of a flip is one of three:
+
+* masked, when no fragment that it owns differs from the model and no board
+  counter has grown,
+* detected, when a board counter has grown, or when a fragment differs and
+  carries a status bit that the model's fragment does not (S0 to S3),
+* silent, when a fragment differs with neither.
+
+The bench takes the fragments as the builder writes them, as in the RAM error
+campaign, and lets the output link receiver expect each changed fragment as
+built. It takes the engine cycle counts of changed events as the engines
+report them, and it skips the comparison of the selector counters with
+``outcomes.txt``, because an upset changes the outcomes. A run fails when a
+flip is silent.
+
+Results
+~~~~~~~
+
+The runs below were made with Verilator 5.046 on the tree of commit
+``8a0d4fc`` with the files of this section, in parallel lane mode. The spy
+sets run with ``+spy``, so that the capture is active and its records are
+checked. ``dp_flips_3`` and ``dp_live_3`` were run again after the bench
+learnt to take the count of a region whose block carried another Level-1 ID.
+The other ten runs used the build before that change, which no other flip
+reaches.
+
+.. list-table:: Datapath flip runs on ``pf_top``
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - ``dp_flips_0`` to ``dp_flips_2``, ``dp_flips_4``
+     - 103 passed, 0 failed each
+     - 141 to 162 s
+   * - ``dp_flips_3``
+     - 103 passed, 0 failed
+     - 166 s
+   * - ``dp_flips_5`` (``+spy``)
+     - 115 passed, 0 failed
+     - 486 s
+   * - ``dp_live_0``
+     - 103 passed, 0 failed
+     - 155 s
+   * - ``dp_live_1``, ``dp_live_2``, ``dp_live_4``
+     - 102 passed, 1 failed each, listed misses
+     - 142 to 151 s
+   * - ``dp_live_3``
+     - 103 passed, 0 failed
+     - 141 s
+   * - ``dp_live_5`` (``+spy``)
+     - 109 passed, 2 failed, listed miss
+     - 463 s
+
+.. list-table:: Datapath flips by unit (``dp_flips_0`` to ``dp_flips_5`` at random times, ``dp_live_0`` to ``dp_live_5`` on a value in use)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Random time: masked, detected, silent
+     - Live: masked (not loaded), detected, silent
+     - Live flips not silent
+   * - lanes
+     - ``word_shift``, ``crc``, ``history``, ``disparity``, ``record_length``,
+       ``clusters_count``, ``write_word``, ``received_words``
+     - 7, 1, 0
+     - 5 (2), 3, 0
+     - 8 of 8
+   * - selectors
+     - ``rd_data``, ``clusters``, ``tracks``, ``frame_start``, ``id_equal``,
+       ``truncated``, ``size_seen``, ``crc_seen``
+     - 8, 0, 0
+     - 7 (3), 0, 1
+     - 7 of 8
+   * - router
+     - ``hold_a``, ``hold_b``, ``track_a``, ``bend_index``, ``track_key``,
+       ``key_hold``, ``track_word``, ``head``
+     - 8, 0, 0
+     - 4 (3), 0, 4
+     - 4 of 8
+   * - engines
+     - ``stage_data``, ``d2_data``, ``acc_wdata``, ``enc_q``, ``cal_q``,
+       ``ev``, a slot's ``track``, a slot's ``slot_best``
+     - 7, 1, 0
+     - 5 (4), 3, 0
+     - 8 of 8
+   * - builder
+     - ``word``, ``check_count``, ``check_entries``, ``judged_words``,
+       ``judged_error``, ``check_match``, ``judged_overflow``, ``check_span``
+     - 8, 0, 0
+     - 7 (3), 0, 1
+     - 7 of 8
+   * - timing
+     - ``event_desc``, ``queued_desc``
+     - 2, 0, 0
+     - 2 (2), 0, 0
+     - 2 of 2
+   * - spy capture
+     - ``hold_word`` (two buses), ``hold_position``, ``record_length``,
+       ``record_words``, ``link_mask``
+     - 6, 0, 0
+     - 5 (2), 0, 1
+     - 5 of 6
+   * - total
+     - 48
+     - 46, 2, 0
+     - 35 (19), 6, 7
+     - 41 of 48
+
+Of the 48 live flips, 41 (85%) left every fragment as the model has it or
+were detected, and 7 were silent. Of the 13 that changed a fragment or a
+count, 6 were detected. At random times 46 of the 48 flips were masked and
+none was silent.
+
+Every detected flip was caught by a check that the protection chapter names.
+A lane upset spoiled the frame's CRC (0x0042) or its size check (0x0043), the
+twin copy served, and the fragment differed in one status word at most. The
+engine's
+accumulator and output write registers (``acc_wdata``, ``enc_q``) hold
+codewords, so an upset there was corrected and counted at the next read
+(0x0058, 0x005C) and the fragment was unchanged. An upset of engine 5's event
+descriptor ``ev`` made its block fail the builder's Level-1 ID check, so the
+block went out as a bare header with S0 bit 19 set and was counted in 0x004D::
+
+   dp flips: engines   u_dut.gen_region[5].u_engine.ev                      bit 53 of 67 at BC 7744              : detected, counted 0x004d+1, fragment 16 engine cycles r5 no block of the event; fragment 16: 228 words (case 257), 0 differ, S0 00080008 (case 00000000);
+
+The seven silent flips make ``dp_live_1``, ``dp_live_2``, ``dp_live_4`` and
+``dp_live_5`` listed misses. Link 1's decoded ring word (``rd_data``) and the
+spy record sizes belong to classes that the protection chapter lists as not
+covered. The router's track reader word A (``hold_a``), its bend index and
+its two key registers (``track_key``, ``key_hold``), and the builder's
+``judged_words``, carry no check on the bits flipped and are not in that
+list, so the list is incomplete for the router and the builder. The spy upset
+in ``record_words`` also lost the framing of the buffer, and the host walk
+found none of the five records::
+
+   FAIL spy record of event 16, 192 words at 768: trailer c000100c01fcffff, expected c000100c017cffff
+   FAIL spy: 0 of 5 records found, SPY_RECORDS 00000005
+
+The bench classifies by fragments and counters only, so it reported that flip
+as masked, and the spy record check caught it. The table counts it as silent.
+A first version of the campaign, which tied each flip to the accepts of events
+1, 3, ..., 15, also found the ``track_key`` and ``key_hold`` flips silent at
+random times.
+
+The figure is not yet the fraction of all datapath flip-flops. The sample is
+48 registers of a few thousand, chosen by hand from the registers that each
+unit loads, and each took one flip of one bit at one time. A flip at a random
+time mostly finds its register idle, which is why the random-time runs are
+almost all masked, and the live runs give the better measure of what happens
+to a value in use. The attribution by time assumes that a flip's effect shows
+before the next flip, about 750 crossings later at the least.
 
 
 Domain resets
@@ -715,7 +1260,7 @@ Test plan
        board time), ``lanes.txt`` through a named pipe
      - DR-17
 
-The bench does not yet cover datapath flips or single and double RAM errors.
+The RAM error and datapath flip runs are listed in their own sections above.
 The netlist smoke test, the four-state Icarus run and the coverage run are
 release checks, described at the end of this chapter.
 
@@ -1244,6 +1789,37 @@ files were also damaged on purpose:
        control 1 b0f00000)``
    * - the left side's closing words treated as faults
      - ``lane read ports: 16 faults around the lane resets``
+
+Bunch reset during a fragment build
+"""""""""""""""""""""""""""""""""""
+
+``reset_bunch`` is a listed miss on the current RTL (81 passed, 8 failed). Its
+reset now arrives while the builder is still emitting fragment 6, where on the
+RTL of commit ``519ff05`` it cut that fragment on the output link. The builder
+abandons the fragment after releasing the blocks of regions 0 to 6 and sends
+no further release, as the builder chapter says. The timing chapter has the
+router and the engines discard what they hold on ``resync``, but neither unit
+has that input. Engine 7 therefore keeps its block of event 6 and the router
+keeps the event's status record, so every fragment after the resuming ECR is
+built from the previous event's region 7 block. That block fails its Level-1
+ID check and goes out as a bare header with S0 bit 19 set, which makes each of
+the six fragments after the ECR 12 to 34 words short. The status record is
+also one event behind, which this case cannot show because every status is
+clean. The fix needs a ``resync`` input on the router and the engines that
+empties their staging banks, blocks and status FIFO.
+
+.. list-table:: Fragments of ``reset_bunch`` after the ECR
+   :header-rows: 1
+
+   * - Fragment
+     - Words (model 257)
+     - Region 7 block
+   * - 8
+     - 226
+     - event 6, bare header
+   * - 9 to 13
+     - 244, 223, 232, 226, 245
+     - the event before, bare header
 
 Planted bugs
 ------------

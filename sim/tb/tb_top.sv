@@ -720,6 +720,7 @@ module tb_top;
 `endif
 
   `include "tb_spy_read.svh"
+  `include "tb_ram_errors.svh"
 
   task automatic run_reset(int index);
     reset_t      item = resets[index];
@@ -1235,6 +1236,7 @@ module tb_top;
     $display("%0d words ignored while URESET_N was low", u_output.reset_words);
     if ($value$plusargs("busy_limit=%f", busy_limit))
       check(busy_percent < busy_limit, $sformatf("BUSY %0.3f%% below %0.2f%%", busy_percent, busy_limit));
+    ram_errors_close();
     finish_run("");
   end
 
