@@ -440,6 +440,20 @@ spy FIFO are lost on a reset of either of their domains. An access in the
 first cycle after any reset ends is safe, because every port waits until both
 sides of its crossing are out of reset.
 
+SRAM interface
+--------------
+
+The spy SRAMs are clocked from the FPGA: SRAM_CLK[1:0] leave through ODDRX1F
+inverted, so the devices sample half an SRAM period (4.99 ns) after the FPGA
+launches, and the read data return to the input registers of the SRAM_DQ
+pins on the SRAM clock. The timing budget of this interface is worked out in
+the Spy buffer chapter, section Interface timing budget, on assumed device,
+board and I/O figures that are marked there. On those figures the writes and
+addresses have 2.89 ns of setup and 3.89 ns of hold at the devices, and the
+reads 5.47 ns of setup and 1.31 ns of hold at the FPGA. The read hold falls
+with the forwarded clock's delay and is the figure to confirm on the board.
+No figure of the budget has been measured.
+
 Constraints
 -----------
 
