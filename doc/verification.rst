@@ -2025,8 +2025,21 @@ Verilator 5.046 splits a large generated function in a way that leaves a
 trigger variable of the bench's ``wait`` on a function call undeclared, so the
 coverage build uses ``--output-split-cfuncs 0``.
 
-Results on the current tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release checks on the second edition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of ``d28d639`` the four-state run does not compile. Icarus
+Verilog 13 rejects a part select of a function result in the engine package,
+an assignment of a whole unpacked array of structures in the engine, a
+variable index into a packed structure member and an enumeration assigned
+from a conditional expression in the table copy, and a member select on an
+element of an unpacked array of structures in the router, and the bench's
+list of control signals still names signals of the first edition
+(``lane_rd_en``, ``lane_rd_valid``). The netlist smoke test and the coverage
+run were not repeated on the second edition.
+
+Release checks on the first edition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four-state run below was made on commit ``2a971b8`` with the bunch reset
 fix of ``clock_core.sv`` and the files of this section. The coverage run
