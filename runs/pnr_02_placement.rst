@@ -224,16 +224,30 @@ Runs at landing
 With the chain fix in the pre-place script, two seeds on the trimmed
 netlist of synthesis 7 and four seeds on synthesis 8 ran with ``--placer
 static``. Each reached ``Strict legalising`` (101,991 and 102,480 cells) about
-eight minutes in and was still there when this record was written, more than
-STILL_MINUTES minutes later, with no error. No seed has been placed, so no
-routing, Fmax, hold slack, placement picture or bitstream exists.
+eight minutes in and was still there, with no error, when the runs were
+stopped 80 to 90 minutes later. Two heap-placer seeds on synthesis 8 failed
+in their first legalisation after about 60 minutes, now on single
+flip-flops:
 
-The static placer's legaliser places each cluster only on free bels or on
-single cells that it may rip up, never over another cluster, and it has no
-limit on the attempts for a cluster. With 22,260 flip-flops paired with their
-logic cells and 1,529 carry chains, all of them clusters, on a device whose
-logic cells are 91% used, it finds room for the last clusters slowly or not
-at all. The heap placer runs the same kind of legalisation in every one of
+.. code-block:: text
+
+   seed 1: ERROR: Unable to find legal placement for cell
+           'gen_region[2].u_engine.out_word_TRELLIS_FF_Q' of type 'TRELLIS_FF'
+   seed 2: ERROR: Unable to find legal placement for cell
+           'u_spy.u_fifo.u_far_in_w.gen_bit[1].tmr_b' of type 'TRELLIS_FF'
+
+No seed has been placed, so no routing, Fmax, hold slack, placement picture
+or bitstream exists.
+
+The flip-flops of one slice share their clock and LSR net, and synthesis 7
+has 665 distinct LSR nets, 206 of them with fewer than 8 flip-flops. Packed
+eight to a tile by clock, LSR and triplication copy, the 69,124 flip-flops
+would take about 9,100 of the 10,455 logic tiles. The static placer's
+legaliser places each cluster only on free bels or on single cells that it
+may rip up, never over another cluster, and it has no limit on the attempts
+for a cluster. With 22,260 flip-flops paired with their logic cells and 1,529
+carry chains, all of them clusters, on a device whose logic cells are 91%
+used, it finds room for the last cells slowly or not at all. The heap placer runs the same kind of legalisation in every one of
 its iterations. Placement needs the logic cells well below 90%, which is
 what the area plan's cap of 68,000 (81%) provides.
 

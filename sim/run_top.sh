@@ -18,8 +18,8 @@ mkdir -p "$out/logs"
 
 # Runs: name, case folder, mode and plusargs
 short_runs=(
-  "nominal          tests/cases/nominal        parallel"
   "nominal_spy      tests/cases/nominal        parallel +spy +spy_full=1"
+  "nominal          tests/cases/nominal        parallel"
   "max_balanced     tests/cases/max_balanced   parallel"
   "short_frames     tests/cases/short_frames   parallel +ttc_drift=1000 +osc_ppm=-30"
   "output_stall     tests/cases/output_stall   parallel"

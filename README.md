@@ -140,8 +140,10 @@ the benches ran on the RTL of the commit named with them.
   static placer never left its legaliser. The pre-place script now leaves
   those 1,494 bits out of the stripes, and `flow/trim_carry.py` removes 2,458
   feed-out cells, which brings the design to 91%. Six static-placer seeds on
-  the trimmed netlists were still legalising at landing, so no Fmax, hold
-  slack, routed crossing delay, placement picture or bitstream exists
+  the trimmed netlists were still legalising when stopped after 80 to 90
+  minutes, and two heap seeds failed on single flip-flops that found no tile
+  with their clock and reset, so no Fmax, hold slack, routed crossing delay,
+  placement picture or bitstream exists
   (`runs/pnr_02_placement.rst`). Placement needs the design well below 90%,
   which the cap of 68,000 would give.
 - The long top-level set: reset_bunch fails (a bunch reset during a fragment
