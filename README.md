@@ -99,7 +99,7 @@ the benches ran on the RTL of the commit named with them.
 - The link selector's rules were model-checked before its RTL (`make model`:
   the message model with 17.7 million states in 205 s and the pipeline model
   with 2.6 million states in 60 s, both pass, 15 planted faults caught,
-  `runs/model/`).
+  `runs/select_02_records.rst`).
 - Top-level testbench against the model (RTL of `c1d36e7` to `8a0d4fc`): the
   short set passes 8 of 8 (nominal 108 checks, nominal_spy, max_balanced 72,
   short_frames 80 with clock drift, output_stall 88, reset_link_left 122,
