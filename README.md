@@ -60,6 +60,9 @@ Other targets: `make lint`, `make synth`, `make pnr SEED=n`, `make bit`,
 `make netlist-smoke` and `make coverage`. `bash sim/run_top.sh long` runs the
 long top-level set.
 
+`.ci/run` on a clean clone of commit `b6ca1aa` with an empty HOME passed in
+15 min 44 s (`ci: 9 passed, 0 failed`, planted bugs 5 caught of 5).
+
 `build/` holds every product. Each stage is rebuilt when the content of its
 inputs changes. Tests that fail on the design as it stands are listed with
 their causes in `tests/known_misses.txt`; CI fails if a listed test passes.
@@ -100,18 +103,23 @@ the benches ran on the RTL of the commit named with them.
   the message model with 17.7 million states in 205 s and the pipeline model
   with 2.6 million states in 60 s, both pass, 15 planted faults caught,
   `runs/select_02_records.rst`).
-- Top-level testbench against the model (RTL of `c1d36e7` to `8a0d4fc`): the
-  short set passes 8 of 8 (nominal 108 checks, nominal_spy, max_balanced 72,
-  short_frames 80 with clock drift, output_stall 88, reset_link_left 122,
-  skew_beyond 84, header_crc 88). Of the long set, 29 runs pass on the RTL of
-  `e91a6d7`, among them both_copies_long (300 events at 100 kHz with BUSY
-  under 1%, 669 checks), max_worst, the three tie skews, crc_single and
-  crc_dual, lane_loss_permanent and lane_loss_transient, masked_lanes,
-  clock_loss and clock_loss_host, ecr_in_flight, nominal_flips, the lane,
-  link and SRAM domain resets, skew_inside, stale_ecr, link_outage (100
-  events with both lanes down), link_masked and ring_fill; limits and
-  reset_sram pass after the fixes of `8a0d4fc`.
-- RAM errors at the top level (RTL of `8a0d4fc`): a single error in each of
+- Top-level testbench against the model: the short set passes 8 of 8 in CI
+  (nominal 108 checks, nominal_spy 120, max_balanced 72, short_frames 80
+  with clock drift, output_stall 88, reset_link_left 122, skew_beyond 84,
+  header_crc 88). On the RTL of `c92658b` the long set of 48 runs gives 42
+  passes and 6 listed misses (`bash sim/run_top.sh long`, 12 runs at a time,
+  `run_top: 6 listed misses`, `42 passed, 0 failed`): both_copies_long
+  (300 events at 100 kHz with BUSY under 1%, 669 checks), max_worst, the
+  three tie skews, bend_boundary, trigger_type, crc_single and crc_dual,
+  lane_loss_permanent and lane_loss_transient, masked_lanes, clock_loss and
+  clock_loss_host, ecr_in_flight, limits, nominal_flips, the link, left,
+  right and SRAM domain resets, both tables over SPI, skew_inside,
+  stale_ecr, link_outage (100 events with both lanes down), link_masked,
+  ring_fill, short_frames_serial, output_stall_random, the RAM error runs
+  and the datapath flip runs pass, and nominal_spy_full reads every spy
+  record back over SPI (120 checks). The misses are reset_bunch,
+  ram_double_length and dp_live_1, 2, 4 and 5.
+- RAM errors at the top level (RTL of `c92658b`): a single error in each of
   the RAM kinds (lane rings, staging, accumulators, output buffers, track
   payload, tables, bend table, output and length FIFOs, L1A and type FIFOs,
   accept queue, spy FIFO) leaves every fragment unchanged and is counted
