@@ -29,9 +29,11 @@ lint:
 	verilator --lint-only -Wall --timing -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM \
 	  -Wno-TIMESCALEMOD -Wno-SYNCASYNCNET --top-module $(TOP) $(RTL_FILES) $(SIM_PRIM)
 	yosys -q -p "read_slang flow/tmr_cells_bb.sv flow/pins/io_cells_bb.sv $(RTL_FILES) --top $(TOP)"
+	$(PYTHON) flow/pins/make_pins.py --check
 
 test-model:
 	cd model && $(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q flow/tests
 
 cases:
 	cd model && $(PYTHON) -m pfmodel.cases --out ../tests/cases
@@ -96,9 +98,14 @@ coverage:
 	COVERAGE_BUILD=$(BUILD)/coverage bash sim/coverage/run_coverage.sh
 
 # Full-size results outside CI
+# The seeds run side by side and each records its own status; the judgement then
+# needs the committed seed and one other to meet every clock, hold and crossing bound
 release: ci fourstate netlist-smoke coverage
-	for s in $(SEEDS); do bash flow/pnr.sh $$s & done; wait
-	ecppack --compress $(BUILD)/pnr/seed1/$(TOP).config $(BUILD)/pnr/seed1/$(TOP).bit
+	for s in $(SEEDS); do bash flow/pnr.sh $$s > $(BUILD)/pnr_seed$$s.out 2>&1 & done; wait
+	$(PYTHON) flow/pnr_summary.py --release --netlist $(BUILD)/synth/$(TOP).json \
+	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+	ecppack --compress $(BUILD)/pnr/seed$(firstword $(SEEDS))/$(TOP).config \
+	  $(BUILD)/pnr/seed$(firstword $(SEEDS))/$(TOP).bit
 	bash sim/run_top.sh long
 	$(MAKE) model
 

@@ -22,7 +22,7 @@ echo "$(( $(date +%s) - start ))" > "$out/runtime_s"
 echo "$status" > "$out/exit_status"
 
 # Summarize whatever the run reached
-python3 flow/pnr_summary.py "$out" || status=1
+python3 flow/pnr_summary.py --netlist "$json" --top "$top" "$out" || status=1
 if [ -f "$out/routed.json" ]; then
   python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" --legend "$out/legend.txt"
 fi
