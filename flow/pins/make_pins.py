@@ -252,9 +252,12 @@ complement pins of the 32 LVDS pairs included). Bank 8 holds the
 configuration pins and carries no user signal. Each side keeps its sixteen
 lane pairs in one bank, so that one edge clock (ECLK) serves all of them, and
 the eight lowest PIO groups of that bank carry the lanes. The SRAM takes the
-remaining pins of banks 6 and 3 and all of banks 7, 2 and 4. Device 0 sits on
-the left side and device 1 on the right side, and the shared address and
-control lines are split between the two sides and bank 4.
+remaining pins of banks 6 and 3, all of banks 7 and 2, and 7 of the 14 pins
+of bank 4. Device 0 (SRAM_DQ[35:0]) sits on the left side and device 1
+(SRAM_DQ[71:36]) on the right side, and each has its own SRAM_BW_N and
+SRAM_CLK line on its side. The shared address lines are split between the two
+sides (SRAM_A[9:0] left, SRAM_A[19:10] right), and SRAM_A[20] and the shared
+control lines are in bank 4.
 
 You regenerate this page and the pin constraints with::
 
@@ -275,6 +278,42 @@ nextpnr-ecp5 rejects a separate port placed on the complement (``cannot place
 differential IO at location PIOD``). The complement (N) pins are listed here
 and as comments in the constraints so that the board can be checked against
 them. On-chip 100 ohm termination is switched on with ``DIFFRESISTOR=100``.
+
+SRAM pins
+---------
+
+The spy buffer drives every SRAM pin on the SRAM clock (100.2 MHz). Each
+address, control and byte-write pin leaves from its output register, and each
+SRAM_DQ pin has its own output, output-enable and input registers in its I/O
+cell. SRAM_CLK[1:0] leave through one ODDRX1F each, inverted (D0 low, D1
+high), so the devices sample half a cycle after the FPGA launches. While the
+SRAM domain is in reset, SRAM_CE_N, SRAM_WE_N, SRAM_OE_N, SRAM_CKE_N,
+SRAM_ZZ and SRAM_BW_N are high, SRAM_ADV_N is low, SRAM_A is zero, SRAM_DQ is
+released and SRAM_CLK is low. After the reset SRAM_OE_N, SRAM_CKE_N and
+SRAM_ZZ go low and stay low. The timing at the device pins is budgeted, on
+assumed device and board figures, in the Spy buffer chapter, section
+Interface timing budget.
+
+Output link pins
+----------------
+
+UD[31:0], UCTRL_N, UWEN_N and URESET_N leave from their output registers on
+the bunch clock, and UCLK leaves through an ODDRX1F with D0 low and D1 high,
+so it rises in the middle of each word. LFF_N and LDOWN_N are captured in the
+input registers of their I/O cells on the bunch clock. The timing at the
+mezzanine and at the LFF_N and LDOWN_N registers is budgeted, on assumed
+board and mezzanine figures, in the Interface chapter, section Output link
+timing budget.
+
+Timing receiver pins
+--------------------
+
+TTC_CLK enters on PCLKT0_0 and drives the bunch clock through the DCSC. The
+other thirteen timing receiver inputs, TTC_READY included, are captured in
+the input registers of their I/O cells on the bunch clock, with no delay
+cell. Their setup and hold are budgeted, on assumed receiver and board
+figures and an estimated clock insertion delay, in the Timing, trigger and
+busy chapter, section Interface timing budget.
 
 Banks
 -----
