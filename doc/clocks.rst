@@ -181,8 +181,9 @@ clock has stopped. The design does not depend on either behaviour:
 * The bunch domain is held in reset across every switch, from the moment the
   switch is requested until 16 osc cycles after the switched clock has been
   seen running, so a runt pulse during the switch can upset nothing.
-* The switch first tries MODESEL low (the DCSMODE "NEG" handover). If the
-  switched clock shows no three toggles within 32 osc cycles, MODESEL is set
+* The switch first tries MODESEL low (the DCSMODE "NEG" handover). If three
+  changes of the switched counter's top bit are not seen within 32 osc
+  cycles, MODESEL is set
   high, which the plan takes to select the immediate multiplexer mode, and
   ``switch_forced`` is raised for the register bank.
 
@@ -193,10 +194,22 @@ fallback is exercised in simulation.
 Clock-loss detection
 --------------------
 
-A toggle flop on TTC_CLK is sampled in the osc domain by three two-flop
-synchronizers (``sync_level`` with three copies), whose vote feeds the
-detector state in one ``tmr_reg``. The bunch clock is lost when no toggle has
-been seen for 16 osc cycles (0.4 µs). The sequence is then:
+TTC_CLK and the switched bunch clock each clock a two-bit counter held in a
+``tmr_reg`` (``u_ttc_divider`` and ``u_switched_divider``). The top bit of
+every copy has its own two-flop synchronizer in the osc domain (``sync_level``
+with three copies), and the vote of the three feeds the detector state in one
+``tmr_reg``. Each level of the top bit lasts two bunch periods, so at least one
+osc sample falls inside it at any phase between the two clocks. A toggle on
+every edge would not do. Each of its levels lasts one period, and where the
+edges of the two clocks meet, a few picoseconds of jitter can make every
+sample read the same level, so that a running clock looks stopped.
+
+While TTC_CLK runs, a change of the top bit is seen at least every three osc
+cycles, or four when a synchronizer flop resolves late. The bunch clock is
+lost when no change has been seen for 12 osc cycles (``LOST_CYCLES``). A
+stopped TTC_CLK is therefore flagged 13 to 15 osc cycles after its last rising
+edge, and at most 16 cycles (0.40 µs) after it when a synchronizer flop
+resolves late. The sequence is then:
 
 .. list-table:: Clock-loss sequence
    :header-rows: 1
@@ -214,7 +227,7 @@ been seen for 16 osc cycles (0.4 µs). The sequence is then:
      - OSC_CLK
      - asserted
    * - HOLD_OSC
-     - three toggles of the switched clock seen
+     - three changes of the switched counter's top bit seen
      - OSC_CLK
      - asserted for 16 cycles
    * - RUN_OSC
@@ -222,18 +235,40 @@ been seen for 16 osc cycles (0.4 µs). The sequence is then:
      - OSC_CLK
      - released
    * - RETURN
-     - TTC_CLK seen toggling for 4,000 osc cycles (about 100 µs)
+     - TTC_CLK seen running for 4,000 osc cycles (about 100 µs)
      - TTC_CLK
      - asserted
    * - HOLD_TTC
-     - three toggles of the switched clock seen
+     - three changes of the switched counter's top bit seen
      - TTC_CLK
      - asserted for 16 cycles
 
-A loss during RETURN goes back to LEAVE. From the loss to the release of the
-bunch domain reset takes at most 16 + 32 + 4 + 16 osc cycles plus the
-synchronizer delays, about 1.8 µs, well inside the 10 µs of the
-requirements. ``clock_lost``, ``on_osc`` and ``switch_forced`` are levels in
+A loss during RETURN goes back to LEAVE. The bunch domain reset is released
+on the oscillator at most 76 osc cycles (1.90 µs) after the last rising edge
+of TTC_CLK, or 78 cycles (1.95 µs) when both synchronizers resolve late, well
+inside the 10 µs of the requirements. The table assumes the worst case, in
+which the DCSC handover waits for the stopped clock and the multiplexer
+fallback is taken.
+
+.. list-table:: Switch time after the last TTC_CLK edge
+   :header-rows: 1
+
+   * - Step
+     - Osc cycles
+   * - loss flagged
+     - 15
+   * - LEAVE, 32 cycles of handover, multiplexer mode set
+     - 34
+   * - three changes of the switched counter's top bit
+     - 6
+   * - synchronizer, edge count and entry to HOLD_OSC
+     - 4
+   * - HOLD_OSC and release of the reset
+     - 17
+   * - total
+     - 76
+
+``clock_lost``, ``on_osc`` and ``switch_forced`` are levels in
 the osc domain. Busy hold, lane realignment and the resume at the next ECR
 are decided by the timing unit from these levels and the lane PLL locks.
 
@@ -269,9 +304,9 @@ reset is a link-cycle pulse from SOFT_RESET that joins the domain's request.
      - RESET_N low, SRAM PLL unlocked, or SOFT_RESET bit 4
      - top level
 
-The two toggle flops of the clock-loss detector are reset from the osc domain
-and released asynchronously to their own clocks. A late release can only delay
-the first toggle by one edge, so this is accepted.
+The two counters of the clock-loss detector are reset from the osc domain and
+released asynchronously to their own clocks. A late release can only delay the
+first count by one edge, so this is accepted.
 
 Crossings
 ---------
@@ -353,18 +388,25 @@ transfer while either side is in reset.
      - link and SRAM, both ways
      - toggles, three copies, with the address and the response register held
        under them
-   * - bunch-clock toggle and switched-clock toggle
+   * - top bit of the bunch-clock and switched-clock counters
      - bunch reference and switched clock, osc
-     - toggles, three copies (``u_ttc_sync``, ``u_switched_sync``)
+     - top bit of each counter copy (``u_ttc_divider``, ``u_switched_divider``),
+       one two-stage synchronizer per copy, voted (``u_ttc_sync``,
+       ``u_switched_sync``)
    * - lane PLL lock, each side
      - lane PLL, osc
      - level, three copies
-   * - clock state, lane PLL locks, BUSY pin
-     - osc and bunch, link
-     - plain two-stage synchronizers in the top level and the timing unit
-   * - link busy levels and resync hold
+   * - clock loss, forced switch, ``on_osc``, link and SRAM PLL locks, lane
+       PLL locks, BUSY pin
+     - osc, PLLs and bunch, link
+     - plain two-stage synchronizer in the top level (``u_clock_state_sync``),
+       reset to the state of good clocks and locked PLLs, so that a link reset
+       alone shows no clock event
+   * - link busy and resync hold
      - link, bunch
-     - levels, three copies
+     - levels, each registered in a ``tmr_reg`` on the link clock
+       (``link_busy_reg``, ``holding_last_reg``), whose three copies have a
+       two-stage synchronizer each
    * - TYPE_WINDOW
      - link, bunch
      - plain two-stage synchronizer, taken when two samples agree

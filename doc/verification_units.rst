@@ -205,10 +205,15 @@ receiver therefore takes URESET_N as a level, not on a UCLK edge.
 Clock core
 ----------
 
-The bench drives TTC_CLK at 40.08 MHz and OSC_CLK 0.008 % slower with a
-3.1 ns offset. A monitor measures every high and low time of the switched
-bunch clock from the end of start-up to the end of the run and fails any
-pulse shorter than half a bunch period less 0.5 ns (11.975 ns).
+The bench drives TTC_CLK at 40.08 MHz and OSC_CLK at 40.08 MHz or a set
+offset from it. Each rising edge of TTC_CLK can be moved alternately early and
+late by a few picoseconds, and TTC_CLK can be slewed by at most 20 ps a period
+to a given phase against OSC_CLK. A monitor measures every high and low time
+of the switched bunch clock from the end of start-up to the end of the run and
+fails any pulse shorter than half a bunch period less 0.5 ns (11.975 ns). A
+second copy of the unit with a loss threshold of 3 osc cycles runs beside it,
+and while TTC_CLK runs neither copy may flag a loss, switch or assert the bunch
+reset.
 
 .. list-table:: Clock core tests
    :header-rows: 1
@@ -218,18 +223,32 @@ pulse shorter than half a bunch period less 0.5 ns (11.975 ns).
    * - ``plls_lock``
      - both PLLs lock within 20 µs, link clock 72.144 MHz and SRAM clock
        100.2 MHz within 0.1 %, no loss flagged
+   * - ``running_on_grid``
+     - OSC_CLK at the TTC_CLK frequency with TTC_CLK edges 10 ps early and
+       late, held for 800 cycles at 0, +4 ps, -6 ps, a quarter, a half and
+       three quarters of a period after OSC_CLK: no loss in either copy
+   * - ``running_slow_beat``
+     - OSC_CLK 10 ppm slow, edges 2 ps early and late, TTC_CLK drifting from
+       0.2 ns after OSC_CLK to 0.3 ns before it: no loss
+   * - ``running_every_phase``
+     - OSC_CLK 200 ppm slow for 5,100 cycles, edges 5 ps early and late, every
+       phase passed once: no loss
    * - ``clock_loss_stopped_low``
-     - TTC_CLK stopped low: ``clock_lost`` set no earlier than 16 and no later
-       than 20 osc cycles after the last TTC_CLK edge (16 cycles, two
-       synchronizer flops, the edge register and one cycle of phase), the
-       bunch domain on the oscillator and out of reset within 10 µs, its
-       clock rising with OSC_CLK
+     - TTC_CLK (80 ppm fast against OSC_CLK) stopped low: ``clock_lost`` set
+       13 to 15 osc cycles after the last TTC_CLK edge, the bunch domain on
+       the oscillator and out of reset at most 76 osc cycles after that edge
+       and within 10 µs of the stop, its clock rising with OSC_CLK
    * - ``clock_return_after_low``
      - ``clock_lost`` clear 1 µs after the return, switch back after 4,000 to
        4,040 osc cycles, the bunch clock rising with TTC_CLK, reset released
    * - ``clock_loss_stopped_high``
-     - the same with TTC_CLK stopped high
+     - the same with TTC_CLK stopped high, after an edge of the other parity
    * - ``clock_return_after_high``
+     - the same return
+   * - ``clock_loss_on_grid_odd``, ``clock_loss_on_grid_even``
+     - the same with TTC_CLK on the OSC_CLK grid and its edges 10 ps early and
+       late, stopped after an odd and an even edge count
+   * - ``clock_return_on_grid_odd``, ``clock_return_on_grid_even``
      - the same return
    * - ``switched_clock_pulses``
      - no short pulse over the whole run, and more than 10,000 edges measured
@@ -266,8 +285,8 @@ The runs below used seed 7 (timing) and 11 (builder).
      - 8 passed, 1 failed
      - ``link_reset_mid_fragment``
    * - ``tb_clock_core``
-     - 6 passed, 0 failed
-     - 6 passed, 0 failed
+     - 13 passed, 0 failed
+     - 13 passed, 0 failed
      -
 
 ``link_reset_alone`` fails because the RTL gives the accepts after the
@@ -298,9 +317,10 @@ Other observations from the runs:
   the behaviour that the timing chapter predicts for that setting.
 * The timeout from the lane PLL lock to waiting for the ECR was 30.0 µs for
   REALIGN_TIMEOUT 30.
-* The clock loss was flagged 18.1 (stopped low) and 18.6 (stopped high) osc
-  cycles after the last TTC_CLK edge. The bunch domain ran again on the
-  oscillator 1.86 and 1.91 µs after the stop, and returned to TTC_CLK
+* The clock loss was flagged 13.6, 14.0, 15.0 and 14.0 osc cycles after the
+  last TTC_CLK edge (stopped low, stopped high, on the grid after an odd and
+  an even count). The bunch domain ran again on the oscillator 73.1 to 75.6
+  osc cycles (1.82 to 1.89 µs) after that edge, and returned to TTC_CLK
   99.9 µs after TTC_CLK came back.
 * At most one word followed LFF_N low in either LFF_N test.
 * A bunch-domain reset lost the fragment on the link, which is counted by no

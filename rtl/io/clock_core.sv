@@ -1,7 +1,7 @@
 // Clock generation and bunch clock switch
 
 module clock_core #(
-  parameter int LOST_CYCLES   = 16,
+  parameter int LOST_CYCLES   = 12,
   parameter int FORCE_CYCLES  = 32,
   parameter int HOLD_CYCLES   = 16,
   parameter int RETURN_CYCLES = 4000
@@ -137,34 +137,54 @@ module clock_core #(
     .DCSOUT  (bunch_clk)
   );
 
-  // Toggle on the bunch clock pin and on the switched clock. Their resets
-  // come from the oscillator domain and are released asynchronously, which
-  // at worst delays the first toggle by one edge.
-  logic ttc_toggle, switched_toggle;
+  // Count both clocks modulo four and sample the top bit on the oscillator, so
+  // that each sampled level lasts two periods. A toggle on every edge lasts one
+  // period, and where its edges meet the oscillator's, picoseconds of jitter
+  // can hide every change. The resets come from the oscillator domain and are
+  // released asynchronously, which at worst delays the first count by one edge.
+  logic [1:0] ttc_count, switched_count;
+  logic [5:0] ttc_count_copies, switched_count_copies;
+  logic       unused_ttc_mismatch, unused_switched_mismatch, unused_low_copies;
 
-  always_ff @(posedge bunch_ref or posedge osc_rst)
-    if (osc_rst) ttc_toggle <= 1'b0;
-    else         ttc_toggle <= ~ttc_toggle;
+  assign unused_low_copies = ^{ttc_count_copies[4], ttc_count_copies[2], ttc_count_copies[0],
+                               switched_count_copies[4], switched_count_copies[2],
+                               switched_count_copies[0]};
 
-  always_ff @(posedge bunch_clk or posedge osc_rst)
-    if (osc_rst) switched_toggle <= 1'b0;
-    else         switched_toggle <= ~switched_toggle;
+  tmr_reg #(.WIDTH(2), .RESET_VALUE('0)) u_ttc_divider (
+    .clk      (bunch_ref),
+    .rst      (osc_rst_tmr),
+    .en       (1'b1),
+    .d        (ttc_count + 2'd1),
+    .q        (ttc_count),
+    .q_copies (ttc_count_copies),
+    .mismatch (unused_ttc_mismatch)
+  );
 
-  // Three synchronizer copies for each toggle
+  tmr_reg #(.WIDTH(2), .RESET_VALUE('0)) u_switched_divider (
+    .clk      (bunch_clk),
+    .rst      (osc_rst_tmr),
+    .en       (1'b1),
+    .d        (switched_count + 2'd1),
+    .q        (switched_count),
+    .q_copies (switched_count_copies),
+    .mismatch (unused_switched_mismatch)
+  );
+
+  // Synchronize the top bit of each copy
   logic [2:0] ttc_copies, switched_copies;
   logic       ttc_sample, switched_sample;
 
   sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3)) u_ttc_sync (
     .clk (osc_clk),
     .rst (osc_rst_tmr),
-    .d   ({3{ttc_toggle}}),
+    .d   ({ttc_count_copies[5], ttc_count_copies[3], ttc_count_copies[1]}),
     .q   (ttc_copies)
   );
 
   sync_level #(.WIDTH(1), .STAGES(2), .COPIES(3)) u_switched_sync (
     .clk (osc_clk),
     .rst (osc_rst_tmr),
-    .d   ({3{switched_toggle}}),
+    .d   ({switched_count_copies[5], switched_count_copies[3], switched_count_copies[1]}),
     .q   (switched_copies)
   );
 

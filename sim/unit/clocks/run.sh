@@ -3,7 +3,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/tb_units/clocks
+out=${CLOCKS_BUILD:-$root/build/tb_units/clocks}
 limit=${RUN_LIMIT:-900}
 mkdir -p "$out"
 cd "$root"
