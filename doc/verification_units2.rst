@@ -128,6 +128,12 @@ names another configuration.
    * - ``back_to_back_0`` to ``4``
      - nominal events without a gap
      - back-to-back events
+   * - ``tracks_512``
+     - region 0 with 512 core tracks at staging addresses 511 down to 0 and no
+       cluster, then 511 tracks with no cluster and with one, and N + T = 512
+       with N = 12, 240 and 256, staged directly because no set of link frames
+       reaches these sizes
+     - a full bank of tracks (2,123 cycles in region 0) and its neighbours
 
 Upsets are applied through the upset registry of ``ecc_ram``
 (``tmr_pkg::request_ram_flip``). A staging flip is placed in the bank being
@@ -149,6 +155,48 @@ is read with a one-cycle ``blk_re`` and taken in the ``blk_rvalid`` cycle,
 which must come exactly 3 cycles later as the linker engine chapter gives.
 The bench also reads eight entries back to back once and checks that the data
 and ``blk_rvalid`` line up at that latency.
+
+After the events the bench runs three sections in which every engine has a
+router and a builder process of its own. The builder reads each block back to
+back and compares every word, the descriptor and ``engine_cycles`` with the
+model. The sections take the four events of
+``tests/cases/engine/collision.txt``, whose regions hold 60 to 110 core
+clusters and 96 core tracks. Every track lies next to a core cluster, so each
+of the four passes ends with an accumulator write.
+
+.. list-table:: Later sections of the engine bench
+   :header-rows: 1
+
+   * - Section
+     - Sequence
+     - Pass condition
+   * - ``reset``
+     - one region on every engine and a reset of the idle engines, then a
+       reset 200 cycles into a region, with the next bank written from the
+       first cycle after it
+     - ``engine_cycles`` reads 0 from the first cycle of the reset on, no port
+       offers a transfer during it, and the next region matches the model
+   * - ``collision``
+     - a valid codeword written into every staging, output-buffer and payload
+       word, a reset, then 120 regions back to back on each engine
+     - no read of a row that the other port writes at the same edge in any
+       array, no ECC or datapath pulse, and every block as the model
+   * - ``resync``
+     - resync held for 3 and for 2,000 cycles while every engine holds a
+       finished block, works on the next region and fills its other bank
+     - ``blk_valid`` low from two cycles after resync rises until new regions
+       are handed over, ``busy`` high for at least 512 cycles, the engine free
+       within 544 cycles after resync falls, every accumulator word zero, and
+       the next two regions as the model, with no ECC pulse or collision
+
+``+only=events``, ``reset``, ``collision`` or ``resync`` runs one section.
+``+collision_rounds`` sets the regions per engine of the collision section,
+and ``ENGINE_ARGS`` and ``ENGINE_TIMEOUT`` pass plusargs and a time limit
+through ``run.sh``. The long collision run is
+
+.. code-block:: text
+
+   ENGINE_ARGS=+collision_rounds=1000 ENGINE_TIMEOUT=3600 bash sim/unit/engine/run.sh
 
 Region router bench
 -------------------

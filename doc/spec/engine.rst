@@ -87,6 +87,10 @@ the fragment builder.
      - in
      - 1
      - voted reset for the datapath flags
+   * - ``resync``
+     - in
+     - 1
+     - the timing unit's resync level (section Resync)
    * - ``cfg``
      - in
      - engine_config_t
@@ -124,7 +128,8 @@ the fragment builder.
      - out
      - 1, block_desc_t
      - the region block is complete: Level-1 ID, region header word, number
-       of output-buffer entries and the datapath-error bit
+       of output-buffer entries and the datapath-error bit. ``blk_valid``
+       falls in the cycle after ``blk_release``.
    * - ``blk_re``, ``blk_raddr``
      - in
      - 1, 9
@@ -141,11 +146,12 @@ the fragment builder.
    * - ``engine_cycles``
      - out
      - 16
-     - cycle count of the last event (ENGINE_CYCLES)
+     - cycle count of the last event (ENGINE_CYCLES), 0 after a reset
    * - ``busy``
      - out
      - 1
-     - an event is in progress
+     - an event is in progress, and also during the 512-cycle accumulator
+       clear after a reset or a resync
    * - ``dp_error``
      - out
      - 1
@@ -182,12 +188,13 @@ Link passes
 
 A pass reads up to 24 tracks from the track area (address 511 downward, in
 track-area order) and then streams every staged cluster (address 0 upward)
-past them, one per cycle. A slot keeps only the fields that take part in the
-link (η, φ_face and the linkable bit). The raw staging codeword of each track
-goes into the track payload RAM as the track arrives, at the address of its
-slot in the half that belongs to the pass. The two halves alternate, so the
-service of one pass reads its payload while the next pass writes the other
-half.
+past them, one per cycle. The track pointer has ten bits, so that it ends at
+−1 and not at 511 when a bank holds 512 tracks. A slot keeps only the fields
+that take part in the link (η, φ_face and the linkable bit). The raw staging
+codeword of each track goes into the track payload RAM as the track arrives,
+at the address of its slot in the half that belongs to the pass. The two
+halves alternate, so the service of one pass reads its payload while the next
+pass writes the other half.
 
 A cluster is carried past the slots as its rank and position. A region sees
 clusters from links 2\ *r* − 1 to 2\ *r* + 2 only, and the rank orders these
@@ -297,6 +304,28 @@ While in reset the engine holds ``bank_free``, ``fill_ready`` and
 dropped. After a reset the engine writes a zero codeword to all 512
 accumulator words (512 cycles) and only then starts an event. The router may
 fill a bank in that time.
+
+Resync
+~~~~~~
+
+Outside RUN the timing unit holds ``resync`` high for at least three cycles,
+often for many microseconds, and the engine then discards everything it holds.
+In the first cycle with ``resync`` high the engine lowers ``bank_free``,
+``fill_ready`` and ``blk_valid``, so it takes no staging write or handover and
+the builder sees no block. At the end of that cycle it drops the bank being
+filled, a filled bank waiting with its descriptor, the event in progress with
+its bank, a finished block, every pipeline tag and the scrub in flight, and it
+enters the accumulator clear. ``busy`` is high from the next cycle on. The
+clear stays at word 0 while ``resync`` is high, because an abandoned pass
+leaves partial sums in the accumulator.
+
+In the first cycle with ``resync`` low, ``bank_free`` and ``fill_ready``
+behave as after a reset, so you can fill and hand over a bank at once. The
+clear then takes 512 cycles, ``busy`` falls in the cycle after them, and the
+engine starts the event that was handed over meanwhile. The builder must send
+no ``blk_release`` for a dropped block. A table lookup still in flight
+returns during the clear and its result is dropped. ENGINE_CYCLES keeps the
+count of the last block that was handed over.
 
 Pipeline
 --------
@@ -437,10 +466,16 @@ START_LAT + CMP_LAT = 13 cycles.
      - 118
      - 2
      - 620
+   * - a full bank of tracks
+     - 0
+     - 512
+     - 0
+     - 22
+     - 2,123
 
-Both fit the 721 cycles of the 10 µs trigger spacing. The largest count over
-all regions that fit a staging bank is 3,597 (N = 271, T = 241, C = 271),
-which needs 12 bits of ENGINE_CYCLES. The engine's counter has 12 bits, and
+The first two fit the 721 cycles of the 10 µs trigger spacing. The largest
+count over all regions that fit a staging bank is 3,597 (N = 271, T = 241,
+C = 271), which needs 12 bits of ENGINE_CYCLES. The engine's counter has 12 bits, and
 the upper four bits of ``engine_cycles`` are zero.
 
 Calibration table
@@ -539,15 +574,29 @@ walk follows these rules.
   is dropped at the release. A word of a bank that the engine does not own is
   skipped in one cycle.
 * The accumulator, the output buffer and the payload are scrubbed only while
-  no queue entry is in flight and the engine is not in the accumulate wait or
-  the compare, and never in a cycle in which the decoder is taken. Waits for
-  the builder count as idle. A compare that would start while such a scrub is
-  in flight waits for it, and those cycles are not counted.
+  no queue entry is in flight and the engine is not in the accumulator clear,
+  the accumulate wait or the compare, and never in a cycle in which the
+  decoder is taken. Waits for the builder count as idle. A compare that would
+  start while such a scrub is in flight waits for it, and those cycles are not
+  counted.
+* An accumulator scrub read also waits for a cycle without an accumulator
+  write. The write leaves its voted register one cycle after the service
+  entry or the clear word that made it, so the last write of a pass's service
+  and the last write of the accumulator clear land in a cycle in which the
+  engine already looks idle. The other arrays need no such guard. Track
+  entries and cluster pairs are written while their entry or the compare
+  drain is still in flight, a payload load is written in the cycle that its
+  tag names, and the router's last staging write lands no later than the
+  handover cycle, before the engine owns the bank.
 * An output-buffer scrub read takes a cycle without ``blk_re``, and its
   write-back is cancelled in a cycle with ``blk_re``.
 * A payload load between the scrub read and its write-back, or a payload read
   in the write-back cycle, cancels the write-back, and the walk reads the word
   again.
+* Resync drops the scrub in flight without its write-back, and the walk takes
+  the same step again. The held table result,
+  which the write-back of an accumulator word adds to the word, is cleared
+  during the clear.
 * The simulation model of each array counts the reads of a row that the
   other port writes at the same edge, and the testbench expects none.
 
@@ -593,7 +642,7 @@ configuration arrives voted from the top and is not stored in the engine.
      - 32
      - stream, slot load and broadcast tags, service and compare tags
    * - counters and pointers
-     - 50
+     - 51
      - loop counter, track pointer, pass size, arrival slot, queue service
        counters, track entry address
    * - monitoring counter
@@ -606,7 +655,7 @@ configuration arrives voted from the top and is not stored in the engine.
      - 21
      - staging write enable and address, accumulator write enable and address
    * - total
-     - 145
+     - 146
      -
 
 The staging write register's enable and address are voted, because a lost or
@@ -734,27 +783,27 @@ L6MUX21 cells, so a synthesis of the engine alone needs the declarations of
      - Protected bits
      - Fmax (MHz), seeds 1, 2, 3
    * - engine, previous version
-     - 2,412
-     - 650
-     - 0
-     - 3,712
-     -
-     - 3,890
-     - 10
-     - 18
-     - 145
-     - 106.36, 104.92, 102.53
-   * - engine
      - 2,375
      - 654
      - 0
      - 3,683
-     - 4,300
+     -
      - 3,946
      - 10
      - 18
      - 145
      - 102.75, 101.45, 98.10
+   * - engine
+     - 2,494
+     - 654
+     - 0
+     - 3,802
+     - 4,300
+     - 3,949
+     - 10
+     - 18
+     - 146
+     - 101.27, 100.24, 99.76
    * - table copy
      - 572
      - 5
@@ -767,25 +816,29 @@ L6MUX21 cells, so a synthesis of the engine alone needs the declarations of
      - 34
      - 112.33, 115.82, 109.89
 
-After packing, nextpnr reports 4,137 TRELLIS_COMB for the engine and 588 for
-the table copy. On all three seeds the slowest engine path runs from the
-shared decoder's input registers through the syndrome into the uncorrectable
-flag (9.7, 9.9 and 10.2 ns on seeds 1, 2 and 3). The slowest path of every
-table seed runs from the block RAM output register through the decoder into
-the entry register (8.6 to 9.1 ns). With ``synth_ecp5 -nowidelut``, as in the
-whole-design synthesis, the engine takes 3,635 cells.
+After packing, nextpnr reports 4,256 TRELLIS_COMB for the engine and 588 for
+the table copy. On seeds 1 and 2 the slowest engine path runs from the scrub
+stage of the control state through the encoder into the accumulator write
+register (9.9 and 10.0 ns), and on seed 3 from the shared decoder's input
+registers through the syndrome into the uncorrectable flag (10.0 ns). The
+slowest path of every table seed runs from the block RAM output register
+through the decoder into the entry register (8.6 to 9.1 ns). With
+``synth_ecp5 -nowidelut``, as in the whole-design synthesis, the engine takes
+3,717 cells.
 
-Eight engines and two table copies take 30,628 cells against the 36,000 of
-their two budgets, 32,264 flip-flops, 88 EBR, 150 of the 156 MULT18X18D
-(14 slot and 4 compare multipliers per engine, 3 per table copy) and 1,228
+Eight engines and two table copies take 31,580 cells against the 36,000 of
+their two budgets, 32,288 flip-flops, 88 EBR, 150 of the 156 MULT18X18D
+(14 slot and 4 compare multipliers per engine, 3 per table copy) and 1,236
 protected bits. The result queue moved from distributed RAM into 432
-flip-flops, so an engine alone holds 3,946 flip-flops beside 4,137
+flip-flops, so an engine alone holds 3,949 flip-flops beside 4,256
 TRELLIS_COMB after packing.
 
 The engine cells fall into these groups, counted by the names of the nets that
 the cells drive, so the split between neighbouring groups is approximate. The
 split was counted before the steering at the pass boundary was added, which
-moved the total by less than ABC's spread between runs.
+moved the total by less than ABC's spread between runs, and before the resync
+discard, the ten-bit track pointer and the accumulator scrub guard, which
+added 119 cells.
 
 .. list-table:: Engine cells by function
    :header-rows: 1

@@ -9,6 +9,7 @@ module engine_cluster
   input  logic           clk,
   input  logic [2:0]     rst_tmr,
   input  logic           rst,
+  input  logic           resync,
   input  engine_config_t cfg,
 
   // staging fill, one set per engine
@@ -61,7 +62,7 @@ module engine_cluster
 
   for (genvar engine = 0; engine < 4; engine++) begin : gen_engine
     linker_engine #(.REGION(FIRST_REGION + 3'(engine))) u_engine (
-      .clk, .rst_tmr, .rst, .cfg,
+      .clk, .rst_tmr, .rst, .resync, .cfg,
       .wr_en(wr_en[engine]), .wr_addr(wr_addr[engine]), .wr_data(wr_data[engine]),
       .bank_free(bank_free[engine]), .fill_valid(fill_valid[engine]),
       .fill_desc(fill_desc[engine]), .fill_ready(fill_ready[engine]),

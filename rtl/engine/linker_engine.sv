@@ -9,6 +9,7 @@ module linker_engine
   input  logic                 clk,
   input  logic [2:0]           rst_tmr,
   input  logic                 rst,
+  input  logic                 resync,
   input  engine_config_t       cfg,
 
   // staging fill from the region router, one codeword per write
@@ -68,7 +69,7 @@ module linker_engine
     logic                   fill_bank;
     logic                   work_bank;
     logic                   pending_valid;
-    logic [8:0]             track_ptr;
+    logic [9:0]             track_ptr;
     logic [4:0]             pass_tracks;
     logic                   load_half;
     logic [4:0]             arrive_slot;
@@ -185,8 +186,9 @@ module linker_engine
 
   assign ev_bad = ^{ev, ev_parity};
 
-  // Router handshake. Refuse the router while in reset, so that no bank or descriptor is lost.
-  assign bank_free = !rst && (ctl.fill_bank ? !ctl.bank_full[1] : !ctl.bank_full[0]);
+  // Router handshake. Refuse the router while in reset or resync, so that no bank or
+  // descriptor is lost.
+  assign bank_free = !rst && !resync && (ctl.fill_bank ? !ctl.bank_full[1] : !ctl.bank_full[0]);
   assign fill_ready = bank_free && !ctl.pending_valid;
 
   // Staging write register. The enable and address are voted, because a lost or misplaced
@@ -550,7 +552,8 @@ module linker_engine
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    assert (copy_ahead == nx.copy_go) else $error("copy_ahead differs from the next state");
+    assert (resync || copy_ahead == nx.copy_go)
+      else $error("copy_ahead differs from the next state");
 `endif
 
   // Read a payload one cycle early when its own cycle holds an entry in stage 8, whose
@@ -629,12 +632,15 @@ module linker_engine
     end
 
   // Table result, held until the add. It is cleared behind the last entry so that a scrub
-  // adds nothing, but not behind an entry whose successor may already hold its result.
+  // adds nothing, but not behind an entry whose successor may already hold its result. It
+  // is also cleared during the accumulator clear, because a lookup of an event dropped by
+  // resync still returns its result then.
   cal_result_t cal_q;
 
   always_ff @(posedge clk)
-    if (cal_valid)                                                   cal_q <= cal_result;
-    else if (ctl.serve_pipe[SERVE_STAGES] && !ctl.serve_pipe[8])     cal_q <= '0;
+    if (cal_valid) cal_q <= cal_result;
+    else if ((ctl.serve_pipe[SERVE_STAGES] && !ctl.serve_pipe[8]) || ctl.state == ST_INIT)
+      cal_q <= '0;
 
   // Sum register: accumulator adds and scrub write-backs, saturating each field
   logic        sum_add, add_count;
@@ -814,6 +820,10 @@ module linker_engine
   // A scrub read of the accumulator, payload or output buffer goes through the shared
   // decoder, the write register and the encoder, so it must not meet a service entry, the
   // compare or a copy. The staging scrub only needs an idle staging read port.
+  //
+  // An accumulator write leaves its voted register one cycle after the service entry or the
+  // clear that made it, in a cycle that already looks quiet, so the accumulator scrub also
+  // waits for the registered enable. A read of a row written at the same edge is undefined.
   logic service_quiet, shared_free, scrub_allowed, bank_owned, builder_wait;
 
   assign builder_wait = (ctl.state == ST_CMP || ctl.state == ST_DONE) && ctl.blk_valid;
@@ -828,7 +838,7 @@ module linker_engine
     scrub_allowed = 1'b0;
     case (scrub_kind)
       SK_STAGE:   scrub_allowed = !stage_re && bank_owned;
-      SK_ACC:     scrub_allowed = service_quiet && shared_free;
+      SK_ACC:     scrub_allowed = service_quiet && shared_free && !acc_we;
       SK_OUT:     scrub_allowed = service_quiet && shared_free && !blk_re;
       SK_PAYLOAD: scrub_allowed = service_quiet && shared_free && !payload_load &&
                                   scrub_addr[5:4] != 2'b11;
@@ -987,7 +997,7 @@ module linker_engine
   // Staging reads
   always_comb begin
     stage_re = loading || ctl.state == ST_STREAM || comparing;
-    stage_raddr = loading ? ctl.track_ptr : ctl.count[8:0];
+    stage_raddr = loading ? ctl.track_ptr[8:0] : ctl.count[8:0];
   end
 
   // Checks
@@ -1006,7 +1016,7 @@ module linker_engine
   // Check the descriptor when the block is handed over
   logic handover, err_desc;
 
-  assign handover = ctl.state == ST_DONE && !ctl.blk_valid;
+  assign handover = ctl.state == ST_DONE && !ctl.blk_valid && !resync;
   assign err_desc = handover && ev_bad;
 
   always_ff @(posedge clk or posedge rst)
@@ -1098,8 +1108,9 @@ module linker_engine
   assign limits = ctl.state == ST_START && ctl.count == '0;
   assign serve_idle = ctl.serve_left == '0;
 
-  // Tracks not yet loaded, from the track pointer, which starts at 511 and steps down
-  assign tracks_rest = ev.tracks - 10'(9'd511 - ctl.track_ptr);
+  // Tracks not yet loaded, from the track pointer, which starts at 511 and steps down. It has
+  // ten bits, so that it ends at -1 and not at 511 after a bank of 512 tracks.
+  assign tracks_rest = ev.tracks - (10'd511 - ctl.track_ptr);
 
   function automatic logic [4:0] pass_size(input logic [9:0] rest);
     return rest > 10'(P) ? 5'(P) : rest[4:0];
@@ -1190,7 +1201,7 @@ module linker_engine
           nx.pending_valid = 1'b0;
           count_clear = 1'b1;
           nx.error = 1'b0;
-          nx.track_ptr = 9'd511;
+          nx.track_ptr = 10'd511;
         end
       end
 
@@ -1209,7 +1220,7 @@ module linker_engine
       ST_LOAD: begin
         nx.stream_valid[1] = 1'b1;
         nx.stream_track[1] = 1'b1;
-        nx.track_ptr = ctl.track_ptr - 9'd1;
+        nx.track_ptr = ctl.track_ptr - 10'd1;
         count_step = 1'b1;
         if (5'(count_next) == ctl.pass_tracks) begin
           count_clear = 1'b1;
@@ -1297,6 +1308,29 @@ module linker_engine
       end
     endcase
 
+    // Drop both banks, the event and its block on resync, and hold the accumulator clear at
+    // its first word until resync falls. The scrub in flight is dropped with them, so that no
+    // write-back lands on a cleared word, and the walk takes the same step again.
+    if (resync) begin
+      nx.state = ST_INIT;
+      count_clear = 1'b1;
+      nx.bank_full = '0;
+      nx.fill_bank = 1'b0;
+      nx.work_bank = 1'b0;
+      nx.pending_valid = 1'b0;
+      nx.blk_valid = 1'b0;
+      nx.stream_valid = '0;
+      nx.stream_track = '0;
+      nx.cluster_pipe = '0;
+      nx.load_valid = 1'b0;
+      nx.serve_left = '0;
+      nx.serve_pipe = '0;
+      nx.compare_valid = '0;
+      nx.scrub_stage = '0;
+      nx.scrub_dirty = 1'b0;
+      nx.scrub_pending = 1'b0;
+    end
+
     // Step the loop counter and the cycle counter through their carry input
     nx.count = count_clear ? '0 : ctl.count + 10'(count_step);
     nx.cycles = start_event ? '0 : ctl.cycles + CYCLE_BITS'(counted);
@@ -1307,11 +1341,12 @@ module linker_engine
   // Cycle count of the last event, a status value rewritten at every handover
   logic [CYCLE_BITS-1:0] last_cycles;
 
-  always_ff @(posedge clk)
-    if (handover) last_cycles <= ctl.cycles;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           last_cycles <= '0;
+    else if (handover) last_cycles <= ctl.cycles;
 
   // Outputs
-  assign blk_valid = ctl.blk_valid;
+  assign blk_valid = ctl.blk_valid && !resync;
   assign blk_desc = {blk.l1id, REGION, blk.overflow, blk.error, blk.links_missing, 5'd0,
                      blk.core_tracks, blk.core_clusters, blk.entries, blk.error};
   assign engine_cycles = 16'(last_cycles);

@@ -380,7 +380,7 @@ module pf_top
 
   for (genvar region = 0; region < NUM_REGIONS; region++) begin : gen_region
     linker_engine #(.REGION(3'(region))) u_engine (
-      .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
+      .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst), .resync(resync),
       .cfg(engine_config_voted),
       .wr_en(stage_wr_en[region]), .wr_addr(stage_wr_addr[region]),
       .wr_data(stage_wr_data[region]),

@@ -30,6 +30,7 @@ done
 echo "run.sh: generating the engine vectors again"
 if timeout 600 python3 sim/unit/engine/gen_vectors.py --out "$out/vectors" > "$out/gen.log" 2>&1; then
   if diff -q "$out/vectors/events.txt" "$cases/events.txt" > /dev/null &&
+     diff -q "$out/vectors/collision.txt" "$cases/collision.txt" > /dev/null &&
      diff -q "$out/vectors/table.txt" "$cases/table.txt" > /dev/null; then
     echo "run.sh: committed vectors match the model"
     passed=$((passed + 1))
@@ -56,9 +57,12 @@ if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fat
   close
 fi
 
-# Run and judge by the closing line
-echo "run.sh: running tb_engine on $cases"
-timeout 1500 "$out/obj/tb_engine" +cases="$cases" 2>&1 | tee "$out/run.log"
+# Run and judge by the closing line. ENGINE_ARGS takes extra plusargs, for example
+# +collision_rounds=1000 for the long collision run, with ENGINE_TIMEOUT raised to match.
+echo "run.sh: running tb_engine on $cases ${ENGINE_ARGS:-}"
+# shellcheck disable=SC2086
+timeout "${ENGINE_TIMEOUT:-1500}" "$out/obj/tb_engine" +cases="$cases" ${ENGINE_ARGS:-} 2>&1 |
+  tee "$out/run.log"
 status=${PIPESTATUS[0]}
 line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -n 1)
 if [ "$status" -eq 124 ]; then

@@ -7,6 +7,7 @@ module tb_engine;
   /* verilator lint_off UNUSEDSIGNAL */
   localparam int WAIT_READ = 8;
   localparam int WAIT_LIMIT = 400000;
+  localparam int BLOCK_LIMIT = 40000;
   localparam int ST_COPY = 6;
   localparam int ST_CMP = 8;
 
@@ -43,6 +44,7 @@ module tb_engine;
   // Engines and table copies
   logic [2:0]     rst_tmr;
   logic           rst;
+  logic           resync;
   engine_config_t cfg;
 
   logic [7:0]          wr_en, bank_free, fill_valid, fill_ready;
@@ -66,6 +68,9 @@ module tb_engine;
   logic [3:0] state [8];
   logic [23:0] work_l1id [8];
   int          collisions [8];
+  int          array_collisions [8][4];
+  event        preset_rams, count_accumulators;
+  int          accumulator_dirty [8];
 
   for (genvar r = 0; r < 8; r++) begin : gen_engine
     // Encode each staging word as the router does, then apply any planted codeword flip
@@ -73,7 +78,7 @@ module tb_engine;
                         wr_flip[r];
 
     linker_engine #(.REGION(3'(r))) u_engine (
-      .clk, .rst_tmr, .rst, .cfg,
+      .clk, .rst_tmr, .rst, .resync, .cfg,
       .wr_en(wr_en[r]), .wr_addr(wr_addr[r]), .wr_data(wr_code[r]), .bank_free(bank_free[r]),
       .fill_valid(fill_valid[r]), .fill_desc(fill_desc[r]), .fill_ready(fill_ready[r]),
       .cal_req(cal_req[r]), .cal_addr(cal_addr[r]), .cal_pt(cal_pt[r]),
@@ -91,6 +96,32 @@ module tb_engine;
     assign out_write[r] = u_engine.out_we;
     assign collisions[r] = u_engine.u_stage.collisions + u_engine.u_acc.collisions +
                            u_engine.u_out.collisions + u_engine.u_payload.collisions;
+    assign array_collisions[r] = '{u_engine.u_stage.collisions, u_engine.u_acc.collisions,
+                                   u_engine.u_out.collisions, u_engine.u_payload.collisions};
+
+    // Count the accumulator words that are not a zero codeword
+    always @(count_accumulators) begin
+      accumulator_dirty[r] = 0;
+      for (int word = 0; word < 512; word++)
+        accumulator_dirty[r] += int'(u_engine.u_acc.mem[word] != '0);
+    end
+
+    // Write a valid codeword into every staging, output-buffer and payload word
+    always @(preset_rams) begin
+      logic [63:0] data;
+      for (int word = 0; word < 1024; word++) begin
+        data = {$urandom, $urandom};
+        u_engine.u_stage.mem[word] = {ecc_pkg::encode(ecc_pkg::data_t'(data), 64)[7:0], data};
+      end
+      for (int word = 0; word < 512; word++) begin
+        data = {$urandom, $urandom};
+        u_engine.u_out.mem[word] = {ecc_pkg::encode(ecc_pkg::data_t'(data), 64)[7:0], data};
+      end
+      for (int word = 0; word < 2 * TRACK_SLOTS; word++) begin
+        data = {$urandom, $urandom};
+        u_engine.u_payload.mem[word] = {ecc_pkg::encode(ecc_pkg::data_t'(data), 64)[7:0], data};
+      end
+    end
   end
 
   logic        run, host_write;
@@ -161,7 +192,7 @@ module tb_engine;
   logic [31:0] word_list [$];
   logic [31:0] table_entry [2048];
   logic [7:0]  table_check [2048];
-  int    events;
+  int    events, collision_first, collision_events;
   int    fault_mark [64], fault_mark_double [64], fault_mark_error [64];
 
   // Staging write upsets, each on the write of core cluster 17 of one region: one copy of
@@ -183,12 +214,8 @@ module tb_engine;
   endfunction
 
   task automatic load_vectors(output bit ok);
-    string path, line, token, name;
-    int file, fields, count;
-    int l1id, delay, pt_link, dr2_max, cal_a, cal_b, cal_k2, faults;
-    int values [10];
-    logic [63:0] data;
-    logic [31:0] word;
+    string path, line;
+    int file, fields;
 
     ok = 1'b0;
     path = {folder, "/table.txt"};
@@ -205,17 +232,38 @@ module tb_engine;
     end
     $fclose(file);
 
-    path = {folder, "/events.txt"};
+    load_events({folder, "/events.txt"}, events, ok);
+    if (!ok) return;
+    collision_first = events;
+    load_events({folder, "/collision.txt"}, collision_events, ok);
+    if (ok && collision_events < 4) begin
+      check(1'b0, $sformatf("%s/collision.txt holds %0d events, the resync section needs 4",
+                            folder, collision_events));
+      ok = 1'b0;
+    end
+  endtask
+
+  // Read an events file onto the end of the vector queues
+  task automatic load_events(string path, output int total, output bit ok);
+    string line, token, name;
+    int file, fields, count;
+    int l1id, delay, pt_link, dr2_max, cal_a, cal_b, cal_k2, faults;
+    int values [10];
+    logic [63:0] data;
+    logic [31:0] word;
+
+    ok = 1'b0;
+    total = 0;
     file = $fopen(path, "r");
     check(file != 0, $sformatf("cannot open %s", path));
     if (file == 0) return;
     void'($fgets(line, file));
-    fields = $fscanf(file, "%s %d", token, events);
+    fields = $fscanf(file, "%s %d", token, total);
     if (fields != 2 || token != "events") begin
       check(1'b0, $sformatf("%s: no event count", path));
       return;
     end
-    for (int e = 0; e < events; e++) begin
+    for (int e = 0; e < total; e++) begin
       engine_config_t event_config;
       fields = $fscanf(file, "%s %s %h %d %d %d %d %d %d %d", token, name, l1id, delay, pt_link,
                        dr2_max, cal_a, cal_b, cal_k2, faults);
@@ -697,8 +745,8 @@ module tb_engine;
         label = $sformatf("%s region %0d", event_name[e], r);
         while (!blk_valid[r]) begin
           @(posedge clk);
-          if (++waited > WAIT_LIMIT) begin
-            check(1'b0, $sformatf("%s: time-out waiting for the block", label));
+          if (++waited > BLOCK_LIMIT) begin
+            check(1'b0, $sformatf("%s: time-out waiting for the block, busy %b", label, busy[r]));
             finish();
           end
         end
@@ -840,11 +888,456 @@ module tb_engine;
     end
   endtask
 
-  // Sequence
+  // Wait for the processes of one fork, each of which counts itself out at its end
+  int finished;
+
+  task automatic wait_finished(int count);
+    while (finished < count) @(posedge clk);
+    finished = 0;
+  endtask
+
+  // Router of one engine for the sections that run every engine on its own
+  task automatic fill_region(int r, int region, bit stop_at_resync, output bit handed);
+    int waited = 0;
+    handed = 1'b0;
+    #1;
+    while (!bank_free[r]) begin
+      @(posedge clk);
+      #1;
+      if (++waited > BLOCK_LIMIT) begin
+        check(1'b0, $sformatf("engine %0d: time-out waiting for a free bank", r));
+        return;
+      end
+    end
+
+    // Write the bank, stopping where the router would discard it
+    for (int w = 0; w < write_count[region]; w++) begin
+      if (stop_at_resync && resync) begin
+        wr_en[r] = 1'b0;
+        return;
+      end
+      wr_en[r] = 1'b1;
+      wr_addr[r] = 9'(write_addr_list[write_first[region] + w]);
+      wr_data[r] = write_data_list[write_first[region] + w];
+      @(posedge clk);
+      #1;
+    end
+    wr_en[r] = 1'b0;
+
+    // Hand the bank over
+    fill_desc[r].l1id = 24'(event_l1id[region / 8]);
+    fill_desc[r].core_clusters = 10'(region_desc[region][0]);
+    fill_desc[r].clusters = 10'(region_desc[region][1]);
+    fill_desc[r].tracks = 10'(region_desc[region][2]);
+    fill_desc[r].core_tracks = 10'(region_desc[region][3]);
+    fill_desc[r].overflow = region_desc[region][4] != 0;
+    fill_desc[r].links_missing = 2'(region_desc[region][5]);
+    fill_valid[r] = 1'b1;
+    waited = 0;
+    while (!fill_ready[r]) begin
+      @(posedge clk);
+      #1;
+      if (++waited > BLOCK_LIMIT) begin
+        fill_valid[r] = 1'b0;
+        check(1'b0, $sformatf("engine %0d: time-out waiting for fill_ready", r));
+        return;
+      end
+    end
+    @(posedge clk);
+    #1 fill_valid[r] = 1'b0;
+    handed = 1'b1;
+  endtask
+
+  task automatic wait_block(int r, string label, output bit ok);
+    int waited = 0;
+    ok = 1'b0;
+    while (!blk_valid[r]) begin
+      @(posedge clk);
+      if (++waited > BLOCK_LIMIT) begin
+        check(1'b0, $sformatf("%s: time-out waiting for the block, busy %b", label, busy[r]));
+        return;
+      end
+    end
+    #1 ok = 1'b1;
+  endtask
+
+  // Check a finished block against the model with reads in every cycle, then release it
+  task automatic check_block(int r, int region, string label);
+    logic [31:0] words [$];
+    logic [71:0] raw [$];
+    logic [63:0] data;
+    logic [31:0] expected_header;
+    bit single, double, flagged;
+    int entries, cc, issued, waited, first_wrong;
+
+    expected_header = word_list[word_first[region]];
+    cc = int'(expected_header[9:0]);
+    entries = (cc + 1) / 2 + int'(expected_header[19:10]);
+    check(blk_desc[r].l1id == 24'(event_l1id[region / 8]) && blk_desc[r].header == expected_header &&
+          blk_desc[r].entries == 10'(entries) && !blk_desc[r].datapath_error,
+          $sformatf("%s: block %h header %h entries %0d error %0d, expected %h %h %0d 0", label,
+                    blk_desc[r].l1id, blk_desc[r].header, blk_desc[r].entries,
+                    blk_desc[r].datapath_error, event_l1id[region / 8], expected_header, entries));
+    check(int'(engine_cycles[r]) == region_cycles[region],
+          $sformatf("%s: engine_cycles %0d, expected %0d", label, engine_cycles[r],
+                    region_cycles[region]));
+
+    // Read every entry back to back
+    issued = 0;
+    waited = 0;
+    while (raw.size() < entries && waited < entries + WAIT_READ) begin
+      blk_re[r] = issued < entries;
+      blk_raddr[r] = 9'(issued < entries ? issued : 0);
+      issued += int'(issued < entries);
+      @(posedge clk);
+      #1;
+      if (blk_rvalid[r]) raw.push_back(blk_rdata[r]);
+      waited++;
+    end
+    blk_re[r] = 1'b0;
+
+    // Unpack the entries into words as the builder does
+    flagged = 1'b0;
+    words.push_back(blk_desc[r].header);
+    for (int k = 0; k < raw.size(); k++) begin
+      data = decode_entry(raw[k], single, double);
+      flagged |= single | double;
+      words.push_back(data[31:0]);
+      if (k >= (cc + 1) / 2 || 2*k + 1 < cc) words.push_back(data[63:32]);
+    end
+    first_wrong = -1;
+    for (int k = 0; k < word_count[region] && first_wrong < 0; k++)
+      if (k >= words.size() || words[k] !== word_list[word_first[region] + k]) first_wrong = k;
+    check(!flagged, $sformatf("%s: an output-buffer entry failed its decode", label));
+    check(first_wrong < 0 && words.size() == word_count[region],
+          first_wrong < 0 ? $sformatf("%s: %0d words, expected %0d", label, words.size(),
+                                      word_count[region]) :
+          $sformatf("%s: first wrong word %0d is %h, expected %h", label, first_wrong,
+                    first_wrong < words.size() ? words[first_wrong] : 32'hx,
+                    word_list[word_first[region] + first_wrong]));
+
+    blk_release[r] = 1'b1;
+    @(posedge clk);
+    #1 blk_release[r] = 1'b0;
+  endtask
+
+  // Run one region of the given event on every engine, each engine on its own
+  task automatic run_regions(int e, string label);
+    for (int r = 0; r < 8; r++)
+      fork
+        automatic int engine = r;
+        begin
+          bit handed, ok;
+          fill_region(engine, 8*e + engine, 1'b0, handed);
+          if (handed) wait_block(engine, $sformatf("%s engine %0d", label, engine), ok);
+          if (handed && ok) check_block(engine, 8*e + engine, $sformatf("%s engine %0d", label, engine));
+          finished++;
+        end
+      join_none
+    wait_finished(8);
+  endtask
+
+  task automatic set_config(engine_config_t value);
+    int waited = 0;
+    while (busy != '0 && waited < WAIT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    #1 cfg = value;
+    current_cfg = value;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Counter marks of a section, for the flags and collisions that it must not add
+  int mark_single [8], mark_double [8], mark_error [8], mark_table, mark_arrays [8][4];
+  int mark_table_collisions;
+
+  function automatic int table_collisions();
+    return gen_table[0].u_table.u_ram.collisions + gen_table[1].u_table.u_ram.collisions;
+  endfunction
+
+  task automatic take_marks();
+    for (int r = 0; r < 8; r++) begin
+      mark_single[r] = single_seen[r];
+      mark_double[r] = double_seen[r];
+      mark_error[r] = error_seen[r];
+      mark_arrays[r] = array_collisions[r];
+    end
+    mark_table = table_flags;
+    mark_table_collisions = table_collisions();
+  endtask
+
+  task automatic check_marks(string label);
+    localparam string ARRAY [4] = '{"staging", "accumulator", "output buffer", "payload"};
+    int added;
+    for (int r = 0; r < 8; r++) begin
+      for (int a = 0; a < 4; a++) begin
+        added = array_collisions[r][a] - mark_arrays[r][a];
+        check(added == 0, $sformatf("%s: engine %0d %s: %0d reads met a write to the same row",
+                                    label, r, ARRAY[a], added));
+      end
+      check(single_seen[r] == mark_single[r] && double_seen[r] == mark_double[r],
+            $sformatf("%s: engine %0d: %0d ecc_single and %0d ecc_double pulses", label, r,
+                      single_seen[r] - mark_single[r], double_seen[r] - mark_double[r]));
+      check(error_seen[r] == mark_error[r],
+            $sformatf("%s: engine %0d: %0d dp_error pulses", label, r,
+                      error_seen[r] - mark_error[r]));
+    end
+    check(table_flags == mark_table && table_collisions() == mark_table_collisions,
+          $sformatf("%s: %0d table ECC flags and %0d table collisions", label,
+                    table_flags - mark_table, table_collisions() - mark_table_collisions));
+  endtask
+
+  // Assert the engine reset for a few cycles. No port may offer a transfer and
+  // ENGINE_CYCLES must read 0 from the first cycle of the reset on.
+  task automatic pulse_reset(string label);
+    int nonzero = 0, open_ports = 0;
+    #1 rst_tmr = 3'b111;
+    rst = 1'b1;
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      @(posedge clk);
+      #1;
+      for (int r = 0; r < 8; r++) nonzero += int'(engine_cycles[r] != '0);
+      open_ports += int'(bank_free != '0) + int'(fill_ready != '0) + int'(blk_valid != '0);
+    end
+    rst_tmr = 3'b000;
+    rst = 1'b0;
+    check(nonzero == 0, $sformatf("%s: engine_cycles read non-zero in %0d engine cycles of the reset",
+                                  label, nonzero));
+    check(open_ports == 0, $sformatf("%s: %0d port offers during the reset", label, open_ports));
+
+    // First cycle after the reset ends
+    for (int r = 0; r < 8; r++)
+      check(engine_cycles[r] == '0, $sformatf("%s: engine %0d: engine_cycles %0d in the first cycle after the reset",
+                                              label, r, engine_cycles[r]));
+  endtask
+
+  task automatic apply_reset();
+    #1 rst_tmr = 3'b111;
+    rst = 1'b1;
+    repeat (6) @(posedge clk);
+    #1 rst_tmr = 3'b000;
+    rst = 1'b0;
+  endtask
+
+  task automatic wait_idle(string label, int limit);
+    int waited = 0;
+    while (busy != '0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    #1 check(busy == '0, $sformatf("%s: engines still busy after %0d cycles", label, limit));
+  endtask
+
+  // ENGINE_CYCLES resets to 0, after events on idle engines and in the middle of a region
+  task automatic reset_test();
+    int first = collision_first;
+    $display("tb_engine: reset: one region on every engine, then a reset of the idle engines");
+    $fflush;
+    set_config(event_cfg[first]);
+    take_marks();
+    run_regions(first, "reset: before");
+    for (int r = 0; r < 8; r++)
+      check(engine_cycles[r] != '0, $sformatf("reset: engine %0d counted no cycles before the reset", r));
+    pulse_reset("reset of idle engines");
+    wait_idle("reset of idle engines", 2000);
+    for (int r = 0; r < 8; r++)
+      check(engine_cycles[r] == '0, $sformatf("reset of idle engines: engine %0d: engine_cycles %0d after the clear",
+                                              r, engine_cycles[r]));
+
+    $display("tb_engine: reset: a reset 200 cycles into a region, then a staging write in the first cycle after it");
+    $fflush;
+    for (int r = 0; r < 8; r++)
+      fork
+        automatic int engine = r;
+        begin
+          bit handed;
+          fill_region(engine, 8*(first + 1) + engine, 1'b0, handed);
+          finished++;
+        end
+      join_none
+    wait_finished(8);
+    repeat (200) @(posedge clk);
+    check(busy == 8'hFF, $sformatf("reset in a region: busy %b before the reset", busy));
+    pulse_reset("reset in a region");
+    run_regions(first + 2, "reset: after");
+    wait_idle("reset: after", 2000);
+    check_marks("reset");
+  endtask
+
+  // Back-to-back regions on every engine with the scrub running. A scrub read of a row that
+  // its owner writes in the same cycle shows as a collision and as an ECC flag.
+  task automatic collision_test(int rounds);
+    int checked = 0;
+    $display("tb_engine: collision: %0d regions on each engine, %0d distinct events", rounds,
+             collision_events);
+    $fflush;
+    set_config(event_cfg[collision_first]);
+
+    // Start from valid codewords everywhere and a cleared accumulator
+    -> preset_rams;
+    @(posedge clk);
+    apply_reset();
+    wait_idle("collision", 2000);
+    take_marks();
+
+    for (int r = 0; r < 8; r++)
+      fork
+        automatic int engine = r;
+        begin
+          bit handed;
+          for (int k = 0; k < rounds; k++) begin
+            fill_region(engine, 8*(collision_first + k % collision_events) + engine, 1'b0, handed);
+            if (!handed) break;
+          end
+          finished++;
+        end
+        begin
+          bit ok;
+          for (int k = 0; k < rounds; k++) begin
+            string label = $sformatf("collision round %0d engine %0d", k, engine);
+            wait_block(engine, label, ok);
+            if (!ok) break;
+            check_block(engine, 8*(collision_first + k % collision_events) + engine, label);
+            if (engine == 0 && (k + 1) % 50 == 0) begin
+              $display("tb_engine: collision: %0d rounds, %0d collisions so far, %0d passed %0d failed",
+                       k + 1, collision_total(), passed, failed);
+              $fflush;
+            end
+          end
+          finished++;
+        end
+      join_none
+    wait_finished(16);
+    $display("tb_engine: collision: %0d reads met a write to the same row", collision_total());
+    $fflush;
+    check_marks("collision");
+  endtask
+
+  function automatic int collision_total();
+    int total = table_collisions() - mark_table_collisions;
+    for (int r = 0; r < 8; r++)
+      for (int a = 0; a < 4; a++) total += array_collisions[r][a] - mark_arrays[r][a];
+    return total;
+  endfunction
+
+  // Resync in the middle of regions. Every engine holds a finished block, works on the
+  // next region and has its free bank half written when resync rises. blk_valid may fall
+  // up to two cycles after resync rises, to allow for a registered resync.
+  localparam int RESYNC_LATENCY = 2;
+  bit fill_go;
+
+  task automatic resync_test(int delay, int length, output bit ok);
+    string label = $sformatf("resync of %0d cycles", length);
+    int first = collision_first;
+    int started, fewest, most, busy_cycles [8], settle [8], stale [8];
+    int failed_before = failed;
+    ok = 1'b0;
+    $display("tb_engine: %s, %0d cycles after the last handover", label, delay);
+    $fflush;
+    set_config(event_cfg[first]);
+    take_marks();
+    started = 0;
+    fill_go = 1'b0;
+    for (int r = 0; r < 8; r++)
+      fork
+        automatic int engine = r;
+        begin
+          bit handed, ok;
+          fill_region(engine, 8*first + engine, 1'b0, handed);
+          if (handed) wait_block(engine, $sformatf("%s engine %0d", label, engine), ok);
+          fill_region(engine, 8*(first + 1) + engine, 1'b0, handed);
+          started++;
+          while (!fill_go) @(posedge clk);
+          fill_region(engine, 8*(first + 2) + engine, 1'b1, handed);
+          check(!handed, $sformatf("%s: engine %0d handed its third bank over before the resync",
+                                   label, engine));
+          finished++;
+        end
+      join_none
+    while (started < 8) @(posedge clk);
+    #1 fill_go = 1'b1;
+    repeat (delay) @(posedge clk);
+    check(blk_valid == 8'hFF, $sformatf("%s: blocks %b held before the resync", label, blk_valid));
+
+    // Assert resync and watch every engine until it is free again
+    #1 resync = 1'b1;
+    for (int r = 0; r < 8; r++) begin
+      busy_cycles[r] = 0;
+      settle[r] = -1;
+      stale[r] = 0;
+    end
+    for (int cycle = 1; cycle <= length + 2000; cycle++) begin
+      @(posedge clk);
+      #1;
+      if (cycle == length) resync = 1'b0;
+      for (int r = 0; r < 8; r++) begin
+        if (cycle > RESYNC_LATENCY) stale[r] += int'(blk_valid[r]);
+        busy_cycles[r] += int'(busy[r]);
+        if (settle[r] < 0 && cycle >= length && !busy[r] && bank_free[r] && fill_ready[r])
+          settle[r] = cycle - length;
+      end
+    end
+    wait_finished(8);
+    for (int r = 0; r < 8; r++) begin
+      check(stale[r] == 0, $sformatf("%s: engine %0d: blk_valid high in %0d cycles after the resync",
+                                     label, r, stale[r]));
+      check(busy_cycles[r] >= 512, $sformatf("%s: engine %0d: busy for %0d cycles, the clear takes 512",
+                                             label, r, busy_cycles[r]));
+      check(settle[r] >= 0 && settle[r] <= 512 + 32,
+            $sformatf("%s: engine %0d: free %0d cycles after resync fell", label, r, settle[r]));
+    end
+    fewest = busy_cycles[0];
+    most = busy_cycles[0];
+    for (int r = 1; r < 8; r++) begin
+      if (busy_cycles[r] < fewest) fewest = busy_cycles[r];
+      if (busy_cycles[r] > most) most = busy_cycles[r];
+    end
+    $display("tb_engine: %s: busy for %0d to %0d cycles, engine 0 free %0d cycles after resync fell",
+             label, fewest, most, settle[0]);
+    $fflush;
+    if (failed != failed_before) return;
+
+    // Check that the accumulators are clear
+    -> count_accumulators;
+    #1;
+    for (int r = 0; r < 8; r++)
+      check(accumulator_dirty[r] == 0, $sformatf("%s: engine %0d: %0d accumulator words not cleared",
+                                                 label, r, accumulator_dirty[r]));
+
+    // Run the next regions as after a reset
+    for (int r = 0; r < 8; r++)
+      fork
+        automatic int engine = r;
+        begin
+          bit handed, ok;
+          string name = $sformatf("%s, next regions, engine %0d", label, engine);
+          fill_region(engine, 8*(first + 3) + engine, 1'b0, handed);
+          fill_region(engine, 8*first + engine, 1'b0, handed);
+          wait_block(engine, name, ok);
+          if (ok) check_block(engine, 8*(first + 3) + engine, name);
+          wait_block(engine, name, ok);
+          if (ok) check_block(engine, 8*first + engine, name);
+          finished++;
+        end
+      join_none
+    wait_finished(8);
+    wait_idle(label, 2000);
+    check_marks(label);
+    ok = failed == failed_before;
+  endtask
+
+  // Sequence. +only=events, reset, collision or resync runs one section, and
+  // +collision_rounds=N sets the regions per engine of the collision section.
+  localparam int COLLISION_ROUNDS = 120;
+
   initial begin
     bit ok;
+    string only;
+    int rounds;
     rst_tmr = 3'b111;
     rst = 1'b1;
+    resync = 1'b0;
     wr_en = '0;
     fill_valid = '0;
     blk_re = '0;
@@ -867,9 +1360,16 @@ module tb_engine;
       check(1'b0, "no +cases=FOLDER given");
       finish();
     end
+    if (!$value$plusargs("only=%s", only)) only = "";
+    if (!(only inside {"", "events", "reset", "collision", "resync"})) begin
+      check(1'b0, $sformatf("unknown section +only=%s", only));
+      finish();
+    end
+    if (!$value$plusargs("collision_rounds=%d", rounds)) rounds = COLLISION_ROUNDS;
     load_vectors(ok);
     if (!ok) finish();
-    $display("tb_engine: %0d events read from %s", events, folder);
+    $display("tb_engine: %0d events and %0d collision events read from %s", events,
+             collision_events, folder);
 
     repeat (5) @(posedge clk);
     #1 rst_tmr = 3'b000;
@@ -880,6 +1380,18 @@ module tb_engine;
     load_table();
     run = 1'b1;
 
+    if (only inside {"", "events"}) events_test();
+    if (only inside {"", "reset"}) reset_test();
+    if (only inside {"", "collision"}) collision_test(rounds);
+    if (only inside {"", "resync"}) begin
+      resync_test(60, 3, ok);
+      if (ok) resync_test(150, 2000, ok);
+    end
+    finish();
+  end
+
+  // Vectors of events.txt with their upsets, then the scrub of idle engines
+  task automatic events_test();
     fork
       produce();
       consume();
@@ -917,8 +1429,7 @@ module tb_engine;
     check(read_latency_errors == 0,
           $sformatf("%0d single reads without blk_rvalid exactly %0d cycles after blk_re",
                     read_latency_errors, DOC_READ_LATENCY));
-    finish();
-  end
+  endtask
 
   // Watchdog
   initial begin
