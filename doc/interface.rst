@@ -59,9 +59,12 @@ the pin and bank plan.
 Output link
 ~~~~~~~~~~~
 
-UD, UCTRL_N and UWEN_N change on the rising edge of the bunch clock and UCLK
-is that clock forwarded through an output DDR cell, so the link source samples
-them on the rising edge of UCLK. UWEN_N is low for every word written.
+UD, UCTRL_N and UWEN_N change on the rising edge of the bunch clock. UCLK is
+that clock forwarded through an output DDR cell that holds it low in the first
+half of each period, so UCLK rises in the middle of each word. The link source
+samples the words on the rising edge of UCLK, with about half a bunch period
+of setup and of hold (the Output link timing budget below gives the margins).
+UWEN_N is low for every word written.
 UCTRL_N is low on the first (0xB0F00000) and the last (0xE0F00000) word of
 each fragment only, decided by position from the fragment-length FIFO. When
 LFF_N goes low, at most two more words follow, because LFF_N passes through an

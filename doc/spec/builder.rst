@@ -148,7 +148,7 @@ bunch cycle.
 
 UD, UCTRL_N, UWEN_N and URESET_N leave from output registers, and LFF_N and
 LDOWN_N enter through input registers. The ODDRX1F for UCLK is driven with
-D0 = 0 and D1 = 1 (``uclk_d0``, ``uclk_d1``), so UCLK rises in the middle of
+D0 = 0 and D1 = 1 (``clk_out_oddr`` with INVERT set), so UCLK rises in the middle of
 each bunch period and the link source samples with half a period of setup and
 of hold.
 

@@ -179,7 +179,7 @@ Register map
      - ENGINE_CYCLES
      - R
      - 0
-     - [10:0], cycle count of each engine's last event
+     - [11:0], cycle count of each engine's last event
    * - 0x0300 to 0x0307
      - SPY
      - as the spy buffer chapter gives
@@ -486,7 +486,7 @@ Ports
    * - ``status[31:0]``, ``lane_aligned[31:0]``
      - in
      - STATUS and LANE_ALIGNED
-   * - ``engine_cycles[8][10:0]``
+   * - ``engine_cycles[8][11:0]``
      - in
      - ENGINE_CYCLES
    * - ``busy_cycles[31:0]``

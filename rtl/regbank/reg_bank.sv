@@ -57,7 +57,7 @@ module reg_bank
   // status
   input  logic [31:0] status,
   input  logic [31:0] lane_aligned,
-  input  logic [10:0] engine_cycles [NUM_REGIONS],
+  input  logic [11:0] engine_cycles [NUM_REGIONS],
   input  logic [31:0] busy_cycles,
 
   // event pulses
@@ -606,7 +606,7 @@ module reg_bank
       default: table_word = cal_read_data;
     endcase
 
-  assign engine_word = {21'd0, engine_cycles[address[2:0]]};
+  assign engine_word = {20'd0, engine_cycles[address[2:0]]};
 
   // Register each page's word, then combine the pages on address bits [10:8] and zero
   // every address outside the map. The port loads the result two cycles after the

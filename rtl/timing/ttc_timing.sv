@@ -187,10 +187,10 @@ module ttc_timing
 
   // Hold a lost accept, marker or strobe until the link domain has entered its hold
   logic       overflow, overflow_d, link_holding;
-  logic [2:0] holding_copies;
+  logic [2:0] holding_copies, holding_last_copies;
 
   sync_level #(.WIDTH(1), .COPIES(3), .RESET_VALUE(1'b1)) holding_sync (
-    .clk(bunch_clk), .rst(bunch_rst_tmr), .d({3{resync}}), .q(holding_copies));
+    .clk(bunch_clk), .rst(bunch_rst_tmr), .d(holding_last_copies), .q(holding_copies));
 
   assign link_holding = (holding_copies[0] & holding_copies[1])
                       | (holding_copies[0] & holding_copies[2])
@@ -237,11 +237,11 @@ module ttc_timing
     .r_blocked(type_r_blocked), .r_pair_reset(), .err_single(type_single), .err_double(type_double));
 
   // Combine busy and drive the pin from an output register
-  logic [2:0] link_busy_copies;
+  logic [2:0] link_busy_copies, link_busy_held;
   logic       link_busy_sync, bunch_busy, busy_level_bunch;
 
   sync_level #(.WIDTH(1), .COPIES(3), .RESET_VALUE(1'b1)) busy_sync (
-    .clk(bunch_clk), .rst(bunch_rst_tmr), .d({3{link_busy}}), .q(link_busy_copies));
+    .clk(bunch_clk), .rst(bunch_rst_tmr), .d(link_busy_held), .q(link_busy_copies));
 
   assign link_busy_sync = (link_busy_copies[0] & link_busy_copies[1])
                         | (link_busy_copies[0] & link_busy_copies[2])
@@ -580,6 +580,11 @@ module ttc_timing
   assign link_busy       = resync || busy_force || |busy_levels
                         || build_count >= 10'(QUEUE_DEPTH * 3 / 4);
 
+  // Register busy before its crossing, because the level compares can glitch
+  tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) link_busy_reg (
+    .clk, .rst(rst_tmr), .en(1'b1), .d(link_busy), .q(), .q_copies(link_busy_held),
+    .mismatch());
+
   // Count busy time here and send every other event to the board counters
   //
   // Busy time keeps 32 bits, because it counts every link cycle and 16 bits
@@ -587,7 +592,7 @@ module ttc_timing
   logic holding_last;
 
   tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) holding_last_reg (
-    .clk, .rst(rst_tmr), .en(1'b1), .d(resync), .q(holding_last), .q_copies(),
+    .clk, .rst(rst_tmr), .en(1'b1), .d(resync), .q(holding_last), .q_copies(holding_last_copies),
     .mismatch());
 
   event_counter busy_counter (

@@ -221,13 +221,15 @@ module pf_top
   logic [BUSY_SOURCES-1:0] busy_levels;
   logic        links_aligned;
 
-  // Cross the clock state into the link domain
+  // Cross the clock state into the link domain. The reset value says every clock is
+  // good, so that a link reset alone never shows as a clock loss.
   logic [2:0] clock_state;
-  logic       switch_forced_link, busy_link;
+  logic       switch_forced_link, busy_link, on_osc_link, link_lock_link, sram_lock_link;
 
-  sync_level #(.WIDTH(5)) u_clock_state_sync (
-    .clk(link_clk), .rst(link_rst), .d({busy_pin, switch_forced, ~clock_lost, side_lock}),
-    .q({busy_link, switch_forced_link, clock_state}));
+  sync_level #(.WIDTH(8), .RESET_VALUE(8'b0001_1100)) u_clock_state_sync (
+    .clk(link_clk), .rst(link_rst),
+    .d({busy_pin, switch_forced, on_osc, link_lock, sram_lock, ~clock_lost, side_lock}),
+    .q({busy_link, switch_forced_link, on_osc_link, link_lock_link, sram_lock_link, clock_state}));
 
   ttc_timing #(.BUSY_SOURCES(BUSY_SOURCES)) u_timing (
     .bunch_clk, .bunch_rst_tmr, .bunch_rst,
@@ -472,7 +474,9 @@ module pf_top
     .clk(bunch_clk), .rst(bunch_rst), .d({ud, uctrl_n, uwen_n, ureset_n}),
     .pad({UD, UCTRL_N, UWEN_N, URESET_N}));
 
-  clk_out_oddr u_uclk (.clk(bunch_clk), .rst(bunch_rst), .pad(UCLK));
+  // Drive UCLK low in the first half of each period, so that it rises in the middle
+  // of the word that it clocks
+  clk_out_oddr #(.INVERT(1'b1)) u_uclk (.clk(bunch_clk), .rst(bunch_rst), .pad(UCLK));
 
   // Rings and the output FIFO hold busy; the trigger FIFOs join inside the timing unit.
   // The staging banks hold the router instead, so they never need busy.
@@ -524,13 +528,13 @@ module pf_top
     else if (clock_loss_clear) clock_loss_seen <= 1'b0;
 
   logic [31:0] status_word;
-  logic [10:0] engine_cycles_reg [NUM_REGIONS];
+  logic [11:0] engine_cycles_reg [NUM_REGIONS];
 
-  assign status_word = {21'd0, spy_frozen, ecr_missed, ttc_ready, busy_link, waiting_for_ecr, sram_lock,
-                        link_lock, clock_state[1:0], on_osc, clock_loss_seen};
+  assign status_word = {21'd0, spy_frozen, ecr_missed, ttc_ready, busy_link, waiting_for_ecr,
+                        sram_lock_link, link_lock_link, clock_state[1:0], on_osc_link, clock_loss_seen};
 
   for (genvar region = 0; region < NUM_REGIONS; region++) begin : gen_cycles
-    assign engine_cycles_reg[region] = engine_cycles[region][10:0];
+    assign engine_cycles_reg[region] = engine_cycles[region][11:0];
   end
 
   // Count each clock event once, on its first link cycle

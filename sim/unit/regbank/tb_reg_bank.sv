@@ -62,7 +62,7 @@ module tb_reg_bank;
   logic [31:0] spy_write_data, spy_read_data;
   logic [31:0] status = 32'h0000_0155;
   logic [31:0] lane_aligned = 32'hFFFF_0F0F;
-  logic [10:0] engine_cycles [NUM_REGIONS];
+  logic [11:0] engine_cycles [NUM_REGIONS];
   logic [31:0] busy_cycles = 32'hCAFE_0001;
   logic        scrub_tick;
 
@@ -85,7 +85,7 @@ module tb_reg_bank;
   end
 
   for (genvar index = 0; index < NUM_REGIONS; index++) begin : gen_cycles
-    assign engine_cycles[index] = 11'(100 * index + 7);
+    assign engine_cycles[index] = 12'(100 * index + 7);
   end
 
   // A spy block that answers with its offset
