@@ -496,6 +496,33 @@ reads 5.47 ns of setup and 1.31 ns of hold at the FPGA. The read hold falls
 with the forwarded clock's delay and is the figure to confirm on the board.
 No figure of the budget has been measured.
 
+Output link interface
+---------------------
+
+UD, UCTRL_N and UWEN_N leave from output registers on the bunch clock, and
+UCLK leaves through ODDRX1F with D0 low and D1 high, so it rises at the
+falling edge of the bunch clock, in the middle of each word. LFF_N and LDOWN_N
+come back into input registers on the bunch clock. The budget is worked out
+in the Interface chapter, section Output link timing budget, on I/O
+figures from the Trellis timing database and on marked assumptions for the
+clock's duty cycle, the skew and the mezzanine. On those figures the words
+have 7.28 ns of setup and 9.77 ns of hold at the mezzanine, and LFF_N and
+LDOWN_N have 1.5 ns of setup at the FPGA if the mezzanine launches them from
+UCLK within 3.0 ns. The bunch clock's high time and the mezzanine's clock to
+output are the figures to confirm on the board.
+
+Timing receiver interface
+-------------------------
+
+The thirteen TTC inputs are sampled by the input registers of their I/O cells
+on the bunch clock, which reaches them from TTC_CLK through the DCSC and the
+primary clock network without PLL compensation. The budget is worked out in
+the Timing, trigger and busy chapter, section Interface timing budget. On its
+figures the setup slack is 19.51 ns and the hold slack is −3.33 ns, so hold
+is met only if the receiver keeps its outputs for at least 4.33 ns after its
+clock edge or the clock insertion delay is below the estimate of 2.5 to
+4.5 ns. No figure of either budget has been measured.
+
 Constraints
 -----------
 

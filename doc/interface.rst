@@ -71,6 +71,56 @@ LFF_N goes low, at most two more words follow, because LFF_N passes through an
 input register and the read pipeline. URESET_N is low while the output side is
 in reset. LDOWN_N low stops the output in the same way as LFF_N.
 
+Output link timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bunch period is *T* = 24.95 ns and its high time is *H*. Let *F* be a
+rising edge of the bunch clock at the I/O cells of bank 1. A word leaves its
+output register at *F*, and UCLK rises at *F* + *H*, because the ODDRX1F
+passes D1 on the falling edge. Both paths start from the same clock network in
+one bank and end in the same kind of LVCMOS33 buffer, so the clock insertion
+and the buffer delay cancel, and only the difference of the two I/O cells and
+the skew remain.
+
+.. list-table:: Output link figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - output register to buffer (UD, UCTRL_N, UWEN_N)
+     - 1.11 ns (Trellis timing database, speed grade 7)
+   * - ODDRX1F to buffer (UCLK)
+     - 0.86 to 0.87 ns (Trellis timing database, speed grade 7)
+   * - LVCMOS33 output buffer
+     - 1.90 to 2.43 ns (Trellis timing database, speed grade 7)
+   * - LVCMOS33 input buffer, input register setup and hold (LFF_N, LDOWN_N)
+     - 0.96 to 1.06 ns, 0.38 ns, 0.29 ns (Trellis timing database, speed
+       grade 7)
+   * - bunch clock high time *H*
+     - 45% to 55% of *T*, 11.23 to 13.72 ns (assumed, timing receiver and
+       oscillator)
+   * - skew between UCLK and any output at the mezzanine
+     - ±0.7 ns (assumed, clock network, buffer and trace matching)
+   * - board flight, each way
+     - 1.0 ns (assumed)
+   * - mezzanine setup, hold on the rising edge of UCLK
+     - 3.0 ns, 1.0 ns (assumed)
+   * - mezzanine clock to LFF_N and LDOWN_N after a rising edge of UCLK
+     - 1.0 to 3.0 ns (assumed)
+
+At the mezzanine the setup slack of a word is 11.23 + 0.86 − 1.11 − 0.7 − 3.0
+= 7.28 ns, and its hold slack is 24.95 − 13.72 + 1.11 − 0.87 − 0.7 − 1.0 =
+9.77 ns.
+
+LFF_N and LDOWN_N are taken by their input registers at the first rising edge
+of the bunch clock after the UCLK edge that launched them, *T* − *H* later.
+The latest arrival is *F* + 13.72 + 0.87 + 2.43 + 1.0 + 3.0 + 1.0 + 1.06 ns,
+and the register needs it by *F* + *T* − 0.38 ns, which leaves 1.5 ns of
+setup. The hold slack is 17.66 ns. The setup slack reaches zero at a mezzanine
+clock to output of 4.5 ns. A slower LFF_N, or one not launched from UCLK, can
+leave its input register metastable, so you must confirm that figure for the
+mezzanine in use. None of these figures has been measured.
+
 Timing receiver
 ~~~~~~~~~~~~~~~
 
@@ -82,9 +132,16 @@ crossings after the accept. BUSY is asserted high.
 Spy SRAM
 ~~~~~~~~
 
-The spy buffer is not built. Every SRAM pin is driven from its I/O register:
-SRAM_CE_N, SRAM_WE_N and SRAM_OE_N high, SRAM_ZZ high (sleep), SRAM_DQ
-released, and both clocks running at 100.2 MHz.
+Every SRAM pin is driven from its I/O register on the SRAM clock, and
+SRAM_CLK[1:0] are that clock forwarded inverted, so the devices sample half a
+cycle after the FPGA launches. While the SRAM domain is in reset, SRAM_CE_N,
+SRAM_WE_N, SRAM_OE_N, SRAM_CKE_N, SRAM_ZZ and SRAM_BW_N are high (devices
+deselected and asleep), SRAM_ADV_N is low, SRAM_A is zero, SRAM_DQ is released
+and SRAM_CLK is low. After every reset of the domain, the board reset included,
+SRAM_OE_N, SRAM_CKE_N and SRAM_ZZ go low, and the controller waits 1,024 SRAM
+cycles and writes the blank word to every address (20.9 ms) before it stores
+captures. The access protocol and the timing budget are in the spy buffer
+chapter.
 
 Registers
 ---------
@@ -103,9 +160,13 @@ Where requests meet
      - Outcome
    * - Host write of the calibration or bend table against an engine or
        router lookup
-     - Table writes are accepted only while CONTROL.RUN is 0, when no lookup
-       runs. A calibration write while RUN is 1 is ignored and counted
-       (0x0055), and a bend write while RUN is 1 is ignored.
+     - Table writes are accepted only while CONTROL.RUN is 0. Clearing RUN
+       only stops the router from starting new events, and the events
+       already placed run on through the engines. A calibration write while
+       they run gives each of their lookups either the old or the new entry.
+       A calibration write while RUN is 1 is ignored and counted (0x0055). A bend write is applied only while RUN
+       is 0 and the router is between events, and is otherwise dropped
+       without a count.
    * - Host write of a table word against the scrubber's read and write-back
        of the same word
      - The host write wins. A scrub write-back of a word that the host has
@@ -143,8 +204,9 @@ Where requests meet
        of that domain reset as one unit and refuse transfers until both sides
        are out of reset.
    * - Lane mask set mid-frame
-     - The copy on that lane is cut and rolled back, and the other copy
-       serves the event.
+     - The open frame ends with *lost* set. The copy's outcome is CUT if the
+       selector reads that frame before it sees the mask, and DOWN if it
+       sees the mask first. The other copy serves the event.
    * - Lane mask cleared mid-frame
      - The lane starts delivering at its next K27.7.
    * - Both copies of a Level-1 ID complete in the same cycle
@@ -188,13 +250,17 @@ synchronizer, so the domain is held for about four cycles of its clock. A reset 
        built is abandoned and counted in 0x004E. A fragment cut on the output
        side by this reset is not counted.
    * - left or right lanes (SOFT_RESET bit 2 or 3)
-     - The sixteen lanes of that side realign, and each lane's lock loss is
-       counted. Words that had already crossed into the link domain can still
-       be read in the first link cycle after the reset, and the selector
-       treats the frame that they belong to as cut. The other copy of each
-       link serves its events, so no fragment is lost and BUSY is not raised.
-       The lanes of the other side stay aligned.
+     - The sixteen lanes of that side realign. Their aligned level falls
+       without a lock loss, so none is counted. The rings of that side are
+       cleared, and the selectors count those copies as down, so the other
+       copy of each link serves its events and BUSY is not raised. An event
+       whose kept copy is cleared while the router reads it is sent with its
+       datapath error bit set (S0 bit 19). The lanes of the other side stay
+       aligned.
    * - SRAM (SOFT_RESET bit 4, or the SRAM PLL unlocked)
-     - The SRAM pins stay in their idle state (devices deselected and
-       asleep). Data taking is not affected and BUSY is not raised.
+     - The SRAM pins take their reset state, and after the release the
+       devices are woken and initialized again, so the spy buffer restarts
+       empty. An open capture, and every capture that finds the spy FIFO
+       full during the initialization, is dropped and counted, and a host
+       fetch in flight is lost. Data taking is not affected and BUSY is not raised.
 

@@ -91,7 +91,7 @@ Files
 1,024 BEND_DATA writes) and the calibration table (CAL_ADDR = 0, then 2,048
 CAL_DATA writes) while CONTROL.RUN is 0, and ends with CONTROL = 0x00000001
 (RUN set, BUSY_FORCE clear). It contains 3,088 or 3,089 writes. Note that at
-the largest SPI clock of 6 MHz these take about 33 ms of simulated time, so a
+the largest SPI clock of 5 MHz these take about 40 ms of simulated time, so a
 bench that has to be quick loads the two tables through a backdoor and
 compares them with the register file. The timeouts are written as
 EVENT_TIMEOUT at 0x0012 and SKEW_TIMEOUT at 0x0015, in ticks of 64 link

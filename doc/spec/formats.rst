@@ -112,8 +112,8 @@ Objects
      - φ at the vertex
 
 A receiver ignores the zero fields. The type bit must agree with the object's
-position in the frame (clusters first). A disagreement is counted and the
-position wins.
+position in the frame (clusters first). The board takes the type from the
+position and does not check the bit.
 
 Global key
 ~~~~~~~~~~

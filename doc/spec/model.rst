@@ -272,9 +272,9 @@ and applies these rules.
   board never took are discarded with the resume hold and never reach a
   selector.
 
-Within one crossing the order is ECR, BCR, strobe, then L1A. The generator
-never puts an L1A on the crossing of a BCR or within 10 crossings of an ECR,
-so the RTL need not follow this order.
+Within one crossing the model applies BCR and ECR in the order of the timing
+chapter, then the strobe, then the L1A. The generator never puts an L1A on the
+crossing of a BCR or within 10 crossings of an ECR.
 
 Choices where the specification is silent
 -----------------------------------------

@@ -16,13 +16,47 @@ and 0 for a write, bits [30:16] are zero and bits [15:0] are the register
 address. On a write the data word comes on SPI_MOSI. On a read SPI_MISO
 carries the data word, and you sample it on the rising edges of SPI_SCLK.
 
-SPI_SCLK must not exceed 6 MHz, because the port samples the pins on the link
-clock. The word that a read returns is sampled in the link cycle of the read
-strobe, which comes two or three link cycles after the rising edge of
-SPI_SCLK that ends the command word. Its first bit leaves the bank at most
-seven link cycles after that edge and reaches the pin through the I/O register
-one cycle later, 111 ns after the edge at most. At 6 MHz the next rising edge,
-at which you sample that bit, comes 167 ns after it.
+SPI_SCLK must not exceed 5 MHz, and its duty cycle must lie between 45% and
+55%, so that it stays low for at least 90 ns in every period. The limit comes
+from the port, which samples the pins on the link clock (13.86 ns) and shifts
+the read data out from link-clock registers.
+
+The word that a read returns is sampled in the link cycle of the read strobe,
+which comes two or three link cycles after the rising edge of SPI_SCLK that
+ends the command word. Its first bit leaves the bank at most seven link cycles
+after that edge and reaches the pin through the I/O register one cycle later,
+111 ns after the edge at most. You sample it at the next rising edge, a whole
+period later.
+
+Each later bit is shifted out when the port's synchronizer has seen the
+falling edge of SPI_SCLK, and it reaches SPI_MISO at most five link cycles
+(69.3 ns) after that edge. You sample it on the next rising edge, so the low
+time of SPI_SCLK must cover these cycles and the I/O delays below.
+
+.. list-table:: SPI read timing figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - SPI_SCLK input buffer, LVCMOS33
+     - 1.06 ns (Trellis timing database, speed grade 7)
+   * - routing from that buffer to the first synchronizer flip-flop
+     - 2.0 ns (assumed, 1.30 ns in the pin test placement)
+   * - link clock skew between that flip-flop and the SPI_MISO register
+     - 0.5 ns (assumed)
+   * - SPI_MISO output register and LVCMOS33 output buffer
+     - 1.11 ns + 2.43 ns (Trellis timing database, speed grade 7)
+   * - board flight of SPI_SCLK and of SPI_MISO
+     - 1.0 ns each (assumed)
+   * - host setup time on SPI_MISO
+     - 5.0 ns (assumed)
+
+The I/O figures add up to 14.1 ns, so the low time must be at least
+69.3 + 14.1 = 83.4 ns. At 5 MHz and 45% it is 90 ns, which leaves 6.6 ns. At
+6 MHz and 50% it would be 83.3 ns, which is not enough. The first bit has
+75 ns to spare at 5 MHz. SPI_MISO changes no sooner than four link cycles
+(55 ns) after a falling edge, so the host's hold time is never at risk. None
+of these figures has been measured.
 
 Register map
 ------------

@@ -793,7 +793,7 @@ is given in the register map.
    * - 0
      - SPY_STATUS
      - R, W1C
-     - 0
+     - 0x00000080
      - [0] frozen, [1] frozen by a selected error (write 1 to clear), [2]
        record open, [3] SRAM domain in reset (FIFO blocked), [4] fetch done,
        [5] fetched word had a corrected error, [6] fetched word was

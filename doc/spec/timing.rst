@@ -38,8 +38,9 @@ Every crossing with an accept, ECR, BCR or discarded type strobe writes one
      - BCID of the crossing
 
 The link domain applies the parts of one entry in the order BCR, ECR, accept.
-An accept in the ECR crossing therefore gets Level-1 ID 0 of the new ECR count,
-and an accept in the BCR crossing gets BCID 0 and the incremented orbit count.
+An ECR therefore leaves the orbit count at 0 even when a BCR shares its
+crossing. An accept in the ECR crossing gets Level-1 ID 0 of the new ECR count,
+and an accept in a BCR crossing gets BCID 0 and the orbit count after the BCR.
 
 Trigger type matching
 ~~~~~~~~~~~~~~~~~~~~~
@@ -154,6 +155,45 @@ which leaves room for the accept in flight.
 
 The architecture counted 3 EBR for the trigger FIFOs. The accept queue needs 3
 more, because a 77-bit descriptor with its check bits does not fit two EBR.
+
+Interface timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+TTC_L1A, TTC_ECR, TTC_BCR, TTC_TTYPE[7:0], TTC_TTYPE_STB and TTC_READY pass
+from their LVCMOS33 input buffers straight into the input registers of their
+I/O cells (``in_reg_io``), with no delay cell, and are sampled on the rising
+edge of the bunch clock. TTC_CLK reaches the same registers through its input
+buffer, the DCSC and the primary clock network. No PLL compensates this path,
+so the clock arrives at the registers later than the data by its insertion
+delay. The bunch period is *T* = 24.95 ns. The receiver's outputs change
+*t*\ :sub:`CO` after the rising edge of its clock output, and the clock and
+the data travel on matched traces.
+
+.. list-table:: Timing receiver figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - receiver clock to output *t*\ :sub:`CO`
+     - 1.0 to 6.0 ns (assumed)
+   * - skew between TTC_CLK and any TTC input at the FPGA pins
+     - ±0.5 ns (assumed, trace matching)
+   * - LVCMOS33 input buffer
+     - 0.96 to 1.06 ns (Trellis timing database, speed grade 7)
+   * - input register setup, hold
+     - 0.38 ns, 0.29 ns (Trellis timing database, speed grade 7)
+   * - clock insertion from the TTC_CLK pin to the input registers
+     - 2.5 to 4.5 ns (estimate: 1.0 ns of input buffer, 1.5 to 3.5 ns
+       assumed for the DCSC and the primary network, which nextpnr does not
+       time)
+
+The setup slack is *T* + 2.5 − 0.5 − 6.0 − 1.06 − 0.38 = 19.51 ns. The hold
+slack is 1.0 + 0.96 − 4.5 − 0.5 − 0.29 = −3.33 ns, so on these figures the
+hold fails. Hold is met only if the receiver keeps each output for at least
+4.33 ns after its clock edge, or if the insertion delay is smaller than the
+estimate by the difference. The receiver's minimum clock to output and the
+insertion delay are therefore the figures to confirm first. None of these
+figures has been measured, and no full placement of the design has completed.
 
 Link domain
 -----------

@@ -276,6 +276,9 @@ def run_timing(scenario):
             address, data = writes[bc]
             if address == EXT_L1ID_ADDRESS:
                 ecr_count, l1id, ecr_missed = data >> 24, data & 0xFFFFFF, False
+        if flags & BCR:
+            last_bcr = bc
+            orbit += 1
         if flags & ECR:
             if holding:
                 holding, hold_start = False, None
@@ -284,9 +287,6 @@ def run_timing(scenario):
             ecr_count = (ecr_count + 1) & 0xFF
             l1id = 0
             orbit = 0
-        if flags & BCR:
-            last_bcr = bc
-            orbit += 1
         if flags & TTYPE:
             for opened, _ in open_windows:
                 if abs(bc - (opened + window)) < WINDOW_MARGIN:

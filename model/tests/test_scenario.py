@@ -60,6 +60,15 @@ def test_bcid_orbit_and_ecr():
     assert [a.ext_l1id for a in accepts] == [0, 1, 0x01000000, 0x01000001]
 
 
+def test_bcr_then_ecr_in_one_crossing():
+    triggers = [trigger(100, 150), trigger(3700, 3750), trigger(7200, 7250)]
+    outcome = run(triggers, ecrs=[3564])
+    accepts = infos(outcome)
+    assert [a.bcid for a in accepts] == [100, 136, 72]
+    assert [a.orbit for a in accepts] == [1, 0, 1]
+    assert [a.ext_l1id for a in accepts] == [0, 0x01000000, 0x01000001]
+
+
 def test_accept_next_to_reset_refused():
     with pytest.raises(sc.ScenarioError):
         run([trigger(3564, 3600)])
