@@ -203,6 +203,20 @@ both sides are out of reset.
      - no effect until the FIFO fills
      - waits inside the fragment
 
+From the first cycle of ``flush`` or of a blocked write port, the builder pops
+none of the three heads and sends no block release, and that cycle empties
+its token pipeline. The timing unit empties the accept and type heads, the
+router its status FIFO and every engine its blocks on ``resync``, so the
+abandoned event leaves nothing behind, and the next fragment is built from the
+first accept after the resuming ECR. No release is left in flight when
+``resync`` falls, where it would free a block of the next event.
+
+A bunch-domain reset blocks the write port in the same link cycle as the read
+ports of the timing unit's trigger FIFOs. The timing unit raises ``resync`` in
+the next cycle and holds it until the resuming ECR, long after the port has
+reopened. Until then the builder waits idle, and its heads and the engines'
+blocks of the abandoned event are discarded by that ``resync``.
+
 The reader reports a cut through ``fragment_dropped_toggle``, which the
 builder synchronizes and counts on every change. The toggle is held at 0 while
 the read port is blocked, and a cut made during that time is flipped in only

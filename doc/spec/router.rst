@@ -18,7 +18,8 @@ Event flow
 ----------
 
 The router starts an event when every link offers a commit entry, every engine
-reports ``bank_free``, ``run`` (CONTROL.RUN) is 1 and the status FIFO has room.
+reports ``bank_free``, ``run`` (CONTROL.RUN) is 1, ``resync`` is 0 and the
+status FIFO has room.
 It accepts all sixteen entries in the same cycle, holds each link's copy, start
 address and counts, and writes the entry fields of the status record into the
 FIFO slot of the event. A link whose entry is marked missing is taken as empty,
@@ -285,8 +286,9 @@ there spoils that event and is counted.
    * - status record, entry fields and results apart
      - the entries and the results
      - as the record leaves the FIFO
-   * - staging write of each region (``stage_wr_parity``)
-     - the bus register parity, with the address and the enable
+   * - staging write of each region
+     - the check bits of the codeword in ``stage_wr_data``, formed from the
+       carried parity
      - by the engine, in its write register
 
 The parity of a staged object is carried from the words read from the selector
@@ -324,7 +326,7 @@ engine checks every cycle.
 Status record and busy
 ----------------------
 
-The status FIFO holds four records (``route_status_t`` in
+The status FIFO holds two records (``route_status_t`` in
 ``rtl/router/router_pkg.sv``).
 
 .. list-table:: Status record
@@ -355,9 +357,42 @@ The status FIFO holds four records (``route_status_t`` in
      - 1
      - a datapath error was seen in this event (see protection)
 
-``busy`` is asserted while the FIFO holds three or more records, which is
-three-quarter fill of the only buffer the router owns. The staging banks belong
-to the engines.
+The router starts no event while the FIFO is full, so it needs no busy
+level of its own. The staging banks belong to the engines.
+
+Resync
+------
+
+While the timing unit asserts ``resync``, the router takes no commit entry and
+drops the event it holds. The selectors, the engines, the fragment builder and
+the accept queue drop the same events on the same level, so the router
+releases nothing and hands nothing over for them.
+
+.. list-table:: Router around resync
+   :header-rows: 1
+
+   * - Cycle
+     - Behaviour
+   * - first cycle of ``resync``
+     - ``entry_ready``, ``sel_release``, ``fill_valid``, ``status_valid`` and
+       ``tap_end`` are 0. A staging write, a tap word and a read request of
+       the dropped event can still leave, and the engine refuses the write
+       because its ``bank_free`` is 0.
+   * - second cycle on
+     - the event state is idle, the hand-over mask, the track reader and the
+       read tags of both buses are clear, and both status FIFO pointers are 0,
+       so every record is gone. No read, staging write or tap word leaves.
+   * - first cycle after ``resync``
+     - an event can start
+
+Every one of these registers is a ``tmr_reg``, and resync forms its next
+value, so all three copies are cleared together. The held entries, the region
+counts and the overflow bits are left as they are, because the setup cycle
+of the next event loads them.
+
+A spy record opened for the dropped event receives no ``tap_end``. The spy
+buffer aborts it at the next ``tap_start``, as for any start before an end,
+and that event is then not captured.
 
 Ports
 -----
@@ -385,6 +420,10 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
      - in
      - 1, 3, 1
      - link clock, the three copy resets and the voted reset
+   * - resync
+     - in
+     - 1
+     - the timing unit's resync level
    * - run
      - in
      - 1
@@ -420,13 +459,9 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
      - the engine has a bank to fill
    * - stage_wr_en, stage_wr_addr, stage_wr_data
      - out
-     - 8, 8 × 9, 8 × 64
-     - staging write port of each engine, from the bus registers and the
-       region counts
-   * - stage_wr_parity
-     - out
-     - 8
-     - even parity of each region's write (see protection)
+     - 8, 8 × 9, 8 × 72
+     - staging write port of each engine, one codeword per write, from the
+       bus registers and the region counts
    * - fill_valid, fill_desc, fill_ready
      - out, out, in
      - 8, 8 × staging_desc_t, 8
@@ -435,10 +470,6 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
      - out, in, out
      - 1, 1, route_status_t
      - status record to the fragment builder
-   * - busy
-     - out
-     - 1
-     - three or more status records held
    * - bend_write, bend_address, bend_write_data
      - in
      - 1, 10, 10
@@ -535,12 +566,20 @@ On seeds 1 and 3 the slowest path (10.1 and 9.8 ns, 70% of it routing) runs
 from the event state through the placement decode and the write enable of
 region 0 into its overflow bit.
 
+The router as built now, with the two-record status FIFO and the resync
+discard, takes 3,470 logic cells (2,814 LUT4 and 328 CCU2C) and 2,592
+flip-flops alone with the commands above, and reaches 108.3, 103.4 and
+104.7 MHz on seeds 1 to 3. Its slowest path runs from the event state into
+region 6's used count (9.67 ns, two thirds of it routing). The table above
+records the earlier rework.
+
 Known issues
 ------------
 
-The router needs 4,971 logic cells (4,388 at a 20 ns target) and 2,440
-flip-flops against the 3,200 LUT4 of the requirements' estimate and the 1,500
-flip-flops sought. The largest parts are the two buses with the walkers' word
+The router needs 3,470 logic cells and 2,592 flip-flops alone, within its
+budget of 3,600 cells but above the 3,200 LUT4 of the requirements' estimate
+and the 1,500 flip-flops sought. The breakdown below was taken on the earlier
+version of the table above. The largest parts are the two buses with the walkers' word
 selects (about 1,050 cells), the walkers' counts and address adders (about
 850), the eight regions' counts, write address selects and parity (about
 800) and the status FIFO with its read select (about 350). The flip-flops

@@ -128,8 +128,9 @@ the link and position fields.
 
 A capture is aborted when the FIFO has no room for its next data word, when
 its length has reached 4,093 SRAM words or its word count 4,094 words, when a
-start strobe arrives before its end strobe, or when the far side of the FIFO
-is reset. Except in the last case the link side sends an abort word, which
+start strobe arrives before its end strobe, when the timing unit's ``resync``
+is asserted (the router then drops the event without an end strobe), or when
+the far side of the FIFO is reset. Except in the last case the link side sends an abort word, which
 makes the controller return its write pointer to the start of the record, so
 the words already written are overwritten by the next record. A legal record
 is at most 16 × 244 link words in 3,906 SRAM words, so the size limits are
@@ -688,6 +689,10 @@ Ports
      - in
      - link
      - one-cycle pulses of the freeze causes 0 to 2
+   * - ``resync``
+     - in
+     - link
+     - the timing unit's hold, which aborts an open capture
    * - ``tap_start``
      - in
      - link

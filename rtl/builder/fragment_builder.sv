@@ -507,11 +507,13 @@ module fragment_builder
         else if (!pipe_busy && !have_low) state_d = CLOSE;
       end
 
-      // Publish the length only once every word is in the output FIFO
+      // Publish the length only once every word is in the output FIFO. The room flag is a
+      // cycle late, so a port blocked in this cycle is checked as well, which keeps the heads
+      // of a fragment lost to a pair reset for the resync to discard.
       CLOSE: begin
         if (flush) begin
           state_d = ABANDON;
-        end else if (length_write_ready) begin
+        end else if (length_write_ready && write_port_ready) begin
           length_we    = 1'b1;
           accept_pop   = 1'b1;
           type_pop     = 1'b1;
@@ -681,12 +683,12 @@ module fragment_builder
   // decode off the encoders
   always_ff @(posedge clk) abandoning <= state_d == ABANDON;
 
-  // Release each block once its last word has left the RAM. A flush empties the
-  // token pipeline and sends no release, because the engines drop their blocks on
-  // resync and a late release would free the next event's block.
+  // Release each block once its last word has left the RAM. A flush or a pair reset
+  // empties the token pipeline and sends no release, because the engines drop their
+  // blocks on the resync and a late release would free the next event's block.
   always_comb begin
     blk_release = '0;
-    if (last.valid && last.release_region && !flush) blk_release[last.region] = 1'b1;
+    if (last.valid && last.release_region && !flush && !kill) blk_release[last.region] = 1'b1;
   end
 
   // --------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module region_router
   input  logic                             clk,
   input  logic [2:0]                       rst_tmr,
   input  logic                             rst,
+  input  logic                             resync,
 
   // configuration
   input  logic                             run,
@@ -178,13 +179,13 @@ module region_router
   logic [NUM_REGIONS-1:0] overflow;
 
   assign status_count = status_wptr - status_rptr;
-  assign start = state == STATE_IDLE && !rst && run && &entry_valid && &bank_free &&
+  assign start = state == STATE_IDLE && !rst && !resync && run && &entry_valid && &bank_free &&
                  status_count != 2'(STATUS_DEPTH);
   assign setup = state == STATE_SETUP;
   assign in_place = state == STATE_PLACE;
   assign entry_ready = {NUM_LINKS{start}};
   assign sel_release = {NUM_LINKS{place_done}};
-  assign fill_valid = pending;
+  assign fill_valid = resync ? '0 : pending;
   assign handover_done = state == STATE_HANDOVER && (pending & ~fill_ready) == '0;
 
   // Compare every entry, a missing link's included, with the event of the accept head
@@ -207,6 +208,12 @@ module region_router
         end
       default:     if (handover_done) state_next = STATE_IDLE;
     endcase
+
+    // Drop the event in progress and its hand-over
+    if (resync) begin
+      state_next = STATE_IDLE;
+      pending_next = '0;
+    end
     event_error_next = start ? mismatch_now : event_error || (state != STATE_IDLE && error_seen);
   end
 
@@ -344,6 +351,10 @@ module region_router
         track_left_next = next_counts.tracks;
       end
     end
+    if (resync) begin
+      track_active_next = 1'b0;
+      track_moved_next = 1'b0;
+    end
   end
 
   tmr_reg #(.WIDTH(26)) u_track (
@@ -353,10 +364,11 @@ module region_router
     .q({track_active, track_moved, track_link, track_before, track_pos, track_left, track_step}),
     .q_copies(), .mismatch());
 
-  // Follow each word A through the selector and the bend table
+  // Follow each word A through the selector and the bend table, and forget the reads in
+  // flight on resync
   tmr_reg #(.WIDTH(TRACK_STAGES)) u_track_tag (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d({track_tag[TRACK_STAGES-1:1], track_issue}), .q(track_tag),
+    .d(resync ? '0 : {track_tag[TRACK_STAGES-1:1], track_issue}), .q(track_tag),
     .q_copies(), .mismatch());
 
   // Hold both words of the track, and take the key as word A is registered, when the
@@ -551,7 +563,7 @@ module region_router
 
     tmr_reg #(.WIDTH(10)) u_state (
       .clk, .rst(rst_tmr), .en(1'b1),
-      .d({index_next, pos_next, walk_issue[w] && !setup}), .q({index, pos, mid}),
+      .d({index_next, pos_next, walk_issue[w] && !setup && !resync}), .q({index, pos, mid}),
       .q_copies(), .mismatch());
 
     // Keep the position of word A for word B in the next cycle
@@ -607,7 +619,7 @@ module region_router
 
     tmr_reg #(.WIDTH(BUS_STAGES)) u_tag (
       .clk, .rst(rst_tmr), .en(1'b1),
-      .d({bus_tag[b][BUS_STAGES-1:1], |walk_issue[2*b +: 2]}), .q(bus_tag[b]),
+      .d(resync ? '0 : {bus_tag[b][BUS_STAGES-1:1], |walk_issue[2*b +: 2]}), .q(bus_tag[b]),
       .q_copies(), .mismatch());
 
     // Take word A of the walker whose turn was LAT cycles ago, with its key, and word B of
@@ -663,7 +675,7 @@ module region_router
       .data(bus_data[b]), .check(8'd0), .result(bus_check[b]));
 
     // Show the words of the object on the tap, a track on bus 1 only
-    assign tap_valid[b] = |bus[b].targets && (b == 1 || !bus[b].is_track);
+    assign tap_valid[b] = in_place && |bus[b].targets && (b == 1 || !bus[b].is_track);
     assign tap_word[48*b +: 48] = {bus[b].word_b, bus[b].word_a};
     assign tap_link[4*b +: 4] = bus[b].key[10:7];
     assign tap_position[8*b +: 8] = {bus[b].key[6:0] + 7'd1, 1'b1};
@@ -756,7 +768,7 @@ module region_router
   // Register the end of placement once, because it gathers every walker. Nothing starts
   // again once all are idle, so the flag is still true a cycle later.
   assign placed_next = in_place && &walk_done && !track_active && track_tag == '0 && bus_tag == '0;
-  assign place_done = in_place && placed;
+  assign place_done = in_place && placed && !resync;
 
   assign error_now = state != STATE_IDLE && (|cluster_error || track_error);
 
@@ -777,13 +789,14 @@ module region_router
       slot_tail[status_wptr[0]] <= {overflow, event_error || error_seen};
     end
 
-  assign status_valid = status_count != 2'd0 && !rst;
+  assign status_valid = status_count != 2'd0 && !rst && !resync;
   assign status_pop = status_valid && status_ready;
   assign status = {slot_head[status_rptr[0]], slot_tail[status_rptr[0]]};
 
+  // Drop every record on resync
   tmr_reg #(.WIDTH(4)) u_status_pointer (
     .clk, .rst(rst_tmr), .en(1'b1),
-    .d({status_wptr + 2'(status_push), status_rptr + 2'(status_pop)}),
+    .d(resync ? '0 : {status_wptr + 2'(status_push), status_rptr + 2'(status_pop)}),
     .q({status_wptr, status_rptr}),
     .q_copies(), .mismatch());
 

@@ -18,6 +18,7 @@ module spy_buffer #(
   input  logic [2:0]  freeze_event,
   output logic        spy_frozen,
 
+  input  logic        resync,
   input  logic        tap_start,
   input  logic [23:0] tap_l1id,
   input  logic [7:0]  tap_ecr,
@@ -90,6 +91,7 @@ module spy_buffer #(
     .counters_clear,
     .freeze_event,
     .spy_frozen,
+    .resync,
     .tap_start,
     .tap_l1id,
     .tap_ecr,

@@ -13,6 +13,7 @@ module spy_capture #(
   input  logic [2:0]               freeze_event,
   output logic                     spy_frozen,
 
+  input  logic                     resync,
   input  logic                     tap_start,
   input  logic [23:0]              tap_l1id,
   input  logic [7:0]               tap_ecr,
@@ -151,7 +152,7 @@ module spy_capture #(
         if (fifo_blocked) begin
           drop_now   = 1'b1;
           state_next = IDLE;
-        end else if (tap_start || ((|emit) && !room) || overflow) begin
+        end else if (tap_start || resync || ((|emit) && !room) || overflow) begin
           abort_now  = 1'b1;
           drop_now   = 1'b1;
           state_next = IDLE;

@@ -353,7 +353,7 @@ module pf_top
   logic [15:0]   tap_position;
 
   region_router #(.SEL_READ_LAT(3)) u_router (
-    .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst),
+    .clk(link_clk), .rst_tmr(link_rst_tmr), .rst(link_rst), .resync(resync),
     .run, .pt_link_copies,
     .entry_valid, .entry_ready, .entry, .event_desc,
     .sel_rd_req, .sel_rd_copy, .sel_rd_addr, .sel_rd_data, .sel_rd_double, .sel_release,
@@ -499,7 +499,7 @@ module pf_top
     .link_clk, .link_rst_tmr, .link_rst, .sram_clk, .sram_rst_tmr, .sram_rst,
     .spy_enable, .spy_freeze, .counters_clear,
     .freeze_event({block_uncorrectable, router_datapath_error, |selector_pulses[0][9:8]}),
-    .tap_start, .tap_l1id, .tap_ecr, .tap_bcid, .tap_end, .tap_valid,
+    .resync, .tap_start, .tap_l1id, .tap_ecr, .tap_bcid, .tap_end, .tap_valid,
     .tap_word(spy_tap_word), .tap_pair(tap_valid), .tap_word_next(spy_tap_next), .tap_link,
     .tap_position,
     .reg_offset(spy_offset), .reg_write(spy_write), .reg_write_data(spy_write_data),

@@ -35,6 +35,7 @@ module tb_router;
   // Device
   logic [2:0]                      rst_tmr;
   logic                            rst, run;
+  logic                            resync = 1'b0;
   logic [2:0][15:0]                pt_link_copies;
   logic [NUM_LINKS-1:0]            entry_valid, entry_ready;
   commit_entry_t [NUM_LINKS-1:0]   entry;
@@ -62,7 +63,7 @@ module tb_router;
   logic                            datapath_error, entry_mismatch;
 
   region_router #(.SEL_READ_LAT(LAT)) dut (
-    .clk, .rst_tmr, .rst, .run, .pt_link_copies,
+    .clk, .rst_tmr, .rst, .resync, .run, .pt_link_copies,
     .entry_valid, .entry_ready, .entry, .event_desc,
     .sel_rd_req, .sel_rd_copy, .sel_rd_addr, .sel_rd_data, .sel_rd_double, .sel_release,
     .bank_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,

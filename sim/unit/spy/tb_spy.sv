@@ -105,7 +105,7 @@ module tb_spy;
   spy_buffer #(.SRAM_ADDR_WIDTH(SRAM_BITS), .SCRUB_INTERVAL(SCRUB), .WAKE_CYCLES(WAKE)) dut (
     .link_clk, .link_rst_tmr, .link_rst, .sram_clk, .sram_rst_tmr, .sram_rst,
     .spy_enable, .spy_freeze, .counters_clear, .freeze_event, .spy_frozen,
-    .tap_start, .tap_l1id, .tap_ecr, .tap_bcid, .tap_end, .tap_valid, .tap_word, .tap_pair(2'b00), .tap_word_next(48'd0), .tap_link, .tap_position,
+    .resync(1'b0), .tap_start, .tap_l1id, .tap_ecr, .tap_bcid, .tap_end, .tap_valid, .tap_word, .tap_pair(2'b00), .tap_word_next(48'd0), .tap_link, .tap_position,
     .reg_offset, .reg_write, .reg_write_data, .reg_read, .reg_read_data,
     .sram_dq, .sram_a, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n, .sram_cke_n, .sram_zz,
     .sram_bw_n, .sram_clk_pad);
@@ -118,7 +118,7 @@ module tb_spy;
   spy_buffer u_defaults (
     .link_clk(1'b0), .link_rst_tmr(3'b111), .link_rst(1'b1), .sram_clk(1'b0), .sram_rst_tmr(3'b111),
     .sram_rst(1'b1), .spy_enable(1'b0), .spy_freeze(1'b0), .counters_clear(1'b0), .freeze_event(3'b000),
-    .spy_frozen(spare_frozen), .tap_start(1'b0), .tap_l1id(24'd0), .tap_ecr(8'd0), .tap_bcid(12'd0),
+    .spy_frozen(spare_frozen), .resync(1'b0), .tap_start(1'b0), .tap_l1id(24'd0), .tap_ecr(8'd0), .tap_bcid(12'd0),
     .tap_end(1'b0), .tap_valid(2'b00), .tap_word(48'd0), .tap_pair(2'b00), .tap_word_next(48'd0), .tap_link(8'd0), .tap_position(16'd0),
     .reg_offset(3'd0), .reg_write(1'b0), .reg_write_data(32'd0), .reg_read(1'b0),
     .reg_read_data(spare_read_data), .sram_dq(spare_dq), .sram_a(), .sram_ce_n(), .sram_we_n(),
