@@ -285,11 +285,10 @@ unless the test says otherwise.
        is decided for E + 1 and the router's check reports it, then the
        selector times out on the next event and recovers
    * - ``lost_before_h0``
-     - a frame of copy A lost before H0 (ID 0, *L* = 0) ahead of A's frame 0
-       after an ECR: A holds it as a damaged candidate with outcome CUT, B is
-       kept, and A's real frame 0 is skipped as stale at the next event. After
-       the next ECR, with lane B down, the empty frame is kept with
-       ``damaged`` and no object, as the rules give
+     - a frame lost before H0 (ID 0, *L* = 0) ahead of frame 0 after an
+       ECR, on both copies: both are skipped and counted, and frame 0 is kept
+       from A with GOOD/GOOD. After the next ECR, with lane B down, the same
+       on A gives GOOD/DOWN with frame 0's six clusters and two tracks
    * - ``case NAME``
      - every case file in ``tests/cases/selector/``, on both selectors alike
 
@@ -397,8 +396,7 @@ all of it in Verilator. The test figures of interest are these.
      - selector 1 offered ``low 4 kept A start 118 clusters 6 tracks 2,
        GOOD/GOOD`` for event 0x00D003, and the router's check reported it
    * - ``lost_before_h0``
-     - the empty frame was kept as ``low 0 kept A start 90 clusters 0 tracks
-       0 damaged, CUT/DOWN``
+     - 3 frames without an ID skipped (``count_pulse`` bit 1), none stale
 
 The bench was not run in Icarus Verilog, not on ``link_selection.sv``, and not
 on a synthesized netlist. Line coverage of the selector was not measured.

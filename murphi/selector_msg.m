@@ -20,19 +20,22 @@ type
   copy_t: 0..1;
   pointer_t: 0..RING-1;
   hold_t: enum { NOTHING, CANDIDATE, DAMAGED_CANDIDATE, NEWER };
-  kind_t: enum { K_GOOD, K_DAMAGED, K_WRONG_ID, K_DROP, K_LATER };
+  kind_t: enum { K_GOOD, K_DAMAGED, K_WRONG_ID, K_NO_ID, K_DROP, K_LATER };
 
   accept_t: record
     id: id_t;
     epoch: boolean;
   end;
 
-  -- A good frame is a record and one word, a damaged frame a record alone. The
-  -- epoch is a ghost that tells frames of two ECR periods apart.
+  -- A good frame is a record and one word, a damaged frame a record alone. A frame
+  -- that ended before H0 is a damaged record with no_id set (L = 0 in the design),
+  -- whose ID field may hold any value. The epoch is a ghost that tells frames of two
+  -- ECR periods apart.
   entry_t: record
     is_record: boolean;
     id: id_t;
     damaged: boolean;
+    no_id: boolean;
     epoch: boolean;
   end;
 
@@ -318,11 +321,27 @@ begin
     ring[c][write[c]].is_record := true;
     ring[c][write[c]].id := i;
     ring[c][write[c]].damaged := damaged | used < need;
+    ring[c][write[c]].no_id := false;
     ring[c][write[c]].epoch := a.epoch;
     if used = 2 then
       ring[c][write[c] + 1].is_record := false;
     endif;
     write[c] := write[c] + used;
+  endif;
+end;
+
+-- Write the record of a frame that a K27.7 ended before H0. Its ID field is taken to
+-- be the ID of the accept whose frame follows, which is what the design's ID 0 is for
+-- the first accept after an ECR.
+procedure write_no_id(c: copy_t; a: accept_t);
+begin
+  if write[c] < RING - 1 then
+    ring[c][write[c]].is_record := true;
+    ring[c][write[c]].id := a.id;
+    ring[c][write[c]].damaged := true;
+    ring[c][write[c]].no_id := true;
+    ring[c][write[c]].epoch := a.epoch;
+    write[c] := write[c] + 1;
   endif;
 end;
 
@@ -333,6 +352,9 @@ begin
     case K_GOOD: write_frame(c, a.id, a, false);
     case K_DAMAGED: write_frame(c, a.id, a, true);
     case K_WRONG_ID: write_frame(c, (a.id + 1) % ID_COUNT, a, true);
+    case K_NO_ID:
+      write_no_id(c, a);
+      write_frame(c, a.id, a, false);
     else
     endswitch;
   endif;
@@ -360,10 +382,13 @@ end;
 -- Accept source and front ends. Each accept sends its frame on both lanes at once,
 -- and the commit followers give every skew between the copies.
 
--- Lane A sends frames with a wrong ID and lane B damaged frames with the right one
+-- Lane A sends frames with a wrong ID, and frames behind one without an ID into an
+-- empty ring, the only ring that holds both whole. Lane B sends damaged frames with
+-- the right ID.
 function sent_kind(c: copy_t; k: kind_t): boolean;
 begin
-  return (c = 0 & k != K_DAMAGED) | (c = 1 & k != K_WRONG_ID);
+  return (c = 0 & k != K_DAMAGED & (k != K_NO_ID | write[0] = 0))
+         | (c = 1 & k != K_WRONG_ID & k != K_NO_ID);
 end;
 
 -- The commit followers catch up within microseconds, long before the IDs could
@@ -502,7 +527,9 @@ ruleset c: copy_t do
   begin
     r := ring[c][head[c]];
     distance := (r.id + ID_COUNT - queue[0].id) % ID_COUNT;
-    if distance = 0 then
+    if r.no_id & BROKEN != 8 then
+      advance(c);
+    elsif distance = 0 then
       if r.damaged then hold[c] := DAMAGED_CANDIDATE; else hold[c] := CANDIDATE; endif;
     elsif (!r.damaged | BROKEN = 3) & distance <= window() then
       hold[c] := NEWER;
@@ -632,6 +659,11 @@ invariant "good candidate belongs to E"
   forall c: copy_t do
     (hold[c] = CANDIDATE & expected_valid())
       -> (ring[c][head[c]].id = queue[0].id & ring[c][head[c]].epoch = queue[0].epoch)
+  endforall;
+
+invariant "candidate has an ID"
+  forall c: copy_t do
+    candidate(c) -> !ring[c][head[c]].no_id
   endforall;
 
 invariant "head between release and commit follower"

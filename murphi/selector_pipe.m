@@ -20,13 +20,15 @@ type
   hold_t: enum { NOTHING, CANDIDATE, DAMAGED_CANDIDATE, NEWER };
   part_t: enum { R0, R1, WORD };
   who_t: enum { NOBODY, ROUTER, SELECTOR };
-  kind_t: enum { K_GOOD, K_DAMAGED, K_DROP, K_NONE };
+  kind_t: enum { K_GOOD, K_DAMAGED, K_NO_ID, K_DROP, K_NONE };
 
-  -- A good frame is R0, R1 and one word, a damaged frame R0 and R1
+  -- A good or damaged frame is R0, R1 and one word. A frame that ended before H0 is R0
+  -- and R1 with empty set (L = 0), and its R0 holds the ID of the accept.
   entry_t: record
     part: part_t;
     id: id_t;
     damaged: boolean;
+    empty: boolean;
   end;
 
   read_t: record
@@ -128,6 +130,7 @@ function no_stale_frame(c: copy_t): boolean;
 var distance: id_t;
 begin
   if hold[c] != NOTHING | !present(c) then return true; endif;
+  if ring[c][step(head[c], 1)].empty then return false; endif;
   distance := (ring[c][head[c]].id + ID_COUNT - queue[0]) % ID_COUNT;
   return distance <= window();
 end;
@@ -157,10 +160,10 @@ procedure write_frame(c: copy_t; k: kind_t);
 var free, need: 0..RING;
 var p: pointer_t;
 begin
-  if k = K_GOOD | k = K_DAMAGED then
+  if k = K_GOOD | k = K_DAMAGED | k = K_NO_ID then
     free := (release_follower[c] + RING - write[c] - 1) % RING;
     need := 3;
-    if k = K_DAMAGED then need := 2; endif;
+    if k = K_NO_ID then need := 2; endif;
     if free >= need then
       assert (release[c] + RING - write[c] - 1) % RING >= need
         "lane wrote over an unreleased entry";
@@ -168,13 +171,16 @@ begin
       ring[c][p].part := R0;
       ring[c][p].id := 0;
       undefine ring[c][p].damaged;
+      undefine ring[c][p].empty;
       ring[c][step(p, 1)].part := R1;
-      ring[c][step(p, 1)].damaged := k = K_DAMAGED;
+      ring[c][step(p, 1)].damaged := k != K_GOOD;
+      ring[c][step(p, 1)].empty := k = K_NO_ID;
       undefine ring[c][step(p, 1)].id;
       if need = 3 then
         ring[c][step(p, 2)].part := WORD;
         ring[c][step(p, 2)].id := 0;
         undefine ring[c][step(p, 2)].damaged;
+        undefine ring[c][step(p, 2)].empty;
       endif;
       write[c] := step(p, need);
     endif;
@@ -191,7 +197,7 @@ end;
 ruleset ka: kind_t; kb: kind_t; grow_a: 0..1; grow_b: 0..1; router_acts: boolean;
         timeout: boolean do
   rule "cycle"
-    (ka = K_NONE) = (kb = K_NONE) & kb != K_DAMAGED
+    (ka = K_NONE) = (kb = K_NONE) & kb != K_DAMAGED & kb != K_NO_ID
     & (ka = K_NONE | (queue_count < QUEUE_DEPTH & commit_follower[0] = write[0]
                       & commit_follower[1] = write[1]))
     & (grow_a = 0 | commit_follower[0] != write[0])
@@ -249,11 +255,11 @@ ruleset ka: kind_t; kb: kind_t; grow_a: 0..1; grow_b: 0..1; router_acts: boolean
         assert decoded.word.part = R0 "read returned the wrong word";
       else
         assert decoded.word.part = R1 "read returned the wrong word";
-        if decoded.word.damaged then length := 0; else length := 1; endif;
+        if decoded.word.empty then length := 0; else length := 1; endif;
         complete := frame_end_ok(fetch_copy, length);
         found := NOTHING;
         if captured then
-          if captured_distance = 0 then
+          if captured_distance = 0 & (!decoded.word.empty | BROKEN = 8) then
             if decoded.word.damaged then found := DAMAGED_CANDIDATE; else found := CANDIDATE; endif;
           elsif !decoded.word.damaged & captured_distance <= window() then
             found := NEWER;
@@ -395,7 +401,7 @@ ruleset ka: kind_t; kb: kind_t; grow_a: 0..1; grow_b: 0..1; router_acts: boolean
       router_reads := 0;
       if kept != 2 then placed_copy := kept; endif;
       if kept != 2 then
-        if ring[kept][head[kept]].id != queue[0] then
+        if ring[kept][head[kept]].id != queue[0] | ring[kept][step(head[kept], 1)].empty then
           assert false "kept frame is not a frame of E";
         endif;
         if !ring[kept][step(head[kept], 1)].damaged then

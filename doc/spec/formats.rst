@@ -189,6 +189,8 @@ clock on a two-stage synchronizer.
      - Action
    * - fewer than 3 free entries at K27.7
      - the frame is not started, and the lane counts a dropped frame
+   * - a frame that ends before the lane opens it
+     - the frame is not written, and the lane counts a dropped frame
    * - the ring becomes full inside a frame
      - the remaining words are not written, and the record has *cut* set
    * - more than 120 objects
@@ -215,7 +217,8 @@ Frame record
      - *lost*, *cut*
    * - R0
      - [23:0]
-     - Level-1 ID from H0, zero when the frame ended before H0
+     - Level-1 ID from H0. A frame that ended before H0 has 0 here and
+       *L* = 0, and its record carries no ID.
    * - R1
      - [25], [24]
      - *crc error*, *code error*

@@ -156,10 +156,11 @@ received, and a frame that is cut is still parsed to its end, so that its CRC
 and size checks cover the whole frame, as the data formats chapter requires.
 
 Before the first write of a frame the ring must have room, which is checked in
-the cycle after K27.7. With room, the receiver reserves R0 and R1 at the frame
-base *b*, one entry per cycle, and H0 goes to *b* + 2. Without room the frame is
-dropped. When the frame ends, the receiver writes T0 if it was received and
-fits, then writes R0 at *b* and R1 at *b* + 1, and only then commits the frame.
+the cycle after K27.7. This check opens the frame. With room, the receiver
+reserves R0 and R1 at the frame base *b*, one entry per cycle, and H0 goes to
+*b* + 2. Without room the frame is dropped. When the frame ends, the receiver
+writes T0 if it was received and fits, then writes R0 at *b* and R1 at *b* + 1,
+and only then commits the frame.
 The record is written through the write pointer itself. In SWAP the write
 pointer takes the frame base and the frame base takes the write pointer, so the
 write pointer walks *b* and *b* + 1 and then takes the end of the frame back,
@@ -211,7 +212,11 @@ as follows.
        nt, taken where writing stops or at the end of the frame
    * - *L*
      - the words written from H0 on, computed from the write pointer and the
-       frame base at each write
+       frame base at each write, 0 if the frame ended before H0
+
+An opened frame always has room for H0, so *L* is 0 exactly when the frame
+ended before H0. Such a record carries no Level-1 ID, although its ID field
+reads 0, and the selector never takes it for an event.
 
 *L* comes from the pointers rather than from a word counter, so that an upset in
 the frame logic cannot give a record whose length disagrees with the entries
@@ -294,11 +299,19 @@ first word after a reservation, and there the room check has already left space
 for H0. No write can therefore pass the release. While the write pointer is
 swapped out, busy holds its value and room and full are not read.
 
-A frame is dropped, and ``frame_dropped`` pulses once, when it finds no room,
-when it ends before the ring could take it, and when a lane reset arrives while
-it is open or waiting to start. A frame that a second K27.7 replaces before the
-ring takes it, which needs a frame shorter than the record sequence, is lost
-without being counted.
+A frame is dropped, and ``frame_dropped`` pulses once, in three cases:
+
+* it finds no room at the check that would open it,
+* it ends before that check, by K29.7, an error, the mask or the K27.7 of the
+  next frame,
+* a lane reset arrives while it is open or waiting to be opened.
+
+The check waits for SETTLE while the ring writes the record of the frame
+before, so K29.7 followed at once by two K27.7 drops the frame of the first
+K27.7. Once the check has opened a frame, the frame is committed however it
+ends, also in the two reservation cycles, unless a reset clears the ring. A
+frame that a K27.7 ends before H0 is committed with *lost* set and *L* = 0,
+and the selector skips it and counts it as a damaged frame.
 
 Link side
 ~~~~~~~~~
@@ -790,6 +803,12 @@ rising at 768 entries, and the drop and lock-loss counts at marks in the stream.
    * - the 20 frames of lane 5, a CRC error, a code error at data character
        31, K27.7 after 20 data characters, the mask in mid-frame
      - every frame and record as the formats give them
+   * - K27.7 twice before a whole frame, three times, with the second K27.7
+       two and three cycles after the first
+     - a record with *lost*, *L* = 0 and ID 0 ahead of each frame
+   * - K27.7 after 20 data characters, then at once K27.7 and a whole frame
+     - the first frame lost, the frame of the second K27.7 dropped, the last
+       frame whole
    * - 60 invalid symbols after 40 data characters, then idles
      - a code error record, one ``lock_lost``, realignment at tap 53
    * - a wrong T0 count, object count and link number, K29.7 inside a word

@@ -180,7 +180,8 @@ timing, following the link selector chapter.
    a candidate (GOOD). A damaged frame with ID E is a damaged candidate (CRC,
    SIZE or CUT in that order of precedence). A good frame whose ID lies in the
    window from E to the newest accept is NEWER and stays at the head. Any
-   other frame is skipped, so a damaged frame's ID never makes it NEWER.
+   other frame is skipped, so a damaged frame's ID never makes it NEWER. A
+   frame with *L* = 0 ended before H0 and has no ID, so it is always skipped.
 #. A copy has answered when it holds a candidate or NEWER, or when it holds
    nothing and its lane is down or masked. E is decided at the first time at
    which both copies have answered, at the skew timeout after the first

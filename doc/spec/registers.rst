@@ -247,7 +247,8 @@ counter, because it counts every link cycle and 16 bits would wrap after
      - ``selector_pulses`` bit 0
      - 16 selectors
    * - 0x0041
-     - damaged frames skipped because their ID is not E
+     - damaged frames skipped because their ID is not E or they have no ID
+       (*L* = 0)
      - ``selector_pulses`` bit 1
      - 16
    * - 0x0042
@@ -287,7 +288,9 @@ counter, because it counts every link cycle and 16 bits would wrap after
      - ``lock_lost``
      - 32 lanes
    * - 0x004B
-     - frames not started because the ring was full
+     - lane frames dropped: no room when the frame would be opened, the frame
+       ended before the ring opened it, or it was open or waiting at a lane
+       reset
      - ``frame_dropped``
      - 32 lanes
    * - 0x004C

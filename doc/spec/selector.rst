@@ -102,6 +102,16 @@ damaged as defined under Frame record in the data formats chapter.
      - *d* ≠ 0
      - damaged
      - skipped, head + 2 + *L*
+   * - *L* = 0
+     - any *d*
+     - no ID, damaged
+     - skipped, head + 2
+
+A frame with *L* = 0 ended before H0 (see Frame record in the lane receiver
+chapter). Its ID field reads 0, which is the real ID of the first accept after
+an ECR, so the selector takes such a frame as damaged and never as E. It is
+skipped and counted like a damaged frame whose ID is not E, and the frame
+behind it is classified next.
 
 A damaged frame's ID is never used to classify it as NEWER, because one
 flipped bit of H0 would otherwise hold the copy until E reached the wrong ID.
@@ -420,7 +430,7 @@ link that the host clears. Drained frames and passes are not counted.
    * - 0
      - good frames skipped as stale
    * - 1
-     - damaged frames skipped because their ID is not E
+     - damaged frames skipped because their ID is not E or they have no ID
    * - 2
      - classified frames with *crc error* or *code error*
    * - 3
@@ -589,8 +599,8 @@ fails unless each one stops with its own message.
 
 ``selector_msg.m`` is the model of the messages. Each rule is one step of one
 party: an accept with its frame on each lane (good, damaged, with a wrong ID,
-lost, or owed and sent later), a step of either commit follower, a step of
-either release follower, a record read with its classification, drain or pass,
+behind a frame without an ID, lost, or owed and sent later), a step of either
+commit follower, a step of either release follower, a record read with its classification, drain or pass,
 the decision by each of its three rules, the router's take, its read and its
 release, lane loss, a mask, an ECR, a reset of one lane side and a reset of the
 link domain with its resync. A message that arrives where the receiving state
@@ -615,9 +625,10 @@ event timeout are inputs chosen anew in every cycle.
      - the lane never writes past its free entries or frees an unreleased
        entry, and the router never reads an entry behind the release pointer
    * - data
-     - a good candidate and a good kept frame belong to E, and a NEWER frame
-       belongs to a later accept in the queue. In the pipeline model every word
-       that the selector or the router takes is the word it asked for.
+     - a good candidate and a good kept frame belong to E, a NEWER frame
+       belongs to a later accept in the queue, and no frame without an ID is
+       a candidate or kept. In the pipeline model every word that the selector
+       or the router takes is the word it asked for.
    * - order
      - every taken entry is for the accept after the one taken before
    * - deadlock
@@ -654,8 +665,12 @@ event timeout are inputs chosen anew in every cycle.
      - R0, R1 and 4 to 244 words
    * - damaged frame
      - record alone
-     - R0 and R1
-     - R0, R1 and 0 to 244 words
+     - R0, R1 and one word
+     - R0, R1 and 1 to 244 words
+   * - frame without an ID
+     - record alone, followed by the whole frame, into an empty ring
+     - R0 and R1 alone
+     - R0 and R1 (*L* = 0)
 
 The IDs are kept relative to the ID of the next accept, and the ring positions
 of the message model relative to the release follower, so that translations of
@@ -667,10 +682,13 @@ The models leave out, and so do not check:
   only as record flags,
 * the skew timeout in the pipeline model, where the event timeout stands for
   both,
-* lane loss, masks, resets and frames sent late in the pipeline model, and
-  damaged frames on lane B there,
+* lane loss, masks, resets and frames sent late in the pipeline model,
+  damaged frames and frames without an ID on lane B there, and the router's
+  reads of a damaged kept frame,
 * in the message model, loss of alignment on lane A, masks on lane B, damaged
-  frames with the right ID on lane A and with a wrong ID on lane B,
+  frames with the right ID on lane A, frames with a wrong ID or without an ID
+  on lane B, and frames without an ID into a ring that holds frames, where the
+  whole frame behind would be cut,
 * busy, the cut at a full ring beyond the one entry of the message model, and
   the counters and sticky pulses.
 
@@ -679,8 +697,8 @@ up before the next accept, because a follower needs at most 2.05 µs and the ID
 space is far wider than the accepts that fit in that time. A timeout in the
 message model expires only when a copy that holds nothing has read every
 frame written to its ring, and in the pipeline model only when no stale frame
-waits at a head, because the timeouts last thousands of cycles and the reads
-a few. An ECR comes only when every frame not yet passed belongs to an accept
+or frame without an ID waits at a head, because the timeouts last thousands of
+cycles and the reads a few. An ECR comes only when every frame not yet passed belongs to an accept
 in the queue, and every accept in the queue to the current period, which is
 what a period longer than the backlog gives. ``LOOSE_ECR`` drops that
 assumption and shows the open case under ECR and the Level-1 ID wrap.
@@ -712,6 +730,9 @@ assumption and shows the open case under ECR and the Level-1 ID wrap.
    * - message 7
      - a frame counts only when the follower is exactly at its end
      - no deadlock
+   * - message 8
+     - a frame without an ID is classified by its ID field
+     - candidate has an ID
    * - message ``LOOSE_ECR``
      - a period shorter than the backlog
      - good candidate belongs to E
@@ -736,6 +757,9 @@ assumption and shows the open case under ECR and the Level-1 ID wrap.
    * - pipeline 7
      - a pass is never chosen
      - no deadlock
+   * - pipeline 8
+     - a frame with *L* = 0 is classified by its ID field
+     - kept frame is not a frame of E
 
 Findings
 ~~~~~~~~
@@ -767,10 +791,13 @@ pipeline model lets the router take or release in one cycle, never both, and
 its followers catch up before the next accept, so neither fault could show
 there.
 
-The figures below come from ``make -f murphi/model.mk model
-MODEL_BUILD=build/h2_select/murphi MODEL_THREADS=4`` and ``make -f
-murphi/model.mk model-broken`` with the same settings, on the models of this
-revision, on a 15-core machine shared with other builds.
+Fault 8 of each model gives a trace in which a record with *L* = 0 whose ID
+field equals E is taken as a damaged candidate. The unit bench replays the case
+as ``lost_before_h0``.
+
+The figures below come from ``make -f murphi/model.mk model MODEL_THREADS=4``
+and ``make -f murphi/model.mk model-broken`` with the same setting, on the
+models of this revision, on a 15-core machine shared with other builds.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -780,15 +807,15 @@ revision, on a 15-core machine shared with other builds.
      - Rules fired
      - Time
    * - ``selector_msg``
-     - 17,680,496
-     - 184,536,796
-     - 205 s
+     - 19,510,800
+     - 203,257,008
+     - 234 s
    * - ``selector_pipe``
-     - 2,623,896
-     - 18,205,406
-     - 60 s
+     - 3,326,899
+     - 23,240,246
+     - 94 s
 
-Every one of the fifteen planted faults was caught, after 168 to 45,871
+Every one of the seventeen planted faults was caught, after 214 to 29,440
 states.
 
 Test cases

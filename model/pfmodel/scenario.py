@@ -620,6 +620,9 @@ class Selector:
         """'good', a damaged outcome, 'newer' or 'skip' for a record at the head."""
         record = item.record
         expected = self.ids[index]
+        # A frame that ended before H0 has L = 0 and carries no ID
+        if record.length == 0:
+            return "skip"
         if not record.good:
             if record.l1id != expected:
                 return "skip"

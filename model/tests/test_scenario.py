@@ -3,7 +3,7 @@
 import pytest
 
 from pfmodel import board, cases, scenario as sc
-from pfmodel.formats import Cluster
+from pfmodel.formats import Cluster, FrameRecord
 from pfmodel.generator import Event
 
 EMPTY = Event([], [], [])
@@ -240,6 +240,23 @@ def test_header_fault_on_both_copies_times_out():
     triggers[0].faults = {3: "l1id", 19: "l1id"}
     outcome = run(triggers)
     assert outcome.selections[0][3] == (board.LATE, board.LATE)
+    words = [w for _, w in outcome.results[0].fragment]
+    assert words[10:13] == [(1 << 2) | (1 << 3), 1 << 3, (1 << 3) | (1 << 19)]
+
+
+def test_frame_without_an_id_is_skipped(monkeypatch):
+    lane_record = sc.lane_record
+
+    # both copies of link 3 end the frame of accept 0 before H0, so R0 carries ID 0 = E
+    def record(words, link, room=sc.RING_DEPTH - 1):
+        if link == 3 and words[0] == 0:
+            return FrameRecord(l1id=0, lost=True), []
+        return lane_record(words, link, room)
+
+    monkeypatch.setattr(sc, "lane_record", record)
+    outcome = run([trigger(200, 250), trigger(5000, 5050)])
+    assert [sel[3] for sel in outcome.selections] == [(board.LATE, board.LATE),
+                                                      (board.GOOD, board.GOOD)]
     words = [w for _, w in outcome.results[0].fragment]
     assert words[10:13] == [(1 << 2) | (1 << 3), 1 << 3, (1 << 3) | (1 << 19)]
 

@@ -589,8 +589,9 @@ module lane_receiver #(
       end
     end
 
-    // Keep the counts of the objects written, taken where writing stops
-    if (!stopped && (stop_cut || frame_end)) begin
+    // Keep the counts of the objects written, taken where writing stops. Leave them while
+    // a record is written, because a frame that ends then is not the frame of that record.
+    if (!stopped && (stop_cut || frame_end) && ring.state != LAST && !pointers_swapped) begin
       clusters_kept <= clusters_next;
       tracks_kept <= tracks_next;
     end
@@ -628,7 +629,7 @@ module lane_receiver #(
         end
       RESERVE: begin
         pointer_step = 1'b1;
-        ring_next.state = OPEN;
+        ring_next.state = ring_end ? LAST : OPEN;
       end
       OPEN: begin
         if (write_q) pointer_step = 1'b1;
@@ -655,8 +656,10 @@ module lane_receiver #(
         ring_next.state = IDLE;
     endcase
 
-    // A frame that ends before the ring takes it finds the lane idle at the check above
+    // Drop a waiting frame that a K27.7 replaces before the check above. A frame that ends
+    // otherwise before the ring takes it finds the lane idle there.
     if (start_frame) ring_next.start_pending = 1'b1;
+    if (start_frame && ring.start_pending) drop_event = 1'b1;
   end
 
   assign hold_follower = ring.state == HEAD || ring.state == TAIL;
@@ -677,7 +680,7 @@ module lane_receiver #(
     else if ((release_q || (ring.state == LAST && t0_written)) && received_words == 8'd1 && !header_seen)
       level1_id <= word_shift;
 
-    if (ring.state == OPEN && ring_end) begin
+    if ((ring.state == RESERVE || ring.state == OPEN) && ring_end) begin
       t0_written <= write_t0;
       {rec_lost, rec_cut, rec_code, rec_truncated, rec_no_t0, rec_t0} <=
         {end_lost || !in_frame, cut_seen || stop_cut, end_code, truncated_seen, end_no_t0, end_t0};

@@ -191,7 +191,7 @@ module link_selector #(
   end
 
   // Register what R1 tells, and act on it in the next cycle
-  logic       r1_here, frame_bad, stays, length_fits;
+  logic       r1_here, frame_bad, no_id, stays, length_fits;
   logic [9:0] beyond_r1, frame_pos;
   hold_t      found;
 
@@ -200,14 +200,14 @@ module link_selector #(
   assign r1_here     = data_here && fetch_r1;
   assign beyond_r1   = commit_sel - own_addr;
   assign length_fits = beyond_r1[7:0] > r1.length;
-  assign frame_bad   = r1.crc_error || r1.code_error || r1.size_error || id_lost || id_cut;
+  assign no_id       = r1.length == '0;
+  assign frame_bad   = r1.crc_error || r1.code_error || r1.size_error || id_lost || id_cut || no_id;
 
+  // Never take a frame with L = 0 for E, because it ended before H0 and carries no ID
   always_comb begin
     found = NOTHING;
-    if (id_equal && frame_bad)
-      found = DAMAGED_CANDIDATE;
-    else if (id_equal)
-      found = CANDIDATE;
+    if (id_equal && !no_id)
+      found = frame_bad ? DAMAGED_CANDIDATE : CANDIDATE;
     else if (id_newer && !frame_bad)
       found = NEWER;
   end

@@ -282,6 +282,29 @@ def build(frames, link):
     stream.idle(40)
     stream.mark("restart")
 
+    # K27.7 twice before a whole frame: the first frame is committed as lost with L = 0
+    # and ID 0. The first and third tries differ by one symbol, so the second K27.7 comes
+    # three cycles after the first in one and two in the other, in either reservation cycle.
+    words = frame_words(frames[4][1])
+    for gap in (40, 41, 40):
+        stream.values([K27_7])
+        stream.record(*cut_record(words, 0, lost=1))
+        stream.frame(words)
+        stream.idle(gap)
+    stream.mark("empty_frame")
+    stream.idle(200)
+
+    # K27.7 twice inside a frame: the frame of the first waits while the ring writes the
+    # record of the frame it ended, so the second replaces it and it is dropped and counted
+    values = long[1]
+    stream.values(values[:21])
+    stream.record(*cut_record(frame_words(values), 20, lost=1))
+    stream.values([K27_7])
+    stream.dropped += 1
+    stream.frame(words)
+    stream.idle(40)
+    stream.mark("replaced")
+
     # mask set in the middle of a frame, a masked frame, then the mask cleared. The mask
     # takes a few symbols to reach the lane, so the frame ends within a range of lengths.
     values = long[2]

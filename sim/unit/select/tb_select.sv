@@ -710,10 +710,11 @@ module tb_select;
       int          f = ring_seq[r][ref_index[r]];
       logic [23:0] d = frames[f].id - e;
       int          flags = frames[f].flags;
+      bit          no_id = frames[f].length == 0;
       if (flags & (F_CRC | F_CODE)) ref_count[s][2]++;
       if (flags & F_SIZE) ref_count[s][3]++;
       if (flags & (F_CUT | F_LOST | F_TRUNCATED)) ref_count[s][4]++;
-      if (frame_good(f)) begin
+      if (frame_good(f) && !no_id) begin
         if (d == 0) ref_hold[r] = HOLD_CANDIDATE;
         else if (d <= w) ref_hold[r] = HOLD_NEWER;
         else begin
@@ -721,7 +722,7 @@ module tb_select;
           ref_count[s][0] += planted("count") ? 2 : 1;
           ref_sticky_copy[r]++;
         end
-      end else if (d == 0) begin
+      end else if (d == 0 && !no_id) begin
         ref_hold[r] = HOLD_DAMAGED;
         ref_kind[r] = (flags & (F_CRC | F_CODE)) ? OUTCOME_CRC
                       : (flags & F_SIZE) ? OUTCOME_SIZE : OUTCOME_CUT;
@@ -868,6 +869,7 @@ module tb_select;
     e = accept_queue[0].l1id;
     w = newest_l1id - e;
     d = frames[f].id - e;
+    if (frames[f].length == 0) return 1'b0;
     return frame_good(f) ? d <= w : d == 0;
   endfunction
 
@@ -2265,6 +2267,7 @@ module tb_select;
     id = take_id();
     push_accept(id);
     void'(send(0, 24'h0, 10, F_LOST, 0, -1));
+    void'(send(1, 24'h0, 10, F_LOST, 0, -1));
     void'(send(0, id, 8, 0, 20));
     void'(send(1, id, 8, 0, 60));
     send_normal(1, id);
@@ -2289,15 +2292,19 @@ module tb_select;
     void'(normal_event());
     wait_idle();
 
-    expect_entry(0, 0, 1, OUTCOME_CUT, OUTCOME_GOOD);
+    // Check the kept frames and the skipped ones
+    expect_entry(0, 0, 0, OUTCOME_GOOD, OUTCOME_GOOD);
     expect_entry(1, 0, 0, OUTCOME_GOOD, OUTCOME_GOOD);
-    expect_entry(4, 0, 0, OUTCOME_CUT, OUTCOME_DOWN, 1'b1);
+    expect_entry(4, 0, 0, OUTCOME_GOOD, OUTCOME_DOWN);
     expect_entry(5, 0, 0, OUTCOME_GOOD, OUTCOME_GOOD);
-    if (entry_log.size() > 8)
-      check(entry_log[8].clusters == 0 && entry_log[8].tracks == 0,
-            $sformatf("empty frame kept as %s", entry_text(entry_log[8])));
-    check(rtl_count[0][0] == 2, $sformatf("selector 0 skipped %0d stale frames, wanted 2", rtl_count[0][0]));
-    end_test(entry_log.size() > 8 ? {", kept ", entry_text(entry_log[8])} : "");
+    foreach (entry_log[k])
+      if (k == 0 || k == 8)
+        check(entry_log[k].clusters == 6 && entry_log[k].tracks == 2,
+              $sformatf("event %0d kept as %s", k / SELECTORS, entry_text(entry_log[k])));
+    check(rtl_count[0][0] == 0 && rtl_count[0][1] == 3,
+          $sformatf("selector 0 skipped %0d stale and %0d damaged frames, wanted 0 and 3",
+                    rtl_count[0][0], rtl_count[0][1]));
+    end_test($sformatf(", %0d frames without an ID skipped", rtl_count[0][1]));
   endtask
 
   // Counterexample cases of the protocol models
