@@ -109,7 +109,9 @@ runs are described in the verification chapters and in ``runs/``.
        than the largest frame (244 words).
      - Back-to-back maximum-occupancy events with a busy reaction delay and no
        overflow.
-     - open: fails in the selector bench with two frames after busy (listed miss)
+     - open: ``busy_headroom_max`` at the top level (four accepts after
+       BUSY) cuts event 8 at 61 of 118 words on all 30 lanes and writes no
+       frame of events 9 and 10 (listed miss)
    * - DR-10
      - read_slang flattens the hierarchy and opt_merge merges identical
        flip-flops, so keep on the wires left one flip-flop per protected bit.
@@ -188,7 +190,8 @@ runs are described in the verification chapters and in ``runs/``.
        next ECR, as after a clock loss.
      - Bunch-domain reset alone in mid-traffic: no fragment until the ECR,
        then fragments that match the model.
-     - open: the timing bench passes a bunch-domain and a link-domain reset alone; the top-level reset run does not exist yet
+     - closed: ``reset_bunch``, ``resync_masked_reset``,
+       ``resync_masked_clock`` and ``resync_inflight`` pass at the top level
    * - SR-04
      - Core regions followed the source link, so a track at φ_vtx 44° bending
        10° to φ_face 54° was linked in region 0, where the cluster at 58° is

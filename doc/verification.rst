@@ -1793,33 +1793,39 @@ files were also damaged on purpose:
 Bunch reset during a fragment build
 """""""""""""""""""""""""""""""""""
 
-``reset_bunch`` is a listed miss on the current RTL (81 passed, 8 failed). Its
-reset now arrives while the builder is still emitting fragment 6, where on the
-RTL of commit ``519ff05`` it cut that fragment on the output link. The builder
-abandons the fragment after releasing the blocks of regions 0 to 6 and sends
-no further release, as the builder chapter says. The timing chapter has the
-router and the engines discard what they hold on ``resync``, but neither unit
-has that input. Engine 7 therefore keeps its block of event 6 and the router
-keeps the event's status record, so every fragment after the resuming ECR is
-built from the previous event's region 7 block. That block fails its Level-1
-ID check and goes out as a bare header with S0 bit 19 set, which makes each of
-the six fragments after the ECR 12 to 34 words short. The status record is
-also one event behind, which this case cannot show because every status is
-clean. The fix needs a ``resync`` input on the router and the engines that
-empties their staging banks, blocks and status FIFO.
+``reset_bunch`` passes (104 passed, 0 failed). Its reset arrives while the
+builder is still emitting fragment 6. The builder abandons the fragment and
+sends no further block release, and on ``resync`` the router drops its status
+records and the engines drop their blocks, so the six fragments after the
+resuming ECR match the model. Before the router and the engines took
+``resync``, engine 7 kept its block of event 6 and every fragment after the
+ECR carried the previous event's region 7 block as a bare header (81 passed,
+8 failed).
 
-.. list-table:: Fragments of ``reset_bunch`` after the ECR
-   :header-rows: 1
+The three ``resync_*`` runs cover the same discard with a full output FIFO,
+with a clock stop and with maximum-occupancy events in flight. On the RTL
+before that change each gave no fragment after the ECR (71 passed and 1
+failed, 61 and 1, 77 and 1). They now pass with 100, 87 and 106 checks.
 
-   * - Fragment
-     - Words (model 257)
-     - Region 7 block
-   * - 8
-     - 226
-     - event 6, bare header
-   * - 9 to 13
-     - 244, 223, 232, 226, 245
-     - the event before, bare header
+Forwarded clocks and status
+"""""""""""""""""""""""""""
+
+Every run checks that no change of UD, UCTRL_N or UWEN_N comes within a
+quarter bunch period (6.237 ns) of a UCLK rising edge while URESET_N is high,
+and reports the edges, the changes and the closest distance. Runs with
+``+spy`` check both SRAM_CLK lines in the same way against the address,
+control and driven DQ pins. With UCLK forwarded in phase the check failed in
+every run (changes 0.000 ns after the edge). The closest change is now
+12.474 ns. An SRAM clock forwarded without inversion, planted once by hand,
+gave 2,218 changes within 2.495 ns.
+
+20 µs after the power-on reset, and in the hold after every bunch or link
+reset, STATUS bit 0 must be clear and counter 0x0053 must read 0. With the
+synchronizer that reset the clock state to lost, every run failed with STATUS
+0x000003BD and 0x0053 = 1. ``reset_link_cycles`` reads ENGINE_CYCLES in the
+hold after a link reset (73 to 134 before ``last_cycles`` had a reset, 0 now),
+and ``heavy_region`` reads 3,150 cycles from region 3 (1,102, cut to 11 bits,
+before).
 
 Planted bugs
 ------------

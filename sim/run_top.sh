@@ -60,6 +60,9 @@ long_runs=(
   "link_outage          tests/cases/link_outage      parallel-pipe +busy_limit=1.0"
   "link_masked          tests/cases/link_masked      parallel"
   "ring_fill            tests/cases/ring_fill        parallel"
+  "id_less_first        tests/cases/id_less_first    parallel"
+  "reset_link_cycles    tests/cases/reset_link_cycles parallel"
+  "heavy_region         tests/cases/heavy_region     parallel"
   "ram_single           tests/cases/nominal          parallel +spy +ram_errors=single"
   "ram_double           tests/cases/nominal          parallel +ram_errors=double"
   "ram_double_length    tests/cases/nominal          parallel +ram_errors=double_length"
@@ -76,6 +79,10 @@ long_runs=(
   "dp_live_3            tests/cases/nominal          parallel +dp_flips=3 +dp_live"
   "dp_live_4            tests/cases/nominal          parallel +dp_flips=4 +dp_live"
   "dp_live_5            tests/cases/nominal          parallel +spy +dp_flips=5 +dp_live"
+  "resync_masked_reset  tests/cases/resync_masked_reset parallel +busy_reaction=4 +busy_gate +resync_checks"
+  "resync_masked_clock  tests/cases/resync_masked_clock parallel +busy_reaction=4 +busy_gate +resync_checks"
+  "resync_inflight      tests/cases/resync_inflight  parallel +resync_checks"
+  "busy_headroom_max    tests/cases/busy_headroom_max parallel +busy_reaction=4 +no_cut"
 )
 outage_runs=(
   "link_outage_long     $out/cases/link_outage_long  parallel-pipe +busy_limit=1.0"

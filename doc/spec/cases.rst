@@ -194,11 +194,18 @@ Metadata
    * - ``stalls``, ``host_writes``
      - number of lines in ``lff.txt`` and ``host.txt``
    * - ``slowest_engine``, ``cycle_budget``
-     - largest cycle count in ``cycles.txt``, and 721
+     - largest cycle count in ``cycles.txt``, and 721 (4,095 in
+       ``heavy_region``, whose one event is not at the trigger rate)
    * - ``skew_timeout``, ``event_timeout``
      - SKEW_TIMEOUT and EVENT_TIMEOUT as written, in ticks
    * - ``resets``
      - number of lines in ``resets.txt``, only in the reset cases
+   * - ``copies_skipped``
+     - lanes that skip a damaged frame of their own, whose copy sticky bits
+       the bench then expects
+   * - ``engine_reads``
+     - 1 where the bench reads ENGINE_CYCLES in the hold after a link reset
+       and expects 0
 
 Rules the generator keeps
 -------------------------
@@ -434,6 +441,44 @@ The short set is the CI set of the top-level bench (``ci`` 1 in
      - DR-17
      - both lanes of link 5 lost for 100,000 accepts at 100 kHz, as
        ``link_outage``. Generated on demand, not committed.
+
+   * - ``resync_masked_reset``, ``resync_masked_clock``
+     - no
+     - SR-03
+     - every lane masked (27-word fragments), LFF_N held low and accepts 20 to
+       30 crossings apart until BUSY rises and four more, then a bunch-domain
+       reset (SOFT_RESET bit 0) or a 20 µs stop of TTC_CLK. After LFF_N is
+       released and STATUS bit 6 is set, an ECR and six accepts 100
+       crossings apart must give exactly six fragments, with BUSY held only
+       until the ECR.
+   * - ``resync_inflight``
+     - no
+     - SR-03
+     - aligned lanes and a bunch-domain reset while three maximum-occupancy
+       events are in the selectors, router, engines and builder. Every
+       fragment after the resuming ECR matches the model.
+   * - ``busy_headroom_max``
+     - no
+     - DR-09
+     - back-to-back maximum-occupancy accepts with link 0 held back 4,200
+       slots, so nothing is released, four accepts after BUSY rises and none
+       beyond. The bench requires every copy good (``+no_cut``).
+   * - ``id_less_first``
+     - no
+     - the lane and selector chapters
+     - every lane of both copies sends K27.7, K27.7 and then the whole frame
+       of the first accept after the ECR. The fragment of Level-1 ID 0 is the
+       fragment of the clean frames.
+   * - ``reset_link_cycles``
+     - no
+     - the register map
+     - a link-domain reset after three events, with ENGINE_CYCLES read in the
+       hold and required to be 0.
+   * - ``heavy_region``
+     - no
+     - the engine chapter
+     - region 3 holds 120 and 110 core clusters and 250 tracks, 3,150 cycles
+       in the model, read back through ENGINE_CYCLES.
 
 Every case except ``both_copies_long`` and ``link_outage_long`` is committed,
 about 8 MB in all. The short set needs the top-level bench's list of short

@@ -6,7 +6,7 @@ import random
 import sys
 import time
 
-from . import board, generator, spy, tables, scenario as sc
+from . import board, generator, spy, tables, enc8b10b as code, scenario as sc
 from .formats import Cluster, Staged, Track
 from .generator import Event, Truth
 
@@ -680,6 +680,198 @@ def case_ring_fill(seed=2828):
                        % RING_LINK, seed, triggers, event_timeout=255)
 
 
+RESYNC_EXT_L1ID = 0x29000000
+ALL_LANES = 0xFFFFFFFF
+BUSY_PHASE_ACCEPTS = 220
+
+
+def busy_phase_bcs(rng, count, start=200):
+    """Accepts 20 to 30 crossings apart, clear of the BCR crossings."""
+    bcs, bc = [], start
+    for _ in range(count):
+        bc += rng.randint(20, 30)
+        if bc % sc.ORBIT == 0:
+            bc += 1
+        bcs.append(bc)
+    return bcs
+
+
+def resume_bcs(ecr, count=6, gap=100):
+    return [bc + (1 if bc % sc.ORBIT == 0 else 0) for bc in range(ecr + gap, ecr + gap * (count + 1), gap)]
+
+
+def _resync_masked(name, description, seed, clock):
+    """Every lane masked and LFF_N low until BUSY, then a bunch-domain loss and a resume at ECR.
+
+    The bench sends the accepts of the busy phase until BUSY rises and four more.
+    """
+    rng = random.Random(seed)
+    busy = busy_phase_bcs(rng, BUSY_PHASE_ACCEPTS)
+
+    # Keep the model's quiet time ahead of the loss, then resume after the next BCR
+    loss = busy[-1] + sc.QUIET_BEFORE_LOSS
+    if loss % sc.ORBIT == 0:
+        loss += 1
+    back = loss + 800 if clock else loss
+    release = back + 1000
+    ecr = max(back + 6000, (back // sc.ORBIT + 1) * sc.ORBIT + 500)
+    bcs = busy + resume_bcs(ecr)
+    events = [manual_event([], []) for _ in bcs]
+    scenario = sc.Scenario(name, description, seed, make_triggers(rng, events, bcs),
+                           config=board.Config(lane_mask=ALL_LANES), ext_l1id=RESYNC_EXT_L1ID,
+                           ecrs=[ecr], stalls=[(0, release)])
+    if clock:
+        scenario.outages = [(loss, back)]
+        scenario.align_margin = 4000
+    else:
+        scenario.resets = [(loss, "bunch")]
+    return scenario
+
+
+def case_resync_masked_reset(seed=2929):
+    return _resync_masked("resync_masked_reset",
+                          "bunch reset with the output FIFO at BUSY, every lane masked", seed, False)
+
+
+def case_resync_masked_clock(seed=2929):
+    return _resync_masked("resync_masked_clock",
+                          "bunch clock lost for 20 us with the output FIFO at BUSY, every lane masked",
+                          seed, True)
+
+
+def case_resync_inflight(seed=3131):
+    """A bunch reset while three maximum-occupancy events, 300 crossings apart, are still in flight."""
+    rng = random.Random(seed)
+    gen = generator.Generator(seed)
+    before = poisson_bcs(rng, 4)
+    reset = before[-1] + 1900
+    large = [reset - 1300, reset - 1000, reset - 700]
+    resume = reset + 10000
+    after = poisson_bcs(rng, 6, start=resume + 20)
+    events = [generator.nominal_event(gen) for _ in before]
+    events += [generator.maximum_event(gen, balanced=True) for _ in large]
+    events += [generator.nominal_event(gen, mode="jet" if i % 2 else "uniform") for i in range(len(after))]
+    return sc.Scenario("resync_inflight", "bunch reset with three maximum-occupancy events in flight",
+                       seed, make_triggers(rng, events, before + large + after),
+                       ext_l1id=RESYNC_EXT_L1ID, ecrs=[resume], resets=[(reset, "bunch")])
+
+
+HEADROOM_ACCEPTS = 11
+HEADROOM_GAP = 300
+HEADROOM_HOLD_SLOTS = 4200
+
+
+def case_busy_headroom_max(seed=3232):
+    """Maximum-occupancy frames back to back until BUSY, and four accepts after it.
+
+    Link 0 is held back, so that no event is released while the frames after BUSY
+    arrive. The other rings pass 768 entries in the seventh frame, about 230
+    crossings after its accept and 70 before the next one.
+    """
+    rng = random.Random(seed)
+    gen = generator.Generator(seed)
+    events = [generator.maximum_event(gen, balanced=True) for _ in range(HEADROOM_ACCEPTS)]
+    triggers = make_triggers(rng, events, regular_bcs(HEADROOM_ACCEPTS, gap=HEADROOM_GAP))
+    triggers[0].delays = {HOLD_LINK: HEADROOM_HOLD_SLOTS, 16 + HOLD_LINK: HEADROOM_HOLD_SLOTS}
+    return sc.Scenario("busy_headroom_max", "maximum-occupancy accepts until BUSY and four more",
+                       seed, triggers, event_timeout=128, end_margin=17000)
+
+
+ID_LESS_ACCEPT = 0
+
+
+def case_id_less_first(seed=3030):
+    """Every lane sends K27.7 twice ahead of its frame of the first accept after the ECR.
+
+    The first K27.7 opens a frame that the second one ends before H0, so the lane
+    commits a record without an ID and then the whole frame with a good CRC.
+    """
+    rng = random.Random(seed)
+    events = nominal_events(seed, 3)
+    scenario = sc.Scenario("id_less_first", "a frame without an ID ahead of every frame of Level-1 ID 0",
+                           seed, make_triggers(rng, events, regular_bcs(len(events), gap=1500)))
+    scenario.id_less = [(ID_LESS_ACCEPT, lane) for lane in range(32)]
+    scenario.extra_meta = {"copies_skipped": sum(1 << lane for _, lane in scenario.id_less)}
+    return scenario
+
+
+def add_id_less(outcome):
+    """Put an extra K27.7 one slot ahead of each frame that scenario.id_less names.
+
+    The model runs on the clean frames, and the selector skips a record without an
+    ID, so the expected fragments are those of the clean frames.
+    """
+    scenario = outcome.scenario
+    _, _, accepted, fe_ids, _, _, _, _ = sc.run_timing(scenario)
+    lanes, _ = sc.schedule_lanes(scenario, fe_ids, [item.trigger for item in accepted])
+    if [sc.encode_lane(records) for records in lanes] != outcome.lanes:
+        raise sc.ScenarioError("%s: the lanes cannot be scheduled again" % scenario.name)
+
+    # Start each named frame one slot early with K27.7 in front
+    for trigger, lane in scenario.id_less:
+        slot = outcome.frame_slots[(trigger, lane)][0]
+        records = lanes[lane]
+        position = next(i for i, record in enumerate(records) if record[:2] == (slot, sc.FRAME))
+        if position > 0 and records[position - 1][0] + len(records[position - 1][2]) >= slot:
+            raise sc.ScenarioError("%s: no idle ahead of the frame on lane %d" % (scenario.name, lane))
+        records[position] = (slot - 1, sc.FRAME, [code.K27_7] + records[position][2])
+    outcome.lanes = [sc.encode_lane(records) for records in lanes]
+    return outcome
+
+
+def case_reset_link_cycles(seed=3434):
+    """A link reset after three events and a hold long enough to read every ENGINE_CYCLES."""
+    rng = random.Random(seed)
+    ext_l1id = 0x29000000
+    before = poisson_bcs(rng, 3)
+    reset = before[-1] + 2200
+    resume = reset + 20000
+    after = poisson_bcs(rng, 3, start=resume + 20)
+    writes = [(reset + 19000, REGISTERS["EXT_L1ID"], ((ext_l1id >> 24) + 1) << 24)]
+    triggers = make_triggers(rng, nominal_events(seed, len(before) + len(after)), before + after)
+    scenario = sc.Scenario("reset_link_cycles", "link reset after three events, ENGINE_CYCLES read in the hold",
+                           seed, triggers, ext_l1id=ext_l1id, ecrs=[resume], host_writes=writes,
+                           resets=[(reset, "link")])
+    scenario.extra_meta = {"engine_reads": 1}
+    return scenario
+
+
+HEAVY_REGION = 3
+
+
+def heavy_region_event(config, region=HEAVY_REGION):
+    """120 and 110 core clusters on the region's two links and 250 tracks projected into it.
+
+    The tracks come from the links on either side at pT 16, which bends them 68
+    units into the middle of the region, and ten from the region's own second link.
+    """
+    low = 128 * region
+    clusters = [Cluster(300 + 7 * k, -420 + 7 * k, low + k % 64, k & 1, k & 7) for k in range(120)]
+    clusters += [Cluster(280 + 9 * k, -400 + 7 * k, low + 64 + k % 64, k & 1, 7 - (k & 7))
+                 for k in range(110)]
+    tracks = [_face_track(low + 32 + k % 36, -410 + 7 * k, 16, 1, config) for k in range(120)]
+    tracks += [_face_track(low + 60 + k % 36, -405 + 7 * k, 16, 0, config) for k in range(120)]
+    tracks += [_face_track(low + 70 + k, -300 + 60 * k, 200, 0, config) for k in range(10)]
+    event = manual_event(clusters, tracks)
+    counts = [len(c) + len(t) for c, t in event.link_objects()]
+    faces = {board.project(track, config.bend) >> 7 for track in tracks}
+    if max(counts) > 120 or faces != {region}:
+        raise sc.ScenarioError("heavy_region: objects per link %s, track regions %s" % (counts, faces))
+    return event
+
+
+def case_heavy_region(seed=3535):
+    rng = random.Random(seed)
+    config = board.Config()
+    scenario = sc.Scenario("heavy_region", "one region with 230 core clusters and 250 tracks, eleven passes",
+                           seed, make_triggers(rng, [heavy_region_event(config)], regular_bcs(1)),
+                           config=config)
+    # The region is far above the 721-cycle bar on purpose, so the bound here is the
+    # 12-bit range of ENGINE_CYCLES
+    scenario.extra_meta = {"cycle_budget": 4095}
+    return scenario
+
+
 def case_both_copies_long(seed=1616):
     scenario = case_nominal(seed, 300, name="both_copies_long", ci=False, committed=False)
     scenario.description = "300 nominal events with both copies good"
@@ -720,6 +912,13 @@ BUILDERS = [
     case_link_outage,
     case_link_masked,
     case_ring_fill,
+    case_id_less_first,
+    case_reset_link_cycles,
+    case_heavy_region,
+    case_resync_masked_reset,
+    case_resync_masked_clock,
+    case_resync_inflight,
+    case_busy_headroom_max,
 ]
 
 
@@ -793,6 +992,9 @@ def meta_entries(scenario, totals):
             ("event_timeout", scenario.event_timeout)]
     if scenario.resets:
         meta.append(("resets", len(scenario.resets)))
+    extra = getattr(scenario, "extra_meta", {})
+    meta = [(name, extra.get(name, value)) for name, value in meta]
+    meta += [(name, value) for name, value in sorted(extra.items()) if name not in dict(meta)]
     return meta
 
 
@@ -878,6 +1080,8 @@ def main(argv=None):
             print("skip %s (generated on demand, use --long)" % scenario.name, flush=True)
             continue
         outcome = sc.run(scenario)
+        if getattr(scenario, "id_less", None):
+            outcome = add_id_less(outcome)
         words = write_case(outcome, os.path.join(args.out, scenario.name))
         print("wrote %-24s %4d fragments %7d words, slowest engine %d cycles (%.1f s)"
               % (scenario.name, len(outcome.results), words,

@@ -277,6 +277,70 @@ module tb_output (
       restart_due = 1;
     end
 
+  // UCLK phase against the word pins. The mezzanine samples UD, UCTRL_N and UWEN_N
+  // on the UCLK rising edge, so no change may fall within a quarter bunch period of it.
+  // A change is judged 1 ps late, once URESET_N has settled in its time step, and is
+  // left unjudged while URESET_N is low, because the mezzanine then ignores its inputs.
+  localparam realtime PHASE_MARGIN = tb_pkg::BC_PS * 1ps / 4;
+
+  logic [33:0] word_pins, word_pins_late;
+  realtime     last_rise = -1ns;
+  realtime     last_change = -1ns;
+  bit          rise_sampled = 0;
+  longint      uclk_rises = 0;
+  longint      word_changes = 0;
+  longint      changes_in_reset = 0;
+  int          phase_violations = 0;
+  realtime     closest_change = 1s;
+
+  assign word_pins = {ud, uctrl_n, uwen_n};
+
+  always @(word_pins) word_pins_late <= #1ps word_pins;
+
+  function automatic void phase_fault(realtime distance, string side);
+    phase_violations++;
+    if (phase_violations <= 5)
+      $display("[%0t] word pins changed %0.3f ns %s a UCLK rising edge, within a quarter period (%0.3f ns)",
+               $time, distance / 1ns, side, PHASE_MARGIN / 1ns);
+  endfunction
+
+  always @(posedge uclk) begin
+    uclk_rises++;
+    last_rise = $realtime;
+    rise_sampled = ureset_n === 1'b1;
+    if (rise_sampled && last_change >= 0) begin
+      if ($realtime - last_change < closest_change) closest_change = $realtime - last_change;
+      if ($realtime - last_change < PHASE_MARGIN) phase_fault($realtime - last_change, "before");
+    end
+  end
+
+  always @(word_pins_late) begin
+    realtime changed_at;
+
+    changed_at = $realtime - 1ps;
+    if (ureset_n !== 1'b1) begin
+      changes_in_reset++;
+    end else begin
+      word_changes++;
+      last_change = changed_at;
+      if (rise_sampled && last_rise >= 0) begin
+        if (changed_at - last_rise < closest_change) closest_change = changed_at - last_rise;
+        if (changed_at - last_rise < PHASE_MARGIN) phase_fault(changed_at - last_rise, "after");
+      end
+    end
+  end
+
+  // Report and judge the phase at the end of a run
+  function automatic void check_phase();
+    $display("UCLK phase: %0d rising edges, %0d word changes judged, %0d left unjudged with URESET_N low, closest %0.3f ns",
+             uclk_rises, word_changes, changes_in_reset, closest_change / 1ns);
+    tb_pkg::check(uclk_rises > 0 && word_changes > 0,
+                  $sformatf("UCLK phase: edges and word changes seen (%0d and %0d)", uclk_rises, word_changes));
+    tb_pkg::check(phase_violations == 0,
+                  $sformatf("UCLK phase: %0d word changes within %0.3f ns of a UCLK rising edge",
+                            phase_violations, PHASE_MARGIN / 1ns));
+  endfunction
+
   always @(posedge uclk) begin
     bit    stopped;
     string pin;

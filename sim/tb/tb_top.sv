@@ -721,6 +721,8 @@ module tb_top;
 
   `include "tb_spy_read.svh"
   `include "tb_ram_errors.svh"
+  `include "tb_status.svh"
+  `include "tb_resync.svh"
 
   task automatic run_reset(int index);
     reset_t      item = resets[index];
@@ -829,6 +831,7 @@ module tb_top;
       u_spi.read(ADDR_STATUS, value);
       check(value[6] && value[7], $sformatf("%s: waiting for an ECR with BUSY asserted (STATUS %08h)",
                                            name, value));
+      check_reset_status(name, item.ecr, item.domain == "link");
     end
 
     // The SRAM domain restarts empty: the first fetch after the reset shows the
@@ -888,6 +891,7 @@ module tb_top;
              $time, name, counts_before[0], counts_after[0], counts_before[1], counts_after[1], counts_before[2], counts_after[2], counts_before[3], counts_after[3],
              u_output.cuts - cuts_before, value);
     check(!value[6], $sformatf("%s: not waiting for an ECR after it (STATUS %08h)", name, value));
+    check(!value[0], $sformatf("%s: no clock loss seen (STATUS %08h)", name, value));
     case (item.domain)
       "link": begin
         check(counts_after[0] == u_output.cuts - cuts_before,
@@ -898,9 +902,9 @@ module tb_top;
         check(u_output.ureset_falls > falls_before, "link reset: URESET_N driven low");
       end
       "bunch": begin
-        check(int'(counts_after[0] - counts_before[0]) <= 1,
-              $sformatf("bunch reset: fragments lost grew by %0d, at most the one in progress",
-                        counts_after[0] - counts_before[0]));
+        check(int'(counts_after[0] - counts_before[0]) <= 1 + fragments_held,
+              $sformatf("bunch reset: fragments lost grew by %0d, at most the one in progress and %0d held",
+                        counts_after[0] - counts_before[0], fragments_held));
         check(int'(counts_after[1] - counts_before[1]) == item.held || int'(counts_after[1] - counts_before[1]) == item.held + 1,
               $sformatf("bunch reset: accepts discarded grew by %0d for %0d accepts in the hold and one in the first cycle",
                         counts_after[1] - counts_before[1], item.held));
@@ -999,6 +1003,7 @@ module tb_top;
         if (b != GOOD && !(b == DOWN && lanes_ever_masked[16 + link])) copy_failed[16 + link] = 1;
         if (a != GOOD && b != GOOD) link_failed[link] = 1;
       end
+    copy_failed |= copies_skipped();
     foreach (counts_at_start[i]) begin
       if (!(i inside {COUNT_NEWER_DECIDED, COUNT_SKEW_DECIDED, COUNT_TIMEOUT_DECIDED, COUNT_MISSING_ENTRIES,
                       COUNT_DAMAGED_ENTRIES})) continue;
@@ -1124,9 +1129,10 @@ module tb_top;
     ttc_hold = tables_by_spi;
 
     // Reset, then configure over SPI
-    #(1us);
+    #(2us);
     reset_n = 1'b1;
     #(20us);
+    check_start_status();
     u_output.link_up = 1;
     expect_register(ADDR_BOARD_ID, BOARD_ID, 32'hffffffff, "BOARD_ID");
     expect_register(ADDR_FW_VERSION, FW_VERSION, 32'hffffffff, "FW_VERSION");
@@ -1195,8 +1201,9 @@ module tb_top;
     check(fragments_seen == fragments_expected,
           $sformatf("%0d of %0d fragments arrived by BC %0d, %0d of them lost to a reset",
                     fragments_seen, fragments_expected, bc_end, u_output.fragments_lost));
-    check(u_ttc.accepts_sent == meta("accepts") + held_total,
-          $sformatf("%0d accepts sent, %0d of them held by a reset", u_ttc.accepts_sent, held_total));
+    check(u_ttc.accepts_sent + accepts_removed == meta("accepts") + held_total,
+          $sformatf("%0d accepts sent, %0d of them held by a reset, %0d removed after BUSY", u_ttc.accepts_sent,
+                    held_total, accepts_removed));
     check(u_output.stop_violations == 0,
           $sformatf("%0d words arrived later than two UCLK cycles after LFF_N or LDOWN_N went low",
                     u_output.stop_violations));
@@ -1237,6 +1244,8 @@ module tb_top;
     if ($value$plusargs("busy_limit=%f", busy_limit))
       check(busy_percent < busy_limit, $sformatf("BUSY %0.3f%% below %0.2f%%", busy_percent, busy_limit));
     ram_errors_close();
+    status_close();
+    resync_close();
     finish_run("");
   end
 
