@@ -77,7 +77,9 @@ Protected bits
 --------------
 
 The design must hold at most 5,000 protected bits. The design as built holds
-8,552, so it misses the cap by 3,552 bits.
+8,568 (whole-design synthesis of the RTL of commit ``4be1ab3``, where
+``flow/check_tmr.py`` passed with 710 cells and 25,704 flip-flops that carry
+``tmr_copy``), so it misses the cap by 3,568 bits.
 
 A cell counts as many protected bits as its marker gives:
 
@@ -89,8 +91,11 @@ A cell counts as many protected bits as its marker gives:
 * a ``reset_sync_tmr`` counts its stages, and its voted output counts one more
   bit as a ``tmr_reg``.
 
-The figures come from the whole-design synthesis of the RTL of commit
-``437392e`` with ``flow/synth.tcl`` (Yosys 0.69). ``flow/check_tmr.py``
+The table below comes from the whole-design synthesis of the earlier RTL of
+commit ``437392e`` with ``flow/synth.tcl`` (Yosys 0.69). The design
+holds 16 bits more now, among them the tenth bit of each engine's track
+pointer, the clock-loss detector's two counters and the timing unit's
+registered busy level. ``flow/check_tmr.py``
 passed on that netlist with 706 cells, 8,552 bits and 25,656 flip-flops that
 carry ``tmr_copy``. The markers were read as ``flow/check_tmr.py`` and
 ``flow/unit_cells.py`` read them, and each cell was sorted into a unit by the
