@@ -530,5 +530,6 @@ event without a flag:
        decodes, the pulse registers in front of the counters, the read word
        and the scrub tick counter
 
-No datapath flip campaign has been run yet, so the fraction of datapath
-flip-flops whose upset is detected is not known.
+The sampled flip campaign of the top-level testbench (the ``dp_flips`` and
+``dp_live`` runs) lists the flips that changed a fragment without a flag. The
+fraction of all datapath flip-flops whose upset is detected is not known.

@@ -50,7 +50,7 @@ for file in "${rtl[@]}"; do
 done
 echo "run.sh: building tb_engine in Verilator"
 rm -rf "$out/obj"
-if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal \
+if ! timeout 1200 verilator --binary --timing --assert --timescale 1ns/1ps -Wall -Wno-fatal \
      -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
      --top-module tb_engine -Mdir "$out/obj" -o tb_engine "${rtl[@]}" sim/unit/engine/tb_engine.sv > "$out/build.log" 2>&1; then
   fail "Verilator build, see $out/build.log"

@@ -60,8 +60,9 @@ Other targets: `make lint`, `make synth`, `make pnr SEED=n`, `make bit`,
 `make netlist-smoke` and `make coverage`. `bash sim/run_top.sh long` runs the
 long top-level set.
 
-`.ci/run` on a clean clone of commit `b6ca1aa` with an empty HOME passed in
-15 min 44 s (`ci: 9 passed, 0 failed`, planted bugs 5 caught of 5).
+`.ci/run` on a clean clone of commit `15c4b7b` with an empty HOME passed in
+17 min 36 s while the long set ran beside it (`ci: 9 passed, 0 failed`,
+planted bugs 5 caught of 5).
 
 `build/` holds every product. Each stage is rebuilt when the content of its
 inputs changes. Tests that fail on the design as it stands are listed with
@@ -70,7 +71,7 @@ their causes in `tests/known_misses.txt`; CI fails if a listed test passes.
 ## Status
 
 Every figure below names the run that made it. The area figures come from
-synthesis 8 on the RTL of commit `8d459d7` (`runs/pnr_02_placement.rst`), and
+synthesis 9 on the RTL of commit `4be1ab3` (`runs/synth_09_fixes.rst`), and
 the benches ran on the RTL of the commit named with them.
 
 ### Met
@@ -84,41 +85,50 @@ the benches ran on the RTL of the commit named with them.
   its SPI port and RAM scrubber, and the spy buffer with its SRAM controller.
   Every port has a site and an I/O standard (`flow/lpf/pins.lpf`, from the
   Trellis database).
-- Packing passes: 76,452 of 83,640 logic cells (91%), 69,572 flip-flops (83%),
-  171 of 208 DP16KD, 150 of 156 MULT18X18D, all four PLLs (synthesis 8). The
-  triplication check passes with three flip-flops for each of 8,556 protected
+- Packing passes: 77,094 of 83,640 logic cells (92%), 69,621 flip-flops (83%),
+  171 of 208 DP16KD, 150 of 156 MULT18X18D, all four PLLs (synthesis 9). The
+  triplication check passes with three flip-flops for each of 8,568 protected
   bits, and fails on a netlist built without the protection.
-- Engine and table copy within budget: one engine takes 3,683 logic cells
-  alone against 4,300 and the eight take 28,977 in the whole design against
-  34,400; the two table copies take 939 against 1,600. Router (2,613 of
-  3,600), spy buffer (2,199 of 2,600), timing unit (1,793 of 1,900) and top
-  level (191 of 800) are within budget as well (synthesis 8).
+- Engine and table copy within budget: one engine takes 3,802 logic cells
+  alone against 4,300 and the eight take 29,402 in the whole design against
+  34,400; the two table copies take 1,032 against 1,600. Router (2,629 of
+  3,600), builder (2,919 of 3,200), spy buffer (2,176 of 2,600), timing unit
+  (1,839 of 1,900) and top level (180 of 800) are within budget as well
+  (synthesis 9).
 - Out of context, at a clock a third above each unit's own, on three seeds:
-  engine 102.8, 101.5 and 98.1 MHz (`runs/engine_04_boundary.rst`), selector
-  102 to 103 MHz, table copy 110 to 116 MHz, register bank 111.9, 122.8 and
+  engine 101.3, 100.2 and 99.8 MHz and router 108.3, 103.4 and 104.7 MHz
+  (`runs/synth_09_fixes.rst`), selector 101 to 104 MHz, table copy 110 to
+  116 MHz, register bank 111.9, 122.8 and
   113.3 MHz, timing unit 93.7, 89.1 and 100.8 MHz (96 MHz met on seed 3),
   spy buffer 135.8, 132.5 and 133.7 MHz on the SRAM clock (134 MHz met on
   seed 1) and 107.8 to 115.0 MHz on the link clock.
-- The link selector's rules were model-checked before its RTL (`make model`:
-  the message model with 17.7 million states in 205 s and the pipeline model
-  with 2.6 million states in 60 s, both pass, 15 planted faults caught,
-  `runs/select_02_records.rst`).
+- The link selector's rules were model-checked before its RTL
+  (`runs/select_02_records.rst`). With the rule that a frame without an ID is
+  never a candidate, `make model` on the RTL of `4be1ab3` gives the message
+  model 19.5 million states in 234 s and the pipeline model 3.3 million in
+  94 s, both pass, and 17 planted faults are caught.
 - Top-level testbench against the model: the short set passes 8 of 8 in CI
   (nominal 108 checks, nominal_spy 120, max_balanced 72, short_frames 80
   with clock drift, output_stall 88, reset_link_left 122, skew_beyond 84,
-  header_crc 88). On the RTL of `c92658b` the long set of 48 runs gives 42
-  passes and 6 listed misses (`bash sim/run_top.sh long`, 12 runs at a time,
-  `run_top: 6 listed misses`, `42 passed, 0 failed`): both_copies_long
-  (300 events at 100 kHz with BUSY under 1%, 669 checks), max_worst, the
-  three tie skews, bend_boundary, trigger_type, crc_single and crc_dual,
-  lane_loss_permanent and lane_loss_transient, masked_lanes, clock_loss and
-  clock_loss_host, ecr_in_flight, limits, nominal_flips, the link, left,
-  right and SRAM domain resets, both tables over SPI, skew_inside,
-  stale_ecr, link_outage (100 events with both lanes down), link_masked,
-  ring_fill, short_frames_serial, output_stall_random, the RAM error runs
-  and the datapath flip runs pass, and nominal_spy_full reads every spy
-  record back over SPI (120 checks). The misses are reset_bunch,
-  ram_double_length and dp_live_1, 2, 4 and 5.
+  header_crc 88). On the RTL of `4be1ab3` (bench of `15c4b7b`) the long set
+  of 55 runs gives 48 passes and 7 listed misses (`bash sim/run_top.sh long`,
+  10 runs at a time, `run_top: 7 listed misses`, `48 passed, 0 failed`):
+  both_copies_long (300 events at 100 kHz with BUSY under 1%, 673 checks),
+  max_worst, the three tie skews, bend_boundary, trigger_type, crc_single
+  and crc_dual, lane_loss_permanent and lane_loss_transient, masked_lanes,
+  clock_loss and clock_loss_host, ecr_in_flight, limits, nominal_flips, the
+  bunch, link, left, right and SRAM domain resets (reset_bunch 104 checks),
+  the three resync runs (a bunch reset or a clock stop with the output FIFO
+  full or maximum-occupancy events in flight, 100, 87 and 106 checks),
+  id_less_first (a frame without an ID ahead of event 0, 78 checks),
+  reset_link_cycles and heavy_region (ENGINE_CYCLES after a link reset and
+  at 3,150 cycles), both tables over SPI, skew_inside, stale_ecr,
+  link_outage (100 events with both lanes down), link_masked, ring_fill,
+  short_frames_serial, output_stall_random, the RAM error runs and the
+  datapath flip runs pass, and nominal_spy_full reads every spy record back
+  over SPI (126 checks). Every run checks the UCLK phase against the output
+  words and the status after each reset. The misses are busy_headroom_max,
+  ram_double_length, dp_flips_4 and dp_live_1, 2, 4 and 5.
 - RAM errors at the top level (RTL of `c92658b`): a single error in each of
   the RAM kinds (lane rings, staging, accumulators, output buffers, track
   payload, tables, bend table, output and length FIFOs, L1A and type FIFOs,
@@ -127,20 +137,23 @@ the benches ran on the RTL of the commit named with them.
   own fragment (`ram_double`, 202 checks); the owner's word survives a scrub
   near its use (`ram_scrub_busy`, 137 checks).
 - Unit benches: every suite of `make test-units` passes or fails only in its
-  listed checks; the engine bench passes 2,272 checks with the pass-boundary
-  events, the lane bench 12,313, the builder 11 scenarios in Verilator and
-  Icarus, the router 1,098.
-- The model: 232 pytest tests pass.
+  listed checks; on the RTL of `4be1ab3` the engine bench passes 6,673
+  checks (512 tracks, scrub collisions, reset and resync sections), the lane
+  bench 12,361, the selector bench 36, the builder 22 in Verilator and
+  Icarus, the router 1,098, the clock core 13 in each simulator (a running
+  TTC_CLK with picosecond jitter on the oscillator's grid is never lost).
+- The model: 248 pytest tests pass, and the 12 tests of the release
+  judgement (`flow/tests`) pass.
 
 ### Open
 
-- **The area plan's caps are missed.** The whole design packs to 76,452
-  logic cells against the cap of 68,000 and holds 8,556 protected bits
-  against the cap of 5,000 (synthesis 8). The lanes take 21,360 cells against
-  11,400 (one receiver 640 against 330 after three attempts,
+- **The area plan's caps are missed.** The whole design packs to 77,094
+  logic cells against the cap of 68,000 and holds 8,568 protected bits
+  against the cap of 5,000 (synthesis 9). The lanes take 21,416 cells against
+  11,400 (one receiver 628 against 330 after three attempts,
   `runs/lane_03_area.rst`, with 106 protected bits against about 40), the
-  selectors 8,117 against 4,800 (two attempts, `runs/select_03_shared.rst`),
-  the builder 3,242 against 3,200 and the register bank 3,445 against 3,400.
+  selectors 8,156 against 4,800 (two attempts, `runs/select_03_shared.rst`)
+  and the register bank 3,767 against 3,400.
   The check is a listed miss in `tests/known_misses.txt`.
 - **No full place and route has completed.** At 94% of the logic cells
   (synthesis 7) the heap placer stopped with `Unable to find legal placement`
@@ -153,17 +166,19 @@ the benches ran on the RTL of the commit named with them.
   with their clock and reset, so no Fmax, hold slack, routed crossing delay,
   placement picture or bitstream exists
   (`runs/pnr_02_placement.rst`). Placement needs the design well below 90%,
-  which the cap of 68,000 would give.
-- The long top-level set: reset_bunch fails (a bunch reset during a fragment
-  build leaves region 7 and the router's status record one event behind,
-  because the router and the engines have no resync input) and is listed.
-  The 100,000-event outage (`bash sim/run_top.sh outage`) was not run.
+  which the cap of 68,000 would give. Synthesis 9 (92%) was not placed. The
+  release target now fails unless the committed seed and one other meet
+  every clock, hold and crossing bound (`flow/pnr_summary.py`), so it fails
+  today.
+- The 100,000-event outage (`bash sim/run_top.sh outage`) was not run.
 - A double error in the length FIFO is used as read by the output link
   (`ram_double_length`, listed). A sampled datapath flip campaign (48
   registers, `dp_flips` and `dp_live` runs, `doc/verification.rst`) found no
-  silent corruption from flips at random times, but 7 silent fragment errors
-  from flips of a value in use, in the router (4), a selector, the builder
-  and the spy capture (listed misses). The scrub's cancel path was not
+  silent corruption from flips at random times until the builder's timing
+  changed (dp_flips_4 now corrupts one word of fragment 0 through the
+  builder's word register, listed), and 7 silent fragment errors from flips
+  of a value in use, in the router (4), a selector, the builder and the spy
+  capture (listed misses). The scrub's cancel path was not
   reached at the top level, because no owner write came within 16 cycles of
   a scrub read.
 - The four-state Icarus run (`make fourstate`) does not compile on the second
@@ -188,10 +203,9 @@ the benches ran on the RTL of the commit named with them.
   announcing 128 or more clusters gives a false size error.
 - A fragment abandoned by the builder is counted in its own counter, which
   the top level leaves open, and not in 0x004E as `doc/interface.rst` says.
-- The selector: a frame lost before H0 of the first frame after an ECR
-  (ID 0, length 0) becomes a cut candidate for E = 0; the corrected-error
-  count rises when an incomplete record is read again; the entry-ID check
-  cannot see a skew that is a multiple of 16 events.
+- The selector: the corrected-error count rises when an incomplete record is
+  read again; the entry-ID check cannot see a skew that is a multiple of 16
+  events.
 - The spy buffer drops a record two words before the spy chapter's limits
   (`unit spy limits`, listed); the tap cannot sustain 1.73 Gb/s when every
   bus word is a single; the first fetch after an SRAM reset is slow; the reset
@@ -212,3 +226,38 @@ the benches ran on the RTL of the commit named with them.
   and the RTL do not.
 - Bench scripts and the two SRAM board models repeat one another
   (`duplicates` lists them).
+- Busy headroom at maximum occupancy (DR-09): with nothing released, four
+  maximum-occupancy accepts after BUSY cut event 8 on all 30 lanes and leave
+  events 9 and 10 unwritten (`busy_headroom_max`, listed), as the selector
+  chapter's arithmetic predicts.
+- The lane receiver's SCLK margin out of context fell to 141.7, 126.3 and
+  141.4 MHz on three seeds (5 to 18% over 120.24 MHz, against the third
+  sought) after the reservation mend (`runs/synth_09_fixes.rst`).
+- The timing receiver budget gives -3.33 ns of hold at the input registers on
+  assumed receiver figures and an estimated clock insertion, because the
+  inputs enter the I/O registers with no delay cell while the clock comes
+  through the DCSC and the global network (timing chapter, Interface timing
+  budget). A DELAYG in zero-hold mode or a falling-edge capture would mend it;
+  neither is built.
+- LFF_N and LDOWN_N enter one input register that feeds the reader directly;
+  a mezzanine clock-to-output above 4.5 ns leaves 0 ns of setup and can make
+  that register metastable (interface page, Output link timing budget).
+  BUSY, RESET_N and URESET_N have no budget and are treated as asynchronous
+  levels.
+- SPI_SCLK is limited to 5 MHz at 45 to 55% duty (register chapter). The
+  testbenches drive it at about 6 MHz, which the simulation allows because it
+  models no I/O delay.
+- The resync level fans out from the timing unit to about 90 next-state bits
+  in each engine and to the router, the builder and the spy capture; this
+  path is untimed in the whole design.
+- A bend-table write while RUN is 0 is applied only when the router is
+  between events, and is otherwise dropped without a count.
+- A K29.7 followed directly by a K27.7, with no K28.5 between, can flag a
+  false CRC error on the finished frame; the lane chapter's framing puts at
+  least two K28.5 between frames.
+- The engine bench is built without `--assert`, so the RTL's own assertions
+  are not checked by it.
+- The pin-test design (`flow/pins/packtest.sh`) misses the SRAM clock on its
+  default seed (67.8 MHz) after the clock-core change and on seed 3 before
+  it; its failing path is the test design's own SRAM control logic routed
+  across the device. It is not part of CI.
