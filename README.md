@@ -255,8 +255,6 @@ the benches ran on the RTL of the commit named with them.
 - A K29.7 followed directly by a K27.7, with no K28.5 between, can flag a
   false CRC error on the finished frame; the lane chapter's framing puts at
   least two K28.5 between frames.
-- The engine bench is built without `--assert`, so the RTL's own assertions
-  are not checked by it.
 - The pin-test design (`flow/pins/packtest.sh`) misses the SRAM clock on its
   default seed (67.8 MHz) after the clock-core change and on seed 3 before
   it; its failing path is the test design's own SRAM control logic routed
