@@ -1919,9 +1919,14 @@ are empty, sets RUN, and sends an ECR and four accepts with their trigger
 types before it reads STATUS.
 
 ``sim/fourstate/control_signals.txt`` lists the checked signals by their path
-below ``pf_top``: BUSY, UCTRL_N, UWEN_N, URESET_N, the SRAM control pins,
-SPI_MISO while SPI_CS_N is low, and the ready and valid signals between the
-units. Each line also names the clock on whose rising edge the signal is
+below ``pf_top``. They are the pins BUSY, UCTRL_N, UWEN_N, URESET_N and UCLK,
+the SRAM control pins and SRAM_CLK, SPI_MISO while SPI_CS_N is low, the valid,
+ready, pop and release signals between the units, the lanes' ring levels
+(``ring_busy``, ``ring_reset``, ``lane_aligned``), the timing unit's levels
+(``resync``, ``waiting_for_ecr``, ``busy_pin``) and the register bank's
+strobes. The read side of the builder's FIFOs is sampled on the bunch clock,
+and ``length_drop`` only while ``length_valid`` is high, because it is a bit of
+the FIFO's output word. Each line also names the clock on whose rising edge the signal is
 sampled and the reset that must be released first. The run stops at the first
 sample that holds X or Z and names the signal. It also fails if one of the
 listed resets is never asserted while RESET_N is low, or never released. Note
@@ -1932,6 +1937,11 @@ If Icarus rejects the RTL, the target prints every file and line that stopped
 the compile, with the source line and the construct, and fails. Icarus ignores
 ``unique`` on a case and warns that an ``always_comb`` with constant selects
 is sensitive to the whole vector. Neither warning is a fault.
+
+The engines' assertions print ``ERROR`` lines at the first rising edge of the
+link clock, 47 ns into the run, because the reset synchronizers set only at
+that edge in simulation. They come before RESET_N is released and are not a
+fault.
 
 To see the check fire you set ``FOURSTATE_FORCE`` to a path below ``pf_top``,
 which is forced to X 10 µs into the run. Icarus rejects a force on a variable
@@ -2034,15 +2044,35 @@ coverage build uses ``--output-split-cfuncs 0``.
 Release checks on the second edition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the RTL of ``d28d639`` the four-state run does not compile. Icarus
-Verilog 13 rejects a part select of a function result in the engine package,
+On the RTL of ``56c424c`` the four-state run did not compile. Icarus
+Verilog 13 rejected a part select of a function result in the engine package,
 an assignment of a whole unpacked array of structures in the engine, a
-variable index into a packed structure member and an enumeration assigned
-from a conditional expression in the table copy, and a member select on an
-element of an unpacked array of structures in the router, and the bench's
-list of control signals still names signals of the first edition
-(``lane_rd_en``, ``lane_rd_valid``). The netlist smoke test and the coverage
-run were not repeated on the second edition.
+variable index into a packed structure member in the table copy, an
+enumeration assigned from a conditional expression in the table copy, the
+lane receiver and the link selector, a member select on an element of an
+unpacked array of structures in the router, and procedural and continuous
+assignments to members of one structure in the router. Each was rewritten in
+a form that Icarus compiles. The list of control signals, which still named
+``lane_rd_en`` and ``lane_rd_valid`` and sampled the builder's read side on
+the link clock, now follows the second edition. After the rewrites the
+engine, router, lane, selector and ring benches give the same output as
+before. The coverage run was not repeated on the second edition.
+
+.. list-table:: Four-state run on the second edition
+   :header-rows: 1
+
+   * - RTL
+     - Closing line
+   * - ``56c424c``
+     - ``fourstate: FAIL, Icarus cannot compile rtl/engine/engine_pkg.sv:86``
+   * - with the rewrites
+     - ``fourstate: PASS, no unknown control output after reset in 80 us``
+       (328,975 samples, 108 words)
+   * - with the rewrites and ``FOURSTATE_FORCE`` on the UWEN_N register
+     - ``fourstate: FAIL, UWEN_N unknown at 10017000 ps``
+   * - with the rewrites and the reset removed from the output link's
+       ``active_reg``
+     - ``fourstate: FAIL, UCTRL_N unknown at 47089000 ps``
 
 Release checks on the first edition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -193,8 +193,7 @@ module cal_table
   always_comb begin
     nx = ctl;
     nx.phase = ctl.phase + 2'd1;
-    for (int engine = 0; engine < 4; engine++)
-      nx.waiting[engine] = (eng_req[engine] || ctl.waiting[engine]) && !issue[engine];
+    nx.waiting = (eng_req | ctl.waiting) & ~issue;
     nx.lookup = {ctl.lookup[4:1], lookup_issue};
     nx.maint = {ctl.maint[2:1], maint_read};
     nx.half = {ctl.half[1], b_half};
@@ -208,7 +207,7 @@ module cal_table
         if (ctl.host_pending) begin
           nx.op = OP_WRITE;
         end else begin
-          nx.op = ctl.readback_next ? OP_READBACK : OP_SCRUB;
+          nx.op = maint_op_t'(ctl.readback_next ? OP_READBACK : OP_SCRUB);
           nx.readback_next = !ctl.readback_next;
         end
       end

@@ -83,7 +83,7 @@ package engine_pkg;
   endfunction
 
   function automatic logic core_rank(input logic [2:0] region, input logic [1:0] rank);
-    return link_of_rank(region, rank)[3:1] == region;
+    return 3'(link_of_rank(region, rank) >> 1) == region;
   endfunction
 
 endpackage

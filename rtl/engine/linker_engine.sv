@@ -527,7 +527,8 @@ module linker_engine
   assign serve_issue = ctl.serve_left != '0 && ctl.serve_phase == 2'd0;
 
   always_ff @(posedge clk)
-    if (copy_now) held <= slot_best;
+    if (copy_now)
+      for (int slot = 0; slot < P; slot++) held[slot] <= slot_best[slot];
 
   engine_pick #(.WIDTH($bits(best_t))) u_serve_pick (
     .select(ctl.serve_index), .words(held), .word(held_pick));

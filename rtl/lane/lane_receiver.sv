@@ -629,7 +629,7 @@ module lane_receiver #(
         end
       RESERVE: begin
         pointer_step = 1'b1;
-        ring_next.state = ring_end ? LAST : OPEN;
+        ring_next.state = ring_state_t'(ring_end ? LAST : OPEN);
       end
       OPEN: begin
         if (write_q) pointer_step = 1'b1;

@@ -243,21 +243,26 @@ module region_router
     assign sel_rd_copy[k] = place[k].copy;
   end
 
+  logic damaged_kept, size_error, crc_error;
+
   // Report the checks that a kept damaged copy failed. Its outcome is CRC (01), SIZE (10)
   // or CUT (11), so a clear bit 1 means CRC and a clear bit 0 means SIZE.
   always_comb begin
     logic [1:0] kept;
-    fresh_head.damaged_kept = 1'b0;
-    fresh_head.size_error = 1'b0;
-    fresh_head.crc_error = 1'b0;
+    damaged_kept = 1'b0;
+    size_error = 1'b0;
+    crc_error = 1'b0;
     for (int k = 0; k < NUM_LINKS; k++) begin
       kept = entry[k].copy ? entry[k].outcome_b[1:0] : entry[k].outcome_a[1:0];
-      fresh_head.damaged_kept |= entry[k].damaged;
-      fresh_head.size_error |= entry[k].damaged && !kept[0];
-      fresh_head.crc_error |= entry[k].damaged && !kept[1];
+      damaged_kept |= entry[k].damaged;
+      size_error |= entry[k].damaged && !kept[0];
+      crc_error |= entry[k].damaged && !kept[1];
     end
   end
 
+  assign fresh_head.damaged_kept = damaged_kept;
+  assign fresh_head.size_error = size_error;
+  assign fresh_head.crc_error = crc_error;
   assign fresh_head.l1id = event_desc.l1id;
 
   always_ff @(posedge clk or posedge rst)
@@ -524,6 +529,10 @@ module region_router
     logic [26:0]      link_data [4];
     read_t            read_entry;
     read_t            read_line [1:LAT];
+    /* verilator lint_off UNUSEDSIGNAL */
+    read_t            read_first;
+    /* verilator lint_on UNUSEDSIGNAL */
+    read_t            read_last;
 
     for (genvar i = 0; i < 4; i++) begin : gen_link
       localparam int LINK = (4 * w + 1 + i) % NUM_LINKS;
@@ -573,7 +582,7 @@ module region_router
     // Lend the address adder to the track reader while it owns one of the links. Word A
     // of object i sits at start + 2i + 3 and word B one above, taken as the carry.
     assign track_here = walk_claimed[w] && !mid;
-    assign read_index = track_here ? track_index : mid ? read_line[1].index : index;
+    assign read_index = track_here ? track_index : mid ? read_first.index : index;
     assign offset = track_here ? track_pos_up : mid ? b_offset : pos_up;
     assign carry = track_here ? track_step == STEP_B : mid;
     assign read_now = walk_issue[w] || mid || (track_here && (track_issue || track_step == STEP_B));
@@ -588,11 +597,15 @@ module region_router
       for (int s = 2; s <= LAT; s++) read_line[s] <= read_line[s-1];
     end
 
+    // Copy the first and last stages out whole before taking their fields, which Icarus needs
+    assign read_first = read_line[1];
+    assign read_last = read_line[LAT];
+
     // Build the word selects from cells, because the mapper spends far more on them
     page_mux #(.WIDTH(27), .SELECT(2)) u_word (
-      .select(read_line[LAT].index), .words(link_data), .word(walk_word[w]));
-    assign walk_link[w] = read_line[LAT].link;
-    assign walk_pos[w] = read_line[LAT].pos;
+      .select(read_last.index), .words(link_data), .word(walk_word[w]));
+    assign walk_link[w] = read_last.link;
+    assign walk_pos[w] = read_last.pos;
   end
 
   assign sel_rd_req = link_read;

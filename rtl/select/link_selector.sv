@@ -207,7 +207,7 @@ module link_selector #(
   always_comb begin
     found = NOTHING;
     if (id_equal && !no_id)
-      found = frame_bad ? DAMAGED_CANDIDATE : CANDIDATE;
+      found = hold_t'(frame_bad ? DAMAGED_CANDIDATE : CANDIDATE);
     else if (id_newer && !frame_bad)
       found = NEWER;
   end

@@ -42,10 +42,15 @@ if [ $status -ne 0 ] || [ ! -f "$out/tb_fourstate.vvp" ]; then
   while IFS= read -r message; do
     file=${message%%:*}
     line=$(echo "$message" | cut -d: -f2)
-    case "$message" in
+    case "$(grep -F "$file:$line:" "$out/compile.log")" in
       *base_index.size*) construct="member select on an element of an unpacked array of packed structs" ;;
       *"Array slices"*) construct="slice of an unpacked array in a port connection or continuous assignment" ;;
       *"multiple drivers"*) construct="continuous assignments to separate members of one array element" ;;
+      *"explicit cast"*) construct="enumeration assigned from a conditional expression" ;;
+      *"doesn't match the context type"*) construct="assignment of a whole unpacked array" ;;
+      *"must be constant here"*|*"not allowed in a constant expression"*)
+        construct="variable index into a member of a packed structure" ;;
+      *"also continuously assigned"*) construct="procedural and continuous assignments to members of one structure" ;;
       *) construct="" ;;
     esac
     echo "  $message"
