@@ -2058,6 +2058,15 @@ the link clock, now follows the second edition. After the rewrites the
 engine, router, lane, selector and ring benches give the same output as
 before. The coverage run was not repeated on the second edition.
 
+The netlist smoke test on synthesis 9 (RTL of ``4be1ab3``, 56,804 LUT4 cells)
+first failed to build, because the table copies' block RAMs now sit below
+``u_ram`` and the bench's table backdoor named the old paths. With the paths
+mended it passes: ``netlist-smoke: PASS, nominal: 91 passed, 0 failed
+(1353 s)``, after a 720 s build, with every lane aligned at 1.411 ms against
+1.426 ms in the RTL run. It makes 91 checks against the RTL run's 112,
+because the checks that read the design's hierarchy are left out under
+``TB_NETLIST``.
+
 .. list-table:: Four-state run on the second edition
    :header-rows: 1
 

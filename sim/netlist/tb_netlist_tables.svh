@@ -13,15 +13,15 @@
 
   function automatic logic [71:0] netlist_cal_read(int copy, int row);
     if (copy == 0)
-      return {u_dut.\gen_table[0].u_cal_table.gen_tile[3].u_ebr .mem[row], u_dut.\gen_table[0].u_cal_table.gen_tile[2].u_ebr .mem[row],
-              u_dut.\gen_table[0].u_cal_table.gen_tile[1].u_ebr .mem[row], u_dut.\gen_table[0].u_cal_table.gen_tile[0].u_ebr .mem[row]};
-    return {u_dut.\gen_table[1].u_cal_table.gen_tile[3].u_ebr .mem[row], u_dut.\gen_table[1].u_cal_table.gen_tile[2].u_ebr .mem[row],
-            u_dut.\gen_table[1].u_cal_table.gen_tile[1].u_ebr .mem[row], u_dut.\gen_table[1].u_cal_table.gen_tile[0].u_ebr .mem[row]};
+      return {u_dut.\gen_table[0].u_cal_table.u_ram.gen_tile[3].u_ebr .mem[row], u_dut.\gen_table[0].u_cal_table.u_ram.gen_tile[2].u_ebr .mem[row],
+              u_dut.\gen_table[0].u_cal_table.u_ram.gen_tile[1].u_ebr .mem[row], u_dut.\gen_table[0].u_cal_table.u_ram.gen_tile[0].u_ebr .mem[row]};
+    return {u_dut.\gen_table[1].u_cal_table.u_ram.gen_tile[3].u_ebr .mem[row], u_dut.\gen_table[1].u_cal_table.u_ram.gen_tile[2].u_ebr .mem[row],
+            u_dut.\gen_table[1].u_cal_table.u_ram.gen_tile[1].u_ebr .mem[row], u_dut.\gen_table[1].u_cal_table.u_ram.gen_tile[0].u_ebr .mem[row]};
   endfunction
 
   task automatic netlist_cal_write(int row, logic [71:0] word);
-    {u_dut.\gen_table[0].u_cal_table.gen_tile[3].u_ebr .mem[row], u_dut.\gen_table[0].u_cal_table.gen_tile[2].u_ebr .mem[row],
-     u_dut.\gen_table[0].u_cal_table.gen_tile[1].u_ebr .mem[row], u_dut.\gen_table[0].u_cal_table.gen_tile[0].u_ebr .mem[row]} = word;
-    {u_dut.\gen_table[1].u_cal_table.gen_tile[3].u_ebr .mem[row], u_dut.\gen_table[1].u_cal_table.gen_tile[2].u_ebr .mem[row],
-     u_dut.\gen_table[1].u_cal_table.gen_tile[1].u_ebr .mem[row], u_dut.\gen_table[1].u_cal_table.gen_tile[0].u_ebr .mem[row]} = word;
+    {u_dut.\gen_table[0].u_cal_table.u_ram.gen_tile[3].u_ebr .mem[row], u_dut.\gen_table[0].u_cal_table.u_ram.gen_tile[2].u_ebr .mem[row],
+     u_dut.\gen_table[0].u_cal_table.u_ram.gen_tile[1].u_ebr .mem[row], u_dut.\gen_table[0].u_cal_table.u_ram.gen_tile[0].u_ebr .mem[row]} = word;
+    {u_dut.\gen_table[1].u_cal_table.u_ram.gen_tile[3].u_ebr .mem[row], u_dut.\gen_table[1].u_cal_table.u_ram.gen_tile[2].u_ebr .mem[row],
+     u_dut.\gen_table[1].u_cal_table.u_ram.gen_tile[1].u_ebr .mem[row], u_dut.\gen_table[1].u_cal_table.u_ram.gen_tile[0].u_ebr .mem[row]} = word;
   endtask

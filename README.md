@@ -142,6 +142,11 @@ the benches ran on the RTL of the commit named with them.
   bench 12,361, the selector bench 36, the builder 22 in Verilator and
   Icarus, the router 1,098, the clock core 13 in each simulator (a running
   TTC_CLK with picosecond jitter on the oscillator's grid is never lost).
+- Release checks on the second edition: `make fourstate` passes on the RTL of
+  `f88b8a6` (no unknown control output after reset in 80 us, 61 signals,
+  328,975 samples, and a planted X is caught), and the netlist smoke test
+  passes on synthesis 9 (`netlist-smoke: PASS, nominal: 91 passed, 0 failed`,
+  `doc/verification.rst`).
 - The model: 248 pytest tests pass, and the 12 tests of the release
   judgement (`flow/tests`) pass.
 
@@ -181,11 +186,7 @@ the benches ran on the RTL of the commit named with them.
   capture (listed misses). The scrub's cancel path was not
   reached at the top level, because no owner write came within 16 cycles of
   a scrub read.
-- The four-state Icarus run (`make fourstate`) does not compile on the second
-  edition: Icarus rejects constructs in the table copy, the engine and the
-  router, and its control-signal list still names first-plan signals. The
-  netlist smoke test and the coverage run were not repeated on the second
-  edition.
+- The coverage run was not repeated on the second edition.
 - Not built: the later change (a response set chosen by the EM tag).
 
 ### Known issues
