@@ -60,8 +60,8 @@ Other targets: `make lint`, `make synth`, `make pnr SEED=n`, `make bit`,
 `make netlist-smoke` and `make coverage`. `bash sim/run_top.sh long` runs the
 long top-level set.
 
-`.ci/run` on a clean clone of commit `15c4b7b` with an empty HOME passed in
-17 min 36 s while the long set ran beside it (`ci: 9 passed, 0 failed`,
+`.ci/run` on a clean clone of commit `f88b8a6` with an empty HOME passed in
+15 min 59 s while the long set ran beside it (`ci: 9 passed, 0 failed`,
 planted bugs 5 caught of 5).
 
 `build/` holds every product. Each stage is rebuilt when the content of its
@@ -110,9 +110,9 @@ the benches ran on the RTL of the commit named with them.
 - Top-level testbench against the model: the short set passes 8 of 8 in CI
   (nominal 108 checks, nominal_spy 120, max_balanced 72, short_frames 80
   with clock drift, output_stall 88, reset_link_left 122, skew_beyond 84,
-  header_crc 88). On the RTL of `4be1ab3` (bench of `15c4b7b`) the long set
-  of 55 runs gives 48 passes and 7 listed misses (`bash sim/run_top.sh long`,
-  10 runs at a time, `run_top: 7 listed misses`, `48 passed, 0 failed`):
+  header_crc 88). On commit `f88b8a6` the long set of 55 runs gives 48
+  passes and 7 listed misses, as it did on `15c4b7b` before the four-state
+  rewrites (`bash sim/run_top.sh long`, 8 runs at a time, `run_top: 7 listed misses`, `48 passed, 0 failed`):
   both_copies_long (300 events at 100 kHz with BUSY under 1%, 673 checks),
   max_worst, the three tie skews, bend_boundary, trigger_type, crc_single
   and crc_dual, lane_loss_permanent and lane_loss_transient, masked_lanes,
