@@ -178,10 +178,10 @@ the benches ran on the RTL of the commit named with them.
 - The 100,000-event outage (`bash sim/run_top.sh outage`) was not run.
 - A double error in the length FIFO is used as read by the output link
   (`ram_double_length`, listed). A sampled datapath flip campaign (48
-  registers, `dp_flips` and `dp_live` runs, `doc/verification.rst`) found no
-  silent corruption from flips at random times until the builder's timing
-  changed (dp_flips_4 now corrupts one word of fragment 0 through the
-  builder's word register, listed), and 7 silent fragment errors from flips
+  registers, `dp_flips` and `dp_live` runs, `doc/verification.rst`) found one
+  silent corruption from a flip at a random time (dp_flips_4, one word of
+  fragment 0 through the builder's word register, listed; this run passed on
+  earlier RTL), and 7 silent fragment errors from flips
   of a value in use, in the router (4), a selector, the builder and the spy
   capture (listed misses). The scrub's cancel path was not
   reached at the top level, because no owner write came within 16 cycles of
