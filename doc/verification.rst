@@ -2056,7 +2056,14 @@ a form that Icarus compiles. The list of control signals, which still named
 ``lane_rd_en`` and ``lane_rd_valid`` and sampled the builder's read side on
 the link clock, now follows the second edition. After the rewrites the
 engine, router, lane, selector and ring benches give the same output as
-before. The coverage run was not repeated on the second edition.
+before.
+
+``make coverage`` on the RTL of ``f88b8a6`` (short set and the 13 long runs
+that the script names, six runs at a time) counted 89.9% of the RTL lines
+before exclusions (2,268 of 2,523). It then stopped on the exclusion list,
+which still named ``gear_steps``, a constant function that the lane receiver
+no longer has. With that entry removed, the table of the same data gives
+``coverage: PASS, RTL line coverage 90.7% (2268 of 2501 lines), target 90%``.
 
 The netlist smoke test on synthesis 9 (RTL of ``4be1ab3``, 56,804 LUT4 cells)
 first failed to build, because the table copies' block RAMs now sit below

@@ -146,7 +146,9 @@ the benches ran on the RTL of the commit named with them.
   `f88b8a6` (no unknown control output after reset in 80 us, 61 signals,
   328,975 samples, and a planted X is caught), and the netlist smoke test
   passes on synthesis 9 (`netlist-smoke: PASS, nominal: 91 passed, 0 failed`,
-  `doc/verification.rst`).
+  `doc/verification.rst`). `make coverage` on the RTL of `f88b8a6` gives
+  90.7% of the RTL lines (2,268 of 2,501 after the exclusions), against the
+  target of 90%.
 - The model: 248 pytest tests pass, and the 12 tests of the release
   judgement (`flow/tests`) pass.
 
@@ -186,7 +188,6 @@ the benches ran on the RTL of the commit named with them.
   capture (listed misses). The scrub's cancel path was not
   reached at the top level, because no owner write came within 16 cycles of
   a scrub read.
-- The coverage run was not repeated on the second edition.
 - Not built: the later change (a response set chosen by the EM tag).
 
 ### Known issues
