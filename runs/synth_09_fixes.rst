@@ -80,6 +80,20 @@ hundred cells between runs, as the router chapter records for the router. The
 builder's 323 fewer cells come with its resync rule and were not traced
 either. The protected bits rise from 8,556 to 8,568.
 
+Synthesis 10
+------------
+
+The CI run on a clean clone of commit ``8035535`` synthesized the RTL of
+``f88b8a6``, which differs from ``4be1ab3`` only by the rewrites that let
+Icarus compile the table copy, the engine, the router, the lane receiver and
+the selector, each shown equal in the unit benches. It packs to 77,018 logic
+cells and the same 8,568 protected bits and 69,621 flip-flops. The units move
+by up to 300 cells against synthesis 9 with no change of function: the
+register bank 3,767 to 3,483, the builder 2,919 to 3,214 (over its 3,200 by
+14), the lanes 21,416 to 21,373, the selectors 8,156 to 8,120, the engines
+29,402 to 29,392. A unit within a few hundred cells of its budget can
+therefore pass or miss it from one synthesis to the next.
+
 Units alone
 -----------
 

@@ -60,9 +60,8 @@ Other targets: `make lint`, `make synth`, `make pnr SEED=n`, `make bit`,
 `make netlist-smoke` and `make coverage`. `bash sim/run_top.sh long` runs the
 long top-level set.
 
-`.ci/run` on a clean clone of commit `f88b8a6` with an empty HOME passed in
-15 min 59 s while the long set ran beside it (`ci: 9 passed, 0 failed`,
-planted bugs 5 caught of 5).
+`.ci/run` on a clean clone of commit `8035535` with an empty HOME passed in
+14 min 53 s (`ci: 9 passed, 0 failed`, planted bugs 5 caught of 5).
 
 `build/` holds every product. Each stage is rebuilt when the content of its
 inputs changes. Tests that fail on the design as it stands are listed with
@@ -71,8 +70,9 @@ their causes in `tests/known_misses.txt`; CI fails if a listed test passes.
 ## Status
 
 Every figure below names the run that made it. The area figures come from
-synthesis 9 on the RTL of commit `4be1ab3` (`runs/synth_09_fixes.rst`), and
-the benches ran on the RTL of the commit named with them.
+synthesis 9 on the RTL of commit `4be1ab3` (`runs/synth_09_fixes.rst`)
+unless synthesis 10 (RTL of `f88b8a6`, the CI run of `8035535`) is named,
+and the benches ran on the RTL of the commit named with them.
 
 ### Met
 
@@ -92,9 +92,10 @@ the benches ran on the RTL of the commit named with them.
 - Engine and table copy within budget: one engine takes 3,802 logic cells
   alone against 4,300 and the eight take 29,402 in the whole design against
   34,400; the two table copies take 1,032 against 1,600. Router (2,629 of
-  3,600), builder (2,919 of 3,200), spy buffer (2,176 of 2,600), timing unit
-  (1,839 of 1,900) and top level (180 of 800) are within budget as well
-  (synthesis 9).
+  3,600), spy buffer (2,176 of 2,600), timing unit (1,839 of 1,900) and top
+  level (180 of 800) are within budget as well (synthesis 9). The builder
+  took 2,919 of its 3,200 in synthesis 9 and 3,214 in synthesis 10, with no
+  change of its RTL.
 - Out of context, at a clock a third above each unit's own, on three seeds:
   engine 101.3, 100.2 and 99.8 MHz and router 108.3, 103.4 and 104.7 MHz
   (`runs/synth_09_fixes.rst`), selector 101 to 104 MHz, table copy 110 to
@@ -160,7 +161,8 @@ the benches ran on the RTL of the commit named with them.
   11,400 (one receiver 628 against 330 after three attempts,
   `runs/lane_03_area.rst`, with 106 protected bits against about 40), the
   selectors 8,156 against 4,800 (two attempts, `runs/select_03_shared.rst`)
-  and the register bank 3,767 against 3,400.
+  and the register bank 3,767 against 3,400. Synthesis 10 gives 77,018 cells,
+  with the register bank at 3,483 and the builder at 3,214 against 3,200.
   The check is a listed miss in `tests/known_misses.txt`.
 - **No full place and route has completed.** At 94% of the logic cells
   (synthesis 7) the heap placer stopped with `Unable to find legal placement`
