@@ -164,9 +164,10 @@ Where requests meet
        only stops the router from starting new events, and the events
        already placed run on through the engines. A calibration write while
        they run gives each of their lookups either the old or the new entry.
-       A calibration write while RUN is 1 is ignored and counted (0x0055). A bend write is applied only while RUN
-       is 0 and the router is between events, and is otherwise dropped
-       without a count.
+       A calibration write while RUN is 1 is ignored and counted (0x0055).
+       Every bend write made while RUN is 0 is applied, in order, and
+       each track of an event still being placed sees either the old or
+       the new entry. A bend write while RUN is 1 is dropped.
    * - Host write of a table word against the scrubber's read and write-back
        of the same word
      - The host write wins. A scrub write-back of a word that the host has

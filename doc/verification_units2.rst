@@ -262,6 +262,14 @@ router.
    * - ``back_to_back_0`` to ``2``
      - nominal events with engine stalls
      - bank handshake
+   * - ``bend_window``
+     - ``saturation`` again, with one engine holding its bank for 60 cycles of
+       the handover. RUN is cleared in the first SETUP cycle, and 15 bend
+       writes to entries that no track of the event uses follow at least 20
+       cycles apart in SETUP, PLACE and HANDOVER, one entry written twice. One
+       write made before, with RUN at 1, must be dropped.
+     - every write made while RUN is 0 is applied in order, whatever the
+       router state
 
 Lane receiver bench
 -------------------

@@ -222,20 +222,28 @@ The table is one ``ecc_ram`` of 1,024 words of 10 data and 5 check bits (one
 EBR) with read latency 3 and scrubbing enabled. The third cycle registers the
 EBR output ahead of the decoder, because the EBR's clock-to-output time and the
 decoder do not fit in one cycle at the target. The host writes the table
-through the BEND_ADDR and BEND_DATA registers. A write is applied only while
-CONTROL.RUN is 0, because a track of an event in progress would otherwise see a
-mixture of old and new entries. Writes made while RUN is 1 are dropped.
+through the BEND_ADDR and BEND_DATA registers. A write made while CONTROL.RUN
+is 0 is applied in every router state, and a write made while RUN is 1 is
+dropped. Clearing RUN only stops the router from starting new events, so a
+write can arrive while an event is still placed, and each track of that event
+then sees either the old or the new entry. The router holds the write in one
+register until a cycle without a track lookup or a scrub write-back, because a
+read must never meet a write of its word in one clock. Lookups take at most one
+cycle in three, so the register is free again within a few cycles, long before
+the SPI port can make the next write.
 
 Reads have three users. A track lookup always gets the port. It is issued in
 the cycle in which word A of the track sits in the word register, with the
 index formed from its pT. Of the other cycles, those with the low bit of the
-slot count set read the word at BEND_ADDR into ``bend_read_data``, so the host
-sees the addressed word within six cycles of an address change, long before an
-SPI read can sample it. The remaining cycles belong to the scrubber.
+slot count set read the word at BEND_ADDR into ``bend_read_data`` unless a host
+write is held, so the host sees the addressed word within a few cycles of an
+address change or a write, long before an SPI read can sample it. The remaining
+cycles belong to the scrubber.
 
 The router scrubs the table itself. A triplicated address counter steps each
 time the RAM takes a scrub read, and the RAM writes a corrected word back
-through its write port when the host is not writing. The scrubber gets a read
+through its write port in the next cycle, which a held host write leaves
+free. The scrubber gets a read
 about every fourth cycle, and a pass over the table took 4,400 cycles (61 µs)
 in the unit testbench. Streaming tracks take at most one cycle in three, so a
 pass stays far inside the 100 ms that the requirements allow.
@@ -473,7 +481,7 @@ Vectors indexed by link or region are packed arrays, index 0 on the right.
    * - bend_write, bend_address, bend_write_data
      - in
      - 1, 10, 10
-     - host write of the bend table, applied only while RUN is 0
+     - host write of the bend table, applied when made while RUN is 0
    * - bend_read_data
      - out
      - 10

@@ -442,46 +442,64 @@ module region_router
 
   // ---------------------------------------------------------------- bend table
 
-  logic       scrub_ack, scrub_req, scrub_allowed, unused_bend_single, writeback_guard, host_write;
-  logic [9:0] scrub_address, host_address, host_data;
+  logic       scrub_ack, scrub_req, scrub_allowed, unused_bend_single, writeback_guard;
+  logic       write_pending, write_pending_next;
+  logic [9:0] scrub_address, host_address, write_address, write_data;
 
-  // Apply host writes only while no event is placed. A read must never meet a write of the
-  // same word in one clock, because the block RAM then returns an undefined word and the
-  // decoder would count an upset that did not happen. Scrub reads are therefore issued
-  // only between events (a write-back lands four cycles later, before any lookup of the
-  // next event), and the host poll skips host writes and the cycle of a write-back.
-  assign bend_we = host_write && !run && state == STATE_IDLE;
+  // Hold a host write made while RUN is 0 until the port is free, in any router state. A
+  // read must never meet a write of the same word in one clock, because the block RAM then
+  // returns an undefined word and the decoder would count an upset that did not happen. The
+  // held write therefore waits out track lookups and the cycle of a scrub write-back, and
+  // host polls and scrub reads stand aside while it waits. Lookups take at most one cycle
+  // in three, so the write lands within a few cycles, long before the SPI port can write
+  // again. Scrub reads are issued only between events, so a write-back lands before any
+  // lookup of the next event.
+  assign bend_we = write_pending && !bend_re && !writeback_guard;
+  assign write_pending_next = (bend_write && !run) || (write_pending && !bend_we);
   assign scrub_req = scrub_allowed && !rst;
   assign bend_re = track_tag[LAT+2] || host_poll;
 
-  // Take the host window a cycle late, and decide the scrub turn a cycle ahead, so the
-  // gating above starts from registers
+  // Take the host window a cycle late, and decide the scrub and poll turns a cycle ahead,
+  // so the gating above starts from registers
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      host_write <= 1'b0;
+      write_address <= '0;
+      write_data <= '0;
       host_address <= '0;
-      host_data <= '0;
       scrub_allowed <= 1'b0;
       host_poll <= 1'b0;
     end else begin
-      host_write <= bend_write;
+      if (bend_write && !run) begin
+        write_address <= bend_address;
+        write_data <= bend_write_data;
+      end
       host_address <= bend_address;
-      host_data <= bend_write_data;
-      scrub_allowed <= state_next == STATE_IDLE && !bend_write;
-      host_poll <= !track_tag[LAT+1] && !phase && !bend_write &&
-                   !(bend_err_single || (writeback_guard && host_write));
+      scrub_allowed <= state_next == STATE_IDLE && !bend_write && !write_pending_next;
+      host_poll <= !track_tag[LAT+1] && !phase && !bend_write && !write_pending_next &&
+                   !bend_err_single;
     end
 
-  // A corrected scrub word is written back in the next cycle without a host write
+  tmr_reg #(.WIDTH(1)) u_write_pending (
+    .clk, .rst(rst_tmr), .en(1'b1), .d(write_pending_next), .q(write_pending),
+    .q_copies(), .mismatch());
+
+  // A corrected scrub word is written back in the next cycle, which no host write takes
   always_ff @(posedge clk or posedge rst)
     if (rst) writeback_guard <= 1'b0;
-    else     writeback_guard <= bend_err_single || (writeback_guard && host_write);
+    else     writeback_guard <= bend_err_single;
+
+`ifndef SYNTHESIS
+  // Check that the holding register is free when the next host write arrives
+  always @(posedge clk)
+    if (!rst && bend_write && !run && write_pending && !bend_we)
+      $error("region_router: bend write arrived with the previous one still held");
+`endif
 
   ecc_ram #(
     .DEPTH(BEND_DEPTH), .DATA_WIDTH(10), .STYLE("block"), .READ_LATENCY(BEND_LAT), .SCRUB(1'b1),
     .SCRUB_STEP(1'b1)
   ) u_bend (
-    .wclk(clk), .we(bend_we), .waddr(host_address), .wdata(host_data),
+    .wclk(clk), .we(bend_we), .waddr(write_address), .wdata(write_data),
     .rclk(clk), .rrst_tmr(rst_tmr), .re(bend_re),
     .raddr(track_tag[LAT+2] ? bend_index : host_address),
     .rvalid(bend_rvalid), .rdata(bend_rdata), .rsingle(unused_bend_single), .rdouble(bend_rdouble),

@@ -240,9 +240,11 @@ module tb_router;
   bit          bank_written [8][512];
   int          bank_writes [8], double_writes [8];
 
+  logic [7:0] engine_hold = '0;
+
   always_comb
     for (int r = 0; r < 8; r++) bank_free[r] = full_banks[r] < 2;
-  assign fill_ready = bank_free;
+  assign fill_ready = bank_free & ~engine_hold;
 
   always @(posedge clk) begin
     for (int r = 0; r < 8; r++) begin
@@ -523,80 +525,83 @@ module tb_router;
   // Commit entries, one event at a time, each link after its own delay
   int accepted;
 
-  task automatic produce();
+  task automatic offer(int e);
     commit_entry_t fresh;
     int waited, info [12], first, clock_count;
-    for (int e = 0; e < events; e++) begin
-      // Change PT_LINK only while nothing is placed
-      if (pt_link_copies[0] != 16'(event_pt_link[e])) begin
-        waited = 0;
-        while (handed[0] < e || handed[7] < e || statuses < e) begin
-          @(posedge clk);
-          if (++waited > WAIT_LIMIT) begin
-            check(1'b0, $sformatf("time-out before PT_LINK of %s", event_name[e]));
-            finish();
-          end
-        end
-        #1 pt_link_copies = {3{16'(event_pt_link[e])}};
-      end
-      #1 stall = event_stall[e];
 
-      // Store each kept frame with its record in its ring, then offer the entries in delay order
-      for (int k = 0; k < 16; k++) begin
-        info = link_info[16*e + k];
-        first = link_word_first[16*e + k];
-        for (int w = 0; w < info[10]; w++)
-          ring[k][info[0]][(info[1] - 2 + w + 1024) % 1024] = link_words[first + w];
-        fresh = '0;
-        fresh.event_low = 4'(info[9]);
-        fresh.missing = info[4] != 0;
-        fresh.copy = info[0] != 0;
-        fresh.start = 10'(info[1]);
-        fresh.clusters = 7'(info[2]);
-        fresh.tracks = 7'(info[3]);
-        fresh.truncated = info[5] != 0;
-        fresh.damaged = info[6] != 0;
-        fresh.outcome_a = copy_outcome_t'(info[7]);
-        fresh.outcome_b = copy_outcome_t'(info[8]);
-        entry[k] = fresh;
-      end
-      event_desc = '0;
-      event_desc.ecr_count = 8'(e + 1);
-      event_desc.l1id = 24'(event_l1id[e]);
-      event_desc.bcid = 12'(7 * e + 3);
-      event_desc.orbit = 32'(e);
-      clock_count = 0;
+    // Change PT_LINK only while nothing is placed
+    if (pt_link_copies[0] != 16'(event_pt_link[e])) begin
       waited = 0;
-      forever begin
-        bit taken;
-        #1;
-        for (int k = 0; k < 16; k++)
-          if (clock_count >= event_delay[e][k]) entry_valid[k] = 1'b1;
-        #1 taken = entry_valid == '1 && entry_ready == '1;
+      while (handed[0] < e || handed[7] < e || statuses < e) begin
         @(posedge clk);
-        clock_count++;
-        if (taken) break;
         if (++waited > WAIT_LIMIT) begin
-          check(1'b0, $sformatf("time-out: %s not accepted", event_name[e]));
+          check(1'b0, $sformatf("time-out before PT_LINK of %s", event_name[e]));
           finish();
         end
       end
-
-      // Reads of this event may start now
-      for (int k = 0; k < 16; k++) begin
-        info = link_info[16*e + k];
-        window_open[k] = info[4] == 0;
-        window_start[k] = info[1];
-        window_copy[k] = info[0];
-        window_size[k] = info[10] - 2;
-        double_due[k] = k == event_double[e];
-      end
-      pulse_event = e;
-      accept_cycle = cycle;
-      #1 entry_valid = '0;
-      accepted = e + 1;
-      $display("tb_router: event %0d %s accepted", e, event_name[e]);
+      #1 pt_link_copies = {3{16'(event_pt_link[e])}};
     end
+    #1 stall = event_stall[e];
+
+    // Store each kept frame with its record in its ring, then offer the entries in delay order
+    for (int k = 0; k < 16; k++) begin
+      info = link_info[16*e + k];
+      first = link_word_first[16*e + k];
+      for (int w = 0; w < info[10]; w++)
+        ring[k][info[0]][(info[1] - 2 + w + 1024) % 1024] = link_words[first + w];
+      fresh = '0;
+      fresh.event_low = 4'(info[9]);
+      fresh.missing = info[4] != 0;
+      fresh.copy = info[0] != 0;
+      fresh.start = 10'(info[1]);
+      fresh.clusters = 7'(info[2]);
+      fresh.tracks = 7'(info[3]);
+      fresh.truncated = info[5] != 0;
+      fresh.damaged = info[6] != 0;
+      fresh.outcome_a = copy_outcome_t'(info[7]);
+      fresh.outcome_b = copy_outcome_t'(info[8]);
+      entry[k] = fresh;
+    end
+    event_desc = '0;
+    event_desc.ecr_count = 8'(e + 1);
+    event_desc.l1id = 24'(event_l1id[e]);
+    event_desc.bcid = 12'(7 * e + 3);
+    event_desc.orbit = 32'(e);
+    clock_count = 0;
+    waited = 0;
+    forever begin
+      bit taken;
+      #1;
+      for (int k = 0; k < 16; k++)
+        if (clock_count >= event_delay[e][k]) entry_valid[k] = 1'b1;
+      #1 taken = entry_valid == '1 && entry_ready == '1;
+      @(posedge clk);
+      clock_count++;
+      if (taken) break;
+      if (++waited > WAIT_LIMIT) begin
+        check(1'b0, $sformatf("time-out: %s not accepted", event_name[e]));
+        finish();
+      end
+    end
+
+    // Reads of this event may start now
+    for (int k = 0; k < 16; k++) begin
+      info = link_info[16*e + k];
+      window_open[k] = info[4] == 0;
+      window_start[k] = info[1];
+      window_copy[k] = info[0];
+      window_size[k] = info[10] - 2;
+      double_due[k] = k == event_double[e];
+    end
+    pulse_event = e;
+    accept_cycle = cycle;
+    #1 entry_valid = '0;
+    accepted = e + 1;
+    $display("tb_router: event %0d %s accepted", e, event_name[e]);
+  endtask
+
+  task automatic produce();
+    for (int e = 0; e < events; e++) offer(e);
   endtask
 
   // Host window: write the table with gaps so that polls and scrub reads fall between the
@@ -620,10 +625,193 @@ module tb_router;
     check(mismatches == 0, $sformatf("%0d bend table read-backs differ", mismatches));
   endtask
 
+  // Wait for every event's handovers and status record, then count them
+  task automatic drain();
+    int waited = 0;
+    while (handed[7] < events || handed[0] < events || statuses < events) begin
+      @(posedge clk);
+      if (++waited > WAIT_LIMIT) begin
+        check(1'b0, $sformatf("time-out: %0d handovers and %0d status records of %0d events",
+                              handed[0], statuses, events));
+        break;
+      end
+    end
+    repeat (20) @(posedge clk);
+    for (int r = 0; r < 8; r++)
+      check(handed[r] == events, $sformatf("region %0d: %0d handovers for %0d events", r,
+                                           handed[r], events));
+    check(statuses == events, $sformatf("%0d status records for %0d events", statuses, events));
+  endtask
+
+  function automatic logic [9:0] pt_bend_index(logic [15:0] pt);
+    int exponent = 0;
+    for (int b = 1; b < 16; b++)
+      if (pt[b]) exponent = b;
+    return {4'(exponent), 6'({pt, 6'd0} >> exponent)};
+  endfunction
+
+  // Host bend writes during a long placement. Every write made while RUN is 0 must land, in
+  // order, whatever the router state, and a write made while RUN is 1 is dropped.
+  localparam logic [1:0] ROUTER_IDLE = 2'd0;
+  localparam logic [1:0] ROUTER_HANDOVER = 2'd3;
+  localparam int WRITE_GAP = 20;
+  localparam int WRITE_PERIOD = 90;
+  localparam int HANDOVER_HOLD = 60;
+
+  task automatic bend_window();
+    int source, e, waited, gap, written, handover_cycles, lost;
+    int info [12], first;
+    int write_entry [$], write_state [$];
+    logic [9:0] write_value [$];
+    logic [9:0] final_value [int];
+    bit used [1024];
+    int spare [$];
+    int writes_in [4];
+    logic [1:0] state, last_state;
+    bit due;
+    string state_name [4] = '{"IDLE", "SETUP", "PLACE", "HANDOVER"};
+
+    // Repeat the longest placement as a new event
+    source = -1;
+    for (int n = 0; n < events; n++)
+      if (event_name[n] == "saturation") source = n;
+    check(source >= 0, "no saturation event in the vectors");
+    if (source < 0) return;
+    e = events;
+    event_name.push_back("bend_window");
+    event_l1id.push_back(event_l1id[source]);
+    event_pt_link.push_back(event_pt_link[source]);
+    event_stall.push_back(event_stall[source]);
+    event_double.push_back(event_double[source]);
+    event_delay.push_back(event_delay[source]);
+    for (int k = 0; k < 16; k++) begin
+      link_info.push_back(link_info[16*source + k]);
+      link_word_first.push_back(link_word_first[16*source + k]);
+    end
+    for (int r = 0; r < 8; r++) begin
+      region_info.push_back(region_info[8*source + r]);
+      region_first.push_back(region_first[8*source + r]);
+    end
+    status_info.push_back(status_info[source]);
+    events++;
+
+    // List the table entries that no track of the event looks up
+    for (int index = 0; index < 1024; index++) used[index] = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      info = link_info[16*e + k];
+      if (info[4] != 0) continue;
+      first = link_word_first[16*e + k];
+      for (int i = info[2]; i < info[2] + info[3]; i++)
+        used[pt_bend_index(link_words[first + 5 + 2*i][15:0])] = 1'b1;
+    end
+    for (int index = 1023; index >= 0; index--)
+      if (!used[index]) spare.push_back(index);
+    $display("tb_router: %0d of 1024 bend entries unused by %s", spare.size(), event_name[source]);
+    check(spare.size() >= 40, $sformatf("only %0d spare bend entries", spare.size()));
+    if (spare.size() < 40) return;
+
+    // Write one entry with RUN at 1 while the router is idle
+    check(run == 1'b1 && dut.state == ROUTER_IDLE,
+          "router not idle with RUN at 1 before the bend writes");
+    #1 bend_write = 1'b1;
+    bend_address = 10'(spare[0]);
+    bend_write_data = ~bend_table[spare[0]];
+    @(posedge clk);
+    #1 bend_write = 1'b0;
+    repeat (WRITE_GAP) @(posedge clk);
+    $display("tb_router: bend entry %0d written with RUN at 1", spare[0]);
+
+    // Hold one engine so that the handover spans several host writes
+    engine_hold[7] = 1'b1;
+    offer(e);
+    state = dut.state;
+    check(state != ROUTER_IDLE,
+          $sformatf("%s accepted but the router is still idle", event_name[e]));
+
+    // Clear RUN and write spare entries until the event is handed over
+    run = 1'b0;
+    written = 0;
+    gap = WRITE_GAP;
+    due = 1'b1;
+    handover_cycles = 0;
+    last_state = state;
+    waited = 0;
+    while (state != ROUTER_IDLE) begin
+      if (gap >= WRITE_GAP && (due || gap >= WRITE_PERIOD)) begin
+        int entry_index;
+        logic [9:0] value;
+
+        // Rewrite the entry of the previous write once, to check that the later value wins
+        entry_index = written == 3 ? write_entry[written - 1] : spare[written + 1];
+        value = written == 3 ? bend_table[entry_index] ^ 10'h155 : ~bend_table[entry_index];
+        bend_write = 1'b1;
+        bend_address = 10'(entry_index);
+        bend_write_data = value;
+        write_entry.push_back(entry_index);
+        write_value.push_back(value);
+        write_state.push_back(int'(state));
+        writes_in[state]++;
+        $display("tb_router: bend write %0d to entry %0d in %s, cycle %0d of the event", written,
+                 entry_index, state_name[state], cycle - accept_cycle);
+        written++;
+        gap = 0;
+        due = 1'b0;
+      end
+      @(posedge clk);
+      #1 bend_write = 1'b0;
+      gap++;
+      state = dut.state;
+      if (state != last_state) due = 1'b1;
+      last_state = state;
+      if (state == ROUTER_HANDOVER) handover_cycles++;
+      if (handover_cycles == HANDOVER_HOLD) engine_hold = '0;
+      if (++waited > WAIT_LIMIT) begin
+        check(1'b0, $sformatf("time-out: %s still placed", event_name[e]));
+        engine_hold = '0;
+        break;
+      end
+    end
+    $display("tb_router: %0d bend writes, %0d in SETUP, %0d in PLACE, %0d in HANDOVER", written,
+             writes_in[1], writes_in[2], writes_in[3]);
+    check(writes_in[1] > 0 && writes_in[2] > 1 && writes_in[3] > 0,
+          "bend writes missed one of SETUP, PLACE and HANDOVER");
+
+    // Let the handover and the status record complete
+    drain();
+    check(releases == events, $sformatf("%0d selector releases for %0d events", releases, events));
+    check(stray_reads == 0, $sformatf("%0d selector reads outside the event", stray_reads));
+    check(tap_events == events && tap_errors == 0 && !tap_open,
+          $sformatf("tap: %0d events closed of %0d, %0d errors", tap_events, events, tap_errors));
+    check(bend_collisions == 0, $sformatf("%0d bend table reads met a write of their word",
+                                          bend_collisions));
+
+    // Read back every entry written, the RUN 1 entry first
+    #1 bend_address = 10'(spare[0]);
+    repeat (10) @(posedge clk);
+    check(bend_read_data == bend_table[spare[0]],
+          $sformatf("bend entry %0d reads %h after a write with RUN at 1, expected %h", spare[0],
+                    bend_read_data, bend_table[spare[0]]));
+    for (int n = 0; n < written; n++) final_value[write_entry[n]] = write_value[n];
+    lost = 0;
+    for (int n = 0; n < written; n++) begin
+      int entry_index = write_entry[n];
+      if (write_value[n] != final_value[entry_index]) continue;
+      #1 bend_address = 10'(entry_index);
+      repeat (10) @(posedge clk);
+      if (bend_read_data != write_value[n]) lost++;
+      check(bend_read_data == write_value[n],
+            $sformatf("bend entry %0d reads %h, expected %h from the write in %s (old value %h)",
+                      entry_index, bend_read_data, write_value[n], state_name[write_state[n]],
+                      bend_table[entry_index]));
+    end
+    $display("tb_router: %0d bend entries read back, %0d without their last write",
+             final_value.size(), lost);
+  endtask
+
   // Sequence
   initial begin
     bit ok;
-    int waited, mismatches, singles_before;
+    int mismatches, singles_before;
 
     rst_tmr = 3'b111;
     rst = 1'b1;
@@ -681,20 +869,7 @@ module tb_router;
     produce();
 
     // Let the last event drain
-    waited = 0;
-    while (handed[7] < events || handed[0] < events || statuses < events) begin
-      @(posedge clk);
-      if (++waited > WAIT_LIMIT) begin
-        check(1'b0, $sformatf("time-out: %0d handovers and %0d status records of %0d events",
-                              handed[0], statuses, events));
-        break;
-      end
-    end
-    repeat (20) @(posedge clk);
-    for (int r = 0; r < 8; r++)
-      check(handed[r] == events, $sformatf("region %0d: %0d handovers for %0d events", r,
-                                           handed[r], events));
-    check(statuses == events, $sformatf("%0d status records for %0d events", statuses, events));
+    drain();
     check(releases == events, $sformatf("%0d selector releases for %0d events", releases, events));
     check(stray_reads == 0, $sformatf("%0d selector reads outside the event", stray_reads));
     check(wrong_bank_writes == 0, $sformatf("%0d staging writes into a full bank", wrong_bank_writes));
@@ -733,6 +908,8 @@ module tb_router;
           "order cases not at events 3 to 5");
     check(mismatches == 0, $sformatf("%0d core or track words differ between entry orders",
                                      mismatches));
+
+    bend_window();
     finish();
   end
 

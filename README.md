@@ -254,8 +254,6 @@ and the benches ran on the RTL of the commit named with them.
 - The resync level fans out from the timing unit to about 90 next-state bits
   in each engine and to the router, the builder and the spy capture; this
   path is untimed in the whole design.
-- A bend-table write while RUN is 0 is applied only when the router is
-  between events, and is otherwise dropped without a count.
 - A K29.7 followed directly by a K27.7, with no K28.5 between, can flag a
   false CRC error on the finished frame; the lane chapter's framing puts at
   least two K28.5 between frames.
