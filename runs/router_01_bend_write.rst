@@ -38,3 +38,9 @@ met a write of its word in either run. The top-level runs that load the table
 over SPI (``nominal_spi_bend``) and the rest of the long set ran on the new RTL,
 as the README records. No top-level run writes the table while an event is
 placed.
+
+Alone, the router synthesizes to 3,452 logic cells (LUT4 + 2 × CCU2C, 3,470
+in ``synth_09_fixes``) and 2,604 flip-flops, and places out of context at
+106.79, 103.16 and 102.13 MHz on seeds 1 to 3 (``nextpnr-ecp5 --out-of-context
+--freq 128``), against 108.3, 103.4 and 104.7 MHz before. Every seed meets the
+96 MHz link clock, and every seed still misses the third above it, as before.

@@ -387,7 +387,7 @@ Protection
 ~~~~~~~~~~
 
 The protected state is held in ``tmr_reg`` cells and triplicated
-synchronizers, 106 bits in 318 flip-flops as ``flow/check_tmr.py`` counts them.
+synchronizers, 108 bits in 324 flip-flops as ``flow/check_tmr.py`` counts them.
 It is what must survive an upset: the control state, the pointers and the
 chains that carry them across, and the drop toggle that feeds a counter.
 
@@ -400,9 +400,9 @@ chains that carry them across, and the drop toggle that feeds a counter.
    * - phase, aligned and locked
      - sclk
      - 5
-   * - ring state and waiting start
+   * - ring state, waiting start, pointer-swap and follower-hold flags
      - sclk
-     - 4
+     - 6
    * - write pointer and frame base
      - sclk
      - 20
@@ -430,8 +430,10 @@ chains that carry them across, and the drop toggle that feeds a counter.
 
 Values that can be formed again from protected state are not stored twice. The
 binary position of a follower and the fill are decoded or computed from the
-voted registers in every cycle. The release follower as seen on SCLK is the one
-exception, held for timing as described above.
+voted registers in every cycle. The exceptions are the release follower as seen
+on SCLK, held for timing as described above, and the ring's pointer-swap and
+follower-hold flags. They repeat a decode of the ring state a cycle early, so
+that the decode stays off the follower's step and the busy flag's enable.
 
 The busy level, ``aligned`` on the link side and ``mask`` on SCLK cross on plain
 two-stage synchronizers, and the busy level and the last seen ``aligned`` are
@@ -832,7 +834,8 @@ Resources and timing
 --------------------
 
 The figures below come from ``sim/unit/lane/ooc.sh`` on the receiver and side
-block of this chapter (run ``lane_03_area``). The script synthesizes each block
+block of this chapter (resources from run ``lane_03_area``, Fmax from run
+``lane_04_timing``). The script synthesizes each block
 alone with Yosys 0.69 (``read_slang -D SYNTHESIS flow/tmr_cells_bb.sv`` and the
 common RTL, then ``synth_ecp5``), counts the triplicated flip-flops with
 ``flow/check_tmr.py``, and places and routes ``sim/unit/lane/lane_ooc_top.sv``,
@@ -914,28 +917,31 @@ figures by up to about ten cells from one build to the next.
    * - the rest (frame parse, ring control, event crossings)
      - 29
 
-.. list-table:: Fmax out of context (MHz, run lane_03_area)
+.. list-table:: Fmax out of context (MHz, run lane_04_timing)
    :header-rows: 1
 
    * - Seed
      - SCLK
      - Link clock
    * - 1
-     - 147.30
-     - 154.54
+     - 147.95
+     - 153.85
    * - 2
-     - 146.24
-     - 161.19
+     - 155.18
+     - 162.36
    * - 3
-     - 142.90
-     - 154.06
+     - 149.95
+     - 161.45
 
-Every seed meets 120.24 MHz on SCLK, by 19 to 23 %, and the 96 MHz goal on the
-link clock. Every seed misses the 160 MHz goal on SCLK, by 8 to 11 %. The
-longest SCLK paths end in the commit follower's Gray step, starting at the ring
-state, which holds the follower while the record is written (seeds 2 and 3), or
-at the follower's own count (seed 1). The lane
-ports between the receivers and the side block are unconstrained in these runs
-except where the harness ties them together, so the routes from the other
-fifteen lanes are not timed. Hold was not examined, and no run of the side's
-clocks in the full design has been made.
+Every seed meets 120.24 MHz on SCLK, by 23 to 29 %, and the 96 MHz goal on the
+link clock. Every seed misses the 160 MHz goal on SCLK, by 3 to 8 %. The
+script fails when any seed gives less than 142.90 MHz on SCLK, the worst seed
+of run ``lane_03_area``. The longest SCLK paths end in the commit follower's
+Gray step, starting at the frame base (seed 1), or in the fill levels,
+starting at the write pointer and passing through the fill subtraction (seeds
+2 and 3). The ring state reaches the follower only through its follower-hold
+flag (see Protection), and the side block forms the centre of a run apart from
+its tap-0 test. The lane ports between the receivers and the side block are
+unconstrained in these runs except where the harness ties them together, so
+the routes from the other fifteen lanes are not timed. Hold was not examined,
+and no run of the side's clocks in the full design has been made.

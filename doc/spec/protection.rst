@@ -247,8 +247,8 @@ control here, and their unit chapters split them further.
 
 The lanes hold 41% of the protected bits. Each receiver keeps four 10-bit
 pointers, a held copy of the release follower and two 20-bit follower
-chains, 106 bits in all, as the lane receiver chapter lists. The register
-bank's 40 board counters take 640 bits.
+chains, 108 bits in all with its control state, as the lane receiver chapter
+lists. The register bank's 40 board counters take 640 bits.
 
 SECDED
 ------

@@ -78,9 +78,14 @@ module lane_receiver #(
     logic   locked;
   } control_t;
 
+  // The pointer flags repeat the decode of SWAP to TAIL and of HEAD to TAIL a cycle
+  // early, because the follower step and the fill levels cannot wait for the decode of the
+  // voted state.
   typedef struct packed {
     ring_state_t state;
     logic        start_pending;
+    logic        swapped;
+    logic        hold;
   } ring_control_t;
 
   typedef struct packed {
@@ -117,7 +122,7 @@ module lane_receiver #(
   control_t      control, control_next;
   ring_control_t ring, ring_next;
   logic [3*$bits(control_t)-1:0] unused_control_copies;
-  logic [11:0]   unused_ring_copies;
+  logic [3*$bits(ring_control_t)-1:0] unused_ring_copies;
   logic [1:0]    unused_control_mismatch;
 
   tmr_reg #(.WIDTH($bits(control_t))) u_control (
@@ -324,7 +329,7 @@ module lane_receiver #(
   logic       ring_room, ring_full, fill_busy, unused_levels_mismatch, pointers_swapped;
   logic [5:0] unused_levels_copies;
 
-  assign pointers_swapped = ring.state == SWAP || ring.state == HEAD || ring.state == TAIL;
+  assign pointers_swapped = ring.swapped;
   assign levels_next = {!(&ring_fill[9:2] && |ring_fill[1:0]), &ring_fill};
   assign {ring_room, ring_full} = levels;
 
@@ -660,9 +665,21 @@ module lane_receiver #(
     // otherwise before the ring takes it finds the lane idle there.
     if (start_frame) ring_next.start_pending = 1'b1;
     if (start_frame && ring.start_pending) drop_event = 1'b1;
+
+    // Follow LAST, SWAP and HEAD, which always lead to SWAP, HEAD and TAIL
+    ring_next.swapped = ring.state == LAST || ring.state == SWAP || ring.state == HEAD;
+    ring_next.hold = ring.state == SWAP || ring.state == HEAD;
   end
 
-  assign hold_follower = ring.state == HEAD || ring.state == TAIL;
+  assign hold_follower = ring.hold;
+
+`ifndef SYNTHESIS
+  // Check the early flags against the state they stand for
+  always @(posedge sclk)
+    if (ring.swapped != (ring.state inside {SWAP, HEAD, TAIL}) ||
+        ring.hold != (ring.state inside {HEAD, TAIL}))
+      $error("lane_receiver: pointer flags disagree with ring state %0d", ring.state);
+`endif
 
   // Record fields of the open frame
   always_ff @(posedge sclk) begin

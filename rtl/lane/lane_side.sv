@@ -128,12 +128,18 @@ module lane_side #(
 
   record_t    ring [LANES];
   record_t    head, update;
-  logic [7:0] new_run;
+  logic [7:0] new_run, run_step;
+  logic [6:0] run_centre;
   logic       pick_first, pick_longer;
 
   assign head = ring[0];
   assign pick_first = pick_tap == 7'd0;
-  assign new_run = pick_bad ? 8'd0 : (pick_first ? 8'd1 : head.run + 8'd1);
+  assign run_step = head.run + 8'd1;
+  assign new_run = pick_bad ? 8'd0 : (pick_first ? 8'd1 : run_step);
+
+  // Form the centre of a continued run apart from the tap-0 test, which only selects
+  // after the subtraction, because a run that starts at tap 0 is centred at 0
+  assign run_centre = pick_tap - 7'(run_step >> 1);
   // A run never outgrows the best run, so a longer run shows as equal lengths, and the
   // equality keeps the compare off the adder
   assign pick_longer = !pick_bad && (pick_first || head.run == head.best);
@@ -144,7 +150,7 @@ module lane_side #(
       update.run = new_run;
       if (pick_longer) begin
         update.best = new_run;
-        update.centre = pick_tap - 7'(new_run >> 1);
+        update.centre = pick_first ? 7'd0 : run_centre;
       end else if (pick_first) begin
         update.best = 8'd0;
       end

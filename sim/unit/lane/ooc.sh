@@ -50,12 +50,29 @@ for seed in $seeds; do
     --log "$out/pnr_seed$seed.log" > /dev/null 2>&1 &
 done
 wait
+
+# Judge SCLK on every seed against the lane chapter's bound, which is below the 160 MHz
+# goal that the receiver still misses
+sclk_bound=142.90
 status=0
 for seed in $seeds; do
   grep -E "Max frequency for clock" "$out/pnr_seed$seed.log" | tail -n 2 | sed "s/^/ooc.sh: seed $seed: /"
   if ! grep -q "Max frequency for clock 'link_clk'" "$out/pnr_seed$seed.log"; then
     echo "ooc.sh: FAIL seed $seed has no timing report"
     status=1
+    continue
+  fi
+  sclk=$(grep -E "Max frequency for clock +'sclk'" "$out/pnr_seed$seed.log" | tail -n 1 |
+         sed -E "s/.*'sclk': ([0-9.]+) MHz.*/\1/")
+  if ! [[ "$sclk" =~ ^[0-9]+\.[0-9]+$ ]]; then
+    echo "ooc.sh: FAIL seed $seed has no SCLK figure"
+    status=1
+  elif awk -v f="$sclk" -v b="$sclk_bound" 'BEGIN {exit !(f < b)}'; then
+    echo "ooc.sh: FAIL seed $seed SCLK $sclk MHz is below $sclk_bound MHz"
+    status=1
+  else
+    echo "ooc.sh: seed $seed SCLK $sclk MHz meets $sclk_bound MHz"
   fi
 done
+[ "$status" -eq 0 ] && echo "ooc.sh: PASS" || echo "ooc.sh: FAIL"
 exit $status

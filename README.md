@@ -234,9 +234,11 @@ and the benches ran on the RTL of the commit named with them.
   maximum-occupancy accepts after BUSY cut event 8 on all 30 lanes and leave
   events 9 and 10 unwritten (`busy_headroom_max`, listed), as the selector
   chapter's arithmetic predicts.
-- The lane receiver's SCLK margin out of context fell to 141.7, 126.3 and
-  141.4 MHz on three seeds (5 to 18% over 120.24 MHz, against the third
-  sought) after the reservation mend (`runs/synth_09_fixes.rst`).
+- The lane receiver's SCLK Fmax out of context is 147.95, 155.18 and
+  149.95 MHz on three seeds (`runs/lane_04_timing.rst`), 23 to 29% over
+  120.24 MHz and short of the 160 MHz sought, limited by the commit
+  follower's step from the frame base and by the fill levels from the write
+  pointer. `sim/unit/lane/ooc.sh` fails below 142.90 MHz.
 - The timing receiver budget gives -3.33 ns of hold at the input registers on
   assumed receiver figures and an estimated clock insertion, because the
   inputs enter the I/O registers with no delay cell while the clock comes
