@@ -676,8 +676,8 @@ module lane_receiver #(
 `ifndef SYNTHESIS
   // Check the early flags against the state they stand for
   always @(posedge sclk)
-    if (ring.swapped != (ring.state inside {SWAP, HEAD, TAIL}) ||
-        ring.hold != (ring.state inside {HEAD, TAIL}))
+    if (ring.swapped != (ring.state == SWAP || ring.state == HEAD || ring.state == TAIL) ||
+        ring.hold != (ring.state == HEAD || ring.state == TAIL))
       $error("lane_receiver: pointer flags disagree with ring state %0d", ring.state);
 `endif
 
