@@ -111,6 +111,8 @@ real growth, but the cause of the spread was not traced further.
 Tests
 -----
 
+The flag check fires when the hold flag is planted to miss SWAP
+(``lane_receiver: pointer flags disagree with ring state 5`` in ``tb_lane``).
 ``sim/unit/lane/run.sh`` passes 12,361 checks with no failure on both builds,
 the same count as on ``4be1ab3``, including the steps that came with the
 reservation mend and the two other lane mends. The top-level short set passes

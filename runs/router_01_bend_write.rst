@@ -33,7 +33,9 @@ Report lines on ``342cac8``::
    tb_router: FAIL bend entry 1007 reads 000, expected 3ff from the write in HANDOVER (old value 000)
    tb_router: 14 bend entries read back, 14 without their last write
 
-The write made with RUN at 1 is dropped on both RTL versions. No bend table read
+The write made with RUN at 1 is dropped on both RTL versions. With the held
+write planted to wait for IDLE, the bench's second write during placement
+stops the run with ``bend write arrived with the previous one still held``. No bend table read
 met a write of its word in either run. The top-level runs that load the table
 over SPI (``nominal_spi_bend``) and the rest of the long set ran on the new RTL,
 as the README records. No top-level run writes the table while an event is

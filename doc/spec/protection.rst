@@ -508,6 +508,9 @@ event without a flag:
        side block's run bookkeeping, and the plain busy, aligned and mask
        synchronizers. The confirm window, the next loss of lock or the twin
        copy's CRC limits the damage to one frame or one scan.
+   * - region router
+     - the held bend write (address and data) in the few cycles it waits for
+       the table port, which can write a wrong entry with correct check bits
    * - link selector
      - the commit entry, the R0 compare results, the damaged kind of each
        copy, the decoded word and the pulses, which can spoil the outcome of

@@ -70,9 +70,9 @@ their causes in `tests/known_misses.txt`; CI fails if a listed test passes.
 ## Status
 
 Every figure below names the run that made it. The area figures come from
-synthesis 9 on the RTL of commit `4be1ab3` (`runs/synth_09_fixes.rst`)
-unless synthesis 10 (RTL of `f88b8a6`, the CI run of `8035535`) is named,
-and the benches ran on the RTL of the commit named with them.
+synthesis 11 on the RTL of commit `7db465f` (`runs/synth_11_bend_lane.rst`)
+unless another synthesis is named, and the benches ran on the RTL of the
+commit named with them.
 
 ### Met
 
@@ -85,20 +85,20 @@ and the benches ran on the RTL of the commit named with them.
   its SPI port and RAM scrubber, and the spy buffer with its SRAM controller.
   Every port has a site and an I/O standard (`flow/lpf/pins.lpf`, from the
   Trellis database).
-- Packing passes: 77,094 of 83,640 logic cells (92%), 69,621 flip-flops (83%),
-  171 of 208 DP16KD, 150 of 156 MULT18X18D, all four PLLs (synthesis 9). The
-  triplication check passes with three flip-flops for each of 8,568 protected
+- Packing passes: 77,054 of 83,640 logic cells (92%), 69,824 flip-flops (83%),
+  171 of 208 DP16KD, 150 of 156 MULT18X18D, all four PLLs (synthesis 11). The
+  triplication check passes with three flip-flops for each of 8,633 protected
   bits, and fails on a netlist built without the protection.
 - Engine and table copy within budget: one engine takes 3,802 logic cells
-  alone against 4,300 and the eight take 29,402 in the whole design against
-  34,400; the two table copies take 1,032 against 1,600. Router (2,629 of
-  3,600), spy buffer (2,176 of 2,600), timing unit (1,839 of 1,900) and top
-  level (180 of 800) are within budget as well (synthesis 9). The builder
-  took 2,919 of its 3,200 in synthesis 9 and 3,214 in synthesis 10, with no
-  change of its RTL.
+  alone against 4,300 and the eight take 29,401 in the whole design against
+  34,400; the two table copies take 1,042 against 1,600. Router (2,639 of
+  3,600), spy buffer (2,177 of 2,600), timing unit (1,843 of 1,900) and top
+  level (179 of 800) are within budget as well (synthesis 11). The builder
+  takes 3,195 of its 3,200, and took 3,214 in synthesis 10 with the same
+  RTL.
 - Out of context, at a clock a third above each unit's own, on three seeds:
-  engine 101.3, 100.2 and 99.8 MHz and router 108.3, 103.4 and 104.7 MHz
-  (`runs/synth_09_fixes.rst`), selector 101 to 104 MHz, table copy 110 to
+  engine 101.3, 100.2 and 99.8 MHz (`runs/synth_09_fixes.rst`), router
+  106.8, 103.2 and 102.1 MHz (`runs/router_01_bend_write.rst`), selector 101 to 104 MHz, table copy 110 to
   116 MHz, register bank 111.9, 122.8 and
   113.3 MHz, timing unit 93.7, 89.1 and 100.8 MHz (96 MHz met on seed 3),
   spy buffer 135.8, 132.5 and 133.7 MHz on the SRAM clock (134 MHz met on
@@ -108,12 +108,13 @@ and the benches ran on the RTL of the commit named with them.
   never a candidate, `make model` on the RTL of `4be1ab3` gives the message
   model 19.5 million states in 234 s and the pipeline model 3.3 million in
   94 s, both pass, and 17 planted faults are caught.
-- Top-level testbench against the model: the short set passes 8 of 8 in CI
-  (nominal 108 checks, nominal_spy 120, max_balanced 72, short_frames 80
-  with clock drift, output_stall 88, reset_link_left 122, skew_beyond 84,
-  header_crc 88). On commit `f88b8a6` the long set of 55 runs gives 48
-  passes and 7 listed misses, as it did on `15c4b7b` before the four-state
-  rewrites (`bash sim/run_top.sh long`, 8 runs at a time, `run_top: 7 listed misses`, `48 passed, 0 failed`):
+- Top-level testbench against the model: on the RTL of `7db465f` the short
+  set passes 8 of 8 (nominal 112 checks, nominal_spy 126, max_balanced 76,
+  short_frames 84 with clock drift, output_stall 92, reset_link_left 130,
+  skew_beyond 88, header_crc 92), and the long set of 55 runs gives 48
+  passes and 7 listed misses, as it did on `f88b8a6` (`bash sim/run_top.sh
+  long`, 8 runs at a time, `run_top: 7 listed misses`, `48 passed, 0
+  failed`):
   both_copies_long (300 events at 100 kHz with BUSY under 1%, 673 checks),
   max_worst, the three tie skews, bend_boundary, trigger_type, crc_single
   and crc_dual, lane_loss_permanent and lane_loss_transient, masked_lanes,
@@ -138,14 +139,15 @@ and the benches ran on the RTL of the commit named with them.
   own fragment (`ram_double`, 202 checks); the owner's word survives a scrub
   near its use (`ram_scrub_busy`, 137 checks).
 - Unit benches: every suite of `make test-units` passes or fails only in its
-  listed checks; on the RTL of `4be1ab3` the engine bench passes 6,673
+  listed checks; on the RTL of `7db465f` the engine bench passes 6,673
   checks (512 tracks, scrub collisions, reset and resync sections), the lane
   bench 12,361, the selector bench 36, the builder 22 in Verilator and
-  Icarus, the router 1,098, the clock core 13 in each simulator (a running
-  TTC_CLK with picosecond jitter on the oscillator's grid is never lost).
+  Icarus, the router 1,180 (with bend writes in every router state while
+  RUN is 0), the clock core 13 in each simulator (a running TTC_CLK with
+  picosecond jitter on the oscillator's grid is never lost).
 - Release checks on the second edition: `make fourstate` passes on the RTL of
-  `f88b8a6` (no unknown control output after reset in 80 us, 61 signals,
-  328,975 samples, and a planted X is caught), and the netlist smoke test
+  `f88b8a6` and again on `b784ef7` (no unknown control output after reset
+  in 80 us, 61 signals, 328,975 samples, and a planted X is caught), and the netlist smoke test
   passes on synthesis 9 (`netlist-smoke: PASS, nominal: 91 passed, 0 failed`,
   `doc/verification.rst`). `make coverage` on the RTL of `f88b8a6` gives
   90.7% of the RTL lines (2,268 of 2,501 after the exclusions), against the
@@ -155,14 +157,13 @@ and the benches ran on the RTL of the commit named with them.
 
 ### Open
 
-- **The area plan's caps are missed.** The whole design packs to 77,094
-  logic cells against the cap of 68,000 and holds 8,568 protected bits
-  against the cap of 5,000 (synthesis 9). The lanes take 21,416 cells against
-  11,400 (one receiver 628 against 330 after three attempts,
-  `runs/lane_03_area.rst`, with 106 protected bits against about 40), the
-  selectors 8,156 against 4,800 (two attempts, `runs/select_03_shared.rst`)
-  and the register bank 3,767 against 3,400. Synthesis 10 gives 77,018 cells,
-  with the register bank at 3,483 and the builder at 3,214 against 3,200.
+- **The area plan's caps are missed.** The whole design packs to 77,054
+  logic cells against the cap of 68,000 and holds 8,633 protected bits
+  against the cap of 5,000 (synthesis 11). The lanes take 21,346 cells against
+  11,400 (one receiver 637 against 330 after three attempts,
+  `runs/lane_03_area.rst` and `runs/lane_04_timing.rst`, with 108 protected
+  bits against about 40), the selectors 8,140 against 4,800 (two attempts,
+  `runs/select_03_shared.rst`) and the register bank 3,518 against 3,400.
   The check is a listed miss in `tests/known_misses.txt`.
 - **No full place and route has completed.** At 94% of the logic cells
   (synthesis 7) the heap placer stopped with `Unable to find legal placement`
@@ -175,10 +176,10 @@ and the benches ran on the RTL of the commit named with them.
   with their clock and reset, so no Fmax, hold slack, routed crossing delay,
   placement picture or bitstream exists
   (`runs/pnr_02_placement.rst`). Placement needs the design well below 90%,
-  which the cap of 68,000 would give. Synthesis 9 (92%) was not placed. The
-  release target now fails unless the committed seed and one other meet
-  every clock, hold and crossing bound (`flow/pnr_summary.py`), so it fails
-  today.
+  which the cap of 68,000 would give. Syntheses 9 and 11 (92%) were not
+  placed. The release target now fails unless the committed seed and one
+  other meet every clock, hold and crossing bound (`flow/pnr_summary.py`),
+  so it fails today.
 - The 100,000-event outage (`bash sim/run_top.sh outage`) was not run.
 - A double error in the length FIFO is used as read by the output link
   (`ram_double_length`, listed). A sampled datapath flip campaign (48
@@ -207,6 +208,15 @@ and the benches ran on the RTL of the commit named with them.
   announcing 128 or more clusters gives a false size error.
 - A fragment abandoned by the builder is counted in its own counter, which
   the top level leaves open, and not in 0x004E as `doc/interface.rst` says.
+- The four-state run (`make fourstate`) prints the engine's simulation check
+  `payload read skipped without an early read` once per engine before
+  RESET_N is released, where the check's unreset register is still unknown.
+  The run passes, because it judges only the control outputs after reset.
+  This was seen on the RTL of `342cac8` and `b784ef7`.
+- The router's held bend write has no parity in the few cycles it waits for
+  the table port, so an upset of its address or data there writes a wrong
+  entry with correct check bits (protection chapter, datapath classes not
+  covered). The calibration table's held write carries parity.
 - The selector: the corrected-error count rises when an incomplete record is
   read again; the entry-ID check cannot see a skew that is a multiple of 16
   events.
