@@ -147,8 +147,9 @@ commit named with them.
   picosecond jitter on the oscillator's grid is never lost).
 - Release checks on the second edition: `make fourstate` passes on the RTL of
   `f88b8a6` and again on `b784ef7` (no unknown control output after reset
-  in 80 us, 61 signals, 328,975 samples, and a planted X is caught), and the netlist smoke test
-  passes on synthesis 9 (`netlist-smoke: PASS, nominal: 91 passed, 0 failed`,
+  in 80 us, 61 signals, 328,975 samples, and a planted X is caught), and
+  the netlist smoke test passes on syntheses 9 and 11 (`netlist-smoke: PASS,
+  nominal: 91 passed, 0 failed`, 1,719 s on synthesis 11,
   `doc/verification.rst`). `make coverage` on the RTL of `f88b8a6` gives
   90.7% of the RTL lines (2,268 of 2,501 after the exclusions), against the
   target of 90%.
@@ -213,6 +214,9 @@ commit named with them.
   RESET_N is released, where the check's unreset register is still unknown.
   The run passes, because it judges only the control outputs after reset.
   This was seen on the RTL of `342cac8` and `b784ef7`.
+- Planted bug m18 (a selector fetch flag held at 1) is caught only because
+  the selector bench does not end within the 900 s limit of `make mutants`,
+  which makes that step take about 15 minutes of the CI run.
 - The router's held bend write has no parity in the few cycles it waits for
   the table port, so an upset of its address or data there writes a wrong
   entry with correct check bits (protection chapter, datapath classes not
