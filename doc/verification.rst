@@ -2072,7 +2072,9 @@ mended it passes: ``netlist-smoke: PASS, nominal: 91 passed, 0 failed
 (1353 s)``, after a 720 s build, with every lane aligned at 1.411 ms against
 1.426 ms in the RTL run. It makes 91 checks against the RTL run's 112,
 because the checks that read the design's hierarchy are left out under
-``TB_NETLIST``.
+``TB_NETLIST``. On synthesis 11 (RTL of ``7db465f``, 56,786 LUT4 cells) it
+passes again: ``netlist-smoke: PASS, nominal: 91 passed, 0 failed (1167 s)``,
+after a 552 s build.
 
 .. list-table:: Four-state run on the second edition
    :header-rows: 1

@@ -60,8 +60,8 @@ Other targets: `make lint`, `make synth`, `make pnr SEED=n`, `make bit`,
 `make netlist-smoke` and `make coverage`. `bash sim/run_top.sh long` runs the
 long top-level set.
 
-`.ci/run` on a clean clone of commit `8035535` with an empty HOME passed in
-14 min 53 s (`ci: 9 passed, 0 failed`, planted bugs 5 caught of 5).
+`.ci/run` on a clean clone of commit `e2cd826` with an empty HOME passed in
+16 min 13 s (`ci: 9 passed, 0 failed`, planted bugs 5 caught of 5).
 
 `build/` holds every product. Each stage is rebuilt when the content of its
 inputs changes. Tests that fail on the design as it stands are listed with
